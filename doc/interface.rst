@@ -1,0 +1,276 @@
+dbe_slice interface
+===================
+
+``dbe_slice`` is one slice of the sideband-separating back end. It takes two IF streams from two-way interleaved 8-bit
+ADCs at 2 GS/s, and sends upper- and lower-sideband power spectra and register read data over a 64-bit AXI4-Stream
+link. This note specifies what is seen at its ports and registers. The arithmetic of the data path is in the plan
+(doc/plan.rst).
+
+Ports
+-----
+
+===============  ======  =====  ==========  ===================================================================
+port             dir     width  clock       function
+===============  ======  =====  ==========  ===================================================================
+adca_clk         in      1                  forwarded by the IF-A ADC, 500 MHz
+adca_rst_n       in      1      async       IF-A receive reset, active low
+adca_valid       in      1      adca_clk    the word on adca_data holds four samples
+adca_data        in      32     adca_clk    four samples, sample 0 (earliest) in bits 7:0
+adcb_clk         in      1                  forwarded by the IF-B ADC, 500 MHz
+adcb_rst_n       in      1      async       IF-B receive reset, active low
+adcb_valid       in      1      adcb_clk    as adca_valid
+adcb_data        in      32     adcb_clk    as adca_data
+link_clk         in      1                  156.25 MHz from the 10G MAC
+link_rst_n       in      1      async       link reset, active low
+link_rx_tdata    in      64     link_clk    inbound packets
+link_rx_tvalid   in      1      link_clk
+link_rx_tlast    in      1      link_clk    last word of a packet
+link_rx_tready   out     1      link_clk
+link_tx_tdata    out     64     link_clk    spectra and responses
+link_tx_tvalid   out     1      link_clk
+link_tx_tlast    out     1      link_clk
+link_tx_tready   in      1      link_clk
+core_clk         in      1                  1.0 GHz core clock
+core_rst_n       in      1      async       core reset, active low
+frame_strobe     in      1      core_clk    starts a frame and an integration
+scan_clk         in      1                  100 MHz shift clock
+scan_mode        in      1      static      1 in scan shift: every clock tree runs from scan_clk
+scan_en          in      1      static      1 in scan shift: flops shift, clock gates open
+scan_in          in      16     scan_clk    chain inputs
+scan_out         out     16     scan_clk    chain outputs
+===============  ======  =====  ==========  ===================================================================
+
+Functional mode holds ``scan_mode`` and ``scan_en`` at 0. Resets are asserted asynchronously and released
+synchronously inside the slice. Every reset must be held for at least four cycles of its own clock with the clock
+running.
+
+ADC streams
+-----------
+
+Samples are 8-bit two's complement. Each ADC word carries samples ``4w .. 4w+3`` of its IF in bits ``[8i+7:8i]``,
+``i = 0 .. 3``. Even samples come from sub-ADC 0 and odd samples from sub-ADC 1.
+
+* ``adca_clk``, ``adcb_clk`` and ``core_clk`` must be frequency-locked to one reference. Their phases are unknown
+  and may differ. The slice has no rate margin: it takes exactly two samples per IF in each core cycle.
+* Both ADCs raise valid together at the start of a scan and drop it together at the end. Valid stays high for the
+  whole scan. A word count restarts at each rising edge of valid and travels with each word, so that the two streams
+  can be paired word by word.
+* Data and valid change 0.2 to 0.9 ns after the rising edge of the forwarded clock at the pin.
+
+Reading starts once both FIFOs hold 16 words, so the nominal delay through the FIFO is 16 words (32 ns). From then on
+the data path takes one pair per IF each cycle. An overflow, an underflow or a pair of words whose counts differ
+raises an alarm (STATUS bits 8 to 10), marks the frames it touches, and the slice realigns the two FIFOs by their
+counts. While a realignment runs the data path takes zero samples. When valid falls on both ports the FIFOs drain and
+the data path takes zero samples from then on. This is the scan end and raises no alarm.
+
+Frame strobe
+------------
+
+``frame_strobe`` is sampled on ``core_clk`` and acts on a rising edge (a strobe is high for one or more cycles). The
+pair that enters the data path 3 cycles after the capturing edge is the first pair of a new frame, so a frame starts
+within 4 core cycles of the pin. A frame is 256 cycles, 512 samples per IF. Frames follow each other without gaps
+while the data path runs. A strobe in mid-frame cuts the current frame, which is discarded, and the frames ahead of
+it complete. A strobe starts a new integration in every state:
+
+* While data flows, the strobe's frame is the first of the new integration.
+* While the slice is idle or the FIFOs are filling, the data path starts at once and takes zero samples until both
+  FIFOs are ready. Frames count from the strobe. The integration begins with the first frame made entirely of
+  samples.
+* Before the first strobe after a core reset, and after a scan end, the data path runs but integrates nothing.
+
+Frames with zero samples are not integrated. After the data stops, the data path runs on for the frame in which the
+data stopped and three more frames, which carries the last complete frame into the integration, then its clock stops.
+When a scan starts during these flush frames, samples replace the zeros as soon as both FIFOs hold 16 words, and
+the frame in which they start is not integrated.
+
+Integration
+-----------
+
+An integration adds the power of each bin over ``N`` frames, where ``N`` is INTEG_LENGTH (at least 8). Each frame
+with samples takes one slot. A frame touched by an alarm takes its slot but is not added, and the spectrum carries the
+alarm flag. The integration closes when it holds ``N`` slots, and the next one starts with the next frame. It also
+closes early, with the short flag, when a strobe arrives or when the data stops. A spectrum then holds the frames
+added so far. Powers are shifted right by POWER_SHIFT with rounding before they are added, and each 32-bit
+accumulator saturates (the clipped flag).
+
+A spectrum takes 258 link cycles (1.65 us), which is 6.5 frames, so an integration of 8 or more frames is sent before
+the next one closes while the link takes data. An integration that closes while the previous spectrum is still being
+sent is dropped. The drop is counted, and the frame stamps of the spectra show the gap.
+
+Link
+----
+
+Both directions are AXI4-Stream with 64-bit words and no tkeep. Every word carries eight valid bytes. A packet ends
+with tlast. Fields below are given as bit ranges of a 64-bit word.
+
+Requests (link_rx)
+~~~~~~~~~~~~~~~~~~
+
+Header word:
+
+=======  =======  ===============================================================
+bits     field    meaning
+=======  =======  ===============================================================
+63:56    opcode   0x01 write, 0x02 read
+55:48    tag      returned in the response
+47:41    --       0
+40:32    count    number of words to write or read, 1 to 256
+31:0     address  word address of the first word
+=======  =======  ===============================================================
+
+A write request is the header and ``count`` data words, with tlast on the last one. A read request is the header
+alone, with tlast. Consecutive words go to consecutive addresses. Every request gets exactly one response, in
+request order.
+
+Responses (link_tx)
+~~~~~~~~~~~~~~~~~~~
+
+Header word: bits 63:56 type (0x81 write response, 0x82 read response), 55:48 tag, 47:40 status, 39:32 zero,
+31:0 address as requested. A write response is the header alone. A read response with status 0 is the
+header and ``count`` data words. Any other read response is the header alone.
+
+======  =============  ==================================================================================
+status  name           cause
+======  =============  ==================================================================================
+0x00    ok
+0x01    opcode         unknown opcode; the packet is discarded up to tlast
+0x02    length         count of 0 or over 256, tlast before or after the expected word
+0x03    address        an address outside the map, or a range that leaves its window
+0x04    busy           the resource is in use: a weight write while a swap is pending, a capture buffer
+                       access while a capture runs
+0x05    not ready      a core resource while the core is in reset or its reset has not yet been seen
+======  =============  ==================================================================================
+
+A request with an error has no effect. A write whose status is ok writes all its words. A malformed packet is
+discarded up to and including the word with tlast, then the next word is a header.
+
+Spectra (link_tx)
+~~~~~~~~~~~~~~~~~
+
+A spectrum is two header words and 256 data words, with tlast on the last.
+
+=======  ========  =====================================================================================
+word     bits      field
+=======  ========  =====================================================================================
+0        63:56     type 0x90
+0        55:48     flags: bit 0 alarm, bit 1 short, bit 2 clipped
+0        47:40     POWER_SHIFT used
+0        39:32     0
+0        31:0      frames added
+1        63:32     frame stamp: index of the integration's first frame, counted from the strobe's frame as 0
+1        31:16     sample stamp: pair count of the strobe's first pair
+1        15:0      integrations dropped since the last spectrum, saturating at 65535
+2 + k    31:0      USB power of bin k, k = 0 .. 255
+2 + k    63:32     LSB power of bin k
+=======  ========  =====================================================================================
+
+The pair count numbers the sample pairs of a stream from the last rising edge of valid: pair ``2w + h`` is half
+``h`` of word ``w``, modulo 2^15. A spectrum with no frame added carries zero bins. Packets never interleave.
+At a packet boundary a waiting spectrum goes before a waiting response.
+
+Address map
+-----------
+
+All addresses are 64-bit word addresses. Registers use bits 31:0 of the data word; bits 63:32 read as 0 and are
+ignored on write.
+
+===================  ============  ================================================================
+address              window        access
+===================  ============  ================================================================
+0x0000 to 0x000F     registers     below; unused addresses read 0 and ignore writes
+0x1000 to 0x10FF     weights       shadow bank, read and write
+0x2000 to 0x20FF     capture A     IF-A raw capture, read only
+0x2100 to 0x21FF     capture B     IF-B raw capture, read only
+===================  ============  ================================================================
+
+Registers
+~~~~~~~~~
+
+=======  ==============  ======  ===========  ==================================================================
+address  name            access  reset        bits
+=======  ==============  ======  ===========  ==================================================================
+0x0      ID              RO      0xDBE50100   design identifier
+0x1      STATUS          RO                   0 streams aligned, 1 data path running, 2 swap pending,
+                                              3 capture busy, 4 integrating, 8 overflow, 9 underflow,
+                                              10 count mismatch (8 to 10 sticky)
+0x2      COMMAND         WO                   write 1: 0 swap weight banks, 1 start capture, 2 clear alarms
+0x3      INTEG_LENGTH    RW      1024         23:0 frames per integration; values below 8 act as 8
+0x4      POWER_SHIFT     RW      0            4:0 right shift of each power term
+0x5      GAIN_A          RW      0x40004000   15:0 sub-ADC 0, 31:16 sub-ADC 1, unsigned Q2.14
+0x6      OFFSET_A        RW      0            11:0 sub-ADC 0, 27:16 sub-ADC 1, signed, 1/16 LSB
+0x7      GAIN_B          RW      0x40004000   as GAIN_A, for IF-B
+0x8      OFFSET_B        RW      0            as OFFSET_A, for IF-B
+0x9      EST_CONTROL     RW      0xF          0 A bandwidth, 1 A skew, 2 B bandwidth, 3 B skew estimator on
+0xA      EST_STEP        RW      1            15:0 coefficient step
+0xB      EST_THRESHOLD   RW      0x01000000   31:0 integral threshold
+0xC      COEF_A          RW      0            15:0 bandwidth, 31:16 skew coefficient of IF-A, signed
+0xD      COEF_B          RW      0            as COEF_A, for IF-B
+=======  ==============  ======  ===========  ==================================================================
+
+Registers 0x3 to 0xB live in the link domain. A write takes effect in the core within 16 core cycles of its write
+response, and all values written by one request take effect together. STATUS, COMMAND, COEF_A and COEF_B are core
+resources, reached through the core like the tables: they return status 0x05 while the core is in reset. A COEF read
+returns the live coefficients. A COEF write loads both coefficients of the IF, and a step due in the same cycle is
+lost.
+
+Commands
+~~~~~~~~
+
+* Swap: if no integration is running, the banks swap at once. Otherwise the swap is pending (STATUS bit 2) and takes
+  effect at the next integration boundary, which is an integration closing or a strobe. While a swap is pending,
+  weight writes return busy and have no effect, and a second swap command changes nothing.
+* Start capture: the two capture buffers take the next 1,024 pairs with samples of each IF, starting at a word
+  boundary of the data path (a pair count that is a multiple of 4). Capture word ``w`` holds samples
+  ``8w .. 8w+7`` in bits ``[8i+7:8i]``. Pairs without samples are skipped. While a capture runs (STATUS bit 3),
+  capture reads return busy and another start changes nothing.
+* Clear alarms: clears STATUS bits 8 to 10.
+
+Tables
+~~~~~~
+
+Weight word ``k`` holds the weights of bin ``k``: bits 15:0 ``Re Wu``, 31:16 ``Im Wu``, 47:32 ``Re Wl``, 63:48
+``Im Wl``, each signed Q2.14. Writes and reads of the weight window reach the shadow bank only. The active bank is not
+addressable, so a table read never disturbs the data path. After a swap the window shows the bank that was active.
+Weights are unknown after power-up and not changed by a reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=========================================  ======================================================================
+case                                       outcome
+=========================================  ======================================================================
+spectrum and read response on link_tx      packets never interleave; at a boundary the spectrum goes first
+weight write and swap                      in request order; writes after a pending swap return busy
+capture read and capture                   the read returns busy while the capture runs
+COEF write and estimator step              the write wins; the step of that cycle is lost
+read of the active weight bank             not possible; the window maps to the shadow bank
+two writes of one register                 in request order
+access while the logic behind is in reset  link reset: tready is low and no word is taken; core reset: core
+                                           resources return 0x05, link registers answer normally
+=========================================  ======================================================================
+
+Resets
+------
+
+Each reset acts on its own domain. The other side of each crossing sees it through a synchronized flag and flushes
+what crosses.
+
+* ``core_rst_n``: the data path, frame control, estimators (coefficients to 0), integrations, swap and capture state
+  are reset, and both FIFOs are emptied. A spectrum being sent is completed with zero words at its normal length.
+  The link registers are kept, and the core takes their values again when its reset ends. Integration waits for a
+  strobe.
+* ``adca_rst_n`` or ``adcb_rst_n``: that port's write side is reset and its FIFO emptied. Its captured valid, the
+  edge detector and the word count are not reset, so the two counts stay paired through the reset and the core
+  realigns the FIFOs by count once the port writes again. Words that arrive during the reset are lost, and the
+  frames they touch carry the alarm flag.
+* ``link_rst_n``: the registers return to their reset values, a packet in either direction is cut, and responses
+  waiting in the core are dropped. The core takes the reset values. A spectrum being read out in the core is dropped.
+  ``link_rx_tready`` and ``link_tx_tvalid`` are low from the assertion until two link cycles after the release.
+
+Clocks and idle
+---------------
+
+The slice gates its clocks near their roots. In idle (ADC valid low, link quiet) only the frame control, the ADC
+capture flops and the link input stage are clocked. An ADC's write side wakes on its captured valid, the data path on
+the ADC activity flag or a strobe, the memories on a link access or a spectrum readout, and the link logic on an
+inbound word or an outbound packet. The first inbound word after idle may see tready low for a few cycles.

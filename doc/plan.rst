@@ -1,0 +1,432 @@
+dbe_slice plan
+==============
+
+``dbe_slice`` is one slice of the sideband-separating digital back end of a wideband submillimeter receiver. The
+back-end chip carries four slices, one per 1 GHz IF sub-band. A slice takes the two IF outputs of a
+sideband-separating mixer, each digitized by a two-way interleaved 8-bit ADC at 2 GS/s, corrects the interleave
+errors of both ADCs, transforms the two IFs with one 512-point complex FFT, separates the upper and lower sidebands
+bin by bin, and integrates their power. Spectra and register traffic use a 64-bit AXI4-Stream link. The block is
+implemented flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 16 SRAM macros.
+
+What is seen at the ports and registers is specified in the interface note (doc/interface.rst). This plan covers the
+structure, the arithmetic, the clocks and the floorplan.
+
+Data path
+---------
+
+The core runs at one sample pair per IF per cycle, which is the ADC rate (2 GS/s = 2 x 1 GHz). A frame is 512
+samples per IF, so 256 core cycles, and every unit takes one bin or one pair each cycle.
+
+===================  =============  ====================================================================
+unit                 module         function
+===================  =============  ====================================================================
+ADC receive x2       adc_rx         capture flops at the pins, FIFO write side, word count
+stream alignment     stream_align   FIFO read side, pairing by count, alarms, realignment
+frame control        frame_ctrl     strobe, frames and their tags, flush, clock gate enables
+correction x2        tiadc_correct  gain and offset, sub-ADC 1 corrected by two differentiator FIRs
+estimators x4        mismatch_est   bandwidth and skew coefficient of each IF
+FFT                  fft512         512-point complex, two radix-2^2 SDF lanes and a cross stage
+real split           real_split     bins k and 512-k paired through a ping-pong pair of RAMs
+sideband separation  sideband_sep   USB = A + Wu B, LSB = Wl A + B, active and shadow weight banks
+integration          power_integ    power per sideband, 32-bit saturating accumulators, double-buffered
+raw capture          raw_capture    2,048 raw samples per IF
+link                 link_*         packet parser, register bank, spectrum and response packets
+core access          core_access    core side of the link requests
+===================  =============  ====================================================================
+
+A pair takes about 570 cycles from the FIFO to the integrator: the FFT holds a frame, the real split holds
+another, and the separation and integration pipelines add a few tens of cycles.
+
+Frames and tags
+~~~~~~~~~~~~~~~
+
+Frame control marks the first and last pair of each frame at the output of the stream alignment. The marks travel
+with the data through every unit at the unit's latency, so no unit needs to know another's latency. With the last
+pair it gives an 8-bit information word:
+
+=====  ========  ==============================================================
+bit    name      set when
+=====  ========  ==============================================================
+0      samples   every pair of the frame is a real sample
+1      alarm     an overflow, underflow or count mismatch touched the frame
+2      strobe    the frame is the first one started by a strobe
+=====  ========  ==============================================================
+
+A strobe starts a frame in mid-frame. The cut frame never gets its last mark, so the real split does not commit it
+and the integrator never sees it. The FFT is built so that the frames ahead of the cut one are not disturbed.
+
+
+Interleave correction
+---------------------
+
+Each IF has its own ``tiadc_correct`` unit and two ``mismatch_est`` units (bandwidth and skew). Samples are 8-bit two's
+complement. In each core cycle ``k`` the unit receives one pair, ``x0[k]`` from sub-ADC 0 and ``x1[k]`` from sub-ADC 1,
+which are consecutive samples of the full-rate stream (``x0[k]`` is the earlier one).
+
+Notation: ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)`` for ``s > 0`` (round half up), ``sat(v, w)`` clips ``v`` to
+``[-2^(w-1), 2^(w-1)-1]``.
+
+Gain and offset
+~~~~~~~~~~~~~~~
+
+For each sub-ADC ``i``, with the signed 12-bit offset ``off_i`` (units of 1/16 LSB) and the unsigned 16-bit gain ``g_i``
+(unsigned Q2.14, 16384 is unity):
+
+* ``u_i[k] = 16 x_i[k] - off_i``
+* ``v_i[k] = sat(rnd(u_i[k] g_i, 14), 12)``
+
+Corrected samples are 12 bits, with the 8-bit sample in the upper bits.
+
+Differentiator FIRs
+~~~~~~~~~~~~~~~~~~~
+
+The full-rate stream is ``z[2k] = v0[k]`` and ``z[2k+1] = v1[k]``. Two fixed FIRs of ``T`` taps (``T`` odd,
+``H = (T-1)/2``) are evaluated at sub-ADC 1 positions only:
+
+* ``d1[k] = sum over m = -H .. H of h1[m] z[2k+1-m]`` (first derivative)
+* ``d2[k] = sum over m = -H .. H of h2[m] z[2k+1-m]`` (second derivative)
+
+The taps are integers scaled by 64:
+
+* ``h1[0] = 0``, ``h1[m] = round(64 (-1)^m / m)`` for ``m = 1 .. H``, ``h1[-m] = -h1[m]``
+* ``h2[m] = round(128 (-1)^(m+1) / m^2)`` for ``m = 1 .. H``, ``h2[-m] = h2[m]``,
+  ``h2[0] = -2 (h2[1] + ... + h2[H])`` so that the response at DC is exactly zero
+
+where round goes to the nearest integer and halves away from zero. With ``T = 11`` this gives
+``h1[1..5] = -64, 32, -21, 16, -13`` and ``h2[0..5] = -214, 128, -32, 14, -8, 5``. ``T`` is a parameter of the unit
+(7 to 15). The FIR delay lines sit in flops.
+
+Correction of sub-ADC 1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the signed 16-bit bandwidth coefficient ``cb`` and skew coefficient ``cs`` from the estimators:
+
+* ``y0[k] = v0[k]``
+* ``y1[k] = sat(v1[k] - rnd(cb d2[k] + cs d1[k], 21), 12)``
+
+A positive ``cs`` corrects a sub-ADC 1 that samples late, and a positive ``cb`` one whose bandwidth is low.
+The coefficients used for pair ``k`` are those held in the cycle in which the pair's products are formed; the loop
+latency from a coefficient step to its first use is a fixed number of cycles of the unit.
+
+Estimators
+~~~~~~~~~~
+
+The estimators follow A Background Extraction Technique for Bandwidth Mismatch Error in a Two-channel
+Time-Interleaved ADC (sections III and IV), with the fs/4 notch before the squarers as in its section III-B. They work
+on the corrected stream ``y0``, ``y1``:
+
+* Notch ``1 + z^-2`` on the full-rate stream: ``n0[k] = y0[k] + y0[k-1]`` and ``n1[k] = y1[k] + y1[k-1]`` (13 bits).
+* Bandwidth error term: ``e_bw[k] = n0[k]^2 - n1[k]^2``.
+* Skew error term, from the two adjacent-sample differences: ``p[k] = n1[k] - n0[k]`` and
+  ``q[k] = n0[k+1] - n1[k]`` (14 bits), ``e_sk[k] = p[k]^2 - q[k]^2``.
+
+Each estimator holds a 40-bit signed integral ``acc``, two flags ``hi`` and ``lo``, and its coefficient ``c``
+(``cb`` or ``cs``). It advances only in cycles that carry a valid term (see below). In such a cycle, with the term
+``e``, the unsigned 32-bit threshold ``thr`` and the unsigned 16-bit ``step``:
+
+* ``step_now = hi or lo``
+* ``acc' = e`` if ``step_now``, else ``acc + e``
+* ``c' = sat(c + step, 16)`` if ``hi``, ``sat(c - step, 16)`` if ``lo``, else ``c``
+* ``hi' = (not step_now) and (acc > thr)`` and ``lo' = (not step_now) and (acc < -thr)``
+
+So the add closes in one cycle, and the step, including the clear of the integral, follows within two cycles of the
+integral passing the threshold. An estimator that is disabled holds ``c`` and keeps ``acc``, ``hi`` and ``lo`` at
+zero. A write of the coefficient register loads ``c``; a step due in the same cycle is dropped.
+
+Valid terms. Each pair carries a flag that is set when it holds real samples (not the zero samples that the data path
+feeds while it has no data). A bandwidth term at ``k`` is valid when pairs ``k-1`` and ``k`` are real. A skew term at
+``k`` is valid when pairs ``k-1``, ``k`` and ``k+1`` are real. The FIR and notch delay lines run on every pair,
+real or not, so their contents follow the zero samples exactly.
+
+After a core reset ``c = 0``, ``acc = 0`` and both flags are clear.
+
+FFT
+---
+
+The two corrected streams enter one 512-point complex FFT. IF-A is the real part and IF-B the imaginary part, so
+the frame is ``x[n] = a[n] + j b[n]`` for ``n = 0 .. 511``, where ``a`` and ``b`` are the 12-bit corrected samples of
+IF-A and IF-B in time order. Each core cycle delivers one sample pair per IF, so cycle ``m`` of a frame
+(``m = 0 .. 255``) carries ``x[2m]`` and ``x[2m+1]``.
+
+Structure
+~~~~~~~~~
+
+* Lane E takes the even samples ``e[m] = x[2m]`` and lane O the odd samples ``o[m] = x[2m+1]``. Each lane is a
+  256-point radix-2^2 single-path delay-feedback (SDF) pipeline, decimation in frequency, natural order in and
+  bit-reversed order out. Both lanes run in lockstep.
+* Each lane has four radix-2^2 stages ``s = 1 .. 4``. Stage ``s`` holds butterfly BF-I with a feedback delay of
+  ``256 / 2^(2s-1)`` words and butterfly BF-II with a delay of ``256 / 2^(2s)`` words: 128, 64, 32, 16, 8, 4, 2, 1.
+  The 128- and 64-word delays of each lane are held in fakeregfile_128x64 macros (four in all), the rest in flops.
+* Between BF-I and BF-II of each stage the trivial factor ``-j`` is applied where the radix-2^2 decomposition needs
+  it. After stages 1, 2 and 3 the lane multiplies by the non-trivial twiddle factor.
+* A radix-2 stage across the lanes follows: ``X[k] = E[k] + W512^k O[k]`` and ``X[k+256] = E[k] - W512^k O[k]``
+  for ``k = 0 .. 255``. Each cycle the FFT delivers the pair ``(X[k], X[k+256])``, with ``k`` in the 8-bit
+  bit-reversed order of the lanes' output.
+
+Decomposition
+~~~~~~~~~~~~~
+
+For one lane of ``N = 256`` points, with input ``y[n]`` and output ``Y[k] = sum y[n] W256^(n k)``, one radix-2^2
+stage of span ``L`` (``L = 256, 64, 16, 4``) works on blocks of ``L`` consecutive inputs. Within a block, the index is
+``n = (L/2) n1 + (L/4) n2 + n3`` with ``n1, n2`` in ``{0, 1}`` and ``n3 = 0 .. L/4-1``:
+
+1. BF-I: ``u[n2, n3, k1] = y[(L/4) n2 + n3] + (-1)^k1 y[L/2 + (L/4) n2 + n3]`` for ``k1`` in ``{0, 1}``.
+2. Trivial factor: ``u[1, n3, 1]`` is multiplied by ``-j``.
+3. BF-II: ``v[n3, k1, k2] = u[0, n3, k1] + (-1)^k2 u[1, n3, k1]``.
+4. Twiddle (all stages but the last): ``v[n3, k1, k2]`` is multiplied by ``W_L^(n3 (k1 + 2 k2))``, where
+   ``W_L = exp(-2 pi j / L)``.
+5. The four sub-blocks ``k1 + 2 k2 = 0 .. 3``, each of ``L/4`` points indexed by ``n3``, go to the next stage, in the
+   order of the SDF pipeline: sub-block ``q = k1 + 2 k2`` holds the outputs whose final bin indices are
+  ``k = q + 4 k'``.
+
+The lane output is emitted in the order in which the SDF pipeline produces it, which is bin ``k`` at output position
+``bitrev8(k)``. The cross stage combines ``E[k]`` and ``O[k]`` of the same ``k``, so the FFT output position ``p``
+(``p = 0 .. 255``) carries ``k = bitrev8(p)``.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are two's complement, and every complex value is a pair of equal-width integers.
+
+* ``rnd(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)`` for ``s > 0`` (round half up), and ``sat(v, w)`` clips ``v`` to
+  ``[-2^(w-1), 2^(w-1)-1]``.
+* Twiddles are 16-bit, ``W = wr + j wi`` with ``wr = round(16384 cos(theta))`` and ``wi = round(-16384 sin(theta))``,
+  where round goes to the nearest integer and halves away from zero. ``W512^k`` uses ``theta = 2 pi k / 512``, a
+  lane twiddle ``W_L^m`` uses ``theta = 2 pi m / L``.
+* A twiddle product of ``z = zr + j zi`` is ``pr = rnd(zr wr - zi wi, 14)``, ``pi = rnd(zr wi + zi wr, 14)``, each
+  then ``sat(., w)`` to the width ``w`` of ``z``. Multiplication by ``-j`` maps ``zr + j zi`` to ``zi - j zr``,
+  exactly (the negation saturates to the width).
+* Butterfly outputs grow by one bit. The scaling schedule keeps the FFT inside 16 bits:
+
+  ======================  ============  ===============  ===========
+  butterfly               input width   scaling          output width
+  ======================  ============  ===============  ===========
+  lane stage 1 BF-I       12            none             13
+  lane stage 1 BF-II      13            none             14
+  lane stage 2 BF-I       14            none             15
+  lane stage 2 BF-II      15            none             16
+  lane stage 3 BF-I       16            rnd(., 1)        16
+  lane stage 3 BF-II      16            rnd(., 1)        16
+  lane stage 4 BF-I       16            rnd(., 1)        16
+  lane stage 4 BF-II      16            rnd(., 1)        16
+  cross stage             16            rnd(., 1)        16
+  ======================  ============  ===============  ===========
+
+  A scaled butterfly forms the 17-bit sum and difference, then applies ``rnd(., 1)`` and ``sat(., 16)`` to each
+  part. The twiddle after a stage keeps the width of that stage's output. Overall the FFT is scaled by 1/32.
+* The ``-j`` factor sits on the BF-I output before its width changes, so it saturates to the BF-I output width.
+
+Frames through the FFT
+~~~~~~~~~~~~~~~~~~~~~~
+
+The FFT runs every cycle while the data path clock runs. A frame start marks cycle ``m = 0`` of a frame, and the
+frame is complete when its cycle 255 enters with the frame end. Each stage restarts its control count when the frame
+start reaches it, so a frame start in mid-frame cuts the frame being entered. Frames ahead of the cut one leave the
+FFT unharmed, because an SDF stage only passes its delay line on during the first half of its count. The cut frame's
+output has a frame start but no frame end, and the stages downstream discard it. The frame information word given
+with the frame end comes out with the frame's last output, at the same latency as the data.
+
+Real split
+----------
+
+The FFT output pair for position ``p`` is ``(X[k], X[k+256])`` with ``k = bitrev8(p)``. The real split writes it as
+word ``k`` of one fakeram_256x64 (bits 15:0 ``Re X[k]``, 31:16 ``Im X[k]``, 47:32 ``Re X[k+256]``, 63:48
+``Im X[k+256]``). Two buffers work in ping-pong. A buffer is committed when the frame end arrives, that is after a
+complete frame. The reader then reads it while the writer fills the other buffer. A frame cut by a strobe is never
+committed, and the next frame overwrites its buffer.
+
+The reader takes words ``0, 128, 1, 255, 2, 254, ..., 127, 129``, one a cycle. With ``Y = X[(512 - k) mod 512]`` for
+bin ``k``:
+
+* ``Ar = sat(rnd(Re X + Re Y, 1), 16)``, ``Ai = sat(rnd(Im X - Im Y, 1), 16)``
+* ``Br = sat(rnd(Im X + Im Y, 1), 16)``, ``Bi = sat(rnd(Re Y - Re X, 1), 16)``
+
+``A[k]`` is the spectrum of IF-A and ``B[k]`` that of IF-B. Word 0 gives bin 0 (``Y = X[0]``), word 128 gives bin
+128 (``X[128]`` and ``Y = X[384]``), and each pair of words ``k, 256-k`` gives bins ``k`` and ``256-k``. The bins
+leave in the order ``0, 128, 1, 255, 2, 254, ..., 127, 129``, one a cycle, with the frame's information word.
+
+Sideband separation
+-------------------
+
+The active weight bank is read at word ``k`` for bin ``k``. With ``Wu`` and ``Wl`` in signed Q2.14, and a complex
+product ``W B`` taken as ``tr = rnd(Re W Re B - Im W Im B, 14)``, ``ti = rnd(Re W Im B + Im W Re B, 14)``:
+
+* ``USB[k] = sat(A[k] + Wu[k] B[k], 16)`` on each part
+* ``LSB[k] = sat(Wl[k] A[k] + B[k], 16)`` on each part
+
+Power integration
+-----------------
+
+For each sideband, ``P = re^2 + im^2`` (at most 2^31). With ``s`` = POWER_SHIFT, the term is ``P`` for ``s = 0``
+and ``rnd(P, s)`` otherwise. The first frame added to an integration writes the term, and each later one adds it
+with saturation at ``2^32 - 1``. The clipped flag of the spectrum is set when any addition saturated.
+
+Each sideband has two fakeregfile_128x64, one per bank, with bin ``2w`` in bits 31:0 and ``2w+1`` in bits 63:32 of
+word ``w``. The active bank is read, added and written back with the word mask of the bin's half. The bins of one word
+arrive at least two cycles apart and only their own half is written, so the pipeline needs no bypass. When an
+integration closes the banks swap, and the closed bank is read out to the link through its free read port while the
+new one fills.
+
+Sizes and margins
+-----------------
+
+Frame timing
+~~~~~~~~~~~~
+
+A frame is 256 cycles, 256 ns. The strobe is registered at the pin, and the pair that leaves the stream alignment
+3 cycles later is the frame's first pair, so a frame starts within 4 cycles of the pin in every state.
+
+FIFO fill
+~~~~~~~~~
+
+Each ADC FIFO holds 32 words of four samples. The core reads one word per IF every second cycle, which is exactly
+the write rate, so with locked clocks the fill stays where reading started. Reading starts at 16 words, so the FIFO
+has 16 words (32 ns) of margin on either side for phase wander and for the two-cycle Gray pointer synchronizers. An
+ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms), and the alarm and
+realignment then act.
+
+Link rate and integration length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spectrum is 258 words at 6.4 ns, 1,651 ns, which is 6.45 frames. The shortest integration is 8 frames (2,048 ns).
+That leaves 397 ns (62 link cycles) in every integration for responses. A long read response can take this time, and
+the next integration is then dropped and counted.
+
+Accumulator scaling
+~~~~~~~~~~~~~~~~~~~
+
+A bin is at most 16 bits per part, so one frame's power ``P`` is below 2^31. Noise at an ordinary level gives 2^16 to
+2^18. An integration of ``N`` frames stays below the 32-bit ceiling if the shift ``s`` meets
+``s >= ceil(log2 N) + b - 32``, where ``2^b`` is the largest expected power of a bin in one frame.
+
+=================  ===========  =================  ====================  ====================
+integration        frames N     noise (b = 18)     strong tone (b = 28)  full scale (b = 31)
+=================  ===========  =================  ====================  ====================
+8 frames           8            0                  0                     2
+1 ms               3,906        0                  8                     11
+100 ms             390,625      5                  15                    18
+1 s                3,906,250    8                  18                    21
+=================  ===========  =================  ====================  ====================
+
+The shift rounds each term, so its error is at most half an LSB of the shifted term per frame. An accumulator that
+still reaches the ceiling stays there, and the spectrum carries the clipped flag.
+
+Memories
+--------
+
+=====================  =====  ===============================  ==================================
+macro                  count  use                              clocks
+=====================  =====  ===============================  ==================================
+fakeregfile_32x46      2      ADC FIFOs, 32 data bits and a    write adcX write branch, read
+                              14-bit word count                data-path branch
+fakeregfile_128x64     4      FFT feedback delays, 128 and     data-path branch
+                              64 words per lane
+fakeregfile_128x64     4      integration, 2 sidebands x 2     memory branch
+                              banks
+fakeram_256x64         2      real-split ping-pong             data-path branch
+fakeram_256x64         2      weights, active and shadow       memory branch
+fakeram_256x64         2      raw capture                      memory branch
+=====================  =====  ===============================  ==================================
+
+Every macro sits behind a wrapper (``sram_sp_256x64``, ``sram_rf_128x64``, ``sram_fifo_32x46``) that registers its
+inputs and its output next to the macro. Read data is ready three cycles after the request and a write lands two
+cycles after it. The kit's views of these macros are typical only (clock-to-output 218 ps, setup and hold 50 ps), so
+timing takes them with a 10% derate and the figures that rest on them are estimates. The project has its own
+behavioural models of the three macros, because the kit's are stubs or have other ports.
+
+Clocks, gating and resets
+-------------------------
+
+==========  ==========  ===================  ==========================================================
+clock       period      relation             branches
+==========  ==========  ===================  ==========================================================
+core_clk    1.0 ns      main                 control (always on), data path, memories and readout
+adca_clk    2.0 ns      asynchronous         capture flops (always on), FIFO write side (gated)
+adcb_clk    2.0 ns      asynchronous         as adca_clk
+link_clk    6.4 ns      asynchronous         input stage (always on), the rest (gated)
+scan_clk    10 ns       shift mode only      replaces every clock through the scan muxes
+==========  ==========  ===================  ==========================================================
+
+Each tree starts at its port and passes a scan clock mux. The kit has no clock mux, so an AO22 with an inverted
+select stands in. core_clk then passes one of three root gates, so every core sink sits behind exactly one gate and
+all branches have the same depth:
+
+* Data path: FIFO read side and the FIFO macros' read clock, correction, estimators, FFT with its RAMs, real split,
+  separation and integration arithmetic. Enabled while ADC data is active, during the flush, after a strobe, and
+  during a core reset.
+* Memories and readout: weight banks, integration banks, capture buffers, spectrum readout, the core side of the link
+  crossings. Enabled by the data-path enable, an active readout or a pending link access, because these macros
+  change role between the data path and the link.
+* Control: strobe register, frame control, synchronizers of the wake-up flags, gate enable logic and the core's copy
+  of the configuration. Its gate is always enabled.
+
+Each ADC tree has ungated capture flops at the pins and a gated write branch, opened by the captured valid, a reset of
+its own side, or a flush request from the core. The link keeps its input stage running and gates the rest. In idle
+only the control branch, the ADC capture flops and the link input stage are clocked. The configuration registers live
+in the link domain and reach the core as held values qualified by a synchronized update, so the register bank is
+not on the 1 GHz clock.
+
+Every reset is asserted asynchronously and released through a reset synchronizer of its domain. All other flops use
+the synchronized reset synchronously, which keeps them scan flops. Because a synchronous reset needs a clock, each
+gate enable includes its domain's reset. Crossings use the macro FIFOs with Gray pointers (ADC to core), small flop
+FIFOs with Gray pointers (link to core and back), held values with a toggle update (configuration) and two-stage
+synchronizers behind one wrapper for flags.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 350 ps on every tree, the mux and root gates included. At SS the LVT scan mux takes about
+55 ps and a root gate 39 ps, and a 52,000-cell tree in LVT takes about 300 ps, which adds up to 394 ps. So the mux,
+the gates and the tree buffers are SLVT, the clock is wired on M5 and M6, and the mux and root gates stand at the
+core_clk pin with scan_clk beside them. This leaves about 80 ps for the mux and gate and 250 ps for the tree. Skew is
+at most 80 ps in each domain. In shift mode the scan_clk legs to the ADC and link muxes are padded so that all trees
+lie within 80 ps of each other. The SRAM clock pins are taken off the leaf level and clocked about 40 ps ahead of
+their port registers, so that the macros' 50 ps hold is met by that advance and the flops' clock-to-output rather
+than by buffers.
+
+Timing budget per stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At SS a core stage has 1,000 ps, less 30 ps of uncertainty, about 25 ps of clock OCV and 30 ps of skew, and 110 to
+135 ps for an LVT scan flop's clock-to-QN, its inverter and setup. The 5% derate applies to the rest, which leaves
+about 750 ps of logic. Multipliers take two stages, the FIR adder trees two. SLVT is kept to the clock path and the few
+cones that need it, against the 28% cap on SLVT cells.
+
+The ADC ports are timed at the pin. Data changes 0.2 to 0.9 ns after the forwarded edge, which leaves a 1.1 ns setup
+window and a 0.2 ns hold window at 500 MHz, so the capture flops sit next to the pins on a short tree. The link has
+6.4 ns with 2.9 ns of input and 3.2 ns of output delay, so its port paths are registered at both ends.
+
+Floorplan
+---------
+
+Data flows from west to east. The outline is a 3:2 rectangle at 53% utilization, sized from the first synthesis with
+the macro channels inside it.
+
+* West: ADC pins, capture flops and FIFOs, then correction and estimators.
+* North row, west to east: raw capture, the four FFT delay RAMs, the two ping-pong buffers.
+* South row: the two weight banks and the four integration RAMs, east of the middle of the south edge, which stays
+  free for core_clk, the strobe and the scan pins.
+* Middle band: FFT, real split, separation and integration logic.
+* East: link pins, link logic and crossings.
+
+Every macro pin is on the macro's left edge on M4. Each row is built of mirrored pairs (MY beside R0) whose pin edges
+face one shared north-south channel into the middle band. The channel width comes from the pins that leave it
+vertically on M3, M5 and M7, whose pitches (36, 48 and 64 nm) give 64 tracks per micron, of which we plan to use half.
+A pair of fakeregfile_128x64 brings 2 x 210 pins, so it needs 420 / 32 = 13 um. A pair of fakeram_256x64 brings
+2 x 139 pins and needs 9 um. The south row starts clear of the south-edge pins, which go west of it.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows, M5 and M6 straps carry the supply down to them and into the macros' M4 pins, and a
+mesh on M8 and M9 matches the chip grid. The supply pins are the M9 straps at the pitch of the chip's top grid, and
+the block's static drop is measured from them, at most 2.5% per rail with each SRAM taken as 2 mW at 1 GHz. Signals
+stay on M1 to M7.
+
+Scan
+----
+
+Flops are swapped to scan flops after the floorplan and stitched into 16 chains by location after a first global
+placement. Each chain stays inside one clock tree, and no chain ends on the first stage of a synchronizer.
+Functional mode holds scan_mode and scan_en at 0, shift mode at 1. The reset synchronizers' flops have an
+asynchronous clear, which no scan flop of the kit has, so they stay out of the chains.
