@@ -1,0 +1,28 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/scan.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/floorplan.odb
+read_checked_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# FIRST PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Stitched by location, then the placement takes up the new chain wires
+stitch_scan_chains $scan_chain_count $synchronizer_first_stage
+global_placement -incremental -timing_driven -density $place_density
+
+check_constrained
+write_db $build_dir/gplace.odb
+write_def $build_dir/gplace.def

@@ -1,0 +1,75 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_names {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
+set macro_lefs [lmap name $macro_names { string cat $lef_dir/$name.lef }]
+
+# LIBRARIES
+# LVT comes first, so that it gives the flops and the default cells
+set vts {LVT SLVT RVT}
+set slow_libs {}
+foreach vt $vts {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
+
+# Thin cells crowd the pins, DFFHQx4 has no scan twin, and flops and latches other than LVT would spend the SLVT share
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DHL* DLL* DFFL*
+  DFF*_ASAP7_75t_SL DFF*_ASAP7_75t_R
+}
+
+# SYNTHESIS
+set synth_effort medium
+
+# FLOORPLAN
+set site asap7sc7p5t
+set target_utilization 0.53
+set aspect_ratio 1.5                    ;# width over height
+set core_margin 1.08                    ;# die edge to core, four rows
+set channel_track_share 0.5             ;# vertical tracks in a macro channel that signals can take
+set macro_halo 1.0                      ;# rows and cells stay this far from a macro
+set east_clearance 12.0                 ;# north row end to the east edge of the core
+set west_band 45.0                      ;# least width west of the north row, for the ADC logic
+set south_row_offset 2.0                ;# south row start east of the middle of the die
+set south_clearance 3.0                 ;# south row end to the east edge of the core
+set fifo_clearance 12.0                 ;# FIFO pair west edge to the core edge
+
+# Macro pairs by master and instance name, west to east
+set north_row {
+  {fakeram_256x64 *raw*}
+  {fakeregfile_128x64 *fft*}
+  {fakeram_256x64 *p?ng*}
+}
+set south_row {
+  {fakeram_256x64 *weight*}
+  {fakeregfile_128x64 *integ*}
+}
+set fifo_pair {fakeregfile_32x46 *fifo*}
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set min_routing_layer M2
+set max_routing_layer M7
+
+# POWER GRID
+set supply_pitch 20.0                   ;# chip grid pitch of the M9 supply straps
+
+# PLACEMENT
+set place_density 0.62
+set scan_chain_count 16
+set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
