@@ -1,0 +1,76 @@
+"""The floorplan check must find each fault that is put into a copy of the placed DEF."""
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CHECK = ROOT / "scripts" / "check_floorplan.py"
+
+
+def first_macro(text, orient):
+    return re.search(rf"^( *- (\S+) fake\S+ \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) ){orient} ;", text, re.M)
+
+
+def turn_macro(text):
+    found = first_macro(text, "FN")
+    return text.replace(found[0], found[1] + "FS ;", 1)
+
+
+def narrow_channel(text):
+    found = first_macro(text, "N")
+    moved = f"{found[1].rsplit('(', 1)[0]}( {int(found[3]) - 2000} {found[4]} ) N ;"
+    return text.replace(found[0], moved, 1)
+
+
+def pin_to_north(text):
+    die = re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+) (\S+) \)", text)
+    found = re.search(r"(- adca_data\[5\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.S)
+    return text.replace(found[0], f"{found[1]}{int(die[1]) // 3} {die[2]}{found[4]}S", 1)
+
+
+def pin_to_m8(text):
+    found = re.search(r"(- link_tx_tdata\[7\] .*?\+ LAYER )(M\d)", text, re.S)
+    return text.replace(found[0], found[1] + "M8", 1)
+
+
+def break_chain(text):
+    found = re.search(r" \( (\S+) SI \)", text[text.index("\nNETS"):])
+    return text.replace(found[0], "", 1)
+
+
+def cell_in_keepout(text):
+    macro = first_macro(text, "N")
+    found = re.search(r"^( *- \S+ (?:BUF|INV)\S+ \+ PLACED \( )(-?\d+) (-?\d+)( \) \S+ ;)", text, re.M)
+    return text.replace(found[0], f"{found[1]}{int(macro[3]) - 500} {int(macro[4]) + 5000}{found[4]}", 1)
+
+
+CASES = [
+    (turn_macro, "not R0 (N) or MY (FN)"),
+    (narrow_channel, "narrower than"),
+    (pin_to_north, "adca_data[5] is on the north edge"),
+    (pin_to_m8, "link_tx_tdata[7] is on M8"),
+    (break_chain, "does not end at scan_out"),
+    (cell_in_keepout, "keep-out"),
+]
+
+
+def main():
+    placed = Path(sys.argv[1] if len(sys.argv) > 1 else ROOT / "build" / "flow" / "placed.def")
+    text = placed.read_text()
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        for change, fault in CASES:
+            bad = Path(folder) / f"{change.__name__}.def"
+            bad.write_text(change(text))
+            run = subprocess.run([sys.executable, str(CHECK), str(bad)], capture_output=True, text=True)
+            found = run.returncode == 1 and any(fault in line for line in run.stdout.splitlines() if line.startswith("FAULT"))
+            print(f"{'ok  ' if found else 'MISS'} {change.__name__}: expected a fault with '{fault}'")
+            passed, failed = passed + found, failed + (not found)
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
