@@ -1,5 +1,3 @@
-"""Bit-exact model of fft512: two radix-2^2 SDF lanes of 256 points and the radix-2 cross stage."""
-
 import math
 
 TWIDDLE_ONE = 16384

@@ -1,5 +1,3 @@
-"""Writes the twiddle ROMs of fft512 as rtl/fft_twiddle_*.sv from the values of model/fft.py."""
-
 import math
 import sys
 from pathlib import Path

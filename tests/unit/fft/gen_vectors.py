@@ -1,5 +1,3 @@
-"""Writes the stimulus and expected output of the fft512 unit testbench into tests/cases/fft/."""
-
 import sys
 from pathlib import Path
 
