@@ -70,6 +70,8 @@ module fft_butterfly #(
   end
 
   // OUTPUT AND DELAY INPUT
+  // The -j is applied on the way into the delay, so the first half passes the delay output unchanged. A count
+  // restarted by a cut frame then cannot alter the earlier frame still leaving the delay.
   always_ff @(posedge clk) begin
     if (sum) begin
       out_re <= total_re;
