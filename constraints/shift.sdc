@@ -28,12 +28,13 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# OTHER PORTS
-# The tester drives and strobes every other port on scan_clk
-set tester_inputs [get_ports {adca_data[*] adca_valid adca_rst_n adcb_data[*] adcb_valid adcb_rst_n
-  link_rx_tdata[*] link_rx_tvalid link_rx_tlast link_tx_tready link_rst_n frame_strobe core_rst_n}]
-set tester_outputs [get_ports {link_rx_tready link_tx_tdata[*] link_tx_tvalid link_tx_tlast}]
-set_input_delay {*}$outside -max 3000 $tester_inputs
-set_input_delay {*}$outside -min 0 $tester_inputs
-set_output_delay {*}$outside -max 3000 $tester_outputs
-set_output_delay {*}$outside -min 0 $tester_outputs
+# FUNCTIONAL PORTS
+# The functional ports carry no data while the chains shift, so they are only bounded by the scan period
+set_max_delay 10000 -from [get_ports {adca_data[*] adca_valid adcb_data[*] adcb_valid link_rx_tdata[*]
+  link_rx_tvalid link_rx_tlast link_tx_tready frame_strobe}]
+set_max_delay 10000 -to [get_ports {link_rx_tready link_tx_tdata[*] link_tx_tvalid link_tx_tlast}]
+
+# RESETS
+# Each reset is asserted asynchronously and released through its domain's synchronizer, so the pin is bounded by the scan period and has no hold check
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n adca_rst_n adcb_rst_n link_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n adca_rst_n adcb_rst_n link_rst_n}]
