@@ -24,7 +24,7 @@ gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/placed.def
 
 # SYNTHESIS
-$(NETLIST): $(RTL) $(SDC) tools/synth.tcl $(SETTINGS)
+$(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(LOGS)
 	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL)" $(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
 

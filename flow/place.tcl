@@ -18,6 +18,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # scan_en and scan_mode are held by case analysis, so their trees need -case_ports
 estimate_parasitics -placement
 repair_design -case_ports
+repair_timing -setup
 detailed_placement
 check_placement
 check_macros
