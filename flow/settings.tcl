@@ -27,11 +27,13 @@ set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
 
 # Thin cells crowd the pins, DFFHQx4 has no scan twin, and flops and latches other than LVT would spend the SLVT share
 set dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DHL* DLL* DFFL*
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DHL* DLL* DFFL*
   DFF*_ASAP7_75t_SL DFF*_ASAP7_75t_R
 }
 
 # SYNTHESIS
+# Scan flops come in after the floorplan
+set synth_dont_use [concat $dont_use SDF*]
 set synth_effort medium
 
 # FLOORPLAN
