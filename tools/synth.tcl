@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 read_liberty {*}$slow_libs {*}$macro_libs
-set_dont_use $dont_use
+set_dont_use $synth_dont_use
 
 # DESIGN
 set_register_policy keep
