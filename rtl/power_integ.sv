@@ -1,0 +1,498 @@
+// Integrates the power of both sidebands over frames and reads closed integrations out as spectrum packets.
+module power_integ (
+  input  logic               clk,
+  input  logic               mem_clk,
+  input  logic               rst_n,
+  input  logic               in_valid,
+  input  logic               in_frame_start,
+  input  logic               in_frame_end,
+  input  logic [7:0]         in_frame_info,
+  input  logic [7:0]         in_bin,
+  input  logic signed [15:0] in_usb_re,
+  input  logic signed [15:0] in_usb_im,
+  input  logic signed [15:0] in_lsb_re,
+  input  logic signed [15:0] in_lsb_im,
+  input  logic [23:0]        integ_length,
+  input  logic [4:0]         power_shift,
+  input  logic [15:0]        sample_stamp,
+  input  logic               swap_request,
+  output logic               bank_select,
+  output logic               swap_pending,
+  output logic               integrating,
+  output logic               readout_active,
+  output logic               spectrum_valid,
+  output logic [63:0]        spectrum_data,
+  output logic               spectrum_last,
+  input  logic               spectrum_ready,
+  input  logic               link_reset_seen
+);
+
+  function automatic logic [7:0] bin_at(input logic [7:0] position);
+    logic [7:0] half;
+    half = {1'b0, position[7:1]};
+    if (!position[0])
+      bin_at = half;
+    else if (half == 8'd0)
+      bin_at = 8'd128;
+    else
+      bin_at = 8'd0 - half;
+  endfunction
+
+  // A swap that is pending at a full close must reach the weight banks between the last bin of the closing frame
+  // and the first bin of the next one at the separation input. That is SEPARATION_DELAY cycles ahead of this
+  // input, and the toggle to bank_select takes one cycle more, so the swap starts at SWAP_BIN.
+  localparam int SEPARATION_DELAY = 5;
+  localparam logic [7:0] SWAP_BIN = bin_at(8'(255 - SEPARATION_DELAY - 1));
+
+  // FRAME DECISIONS
+  logic        frame_start;
+  logic        samples;
+  logic        alarm;
+  logic        strobe;
+  logic        slot;
+  logic        armed;            // a strobe came after the reset or the last scan end
+  logic        running;          // an integration is running
+  logic        holds_slot;       // the running integration holds a slot
+  logic        close_at_end;     // this frame takes the last slot
+  logic        frame_add;
+  logic        frame_first;
+  logic [23:0] slots_left;
+  logic [23:0] frames_added;
+  logic        alarm_seen;
+  logic [4:0]  integ_shift;
+  logic [31:0] frame_count;      // index of the next frame
+  logic [31:0] first_stamp;
+  logic [15:0] stamp;
+  logic [23:0] length;
+  logic [31:0] frame_index;
+  logic        scan_end;
+  logic        take_slot;
+  logic        opening;
+  logic        add_frame;
+  logic        first_add;
+  logic        last_slot;
+
+  assign frame_start = in_valid & in_frame_start;
+  assign samples = in_frame_info[0];
+  assign alarm = in_frame_info[1];
+  assign strobe = in_frame_info[2];
+  assign slot = samples | alarm;
+
+  assign length = integ_length < 24'd8 ? 24'd8 : integ_length;
+  assign frame_index = strobe ? 32'd0 : frame_count;
+  assign scan_end = frame_start & running & !strobe & !slot;
+  assign take_slot = frame_start & slot & (strobe | armed);
+  assign opening = take_slot & (strobe | !holds_slot);
+  assign add_frame = take_slot & !alarm;
+  assign first_add = add_frame & (opening | frames_added == 24'd0);
+  assign last_slot = take_slot & !opening & slots_left == 24'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      running <= 1'b0;
+      holds_slot <= 1'b0;
+      close_at_end <= 1'b0;
+      frame_add <= 1'b0;
+      frame_first <= 1'b0;
+    end else if (frame_start) begin
+      close_at_end <= last_slot;
+      frame_add <= add_frame;
+      frame_first <= first_add;
+      if (strobe)
+        armed <= 1'b1;
+      else if (scan_end)
+        armed <= 1'b0;
+      if (strobe | scan_end)
+        running <= take_slot;
+      else if (take_slot)
+        running <= 1'b1;
+      if (strobe | scan_end)
+        holds_slot <= take_slot;
+      else if (take_slot)
+        holds_slot <= 1'b1;
+    end else if (in_valid & in_frame_end & close_at_end) begin
+      holds_slot <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      frame_count <= frame_index + 32'd1;
+      if (strobe)
+        stamp <= sample_stamp;
+      if (opening) begin
+        first_stamp <= frame_index;
+        slots_left <= length - 24'd1;
+        integ_shift <= power_shift;
+        frames_added <= {23'd0, add_frame};
+        alarm_seen <= alarm;
+      end else if (take_slot) begin
+        slots_left <= slots_left - 24'd1;
+        frames_added <= frames_added + {23'd0, add_frame};
+        alarm_seen <= alarm_seen | alarm;
+      end
+    end
+  end
+
+  assign integrating = running;
+
+  // CLOSES
+  // A short close comes with the first bin of the frame that ends the integration, a full close with the last bin
+  // of its last frame. A close is sent when no readout runs and dropped otherwise.
+  logic        short_close;
+  logic        full_close;
+  logic        close;
+  logic        busy;
+  logic        send;
+  logic        send_pending;     // sent, readout not yet started
+  logic        integ_bank;       // bank that new bins go to
+  logic [15:0] drop_count;
+  logic [4:0]  marker_delay;
+  logic        marker;
+  logic        readout_toggle;
+  logic        readout_seen;
+  logic        clip_event;
+  logic        clip_running;
+
+  assign short_close = frame_start & holds_slot & (strobe | !slot);
+  assign full_close = in_valid & in_frame_end & close_at_end;
+  assign close = short_close | full_close;
+  assign busy = readout_active | send_pending | (readout_toggle ^ readout_seen);
+  assign send = close & !busy;
+
+  // The marker reaches the add stage with the first bin after the close, so that the clipped flag of the closed
+  // integration is complete.
+  assign marker = marker_delay[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      integ_bank <= 1'b0;
+      drop_count <= 16'd0;
+      send_pending <= 1'b0;
+      marker_delay <= 5'd0;
+      readout_toggle <= 1'b0;
+      clip_running <= 1'b0;
+    end else begin
+      if (send) begin
+        integ_bank <= !integ_bank;
+        drop_count <= 16'd0;
+      end else if (close && drop_count != 16'hffff) begin
+        drop_count <= drop_count + 16'd1;
+      end
+
+      marker_delay <= {marker_delay[3:1], marker_delay[0] | short_close, full_close};
+
+      if (send)
+        send_pending <= 1'b1;
+      else if (marker)
+        send_pending <= 1'b0;
+      if (marker & send_pending)
+        readout_toggle <= !readout_toggle;
+
+      if (marker)
+        clip_running <= clip_event;
+      else
+        clip_running <= clip_running | clip_event;
+    end
+  end
+
+  // HEADER
+  logic        header_alarm;
+  logic        header_short;
+  logic        header_clipped;
+  logic [4:0]  header_shift;
+  logic [23:0] header_added;
+  logic [31:0] header_frame_stamp;
+  logic [15:0] header_sample_stamp;
+  logic [15:0] header_dropped;
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      header_alarm <= alarm_seen;
+      header_short <= short_close;
+      header_shift <= integ_shift;
+      header_added <= frames_added;
+      header_frame_stamp <= first_stamp;
+      header_sample_stamp <= stamp;
+      header_dropped <= drop_count;
+    end
+    if (marker & send_pending)
+      header_clipped <= clip_running;
+  end
+
+  // WEIGHT BANK SWAP
+  // Boundaries are strobe frames, scan ends and full closes. They reach the mem_clk side as a toggle, which
+  // stays valid while clk is stopped.
+  logic boundary;
+  logic boundary_toggle;
+  logic boundary_seen;
+
+  assign boundary = (frame_start & (strobe | scan_end)) | (in_valid & close_at_end & in_bin == SWAP_BIN);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      boundary_toggle <= 1'b0;
+    else if (boundary)
+      boundary_toggle <= !boundary_toggle;
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (!rst_n) begin
+      boundary_seen <= 1'b0;
+      bank_select <= 1'b0;
+      swap_pending <= 1'b0;
+    end else begin
+      boundary_seen <= boundary_toggle;
+      if (swap_pending) begin
+        if (boundary_toggle ^ boundary_seen) begin
+          bank_select <= !bank_select;
+          swap_pending <= 1'b0;
+        end
+      end else if (swap_request) begin
+        if (running)
+          swap_pending <= 1'b1;
+        else
+          bank_select <= !bank_select;
+      end
+    end
+  end
+
+  // PIPELINE CONTROL
+  // Stage 0 issues the read of the accumulators, stages 1 and 2 form the power, stage 3 the shifted term, and the
+  // add writes back from stage 3.
+  logic        bin_write;
+  logic        bin_first;
+  logic        bin_bank;
+  logic [4:0]  bin_shift;
+  logic [3:0]  write_delay;
+  logic [3:0]  first_delay;
+  logic [3:0]  bank_delay;
+  logic [7:0]  bin_delay [4];
+  logic [4:0]  shift_delay [3];
+
+  assign bin_write = frame_start ? add_frame : in_valid & frame_add;
+  assign bin_first = frame_start ? first_add : frame_first;
+  assign bin_bank = integ_bank ^ (send & frame_start);
+  assign bin_shift = opening ? power_shift : integ_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_delay <= 4'd0;
+    else
+      write_delay <= {write_delay[2:0], bin_write};
+  end
+
+  always_ff @(posedge clk) begin
+    first_delay <= {first_delay[2:0], bin_first};
+    bank_delay <= {bank_delay[2:0], bin_bank};
+    bin_delay[0] <= in_bin;
+    for (int i = 1; i < 4; i++)
+      bin_delay[i] <= bin_delay[i-1];
+    shift_delay[0] <= bin_shift;
+    for (int i = 1; i < 3; i++)
+      shift_delay[i] <= shift_delay[i-1];
+  end
+
+  // POWER
+  logic signed [15:0] usb_re_q;
+  logic signed [15:0] usb_im_q;
+  logic signed [15:0] lsb_re_q;
+  logic signed [15:0] lsb_im_q;
+  logic [31:0]        usb_power;
+  logic [31:0]        lsb_power;
+
+  always_ff @(posedge clk) begin
+    usb_re_q <= in_usb_re;
+    usb_im_q <= in_usb_im;
+    lsb_re_q <= in_lsb_re;
+    lsb_im_q <= in_lsb_im;
+  end
+
+  bin_power u_usb_power (
+    .clk      (clk),
+    .value_re (usb_re_q),
+    .value_im (usb_im_q),
+    .power    (usb_power)
+  );
+
+  bin_power u_lsb_power (
+    .clk      (clk),
+    .value_re (lsb_re_q),
+    .value_im (lsb_im_q),
+    .power    (lsb_power)
+  );
+
+  // SHIFTED TERMS
+  // rnd(P, s) = ((P >> (s - 1)) + 1) >> 1 for s > 0
+  function automatic logic [31:0] shifted_term(input logic [31:0] power, input logic [4:0] shift);
+    logic [31:0] partial;
+    partial = power >> (shift - 5'd1);
+    if (shift == 5'd0)
+      shifted_term = power;
+    else
+      shifted_term = (partial + 32'd1) >> 1;
+  endfunction
+
+  logic [31:0] usb_term;
+  logic [31:0] lsb_term;
+
+  always_ff @(posedge clk) begin
+    usb_term <= shifted_term(usb_power, shift_delay[2]);
+    lsb_term <= shifted_term(lsb_power, shift_delay[2]);
+  end
+
+  // INTEGRATION BANKS
+  // Per sideband one register file per bank, bins 2w and 2w + 1 in the lower and upper half of word w. The bank
+  // that integrates uses its read port for the accumulators, the closed one gives its read port to the readout.
+  logic        readout_read;
+  logic [6:0]  readout_address;
+  logic        accumulator_read;
+  logic [63:0] usb_data [2];
+  logic [63:0] lsb_data [2];
+  logic [63:0] write_mask;
+  logic [31:0] usb_sum;
+  logic [31:0] lsb_sum;
+
+  assign accumulator_read = write_delay[0] & !first_delay[0];
+  assign write_mask = bin_delay[3][0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
+
+  for (genvar i = 0; i < 2; i++) begin : g_bank
+    logic accumulate_here;
+    logic readout_here;
+    logic [6:0] read_address;
+    logic write_here;
+
+    assign accumulate_here = accumulator_read && bank_delay[0] == 1'(i);
+    assign readout_here = readout_read && integ_bank != 1'(i);
+    assign read_address = accumulate_here ? bin_delay[0][7:1] : readout_address;
+    assign write_here = write_delay[3] && bank_delay[3] == 1'(i);
+
+    sram_rf_128x64 u_usb (
+      .clk           (mem_clk),
+      .read_enable   (accumulate_here | readout_here),
+      .read_address  (read_address),
+      .read_data     (usb_data[i]),
+      .write_enable  (write_here),
+      .write_address (bin_delay[3][7:1]),
+      .write_data    ({usb_sum, usb_sum}),
+      .write_mask    (write_mask)
+    );
+
+    sram_rf_128x64 u_lsb (
+      .clk           (mem_clk),
+      .read_enable   (accumulate_here | readout_here),
+      .read_address  (read_address),
+      .read_data     (lsb_data[i]),
+      .write_enable  (write_here),
+      .write_address (bin_delay[3][7:1]),
+      .write_data    ({lsb_sum, lsb_sum}),
+      .write_mask    (write_mask)
+    );
+  end
+
+  // ADD
+  // The first frame of an integration writes its term, so the banks need no clearing and an accumulator never
+  // depends on what a bank held before.
+  logic [63:0] usb_word;
+  logic [63:0] lsb_word;
+  logic [31:0] usb_old;
+  logic [31:0] lsb_old;
+  logic [32:0] usb_total;
+  logic [32:0] lsb_total;
+
+  assign usb_word = bank_delay[3] ? usb_data[1] : usb_data[0];
+  assign lsb_word = bank_delay[3] ? lsb_data[1] : lsb_data[0];
+  assign usb_old = bin_delay[3][0] ? usb_word[63:32] : usb_word[31:0];
+  assign lsb_old = bin_delay[3][0] ? lsb_word[63:32] : lsb_word[31:0];
+  assign usb_total = {1'b0, usb_old} + {1'b0, usb_term};
+  assign lsb_total = {1'b0, lsb_old} + {1'b0, lsb_term};
+
+  always_comb begin
+    if (first_delay[3])
+      usb_sum = usb_term;
+    else if (usb_total[32])
+      usb_sum = 32'hffffffff;
+    else
+      usb_sum = usb_total[31:0];
+    if (first_delay[3])
+      lsb_sum = lsb_term;
+    else if (lsb_total[32])
+      lsb_sum = 32'hffffffff;
+    else
+      lsb_sum = lsb_total[31:0];
+  end
+
+  assign clip_event = write_delay[3] & !first_delay[3] & (usb_total[32] | lsb_total[32]);
+
+  // READOUT
+  // Two header words, then word 2 + k with bin k. Each register file word holds two bins, so a read serves two
+  // spectrum words and the next read goes out when the odd one is taken.
+  logic       readout_start;
+  logic       accept;
+  logic [8:0] word_count;
+  logic [1:0] wait_count;
+  logic [6:0] next_address;
+
+  assign readout_start = readout_toggle ^ readout_seen;
+  assign accept = spectrum_valid & spectrum_ready;
+  assign readout_read = readout_start | (accept && word_count[0] && word_count >= 9'd3 && word_count <= 9'd255);
+  assign readout_address = readout_start ? 7'd0 : next_address;
+
+  always_ff @(posedge mem_clk) begin
+    if (!rst_n) begin
+      readout_seen <= 1'b0;
+      readout_active <= 1'b0;
+      word_count <= 9'd0;
+      wait_count <= 2'd0;
+      next_address <= 7'd0;
+    end else begin
+      readout_seen <= readout_toggle;
+      if (link_reset_seen)
+        readout_active <= 1'b0;
+      else if (readout_start)
+        readout_active <= 1'b1;
+      else if (accept & spectrum_last)
+        readout_active <= 1'b0;
+      if (readout_start)
+        word_count <= 9'd0;
+      else if (accept)
+        word_count <= word_count + 9'd1;
+      if (readout_read) begin
+        wait_count <= 2'd2;
+        next_address <= readout_address + 7'd1;
+      end else if (wait_count != 2'd0) begin
+        wait_count <= wait_count - 2'd1;
+      end
+    end
+  end
+
+  assign spectrum_valid = readout_active && (word_count < 9'd2 || wait_count == 2'd0);
+  assign spectrum_last = word_count == 9'd257;
+
+  // SPECTRUM WORDS
+  logic [63:0] header0;
+  logic [63:0] header1;
+  logic [63:0] usb_readout;
+  logic [63:0] lsb_readout;
+
+  assign header0 = {8'h90, 5'd0, header_clipped, header_short, header_alarm, 3'd0, header_shift, 8'd0,
+                    8'd0, header_added};
+  assign header1 = {header_frame_stamp, header_sample_stamp, header_dropped};
+  assign usb_readout = integ_bank ? usb_data[0] : usb_data[1];
+  assign lsb_readout = integ_bank ? lsb_data[0] : lsb_data[1];
+
+  always_comb begin
+    if (word_count == 9'd0)
+      spectrum_data = header0;
+    else if (word_count == 9'd1)
+      spectrum_data = header1;
+    else if (header_added == 24'd0)
+      spectrum_data = 64'd0;
+    else if (word_count[0])
+      spectrum_data = {lsb_readout[63:32], usb_readout[63:32]};
+    else
+      spectrum_data = {lsb_readout[31:0], usb_readout[31:0]};
+  end
+
+endmodule
