@@ -1,0 +1,229 @@
+// Short run of the whole slice: outputs known from reset on, one scan through to its spectra, then idle.
+module slice_reset_tb;
+
+  // CLOCKS
+  logic core_clk = 1'b0;
+  logic adca_clk = 1'b0;
+  logic adcb_clk = 1'b0;
+  logic link_clk = 1'b0;
+
+  always #500 core_clk = ~core_clk;
+  always #3200 link_clk = ~link_clk;
+
+  initial begin
+    #130;
+    forever #1000 adca_clk = ~adca_clk;
+  end
+
+  initial begin
+    #770;
+    forever #1000 adcb_clk = ~adcb_clk;
+  end
+
+  // PORTS
+  logic        core_rst_n = 1'b0;
+  logic        adca_rst_n = 1'b0;
+  logic        adcb_rst_n = 1'b0;
+  logic        link_rst_n = 1'b0;
+  logic        frame_strobe = 1'b0;
+  logic        adca_valid = 1'b0;
+  logic        adcb_valid = 1'b0;
+  logic [31:0] adca_data = '0;
+  logic [31:0] adcb_data = '0;
+  logic [63:0] rx_tdata = '0;
+  logic        rx_tvalid = 1'b0;
+  logic        rx_tlast = 1'b0;
+  logic        rx_tready;
+  logic [63:0] tx_tdata;
+  logic        tx_tvalid;
+  logic        tx_tlast;
+  logic        tx_tready = 1'b1;
+  logic [15:0] scan_out;
+
+  dbe_slice u_slice (
+    .adca_clk       (adca_clk),
+    .adca_rst_n     (adca_rst_n),
+    .adca_valid     (adca_valid),
+    .adca_data      (adca_data),
+    .adcb_clk       (adcb_clk),
+    .adcb_rst_n     (adcb_rst_n),
+    .adcb_valid     (adcb_valid),
+    .adcb_data      (adcb_data),
+    .link_clk       (link_clk),
+    .link_rst_n     (link_rst_n),
+    .link_rx_tdata  (rx_tdata),
+    .link_rx_tvalid (rx_tvalid),
+    .link_rx_tlast  (rx_tlast),
+    .link_rx_tready (rx_tready),
+    .link_tx_tdata  (tx_tdata),
+    .link_tx_tvalid (tx_tvalid),
+    .link_tx_tlast  (tx_tlast),
+    .link_tx_tready (tx_tready),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .frame_strobe   (frame_strobe),
+    .scan_clk       (1'b0),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0t ps", what, $time);
+    end
+  endtask
+
+  // ADC SOURCES
+  logic streams_on = 1'b0;
+
+  always @(posedge adca_clk) begin
+    #500;
+    adca_valid <= streams_on;
+    adca_data <= $urandom;
+  end
+
+  always @(posedge adcb_clk) begin
+    #400;
+    adcb_valid <= streams_on;
+    adcb_data <= $urandom;
+  end
+
+  // UNKNOWN VALUES
+  bit watching = 1'b0;
+  int unknown_outputs = 0;
+  int unknown_enables = 0;
+
+  always @(posedge core_clk) begin
+    if (watching) begin
+      if ($isunknown({rx_tready, tx_tvalid, tx_tlast, scan_out}) || tx_tvalid && $isunknown(tx_tdata)) begin
+        unknown_outputs++;
+      end
+      if ($isunknown({u_slice.dp_enable, u_slice.mem_enable, u_slice.link_wake, u_slice.u_adca_rx.gate_enable,
+                      u_slice.u_adcb_rx.gate_enable})) begin
+        unknown_enables++;
+      end
+    end
+  end
+
+  // PACKETS OUT
+  int          words = 0;
+  int          packet_words = 0;
+  int          responses = 0;
+  int          bad_responses = 0;
+  int          spectra = 0;
+  int          bad_lengths = 0;
+  logic [63:0] spectrum_headers [$];
+  logic        in_spectrum = 1'b0;
+
+  always @(posedge link_clk) begin
+    if (watching && tx_tvalid && tx_tready) begin
+      if (packet_words == 0) begin
+        in_spectrum = tx_tdata[63:56] == 8'h90;
+        if (in_spectrum) begin
+          spectrum_headers.push_back(tx_tdata);
+          spectra++;
+        end else begin
+          responses++;
+          if (tx_tdata[63:56] != 8'h81 || tx_tdata[47:40] != 8'h00) begin
+            bad_responses++;
+          end
+        end
+      end
+      packet_words++;
+      if (tx_tlast) begin
+        if (in_spectrum && packet_words != 258) begin
+          bad_lengths++;
+        end
+        packet_words = 0;
+      end
+    end
+  end
+
+  // PACKETS IN
+  task automatic send(input logic [63:0] word, input logic last);
+    @(posedge link_clk);
+    #100;
+    rx_tdata = word;
+    rx_tvalid = 1'b1;
+    rx_tlast = last;
+    do begin
+      @(posedge link_clk);
+    end while (!rx_tready);
+    #100;
+    rx_tvalid = 1'b0;
+    rx_tlast = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [7:0] tag, input logic [31:0] address, input logic [63:0] value);
+    send({8'h01, tag, 7'd0, 9'd1, address}, 1'b0);
+    send(value, 1'b1);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    #20000;
+    adca_rst_n = 1'b1;
+    adcb_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    #13000;
+    watching = 1'b1;
+
+    // Eight frames an integration, unit weights on IF-A and IF-B, then a swap
+    write_register(8'h11, 32'h3, 64'd8);
+    send({8'h01, 8'h12, 7'd0, 9'd256, 32'h1000}, 1'b0);
+    for (int k = 0; k < 256; k++) begin
+      send({16'd0, 16'd16384, 16'd0, 16'd16384}, k == 255);
+    end
+    write_register(8'h13, 32'h2, 64'd1);
+    #2000000;
+    check(!u_slice.dp_enable && !u_slice.mem_enable && !u_slice.link_wake, "idle after the configuration");
+
+    // One scan with a strobe, ended in mid-frame
+    streams_on = 1'b1;
+    #100000;
+    @(posedge core_clk);
+    #300;
+    frame_strobe = 1'b1;
+    repeat (2) @(posedge core_clk);
+    #300;
+    frame_strobe = 1'b0;
+    #5900000;
+    streams_on = 1'b0;
+    #6000000;
+
+    check(unknown_outputs == 0, "no unknown output after reset");
+    check(unknown_enables == 0, "no unknown clock gate enable after reset");
+    check(responses == 3 && bad_responses == 0, $sformatf("three write responses with status ok (%0d, %0d bad)",
+          responses, bad_responses));
+    check(spectra == 3 && bad_lengths == 0, "three spectra of 258 words");
+    if (spectra == 3) begin
+      check(spectrum_headers[0][55:48] == 8'h00 && spectrum_headers[0][31:0] == 32'd8, "first spectrum holds eight frames");
+      check(spectrum_headers[1][55:48] == 8'h00 && spectrum_headers[1][31:0] == 32'd8, "second spectrum holds eight frames");
+      check(spectrum_headers[2][49] && spectrum_headers[2][31:0] < 32'd8, "the scan end closes a short spectrum");
+    end
+    check(!u_slice.dp_enable && !u_slice.mem_enable && !u_slice.link_wake, "idle after the scan");
+    check(!u_slice.u_adca_rx.gate_enable && !u_slice.u_adcb_rx.gate_enable, "write branches stopped after the scan");
+
+    $display("slice reset: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "slice reset run failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #40ms;
+    $fatal(1, "slice reset run timed out");
+  end
+
+endmodule
