@@ -41,7 +41,7 @@ module power_integ (
   // A swap that is pending at a full close must reach the weight banks between the last bin of the closing frame
   // and the first bin of the next one at the separation input. That is SEPARATION_DELAY cycles ahead of this
   // input, and the toggle to bank_select takes one cycle more, so the swap starts at SWAP_BIN.
-  localparam int SEPARATION_DELAY = 5;
+  localparam int SEPARATION_DELAY = 6;
   localparam logic [7:0] SWAP_BIN = bin_at(8'(255 - SEPARATION_DELAY - 1));
 
   // FRAME DECISIONS
@@ -56,7 +56,7 @@ module power_integ (
   logic        close_at_end;     // this frame takes the last slot
   logic        frame_add;
   logic        frame_first;
-  logic [23:0] slots_left;
+  logic [23:0] slots_left;       // one more than the slots still to take
   logic [23:0] frames_added;
   logic        alarm_seen;
   logic [4:0]  integ_shift;
@@ -85,7 +85,7 @@ module power_integ (
   assign opening = take_slot & (strobe | !holds_slot);
   assign add_frame = take_slot & !alarm;
   assign first_add = add_frame & (opening | frames_added == 24'd0);
-  assign last_slot = take_slot & !opening & slots_left == 24'd1;
+  assign last_slot = take_slot & !opening & slots_left == 24'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,7 +123,7 @@ module power_integ (
         stamp <= sample_stamp;
       if (opening) begin
         first_stamp <= frame_index;
-        slots_left <= length - 24'd1;
+        slots_left <= length;
         integ_shift <= power_shift;
         frames_added <= {23'd0, add_frame};
         alarm_seen <= alarm;
@@ -259,8 +259,8 @@ module power_integ (
   end
 
   // PIPELINE CONTROL
-  // Stage 0 issues the read of the accumulators, stages 1 and 2 form the power, stage 3 the shifted term, and the
-  // add writes back from stage 3.
+  // The accumulators are read as the bin arrives. Stage 0 holds the bin, stages 1 and 2 form the power, stage 3
+  // the shifted term and the accumulator half, and the add writes back from stage 3.
   logic        bin_write;
   logic        bin_first;
   logic        bin_bank;
@@ -277,15 +277,18 @@ module power_integ (
   assign bin_shift = opening ? power_shift : integ_shift;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       write_delay <= 4'd0;
-    else
+      first_delay <= 4'd0;
+      bank_delay <= 4'd0;
+    end else begin
       write_delay <= {write_delay[2:0], bin_write};
+      first_delay <= {first_delay[2:0], bin_first};
+      bank_delay <= {bank_delay[2:0], bin_bank};
+    end
   end
 
   always_ff @(posedge clk) begin
-    first_delay <= {first_delay[2:0], bin_first};
-    bank_delay <= {bank_delay[2:0], bin_bank};
     bin_delay[0] <= in_bin;
     for (int i = 1; i < 4; i++)
       bin_delay[i] <= bin_delay[i-1];
@@ -354,7 +357,7 @@ module power_integ (
   logic [31:0] usb_sum;
   logic [31:0] lsb_sum;
 
-  assign accumulator_read = write_delay[0] & !first_delay[0];
+  assign accumulator_read = bin_write & !bin_first;
   assign write_mask = bin_delay[3][0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
 
   for (genvar i = 0; i < 2; i++) begin : g_bank
@@ -363,9 +366,9 @@ module power_integ (
     logic [6:0] read_address;
     logic write_here;
 
-    assign accumulate_here = accumulator_read && bank_delay[0] == 1'(i);
+    assign accumulate_here = accumulator_read && bin_bank == 1'(i);
     assign readout_here = readout_read && integ_bank != 1'(i);
-    assign read_address = accumulate_here ? bin_delay[0][7:1] : readout_address;
+    assign read_address = accumulate_here ? in_bin[7:1] : readout_address;
     assign write_here = write_delay[3] && bank_delay[3] == 1'(i);
 
     sram_rf_128x64 u_usb (
@@ -401,10 +404,14 @@ module power_integ (
   logic [32:0] usb_total;
   logic [32:0] lsb_total;
 
-  assign usb_word = bank_delay[3] ? usb_data[1] : usb_data[0];
-  assign lsb_word = bank_delay[3] ? lsb_data[1] : lsb_data[0];
-  assign usb_old = bin_delay[3][0] ? usb_word[63:32] : usb_word[31:0];
-  assign lsb_old = bin_delay[3][0] ? lsb_word[63:32] : lsb_word[31:0];
+  assign usb_word = bank_delay[2] ? usb_data[1] : usb_data[0];
+  assign lsb_word = bank_delay[2] ? lsb_data[1] : lsb_data[0];
+
+  always_ff @(posedge clk) begin
+    usb_old <= bin_delay[2][0] ? usb_word[63:32] : usb_word[31:0];
+    lsb_old <= bin_delay[2][0] ? lsb_word[63:32] : lsb_word[31:0];
+  end
+
   assign usb_total = {1'b0, usb_old} + {1'b0, usb_term};
   assign lsb_total = {1'b0, lsb_old} + {1'b0, lsb_term};
 

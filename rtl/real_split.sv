@@ -128,8 +128,8 @@ module real_split (
   end
 
   // READ DATA
-  // Words arrive three cycles after their read. word_q holds word n and word_qq the upper half of word n - 1 when
-  // word_now is word n + 1.
+  // Words arrive three cycles after their read. When word_now is word n + 1, word_q holds word n and word_qq the
+  // upper half of word n - 1.
   logic [2:0]  bank_delay;
   logic [63:0] word_now;
   logic [63:0] word_q;
@@ -150,32 +150,48 @@ module real_split (
   end
 
   // OUTPUT SEQUENCE
-  // Output n is formed when word n + 1 arrives, five cycles after the commit for n = 0.
+  // Output n is formed when word n + 1 arrives, five cycles after the commit for n = 0. The partner of output n is
+  // decoded a cycle ahead: X itself for bin 0, the upper half of the same word for bin 128, and otherwise the upper
+  // half of the next word for k < 128 and of the previous word for k > 128.
   logic [3:0] commit_delay;
   logic       split_active;
   logic [7:0] split_index;
+  logic       partner_self;
+  logic       partner_upper;
+  logic       partner_next;
+  logic       partner_previous;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_delay <= 4'd0;
       split_active <= 1'b0;
       split_index <= 8'd0;
+      partner_self <= 1'b0;
+      partner_upper <= 1'b0;
+      partner_next <= 1'b0;
+      partner_previous <= 1'b0;
     end else begin
       commit_delay <= {commit_delay[2:0], commit};
       if (commit_delay[3]) begin
         split_active <= 1'b1;
         split_index <= 8'd0;
+        partner_self <= 1'b1;
+        partner_upper <= 1'b0;
+        partner_next <= 1'b0;
+        partner_previous <= 1'b0;
       end else if (split_active) begin
         split_index <= split_index + 8'd1;
         if (split_index == 8'd255)
           split_active <= 1'b0;
+        partner_self <= 1'b0;
+        partner_upper <= partner_self;
+        partner_next <= partner_upper | partner_previous;
+        partner_previous <= partner_next;
       end
     end
   end
 
   // PAIRING
-  // X is word n's lower half. Y is X itself for bin 0, the upper half of word 128 for bin 128, and otherwise the
-  // upper half of the partner word, which is the next word for k < 128 and the previous one for k > 128.
   logic signed [15:0] x_re;
   logic signed [15:0] x_im;
   logic signed [15:0] y_re;
@@ -184,18 +200,8 @@ module real_split (
 
   assign x_re = word_q[15:0];
   assign x_im = word_q[31:16];
-
-  always_comb begin
-    if (split_index == 8'd0)
-      y_word = word_q[31:0];
-    else if (split_index == 8'd1)
-      y_word = word_q[63:32];
-    else if (!split_index[0])
-      y_word = word_now[63:32];
-    else
-      y_word = word_qq;
-  end
-
+  assign y_word = ({32{partner_self}} & word_q[31:0]) | ({32{partner_upper}} & word_q[63:32])
+                | ({32{partner_next}} & word_now[63:32]) | ({32{partner_previous}} & word_qq);
   assign y_re = y_word[15:0];
   assign y_im = y_word[31:16];
 

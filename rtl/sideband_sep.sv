@@ -33,7 +33,7 @@ module sideband_sep (
 
   // BANK ROLES
   // A swap that is pending when a strobe frame arrives here belongs to that frame, but the integrator sees the
-  // frame only five cycles later and then flips bank_select. Until then this frame reads the other bank.
+  // frame only six cycles later and then flips bank_select. Until then this frame reads the other bank.
   logic strobe_frame;
   logic strobe_now;
   logic path_bank;
@@ -87,8 +87,9 @@ module sideband_sep (
   assign table_read_data = table_bank_delay[2] ? bank_data[1] : bank_data[0];
 
   // ALIGNMENT WITH THE WEIGHTS
-  // The bin waits three cycles for its weights, and its marks follow it through the two product stages.
-  localparam int DELAY = 5;
+  // The weights are registered as they leave the bank, so the bin waits four cycles for them. Its marks follow it
+  // through the two product stages as well.
+  localparam int DELAY = 6;
 
   logic [DELAY-1:0]   valid_delay;
   logic [DELAY-1:0]   start_delay;
@@ -96,10 +97,11 @@ module sideband_sep (
   logic [7:0]         info_delay [DELAY];
   logic [7:0]         bin_delay [DELAY];
   logic [2:0]         path_bank_delay;
-  logic signed [15:0] a_re_delay [3];
-  logic signed [15:0] a_im_delay [3];
-  logic signed [15:0] b_re_delay [3];
-  logic signed [15:0] b_im_delay [3];
+  logic signed [15:0] a_re_delay [4];
+  logic signed [15:0] a_im_delay [4];
+  logic signed [15:0] b_re_delay [4];
+  logic signed [15:0] b_im_delay [4];
+  logic [63:0]        weights;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,28 +128,25 @@ module sideband_sep (
     a_im_delay[0] <= in_a_im;
     b_re_delay[0] <= in_b_re;
     b_im_delay[0] <= in_b_im;
-    for (int i = 1; i < 3; i++) begin
+    for (int i = 1; i < 4; i++) begin
       a_re_delay[i] <= a_re_delay[i-1];
       a_im_delay[i] <= a_im_delay[i-1];
       b_re_delay[i] <= b_re_delay[i-1];
       b_im_delay[i] <= b_im_delay[i-1];
     end
+    weights <= path_bank_delay[2] ? bank_data[1] : bank_data[0];
   end
 
   // PRODUCTS
-  logic [63:0] weights;
-
-  assign weights = path_bank_delay[2] ? bank_data[1] : bank_data[0];
-
   // USB = A + Wu B
   weighted_sum u_usb (
     .clk       (clk),
     .weight_re (weights[15:0]),
     .weight_im (weights[31:16]),
-    .z_re      (b_re_delay[2]),
-    .z_im      (b_im_delay[2]),
-    .x_re      (a_re_delay[2]),
-    .x_im      (a_im_delay[2]),
+    .z_re      (b_re_delay[3]),
+    .z_im      (b_im_delay[3]),
+    .x_re      (a_re_delay[3]),
+    .x_im      (a_im_delay[3]),
     .sum_re    (out_usb_re),
     .sum_im    (out_usb_im)
   );
@@ -157,10 +156,10 @@ module sideband_sep (
     .clk       (clk),
     .weight_re (weights[47:32]),
     .weight_im (weights[63:48]),
-    .z_re      (a_re_delay[2]),
-    .z_im      (a_im_delay[2]),
-    .x_re      (b_re_delay[2]),
-    .x_im      (b_im_delay[2]),
+    .z_re      (a_re_delay[3]),
+    .z_im      (a_im_delay[3]),
+    .x_re      (b_re_delay[3]),
+    .x_im      (b_im_delay[3]),
     .sum_re    (out_lsb_re),
     .sum_im    (out_lsb_im)
   );
