@@ -304,10 +304,35 @@ def main():
     v.read_weight(3)
     v.clock(True)
 
-    # the new weights from the next strobe on
+    # the new weights from the next strobe on, read out at the full rate
+    v.ready(READY_ALWAYS)
     v.frame(SAMPLES | STROBE, stamp=0x7777)
     for _ in range(7):
         v.frame(SAMPLES)
+    v.idle(DRAIN)
+    v.check()
+
+    # a strobe right after a full close sends nothing for the empty integration
+    v.config(8, 16)
+    v.frame(SAMPLES | STROBE, stamp=0x8888)
+    for _ in range(7):
+        v.frame(SAMPLES)
+    v.frame(SAMPLES | STROBE, stamp=0x9999)
+    for _ in range(7):
+        v.frame(SAMPLES)
+
+    # a scan end right after a full close sends nothing either, and a pending swap acts at a scan end
+    v.frame(0)
+    v.idle(DRAIN)
+    v.check()
+    v.config(8, 31)
+    v.frame(SAMPLES | STROBE, stamp=0xaaaa)
+    for _ in range(4):
+        v.frame(SAMPLES)
+    v.idle(DRAIN)
+    v.swap()
+    v.check()
+    v.frame(0)
     v.idle(DRAIN)
     v.check()
 
