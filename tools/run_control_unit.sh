@@ -29,3 +29,18 @@ for index in "${!settings[@]}"; do
   poppy sim --timescale 1ps/1ps -f tests/unit/control/files.f --top control_tb \
     -G ADCB_PHASE=$phase -G A_DELAY=$delay_a -G B_DELAY=$delay_b --seed $((index + 1)) --threads "$threads"
 done
+
+# WHOLE SLICE FROM RESET
+rtl_files=(tb/cells/*.v rtl/macros/*.v rtl/*.sv)
+mkdir -p "$build/verilator/slice"
+if ! verilator --binary --timing -j "$threads" --timescale 1ps/1ps -Wno-ZERODLY \
+    --x-initial unique --x-assign unique --top-module slice_reset_tb tests/lint/dbe_slice.vlt \
+    "${rtl_files[@]}" tests/unit/control/slice_reset_tb.sv --Mdir "$build/verilator/slice" -o sim \
+    > "$build/verilator_slice.log" 2>&1; then
+  cat "$build/verilator_slice.log"
+  exit 1
+fi
+"$build/verilator/slice/sim" +verilator+rand+reset+2 +verilator+seed+7
+
+poppy sim --timescale 1ps/1ps --top slice_reset_tb "${rtl_files[@]}" tests/unit/control/slice_reset_tb.sv \
+  --seed 7 --threads "$threads"
