@@ -203,6 +203,20 @@ module backend_tb;
       $display("ERROR at %0t: %s", $time, text);
   endtask
 
+  // KNOWN CONTROL
+  // From the cycle after reset on, no control output may be unknown in a four-state run.
+  logic reset_seen = 1'b0;
+
+  always @(posedge mem_clk) begin
+    reset_seen <= rst_n;
+    if (reset_seen && $isunknown({split_valid, split_frame_start, split_frame_end, sep_valid, sep_frame_start,
+                                  sep_frame_end, bank_select, swap_pending, integrating, readout_active,
+                                  spectrum_valid, table_read_valid}))
+      report("a control output is unknown");
+    if (reset_seen && spectrum_valid && $isunknown({spectrum_last, spectrum_data}))
+      report("spectrum word or last unknown while valid");
+  end
+
   // SPECTRUM CHECK
   // A link reset arms after the given number of words of the next packet, drops ready and shows the reset.
   int  received = 0;
