@@ -160,7 +160,8 @@ module stream_align (
   logic [31:0] check_data_b;
   logic        emit;
   logic        mismatch;
-  logic        room;
+  logic        realign;
+  logic [1:0]  room;
   logic        skip;
   logic        abort;
 
@@ -168,15 +169,19 @@ module stream_align (
   assign starve = slot & |empty;
   assign start = ~running & &ready & &valid_seen & &filled & ~|issued & ~check_valid;
 
-  // A mismatch skips the older stream forward by the count difference when that many words are there, and
-  // otherwise empties it and waits for 16 words again
   assign emit = check_valid & check_match;
   assign mismatch = check_valid & ~check_match & running;
-  assign room = ~|check_distance[13:5] & ({1'b0, check_distance[4:0]} < fill[check_lag]);
-  assign skip = mismatch & room;
-  assign abort = mismatch & ~room;
 
-  assign issue = slot & ~starve & &ready & ~abort;
+  // A mismatch skips the older stream forward by the count difference in the next cycle, which has no read, when
+  // that many words are there. Otherwise the older stream is emptied and both wait for 16 words again.
+  for (genvar p = 0; p < 2; p++) begin : g_room
+    assign room[p] = ~|check_distance[13:5] & ({1'b0, check_distance[4:0]} < fill[p]);
+  end
+
+  assign skip = realign & running & room[check_lag];
+  assign abort = realign & running & ~room[check_lag];
+
+  assign issue = slot & ~starve & &ready;
   assign halt = running & (starve | ~&ready | abort);
 
   // Reads in flight when the pointers move carry the old epoch and are dropped on arrival
@@ -187,12 +192,14 @@ module stream_align (
       running <= 1'b0;
       phase <= 1'b0;
       epoch <= 1'b0;
+      realign <= 1'b0;
       aligned <= 1'b0;
       issued <= '0;
       issued_epoch <= '0;
     end else begin
       running <= start | (running & ~halt);
       phase <= running & ~phase;
+      realign <= mismatch;
       if (flip) begin
         epoch <= ~epoch;
       end
@@ -217,7 +224,7 @@ module stream_align (
         if (abort && check_lag == p[0]) begin
           read_pointer[p] <= write_binary[p];
         end else if (skip && check_lag == p[0]) begin
-          read_pointer[p] <= read_pointer[p] + {5'd0, issue} + {1'b0, check_distance[4:0]};
+          read_pointer[p] <= read_pointer[p] + {1'b0, check_distance[4:0]};
         end else begin
           read_pointer[p] <= read_pointer[p] + {5'd0, issue};
         end
