@@ -462,6 +462,7 @@ module control_tb #(
 
   // SEQUENCE
   int marker;
+  int marker_frames;
   int edges;
   int under_before;
   int over_before;
@@ -550,6 +551,24 @@ module control_tb #(
     core_cycles(256);
     check(last_info_samples && !last_info_strobe, "strobe in filling: the next frame is all samples");
     expect_clean("strobe in filling");
+
+    // A new scan during the flush: samples replace the zeros once both FIFOs hold 16 words
+    stop_streams();
+    core_cycles(300);
+    check(dp_enable && !out_real, "restart in flush: flush running");
+    marker = real_pairs;
+    marker_frames = frames_ended;
+    start_streams();
+    core_cycles(60);
+    check(real_pairs > marker && streams_aligned, "restart in flush: samples replace the zeros");
+    while (frames_ended == marker_frames) begin
+      core_cycles(1);
+    end
+    core_cycles(2);
+    check(!last_info_samples, "restart in flush: the frame where samples begin has none");
+    core_cycles(256);
+    check(last_info_samples, "restart in flush: the next frame is all samples");
+    expect_clean("restart in flush");
 
     // Port A slightly slow: underflow
     under_before = underflow_alarms;
