@@ -1,4 +1,4 @@
-// Short run of the whole slice: outputs known from reset on, one scan through to its spectra, then idle.
+// Short run of the whole slice: outputs known from reset on, one scan with a raw capture and its spectra, then idle.
 module slice_reset_tb;
 
   // CLOCKS
@@ -83,18 +83,33 @@ module slice_reset_tb;
   endtask
 
   // ADC SOURCES
-  logic streams_on = 1'b0;
+  // IF-A carries sample s as s and IF-B as 3s, both modulo 256
+  logic       streams_on = 1'b0;
+  logic [7:0] sample_a = '0;
+  logic [7:0] sample_b = '0;
 
   always @(posedge adca_clk) begin
     #500;
+    if (!streams_on) begin
+      sample_a = '0;
+    end
     adca_valid <= streams_on;
-    adca_data <= $urandom;
+    adca_data <= {sample_a + 8'd3, sample_a + 8'd2, sample_a + 8'd1, sample_a};
+    if (streams_on) begin
+      sample_a += 8'd4;
+    end
   end
 
   always @(posedge adcb_clk) begin
     #400;
+    if (!streams_on) begin
+      sample_b = '0;
+    end
     adcb_valid <= streams_on;
-    adcb_data <= $urandom;
+    adcb_data <= {sample_b + 8'd9, sample_b + 8'd6, sample_b + 8'd3, sample_b};
+    if (streams_on) begin
+      sample_b += 8'd12;
+    end
   end
 
   // UNKNOWN VALUES
@@ -115,14 +130,12 @@ module slice_reset_tb;
   end
 
   // PACKETS OUT
-  int          words = 0;
   int          packet_words = 0;
-  int          responses = 0;
-  int          bad_responses = 0;
-  int          spectra = 0;
-  int          bad_lengths = 0;
-  logic [63:0] spectrum_headers [$];
   logic        in_spectrum = 1'b0;
+  logic [63:0] spectrum_headers [$];
+  int          spectrum_lengths [$];
+  logic [63:0] response_headers [$];
+  logic [63:0] read_words [$];
 
   always @(posedge link_clk) begin
     if (watching && tx_tvalid && tx_tready) begin
@@ -130,23 +143,52 @@ module slice_reset_tb;
         in_spectrum = tx_tdata[63:56] == 8'h90;
         if (in_spectrum) begin
           spectrum_headers.push_back(tx_tdata);
-          spectra++;
         end else begin
-          responses++;
-          if (tx_tdata[63:56] != 8'h81 || tx_tdata[47:40] != 8'h00) begin
-            bad_responses++;
-          end
+          response_headers.push_back(tx_tdata);
         end
+      end else if (!in_spectrum) begin
+        read_words.push_back(tx_tdata);
       end
       packet_words++;
       if (tx_tlast) begin
-        if (in_spectrum && packet_words != 258) begin
-          bad_lengths++;
+        if (in_spectrum) begin
+          spectrum_lengths.push_back(packet_words);
         end
         packet_words = 0;
       end
     end
   end
+
+  function automatic bit response_is(input int index, input logic [7:0] kind, input logic [7:0] tag,
+                                     input logic [7:0] status);
+    if (index >= response_headers.size()) begin
+      return 1'b0;
+    end
+    return response_headers[index][63:56] == kind && response_headers[index][55:48] == tag
+           && response_headers[index][47:40] == status;
+  endfunction
+
+  // Capture words hold eight consecutive samples from a multiple of 8, and IF-B's word holds three times IF-A's
+  // samples of the same instants
+  function automatic bit capture_matches(input int count);
+    logic [7:0] base;
+    if (read_words.size() != 2 * count) begin
+      return 1'b0;
+    end
+    base = read_words[0][7:0];
+    if (base[2:0] != 3'd0) begin
+      return 1'b0;
+    end
+    for (int w = 0; w < count; w++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (read_words[w][8 * i +: 8] != 8'(base + 8'(8 * w + i))
+            || read_words[count + w][8 * i +: 8] != 8'(8'd3 * read_words[w][8 * i +: 8])) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
 
   // PACKETS IN
   task automatic send(input logic [63:0] word, input logic last);
@@ -197,18 +239,32 @@ module slice_reset_tb;
     repeat (2) @(posedge core_clk);
     #300;
     frame_strobe = 1'b0;
-    #5900000;
+    #1000000;
+    write_register(8'h14, 32'h2, 64'd2);
+    send({8'h02, 8'h15, 7'd0, 9'd8, 32'h2000}, 1'b1);
+    #2000000;
+    send({8'h02, 8'h16, 7'd0, 9'd8, 32'h2000}, 1'b1);
+    send({8'h02, 8'h17, 7'd0, 9'd8, 32'h2100}, 1'b1);
+    #2900000;
     streams_on = 1'b0;
     #6000000;
 
     check(unknown_outputs == 0, "no unknown output after reset");
     check(unknown_enables == 0, "no unknown clock gate enable after reset");
-    check(responses == 3 && bad_responses == 0, $sformatf("three write responses with status ok (%0d, %0d bad)",
-          responses, bad_responses));
-    check(spectra == 3 && bad_lengths == 0, "three spectra of 258 words");
-    if (spectra == 3) begin
-      check(spectrum_headers[0][55:48] == 8'h00 && spectrum_headers[0][31:0] == 32'd8, "first spectrum holds eight frames");
-      check(spectrum_headers[1][55:48] == 8'h00 && spectrum_headers[1][31:0] == 32'd8, "second spectrum holds eight frames");
+    check(response_is(0, 8'h81, 8'h11, 8'h00) && response_is(1, 8'h81, 8'h12, 8'h00)
+          && response_is(2, 8'h81, 8'h13, 8'h00) && response_is(3, 8'h81, 8'h14, 8'h00), "write responses ok");
+    check(response_is(4, 8'h82, 8'h15, 8'h04), "capture read while the capture runs is busy");
+    check(response_is(5, 8'h82, 8'h16, 8'h00) && response_is(6, 8'h82, 8'h17, 8'h00) && read_words.size() == 16,
+          "capture reads return eight words each");
+    check(capture_matches(8), "captured IF-A and IF-B samples from a word boundary, paired");
+    check(spectrum_headers.size() == 3 && spectrum_lengths.size() == 3, "three spectra");
+    if (spectrum_headers.size() == 3 && spectrum_lengths.size() == 3) begin
+      check(spectrum_lengths[0] == 258 && spectrum_lengths[1] == 258 && spectrum_lengths[2] == 258,
+            "spectra of 258 words");
+      check(spectrum_headers[0][55:48] == 8'h00 && spectrum_headers[0][31:0] == 32'd8,
+            "first spectrum holds eight frames");
+      check(spectrum_headers[1][55:48] == 8'h00 && spectrum_headers[1][31:0] == 32'd8,
+            "second spectrum holds eight frames");
       check(spectrum_headers[2][49] && spectrum_headers[2][31:0] < 32'd8, "the scan end closes a short spectrum");
     end
     check(!u_slice.dp_enable && !u_slice.mem_enable && !u_slice.link_wake, "idle after the scan");
