@@ -1,4 +1,4 @@
-// Short run of the whole slice: outputs known from reset on, one scan with a raw capture and its spectra, then idle.
+// Short run of the whole slice: outputs known after reset, a scan with a raw capture and its spectra, then idle.
 module slice_reset_tb;
 
   // CLOCKS
