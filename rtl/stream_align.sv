@@ -142,12 +142,12 @@ module stream_align (
   logic       phase;
   logic       epoch;
   logic       aligned;
-  logic [2:0] issued;
-  logic [2:0] issued_epoch;
+  logic [2:0] fetched;
+  logic [2:0] fetched_epoch;
   logic       slot;
   logic       starve;
   logic       start;
-  logic       issue;
+  logic       fetch;
   logic       halt;
   logic       flip;
 
@@ -167,7 +167,7 @@ module stream_align (
 
   assign slot = running & ~phase;
   assign starve = slot & |empty;
-  assign start = ~running & &ready & &valid_seen & &filled & ~|issued & ~check_valid;
+  assign start = ~running & &ready & &valid_seen & &filled & ~|fetched & ~check_valid;
 
   assign emit = check_valid & check_match;
   assign mismatch = check_valid & ~check_match & running;
@@ -181,7 +181,7 @@ module stream_align (
   assign skip = realign & running & room[check_lag];
   assign abort = realign & running & ~room[check_lag];
 
-  assign issue = slot & ~starve & &ready;
+  assign fetch = slot & ~starve & &ready;
   assign halt = running & (starve | ~&ready | abort);
 
   // Reads in flight when the pointers move carry the old epoch and are dropped on arrival
@@ -194,8 +194,8 @@ module stream_align (
       epoch <= 1'b0;
       realign <= 1'b0;
       aligned <= 1'b0;
-      issued <= '0;
-      issued_epoch <= '0;
+      fetched <= '0;
+      fetched_epoch <= '0;
     end else begin
       running <= start | (running & ~halt);
       phase <= running & ~phase;
@@ -208,8 +208,8 @@ module stream_align (
       end else if (emit && running) begin
         aligned <= 1'b1;
       end
-      issued <= {issued[1:0], issue};
-      issued_epoch <= {issued_epoch[1:0], epoch};
+      fetched <= {fetched[1:0], fetch};
+      fetched_epoch <= {fetched_epoch[1:0], epoch};
     end
   end
 
@@ -226,7 +226,7 @@ module stream_align (
         end else if (skip && check_lag == p[0]) begin
           read_pointer[p] <= read_pointer[p] + {1'b0, check_distance[4:0]};
         end else begin
-          read_pointer[p] <= read_pointer[p] + {5'd0, issue};
+          read_pointer[p] <= read_pointer[p] + {5'd0, fetch};
         end
       end else if (ready[p]) begin
         if (!valid_seen[p]) begin
@@ -256,7 +256,7 @@ module stream_align (
     end
   end
 
-  assign read_enable = issue;
+  assign read_enable = fetch;
 
   for (genvar p = 0; p < 2; p++) begin : g_address
     assign read_address[p] = read_pointer[p][4:0];
@@ -277,12 +277,12 @@ module stream_align (
     if (!rst_n) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= issued[2] & (issued_epoch[2] == epoch) & ~flip;
+      check_valid <= fetched[2] & (fetched_epoch[2] == epoch) & ~flip;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issued[2]) begin
+    if (fetched[2]) begin
       check_match <= count_a == count_b;
       check_lag <= ~a_ahead[13];
       check_distance <= a_ahead[13] ? b_ahead : a_ahead;

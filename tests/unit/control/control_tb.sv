@@ -389,7 +389,7 @@ module control_tb #(
     write_clock_edges++;
   end
 
-  // SEQUENCE HELPERS
+  // SEQUENCE TASKS
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
