@@ -516,6 +516,17 @@ module control_tb #(
     check(real_pairs - marker == 1000, "port reset: a pair every cycle after realignment");
     expect_clean("port reset");
 
+    // Core reset in mid-traffic empties both FIFOs, and the streams realign by count
+    core_rst_n = 1'b0;
+    core_cycles(6);
+    core_rst_n = 1'b1;
+    core_cycles(600);
+    check(read_flush == 2'b00 && streams_aligned, "core reset in flow: handshake done and streams realigned");
+    marker = real_pairs;
+    core_cycles(1000);
+    check(real_pairs - marker == 1000, "core reset in flow: a pair every cycle after realignment");
+    expect_clean("core reset in flow");
+
     // Stream end: no alarm, drain, flush, idle
     under_before = underflow_alarms;
     over_before = overflow_alarms + mismatch_alarms;
