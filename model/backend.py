@@ -28,7 +28,7 @@ Integration
 
     The link's state cannot be known here. Set ``backend.link_busy = True`` before the call in which a spectrum
     closes while the previous one is still being sent: that integration is then dropped and counted in the next
-    header.
+    header. A spectrum that a link reset cuts counts as sent.
 
 Integration rules, as the RTL implements them
     * A frame takes a slot when it has samples or carries the alarm flag. An alarm frame is not added.
