@@ -353,12 +353,19 @@ module power_integ (
   logic        accumulator_read;
   logic [63:0] usb_data [2];
   logic [63:0] lsb_data [2];
-  logic [63:0] write_mask;
+  logic [3:0]  mask_high;
+  logic [3:0]  mask_low;
   logic [31:0] usb_sum;
   logic [31:0] lsb_sum;
 
   assign accumulator_read = bin_write & !bin_first;
-  assign write_mask = bin_delay[3][0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
+
+  // The write mask reaches the port registers of all four register files, so each file gets its own copy of the
+  // half select to keep the fan-out down.
+  always_ff @(posedge clk) begin
+    mask_high <= {4{bin_delay[2][0]}};
+    mask_low <= {4{!bin_delay[2][0]}};
+  end
 
   for (genvar i = 0; i < 2; i++) begin : g_bank
     logic accumulate_here;
@@ -379,7 +386,7 @@ module power_integ (
       .write_enable  (write_here),
       .write_address (bin_delay[3][7:1]),
       .write_data    ({usb_sum, usb_sum}),
-      .write_mask    (write_mask)
+      .write_mask    ({{32{mask_high[2*i]}}, {32{mask_low[2*i]}}})
     );
 
     sram_rf_128x64 u_lsb (
@@ -390,7 +397,7 @@ module power_integ (
       .write_enable  (write_here),
       .write_address (bin_delay[3][7:1]),
       .write_data    ({lsb_sum, lsb_sum}),
-      .write_mask    (write_mask)
+      .write_mask    ({{32{mask_high[2*i+1]}}, {32{mask_low[2*i+1]}}})
     );
   end
 
