@@ -147,10 +147,11 @@ proc stitch_scan_chains {total first_stage_pattern} {
       set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
       set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
       set chain [lmap entry [concat $up $down] { lindex $entry 2 }]
-      # A synchronizer's first stage must not drive a scan output, so it never ends a chain
-      if {[llength $chain] > 1 && [string match $first_stage_pattern [[lindex $chain end] getName]]} {
-        set chain [concat [lrange $chain 0 end-2] [lindex $chain end] [lindex $chain end-1]]
+      # A synchronizer's first stage must not drive a scan output, so the last other flop ends the chain
+      for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+        if {![string match $first_stage_pattern [[lindex $chain $last] getName]]} break
       }
+      set chain [concat [lreplace $chain $last $last] [lindex $chain $last]]
       lappend ordered [list [lindex [center [lindex $chain 0]] 0] $tree $chain]
     }
   }
