@@ -51,15 +51,15 @@ set fifo_clearance 12.0                 ;# FIFO pair west edge to the core edge
 
 # Macro pairs by master and instance name, west to east
 set north_row {
-  {fakeram_256x64 *raw*}
-  {fakeregfile_128x64 *fft*}
-  {fakeram_256x64 *p?ng*}
+  {fakeram_256x64 u_raw_capture.*}
+  {fakeregfile_128x64 u_fft.*}
+  {fakeram_256x64 u_real_split.*}
 }
 set south_row {
-  {fakeram_256x64 *weight*}
-  {fakeregfile_128x64 *integ*}
+  {fakeram_256x64 u_sideband_sep.*}
+  {fakeregfile_128x64 u_power_integ.*}
 }
-set fifo_pair {fakeregfile_32x46 *fifo*}
+set fifo_pair {fakeregfile_32x46 u_adc*}
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_L
 
