@@ -44,15 +44,15 @@ $(BUILD)/placed.def: $(BUILD)/gplace.odb $(SDC) $(SETTINGS) flow/place.tcl
 
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides
-EQUIV := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/eqcheck
+EQUIV := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
 eqcheck: $(BUILD)/placed.def
 	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
 	$(EQUIV_REFERENCE) $(addprefix --lib ,$(shell tclsh scripts/libraries.tcl)) --remove-port scan_out \
-	  -o $(EQUIV)/in/reference.v $(RTL) 2>&1 | tee $(LOGS)/eqcheck_reference.log
+	  -o $(EQUIV)/in/reference.v $(RTL) 2>&1 | tee $(LOGS)/equivalence_reference.log
 	python3 scripts/drop_scan_outputs.py $(BUILD)/placed.v $(EQUIV)/in/placed.v
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
-	tclsh tools/eqcheck_job.tcl $(THREADS) > $(EQUIV)/job.yaml
-	cd $(EQUIV) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/eqcheck.log
+	$(EQUIV_JOB) $(THREADS) > $(EQUIV)/job.yaml
+	cd $(EQUIV) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
 
 # CHECKS
 early: $(BUILD)/placed.def
