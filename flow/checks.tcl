@@ -1,5 +1,3 @@
-# Each check stops the run with an error, so that make stops at the stage that broke it.
-
 # CONSTRAINTS THAT MATCH NOTHING
 proc read_checked_sdc {file} {
   utl::teeStringBegin

@@ -1,8 +1,3 @@
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets.
-
-Usage: check_floorplan.py PLACED.def [SETTINGS.tcl]
-Prints one line for each fault and exits 1 if there is any.
-"""
 import collections
 import math
 import re
@@ -347,7 +342,7 @@ def layer_in(name, low, high):
 
 def main():
     if len(sys.argv) < 2:
-        sys.exit(__doc__)
+        sys.exit("usage: check_floorplan.py PLACED.def [SETTINGS.tcl]")
     config = settings(sys.argv[2] if len(sys.argv) > 2 else ROOT / "flow" / "settings.tcl")
     lefs = [config["tech_lef"], *config["cell_lefs"].split(), *config["macro_lefs"].split()]
     masters, layers = read_lef(lefs)
