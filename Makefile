@@ -43,8 +43,9 @@ $(BUILD)/placed.def: $(BUILD)/gplace.odb $(SDC) $(SETTINGS) flow/place.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
 # EQUIVALENCE
-# The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides
-EQUIV := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equivalence
+# The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides. The check
+# refuses paths through a symbolic link, so it runs in the real folder.
+EQUIV := $(BUILD)/equivalence
 eqcheck: $(BUILD)/placed.def
 	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
 	$(EQUIV_REFERENCE) $(addprefix --lib ,$(shell tclsh scripts/libraries.tcl)) --remove-port scan_out \
@@ -52,7 +53,7 @@ eqcheck: $(BUILD)/placed.def
 	python3 scripts/drop_scan_outputs.py $(BUILD)/placed.v $(EQUIV)/in/placed.v
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
 	$(EQUIV_JOB) $(THREADS) > $(EQUIV)/job.yaml
-	cd $(EQUIV) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
+	cd $$(realpath $(EQUIV)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
 
 # CHECKS
 early: $(BUILD)/placed.def
