@@ -21,7 +21,7 @@ STROBE_LATENCY = 3                # cycles from the capturing edge to the frame'
 NOMINAL_DELAY = 40                # ns from the first IF-A word to its first pair in the data path
 CANDIDATES = range(-12, 8)        # sample stamps tried around the nominal one
 RICH_INTEGRATIONS = 4
-RICH_SHORT_FRAMES = 2
+RICH_SHORT_FRAMES = 7
 
 
 def write_hex(name, lines, digits):
