@@ -89,13 +89,17 @@ Integration
 An integration adds the power of each bin over ``N`` frames, where ``N`` is INTEG_LENGTH (at least 8). Each frame
 with samples takes one slot. A frame touched by an alarm takes its slot but is not added, and the spectrum carries the
 alarm flag. The integration closes when it holds ``N`` slots, and the next one starts with the next frame. It also
-closes early, with the short flag, when a strobe arrives or when the data stops. A spectrum then holds the frames
-added so far. Powers are shifted right by POWER_SHIFT with rounding before they are added, and each 32-bit
+closes early, with the short flag, when a strobe arrives or when the data stops, if it holds at least one slot. A
+spectrum then holds the frames added so far. A frame without samples that is touched by an alarm (a realignment)
+takes a slot like any alarm frame. An integration that holds no slot sends nothing. Powers are shifted right by POWER_SHIFT with rounding before they are added, and each 32-bit
 accumulator saturates (the clipped flag).
 
 A spectrum takes 258 link cycles (1.65 us), which is 6.5 frames, so an integration of 8 or more frames is sent before
 the next one closes while the link takes data. An integration that closes while the previous spectrum is still being
-sent is dropped. The drop is counted, and the frame stamps of the spectra show the gap.
+sent is dropped. The drop is counted, and the frame stamps of the spectra show the gap. A dropped integration does
+not swap the banks, so the next one reuses its bank and its first frame overwrites it. The sample stamp is taken when
+the strobe's frame reaches the integrator, about two frames after the strobe, so of two strobes closer than that
+both integrations carry the later stamp.
 
 Link
 ----
@@ -141,8 +145,13 @@ status  name           cause
 0x05    not ready      a core resource while the core is in reset or its reset has not yet been seen
 ======  =============  ==================================================================================
 
-A request with an error has no effect. A write whose status is ok writes all its words. A malformed packet is
-discarded up to and including the word with tlast, then the next word is a header.
+A request with an error has no effect, with one exception: a weight write whose packet turns out too short or too
+long may have written the words before the fault, because the slice does not hold a whole table until tlast. A write
+whose status is ok writes all its words. A malformed packet is discarded up to and including the word with tlast, then
+the next word is a header. When a request has several faults, the status is the first of opcode, length, address,
+not ready and busy. A response to an unknown opcode has the type ``0x80`` plus the low seven bits of the opcode.
+A write to a capture window is an address error. A request to the register window that includes STATUS, COMMAND or
+COEF is handled by the core as a whole.
 
 Spectra (link_tx)
 ~~~~~~~~~~~~~~~~~
@@ -211,19 +220,21 @@ Registers 0x3 to 0xB live in the link domain. A write takes effect in the core w
 response, and all values written by one request take effect together. STATUS, COMMAND, COEF_A and COEF_B are core
 resources, reached through the core like the tables: they return status 0x05 while the core is in reset. A COEF read
 returns the live coefficients. A COEF write loads both coefficients of the IF, and a step due in the same cycle is
-lost.
+lost (the integral is still cleared). A request that writes both COEF registers loads IF-A one cycle before IF-B.
+STATUS bit 4 is set from an integration's first slot until the scan ends.
 
 Commands
 ~~~~~~~~
 
 * Swap: if no integration is running, the banks swap at once. Otherwise the swap is pending (STATUS bit 2) and takes
-  effect at the next integration boundary, which is an integration closing or a strobe. While a swap is pending,
+  effect at the next integration boundary, which is an integration closing or a strobe. A command that arrives within
+  8 cycles of a boundary may take effect at the following one. While a swap is pending,
   weight writes return busy and have no effect, and a second swap command changes nothing.
 * Start capture: the two capture buffers take the next 1,024 pairs with samples of each IF, starting at a word
   boundary of the data path (a pair count that is a multiple of 4). Capture word ``w`` holds samples
   ``8w .. 8w+7`` in bits ``[8i+7:8i]``. Pairs without samples are skipped. While a capture runs (STATUS bit 3),
   capture reads return busy and another start changes nothing.
-* Clear alarms: clears STATUS bits 8 to 10.
+* Clear alarms: clears STATUS bits 8 to 10. An alarm in the same cycle as the clear wins.
 
 Tables
 ~~~~~~
@@ -262,7 +273,8 @@ what crosses.
 * ``adca_rst_n`` or ``adcb_rst_n``: that port's write side is reset and its FIFO emptied. Its captured valid, the
   edge detector and the word count are not reset, so the two counts stay paired through the reset and the core
   realigns the FIFOs by count once the port writes again. Words that arrive during the reset are lost, and the
-  frames they touch carry the alarm flag.
+  frames they touch carry the alarm flag. The write side also stays closed for about 20 ns after the release while
+  it agrees with the core that the FIFO is empty, and words in that time are lost too.
 * ``link_rst_n``: the registers return to their reset values, a packet in either direction is cut, and responses
   waiting in the core are dropped. The core takes the reset values. A spectrum being read out in the core is dropped.
   ``link_rx_tready`` and ``link_tx_tvalid`` are low from the assertion until two link cycles after the release.

@@ -214,7 +214,13 @@ All values are two's complement, and every complex value is a pair of equal-widt
 
   A scaled butterfly forms the 17-bit sum and difference, then applies ``rnd(., 1)`` and ``sat(., 16)`` to each
   part. The twiddle after a stage keeps the width of that stage's output. Overall the FFT is scaled by 1/32.
-* The ``-j`` factor sits on the BF-I output before its width changes, so it saturates to the BF-I output width.
+* The ``-j`` factor is applied to the BF-I difference on its way into the feedback delay, which gives the same
+  values as applying it at the BF-I output. It must sit there, because the stage's count at the delay output is
+  restarted by a cut and would then rotate words of the frame ahead. With these widths the negation never
+  overflows.
+* A twiddle rotation can raise one part of a value by up to sqrt(2). Stages 1 and 2 keep their width across the
+  twiddle, so an input whose samples line up at full scale can clip there. Noise-like input at the ADC's usual
+  loading stays clear of it.
 
 Frames through the FFT
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -224,7 +230,11 @@ frame is complete when its cycle 255 enters with the frame end. Each stage resta
 start reaches it, so a frame start in mid-frame cuts the frame being entered. Frames ahead of the cut one leave the
 FFT unharmed, because an SDF stage only passes its delay line on during the first half of its count. The cut frame's
 output has a frame start but no frame end, and the stages downstream discard it. The frame information word given
-with the frame end comes out with the frame's last output, at the same latency as the data.
+with the frame end comes out with the frame's last output, at the same latency as the data (273 cycles).
+
+The frame marks and the information word are reset, the data and the delay RAMs are not. For 273 cycles after a
+reset the output marks stay low, so frames in flight at a reset are dropped and a frame that starts in the first
+cycle after the reset comes out whole.
 
 Real split
 ----------

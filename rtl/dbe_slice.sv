@@ -37,6 +37,7 @@ module dbe_slice (
   logic clk_dp;
   logic clk_mem;
   logic dp_enable;
+  logic data_running;
   logic mem_enable;
   logic readout_active;
   logic access_pending;
@@ -250,6 +251,7 @@ module dbe_slice (
     .next_pair_count (next_pair_count),
     .alarm           (alarm_overflow | alarm_underflow | alarm_mismatch),
     .dp_enable       (dp_enable),
+    .data_running    (data_running),
     .frame_start     (frame_start),
     .frame_end       (frame_end),
     .frame_info      (frame_info),
@@ -628,7 +630,7 @@ module dbe_slice (
     .coef_b_bandwidth   (coef_b_bandwidth),
     .coef_b_skew        (coef_b_skew),
     .streams_aligned    (streams_aligned),
-    .dp_running         (dp_enable),
+    .dp_running         (data_running),
     .swap_pending       (swap_pending),
     .integrating        (integrating),
     .overflow_alarm     (alarm_overflow),

@@ -10,6 +10,7 @@ module frame_ctrl (
   input  logic [14:0] next_pair_count,
   input  logic        alarm,
   output logic        dp_enable,
+  output logic        data_running,             // STATUS: data, flush or strobe, link accesses aside
   output logic        frame_start,
   output logic        frame_end,
   output logic [7:0]  frame_info,
@@ -51,8 +52,10 @@ module frame_ctrl (
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       dp_enable <= 1'b1;
+      data_running <= 1'b0;
     end else begin
       dp_enable <= strobe_edge | strobe_rise | strobe_start | stream_busy | wake | (flush_remaining != '0);
+      data_running <= strobe_edge | strobe_rise | strobe_start | stream_busy | (flush_remaining != '0);
     end
   end
 

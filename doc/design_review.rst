@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan only, working concrete cases
+through it. A second reading of the plan later added cases S1 to S6. Every fault below is fixed in the design. The
+last column names the bench run (``+test=NAME`` of tb/dbe_slice_tb.sv), the model test, the unit bench or the layout
+run that covers it. Runs that come with a later stage of the layout say so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The core takes exactly the ADC rate. An ADC clock 40 ppm fast overflows a 32-word FIFO in 1.5 ms, and the two
+       IFs then drop different words, so the FFT's real and imaginary parts come from different instants.
+     - high
+     - The interface requires the ADC clocks and core_clk to be frequency-locked. Reading starts at 16 words. An
+       overflow, underflow or count mismatch raises an alarm, flags the frames it touches, and realigns both FIFOs by
+       their word counts.
+     - bench ``clock_slip`` (ADC 1% fast and slow), control unit bench
+   * - R2
+     - A reset of one domain restarts the two write sides at different words, so A and B are paired one word apart.
+     - high
+     - A 14-bit word count from the last rising edge of valid travels with each word. The read side compares the counts
+       of every pair and realigns by them. The count, the captured valid and its edge detector are outside the ADC
+       reset (S1).
+     - bench ``reset_core``, ``reset_adc``
+   * - R3
+     - A sample needs about 570 cycles to reach the integrator. If the data-path clock stops with valid, the last
+       frames of a scan stay in the pipeline and land in the next scan's first integration.
+     - high
+     - Frames carry tags. After the data stops the data path runs the stopping frame and three more frames of zero
+       samples, then stops. Frames without samples are not integrated, and an integration cut short is sent with the
+       frames it holds.
+     - bench ``scan_end``
+   * - R4
+     - A tone at fs/4 becomes a constant after the squarers, which a notch on the loss passes, so the coefficient runs
+       to its end stop.
+     - high
+     - The notch 1 + z^-2 works on the corrected stream before the squarers and the skew differences, in all four
+       estimators, as in the reference's section III-B.
+     - model/test_correction.py (fs/4 tone moves neither coefficient, mismatched case converges), correction unit
+       bench
+   * - R5
+     - Weight banks, integration banks and capture buffers change role between the data path and the link, so no
+       single root branch is enabled whenever they are used.
+     - high
+     - A third root gate of the same depth clocks these macros, their port registers and the readout. It is enabled
+       by the data-path enable, an active readout or a pending link access.
+     - bench ``tables`` (weight load and reads in idle, long integration with the link quiet)
+   * - R6
+     - The FIFO read clock and the ADC write clocks run in idle, about 8 mW against an idle allowance of 5 to 7 mW.
+     - high
+     - The FIFO read side sits behind the data-path gate, woken by a synchronized ADC activity flag. Each ADC tree has
+       a gated write branch opened by the captured valid. Only the capture flops, the control branch and the link
+       input stage run in idle.
+     - bench ``idle`` with the idle-power script (routed layout)
+   * - R7
+     - All macro pins are on the left edge on M4. In a plain row each pin edge faces the next macro, and rotated rows
+       do not fit the outline.
+     - high
+     - Rows of mirrored pairs (MY beside R0) face a shared channel into the middle band, 13 um for two 128x64 and
+       9 um for two 256x64, derived from pin counts and vertical track pitch.
+     - floorplan check in CI, placement run 1; global-route overflow at the channels (routed layout)
+   * - R8
+     - A feedforward two-lane FFT fed with consecutive pairs needs six long delays, not four.
+     - medium
+     - Two 256-point radix-2^2 SDF lanes on the even and odd samples, each with its 128- and 64-word delays in a
+       fakeregfile_128x64, and one radix-2 stage across the lanes.
+     - FFT unit bench (bin by bin and output order), model/test_fft.py
+   * - R9
+     - A 1 s integration of ordinary noise clips every 32-bit accumulator.
+     - medium
+     - Each power term is shifted right with rounding by POWER_SHIFT before the saturating add, and the shift is in the
+       spectrum header. The plan gives the shift for each integration length.
+     - bench ``saturation``
+   * - R10
+     - The LVT scan mux, the root gate and a 52,000-cell tree add up to 394 ps of insertion at SS, over 350 ps.
+     - medium
+     - SLVT mux, gates and clock buffers, clock wiring on M5 and M6, mux and gates at the core_clk pin, scan_clk legs
+       padded in shift mode.
+     - clock report script at SS, TT and FF in both modes (clock-tree run)
+   * - R11
+     - With LVT scan flops the logic budget per stage is about 750 ps, not 850.
+     - medium
+     - RTL pipelined for about 750 ps per stage with LVT scan flops. SLVT only on the clock path and a few cones.
+     - placement run 1 (core_clk +19 ps with scan flops in), Vt-mix script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset of one ADC port restarts its word count while the other runs on, so the counts differ by thousands and
+       realignment by count never succeeds.
+     - high
+     - The captured valid, its edge detector and the word count are not reset by the port reset. Both counts stay
+       paired and the core realigns once the port writes again.
+     - bench ``reset_adc``, control unit bench
+   * - S2
+     - A strobe in mid-frame sends the new frame's bins into the ping-pong buffer that still holds the last complete
+       frame, which is then integrated corrupted.
+     - high
+     - Frame marks travel with the data. A buffer is committed only at a complete frame's end, so the new frame
+       reuses the cut frame's buffer, and the cut frame is never integrated.
+     - bench ``strobe``, FFT unit bench (cuts at m = 5 and 100), back-end unit bench
+   * - S3
+     - Weight writes after a swap command overwrite the shadow bank that waits for the next integration boundary.
+     - high
+     - While a swap is pending, weight writes return busy and STATUS shows the pending swap. With no integration
+       running the swap acts at once.
+     - bench ``swap_coef``
+   * - S4
+     - Data that returns during the three-frame flush overflows the FIFOs, and its strobe cannot start a frame.
+     - medium
+     - Samples replace the flush zeros as soon as both FIFOs hold 16 words. The frame in which they start carries no
+       samples tag, and older frames finish with their own tags.
+     - bench ``strobe``, control unit bench
+   * - S5
+     - A strobe from idle or during FIFO filling has no defined outcome within 4 cycles.
+     - medium
+     - The strobe starts the frame count in every state. Zero samples are fed until both FIFOs are ready, and the
+       integration begins with the first frame made entirely of samples.
+     - bench ``strobe``, control unit bench
+   * - S6
+     - A core reset in idle clears the read pointers but not the write pointers, whose clock is gated, so the FIFOs
+       later seem to hold stale words.
+     - high
+     - Partner-reset and flush flags are synchronized on the ungated ADC clock and hold the write gate open until both
+       pointers are zero.
+     - control unit bench (core reset in idle), bench ``reset_core``
