@@ -24,9 +24,17 @@ RICH_INTEGRATIONS = 4
 RICH_SHORT_FRAMES = 7
 
 
+CHECKSUMS = {}
+
+
 def write_hex(name, lines, digits):
-    text = [BANNER] + [f"{value & ((1 << (4 * digits)) - 1):0{digits}x}" for value in lines]
+    mask = (1 << (4 * digits)) - 1
+    text = [BANNER] + [f"{value & mask:0{digits}x}" for value in lines]
     (OUTPUT / name).write_text("\n".join(text) + "\n")
+    checksum = 0
+    for value in lines:
+        checksum ^= value & mask
+    CHECKSUMS[name] = (digits * 4, checksum)
 
 
 def q14(value):
@@ -194,6 +202,11 @@ def link_case():
     add([(packets.request_header(packets.READ, next(tag), 1, packets.ID), False), (0x44, False), (0x45, True)])
     good_read(packets.INTEG_LENGTH, 2)
 
+    # several faults, the first of which counts
+    add([(packets.request_header(0x85, next(tag), 0, 0x3000), True)])
+    add(packets.read_request(next(tag), 0x3000, 0))
+    add(packets.write_request(next(tag), 0x2000, [5]))
+
     # addresses
     add(packets.read_request(next(tag), 0x0010, 1))
     add(packets.read_request(next(tag), 0x000F, 2))
@@ -255,6 +268,8 @@ def write_header(rich_nominal, rich_words, link_requests, link_responses):
     lines.append(svh_array("CONFIG_ADDRESS", 32, addresses))
     for name, value in settings.items():
         lines.append(svh_array(f"{name}_CONFIG", 32, [v for _, v in value.register_writes()]))
+    for name, (width, checksum) in CHECKSUMS.items():
+        lines.append(f"localparam logic [{width - 1}:0] CHECKSUM_{name.split('.')[0].upper()} = {width}'h{checksum:x};")
     (OUTPUT / "cases.svh").write_text("\n".join(lines) + "\n")
 
 

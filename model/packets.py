@@ -124,8 +124,8 @@ class Expected:
 class LinkModel:
     """Responses to a stream of request words, for requests whose outcome the data path cannot change.
 
-    A read of STATUS, which the core changes on its own, is compared only in the bits of known_bits. The type of a
-    response to an unknown opcode is not compared, because the interface gives none for it.
+    A read of STATUS, which the core changes on its own, is compared only in the bits of known_bits. A request with
+    several faults takes the first of opcode, length, address, not ready and busy.
     """
 
     def __init__(self, weights=None):
@@ -188,7 +188,7 @@ class LinkModel:
     def answer(self, opcode, fields, status, data):
         tag, address, count = fields["tag"], fields["address"], fields["count"]
         if opcode not in (WRITE, READ):
-            return [Expected(response_header(0, tag, status, address), WORD_MASK >> 8, last=True)]
+            return [Expected(response_header(0x80 | opcode & 0x7F, tag, status, address), last=True)]
         if opcode == WRITE:
             if status == OK:
                 self.write(address, data)

@@ -90,7 +90,19 @@ def test_busy_and_not_ready():
                                                       packets.NOT_READY]
 
 
-def test_unknown_opcode_response_leaves_type_open():
-    response = LinkModel().respond([(request_header(0x7F, 0x21, 1, 0x5), True)])[0][0]
-    assert response.mask == (1 << 56) - 1
+def test_unknown_opcode_response_type():
+    response = LinkModel().respond([(request_header(0xFF, 0x21, 1, 0x5), True)])[0][0]
+    assert response.value == response_header(0xFF, 0x21, packets.OPCODE, 0x5)
     assert response.last
+
+
+def test_first_fault_wins():
+    model = LinkModel()
+    model.core_in_reset = True
+    model.swap_pending = True
+    assert statuses(model, [(request_header(0x05, 1, 0, 0x3000), True)]) == [packets.OPCODE]
+    assert statuses(model, read_request(2, 0x3000, 0)) == [packets.LENGTH]
+    assert statuses(model, read_request(3, 0x10FF, 2)) == [packets.ADDRESS]
+    assert statuses(model, write_request(4, 0x1000, [1])) == [packets.NOT_READY]
+    model.core_in_reset = False
+    assert statuses(model, write_request(5, 0x1000, [1])) == [packets.BUSY]

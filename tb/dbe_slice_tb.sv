@@ -92,6 +92,23 @@ module dbe_slice_tb;
     $readmemh("tests/cases/bench/link_masks.hex", link_mask_memory);
   end
 
+  // A case file that did not load, or does not belong to cases.svh, stops the run
+  function automatic bit cases_loaded();
+    logic [63:0] sum [6] = '{default: 64'd0};
+    logic [64:0] link_sum [2] = '{default: 65'd0};
+    foreach (pattern_memory[i]) sum[0] ^= pattern_memory[i];
+    foreach (weight_memory[i]) sum[1] ^= weight_memory[i];
+    foreach (table_memory[i]) sum[2] ^= table_memory[i];
+    foreach (rich_adc_memory[i]) sum[3] ^= rich_adc_memory[i];
+    foreach (rich_spectrum_memory[i]) sum[4] ^= rich_spectrum_memory[i];
+    foreach (link_mask_memory[i]) sum[5] ^= link_mask_memory[i];
+    foreach (link_request_memory[i]) link_sum[0] ^= link_request_memory[i];
+    foreach (link_response_memory[i]) link_sum[1] ^= link_response_memory[i];
+    return sum[0] === CHECKSUM_PATTERNS && sum[1] === CHECKSUM_WEIGHTS && sum[2] === CHECKSUM_TABLES
+           && sum[3] === CHECKSUM_RICH_ADC && sum[4] === CHECKSUM_RICH_SPECTRA && sum[5] === CHECKSUM_LINK_MASKS
+           && link_sum[0] === CHECKSUM_LINK_REQUESTS && link_sum[1] === CHECKSUM_LINK_RESPONSES;
+  endfunction
+
   // ERRORS
   int errors = 0;
   bit stopped = 1'b0;          // the verdict is out; later steps of this time step stay silent
@@ -1823,6 +1840,9 @@ module dbe_slice_tb;
     join_none
 
     $display("run %s, core_clk period %0.3f ns", test, core_period);
+    #0;
+    if (!cases_loaded())
+      abort("the case files in tests/cases/bench did not load or do not match cases.svh");
     power_up();
     case (test)
       "workload": selected = 0;
