@@ -1,0 +1,181 @@
+Verification
+============
+
+The slice is checked at its ports by one self-checking testbench, ``tb/dbe_slice_tb.sv``, against a bit-exact
+reference model in ``model/``. The bench was written from the interface note and the plan's arithmetic, not from the
+RTL. It has twelve runs, selected by ``+test=NAME``, and each ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Reference model
+---------------
+
+``model/dbe_model.py`` composes the unit models: the correction and estimators (``correction.py``), the FFT
+(``fft.py``) and the real split, separation and integration (``backend.py``). ``model/packets.py`` encodes link
+requests and gives the response that the interface note defines for any request stream, malformed packets and
+several faults in one request included. The unit models were also compared with a second reading of the arithmetic
+parts, written apart from them: the FFT and the back end agree bit for bit on random and full-scale frames.
+
+``model/gen_cases.py`` writes the bench's inputs and expected outputs into ``tests/cases/bench/`` (about 1.3 MB),
+with a checksum of each file in ``cases.svh``. The bench stops with a failure when a file is missing or does not
+match, since empty tables would otherwise agree with a silent design. After a change to the model or the cases::
+
+    python3 model/gen_cases.py
+    python3 -m pytest -q model
+
+Choosing the expected spectrum
+------------------------------
+
+A spectrum depends on which pair starts its frames, and the interface gives the FIFO delay only nominally (16 words
+plus the synchronizers). We use the header's sample stamp, the pair count of the strobe's first pair, in two ways:
+
+* The workload drives band-limited noise with tones. The model precomputes its spectra for the 20 sample stamps from
+  12 below to 7 above the nominal one (a delay of 40 ns from the first word), and the bench fails when the stamp falls
+  outside that set. The RTL gives a stamp 7 below nominal.
+* The other runs drive repeating patterns of 16 ADC words (32 pairs) per IF. A frame of such a pattern depends only
+  on its first pair count modulo 32, so the model writes one frame-power table per pattern and setting, with 32
+  rows, and the bench integrates a row itself (the same rounding and saturating sum as the integrator, which a model
+  test holds to the back-end model). The row must match the stamp exactly while the pair count follows the strobe.
+  After a realignment the bench searches the rows, and a spectrum with the alarm flag may hold frames of two rows.
+  A misaligned pair, a partial frame or a stale frame of another pattern matches no row.
+
+A spectrum takes 6.45 frames to send, and an integration that closes while the last one is sent is dropped and
+counted. The runs place every strobe and scan end at least 7 frames after the previous close, or at most 5 where a
+drop is wanted, and the bench then expects the count in the next header.
+
+Testbench
+---------
+
+``core_clk`` runs at ``+period_ns`` (1.0 ns). Both ADC clocks run at exactly twice that period, with their rising
+edges 0.3 and 1.1 core periods after the core's, and data changes half a core period after the forwarded edge.
+``link_clk`` runs at 6.4 ns and the scan pins are held at 0. A run starts by loading its settings and a weight set
+through the link and swapping it into the active bank.
+
+Besides the spectra, the bench checks every response header (type, tag, status, address) and read data, that no
+link word is withdrawn or changed before it is taken, that ``link_tx_tvalid`` is never unknown, and that a run leaves
+no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 us for the others).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 38 12
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - ``workload``
+     - noise and tones at the full rate with gain, offset and coefficients set, estimators on, four integrations of
+       8 frames, then the data stops 7 frames into the fifth
+     - every spectrum bit-exact, stamps and drops, ``FIGURE cycles_per_frame`` from the spectra's arrival and frame
+       stamps, no activity in STATUS after the flush
+     - throughput, power activity
+   * - ``idle``
+     - 4 us with ADC valid low and the link quiet, then register reads
+     - no link word leaves, ID and reset values, no activity in STATUS
+     - R6
+   * - ``reset_core``
+     - core reset while a spectrum is sent, with requests during it, a strobe and a STATUS read in the first cycle
+       after it, a strobe in mid-traffic, a second reset with the data stopped, then an ADC restart
+     - the spectrum goes on at its length with zero words, 0x05 for core resources and normal answers from link
+       registers, the next spectrum bit-exact, coefficients back to 0, the restarted scan bit-exact
+     - R2, Resets
+   * - ``reset_adc``
+     - IF-A reset, then IF-B reset, each in mid-traffic with words in the first cycles after it
+     - alarm spectrum holding only correctly paired frames, the next integration clean, STATUS alarm bits and their
+       clear, a strobe and an ADC restart afterwards
+     - R2, Resets
+   * - ``reset_link``
+     - link reset in the middle of a spectrum and of a write request, a read offered from the first cycle after it
+     - ``link_rx_tready`` and ``link_tx_tvalid`` low until two cycles after the release, reset values read back, the
+       cut write without effect, the running integration bit-exact
+     - R2, Resets
+   * - ``clock_slip``
+     - both ADC clocks 1% fast, then 1% slow, then locked again
+     - alarm flags, STATUS overflow then underflow, every added frame correctly paired, a clean integration once
+       locked
+     - R1
+   * - ``scan_end``
+     - data stopping at a frame boundary (after a strobe that puts the boundary on a word), in mid-frame, and too
+       soon after a close; a new scan after each
+     - the short spectrum arrives after the data stops with the frames it holds, STATUS idle after the flush, the next
+       scan's first spectrum bit-exact with no stale frame, the drop counted in the next scan
+     - R3
+   * - ``tables``
+     - a second weight set loaded, read and swapped in idle, then a 24-frame integration with the link quiet
+     - both banks read back, the window shows the former active bank, the long spectrum bit-exact, nothing else sent
+     - R5, Tables
+   * - ``saturation``
+     - a full-scale tone, 16 frames without shift, then 48 frames with POWER_SHIFT 5
+     - clipped flag and saturated bins, then no clipping, the shift in the header, both bit-exact
+     - R9
+   * - ``link_errors``
+     - well-formed and malformed requests with gaps in tvalid, a capture, 65% tready low during a scan, a weight write
+       while a swap pends, core resources during a core reset
+     - every status code 0x00 to 0x05 and the first-fault order, recovery after each malformed packet, captured words
+       paired and on a 4-pair boundary, drops counted under back-pressure
+     - Link, Commands
+   * - ``strobe``
+     - strobes in idle, in mid-frame, soon after a close, while the FIFOs fill, and new data during a flush;
+       INTEG_LENGTH 3
+     - frames count from the strobe, the integration opens with the first frame of samples, the cut frame discarded,
+       the cut integration dropped and counted when it closes too soon, no integration of new data before a strobe,
+       8 frames for a length below 8
+     - Frame strobe
+   * - ``swap_coef``
+     - coefficients written and cleared with the estimators off, a swap five frames into an integration with a weight
+       write and a second swap while it pends
+     - coefficients read back and used bit-exact, swap pending in STATUS, busy write without effect, the old weights
+       up to the boundary and the new ones after it
+     - Commands, Tables
+
+``model/test_dbe_model.py`` adds to the unit models' tests: the composed data path against floating point, the pattern
+tables against frames cut from a long stream, the bench's integration shortcut against the integrator model, and an
+fs/4 tone interrupted by stretches of zero samples, which must move no coefficient (R4 at the edges of the valid
+terms). The fs/4 and mismatch cases of R4 themselves are in ``model/test_correction.py``.
+
+Running it
+----------
+
+``tools/run_bench.sh`` builds the bench on the RTL in Verilator as the sign-off bench check does and runs all twelve
+runs, then again from a random start state, then in the four-state simulator. ``FIGURE idle_start_ns`` and
+``idle_end_ns`` of the ``idle`` run, and ``workload_start_ns`` and ``workload_end_ns`` of the ``workload`` run, mark
+the windows for the idle and full-load power.
+
+Results
+-------
+
+All runs pass on the RTL of this commit in all three ways. The workload gives 256 cycles per frame. Verilator times
+from a zero start:
+
+=============  ==========  =========
+run            simulated   wall time
+=============  ==========  =========
+workload       17 us       0.30 s
+idle           5 us        0.11 s
+reset_core     34 us       0.52 s
+reset_adc      39 us       0.77 s
+reset_link     21 us       0.35 s
+clock_slip     34 us       0.49 s
+scan_end       41 us       0.58 s
+tables         22 us       0.37 s
+saturation     30 us       0.42 s
+link_errors    38 us       0.51 s
+strobe         42 us       0.68 s
+swap_coef      33 us       0.49 s
+total          356 us      5.8 s
+=============  ==========  =========
+
+The bench itself takes about 25 s to compile, most of it in the C++ compiler. Each run is its own process in the
+bench and the heavy checks run in a single process each, which keeps the compiled code small.
+
+What the runs leave open
+------------------------
+
+* Estimator steps are not compared at the ports. The cycle in which a step is first used belongs to the correction
+  unit's pipeline, so the runs with the estimators on keep the threshold above any integral that their stimulus
+  reaches, and the model raises an error if a step would occur. Steps are covered by the model and unit tests.
+* Where the interface leaves the outcome open the bench accepts each possible one: a strobe or a request in the
+  first cycle after a core reset (taken or not, 0x00 or 0x05), the drop count after a link reset, and the sample
+  stamp of a strobe whose first pair is a zero sample. Runs with a core reset load the same weights into both banks,
+  because the interface does not say which bank is active after it. Settings are changed between scans, since the
+  interface does not say whether an open integration takes a new INTEG_LENGTH or POWER_SHIFT.
+* A second start command during a capture cannot be told from the first at the ports, and is only sent.
+* The gate-level runs are left to the sign-off gate simulation.
