@@ -11,8 +11,7 @@ Reference model
 ``model/dbe_model.py`` composes the unit models: the correction and estimators (``correction.py``), the FFT
 (``fft.py``) and the real split, separation and integration (``backend.py``). ``model/packets.py`` encodes link
 requests and gives the response that the interface note defines for any request stream, malformed packets and
-several faults in one request included. The unit models were also compared with a second reading of the arithmetic
-parts, written apart from them: the FFT and the back end agree bit for bit on random and full-scale frames.
+several faults in one request included.
 
 ``model/gen_cases.py`` writes the bench's inputs and expected outputs into ``tests/cases/bench/`` (about 1.3 MB),
 with a checksum of each file in ``cases.svh``. The bench stops with a failure when a file is missing or does not
