@@ -139,9 +139,12 @@ class Floorplan:
         if not target - UTILIZATION_SLACK <= share <= target + UTILIZATION_SLACK:
             self.fault(f"utilization {100 * share:.1f}% is not within {100 * UTILIZATION_SLACK:.0f} points of {100 * target:.0f}%")
         die = self.design["die"]
-        ratio = (die[2] - die[0]) / (die[3] - die[1])
+        width, height = die[2] - die[0], die[3] - die[1]
+        ratio = width / height
+        print(f"die {width:.2f} x {height:.2f} um, {width * height:,.0f} um2, {ratio:.3f} times as wide as tall")
         if abs(ratio - float(self.config["aspect_ratio"])) > 0.01:
             self.fault(f"the die is {ratio:.3f} times as wide as tall, not {self.config['aspect_ratio']}")
+        self.outline = f"utilization {100 * share:.1f}%, die {width:.2f} x {height:.2f} um ({width * height:,.0f} um2)"
 
     # MACROS
     def channel_width(self, master):
@@ -354,7 +357,7 @@ def main():
     floorplan.chains()
     for fault in floorplan.faults:
         print(f"FAULT: {fault}")
-    print(f"{len(floorplan.faults)} faults")
+    print(f"floorplan: {len(floorplan.faults)} faults, {floorplan.outline}: {'FAIL' if floorplan.faults else 'PASS'}")
     sys.exit(1 if floorplan.faults else 0)
 
 

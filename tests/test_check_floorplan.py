@@ -40,6 +40,11 @@ def break_chain(text):
     return text.replace(found[0], "", 1)
 
 
+def tall_die(text):
+    die = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    return text.replace(die[0], f"DIEAREA ( {die[1]} {die[2]} ) ( {die[4]} {die[3]} )", 1)
+
+
 def cell_in_keepout(text):
     macro = first_macro(text, "N")
     found = re.search(r"^( *- \S+ (?:BUF|INV)\S+ \+ PLACED \( )(-?\d+) (-?\d+)( \) \S+ ;)", text, re.M)
@@ -53,6 +58,7 @@ CASES = [
     (pin_to_m8, "link_tx_tdata[7] is on M8"),
     (break_chain, "does not end at scan_out"),
     (cell_in_keepout, "keep-out"),
+    (tall_die, "times as wide as tall"),
 ]
 
 
