@@ -102,8 +102,10 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - both banks read back, the window shows the former active bank, the long spectrum bit-exact, nothing else sent
      - R5, Tables
    * - ``saturation``
-     - a full-scale tone, 16 frames without shift, then 48 frames with POWER_SHIFT 5
-     - clipped flag and saturated bins, then no clipping, the shift in the header, both bit-exact
+     - a strong tone, 16 frames without shift, then 48 frames with POWER_SHIFT 5, then full-scale tones at a gain of
+       3 with weights near 2
+     - clipped flag and saturated bins, then no clipping and the shift in the header, then clipped samples, sums and
+       accumulators in both sidebands, all bit-exact
      - R9
    * - ``link_errors``
      - well-formed and malformed requests with gaps in tvalid, a capture, 65% tready low during a scan, a weight write
@@ -120,10 +122,12 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - Frame strobe
    * - ``swap_coef``
      - coefficients written and cleared with the estimators off, a swap five frames into an integration with a weight
-       write and a second swap while it pends
+       write and a second swap while it pends, then the estimators on a late, slow and an early, fast sub-ADC 1,
+       with the largest step, and on a tone at fs/4
      - coefficients read back and used bit-exact, swap pending in STATUS, busy write without effect, the old weights
-       up to the boundary and the new ones after it
-     - Commands, Tables
+       up to the boundary and the new ones after it, each coefficient within the range that the model's loop holds
+       once settled, saturation at the ends, no movement at fs/4
+     - Commands, Tables, R4
 
 ``model/test_dbe_model.py`` adds to the unit models' tests: the composed data path against floating point, the pattern
 tables against frames cut from a long stream, the bench's integration shortcut against the integrator model, and an
@@ -142,24 +146,24 @@ Results
 -------
 
 All runs pass on the RTL of this commit in all three ways. The workload gives 256 cycles per frame. Verilator times
-from a zero start:
+from a zero start, on a loaded machine:
 
 =============  ==========  =========
 run            simulated   wall time
 =============  ==========  =========
-workload       17 us       0.30 s
-idle           5 us        0.11 s
-reset_core     34 us       0.52 s
-reset_adc      39 us       0.77 s
-reset_link     21 us       0.35 s
-clock_slip     34 us       0.49 s
-scan_end       41 us       0.58 s
-tables         22 us       0.37 s
-saturation     30 us       0.42 s
-link_errors    38 us       0.51 s
-strobe         42 us       0.68 s
-swap_coef      33 us       0.49 s
-total          356 us      5.8 s
+workload       17 us       0.48 s
+idle           5 us        0.18 s
+reset_core     34 us       0.73 s
+reset_adc      39 us       1.01 s
+reset_link     21 us       0.40 s
+clock_slip     34 us       0.90 s
+scan_end       41 us       1.05 s
+tables         22 us       0.58 s
+saturation     43 us       0.93 s
+link_errors    38 us       0.80 s
+strobe         42 us       0.93 s
+swap_coef      49 us       1.21 s
+total          385 us      9.2 s
 =============  ==========  =========
 
 The bench itself takes about 25 s to compile, most of it in the C++ compiler. Each run is its own process in the
@@ -168,9 +172,12 @@ bench and the heavy checks run in a single process each, which keeps the compile
 What the runs leave open
 ------------------------
 
-* Estimator steps are not compared at the ports. The cycle in which a step is first used belongs to the correction
-  unit's pipeline, so the runs with the estimators on keep the threshold above any integral that their stimulus
-  reaches, and the model raises an error if a step would occur. Steps are covered by the model and unit tests.
+* Spectra are not compared while the estimators step. The cycle in which a step is first used belongs to the
+  correction unit's pipeline, so the runs that compare spectra with the estimators on keep the threshold above any
+  integral that their stimulus reaches, and the model raises an error if a step would occur. The loop itself is
+  checked through the coefficient registers in ``swap_coef``, and cycle by cycle in the model and unit tests.
+* A step that is due when the data stops is taken at the first valid term of the next scan. The fs/4 case starts
+  with the estimators disabled for that reason.
 * Where the interface leaves the outcome open the bench accepts each possible one: a strobe or a request in the
   first cycle after a core reset (taken or not, 0x00 or 0x05), the drop count after a link reset, and the sample
   stamp of a strobe whose first pair is a zero sample. Runs with a core reset load the same weights into both banks,

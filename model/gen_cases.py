@@ -67,6 +67,10 @@ PATTERNS = {
               pattern_words([(5, 30, 2.6), (13, 22, 1.0)], 1.0)),
     "strong": (pattern_words([(9, 120, 0.5)]),
                pattern_words([(9, 120, 0.5 - np.pi / 2)])),
+    "full": (pattern_words([(9, 127, 0.5)]),
+             pattern_words([(9, 127, 1.3)])),
+    "quarter": (samples_to_words([90, 37, -90, -37] * PATTERN_WORDS),
+                samples_to_words([-60, 75, 60, -75] * PATTERN_WORDS)),
 }
 
 
@@ -80,6 +84,7 @@ WEIGHTS = {
     "first": random_weights(11),
     "second": random_weights(12),
     "rich": random_weights(13, 1.5),
+    "large": random_weights(14, 1.99),
 }
 
 COEFFICIENTS = field16(2304) | field16(-3072) << 16, field16(-1200) | field16(2500) << 16
@@ -96,7 +101,15 @@ TABLES = {
     "base_second": ("base", base_settings("second")),
     "strong_first": ("strong", base_settings("first")),
     "base_first_coef": ("base", base_settings("first", COEFFICIENTS)),
+    "full_large": ("full", Settings(integ_length=8, est_control=0, gain_a=0xC000C000, gain_b=0xC000C000,
+                                    weights=WEIGHTS["large"])),
 }
+
+# Estimator loop: a late, slow sub-ADC 1 on IF-A and an early, fast one on IF-B, with a threshold and step that
+# settle within 3,000 pairs
+ESTIMATOR = Settings(integ_length=8, est_control=0xF, est_step=256, est_threshold=1 << 22)
+ESTIMATOR_PAIRS = 8000
+ESTIMATOR_SETTLED = 2500
 
 RICH = Settings(
     integ_length=8,
@@ -164,6 +177,29 @@ def rich_case():
         spectra += found
     adc = [int(word_b) << 32 | int(word_a) for word_a, word_b in zip(samples_to_words(a), samples_to_words(b))]
     return nominal, words, adc, spectra
+
+
+def estimator_case():
+    """ADC words of the mismatched stream, and the range of each coefficient once settled."""
+    pairs = 1 << 14
+    spectrum = band_spectrum(pairs, 0.04, 0.2, 34.0, seed=7)
+    streams = [sample_interleaved(spectrum, tau0=0.2, tau1=0.3, delay1=0.15),
+               sample_interleaved(spectrum, tau0=0.3, tau1=0.2, delay1=-0.15)]
+    model = Correction()
+    words = []
+    bounds = []
+    for x0, x1, _ in streams:
+        x0, x1 = x0[:ESTIMATOR_PAIRS], x1[:ESTIMATOR_PAIRS]
+        result = model.run(x0, x1, np.ones(ESTIMATOR_PAIRS), threshold=ESTIMATOR.est_threshold,
+                           step=ESTIMATOR.est_step)
+        for history in (result.coef_bw, result.coef_skew):
+            settled = history[ESTIMATOR_SETTLED:]
+            bounds += [int(settled.min()), int(settled.max())]
+        samples = np.empty(2 * ESTIMATOR_PAIRS, dtype=np.int64)
+        samples[0::2], samples[1::2] = x0, x1
+        words.append(samples_to_words(samples))
+    adc = [int(word_b) << 32 | int(word_a) for word_a, word_b in zip(*words)]
+    return adc, bounds
 
 
 # LINK REQUESTS
@@ -234,12 +270,14 @@ def svh_array(name, width, values):
     return f"localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
 
 
-def write_header(rich_nominal, rich_words, link_requests, link_responses):
+def write_header(rich_nominal, rich_words, link_requests, link_responses, estimator_bounds):
     names = list(TABLES)
     settings = {
         "BASE": base_settings(),
         "RICH": RICH,
         "COEF": base_settings("first", COEFFICIENTS),
+        "CLIP": TABLES["full_large"][1],
+        "ESTIMATOR": ESTIMATOR,
     }
     lines = [
         BANNER,
@@ -258,7 +296,11 @@ def write_header(rich_nominal, rich_words, link_requests, link_responses):
         f"localparam int WEIGHT_SETS = {len(WEIGHTS)};",
         f"localparam int LINK_REQUEST_WORDS = {len(link_requests)};",
         f"localparam int LINK_RESPONSE_WORDS = {len(link_responses)};",
+        f"localparam int ESTIMATOR_WORDS = {ESTIMATOR_PAIRS // 2};",
+        f"localparam int ESTIMATOR_SETTLED = {ESTIMATOR_SETTLED};",
     ]
+    lines.append("// settled range of IF-A bandwidth, IF-A skew, IF-B bandwidth and IF-B skew coefficients, low then high")
+    lines.append(f"localparam int ESTIMATOR_BOUNDS [8] = '{{{', '.join(str(v) for v in estimator_bounds)}}};")
     lines += [f"localparam int PATTERN_{name.upper()} = {index};" for index, name in enumerate(PATTERNS)]
     lines += [f"localparam int WEIGHTS_{name.upper()} = {index};" for index, name in enumerate(WEIGHTS)]
     lines += [f"localparam int TABLE_{name.upper()} = {index};" for index, name in enumerate(names)]
@@ -296,7 +338,10 @@ def main():
     write_hex("link_responses.hex", [int(item.last) << 64 | item.value for item in responses], 17)
     write_hex("link_masks.hex", [item.mask for item in responses], 16)
 
-    write_header(nominal, words, requests, responses)
+    adc, bounds = estimator_case()
+    write_hex("estimator_adc.hex", adc, 16)
+
+    write_header(nominal, words, requests, responses, bounds)
 
 
 if __name__ == "__main__":

@@ -8,6 +8,9 @@ module dbe_slice_tb;
   localparam int TABLE_WORDS = PATTERN_PAIRS * 256;
   localparam longint FOREVER = 64'h7FFF_FFFF_FFFF;
   localparam logic [63:0] CEILING = 64'hFFFF_FFFF;
+  localparam int SOURCE_PATTERN = 0;
+  localparam int SOURCE_RICH = 1;
+  localparam int SOURCE_ESTIMATOR = 2;
 
   localparam logic [31:0] ID = 32'h0;
   localparam logic [31:0] STATUS = 32'h1;
@@ -77,6 +80,7 @@ module dbe_slice_tb;
   logic [63:0] table_memory [TABLES * TABLE_WORDS];
   logic [63:0] rich_adc_memory [RICH_WORDS];
   logic [63:0] rich_spectrum_memory [CANDIDATES * RICH_SPECTRA * SPECTRUM_WORDS];
+  logic [63:0] estimator_adc_memory [ESTIMATOR_WORDS];
   logic [64:0] link_request_memory [LINK_REQUEST_WORDS];
   logic [64:0] link_response_memory [LINK_RESPONSE_WORDS];
   logic [63:0] link_mask_memory [LINK_RESPONSE_WORDS];
@@ -87,6 +91,7 @@ module dbe_slice_tb;
     $readmemh("tests/cases/bench/tables.hex", table_memory);
     $readmemh("tests/cases/bench/rich_adc.hex", rich_adc_memory);
     $readmemh("tests/cases/bench/rich_spectra.hex", rich_spectrum_memory);
+    $readmemh("tests/cases/bench/estimator_adc.hex", estimator_adc_memory);
     $readmemh("tests/cases/bench/link_requests.hex", link_request_memory);
     $readmemh("tests/cases/bench/link_responses.hex", link_response_memory);
     $readmemh("tests/cases/bench/link_masks.hex", link_mask_memory);
@@ -94,7 +99,7 @@ module dbe_slice_tb;
 
   // A case file that did not load, or does not belong to cases.svh, stops the run
   function automatic bit cases_loaded();
-    logic [63:0] sum [6] = '{default: 64'd0};
+    logic [63:0] sum [7] = '{default: 64'd0};
     logic [64:0] link_sum [2] = '{default: 65'd0};
     foreach (pattern_memory[i]) sum[0] ^= pattern_memory[i];
     foreach (weight_memory[i]) sum[1] ^= weight_memory[i];
@@ -102,10 +107,12 @@ module dbe_slice_tb;
     foreach (rich_adc_memory[i]) sum[3] ^= rich_adc_memory[i];
     foreach (rich_spectrum_memory[i]) sum[4] ^= rich_spectrum_memory[i];
     foreach (link_mask_memory[i]) sum[5] ^= link_mask_memory[i];
+    foreach (estimator_adc_memory[i]) sum[6] ^= estimator_adc_memory[i];
     foreach (link_request_memory[i]) link_sum[0] ^= link_request_memory[i];
     foreach (link_response_memory[i]) link_sum[1] ^= link_response_memory[i];
     return sum[0] === CHECKSUM_PATTERNS && sum[1] === CHECKSUM_WEIGHTS && sum[2] === CHECKSUM_TABLES
            && sum[3] === CHECKSUM_RICH_ADC && sum[4] === CHECKSUM_RICH_SPECTRA && sum[5] === CHECKSUM_LINK_MASKS
+           && sum[6] === CHECKSUM_ESTIMATOR_ADC
            && link_sum[0] === CHECKSUM_LINK_REQUESTS && link_sum[1] === CHECKSUM_LINK_RESPONSES;
   endfunction
 
@@ -186,7 +193,7 @@ module dbe_slice_tb;
   // A scan starts when scan_id changes and ends after scan_limit words, on both ports alike.
   int      scan_id = 0;
   longint  scan_limit = 0;
-  bit      scan_rich = 1'b0;
+  int      scan_source = 0;
   int      scan_pattern = 0;
   int      adc_scan_seen [2] = '{0, 0};
   longint  adc_index [2] = '{0, 0};
@@ -196,8 +203,10 @@ module dbe_slice_tb;
 
   function automatic logic [31:0] adc_word(int port, longint index);
     logic [63:0] both;
-    if (scan_rich)
+    if (scan_source == SOURCE_RICH)
       both = index < RICH_WORDS ? rich_adc_memory[int'(index)] : 64'd0;
+    else if (scan_source == SOURCE_ESTIMATOR)
+      both = index < ESTIMATOR_WORDS ? estimator_adc_memory[int'(index)] : 64'd0;
     else
       both = pattern_memory[scan_pattern * PATTERN_WORDS + int'(index % PATTERN_WORDS)];
     return port == 0 ? both[31:0] : both[63:32];
@@ -241,8 +250,8 @@ module dbe_slice_tb;
     adcb_data = data;
   end
 
-  task automatic start_scan(input bit rich, input int pattern, input longint count);
-    scan_rich = rich;
+  task automatic start_scan(input int source, input int pattern, input longint count);
+    scan_source = source;
     scan_pattern = pattern;
     scan_limit = count;
     scan_id++;
@@ -1018,7 +1027,7 @@ module dbe_slice_tb;
     logic [31:0] status;
 
     setup(RICH_CONFIG, WEIGHTS_RICH);
-    start_scan(1'b1, 0, RICH_WORDS);
+    start_scan(SOURCE_RICH, 0, RICH_WORDS);
     standard_strobe(nominal);
     if (nominal != RICH_NOMINAL)
       abort($sformatf("bench timing gives a nominal stamp of %0d, the cases assume %0d", nominal, RICH_NOMINAL));
@@ -1110,7 +1119,7 @@ module dbe_slice_tb;
     logic [7:0] tag;
 
     setup_both(BASE_CONFIG, WEIGHTS_FIRST);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("core reset", TABLE_BASE_FIRST, ep);
 
     // Reset while a spectrum is sent; requests made in the reset wait behind that spectrum
@@ -1172,7 +1181,7 @@ module dbe_slice_tb;
     expect_register_when_ready(COEF_A, 32'd0);
 
     // ADC restart with another pattern
-    start_scan(1'b0, PATTERN_OTHER, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
     open_epoch("core reset, next scan", TABLE_OTHER_FIRST, ep);
     end_epoch(ep, 7);
   endtask
@@ -1233,7 +1242,7 @@ module dbe_slice_tb;
     epoch_t earlier;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("ADC reset", TABLE_BASE_FIRST, ep);
     adc_reset_case(ep, 0);
     adc_reset_case(ep, 1);
@@ -1244,7 +1253,7 @@ module dbe_slice_tb;
     take_cut_and_first(earlier, ep);
     end_epoch(ep, 7);
     wait_ns(1500.0);
-    start_scan(1'b0, PATTERN_OTHER, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
     open_epoch("ADC reset, next scan", TABLE_OTHER_FIRST, ep);
     end_epoch(ep, 7);
   endtask
@@ -1276,7 +1285,7 @@ module dbe_slice_tb;
     int taken;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("link reset", TABLE_BASE_FIRST, ep);
 
     // Reset in the middle of a spectrum and of a write request
@@ -1355,7 +1364,7 @@ module dbe_slice_tb;
     epoch_t earlier;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("clock slip", TABLE_BASE_FIRST, ep);
 
     adc_scale = 0.99;
@@ -1396,7 +1405,7 @@ module dbe_slice_tb;
     epoch_t earlier;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("scan end", TABLE_BASE_FIRST, ep);
 
     // A strobe that puts a frame boundary on a word boundary, then the data stops with the last pair of
@@ -1415,17 +1424,17 @@ module dbe_slice_tb;
     expect_no_spectrum(400.0);
 
     // Next scan: no frame of the last one may remain; its data stops in mid-frame
-    start_scan(1'b0, PATTERN_OTHER, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
     open_epoch("scan end, next scan", TABLE_OTHER_FIRST, ep);
     end_epoch(ep, 7);
     expect_no_spectrum(1500.0);
 
     // A scan end too soon after a close drops the short integration, and the next scan's header counts it
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("scan end, third scan", TABLE_BASE_FIRST, ep);
     end_epoch(ep, 3);
     wait_ns(1500.0);
-    start_scan(1'b0, PATTERN_OTHER, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
     open_epoch("scan end, fourth scan", TABLE_OTHER_FIRST, ep);
     end_epoch(ep, 7);
   endtask
@@ -1446,7 +1455,7 @@ module dbe_slice_tb;
     check_weights(WEIGHTS_FIRST, "window after the swap");
     reg_write(INTEG_LENGTH, 24);
 
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     quiet_from = tx_words;
     open_epoch("long integration, link quiet", TABLE_BASE_SECOND, ep, 24);
     if (tx_words != quiet_from + SPECTRUM_WORDS)
@@ -1460,7 +1469,7 @@ module dbe_slice_tb;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
     reg_write(INTEG_LENGTH, 16);
-    start_scan(1'b0, PATTERN_STRONG, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, no shift", TABLE_STRONG_FIRST, ep, 16);
     if (!words[0][50])
       fail("strong tone, no shift: the accumulators did not clip");
@@ -1474,10 +1483,22 @@ module dbe_slice_tb;
       write_words(INTEG_LENGTH, data);
     end
     wait_ns(1000.0);
-    start_scan(1'b0, PATTERN_STRONG, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, shift 5", TABLE_STRONG_FIRST, ep, 48, 5);
     if (words[0][50])
       fail("strong tone, shift 5: clipped");
+    end_epoch(ep, 7);
+
+    // Full-scale tones at a gain of 3 and weights near 2 clip the corrected samples, both sums and both
+    // accumulators
+    wait_ns(1000.0);
+    configure(CLIP_CONFIG);
+    load_weights(WEIGHTS_LARGE);
+    reg_write(COMMAND, SWAP);
+    start_scan(SOURCE_PATTERN, PATTERN_FULL, FOREVER);
+    open_epoch("full scale at a gain of 3", TABLE_FULL_LARGE, ep);
+    if (!words[0][50])
+      fail("full scale at a gain of 3: the accumulators did not clip");
     end_epoch(ep, 7);
   endtask
 
@@ -1548,7 +1569,7 @@ module dbe_slice_tb;
     $display("[%0.3f ns] %0d request words answered as expected", $realtime, LINK_REQUEST_WORDS);
 
     // Capture: busy while it runs, then both buffers hold the same pairs
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     wait_ns(300.0);
     reg_write(COMMAND, START_CAPTURE);
     read_words(CAPTURE_A, 1, data_a, ALLOW_BUSY);
@@ -1644,7 +1665,7 @@ module dbe_slice_tb;
     strobe_at($realtime + 20.0);
     ep = new_epoch("strobe in idle", TABLE_BASE_FIRST, strobe_time);
     wait_ns(400.0);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     next_spectrum(arrival, 8000.0);
     ep.next_stamp = longint'(words[1][63:32]);
     check(ep.name, full_expectation(ep));
@@ -1672,7 +1693,7 @@ module dbe_slice_tb;
     // Strobe while the FIFOs fill
     end_epoch(ep, 7);
     wait_ns(1500.0);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     strobe_at(adc_first_edge[0] + 10.0 * core_period);
     ep = new_epoch("strobe while the FIFOs fill", TABLE_BASE_FIRST, strobe_time);
     next_spectrum(arrival, 8000.0);
@@ -1685,7 +1706,7 @@ module dbe_slice_tb;
     // New data during the flush, integrated only after the next strobe
     stop_in_frame(ep, 7, frame, offset);
     wait_ns(300.0);
-    start_scan(1'b0, PATTERN_OTHER, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
     take_short(ep, frame, offset);
     expect_no_spectrum(2000.0);
     open_epoch("new data in the flush", TABLE_OTHER_FIRST, ep);
@@ -1707,7 +1728,7 @@ module dbe_slice_tb;
     reg_write(COEF_B, COEF_CONFIG[10]);
     expect_register(COEF_A, COEF_CONFIG[9], 32'hFFFF_FFFF);
     expect_register(COEF_B, COEF_CONFIG[10], 32'hFFFF_FFFF);
-    start_scan(1'b0, PATTERN_BASE, FOREVER);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("coefficients written", TABLE_BASE_FIRST_COEF, ep);
 
     // Cleared in the second integration, which is then checked for its header only
@@ -1745,6 +1766,71 @@ module dbe_slice_tb;
 
     // A table read runs for 257 link cycles, so it waits for the scan end
     check_weights(WEIGHTS_FIRST, "window after the pending swap");
+
+    // ESTIMATORS
+    // A late, slow sub-ADC 1 on IF-A and an early, fast one on IF-B: each coefficient must be inside the range
+    // that the model's loop holds once settled
+    configure(ESTIMATOR_CONFIG);
+    start_scan(SOURCE_ESTIMATOR, 0, ESTIMATOR_WORDS);
+    wait_until(adc_first_edge[0] + (ESTIMATOR_SETTLED + 1500.0) * core_period);
+    check_coefficients("mismatched sub-ADCs");
+    wait (!adc_active[0] && !adc_active[1]);
+
+    // The largest step drives each coefficient to an end of its range, where it saturates
+    wait_ns(1500.0);
+    begin
+      logic [63:0] data [$];
+      data.push_back(64'hFFFF);
+      data.push_back(64'd0);
+      write_words(CONFIG_ADDRESS[7], data);
+    end
+    start_scan(SOURCE_ESTIMATOR, 0, ESTIMATOR_WORDS);
+    wait_ns(1500.0);
+    for (int i = 0; i < 2; i++) begin
+      logic [31:0] value;
+      reg_read(i == 0 ? COEF_A : COEF_B, value);
+      if ((value[15:0] != 16'h7FFF && value[15:0] != 16'h8000) || (value[31:16] != 16'h7FFF && value[31:16] != 16'h8000))
+        fail($sformatf("coefficients %h with the largest step are not at the ends of their range", value));
+    end
+    stop_scan();
+
+    // A tone at fs/4 moves neither coefficient, even with no threshold. The estimators start disabled, which
+    // clears the steps left due at the last scan's end, and are enabled once the data path runs.
+    wait_ns(1500.0);
+    begin
+      logic [63:0] data [$];
+      data.push_back(64'd0);
+      data.push_back(64'h1000);
+      write_words(CONFIG_ADDRESS[6], data);
+      data.delete();
+      data.push_back(64'd0);
+      data.push_back(64'd0);
+      write_words(COEF_A, data);
+    end
+    start_scan(SOURCE_PATTERN, PATTERN_QUARTER, FOREVER);
+    wait_ns(300.0);
+    reg_write(CONFIG_ADDRESS[6], 32'hF);
+    wait_ns(2500.0);
+    expect_register(COEF_A, 32'd0, 32'hFFFF_FFFF);
+    expect_register(COEF_B, 32'd0, 32'hFFFF_FFFF);
+    stop_scan();
+  endtask
+
+  task automatic check_coefficients(input string name);
+    logic [31:0] value;
+    int coefficient;
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0)
+        reg_read(i == 0 ? COEF_A : COEF_B, value);
+      coefficient = i % 2 == 0 ? int'(signed'(value[15:0])) : int'(signed'(value[31:16]));
+      if (coefficient < ESTIMATOR_BOUNDS[2 * i] || coefficient > ESTIMATOR_BOUNDS[2 * i + 1])
+        fail($sformatf("%s: %s %s coefficient %0d outside %0d .. %0d", name, i < 2 ? "IF-A" : "IF-B",
+                       i % 2 == 0 ? "bandwidth" : "skew", coefficient, ESTIMATOR_BOUNDS[2 * i],
+                       ESTIMATOR_BOUNDS[2 * i + 1]));
+      else if (i % 2 == 1)
+        $display("  %s: %s coefficients %0d and %0d", name, i < 2 ? "IF-A" : "IF-B",
+                 int'(signed'(value[15:0])), int'(signed'(value[31:16])));
+    end
   endtask
 
   // RUN SELECTION
