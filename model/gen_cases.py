@@ -5,11 +5,13 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import backend  # noqa: E402
+import fft  # noqa: E402
 import packets  # noqa: E402
 from adc_source import band_spectrum, sample_interleaved, tone_spectrum  # noqa: E402
 from correction import Correction  # noqa: E402
-from dbe_model import (PATTERN_PAIRS, PATTERN_WORDS, Settings, SliceModel, samples_to_words,  # noqa: E402
-                       strobe_spectra, words_to_samples)
+from dbe_model import (FRAME_PAIRS, PATTERN_PAIRS, PATTERN_WORDS, Settings, SliceModel,  # noqa: E402
+                       samples_to_words, strobe_spectra, words_to_samples)
 
 ROOT = Path(__file__).resolve().parent.parent
 OUTPUT = ROOT / "tests" / "cases" / "bench"
@@ -84,7 +86,7 @@ WEIGHTS = {
     "first": random_weights(11),
     "second": random_weights(12),
     "rich": random_weights(13, 1.5),
-    "large": random_weights(14, 1.99),
+    "large": random_weights(19, 1.99),
 }
 
 COEFFICIENTS = field16(2304) | field16(-3072) << 16, field16(-1200) | field16(2500) << 16
@@ -139,6 +141,74 @@ def check_estimators_hold(pattern, settings):
             x1 = samples[2 * phase + 1::2]
             result = model.run(x0, x1, np.ones(len(x0)), threshold=settings.est_threshold, step=settings.est_step)
             assert not np.any(result.coef_bw) and not np.any(result.coef_skew), (name, phase)
+
+
+# SATURATION SITES
+
+def saturation_sites(pattern, settings):
+    """For each alignment of a repeating pattern, the places that saturate: each lane stage's and the cross stage's
+    twiddle products and the four separation sums, by part and sign."""
+    sites = [set() for _ in range(PATTERN_PAIRS)]
+    where = {}
+    product = fft.twiddle_product
+    stage = fft.lane_stage
+    lane = fft.lane_fft
+
+    def note(z, w, width):
+        for part, value in (("re", fft.rnd(z[0] * w[0] - z[1] * w[1], 14)),
+                            ("im", fft.rnd(z[0] * w[1] + z[1] * w[0], 14))):
+            if value > (1 << (width - 1)) - 1:
+                where["hits"].add((where["place"], part, "high"))
+            if value < -(1 << (width - 1)):
+                where["hits"].add((where["place"], part, "low"))
+        return product(z, w, width)
+
+    def staged(block, bf1, bf2, last):
+        where["place"] = f"lane {where['lane']} span {len(block)}"
+        return stage(block, bf1, bf2, last)
+
+    def laned(samples):
+        where["lane"] = where.get("lane", -1) + 1
+        result = lane(samples)
+        where["place"] = "cross"
+        return result
+
+    model = SliceModel(settings)
+    corrected = [model.correct(np.tile(words_to_samples(words), 20), name) for words, name in zip(pattern, "ab")]
+    fft.twiddle_product, fft.lane_stage, fft.lane_fft = note, staged, laned
+    try:
+        for alignment in range(PATTERN_PAIRS):
+            where.update(hits=sites[alignment], lane=-1)
+            window = slice(2 * (2 * PATTERN_PAIRS + alignment), 2 * (2 * PATTERN_PAIRS + alignment + FRAME_PAIRS))
+            output = fft.fft512_frame(corrected[0][window], corrected[1][window])
+            a, b = backend.real_split(backend.fft_pairs(output))
+            for k in range(FRAME_PAIRS):
+                upper, lower = backend.weight_fields(settings.weights[k])
+                product_u = backend.complex_product(upper, b[k])
+                product_l = backend.complex_product(lower, a[k])
+                sums = {("usb", "re"): a[k][0] + product_u[0], ("usb", "im"): a[k][1] + product_u[1],
+                        ("lsb", "re"): product_l[0] + b[k][0], ("lsb", "im"): product_l[1] + b[k][1]}
+                for (band, part), value in sums.items():
+                    if value > 32767:
+                        sites[alignment].add((band, part, "high"))
+                    if value < -32768:
+                        sites[alignment].add((band, part, "low"))
+    finally:
+        fft.twiddle_product, fft.lane_stage, fft.lane_fft = product, stage, lane
+    return sites
+
+
+def covering_alignments(sites, count):
+    """Up to count alignments that together reach the most saturation sites, greediest first."""
+    chosen = []
+    reached = set()
+    for _ in range(count):
+        best = max(range(PATTERN_PAIRS), key=lambda alignment: len(sites[alignment] - reached))
+        if not sites[best] - reached:
+            break
+        chosen.append(best)
+        reached |= sites[best]
+    return chosen
 
 
 # RICH STIMULUS
@@ -270,7 +340,7 @@ def svh_array(name, width, values):
     return f"localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
 
 
-def write_header(rich_nominal, rich_words, link_requests, link_responses, estimator_bounds):
+def write_header(rich_nominal, rich_words, link_requests, link_responses, estimator_bounds, clip_alignments):
     names = list(TABLES)
     settings = {
         "BASE": base_settings(),
@@ -299,6 +369,7 @@ def write_header(rich_nominal, rich_words, link_requests, link_responses, estima
         f"localparam int ESTIMATOR_WORDS = {ESTIMATOR_PAIRS // 2};",
         f"localparam int ESTIMATOR_SETTLED = {ESTIMATOR_SETTLED};",
     ]
+    lines.append(f"localparam int CLIP_ALIGNMENTS [{len(clip_alignments)}] = '{{{', '.join(map(str, clip_alignments))}}};")
     lines.append("// settled range of IF-A bandwidth, IF-A skew, IF-B bandwidth and IF-B skew coefficients, low then high")
     lines.append(f"localparam int ESTIMATOR_BOUNDS [8] = '{{{', '.join(str(v) for v in estimator_bounds)}}};")
     lines += [f"localparam int PATTERN_{name.upper()} = {index};" for index, name in enumerate(PATTERNS)]
@@ -341,7 +412,11 @@ def main():
     adc, bounds = estimator_case()
     write_hex("estimator_adc.hex", adc, 16)
 
-    write_header(nominal, words, requests, responses, bounds)
+    pattern, settings = TABLES["full_large"]
+    sites = saturation_sites(PATTERNS[pattern], settings)
+    clip = covering_alignments(sites, 6)
+
+    write_header(nominal, words, requests, responses, bounds, clip)
 
 
 if __name__ == "__main__":

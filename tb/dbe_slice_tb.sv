@@ -911,17 +911,23 @@ module dbe_slice_tb;
   endtask
 
   // A strobe in a scan that runs, 128 pairs into the frame that lies offset frames into an integration of the
-  // epoch, or at its start when on_boundary is set; the new epoch's pair count follows from the earlier one's
+  // epoch, or at its start when on_boundary is set, or up to 31 pairs later at a pair count of alignment modulo
+  // PATTERN_PAIRS. The new epoch's pair count follows from the earlier one's.
   task automatic restrobe(input string name, input int table_index, inout epoch_t ep, input int offset,
-                          input bit on_boundary = 1'b0);
+                          input bit on_boundary = 1'b0, input int alignment = -1);
     realtime previous = ep.strobe;
     int sample_stamp = ep.sample_stamp;
     longint frame = frame_ahead(ep, 100.0, offset);
+    realtime target = frame_start(ep.strobe, frame) + 128.0 * core_period;
     if (on_boundary)
-      strobe_at(frame_start(ep.strobe, frame) - STROBE_LATENCY * core_period
-                + (sample_stamp >= 0 ? sample_stamp % 2 : 0) * core_period);
-    else
-      strobe_at(frame_start(ep.strobe, frame) + 128.0 * core_period);
+      target = frame_start(ep.strobe, frame) - STROBE_LATENCY * core_period
+               + (sample_stamp >= 0 ? sample_stamp % 2 : 0) * core_period;
+    if (alignment >= 0) begin
+      int pairs = int'($floor((target - previous) / core_period + 0.001));
+      int delay = ((alignment - sample_stamp - pairs) % PATTERN_PAIRS + PATTERN_PAIRS) % PATTERN_PAIRS;
+      target = target + delay * core_period;
+    end
+    strobe_at(target);
     ep = new_epoch(name, table_index, strobe_time);
     if (sample_stamp >= 0) begin
       ep.sample_stamp = (sample_stamp + int'($floor((strobe_time - previous) / core_period + 0.001))) % 32768;
@@ -1466,6 +1472,7 @@ module dbe_slice_tb;
   // CLIPPING AND POWER_SHIFT
   task automatic run_saturation();
     epoch_t ep;
+    epoch_t chain [$];
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
     reg_write(INTEG_LENGTH, 16);
@@ -1499,6 +1506,22 @@ module dbe_slice_tb;
     open_epoch("full scale at a gain of 3", TABLE_FULL_LARGE, ep);
     if (!words[0][50])
       fail("full scale at a gain of 3: the accumulators did not clip");
+
+    // Which twiddle products and sums clip depends on the alignment, so strobes move it through the few that
+    // the model finds to reach every such place. Each integration is cut after 7 frames by the next strobe, and
+    // the spectra are taken once the strobes are out.
+    chain.push_back(ep);
+    for (int i = 0; i < $size(CLIP_ALIGNMENTS); i++) begin
+      epoch_t next = chain[chain.size() - 1];
+      restrobe($sformatf("full scale at alignment %0d", CLIP_ALIGNMENTS[i]), TABLE_FULL_LARGE, next, 7, 1'b0,
+               CLIP_ALIGNMENTS[i]);
+      chain.push_back(next);
+    end
+    for (int i = 0; i < $size(CLIP_ALIGNMENTS); i++) begin
+      epoch_t earlier = chain[i];
+      take_cut(earlier, chain[i + 1]);
+    end
+    ep = chain[chain.size() - 1];
     end_epoch(ep, 7);
   endtask
 
