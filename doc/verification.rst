@@ -103,9 +103,10 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - R5, Tables
    * - ``saturation``
      - a strong tone, 16 frames without shift, then 48 frames with POWER_SHIFT 5, then full-scale tones at a gain of
-       3 with weights near 2
-     - clipped flag and saturated bins, then no clipping and the shift in the header, then clipped samples, sums and
-       accumulators in both sidebands, all bit-exact
+       3 with weights near 2, strobed onto six alignments in turn
+     - clipped flag and saturated bins, then no clipping and the shift in the header, then clipped samples, twiddle
+       products in every lane stage that has them and in the cross stage, separation sums and accumulators in both
+       sidebands, all bit-exact
      - R9
    * - ``link_errors``
      - well-formed and malformed requests with gaps in tvalid, a capture, 65% tready low during a scan, a weight write

@@ -275,7 +275,8 @@ def estimator_case():
 # LINK REQUESTS
 
 def link_case():
-    """Malformed and ordinary requests with the responses that the interface note gives them."""
+    """Malformed and ordinary requests with the responses that the interface note gives them, sent after the bench
+    has loaded the base settings and the first weights into both banks."""
     sequence = []
     tag = iter(range(0x40, 0x100))
 
@@ -321,6 +322,13 @@ def link_case():
     add(packets.read_request(next(tag), 0x3000, 1))
     add(packets.read_request(next(tag), 0x80001000, 1))
 
+    # a malformed write of every link register changes none, even when a good write follows it
+    junk = [0x21, 0x7, 0x7FFF0001, 0x08000800, 0x00010FFF, 0x0FFF0001, 0x5, 0x1234, 0x0BAD0BAD]
+    add([(packets.request_header(packets.WRITE, next(tag), len(junk), packets.INTEG_LENGTH), False)]
+        + [(value, False) for value in junk] + [(0, True)])
+    add(packets.write_request(next(tag), packets.POWER_SHIFT, [0]))
+    good_read(packets.INTEG_LENGTH, len(junk))
+
     # tables and registers after the errors
     add(packets.write_request(next(tag), 0x1010, [0x1111_2222_3333_4444, 0x5555_6666_7777_8888, 0x0123_4567_89AB_CDEF]))
     good_read(0x100F, 5)
@@ -329,6 +337,7 @@ def link_case():
     good_read(packets.INTEG_LENGTH, 2)
 
     model = packets.LinkModel(weights=WEIGHTS["first"])
+    model.registers.update(base_settings().register_writes())
     responses = [word for packet in model.respond(sequence) for word in packet]
     return sequence, responses
 
