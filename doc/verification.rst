@@ -147,25 +147,31 @@ Results
 -------
 
 All runs pass on the RTL of this commit in all three ways. The workload gives 256 cycles per frame. Verilator times
-from a zero start, on a loaded machine:
+from a zero start, on a shared machine:
 
 =============  ==========  =========
 run            simulated   wall time
 =============  ==========  =========
-workload       17 us       0.48 s
-idle           5 us        0.18 s
-reset_core     34 us       0.73 s
-reset_adc      39 us       1.01 s
-reset_link     21 us       0.40 s
-clock_slip     34 us       0.90 s
-scan_end       41 us       1.05 s
-tables         22 us       0.58 s
-saturation     43 us       0.93 s
-link_errors    38 us       0.80 s
-strobe         42 us       0.93 s
-swap_coef      49 us       1.21 s
-total          385 us      9.2 s
+workload       17 us       0.34 s
+idle           5 us        0.11 s
+reset_core     34 us       0.48 s
+reset_adc      39 us       0.53 s
+reset_link     21 us       0.36 s
+clock_slip     34 us       0.66 s
+scan_end       41 us       0.68 s
+tables         22 us       0.39 s
+saturation     56 us       1.15 s
+link_errors    38 us       0.58 s
+strobe         42 us       0.90 s
+swap_coef      49 us       1.13 s
+total          398 us      7.3 s
 =============  ==========  =========
+
+With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. The mutants were caught 26 of 30
+over all modules and 16 of 20 in control logic. Of the survivors, one is a clamp in the real split that the FFT's
+scaling never reaches, three change only clock enables and so only power, and two change reset values that later
+logic overwrites. For the other two, IF-B's hold of writes on overflow and the busy flag of the core reset
+handshake, we have no case at the ports yet.
 
 The bench itself takes about 25 s to compile, most of it in the C++ compiler. Each run is its own process in the
 bench and the heavy checks run in a single process each, which keeps the compiled code small.
