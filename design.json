@@ -103,7 +103,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=idle",
+   "+test=reset_core",
+   "+test=reset_adc",
+   "+test=reset_link",
+   "+test=clock_slip",
+   "+test=scan_end",
+   "+test=tables",
+   "+test=saturation",
+   "+test=link_errors",
+   "+test=strobe",
+   "+test=swap_coef"
   ]
  },
  "spec": "doc/plan.rst",

@@ -10,6 +10,7 @@ from correction import Correction
 FRAME_PAIRS = 256
 PATTERN_WORDS = 16                 # period of a repeating ADC pattern
 PATTERN_PAIRS = 2 * PATTERN_WORDS
+CORRECTION_TAPS = 9                # the RTL's CORRECTION_TAPS
 CEILING = (1 << 32) - 1
 
 
@@ -92,7 +93,7 @@ class SliceModel:
     the ports. correct() raises an error when a step would occur.
     """
 
-    def __init__(self, settings, taps=11):
+    def __init__(self, settings, taps=CORRECTION_TAPS):
         self.settings = settings
         self.correction = Correction(taps)
 

@@ -10,7 +10,7 @@ import fft  # noqa: E402
 import packets  # noqa: E402
 from adc_source import band_spectrum, sample_interleaved, tone_spectrum  # noqa: E402
 from correction import Correction  # noqa: E402
-from dbe_model import (FRAME_PAIRS, PATTERN_PAIRS, PATTERN_WORDS, Settings, SliceModel,  # noqa: E402
+from dbe_model import (CORRECTION_TAPS, FRAME_PAIRS, PATTERN_PAIRS, PATTERN_WORDS, Settings, SliceModel,  # noqa: E402
                        samples_to_words, strobe_spectra, words_to_samples)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -133,7 +133,7 @@ RICH = Settings(
 
 def check_estimators_hold(pattern, settings):
     """The patterns must not step a coefficient with the reset estimator settings, whatever the starting phase."""
-    model = Correction()
+    model = Correction(CORRECTION_TAPS)
     for name, words in zip("ab", pattern):
         samples = np.tile(words_to_samples(words), 64)
         for phase in range(0, PATTERN_PAIRS, 4):
@@ -255,7 +255,7 @@ def estimator_case():
     spectrum = band_spectrum(pairs, 0.04, 0.2, 34.0, seed=7)
     streams = [sample_interleaved(spectrum, tau0=0.2, tau1=0.3, delay1=0.15),
                sample_interleaved(spectrum, tau0=0.3, tau1=0.2, delay1=-0.15)]
-    model = Correction()
+    model = Correction(CORRECTION_TAPS)
     words = []
     bounds = []
     for x0, x1, _ in streams:

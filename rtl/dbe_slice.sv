@@ -28,6 +28,8 @@ module dbe_slice (
   output logic [15:0] scan_out
 );
 
+  localparam int CORRECTION_TAPS = 9;    // differentiator FIR length, set from the cell counts of the first synthesis
+
   // The chains are stitched in the layout, which connects scan_in and drives scan_out
   assign scan_out = '0;
 
@@ -282,7 +284,7 @@ module dbe_slice (
   logic signed [11:0] corrected_a0;
   logic signed [11:0] corrected_a1;
 
-  tiadc_correct u_correct_a (
+  tiadc_correct #(.TAPS(CORRECTION_TAPS)) u_correct_a (
     .clk             (clk_dp),
     .rst_n           (core_reset_n),
     .gain0           (cfg_gain_a[15:0]),
@@ -345,7 +347,7 @@ module dbe_slice (
   logic signed [11:0] corrected_b0;
   logic signed [11:0] corrected_b1;
 
-  tiadc_correct u_correct_b (
+  tiadc_correct #(.TAPS(CORRECTION_TAPS)) u_correct_b (
     .clk             (clk_dp),
     .rst_n           (core_reset_n),
     .gain0           (cfg_gain_b[15:0]),
