@@ -78,6 +78,9 @@ it complete. A strobe starts a new integration in every state:
   samples.
 * Before the first strobe after a core reset, and after a scan end, the data path runs but integrates nothing.
 
+A strobe that is already high when the core reset ends is not taken, so a strobe must rise at least two cycles
+after the release. When the strobe's first pair holds no sample, the sample stamp is 0.
+
 Frames with zero samples are not integrated. After the data stops, the data path runs on for the frame in which the
 data stopped and three more frames, which carries the last complete frame into the integration, then its clock stops.
 When a scan starts during these flush frames, samples replace the zeros as soon as both FIFOs hold 16 words, and
@@ -94,9 +97,14 @@ spectrum then holds the frames added so far. A frame without samples that is tou
 takes a slot like any alarm frame. An integration that holds no slot sends nothing. Powers are shifted right by POWER_SHIFT with rounding before they are added, and each 32-bit
 accumulator saturates (the clipped flag).
 
+INTEG_LENGTH and POWER_SHIFT are taken when an integration opens, so a change acts from the next integration.
+Boundaries are counted where the frames reach the integrator, about 570 cycles after they enter the data path.
+
 A spectrum takes 258 link cycles (1.65 us), which is 6.5 frames, so an integration of 8 or more frames is sent before
 the next one closes while the link takes data. An integration that closes while the previous spectrum is still being
-sent is dropped. The drop is counted, and the frame stamps of the spectra show the gap. A dropped integration does
+sent is dropped. The drop is counted, and the frame stamps of the spectra show the gap. A short integration that closes
+within 6.5 frames of the previous close is dropped in the same way. A spectrum cut by a link reset is not counted as
+dropped. A dropped integration does
 not swap the banks, so the next one reuses its bank and its first frame overwrites it. The sample stamp is taken when
 the strobe's frame reaches the integrator, about two frames after the strobe, so of two strobes closer than that
 both integrations carry the later stamp.
@@ -242,7 +250,8 @@ Tables
 Weight word ``k`` holds the weights of bin ``k``: bits 15:0 ``Re Wu``, 31:16 ``Im Wu``, 47:32 ``Re Wl``, 63:48
 ``Im Wl``, each signed Q2.14. Writes and reads of the weight window reach the shadow bank only. The active bank is not
 addressable, so a table read never disturbs the data path. After a swap the window shows the bank that was active.
-Weights are unknown after power-up and not changed by a reset.
+Weights are unknown after power-up and not changed by a reset. A core reset makes bank 0 active, so the window
+then reaches bank 1.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -267,7 +276,8 @@ Each reset acts on its own domain. The other side of each crossing sees it throu
 what crosses.
 
 * ``core_rst_n``: the data path, frame control, estimators (coefficients to 0), integrations, swap and capture state
-  are reset, and both FIFOs are emptied. A spectrum being sent is completed with zero words at its normal length.
+  are reset, and both FIFOs are emptied. Core resources answer 0x05 until the link side has seen the release, which
+  takes a few link cycles. A spectrum being sent is completed with zero words at its normal length.
   The link registers are kept, and the core takes their values again when its reset ends. Integration waits for a
   strobe.
 * ``adca_rst_n`` or ``adcb_rst_n``: that port's write side is reset and its FIFO emptied. Its captured valid, the
