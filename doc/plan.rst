@@ -138,7 +138,12 @@ feeds while it has no data). A bandwidth term at ``k`` is valid when pairs ``k-1
 ``k`` is valid when pairs ``k-1``, ``k`` and ``k+1`` are real. The FIR and notch delay lines run on every pair,
 real or not, so their contents follow the zero samples exactly.
 
-After a core reset ``c = 0``, ``acc = 0`` and both flags are clear.
+After a core reset ``c = 0``, ``acc = 0`` and both flags are clear. The FIR delay lines are not reset, so the unit
+passes its first ``floor(H/2)`` pairs after a reset as not real. The stream alignment feeds zero samples for far longer
+than that after a reset, so the rule never removes a real pair in the slice.
+
+With ``T = 9`` the unit's latency is 9 cycles. A coefficient that changes at the end of cycle ``n`` is used by the
+products formed in cycle ``n + 1``.
 
 FFT
 ---
@@ -321,6 +326,29 @@ integration        frames N     noise (b = 18)     strong tone (b = 28)  full sc
 The shift rounds each term, so its error is at most half an LSB of the shifted term per frame. An accumulator that
 still reaches the ceiling stays there, and the spectrum carries the clipped flag.
 
+Size
+~~~~
+
+The plan estimated 56,000 cells and 8,400 um2 of standard cells. The first synthesis at SS gave 68,906 cells and
+16,609 um2 with 11 taps, of which 6,664 um2 are the 16 macros. Registers are the difference: the design has about
+14,500 flops, and every ASAP7 scan flop has only an inverted output, so each needs an inverter as well. The FFT alone
+holds 6,100 flops in its short feedback delays and pipelines.
+
+The differentiator FIR length ``T`` was set from the cell counts of that synthesis, all with the flow's settings:
+
+=====  ========  ==============
+T      cells     area (um2)
+=====  ========  ==============
+7      68,522    16,499
+9      68,410    16,543
+11     68,906    16,609
+13     69,173    16,657
+15     72,194    16,934
+=====  ========  ==============
+
+``T = 9`` comes nearest the planned size. Shorter FIRs save little, because most of the correction unit is the gain,
+coefficient and estimator arithmetic, and synthesis shares the constant taps' partial sums differently at each length.
+
 Memories
 --------
 
@@ -410,7 +438,8 @@ Floorplan
 ---------
 
 Data flows from west to east. The outline is a 3:2 rectangle at 53% utilization, sized from the first synthesis with
-the macro channels inside it.
+the macro channels inside it: standard cells at their scan size plus the macros fill 53% of the core. The first
+placement gave a die of 227.3 x 151.5 um (34,435 um2).
 
 * West: ADC pins, capture flops and FIFOs, then correction and estimators.
 * North row, west to east: raw capture, the four FFT delay RAMs, the two ping-pong buffers.
