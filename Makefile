@@ -11,17 +11,19 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl flow/checks.tcl
 NETLIST := $(BUILD)/synth/dbe_slice.v
 
-LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC)
+LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: synth floorplan gplace place eqcheck early check-floorplan test-checks picture clean
+.PHONY: synth floorplan gplace place cts eqcheck early check-floorplan test-checks picture clean
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/placed.def
+cts: $(BUILD)/cts.odb
 
 # SYNTHESIS
 $(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
@@ -41,6 +43,11 @@ $(BUILD)/gplace.odb: $(BUILD)/floorplan.odb $(SDC) $(SETTINGS) flow/gplace.tcl f
 
 $(BUILD)/placed.def: $(BUILD)/gplace.odb $(SDC) $(SETTINGS) flow/place.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# CLOCK TREE
+# Trees, SRAM clock pins and scan_clk legs, then repair of setup at SS and hold at FF in both modes
+$(BUILD)/cts.odb: $(BUILD)/placed.def $(SDC) $(SHIFT_SDC) $(SETTINGS) flow/cts.tcl flow/clocks.tcl flow/reports.tcl
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides. The check

@@ -1,7 +1,11 @@
 # CONSTRAINTS THAT MATCH NOTHING
-proc read_checked_sdc {file} {
+proc read_checked_sdc {file {mode ""}} {
   utl::teeStringBegin
-  read_sdc $file
+  if {$mode eq ""} {
+    read_sdc $file
+  } else {
+    read_sdc -mode $mode $file
+  }
   set log [utl::teeStringEnd]
   set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\] .*(?:not found|does nothing).*$} $log]
   if {[llength $unmatched]} {

@@ -14,15 +14,21 @@ set macro_lefs [lmap name $macro_names { string cat $lef_dir/$name.lef }]
 # LIBRARIES
 # LVT comes first, so that it gives the flops and the default cells
 set vts {LVT SLVT RVT}
-set slow_libs {}
-foreach vt $vts {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+foreach corner {SS TT FF} {
+  set libs {}
+  foreach vt $vts {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  set corner_libs($corner) $libs
 }
+set slow_libs $corner_libs(SS)
+set typical_libs $corner_libs(TT)
+set fast_libs $corner_libs(FF)
 set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
 
 # Thin cells crowd the pins, DFFHQx4 has no scan twin, and flops and latches other than LVT would spend the SLVT share
@@ -75,3 +81,22 @@ set supply_pitch 20.0                   ;# chip grid pitch of the M9 supply stra
 set place_density 0.62
 set scan_chain_count 16
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
+
+# CLOCK TREE
+# SLVT buffers and inverters on M5 and M6, and the SRAM clock pins hung ahead of their port registers
+set clock_cells {
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+  INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL
+}
+set clock_root_cell BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40                   ;# ps, half the limit, the rest for routing and repair
+set clock_max_slew 60                   ;# ps at SS, which keeps the clock pins well under 60 ps at TT
+set clock_layers M5-M6                  ;# the trunks; leaf nets take the signal layers to the register pins
+set sram_clock_advance 40               ;# ps
+set sram_clock_reach 150.0              ;# um from the clock pins to the tree cell that feeds them
+set sram_feed_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set sram_pin_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set scan_leg_cell BUFx12f_ASAP7_75t_SL
+set scan_leg_spacing 75.0               ;# um between the buffers of a scan_clk leg
+set scan_pad_cell BUFx2_ASAP7_75t_R
+set scan_pad_tolerance 15               ;# ps a padded tree may stay ahead of the core tree

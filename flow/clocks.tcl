@@ -1,0 +1,276 @@
+# SRAM CLOCK PINS
+# Each macro's clock pins come off their nets before the tree is built, and are remembered with the port registers
+# of the wrapper that share the net. Returns {pins registers} for each macro and clock net.
+proc detach_macro_clocks {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+    set groups {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend groups [$iterm getNet] $iterm
+    }
+    dict for {net pins} $groups {
+      set registers {}
+      foreach other [$net getITerms] {
+        set owner [$other getInst]
+        if {[string first $wrapper [$owner getName]] == 0 && [[$owner getMaster] isSequential] && ![[$owner getMaster] isBlock]} {
+          lappend registers $other
+        }
+      }
+      if {![llength $registers]} {
+        error "[$inst getName] shares its clock [$net getName] with no port register of its wrapper"
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+      }
+      lappend found [list $pins $registers]
+    }
+  }
+  return $found
+}
+
+# Nets of the tree above a register's clock pin that carry the same edge, nearest first, up to the first cell
+# that is no buffer or inverter
+proc tree_nets_above {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    if {!$inverted} {
+      lappend nets $net
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+    } elseif {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } else {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc late_arrival {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+# Two clock buffers drive the macro's clock pins from a tree net above its port registers: a strong one at the pins,
+# which load it with about 25 fF each, fed by one at the driver of that net, which carries the long wire so that the
+# tree sees only a short stub. The net, among those driven within reach, and both sizes are chosen so that the edge
+# reaches the pins closest to the given time ahead of the registers. Returns the buffers.
+proc attach_macro_clock {pins registers advance feed_cells pin_cells reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set macro [[lindex $pins 0] getInst]
+  set first [lindex $pins 0]
+  lassign [$first getAvgXY] ok px py
+  set target [expr {[mean [lmap register $registers { late_arrival $register }]] - $advance}]
+
+  # Tree nets early enough to leave time for the two buffers. A short branch behind a clock gate may have none, and
+  # then its earliest net feeds the pin buffer alone.
+  set candidates {}
+  set earliest ""
+  set earliest_arrival inf
+  foreach register $registers {
+    foreach net [tree_nets_above $register] {
+      if {$net in $candidates} continue
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        lassign [[$other getInst] getLocation] x y
+        if {(abs($x - $px) + abs($y - $py)) / double($dbu) > $reach} continue
+        set arrival [late_arrival $other]
+        if {$arrival < $target - 20} {
+          lappend candidates $net
+        }
+        if {$arrival < $earliest_arrival} {
+          set earliest $net
+          set earliest_arrival $arrival
+        }
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    error "no tree net above the registers of [$macro getName] is driven within $reach um"
+  }
+  if {![llength $candidates]} {
+    set feed_cells {}
+    set candidates [list $earliest]
+  }
+
+  foreach iterm $pins {
+    $iterm connect [lindex $candidates 0]
+  }
+  set location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+  set name [get_full_name [insert_buffer -buffer_cell [lindex $pin_cells 0] -location $location \
+    -load_pins [lmap iterm $pins { string cat [$macro getName]/[[$iterm getMTerm] getName] }] \
+    -buffer_name sram_clock -net_name sram_clock]]
+  set pin_buffer [$block findInst $name]
+  set feed_buffer $pin_buffer
+  if {[llength $feed_cells]} {
+    set name [get_full_name [insert_buffer -buffer_cell [lindex $feed_cells 0] -location $location \
+      -load_pins [list $name/A] -buffer_name sram_clock -net_name sram_clock]]
+    set feed_buffer [$block findInst $name]
+  }
+  set input [$feed_buffer findITerm A]
+
+  set best {}
+  set best_gap inf
+  foreach pin_cell $pin_cells {
+    $pin_buffer swapMaster [[ord::get_db] findMaster $pin_cell]
+    foreach feed_cell [expr {[llength $feed_cells] ? $feed_cells : $pin_cell}] {
+      $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
+      foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        if {$feed_buffer ne $pin_buffer} {
+          $feed_buffer setLocation {*}[driver_location $net]
+        }
+        estimate_parasitics -placement
+        set gap [expr {abs([late_arrival $first] - $target)}]
+        if {$gap < $best_gap} {
+          set best [list $pin_cell $feed_cell $net]
+          set best_gap $gap
+        }
+      }
+    }
+  }
+
+  lassign $best pin_cell feed_cell net
+  $pin_buffer swapMaster [[ord::get_db] findMaster $pin_cell]
+  $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
+  $input disconnect
+  $input connect $net
+  if {$feed_buffer ne $pin_buffer} {
+    $feed_buffer setLocation {*}[driver_location $net]
+  }
+  estimate_parasitics -placement
+  set buffers [lsort -unique [list [$feed_buffer getName] [$pin_buffer getName]]]
+  puts [format "clock: %s by %s from %s, %.1f ps ahead of its %d registers" [$macro getName] \
+    [join [lsort -unique [list $feed_cell $pin_cell]] " and "] [$net getName] \
+    [expr {$target + $advance - [late_arrival $first]}] [llength $registers]]
+  return $buffers
+}
+
+# SCAN CLOCK
+# Buffers and inverters that repair put on scan_clk come out, so that the port drives the four scan clock muxes
+proc strip_scan_clock {} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_clk] getNet]
+  set pending [list $port_net]
+  set cells {}
+  set muxes {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match AO22* $master]} {
+        lappend muxes $iterm
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend cells $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        error "scan_clk reaches [$inst getName] ($master), which is no scan clock mux"
+      }
+    }
+  }
+  if {[llength $muxes] != 4} {
+    error "scan_clk reaches [llength $muxes] scan clock muxes, not four"
+  }
+  foreach inst $cells {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[$net getName] ne [$port_net getName]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $muxes {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $port_net
+  }
+  puts "clock: scan_clk drives the four scan clock muxes directly, [llength $cells] repair cells removed"
+  return $muxes
+}
+
+# Late arrivals of a clock at pins in one scene, as the timer reports them
+proc scene_arrivals {pins scene clock} {
+  set head "($clock ^) r "
+  set found {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      lappend found $late
+    }
+  }
+  if {![llength $found]} {
+    error "$clock reaches none of the [llength $pins] pins in $scene"
+  }
+  return $found
+}
+
+proc center_um {inst} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# A chain of buffers from the scan_clk pin to one scan clock mux, the first at the pin and the others at most the
+# given distance apart, so that the leg's slew stays that of a tree; returns the cells
+proc build_scan_leg {iterm cell spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set pin_box [[$block findBTerm scan_clk] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set py [expr {max(([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu, 2.0)}]
+  set mux [$iterm getInst]
+  lassign [center_um $mux] mx my
+  set count [expr {max(1, int(ceil((abs($px - $mx) + abs($py - $my)) / $spacing)))}]
+  set load "[$mux getName]/[[$iterm getMTerm] getName]"
+  set cells {}
+  for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+    set share [expr {double($k) / $count}]
+    set location [list [expr {$px + ($mx - $px) * $share}] [expr {$py + ($my - $py) * $share}]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list $load] -location $location \
+      -buffer_name scan_leg -net_name scan_leg]
+    set name [get_full_name $buffer]
+    lappend cells $name
+    set load $name/A
+  }
+  return $cells
+}
+
+# One more buffer right at the mux, which delays that tree by one stage
+proc pad_scan_leg {iterm cell} {
+  set mux [$iterm getInst]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [list "[$mux getName]/[[$iterm getMTerm] getName]"] \
+    -location [center_um $mux] -buffer_name scan_pad -net_name scan_pad]
+  get_full_name $buffer
+}

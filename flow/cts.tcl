@@ -1,0 +1,128 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/clocks.tcl
+source $flow_dir/reports.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# DESIGN
+# The trees are built in functional mode at SS. Shift mode and the FF corner join once they stand.
+foreach lib [concat $slow_libs $macro_libs $fast_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/placed.odb
+set_mode func
+define_scene ss -mode func -liberty [concat $slow_libs $macro_libs]
+read_checked_sdc $::env(SDC) func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# Clock wires are estimated at M5's resistance, where they will be routed, rather than the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would balance the macros' clock pins with the registers, so they come off until it is built
+set macro_clocks [detach_macro_clocks]
+
+# SCAN CLOCK
+set scan_muxes [strip_scan_clock]
+
+# TREES
+# The nets from the clock pins to the scan clock muxes, and from the core mux to its three root gates, are only a few
+# microns long and get no buffers, so the muxes and gates stay at the head of every tree
+set short_nets {}
+foreach iterm $scan_muxes {
+  set mux [$iterm getInst]
+  lappend short_nets [[[$mux findITerm A1] getNet] getName]
+  if {[string match u_core_* [$mux getName]]} {
+    lappend short_nets [[[$mux findITerm Y] getNet] getName]
+  }
+}
+set_cts_config -skip_nets $short_nets
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr half
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS ON THE TREE
+foreach entry $macro_clocks {
+  lassign $entry pins registers
+  set_dont_touch [attach_macro_clock $pins $registers $sram_clock_advance $sram_feed_cells $sram_pin_cells $sram_clock_reach]
+}
+
+# PORT BUDGETS
+# The port delays now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC) func
+set_propagated_clock [all_clocks]
+
+# SHIFT MODE
+set_mode shift
+define_scene shift_ss -mode shift -liberty [concat $slow_libs $macro_libs]
+read_checked_sdc $::env(SHIFT_SDC) shift
+set_propagated_clock [all_clocks]
+
+# SCAN CLOCK LEGS
+# In shift mode every tree hangs on scan_clk, whose pin sits beside core_clk. The legs to the ADC and link muxes
+# are buffered along their way, then each tree that lies ahead of the latest is padded at its mux.
+set_mode func
+set tree_pins {}
+foreach iterm $scan_muxes {
+  set clock [regsub {^u_([a-z]+)_clock_mux.*} [[$iterm getInst] getName] {\1_clk}]
+  set pins [lmap pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} continue
+    set pin
+  }]
+  if {$clock eq "core_clk"} {
+    set sample {}
+    for {set k 0} {$k < [llength $pins]} {incr k 10} {
+      lappend sample [lindex $pins $k]
+    }
+    set pins $sample
+  } else {
+    set_dont_touch [build_scan_leg $iterm $scan_leg_cell $scan_leg_spacing]
+  }
+  dict set tree_pins $iterm $pins
+}
+estimate_parasitics -placement
+set tree_means [dict map {iterm pins} $tree_pins { mean [scene_arrivals $pins shift_ss scan_clk] }]
+set latest [tcl::mathfunc::max {*}[dict values $tree_means]]
+dict for {iterm pins} $tree_pins {
+  set mux [[$iterm getInst] getName]
+  set pads 0
+  while {[dict get $tree_means $iterm] < $latest - $scan_pad_tolerance} {
+    if {[incr pads] > 20} {
+      error "the tree of $mux stays [expr {$latest - [dict get $tree_means $iterm]}] ps ahead after 20 pads"
+    }
+    set_dont_touch [pad_scan_leg $iterm $scan_pad_cell]
+    estimate_parasitics -placement
+    dict set tree_means $iterm [mean [scene_arrivals $pins shift_ss scan_clk]]
+  }
+  puts [format "clock: in shift mode the tree of %s lies %.1f ps behind scan_clk, with %d pads" $mux \
+    [dict get $tree_means $iterm] $pads]
+}
+
+# CORNERS FOR REPAIR
+# Setup is repaired at SS and hold at FF, both modes loaded
+define_scene ff -mode func -liberty [concat $fast_libs $macro_libs]
+define_scene shift_ff -mode shift -liberty [concat $fast_libs $macro_libs]
+estimate_parasitics -placement
+report_stage "clock tree before repair"
+
+# REPAIR
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+check_placement
+check_macros
+check_supplies
+
+# TIMING
+estimate_parasitics -placement
+check_constrained
+report_stage "clock tree"
+
+write_db $build_dir/cts.odb
