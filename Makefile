@@ -17,13 +17,15 @@ NETLIST := $(BUILD)/synth/dbe_slice.v
 
 LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: synth floorplan gplace place cts eqcheck early check-floorplan test-checks picture clean
+.PHONY: synth floorplan gplace place cts groute route eqcheck early check-floorplan test-checks picture clean
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 gplace: $(BUILD)/gplace.odb
 place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
 
 # SYNTHESIS
 $(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
@@ -49,6 +51,15 @@ $(BUILD)/placed.def: $(BUILD)/gplace.odb $(SDC) $(SETTINGS) flow/place.tcl
 $(BUILD)/cts.odb: $(BUILD)/placed.def $(SDC) $(SHIFT_SDC) $(SETTINGS) flow/cts.tcl flow/clocks.tcl flow/reports.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
+# ROUTING
+STAGE := $(SDC) $(SHIFT_SDC) $(SETTINGS) flow/session.tcl flow/reports.tcl
+
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAGE) flow/groute.tcl
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
+
+$(BUILD)/route.odb: $(BUILD)/groute.odb $(STAGE) flow/route.tcl
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides. The check
 # refuses paths through a symbolic link, so it runs in the real folder.
@@ -73,6 +84,66 @@ check-floorplan: $(BUILD)/placed.def
 test-checks: $(BUILD)/placed.def
 	python3 tests/test_check_floorplan.py $(BUILD)/placed.def
 	BUILD_DIR=$(BUILD) $(LAYOUT_RUN) tests/flow_checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log
+
+# OWN CHECKS
+# The specification's targets that the sign-off command does not measure, each judged by a short script that
+# ends on one verdict line. The layout checks read the latest stage that exists, the tree checks the clock tree
+# stage or a later one.
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+STAGE_DB = $(lastword $(wildcard $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/routed.odb))
+TREE_DB = $(or $(lastword $(wildcard $(BUILD)/cts.odb $(BUILD)/routed.odb)),$(BUILD)/cts.odb)
+CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
+OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix check-floorplan
+
+.PHONY: own-checks test-own-checks $(OWN_CHECKS)
+
+$(CHECKS)/layout.def $(CHECKS)/layout.v &: $(STAGE_DB) scripts/export_layout.tcl
+	@mkdir -p $(CHECKS)
+	LAYOUT_DB=$(STAGE_DB) LAYOUT_DEF=$(CHECKS)/layout.def LAYOUT_NETLIST=$(CHECKS)/layout.v \
+	  $(LAYOUT_RUN) scripts/export_layout.tcl > $(CHECKS)/export.log 2>&1
+
+scan-shift: $(CHECKS)/layout.v
+	$(CHECK_ENV) python3 scripts/scan_shift.py $< $(CHECKS)/scan_shift 2>&1 | tee $(CHECKS)/$@.log
+
+reset-check:
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset 2>&1 | tee $(CHECKS)/$@.log
+
+reset-check-netlist: $(CHECKS)/layout.v
+	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset --netlist $< 2>&1 | tee $(CHECKS)/$@.log
+
+clock-report:
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) python3 scripts/clock_report.py $(TREE_DB) $(CHECKS)/clock 2>&1 | tee $(CHECKS)/$@.log
+
+idle-power: $(CHECKS)/layout.v
+	$(CHECK_ENV) python3 scripts/idle_power.py $(STAGE_DB) $< $(CHECKS)/idle_power 2>&1 | tee $(CHECKS)/$@.log
+
+hold-buffers:
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) HOLD_DB=$(TREE_DB) HOLD_LIST=$(CHECKS)/hold_buffers.tsv \
+	  $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/$@.log
+
+vt-mix: $(CHECKS)/layout.def
+	python3 scripts/vt_mix.py $< 2>&1 | tee $(CHECKS)/$@.log
+
+# Every check runs, whatever the others give, and the verdict lines are gathered at the end
+own-checks:
+	@mkdir -p $(CHECKS); status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.make.log 2>&1 || status=1; \
+	  grep -E ': (PASS|FAIL)$$' $(CHECKS)/$$check.make.log | tail -n 1 | grep . || echo "$$check: no verdict: FAIL"; \
+	done; \
+	exit $$status
+
+# Each own check must fail on the bad input that its test gives it
+test-own-checks: $(CHECKS)/layout.def $(CHECKS)/layout.v
+	python3 tests/test_vt_mix.py $(CHECKS)/layout.def
+	$(CHECK_ENV) python3 tests/test_scan_shift.py $(CHECKS)/layout.v $(CHECKS)/test_scan_shift
+	$(CHECK_ENV) python3 tests/test_reset_check.py $(CHECKS)/test_reset
+	$(CHECK_ENV) python3 tests/test_clock_report.py $(TREE_DB) $(BUILD)/placed.odb $(CHECKS)/test_clock
+	$(CHECK_ENV) python3 tests/test_hold_buffers.py $(TREE_DB) $(CHECKS)/test_hold
+	$(CHECK_ENV) python3 tests/test_idle_power.py $(STAGE_DB) $(CHECKS)/layout.v $(CHECKS)/test_idle_power
 
 picture: $(BUILD)/placed.def
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(BUILD)/placed.png) QT_QPA_PLATFORM=offscreen \

@@ -1,0 +1,31 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $flow_dir/session.tcl
+source $flow_dir/reports.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+open_layout $build_dir/cts.odb
+
+# GLOBAL ROUTE
+file mkdir $build_dir/reports
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route before repair"
+
+# REPAIR
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# TIMING
+estimate_parasitics -global_routing
+check_constrained
+report_stage "global route"
+
+write_db $build_dir/groute.odb
