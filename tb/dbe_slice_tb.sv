@@ -911,16 +911,16 @@ module dbe_slice_tb;
   endtask
 
   // A strobe in a scan that runs, 128 pairs into the frame that lies offset frames into an integration of the
-  // epoch, or at its start when on_boundary is set, or up to 31 pairs later at a pair count of alignment modulo
-  // PATTERN_PAIRS. The new epoch's pair count follows from the earlier one's.
+  // epoch, or later pairs after its start when on_boundary is set, or up to 31 pairs later at a pair count of
+  // alignment modulo PATTERN_PAIRS. The new epoch's pair count follows from the earlier one's.
   task automatic restrobe(input string name, input int table_index, inout epoch_t ep, input int offset,
-                          input bit on_boundary = 1'b0, input int alignment = -1);
+                          input bit on_boundary = 1'b0, input int alignment = -1, input int later = 0);
     realtime previous = ep.strobe;
     int sample_stamp = ep.sample_stamp;
     longint frame = frame_ahead(ep, 100.0, offset);
     realtime target = frame_start(ep.strobe, frame) + 128.0 * core_period;
     if (on_boundary)
-      target = frame_start(ep.strobe, frame) - STROBE_LATENCY * core_period
+      target = frame_start(ep.strobe, frame) + (later - STROBE_LATENCY) * core_period
                + (sample_stamp >= 0 ? sample_stamp % 2 : 0) * core_period;
     if (alignment >= 0) begin
       int pairs = int'($floor((target - previous) / core_period + 0.001));
@@ -1417,8 +1417,16 @@ module dbe_slice_tb;
     // A strobe that puts a frame boundary on a word boundary, then the data stops with the last pair of
     // the new epoch's frame 6, so that the frame holding the last samples is complete
     earlier = ep;
-    restrobe("scan end at a frame boundary", TABLE_BASE_FIRST, ep, 7, 1'b1);
+    restrobe("scan end at a frame boundary", TABLE_BASE_FIRST, ep, 7, 1'b1, -1, 32);
     scan_limit = (ep.sample_stamp + 7 * 256) / 2;
+
+    // Phase wander before the end
+    // The ADC clocks run 1% slow for 1.2 us, a wander of 12 ns that takes six words out of each FIFO. The last
+    // word then lands in the upper half of IF-B's FIFO, 16 words ahead of the read pointer that the write side
+    // sees, where a write clock that stops too early would keep the word from the core.
+    adc_scale = 1.01;
+    wait_ns(1200.0);
+    adc_scale = 1.0;
     take_cut(earlier, ep);
     take_short(ep, 7, 7);
     $display("  last spectrum %0.0f ns after the data stopped", spectrum_arrival - adc_stop_time[0]);
