@@ -151,3 +151,20 @@ picture: $(BUILD)/placed.def
 
 clean:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# Model and unit tests, the sign-off function checks, the flow through placement with its checks, equivalence of
+# the placed netlist, and the early sign-off of the placed layout
+.PHONY: test unit-tests function
+unit-tests:
+	python3 -m pytest -q -p no:cacheprovider model
+	bash tools/run_fft_unit.sh
+	bash tools/run_correction_unit.sh
+	bash tools/run_backend_unit.sh
+	bash tools/run_control_unit.sh
+	bash tools/run_link_unit.sh
+
+function:
+	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+test: unit-tests function place check-floorplan test-checks eqcheck early

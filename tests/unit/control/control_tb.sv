@@ -210,6 +210,7 @@ module control_tb #(
     .next_pair_count (next_pair_count),
     .alarm           (alarm_overflow | alarm_underflow | alarm_mismatch),
     .dp_enable       (dp_enable),
+    .data_running    (),
     .frame_start     (frame_start),
     .frame_end       (frame_end),
     .frame_info      (frame_info),
