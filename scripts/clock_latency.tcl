@@ -8,8 +8,8 @@ set mode $::env(CLOCK_MODE)
 set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
-  foreach lib $slow_libs {
-    read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
   }
   foreach lib $macro_libs {
     read_liberty -corner $corner $lib

@@ -5,7 +5,7 @@ set hold_limit 0.10                     ;# share of the standard-cell area
 
 # DESIGN
 # Hold is repaired at FF in both modes, so the paths that the buffers serve are found there
-set fast_views [concat [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }] $macro_libs]
+set fast_views [concat $fast_libs $macro_libs]
 foreach lib $fast_views {
   read_liberty $lib
 }
