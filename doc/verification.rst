@@ -92,10 +92,11 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
        locked
      - R1
    * - ``scan_end``
-     - data stopping at a frame boundary (after a strobe that puts the boundary on a word), in mid-frame, and too
-       soon after a close; a new scan after each
-     - the short spectrum arrives after the data stops with the frames it holds, STATUS idle after the flush, the next
-       scan's first spectrum bit-exact with no stale frame, the drop counted in the next scan
+     - data stopping at a frame boundary (after a strobe that puts the boundary on a word) once the ADC clocks have
+       wandered 12 ns late, in mid-frame, and too soon after a close; a new scan after each
+     - the short spectrum arrives after the data stops with the frames it holds, the last word after the wander
+       taken, STATUS idle after the flush, the next scan's first spectrum bit-exact with no stale frame, the drop
+       counted in the next scan
      - R3
    * - ``tables``
      - a second weight set loaded, read and swapped in idle, then a 24-frame integration with the link quiet
@@ -152,26 +153,56 @@ from a zero start, on a shared machine:
 =============  ==========  =========
 run            simulated   wall time
 =============  ==========  =========
-workload       17 us       0.34 s
-idle           5 us        0.11 s
-reset_core     34 us       0.48 s
-reset_adc      39 us       0.53 s
-reset_link     21 us       0.36 s
-clock_slip     34 us       0.66 s
-scan_end       41 us       0.68 s
-tables         22 us       0.39 s
-saturation     56 us       1.15 s
-link_errors    38 us       0.58 s
-strobe         42 us       0.90 s
-swap_coef      49 us       1.13 s
-total          398 us      7.3 s
+workload       17 us       0.29 s
+idle           5 us        0.17 s
+reset_core     34 us       0.56 s
+reset_adc      39 us       0.76 s
+reset_link     21 us       0.35 s
+clock_slip     34 us       0.84 s
+scan_end       41 us       0.73 s
+tables         22 us       0.50 s
+saturation     56 us       1.43 s
+link_errors    38 us       0.94 s
+strobe         42 us       0.87 s
+swap_coef      49 us       1.21 s
+total          398 us      8.7 s
 =============  ==========  =========
 
-With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. The mutants were caught 26 of 30
-over all modules and 16 of 20 in control logic. Of the survivors, one is a clamp in the real split that the FFT's
-scaling never reaches, three change only clock enables and so only power, and two change reset values that later
-logic overwrites. For the other two, IF-B's hold of writes on overflow and the busy flag of the core reset
-handshake, we have no case at the ports yet.
+With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. The mutants were caught 27 of 30
+over all modules and 16 of 20 in control logic. The scan-end run catches a write clock of IF-B that stops while its
+last word is still on the way to the core, which only shows when a scan ends with the FIFO well below its starting
+fill, hence the phase wander before its first scan end.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Of the seven that remain, five change nothing at the ports and two change only an outcome that the interface leaves
+open. The numbers are those of the sign-off draw.
+
+* 14, ``rtl/real_split.sv:47``, the clamp of the IF-A imaginary part. It acts only when ``Im X`` is 32767 and
+  ``Im Y`` is -32768. ``Y`` is always a high output of the FFT's cross stage, which halves a difference of two 16-bit
+  values with rounding and so never goes below -32767. For bin 0, ``Y`` is ``X`` itself.
+* 24, ``rtl/cdc_reset.sv:71``, the busy flag of the core side of the link reset handshake stuck at 1, and 99,
+  ``rtl/frame_ctrl.sv:57``, the strobe term of the data-path clock enable stuck at 1. Both keep the data-path clock
+  running in idle, so frames go on being counted. The slice stops the data path four frames after a strobe without
+  data and counts no frames while it is stopped. The only difference at the ports is therefore the frame stamp of an
+  integration whose data starts later than that. With the data 3 us after an idle strobe, the slice gives a stamp of
+  5 and these mutants give 12, and the interface does not say which is right.
+* 27, ``rtl/clock_gate.sv:9``, the test enable of IF-B's write clock gate inverted, which keeps that branch clocked.
+  The gate closes only when the write pointer equals the read pointer seen through the synchronizers, that is after
+  every word has reached the core. While it is closed the core can move its read pointer only by a flush, and the
+  flush request opens the gate. A branch that keeps running therefore holds the same values.
+* 92, ``rtl/real_split.sv:165``, the lost reset of ``commit_delay``, a four-stage delay of the commit pulse. The
+  reset clears the source of the pulse in its first cycle. A core reset held for the four cycles that the interface
+  asks for gives the data path at least five edges, because the gate enable is set during a reset, and these shift
+  out whatever the register held.
+* 104, ``rtl/adc_rx.sv:118``, IF-B's writes no longer held after an overflow. The mutant goes on writing into the
+  slots that the core frees. These words sit behind a nearly full FIFO of older ones, the core stops reading within a
+  few cycles of the overflow flag, and the flush that follows clears the pointers before any of them is read.
+* 105, ``rtl/fft_control.sv:90``, a reset value of 4 instead of 0 for the count of the second butterfly of FFT lane
+  stage 2. Each count restarts when a frame start reaches its butterfly. Frame control starts a frame in the first
+  cycle after a core reset, and that start reaches the butterfly ahead of every pair of a marked frame. The reset
+  value acts only on data that leaves the FFT without frame marks.
 
 The bench itself takes about 25 s to compile, most of it in the C++ compiler. Each run is its own process in the
 bench and the heavy checks run in a single process each, which keeps the compiled code small.
@@ -190,5 +221,8 @@ What the runs leave open
   stamp of a strobe whose first pair is a zero sample. Runs with a core reset load the same weights into both banks,
   because the interface does not say which bank is active after it. Settings are changed between scans, since the
   interface does not say whether an open integration takes a new INTEG_LENGTH or POWER_SHIFT.
+* The frame stamp of an integration whose data starts more than four frames after its strobe. The data path stops
+  four frames after a strobe without data, and the interface does not say whether frames count while it is
+  stopped. The ``strobe`` run starts the data 400 ns after its idle strobe.
 * A second start command during a capture cannot be told from the first at the ports, and is only sent.
 * The gate-level runs are left to the sign-off gate simulation.
