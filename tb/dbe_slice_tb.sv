@@ -1686,8 +1686,10 @@ module dbe_slice_tb;
     realtime arrival;
     epoch_t ep;
     epoch_t earlier;
+    expectation_t e;
     longint frame;
     int offset;
+    int started;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
     reg_write(INTEG_LENGTH, 3);
@@ -1699,7 +1701,9 @@ module dbe_slice_tb;
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     next_spectrum(arrival, 8000.0);
     ep.next_stamp = longint'(words[1][63:32]);
-    check(ep.name, full_expectation(ep));
+    e = full_expectation(ep);
+    e.sample_stamp = 0;
+    check(ep.name, e);
     ep.alignment = last_alignment;
     if (frame_start(ep.strobe, ep.next_stamp) < adc_first_edge[0] + 34.0 * core_period
         || frame_start(ep.strobe, ep.next_stamp - 1)
@@ -1721,15 +1725,36 @@ module dbe_slice_tb;
     restrobe("strobe soon after a close", TABLE_BASE_FIRST, ep, 2);
     take_cut_and_first(earlier, ep);
 
-    // Strobe while the FIFOs fill
+    // Strobe 3 us before the data. The data path stops after four frames and counts none until the data wakes
+    // it, and that frame holds zeros until the FIFOs fill, so the first frame of samples is frame 5.
     end_epoch(ep, 7);
+    wait_ns(1500.0);
+    strobe_at($realtime + 20.0);
+    ep = new_epoch("strobe 3 us before the data", TABLE_BASE_FIRST, strobe_time);
+    wait_ns(3000.0);
+    started = spectra_started;
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
+    ep.next_stamp = 5;
+    ep.sample_stamp = 0;
+
+    // The data stops as the first spectrum leaves, so the second integration closes 2 or 3 frames after the
+    // first and is dropped
+    wait (spectra_started != started);
+    stop_scan();
+    next_spectrum(arrival, 8000.0);
+    check(ep.name, full_expectation(ep));
+    drops_due++;
+
+    // Strobe while the FIFOs fill
     wait_ns(1500.0);
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     strobe_at(adc_first_edge[0] + 10.0 * core_period);
     ep = new_epoch("strobe while the FIFOs fill", TABLE_BASE_FIRST, strobe_time);
     next_spectrum(arrival, 8000.0);
     ep.next_stamp = 1;
-    check(ep.name, full_expectation(ep));
+    e = full_expectation(ep);
+    e.sample_stamp = 0;
+    check(ep.name, e);
     ep.alignment = last_alignment;
     $display("  strobe while the FIFOs fill: sample stamp %0d", words[1][31:16]);
     ep.next_stamp += ep.length;
