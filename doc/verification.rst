@@ -116,11 +116,12 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
        paired and on a 4-pair boundary, drops counted under back-pressure
      - Link, Commands
    * - ``strobe``
-     - strobes in idle, in mid-frame, soon after a close, while the FIFOs fill, and new data during a flush;
-       INTEG_LENGTH 3
-     - frames count from the strobe, the integration opens with the first frame of samples, the cut frame discarded,
-       the cut integration dropped and counted when it closes too soon, no integration of new data before a strobe,
-       8 frames for a length below 8
+     - strobes in idle 400 ns and 3 us before the data, in mid-frame, soon after a close, while the FIFOs fill, and
+       new data during a flush; INTEG_LENGTH 3
+     - frames count from the strobe, the integration opens with the first frame of samples, frame stamp 5 after the
+       early strobe (four frames, then the frame that the data wakes), sample stamp 0 when the strobe's first pair
+       holds no sample, the cut frame discarded, the cut integration dropped and counted when it closes too soon, no
+       integration of new data before a strobe, 8 frames for a length below 8
      - Frame strobe
    * - ``swap_coef``
      - coefficients written and cleared with the estimators off, a swap five frames into an integration with a weight
@@ -153,19 +154,19 @@ from a zero start, on a shared machine:
 =============  ==========  =========
 run            simulated   wall time
 =============  ==========  =========
-workload       17 us       0.29 s
-idle           5 us        0.17 s
-reset_core     34 us       0.56 s
-reset_adc      39 us       0.76 s
-reset_link     21 us       0.35 s
-clock_slip     34 us       0.84 s
-scan_end       41 us       0.73 s
-tables         22 us       0.50 s
-saturation     56 us       1.43 s
-link_errors    38 us       0.94 s
-strobe         42 us       0.87 s
-swap_coef      49 us       1.21 s
-total          398 us      8.7 s
+workload       17 us       0.28 s
+idle           5 us        0.19 s
+reset_core     34 us       0.62 s
+reset_adc      39 us       0.62 s
+reset_link     21 us       0.52 s
+clock_slip     34 us       0.78 s
+scan_end       41 us       1.13 s
+tables         22 us       0.43 s
+saturation     56 us       0.99 s
+link_errors    38 us       0.66 s
+strobe         52 us       1.28 s
+swap_coef      49 us       0.85 s
+total          408 us      8.3 s
 =============  ==========  =========
 
 With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. The mutants were caught 27 of 30
@@ -210,19 +211,18 @@ bench and the heavy checks run in a single process each, which keeps the compile
 What the runs leave open
 ------------------------
 
-* Spectra are not compared while the estimators step. The cycle in which a step is first used belongs to the
-  correction unit's pipeline, so the runs that compare spectra with the estimators on keep the threshold above any
-  integral that their stimulus reaches, and the model raises an error if a step would occur. The loop itself is
-  checked through the coefficient registers in ``swap_coef``, and cycle by cycle in the model and unit tests.
-* A step that is due when the data stops is taken at the first valid term of the next scan. The fs/4 case starts
-  with the estimators disabled for that reason.
-* Where the interface leaves the outcome open the bench accepts each possible one: a strobe or a request in the
-  first cycle after a core reset (taken or not, 0x00 or 0x05), the drop count after a link reset, and the sample
-  stamp of a strobe whose first pair is a zero sample. Runs with a core reset load the same weights into both banks,
-  because the interface does not say which bank is active after it. Settings are changed between scans, since the
-  interface does not say whether an open integration takes a new INTEG_LENGTH or POWER_SHIFT.
-* The frame stamp of an integration whose data starts more than four frames after its strobe. The data path stops
-  four frames after a strobe without data, and the interface does not say whether frames count while it is
-  stopped. The ``strobe`` run starts the data 400 ns after its idle strobe.
+* Spectra are not compared while the estimators step, because the cycle in which a step is first used belongs to the
+  correction unit's pipeline. Runs that compare spectra with the estimators on keep the threshold above any integral
+  that their stimulus reaches, and the model raises an error if a step would occur. The loop is checked through the
+  coefficient registers in ``swap_coef``, and cycle by cycle in the model and unit tests.
+* A step that is due when the data stops is taken at the first valid term of the next scan, so the fs/4 case starts
+  with the estimators disabled.
+* A strobe in the first cycle after a core reset rises earlier than the interface allows, and the bench accepts it
+  taken or not. A request in that cycle may be answered 0x00 or 0x05, since the interface bounds the not-ready window
+  only as a few link cycles.
+* Three outcomes that the interface defines are not exercised. Runs with a core reset load the same weights
+  into both banks, so they do not show that bank 0 becomes active. Settings are changed only between scans, so no run
+  shows that an open integration keeps its INTEG_LENGTH and POWER_SHIFT. The first header after a link reset may
+  carry any drop count, although a spectrum cut by the reset is not counted.
 * A second start command during a capture cannot be told from the first at the ports, and is only sent.
 * The gate-level runs are left to the sign-off gate simulation.
