@@ -88,45 +88,55 @@ test-checks: $(BUILD)/placed.def
 # OWN CHECKS
 # The specification's targets that the sign-off command does not measure, each judged by a short script that
 # ends on one verdict line. The layout checks read the latest stage that exists, the tree checks the clock tree
-# stage or a later one.
+# stage or a later one. They never name a stage as a prerequisite, so that a check cannot start the flow.
 CHECKS := build/checks
 CHECK_THREADS ?= 4
-STAGE_DB = $(lastword $(wildcard $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/routed.odb))
-TREE_DB = $(or $(lastword $(wildcard $(BUILD)/cts.odb $(BUILD)/routed.odb)),$(BUILD)/cts.odb)
+STAGE_DB = $(lastword $(wildcard $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/route.odb))
+TREE_DB = $(or $(lastword $(wildcard $(BUILD)/cts.odb $(BUILD)/route.odb)),$(BUILD)/cts.odb)
 CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
-OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix check-floorplan
+OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix outline
 
-.PHONY: own-checks test-own-checks $(OWN_CHECKS)
+.PHONY: own-checks test-own-checks layout-export $(OWN_CHECKS)
 
-$(CHECKS)/layout.def $(CHECKS)/layout.v &: $(STAGE_DB) scripts/export_layout.tcl
+# The DEF and netlist of the latest stage, written again whenever its database is newer
+layout-export:
 	@mkdir -p $(CHECKS)
-	LAYOUT_DB=$(STAGE_DB) LAYOUT_DEF=$(CHECKS)/layout.def LAYOUT_NETLIST=$(CHECKS)/layout.v \
-	  $(LAYOUT_RUN) scripts/export_layout.tcl > $(CHECKS)/export.log 2>&1
+	@if [ -z "$(STAGE_DB)" ]; then echo "no database in $(BUILD)"; exit 1; fi
+	@if [ ! $(CHECKS)/layout.v -nt $(STAGE_DB) ] || [ ! $(CHECKS)/layout.def -nt $(STAGE_DB) ]; then \
+	  echo "writing the DEF and netlist of $(STAGE_DB)"; \
+	  LAYOUT_DB=$(STAGE_DB) LAYOUT_DEF=$(CHECKS)/layout.def LAYOUT_NETLIST=$(CHECKS)/layout.v \
+	    $(LAYOUT_RUN) scripts/export_layout.tcl > $(CHECKS)/export.log 2>&1; fi
 
-scan-shift: $(CHECKS)/layout.v
-	$(CHECK_ENV) python3 scripts/scan_shift.py $< $(CHECKS)/scan_shift 2>&1 | tee $(CHECKS)/$@.log
+scan-shift: layout-export
+	$(CHECK_ENV) python3 scripts/scan_shift.py $(CHECKS)/layout.v $(CHECKS)/scan_shift 2>&1 | tee $(CHECKS)/$@.log
 
 reset-check:
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset 2>&1 | tee $(CHECKS)/$@.log
 
-reset-check-netlist: $(CHECKS)/layout.v
-	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset --netlist $< 2>&1 | tee $(CHECKS)/$@.log
+reset-check-netlist: layout-export
+	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset --netlist $(CHECKS)/layout.v 2>&1 | tee $(CHECKS)/$@.log
 
 clock-report:
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) python3 scripts/clock_report.py $(TREE_DB) $(CHECKS)/clock 2>&1 | tee $(CHECKS)/$@.log
 
-idle-power: $(CHECKS)/layout.v
-	$(CHECK_ENV) python3 scripts/idle_power.py $(STAGE_DB) $< $(CHECKS)/idle_power 2>&1 | tee $(CHECKS)/$@.log
+idle-power: layout-export
+	$(CHECK_ENV) python3 scripts/idle_power.py $(STAGE_DB) $(CHECKS)/layout.v $(CHECKS)/idle_power 2>&1 \
+	  | tee $(CHECKS)/$@.log
 
 hold-buffers:
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) HOLD_DB=$(TREE_DB) HOLD_LIST=$(CHECKS)/hold_buffers.tsv \
 	  $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/$@.log
 
-vt-mix: $(CHECKS)/layout.def
-	python3 scripts/vt_mix.py $< 2>&1 | tee $(CHECKS)/$@.log
+vt-mix: layout-export
+	python3 scripts/vt_mix.py $(CHECKS)/layout.def 2>&1 | tee $(CHECKS)/$@.log
+
+# The outline is fixed at the floorplan, so it is read with the floorplan's other rules from the placed DEF
+outline:
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_floorplan.py $(BUILD)/placed.def flow/settings.tcl 2>&1 | tee $(CHECKS)/$@.log
 
 # Every check runs, whatever the others give, and the verdict lines are gathered at the end
 own-checks:
@@ -137,7 +147,7 @@ own-checks:
 	exit $$status
 
 # Each own check must fail on the bad input that its test gives it
-test-own-checks: $(CHECKS)/layout.def $(CHECKS)/layout.v
+test-own-checks: layout-export
 	python3 tests/test_vt_mix.py $(CHECKS)/layout.def
 	$(CHECK_ENV) python3 tests/test_scan_shift.py $(CHECKS)/layout.v $(CHECKS)/test_scan_shift
 	$(CHECK_ENV) python3 tests/test_reset_check.py $(CHECKS)/test_reset
