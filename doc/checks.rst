@@ -1,0 +1,114 @@
+Checks beyond sign-off
+======================
+
+The sign-off command judges timing, layout, power grid, crossings, equivalence and the bench. The specification has
+further targets that it does not measure, and these are judged by short scripts of our own. Each script reads one
+database or netlist of the flow, prints its figures and ends on one line with the figure and PASS or FAIL. A script
+that cannot run (a missing database, a run that stops, a report it cannot read) ends on FAIL.
+
+``make own-checks`` runs them all, whatever each one gives, and prints the verdict lines. Each check also has a make
+target of its own. ``make test-own-checks`` feeds each check a bad input and expects it to fail.
+
+The block is implemented flat, so flat timing across a hierarchy does not apply to it.
+
+Checks
+------
+
+================  =============================  ===============================  ==============================  =======================
+check             limit                          script                           reads                           make target
+================  =============================  ===============================  ==============================  =======================
+scan shift        every chain shifts its length  ``scripts/scan_shift.py``        netlist of the latest stage     ``scan-shift``
+reset, RTL        no unknown control output      ``scripts/reset_check.py``       RTL                             ``reset-check``
+reset, netlist    no unknown control output      ``scripts/reset_check.py``       netlist of the latest stage     ``reset-check-netlist``
+clock tree        skew 80 ps, insertion 350 ps   ``scripts/clock_report.py``      clock tree database or later    ``clock-report``
+idle power        15% of full-load cell power    ``scripts/idle_power.py``        latest database, its netlist    ``idle-power``
+                                                                                  and the bench runs idle and
+                                                                                  workload
+hold buffers      10% of standard-cell area      ``scripts/hold_buffers.tcl``     clock tree database or later    ``hold-buffers``
+Vt mix            SLVT at most 28% of cells      ``scripts/vt_mix.py``            DEF of the latest stage         ``vt-mix``
+outline           3:2, wider than tall, 53%      ``scripts/check_floorplan.py``   placed DEF                      ``outline``
+================  =============================  ===============================  ==============================  =======================
+
+The latest stage is the last of ``placed``, ``cts`` and ``route`` whose database exists in ``build/flow``. Its DEF
+and netlist are written to ``build/checks`` by ``scripts/export_layout.tcl``, so that every check reads the same
+layout. The outline is fixed at the floorplan and is read from the placed DEF, together with the floorplan's other
+rules.
+
+Scan shift
+----------
+
+Every clock tree runs from ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. Random bits enter all 16 chains for
+the longest chain's length and 100 cycles more, and each ``scan_out`` must repeat its ``scan_in`` after the chain's
+length. The length and the inversion of each chain are traced from the netlist, from ``scan_in`` through scan inputs,
+buffers and inverters to ``scan_out``. The kit's scan flop has only QN, so every flop inverts. The run is two-state
+in Verilator, with cell models written from the kit's Liberty functions (``scripts/cell_models.py``) and our own model
+of the integrated clock gate, which the Liberty reader leaves out.
+
+Reset
+-----
+
+``scripts/reset_check_tb.sv`` starts the slice with every flop unknown and all clocks running. All four resets are
+applied together, then link traffic and a scan with a strobe run, and then each reset is applied alone in
+mid-traffic, held for eight cycles of its clock. From the end of the first reset pulse on, ``link_rx_tready``,
+``link_tx_tvalid``, ``link_tx_tlast`` and ``scan_out`` are sampled in the middle of every core cycle and must never be
+unknown. ``scan_mode`` and ``scan_en`` stay at 0. The run is four-state. On a netlist it uses the kit's own gate
+models, without their timing.
+
+Clock tree
+----------
+
+Every clock is read in both modes (``func`` with four clocks, ``shift`` with ``scan_clk`` alone) at SS, TT and FF,
+with propagated clocks. Insertion delay is the latest arrival at a register clock pin, counted from the clock pin of
+the block, so the scan mux and the root gates are in it. Skew is the spread between the earliest and latest arrival
+over all register clock pins of the clock, SRAM clock pins included. Both figures take every clock path with the 5%
+late derate. A clock whose port reaches its registers through no buffer is reported as having no tree. The
+sign-off command judges the clock slew and the skew at port registers, which this check leaves to it.
+
+Idle power
+----------
+
+The bench runs ``idle`` (ADC valid low, link quiet) and ``workload`` on the netlist, in Verilator, and the nets of the
+slice are dumped over the window that each run prints (``idle_start_ns`` to ``idle_end_ns``, ``workload_start_ns``
+to ``workload_end_ns``). Power is then reported at the typical corner (TT, 0.7 V, 25 C) from those activities, with
+the parasitics of the database. Idle power counts every cell and the 16 memories, their leakage and their clock pins.
+It must be at most 15% of the standard-cell power at full load, which is the workload's total less the memories.
+The memories have a typical view only, and before routing the wires are estimated, so the figures are estimates.
+
+Hold buffers
+------------
+
+The hold buffers are the cells that hold repair names ``hold``. Each one takes the cause of the worst hold path
+through it, over both modes at FF:
+
+* scan chain: the path ends on a scan input or a scan port,
+* port: the path starts or ends at another port of the block,
+* macro pin: the path starts or ends at an SRAM,
+* crossing: launch and capture registers hang on different branches, that is on different root gates or clock trees,
+* one branch: both registers on the same branch.
+
+Their area is summed against 10% of the standard-cell area, taps, fillers and decaps left out. The list of buffers
+with their area and cause is written to ``build/checks/hold_buffers.tsv``.
+
+Vt mix and outline
+------------------
+
+The Vt mix counts the logic cells of the DEF by threshold, leaving out taps, fillers and decaps. The outline's figures
+(die width, height and area, aspect ratio and utilization) are printed by the floorplan check, which also holds the
+macro rows, pins, routing layers and chains to the floorplan.
+
+Bad inputs
+----------
+
+==================  ==============================================================================
+check               bad input in ``make test-own-checks``
+==================  ==============================================================================
+scan shift          a copy of the netlist with one flop's scan input moved to its data input
+reset               a copy of the RTL whose link input slot count lost its reset
+                    (``tests/cases/reset_check/link_rx_count_without_reset.patch``)
+clock tree          the placed database, which has no tree, and a copy of the tree database with one
+                    register's clock behind eight buffers
+idle power          a copy of the netlist whose root and branch clock gates are always open
+hold buffers        a copy of the database with 3,500 large hold buffers, and a missing database
+Vt mix              a copy of the DEF with every scan flop swapped to SLVT, and a DEF cut short
+outline             a copy of the placed DEF with the die turned on its side (``make test-checks``)
+==================  ==============================================================================
