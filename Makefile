@@ -91,8 +91,8 @@ test-checks: $(BUILD)/placed.def
 # stage or a later one. They never name a stage as a prerequisite, so that a check cannot start the flow.
 CHECKS := build/checks
 CHECK_THREADS ?= 4
-STAGE_DB = $(lastword $(wildcard $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/route.odb))
-TREE_DB = $(or $(lastword $(wildcard $(BUILD)/cts.odb $(BUILD)/route.odb)),$(BUILD)/cts.odb)
+STAGE_DB = $(lastword $(wildcard $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb))
+TREE_DB = $(or $(lastword $(wildcard $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb)),$(BUILD)/cts.odb)
 CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
 OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix outline
 

@@ -29,10 +29,10 @@ Vt mix            SLVT at most 28% of cells      ``scripts/vt_mix.py``          
 outline           3:2, wider than tall, 53%      ``scripts/check_floorplan.py``   placed DEF                      ``outline``
 ================  =============================  ===============================  ==============================  =======================
 
-The latest stage is the last of ``placed``, ``cts`` and ``route`` whose database exists in ``build/flow``. Its DEF
-and netlist are written to ``build/checks`` by ``scripts/export_layout.tcl``, so that every check reads the same
-layout. The outline is fixed at the floorplan and is read from the placed DEF, together with the floorplan's other
-rules.
+The latest stage is the last of ``placed``, ``cts``, ``route`` and ``final`` whose database exists in
+``build/flow``. Its DEF and netlist are written to ``build/checks`` by ``scripts/export_layout.tcl``, so that every
+check reads the same layout. The outline is fixed at the floorplan and is read from the placed DEF, together with
+the floorplan's other rules.
 
 Scan shift
 ----------
