@@ -109,6 +109,6 @@ clock tree          the placed database, which has no tree, and a copy of the tr
                     register's clock behind eight buffers
 idle power          a copy of the netlist whose root and branch clock gates are always open
 hold buffers        a copy of the database with 3,500 large hold buffers, and a missing database
-Vt mix              a copy of the DEF with every scan flop swapped to SLVT, and a DEF cut short
+Vt mix              a copy of the DEF with every RVT cell swapped to SLVT, and a DEF cut short
 outline             a copy of the placed DEF with the die turned on its side (``make test-checks``)
 ==================  ==============================================================================

@@ -1,4 +1,4 @@
-"""The Vt-mix check must fail on a layout whose scan flops were all swapped to SLVT, and on a cut-off DEF."""
+"""The Vt-mix check must fail on a layout whose RVT cells were all swapped to SLVT, and on a cut-off DEF."""
 import re
 import subprocess
 import sys
@@ -9,8 +9,8 @@ ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "vt_mix.py"
 
 
-def flops_to_slvt(text):
-    return re.sub(r"\b(SDFHx\d)_ASAP7_75t_[LR]\b", r"\1_ASAP7_75t_SL", text)
+def rvt_to_slvt(text):
+    return re.sub(r"\b(\w+)_ASAP7_75t_R\b", r"\1_ASAP7_75t_SL", text)
 
 
 def cut_off(text):
@@ -18,7 +18,7 @@ def cut_off(text):
 
 
 CASES = [
-    (flops_to_slvt, "vt mix: SLVT"),
+    (rvt_to_slvt, "vt mix: SLVT"),
     (cut_off, "cannot read"),
 ]
 
