@@ -3,10 +3,12 @@ source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/session.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/routing.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
 open_layout $build_dir/cts.odb
+keep_vias_off_macro_pins $pin_via_keepout
 
 # GLOBAL ROUTE
 file mkdir $build_dir/reports
