@@ -82,6 +82,11 @@ set place_density 0.62
 set scan_chain_count 16
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 
+# ROUTING
+set pin_via_keepout 0.060               ;# um of channel along a macro's pin column without M3 and M5
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set eco_hold_margin 2                   ;# ps kept at FF for what sign-off's extraction reads differently
+
 # CLOCK TREE
 # SLVT buffers and inverters on M5 and M6, and the SRAM clock pins hung ahead of their port registers
 set clock_cells {
