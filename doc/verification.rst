@@ -169,26 +169,24 @@ swap_coef      49 us       0.85 s
 total          408 us      8.3 s
 =============  ==========  =========
 
-With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. The mutants were caught 27 of 30
-over all modules and 16 of 20 in control logic. The scan-end run catches a write clock of IF-B that stops while its
-last word is still on the way to the core, which only shows when a scan ends with the FIFO well below its starting
-fill, hence the phase wander before its first scan end.
+With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. Coverage is 99.2% of lines and
+99.2% of branches. The mutants were caught 28 of 30 over all modules and 17 of 20 in control logic. The scan-end run
+catches a write clock of IF-B that stops while its last word is still on the way to the core, which only shows when a
+scan ends with the FIFO well below its starting fill, hence the phase wander before its first scan end. The strobe
+run's strobe 3 us before the data catches a data-path clock that keeps running in idle, which counts the stopped
+frames and gives a frame stamp of 12 instead of 5.
+
+The sign-off gate simulation passes all twelve runs on the synthesized and on the placed netlist, each from three
+random starts and from all ones.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the seven that remain, five change nothing at the ports and two change only an outcome that the interface leaves
-open. The numbers are those of the sign-off draw.
+Of the five that remain, none changes anything at the ports. The numbers are those of the sign-off draw.
 
 * 14, ``rtl/real_split.sv:47``, the clamp of the IF-A imaginary part. It acts only when ``Im X`` is 32767 and
   ``Im Y`` is -32768. ``Y`` is always a high output of the FFT's cross stage, which halves a difference of two 16-bit
   values with rounding and so never goes below -32767. For bin 0, ``Y`` is ``X`` itself.
-* 24, ``rtl/cdc_reset.sv:71``, the busy flag of the core side of the link reset handshake stuck at 1, and 99,
-  ``rtl/frame_ctrl.sv:57``, the strobe term of the data-path clock enable stuck at 1. Both keep the data-path clock
-  running in idle, so frames go on being counted. The slice stops the data path four frames after a strobe without
-  data and counts no frames while it is stopped. The only difference at the ports is therefore the frame stamp of an
-  integration whose data starts later than that. With the data 3 us after an idle strobe, the slice gives a stamp of
-  5 and these mutants give 12, and the interface does not say which is right.
 * 27, ``rtl/clock_gate.sv:9``, the test enable of IF-B's write clock gate inverted, which keeps that branch clocked.
   The gate closes only when the write pointer equals the read pointer seen through the synchronizers, that is after
   every word has reached the core. While it is closed the core can move its read pointer only by a flush, and the
