@@ -84,7 +84,10 @@ set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 
 # ROUTING
 set pin_via_keepout 0.060               ;# um of channel along a macro's pin column without M3 and M5
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set eco_hold_margin 2                   ;# ps kept at FF for what sign-off's extraction reads differently
 
 # CLOCK TREE
