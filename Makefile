@@ -17,7 +17,7 @@ NETLIST := $(BUILD)/synth/dbe_slice.v
 
 LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC)
 
-.PHONY: synth floorplan gplace place cts groute route eqcheck early check-floorplan test-checks picture clean
+.PHONY: synth floorplan gplace place cts groute route fill final gds handoff signoff eqcheck early check-floorplan test-checks picture clean
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -26,6 +26,9 @@ place: $(BUILD)/placed.def
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 route: $(BUILD)/route.odb
+fill: $(BUILD)/fill.odb
+final: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 
 # SYNTHESIS
 $(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
@@ -54,11 +57,51 @@ $(BUILD)/cts.odb: $(BUILD)/placed.def $(SDC) $(SHIFT_SDC) $(SETTINGS) flow/cts.t
 # ROUTING
 STAGE := $(SDC) $(SHIFT_SDC) $(SETTINGS) flow/session.tcl flow/reports.tcl
 
-$(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAGE) flow/groute.tcl
+$(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAGE) flow/groute.tcl flow/routing.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
 
 $(BUILD)/route.odb: $(BUILD)/groute.odb $(STAGE) flow/route.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+$(BUILD)/fill.odb: $(BUILD)/route.odb $(STAGE) flow/fill.tcl
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/fill.log
+
+# ECO
+# Repair of the last misses on extracted wires; writes the final database, DEF and netlist
+$(BUILD)/final.def: $(BUILD)/fill.odb $(STAGE) flow/eco.tcl
+	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# GDS
+# The final DEF with the kit's cell layouts and the platform's layer map. The SRAMs have no drawn layout and keep
+# the pins of their abstracts.
+GDS_LIBRARIES := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
+	klayout -zz -r scripts/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
+	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# Liberty for each corner in a session of its own, then the abstract, netlist, parasitics and both modes' constraints
+HANDOFF := build/handoff
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
+handoff: $(foreach corner,SS TT FF,$(HANDOFF)/dbe_slice_$(corner).lib) $(HANDOFF)/dbe_slice.lef $(HANDOFF)/dbe_slice.gds
+
+$(HANDOFF)/dbe_slice_%.lib: $(BUILD)/final.def $(SDC) $(SETTINGS) flow/liberty.tcl
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) flow/liberty.tcl 2>&1 | tee $(LOGS)/liberty_$*.log
+
+$(HANDOFF)/dbe_slice.lef: $(BUILD)/final.def $(STAGE) flow/views.tcl
+	@mkdir -p $(HANDOFF)
+	$(HANDOFF_ENV) $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+
+$(HANDOFF)/dbe_slice.gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# SIGN-OFF
+# Every check of the sign-off command on the routed design, built from the checkout as far as the GDS
+signoff: $(BUILD)/final.gds
+	signoff run signoff/dbe_slice.toml
 
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides. The check
@@ -156,11 +199,16 @@ test-own-checks: layout-export
 	$(CHECK_ENV) python3 tests/test_idle_power.py $(STAGE_DB) $(CHECKS)/layout.v $(CHECKS)/test_idle_power
 
 picture: $(BUILD)/placed.def
-	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(BUILD)/placed.png) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(BUILD)/placed.png) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl
+
+# The routed layout for the documents, drawn by the same script
+doc/layout.png: $(BUILD)/final.def scripts/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(HANDOFF)
 
 # CONTINUOUS INTEGRATION
 # Model and unit tests, the sign-off function checks, the flow through placement with its checks, equivalence of

@@ -12,4 +12,4 @@ set options {}
 foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M6 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/dbe_slice.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
