@@ -1059,7 +1059,9 @@ module dbe_slice_tb;
   // IDLE
   task automatic run_idle();
     logic [31:0] status;
-    wait_ns(400.0);
+
+    // The slice settles for about 1.1 us after the reset, so the idle window starts well after that
+    wait_ns(2000.0);
     monitor_quiet = 1'b1;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     wait_ns(4000.0);
