@@ -56,3 +56,42 @@ reason = "flops are swapped to scan flops and stitched into chains by the layout
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adca_rst_n", "adcb_rst_n", "link_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adca_rx.write_pointer_gray", "u_adcb_rx.write_pointer_gray", "u_stream_align.read_pointer_gray",
+        "u_link.u_reply_fifo.write_gray", "u_link.u_reply_fifo.read_gray",
+        "u_link.u_request_fifo.write_gray", "u_link.u_request_fifo.read_gray",
+        "u_link.u_spectrum_fifo.write_gray", "u_link.u_spectrum_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adca_rx.overflow", "u_adcb_rx.overflow", "u_adca_rx.stream_valid", "u_adcb_rx.stream_valid",
+        "u_adca_rx.write_cleared", "u_adcb_rx.write_cleared", "u_adca_rx.u_reset_seen.sync_out",
+        "u_adcb_rx.u_reset_seen.sync_out", "u_stream_align.read_flush"]
+reason = "level flags between the ADC write sides and the core, held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_cfg.request_toggle", "u_link.u_cfg.acknowledge", "u_link.u_core_reset.flag",
+        "u_link.u_core_reset.ack", "u_link.u_link_reset.flag", "u_link.u_link_reset.ack"]
+reason = "toggle handshake of the configuration update, and the reset handshakes of the link crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_reply_fifo.storage", "u_link.u_request_fifo.storage", "u_link.u_spectrum_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_cfg.settings"]
+to = ["u_link.u_cfg.core_settings"]
+reason = "held configuration, taken into the core on the synchronized update toggle"
