@@ -17,6 +17,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # REPAIR
 # scan_en and scan_mode are held by case analysis, so their trees need -case_ports
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
