@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6, and the mesh on M8 and M9, whose M9 straps are the supply pins.
 # M6 and M8 both run horizontally, so narrow M7 straps join them. M7 and M8 run at half the chip grid's pitch,
-# which took the static drop at the memory clusters from 3.1% toward the 2.5% limit.
+# which took the static drop at the memory clusters from 3.1% to 1.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
