@@ -4,3 +4,4 @@ EQUIV_REFERENCE = gatesyn ref --top dbe_slice --threads $(THREADS)
 EQUIV_RUN = eqcheck --config
 EQUIV_JOB = tclsh tools/eqcheck_job.tcl
 FOUR_STATE_SIM = tools/four_state.sh
+LAYOUT_HOOKS = tools/layout_hooks.tcl
