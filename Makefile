@@ -15,7 +15,8 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl flow/checks.tcl
 NETLIST := $(BUILD)/synth/dbe_slice.v
 
-LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC)
+LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan gplace place cts groute route fill final gds handoff signoff eqcheck early check-floorplan test-checks picture clean
 
@@ -51,11 +52,12 @@ $(BUILD)/placed.def: $(BUILD)/gplace.odb $(SDC) $(SETTINGS) flow/place.tcl
 
 # CLOCK TREE
 # Trees, SRAM clock pins and scan_clk legs, then repair of setup at SS and hold at FF in both modes
-$(BUILD)/cts.odb: $(BUILD)/placed.def $(SDC) $(SHIFT_SDC) $(SETTINGS) flow/cts.tcl flow/clocks.tcl flow/reports.tcl
+$(BUILD)/cts.odb: $(BUILD)/placed.def $(SDC) $(SHIFT_SDC) $(SETTINGS) $(LAYOUT_HOOKS) flow/cts.tcl flow/clocks.tcl \
+                  flow/reports.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # ROUTING
-STAGE := $(SDC) $(SHIFT_SDC) $(SETTINGS) flow/session.tcl flow/reports.tcl
+STAGE := $(SDC) $(SHIFT_SDC) $(SETTINGS) $(LAYOUT_HOOKS) flow/session.tcl flow/reports.tcl
 
 $(BUILD)/groute.odb: $(BUILD)/cts.odb $(STAGE) flow/groute.tcl flow/routing.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log
@@ -86,7 +88,7 @@ HANDOFF := build/handoff
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
 handoff: $(foreach corner,SS TT FF,$(HANDOFF)/dbe_slice_$(corner).lib) $(HANDOFF)/dbe_slice.lef $(HANDOFF)/dbe_slice.gds
 
-$(HANDOFF)/dbe_slice_%.lib: $(BUILD)/final.def $(SDC) $(SETTINGS) flow/liberty.tcl
+$(HANDOFF)/dbe_slice_%.lib: $(BUILD)/final.def $(SDC) $(SETTINGS) $(LAYOUT_HOOKS) flow/liberty.tcl
 	@mkdir -p $(HANDOFF)
 	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) flow/liberty.tcl 2>&1 | tee $(LOGS)/liberty_$*.log
 

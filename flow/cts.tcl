@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 source $flow_dir/checks.tcl
 source $flow_dir/clocks.tcl
 source $flow_dir/reports.tcl
@@ -41,8 +42,8 @@ foreach iterm $scan_muxes {
   }
 }
 set_cts_config -skip_nets $short_nets
-clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr half
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell -apply_ndr half \
+  {*}[clock_tree_limits $clock_max_skew $clock_max_slew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -112,7 +113,7 @@ estimate_parasitics -placement
 report_stage "clock tree before repair"
 
 # REPAIR
-repair_design -case_ports
+repair_limits
 repair_timing -setup
 repair_timing -hold
 detailed_placement

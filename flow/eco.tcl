@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 source $flow_dir/checks.tcl
 source $flow_dir/session.tcl
 source $flow_dir/reports.tcl
@@ -7,16 +8,14 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
 open_layout $build_dir/fill.odb
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_stage "before the ECO"
 
 # ECO
 # The last setup and hold misses are repaired on extracted wires, with the fillers out of the way, and the
 # touched nets routed again
 remove_fillers
-repair_routed_timing -hold_margin $eco_hold_margin
-finish_route
+repair_routed $eco_hold_margin
 filler_placement $fill_cells
 global_connect
 
@@ -24,9 +23,7 @@ global_connect
 check_placement
 check_macros
 check_supplies
-puts "check: [check_wiring] wiring faults"
-file mkdir $build_dir/reports
-detailed_route -check_only -output_drc $build_dir/reports/final_drc.rpt
+check_routed $build_dir/reports/final_drc.rpt
 
 # The strips that kept vias off the macro pins served the router alone
 foreach obstruction [[ord::get_db_block] getObstructions] {
@@ -39,6 +36,6 @@ write_def $build_dir/final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build_dir/final.v
 
 # TIMING
-extract_parasitics -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 check_constrained
 report_stage "final"

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 source $flow_dir/checks.tcl
 source $flow_dir/session.tcl
 source $flow_dir/reports.tcl
@@ -18,7 +19,7 @@ report_stage "global route before repair"
 
 # REPAIR
 global_route -start_incremental
-repair_design -case_ports
+repair_limits
 repair_timing -setup
 repair_timing -hold
 detailed_placement

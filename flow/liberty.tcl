@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 source $flow_dir/checks.tcl
 set build_dir $::env(BUILD_DIR)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -26,6 +27,5 @@ read_checked_sdc $undriven
 set_propagated_clock [all_clocks]
 file delete $undriven
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 write_timing_model -library_name dbe_slice_$corner -cell_name dbe_slice $handoff_dir/dbe_slice_$corner.lib

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $::env(LAYOUT_HOOKS)
 source $flow_dir/checks.tcl
 source $flow_dir/session.tcl
 set build_dir $::env(BUILD_DIR)
@@ -15,10 +16,9 @@ write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $handoff_dir
 # CONSTRAINTS
 # Each mode as timed after the tree, with the port budgets tied to their reference registers
 foreach mode {func shift} {
-  write_sdc -mode $mode $handoff_dir/dbe_slice_$mode.sdc
+  set_mode $mode
+  write_sdc $handoff_dir/dbe_slice_$mode.sdc
 }
 
 # PARASITICS
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -pairs
-write_spef $handoff_dir/dbe_slice.spef
+extract_to_spef $platform_dir/rcx_patterns.rules $handoff_dir/dbe_slice.spef
