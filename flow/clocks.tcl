@@ -81,7 +81,8 @@ proc late_arrival {iterm} {
 # Two clock buffers drive the macro's clock pins from a tree net above its port registers: a strong one at the pins,
 # which load it with about 25 fF each, fed by one at the driver of that net, which carries the long wire so that the
 # tree sees only a short stub. The net, among those driven within reach, and both sizes are chosen so that the edge
-# reaches the pins closest to the given time ahead of the registers. Returns the buffers.
+# reaches the pins closest to the given time ahead of the registers, and no earlier where a choice allows, since the
+# domain's skew counts the macro pins too. Returns the buffers.
 proc attach_macro_clock {pins registers advance feed_cells pin_cells reach} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -150,7 +151,8 @@ proc attach_macro_clock {pins registers advance feed_cells pin_cells reach} {
           $feed_buffer setLocation {*}[driver_location $net]
         }
         estimate_parasitics -placement
-        set gap [expr {abs([late_arrival $first] - $target)}]
+        set early [expr {$target - [late_arrival $first]}]
+        set gap [expr {$early > 0 ? 1000 + $early : -$early}]
         if {$gap < $best_gap} {
           set best [list $pin_cell $feed_cell $net]
           set best_gap $gap

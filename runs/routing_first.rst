@@ -27,18 +27,20 @@ feed buffer at the tree net, strong pin buffer  +5 to +49 ps                   n
 A fakeregfile's two clock pins load about 50 fF, so they need a BUFx12f or BUFx16f of their own, and the long wire
 from the tree to a macro must hang on a buffer rather than on a trunk. The last method is in the flow. With the tree
 nets searched within 150 um of the macro, the real-split buffers found no net early enough and stayed 5 to 8 ps
-ahead. Searched within 300 um, every memory on core_clk is 30 to 49 ps ahead, and hold repair after the tree needed
-2,551 buffers instead of 2,891:
+ahead. Searched within 300 um, every memory on core_clk was 30 to 49 ps ahead, and hold repair after the tree needed
+2,551 buffers instead of 2,891. The project's clock check counts the macro pins in each domain's skew, and read
+82.4 ps on core_clk and 85.0 ps on scan_clk against the 80 ps limit. So the buffers are now chosen to be no earlier
+than 40 ps ahead where the choice allows it, and the check reads 75.5 and 78.0 ps:
 
 =======================================  ===========  ====================================================
 macros                                   advance      note
 =======================================  ===========  ====================================================
-core_clk macros and FIFO read clocks     30 to 49 ps
+core_clk macros and FIFO read clocks     22 to 40 ps
 FIFO wclk (ADC write branch)             4 to 14 ps   the branch behind its gate is only two levels deep
 =======================================  ===========  ====================================================
 
-The FIFO write ports are held by hold buffers instead. Hold repair added 3,930 buffers in all by global routing,
-2.7% of the standard-cell area against the 10% limit.
+The FIFO write ports are held by hold buffers instead. Hold repair added 4,187 buffers in all by global routing,
+2.9% of the standard-cell area against the 10% limit.
 
 In shift mode every tree runs from scan_clk, whose pin sits beside core_clk at the middle of the south edge. The
 legs to the ADC and link muxes are built of SLVT BUFx12f at most 75 um apart and then padded with BUFx2 at the mux
@@ -135,33 +137,35 @@ static drop VDD / VSS (%)             39.2 / 36.4  3.83 / 3.75  3.12 / 2.75    1
 Whole sign-off on the final layout
 ----------------------------------
 
-With the tree nets for the SRAM clocks searched within 300 um, the whole run (23 minutes, with ``--record``) ended:
+With the tree nets for the SRAM clocks searched within 300 um, the whole run (23 minutes, with ``--record``) passed
+every check. With the advances held to 40 ps for the project's skew check it passed again:
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 595 s
-   PASS  clocks       19 of 19 items passed, 1218 s
-   PASS  ir           2 of 2 items passed, 1340 s
+   PASS  slack        42 of 42 items passed, 529 s
+   PASS  clocks       19 of 19 items passed, 1345 s
+   PASS  ir           2 of 2 items passed, 1349 s
    SIGNOFF PASS dbe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ===========================================  ==========================================
 figure                                       sign-off
 ===========================================  ==========================================
-setup slack, func, SS / TT / FF (ps)         +32.5 / +305.8 / +421.1
-hold slack, func, SS / TT / FF (ps)          +21.4 / +12.5 / +4.2
-hold slack, shift, SS / FF (ps)              +22.4 / +4.2
-mean clock arrival, SS (ps)                  core 225, adca 117, adcb 103, link 154, scan 239
-clock skew, worst (ps)                       40.5
-port register skew, worst (ps)               32.8 (frame strobe register, limit 50)
+setup slack, func, SS / TT / FF (ps)         +33.0 / +306.5 / +423.7
+hold slack, func, SS / TT / FF (ps)          +21.0 / +11.1 / +5.4
+hold slack, shift, SS / FF (ps)              +20.4 / +5.4
+mean clock arrival, SS (ps)                  core 223, adca 117, adcb 102, link 153, scan 238
+clock skew, worst (ps)                       39.3
+port register skew, worst (ps)               31.2 (frame strobe register, limit 50)
 clock pin slew at TT (ps)                    43.7
-static drop VDD / VSS (%)                    1.48 / 1.68
-DRC markers beyond stock blocks              0 (46,824 stock markers)
-placed cells, cell area (um2)                77,027, 11,789
+static drop VDD / VSS (%)                    1.51 / 1.42
+DRC markers beyond stock blocks              0 (46,269 stock markers)
+placed cells, cell area (um2)                77,284, 11,808
 utilization (%)                              55.6
-power in the workload (mW)                   121.5, of it 69.5 in the memories
+power in the workload (mW)                   121.6, of it 69.5 in the memories
 ===========================================  ==========================================
 
-The flow's own figures for the same layout: 76,496 standard cells with 7,566 SLVT (9.9%), 3,930 hold buffers
-(322 um2, 2.7% of the standard-cell area), and insertion delays at SS of 258 ps on core_clk, 133 and 119 ps on the
-ADC clocks, 167 ps on link_clk and 274 ps on scan_clk in shift mode, mux and root gates included. Not checked here:
-hold buffers by cause and the idle power, which the project's own checks report.
+The flow's and the project's own checks on the same layout: 76,753 standard cells with 7,580 SLVT (9.8% of all
+placed cells), 4,187 hold buffers (340.5 um2, 2.9% of the standard-cell area), insertion delays at SS of 252 ps on
+core_clk, 134 and 119 ps on the ADC clocks, 166 ps on link_clk and 269 ps on scan_clk in shift mode, mux and root
+gates included, and skew with the macro pins counted of 75.5 ps on core_clk and 78.0 ps on scan_clk. Not run here:
+the hold buffers by cause and the idle power, which the project's own checks report.

@@ -17,4 +17,5 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 5      sign-off      d153c98                +30.6     0      +6.9   0         2,284  18,618  routing_first.rst
 6      sign-off      d153c98                +32.4     0      +6.0   0         0      18,643  routing_first.rst
 7      sign-off      d153c98                +32.5     0      +4.2   0         0      18,618  routing_first.rst
+8      sign-off      d153c98                +33.0     0      +5.4   0         0      18,637  routing_first.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
