@@ -62,7 +62,7 @@ First review
      - The FIFO read side sits behind the data-path gate, woken by a synchronized ADC activity flag. Each ADC tree has
        a gated write branch opened by the captured valid. Only the capture flops, the control branch and the link
        input stage run in idle.
-     - bench ``idle`` with the idle-power check on the routed layout of sign-off run 7: 2.99 mW against 52.4 mW of
+     - bench ``idle`` with the idle-power check on the routed layout of sign-off run 8: 2.99 mW against 52.4 mW of
        standard cells at full load (5.7%)
    * - R7
      - All macro pins are on the left edge on M4. In a plain row each pin edge faces the next macro, and rotated rows
@@ -70,7 +70,7 @@ First review
      - high
      - Rows of mirrored pairs (MY beside R0) face a shared channel into the middle band, 13 um for two 128x64 and
        9 um for two 256x64, derived from pin counts and vertical track pitch.
-     - floorplan check in CI, placement run 1; global route of run 3 with no overflow; sign-off run 7 with no
+     - floorplan check in CI, placement run 1; global route of run 3 with no overflow; sign-off run 8 with no
        routing or DRC fault
    * - R8
      - A feedforward two-lane FFT fed with consecutive pairs needs six long delays, not four.
@@ -89,13 +89,13 @@ First review
      - medium
      - SLVT mux, gates and clock buffers, clock wiring on M5 and M6, mux and gates at the core_clk pin, scan_clk legs
        padded in shift mode.
-     - clock-tree check at SS, TT and FF in both modes on the routed layout of run 7: insertion at most 269 ps,
+     - clock-tree check at SS, TT and FF in both modes on the routed layout of run 8: insertion at most 269 ps,
        skew at most 78 ps
    * - R11
      - With LVT scan flops the logic budget per stage is about 750 ps, not 850.
      - medium
      - RTL pipelined for about 750 ps per stage with LVT scan flops. SLVT only on the clock path and a few cones.
-     - placement run 1 (core_clk +19 ps with scan flops in), sign-off run 7 (+32.5 ps at SS), Vt-mix check
+     - placement run 1 (core_clk +19 ps with scan flops in), sign-off run 8 (+33.0 ps at SS), Vt-mix check
        (9.8% SLVT)
 
 Second review
