@@ -76,6 +76,7 @@ foreach iterm $scan_muxes {
     if {[get_property [get_property $pin instance] is_macro]} continue
     set pin
   }]
+  # A tenth of the core registers gives the core tree's mean
   if {$clock eq "core_clk"} {
     set sample {}
     for {set k 0} {$k < [llength $pins]} {incr k 10} {

@@ -82,14 +82,6 @@ set place_density 0.62
 set scan_chain_count 16
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 
-# ROUTING
-set pin_via_keepout 0.060               ;# um of channel along a macro's pin column without M3 and M5
-set fill_cells {}
-foreach vt {L R SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-set eco_hold_margin 2                   ;# ps kept at FF for what sign-off's extraction reads differently
-
 # CLOCK TREE
 # SLVT buffers and inverters on M5 and M6, and the SRAM clock pins hung ahead of their port registers
 set clock_cells {
@@ -107,4 +99,12 @@ set sram_pin_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set scan_leg_cell BUFx12f_ASAP7_75t_SL
 set scan_leg_spacing 75.0               ;# um between the buffers of a scan_clk leg
 set scan_pad_cell BUFx2_ASAP7_75t_R
-set scan_pad_tolerance 15               ;# ps a padded tree may stay ahead of the core tree
+set scan_pad_tolerance 15               ;# ps a padded tree may stay ahead of the latest tree
+
+# ROUTING
+set pin_via_keepout 0.060               ;# um of channel along a macro's pin column without M3 and M5
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set eco_hold_margin 2                   ;# ps kept at FF for what sign-off's extraction reads differently
