@@ -101,9 +101,10 @@ $(HANDOFF)/dbe_slice.gds: $(BUILD)/final.gds
 	cp $< $@
 
 # SIGN-OFF
-# Every check of the sign-off command on the routed design, built from the checkout as far as the GDS
+# Every check of the sign-off command on the routed design, built from the checkout as far as the GDS, then the
+# project's own checks on the same layout; both run whatever the other gives
 signoff: $(BUILD)/final.gds
-	signoff run signoff/dbe_slice.toml
+	status=0; signoff run signoff/dbe_slice.toml || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides. The check
