@@ -91,3 +91,7 @@ input_ns = [0.0, 0.45]
 [[goal]]
 figure = "bench_cycles_per_frame"   # sustained workload: core cycles per 256-bin frame
 max = 256
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 226.96 x 151.20 um, 3:2 at 53% starting utilization
+max = 34317
