@@ -107,14 +107,14 @@ signoff: $(BUILD)/final.gds
 	status=0; signoff run signoff/dbe_slice.toml || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # EQUIVALENCE
-# The placed netlist against the RTL in functional mode, with the scan outputs taken off both sides. The check
-# refuses paths through a symbolic link, so it runs in the real folder.
+# The placed netlist against the RTL in functional mode, scan outputs included, since the layout holds them low
+# there as the RTL does. The check refuses paths through a symbolic link, so it runs in the real folder.
 EQUIV := $(BUILD)/equivalence
 eqcheck: $(BUILD)/placed.def
 	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
-	$(EQUIV_REFERENCE) $(addprefix --lib ,$(shell tclsh scripts/libraries.tcl)) --remove-port scan_out \
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(shell tclsh scripts/libraries.tcl)) \
 	  -o $(EQUIV)/in/reference.v $(RTL) 2>&1 | tee $(LOGS)/equivalence_reference.log
-	python3 scripts/drop_scan_outputs.py $(BUILD)/placed.v $(EQUIV)/in/placed.v
+	cp $(BUILD)/placed.v $(EQUIV)/in/placed.v
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
 	$(EQUIV_JOB) $(THREADS) > $(EQUIV)/job.yaml
 	cd $$(realpath $(EQUIV)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log

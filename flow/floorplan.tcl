@@ -46,27 +46,26 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is a 3:2 rectangle whose core holds cells and macros at the target utilization. It only grows
-# past that if a macro row would not fit: the north row beside the west band, or the south row in the
-# east half of the die.
+# The die was fixed at RTL freeze, from the frozen netlist at the target utilization, so a later netlist fills
+# the same core at whatever utilization it gives. The macro rows must still fit: the north row beside the west
+# band, and the south row in the east half of the die.
 set m $core_margin
-set core_goal [expr {($cell_area + $macro_area) / $target_utilization}]
-set height [expr {(5 * $m + sqrt(25 * $m * $m - 6 * (4 * $m * $m - $core_goal))) / 3}]
+lassign $die_size die_width die_height
+set sites [expr {round(($die_width - 2 * $m) / $site_width)}]
+set rows [expr {round(($die_height - 2 * $m) / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2 * $m - $die_width) > 0.0005 || abs($core_height + 2 * $m - $die_height) > 0.0005} {
+  error "outline: the die $die_size is not a whole number of sites and rows inside the margin"
+}
 set north_width [row_width $north_row]
 set south_width [row_width $south_row]
 set least_width [expr {max($north_width + $east_clearance + $west_band + 2 * $m,
                            2 * ($south_row_offset + $south_width + $south_clearance + $m))}]
-if {$aspect_ratio * $height < $least_width} {
-  puts [format "outline: the macro rows need a die %.1f um wide, more than the %.1f um that the area gives" \
-    $least_width [expr {$aspect_ratio * $height}]]
-  set height [expr {$least_width / $aspect_ratio}]
+if {$die_width < $least_width} {
+  error [format "outline: the macro rows need a die %.1f um wide, more than the fixed %.1f um" \
+    $least_width $die_width]
 }
-set rows [expr {round(($height - 2 * $m) / $row_height)}]
-set sites [expr {round(($aspect_ratio * $height - 2 * $m) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]

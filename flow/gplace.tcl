@@ -20,7 +20,8 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 # Stitched by location, then the placement takes up the new chain wires
-stitch_scan_chains $scan_chain_count $synchronizer_first_stage
+stitch_scan_chains $scan_chain_count $synchronizer_first_stage $scan_out_gate
+global_connect
 global_placement -incremental -timing_driven -density $place_density
 
 check_constrained

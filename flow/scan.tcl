@@ -126,9 +126,11 @@ proc remove_unloaded {net} {
 # STITCH
 # Flops of one tree are cut into vertical stripes of equal count, one chain each. A chain climbs the west
 # half of its stripe and comes down the east half, so that both its ends lie near the scan pins on the
-# south edge. Chains go to scan_in[i] and scan_out[i] in west-to-east order.
-proc stitch_scan_chains {total first_stage_pattern} {
+# south edge. Chains go to scan_in[i] and scan_out[i] in west-to-east order, each output through an AND
+# with scan_mode.
+proc stitch_scan_chains {total first_stage_pattern gate_master} {
   set block [ord::get_db_block]
+  set mode_net [[$block findBTerm scan_mode] getNet]
   set trees {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -176,10 +178,21 @@ proc stitch_scan_chains {total first_stage_pattern} {
     }
     set tied [$out getNet]
     $out disconnect
-    $out connect $net
     if {$tied ne "NULL"} {
       remove_unloaded $tied
     }
+
+    # The RTL holds scan_out low, and a chain may end on a flop without reset, so the gate keeps the port at 0
+    # outside scan mode. It starts at the pin and placement draws it in.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $mode_net
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    $out connect $gated
+    set pin_box [$out getBBox]
+    $gate setLocation [$pin_box xMin] [$pin_box yMin]
+    $gate setPlacementStatus PLACED
     puts [format "scan: chain %2d on the tree of %s, %d flops" $index $tree [llength $chain]]
     incr index
   }

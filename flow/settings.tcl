@@ -44,9 +44,10 @@ set synth_effort medium
 
 # FLOORPLAN
 set site asap7sc7p5t
-set target_utilization 0.53
-set aspect_ratio 1.5                    ;# width over height
+set die_size {226.962 151.200}          ;# um, fixed at RTL freeze
 set core_margin 1.08                    ;# die edge to core, four rows
+set target_utilization 0.53             ;# of the frozen netlist, which set the die
+set aspect_ratio 1.5                    ;# width over height
 set channel_track_share 0.5             ;# vertical tracks in a macro channel that signals can take
 set macro_halo 1.0                      ;# rows and cells stay this far from a macro
 set east_clearance 12.0                 ;# north row end to the east edge of the core
@@ -81,6 +82,7 @@ set supply_pitch 20.0                   ;# chip grid pitch of the M9 supply stra
 set place_density 0.62
 set scan_chain_count 16
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
+set scan_out_gate AND2x2_ASAP7_75t_L         ;# holds each scan output low outside scan mode
 
 # CLOCK TREE
 # SLVT buffers and inverters on M5 and M6, and the SRAM clock pins hung ahead of their port registers

@@ -12,11 +12,12 @@ SOUTH = ("core_clk", "core_rst_n", "frame_strobe", "scan_")
 VERTICAL_TRACK_LAYERS = ("M3", "M5", "M7")
 UTILIZATION_SLACK = 0.03      # placement buffers and repairs may add this much
 CHANNEL_CELL_SHARE = 0.10     # cells that legalization may leave in a channel
+OUTPUT_GATE = "scan_out_gate_"  # the AND that holds each scan output low outside scan mode
 
 
 def settings(path):
     """The flow's settings, as Tcl reads them."""
-    names = ["target_utilization", "aspect_ratio", "macro_halo", "channel_track_share", "scan_chain_count",
+    names = ["die_size", "core_margin", "target_utilization", "aspect_ratio", "macro_halo", "channel_track_share", "scan_chain_count",
              "min_routing_layer", "max_routing_layer", "synchronizer_first_stage", "cell_lefs", "macro_lefs",
              "tech_lef", "tap_master", "supply_pitch"]
     script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[set {name}]"\n' for name in names)
@@ -141,7 +142,14 @@ class Floorplan:
         die = self.design["die"]
         width, height = die[2] - die[0], die[3] - die[1]
         ratio = width / height
-        print(f"die {width:.2f} x {height:.2f} um, {width * height:,.0f} um2, {ratio:.3f} times as wide as tall")
+        print(f"die {width:.3f} x {height:.3f} um, {width * height:,.0f} um2, {ratio:.3f} times as wide as tall")
+        fixed = [float(size) for size in self.config["die_size"].split()]
+        if die[:2] != (0.0, 0.0) or abs(width - fixed[0]) > 0.0005 or abs(height - fixed[1]) > 0.0005:
+            self.fault(f"the die is {width:.3f} x {height:.3f} um, not the {fixed[0]:.3f} x {fixed[1]:.3f} um "
+                       "fixed at freeze")
+        margin = float(self.config["core_margin"])
+        if any(abs(a - b) > 0.0005 for a, b in zip(core, (margin, margin, width - margin, height - margin))):
+            self.fault(f"the core {core} is not the die less {margin} um on each side")
         if abs(ratio - float(self.config["aspect_ratio"])) > 0.01:
             self.fault(f"the die is {ratio:.3f} times as wide as tall, not {self.config['aspect_ratio']}")
         self.outline = f"utilization {100 * share:.1f}%, die {width:.2f} x {height:.2f} um ({width * height:,.0f} um2)"
@@ -295,7 +303,23 @@ class Floorplan:
                     out = net_of.get((inst, "Y"))
                     if out:
                         stops += next_stops(out, seen)
+                elif inst.startswith(OUTPUT_GATE) and pin == "A" and inst not in seen:
+                    seen.add(inst)
+                    if not re.match(r"AND2", master(inst)) or not from_scan_mode(net_of.get((inst, "B"))):
+                        self.fault(f"{inst} is not an AND with scan_mode")
+                    out = net_of.get((inst, "Y"))
+                    if out:
+                        stops += next_stops(out, seen)
             return stops
+
+        def from_scan_mode(net, depth=0):
+            """Whether a net is the scan_mode port, directly or through buffers."""
+            if net is None or depth > 16:
+                return False
+            if ("PIN", "scan_mode") in nets.get(net, []):
+                return True
+            cell, _ = driver.get(net, (None, None))
+            return bool(cell) and master(cell).startswith("BUF") and from_scan_mode(net_of.get((cell, "A")), depth + 1)
 
         scan_flops = {name for name, c in self.cells.items() if c[0].startswith("SDFH")}
         stitched = set()

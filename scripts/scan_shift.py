@@ -10,6 +10,7 @@ CHAINS = 16
 MARGIN = 100                          # cycles shifted beyond the longest chain
 THROUGH = re.compile(r"(BUF|HB|CKBUF|INV|CKINV)")
 INVERTING = re.compile(r"(INV|CKINV)")
+OUTPUT_GATE = "scan_out_gate_"    # AND with scan_mode at each scan output
 
 
 # NETLIST
@@ -23,7 +24,7 @@ def read_netlist(path):
         pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", body, re.S)}
         cells[name] = (master, pins)
         for pin, net in pins.items():
-            if pin == "SI" or (pin == "A" and THROUGH.match(master)):
+            if pin == "SI" or (pin == "A" and (THROUGH.match(master) or name.startswith(OUTPUT_GATE))):
                 loads[net].append((name, pin))
     for port, net in re.findall(r"^\s*assign\s+(scan_out\[\d+\])\s*=\s*(\S+?)\s*;", text, re.M):
         loads[net].append(("PORT", port))

@@ -45,6 +45,17 @@ def tall_die(text):
     return text.replace(die[0], f"DIEAREA ( {die[1]} {die[2]} ) ( {die[4]} {die[3]} )", 1)
 
 
+def open_scan_output(text):
+    gate = re.search(r"(- scan_out_gate_0 )AND2(\S+)", text)
+    return text.replace(gate[0], f"{gate[1]}OR2{gate[2]}", 1)
+
+
+def larger_die(text):
+    die = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    width, height = int(die[3]) + 5400, int(die[4]) + 3600
+    return text.replace(die[0], f"DIEAREA ( {die[1]} {die[2]} ) ( {width} {height} )", 1)
+
+
 def cell_in_keepout(text):
     macro = first_macro(text, "N")
     found = re.search(r"^( *- \S+ (?:BUF|INV)\S+ \+ PLACED \( )(-?\d+) (-?\d+)( \) \S+ ;)", text, re.M)
@@ -59,6 +70,8 @@ CASES = [
     (break_chain, "does not end at scan_out"),
     (cell_in_keepout, "keep-out"),
     (tall_die, "times as wide as tall"),
+    (larger_die, "fixed at freeze"),
+    (open_scan_output, "is not an AND with scan_mode"),
 ]
 
 
