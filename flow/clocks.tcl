@@ -276,3 +276,56 @@ proc pad_scan_leg {iterm cell} {
     -location [center_um $mux] -buffer_name scan_pad -net_name scan_pad]
   get_full_name $buffer
 }
+
+# Takes a pad out again, its load back on the net that fed it
+proc remove_pad {name} {
+  set pad [[ord::get_db_block] findInst $name]
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+# ROOT BRANCHES
+# Register clock pins below a root gate, through the buffers and inverters of its tree, every step-th one
+proc branch_clock_pins {gate step} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[string match ICG* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  set sample {}
+  for {set k 0} {$k < [llength $pins]} {incr k $step} {
+    lappend sample [lindex $pins $k]
+  }
+  return $sample
+}
+
+# One buffer between a root gate and its tree, which delays the whole branch by one stage
+proc pad_root_branch {gate cell} {
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location [center_um $gate] \
+    -buffer_name root_pad -net_name root_pad]
+  get_full_name $buffer
+}

@@ -47,6 +47,43 @@ clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root_cell -apply_nd
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ROOT BRANCHES
+# The control gate clocks a few hundred registers against thousands behind the other two root gates, so its tree
+# has fewer levels and its edge comes about 40 ps early, which the domain's skew counts. Each branch that lies ahead
+# of the latest is padded at its gate until the mean arrivals agree.
+foreach iterm $scan_muxes {
+  set mux [$iterm getInst]
+  if {[string match u_core_* [$mux getName]]} {
+    set root_net [[$mux findITerm Y] getNet]
+  }
+}
+set root_gates [lmap iterm [$root_net getITerms] {
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  $iterm getInst
+}]
+set branch_pins [dict create]
+foreach gate $root_gates {
+  dict set branch_pins $gate [branch_clock_pins $gate 5]
+}
+set branch_means [dict map {gate pins} $branch_pins { mean [scene_arrivals $pins ss core_clk] }]
+set latest [tcl::mathfunc::max {*}[dict values $branch_means]]
+dict for {gate pins} $branch_pins {
+  set pads {}
+  while {[dict get $branch_means $gate] < $latest - $branch_pad_tolerance} {
+    if {[llength $pads] == 10} {
+      error "the branch of [$gate getName] stays [expr {$latest - [dict get $branch_means $gate]}] ps ahead after 10 pads"
+    }
+    lappend pads [pad_root_branch $gate $branch_pad_cell]
+    estimate_parasitics -placement
+    dict set branch_means $gate [mean [scene_arrivals $pins ss core_clk]]
+  }
+  foreach pad $pads {
+    set_dont_touch $pad
+  }
+  puts [format "clock: the branch of %s, %d registers sampled, has its mean arrival at %.1f ps, with %d pads" \
+    [$gate getName] [llength $pins] [dict get $branch_means $gate] [llength $pads]]
+}
+
 # SRAM CLOCK PINS ON THE TREE
 foreach entry $macro_clocks {
   lassign $entry pins registers
@@ -90,20 +127,38 @@ foreach iterm $scan_muxes {
 }
 estimate_parasitics -placement
 set tree_means [dict map {iterm pins} $tree_pins { mean [scene_arrivals $pins shift_ss scan_clk] }]
+set tree_pads [dict map {iterm pins} $tree_pins { string cat 0 }]
+
+# Each tree that lies ahead of the latest takes pads, each of the slowest cell that does not carry it more than
+# the tolerance past the latest, until it is within the tolerance or no cell fits. The latest stays where it was,
+# so that the trees are not chased later and later.
 set latest [tcl::mathfunc::max {*}[dict values $tree_means]]
 dict for {iterm pins} $tree_pins {
-  set mux [[$iterm getInst] getName]
-  set pads 0
   while {[dict get $tree_means $iterm] < $latest - $scan_pad_tolerance} {
-    if {[incr pads] > 20} {
-      error "the tree of $mux stays [expr {$latest - [dict get $tree_means $iterm]}] ps ahead after 20 pads"
+    set kept ""
+    foreach cell $scan_pad_cells {
+      set pad [pad_scan_leg $iterm $cell]
+      estimate_parasitics -placement
+      set after [mean [scene_arrivals $pins shift_ss scan_clk]]
+      if {$after <= $latest + $scan_pad_tolerance} {
+        set kept $pad
+        break
+      }
+      remove_pad $pad
     }
-    set_dont_touch [pad_scan_leg $iterm $scan_pad_cell]
-    estimate_parasitics -placement
-    dict set tree_means $iterm [mean [scene_arrivals $pins shift_ss scan_clk]]
+    if {$kept eq ""} break
+    set_dont_touch $kept
+    dict set tree_means $iterm $after
+    dict incr tree_pads $iterm
+    if {[dict get $tree_pads $iterm] > 20} {
+      error "the tree of [[$iterm getInst] getName] takes more than 20 pads"
+    }
   }
-  puts [format "clock: in shift mode the tree of %s lies %.1f ps behind scan_clk, with %d pads" $mux \
-    [dict get $tree_means $iterm] $pads]
+}
+estimate_parasitics -placement
+dict for {iterm pins} $tree_pins {
+  puts [format "clock: in shift mode the tree of %s lies %.1f ps behind scan_clk, with %d pads" \
+    [[$iterm getInst] getName] [dict get $tree_means $iterm] [dict get $tree_pads $iterm]]
 }
 
 # CORNERS FOR REPAIR
@@ -116,7 +171,7 @@ report_stage "clock tree before repair"
 # REPAIR
 repair_limits
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 check_macros

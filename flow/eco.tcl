@@ -15,7 +15,7 @@ report_stage "before the ECO"
 # The last setup and hold misses are repaired on extracted wires, with the fillers out of the way, and the
 # touched nets routed again
 remove_fillers
-repair_routed $eco_hold_margin
+repair_routed $hold_margin
 filler_placement $fill_cells
 global_connect
 

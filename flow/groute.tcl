@@ -21,7 +21,7 @@ report_stage "global route before repair"
 global_route -start_incremental
 repair_limits
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -100,8 +100,13 @@ set sram_feed_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set sram_pin_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set scan_leg_cell BUFx12f_ASAP7_75t_SL
 set scan_leg_spacing 75.0               ;# um between the buffers of a scan_clk leg
-set scan_pad_cell BUFx2_ASAP7_75t_R
-set scan_pad_tolerance 15               ;# ps a padded tree may stay ahead of the latest tree
+set scan_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}   ;# slowest first
+set scan_pad_tolerance 8                ;# ps a padded tree may stay ahead of the latest tree
+set branch_pad_cell BUFx6f_ASAP7_75t_SL
+set branch_pad_tolerance 5              ;# ps a padded root branch may stay ahead of the latest
+
+# Hold is repaired at FF to this slack, since timing with the top reads a block's inner hold a few ps worse
+set hold_margin 10                      ;# ps
 
 # ROUTING
 set pin_via_keepout 0.060               ;# um of channel along a macro's pin column without M3 and M5
@@ -109,4 +114,3 @@ set fill_cells {}
 foreach vt {L R SL} {
   lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-set eco_hold_margin 2                   ;# ps kept at FF for what sign-off's extraction reads differently

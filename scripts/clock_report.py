@@ -45,7 +45,7 @@ def main():
         print(f"clock tree: no clock tree database at {database}: FAIL")
         sys.exit(1)
 
-    print(f"{'mode':6} {'corner':6} {'clock':9} {'insertion':>9} {'skew':>6}  latest sink")
+    print(f"{'mode':6} {'corner':6} {'clock':9} {'insertion':>9} {'skew':>6}  earliest and latest sink")
     for mode in MODES:
         try:
             trees, latencies = read_mode(mode, database, build)
@@ -59,10 +59,11 @@ def main():
                 if (clock, corner) not in latencies:
                     faults.append(f"no latency of {clock} in {mode} mode at {corner}")
                     continue
-                earliest, latest, _, last_pin = latencies[(clock, corner)]
+                earliest, latest, first_pin, last_pin = latencies[(clock, corner)]
                 skew = latest - earliest
                 place = f"{clock}, {mode}, {corner}"
-                print(f"{mode:6} {corner:6} {clock:9} {latest:9.1f} {skew:6.1f}  {last_pin}")
+                print(f"{mode:6} {corner:6} {clock:9} {latest:9.1f} {skew:6.1f}  {first_pin} ({earliest:.1f})")
+                print(f"{'':39}{last_pin} ({latest:.1f})")
                 if latest > INSERTION_LIMIT:
                     faults.append(f"insertion delay of {latest:.1f} ps ({place})")
                 if skew > SKEW_LIMIT:
