@@ -210,6 +210,13 @@ doc/layout.png: $(BUILD)/final.def scripts/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
+# The floorplan for the documents: macros named by role, their channels, faint cells and the pins by edge
+doc/floorplan.png: $(BUILD)/placed.def scripts/floorplan_picture.py scripts/pin_report.py scripts/lefs.tcl
+	$(PYTHON_EXE) scripts/floorplan_picture.py $< $@ 1000 $$(tclsh scripts/lefs.tcl)
+
+.PHONY: pictures
+pictures: doc/layout.png doc/floorplan.png
+
 clean:
 	rm -rf $(BUILD) $(HANDOFF)
 
