@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the plan only, working concrete cases
-through it. A second reading of the plan later added cases S1 to S6. Every fault below is fixed in the design. The
+through it. A second reading of the plan later added cases S1 to S6, and a finding after the RTL freeze added F1.
+Every fault below is fixed in the design. The
 last column names the bench run (``+test=NAME`` of tb/dbe_slice_tb.sv), the model test, the unit bench or the layout
 run that covers it. Runs that come with a later stage of the layout say so.
 
@@ -149,3 +150,27 @@ Second review
      - Partner-reset and flush flags are synchronized on the ungated ADC clock and hold the write gate open until both
        pointers are zero.
      - control unit bench (core reset in idle), bench ``reset_core``
+
+After the RTL freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - FFT stage saturation is silent. The same tone on both IFs clips twiddle products of a lane stage from
+       -3 dBFS, and near full scale so can the corrected samples, the halving butterflies and the separation sums.
+       The spectrum then looks valid, since the header marks only saturated accumulators.
+     - medium
+     - The header gains the overflow flag (bit 3), set when any of these saturated in a frame that the integration
+       added. Correction and FFT carry the mark in bit 3 of the frame information, the integrator adds the sums'
+       own mark, and every bin stays bit-exact. This finding is the reason for every RTL change after the freeze.
+     - bench ``saturation`` (no mark for the strong tone, the mark for IF-B's clipped samples alone, for sums
+       alone and at every full-scale alignment), ``workload``, model/test_fft.py, test_correction.py,
+       test_backend.py and test_dbe_model.py, FFT, correction and back-end unit benches

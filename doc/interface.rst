@@ -172,7 +172,7 @@ A spectrum is two header words and 256 data words, with tlast on the last.
 word     bits      field
 =======  ========  =====================================================================================
 0        63:56     type 0x90
-0        55:48     flags: bit 0 alarm, bit 1 short, bit 2 clipped
+0        55:48     flags: bit 0 alarm, bit 1 short, bit 2 clipped, bit 3 overflow
 0        47:40     POWER_SHIFT used
 0        39:32     0
 0        31:0      frames added
@@ -182,6 +182,19 @@ word     bits      field
 2 + k    31:0      USB power of bin k, k = 0 .. 255
 2 + k    63:32     LSB power of bin k
 =======  ========  =====================================================================================
+
+=====  ========  ===========================================================================================
+bit    flag      set when
+=====  ========  ===========================================================================================
+0      alarm     a frame of the integration was touched by an alarm and not added
+1      short     the integration closed early, at a strobe or at the scan end
+2      clipped   an accumulator saturated
+3      overflow  a frame that the integration added saturated ahead of the integrator: a corrected sample of
+                 either IF, a twiddle product or halving butterfly of the FFT, or a separation sum
+=====  ========  ===========================================================================================
+
+The overflow flag leaves the bins as they are computed. It counts the first frame of an integration as any
+other, and never a frame that was not added.
 
 The pair count numbers the sample pairs of a stream from the last rising edge of valid: pair ``2w + h`` is half
 ``h`` of word ``w``, modulo 2^15. A spectrum with no frame added carries zero bins. Packets never interleave.

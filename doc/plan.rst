@@ -50,6 +50,7 @@ bit    name      set when
 0      samples   every pair of the frame is a real sample
 1      alarm     an overflow, underflow or count mismatch touched the frame
 2      strobe    the frame is the first one started by a strobe
+3      overflow  the correction or the FFT saturated in the frame (0 from frame control)
 =====  ========  ==============================================================
 
 A strobe starts a frame in mid-frame. The cut frame never gets its last mark, so the real split does not commit it
@@ -274,13 +275,133 @@ Power integration
 
 For each sideband, ``P = re^2 + im^2`` (at most 2^31). With ``s`` = POWER_SHIFT, the term is ``P`` for ``s = 0``
 and ``rnd(P, s)`` otherwise. The first frame added to an integration writes the term, and each later one adds it
-with saturation at ``2^32 - 1``. The clipped flag of the spectrum is set when any addition saturated.
+with saturation at ``2^32 - 1``. The clipped flag of the spectrum is set when any addition saturated. The overflow
+flag is set when a frame that the integration added carries bit 3 of its information word or saturated a separation
+sum of one of its bins (Saturation mark).
 
 Each sideband has two fakeregfile_128x64, one per bank, with bin ``2w`` in bits 31:0 and ``2w+1`` in bits 63:32 of
 word ``w``. The active bank is read, added and written back with the word mask of the bin's half. The bins of one word
 arrive at least two cycles apart and only their own half is written, so the pipeline needs no bypass. When an
 integration closes the banks swap, and the closed bank is read out to the link through its free read port while the
 new one fills.
+
+Saturation mark
+---------------
+
+Several places ahead of the integrator saturate, and the bins then carry no sign of it:
+
+* the corrected samples of both IFs, at the gain stage and at the correction of sub-ADC 1
+* the twiddle products after lane stages 1, 2 and 3 and in the cross stage
+* the halving butterflies of lane stages 3 and 4 and of the cross stage, when the input back from the delay is
+  ``2^15 - 1`` and the other ``-2^15``
+* the separation sums, USB and LSB
+
+Two more places cannot saturate on their own. The ``-j`` factor negates a difference that a butterfly has either
+widened or halved, so it never reaches ``-2^(w-1)``. The real split can clip only ``Bi``, for ``Re X[k] = -2^15``
+with ``k`` other than 0 and 128. A low output of the cross stage reaches ``-2^15`` only as sums of ``-2^15`` back to
+every lane input, which is bin 0, or after a clipped product, so such a frame is marked already.
+
+We mark these places rather than add guard bits. Guard bits would change the scaling of every bin, and with it all
+cases and sign-off results of the frozen RTL, and a bit of headroom at lane stage 1 either costs 6 dB of the FFT's
+resolution at ordinary loading or widens every word, delay and multiplier behind it. The places clip only within
+about 3 dB of the ADC's full scale (onset levels below), where a spectrum is better discarded than trusted. The
+mark leaves every bin bit-exact.
+
+The mark travels with its frame:
+
+* The correction marks a real pair when its gain stage or corrected sample clipped, and bit 3 of the information
+  word holds the marks from the frame start to the frame end. IF-B's bit joins IF-A's word at the FFT input.
+* Every twiddle product and halving butterfly of the FFT has a registered clip flag, which joins a one-bit line
+  beside the frame marks at the point where it meets its data. An SDF stage reorders words only within a frame,
+  and a butterfly flags a block's halved differences while the block's sums pass, so each flag lies inside its
+  frame's interval at that point and leaves the FFT inside the same frame's interval. There a running OR from the
+  frame start joins bit 3 of the information word at the frame end.
+* The real split and the separation pass the information word unchanged, and the separation gives a flag with each
+  bin's sums.
+* The integrator takes bit 3 or the sums' flag of every bin it writes, the first frame's included, through the
+  pipeline of the accumulators' clip, and latches it into the header with the clipped flag's marker.
+
+Each flag is registered where it forms, and the comparisons on the long paths of the correction and the separation
+are registered apart, so no data path gains a logic level. Synthesis at SS with the flow's settings, of the frozen
+RTL and of the RTL with the mark:
+
+=====================================  ==============  ==============
+synthesis run                          frozen RTL      with the mark
+=====================================  ==============  ==============
+cells                                  68,636          69,671
+registers                              14,405          14,567
+area, macros included (um2)            16,548.9        16,681.2
+worst setup slack, ideal clocks        -202.6 ps       -96.7 ps
+estimate of the layout                 met, 0 ps       met, 5 ps
+=====================================  ==============  ==============
+
+The mark adds 1,035 cells (1.5%) and 132 um2 (0.8%). Both worst paths run into a twiddle product of the lanes,
+which the mark does not touch, so their difference is the spread of synthesis. Every flag register has more slack
+than the data registers beside it.
+
+Onset levels
+~~~~~~~~~~~~
+
+``model/saturation_onset.py`` finds where saturation begins. It runs the model's arithmetic on many frames at once,
+after checking it against the model's own functions, and takes about a minute. Its output:
+
+::
+
+    0 dBFS is a sine of amplitude 128 LSB at the 8-bit ADC. The correction runs at unity gain with zero
+    offsets and coefficients, where it passes 16 x and never clips. Its gain stage clips a sample of -128
+    from a gain of 16389/16384 and one of +127 from 16509/16384.
+    Quadrature tone (IF-A cos, IF-B sin), lowest level that saturates, over six bins:
+      site                 on a bin   between bins
+      correction        not reached    not reached
+      stage 1 product    -0.02 dBFS    not reached
+      stage 2 product    -0.02 dBFS    not reached
+      stage 3 product    +0.00 dBFS    not reached
+      halving            +0.00 dBFS    not reached
+      cross product      +0.00 dBFS    not reached
+      real split        not reached    not reached
+      separation sum    not reached    not reached
+    The same tone on both IFs (IF-A = IF-B), lowest level that saturates:
+        bin      stage 1      stage 2      stage 3      halving        cross   real split separation sum
+          6   -3.00 dBFS            -            -            -            -            -            -
+         40            -   -3.00 dBFS            -            -            -            -            -
+         96            -            -   -3.00 dBFS            -            -            -            -
+        128            -            -            -            -            -            -            -
+         37            -            -            -            -            -            -            -
+    Independent Gaussian noise on the two IFs, 10000 frames a level, saturations per frame:
+       -6.0 dBFS rms: none
+       -5.0 dBFS rms: none
+       -4.0 dBFS rms: stage 1 product 0.0008
+       -3.0 dBFS rms: stage 1 product 0.0048
+       -2.0 dBFS rms: stage 1 product 0.0203
+       -1.0 dBFS rms: stage 1 product 0.0821
+       +0.0 dBFS rms: stage 1 product 0.2254
+       +1.0 dBFS rms: stage 1 product 0.5078
+       +2.0 dBFS rms: stage 1 product 1.0276
+       +3.0 dBFS rms: stage 1 product 1.7755
+       +4.0 dBFS rms: stage 1 product 2.7394
+       +5.0 dBFS rms: stage 1 product 4.0095
+       +6.0 dBFS rms: stage 1 product 5.4085
+      site               1 in 1,000    1 a frame
+      correction        not reached  not reached
+      stage 1 product    -3.88 dBFS   +1.96 dBFS
+      stage 2 product   not reached  not reached
+      stage 3 product   not reached  not reached
+      halving           not reached  not reached
+      cross product     not reached  not reached
+      real split        not reached  not reached
+      separation sum    not reached  not reached
+
+* A quadrature tone is one complex exponential. On a bin it first clips products of lane stages 1 and 2 at
+  -0.02 dBFS, and stage 3, the halving butterflies and the cross product at full scale. Between bins nothing clips
+  up to +3 dBFS.
+* The same tone on both IFs is the case that really clips stages 1 and 2. Its two exponentials meet in one
+  sub-block of lane stage 1 when the lane bin is 2 modulo 4, of stage 2 when it is 8 modulo 16 and of stage 3 when
+  it is 32 modulo 64, and after the twiddle their parts add up to sqrt(2) of full scale, so that stage clips from
+  -3.0 dBFS.
+* Independent Gaussian noise clips only products of lane stage 1 up to +6 dBFS rms: once in 1,000 frames at
+  -3.9 dBFS rms, where the ADC already clips 2.8% of the samples, and once a frame at +2.0 dBFS rms.
+* The separation sums clip in none of these cases with unit weights phased to add the two IFs (``Wu = j``,
+  ``Wl = -j``), since the FFT clips first. They clip with larger weights, as in the bench's case with weights near 2.
 
 Sizes and margins
 -----------------

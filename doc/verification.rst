@@ -103,12 +103,14 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - both banks read back, the window shows the former active bank, the long spectrum bit-exact, nothing else sent
      - R5, Tables
    * - ``saturation``
-     - a strong tone, 16 frames without shift, then 48 frames with POWER_SHIFT 5, then full-scale tones at a gain of
-       3 with weights near 2, strobed onto six alignments in turn
-     - clipped flag and saturated bins, then no clipping and the shift in the header, then clipped samples, twiddle
-       products in every lane stage that has them and in the cross stage, separation sums and accumulators in both
-       sidebands, all bit-exact
-     - R9
+     - a strong tone, 16 frames without shift, then 48 frames with POWER_SHIFT 5, then IF-B alone at a gain of 3,
+       then the strong tone with the workload's weights, then full-scale tones at a gain of 3 with weights near 2,
+       strobed onto six alignments in turn
+     - clipped flag and saturated bins, then no clipping and the shift in the header, both without the overflow
+       flag, then the overflow flag from IF-B's clipped samples alone and from separation sums alone, then clipped
+       samples, twiddle products in every lane stage that has them and in the cross stage, separation sums and
+       accumulators in both sidebands with the overflow flag, all bit-exact
+     - R9, F1
    * - ``link_errors``
      - well-formed and malformed requests with gaps in tvalid, a capture, 65% tready low during a scan, a weight write
        while a swap pends, core resources during a core reset

@@ -21,7 +21,8 @@ Integration
         packets = backend.frame(pairs, info, sample_stamp)
 
     ``frame`` takes each complete FFT frame in the order in which it reaches the integrator, with its frame_info
-    (bit 0 samples, bit 1 alarm, bit 2 strobe) and, for a strobe frame, the sample stamp of its strobe. It returns
+    (bit 0 samples, bit 1 alarm, bit 2 strobe, bit 3 a saturation in the correction or the FFT) and, for a strobe
+    frame, the sample stamp of its strobe. It returns
     the spectra that close at this frame, each a list of 258 words (two header words, then word ``2 + k`` with the
     USB power of bin ``k`` in bits 31:0 and the LSB power in bits 63:32). Frames cut by a strobe never reach the
     integrator and are not given to the model.
@@ -42,6 +43,8 @@ Integration rules, as the RTL implements them
       follows a full close directly.
     * The first frame added to an integration writes its terms, later ones add with saturation at 2^32 - 1. A
       spectrum without an added frame carries zero bins.
+    * The overflow flag is set when a frame added to the integration, the first one included, carries bit 3 of
+      its frame_info or saturates a separation sum.
     * A swap of the weight banks acts at once while no integration runs (waiting for a strobe, or between a strobe
       and the first slot). Otherwise it is pending until the next boundary: a full close (the next frame uses the
       new weights), a strobe frame, or a scan end.
@@ -53,11 +56,13 @@ MASK64 = (1 << 64) - 1
 INFO_SAMPLES = 0x1
 INFO_ALARM = 0x2
 INFO_STROBE = 0x4
+INFO_OVERFLOW = 0x8
 
 SPECTRUM_TYPE = 0x90
 FLAG_ALARM = 0x1
 FLAG_SHORT = 0x2
 FLAG_CLIPPED = 0x4
+FLAG_OVERFLOW = 0x8
 
 
 def rnd(v, s):
@@ -131,16 +136,33 @@ def complex_product(w, z):
     return tr, ti
 
 
-def separate(a, b, words):
-    """USB = A + Wu B and LSB = Wl A + B for every bin, with the 256 weight words of the active bank."""
+def note_sum(sites, band, values):
+    if sites is None:
+        return
+    for part, value in zip(("re", "im"), values):
+        if value > 32767:
+            sites.add((band, part, "high"))
+        elif value < -32768:
+            sites.add((band, part, "low"))
+
+
+def separate(a, b, words, sites=None):
+    """USB = A + Wu B and LSB = Wl A + B for every bin, with the 256 weight words of the active bank.
+
+    A set given as sites collects the sums that saturate as (band, part, sign), band 'usb' or 'lsb'.
+    """
     usb = []
     lsb = []
     for k in range(256):
         wu, wl = weight_fields(words[k])
         tr, ti = complex_product(wu, b[k])
-        usb.append((sat(a[k][0] + tr, 16), sat(a[k][1] + ti, 16)))
+        total = (a[k][0] + tr, a[k][1] + ti)
+        note_sum(sites, "usb", total)
+        usb.append((sat(total[0], 16), sat(total[1], 16)))
         tr, ti = complex_product(wl, a[k])
-        lsb.append((sat(tr + b[k][0], 16), sat(ti + b[k][1], 16)))
+        total = (tr + b[k][0], ti + b[k][1])
+        note_sum(sites, "lsb", total)
+        lsb.append((sat(total[0], 16), sat(total[1], 16)))
     return usb, lsb
 
 
@@ -161,10 +183,10 @@ def fft_pairs(output):
     return pairs
 
 
-def frame_power(output, words):
+def frame_power(output, words, sites=None):
     """USB and LSB powers re^2 + im^2 of one FFT frame, indexed by bin, with the weight words of the active bank."""
     a, b = real_split(fft_pairs(output))
-    usb, lsb = separate(a, b, words)
+    usb, lsb = separate(a, b, words, sites)
     return [power_term(v, 0) for v in usb], [power_term(v, 0) for v in lsb]
 
 
@@ -232,6 +254,7 @@ class BackEnd:
         self.frames_added = 0
         self.alarm = False
         self.clipped = False
+        self.overflow = False
         self.first_frame = frame_index
         self.usb_sum = [0] * 256
         self.lsb_sum = [0] * 256
@@ -243,6 +266,7 @@ class BackEnd:
             self.dropped = min(self.dropped + 1, 0xFFFF)
             return None
         flags = (FLAG_ALARM if self.alarm else 0) | (FLAG_SHORT if short else 0) | (FLAG_CLIPPED if self.clipped else 0)
+        flags |= FLAG_OVERFLOW if self.overflow else 0
         words = spectrum_header(flags, self.shift, self.frames_added, self.first_frame, self.sample_stamp,
                                 self.dropped)
         self.dropped = 0
@@ -252,9 +276,11 @@ class BackEnd:
             words.append((lsb << 32) | usb)
         return words
 
-    def _add(self, pairs):
+    def _add(self, pairs, overflow):
         a, b = real_split(pairs)
-        usb, lsb = separate(a, b, self.banks[self.bank_select])
+        sites = set()
+        usb, lsb = separate(a, b, self.banks[self.bank_select], sites)
+        self.overflow |= overflow or bool(sites)
         first = self.frames_added == 0
         for k in range(256):
             for sums, value in ((self.usb_sum, usb[k]), (self.lsb_sum, lsb[k])):
@@ -305,7 +331,7 @@ class BackEnd:
         if alarm:
             self.alarm = True
         else:
-            self._add(pairs)
+            self._add(pairs, bool(info & INFO_OVERFLOW))
 
         # full close at the frame end
         if self.slots == self.length:

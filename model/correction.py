@@ -90,6 +90,19 @@ class Result:
     d1: np.ndarray            # differentiator outputs of pair k
     d2: np.ndarray
     timing: Timing
+    saturated: np.ndarray     # v0, v1 or y1 of pair k clipped
+    clipped: np.ndarray       # the unit's saturation mark of pair k: saturated and real
+
+
+def frame_marks(clipped, start):
+    """Bit 3 of the unit's frame information at each output pair: the marks since the last frame start, that
+    pair's own included. Pairs before the first start take the marks since the reset."""
+    marks = np.zeros(len(clipped), dtype=bool)
+    running = False
+    for k, (mark, first) in enumerate(zip(clipped, start)):
+        running = bool(mark) or (running and not first)
+        marks[k] = running
+    return marks
 
 
 def per_cycle(value, cycles):
@@ -120,6 +133,10 @@ class Correction:
         u = 16 * x - offset
         return sat(rnd(u * gain, 14), 12)
 
+    def gain_clipped(self, x, gain, offset):
+        level = rnd((16 * x - offset) * gain, 14)
+        return (level > 2047) | (level < -2048)
+
     def run(self, x0, x1, real, gain0=16384, gain1=16384, offset0=0, offset1=0, threshold=0, step=0,
             enable_bw=1, enable_skew=1, writes_bw=None, writes_skew=None):
         timing = self.timing
@@ -132,8 +149,11 @@ class Correction:
         writes_skew = writes_skew or {}
 
         # GAIN AND OFFSET
-        v0 = self.gain_offset(x0, per_cycle(gain0, pairs + 1)[1:], per_cycle(offset0, pairs))
-        v1 = self.gain_offset(x1, per_cycle(gain1, pairs + 1)[1:], per_cycle(offset1, pairs))
+        gains = per_cycle(gain0, pairs + 1)[1:], per_cycle(gain1, pairs + 1)[1:]
+        offsets = per_cycle(offset0, pairs), per_cycle(offset1, pairs)
+        v0 = self.gain_offset(x0, gains[0], offsets[0])
+        v1 = self.gain_offset(x1, gains[1], offsets[1])
+        saturated = (self.gain_clipped(x0, gains[0], offsets[0]) | self.gain_clipped(x1, gains[1], offsets[1]))[:count]
 
         # DIFFERENTIATORS
         # Samples before reset are taken as zero, so the first timing.behind pairs of y1 are not exact
@@ -160,6 +180,7 @@ class Correction:
         step = per_cycle(step, cycles)
         y0 = v0[:count].tolist()
         y1 = [0] * count
+        saturated = saturated.tolist()
         v1_list = v1.tolist()
         d1_list = d1.tolist()
         d2_list = d2.tolist()
@@ -176,6 +197,7 @@ class Correction:
             if 0 <= k < count:
                 correction = rnd(bandwidth.coef * d2_list[k] + skew.coef * d1_list[k], 21)
                 y1[k] = sat(v1_list[k] - correction, 12)
+                saturated[k] = saturated[k] or y1[k] != v1_list[k] - correction
 
             k = n - timing.bandwidth_term
             valid = 1 <= k < count and flag_list[k - 1] and flag_list[k]
@@ -203,6 +225,7 @@ class Correction:
         history_bw = np.array(history_bw, dtype=np.int64)
         history_skew = np.array(history_skew, dtype=np.int64)
         used = np.arange(count) + timing.product
+        saturated = np.array(saturated, dtype=bool)
         return Result(
             y0=np.array(y0, dtype=np.int64),
             y1=np.array(y1, dtype=np.int64),
@@ -214,4 +237,6 @@ class Correction:
             d1=d1,
             d2=d2,
             timing=timing,
+            saturated=saturated,
+            clipped=saturated & flags,
         )

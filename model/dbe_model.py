@@ -99,6 +99,14 @@ class SliceModel:
 
     def correct(self, samples, name):
         """Corrected full-rate stream of one IF, for samples that start right after zero samples."""
+        return self.correct_marked(samples, name)[0]
+
+    def correct_marked(self, samples, name):
+        """Corrected stream of one IF and the saturation mark of each pair.
+
+        Every pair of the stream is a sample, so the marks of the first pairs are not held back as in the unit
+        after a reset.
+        """
         options = self.settings.channel(name)
         samples = np.asarray(samples, dtype=np.int64)
         ahead = self.correction.timing.ahead
@@ -116,41 +124,68 @@ class SliceModel:
         stream = np.empty(2 * len(result.y0), dtype=np.int64)
         stream[0::2] = result.y0
         stream[1::2] = result.y1
-        return stream
+        return stream, result.saturated
 
     def frame_power(self, corrected_a, corrected_b):
         """Power of each bin in one frame of 512 corrected samples per IF, as (USB, LSB) lists."""
         output = fft.fft512_frame(corrected_a, corrected_b)
         return backend.frame_power(output, self.settings.weights)
 
+    def frame_result(self, corrected_a, corrected_b, corrected_clipped=False):
+        """Power of each bin in one frame, as (USB, LSB, overflow). The overflow flag is set when the FFT or a
+        separation sum saturates, or corrected_clipped tells of a saturation in the correction."""
+        sites = set()
+        output = fft.fft512_frame(corrected_a, corrected_b, sites)
+        usb, lsb = backend.frame_power(output, self.settings.weights, sites)
+        return usb, lsb, bool(corrected_clipped) or bool(sites)
+
     def frame_powers(self, corrected_a, corrected_b, first_pairs):
+        usb, lsb, _ = self.frame_results(corrected_a, corrected_b, first_pairs)
+        return usb, lsb
+
+    def frame_results(self, corrected_a, corrected_b, first_pairs, clipped=None):
+        """Powers and overflow flags of the frames whose first pairs are given; clipped marks the pairs whose
+        correction saturated."""
         usb = np.zeros((len(first_pairs), FRAME_PAIRS), dtype=np.int64)
         lsb = np.zeros((len(first_pairs), FRAME_PAIRS), dtype=np.int64)
+        overflow = np.zeros(len(first_pairs), dtype=bool)
         for index, pair in enumerate(first_pairs):
             window = slice(2 * pair, 2 * pair + 2 * FRAME_PAIRS)
-            usb[index], lsb[index] = self.frame_power(corrected_a[window], corrected_b[window])
-        return usb, lsb
+            marked = clipped is not None and np.any(clipped[pair:pair + FRAME_PAIRS])
+            usb[index], lsb[index], overflow[index] = self.frame_result(corrected_a[window], corrected_b[window],
+                                                                        marked)
+        return usb, lsb, overflow
 
     def pattern_table(self, pattern_a, pattern_b):
         """Frame power for each alignment of a repeating pattern of PATTERN_WORDS words per IF.
 
         Row alignment holds the frame whose first pair has a pair count equal to alignment modulo PATTERN_PAIRS.
         """
+        usb, lsb, _ = self.pattern_tables(pattern_a, pattern_b)
+        return usb, lsb
+
+    def pattern_tables(self, pattern_a, pattern_b):
+        """As pattern_table, with the overflow flag of each alignment's frame as a third array."""
         periods = 2 * FRAME_PAIRS // PATTERN_PAIRS + 4
         corrected = []
+        clipped = None
         for pattern, name in ((pattern_a, "a"), (pattern_b, "b")):
             samples = np.tile(words_to_samples(pattern), periods)
-            corrected.append(self.correct(samples, name))
+            stream, marks = self.correct_marked(samples, name)
+            corrected.append(stream)
+            clipped = marks if clipped is None else clipped | marks
         first = 2 * PATTERN_PAIRS            # leaves the zero samples ahead of the stream out of the FIR window
-        return self.frame_powers(corrected[0], corrected[1], [first + alignment for alignment in range(PATTERN_PAIRS)])
+        return self.frame_results(corrected[0], corrected[1], [first + alignment for alignment in range(PATTERN_PAIRS)],
+                                  clipped)
 
 
 # SPECTRA
 
-def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair):
+def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped=None):
     """Spectra that follow one strobe in a scan whose pairs 0 .. last_pair are samples, with no alarm.
 
-    The scan ends after last_pair, and the frame in which it ends closes the last integration short.
+    The scan ends after last_pair, and the frame in which it ends closes the last integration short. clipped
+    marks the pairs whose correction saturated, on either IF.
     """
     integrator = backend.BackEnd()
     integrator.integ_length = model.settings.integ_length
@@ -164,7 +199,10 @@ def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair):
         if first + FRAME_PAIRS - 1 <= last_pair:
             info |= backend.INFO_SAMPLES
             window = slice(2 * first, 2 * first + 2 * FRAME_PAIRS)
-            pairs = backend.fft_pairs(fft.fft512_frame(corrected_a[window], corrected_b[window]))
+            sites = set()
+            pairs = backend.fft_pairs(fft.fft512_frame(corrected_a[window], corrected_b[window], sites))
+            if sites or (clipped is not None and np.any(clipped[first:first + FRAME_PAIRS])):
+                info |= backend.INFO_OVERFLOW
         spectra += integrator.frame(pairs, info, strobe_pair)
         first += FRAME_PAIRS
     return spectra

@@ -105,6 +105,9 @@ TABLES = {
     "base_first_coef": ("base", base_settings("first", COEFFICIENTS)),
     "full_large": ("full", Settings(integ_length=8, est_control=0, gain_a=0xC000C000, gain_b=0xC000C000,
                                     weights=WEIGHTS["large"])),
+    # Each saturates one place alone: IF-B's corrected samples, and the separation sums at 24 alignments of 32
+    "base_gain_b": ("base", Settings(integ_length=8, est_control=0, gain_b=0xC000C000, weights=WEIGHTS["first"])),
+    "strong_rich": ("strong", base_settings("rich")),
 }
 
 # Estimator loop: a late, slow sub-ADC 1 on IF-A and an early, fast one on IF-B, with a threshold and step that
@@ -146,55 +149,25 @@ def check_estimators_hold(pattern, settings):
 # SATURATION SITES
 
 def saturation_sites(pattern, settings):
-    """For each alignment of a repeating pattern, the places that saturate: each lane stage's and the cross stage's
-    twiddle products and the four separation sums, by part and sign."""
+    """For each alignment of a repeating pattern, the places that saturate: the corrected samples of each IF, each
+    lane stage's and the cross stage's twiddle products and halving butterflies, and the four separation sums, by
+    part and sign."""
     sites = [set() for _ in range(PATTERN_PAIRS)]
-    where = {}
-    product = fft.twiddle_product
-    stage = fft.lane_stage
-    lane = fft.lane_fft
-
-    def note(z, w, width):
-        for part, value in (("re", fft.rnd(z[0] * w[0] - z[1] * w[1], 14)),
-                            ("im", fft.rnd(z[0] * w[1] + z[1] * w[0], 14))):
-            if value > (1 << (width - 1)) - 1:
-                where["hits"].add((where["place"], part, "high"))
-            if value < -(1 << (width - 1)):
-                where["hits"].add((where["place"], part, "low"))
-        return product(z, w, width)
-
-    def staged(block, bf1, bf2, last):
-        where["place"] = f"lane {where['lane']} span {len(block)}"
-        return stage(block, bf1, bf2, last)
-
-    def laned(samples):
-        where["lane"] = where.get("lane", -1) + 1
-        result = lane(samples)
-        where["place"] = "cross"
-        return result
-
     model = SliceModel(settings)
-    corrected = [model.correct(np.tile(words_to_samples(words), 20), name) for words, name in zip(pattern, "ab")]
-    fft.twiddle_product, fft.lane_stage, fft.lane_fft = note, staged, laned
-    try:
-        for alignment in range(PATTERN_PAIRS):
-            where.update(hits=sites[alignment], lane=-1)
-            window = slice(2 * (2 * PATTERN_PAIRS + alignment), 2 * (2 * PATTERN_PAIRS + alignment + FRAME_PAIRS))
-            output = fft.fft512_frame(corrected[0][window], corrected[1][window])
-            a, b = backend.real_split(backend.fft_pairs(output))
-            for k in range(FRAME_PAIRS):
-                upper, lower = backend.weight_fields(settings.weights[k])
-                product_u = backend.complex_product(upper, b[k])
-                product_l = backend.complex_product(lower, a[k])
-                sums = {("usb", "re"): a[k][0] + product_u[0], ("usb", "im"): a[k][1] + product_u[1],
-                        ("lsb", "re"): product_l[0] + b[k][0], ("lsb", "im"): product_l[1] + b[k][1]}
-                for (band, part), value in sums.items():
-                    if value > 32767:
-                        sites[alignment].add((band, part, "high"))
-                    if value < -32768:
-                        sites[alignment].add((band, part, "low"))
-    finally:
-        fft.twiddle_product, fft.lane_stage, fft.lane_fft = product, stage, lane
+    corrected = []
+    clipped = []
+    for words, name in zip(pattern, "ab"):
+        stream, marks = model.correct_marked(np.tile(words_to_samples(words), 20), name)
+        corrected.append(stream)
+        clipped.append(marks)
+    for alignment in range(PATTERN_PAIRS):
+        first = 2 * PATTERN_PAIRS + alignment
+        for name, marks in zip("ab", clipped):
+            if np.any(marks[first:first + FRAME_PAIRS]):
+                sites[alignment].add(("correction", name))
+        window = slice(2 * first, 2 * (first + FRAME_PAIRS))
+        output = fft.fft512_frame(corrected[0][window], corrected[1][window], sites[alignment])
+        backend.frame_power(output, settings.weights, sites[alignment])
     return sites
 
 
@@ -236,12 +209,12 @@ def rich_case():
     a, b = rich_samples(stimulus_pairs)
     a, b = a[:4 * words], b[:4 * words]
     model = SliceModel(RICH)
-    corrected_a = model.correct(a, "a")
-    corrected_b = model.correct(b, "b")
+    corrected_a, clipped_a = model.correct_marked(a, "a")
+    corrected_b, clipped_b = model.correct_marked(b, "b")
     spectra = []
     for offset in CANDIDATES:
         strobe_pair = nominal + offset
-        found = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair)
+        found = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped_a | clipped_b)
         assert [packet[0] & 0xFFFFFFFF for packet in found] == [RICH.integ_length] * RICH_INTEGRATIONS + [
             RICH_SHORT_FRAMES]
         spectra += found
@@ -349,13 +322,15 @@ def svh_array(name, width, values):
     return f"localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
 
 
-def write_header(rich_nominal, rich_words, link_requests, link_responses, estimator_bounds, clip_alignments):
+def write_header(rich_nominal, rich_words, link_requests, link_responses, estimator_bounds, clip_alignments,
+                 table_overflow):
     names = list(TABLES)
     settings = {
         "BASE": base_settings(),
         "RICH": RICH,
         "COEF": base_settings("first", COEFFICIENTS),
         "CLIP": TABLES["full_large"][1],
+        "GAIN_B": TABLES["base_gain_b"][1],
         "ESTIMATOR": ESTIMATOR,
     }
     lines = [
@@ -387,6 +362,8 @@ def write_header(rich_nominal, rich_words, link_requests, link_responses, estima
     lines += [f"localparam int TABLE_{name.upper()}_PATTERN = {list(PATTERNS).index(TABLES[name][0])};"
               for name in names]
     addresses = [address for address, _ in RICH.register_writes()]
+    lines.append("// overflow flag of each table's frame, bit alignment")
+    lines.append(svh_array("TABLE_OVERFLOW", PATTERN_PAIRS, table_overflow))
     lines.append(svh_array("CONFIG_ADDRESS", 32, addresses))
     for name, value in settings.items():
         lines.append(svh_array(f"{name}_CONFIG", 32, [v for _, v in value.register_writes()]))
@@ -404,9 +381,11 @@ def main():
     write_hex("weights.hex", [value for weights in WEIGHTS.values() for value in weights], 16)
 
     table_lines = []
+    overflow = []
     for pattern, settings in TABLES.values():
-        usb, lsb = SliceModel(settings).pattern_table(*PATTERNS[pattern])
+        usb, lsb, marks = SliceModel(settings).pattern_tables(*PATTERNS[pattern])
         table_lines += [int(l) << 32 | int(u) for row_u, row_l in zip(usb, lsb) for u, l in zip(row_u, row_l)]
+        overflow.append(sum(int(mark) << alignment for alignment, mark in enumerate(marks)))
     write_hex("tables.hex", table_lines, 16)
 
     nominal, words, adc, spectra = rich_case()
@@ -425,7 +404,7 @@ def main():
     sites = saturation_sites(PATTERNS[pattern], settings)
     clip = covering_alignments(sites, 6)
 
-    write_header(nominal, words, requests, responses, bounds, clip)
+    write_header(nominal, words, requests, responses, bounds, clip, overflow)
 
 
 if __name__ == "__main__":

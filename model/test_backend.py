@@ -1,7 +1,8 @@
 import pytest
 
-from backend import (BackEnd, FLAG_ALARM, FLAG_CLIPPED, FLAG_SHORT, INFO_ALARM, INFO_SAMPLES, INFO_STROBE,
-                     MASK32, fft_pairs, frame_power, power_term, real_split, rnd, sat, separate, split_order, weight_word)
+from backend import (BackEnd, FLAG_ALARM, FLAG_CLIPPED, FLAG_OVERFLOW, FLAG_SHORT, INFO_ALARM, INFO_OVERFLOW,
+                     INFO_SAMPLES, INFO_STROBE, MASK32, fft_pairs, frame_power, power_term, real_split, rnd, sat,
+                     separate, split_order, weight_word)
 
 UNITY = weight_word((0, 0), (0, 0))
 
@@ -276,3 +277,38 @@ def test_swap_at_once_and_pending():
 
 if __name__ == "__main__":
     raise SystemExit(pytest.main([__file__]))
+
+
+# OVERFLOW FLAG
+
+def test_overflow_marks_the_integration_that_adds_the_frame():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    infos = [INFO_SAMPLES | INFO_STROBE | INFO_OVERFLOW] + [INFO_SAMPLES] * 7
+    infos += [INFO_SAMPLES] * 3 + [INFO_ALARM | INFO_OVERFLOW] + [INFO_SAMPLES] * 4
+    infos += [INFO_SAMPLES] * 7 + [INFO_SAMPLES | INFO_OVERFLOW]
+    packets = []
+    for info in infos:
+        packets += backend.frame(pairs, info)
+    assert [header(packet)["flags"] for packet in packets] == [FLAG_OVERFLOW, FLAG_ALARM, FLAG_OVERFLOW]
+
+
+def test_separation_sums_set_the_overflow_flag():
+    # X[3] and X[509] give A[3] = B[3] = 20000, so USB = A + B with a unit weight
+    pairs = frame_with({3: (20000, 20000), 509: (20000, 20000)})
+    a, b = real_split(pairs)
+    assert a[3] == (20000, 0) and b[3] == (20000, 0)
+    sites = set()
+    usb, _ = separate(a, b, [weight_word((16384, 0), (0, 0))] * 256, sites)
+    assert usb[3] == (32767, 0)
+    assert sites == {("usb", "re", "high")}
+    for weights, flags in ((weight_word((16384, 0), (0, 0)), FLAG_OVERFLOW), (UNITY, 0)):
+        backend = BackEnd()
+        backend.integ_length = 8
+        backend.power_shift = 4
+        backend.banks[backend.bank_select] = [weights] * 256
+        packets = []
+        for n in range(8):
+            packets += backend.frame(pairs, INFO_SAMPLES | (INFO_STROBE if n == 0 else 0))
+        assert header(packets[0])["flags"] == flags

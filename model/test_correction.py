@@ -2,7 +2,7 @@ import numpy as np
 import pytest
 
 from adc_source import band_spectrum, image_ratio_db, sample_interleaved, tone_spectrum
-from correction import Correction, Estimator, differentiator_taps
+from correction import Correction, Estimator, differentiator_taps, frame_marks
 
 BAND_LOW = 0.04
 BAND_HIGH = 0.2
@@ -120,3 +120,41 @@ def test_mismatch_image_falls(late_and_slow):
     after = image_ratio_db(adapted.y0[settled:], adapted.y1[settled:], BAND_LOW, BAND_HIGH)
     assert before > -36
     assert after < before - 8
+
+
+# SATURATION MARK
+
+def test_gain_and_corrected_samples_mark_their_pairs():
+    model = Correction()
+    count = 40
+    x0 = np.zeros(count, dtype=np.int64)
+    x1 = np.zeros(count, dtype=np.int64)
+    x0[10] = 127
+    x1[20] = -100
+    real = np.ones(count)
+    plain = model.run(x0, x1, real, gain0=16384 + 300, gain1=16384 + 300, enable_bw=0, enable_skew=0)
+    assert plain.saturated.nonzero()[0].tolist() == [10]
+    # A skew coefficient at its end stop drives the corrected sample of a steep edge past full scale, while
+    # its gain stage stays clear
+    x1[20] = 120
+    x0[21] = -120
+    steep = model.run(x0, x1, real, enable_bw=0, enable_skew=0, writes_skew={0: 32767})
+    assert np.all(model.gain_clipped(x1, 16384, 0) == 0)
+    assert 20 in steep.saturated.nonzero()[0].tolist()
+    assert np.any(np.abs(steep.y1) == 2047) or np.any(steep.y1 == -2048)
+
+
+def test_marks_need_real_pairs():
+    model = Correction()
+    x = np.full(32, -128)
+    real = np.ones(32, dtype=bool)
+    real[12:16] = False
+    result = model.run(x, x, real, gain0=20000, gain1=20000, enable_bw=0, enable_skew=0)
+    assert np.all(result.saturated)
+    assert result.clipped.tolist() == result.real.tolist()
+
+
+def test_frame_marks_restart_at_each_frame():
+    clipped = np.array([0, 1, 0, 0, 0, 0, 1, 0], dtype=bool)
+    start = np.array([1, 0, 0, 1, 0, 0, 0, 0], dtype=bool)
+    assert frame_marks(clipped, start).tolist() == [False, True, True, False, False, False, True, True]

@@ -7,7 +7,7 @@ from adc_source import tone_spectrum, sample_interleaved
 from correction import Correction
 from dbe_model import (FRAME_PAIRS, PATTERN_PAIRS, Settings, SliceModel, repeated_frames, samples_to_words,
                        strobe_spectra, words_to_samples)
-from gen_cases import PATTERNS, WEIGHTS
+from gen_cases import PATTERNS, TABLES, WEIGHTS, base_settings
 
 
 def float_powers(a, b, weights):
@@ -146,3 +146,60 @@ def test_quarter_rate_tone_with_zero_stretches_moves_no_coefficient():
     x1 = np.where(real, x1, 0)
     result = Correction().run(x0, x1, real, threshold=0, step=512)
     assert not np.any(result.coef_bw) and not np.any(result.coef_skew)
+
+
+# OVERFLOW FLAG
+
+def pattern_streams(model, pattern, repeats=24):
+    streams = [model.correct_marked(np.tile(words_to_samples(words), repeats), name)
+               for words, name in zip(PATTERNS[pattern], "ab")]
+    return streams[0][0], streams[1][0], streams[0][1] | streams[1][1]
+
+
+@pytest.mark.parametrize("pattern, settings, expected", [
+    ("base", base_settings("first"), set()),
+    (*TABLES["base_gain_b"], {"correction"}),
+    ("full", base_settings("first"), {"product"}),
+    (*TABLES["strong_rich"], {"sum"}),
+])
+def test_each_place_sets_the_overflow_flag_alone(pattern, settings, expected):
+    model = SliceModel(settings)
+    corrected_a, corrected_b, clipped = pattern_streams(model, pattern)
+    first = 3 * PATTERN_PAIRS + 27
+    window = slice(2 * first, 2 * first + 2 * FRAME_PAIRS)
+    sites = set()
+    output = fft.fft512_frame(corrected_a[window], corrected_b[window], sites)
+    backend.frame_power(output, settings.weights, sites)
+    # sums are noted as (band, part, sign), the FFT's places as (place, kind, part, sign)
+    found = {"sum" if len(site) == 3 else site[1] for site in sites}
+    if np.any(clipped[first:first + FRAME_PAIRS]):
+        found.add("correction")
+    assert found == expected
+    _, _, overflow = model.frame_results(corrected_a, corrected_b, [first], clipped)
+    assert overflow.tolist() == [bool(expected)]
+
+
+def test_strobe_spectra_carry_the_overflow_flag_of_their_alignment():
+    pattern, settings = TABLES["strong_rich"]
+    model = SliceModel(settings)
+    _, _, overflow = model.pattern_tables(*PATTERNS[pattern])
+    assert 0 < overflow.sum() < PATTERN_PAIRS
+    corrected_a, corrected_b, clipped = pattern_streams(model, pattern, 80)
+    for strobe_pair in (3 * PATTERN_PAIRS + 6, 3 * PATTERN_PAIRS + 27):
+        spectra = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, strobe_pair + 8 * FRAME_PAIRS - 1,
+                                 clipped)
+        assert len(spectra) == 1
+        assert bool(spectra[0][0] >> 48 & backend.FLAG_OVERFLOW) == overflow[strobe_pair % PATTERN_PAIRS]
+
+
+def test_clipped_samples_reach_the_header():
+    pattern, settings = TABLES["base_gain_b"]
+    model = SliceModel(settings)
+    corrected_a, corrected_b, clipped = pattern_streams(model, pattern, 80)
+    strobe_pair = 3 * PATTERN_PAIRS + 5
+    last_pair = strobe_pair + 8 * FRAME_PAIRS - 1
+    marked = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped)
+    plain = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair)
+    assert marked[0][0] >> 48 & 0xFF == backend.FLAG_OVERFLOW
+    assert plain[0][0] >> 48 & 0xFF == 0
+    assert marked[0][2:] == plain[0][2:]

@@ -6,7 +6,10 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
 from model.fft import bitrev, fft512_frame, lane_twiddle_exponent, twiddle  # noqa: E402
+from model.saturation_frames import LANE_CASES, halving_frame  # noqa: E402
 
 # A twiddle can raise a component by up to sqrt(2), and lane stages 1 and 2 keep their width across it, so
 # frames for the accuracy checks keep each part within 2^11 / sqrt(2).
@@ -85,3 +88,52 @@ def test_full_scale_constant():
     output = fft512_frame(np.full(512, 2047), np.full(512, -2048))
     assert output[0] == (0, 32752, -32768, 0, 0)
     assert all(entry[1:] == (0, 0, 0, 0) for entry in output[1:])
+
+
+# SATURATION MARK
+
+def square_frame(bin, phase):
+    angle = 2 * np.pi * bin * np.arange(512) / 512 + phase
+    return np.where(np.cos(angle) >= 0, 2047, -2048), np.where(np.sin(angle) >= 0, 2047, -2048)
+
+
+def test_quiet_frames_carry_no_mark():
+    rng = np.random.default_rng(11)
+    for _ in range(4):
+        sites = set()
+        fft512_frame(rng.integers(-UNCLIPPED, UNCLIPPED + 1, 512), rng.integers(-UNCLIPPED, UNCLIPPED + 1, 512), sites)
+        assert sites == set()
+
+
+def test_marks_leave_the_bins_unchanged():
+    a, b = square_frame(37, 0.3)
+    sites = set()
+    assert fft512_frame(a, b, sites) == fft512_frame(a, b)
+    places = {place for place, kind, _, _ in sites if kind == "product"}
+    assert {"lane E stage 1", "lane O stage 1", "lane E stage 2", "lane E stage 3"} <= places
+
+
+def test_cross_stage_product_saturates():
+    sites = set()
+    fft512_frame(*square_frame(64, 0.3), sites)
+    assert ("cross", "product") in {(place, kind) for place, kind, _, _ in sites}
+
+
+@pytest.mark.parametrize("case", list(LANE_CASES))
+@pytest.mark.parametrize("lane", ["E", "O"])
+@pytest.mark.parametrize("part", ["re", "im"])
+def test_halving_saturates_alone(case, lane, part):
+    sites = set()
+    fft512_frame(*halving_frame(case, lane, part), sites)
+    assert sites == {(f"lane {lane} {case}", "halving", part, "high")}
+
+
+def test_negation_never_saturates():
+    rng = np.random.default_rng(5)
+    frames = [square_frame(bin, phase) for bin in (1, 37, 64, 128, 216, 255) for phase in (0.3, 1.5)]
+    frames += [(rng.choice([-2048, 2047], 512), rng.choice([-2048, 2047], 512)) for _ in range(6)]
+    frames += [halving_frame(case) for case in LANE_CASES]
+    for a, b in frames:
+        sites = set()
+        fft512_frame(a, b, sites)
+        assert "negation" not in {kind for _, kind, _, _ in sites}

@@ -340,10 +340,11 @@ module dbe_slice (
   );
 
   // INTERLEAVE CORRECTION, IF-B
-  // Frame marks travel with IF-A, so IF-B's copies are left open
+  // Frame marks travel with IF-A, so IF-B's copies are left open but for its saturation mark
   logic signed [15:0] coef_b_bandwidth;
   logic signed [15:0] coef_b_skew;
   logic               corrected_b_real;
+  logic [7:0]         corrected_b_frame_info;
   logic signed [11:0] corrected_b0;
   logic signed [11:0] corrected_b1;
 
@@ -365,7 +366,7 @@ module dbe_slice (
     .out_real        (corrected_b_real),
     .out_frame_start (),
     .out_frame_end   (),
-    .out_frame_info  (),
+    .out_frame_info  (corrected_b_frame_info),
     .out_y0          (corrected_b0),
     .out_y1          (corrected_b1)
   );
@@ -403,6 +404,8 @@ module dbe_slice (
   );
 
   // FFT
+  // Both correction units run the same marks, so only IF-B's saturation mark, bit 3, joins IF-A's word
+  logic [7:0]         fft_in_frame_info;
   logic               fft_frame_start;
   logic               fft_frame_end;
   logic [7:0]         fft_frame_info;
@@ -412,12 +415,14 @@ module dbe_slice (
   logic signed [15:0] fft_hi_re;
   logic signed [15:0] fft_hi_im;
 
+  assign fft_in_frame_info = corrected_frame_info | (corrected_b_frame_info & 8'h08);
+
   fft512 u_fft (
     .clk             (clk_dp),
     .rst_n           (core_reset_n),
     .in_frame_start  (corrected_frame_start),
     .in_frame_end    (corrected_frame_end),
-    .in_frame_info   (corrected_frame_info),
+    .in_frame_info   (fft_in_frame_info),
     .in_a0           (corrected_a0),
     .in_b0           (corrected_b0),
     .in_a1           (corrected_a1),
@@ -483,6 +488,7 @@ module dbe_slice (
   logic signed [15:0] usb_im;
   logic signed [15:0] lsb_re;
   logic signed [15:0] lsb_im;
+  logic               sum_clipped;
 
   sideband_sep u_sideband_sep (
     .clk              (clk_dp),
@@ -513,7 +519,8 @@ module dbe_slice (
     .out_usb_re       (usb_re),
     .out_usb_im       (usb_im),
     .out_lsb_re       (lsb_re),
-    .out_lsb_im       (lsb_im)
+    .out_lsb_im       (lsb_im),
+    .out_clipped      (sum_clipped)
   );
 
   // POWER INTEGRATION
@@ -537,6 +544,7 @@ module dbe_slice (
     .in_usb_im       (usb_im),
     .in_lsb_re       (lsb_re),
     .in_lsb_im       (lsb_im),
+    .in_clipped      (sum_clipped),
     .integ_length    (cfg_integ_length),
     .power_shift     (cfg_power_shift),
     .sample_stamp    (sample_stamp),

@@ -48,6 +48,13 @@ module fft512 (
   logic signed [15:0] lane_even_im;
   logic signed [15:0] lane_odd_re;
   logic signed [15:0] lane_odd_im;
+  logic [2:0]         even_product_clipped;
+  logic [3:0]         even_halving_clipped;
+  logic [2:0]         odd_product_clipped;
+  logic [3:0]         odd_halving_clipped;
+  logic [2:0]         product_clipped;
+  logic [3:0]         halving_clipped;
+  logic               cross_clipped;
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -70,6 +77,9 @@ module fft512 (
     .marks_first_out   (marks_first_out),
     .marks_second_in   (marks_second_in),
     .marks_second_out  (marks_second_out),
+    .product_clipped   (product_clipped),
+    .halving_clipped   (halving_clipped),
+    .cross_clipped     (cross_clipped),
     .first_sum         (first_sum),
     .first_rotate      (first_rotate),
     .second_sum        (second_sum),
@@ -135,7 +145,9 @@ module fft512 (
     .in_re            (even_re),
     .in_im            (even_im),
     .out_re           (lane_even_re),
-    .out_im           (lane_even_im)
+    .out_im           (lane_even_im),
+    .product_clipped  (even_product_clipped),
+    .halving_clipped  (even_halving_clipped)
   );
 
   fft_lane u_lane_odd (
@@ -158,8 +170,14 @@ module fft512 (
     .in_re            (odd_re),
     .in_im            (odd_im),
     .out_re           (lane_odd_re),
-    .out_im           (lane_odd_im)
+    .out_im           (lane_odd_im),
+    .product_clipped  (odd_product_clipped),
+    .halving_clipped  (odd_halving_clipped)
   );
+
+  // The lanes run in lockstep, so their saturation marks belong to the same points
+  assign product_clipped = even_product_clipped | odd_product_clipped;
+  assign halving_clipped = even_halving_clipped | odd_halving_clipped;
 
   // CROSS STAGE
   fft_cross_stage u_cross (
@@ -173,7 +191,8 @@ module fft512 (
     .low_re     (out_lo_re),
     .low_im     (out_lo_im),
     .high_re    (out_hi_re),
-    .high_im    (out_hi_im)
+    .high_im    (out_hi_im),
+    .clipped    (cross_clipped)
   );
 
 endmodule

@@ -13,7 +13,8 @@ module fft_butterfly #(
   output logic signed [WIDTH-SCALE:0]  out_re,
   output logic signed [WIDTH-SCALE:0]  out_im,
   output logic signed [WIDTH-SCALE:0]  write_re,
-  output logic signed [WIDTH-SCALE:0]  write_im
+  output logic signed [WIDTH-SCALE:0]  write_im,
+  output logic                         clipped     // a halved difference saturated, one cycle after the inputs
 );
 
   localparam int OUT = WIDTH + 1 - SCALE;
@@ -47,6 +48,7 @@ module fft_butterfly #(
     assign part_re = difference_re;
     assign part_im = difference_im;
     assign turned_im = reverse_re;
+    assign clipped = 1'b0;
   end else begin : g_halve
     localparam logic signed [WIDTH+1:0] MAXIMUM = (WIDTH+2)'(2 ** (WIDTH - 1) - 1);
     localparam logic signed [WIDTH-1:0] MINIMUM = WIDTH'(-(2 ** (WIDTH - 1)));
@@ -67,6 +69,14 @@ module fft_butterfly #(
     // Negating the rounded real part equals flooring its reverse, which is then kept off the most negative value
     assign floored_re = reverse_re[WIDTH:1];
     assign turned_im = (floored_re == MINIMUM) ? MINIMUM + WIDTH'(1) : floored_re;
+
+    // Only the largest input back from the delay less the most negative one reaches past the width when halved.
+    // The mark compares the two inputs and so stays off the adders.
+    localparam logic signed [WIDTH-1:0] LARGEST = WIDTH'(2 ** (WIDTH - 1) - 1);
+
+    always_ff @(posedge clk) begin
+      clipped <= sum && ((early_re == LARGEST && in_re == MINIMUM) || (early_im == LARGEST && in_im == MINIMUM));
+    end
   end
 
   // OUTPUT AND DELAY INPUT

@@ -11,6 +11,9 @@ module fft_control (
   input  logic [1:0] marks_first_out,
   output logic [1:0] marks_second_in,
   input  logic [1:0] marks_second_out,
+  input  logic [2:0] product_clipped,         // saturation marks of both lanes, as fft_lane gives them
+  input  logic [3:0] halving_clipped,
+  input  logic       cross_clipped,
   output logic [3:0] first_sum,               // BF-I of stages 1 to 4
   output logic [3:0] first_rotate,
   output logic [3:0] second_sum,              // BF-II of stages 1 to 4
@@ -84,6 +87,33 @@ module fft_control (
       marks_line[i] <= marks_line[i-1];
   end
 
+  // SATURATION MARKS
+  // A registered clip flag joins this line at the point where it meets its data, clip_line[j] being point
+  // CLIP_FIRST + 1 + j. An SDF stage reorders words only within a frame, so each flag lies in its own frame's
+  // interval and leaves the FFT with that frame.
+  localparam int CLIP_FIRST = STAGE_2_FIRST + 1;
+  localparam int CLIP_LENGTH = OUTPUT - CLIP_FIRST;
+
+  logic [CLIP_LENGTH-1:0] clip_in;
+  logic [CLIP_LENGTH-1:0] clip_line;
+
+  always_comb begin
+    clip_in = '0;
+    clip_in[STAGE_2_FIRST + 1 - CLIP_FIRST] |= product_clipped[0];
+    clip_in[STAGE_3_FIRST + 1 - CLIP_FIRST] |= product_clipped[1];
+    clip_in[STAGE_3_FIRST + 1 - CLIP_FIRST] |= halving_clipped[0];
+    clip_in[STAGE_3_SECOND + 1 - CLIP_FIRST] |= halving_clipped[1];
+    clip_in[STAGE_4_FIRST + 1 - CLIP_FIRST] |= product_clipped[2];
+    clip_in[STAGE_4_FIRST + 1 - CLIP_FIRST] |= halving_clipped[2];
+    clip_in[STAGE_4_SECOND + 1 - CLIP_FIRST] |= halving_clipped[3];
+  end
+
+  always_ff @(posedge clk) begin
+    clip_line[0] <= clip_in[0];
+    for (int j = 1; j < CLIP_LENGTH; j++)
+      clip_line[j] <= clip_line[j-1] | clip_in[j];
+  end
+
   // BUTTERFLY COUNTS
   // Each count restarts when the frame start reaches its butterfly, so a cut frame leaves the ones ahead intact.
   always_ff @(posedge clk) begin
@@ -155,7 +185,22 @@ module fft_control (
   assign out_bin = {<<{out_position}};
 
   // FRAME INFORMATION
-  // Frame ends are at least one frame apart and the latency is under two frames, so two slots suffice.
+  // Frame ends are at least one frame apart and the latency is under two frames, so two slots suffice. Bit 3 of
+  // the output also takes the saturation marks of the frame's output interval.
+  logic clip_now;
+  logic frame_clipped;
+
+  assign clip_now = clip_line[CLIP_LENGTH-1] | cross_clipped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      frame_clipped <= 1'b0;
+    else if (out_frame_start)
+      frame_clipped <= clip_now;
+    else
+      frame_clipped <= frame_clipped | clip_now;
+  end
+
   always_ff @(posedge clk) begin
     if (in_frame_end)
       info_slots[info_write] <= in_frame_info;
@@ -171,6 +216,6 @@ module fft_control (
     end
   end
 
-  assign out_frame_info = out_frame_end ? info_slots[info_read] : 8'd0;
+  assign out_frame_info = out_frame_end ? info_slots[info_read] | {4'd0, frame_clipped | clip_now, 3'd0} : 8'd0;
 
 endmodule

@@ -10,13 +10,16 @@ module fft_cross_stage (
   output logic signed [15:0] low_re,          // three cycles after the inputs
   output logic signed [15:0] low_im,
   output logic signed [15:0] high_re,
-  output logic signed [15:0] high_im
+  output logic signed [15:0] high_im,
+  output logic               clipped          // the product or a halved difference saturated, with the outputs
 );
 
   logic signed [15:0] product_re;
   logic signed [15:0] product_im;
   logic signed [15:0] aligned_re;
   logic signed [15:0] aligned_im;
+  logic               product_clipped;
+  logic               halving_clipped;
 
   // ODD LANE TWIDDLE
   fft_twiddle_mult #(.WIDTH(16)) u_twiddle (
@@ -26,7 +29,8 @@ module fft_cross_stage (
     .twiddle_re (twiddle_re),
     .twiddle_im (twiddle_im),
     .out_re     (product_re),
-    .out_im     (product_im)
+    .out_im     (product_im),
+    .clipped    (product_clipped)
   );
 
   // EVEN LANE ALIGNMENT
@@ -49,7 +53,10 @@ module fft_cross_stage (
     .out_re   (low_re),
     .out_im   (low_im),
     .write_re (high_re),
-    .write_im (high_im)
+    .write_im (high_im),
+    .clipped  (halving_clipped)
   );
+
+  assign clipped = product_clipped | halving_clipped;
 
 endmodule

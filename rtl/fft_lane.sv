@@ -19,7 +19,9 @@ module fft_lane (
   input  logic signed [11:0] in_re,
   input  logic signed [11:0] in_im,
   output logic signed [15:0] out_re,
-  output logic signed [15:0] out_im
+  output logic signed [15:0] out_im,
+  output logic [2:0]         product_clipped,   // twiddle products after stages 1 to 3
+  output logic [3:0]         halving_clipped    // BF-I and BF-II of stage 3, then of stage 4
 );
 
   logic signed [12:0] first_1_re;
@@ -89,7 +91,8 @@ module fft_lane (
     .out_re   (first_1_re),
     .out_im   (first_1_im),
     .write_re (first_1_write_re),
-    .write_im (first_1_write_im)
+    .write_im (first_1_write_im),
+    .clipped  ()
   );
 
   fft_delay_ram #(.WIDTH(28)) u_first_1_delay (
@@ -111,7 +114,8 @@ module fft_lane (
     .out_re   (second_1_re),
     .out_im   (second_1_im),
     .write_re (second_1_write_re),
-    .write_im (second_1_write_im)
+    .write_im (second_1_write_im),
+    .clipped  ()
   );
 
   // The 64-word delay takes the lower half of its register file
@@ -130,7 +134,8 @@ module fft_lane (
     .twiddle_re (twiddle_1_re),
     .twiddle_im (twiddle_1_im),
     .out_re     (twiddled_1_re),
-    .out_im     (twiddled_1_im)
+    .out_im     (twiddled_1_im),
+    .clipped    (product_clipped[0])
   );
 
   // STAGE 2
@@ -145,7 +150,8 @@ module fft_lane (
     .out_re   (first_2_re),
     .out_im   (first_2_im),
     .write_re (first_2_write_re),
-    .write_im (first_2_write_im)
+    .write_im (first_2_write_im),
+    .clipped  ()
   );
 
   fft_delay_flops #(.WIDTH(30), .DEPTH(31)) u_first_2_delay (
@@ -165,7 +171,8 @@ module fft_lane (
     .out_re   (second_2_re),
     .out_im   (second_2_im),
     .write_re (second_2_write_re),
-    .write_im (second_2_write_im)
+    .write_im (second_2_write_im),
+    .clipped  ()
   );
 
   fft_delay_flops #(.WIDTH(32), .DEPTH(15)) u_second_2_delay (
@@ -181,7 +188,8 @@ module fft_lane (
     .twiddle_re (twiddle_2_re),
     .twiddle_im (twiddle_2_im),
     .out_re     (twiddled_2_re),
-    .out_im     (twiddled_2_im)
+    .out_im     (twiddled_2_im),
+    .clipped    (product_clipped[1])
   );
 
   // STAGE 3
@@ -196,7 +204,8 @@ module fft_lane (
     .out_re   (first_3_re),
     .out_im   (first_3_im),
     .write_re (first_3_write_re),
-    .write_im (first_3_write_im)
+    .write_im (first_3_write_im),
+    .clipped  (halving_clipped[0])
   );
 
   fft_delay_flops #(.WIDTH(32), .DEPTH(7)) u_first_3_delay (
@@ -216,7 +225,8 @@ module fft_lane (
     .out_re   (second_3_re),
     .out_im   (second_3_im),
     .write_re (second_3_write_re),
-    .write_im (second_3_write_im)
+    .write_im (second_3_write_im),
+    .clipped  (halving_clipped[1])
   );
 
   fft_delay_flops #(.WIDTH(32), .DEPTH(3)) u_second_3_delay (
@@ -232,7 +242,8 @@ module fft_lane (
     .twiddle_re (twiddle_3_re),
     .twiddle_im (twiddle_3_im),
     .out_re     (twiddled_3_re),
-    .out_im     (twiddled_3_im)
+    .out_im     (twiddled_3_im),
+    .clipped    (product_clipped[2])
   );
 
   // STAGE 4
@@ -247,7 +258,8 @@ module fft_lane (
     .out_re   (first_4_re),
     .out_im   (first_4_im),
     .write_re (first_4_write_re),
-    .write_im (first_4_write_im)
+    .write_im (first_4_write_im),
+    .clipped  (halving_clipped[2])
   );
 
   fft_delay_flops #(.WIDTH(32), .DEPTH(1)) u_first_4_delay (
@@ -268,7 +280,8 @@ module fft_lane (
     .out_re   (out_re),
     .out_im   (out_im),
     .write_re (second_4_write_re),
-    .write_im (second_4_write_im)
+    .write_im (second_4_write_im),
+    .clipped  (halving_clipped[3])
   );
 
 endmodule

@@ -8,7 +8,8 @@ module fft_twiddle_mult #(
   input  logic signed [15:0]      twiddle_re,
   input  logic signed [15:0]      twiddle_im,
   output logic signed [WIDTH-1:0] out_re,           // two cycles after the inputs
-  output logic signed [WIDTH-1:0] out_im
+  output logic signed [WIDTH-1:0] out_im,
+  output logic                    clipped           // a part of the product saturated, three cycles after the inputs
 );
 
   localparam int PART = WIDTH + 10;
@@ -63,5 +64,11 @@ module fft_twiddle_mult #(
 
   assign out_re = clip(rounded_re);
   assign out_im = clip(rounded_im);
+
+  // SATURATION MARK
+  // The mark takes a register of its own and stays off the path into the next butterfly.
+  always_ff @(posedge clk) begin
+    clipped <= rounded_re > MAXIMUM || rounded_re < MINIMUM || rounded_im > MAXIMUM || rounded_im < MINIMUM;
+  end
 
 endmodule

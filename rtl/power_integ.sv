@@ -12,6 +12,7 @@ module power_integ (
   input  logic signed [15:0] in_usb_im,
   input  logic signed [15:0] in_lsb_re,
   input  logic signed [15:0] in_lsb_im,
+  input  logic               in_clipped,          // a separation sum of this bin saturated
   input  logic [23:0]        integ_length,
   input  logic [4:0]         power_shift,
   input  logic [15:0]        sample_stamp,
@@ -154,6 +155,8 @@ module power_integ (
   logic        readout_seen;
   logic        clip_event;
   logic        clip_running;
+  logic        overflow_event;
+  logic        overflow_running;
 
   assign short_close = frame_start & holds_slot & (strobe | !slot);
   assign full_close = in_valid & in_frame_end & close_at_end;
@@ -173,6 +176,7 @@ module power_integ (
       marker_delay <= 5'd0;
       readout_toggle <= 1'b0;
       clip_running <= 1'b0;
+      overflow_running <= 1'b0;
     end else begin
       if (send) begin
         integ_bank <= !integ_bank;
@@ -194,6 +198,11 @@ module power_integ (
         clip_running <= clip_event;
       else
         clip_running <= clip_running | clip_event;
+
+      if (marker)
+        overflow_running <= overflow_event;
+      else
+        overflow_running <= overflow_running | overflow_event;
     end
   end
 
@@ -201,6 +210,7 @@ module power_integ (
   logic        header_alarm;
   logic        header_short;
   logic        header_clipped;
+  logic        header_overflow;
   logic [4:0]  header_shift;
   logic [23:0] header_added;
   logic [31:0] header_frame_stamp;
@@ -219,6 +229,8 @@ module power_integ (
     end
     if (marker & send_pending)
       header_clipped <= clip_running;
+    if (marker & send_pending)
+      header_overflow <= overflow_running;
   end
 
   // WEIGHT BANK SWAP
@@ -268,6 +280,7 @@ module power_integ (
   logic [3:0]  write_delay;
   logic [3:0]  first_delay;
   logic [3:0]  bank_delay;
+  logic [3:0]  overflow_delay;
   logic [7:0]  bin_delay [4];
   logic [4:0]  shift_delay [3];
 
@@ -286,6 +299,12 @@ module power_integ (
       first_delay <= {first_delay[2:0], bin_first};
       bank_delay <= {bank_delay[2:0], bin_bank};
     end
+  end
+
+  // A bin's overflow is a saturation ahead of the integrator in its frame or in its own separation sums. It is
+  // counted for every bin written, the first frame's included.
+  always_ff @(posedge clk) begin
+    overflow_delay <= {overflow_delay[2:0], in_frame_info[3] | in_clipped};
   end
 
   always_ff @(posedge clk) begin
@@ -438,6 +457,7 @@ module power_integ (
   end
 
   assign clip_event = write_delay[3] & !first_delay[3] & (usb_total[32] | lsb_total[32]);
+  assign overflow_event = write_delay[3] & overflow_delay[3];
 
   // READOUT
   // Two header words, then word 2 + k with bin k. Each register file word holds two bins, so a read serves two
@@ -490,8 +510,8 @@ module power_integ (
   logic [63:0] usb_readout;
   logic [63:0] lsb_readout;
 
-  assign header0 = {8'h90, 5'd0, header_clipped, header_short, header_alarm, 3'd0, header_shift, 8'd0,
-                    8'd0, header_added};
+  assign header0 = {8'h90, 4'd0, header_overflow, header_clipped, header_short, header_alarm, 3'd0, header_shift,
+                    8'd0, 8'd0, header_added};
   assign header1 = {header_frame_stamp, header_sample_stamp, header_dropped};
   assign usb_readout = integ_bank ? usb_data[0] : usb_data[1];
   assign lsb_readout = integ_bank ? lsb_data[0] : lsb_data[1];

@@ -28,7 +28,8 @@ module sideband_sep (
   output logic signed [15:0] out_usb_re,
   output logic signed [15:0] out_usb_im,
   output logic signed [15:0] out_lsb_re,
-  output logic signed [15:0] out_lsb_im
+  output logic signed [15:0] out_lsb_im,
+  output logic               out_clipped          // a part of either sum saturated
 );
 
   // BANK ROLES
@@ -138,6 +139,9 @@ module sideband_sep (
   end
 
   // PRODUCTS
+  logic usb_clipped;
+  logic lsb_clipped;
+
   // USB = A + Wu B
   weighted_sum u_usb (
     .clk       (clk),
@@ -148,7 +152,8 @@ module sideband_sep (
     .x_re      (a_re_delay[3]),
     .x_im      (a_im_delay[3]),
     .sum_re    (out_usb_re),
-    .sum_im    (out_usb_im)
+    .sum_im    (out_usb_im),
+    .clipped   (usb_clipped)
   );
 
   // LSB = Wl A + B
@@ -161,8 +166,11 @@ module sideband_sep (
     .x_re      (b_re_delay[3]),
     .x_im      (b_im_delay[3]),
     .sum_re    (out_lsb_re),
-    .sum_im    (out_lsb_im)
+    .sum_im    (out_lsb_im),
+    .clipped   (lsb_clipped)
   );
+
+  assign out_clipped = usb_clipped | lsb_clipped;
 
   // OUTPUT MARKS
   assign out_valid = valid_delay[DELAY-1];

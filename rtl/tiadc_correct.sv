@@ -166,7 +166,6 @@ module tiadc_correct #(
   assign out_real = real_pipe[LATENCY-1];
   assign out_frame_start = start_pipe[LATENCY-1];
   assign out_frame_end = end_pipe[LATENCY-1];
-  assign out_frame_info = info_pipe[LATENCY-1];
 
   // OFFSET
   logic signed [12:0] unbiased0;
@@ -229,6 +228,16 @@ module tiadc_correct #(
     for (int i = 2; i < 2 * LINE; i++) begin
       history[i] <= history[i - 2];
     end
+  end
+
+  // Saturation marks of the gain stage, one register per sub-ADC and then their OR, which run beside the samples
+  logic [1:0]      level_marks;
+  logic [LINE-2:0] level_history;
+
+  always_ff @(posedge clk) begin
+    level_marks[0] <= rounded0 > 15'sd2047 || rounded0 < -15'sd2048;
+    level_marks[1] <= rounded1 > 15'sd2047 || rounded1 < -15'sd2048;
+    level_history <= {level_history[LINE-3:0], |level_marks};
   end
 
   // FIR TERMS
@@ -356,5 +365,36 @@ module tiadc_correct #(
       out_y1 <= corrected[11:0];
     end
   end
+
+  // SATURATION MARK
+  // A real pair is marked when its gain stage or its corrected sample clipped. Bit 3 of the frame information
+  // holds the marks since the frame start, the output pair's included, and is complete at the frame end.
+  // The two comparisons of the corrected sample are registered apart, which keeps their OR off its path.
+  logic centre_clipped;
+  logic corrected_high;
+  logic corrected_low;
+  logic pair_clipped;
+  logic frame_clipped;
+  logic frame_clipped_now;
+
+  always_ff @(posedge clk) begin
+    centre_clipped <= level_history[LINE-2];
+    corrected_high <= corrected > CORRECTED_MAX;
+    corrected_low <= corrected < CORRECTED_MIN;
+  end
+
+  assign pair_clipped = out_real & (centre_clipped | corrected_high | corrected_low);
+  assign frame_clipped_now = pair_clipped | (frame_clipped & !out_frame_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_clipped <= 1'b0;
+    end else begin
+      frame_clipped <= frame_clipped_now;
+    end
+  end
+
+  assign out_frame_info = {info_pipe[LATENCY-1][7:4], info_pipe[LATENCY-1][3] | frame_clipped_now,
+                           info_pipe[LATENCY-1][2:0]};
 
 endmodule

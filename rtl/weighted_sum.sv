@@ -8,7 +8,8 @@ module weighted_sum (
   input  logic signed [15:0] x_re,
   input  logic signed [15:0] x_im,
   output logic signed [15:0] sum_re,       // two cycles after the inputs
-  output logic signed [15:0] sum_im
+  output logic signed [15:0] sum_im,
+  output logic               clipped       // a part of the sum saturated, with the sum
 );
 
   // Each weight splits into a signed upper byte and an unsigned lower byte, so that the first stage forms
@@ -41,23 +42,39 @@ module weighted_sum (
   end
 
   // STAGE 2: JOIN, ROUND, ADD, SATURATE
-  function automatic logic signed [15:0] join_part(input logic signed [24:0] high, input logic signed [25:0] low,
+  function automatic logic signed [19:0] join_part(input logic signed [24:0] high, input logic signed [25:0] low,
                                                     input logic signed [15:0] x);
     logic signed [33:0] total;
-    logic signed [19:0] rounded;
     total = (34'(high) <<< 8) + 34'(low) + (34'(x) <<< 14) + 34'sd8192;
-    rounded = 20'(total >>> 14);
-    if (rounded > 20'sd32767)
-      join_part = 16'sh7fff;
-    else if (rounded < -20'sd32768)
-      join_part = 16'sh8000;
-    else
-      join_part = rounded[15:0];
+    join_part = 20'(total >>> 14);
   endfunction
 
+  function automatic logic signed [15:0] clip(input logic signed [19:0] rounded);
+    if (rounded > 20'sd32767)
+      clip = 16'sh7fff;
+    else if (rounded < -20'sd32768)
+      clip = 16'sh8000;
+    else
+      clip = rounded[15:0];
+  endfunction
+
+  logic signed [19:0] rounded_re;
+  logic signed [19:0] rounded_im;
+
+  assign rounded_re = join_part(re_high, re_low, x_re_q);
+  assign rounded_im = join_part(im_high, im_low, x_im_q);
+
+  // Each part's mark is registered on its own, which keeps the OR of the two off the sums' path.
+  logic re_clipped;
+  logic im_clipped;
+
   always_ff @(posedge clk) begin
-    sum_re <= join_part(re_high, re_low, x_re_q);
-    sum_im <= join_part(im_high, im_low, x_im_q);
+    sum_re <= clip(rounded_re);
+    sum_im <= clip(rounded_im);
+    re_clipped <= rounded_re > 20'sd32767 || rounded_re < -20'sd32768;
+    im_clipped <= rounded_im > 20'sd32767 || rounded_im < -20'sd32768;
   end
+
+  assign clipped = re_clipped | im_clipped;
 
 endmodule

@@ -504,9 +504,10 @@ module dbe_slice_tb;
     int first_alignment;
     int last_alignment;
     bit clipped;
+    bit overflow;
 
     // HEADER
-    if (words[0][63:56] != 8'h90 || words[0][39:32] != 8'h00 || words[0][55:51] != 5'd0)
+    if (words[0][63:56] != 8'h90 || words[0][39:32] != 8'h00 || words[0][55:52] != 4'd0)
       fail($sformatf("%s: header word %h", name, words[0]));
     if (shift != e.shift)
       fail($sformatf("%s: POWER_SHIFT %0d in the header, %0d expected", name, shift, e.shift));
@@ -536,19 +537,24 @@ module dbe_slice_tb;
           fail($sformatf("%s: bin %0d is not zero in a spectrum without frames", name, k));
           break;
         end
+      if (flags[3])
+        fail($sformatf("%s: overflow flag in a spectrum without frames", name));
       return e.alignment >= 0 ? e.alignment : 0;
     end
     first_alignment = e.alignment >= 0 ? e.alignment : 0;
     last_alignment = e.alignment >= 0 ? e.alignment : PATTERN_PAIRS - 1;
     for (int a = first_alignment; a <= last_alignment && found < 0; a++)
-      if (bins_match(e.table_index, a, frames, 0, 0, shift, clipped))
+      if (bins_match(e.table_index, a, frames, 0, 0, shift, clipped)) begin
         found = a;
+        overflow = TABLE_OVERFLOW[e.table_index][a];
+      end
     if (found < 0 && e.alarm_allowed && flags[0]) begin
       for (int a1 = 0; a1 < PATTERN_PAIRS && found < 0; a1++)
         for (int a2 = 0; a2 < PATTERN_PAIRS && found < 0; a2++)
           for (int n = 1; n < frames && found < 0; n++)
             if (a1 != a2 && bins_match(e.table_index, a1, n, a2, frames - n, shift, clipped)) begin
               found = a2;
+              overflow = TABLE_OVERFLOW[e.table_index][a1] | TABLE_OVERFLOW[e.table_index][a2];
               $display("  %s holds %0d frames at alignment %0d and %0d at %0d", name, n, a1, frames - n, a2);
             end
     end
@@ -559,6 +565,8 @@ module dbe_slice_tb;
     end
     if (flags[2] != clipped)
       fail($sformatf("%s: clipped flag %0d, %0d expected", name, flags[2], clipped));
+    if (flags[3] != overflow)
+      fail($sformatf("%s: overflow flag %0d, %0d expected", name, flags[3], overflow));
     return found;
   endfunction
 
@@ -574,6 +582,9 @@ module dbe_slice_tb;
       return;
     end
     base = (candidate * RICH_SPECTRA + index) * SPECTRUM_WORDS;
+    if (words[0][51] != rich_spectrum_memory[base][51])
+      fail($sformatf("workload spectrum %0d: overflow flag %0d, %0d expected", index, words[0][51],
+                     rich_spectrum_memory[base][51]));
     for (int i = 0; i < SPECTRUM_WORDS; i++)
       if (words[i] != rich_spectrum_memory[base + i]) begin
         if (shown == 0)
@@ -1490,6 +1501,8 @@ module dbe_slice_tb;
     open_epoch("strong tone, no shift", TABLE_STRONG_FIRST, ep, 16);
     if (!words[0][50])
       fail("strong tone, no shift: the accumulators did not clip");
+    if (words[0][51])
+      fail("strong tone, no shift: overflow flag, although nothing ahead of the integrator saturates");
     end_epoch(ep, 7);
 
     // Between scans the longer integration and its shift are set
@@ -1504,7 +1517,30 @@ module dbe_slice_tb;
     open_epoch("strong tone, shift 5", TABLE_STRONG_FIRST, ep, 48, 5);
     if (words[0][50])
       fail("strong tone, shift 5: clipped");
+    if (words[0][51])
+      fail("strong tone, shift 5: overflow flag");
     end_epoch(ep, 7);
+
+    // IF-B alone at a gain of 3 clips its corrected samples, and nothing else saturates. These two scans stop a
+    // frame or two into their third integration, which is dropped and counted in the next header. Their last
+    // spectrum leaves after the flush, so the next scan's settings need no pause.
+    configure(GAIN_B_CONFIG);
+    start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
+    open_epoch("IF-B at a gain of 3", TABLE_BASE_GAIN_B, ep);
+    if (!words[0][51])
+      fail("IF-B at a gain of 3: no overflow flag");
+    end_epoch(ep, 1);
+
+    // The strong tone with the workload's weights saturates separation sums alone, at most alignments and at the
+    // one that the standard strobe gives
+    configure(BASE_CONFIG);
+    load_weights(WEIGHTS_RICH);
+    reg_write(COMMAND, SWAP);
+    start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
+    open_epoch("strong tone, sums saturated", TABLE_STRONG_RICH, ep);
+    if (!words[0][51])
+      fail("strong tone, sums saturated: no overflow flag");
+    end_epoch(ep, 1);
 
     // Full-scale tones at a gain of 3 and weights near 2 clip the corrected samples, both sums and both
     // accumulators
@@ -1516,6 +1552,8 @@ module dbe_slice_tb;
     open_epoch("full scale at a gain of 3", TABLE_FULL_LARGE, ep);
     if (!words[0][50])
       fail("full scale at a gain of 3: the accumulators did not clip");
+    if (!words[0][51])
+      fail("full scale at a gain of 3: no overflow flag");
 
     // Which twiddle products and sums clip depends on the alignment, so strobes move it through the few that
     // the model finds to reach every such place. Each integration is cut after 7 frames by the next strobe, and

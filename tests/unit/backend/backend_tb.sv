@@ -88,6 +88,7 @@ module backend_tb;
   logic signed [15:0] sep_usb_im;
   logic signed [15:0] sep_lsb_re;
   logic signed [15:0] sep_lsb_im;
+  logic               sep_clipped;
 
   real_split u_split (
     .clk             (clk),
@@ -140,7 +141,8 @@ module backend_tb;
     .out_usb_re       (sep_usb_re),
     .out_usb_im       (sep_usb_im),
     .out_lsb_re       (sep_lsb_re),
-    .out_lsb_im       (sep_lsb_im)
+    .out_lsb_im       (sep_lsb_im),
+    .out_clipped      (sep_clipped)
   );
 
   power_integ u_integ (
@@ -156,6 +158,7 @@ module backend_tb;
     .in_usb_im       (sep_usb_im),
     .in_lsb_re       (sep_lsb_re),
     .in_lsb_im       (sep_lsb_im),
+    .in_clipped      (sep_clipped),
     .integ_length    (integ_length),
     .power_shift     (power_shift),
     .sample_stamp    (sample_stamp),

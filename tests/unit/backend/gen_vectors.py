@@ -30,6 +30,7 @@ READY_LOW = 2
 SAMPLES = backend.INFO_SAMPLES
 ALARM = backend.INFO_ALARM
 STROBE = backend.INFO_STROBE
+OVERFLOW = backend.INFO_OVERFLOW
 
 # Frames at the split input reach the integrator about 270 cycles after their end, so this gap empties the path.
 DRAIN = 320
@@ -52,6 +53,7 @@ class Vectors:
         self.time = 0
         self.last_close = None
         self.ready_held = False
+        self.headers = []
 
     # STIMULUS
 
@@ -96,10 +98,11 @@ class Vectors:
         self.ready_held = False
 
     def cut_frame(self, length):
-        self.emit_frame(self.pairs(), self.random.randrange(8), length, 0)
+        self.emit_frame(self.pairs(), self.random.randrange(16), length, 0)
         self.time += length
 
     def packet(self, words):
+        self.headers.append(words[0])
         if self.cut_next is not None:
             words = words[:self.cut_next]
             self.cut_next = None
@@ -258,6 +261,21 @@ def main():
     v.frame(ALARM)
     v.frame(0)
 
+    # bit 3 of a frame's information marks the integration that adds the frame, its first frame included; an
+    # alarm frame adds nothing, and a mark in a cut frame is lost with it
+    v.idle(1500)
+    v.frame(SAMPLES | STROBE | OVERFLOW, stamp=0x5a5a)
+    for _ in range(7):
+        v.frame(SAMPLES)
+    for n in range(8):
+        v.frame(SAMPLES | (ALARM | OVERFLOW if n == 2 else 0))
+    for n in range(7):
+        v.frame(SAMPLES | (OVERFLOW if n == 6 else 0))
+    v.cut_frame(200)
+    v.frame(SAMPLES | STROBE, stamp=0x5b5b)
+    for _ in range(7):
+        v.frame(SAMPLES)
+
     # saturation in the real split, the separation and the accumulators
     v.idle(1500)
     loud = set(range(0, 256, 3))
@@ -335,6 +353,25 @@ def main():
     v.frame(0)
     v.idle(DRAIN)
     v.check()
+
+    # loud frames with weights that leave one sideband's sums clear, first the upper and then the lower
+    for upper, lower in (((0, 0), (32767, -32768)), ((-32768, 32767), (0, 0))):
+        v.idle(1500)
+        for k in range(256):
+            v.write_weight(k, backend.weight_word(upper, lower))
+        v.swap()
+        v.check()
+        loud = set(range(0, 256, 5))
+        v.frame(SAMPLES | STROBE, pairs=v.pairs(scale=20000, loud=loud), stamp=0xbbbb)
+        for _ in range(7):
+            v.frame(SAMPLES, pairs=v.pairs(scale=20000, loud=loud))
+        v.frame(0)
+        v.idle(DRAIN)
+        v.check()
+
+    # Every header flag must be seen set and clear
+    for flag in (backend.FLAG_ALARM, backend.FLAG_SHORT, backend.FLAG_CLIPPED, backend.FLAG_OVERFLOW):
+        assert {bool(word >> 48 & flag) for word in v.headers} == {False, True}, flag
 
     v.write()
     print(f"{len(v.ops)} operations, {len(v.expected)} spectrum words")
