@@ -71,11 +71,13 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - no link word leaves, ID and reset values, no activity in STATUS
      - R6
    * - ``reset_core``
-     - core reset while a spectrum is sent, with requests during it, a strobe and a STATUS read in the first cycle
-       after it, a strobe in mid-traffic, a second reset with the data stopped, then an ADC restart
+     - core reset while a spectrum is sent, with another weight set in each bank, requests during it, a strobe and
+       a STATUS read in the first cycle after it, a strobe in mid-traffic, a second reset with the data stopped,
+       then an ADC restart
      - the spectrum goes on at its length with zero words, 0x05 for core resources and normal answers from link
-       registers, the next spectrum bit-exact, coefficients back to 0, the restarted scan bit-exact
-     - R2, Resets
+       registers, bank 0 active after the reset (the window shows bank 1, the spectra use bank 0's set), the next
+       spectrum bit-exact, coefficients back to 0, the restarted scan bit-exact
+     - R2, Resets, Tables
    * - ``reset_adc``
      - IF-A reset, then IF-B reset, each in mid-traffic with words in the first cycles after it
      - alarm spectrum holding only correctly paired frames, the next integration clean, STATUS alarm bits and their
@@ -84,7 +86,7 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
    * - ``reset_link``
      - link reset in the middle of a spectrum and of a write request, a read offered from the first cycle after it
      - ``link_rx_tready`` and ``link_tx_tvalid`` low until two cycles after the release, reset values read back, the
-       cut write without effect, the running integration bit-exact
+       cut write without effect, the running integration bit-exact, no drop counted for the cut spectrum
      - R2, Resets
    * - ``clock_slip``
      - both ADC clocks 1% fast, then 1% slow, then locked again
@@ -125,12 +127,14 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - Frame strobe
    * - ``swap_coef``
      - coefficients written and cleared with the estimators off, a swap five frames into an integration with a weight
-       write and a second swap while it pends, then the estimators on a late, slow and an early, fast sub-ADC 1,
-       with the largest step, and on a tone at fs/4
+       write and a second swap while it pends, INTEG_LENGTH 16 and POWER_SHIFT 2 written in the integration after
+       it, then the estimators on a late, slow and an early, fast sub-ADC 1, with the largest step, and on a tone at
+       fs/4
      - coefficients read back and used bit-exact, swap pending in STATUS, busy write without effect, the old weights
-       up to the boundary and the new ones after it, each coefficient within the range that the model's loop holds
-       once settled, saturation at the ends, no movement at fs/4
-     - Commands, Tables, R4
+       up to the boundary and the new ones after it, the open integration closed at 8 frames without shift and the
+       next at 16 with shift 2, each coefficient within the range that the model's loop holds once settled,
+       saturation at the ends, no movement at fs/4
+     - Commands, Tables, Integration, R4
 
 ``model/test_dbe_model.py`` adds to the unit models' tests: the composed data path against floating point, the pattern
 tables against frames cut from a long stream, the bench's integration shortcut against the integrator model, and an
@@ -155,8 +159,8 @@ from a zero start, on a shared machine:
 run            simulated   wall time
 =============  ==========  =========
 workload       17 us       0.28 s
-idle           5 us        0.19 s
-reset_core     34 us       0.62 s
+idle           7 us        0.19 s
+reset_core     36 us       0.66 s
 reset_adc      39 us       0.62 s
 reset_link     21 us       0.52 s
 clock_slip     34 us       0.78 s
@@ -165,9 +169,13 @@ tables         22 us       0.43 s
 saturation     56 us       0.99 s
 link_errors    38 us       0.66 s
 strobe         52 us       1.28 s
-swap_coef      49 us       0.85 s
-total          408 us      8.3 s
+swap_coef      52 us       0.90 s
+total          415 us      8.4 s
 =============  ==========  =========
+
+The wall times of ``reset_core`` and ``swap_coef`` are those of their earlier versions scaled by the instructions
+that each run executes, which grew by 7% and 6% with the checks of the core reset's bank and of the settings written
+in an open integration. Over all twelve runs the instructions grew by 1.3%.
 
 With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. Coverage is 99.2% of lines and
 99.2% of branches. The mutants were caught 28 of 30 over all modules and 17 of 20 in control logic. The scan-end run
@@ -218,9 +226,5 @@ What the runs leave open
 * A strobe in the first cycle after a core reset rises earlier than the interface allows, and the bench accepts it
   taken or not. A request in that cycle may be answered 0x00 or 0x05, since the interface bounds the not-ready window
   only as a few link cycles.
-* Three outcomes that the interface defines are not exercised. Runs with a core reset load the same weights
-  into both banks, so they do not show that bank 0 becomes active. Settings are changed only between scans, so no run
-  shows that an open integration keeps its INTEG_LENGTH and POWER_SHIFT. The first header after a link reset may
-  carry any drop count, although a spectrum cut by the reset is not counted.
 * A second start command during a capture cannot be told from the first at the ports, and is only sent.
 * The gate-level runs are left to the sign-off gate simulation.

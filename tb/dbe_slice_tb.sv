@@ -1109,13 +1109,6 @@ module dbe_slice_tb;
     stamp = last_header_stamp;
   endtask
 
-
-  // Loads one weight set into both banks, so that the bank a reset leaves active makes no difference
-  task automatic setup_both(input logic [31:0] values [11], input int weights);
-    setup(values, weights);
-    load_weights(weights);
-  endtask
-
   // CORE RESET
   task automatic run_reset_core();
     logic [63:0] response [$];
@@ -1126,7 +1119,9 @@ module dbe_slice_tb;
     longint cut_stamp;
     logic [7:0] tag;
 
-    setup_both(BASE_CONFIG, WEIGHTS_FIRST);
+    // Bank 1 active with the first set, bank 0 behind the window with the second
+    setup(BASE_CONFIG, WEIGHTS_FIRST);
+    load_weights(WEIGHTS_SECOND);
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("core reset", TABLE_BASE_FIRST, ep);
 
@@ -1158,16 +1153,18 @@ module dbe_slice_tb;
       fail($sformatf("STATUS read in the first cycle after the core reset answered %h", response[0]));
     $display("  STATUS read in the first cycle after the core reset: status %0h", response[0][47:40]);
     expect_register(INTEG_LENGTH, 8, 32'hFFFF_FFFF);
-    check_weights(WEIGHTS_FIRST, "weights after the core reset");
+
+    // The reset makes bank 0 active, so the window reaches bank 1 and the spectra use the second set
+    check_weights(WEIGHTS_FIRST, "window after the core reset");
 
     // The FIFOs refill from the running stream; a strobe in mid-traffic starts the integration.
     // The strobe of the first cycle may have been taken, and then its integration is cut here.
     wait_ns(800.0);
     strobe_at($realtime + 20.0);
-    ep = new_epoch("core reset, after the reset", TABLE_BASE_FIRST, strobe_time);
+    ep = new_epoch("core reset, after the reset", TABLE_BASE_SECOND, strobe_time);
     next_spectrum(arrival, 8000.0);
     if (words[0][49]) begin
-      e = pattern_spectrum(TABLE_BASE_FIRST);
+      e = pattern_spectrum(TABLE_BASE_SECOND);
       e.short_flag = 1;
       check("core reset, strobe of the first cycle", e);
       next_spectrum(arrival, 8000.0);
@@ -1178,8 +1175,11 @@ module dbe_slice_tb;
     ep.next_stamp = 8;
     end_epoch(ep, 7);
 
-    // Coefficients return to zero in a reset with the data stopped
+    // Coefficients return to zero in a reset with the data stopped. Bank 0 takes the first set beforehand, since
+    // the next scan is checked against it.
     wait_ns(1500.0);
+    reg_write(COMMAND, SWAP);
+    load_weights(WEIGHTS_FIRST);
     reg_write(COEF_A, 32'h0010_0020);
     expect_register(COEF_A, 32'h0010_0020, 32'hFFFF_FFFF);
     @(posedge core_clk);
@@ -1286,7 +1286,6 @@ module dbe_slice_tb;
   task automatic run_reset_link();
     logic [63:0] response [$];
     realtime arrival;
-    expectation_t e;
     epoch_t ep;
     epoch_t earlier;
     longint cut_stamp;
@@ -1322,12 +1321,10 @@ module dbe_slice_tb;
       fail($sformatf("the first read after the link reset gives %h %h", response[0], response[1]));
     configure(BASE_CONFIG);
 
-    // The spectrum in readout is lost; the integration that runs closes as usual
+    // The spectrum in readout is lost without being counted as dropped; the integration that runs closes as usual
     ep.next_stamp = cut_stamp + ep.length;
     next_spectrum(arrival, 8000.0);
-    e = full_expectation(ep);
-    e.dropped = -1;
-    check({ep.name, ", integration across it"}, e);
+    check({ep.name, ", integration across it"}, full_expectation(ep));
     ep.next_stamp += ep.length;
 
     earlier = ep;
@@ -1816,7 +1813,17 @@ module dbe_slice_tb;
     reg_write(COMMAND, SWAP);
     take_full(ep, frame + ep.length - 5);
     ep.table_index = TABLE_BASE_SECOND;
-    take_full(ep, frame + 2 * ep.length - 5);
+
+    // Length and shift written in an open integration act from the next one. The write follows the last
+    // spectrum out, so that no spectrum holds back its response, and must be answered well before the next
+    // integration's first frame reaches the integrator, about 570 cycles after it enters the data path.
+    write_words(INTEG_LENGTH, '{64'd16, 64'd2});
+    if ($realtime > frame_start(ep.strobe, ep.next_stamp + ep.length) + 400.0 * core_period)
+      fail("the settings write was answered too close to the end of the integration it was made in");
+    take_full(ep, ep.next_stamp + ep.length);
+    ep.length = 16;
+    ep.shift = 2;
+    take_full(ep, ep.next_stamp + ep.length);
     status_read(status);
     if (status[2])
       fail("the swap still pends after the integration boundary");
