@@ -190,22 +190,30 @@ random starts and from all ones.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the five that remain, none changes anything at the ports. The numbers are those of the sign-off draw.
+Five remain. Four change nothing at the ports under the interface's conditions, and the fifth, 27, changes only a
+delay that the interface leaves open. The numbers are those of the sign-off draw.
 
 * 14, ``rtl/real_split.sv:47``, the clamp of the IF-A imaginary part. It acts only when ``Im X`` is 32767 and
   ``Im Y`` is -32768. ``Y`` is always a high output of the FFT's cross stage, which halves a difference of two 16-bit
   values with rounding and so never goes below -32767. For bin 0, ``Y`` is ``X`` itself.
 * 27, ``rtl/clock_gate.sv:9``, the test enable of IF-B's write clock gate inverted, which keeps that branch clocked.
   The gate closes only when the write pointer equals the read pointer seen through the synchronizers, that is after
-  every word has reached the core. While it is closed the core can move its read pointer only by a flush, and the
-  flush request opens the gate. A branch that keeps running therefore holds the same values.
+  every word has reached the core. While it is closed the core moves its read pointer only in a core reset, which
+  also requests the flush that opens the gate. A branch that keeps running sees the cleared pointer a few cycles
+  sooner and ends its half of the flush one ADC cycle earlier. This shows at the ports only when a scan starts
+  within about 12 ns of a short core reset (four cycles) that follows an earlier scan. Reading then starts one core
+  cycle earlier, the count check realigns the streams before the first pair (a mismatch before the first alignment
+  raises no alarm), and the first integrated pair moves by one. Both delays lie within the nominal 16 words of the
+  interface, so no check at the ports can call either of them wrong. IF-A's gate is built the same way.
 * 92, ``rtl/real_split.sv:165``, the lost reset of ``commit_delay``, a four-stage delay of the commit pulse. The
   reset clears the source of the pulse in its first cycle. A core reset held for the four cycles that the interface
-  asks for gives the data path at least five edges, because the gate enable is set during a reset, and these shift
-  out whatever the register held.
+  asks for gives the data path at least five edges, even when its branch was stopped, because the gate enable is set
+  during a reset, and these shift out whatever the register held.
 * 104, ``rtl/adc_rx.sv:118``, IF-B's writes no longer held after an overflow. The mutant goes on writing into the
   slots that the core frees. These words sit behind a nearly full FIFO of older ones, the core stops reading within a
-  few cycles of the overflow flag, and the flush that follows clears the pointers before any of them is read.
+  few cycles of the overflow flag, and the flush that follows clears the pointers before any of them is read. An
+  overflow always meets a reading core, because a core that waits for data keeps its read pointer at most 16 words
+  behind the write pointer, and a port in a flush takes no words.
 * 105, ``rtl/fft_control.sv:90``, a reset value of 4 instead of 0 for the count of the second butterfly of FFT lane
   stage 2. Each count restarts when a frame start reaches its butterfly. Frame control starts a frame in the first
   cycle after a core reset, and that start reaches the butterfly ahead of every pair of a marked frame. The reset
@@ -227,4 +235,8 @@ What the runs leave open
   taken or not. A request in that cycle may be answered 0x00 or 0x05, since the interface bounds the not-ready window
   only as a few link cycles.
 * A second start command during a capture cannot be told from the first at the ports, and is only sent.
+* No run sees an ADC write branch clock that keeps running in idle. The bench may not look inside the design, and
+  such a branch changes nothing at the ports but the start delay described for mutant 27. The ``idle`` run checks
+  the data path through STATUS, and the write branches show only in the idle-power figure, which fails only above
+  its limit.
 * The gate-level runs are left to the sign-off gate simulation.
