@@ -71,11 +71,13 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - no link word leaves, ID and reset values, no activity in STATUS
      - R6
    * - ``reset_core``
-     - core reset while a spectrum is sent, with requests during it, a strobe and a STATUS read in the first cycle
-       after it, a strobe in mid-traffic, a second reset with the data stopped, then an ADC restart
+     - core reset while a spectrum is sent, with another weight set in each bank, requests during it, a strobe and
+       a STATUS read in the first cycle after it, a strobe in mid-traffic, a second reset with the data stopped,
+       then an ADC restart
      - the spectrum goes on at its length with zero words, 0x05 for core resources and normal answers from link
-       registers, the next spectrum bit-exact, coefficients back to 0, the restarted scan bit-exact
-     - R2, Resets
+       registers, bank 0 active after the reset (the window shows bank 1, the spectra use bank 0's set), the next
+       spectrum bit-exact, coefficients back to 0, the restarted scan bit-exact
+     - R2, Resets, Tables
    * - ``reset_adc``
      - IF-A reset, then IF-B reset, each in mid-traffic with words in the first cycles after it
      - alarm spectrum holding only correctly paired frames, the next integration clean, STATUS alarm bits and their
@@ -84,7 +86,7 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
    * - ``reset_link``
      - link reset in the middle of a spectrum and of a write request, a read offered from the first cycle after it
      - ``link_rx_tready`` and ``link_tx_tvalid`` low until two cycles after the release, reset values read back, the
-       cut write without effect, the running integration bit-exact
+       cut write without effect, the running integration bit-exact, no drop counted for the cut spectrum
      - R2, Resets
    * - ``clock_slip``
      - both ADC clocks 1% fast, then 1% slow, then locked again
@@ -127,12 +129,14 @@ no spectrum or response unread. Each run has a watchdog (10 us for ``idle``, 80 
      - Frame strobe
    * - ``swap_coef``
      - coefficients written and cleared with the estimators off, a swap five frames into an integration with a weight
-       write and a second swap while it pends, then the estimators on a late, slow and an early, fast sub-ADC 1,
-       with the largest step, and on a tone at fs/4
+       write and a second swap while it pends, INTEG_LENGTH 16 and POWER_SHIFT 2 written in the integration after
+       it, then the estimators on a late, slow and an early, fast sub-ADC 1, with the largest step, and on a tone at
+       fs/4
      - coefficients read back and used bit-exact, swap pending in STATUS, busy write without effect, the old weights
-       up to the boundary and the new ones after it, each coefficient within the range that the model's loop holds
-       once settled, saturation at the ends, no movement at fs/4
-     - Commands, Tables, R4
+       up to the boundary and the new ones after it, the open integration closed at 8 frames without shift and the
+       next at 16 with shift 2, each coefficient within the range that the model's loop holds once settled,
+       saturation at the ends, no movement at fs/4
+     - Commands, Tables, Integration, R4
 
 ``model/test_dbe_model.py`` adds to the unit models' tests: the composed data path against floating point, the pattern
 tables against frames cut from a long stream, the bench's integration shortcut against the integrator model, and an
@@ -157,8 +161,8 @@ from a zero start, on a shared machine:
 run            simulated   wall time
 =============  ==========  =========
 workload       17 us       0.28 s
-idle           5 us        0.19 s
-reset_core     34 us       0.62 s
+idle           7 us        0.19 s
+reset_core     36 us       0.66 s
 reset_adc      39 us       0.62 s
 reset_link     21 us       0.52 s
 clock_slip     34 us       0.78 s
@@ -167,9 +171,13 @@ tables         22 us       0.43 s
 saturation     56 us       0.99 s
 link_errors    38 us       0.66 s
 strobe         52 us       1.28 s
-swap_coef      49 us       0.85 s
-total          408 us      8.3 s
+swap_coef      52 us       0.90 s
+total          415 us      8.4 s
 =============  ==========  =========
+
+The wall times of ``reset_core`` and ``swap_coef`` are those of their earlier versions scaled by the instructions
+that each run executes, which grew by 7% and 6% with the checks of the core reset's bank and of the settings written
+in an open integration. Over all twelve runs the instructions grew by 1.3%.
 
 With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. Coverage is 99.2% of lines and
 99.2% of branches. The mutants were caught 28 of 30 over all modules and 17 of 20 in control logic. The scan-end run
@@ -184,22 +192,30 @@ random starts and from all ones.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Of the five that remain, none changes anything at the ports. The numbers are those of the sign-off draw.
+Five remain. Four change nothing at the ports under the interface's conditions, and the fifth, 27, changes only a
+delay that the interface leaves open. The numbers are those of the sign-off draw.
 
 * 14, ``rtl/real_split.sv:47``, the clamp of the IF-A imaginary part. It acts only when ``Im X`` is 32767 and
   ``Im Y`` is -32768. ``Y`` is always a high output of the FFT's cross stage, which halves a difference of two 16-bit
   values with rounding and so never goes below -32767. For bin 0, ``Y`` is ``X`` itself.
 * 27, ``rtl/clock_gate.sv:9``, the test enable of IF-B's write clock gate inverted, which keeps that branch clocked.
   The gate closes only when the write pointer equals the read pointer seen through the synchronizers, that is after
-  every word has reached the core. While it is closed the core can move its read pointer only by a flush, and the
-  flush request opens the gate. A branch that keeps running therefore holds the same values.
+  every word has reached the core. While it is closed the core moves its read pointer only in a core reset, which
+  also requests the flush that opens the gate. A branch that keeps running sees the cleared pointer a few cycles
+  sooner and ends its half of the flush one ADC cycle earlier. This shows at the ports only when a scan starts
+  within about 12 ns of a short core reset (four cycles) that follows an earlier scan. Reading then starts one core
+  cycle earlier, the count check realigns the streams before the first pair (a mismatch before the first alignment
+  raises no alarm), and the first integrated pair moves by one. Both delays lie within the nominal 16 words of the
+  interface, so no check at the ports can call either of them wrong. IF-A's gate is built the same way.
 * 92, ``rtl/real_split.sv:165``, the lost reset of ``commit_delay``, a four-stage delay of the commit pulse. The
   reset clears the source of the pulse in its first cycle. A core reset held for the four cycles that the interface
-  asks for gives the data path at least five edges, because the gate enable is set during a reset, and these shift
-  out whatever the register held.
+  asks for gives the data path at least five edges, even when its branch was stopped, because the gate enable is set
+  during a reset, and these shift out whatever the register held.
 * 104, ``rtl/adc_rx.sv:118``, IF-B's writes no longer held after an overflow. The mutant goes on writing into the
   slots that the core frees. These words sit behind a nearly full FIFO of older ones, the core stops reading within a
-  few cycles of the overflow flag, and the flush that follows clears the pointers before any of them is read.
+  few cycles of the overflow flag, and the flush that follows clears the pointers before any of them is read. An
+  overflow always meets a reading core, because a core that waits for data keeps its read pointer at most 16 words
+  behind the write pointer, and a port in a flush takes no words.
 * 105, ``rtl/fft_control.sv:90``, a reset value of 4 instead of 0 for the count of the second butterfly of FFT lane
   stage 2. Each count restarts when a frame start reaches its butterfly. Frame control starts a frame in the first
   cycle after a core reset, and that start reaches the butterfly ahead of every pair of a marked frame. The reset
@@ -220,9 +236,9 @@ What the runs leave open
 * A strobe in the first cycle after a core reset rises earlier than the interface allows, and the bench accepts it
   taken or not. A request in that cycle may be answered 0x00 or 0x05, since the interface bounds the not-ready window
   only as a few link cycles.
-* Three outcomes that the interface defines are not exercised. Runs with a core reset load the same weights
-  into both banks, so they do not show that bank 0 becomes active. Settings are changed only between scans, so no run
-  shows that an open integration keeps its INTEG_LENGTH and POWER_SHIFT. The first header after a link reset may
-  carry any drop count, although a spectrum cut by the reset is not counted.
 * A second start command during a capture cannot be told from the first at the ports, and is only sent.
+* No run sees an ADC write branch clock that keeps running in idle. The bench may not look inside the design, and
+  such a branch changes nothing at the ports but the start delay described for mutant 27. The ``idle`` run checks
+  the data path through STATUS, and the write branches show only in the idle-power figure, which fails only above
+  its limit.
 * The gate-level runs are left to the sign-off gate simulation.
