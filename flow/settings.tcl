@@ -94,7 +94,7 @@ set clock_root_cell BUFx16f_ASAP7_75t_SL
 set clock_max_skew 40                   ;# ps, half the limit, the rest for routing and repair
 set clock_max_slew 60                   ;# ps at SS, which keeps the clock pins well under 60 ps at TT
 set clock_layers M5-M6                  ;# the trunks; leaf nets take the signal layers to the register pins
-set sram_clock_advance 40               ;# ps
+set sram_clock_advance 30               ;# ps on estimated wires, about 45 once routed
 set sram_clock_reach 300.0              ;# um from the clock pins to the tree cell that feeds them
 set sram_feed_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set sram_pin_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
