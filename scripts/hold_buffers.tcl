@@ -74,19 +74,58 @@ proc ends_of {path} {
   }
 }
 
+# DOMAINS
+# The functional clock of a register, or of the SRAM clock pin that times a data pin of the macro; empty where
+# no clock reaches it
+proc domain_of {inst pin} {
+  set_mode func
+  if {![[$inst getMaster] isBlock]} {
+    set clock_pins [get_pins -quiet [$inst getName]/CLK]
+  } else {
+    set data [get_pins $pin]
+    set clock_pins {}
+    foreach candidate [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {![llength [get_property $candidate clocks]]} continue
+      set edges [concat [get_timing_edges -from $candidate -to $data] [get_timing_edges -from $data -to $candidate]]
+      if {[llength $edges]} {
+        lappend clock_pins $candidate
+      }
+    }
+  }
+  lsort -unique [lmap pin $clock_pins { lmap clock [get_property $pin clocks] { get_name $clock } }]
+}
+
+# The worst hold path through a pin over both modes, and the mode it was found in
+proc worst_hold {pin} {
+  set worst {}
+  foreach mode {func shift} {
+    set paths [find_timing_paths -through $pin -path_delay min -scenes ${mode}_ff -group_path_count 1]
+    foreach path $paths {
+      if {![llength $worst] || [get_property $path slack] < [get_property [lindex $worst 0] slack]} {
+        set worst [list $path $mode]
+      }
+    }
+  }
+  return $worst
+}
+
 # CAUSES
-# Each buffer takes the cause of the worst hold path through it in either mode: a scan chain where the path ends
-# on a scan input, then a port, a macro pin, or a crossing between two branches
+# Each buffer takes the cause of the worst hold path through it in either mode, the first of these that fits:
+# a scan chain where the path ends on a scan input or at a scan port, a crossing where its registers lie in
+# different functional clock domains or it ends in a synchronizer, a macro pin where it ends on an SRAM input,
+# a macro output where it starts at one, a port, clock branches where both registers share a domain but hang
+# on different root gates or scan clock muxes, and one branch for the rest
 set dbu [$block getDefUnits]
-set causes {{scan chain} port {macro pin} crossing {one branch} {no path}}
+set causes {{scan chain} crossing {macro pin} {macro output} port {clock branches} {one branch} {no path}}
 foreach cause $causes {
   dict set areas $cause 0.0
   dict set counts $cause 0
+  dict set modes $cause {}
 }
 set cell_area 0.0
 set hold_area 0.0
 set list [open $::env(HOLD_LIST) w]
-puts $list "buffer\tcell\tarea_um2\tcause\tstart\tend"
+puts $list "buffer\tcell\tarea_um2\tcause\tmode\tstart\tend\tstart_domain\tend_domain"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
@@ -96,35 +135,57 @@ foreach inst [$block getInsts] {
 
   set start ""
   set end ""
-  set paths [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -group_path_count 1]
-  if {![llength $paths]} {
+  set mode ""
+  set launch_domain ""
+  set capture_domain ""
+  set worst [worst_hold [get_pins [$inst getName]/Y]]
+  if {![llength $worst]} {
     set cause "no path"
   } else {
-    lassign [ends_of [lindex $paths 0]] launch capture
+    lassign $worst path mode
+    lassign [ends_of $path] launch capture
     lassign $launch launch_inst start
     lassign $capture capture_inst end
+    if {$launch_inst ne "port"} {
+      set launch_domain [domain_of $launch_inst $start]
+    }
+    if {$capture_inst ne "port"} {
+      set capture_domain [domain_of $capture_inst $end]
+    }
     if {[string match */SI $end] || [string match scan_* $start] || [string match scan_* $end]} {
       set cause "scan chain"
+    } elseif {($capture_inst ne "port" && [string match $synchronizer_first_stage [$capture_inst getName]])
+              || ([llength $launch_domain] && [llength $capture_domain] && $launch_domain ne $capture_domain)} {
+      set cause crossing
+    } elseif {$capture_inst ne "port" && [[$capture_inst getMaster] isBlock]} {
+      set cause "macro pin"
+    } elseif {$launch_inst ne "port" && [[$launch_inst getMaster] isBlock]} {
+      set cause "macro output"
     } elseif {$launch_inst eq "port" || $capture_inst eq "port"} {
       set cause port
-    } elseif {[[$launch_inst getMaster] isBlock] || [[$capture_inst getMaster] isBlock]} {
-      set cause "macro pin"
     } elseif {[branch_of [$launch_inst findITerm CLK]] ne [branch_of [$capture_inst findITerm CLK]]} {
-      set cause crossing
+      set cause "clock branches"
     } else {
       set cause "one branch"
     }
   }
   dict set areas $cause [expr {[dict get $areas $cause] + $area}]
   dict incr counts $cause
+  if {$mode ni [dict get $modes $cause]} {
+    dict lappend modes $cause $mode
+  }
   set hold_area [expr {$hold_area + $area}]
-  puts $list [format "%s\t%s\t%.4f\t%s\t%s\t%s" [$inst getName] [$master getName] $area $cause $start $end]
+  puts $list [format "%s\t%s\t%.4f\t%s\t%s\t%s\t%s\t%s\t%s" [$inst getName] [$master getName] $area $cause $mode \
+    $start $end [join $launch_domain ,] [join $capture_domain ,]]
 }
 close $list
 
 # SUMMARY
 foreach cause $causes {
-  puts [format "hold buffers, %-10s %6d cells %9.2f um2" $cause [dict get $counts $cause] [dict get $areas $cause]]
+  puts [format "hold buffers, %-14s %6d cells %9.2f um2 %6.2f%% of standard cells %6.1f%% of hold buffers  %s" \
+    $cause [dict get $counts $cause] [dict get $areas $cause] \
+    [expr {$cell_area > 0 ? 100 * [dict get $areas $cause] / $cell_area : 0}] \
+    [expr {$hold_area > 0 ? 100 * [dict get $areas $cause] / $hold_area : 0}] [join [dict get $modes $cause] ", "]]
 }
 set count [tcl::mathop::+ {*}[dict values $counts]]
 set share [expr {$cell_area > 0 ? $hold_area / $cell_area : 1.0}]
