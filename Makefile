@@ -83,22 +83,78 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOGS)/gds.log
 
 # HAND-OFF VIEWS
-# Liberty for each corner in a session of its own, then the abstract, netlist, parasitics and both modes' constraints
+# Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
+# files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
+# Liberty and timing run in sessions of their own, side by side under make -j.
 HANDOFF := build/handoff
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF)
-handoff: $(foreach corner,SS TT FF,$(HANDOFF)/dbe_slice_$(corner).lib) $(HANDOFF)/dbe_slice.lef $(HANDOFF)/dbe_slice.gds
+HANDOFF_REPORTS := $(HANDOFF)/reports
+HANDOFF_LOGS := $(HANDOFF)/logs
+CORNERS := SS TT FF
+HANDOFF_DB := $(HANDOFF)/dbe_slice.odb
+HANDOFF_ENV = THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/ports.tcl $(LAYOUT_HOOKS)
 
-$(HANDOFF)/dbe_slice_%.lib: $(BUILD)/final.def $(SDC) $(SETTINGS) $(LAYOUT_HOOKS) flow/liberty.tcl
-	@mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) flow/liberty.tcl 2>&1 | tee $(LOGS)/liberty_$*.log
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/dbe_slice.,odb def v gds lef spef) \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).lib $(HANDOFF)/dbe_slice_shift_$(corner).lib \
+    $(HANDOFF)/dbe_slice_func_$(corner).sdc $(HANDOFF)/dbe_slice_shift_$(corner).sdc)
+HANDOFF_REPORT_FILES := $(foreach corner,$(CORNERS),$(HANDOFF_REPORTS)/liberty_compare_$(corner).txt \
+    $(HANDOFF_REPORTS)/sdc_check_$(corner).txt $(HANDOFF_REPORTS)/timing_func_$(corner).rpt \
+    $(HANDOFF_REPORTS)/timing_shift_$(corner).rpt) \
+  $(HANDOFF_REPORTS)/hold_buffers.txt
 
-$(HANDOFF)/dbe_slice.lef: $(BUILD)/final.def $(STAGE) flow/views.tcl
-	@mkdir -p $(HANDOFF)
-	$(HANDOFF_ENV) $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+.PHONY: test-handoff FORCE
+handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_REPORT_FILES)
 
-$(HANDOFF)/dbe_slice.gds: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) > SHA256SUMS
+
+# The final database, DEF, netlist and GDS, copied with their times so that an unchanged layout is not copied again
+$(addprefix $(HANDOFF)/dbe_slice.,odb def v gds): $(HANDOFF)/dbe_slice.%: FORCE
+	@mkdir -p $(@D)
+	@test -e $(BUILD)/final.$* || { echo "no $(BUILD)/final.$*: the layout is not built"; exit 1; }
+	cp -p -u $(BUILD)/final.$* $@
+
+FORCE:
+
+# Abstract, and the parasitics of the platform's one set of extraction rules, which serve every corner
+$(HANDOFF)/dbe_slice.lef $(HANDOFF)/dbe_slice.spef &: $(HANDOFF_DB) $(HANDOFF_SCRIPTS) flow/views.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) $(LAYOUT_RUN) flow/views.tcl 2>&1 | tee $(HANDOFF_LOGS)/views.log
+
+# Liberty of both modes, from constraints without port drivers, compared with the block's own port timing
+$(HANDOFF)/dbe_slice_func_%.lib $(HANDOFF)/dbe_slice_shift_%.lib $(HANDOFF_REPORTS)/liberty_compare_%.txt: $(HANDOFF_DB) \
+    $(SDC) $(SHIFT_SDC) $(HANDOFF_SCRIPTS) flow/liberty.tcl scripts/liberty_compare.py
+	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) flow/liberty.tcl 2>&1 | tee $(HANDOFF_LOGS)/liberty_$*.log
+	python3 scripts/liberty_compare.py $* $(HANDOFF_REPORTS)/liberty_block_$*.tsv $(HANDOFF_REPORTS)/liberty_compare_$*.txt \
+	  --view func $(HANDOFF)/dbe_slice_func_$*.lib --view shift $(HANDOFF)/dbe_slice_shift_$*.lib --sdc $(SDC)
+
+# Timing of both modes, and the constraints of each mode written to stand alone
+$(HANDOFF_REPORTS)/timing_func_%.rpt $(HANDOFF_REPORTS)/timing_shift_%.rpt $(HANDOFF)/dbe_slice_func_%.sdc \
+    $(HANDOFF)/dbe_slice_shift_%.sdc: $(HANDOFF_DB) $(SDC) $(SHIFT_SDC) $(HANDOFF_SCRIPTS) flow/timing.tcl
+	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) flow/timing.tcl 2>&1 | tee $(HANDOFF_LOGS)/timing_$*.log
+
+# The written constraints in a fresh session with the hand-off netlist and parasitics
+SDC_CHECK_ENV = THREADS=$(THREADS) CHECK_NETLIST=$(HANDOFF)/dbe_slice.v CHECK_SPEF=$(HANDOFF)/dbe_slice.spef
+$(HANDOFF_REPORTS)/sdc_check_%.txt: $(HANDOFF)/dbe_slice_func_%.sdc $(HANDOFF)/dbe_slice_shift_%.sdc $(HANDOFF)/dbe_slice.v \
+    $(HANDOFF)/dbe_slice.spef flow/settings.tcl flow/checks.tcl flow/sdc_check.tcl
+	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	$(SDC_CHECK_ENV) CORNER=$* CHECK_SDC="$(filter %.sdc,$^)" $(LAYOUT_RUN) flow/sdc_check.tcl 2>&1 \
+	  | tee $(HANDOFF_LOGS)/sdc_check_$*.log | grep '^sdc check' > $@
+
+# Hold buffers by cause, from the hold buffer check on the copy; its verdict is kept in the report either way
+$(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	THREADS=$(THREADS) HOLD_DB=$(HANDOFF_DB) HOLD_LIST=$(HANDOFF_REPORTS)/hold_buffers.tsv \
+	  $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HANDOFF_LOGS)/hold_buffers.log 2>&1 || true
+	grep '^hold buffers' $(HANDOFF_LOGS)/hold_buffers.log > $@
+	@grep -qE '^hold buffers: .*: (PASS|FAIL)$$' $@ || { echo "the hold buffer check gave no verdict"; rm -f $@; exit 1; }
+
+# The check of the written constraints must fail on a copy that names a port the block lacks
+test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
+    $(HANDOFF)/dbe_slice.spef
+	THREADS=$(THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" python3 tests/test_handoff_sdc.py $(HANDOFF) $(HANDOFF)/test_sdc
 
 # SIGN-OFF
 # Every check of the sign-off command on the routed design, built from the checkout as far as the GDS, then the
