@@ -85,10 +85,11 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
-# Liberty and timing run in sessions of their own, side by side under make -j.
+# Liberty, timing and power run in sessions of their own, side by side under make -j.
 HANDOFF := build/handoff
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LOGS := $(HANDOFF)/logs
+ACTIVITY := $(HANDOFF)/activity
 CORNERS := SS TT FF
 HANDOFF_DB := $(HANDOFF)/dbe_slice.odb
 HANDOFF_ENV = THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) HANDOFF_DIR=$(HANDOFF)
@@ -100,13 +101,16 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/dbe_slice.,odb def v gds lef spef) \
 HANDOFF_REPORT_FILES := $(foreach corner,$(CORNERS),$(HANDOFF_REPORTS)/liberty_compare_$(corner).txt \
     $(HANDOFF_REPORTS)/sdc_check_$(corner).txt $(HANDOFF_REPORTS)/timing_func_$(corner).rpt \
     $(HANDOFF_REPORTS)/timing_shift_$(corner).rpt) \
-  $(HANDOFF_REPORTS)/hold_buffers.txt
+  $(HANDOFF_REPORTS)/power.txt $(HANDOFF_REPORTS)/hold_buffers.txt
 
 .PHONY: test-handoff FORCE
-handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_REPORT_FILES)
+handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_REPORTS)/summary.txt
 
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) > SHA256SUMS
+
+$(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORT_FILES) scripts/handoff_summary.py
+	python3 scripts/handoff_summary.py $(HANDOFF_REPORTS) $@ --corners $(CORNERS)
 
 # The final database, DEF, netlist and GDS, copied with their times so that an unchanged layout is not copied again
 $(addprefix $(HANDOFF)/dbe_slice.,odb def v gds): $(HANDOFF)/dbe_slice.%: FORCE
@@ -142,6 +146,24 @@ $(HANDOFF_REPORTS)/sdc_check_%.txt: $(HANDOFF)/dbe_slice_func_%.sdc $(HANDOFF)/d
 	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
 	$(SDC_CHECK_ENV) CORNER=$* CHECK_SDC="$(filter %.sdc,$^)" $(LAYOUT_RUN) flow/sdc_check.tcl 2>&1 \
 	  | tee $(HANDOFF_LOGS)/sdc_check_$*.log | grep '^sdc check' > $@
+
+# The bench runs once on the final netlist, and its dumps serve the power of every corner
+POWER_BENCH := tb/dbe_slice_tb.sv $(wildcard tests/cases/bench/*) $(wildcard rtl/macros/*.v) scripts/power_trace.sv \
+  scripts/cell_models.py scripts/idle_power.py
+$(ACTIVITY)/workload.vcd $(ACTIVITY)/idle.vcd $(ACTIVITY)/scope.txt $(ACTIVITY)/windows.json &: $(HANDOFF)/dbe_slice.v \
+    $(POWER_BENCH) scripts/power_activity.py
+	@mkdir -p $(HANDOFF_LOGS)
+	THREADS=$(THREADS) python3 scripts/power_activity.py $(HANDOFF)/dbe_slice.v $(ACTIVITY) 2>&1 \
+	  | tee $(HANDOFF_LOGS)/activity.log
+
+$(HANDOFF_REPORTS)/power_workload_%.json $(HANDOFF_REPORTS)/power_idle_%.json: $(HANDOFF_DB) $(ACTIVITY)/workload.vcd \
+    $(ACTIVITY)/idle.vcd $(ACTIVITY)/scope.txt $(SDC) $(HANDOFF_SCRIPTS) flow/power.tcl
+	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) ACTIVITY_DIR=$(ACTIVITY) CORNER=$* $(LAYOUT_RUN) flow/power.tcl 2>&1 | tee $(HANDOFF_LOGS)/power_$*.log
+
+$(HANDOFF_REPORTS)/power.txt: $(foreach corner,$(CORNERS),$(HANDOFF_REPORTS)/power_workload_$(corner).json \
+    $(HANDOFF_REPORTS)/power_idle_$(corner).json) $(ACTIVITY)/windows.json scripts/power_table.py
+	python3 scripts/power_table.py $(HANDOFF_REPORTS) $(ACTIVITY) $@ --corners $(CORNERS)
 
 # Hold buffers by cause, from the hold buffer check on the copy; its verdict is kept in the report either way
 $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow/settings.tcl
