@@ -4,6 +4,21 @@ import sys
 from pathlib import Path
 
 
+VIEWS = [
+    ("dbe_slice_func_{corner}.lib", "Liberty of functional mode at {corner}, from constraints without port drivers"),
+    ("dbe_slice_shift_{corner}.lib", "Liberty of shift mode at {corner}, with the scan ports against scan_clk"),
+    ("dbe_slice_func_{corner}.sdc", "constraints of functional mode at {corner}, standing alone"),
+    ("dbe_slice_shift_{corner}.sdc", "constraints of shift mode at {corner}, standing alone"),
+    ("dbe_slice.lef", "abstract"),
+    ("dbe_slice.v", "final netlist, without taps and fillers"),
+    ("dbe_slice.spef", "parasitics from the platform's one set of extraction rules (rcx_patterns.rules, its single "
+                       "nominal RC corner), for SS, TT and FF alike"),
+    ("dbe_slice.gds", "layout, the SRAMs with the pins of their abstracts only"),
+    ("dbe_slice.odb", "routed database"),
+    ("dbe_slice.def", "routed DEF"),
+]
+
+
 def timing_rows(report):
     """(group, setup WNS, hold WNS) from the table at the head of a timing report, and the unconstrained line."""
     rows = []
@@ -35,6 +50,15 @@ def main():
 
     try:
         lines = ["Figures of the dbe_slice hand-off, each with the report it comes from", ""]
+
+        # VIEWS
+        lines += ["Views", ""]
+        for pattern, text in VIEWS:
+            for corner in dict.fromkeys(arguments.corners if "{corner}" in pattern else [""]):
+                view = pattern.format(corner=corner)
+                size = (reports.parent / view).stat().st_size
+                lines.append(f"  {view:24} {size:>13,} bytes  {text.format(corner=corner)}")
+        lines.append("")
 
         # TIMING
         lines += ["Worst slack by path group, ps (setup, hold)", ""]
