@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 IDLE_LIMIT = 0.15                     # idle power over the standard-cell power at full load
 RUNS = {"idle": ("idle_start_ns", "idle_end_ns"), "workload": ("workload_start_ns", "workload_end_ns")}
 SCOPE = "power_trace/bench/dut"
+IDLE_CLOCK_GATES = ("u_control_gate.",)   # the only gate that may pass edges in idle
 
 
 def report_power(database, build):
@@ -69,6 +70,46 @@ def trace(run, build, bench_root):
     return int(start), int(end)
 
 
+def gated_clocks(netlist):
+    """The net on the output of each clock gate, by the gate's name."""
+    text = netlist.read_text()
+    found = {}
+    for name, body in re.findall(r"^\s*ICG\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        output = re.search(r"\.GCLK\(\s*(\\\S+|[\w\[\]]+)\s*\)", body)
+        if not output:
+            raise ValueError(f"clock gate {name} has no GCLK net")
+        found[name.lstrip("\\")] = output[1].lstrip("\\")
+    if not found:
+        raise ValueError("the netlist holds no clock gate")
+    return found
+
+
+def toggles(dump, nets):
+    """Changes of each named net in a VCD file, the value at the start not counted."""
+    codes = {}
+    for line in open(dump):
+        if line.startswith("$enddefinitions"):
+            break
+        words = line.split()
+        if len(words) >= 5 and words[0] == "$var" and words[4].lstrip("\\") in nets:
+            codes[words[3]] = words[4].lstrip("\\")
+    missing = set(nets) - set(codes.values())
+    if missing:
+        raise ValueError(f"the dump holds no net {sorted(missing)[0]}")
+    counts = dict.fromkeys(nets, 0)
+    seen = set()
+    timed = False
+    for line in open(dump):
+        if line.startswith("#"):
+            timed = True
+        elif timed and len(line) > 1 and line[0] in "01xz" and line[1:].strip() in codes:
+            code = line[1:].strip()
+            if code in seen:
+                counts[codes[code]] += 1
+            seen.add(code)
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", type=Path)
@@ -87,6 +128,8 @@ def main():
         build_bench(arguments.netlist.resolve(), build, bench_root)
         for run in RUNS:
             trace(run, build, bench_root)
+        clocks = gated_clocks(arguments.netlist)
+        idle_toggles = toggles(build / "idle.vcd", set(clocks.values()))
         power = report_power(arguments.database.resolve(), build)
     except (OSError, RuntimeError, ValueError, subprocess.SubprocessError) as error:
         print(f"idle power: cannot measure ({error}): FAIL")
@@ -101,7 +144,19 @@ def main():
     idle = power["idle"]["Total"]["total"]
     full_load = power["workload"]["Total"]["total"] - power["workload"]["Macro"]["total"]
     share = idle / full_load if full_load > 0 else float("inf")
-    verdict = "PASS" if share <= IDLE_LIMIT else "FAIL"
+    # GATED BRANCHES
+    # Only the control branch may be clocked in idle. A gate that passes edges there shows in the figure only
+    # when it is large, so each is counted on its own.
+    running = []
+    for gate, net in sorted(clocks.items()):
+        count = idle_toggles[net]
+        allowed = gate.startswith(IDLE_CLOCK_GATES)
+        print(f"idle: {gate} passes {count} edges{' (always running)' if allowed else ''}")
+        if count and not allowed:
+            running.append(gate)
+    if running:
+        print(f"FAULT: clock gates open in idle: {', '.join(running)}")
+    verdict = "PASS" if share <= IDLE_LIMIT and not running else "FAIL"
     print(f"idle power: {1e3 * idle:.2f} mW, memories included, against {1e3 * full_load:.2f} mW of standard cells at "
           f"full load, {100 * share:.1f}% (at most {100 * IDLE_LIMIT:.0f}%, typical corner): {verdict}")
     sys.exit(verdict != "PASS")

@@ -1,13 +1,18 @@
-"""The idle power check must fail on a copy of the netlist whose clock gates are always open."""
+"""The idle power check must fail on copies of the netlist whose clock gates are open: all of them, which the
+figure shows, and IF-B's write gate alone, which only the count of edges in idle shows."""
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+CASES = [
+    ("every clock gate open", r"\S+", "%"),
+    ("IF-B write gate open", r"\\u_adcb_rx\.u_write_gate\.\S+", "clock gates open in idle: u_adcb_rx.u_write_gate"),
+]
 
 
-def open_gates(text):
+def open_gates(text, name):
     gates = 0
 
     def tie(found):
@@ -15,23 +20,27 @@ def open_gates(text):
         gates += 1
         return re.sub(r"\.ENA\(\s*[^()]*?\s*\)", ".ENA(1'b1)", found[0], count=1)
 
-    text = re.sub(r"^\s*ICG\w+\s+\S+\s*\(.*?\);", tie, text, flags=re.M | re.S)
+    text = re.sub(rf"^\s*ICG\w+\s+{name}\s*\(.*?\);", tie, text, flags=re.M | re.S)
     return text, gates
 
 
 def main():
     database, netlist, build = (Path(argument) for argument in sys.argv[1:4])
     build.mkdir(parents=True, exist_ok=True)
-    text, gates = open_gates(netlist.read_text())
-    opened = build / "gates_open.v"
-    opened.write_text(text)
-    run = subprocess.run([sys.executable, str(ROOT / "scripts" / "idle_power.py"), str(database), str(opened),
-                          str(build / "run"), *sys.argv[4:]], capture_output=True, text=True)
-    lines = run.stdout.strip().splitlines()
-    last = lines[-1] if lines else "no output"
-    caught = gates > 0 and run.returncode == 1 and last.startswith("idle power: ") and "%" in last and last.endswith("FAIL")
-    print(f"{'ok  ' if caught else 'MISS'} {gates} clock gates always open: {last}")
-    sys.exit(0 if caught else 1)
+    missed = 0
+    for index, (title, name, fault) in enumerate(CASES):
+        text, gates = open_gates(netlist.read_text(), name)
+        opened = build / f"gates_open_{index}.v"
+        opened.write_text(text)
+        run = subprocess.run([sys.executable, str(ROOT / "scripts" / "idle_power.py"), str(database), str(opened),
+                              str(build / f"run_{index}"), *sys.argv[4:]], capture_output=True, text=True)
+        lines = run.stdout.strip().splitlines()
+        last = lines[-1] if lines else "no output"
+        caught = (gates > 0 and run.returncode == 1 and last.startswith("idle power: ") and last.endswith("FAIL")
+                  and any(fault in line for line in lines))
+        print(f"{'ok  ' if caught else 'MISS'} {title} ({gates} gates): {last}")
+        missed += not caught
+    sys.exit(1 if missed else 0)
 
 
 if __name__ == "__main__":
