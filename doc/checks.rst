@@ -60,8 +60,8 @@ Clock tree
 Every clock is read in both modes (``func`` with four clocks, ``shift`` with ``scan_clk`` alone) at SS, TT and FF,
 with propagated clocks. Insertion delay is the latest arrival at a register clock pin, counted from the clock pin of
 the block, so the scan mux and the root gates are in it. Skew is the spread between the earliest and latest arrival
-over all register clock pins of the clock, SRAM clock pins included. Both figures take every clock path with the 5%
-late derate. A clock whose port reaches its registers through no buffer is reported as having no tree. The
+over all register clock pins of the clock, SRAM clock pins included, and the report names the earliest and the
+latest sink. Both figures take every clock path with the 5% late derate. A clock whose port reaches its registers through no buffer is reported as having no tree. The
 sign-off command judges the clock slew and the skew at port registers, which this check leaves to it.
 
 Idle power
@@ -74,16 +74,22 @@ the parasitics of the database. Idle power counts every cell and the 16 memories
 It must be at most 15% of the standard-cell power at full load, which is the workload's total less the memories.
 The memories have a typical view only, and before routing the wires are estimated, so the figures are estimates.
 
+A gated branch that keeps running in idle adds little to the figure, so the check also counts the edges that each
+clock gate passes over the idle window, from the dump of the gate's output net. Every gate but the control branch's
+must pass none.
+
 Hold buffers
 ------------
 
 The hold buffers are the cells that hold repair names ``hold``. Each one takes the cause of the worst hold path
-through it, over both modes at FF:
+through it, over both modes at FF, the first of these that fits:
 
-* scan chain: the path ends on a scan input or a scan port,
+* scan chain: the path ends on a scan input or at a scan port,
+* crossing: launch and capture registers lie in different functional clock domains, or the path ends on a
+  synchronizer,
+* macro pin: the path ends at an SRAM input, and macro output where it starts at one,
 * port: the path starts or ends at another port of the block,
-* macro pin: the path starts or ends at an SRAM,
-* crossing: launch and capture registers hang on different branches, that is on different root gates or clock trees,
+* clock branches: both registers are in one domain but hang on different root gates or scan clock muxes,
 * one branch: both registers on the same branch.
 
 Their area is summed against 10% of the standard-cell area, taps, fillers and decaps left out. The list of buffers
@@ -93,8 +99,10 @@ Vt mix and outline
 ------------------
 
 The Vt mix counts the logic cells of the DEF by threshold, leaving out taps, fillers and decaps. The outline's figures
-(die width, height and area, aspect ratio and utilization) are printed by the floorplan check, which also holds the
-macro rows, pins, routing layers and chains to the floorplan.
+(die width, height and area, aspect ratio and utilization) are printed by the floorplan check, which holds the die
+and core to the outline fixed at freeze (226.962 x 151.200 um) and reports the utilization that the netlist gives
+inside it. The same check holds the macro rows, pins, routing layers and chains to the floorplan, including the AND
+with ``scan_mode`` at the end of each chain.
 
 Bad inputs
 ----------
@@ -107,8 +115,10 @@ reset               a copy of the RTL whose link input slot count lost its reset
                     (``tests/cases/reset_check/link_rx_count_without_reset.patch``)
 clock tree          the placed database, which has no tree, and a copy of the tree database with one
                     register's clock behind eight buffers
-idle power          a copy of the netlist whose root and branch clock gates are always open
+idle power          a copy of the netlist whose root and branch clock gates are always open, and one
+                    whose IF-B write gate alone is always open
 hold buffers        a copy of the database with 3,500 large hold buffers, and a missing database
 Vt mix              a copy of the DEF with every RVT cell swapped to SLVT, and a DEF cut short
-outline             a copy of the placed DEF with the die turned on its side (``make test-checks``)
+outline             copies of the placed DEF with the die turned on its side, with a larger die, and with
+                    an OR in place of a scan output's AND (``make test-checks``)
 ==================  ==============================================================================

@@ -470,6 +470,11 @@ T      cells     area (um2)
 ``T = 9`` comes nearest the planned size. Shorter FIRs save little, because most of the correction unit is the gain,
 coefficient and estimator arithmetic, and synthesis shares the constant taps' partial sums differently at each length.
 
+The planned size is therefore the measured one. The frozen RTL synthesizes to 68,620 cells with ``T = 9``, and the
+saturation mark brings it to 69,671 (Saturation mark). The difference from the first estimate lies in the scan flops'
+inverters and the FFT's feedback flops, which the function needs. Packing both lanes' long delays into shared
+macros would save about 5,600 cells, but it changes the FFT's structure and stays out of this release.
+
 Memories
 --------
 
@@ -543,6 +548,19 @@ lie within 80 ps of each other. The SRAM clock pins are taken off the leaf level
 their port registers, so that the macros' 50 ps hold is met by that advance and the flops' clock-to-output rather
 than by buffers.
 
+Skew counts every sink of a domain, the macro clock pins included, so three things set it:
+
+* The control gate clocks a few hundred registers against thousands behind the other two root gates. The tree
+  builder gives its branch fewer levels, about 30 ps early at SS, so after the tree the branch is padded at its gate
+  until the mean arrivals of the three branches agree within 5 ps.
+* The SRAM clock feed is one long wire from a tree net, which the estimate at the tree reads about 15 ps slower than
+  extraction. The advance is set to 30 ps there, so that it is about 45 ps once routed.
+* In shift mode the ADC and link trees hang on buffered scan_clk legs. Each tree that lies ahead of the latest is
+  padded at its mux with the slowest of three buffers that keeps it within 8 ps of the latest.
+
+Hold is repaired at FF to 10 ps at every stage, not to 0. Timing of the block inside the top reads its inner hold a
+few ps worse than the block alone, and the margin keeps that from becoming a miss.
+
 Timing budget per stage
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -558,9 +576,12 @@ window and a 0.2 ns hold window at 500 MHz, so the capture flops sit next to the
 Floorplan
 ---------
 
-Data flows from west to east. The outline is a 3:2 rectangle at 53% utilization, sized from the first synthesis with
-the macro channels inside it: standard cells at their scan size plus the macros fill 53% of the core. The first
-placement gave a die of 227.3 x 151.5 um (34,435 um2).
+Data flows from west to east. The outline is a 3:2 rectangle at 53% utilization, sized from the netlist at RTL
+freeze with the macro channels inside it: standard cells at their scan size (11,104 um2) plus the macros
+(6,665 um2) fill 53% of the core. With a margin of four rows around the core and whole rows and sites, that gives a
+die of 226.962 x 151.200 um (34,317 um2). The die has been fixed at these figures from the freeze on, in the
+floorplan settings, and a later netlist fills the same core at whatever utilization it gives (54.4% with the
+saturation mark). The floorplan check holds the die to them.
 
 * West: ADC pins, capture flops and FIFOs, then correction and estimators.
 * North row, west to east: raw capture, the four FFT delay RAMs, the two ping-pong buffers.
@@ -590,3 +611,7 @@ Flops are swapped to scan flops after the floorplan and stitched into 16 chains 
 placement. Each chain stays inside one clock tree, and no chain ends on the first stage of a synchronizer.
 Functional mode holds scan_mode and scan_en at 0, shift mode at 1. The reset synchronizers' flops have an
 asynchronous clear, which no scan flop of the kit has, so they stay out of the chains.
+
+A chain can end on a flop without reset, such as an integration bank's data register, and its scan output would then
+be unknown after reset. Stitching therefore puts an AND with scan_mode at each scan output, so that scan_out is 0 in
+functional mode as the RTL ties it.

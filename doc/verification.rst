@@ -13,7 +13,7 @@ Reference model
 requests and gives the response that the interface note defines for any request stream, malformed packets and
 several faults in one request included.
 
-``model/gen_cases.py`` writes the bench's inputs and expected outputs into ``tests/cases/bench/`` (about 1.3 MB),
+``model/gen_cases.py`` writes the bench's inputs and expected outputs into ``tests/cases/bench/`` (about 1.7 MB),
 with a checksum of each file in ``cases.svh``. The bench stops with a failure when a file is missing or does not
 match, since empty tables would otherwise agree with a silent design. After a change to the model or the cases::
 
@@ -33,6 +33,8 @@ plus the synchronizers). We use the header's sample stamp, the pair count of the
   on its first pair count modulo 32, so the model writes one frame-power table per pattern and setting, with 32
   rows, and the bench integrates a row itself (the same rounding and saturating sum as the integrator, which a model
   test holds to the back-end model). The row must match the stamp exactly while the pair count follows the strobe.
+  Each row also says whether its frame saturates anywhere ahead of the integrator (``TABLE_OVERFLOW``), which
+  the bench compares with the header's overflow flag.
   After a realignment the bench searches the rows, and a spectrum with the alarm flag may hold frames of two rows.
   A misaligned pair, a partial frame or a stale frame of another pattern matches no row.
 
@@ -192,13 +194,13 @@ random starts and from all ones.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five remain. Four change nothing at the ports under the interface's conditions, and the fifth, 27, changes only a
+Five remain. Four change nothing at the ports under the interface's conditions, and the fifth, 28, changes only a
 delay that the interface leaves open. The numbers are those of the sign-off draw.
 
 * 14, ``rtl/real_split.sv:47``, the clamp of the IF-A imaginary part. It acts only when ``Im X`` is 32767 and
   ``Im Y`` is -32768. ``Y`` is always a high output of the FFT's cross stage, which halves a difference of two 16-bit
   values with rounding and so never goes below -32767. For bin 0, ``Y`` is ``X`` itself.
-* 27, ``rtl/clock_gate.sv:9``, the test enable of IF-B's write clock gate inverted, which keeps that branch clocked.
+* 28, ``rtl/clock_gate.sv:9``, the test enable of IF-B's write clock gate inverted, which keeps that branch clocked.
   The gate closes only when the write pointer equals the read pointer seen through the synchronizers, that is after
   every word has reached the core. While it is closed the core moves its read pointer only in a core reset, which
   also requests the flush that opens the gate. A branch that keeps running sees the cleared pointer a few cycles
@@ -216,7 +218,7 @@ delay that the interface leaves open. The numbers are those of the sign-off draw
   few cycles of the overflow flag, and the flush that follows clears the pointers before any of them is read. An
   overflow always meets a reading core, because a core that waits for data keeps its read pointer at most 16 words
   behind the write pointer, and a port in a flush takes no words.
-* 105, ``rtl/fft_control.sv:90``, a reset value of 4 instead of 0 for the count of the second butterfly of FFT lane
+* 105, ``rtl/fft_control.sv:120``, a reset value of 4 instead of 0 for the count of the second butterfly of FFT lane
   stage 2. Each count restarts when a frame start reaches its butterfly. Frame control starts a frame in the first
   cycle after a core reset, and that start reaches the butterfly ahead of every pair of a marked frame. The reset
   value acts only on data that leaves the FFT without frame marks.
@@ -237,8 +239,9 @@ What the runs leave open
   taken or not. A request in that cycle may be answered 0x00 or 0x05, since the interface bounds the not-ready window
   only as a few link cycles.
 * A second start command during a capture cannot be told from the first at the ports, and is only sent.
-* No run sees an ADC write branch clock that keeps running in idle. The bench may not look inside the design, and
-  such a branch changes nothing at the ports but the start delay described for mutant 27. The ``idle`` run checks
-  the data path through STATUS, and the write branches show only in the idle-power figure, which fails only above
-  its limit.
+* No bench run sees an ADC write branch clock that keeps running in idle. The bench may not look inside the design,
+  and such a branch changes nothing at the ports but the start delay described for mutant 28. The ``idle`` run checks
+  the data path through STATUS. The idle-power check (doc/checks.rst) runs the same ``idle`` run on the routed
+  netlist and fails when any clock gate but the control branch's passes an edge in its window, so a write branch
+  left running is caught there, though not in the sign-off mutant draw, which runs the bench alone.
 * The gate-level runs are left to the sign-off gate simulation.
