@@ -20,7 +20,7 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 # Stitched by location, then the placement takes up the new chain wires
-stitch_scan_chains $scan_chain_count $synchronizer_first_stage $scan_out_gate
+stitch_scan_chains $scan_chain_count $synchronizer_first_stage $scan_out_gate $scan_out_buffer
 global_connect
 global_placement -incremental -timing_driven -density $place_density
 

@@ -127,8 +127,8 @@ proc remove_unloaded {net} {
 # Flops of one tree are cut into vertical stripes of equal count, one chain each. A chain climbs the west
 # half of its stripe and comes down the east half, so that both its ends lie near the scan pins on the
 # south edge. Chains go to scan_in[i] and scan_out[i] in west-to-east order, each output through an AND
-# with scan_mode.
-proc stitch_scan_chains {total first_stage_pattern gate_master} {
+# with scan_mode and a buffer.
+proc stitch_scan_chains {total first_stage_pattern gate_master buffer_master} {
   set block [ord::get_db_block]
   set mode_net [[$block findBTerm scan_mode] getNet]
   set trees {}
@@ -183,16 +183,23 @@ proc stitch_scan_chains {total first_stage_pattern gate_master} {
     }
 
     # The RTL holds scan_out low, and a chain may end on a flop without reset, so the gate keeps the port at 0
-    # outside scan mode. It starts at the pin and placement draws it in.
+    # outside scan mode. A buffer of its own drives the port, since port buffering passes over an output that
+    # case analysis holds constant. Both start at the pin and placement draws them in.
+    set pin_box [$out getBBox]
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] "scan_out_gate_$index"]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $mode_net
     set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm Y] connect $gated
-    $out connect $gated
-    set pin_box [$out getBBox]
-    $gate setLocation [$pin_box xMin] [$pin_box yMin]
-    $gate setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
+    set driven [odb::dbNet_create $block "scan_out_driven_$index"]
+    [$buffer findITerm Y] connect $driven
+    $out connect $driven
+    foreach cell [list $gate $buffer] {
+      $cell setLocation [$pin_box xMin] [$pin_box yMin]
+      $cell setPlacementStatus PLACED
+    }
     puts [format "scan: chain %2d on the tree of %s, %d flops" $index $tree [llength $chain]]
     incr index
   }

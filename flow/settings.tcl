@@ -83,6 +83,7 @@ set place_density 0.62
 set scan_chain_count 16
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 set scan_out_gate AND2x2_ASAP7_75t_L         ;# holds each scan output low outside scan mode
+set scan_out_buffer BUFx3_ASAP7_75t_L        ;# drives each scan output after its gate
 
 # CLOCK TREE
 # SLVT buffers and inverters on M5 and M6, and the SRAM clock pins hung ahead of their port registers
