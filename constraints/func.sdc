@@ -63,6 +63,5 @@ set_false_path -hold -from [get_clocks {adca_clk adcb_clk link_clk}] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {adca_clk adcb_clk link_clk}]
 
 # SCAN PORTS
-# The chains stand still in functional mode, where scan_en holds every flop on its data input, so the scan ports are only bounded by the scan period
+# The chains stand still in functional mode, where scan_en holds every flop on its data input, so the scan inputs are only bounded by the scan period. The scan outputs are held at 0 by scan_mode there and carry no path.
 set_max_delay 10000 -from [get_ports {scan_in[*]}]
-set_max_delay 10000 -to [get_ports {scan_out[*]}]
