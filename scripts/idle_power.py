@@ -28,14 +28,17 @@ def report_power(database, build):
     return {run: json.loads((build / f"{run}.json").read_text()) for run in RUNS}
 
 
-def build_bench(netlist, build, bench_root):
+def build_bench(netlist, build, bench_root, kept=()):
     models = build / "cells.v"
     subprocess.run([sys.executable, str(ROOT / "scripts" / "cell_models.py"), str(models)], check=True,
                    stdout=subprocess.DEVNULL)
 
-    # Only the nets of the slice are dumped, not the insides of the cell and memory models
+    # Only the nets of the slice are dumped, not the insides of the cell and memory models. The clock gates'
+    # outputs are kept public, or the simulator may merge one into the net it drives and leave it out of the dump.
     config = build / "trace.vlt"
-    config.write_text('`verilator_config\ntracing_off -file "*/cells.v"\ntracing_off -file "*/rtl/macros/*"\n')
+    lines = ["`verilator_config", 'tracing_off -file "*/cells.v"', 'tracing_off -file "*/rtl/macros/*"']
+    lines += [f'public_flat -module "dbe_slice" -var "{net}"' for net in sorted(kept)]
+    config.write_text("\n".join(lines) + "\n")
     sources = [config, models, *sorted((ROOT / "rtl" / "macros").glob("*.v")), netlist,
                bench_root / "tb" / "dbe_slice_tb.sv", ROOT / "scripts" / "power_trace.sv"]
     threads = os.environ.get("THREADS", "4")
@@ -125,10 +128,10 @@ def main():
         for given in (arguments.database, arguments.netlist):
             if not given.exists():
                 raise FileNotFoundError(given)
-        build_bench(arguments.netlist.resolve(), build, bench_root)
+        clocks = gated_clocks(arguments.netlist)
+        build_bench(arguments.netlist.resolve(), build, bench_root, clocks.values())
         for run in RUNS:
             trace(run, build, bench_root)
-        clocks = gated_clocks(arguments.netlist)
         idle_toggles = toggles(build / "idle.vcd", set(clocks.values()))
         power = report_power(arguments.database.resolve(), build)
     except (OSError, RuntimeError, ValueError, subprocess.SubprocessError) as error:

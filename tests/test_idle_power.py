@@ -1,5 +1,7 @@
 """The idle power check must fail on copies of the netlist whose clock gates are open: all of them, which the
-figure shows, and IF-B's write gate alone, which only the count of edges in idle shows."""
+figure shows, and IF-B's write gate alone, which only the count of edges in idle shows. A gate is opened by
+enabling it with core_rst_n, which is high in idle, since a constant enable lets the simulator merge the gated
+clock into its source and drop it from the dump."""
 import re
 import subprocess
 import sys
@@ -18,7 +20,7 @@ def open_gates(text, name):
     def tie(found):
         nonlocal gates
         gates += 1
-        return re.sub(r"\.ENA\(\s*[^()]*?\s*\)", ".ENA(1'b1)", found[0], count=1)
+        return re.sub(r"\.ENA\(\s*[^()]*?\s*\)", ".ENA(core_rst_n)", found[0], count=1)
 
     text = re.sub(rf"^\s*ICG\w+\s+{name}\s*\(.*?\);", tie, text, flags=re.M | re.S)
     return text, gates
