@@ -180,9 +180,11 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 
 # SIGN-OFF
 # Every check of the sign-off command on the routed design, built from the checkout as far as the GDS, then the
-# project's own checks on the same layout; both run whatever the other gives
+# project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
+# --release.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds
-	status=0; signoff run signoff/dbe_slice.toml || status=1; $(MAKE) own-checks || status=1; exit $$status
+	status=0; signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode, scan outputs included, since the layout holds them low

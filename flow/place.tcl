@@ -18,6 +18,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # scan_en and scan_mode are held by case analysis, so their trees need -case_ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Timing repair would take a port buffer out where the path through it is short of time, as on core_rst_n, and leave
+# the pin on logic, so the nets between the ports and their buffers are kept as they are. scan_clk is no clock in
+# this mode, and the clock tree stage rebuilds its net.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {[get_name $port] eq "scan_clk"} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] == 1} {
+    set_dont_touch $net
+  }
+}
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
