@@ -18,4 +18,14 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 6      sign-off      d153c98                +32.4     0      +6.0   0         0      18,643  routing_first.rst
 7      sign-off      d153c98                +32.5     0      +4.2   0         0      18,618  routing_first.rst
 8      sign-off      d153c98                +33.0     0      +5.4   0         0      18,637  routing_first.rst
+9      clock tree    d153c98                +24.1     0      +9.9   n/a       n/a    18,641  closure.rst
+10     route         d153c98                +37.5     0      +11.3  0         0      18,947  closure.rst
+11     clock tree    d153c98                +17.0     0      +9.9   n/a       n/a    18,619  closure.rst
+12     route         d153c98                +40.5     0      +11.3  0         0      18,943  closure.rst
+13     clock tree    d153c98                +23.2     0      +10.0  n/a       n/a    18,604  closure.rst
+14     clock tree    d153c98                +16.9     0      +9.9   n/a       n/a    18,617  closure.rst
+15     sign-off      a54c912                +26.0     0      +12.1  0         0      18,809  closure.rst
+16     sign-off      a54c912                +31.5     0      +11.6  0         0      18,816  closure.rst
+17     route         d153c98                +19.5     0      +11.7  0         0      18,882  closure.rst
+18     sign-off      a54c912                +26.3     0      +11.6  0         0      18,820  closure.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
