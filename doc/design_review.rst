@@ -33,7 +33,8 @@ First review
      - A 14-bit word count from the last rising edge of valid travels with each word. The read side compares the counts
        of every pair and realigns by them. The count, the captured valid and its edge detector are outside the ADC
        reset (S1).
-     - bench ``reset_core``, ``reset_adc``
+     - bench ``reset_core`` (bank 0 active after a core reset, a spectrum cut by the reset completed with zero
+       words), ``reset_adc``, ``reset_link`` (a spectrum cut by the link reset not counted as dropped)
    * - R3
      - A sample needs about 570 cycles to reach the integrator. If the data-path clock stops with valid, the last
        frames of a scan stay in the pipeline and land in the next scan's first integration.
@@ -63,15 +64,17 @@ First review
      - The FIFO read side sits behind the data-path gate, woken by a synchronized ADC activity flag. Each ADC tree has
        a gated write branch opened by the captured valid. Only the capture flops, the control branch and the link
        input stage run in idle.
-     - bench ``idle`` with the idle-power check on the routed layout of sign-off run 8: 2.99 mW against 52.4 mW of
-       standard cells at full load (5.7%)
+     - bench ``idle``, and the idle-power check on the routed layout of sign-off run 18: 3.02 mW against 52.4 mW of
+       standard cells at full load (5.8%), and no edge from any gated branch over the idle window (the write
+       branches of both ADCs, the data path, the memories and the link). The bench cannot see a write branch left
+       running, so its mutant survives the bench (doc/verification.rst).
    * - R7
      - All macro pins are on the left edge on M4. In a plain row each pin edge faces the next macro, and rotated rows
        do not fit the outline.
      - high
      - Rows of mirrored pairs (MY beside R0) face a shared channel into the middle band, 13 um for two 128x64 and
        9 um for two 256x64, derived from pin counts and vertical track pitch.
-     - floorplan check in CI, placement run 1; global route of run 3 with no overflow; sign-off run 8 with no
+     - floorplan check in CI, placement run 1; global route of run 3 with no overflow; sign-off run 18 with no
        routing or DRC fault
    * - R8
      - A feedforward two-lane FFT fed with consecutive pairs needs six long delays, not four.
@@ -84,20 +87,21 @@ First review
      - medium
      - Each power term is shifted right with rounding by POWER_SHIFT before the saturating add, and the shift is in the
        spectrum header. The plan gives the shift for each integration length.
-     - bench ``saturation``
+     - bench ``saturation``, ``swap_coef`` (a length and shift written during an open integration act from the
+       next one)
    * - R10
      - The LVT scan mux, the root gate and a 52,000-cell tree add up to 394 ps of insertion at SS, over 350 ps.
      - medium
      - SLVT mux, gates and clock buffers, clock wiring on M5 and M6, mux and gates at the core_clk pin, scan_clk legs
        padded in shift mode.
-     - clock-tree check at SS, TT and FF in both modes on the routed layout of run 8: insertion at most 269 ps,
-       skew at most 78 ps
+     - clock-tree check at SS, TT and FF in both modes on the routed layout of sign-off run 18: insertion at
+       most 288 ps, skew at most 74 ps
    * - R11
      - With LVT scan flops the logic budget per stage is about 750 ps, not 850.
      - medium
      - RTL pipelined for about 750 ps per stage with LVT scan flops. SLVT only on the clock path and a few cones.
-     - placement run 1 (core_clk +19 ps with scan flops in), sign-off run 8 (+33.0 ps at SS), Vt-mix check
-       (9.8% SLVT)
+     - placement run 1 (core_clk +19 ps with scan flops in), sign-off run 18 (+26.3 ps at SS), Vt-mix check
+       (6.6% SLVT)
 
 Second review
 -------------

@@ -2,11 +2,12 @@ dbe_slice integration
 =====================
 
 ``dbe_slice`` is one slice of the sideband-separating back end, and the back-end chip carries four of them. It is a
-flat ASAP7 block with 77,284 placed cells and 16 SRAM macros, and its core runs at 1.0 GHz. This note gives what the
+flat ASAP7 block with 79,083 placed cells and 16 SRAM macros, and its core runs at 1.0 GHz. This note gives what the
 top needs to place, supply, clock, reset and test the block. What the ports do is specified in the interface note.
 
-Every figure below names the run it comes from. Sign-off figures are those of sign-off run 8. Figures marked
-"layout of run 8" were read again from the routed layout of that run by our own scripts, with the flow's extraction.
+Every figure below names the run it comes from. Sign-off figures are those of sign-off run 18 (runs/closure.rst).
+Figures marked "layout of run 18" were read from the routed layout of that run by our own scripts, with the flow's
+extraction.
 
 Outline and pins
 ----------------
@@ -19,20 +20,20 @@ listed, northward on the west and east edges and eastward on the south edge.
 .. figure:: floorplan.png
    :width: 100%
 
-   Placed layout of run 8: the macros by role with their pin channels, and the pin groups by edge.
+   Placed layout of run 18: the macros by role with their pin channels, and the pin groups by edge.
 
-Pin positions, from the final DEF of run 8 (coordinates of the pin centres along the edge):
+Pin positions, from the final DEF of run 18 (coordinates of the pin centres along the edge):
 
 =====================================================================  =====  =====  ====================
 pins, in order                                                         edge   layer  position (um)
 =====================================================================  =====  =====  ====================
-adcb_data[0..15], adcb_valid, adcb_clk, adcb_rst_n, adcb_data[16..31]  west   M4     y 69.612 to 72.876
+adcb_data[0..15], adcb_valid, adcb_clk, adcb_rst_n, adcb_data[16..31]  west   M4     y 67.980 to 71.244
 adca_data[0..15], adca_valid, adca_clk, adca_rst_n, adca_data[16..31]  west   M4     y 77.676 to 80.940
-link_tx_tdata[0..63], link_tx_tvalid, link_tx_tlast, link_tx_tready    east   M4     y 58.188 to 64.524
+link_tx_tdata[0..63], link_tx_tvalid, link_tx_tlast, link_tx_tready    east   M4     y 58.572 to 64.908
 link_clk, link_rst_n                                                   east   M4     y 69.900 to 69.996
 link_rx_tready, link_rx_tvalid, link_rx_tlast, link_rx_tdata[0..63]    east   M4     y 72.972 to 79.308
-scan_in[0..15], scan_out[0..15]                                        south  M5     x 100.140 to 103.116
-scan_mode, scan_en, frame_strobe, core_rst_n                           south  M5     x 110.124 to 110.412
+scan_in[0..15], scan_out[0..15]                                        south  M5     x 101.004 to 103.980
+scan_mode, scan_en, frame_strobe, core_rst_n                           south  M5     x 105.516 to 105.804
 scan_clk                                                               south  M5     x 111.468
 core_clk                                                               south  M5     x 112.476
 =====================================================================  =====  =====  ====================
@@ -44,7 +45,7 @@ Supply
 
 The supply pins are the block's M9 straps, which run over the full height of the die. The top's grid meets them on
 M9, so its straps must run at the chip grid's pitch of 20 um with the same width, and the block must be placed with
-its straps on the top's. Counted from the block's origin, in the final DEF of run 8:
+its straps on the top's. Counted from the block's origin, in the final DEF of run 18:
 
 ====  =====  ======  ==========  ============  ==========
 net   layer  straps  width (um)  first x (um)  pitch (um)
@@ -56,8 +57,9 @@ VDD   M9     11      1.6         6.28          20
 Below M9 the block has its own mesh on M8 and M7 at 10 um, straps on M6 and M5 at 5.4 um, three times denser M5
 straps over every memory, and rails on M1 and M2.
 
-In the workload the block draws 121.6 mW at the typical corner (TT, 0.7 V, 25 C), of which 69.6 mW is in the
-memories (sign-off run 8). This is an estimate, since the memories only have typical views.
+In the workload the block draws 121.1 mW at the typical corner (TT, 0.7 V, 25 C), of which about 69.6 mW is in the
+memories (sign-off run 18 and the hand-off power report). This is an estimate, since the memories only have typical
+views.
 
 Static drop
 ~~~~~~~~~~~
@@ -67,16 +69,16 @@ holds for the whole drop from the chip's supply to the cells. The top's drop add
 gets only what the block leaves:
 
 ====  =======================  =====  ======================
-rail  block (sign-off run 8)   limit  left for the top
+rail  block (sign-off run 18)  limit  left for the top
 ====  =======================  =====  ======================
-VDD   1.51% (10.5 mV)          2.5%   0.99% (6.9 mV)
-VSS   1.42% (10.0 mV)          2.5%   1.08% (7.5 mV)
+VDD   1.47% (10.3 mV)          2.5%   1.03% (7.2 mV)
+VSS   1.47% (10.3 mV)          2.5%   1.03% (7.2 mV)
 ====  =======================  =====  ======================
 
 The specification states the limit with each SRAM drawing 2 mW. The sign-off check takes each SRAM's power from its
 Liberty view at the workload's activity instead, 2.8 mW for a fakeram_256x64, 4.2 mW for an ADC FIFO and 5.5 mW for
-a fakeregfile_128x64, so the block's figure is judged at more than the specification's load. The worst cells sit
-east of the integration banks in the south-east corner and beside the ADC FIFOs. Both the SRAM power and this drop
+a fakeregfile_128x64, so the block's figure is judged at more than the specification's load. The worst points are
+at IF-B's ADC FIFO (VDD) and at an SRAM clock buffer below the north row (VSS). Both the SRAM power and this drop
 rest on the kit's typical stand-in views of the macros.
 
 Clocks
@@ -87,20 +89,21 @@ gates, which also stand at its pin. The trees are SLVT buffers on M5 and M6. Ins
 clock pin to the latest register clock pin, mux and gates included. Skew is the spread over all register clock pins
 of the clock, SRAM clock pins included. Both take every clock path at the 5% late derate.
 
-Insertion delay and skew in ps, from the clock check on the layout of run 8:
+Insertion delay and skew in ps, from the clock check on the layout of run 18:
 
 ==========  =====  =============  =============  =============
 clock       mode   SS             TT             FF
 ==========  =====  =============  =============  =============
-core_clk    func   251.7 / 75.5   194.8 / 57.4   165.4 / 49.1
-adca_clk    func   133.9 / 20.2   100.8 / 16.0   83.3 / 14.7
-adcb_clk    func   119.2 / 21.4   89.1 / 14.4    72.7 / 10.3
-link_clk    func   166.4 / 15.8   129.5 / 14.0   110.0 / 14.9
-scan_clk    shift  269.3 / 78.0   205.6 / 58.6   173.1 / 49.5
+core_clk    func   247.7 / 70.0   192.9 / 53.5   165.0 / 46.3
+adca_clk    func   128.7 / 21.8   96.6 / 16.1    79.7 / 13.6
+adcb_clk    func   134.7 / 13.6   101.1 / 10.4   83.3 / 9.1
+link_clk    func   170.4 / 19.0   131.8 / 15.8   111.2 / 13.9
+scan_clk    shift  288.4 / 74.0   220.4 / 55.5   185.5 / 47.4
 ==========  =====  =============  =============  =============
 
-The SRAM clock pins hang up to 40 ps ahead of their registers on purpose, so that the macros' hold is met without
-buffers, and that advance is counted in the skew above.
+The SRAM clock pins hang ahead of their registers on purpose, so that the macros' hold is met mostly without
+buffers, and that advance is counted in the skew above. The earliest sink of core_clk and scan_clk is the read clock
+of an FFT delay RAM (177.7 ps at SS), the latest a register of the skew estimator of IF-A.
 
 Port budgets and the mean arrival
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,16 +111,16 @@ Port budgets and the mean arrival
 The budgets of the link ports and of frame_strobe in functional mode, and of the scan ports in shift mode, count from
 the mean clock arrival at the block's registers, not from the clock pin. At every corner the constraints pick the
 register whose clock arrives nearest the mean and time the port against it. To turn a budget into a time at the
-pins, add the mean arrival of the corner. Mean arrivals in ps, from the layout of run 8:
+pins, add the mean arrival of the corner. Mean arrivals in ps, from the layout of run 18:
 
 ==========  =====  =====  =====
 clock       SS     TT     FF
 ==========  =====  =====  =====
-core_clk    223.3  171.8  144.8
-adca_clk    117.0  87.6   71.6
-adcb_clk    102.9  77.8   64.2
-link_clk    151.2  116.9  98.6
-scan_clk    238.3  181.3  151.7
+core_clk    220.9  170.2  143.7
+adca_clk    111.7  84.0   69.1
+adcb_clk    122.0  91.5   75.2
+link_clk    154.1  118.7  99.9
+scan_clk    255.8  194.1  161.8
 ==========  =====  =====  =====
 
 The ADC ports are the exception. Their data and valid are timed at the pins against the forwarded clock at its own
@@ -127,25 +130,26 @@ flops sit beside the pins on a short tree for that reason.
 Port margins
 ~~~~~~~~~~~~
 
-Budgets from the constraints of each mode, and the worst slack of each group, in ps, from the layout of run 8. The
+Budgets from the constraints of each mode, and the worst slack of each group, in ps, from the layout of run 18. The
 setup column gives the worst corner, the hold columns each corner.
 
 =====================  =====  ======================  ============  =======  =======  =======
 ports                  mode   budget, min to max      setup         hold SS  hold TT  hold FF
 =====================  =====  ======================  ============  =======  =======  =======
-adca_data, adca_valid  func   0.2 to 0.9 ns at pin    1,073.5 (FF)  80.9     109.3    121.5
-adcb_data, adcb_valid  func   0.2 to 0.9 ns at pin    1,072.7 (FF)  94.5     115.7    125.7
-link inputs            func   0 to 2.9 ns from mean   2,588.4 (SS)  21.2     11.5     7.4
-link outputs           func   0 to 3.2 ns from mean   2,649.7 (SS)  142.0    92.7     62.7
-frame_strobe           func   0 to 0.45 ns from mean  369.7 (SS)    33.6     24.4     21.8
-scan_in                shift  0 to 3.0 ns from mean   6,448.0 (SS)  22.2     15.3     11.1
-scan_out               shift  0 to 3.0 ns from mean   6,320.1 (SS)  82.2     54.9     38.7
+adca_data, adca_valid  func   0.2 to 0.9 ns at pin    1,062.8 (FF)  104.3    119.9    129.5
+adcb_data, adcb_valid  func   0.2 to 0.9 ns at pin    1,052.2 (SS)  108.0    125.2    131.3
+link inputs            func   0 to 2.9 ns from mean   2,723.4 (SS)  41.5     28.9     22.4
+link outputs           func   0 to 3.2 ns from mean   2,589.5 (SS)  155.6    103.9    73.2
+frame_strobe           func   0 to 0.45 ns from mean  326.1 (SS)    59.9     35.5     20.9
+scan_in                shift  0 to 3.0 ns from mean   6,419.7 (SS)  50.2     31.3     16.7
+scan_out               shift  0 to 3.0 ns from mean   6,280.7 (SS)  116.0    72.8     46.7
 =====================  =====  ======================  ============  =======  =======  =======
 
 The hold columns are the margin that the block leaves at its ports. An input may change that much before its
-minimum budget, and the receiver of an output may ask that much hold. The thinnest is on the link inputs at FF, where
-the link data from the top must not change until about 91 ps after the link_clk edge at the pin, the mean arrival of
-98.6 ps less the 7.4 ps of margin. A register of the top on the same clock with a short path can break that.
+minimum budget, and the receiver of an output may ask that much hold. The thinnest are on the scan inputs at FF
+(16.7 ps) and, in functional mode, on frame_strobe (20.9 ps) and the link inputs (22.4 ps) at FF. The link data from
+the top must not change until about 78 ps after the link_clk edge at the pin, the mean arrival of 99.9 ps less the
+22.4 ps of margin. A register of the top on the same clock with a short path can break that.
 
 We time every input with a BUFx4_ASAP7_75t_R driving it and every output with a 10 fF load. A weaker driver or a
 larger load needs the ports timed again.
@@ -189,7 +193,7 @@ every state. A strobe starts a new integration, and a strobe held high for sever
 Scan
 ----
 
-The block has 16 scan chains with 14,397 flops. In shift mode scan_mode and scan_en are both 1 and held static.
+The block has 16 scan chains with 14,559 flops. In shift mode scan_mode and scan_en are both 1 and held static.
 scan_mode selects scan_clk at every scan clock mux, so every tree runs from scan_clk, and scan_en moves the flops
 onto their scan inputs and opens every clock gate. Functional mode holds both at 0. The chains shift at 100 MHz, and
 the scan ports have a third of the 10 ns period on each side.
@@ -198,24 +202,42 @@ Chain ``i`` runs from scan_in[i] to scan_out[i]. Each chain stays within one clo
 from west to east. The kit's scan flop has only an inverted output, so a chain of odd length gives out the complement
 of what it took in. The eight flops of the reset synchronizers have an asynchronous clear and are in no chain.
 
-Chains in the netlist of run 8:
+Chains in the netlist of run 18:
 
 ==================================  =========  =====  ===========
 chains                              tree       flops  scan_out
 ==================================  =========  =====  ===========
-0, 4, 5, 7, 8, 9, 12, 13, 15        core_clk   1,005  inverted
-3, 6, 10, 14                        core_clk   1,006  as shifted
+2, 3, 5, 6, 7, 9, 11, 12, 14, 15    core_clk   1,018  as shifted
+4, 8, 13                            core_clk   1,017  inverted
+0                                   adcb_clk   163    inverted
 1                                   adca_clk   163    inverted
-2                                   adcb_clk   163    inverted
-11                                  link_clk   1,002  as shifted
+10                                  link_clk   1,002  as shifted
 ==================================  =========  =====  ===========
 
-New in this release, every scan_out leaves through an AND with scan_mode, so it is held at 0 outside scan mode.
-Without the gate, scan_out[13..15] end on integration-bank flops that have no reset, and they are unknown in
-functional mode. The layout of run 8 was built before the gate. The gate adds one cell to each scan output, so the
-scan_out margins above will change when the layout is rebuilt with it.
+New in this release, every scan_out leaves through an AND with scan_mode and a buffer, so it is held at 0 outside
+scan mode. Without the gate, a chain that ends on a flop without reset (in sign-off run 8, scan_out[13..15] ended on
+integration-bank flops) gives an unknown scan_out in functional mode.
 
 Only shift is timed. A capture cycle, with scan_mode at 1 and scan_en at 0, has no constraints of its own.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into build/handoff from the routed layout. A few points need care at the top:
+
+* Each corner's Liberty is written in a session of its own, from the block's constraints without their port
+  drivers, so the arcs hold no driving cell. There is one view for each mode. Setup and hold at the input pins equal
+  the block's own timing less the clock uncertainty, which the top applies itself. Clock-to-output leaves out the
+  5% late and early derates, so the top must apply its own OCV to the block's output arcs.
+* The timing model leaves out path exceptions with ``-through`` or ``-to``, so it can be tighter than the block.
+* The standalone SDCs come one for each mode and corner, because the reference registers' clock arrivals that the
+  port budgets count from differ by corner. They source no other file, and each loads with the netlist and SPEF in
+  a fresh session with no constraint that matches nothing.
+* In shift mode the ADC and strobe capture flops take their data pins from ports that the shift constraints bound
+  only by ``set_max_delay``, so the timing reports count 67 endpoints without a clock check there. Those pins carry
+  no scan data.
+* The power reports use one simulation of the workload and idle runs for all three corners, and the SRAM power comes
+  from their typical view at every corner.
 
 Not run
 -------
@@ -226,4 +248,4 @@ Not run
   derate. Their timing, the power and the static drop above are estimates.
 * No flat timing with a top. The ports are timed against the budgets above only.
 * No dynamic drop and no current density. Sign-off judges the static drop alone.
-* Sign-off run 8 lists the antenna check as not applicable.
+* Sign-off run 18 lists the antenna check as not applicable, since the kit has no antenna rules.

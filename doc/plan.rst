@@ -183,7 +183,7 @@ stage of span ``L`` (``L = 256, 64, 16, 4``) works on blocks of ``L`` consecutiv
    ``W_L = exp(-2 pi j / L)``.
 5. The four sub-blocks ``k1 + 2 k2 = 0 .. 3``, each of ``L/4`` points indexed by ``n3``, go to the next stage, in the
    order of the SDF pipeline: sub-block ``q = k1 + 2 k2`` holds the outputs whose final bin indices are
-  ``k = q + 4 k'``.
+   ``k = q + 4 k'``.
 
 The lane output is emitted in the order in which the SDF pipeline produces it, which is bin ``k`` at output position
 ``bitrev8(k)``. The cross stage combines ``E[k]`` and ``O[k]`` of the same ``k``, so the FFT output position ``p``

@@ -156,30 +156,27 @@ the windows for the idle and full-load power.
 Results
 -------
 
-All runs pass on the RTL of this commit in all three ways. The workload gives 256 cycles per frame. Verilator times
-from a zero start, on a shared machine:
+All runs pass on the RTL of this commit in all three ways. The workload gives 256 cycles per frame. The times below
+are those of the sign-off bench check in sign-off run 16, in Verilator from a zero start, on a machine that was
+running a layout flow beside it:
 
 =============  ==========  =========
 run            simulated   wall time
 =============  ==========  =========
-workload       17 us       0.28 s
-idle           7 us        0.19 s
-reset_core     36 us       0.66 s
-reset_adc      39 us       0.62 s
-reset_link     21 us       0.52 s
-clock_slip     34 us       0.78 s
-scan_end       41 us       1.13 s
-tables         22 us       0.43 s
-saturation     56 us       0.99 s
-link_errors    38 us       0.66 s
-strobe         52 us       1.28 s
-swap_coef      52 us       0.90 s
-total          415 us      8.4 s
+workload       17 us       0.64 s
+idle           7 us        0.46 s
+reset_core     36 us       0.93 s
+reset_adc      39 us       1.93 s
+reset_link     21 us       1.16 s
+clock_slip     34 us       0.95 s
+scan_end       41 us       1.35 s
+tables         22 us       0.52 s
+saturation     72 us       1.54 s
+link_errors    38 us       1.53 s
+strobe         52 us       1.61 s
+swap_coef      52 us       2.24 s
+total          431 us      14.9 s
 =============  ==========  =========
-
-The wall times of ``reset_core`` and ``swap_coef`` are those of their earlier versions scaled by the instructions
-that each run executes, which grew by 7% and 6% with the checks of the core reset's bank and of the settings written
-in an open integration. Over all twelve runs the instructions grew by 1.3%.
 
 With all twelve runs listed, the sign-off bench, coverage and mutant checks pass. Coverage is 99.2% of lines and
 99.2% of branches. The mutants were caught 28 of 30 over all modules and 17 of 20 in control logic. The scan-end run
@@ -244,4 +241,8 @@ What the runs leave open
   the data path through STATUS. The idle-power check (doc/checks.rst) runs the same ``idle`` run on the routed
   netlist and fails when any clock gate but the control branch's passes an edge in its window, so a write branch
   left running is caught there, though not in the sign-off mutant draw, which runs the bench alone.
+* The overflow flags of the halving butterflies of lane stage 4 (second butterfly) and of the cross stage are never
+  raised alone. No frame was found that saturates only there, so those two flags are seen only together with an
+  earlier one. They share the butterfly's logic with the stage 3 flags, which are raised alone. Their places in the
+  FFT's mark line were checked once with a throwaway bench of the frame control, which is not kept.
 * The gate-level runs are left to the sign-off gate simulation.

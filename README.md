@@ -1,65 +1,66 @@
 # chiayi-dbe: dbe_slice
 
-`dbe_slice` is one slice of the sideband-separating digital back end of a wideband submillimeter receiver. It takes
-two IF streams, each from a two-way interleaved 8-bit ADC at 2 GS/s, corrects the interleave errors of both ADCs,
-transforms the two IFs with one 512-point complex FFT, separates the upper and lower sidebands bin by bin and
-integrates their power. Spectra and register traffic use a 64-bit AXI4-Stream link. The block is implemented flat in
-ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 16 SRAM macros.
+`dbe_slice` is one slice of the sideband-separating digital back end of a wideband submillimeter receiver. It corrects
+the interleave errors of two 2 GS/s ADC streams, transforms both IFs with one 512-point FFT, separates the upper and
+lower sidebands bin by bin and integrates their power, sending spectra over a 64-bit AXI4-Stream link. It is a flat
+ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,727 placed cells and 16 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Floorplan: macros by role, their channels and the pins by edge](doc/floorplan.png)
 
-## Status
+## Release 1.0
 
-The design is at full size (16 SRAMs, 68,620 cells after synthesis, 77,284 placed) and the whole sign-off command
-passes on the routed layout: **SIGNOFF PASS** in sign-off run 8 (runs/runs.rst), on the layout that commit 01a1f66
-builds, with its figures recorded in runs/signoff.csv. The design is **not signed off** yet, because one of the
-project's own checks still fails (see open items), and the specification asks for all of them.
+This README describes release 1.0 (tag `v1.0`). Its figures come from sign-off run 18 (runs/closure.rst), made by
+`make signoff` from a clean checkout of commit 34e0513 with an empty build folder. On that layout the whole sign-off
+command gives **SIGNOFF PASS**, every one of the project's own checks passes, and signoff/pending is empty: the
+block is **signed off**. `make handoff` and the release run of the command (`--release`, run 19) followed on the
+same checkout and layout. Later commits up to `v1.0` change only documents and records.
 
-The RTL is frozen at commit d153c98. Later RTL changes need a reason from a report, a review or a failing test. The
-outline that the 53% starting utilization gave is 226.96 x 151.20 um (34,317 um2), and it is a goal of the
-limits from the freeze on.
-
-Figures below come from sign-off run 8 and from `make own-checks` on the same layout, unless a row says otherwise.
+The RTL was frozen at commit d153c98. One change came after the freeze, the overflow flag of the spectrum header
+(doc/design_review.rst, F1; doc/plan.rst, Saturation mark), because a full-scale input could saturate the FFT without
+any mark. The outline of the freeze, 226.962 x 151.200 um (34,317 um2), is fixed in the floorplan settings and is a
+goal of the limits.
 
 ## Targets
 
-| target | limit | measured | run |
+| target | limit | measured | from |
 | --- | --- | --- | --- |
-| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +33.0 ps at SS (func); shift +6.36 ns | sign-off run 8 |
-| hold, both modes, SS/TT/FF | slack >= 0 | +5.4 ps at FF | sign-off run 8 |
-| throughput | 256 cycles per frame | 256 | bench `workload` |
-| hold buffers | <= 10% of standard-cell area | 2.88% (4,187 cells, 340.5 um2) | own check, run 8 |
-| clock skew per domain | <= 80 ps | 75.5 ps core_clk, 78.0 ps scan_clk (worst, SS) | own check, run 8 |
-| clock insertion delay | <= 350 ps | 269.3 ps worst (scan_clk, shift, SS) | own check, run 8 |
-| idle power | <= 15% of full-load standard-cell power | 2.99 mW against 52.4 mW, 5.7% (typical corner, estimate) | own check, run 8 |
-| Vt mix | SLVT <= 28% of cells | 9.8% | own check, run 8 |
-| outline | 3:2, wider than tall, 53% start | 226.96 x 151.20 um, 53.0% at floorplan | placement run 1, own check |
-| routing layers | signals on M1 to M7 | M2 to M7 used, M8/M9 supply only | sign-off run 8 |
-| static IR drop | <= 2.5% per rail | 1.51% | sign-off run 8 |
-| DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | sign-off run 8 |
-| bench, coverage, mutants | pass, 90% lines and branches, 26/30 and 14/20 | pass, 99.2% and 99.2%, 28/30 and 17/20 | sign-off run 8 |
-| gate simulation, equivalence | pass | pass | sign-off run 8 |
-| scan shift, 16 chains | every chain | 16 of 16, 14,397 flops | own check, run 8 |
-| four-state reset, RTL and netlist | no unknown control output | RTL pass, netlist fail | own check, run 8 |
+| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +26.3 ps at SS, +294 ps at TT, +415 ps at FF (func); shift +6.32 ns | sign-off run 18 |
+| hold, both modes, SS/TT/FF | slack >= 0 | +11.6 ps at FF, +19.2 ps at TT, +28.6 ps at SS (func and shift) | sign-off run 18 |
+| throughput | 256 cycles per frame | 256 | bench `workload`, sign-off run 18 |
+| hold buffers | <= 10% of standard-cell area | 3.30% (4,940 cells, 395.6 um2) | own check, run 18 |
+| clock skew per domain | <= 80 ps | 70.0 ps core_clk, 74.0 ps scan_clk, at most 21.8 ps on the others (SS) | own check, run 18 |
+| clock insertion delay | <= 350 ps | 288.4 ps worst (scan_clk, shift, SS) | own check, run 18 |
+| idle power | <= 15% of full-load standard-cell power | 3.02 mW against 52.4 mW, 5.8% (typical corner, estimate), no gated branch clocked | own check, run 18 |
+| Vt mix | SLVT <= 28% of cells | 6.6% (5,172 of 78,727) | own check, run 18 |
+| outline | 3:2, wider than tall, 53% start, fixed at freeze | 226.96 x 151.20 um (34,317 um2), 54.8% after placement | own check and sign-off goal, run 18 |
+| routing layers | signals on M1 to M7 | M2 to M7 used, M8/M9 supply only | sign-off run 18 |
+| static IR drop | <= 2.5% per rail | 1.47% VDD, 1.47% VSS | sign-off run 18 |
+| DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | sign-off run 18 |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | sign-off run 18 |
+| gate simulation, equivalence, crossings | pass | pass (24/24, 6/6, 8/8) | sign-off run 18 |
+| scan shift, 16 chains | every chain | 16 of 16, 14,559 flops | own check, run 18 |
+| four-state reset, RTL and netlist | no unknown control output | 0 of 20,354 samples, both | own check, run 18 |
 
-Power figures rest on the SRAMs' typical-only views and are estimates. Total power at full load is 121.6 mW, of which
-69.6 mW is the macros.
+Power figures rest on the SRAMs' typical-only views and are estimates. In the workload the block draws 121.1 mW at
+the typical corner, of which about 69.6 mW is the macros.
 
 ## Open items
 
-Each miss stands in signoff/pending with its figure.
+Nothing fails, and signoff/pending is empty. What the checks leave out is listed where it belongs:
 
-* The four-state reset check on the netlist fails. In functional mode scan_out[13..15] carry the last flop of their
-  chains, which are integration-bank data flops without a reset, so they are unknown, while the RTL ties scan_out
-  low. The planned fix gates each scan output with scan_mode where the chains are stitched.
-* The cell count is 68,620 after synthesis against a planned 50,000 (the limit allows 100,000). Each ASAP7 scan flop
-  has only an inverted output, and the 14,400 flops bring as many inverters. Packing both FFT lanes' long delays into
-  shared macros would free two macros for the 32- and 16-word delays and save about 5,600 cells; it changes the plan
-  and has not been reviewed.
-* An FFT input whose samples line up at full scale can clip at the stage-1 and stage-2 twiddles (doc/plan.rst, FFT).
-* Five mutants survive that change nothing at the ports (doc/verification.rst). Three settled outcomes of the
-  interface are not yet exercised by a bench run: bank 0 after a core reset, settings kept by an open integration,
-  and a spectrum cut by a link reset not being counted as dropped.
+* Five sign-off mutants survive the bench (doc/verification.rst, with the reason for each). One of them, IF-B's
+  write clock gate left open, changes nothing at the ports, and the idle-power check catches it on the layout by
+  the edges that the branch passes in idle.
+* The SRAMs have typical-only views, so their timing, power and the static drop are estimates
+  (doc/integration.rst, Not run).
+* The cell count is 69,655 after synthesis, the size that the function needs with `T = 9` (doc/plan.rst, Size).
+
+## Hand-off
+
+`make handoff` builds the views from the routed layout into build/handoff/: the database and DEF, GDS, LEF abstract,
+netlist, SPEF, Liberty of each mode at SS, TT and FF, and a standalone SDC of each mode and corner. It also writes the
+timing and power reports at the three corners, the comparison of each Liberty with the block's own port timing, and
+the hold buffers by cause. doc/integration.rst gives what the top needs from them.
 
 ## Documents
 
@@ -67,11 +68,14 @@ Each miss stands in signoff/pending with its figure.
 | --- | --- |
 | [doc/plan.rst](doc/plan.rst) | the specification: structure, arithmetic, clocks, budgets, floorplan, power, scan |
 | [doc/interface.rst](doc/interface.rst) | ports, link packets, registers, and the outcome wherever requests meet |
+| [doc/integration.rst](doc/integration.rst) | pins, supply, clocks, port budgets and margins, resets and scan for the top |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [doc/verification.rst](doc/verification.rst) | reference model, bench runs, coverage and mutants |
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beyond the sign-off command |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
+
+The routed layout is drawn in [doc/layout.png](doc/layout.png).
 
 ## Layout of the repository
 
@@ -82,8 +86,8 @@ Each miss stands in signoff/pending with its figure.
 | tb/ | the top-level self-checking testbench (twelve runs) |
 | tests/ | unit benches, bench cases and the tests of our own checks |
 | constraints/ | SDC of the functional and the shift mode |
-| flow/ | layout scripts by stage, from floorplan to GDS |
-| scripts/ | the project's own checks and small layout helpers |
+| flow/ | layout scripts by stage, from floorplan to GDS, and the hand-off sessions |
+| scripts/ | the project's own checks, pictures and small layout helpers |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/ | sign-off configuration, the specification's limits and the list of open items |
 
@@ -96,8 +100,10 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | --- | --- |
 | `make test` | the CI checks: model and unit tests, the sign-off function checks (bench, coverage, mutants), the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
-| `make signoff` | rebuilds to GDS from a clean checkout and runs the whole sign-off and the project's own checks |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode |
+| `make signoff` | rebuilds to GDS from a clean checkout and runs the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
+| `make handoff` | the hand-off views and reports from the routed layout (run `make signoff` or `make gds` first) |
 | `make own-checks` | the project's own checks on the latest layout |
+| `make pictures` | doc/floorplan.png and doc/layout.png from the latest layout |
 
-Build output goes to `build/`.
+Build output goes to `build/`. A whole `make signoff` takes about an hour on 10 threads, `make handoff` about 20
+minutes.
