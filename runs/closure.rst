@@ -174,3 +174,22 @@ the partial products of stage 1's twiddle multiplier (+26.3 ps), and in shift mo
 The own checks that the command does not make were run on this layout, all of them. Not run: flat timing with a
 top, which does not apply to a flat block; LVS and DRC against drawn SRAM layouts, which the kit does not have.
 
+Release run 19
+--------------
+
+After ``make handoff`` (runs/handoff.rst), the same checkout, brought to commit 6a9aa22 (documents and records
+only), ran ``signoff run signoff/dbe_slice.toml --release`` on the layout of run 18, with signoff/pending empty.
+The figures equal run 18's, and the record check compares them with runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 841 s
+   PASS  slack        42 of 42 items passed, 847 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=69655 die_area_um2=34317 ... power_mw=121.14 period_ns=1 setup_slack_ns=0.026266
+     hold_slack_ns=0.011643 timed_endpoints=60984 exceptions=17 excepted_endpoints=2244 max_delays_ns=19.4
+   SIGNOFF PASS dbe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report marks the run as a release run with nothing left out. Release 1.0 is tagged on the commit that adds this
+record.
+

@@ -28,4 +28,8 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 16     sign-off      a54c912                +31.5     0      +11.6  0         0      18,816  closure.rst
 17     route         d153c98                +19.5     0      +11.7  0         0      18,882  closure.rst
 18     sign-off      a54c912                +26.3     0      +11.6  0         0      18,820  closure.rst
+19     release       a54c912                +26.3     0      +11.6  0         0      18,820  closure.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
+
+runs/signoff.csv holds the figures that the sign-off command recorded in run 18 and compares later runs with.
+runs/handoff.rst gives excerpts of the hand-off reports made from the layout of run 18.

@@ -1,0 +1,90 @@
+Hand-off of release 1.0
+=======================
+
+``make handoff`` ran on the layout of sign-off run 18, in the same clean checkout of commit 34e0513, with 4 threads.
+It copied the routed database, DEF, netlist and GDS, wrote the abstract and one SPEF, then each corner's Liberty and
+timing in sessions of their own, the standalone constraints with their check, the power at three corners from one
+simulation of the bench, and the hold buffers by cause. The excerpts below are from its reports; the views and
+reports themselves stay in build/handoff.
+
+Timing
+------
+
+Worst slack by path group in ps (setup / hold), on the flow's extraction with the project's constraints, 5% derates
+and 10% on the SRAMs. The flow's extraction reads core_clk setup at SS about 8 ps worse than sign-off's (+17.9
+against +26.3 ps).
+
+.. code-block:: text
+
+   SS func   adca_clk 1064.80 / 37.69, adcb_clk 1052.20 / 37.49, core_clk 17.86 / 29.21, link_clk 2589.62 / 37.72
+   TT func   adca_clk 1065.87 / 21.05, adcb_clk 1057.43 / 21.13, core_clk 288.46 / 19.35, link_clk 2724.48 / 22.18
+   FF func   adca_clk 1062.78 / 12.74, adcb_clk 1058.20 / 13.14, core_clk 414.29 / 12.35, link_clk 2800.01 / 12.69
+   SS shift  scan_clk 6280.80 / 29.21      TT shift  scan_clk 6441.88 / 19.35      FF shift  scan_clk 6509.98 / 12.35
+   func: unconstrained endpoints: 0, besides 16 chain heads (scan inputs of the first flops)
+   shift: unconstrained endpoints: 67, besides 0 chain heads (scan inputs of the first flops)
+
+The 67 endpoints of shift mode are the data pins of the ADC and strobe capture flops, whose ports the shift
+constraints bound by ``set_max_delay`` alone. No TNS anywhere.
+
+Liberty against the block
+-------------------------
+
+.. code-block:: text
+
+   group         mode  clock     figure                 ports     view    block view-block
+   link inputs   func  link_clk  setup                     67   407.05   607.05    -200.00
+   link outputs  func  link_clk  clock to output, late     67   526.43   552.79     -26.36
+   scan          shift scan_clk  clock to output, late     16   606.50   639.04     -32.54
+   SS: Setup and hold: the view equals the block's figure less the clock uncertainty, to within 0.01 ps at every port.
+   SS: Clock-to-output, late: the block's figure is 1.049 to 1.055 times the view's.
+
+At TT and FF setup and hold agree to within 0.07 and 0.04 ps. The difference in clock-to-output is the 5% derate,
+which the views leave to the top.
+
+Standalone constraints
+----------------------
+
+.. code-block:: text
+
+   sdc check SS: 2 files read on the netlist and parasitics, 0 faults: PASS
+   sdc check TT: 2 files read on the netlist and parasitics, 0 faults: PASS
+   sdc check FF: 2 files read on the netlist and parasitics, 0 faults: PASS
+
+Each file times the block as the project's constraints do (SS func: setup +17.86 ps, hold +29.21 ps).
+
+Power
+-----
+
+mW, from one simulation of the final netlist read at every corner. Macro figures rest on the SRAMs' typical view
+and are estimates (~).
+
+.. code-block:: text
+
+   corner run      sequential combinational    clock  std cells  macros ~   total ~  leakage
+   SS     workload     20.387        16.611    5.775     42.773    69.564   112.340    2.670
+   SS     idle          0.553         0.660    0.451      1.663     2.062     3.726    3.033
+   TT     workload     25.344        19.822    7.017     52.183    69.566   121.750    2.144
+   TT     idle          0.497         0.085    0.372      0.955     2.062     3.017    2.193
+   FF     workload     32.640        26.100    9.281     68.021    69.569   137.590    2.114
+   FF     idle          0.623         0.052    0.485      1.160     2.062     3.222    2.143
+
+Idle is 5.8% of the full-load standard-cell power at TT, where the target is judged, 8.7% at SS, where leakage is
+most of it, and 4.7% at FF.
+
+Hold buffers
+------------
+
+.. code-block:: text
+
+   hold buffers, scan chain       2211 cells    176.29 um2   1.47% of standard cells   44.6% of hold buffers
+   hold buffers, crossing          181 cells     15.06 um2   0.13% of standard cells    3.8% of hold buffers
+   hold buffers, macro pin        2163 cells    175.27 um2   1.46% of standard cells   44.3% of hold buffers
+   hold buffers, port              120 cells      9.21 um2   0.08% of standard cells    2.3% of hold buffers
+   hold buffers, clock branches    153 cells     11.59 um2   0.10% of standard cells    2.9% of hold buffers
+   hold buffers, one branch        112 cells      8.19 um2   0.07% of standard cells    2.1% of hold buffers
+   hold buffers: 4940 cells, 395.6 um2, 3.30% of 11992 um2 of standard cells (at most 10%): PASS
+
+Half of the hold buffers sit at the SRAM input pins, which need 50 ps of hold at every corner from a typical-only
+view, and half on scan hops between neighbouring flops.
+
+Not checked: the LEF abstract against the GDS, and the views in a top.

@@ -13,7 +13,8 @@ This README describes release 1.0 (tag `v1.0`). Its figures come from sign-off r
 `make signoff` from a clean checkout of commit 34e0513 with an empty build folder. On that layout the whole sign-off
 command gives **SIGNOFF PASS**, every one of the project's own checks passes, and signoff/pending is empty: the
 block is **signed off**. `make handoff` and the release run of the command (`--release`, run 19) followed on the
-same checkout and layout. Later commits up to `v1.0` change only documents and records.
+same checkout and layout, and the release run also gives **SIGNOFF PASS**. The commits after 34e0513 up to `v1.0`
+change only documents and records.
 
 The RTL was frozen at commit d153c98. One change came after the freeze, the overflow flag of the spectrum header
 (doc/design_review.rst, F1; doc/plan.rst, Saturation mark), because a full-scale input could saturate the FFT without
@@ -60,7 +61,8 @@ Nothing fails, and signoff/pending is empty. What the checks leave out is listed
 `make handoff` builds the views from the routed layout into build/handoff/: the database and DEF, GDS, LEF abstract,
 netlist, SPEF, Liberty of each mode at SS, TT and FF, and a standalone SDC of each mode and corner. It also writes the
 timing and power reports at the three corners, the comparison of each Liberty with the block's own port timing, and
-the hold buffers by cause. doc/integration.rst gives what the top needs from them.
+the hold buffers by cause. doc/integration.rst gives what the top needs from them, and runs/handoff.rst excerpts the
+reports of release 1.0.
 
 ## Documents
 
