@@ -18,7 +18,7 @@ NETLIST := $(BUILD)/synth/dbe_slice.v
 LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan gplace place cts groute route fill final gds handoff signoff eqcheck early check-floorplan test-checks picture clean
+.PHONY: synth floorplan gplace place cts groute route fill final gds handoff signoff equivalence early check-floorplan test-checks picture clean
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -190,7 +190,7 @@ signoff: $(BUILD)/final.gds
 # The placed netlist against the RTL in functional mode, scan outputs included, since the layout holds them low
 # there as the RTL does. The check refuses paths through a symbolic link, so it runs in the real folder.
 EQUIV := $(BUILD)/equivalence
-eqcheck: $(BUILD)/placed.def
+equivalence: $(BUILD)/placed.def
 	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
 	$(EQUIV_REFERENCE) $(addprefix --lib ,$(shell tclsh scripts/libraries.tcl)) \
 	  -o $(EQUIV)/in/reference.v $(RTL) 2>&1 | tee $(LOGS)/equivalence_reference.log
@@ -315,4 +315,4 @@ unit-tests:
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: unit-tests function place check-floorplan test-checks eqcheck early
+test: unit-tests function place check-floorplan test-checks equivalence early
