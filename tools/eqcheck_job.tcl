@@ -1,10 +1,11 @@
 source [file dirname [info script]]/../flow/settings.tcl
 set threads [lindex $argv 0]
+set netlist [expr {$argc > 1 ? [lindex $argv 1] : "placed.v"}]
 set libs [lmap file [concat $slow_libs $macro_libs] { string cat ' $file ' }]
 
 puts "input_paths:"
 puts "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-puts "  - \['in/placed.v', 'in/reference.v.boxes'\]"
+puts "  - \['in/$netlist', 'in/reference.v.boxes'\]"
 puts "verilog_design1_top: 'dbe_slice'"
 puts "verilog_design2_top: 'dbe_slice'"
 puts "liberty_files: \[[join $libs {, }]\]"

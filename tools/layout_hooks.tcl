@@ -34,3 +34,22 @@ proc check_routed {report} {
   puts "check: [check_wiring] wiring faults"
   detailed_route -check_only -output_drc $report
 }
+
+# EDITS ON A ROUTED LAYOUT
+# The session opens before the first edit, so that the router knows which nets the edits touch
+proc start_edits {} {
+  follow_edits
+}
+
+# New cells are placed beside their start places, the touched nets routed in detail, and the wires extracted
+proc route_edits {} {
+  set result [follow_edits -detailed]
+  puts "edits: $result"
+  return $result
+}
+
+# The session closes, and markers that the detailed route left are mended
+proc end_edits {} {
+  global_route -end_incremental
+  puts "edits: [finish_route] markers left"
+}
