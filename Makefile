@@ -82,6 +82,33 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
 	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOGS)/gds.log
 
+# RELEASE 1.1
+# A functional ECO on the 1.0 layout. The frozen sources are copied and patched in build/eco/src, the patched RTL
+# is synthesized for the equivalence checks, and the ECO script adds the change to the 1.0 database.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_NETLIST := $(ECO)/synth/dbe_slice.v
+ECO_ENV = ECO_DIR=$(ECO) ECO_START=$(BUILD)/final.odb THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+
+.PHONY: eco eco-synth
+eco: $(ECO)/final.gds $(ECO_NETLIST)
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_RTL) $(SDC) tools/synth.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(ECO)/logs
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO)/logs/synth.log
+
+$(ECO)/final.def: $(BUILD)/final.def $(STAGE) eco/overflow_status.tcl
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	$(ECO_ENV) $(LAYOUT_RUN) eco/overflow_status.tcl 2>&1 | tee $(ECO)/logs/eco.log
+
+$(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py flow/settings.tcl
+	klayout -zz -r scripts/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
+	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(ECO)/logs/gds.log
+
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
@@ -148,12 +175,15 @@ $(HANDOFF_REPORTS)/sdc_check_%.txt: $(HANDOFF)/dbe_slice_func_%.sdc $(HANDOFF)/d
 	  | tee $(HANDOFF_LOGS)/sdc_check_$*.log | grep '^sdc check' > $@
 
 # The bench runs once on the final netlist, and its dumps serve the power of every corner
-POWER_BENCH := tb/dbe_slice_tb.sv $(wildcard tests/cases/bench/*) $(wildcard rtl/macros/*.v) scripts/power_trace.sv \
+HANDOFF_BENCH ?= .
+POWER_BENCH := $(HANDOFF_BENCH)/tb/dbe_slice_tb.sv $(wildcard $(HANDOFF_BENCH)/tests/cases/bench/*) \
+  $(wildcard rtl/macros/*.v) scripts/power_trace.sv \
   scripts/cell_models.py scripts/idle_power.py
 $(ACTIVITY)/workload.vcd $(ACTIVITY)/idle.vcd $(ACTIVITY)/scope.txt $(ACTIVITY)/windows.json &: $(HANDOFF)/dbe_slice.v \
     $(POWER_BENCH) scripts/power_activity.py
 	@mkdir -p $(HANDOFF_LOGS)
-	THREADS=$(THREADS) python3 scripts/power_activity.py $(HANDOFF)/dbe_slice.v $(ACTIVITY) 2>&1 \
+	THREADS=$(THREADS) python3 scripts/power_activity.py $(HANDOFF)/dbe_slice.v $(ACTIVITY) \
+	  --bench-root $(HANDOFF_BENCH) 2>&1 \
 	  | tee $(HANDOFF_LOGS)/activity.log
 
 $(HANDOFF_REPORTS)/power_workload_%.json $(HANDOFF_REPORTS)/power_idle_%.json: $(HANDOFF_DB) $(ACTIVITY)/workload.vcd \
@@ -173,6 +203,18 @@ $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow
 	grep '^hold buffers' $(HANDOFF_LOGS)/hold_buffers.log > $@
 	@grep -qE '^hold buffers: .*: (PASS|FAIL)$$' $@ || { echo "the hold buffer check gave no verdict"; rm -f $@; exit 1; }
 
+# The views of release 1.1 from the ECO layout, and their pins, outline and port timing against release 1.0.
+# The top keeps its placement and routing of the block, so the abstract must not change.
+HANDOFF_ECO := build/handoff_eco
+.PHONY: handoff-eco compare-views
+handoff-eco:
+	$(MAKE) handoff BUILD=$(ECO) HANDOFF=$(HANDOFF_ECO) HANDOFF_BENCH=$(ECO_SRC)
+	$(MAKE) compare-views
+
+compare-views:
+	python3 scripts/compare_views.py $(HANDOFF) $(HANDOFF_ECO) --corners $(CORNERS) 2>&1 \
+	  | tee $(HANDOFF_ECO)/reports/compare_views.txt
+
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef
@@ -183,8 +225,14 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
 # --release.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds
-	status=0; signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; exit $$status
+# Release 1.0 and the ECO of release 1.1 are judged one after the other, each by the command and then by the own
+# checks on its layout.
+signoff: $(BUILD)/final.gds $(ECO)/final.gds $(ECO_NETLIST)
+	status=0; \
+	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; \
+	signoff run signoff/dbe_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks-eco || status=1; \
+	$(MAKE) equivalence-eco > $(ECO)/logs/equivalence.make.log 2>&1 || status=1; \
+	exit $$status
 
 # EQUIVALENCE
 # The placed netlist against the RTL in functional mode, scan outputs included, since the layout holds them low
@@ -198,6 +246,18 @@ equivalence: $(BUILD)/placed.def
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
 	$(EQUIV_JOB) $(THREADS) > $(EQUIV)/job.yaml
 	cd $$(realpath $(EQUIV)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
+
+# The ECO's routed netlist against the patched RTL, in the same way
+EQUIV_ECO := $(ECO)/equivalence
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO)/final.def $(ECO_NETLIST)
+	rm -rf $(EQUIV_ECO) && mkdir -p $(EQUIV_ECO)/in
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(shell tclsh scripts/libraries.tcl)) \
+	  -o $(EQUIV_ECO)/in/reference.v $(ECO_RTL) 2>&1 | tee $(ECO)/logs/equivalence_reference.log
+	cp $(ECO)/final.v $(EQUIV_ECO)/in/layout.v
+	cp -r $(ECO)/synth/stages $(EQUIV_ECO)/in/stages
+	$(EQUIV_JOB) $(THREADS) layout.v > $(EQUIV_ECO)/job.yaml
+	cd $$(realpath $(EQUIV_ECO)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(ECO))/logs/equivalence.log
 
 # CHECKS
 early: $(BUILD)/placed.def
@@ -219,10 +279,13 @@ CHECKS := build/checks
 CHECK_THREADS ?= 4
 STAGE_DB = $(lastword $(wildcard $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb))
 TREE_DB = $(or $(lastword $(wildcard $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb)),$(BUILD)/cts.odb)
+CHECK_RTL ?= rtl
+CHECK_BENCH ?= .
+OUTLINE_DEF ?= $(BUILD)/placed.def
 CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
 OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix outline
 
-.PHONY: own-checks test-own-checks layout-export $(OWN_CHECKS)
+.PHONY: own-checks own-checks-eco test-own-checks layout-export $(OWN_CHECKS)
 
 # The DEF and netlist of the latest stage, written again whenever its database is newer
 layout-export:
@@ -238,17 +301,19 @@ scan-shift: layout-export
 
 reset-check:
 	@mkdir -p $(CHECKS)
-	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset 2>&1 | tee $(CHECKS)/$@.log
+	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset --rtl $(CHECK_RTL) 2>&1 | tee $(CHECKS)/$@.log
 
 reset-check-netlist: layout-export
-	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset --netlist $(CHECKS)/layout.v 2>&1 | tee $(CHECKS)/$@.log
+	$(CHECK_ENV) python3 scripts/reset_check.py $(CHECKS)/reset --rtl $(CHECK_RTL) --netlist $(CHECKS)/layout.v 2>&1 \
+	  | tee $(CHECKS)/$@.log
 
 clock-report:
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) python3 scripts/clock_report.py $(TREE_DB) $(CHECKS)/clock 2>&1 | tee $(CHECKS)/$@.log
 
 idle-power: layout-export
-	$(CHECK_ENV) python3 scripts/idle_power.py $(STAGE_DB) $(CHECKS)/layout.v $(CHECKS)/idle_power 2>&1 \
+	$(CHECK_ENV) python3 scripts/idle_power.py $(STAGE_DB) $(CHECKS)/layout.v $(CHECKS)/idle_power \
+	  --bench-root $(CHECK_BENCH) 2>&1 \
 	  | tee $(CHECKS)/$@.log
 
 hold-buffers:
@@ -262,7 +327,7 @@ vt-mix: layout-export
 # The outline is fixed at the floorplan, so it is read with the floorplan's other rules from the placed DEF
 outline:
 	@mkdir -p $(CHECKS)
-	python3 scripts/check_floorplan.py $(BUILD)/placed.def flow/settings.tcl 2>&1 | tee $(CHECKS)/$@.log
+	python3 scripts/check_floorplan.py $(OUTLINE_DEF) flow/settings.tcl 2>&1 | tee $(CHECKS)/$@.log
 
 # Every check runs, whatever the others give, and the verdict lines are gathered at the end
 own-checks:
@@ -271,6 +336,12 @@ own-checks:
 	  grep -E ': (PASS|FAIL)$$' $(CHECKS)/$$check.make.log | tail -n 1 | grep . || echo "$$check: no verdict: FAIL"; \
 	done; \
 	exit $$status
+
+# The same checks on the ECO layout, with the patched RTL and bench. Its outline, pins and placement are those of
+# the 1.0 layout, which the sign-off command's frozen check holds, so the floorplan is read from the 1.0 placement.
+own-checks-eco:
+	$(MAKE) own-checks BUILD=$(ECO) CHECKS=build/checks_eco OUTLINE_DEF=$(BUILD)/placed.def CHECK_RTL=$(ECO_SRC)/rtl \
+	  CHECK_BENCH=$(ECO_SRC)
 
 # Each own check must fail on the bad input that its test gives it
 test-own-checks: layout-export
