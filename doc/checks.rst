@@ -19,7 +19,9 @@ check             limit                          script                         
 ================  =============================  ===============================  ==============================  =======================
 scan shift        every chain shifts its length  ``scripts/scan_shift.py``        netlist of the latest stage     ``scan-shift``
 reset, RTL        no unknown control output      ``scripts/reset_check.py``       RTL                             ``reset-check``
+                  and no unknown STATUS bit
 reset, netlist    no unknown control output      ``scripts/reset_check.py``       netlist of the latest stage     ``reset-check-netlist``
+                  and no unknown STATUS bit
 clock tree        skew 80 ps, insertion 350 ps   ``scripts/clock_report.py``      clock tree database or later    ``clock-report``
 idle power        15% of full-load cell power    ``scripts/idle_power.py``        latest database, its netlist    ``idle-power``
                                                                                   and the bench runs idle and
@@ -53,6 +55,13 @@ mid-traffic, held for eight cycles of its clock. From the end of the first reset
 ``link_tx_tvalid``, ``link_tx_tlast`` and ``scan_out`` are sampled in the middle of every core cycle and must never be
 unknown. ``scan_mode`` and ``scan_en`` stay at 0. The run is four-state. On a netlist it uses the kit's own gate
 models, without their timing.
+
+After power-up and after each reset alone the bench writes a register and reads STATUS. A response header is the
+first word on ``link_tx`` after tlast or after a link reset, and the word after a read response header (type 0x82)
+for address 0x1 is the STATUS word. Every such word must have no unknown bit. The run prints how many STATUS reads
+were requested and returned, how many had unknown bits, and the unknown bit positions of the first five. The sticky
+alarm bits are covered this way, since only a clear or a core reset sets them to 0. The check fails when fewer words
+return than the five reads requested, so a missing response or one without data (any status but ok) fails too.
 
 Clock tree
 ----------
@@ -112,7 +121,8 @@ check               bad input in ``make test-own-checks``
 ==================  ==============================================================================
 scan shift          a copy of the netlist with one flop's scan input moved to its data input
 reset               a copy of the RTL whose link input slot count lost its reset
-                    (``tests/cases/reset_check/link_rx_count_without_reset.patch``)
+                    (``tests/cases/reset_check/link_rx_count_without_reset.patch``), and one whose STATUS
+                    alarm bits lost theirs (``tests/cases/reset_check/status_alarms_without_reset.patch``)
 clock tree          the placed database, which has no tree, and a copy of the tree database with one
                     register's clock behind eight buffers
 idle power          a copy of the netlist whose root and branch clock gates are always open, and one

@@ -55,7 +55,7 @@ def main():
     (arguments.build / f"reset_check_{view.lower()}.log").write_text(run.stdout + run.stderr)
 
     for line in run.stdout.splitlines():
-        if line.startswith(("unknown at", "reset check:")):
+        if line.startswith(("unknown at", "unknown STATUS bits at", "reset check:")):
             print(line)
     final = re.search(r"^reset check: (\d+) unknown of (\d+) samples$", run.stdout, re.M)
     if run.returncode or not final:
@@ -65,9 +65,21 @@ def main():
     words = re.search(r"^reset check: (\d+) words left the link$", run.stdout, re.M)
     if not words or int(words[1]) == 0:
         print("no response left the link, so the bench did not reach the slice")
-    verdict = "PASS" if unknown == 0 and samples > 0 and words and int(words[1]) > 0 else "FAIL"
-    print(f"reset check, {view}: {unknown:,} of {samples:,} samples with an unknown control output, after power-up "
-          f"and each reset alone: {verdict}")
+
+    # One STATUS read follows power-up and each reset, and every one must return its word
+    phases = len(re.findall(r"^reset check: .+ done, ", run.stdout, re.M))
+    status = re.search(r"^reset check: (\d+) STATUS reads of (\d+) requested, (\d+) with unknown bits$", run.stdout,
+                       re.M)
+    reads, requests, status_unknown = map(int, status.groups()) if status else (0, 0, 0)
+    if not status:
+        print("the run gave no count of STATUS reads")
+    elif requests != phases or reads != requests:
+        print(f"{requests} STATUS reads requested and {reads} returned, where power-up and the resets make {phases}")
+    status_good = status and phases > 0 and requests == phases and reads == requests and status_unknown == 0
+
+    verdict = "PASS" if unknown == 0 and samples > 0 and words and int(words[1]) > 0 and status_good else "FAIL"
+    print(f"reset check, {view}: {unknown:,} of {samples:,} samples with an unknown control output and "
+          f"{status_unknown} of {reads} STATUS reads with unknown bits, after power-up and each reset alone: {verdict}")
     raise SystemExit(verdict != "PASS")
 
 

@@ -1,4 +1,4 @@
-// Applies every reset from an unknown start and then each reset alone in mid-traffic, counting unknown control outputs.
+// Applies the resets from an unknown start and alone in mid-traffic, counting unknown control outputs and STATUS bits.
 module reset_check_tb;
 
   // CLOCKS
@@ -121,6 +121,45 @@ module reset_check_tb;
     end
   end
 
+  // STATUS READS
+  // A header is the first word after tlast, or after a link reset, which may cut a packet. The STATUS word is the
+  // word after a read response header for address 0x1 without tlast, which only a response with status 0 has.
+  int status_requests = 0;
+  int status_reads = 0;
+  int status_unknown = 0;
+  bit packet_start = 1'b1;
+  bit status_word_next = 1'b0;
+
+  function automatic string unknown_bits(input logic [63:0] word);
+    string bits = "";
+    for (int position = 63; position >= 0; position--) begin
+      if ($isunknown(word[position])) begin
+        bits = {bits, $sformatf(" %0d", position)};
+      end
+    end
+    return bits;
+  endfunction
+
+  always @(posedge link_clk) begin
+    if (link_rst_n !== 1'b1) begin
+      packet_start = 1'b1;
+      status_word_next = 1'b0;
+    end else if (tx_tvalid === 1'b1 && tx_tready) begin
+      if (status_word_next) begin
+        status_reads++;
+        if ($isunknown(tx_tdata)) begin
+          if (status_unknown < 5) begin
+            $display("unknown STATUS bits at %0t ps after %s:%s", $time, phase, unknown_bits(tx_tdata));
+          end
+          status_unknown++;
+        end
+      end
+      status_word_next = packet_start && tx_tdata[63:56] === 8'h82 && tx_tdata[31:0] === 32'h1
+                         && tx_tlast === 1'b0;
+      packet_start = tx_tlast === 1'b1;
+    end
+  end
+
   // LINK REQUESTS
   task automatic send(input logic [63:0] word, input logic last);
     @(posedge link_clk);
@@ -144,6 +183,7 @@ module reset_check_tb;
     send({8'h01, tag, 7'd0, 9'd1, 32'h3}, 1'b0);
     send(64'd8, 1'b1);
     send({8'h02, tag + 8'd1, 7'd0, 9'd1, 32'h1}, 1'b1);
+    status_requests++;
   endtask
 
   // Each reset is held for eight cycles of its own clock
@@ -196,6 +236,8 @@ module reset_check_tb;
     $display("reset check: unknown link_rx_tready %0d, link_tx_tvalid %0d, link_tx_tlast %0d, scan_out %0d",
              unknown_by_output[0], unknown_by_output[1], unknown_by_output[2], unknown_by_output[3]);
     $display("reset check: %0d words left the link", words_out);
+    $display("reset check: %0d STATUS reads of %0d requested, %0d with unknown bits", status_reads, status_requests,
+             status_unknown);
     $display("reset check: %0d unknown of %0d samples", unknown, samples);
     $finish;
   end
