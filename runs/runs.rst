@@ -33,3 +33,5 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 
 runs/signoff.csv holds the figures that the sign-off command recorded in run 18 and compares later runs with.
 runs/handoff.rst gives excerpts of the hand-off reports made from the layout of run 18.
+runs/scan_hops.rst traces the scan chains of the 1.0 layout, rebuilt, with the hold buffers on each hop and
+which change of the chain order would remove most of them.
