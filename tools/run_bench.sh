@@ -1,7 +1,8 @@
 #!/bin/bash
 set -uo pipefail
 
-root=$(cd "$(dirname "$0")/.." && pwd)
+# BENCH_ROOT names another tree of the same layout, such as the patched sources of a later release
+root=$(cd "${BENCH_ROOT:-$(dirname "$0")/..}" && pwd)
 build=${BUILD_DIR:-$root/build/verif/bench}
 threads=${THREADS:-2}
 runs=(workload idle reset_core reset_adc reset_link clock_slip scan_end tables saturation link_errors strobe swap_coef)
