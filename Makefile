@@ -300,9 +300,49 @@ pictures: doc/layout.png doc/floorplan.png
 clean:
 	rm -rf $(BUILD) $(HANDOFF)
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 is the frozen rtl/, tb/ and model/ of release 1.0 with the patches in eco/, in build/eco/src. The
+# sources are patched in a fresh copy, and only the files whose text changed are written into build/eco/src, so
+# that the bench cases, which the patched model takes about a minute to write, are written again only when the
+# model or a patch of it changes.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_MODEL_PATCHES := $(shell grep -l '^+++ b/model/' $(ECO_PATCHES))
+ECO_FROZEN := $(RTL) $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v model/*.py)
+ECO_PATCHED := $(ECO_SRC)/.patched
+ECO_CASES := $(ECO_SRC)/tests/cases/bench/cases.svh
+
+.PHONY: eco-sources eco-model-tests eco-function eco-bench
+eco-sources: $(ECO_PATCHED) $(ECO_CASES)
+
+$(ECO_PATCHED): $(ECO_FROZEN) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp --parents $(ECO_FROZEN) $(ECO_SRC).new
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -d $(ECO_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	rsync -rc --delete --exclude __pycache__ --exclude /tests/ --exclude /.patched $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	touch $@
+
+$(ECO_CASES): $(wildcard model/*.py) $(ECO_MODEL_PATCHES) | $(ECO_PATCHED)
+	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py
+
+eco-model-tests: eco-sources
+	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+# The sign-off function checks on the release 1.1 sources
+eco-function: eco-sources
+	signoff run signoff/dbe_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/eco_function
+
+# The bench on release 1.1 as the sign-off bench check builds it, from a random start and in four states
+eco-bench: eco-sources
+	BENCH_ROOT=$(ECO_SRC) BUILD_DIR=$(CURDIR)/build/eco/bench THREADS=$(THREADS) bash tools/run_bench.sh
+
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the sign-off function checks, the flow through placement with its checks, equivalence of
-# the placed netlist, and the early sign-off of the placed layout
+# Model and unit tests, the sign-off function checks of both releases, the flow through placement with its checks,
+# equivalence of the placed netlist, and the early sign-off of the placed layout
 .PHONY: test unit-tests function
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -315,4 +355,4 @@ unit-tests:
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: unit-tests function place check-floorplan test-checks equivalence early
+test: unit-tests function eco-model-tests eco-function place check-floorplan test-checks equivalence early
