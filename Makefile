@@ -312,7 +312,7 @@ ECO_FROZEN := $(RTL) $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v model/*.py)
 ECO_PATCHED := $(ECO_SRC)/.patched
 ECO_CASES := $(ECO_SRC)/tests/cases/bench/cases.svh
 
-.PHONY: eco-sources eco-model-tests eco-function eco-bench
+.PHONY: eco-sources eco-model-tests eco-function eco-bench test-eco-bench
 eco-sources: $(ECO_PATCHED) $(ECO_CASES)
 
 $(ECO_PATCHED): $(ECO_FROZEN) $(ECO_PATCHES)
@@ -339,6 +339,11 @@ eco-function: eco-sources
 # The bench on release 1.1 as the sign-off bench check builds it, from a random start and in four states
 eco-bench: eco-sources
 	BENCH_ROOT=$(ECO_SRC) BUILD_DIR=$(CURDIR)/build/eco/bench THREADS=$(THREADS) bash tools/run_bench.sh
+
+# The bench on release 1.1 must fail on each of the faults in tests/cases/eco_faults
+test-eco-bench: eco-sources
+	THREADS=$(THREADS) python3 tests/test_eco_bench.py eco/design.json $(ECO_SRC) tests/cases/eco_faults \
+	  build/eco/faults
 
 # CONTINUOUS INTEGRATION
 # Model and unit tests, the sign-off function checks of both releases, the flow through placement with its checks,
