@@ -224,7 +224,7 @@ address  name            access  reset        bits
 0x0      ID              RO      0xDBE50100   design identifier
 0x1      STATUS          RO                   0 streams aligned, 1 data path running, 2 swap pending,
                                               3 capture busy, 4 integrating, 8 overflow, 9 underflow,
-                                              10 count mismatch (8 to 10 sticky)
+                                              10 count mismatch, 11 overflow seen (8 to 11 sticky)
 0x2      COMMAND         WO                   write 1: 0 swap weight banks, 1 start capture, 2 clear alarms
 0x3      INTEG_LENGTH    RW      1024         23:0 frames per integration; values below 8 act as 8
 0x4      POWER_SHIFT     RW      0            4:0 right shift of each power term
@@ -246,6 +246,12 @@ returns the live coefficients. A COEF write loads both coefficients of the IF, a
 lost (the integral is still cleared). A request that writes both COEF registers loads IF-A one cycle before IF-B.
 STATUS bit 4 is set from an integration's first slot until the scan ends.
 
+STATUS bit 11 exists from release 1.1 on and reads 0 in release 1.0. It is set in the core cycle in which the
+slice forms the header of a spectrum with the overflow flag (flags bit 3). The header is formed when the integration
+closes, before the spectrum is read out to the link, so a host can see bit 11 up to one spectrum time (about 1.7 us)
+before the flagged spectrum has arrived. An integration that is dropped forms no header and sets nothing. The bit
+holds until the alarms are cleared or the core is reset.
+
 Commands
 ~~~~~~~~
 
@@ -257,7 +263,8 @@ Commands
   boundary of the data path (a pair count that is a multiple of 4). Capture word ``w`` holds samples
   ``8w .. 8w+7`` in bits ``[8i+7:8i]``. Pairs without samples are skipped. While a capture runs (STATUS bit 3),
   capture reads return busy and another start changes nothing.
-* Clear alarms: clears STATUS bits 8 to 10. An alarm in the same cycle as the clear wins.
+* Clear alarms: clears STATUS bits 8 to 11 (8 to 10 in release 1.0). An alarm, or a header formed with the
+  overflow flag, in the same cycle as the clear wins.
 
 Tables
 ~~~~~~

@@ -223,6 +223,81 @@ delay that the interface leaves open. The numbers are those of the sign-off draw
 The bench itself takes about 25 s to compile, most of it in the C++ compiler. Each run is its own process in the
 bench and the heavy checks run in a single process each, which keeps the compiled code small.
 
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS bit 11 (interface note, Registers). The bench and the model are patched like the RTL, and
+``make eco-sources`` writes the patched tree into ``build/eco/src``, with the bench cases written there by the
+patched model. The sign-off bench check takes at most twelve runs, so the new checks go into existing runs:
+
+* ``workload`` reads STATUS as its last full spectrum starts to leave, after the power window and before the short
+  spectrum's header is formed, and again after the scan. Bit 11 must be clear and then set, since only the short
+  spectrum carries the overflow flag. The model gives both values for each candidate sample stamp.
+* ``idle``, ``reset_adc`` and ``clock_slip`` include bit 11 where they check that STATUS shows no alarm.
+* ``link_errors`` reads STATUS among its link requests, where the model knows bit 11 and the unused bits.
+* ``saturation`` goes on after its full-scale scan, and its watchdog is 200 us. Bit 11 stays clear through spectra
+  that clip without the overflow flag, is set by the first full-scale spectrum, stays set through two clean
+  spectra, and is cleared by the clear of the alarms. An integration whose frames saturate separation sums and
+  which closes 5.5 frames after the last spectrum is dropped and leaves the bit clear. A core reset clears it.
+
+A clear and a header cannot be put into one cycle at the ports except by timing. The bench places a strobe so that
+the next header is formed at a known core edge, and offers the COMMAND write at a link edge whose delay to the
+core's clear it knows, since the two clocks meet in the same way every 32 ns. A STATUS read follows each write and
+samples the register 32 cycles after the clear. Four full-scale strobes give:
+
+==========================================  ============  ==========
+clear, relative to the header's cycle       STATUS read   bit 11
+==========================================  ============  ==========
+32 cycles before                            in it         0
+1 cycle before                              31 after      1
+in it                                       32 after      1
+1 cycle after                               33 after      0
+==========================================  ============  ==========
+
+The first line shows that the header sets the bit in its own cycle and not earlier. The last three show that the
+clear in the middle line met the header and lost to it, since one cycle later it wins. At the ports alone this
+cannot be told from a clear one cycle early that wins, so the three delays in the bench (29.8 ns from the link
+edge to the clear, 32 cycles to the read, 554 ns from a frame start to the header) were taken from the RTL. We
+checked them once with a probe on the internal clear and header pulses, outside the bench, which may not look
+inside the design. The probe saw the two pulses in the same cycle. The probe is not kept.
+
+``make test-eco-bench`` applies each fault in ``tests/cases/eco_faults`` to a copy of the patched sources and runs
+the bench until a run fails. All nine are caught:
+
+=================  ==========================================================  ============
+fault              change                                                      caught by
+=================  ==========================================================  ============
+clear_wins         a clear in the header's cycle wins                          saturation
+no_clear           the clear leaves bit 11                                     saturation
+not_sticky         bit 11 follows the header pulse                             workload
+no_reset           a core reset leaves bit 11                                  saturation
+wrong_bit          the bit at STATUS bit 12                                    workload
+dropped_sets       a dropped integration sets the bit                          saturation
+clipped_sets       the clipped flag sets the bit                               workload
+every_header       every header sets the bit                                   workload
+early_header       the bit set four cycles before the header is formed          saturation
+=================  ==========================================================  ============
+
+``make eco-bench`` runs ``tools/run_bench.sh`` on the patched tree, and all twelve runs pass in Verilator from a zero
+and from a random start and in the four-state simulator. The sign-off function checks (lock, design, bench,
+coverage and mutants) pass on the release 1.1 configuration (``make eco-function``). We ran them beside those of
+release 1.0 on 4 threads each:
+
+=========  ======================================================  ======================================
+check      release 1.1                                             release 1.0
+=========  ======================================================  ======================================
+bench      12 runs pass in 13.9 s of simulation                    12 runs pass in 11.7 s
+coverage   99.18% of lines, 99.17% of branches                     99.18%, 99.17%
+mutants    28 of 30 over all modules, 17 of 20 in control logic    the same
+all        9.0 minutes                                             8.7 minutes
+=========  ======================================================  ======================================
+
+The lock check had no lock to compare in the folder where these ran.
+
+The mutant draw comes from each expression's own text, so release 1.1 draws the mutants of release 1.0, with the
+same verdicts and the same five survivors, and none in the new logic. The fault check above stands in for them.
+The ``saturation`` run now simulates 148 us.
+
 What the runs leave open
 ------------------------
 
@@ -246,3 +321,7 @@ What the runs leave open
   earlier one. They share the butterfly's logic with the stage 3 flags, which are raised alone. Their places in the
   FFT's mark line were checked once with a throwaway bench of the frame control, which is not kept.
 * The gate-level runs are left to the sign-off gate simulation.
+* The model has no cycles: its clear of the alarms acts after the spectra before it. The rule for a clear and a
+  header in one cycle is checked only by the bench.
+* The aimed runs rest on the three delays above. A change to the link or integrator pipeline makes them fail
+  rather than pass, since each side of the header's cycle is checked.
