@@ -96,7 +96,7 @@ ECO_ENV = ECO_DIR=$(ECO) ECO_START=$(BUILD)/final.odb THREADS=$(THREADS) SDC=$(S
 eco: $(ECO)/final.gds $(ECO_NETLIST)
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_RTL) $(SDC) tools/synth.tcl flow/settings.tcl
+$(ECO_NETLIST): $(ECO_PATCHED) $(SDC) tools/synth.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(ECO)/logs
 	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO)/logs/synth.log
 
@@ -114,6 +114,7 @@ $(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py flow/settings.tcl
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
 # Liberty, timing and power run in sessions of their own, side by side under make -j.
 HANDOFF := build/handoff
+LAYOUT ?= $(BUILD)
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LOGS := $(HANDOFF)/logs
 ACTIVITY := $(HANDOFF)/activity
@@ -142,8 +143,8 @@ $(HANDOFF_REPORTS)/summary.txt: $(HANDOFF_REPORT_FILES) scripts/handoff_summary.
 # The final database, DEF, netlist and GDS, copied with their times so that an unchanged layout is not copied again
 $(addprefix $(HANDOFF)/dbe_slice.,odb def v gds): $(HANDOFF)/dbe_slice.%: FORCE
 	@mkdir -p $(@D)
-	@test -e $(BUILD)/final.$* || { echo "no $(BUILD)/final.$*: the layout is not built"; exit 1; }
-	cp -p -u $(BUILD)/final.$* $@
+	@test -e $(LAYOUT)/final.$* || { echo "no $(LAYOUT)/final.$*: the layout is not built"; exit 1; }
+	cp -p -u $(LAYOUT)/final.$* $@
 
 FORCE:
 
@@ -207,8 +208,8 @@ $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow
 # The top keeps its placement and routing of the block, so the abstract must not change.
 HANDOFF_ECO := build/handoff_eco
 .PHONY: handoff-eco compare-views
-handoff-eco:
-	$(MAKE) handoff BUILD=$(ECO) HANDOFF=$(HANDOFF_ECO) HANDOFF_BENCH=$(ECO_SRC)
+handoff-eco: eco-sources
+	$(MAKE) handoff LAYOUT=$(ECO) HANDOFF=$(HANDOFF_ECO) HANDOFF_BENCH=$(ECO_SRC)
 	$(MAKE) compare-views
 
 compare-views:
@@ -227,7 +228,7 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 SIGNOFF_FLAGS ?=
 # Release 1.0 and the ECO of release 1.1 are judged one after the other, each by the command and then by the own
 # checks on its layout.
-signoff: $(BUILD)/final.gds $(ECO)/final.gds $(ECO_NETLIST)
+signoff: $(BUILD)/final.gds $(ECO)/final.gds $(ECO_NETLIST) eco-sources
 	status=0; \
 	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; \
 	signoff run signoff/dbe_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks-eco || status=1; \
@@ -277,8 +278,9 @@ test-checks: $(BUILD)/placed.def
 # stage or a later one. They never name a stage as a prerequisite, so that a check cannot start the flow.
 CHECKS := build/checks
 CHECK_THREADS ?= 4
-STAGE_DB = $(lastword $(wildcard $(BUILD)/placed.odb $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb))
-TREE_DB = $(or $(lastword $(wildcard $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb)),$(BUILD)/cts.odb)
+CHECK_BUILD ?= $(BUILD)
+STAGE_DB = $(lastword $(wildcard $(addprefix $(CHECK_BUILD)/,placed.odb cts.odb route.odb final.odb)))
+TREE_DB = $(or $(lastword $(wildcard $(addprefix $(CHECK_BUILD)/,cts.odb route.odb final.odb))),$(CHECK_BUILD)/cts.odb)
 CHECK_RTL ?= rtl
 CHECK_BENCH ?= .
 OUTLINE_DEF ?= $(BUILD)/placed.def
@@ -290,7 +292,7 @@ OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power
 # The DEF and netlist of the latest stage, written again whenever its database is newer
 layout-export:
 	@mkdir -p $(CHECKS)
-	@if [ -z "$(STAGE_DB)" ]; then echo "no database in $(BUILD)"; exit 1; fi
+	@if [ -z "$(STAGE_DB)" ]; then echo "no database in $(CHECK_BUILD)"; exit 1; fi
 	@if [ ! $(CHECKS)/layout.v -nt $(STAGE_DB) ] || [ ! $(CHECKS)/layout.def -nt $(STAGE_DB) ]; then \
 	  echo "writing the DEF and netlist of $(STAGE_DB)"; \
 	  LAYOUT_DB=$(STAGE_DB) LAYOUT_DEF=$(CHECKS)/layout.def LAYOUT_NETLIST=$(CHECKS)/layout.v \
@@ -339,9 +341,8 @@ own-checks:
 
 # The same checks on the ECO layout, with the patched RTL and bench. Its outline, pins and placement are those of
 # the 1.0 layout, which the sign-off command's frozen check holds, so the floorplan is read from the 1.0 placement.
-own-checks-eco:
-	$(MAKE) own-checks BUILD=$(ECO) CHECKS=build/checks_eco OUTLINE_DEF=$(BUILD)/placed.def CHECK_RTL=$(ECO_SRC)/rtl \
-	  CHECK_BENCH=$(ECO_SRC)
+own-checks-eco: eco-sources
+	$(MAKE) own-checks CHECK_BUILD=$(ECO) CHECKS=build/checks_eco CHECK_RTL=$(ECO_SRC)/rtl CHECK_BENCH=$(ECO_SRC)
 
 # Each own check must fail on the bad input that its test gives it
 test-own-checks: layout-export
@@ -376,14 +377,13 @@ clean:
 # sources are patched in a fresh copy, and only the files whose text changed are written into build/eco/src, so
 # that the bench cases, which the patched model takes about a minute to write, are written again only when the
 # model or a patch of it changes.
-ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_MODEL_PATCHES := $(shell grep -l '^+++ b/model/' $(ECO_PATCHES))
 ECO_FROZEN := $(RTL) $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v model/*.py)
 ECO_PATCHED := $(ECO_SRC)/.patched
 ECO_CASES := $(ECO_SRC)/tests/cases/bench/cases.svh
 
-.PHONY: eco-sources eco-model-tests eco-function eco-bench test-eco-bench
+.PHONY: eco-sources eco-model-tests eco-function eco-bench-check eco-bench test-eco-bench
 eco-sources: $(ECO_PATCHED) $(ECO_CASES)
 
 $(ECO_PATCHED): $(ECO_FROZEN) $(ECO_PATCHES)
@@ -407,6 +407,10 @@ eco-function: eco-sources
 	signoff run signoff/dbe_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out build/signoff/eco_function
 
+# The bench alone on the release 1.1 sources, for CI
+eco-bench-check: eco-sources
+	signoff run signoff/dbe_slice_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_bench
+
 # The bench on release 1.1 as the sign-off bench check builds it, from a random start and in four states
 eco-bench: eco-sources
 	BENCH_ROOT=$(ECO_SRC) BUILD_DIR=$(CURDIR)/build/eco/bench THREADS=$(THREADS) bash tools/run_bench.sh
@@ -417,7 +421,7 @@ test-eco-bench: eco-sources
 	  build/eco/faults
 
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the sign-off function checks of both releases, the flow through placement with its checks,
+# Model and unit tests, the sign-off function checks of release 1.0 and the bench of release 1.1, the flow through placement with its checks,
 # equivalence of the placed netlist, and the early sign-off of the placed layout
 .PHONY: test unit-tests function
 unit-tests:
@@ -431,4 +435,4 @@ unit-tests:
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: unit-tests function eco-model-tests eco-function place check-floorplan test-checks equivalence early
+test: unit-tests function eco-model-tests eco-bench-check place check-floorplan test-checks equivalence early

@@ -138,11 +138,13 @@ puts "eco: inverted reply write data bit 11 is [$write_data getName], from [[dri
 # the same root gate as the other alarms
 set gate [branch_gate [[$alarm findITerm CLK] getNet]]
 set place [center $alarm]
+set search [expr {20 * [$block getDefUnits]}]
+
 set nearest ""
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || $inst eq $alarm} continue
   set clock [[$inst findITerm CLK] getNet]
-  if {$clock eq "NULL" || [distance [center $inst] $place] > 20000} continue
+  if {$clock eq "NULL" || [distance [center $inst] $place] > $search} continue
   if {[branch_gate $clock] ne $gate} continue
   set d [distance [center $inst] $place]
   if {$nearest eq "" || $d < $best} {
@@ -151,7 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$nearest eq ""} {
-  error "eco: no register behind [$gate getName] within 5 um of [$alarm getName]"
+  error "eco: no register behind [$gate getName] within 20 um of [$alarm getName]"
 }
 set next_in_chain $nearest
 set leaf [[$next_in_chain findITerm CLK] getNet]
