@@ -207,14 +207,18 @@ $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow
 # The views of release 1.1 from the ECO layout, and their pins, outline and port timing against release 1.0.
 # The top keeps its placement and routing of the block, so the abstract must not change.
 HANDOFF_ECO := build/handoff_eco
-.PHONY: handoff-eco compare-views
+.PHONY: handoff-eco compare-views test-compare-views
 handoff-eco: eco-sources
 	$(MAKE) handoff LAYOUT=$(ECO) HANDOFF=$(HANDOFF_ECO) HANDOFF_BENCH=$(ECO_SRC)
-	$(MAKE) compare-views
+	$(MAKE) compare-views test-compare-views
 
 compare-views:
 	python3 scripts/compare_views.py $(HANDOFF) $(HANDOFF_ECO) --corners $(CORNERS) 2>&1 \
 	  | tee $(HANDOFF_ECO)/reports/compare_views.txt
+
+# The comparison must fail on copies of the 1.0 views with a pin moved and with an arc removed
+test-compare-views:
+	python3 tests/test_compare_views.py $(HANDOFF) $(HANDOFF_ECO)/test_views
 
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \

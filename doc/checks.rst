@@ -36,6 +36,16 @@ The latest stage is the last of ``placed``, ``cts``, ``route`` and ``final`` who
 check reads the same layout. The outline is fixed at the floorplan and is read from the placed DEF, together with
 the floorplan's other rules.
 
+Release 1.1
+-----------
+
+``make own-checks-eco`` runs the same checks on the ECO layout in ``build/eco``, writing to ``build/checks_eco``.
+The reset checks take the patched RTL and the idle-power check the patched bench, both from ``build/eco/src``. The
+scan shift check finds the new register in its chain by tracing, so the count of scan flops rises by one. The ECO
+keeps the outline, pins and placement of release 1.0, which the sign-off command's frozen check holds, so the
+outline check reads the placed DEF of release 1.0 as before. ``make equivalence-eco`` proves the routed ECO netlist
+equal to the patched RTL, with the same job as the equivalence check of the placed netlist.
+
 Scan shift
 ----------
 

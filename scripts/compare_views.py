@@ -3,7 +3,9 @@ import re
 import sys
 from pathlib import Path
 
-from liberty_compare import parse, numbers
+from itertools import product
+
+from liberty_compare import parse, numbers, lookup
 
 TIMING_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
@@ -58,16 +60,18 @@ def compare_lef(old_path, new_path):
 
 # LIBERTY
 def timing_values(path):
-    """Every table value of every arc of the block's cell, by pin, related pin, arc type and table."""
+    """Every table of every arc of the block's cell, by pin, related pin, arc type, condition and table, with the
+    lookup templates and the scale to picoseconds."""
     library = parse(Path(path).read_text())
     unit = re.fullmatch(r"1(ps|ns)", library.attributes.get("time_unit", ""))
     if not unit:
         raise ValueError(f"{path} has time unit {library.attributes.get('time_unit')!r}")
     scale = 1.0 if unit[1] == "ps" else 1000.0
+    templates = {group.names[0]: group for group in library.groups if group.kind == "lu_table_template"}
     cells = library.find("cell")
     if len(cells) != 1:
         raise ValueError(f"{path} holds {len(cells)} cells, not one")
-    values = {}
+    tables = {}
     for pin in cells[0].groups:
         if pin.kind == "bus":
             pins = pin.find("pin")
@@ -77,39 +81,52 @@ def timing_values(path):
             continue
         for member in pins:
             name = member.names[0]
-            for index, timing in enumerate(member.find("timing")):
-                key = (name, timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", "combinational"),
-                       timing.attributes.get("timing_sense", ""), index)
+            seen = {}
+            for timing in member.find("timing"):
+                attributes = timing.attributes
+                arc = (name, attributes.get("related_pin", ""), attributes.get("timing_type", "combinational"),
+                       attributes.get("timing_sense", ""), attributes.get("when", attributes.get("sdf_cond", "")))
+                seen[arc] = seen.get(arc, 0) + 1
                 for table in timing.groups:
                     if table.kind in TIMING_TABLES:
-                        flat = [scale * value for row in table.attributes["values"] for value in numbers(row)]
-                        values[key + (table.kind,)] = flat
-    if not values:
+                        tables[arc + (seen[arc], table.kind)] = table
+    if not tables:
         raise ValueError(f"{path} holds no timing tables")
-    return values
+    return tables, templates, scale
+
+
+def grid(table, templates):
+    """The index points of a table, as lookup takes them."""
+    template = templates.get(table.names[0]) if table.names else None
+    axes = []
+    for axis in (1, 2):
+        given = table.attributes.get(f"index_{axis}") or (template.attributes.get(f"index_{axis}") if template else None)
+        if given:
+            axes.append(numbers(given[0]))
+    return [list(point) for point in product(*axes)] or [[0.0]]
 
 
 def compare_liberty(corner, mode, old_path, new_path):
-    old = timing_values(old_path)
-    new = timing_values(new_path)
+    """Largest change of each output's arcs, with the new view read at the old view's index points."""
+    old, old_templates, old_scale = timing_values(old_path)
+    new, new_templates, new_scale = timing_values(new_path)
     missing = sorted(set(old) ^ set(new))
     worst = {}
     for key in set(old) & set(new):
-        if len(old[key]) != len(new[key]):
-            missing.append(key)
-            continue
-        change = max(abs(a - b) for a, b in zip(old[key], new[key]))
+        change = max(abs(old_scale * lookup(old[key], old_templates, point)
+                         - new_scale * lookup(new[key], new_templates, point))
+                     for point in grid(old[key], old_templates))
         pin = key[0]
         if change > worst.get(pin, (0.0, None))[0]:
             worst[pin] = (change, key)
     largest = sorted(worst.items(), key=lambda item: -item[1][0])
     top = largest[0][1][0] if largest else 0.0
-    print(f"liberty {mode} {corner}: {len(old)} tables against {len(new)}, {len(missing)} arcs only in one, "
+    print(f"liberty {mode} {corner}: {len(old)} tables against {len(new)}, {len(missing)} only in one view, "
           f"largest change {top:.2f} ps")
     for pin, (change, key) in largest[:8]:
-        print(f"  {pin:24s} {change:7.2f} ps  {key[2]} from {key[1]} ({key[5]})")
+        print(f"  {pin:24s} {change:7.2f} ps  {key[2]} from {key[1]} ({key[-1]})")
     for key in missing[:8]:
-        print(f"  arc only in one view: {key[:3]}")
+        print(f"  table only in one view: {key}")
     return not missing
 
 
