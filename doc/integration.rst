@@ -239,6 +239,23 @@ Hand-off views
 * The power reports use one simulation of the workload and idle runs for all three corners, and the SRAM power comes
   from their typical view at every corner.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0 (runs/eco.rst). It adds STATUS bit 11 (interface note,
+Registers) with 9 cells in free sites and changes nothing else at the ports. A top built with the views of release
+1.0 takes release 1.1 as follows:
+
+* The abstract is the same: 246 pins with the same shapes, and the same outline. The top keeps its placement and
+  routing of the block and needs only the new GDS, netlist and SPEF.
+* The Liberty views have the same arcs. Each table lies within 1.08 ps of release 1.0's at SS, 0.68 ps at TT and
+  0.54 ps at FF, the largest on the link outputs' clock-to-output. A top that met its margins with release 1.0's
+  views by more than that meets them with release 1.1's.
+* Chain 11 has 1,019 flops in release 1.1 and gives out the complement of what it took in. The other chains are
+  as in the table above.
+* Clock arrivals, skew, insertion delay, the static drop and the power are those of release 1.0 within the figures'
+  rounding (sign-off run 22 against run 18).
+
 Not run
 -------
 

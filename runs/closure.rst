@@ -190,6 +190,6 @@ The figures equal run 18's, and the record check compares them with runs/signoff
      hold_slack_ns=0.011643 timed_endpoints=60984 exceptions=17 excepted_endpoints=2244 max_delays_ns=19.4
    SIGNOFF PASS dbe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The report marks the run as a release run with nothing left out. Release 1.0 is tagged on the commit that adds this
-record.
+The report marks the run as a release run with nothing left out. Release 1.0 is the commit that adds this record,
+bf3f334, whose layout is built from 34e0513.
 

@@ -29,9 +29,20 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 17     route         d153c98                +19.5     0      +11.7  0         0      18,882  closure.rst
 18     sign-off      a54c912                +26.3     0      +11.6  0         0      18,820  closure.rst
 19     release       a54c912                +26.3     0      +11.6  0         0      18,820  closure.rst
+20     ECO           a54c912 + eco/         +26.3     0      +11.6  0         0      18,821  eco.rst
+21     sign-off      a54c912                +26.3     0      +11.6  0         0      18,820  eco.rst
+22     sign-off      a54c912 + eco/         +26.3     0      +11.6  0         0      18,821  eco.rst
+23     release       a54c912 + eco/         +26.3     0      +11.6  0         0      18,821  eco.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
-runs/signoff.csv holds the figures that the sign-off command recorded in run 18 and compares later runs with.
+Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is
+RELEASE_11, built from BUILT_11 (runs 21 to 23): run 21 is the 1.0 layout that its ``make signoff`` rebuilds,
+run 22 the ECO on it, and run 23 the release run of the ECO's configuration. Run 20 is the first ECO on the 1.0
+layout, judged without the function checks. Rows with ``+ eco/`` are the RTL of a54c912 with the patches of
+release 1.1.
+
+runs/signoff.csv holds the figures that the sign-off command recorded, for release 1.0 in run 18 and again in run
+21, and for the ECO in run 22, and compares later runs with them.
 runs/handoff.rst gives excerpts of the hand-off reports made from the layout of run 18.
 runs/scan_hops.rst traces the scan chains of the 1.0 layout, rebuilt, with the hold buffers on each hop and
 which change of the chain order would remove most of them.

@@ -1,0 +1,150 @@
+Release 1.1: the overflow flag in STATUS as an ECO
+==================================================
+
+Release 1.1 adds STATUS bit 11, a sticky flag that every spectrum header formed with the overflow flag sets (doc
+interface note, Registers). Release 1.0 was signed off and the top is built with its views, so the change keeps the
+1.0 database. The frozen sources in rtl/, tb/ and model/ stay at release 1.0 and ``make final gds`` still builds the
+1.0 layout from them. The change is a set of patches in eco/ that make applies to a copy in build/eco/src, and a
+script, eco/overflow_status.tcl, that edits the routed 1.0 database.
+
+How the ECO is built
+--------------------
+
+* ``make eco-sources`` copies the frozen sources and applies eco/rtl.patch, eco/tb.patch and eco/model.patch. The
+  patched model writes the bench cases of release 1.1.
+* The patched RTL is synthesized with the script of release 1.0 (build/eco/synth). The sign-off configuration
+  signoff/dbe_slice_eco.toml compares the final netlist with it, and ``make equivalence-eco`` proves the routed
+  netlist equal to the patched RTL.
+* The ECO script opens build/flow/final.odb, finds every object it needs by name or by connection, adds the cells
+  of the change, places them in free sites beside the logic they join, routes the touched nets in an incremental
+  session, checks hold at the new endpoints, refills and writes build/eco/final.{odb,def,v}. No start cell moves
+  or goes, and no other cell is resized or repaired.
+
+The patched synthesis cannot be copied cell for cell. Its mapping is timing driven, and the whole netlist came out
+437 cells smaller than release 1.0's (69,234 against 69,671), so its gates and nets share nothing with the database
+but the register names. The ECO therefore builds the change from the registers of the database:
+
+==================================  =====================================  ==========================================
+cell                                function                               place
+==================================  =====================================  ==========================================
+``u_link.u_access.overflow_seen``   the flag, a scan flop like the alarms  beside the other alarm flags
+``eco_overflow_header_gate``        NOR3: marker, send pending, overflow   beside the integrator's header registers
+                                    running, the cycle a flagged header
+                                    is formed
+``eco_overflow_seen_inverter``      INV of the flag's QN                   beside the flag
+``eco_overflow_keep_gate``          AOI21: flag and no clear, or a header  beside the flag
+``eco_overflow_reset_gate``         NOR2: the core reset, to the flag's D  beside the flag
+``eco_status_decode_low_gate``      NOR3 and AND5: state READ_ISSUE and    beside the request state registers
+``eco_status_decode_gate``          offset 1, a register read of STATUS
+``eco_status_bit_gate``             NAND2: flag and STATUS read            beside the request state registers
+``eco_reply_data_11_gate``          AND2 into the inverted write data of   beside the reply FIFO's bit 11 entries
+                                    reply bit 11
+==================================  =====================================  ==========================================
+
+Bit 11 of a STATUS read reads 0 in release 1.0. Each reply FIFO entry takes bit 11 through an OAI22 whose one input
+shared by both entries is the inverted write data, so the ECO pulls that net low while a STATUS read is issued with
+the flag set. The script finds the net as the one input that the two entries' gates share and stops if they share
+none or several.
+
+Clock and scan
+--------------
+
+The flag takes the clock leaf of its nearest neighbour behind the same root gate as the other alarm flags, the
+memory and readout branch (``clknet_leaf_15__015557_`` behind ``u_memory_gate.u_icg``). That adds one sink to an
+existing leaf net and no tree cell. The sign-off configuration names the flag as the clock tree's one exception.
+
+The flag is stitched into the scan chain of the same neighbour, ahead of ``u_link.u_access.swap_request``, rather
+than left out of scan. Left out, it could neither be loaded nor observed by the tester, and its cone (the header
+pulse, the clear, the reset and the STATUS read gating) would lose its stuck-at coverage. Stitched in, it costs one
+scan net and no cell, its hop meets shift hold at FF by 23 ps without a buffer, and chain 11 grows from 1,018 to
+1,019 flops. The chain gains one inversion, which the scan shift check traces.
+
+Bounds
+------
+
+The goals of the ECO were set from the patched synthesis before the ECO was run. In that netlist the cones of the
+change are the new register's fan-in back to registers (8 gates) and the cells between its output and the next
+registers (6 gates, 2 of them also in the fan-in): 13 cells with the register, on 33 nets. A cone copy of the change
+would add at most those cells and touch at most those nets. Stitching into a chain touches two nets more, the scan
+input of the next flop and the scan enable. The goals are therefore at most 13 cells added and 35 nets rerouted,
+and no cell moved or removed.
+
+Results
+-------
+
+Run 20 is the ECO on the 1.0 layout that the checkout rebuilds (the same DEF, byte for byte, in two builds), judged
+by the sign-off command with ``--only logic,timing,layout,decks,goals`` and by every own check on the ECO layout.
+Its goals item failed only on the bench figure, which that run did not measure. The 28 nets are those whose routing
+differs from the 1.0 DEF: the 9 new nets, 16 nets that gained a pin or lost one (11 register outputs and the core
+reset that the new gates read, the split write data net, the clock leaf, the scan net and the scan enable), and 3
+neighbours that the router moved.
+
+=================  =========  ========  ==========================================================
+figure             bound      run 20    note
+=================  =========  ========  ==========================================================
+cells added        13         9         1 scan flop and 8 gates
+cells removed      0          0
+cells moved        0          0
+cells resized      none set   0
+nets rerouted      35         28        9 new, 16 with a pin added or moved, 3 neighbours
+=================  =========  ========  ==========================================================
+
+==============================  ======================  ======================
+figure                          release 1.0 (run 18)    release 1.1 (run 20)
+==============================  ======================  ======================
+setup slack, func, SS           +26.3 ps                +26.3 ps
+hold slack, func and shift, FF  +11.6 ps                +11.6 ps
+hold slack, func, TT / SS       +19.2 / +28.6 ps        +19.2 / +28.6 ps
+static drop                     1.47%                   1.47%
+scan flops in chains            14,559                  14,560
+standard cells                  78,727                  78,736
+workload power, TT              121.1 mW                121.1 mW
+==============================  ======================  ======================
+
+The ECO's own timing read the new paths at FF, against the 10 ps repair margin, before the session closed:
+
+.. code-block:: text
+
+   eco: hold slack   23.99 ps at u_link.u_access.overflow_seen$_DFF_P_/D
+   eco: hold slack   35.97 ps at u_link.u_access.overflow_seen$_DFF_P_/SI
+   eco: hold slack   23.14 ps at u_link.u_access.swap_request$_DFF_P_/SI
+   eco: hold slack   35.86 ps at u_link.u_reply_fifo.storage[0][11]$_DFFE_PP_/D
+   eco: hold slack   33.31 ps at u_link.u_reply_fifo.storage[1][11]$_DFFE_PP_/D
+
+A first try repaired hold over the whole layout after the edit. The repair found no violation, but it padded 209
+endpoints that met hold narrowly and added 112 buffers, which rerouted nets that the change never touched and left
+three spacing markers at an integration RAM's pins. The script now checks hold only at the registers that the new
+cells feed and stops if one of them misses the margin, so the rest of the layout keeps its wires.
+
+Every own check passes on the ECO layout (``make own-checks-eco``): scan shift 16 of 16 chains and 14,560 flops,
+the reset check on the patched RTL and the ECO netlist with every STATUS read known after each reset, clock skew
+74.0 ps and insertion 288.4 ps, idle power 5.8%, hold buffers 3.30%, SLVT 6.6% and the floorplan of release 1.0.
+``make equivalence-eco`` proves the routed netlist equal to the patched RTL.
+
+Views
+-----
+
+The hand-off views of release 1.1 come from the ECO database (``make handoff-eco``), and ``scripts/compare_views.py``
+holds them to release 1.0. The abstract has the same 246 pins with the same shapes and the same outline, so the top
+keeps its placement and routing of the block. Every Liberty of both modes has the same arcs. Each table of release
+1.1, read at the index points of release 1.0's, lies within 1.1 ps of it:
+
+======  ===============  ===============  ===========================================
+corner  func, largest    shift, largest   where
+======  ===============  ===============  ===========================================
+SS      1.08 ps          1.08 ps          clock to link_tx_tdata[0], 0.66 ps on [9]
+TT      0.68 ps          0.68 ps          clock to link_tx_tdata[0]
+FF      0.54 ps          0.54 ps          clock to link_tx_tdata[0]
+======  ===============  ===============  ===========================================
+
+The link output arcs move although the ECO touches no net of the link outputs. We did not trace the cause. The
+likely one is extraction, which prices a sample of nets exactly and the rest quickly, so that a changed net list
+changes the sample. The largest change is 0.3% of the arc (1.08 ps of about 340 ps).
+
+What was not run
+----------------
+
+* Run 20 left out the function group, so the gate simulation of the ECO netlist comes only with the whole sign-off
+  run of release 1.1.
+* The mutant draw of release 1.1 is that of release 1.0, so no mutant falls in the new logic. Nine planted faults in
+  the new logic stand in for them (doc/verification.rst, Release 1.1).
