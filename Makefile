@@ -87,6 +87,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 # is synthesized for the equivalence checks, and the ECO script adds the change to the 1.0 database.
 ECO := build/eco
 ECO_SRC := $(ECO)/src
+ECO_PATCHED := $(ECO_SRC)/.patched
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_NETLIST := $(ECO)/synth/dbe_slice.v
 ECO_ENV = ECO_DIR=$(ECO) ECO_START=$(BUILD)/final.odb THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
@@ -384,7 +385,6 @@ clean:
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_MODEL_PATCHES := $(shell grep -l '^+++ b/model/' $(ECO_PATCHES))
 ECO_FROZEN := $(RTL) $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v model/*.py)
-ECO_PATCHED := $(ECO_SRC)/.patched
 ECO_CASES := $(ECO_SRC)/tests/cases/bench/cases.svh
 
 .PHONY: eco-sources eco-model-tests eco-function eco-bench-check eco-bench test-eco-bench
