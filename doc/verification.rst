@@ -292,7 +292,8 @@ mutants    28 of 30 over all modules, 17 of 20 in control logic    the same
 all        9.0 minutes                                             8.7 minutes
 =========  ======================================================  ======================================
 
-The lock check had no lock to compare in the folder where these ran.
+The lock check had no lock to compare in the folder where these ran. In sign-off run 22 the same checks passed on
+the release 1.1 configuration with the lock in place, and the gate simulation ran the twelve runs on the ECO netlist.
 
 The mutant draw comes from each expression's own text, so release 1.1 draws the mutants of release 1.0, with the
 same verdicts and the same five survivors, and none in the new logic. The fault check above stands in for them.

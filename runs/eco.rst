@@ -141,10 +141,56 @@ The link output arcs move although the ECO touches no net of the link outputs. W
 likely one is extraction, which prices a sample of nets exactly and the rest quickly, so that a changed net list
 changes the sample. The largest change is 0.3% of the arc (1.08 ps of about 340 ps).
 
+Sign-off of release 1.1
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of 3cfa30c with an empty build folder, on 8
+threads, in 104 minutes. It rebuilt the 1.0 layout (its DEF byte for byte that of run 20), applied the ECO
+(byte for byte run 20's), and ran the command and the own checks on both:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  frozen       6 of 6 items passed, 571 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=69218 ... cell_area_um2=11993 ... power_mw=121.15 period_ns=1 setup_slack_ns=0.026266
+     hold_slack_ns=0.011643 timed_endpoints=60988 exceptions=17 excepted_endpoints=2244 max_delays_ns=19.4
+   SIGNOFF PASS dbe_slice-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run 21 is the first line, the 1.0 configuration on the rebuilt 1.0 layout. Recording it again wrote exactly the
+figures that run 18 had recorded, so runs/signoff.csv changed only by the ECO's rows. Run 22 is the rest, the ECO's
+configuration, with the bench, coverage (99.18% of lines, 99.17% of branches), mutants (28 of 30 and 17 of 20, the
+survivors of release 1.0), gate simulation of the ECO netlist, equivalence with the patched synthesis, the RTL check
+against the patched RTL, the frozen check and the goals. Every own check passed on both layouts, with the figures of
+run 20 for the ECO and of run 18 for release 1.0, and ``make equivalence-eco`` proved the routed ECO netlist equal to
+the patched RTL:
+
+.. code-block:: text
+
+   scan shift: 16 of 16 chains shift, 14,560 of 14,560 scan flops: PASS
+   reset check, netlist: 0 of 20,354 samples with an unknown control output and 0 of 5 STATUS reads with unknown
+     bits, after power-up and each reset alone: PASS
+   clock tree: insertion at most 288.4 ps (scan_clk, shift, SS), skew at most 74.0 ps (scan_clk, shift, SS),
+     limits 350 and 80 ps: PASS
+   idle power: 3.02 mW, memories included, against 52.40 mW of standard cells at full load, 5.8% (at most 15%,
+     typical corner): PASS
+   vt mix: SLVT 5,172 of 78,736 cells, 6.6% (at most 28%): PASS
+
+``make handoff`` and ``make handoff-eco`` then built the views of both releases in the same checkout, and the view
+comparison above is theirs. Run 23 is the release run of the ECO's configuration (``signoff run
+signoff/dbe_slice_eco.toml --release``) on the same layout, which compares the figures with run 22's record:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 730 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dbe_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What was not run
 ----------------
 
-* Run 20 left out the function group, so the gate simulation of the ECO netlist comes only with the whole sign-off
-  run of release 1.1.
+* Run 20 left out the function group. The gate simulation of the ECO netlist ran in run 22.
 * The mutant draw of release 1.1 is that of release 1.0, so no mutant falls in the new logic. Nine planted faults in
   the new logic stand in for them (doc/verification.rst, Release 1.1).

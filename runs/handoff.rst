@@ -88,3 +88,23 @@ Half of the hold buffers sit at the SRAM input pins, which need 50 ps of hold at
 view, and half on scan hops between neighbouring flops.
 
 Not checked: the LEF abstract against the GDS, and the views in a top.
+
+Release 1.1
+-----------
+
+``make handoff-eco`` ran in the clean checkout of 3cfa30c after sign-off run 22, with 4 threads, and wrote the
+same views and reports of the ECO layout into build/handoff_eco. Its reports differ from release 1.0's in the last
+digit or two: workload power at TT 52.184 mW of standard cells against 52.183, the hold buffers and their causes
+unchanged. The abstract and the Liberty arcs were compared with release 1.0's:
+
+.. code-block:: text
+
+   abstract: 246 pins, outline 226.962 x 151.2 um, 0 differences from the release 1.0 abstract
+   liberty func SS: 1172 tables against 1172, 0 only in one view, largest change 1.08 ps
+     link_tx_tdata[0]            1.08 ps  rising_edge from link_clk (cell_rise)
+   liberty func TT: 1172 tables against 1172, 0 only in one view, largest change 0.68 ps
+   liberty func FF: 1172 tables against 1172, 0 only in one view, largest change 0.54 ps
+   liberty shift SS: 1276 tables against 1276, 0 only in one view, largest change 1.08 ps
+   view comparison: pins, outline and timing arcs as in release 1.0: PASS
+
+runs/eco.rst, Views, gives the changes by corner.

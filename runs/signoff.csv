@@ -17,3 +17,21 @@ dbe_slice,setup_slack_ns,0.026266
 dbe_slice,synth_cells,69655
 dbe_slice,timed_endpoints,60984
 dbe_slice,wire_length_um,443753
+dbe_slice-eco,bench_cycles_per_frame,256
+dbe_slice-eco,bench_idle_end_ns,6207
+dbe_slice-eco,bench_idle_start_ns,2207
+dbe_slice-eco,bench_workload_end_ns,11988
+dbe_slice-eco,bench_workload_start_ns,3211
+dbe_slice-eco,cell_area_um2,11992.8
+dbe_slice-eco,core_area_um2,33504.5
+dbe_slice-eco,die_area_um2,34316.7
+dbe_slice-eco,excepted_endpoints,2244
+dbe_slice-eco,exceptions,17
+dbe_slice-eco,hold_slack_ns,0.011643
+dbe_slice-eco,max_delays_ns,19.4
+dbe_slice-eco,period_ns,1
+dbe_slice-eco,power_mw,121.146
+dbe_slice-eco,setup_slack_ns,0.026266
+dbe_slice-eco,synth_cells,69218
+dbe_slice-eco,timed_endpoints,60988
+dbe_slice-eco,wire_length_um,443921

@@ -11,7 +11,7 @@ ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,736 pla
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 1.1 | RELEASE_11 | BUILT_11 | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
+| 1.1 | the commit that records runs 21 to 23 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
 | 1.0 | bf3f334 | 34e0513 | sign-off run 18, release run 19 | signed off |
 
 Releases are named by their commits: a tag does not travel with the branch that lands, and the `v1.0` that earlier
@@ -33,10 +33,11 @@ release 1.0 (runs/eco.rst):
   order, outline, placement and the clock tree, the new flag its one exception) and goals derived from the patched
   synthesis: at most 13 cells added and 35 nets rerouted, none moved or removed. The ECO added 9 and rerouted 28.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of BUILT_11 with an empty build folder rebuilt the 1.0
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of 3cfa30c with an empty build folder rebuilt the 1.0
 layout and the ECO and gave **SIGNOFF PASS** on both configurations (runs 21 and 22), and every own check passed on
-both layouts. `make handoff-eco` built the views of release 1.1, and the release run of the ECO configuration (run
-23) gave **SIGNOFF PASS**. The 1.0 layout that the checkout rebuilds has run 18's figures.
+both layouts, as did the equivalence check of the ECO netlist against the patched RTL. `make handoff-eco` built the
+views of release 1.1, and the release run of the ECO configuration (run 23) gave **SIGNOFF PASS**. The 1.0 layout
+that the checkout rebuilds has run 18's figures: recorded again in run 21, they equal the record of run 18.
 
 ## Targets
 
@@ -139,5 +140,5 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | `make own-checks` | the project's own checks on the latest layout; `make own-checks-eco` on the ECO layout |
 | `make pictures` | doc/floorplan.png and doc/layout.png from the latest layout |
 
-Build output goes to `build/`. A whole `make signoff` takes about an hour on 10 threads, `make handoff` about 20
-minutes.
+Build output goes to `build/`. A whole `make signoff`, both releases, took 104 minutes on 8 threads (runs 21 and 22),
+and `make handoff` and `make handoff-eco` about 20 minutes each.
