@@ -35,8 +35,8 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 23     release       a54c912 + eco/         +26.3     0      +11.6  0         0      18,821  eco.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
-Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is the
-commit that records runs 21 to 23, built from 3cfa30c: run 21 is the 1.0 layout that its ``make signoff``
+Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
+the commit that records runs 21 to 23, built from 3cfa30c: run 21 is the 1.0 layout that its ``make signoff``
 rebuilds, run 22 the ECO on it, and run 23 the release run of the ECO's configuration. Run 20 is the first ECO on
 the 1.0 layout, judged without the function checks. Rows with ``+ eco/`` are the RTL of a54c912 with the patches of
 release 1.1.

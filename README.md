@@ -11,11 +11,12 @@ ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,736 pla
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 1.1 | the commit that records runs 21 to 23 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
+| 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
 | 1.0 | bf3f334 | 34e0513 | sign-off run 18, release run 19 | signed off |
 
 Releases are named by their commits: a tag does not travel with the branch that lands, and the `v1.0` that earlier
-notes named is not in this repository.
+notes named is not in this repository. The commits between a layout's commit and its release commit change only
+documents and records, and so do those after d2cdff1.
 
 ## Release 1.1
 
