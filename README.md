@@ -80,8 +80,8 @@ Nothing fails, and signoff/pending is empty. What the checks leave out is listed
 * The SRAMs have typical-only views, so their timing, power and the static drop are estimates
   (doc/integration.rst, Not run).
 * The cell count is 69,655 after synthesis, the size that the function needs with `T = 9` (doc/plan.rst, Size).
-* Half of the hold buffers sit on scan hops between root branches and leaf nets; runs/scan_hops.rst gives the chain
-  order that would remove most of them in the next layout.
+* 44.6% of the hold buffers sit on scan hops, most of them on hops between root branches or between leaf nets of
+  one branch. runs/scan_hops.rst gives the chain order that would remove most of them in the next layout.
 
 ## Hand-off
 
