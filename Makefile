@@ -82,34 +82,6 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
 	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOGS)/gds.log
 
-# RELEASE 1.1
-# A functional ECO on the 1.0 layout. The frozen sources are copied and patched in build/eco/src, the patched RTL
-# is synthesized for the equivalence checks, and the ECO script adds the change to the 1.0 database.
-ECO := build/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHED := $(ECO_SRC)/.patched
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_NETLIST := $(ECO)/synth/dbe_slice.v
-ECO_ENV = ECO_DIR=$(ECO) ECO_START=$(BUILD)/final.odb THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-
-.PHONY: eco eco-synth
-eco: $(ECO)/final.gds $(ECO_NETLIST)
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_PATCHED) $(SDC) tools/synth.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(ECO)/logs
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO)/logs/synth.log
-
-$(ECO)/final.def: $(BUILD)/final.def $(STAGE) eco/overflow_status.tcl
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	$(ECO_ENV) $(LAYOUT_RUN) eco/overflow_status.tcl 2>&1 | tee $(ECO)/logs/eco.log
-
-$(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py flow/settings.tcl
-	klayout -zz -r scripts/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
-	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(ECO)/logs/gds.log
-
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
@@ -205,22 +177,6 @@ $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow
 	grep '^hold buffers' $(HANDOFF_LOGS)/hold_buffers.log > $@
 	@grep -qE '^hold buffers: .*: (PASS|FAIL)$$' $@ || { echo "the hold buffer check gave no verdict"; rm -f $@; exit 1; }
 
-# The views of release 1.1 from the ECO layout, and their pins, outline and port timing against release 1.0.
-# The top keeps its placement and routing of the block, so the abstract must not change.
-HANDOFF_ECO := build/handoff_eco
-.PHONY: handoff-eco compare-views test-compare-views
-handoff-eco: eco-sources
-	$(MAKE) handoff LAYOUT=$(ECO) HANDOFF=$(HANDOFF_ECO) HANDOFF_BENCH=$(ECO_SRC)
-	$(MAKE) compare-views test-compare-views
-
-compare-views:
-	python3 scripts/compare_views.py $(HANDOFF) $(HANDOFF_ECO) --corners $(CORNERS) 2>&1 \
-	  | tee $(HANDOFF_ECO)/reports/compare_views.txt
-
-# The comparison must fail on copies of the 1.0 views with a pin moved and with an arc removed
-test-compare-views:
-	python3 tests/test_compare_views.py $(HANDOFF) $(HANDOFF_ECO)/test_views
-
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef
@@ -231,13 +187,9 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
 # --release.
 SIGNOFF_FLAGS ?=
-# Release 1.0 and the ECO of release 1.1 are judged one after the other, each by the command and then by the own
-# checks on its layout.
-signoff: $(BUILD)/final.gds $(ECO)/final.gds $(ECO_NETLIST) eco-sources
+signoff: $(BUILD)/final.gds
 	status=0; \
 	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; \
-	signoff run signoff/dbe_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks-eco || status=1; \
-	$(MAKE) equivalence-eco > $(ECO)/logs/equivalence.make.log 2>&1 || status=1; \
 	exit $$status
 
 # EQUIVALENCE
@@ -252,18 +204,6 @@ equivalence: $(BUILD)/placed.def
 	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
 	$(EQUIV_JOB) $(THREADS) > $(EQUIV)/job.yaml
 	cd $$(realpath $(EQUIV)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
-
-# The ECO's routed netlist against the patched RTL, in the same way
-EQUIV_ECO := $(ECO)/equivalence
-.PHONY: equivalence-eco
-equivalence-eco: $(ECO)/final.def $(ECO_NETLIST)
-	rm -rf $(EQUIV_ECO) && mkdir -p $(EQUIV_ECO)/in
-	$(EQUIV_REFERENCE) $(addprefix --lib ,$(shell tclsh scripts/libraries.tcl)) \
-	  -o $(EQUIV_ECO)/in/reference.v $(ECO_RTL) 2>&1 | tee $(ECO)/logs/equivalence_reference.log
-	cp $(ECO)/final.v $(EQUIV_ECO)/in/layout.v
-	cp -r $(ECO)/synth/stages $(EQUIV_ECO)/in/stages
-	$(EQUIV_JOB) $(THREADS) layout.v > $(EQUIV_ECO)/job.yaml
-	cd $$(realpath $(EQUIV_ECO)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(ECO))/logs/equivalence.log
 
 # CHECKS
 early: $(BUILD)/placed.def
@@ -292,7 +232,7 @@ OUTLINE_DEF ?= $(BUILD)/placed.def
 CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
 OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix outline
 
-.PHONY: own-checks own-checks-eco test-own-checks layout-export $(OWN_CHECKS)
+.PHONY: own-checks test-own-checks layout-export $(OWN_CHECKS)
 
 # The DEF and netlist of the latest stage, written again whenever its database is newer
 layout-export:
@@ -344,11 +284,6 @@ own-checks:
 	done; \
 	exit $$status
 
-# The same checks on the ECO layout, with the patched RTL and bench. Its outline, pins and placement are those of
-# the 1.0 layout, which the sign-off command's frozen check holds, so the floorplan is read from the 1.0 placement.
-own-checks-eco: eco-sources
-	$(MAKE) own-checks CHECK_BUILD=$(ECO) CHECKS=build/checks_eco CHECK_RTL=$(ECO_SRC)/rtl CHECK_BENCH=$(ECO_SRC)
-
 # Each own check must fail on the bad input that its test gives it
 test-own-checks: layout-export
 	python3 tests/test_vt_mix.py $(CHECKS)/layout.def
@@ -377,56 +312,14 @@ pictures: doc/layout.png doc/floorplan.png
 clean:
 	rm -rf $(BUILD) $(HANDOFF)
 
-# RELEASE 1.1 SOURCES
-# Release 1.1 is the frozen rtl/, tb/ and model/ of release 1.0 with the patches in eco/, in build/eco/src. The
-# sources are patched in a fresh copy, and only the files whose text changed are written into build/eco/src, so
-# that the bench cases, which the patched model takes about a minute to write, are written again only when the
-# model or a patch of it changes.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_MODEL_PATCHES := $(shell grep -l '^+++ b/model/' $(ECO_PATCHES))
-ECO_FROZEN := $(RTL) $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v model/*.py)
-ECO_CASES := $(ECO_SRC)/tests/cases/bench/cases.svh
-
-.PHONY: eco-sources eco-model-tests eco-function eco-bench-check eco-bench test-eco-bench
-eco-sources: $(ECO_PATCHED) $(ECO_CASES)
-
-$(ECO_PATCHED): $(ECO_FROZEN) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp --parents $(ECO_FROZEN) $(ECO_SRC).new
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -d $(ECO_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
-	done
-	rsync -rc --delete --exclude __pycache__ --exclude /tests/ --exclude /.patched $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
-	touch $@
-
-$(ECO_CASES): $(wildcard model/*.py) $(ECO_MODEL_PATCHES) | $(ECO_PATCHED)
-	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py
-
-eco-model-tests: eco-sources
-	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
-
-# The sign-off function checks on the release 1.1 sources
-eco-function: eco-sources
-	signoff run signoff/dbe_slice_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out build/signoff/eco_function
-
-# The bench alone on the release 1.1 sources, for CI
-eco-bench-check: eco-sources
-	signoff run signoff/dbe_slice_eco.toml --only design,bench -j $(THREADS) --out build/signoff/eco_bench
-
-# The bench on release 1.1 as the sign-off bench check builds it, from a random start and in four states
-eco-bench: eco-sources
-	BENCH_ROOT=$(ECO_SRC) BUILD_DIR=$(CURDIR)/build/eco/bench THREADS=$(THREADS) bash tools/run_bench.sh
-
-# The bench on release 1.1 must fail on each of the faults in tests/cases/eco_faults
-test-eco-bench: eco-sources
-	THREADS=$(THREADS) python3 tests/test_eco_bench.py eco/design.json $(ECO_SRC) tests/cases/eco_faults \
-	  build/eco/faults
+# The bench must fail on each of the faults in tests/cases/flag_faults, planted in the logic of the overflow flag
+.PHONY: test-flag-faults
+test-flag-faults:
+	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults
 
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the sign-off function checks of release 1.0 and the bench of release 1.1, the flow through placement with its checks,
-# equivalence of the placed netlist, and the early sign-off of the placed layout
+# Model and unit tests, the sign-off function checks, the flow through placement with its checks, equivalence of
+# the placed netlist, and the early sign-off of the placed layout
 .PHONY: test unit-tests function
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -439,4 +332,4 @@ unit-tests:
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: unit-tests function eco-model-tests eco-bench-check place check-floorplan test-checks equivalence early
+test: unit-tests function place check-floorplan test-checks equivalence early

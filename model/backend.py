@@ -31,6 +31,9 @@ Integration
     closes while the previous one is still being sent: that integration is then dropped and counted in the next
     header. A spectrum that a link reset cuts counts as sent.
 
+    ``backend.overflow_seen`` is STATUS bit 11 and ``backend.clear_alarms()`` is COMMAND bit 2. The model has no
+    cycles, so a clear acts after every spectrum of the calls before it. A new BackEnd stands for a core reset.
+
 Integration rules, as the RTL implements them
     * A frame takes a slot when it has samples or carries the alarm flag. An alarm frame is not added.
     * After a reset or a scan end nothing is integrated until a strobe frame. After a strobe, frames without
@@ -45,6 +48,8 @@ Integration rules, as the RTL implements them
       spectrum without an added frame carries zero bins.
     * The overflow flag is set when a frame added to the integration, the first one included, carries bit 3 of
       its frame_info or saturates a separation sum.
+    * STATUS bit 11 is set by every spectrum sent with the overflow flag, and a dropped integration sets nothing.
+      It holds until a clear of the alarms or a core reset.
     * A swap of the weight banks acts at once while no integration runs (waiting for a strobe, or between a strobe
       and the first slot). Otherwise it is pending until the next boundary: a full close (the next frame uses the
       new weights), a strobe frame, or a scan end.
@@ -214,6 +219,7 @@ class BackEnd:
         self.frame_index = 0
         self.sample_stamp = 0
         self.dropped = 0
+        self.overflow_seen = False
         self._open = False
 
     # WEIGHT TABLES
@@ -244,6 +250,11 @@ class BackEnd:
             self.bank_select ^= 1
             self.swap_pending = False
 
+    # STATUS
+
+    def clear_alarms(self):
+        self.overflow_seen = False
+
     # INTEGRATION
 
     def _begin(self, frame_index):
@@ -269,6 +280,7 @@ class BackEnd:
         flags |= FLAG_OVERFLOW if self.overflow else 0
         words = spectrum_header(flags, self.shift, self.frames_added, self.first_frame, self.sample_stamp,
                                 self.dropped)
+        self.overflow_seen |= self.overflow
         self.dropped = 0
         for k in range(256):
             usb = self.usb_sum[k] if self.frames_added else 0

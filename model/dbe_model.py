@@ -181,11 +181,12 @@ class SliceModel:
 
 # SPECTRA
 
-def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped=None):
+def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped=None, overflow_seen=None):
     """Spectra that follow one strobe in a scan whose pairs 0 .. last_pair are samples, with no alarm.
 
     The scan ends after last_pair, and the frame in which it ends closes the last integration short. clipped
-    marks the pairs whose correction saturated, on either IF.
+    marks the pairs whose correction saturated, on either IF. A list given as overflow_seen takes STATUS bit 11
+    after each spectrum.
     """
     integrator = backend.BackEnd()
     integrator.integ_length = model.settings.integ_length
@@ -203,7 +204,10 @@ def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clip
             pairs = backend.fft_pairs(fft.fft512_frame(corrected_a[window], corrected_b[window], sites))
             if sites or (clipped is not None and np.any(clipped[first:first + FRAME_PAIRS])):
                 info |= backend.INFO_OVERFLOW
-        spectra += integrator.frame(pairs, info, strobe_pair)
+        closed = integrator.frame(pairs, info, strobe_pair)
+        spectra += closed
+        if overflow_seen is not None:
+            overflow_seen += [integrator.overflow_seen] * len(closed)
         first += FRAME_PAIRS
     return spectra
 

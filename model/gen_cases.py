@@ -212,14 +212,17 @@ def rich_case():
     corrected_a, clipped_a = model.correct_marked(a, "a")
     corrected_b, clipped_b = model.correct_marked(b, "b")
     spectra = []
+    overflow_seen = []
     for offset in CANDIDATES:
         strobe_pair = nominal + offset
-        found = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped_a | clipped_b)
+        status = []
+        found = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped_a | clipped_b, status)
         assert [packet[0] & 0xFFFFFFFF for packet in found] == [RICH.integ_length] * RICH_INTEGRATIONS + [
             RICH_SHORT_FRAMES]
         spectra += found
+        overflow_seen.append(sum(int(seen) << index for index, seen in enumerate(status)))
     adc = [int(word_b) << 32 | int(word_a) for word_a, word_b in zip(samples_to_words(a), samples_to_words(b))]
-    return nominal, words, adc, spectra
+    return nominal, words, adc, spectra, overflow_seen
 
 
 def estimator_case():
@@ -302,6 +305,9 @@ def link_case():
     add(packets.write_request(next(tag), packets.POWER_SHIFT, [0]))
     good_read(packets.INTEG_LENGTH, len(junk))
 
+    # STATUS, whose unused bits and bit 11 are known while no spectrum is formed
+    good_read(packets.STATUS)
+
     # tables and registers after the errors
     add(packets.write_request(next(tag), 0x1010, [0x1111_2222_3333_4444, 0x5555_6666_7777_8888, 0x0123_4567_89AB_CDEF]))
     good_read(0x100F, 5)
@@ -322,8 +328,8 @@ def svh_array(name, width, values):
     return f"localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
 
 
-def write_header(rich_nominal, rich_words, link_requests, link_responses, estimator_bounds, clip_alignments,
-                 table_overflow):
+def write_header(rich_nominal, rich_words, rich_overflow_seen, link_requests, link_responses, estimator_bounds,
+                 clip_alignments, table_overflow):
     names = list(TABLES)
     settings = {
         "BASE": base_settings(),
@@ -364,6 +370,8 @@ def write_header(rich_nominal, rich_words, link_requests, link_responses, estima
     addresses = [address for address, _ in RICH.register_writes()]
     lines.append("// overflow flag of each table's frame, bit alignment")
     lines.append(svh_array("TABLE_OVERFLOW", PATTERN_PAIRS, table_overflow))
+    lines.append("// STATUS bit 11 after each workload spectrum, bit spectrum, for each candidate sample stamp")
+    lines.append(svh_array("RICH_OVERFLOW_SEEN", RICH_INTEGRATIONS + 1, rich_overflow_seen))
     lines.append(svh_array("CONFIG_ADDRESS", 32, addresses))
     for name, value in settings.items():
         lines.append(svh_array(f"{name}_CONFIG", 32, [v for _, v in value.register_writes()]))
@@ -388,7 +396,7 @@ def main():
         overflow.append(sum(int(mark) << alignment for alignment, mark in enumerate(marks)))
     write_hex("tables.hex", table_lines, 16)
 
-    nominal, words, adc, spectra = rich_case()
+    nominal, words, adc, spectra, overflow_seen = rich_case()
     write_hex("rich_adc.hex", adc, 16)
     write_hex("rich_spectra.hex", [word for packet in spectra for word in packet], 16)
 
@@ -404,7 +412,7 @@ def main():
     sites = saturation_sites(PATTERNS[pattern], settings)
     clip = covering_alignments(sites, 6)
 
-    write_header(nominal, words, requests, responses, bounds, clip, overflow)
+    write_header(nominal, words, overflow_seen, requests, responses, bounds, clip, overflow)
 
 
 if __name__ == "__main__":

@@ -63,6 +63,8 @@ INTEGRATING = 1 << 4
 OVERFLOW = 1 << 8
 UNDERFLOW = 1 << 9
 MISMATCH = 1 << 10
+OVERFLOW_SEEN = 1 << 11
+STATUS_LIVE = STREAMS_ALIGNED | RUNNING | SWAP_PENDING | CAPTURE_BUSY | INTEGRATING | OVERFLOW | UNDERFLOW | MISMATCH
 
 # COMMAND BITS
 SWAP = 1 << 0
@@ -124,7 +126,8 @@ class Expected:
 class LinkModel:
     """Responses to a stream of request words, for requests whose outcome the data path cannot change.
 
-    A read of STATUS, which the core changes on its own, is compared only in the bits of known_bits. A request with
+    A read of STATUS, which the core changes on its own, is compared only in the bits of known_bits. Bit 11 is
+    known: it reads overflow_seen, which no spectrum sets here and a clear of the alarms clears. A request with
     several faults takes the first of opcode, length, address, not ready and busy.
     """
 
@@ -134,7 +137,8 @@ class LinkModel:
         self.core_in_reset = False
         self.swap_pending = False
         self.capture_busy = False
-        self.known_bits = {STATUS: WORD_MASK ^ 0xFFFFFFFF}
+        self.overflow_seen = False
+        self.known_bits = {STATUS: WORD_MASK ^ STATUS_LIVE}
 
     # REQUEST STREAM
     def respond(self, words):
@@ -209,6 +213,8 @@ class LinkModel:
             if target < 0x10:
                 if target in LINK_REGISTERS or target in (COEF_A, COEF_B):
                     self.registers[target] = value & 0xFFFFFFFF
+                elif target == COMMAND and value & CLEAR_ALARMS:
+                    self.overflow_seen = False
             elif WINDOWS["weights"][0] <= target < WINDOWS["weights"][0] + 0x100:
                 self.weights[target - WINDOWS["weights"][0]] = value & WORD_MASK
 
@@ -216,7 +222,8 @@ class LinkModel:
         if address < 0x10:
             if address in self.known_bits:
                 mask = self.known_bits[address]
-                return self.registers.get(address, 0) & mask, mask
+                value = OVERFLOW_SEEN if address == STATUS and self.overflow_seen else self.registers.get(address, 0)
+                return value & mask, mask
             if address == COMMAND:
                 return 0, 0
             return self.registers.get(address, 0), WORD_MASK

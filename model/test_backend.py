@@ -312,3 +312,33 @@ def test_separation_sums_set_the_overflow_flag():
         for n in range(8):
             packets += backend.frame(pairs, INFO_SAMPLES | (INFO_STROBE if n == 0 else 0))
         assert header(packets[0])["flags"] == flags
+
+
+# STATUS BIT 11
+
+def test_overflow_seen_follows_the_spectra_sent():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    infos = [INFO_SAMPLES | INFO_STROBE] + [INFO_SAMPLES] * 7
+    infos += [INFO_SAMPLES | INFO_OVERFLOW] + [INFO_SAMPLES] * 7
+    infos += [INFO_SAMPLES] * 8
+    seen = []
+    for info in infos:
+        if backend.frame(pairs, info):
+            seen.append(backend.overflow_seen)
+    assert seen == [False, True, True]
+    backend.clear_alarms()
+    assert not backend.overflow_seen
+
+
+def test_dropped_integration_leaves_overflow_seen_clear():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    infos = [INFO_SAMPLES | INFO_STROBE | INFO_OVERFLOW] + [INFO_SAMPLES] * 7
+    for index, info in enumerate(infos):
+        backend.link_busy = index == len(infos) - 1
+        assert backend.frame(pairs, info) == []
+    assert backend.dropped == 1
+    assert not backend.overflow_seen

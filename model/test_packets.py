@@ -106,3 +106,13 @@ def test_first_fault_wins():
     assert statuses(model, write_request(4, 0x1000, [1])) == [packets.NOT_READY]
     model.core_in_reset = False
     assert statuses(model, write_request(5, 0x1000, [1])) == [packets.BUSY]
+
+
+def test_status_bit_11_is_known_and_cleared_with_the_alarms():
+    model = LinkModel()
+    model.overflow_seen = True
+    words = read_request(1, packets.STATUS, 1) + write_request(2, packets.COMMAND, [packets.CLEAR_ALARMS])
+    words += read_request(3, packets.STATUS, 1)
+    responses = model.respond(words)
+    assert [responses[0][1].value, responses[2][1].value] == [packets.OVERFLOW_SEEN, 0]
+    assert responses[0][1].mask == packets.WORD_MASK ^ 0x71F

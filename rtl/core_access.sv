@@ -34,6 +34,7 @@ module core_access (
   input  logic        dp_running,
   input  logic        swap_pending,
   input  logic        integrating,
+  input  logic        overflow_header,
   input  logic        overflow_alarm,
   input  logic        underflow_alarm,
   input  logic        mismatch_alarm,
@@ -91,6 +92,7 @@ module core_access (
 
   // STATUS REGISTER
   logic [2:0]  alarms;
+  logic        overflow_seen;
   logic        clear_alarms;
   logic [31:0] status_word;
 
@@ -102,7 +104,15 @@ module core_access (
     end
   end
 
-  assign status_word = {21'h0, alarms, 3'h0, integrating, capture_busy, swap_pending, dp_running, streams_aligned};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_seen <= 1'b0;
+    end else begin
+      overflow_seen <= (overflow_seen & !clear_alarms) | overflow_header;
+    end
+  end
+
+  assign status_word = {20'h0, overflow_seen, alarms, 3'h0, integrating, capture_busy, swap_pending, dp_running, streams_aligned};
 
   // REGISTER READ DATA
   // Link registers read 0 here and are filled in on the link side.

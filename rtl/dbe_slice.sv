@@ -526,6 +526,7 @@ module dbe_slice (
   // POWER INTEGRATION
   logic        swap_request;
   logic        integrating;
+  logic        overflow_header;
   logic        spectrum_valid;
   logic [63:0] spectrum_data;
   logic        spectrum_ready;
@@ -552,6 +553,7 @@ module dbe_slice (
     .bank_select     (bank_select),
     .swap_pending    (swap_pending),
     .integrating     (integrating),
+    .overflow_header (overflow_header),
     .readout_active  (readout_active),
     .spectrum_valid  (spectrum_valid),
     .spectrum_data   (spectrum_data),
@@ -643,6 +645,7 @@ module dbe_slice (
     .dp_running         (data_running),
     .swap_pending       (swap_pending),
     .integrating        (integrating),
+    .overflow_header    (overflow_header),
     .overflow_alarm     (alarm_overflow),
     .underflow_alarm    (alarm_underflow),
     .mismatch_alarm     (alarm_mismatch)

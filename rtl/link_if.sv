@@ -54,6 +54,7 @@ module link_if (
   input  logic        dp_running,
   input  logic        swap_pending,
   input  logic        integrating,
+  input  logic        overflow_header,
   input  logic        overflow_alarm,
   input  logic        underflow_alarm,
   input  logic        mismatch_alarm
@@ -330,6 +331,7 @@ module link_if (
     .dp_running         (dp_running),
     .swap_pending       (swap_pending),
     .integrating        (integrating),
+    .overflow_header    (overflow_header),
     .overflow_alarm     (overflow_alarm),
     .underflow_alarm    (underflow_alarm),
     .mismatch_alarm     (mismatch_alarm),

@@ -20,6 +20,7 @@ module power_integ (
   output logic               bank_select,
   output logic               swap_pending,
   output logic               integrating,
+  output logic               overflow_header,     // a header is formed with its overflow flag set
   output logic               readout_active,
   output logic               spectrum_valid,
   output logic [63:0]        spectrum_data,
@@ -232,6 +233,8 @@ module power_integ (
     if (marker & send_pending)
       header_overflow <= overflow_running;
   end
+
+  assign overflow_header = marker & send_pending & overflow_running;
 
   // WEIGHT BANK SWAP
   // Boundaries are strobe frames, scan ends and full closes. They reach the mem_clk side as a toggle, which

@@ -39,7 +39,8 @@ def first_failure(tree, runs):
 
 def copy_of(sources, tree, fault=None):
     shutil.rmtree(tree, ignore_errors=True)
-    shutil.copytree(sources, tree, ignore=shutil.ignore_patterns("__pycache__"))
+    for folder in ("rtl", "tb", "tests/cases/bench"):
+        shutil.copytree(sources / folder, tree / folder, ignore=shutil.ignore_patterns("__pycache__"))
     if fault is not None:
         subprocess.run(["patch", "-p1", "-d", str(tree), "--batch", "--forward", "--fuzz=0", "-i",
                         str(fault.resolve())], check=True, capture_output=True)
@@ -48,7 +49,7 @@ def copy_of(sources, tree, fault=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", type=Path, help="the design JSON, whose bench runs are taken")
-    parser.add_argument("sources", type=Path, help="the patched sources that the faults apply to")
+    parser.add_argument("sources", type=Path, help="the checkout whose rtl/, tb/ and bench cases the faults apply to")
     parser.add_argument("faults", type=Path)
     parser.add_argument("work", type=Path)
     arguments = parser.parse_args()
