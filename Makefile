@@ -39,12 +39,12 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
 # FLOORPLAN
 # Outline, macros, pins, taps, power grid, clock roots and scan flops
 $(BUILD)/floorplan.odb: $(NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-                        flow/pdn.tcl flow/clock_roots.tcl flow/scan.tcl
+                        flow/pdn.tcl flow/clock_roots.tcl flow/scan.tcl flow/spares.tcl
 	@mkdir -p $(LOGS)
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
 # PLACEMENT
-$(BUILD)/gplace.odb: $(BUILD)/floorplan.odb $(SDC) $(SETTINGS) flow/gplace.tcl flow/scan.tcl
+$(BUILD)/gplace.odb: $(BUILD)/floorplan.odb $(SDC) $(SETTINGS) flow/gplace.tcl flow/scan.tcl flow/spares.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/gplace.tcl 2>&1 | tee $(LOGS)/gplace.log
 
 $(BUILD)/placed.def: $(BUILD)/gplace.odb $(SDC) $(SETTINGS) flow/place.tcl
@@ -53,7 +53,7 @@ $(BUILD)/placed.def: $(BUILD)/gplace.odb $(SDC) $(SETTINGS) flow/place.tcl
 # CLOCK TREE
 # Trees, SRAM clock pins and scan_clk legs, then repair of setup at SS and hold at FF in both modes
 $(BUILD)/cts.odb: $(BUILD)/placed.def $(SDC) $(SHIFT_SDC) $(SETTINGS) $(LAYOUT_HOOKS) flow/cts.tcl flow/clocks.tcl \
-                  flow/reports.tcl
+                  flow/reports.tcl flow/scan.tcl
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # ROUTING

@@ -4,6 +4,7 @@ source $::env(LAYOUT_HOOKS)
 source $flow_dir/checks.tcl
 source $flow_dir/clocks.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/scan.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -165,6 +166,20 @@ dict for {iterm pins} $tree_pins {
 # Setup is repaired at SS and hold at FF, both modes loaded
 define_scene ff -mode func -liberty [concat $fast_libs $macro_libs]
 define_scene shift_ff -mode shift -liberty [concat $fast_libs $macro_libs]
+estimate_parasitics -placement
+
+# SCAN CHAINS
+# Stitched again leaf by leaf before hold repair. A group's second branch goes ahead of its first when the tree
+# clocks it later at FF in shift mode, where scan hops are held.
+proc shift_arrival {flops} {
+  set step [expr {max(1, [llength $flops] / 100)}]
+  set pins {}
+  for {set k 0} {$k < [llength $flops]} {incr k $step} {
+    lappend pins "[[lindex $flops $k] getName]/CLK"
+  }
+  mean [scene_arrivals $pins shift_ff scan_clk]
+}
+restitch_scan_chains $scan_groups $scan_chain_count $synchronizer_first_stage shift_arrival
 estimate_parasitics -placement
 report_stage "clock tree before repair"
 

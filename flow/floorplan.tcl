@@ -118,6 +118,10 @@ source $flow_dir/clock_roots.tcl
 
 # SCAN FLOPS
 swap_scan_flops
+
+# SPARE CELLS
+source $flow_dir/spares.tcl
+place_spare_groups $spare_group $spare_pitch
 global_connect
 
 # CHECKS

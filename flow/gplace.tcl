@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
@@ -19,8 +20,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
-# Stitched by location, then the placement takes up the new chain wires
-stitch_scan_chains $scan_chain_count $synchronizer_first_stage $scan_out_gate $scan_out_buffer
+# Spare flops take the clock of their nearest flop. The chains are stitched by location within groups of root
+# branches, then the placement takes up the new chain wires.
+connect_spare_clocks
+stitch_scan_chains $scan_groups $scan_chain_count $synchronizer_first_stage $scan_out_gate $scan_out_buffer
 global_connect
 global_placement -incremental -timing_driven -density $place_density
 

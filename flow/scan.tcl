@@ -123,44 +123,308 @@ proc remove_unloaded {net} {
   }
 }
 
-# STITCH
-# Flops of one tree are cut into vertical stripes of equal count, one chain each. A chain climbs the west
-# half of its stripe and comes down the east half, so that both its ends lie near the scan pins on the
-# south edge. Chains go to scan_in[i] and scan_out[i] in west-to-east order, each output through an AND
-# with scan_mode and a buffer.
-proc stitch_scan_chains {total first_stage_pattern gate_master buffer_master} {
+# ROOT BRANCHES
+# A flop's root branch is the first clock gate above it, or its scan clock mux where no gate serves it
+proc clock_branch {net} {
+  upvar #0 scan_branch_of_net known
+  set name [$net getName]
+  if {[info exists known($name)]} {
+    return $known($name)
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "clock net $name has no driving cell"
+  }
+  set master [[$driver getMaster] getName]
+  switch -glob $master {
+    AO22* - ICG* { set branch [$driver getName] }
+    BUF* - INV* - CKINV* - HB* { set branch [clock_branch [net_of $driver A]] }
+    default { error "clock net $name is driven by $master, which is no clock cell" }
+  }
+  set known($name) $branch
+}
+
+# Scan flops by group of root branches, each group a dict of branch and flops
+proc scan_flops_by_group {groups} {
   set block [ord::get_db_block]
-  set mode_net [[$block findBTerm scan_mode] getNet]
-  set trees {}
+  set found [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    dict lappend trees [clock_root [net_of $inst CLK]] [list {*}[center $inst] $inst]
-  }
-  set chains [share_chains [dict map {tree flops} $trees { llength $flops }] $total]
-
-  set ordered {}
-  dict for {tree flops} $trees {
-    set count [dict get $chains $tree]
-    set flops [lsort -integer -index 0 $flops]
-    set size [expr {double([llength $flops]) / $count}]
-    for {set c 0} {$c < $count} {incr c} {
-      set stripe [lrange $flops [expr {round($c * $size)}] [expr {round(($c + 1) * $size) - 1}]]
-      set half [expr {[llength $stripe] / 2}]
-      set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-      set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-      set chain [lmap entry [concat $up $down] { lindex $entry 2 }]
-      # A synchronizer's first stage must not drive a scan output, so the last other flop ends the chain
-      for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
-        if {![string match $first_stage_pattern [[lindex $chain $last] getName]]} break
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      error "scan flop [$inst getName] has no clock"
+    }
+    set branch [clock_branch $net]
+    set group -1
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      if {$branch in [lindex $groups $g]} {
+        set group $g
       }
-      set chain [concat [lreplace $chain $last $last] [lindex $chain $last]]
-      lappend ordered [list [lindex [center [lindex $chain 0]] 0] $tree $chain]
+    }
+    if {$group < 0} {
+      error "scan flop [$inst getName] hangs on $branch, which no scan group names"
+    }
+    dict lappend found $group $branch $inst
+  }
+  set result {}
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    set branches [dict create]
+    foreach {branch inst} [expr {[dict exists $found $g] ? [dict get $found $g] : {}}] {
+      dict lappend branches $branch $inst
+    }
+    lappend result $branches
+  }
+  return $result
+}
+
+# CHAIN ORDER
+# A unit is {x y flops}: one flop before the tree is built, the flops of one leaf net after it
+proc units_of {flops by_leaf} {
+  if {!$by_leaf} {
+    return [lmap flop $flops { list {*}[center $flop] [list $flop] }]
+  }
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set units {}
+  dict for {leaf members} $leaves {
+    set sx 0
+    set sy 0
+    foreach flop $members {
+      lassign [center $flop] x y
+      incr sx $x
+      incr sy $y
+    }
+    lappend units [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}] $members]
+  }
+  return $units
+}
+
+proc flop_count {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 2]]
+  }
+  return $count
+}
+
+# The flops of each unit in turn, each unit's own flops walked nearest first from where the last one ended
+proc walk_units {units start} {
+  set chain {}
+  set at $start
+  foreach unit $units {
+    set left [lmap flop [lindex $unit 2] { list {*}[center $flop] $flop }]
+    while {[llength $left]} {
+      set best 0
+      set distance -1
+      for {set k 0} {$k < [llength $left]} {incr k} {
+        lassign [lindex $left $k] x y
+        set d [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+        if {$distance < 0 || $d < $distance} {
+          set best $k
+          set distance $d
+        }
+      }
+      lassign [lindex $left $best] x y flop
+      lappend chain $flop
+      set at [list $x $y]
+      set left [lreplace $left $best $best]
+    }
+  }
+  return $chain
+}
+
+# Units in the order of a walk from a point, each next unit the nearest to the last
+proc nearest_order {units start} {
+  set ordered {}
+  set at $start
+  while {[llength $units]} {
+    set best 0
+    set distance -1
+    for {set k 0} {$k < [llength $units]} {incr k} {
+      lassign [lindex $units $k] x y
+      set d [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+      if {$distance < 0 || $d < $distance} {
+        set best $k
+        set distance $d
+      }
+    }
+    lappend ordered [lindex $units $best]
+    set at [lrange [lindex $units $best] 0 1]
+    set units [lreplace $units $best $best]
+  }
+  return $ordered
+}
+
+# Cuts units sorted by x into stripes of the given flop counts. A unit across a cut is split there.
+proc cut_stripes {units counts} {
+  set stripes {}
+  set stripe {}
+  set index 0
+  set room [lindex $counts 0]
+  foreach unit [lsort -integer -index 0 $units] {
+    lassign $unit x y flops
+    set flops [lmap entry [lsort -integer -index 0 [lmap flop $flops { list [lindex [center $flop] 0] $flop }]] {
+      lindex $entry 1
+    }]
+    while {[llength $flops]} {
+      if {$room <= 0 && $index < [llength $counts] - 1} {
+        lappend stripes $stripe
+        set stripe {}
+        incr index
+        set room [lindex $counts $index]
+      }
+      set take [expr {$index == [llength $counts] - 1 ? [llength $flops] : min($room, [llength $flops])}]
+      lappend stripe [list $x $y [lrange $flops 0 $take-1]]
+      set flops [lrange $flops $take end]
+      incr room -$take
+    }
+  }
+  lappend stripes $stripe
+  while {[llength $stripes] < [llength $counts]} {
+    lappend stripes {}
+  }
+  return $stripes
+}
+
+# Orders one group into chains. The main branch is cut into vertical stripes, one a chain, and each chain climbs
+# the west half of its stripe and comes down the east half, so that both its ends lie near the scan pins on the
+# south edge. The other branch of the group joins the chain whose stripe lies over it: ahead of the main branch
+# when the other branch is clocked later, after it when earlier, so that the one hop between them is captured by the
+# branch whose clock comes first.
+proc order_group {main_units minor_units count minor_first} {
+  set minor [flop_count $minor_units]
+  set total [expr {[flop_count $main_units] + $minor}]
+  set each [expr {double($total) / $count}]
+  set counts {}
+  for {set c 0} {$c < $count} {incr c} {
+    lappend counts [expr {round(($c + 1) * $each) - round($c * $each)}]
+  }
+  set host -1
+  if {$minor} {
+    set mx 0
+    foreach unit $minor_units {
+      incr mx [expr {[lindex $unit 0] * [llength [lindex $unit 2]]}]
+    }
+    set mx [expr {$mx / $minor}]
+    set stripes [cut_stripes $main_units $counts]
+    for {set c 0} {$c < $count} {incr c} {
+      set xs [lmap unit [lindex $stripes $c] { lindex $unit 0 }]
+      if {$c == $count - 1 || ([llength $xs] && $mx <= [tcl::mathfunc::max {*}$xs])} {
+        set host $c
+        break
+      }
+    }
+    lset counts $host [expr {[lindex $counts $host] - $minor}]
+    if {[lindex $counts $host] < 0} {
+      error "a branch of $minor flops does not fit in one chain of [expr {round($each)}]"
     }
   }
 
+  set chains {}
+  set c 0
+  foreach stripe [cut_stripes $main_units $counts] {
+    set stripe [lsort -integer -index 0 $stripe]
+    set half [expr {[flop_count $stripe] / 2}]
+    set west {}
+    set east {}
+    set seen 0
+    foreach unit $stripe {
+      if {$seen < $half} {
+        lappend west $unit
+      } else {
+        lappend east $unit
+      }
+      incr seen [llength [lindex $unit 2]]
+    }
+    set units [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
+    set first [lindex $units 0]
+    set chain [walk_units $units [list [lindex $first 0] 0]]
+    if {$c == $host} {
+      if {$minor_first} {
+        set head [center [lindex $chain 0]]
+        set joined [lreverse [nearest_order $minor_units $head]]
+        set start [lrange [lindex $joined 0] 0 1]
+        set chain [concat [walk_units $joined $start] $chain]
+      } else {
+        set tail [center [lindex $chain end]]
+        set chain [concat $chain [walk_units [nearest_order $minor_units $tail] $tail]]
+      }
+    }
+    lappend chains $chain
+    incr c
+  }
+  return $chains
+}
+
+# A synchronizer's first stage must not drive a scan output, so the last other flop ends the chain
+proc end_off_synchronizer {chain pattern} {
+  for {set last [expr {[llength $chain] - 1}]} {$last > 0} {incr last -1} {
+    if {![string match $pattern [[lindex $chain $last] getName]]} break
+  }
+  concat [lreplace $chain $last $last] [lindex $chain $last]
+}
+
+# Chains of every group, in west-to-east order of their first flops. Before the tree, the other branch of a group
+# is put last; after it, the branch whose flops the tree clocks later goes first.
+proc plan_chains {groups total first_stage_pattern by_leaf {arrival ""}} {
+  set by_group [scan_flops_by_group $groups]
+  set sizes [dict create]
+  set g 0
+  foreach branches $by_group {
+    set size 0
+    dict for {branch flops} $branches {
+      incr size [llength $flops]
+    }
+    dict set sizes $g $size
+    incr g
+  }
+  set counts [share_chains $sizes $total]
+
+  set ordered {}
+  set g 0
+  foreach branches $by_group {
+    set names [lmap entry [lsort -integer -decreasing -index 1 [lmap {branch flops} $branches {
+      list $branch [llength $flops]
+    }]] { lindex $entry 0 }]
+    if {[llength $names] > 2} {
+      error "scan group $g spans [llength $names] root branches, more than two"
+    }
+    lassign $names main other
+    set minor_units {}
+    set minor_first 0
+    if {$other ne ""} {
+      set minor_units [units_of [dict get $branches $other] $by_leaf]
+      if {$arrival ne ""} {
+        set minor_first [expr {[{*}$arrival [dict get $branches $other]] > [{*}$arrival [dict get $branches $main]]}]
+      }
+    }
+    set chains [order_group [units_of [dict get $branches $main] $by_leaf] $minor_units [dict get $counts $g] \
+      $minor_first]
+    foreach chain $chains {
+      set chain [end_off_synchronizer $chain $first_stage_pattern]
+      lappend ordered [list [lindex [center [lindex $chain 0]] 0] [join $names +] $chain]
+    }
+    incr g
+  }
+  return [lmap entry [lsort -integer -index 0 $ordered] { lrange $entry 1 2 }]
+}
+
+# STITCH
+# Chains go to scan_in[i] and scan_out[i] in west-to-east order, each output through an AND with scan_mode and a
+# buffer
+proc stitch_scan_chains {groups total first_stage_pattern gate_master buffer_master} {
+  set block [ord::get_db_block]
+  set mode_net [[$block findBTerm scan_mode] getNet]
   set index 0
-  foreach entry [lsort -integer -index 0 $ordered] {
-    lassign $entry x tree chain
+  foreach entry [plan_chains $groups $total $first_stage_pattern 0] {
+    lassign $entry branches chain
     set in [$block findBTerm "scan_in\[$index\]"]
     set out [$block findBTerm "scan_out\[$index\]"]
     set net [$in getNet]
@@ -200,7 +464,123 @@ proc stitch_scan_chains {total first_stage_pattern gate_master buffer_master} {
       $cell setLocation [$pin_box xMin] [$pin_box yMin]
       $cell setPlacementStatus PLACED
     }
-    puts [format "scan: chain %2d on the tree of %s, %d flops" $index $tree [llength $chain]]
+    puts [format "scan: chain %2d on %s, %d flops" $index $branches [llength $chain]]
     incr index
   }
+}
+
+# RESTITCH
+# Once the tree stands, the chains are stitched again leaf net by leaf net, since a hop between two leaves, and
+# more so between two root branches, is clocked with skew that hold repair pays for in buffers. The scan wires
+# are not routed yet, so nothing moves. Each chain keeps its scan input net and its scan output gate.
+proc restitch_scan_chains {groups total first_stage_pattern arrival} {
+  set block [ord::get_db_block]
+  set heads {}
+  set gates {}
+  for {set index 0} {$index < $total} {incr index} {
+    set gate [$block findInst "scan_out_gate_$index"]
+    if {$gate eq "NULL"} {
+      error "scan_out_gate_$index is missing"
+    }
+    lappend gates $gate
+  }
+  set old {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lappend flops $inst
+    set net [[$inst findITerm SI] getNet]
+    if {$net ne "NULL"} {
+      dict set old [$net getName] $net
+    }
+  }
+  # Each scan input's net is the one that reaches a flop's SI from the port, through its buffers
+  for {set index 0} {$index < $total} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    for {set depth 0} {$depth < 50} {incr depth} {
+      set next ""
+      set at_flop 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set at_flop 1
+        } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {$at_flop || $next eq ""} break
+      set net $next
+    }
+    if {!$at_flop} {
+      error "scan_in\[$index\] reaches no scan flop"
+    }
+    lappend heads $net
+  }
+
+  foreach flop $flops {
+    [$flop findITerm SI] disconnect
+  }
+  foreach gate $gates {
+    [$gate findITerm A] disconnect
+  }
+  set index 0
+  set plan [plan_chains $groups $total $first_stage_pattern 1 $arrival]
+  foreach entry $plan {
+    lassign $entry branches chain
+    set net [lindex $heads $index]
+    foreach flop $chain {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$flop getName].scan"]
+        [$flop findITerm QN] connect $net
+      }
+    }
+    [[lindex $gates $index] findITerm A] connect $net
+    set leaves [llength [lsort -unique [lmap flop $chain { [[$flop findITerm CLK] getNet] getName }]]]
+    puts [format "scan: chain %2d restitched on %s, %d flops on %d leaf nets" $index $branches [llength $chain] \
+      $leaves]
+    incr index
+  }
+
+  # Buffers that repair put on hops that are gone now drive nothing
+  set removed 0
+  dict for {name net} $old {
+    incr removed [remove_unloaded_buffers $net]
+  }
+  puts "scan: $removed buffers of the old hops removed"
+}
+
+# Removes the buffers and inverters that now drive nothing, backwards from a net; returns how many
+proc remove_unloaded_buffers {net} {
+  set loads [llength [$net getBTerms]]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads} {
+    return 0
+  }
+  set removed 0
+  foreach inst $drivers {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      return 0
+    }
+  }
+  foreach inst $drivers {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    incr removed
+    if {$input ne "NULL"} {
+      incr removed [remove_unloaded_buffers $input]
+    }
+  }
+  if {![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+  return $removed
 }

@@ -81,9 +81,35 @@ set supply_pitch 20.0                   ;# chip grid pitch of the M9 supply stra
 # PLACEMENT
 set place_density 0.62
 set scan_chain_count 16
+# Root branches that share chains, by the gate or scan clock mux at their head. Each group's chains change branch
+# once at most, since 16 chains leave too few for every branch to have its own.
+set scan_groups {
+  {u_datapath_gate.u_icg u_control_gate.u_icg}
+  {u_memory_gate.u_icg}
+  {u_link_gate.u_icg u_link_clock_mux.u_mux}
+  {u_adca_rx.u_write_gate.u_icg u_adca_clock_mux.u_mux}
+  {u_adcb_rx.u_write_gate.u_icg u_adcb_clock_mux.u_mux}
+}
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 set scan_out_gate AND2x2_ASAP7_75t_L         ;# holds each scan output low outside scan mode
 set scan_out_buffer BUFx3_ASAP7_75t_L        ;# drives each scan output after its gate
+
+# SPARE CELLS
+# One group in each cell of a grid over the core, for changes in metal alone
+set spare_pitch 20.0                    ;# um, the most between neighbouring groups in x and in y
+set spare_reach 20.0                    ;# um, the most from any site of the standard-cell area to a group
+set spare_group {
+  flop SDFHx1_ASAP7_75t_R
+  inv INVx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  nor3 NOR3x1_ASAP7_75t_R
+  tie TIELOx1_ASAP7_75t_R
+  and2 AND2x2_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  and5 AND5x1_ASAP7_75t_R
+}
 
 # CLOCK TREE
 # SLVT buffers and inverters on M5 and M6, and the SRAM clock pins hung ahead of their port registers
