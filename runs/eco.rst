@@ -137,9 +137,121 @@ TT      0.68 ps          0.68 ps          clock to link_tx_tdata[0]
 FF      0.54 ps          0.54 ps          clock to link_tx_tdata[0]
 ======  ===============  ===============  ===========================================
 
-The link output arcs move although the ECO touches no net of the link outputs. We did not trace the cause. The
-likely one is extraction, which prices a sample of nets exactly and the rest quickly, so that a changed net list
-changes the sample. The largest change is 0.3% of the arc (1.08 ps of about 340 ps).
+The link output arcs move although the ECO touches no net of the link outputs. The largest change is 0.3% of the
+arc (1.08 ps of about 340 ps). The next section traces it to coupling from the wires of one new gate.
+
+Why the link outputs moved
+--------------------------
+
+The header gate (``eco_overflow_header_gate``) sits beside the integrator's header registers at x = 186 um, and the
+keep gate that it feeds sits beside the flag at x = 125 um. The router took the gate's output,
+``eco_overflow_header``, 62 um west, mostly on M4 at y = 57.3 to 58.5 um, along the rows where two of the link
+transmit paths run. No wire of a link output path moved, but these two now run beside the new net:
+
+* ``net4029``, from ``rebuffer2275`` to the output buffer of link_tx_tdata[0], on the neighbouring M4 track for
+  2.7 um, on M2 at 36 nm for 1.6 um, and two to four tracks away for 9 um more
+* ``_000010_``, the output of ``u_link.u_tx.out_data[9]``, two M4 tracks away for 4.3 um
+
+The added coupling is partly offset because the new net shields some of the old neighbours, and the small cells
+that drive these nets turn the rest into delay. The capacitance of ``net4029`` in the hand-off SPEF of each release
+(fF):
+
+===================================  ===========  ===========  ========
+part                                 release 1.0  release 1.1  change
+===================================  ===========  ===========  ========
+to ``eco_overflow_header``           0            0.610        +0.610
+to 7 neighbours that it shields      1.750        1.709        -0.041
+to other nets                        1.744        1.744        0
+to ground                            7.380        7.166        -0.214
+total                                10.873       11.228       +0.355
+===================================  ===========  ===========  ========
+
+``_000010_`` gains 0.308 fF to the new net and loses 0.250 fF elsewhere, 0.058 fF in all. The path of
+link_tx_tdata[24] moves through ``net3626``, the output of ``rebuffer3626``, which ends beside the header gate and
+gains 0.033 fF from the wiring at the gate's pins. The gate's three inputs are the QN nets of
+``u_power_integ.marker_delay[4]`` (``_013895_``), ``send_pending`` (``_014310_``) and ``overflow_running``
+(``_014494_``), each of which gained a branch to the gate.
+
+Evidence
+~~~~~~~~
+
+We timed the link outputs of both hand-off databases in sessions set up as flow/liberty.tcl sets them up (one
+corner, the same extraction rules, the constraints without port drivers), with ``report_checks -to`` each port in
+``full_clock_expanded`` format with the cap, slew and net fields. The SPEF files of the two releases were compared
+net by net, with each net's coupling summed by neighbour. The block's own path to link_tx_tdata[0] at SS, release
+1.0 first and release 1.1 second:
+
+.. code-block:: text
+
+    42   25.598   42.334   43.592  161.731 ^ clkbuf_leaf_13__015556_/Y (BUFx8_ASAP7_75t_SL)
+     1   11.502   66.993   56.795  338.684 ^ rebuffer2275/Y (BUFx3_ASAP7_75t_R)
+                  73.152   11.276  349.960 ^ output4029/A (BUFx3_ASAP7_75t_SL)
+     1   10.126   41.195   38.003  387.963 ^ output4029/Y (BUFx3_ASAP7_75t_SL)
+                                   388.988   data arrival time
+
+    42   25.607   42.347   43.597  161.736 ^ clkbuf_leaf_13__015556_/Y (BUFx8_ASAP7_75t_SL)
+     1   11.856   68.855   57.473  339.372 ^ rebuffer2275/Y (BUFx3_ASAP7_75t_R)
+                  75.116   11.529  350.901 ^ output4029/A (BUFx3_ASAP7_75t_SL)
+     1   10.126   41.257   38.186  389.087 ^ output4029/Y (BUFx3_ASAP7_75t_SL)
+                                   390.112   data arrival time
+
+The 1.124 ps adds up stage by stage (ps, SS, rising output):
+
+===================================================  ===========  ===========  ========
+stage                                                release 1.0  release 1.1  change
+===================================================  ===========  ===========  ========
+clock tree to the flop's CLK                         163.334      163.341      +0.007
+flop CLK to QN                                       80.348       80.350       +0.002
+inverter ``_080708_`` and its wires                  38.207       38.207       0
+``rebuffer2275``, load 11.502 and 11.856 fF          56.795       57.473       +0.678
+wire ``net4029``                                     11.276       11.529       +0.253
+``output4029``, input slew 73.2 and 75.1 ps          38.003       38.186       +0.183
+wire to the port                                     1.025        1.025        0
+arrival at link_tx_tdata[0]                          388.988      390.112      +1.124
+===================================================  ===========  ===========  ========
+
+The clock tree's 0.007 ps also comes from the new net. A via of ``eco_overflow_header`` at x = 143.8 um sits 72 nm
+from a wire of ``clknet_leaf_13__015556_``, which gains 0.009 fF. At link_tx_tdata[9] the flop's QN stage takes
++0.317 ps and ``rebuffer3620`` +0.202 ps of the +0.559 ps. At link_tx_tdata[24] ``rebuffer3626`` takes +0.202 ps and
+``rebuffer2304`` +0.164 ps of the +0.426 ps.
+
+==========  ===============  ===============  ======================  ==============
+corner      block, 1.0 (ps)  block, 1.1 (ps)  block change (ps)       view change
+==========  ===============  ===============  ======================  ==============
+SS          388.988          390.112          +1.124                  1.08 ps
+TT          278.951          279.659          +0.708                  0.68 ps
+FF          220.253          220.813          +0.560                  0.54 ps
+==========  ===============  ===============  ======================  ==============
+
+To tie the change to these wires we removed wires (``odb::dbWire_destroy``) and cells (``odb::dbInst_destroy``)
+in the timing session before extraction, leaving the files untouched, and timed every link output again at SS:
+
+=================================================  =====================================================
+removed before extraction                          release 1.1 against 1.0
+=================================================  =====================================================
+nothing                                            [0] +1.124 ps, [9] +0.559 ps, [24] +0.426 ps
+wire of ``eco_overflow_header``, release 1.1       [0] +0.009 ps, [9] 0, [24] +0.415 ps
+wires of the header gate's four nets, both         at most +0.001 ps (link_tx_tdata[30])
+wires of the 28 rerouted nets, both                at most +0.001 ps (link_tx_tdata[30])
+the same wires and the 9 new cells                 0 at every link output
+=================================================  =====================================================
+
+Extraction therefore gives the same result on unchanged wiring, and the guess that it samples nets differently
+after the ECO is wrong. Every other link output moves by 0.16 ps or less at SS, all but 0.001 ps of it from the
+same four nets.
+
+Not checked
+~~~~~~~~~~~
+
+* Stage by stage, only link_tx_tdata[0], [9] and [24] were traced, and only on late paths. The other outputs and
+  the early paths were compared by arrival.
+* The views move a little less than the block's own paths (1.08 against 1.12 ps at SS) and more at
+  link_tx_tdata[9] (0.66 against 0.56 ps). The comparison reads the tables at the view's load and slew points, and
+  we did not reconcile the two further.
+* The shift views and paths inside the block were not traced. Sign-off gave the same slacks before and after the
+  ECO (Results).
+* We did not try another place for the header gate or a route of its output away from the link paths. The ECO's
+  goals bound the cells and nets it may touch, not the coupling that its new wires add to nets it does not touch.
 
 Sign-off of release 1.1
 -----------------------

@@ -76,7 +76,8 @@ Nothing fails, and signoff/pending is empty. What the checks leave out is listed
 * The bench aims a clear of the alarms at the cycle of a flagged header by delays taken from the RTL. At the ports
   alone that case cannot be told from a clear one cycle early (doc/verification.rst, Release 1.1).
 * The Liberty views of release 1.1 differ from 1.0's by up to 1.08 ps on the link outputs, which the ECO does not
-  touch (runs/eco.rst, Views).
+  touch. A new net of the ECO runs beside two of their wires and adds coupling (runs/eco.rst, Why the link outputs
+  moved).
 * The SRAMs have typical-only views, so their timing, power and the static drop are estimates
   (doc/integration.rst, Not run).
 * The cell count is 69,655 after synthesis, the size that the function needs with `T = 9` (doc/plan.rst, Size).
