@@ -102,7 +102,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/dbe_slice.,odb def v gds lef spef) \
 HANDOFF_REPORT_FILES := $(foreach corner,$(CORNERS),$(HANDOFF_REPORTS)/liberty_compare_$(corner).txt \
     $(HANDOFF_REPORTS)/sdc_check_$(corner).txt $(HANDOFF_REPORTS)/timing_func_$(corner).rpt \
     $(HANDOFF_REPORTS)/timing_shift_$(corner).rpt) \
-  $(HANDOFF_REPORTS)/power.txt $(HANDOFF_REPORTS)/hold_buffers.txt
+  $(HANDOFF_REPORTS)/power.txt $(HANDOFF_REPORTS)/hold_buffers.txt $(HANDOFF_REPORTS)/spare_cells.tsv \
+  $(HANDOFF_REPORTS)/spare_cells.txt
 
 .PHONY: test-handoff FORCE
 handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_REPORTS)/summary.txt
@@ -177,6 +178,17 @@ $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow
 	grep '^hold buffers' $(HANDOFF_LOGS)/hold_buffers.log > $@
 	@grep -qE '^hold buffers: .*: (PASS|FAIL)$$' $@ || { echo "the hold buffer check gave no verdict"; rm -f $@; exit 1; }
 
+# The list of spare cells that a metal change works from, and the check's summary; its verdict is kept either way
+$(HANDOFF_REPORTS)/spare_cells.tsv $(HANDOFF_REPORTS)/spare_cells.txt &: $(HANDOFF_DB) scripts/spare_cells.tcl \
+    flow/settings.tcl
+	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
+	THREADS=$(THREADS) SPARE_DB=$(HANDOFF_DB) SPARE_LIST=$(HANDOFF_REPORTS)/spare_cells.tsv \
+	  $(LAYOUT_RUN) scripts/spare_cells.tcl > $(HANDOFF_LOGS)/spare_cells.log 2>&1 || true
+	grep '^spare cells' $(HANDOFF_LOGS)/spare_cells.log > $(HANDOFF_REPORTS)/spare_cells.txt
+	@grep -qE '^spare cells: .*: (PASS|FAIL)$$' $(HANDOFF_REPORTS)/spare_cells.txt && \
+	  test -s $(HANDOFF_REPORTS)/spare_cells.tsv || \
+	  { echo "the spare cell check gave no verdict or list"; rm -f $(HANDOFF_REPORTS)/spare_cells.*; exit 1; }
+
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef
@@ -230,7 +242,7 @@ CHECK_RTL ?= rtl
 CHECK_BENCH ?= .
 OUTLINE_DEF ?= $(BUILD)/placed.def
 CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
-OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix outline
+OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers spare-cells vt-mix outline
 
 .PHONY: own-checks test-own-checks layout-export $(OWN_CHECKS)
 
@@ -268,6 +280,11 @@ hold-buffers:
 	$(CHECK_ENV) HOLD_DB=$(TREE_DB) HOLD_LIST=$(CHECKS)/hold_buffers.tsv \
 	  $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(CHECKS)/$@.log
 
+spare-cells:
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) SPARE_DB=$(TREE_DB) SPARE_LIST=$(CHECKS)/spare_cells.tsv \
+	  $(LAYOUT_RUN) scripts/spare_cells.tcl 2>&1 | tee $(CHECKS)/$@.log
+
 vt-mix: layout-export
 	python3 scripts/vt_mix.py $(CHECKS)/layout.def 2>&1 | tee $(CHECKS)/$@.log
 
@@ -291,6 +308,7 @@ test-own-checks: layout-export
 	$(CHECK_ENV) python3 tests/test_reset_check.py $(CHECKS)/test_reset
 	$(CHECK_ENV) python3 tests/test_clock_report.py $(TREE_DB) $(BUILD)/placed.odb $(CHECKS)/test_clock
 	$(CHECK_ENV) python3 tests/test_hold_buffers.py $(TREE_DB) $(CHECKS)/test_hold
+	$(CHECK_ENV) python3 tests/test_spare_cells.py $(TREE_DB) $(CHECKS)/test_spare
 	$(CHECK_ENV) python3 tests/test_idle_power.py $(STAGE_DB) $(CHECKS)/layout.v $(CHECKS)/test_idle_power
 
 picture: $(BUILD)/placed.def

@@ -27,6 +27,8 @@ idle power        15% of full-load cell power    ``scripts/idle_power.py``      
                                                                                   and the bench runs idle and
                                                                                   workload
 hold buffers      10% of standard-cell area      ``scripts/hold_buffers.tcl``     clock tree database or later    ``hold-buffers``
+spare cells       complete, well-tied groups,    ``scripts/spare_cells.tcl``      clock tree database or later    ``spare-cells``
+                  reach at most ``spare_reach``
 Vt mix            SLVT at most 28% of cells      ``scripts/vt_mix.py``            DEF of the latest stage         ``vt-mix``
 outline           3:2, wider than tall, 53%      ``scripts/check_floorplan.py``   placed DEF                      ``outline``
 ================  =============================  ===============================  ==============================  =======================
@@ -114,6 +116,22 @@ through it, over both modes at FF, the first of these that fits:
 Their area is summed against 10% of the standard-cell area, taps, fillers and decaps left out. The list of buffers
 with their area and cause is written to ``build/checks/hold_buffers.tsv``.
 
+Spare cells
+-----------
+
+Spare cells are found by their names (``spare_cCC_rRR_KIND``), and each group must hold all ten kinds: the scan flop
+``SDFHx1_ASAP7_75t_R``, the RVT gates inv, nand2, nor2, nor3, and2, aoi21, oai21 and and5, and ``TIELOx1_ASAP7_75t_R``.
+Every spare must be FIXED, and every gate and tie also dont_touch. Gate inputs and the flop's D must be on the group's
+tie net and gate outputs must be open. The flop's CLK must be on a net driven by one of the clock tree's cells, SE
+must reach ``scan_en`` through buffers and inverters, SI must come from a flop or a scan input, and QN must reach
+exactly one scan input or scan-out gate and nothing else. Hold buffers on the hops are followed.
+
+The reach is measured from every row site outside the macros and their halos, on a 1 um grid, to the centre of the
+nearest group, in Manhattan distance. The worst must be at most ``spare_reach`` of ``flow/settings.tcl``, and the
+check fails while that setting is missing. The list of spare cells, with place, orientation, clock net and scan
+neighbours, is written to ``build/checks/spare_cells.tsv``, and the hand-off keeps it as
+``reports/spare_cells.tsv``. Layouts of release 1.x have no spares, so the check fails on them.
+
 Vt mix and outline
 ------------------
 
@@ -138,6 +156,10 @@ clock tree          the placed database, which has no tree, and a copy of the tr
 idle power          a copy of the netlist whose root and branch clock gates are always open, and one
                     whose IF-B write gate alone is always open
 hold buffers        a copy of the database with 3,500 large hold buffers, and a missing database
+spare cells         copies of the tree database with six groups added by ``tests/spare_cases.tcl``: one
+                    group without its nor3, a nand2 that is not dont_touch, a flop with an open clock
+                    pin, the good groups against a 20 um reach, the layout without spares, and a
+                    missing database (the good groups must pass against 120 um)
 Vt mix              a copy of the DEF with every RVT cell swapped to SLVT, and a DEF cut short
 outline             copies of the placed DEF with the die turned on its side, with a larger die, and with
                     an OR in place of a scan output's AND (``make test-checks``)

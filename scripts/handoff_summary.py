@@ -100,6 +100,12 @@ def main():
         report = reports / "hold_buffers.txt"
         lines += [f"Hold buffers by cause  [{name}/{report.name}]", ""]
         lines += [f"  {line}" for line in report.read_text().splitlines()]
+        lines.append("")
+
+        # SPARE CELLS
+        report = reports / "spare_cells.txt"
+        lines += [f"Spare cells by kind, with the list in spare_cells.tsv  [{name}/{report.name}]", ""]
+        lines += [f"  {line}" for line in report.read_text().splitlines()]
     except (OSError, ValueError, IndexError, StopIteration) as error:
         print(f"hand-off summary: a report is missing or unreadable ({error}): FAIL")
         sys.exit(1)
