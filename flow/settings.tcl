@@ -81,6 +81,7 @@ set supply_pitch 20.0                   ;# chip grid pitch of the M9 supply stra
 # PLACEMENT
 set place_density 0.62
 set scan_chain_count 16
+set scan_chain_max_length 1070 ;# flops, 5% over an even split of core_clk's 13 chains, for those that join two branches
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 set scan_out_gate AND2x2_ASAP7_75t_L         ;# holds each scan output low outside scan mode
 set scan_out_buffer BUFx3_ASAP7_75t_L        ;# drives each scan output after its gate

@@ -1,3 +1,4 @@
+import argparse
 import collections
 import math
 import re
@@ -17,7 +18,8 @@ OUTPUT_GATE = "scan_out_gate_"  # the AND that holds each scan output low outsid
 
 def settings(path):
     """The flow's settings, as Tcl reads them."""
-    names = ["die_size", "core_margin", "target_utilization", "aspect_ratio", "macro_halo", "channel_track_share", "scan_chain_count",
+    names = ["die_size", "core_margin", "target_utilization", "aspect_ratio", "macro_halo", "channel_track_share",
+             "scan_chain_count", "scan_chain_max_length",
              "min_routing_layer", "max_routing_layer", "synchronizer_first_stage", "cell_lefs", "macro_lefs",
              "tech_lef", "tap_master", "supply_pitch"]
     script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[set {name}]"\n' for name in names)
@@ -278,17 +280,21 @@ class Floorplan:
                 if inst != "PIN" and direction(inst, pin) == "OUTPUT":
                     driver[net] = (inst, pin)
 
-        def tree(inst, seen=0):
-            """The scan clock mux that clocks a cell, through gates, buffers and inverters."""
+        def clock_gates(inst):
+            """Clock gates above a cell's clock pin, nearest first, then its scan clock mux or None."""
+            gates = []
             net = net_of.get((inst, "CLK"))
-            while net in driver and seen < 64:
+            for _ in range(64):
+                if net not in driver:
+                    break
                 cell, _ = driver[net]
                 kind = master(cell)
                 if kind.startswith("AO22"):
-                    return cell
+                    return gates + [cell]
+                if kind.startswith("ICG"):
+                    gates.append(cell)
                 net = net_of.get((cell, "CLK" if kind.startswith("ICG") else "A"))
-                seen += 1
-            return None
+            return gates + [None]
 
         def next_stops(net, seen):
             """Scan inputs and scan outputs that a net reaches through buffers and inverters."""
@@ -324,14 +330,16 @@ class Floorplan:
         scan_flops = {name for name, c in self.cells.items() if c[0].startswith("SDFH")}
         stitched = set()
         count = int(self.config["scan_chain_count"])
+        longest = int(self.config["scan_chain_max_length"])
         first_stage = self.config["synchronizer_first_stage"]
+        self.lengths = []
         for index in range(count):
             start = self.design["pins"].get(f"scan_in[{index}]")
             if not start:
                 self.fault(f"scan_in[{index}] is missing")
                 continue
             stops = next_stops(start["net"], set())
-            chain, roots, end = [], set(), None
+            chain, trees, branches, end = [], set(), [], None
             while len(stops) == 1 and stops[0][0] != "PIN":
                 flop = stops[0][0]
                 if flop in stitched:
@@ -339,18 +347,37 @@ class Floorplan:
                     break
                 stitched.add(flop)
                 chain.append(flop)
-                roots.add(tree(flop))
+                gates = clock_gates(flop)
+                trees.add(gates[-1])
+                branches.append(gates[0])
                 stops = next_stops(net_of.get((flop, "QN")), set())
             if len(stops) == 1 and stops[0][0] == "PIN":
                 end = stops[0][1]
             if end != f"scan_out[{index}]":
                 self.fault(f"chain {index} from scan_in[{index}] does not end at scan_out[{index}] "
                            f"({len(chain)} flops, then {stops[:3]})")
-            if len(roots) != 1 or None in roots:
-                self.fault(f"chain {index} spans the clock trees of {sorted(map(str, roots))}")
+            if len(trees) != 1 or None in trees:
+                self.fault(f"chain {index} spans the clock trees of {sorted(map(str, trees))}")
             if chain and re.fullmatch(first_stage.replace("*", ".*"), chain[-1]):
                 self.fault(f"chain {index} ends on the synchronizer stage {chain[-1]}")
-            print(f"chain {index}: {len(chain)} flops on the tree of {next(iter(roots), None)}")
+            if len(chain) > longest:
+                self.fault(f"chain {index} has {len(chain)} flops, more than the {longest} allowed")
+            self.lengths.append(len(chain))
+
+            # Root branches in chain order, and the flops after which the branch changes
+            changes = [place for place in range(1, len(chain)) if branches[place] != branches[place - 1]]
+            flops_on = collections.Counter(branches)
+            listed = ", ".join(f"{branch} ({flops_on[branch]})" for branch in dict.fromkeys(branches))
+            if not changes:
+                where = "no branch change"
+            elif len(changes) == 1:
+                where = f"branch change after flop {changes[0]} ({chain[changes[0] - 1]})"
+            else:
+                where = f"{len(changes)} branch changes, the first after flop {changes[0]}"
+                self.fault(f"chain {index} changes root branch {len(changes)} times, after flops "
+                           f"{', '.join(map(str, changes[:5]))}{' and more' if len(changes) > 5 else ''}")
+            print(f"chain {index}: {len(chain)} flops, tree {' '.join(sorted(map(str, trees)))}, "
+                  f"branches {listed}, {where}")
         if missing := scan_flops - stitched:
             self.fault(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
 
@@ -368,12 +395,31 @@ def layer_in(name, low, high):
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: check_floorplan.py PLACED.def [SETTINGS.tcl]")
-    config = settings(sys.argv[2] if len(sys.argv) > 2 else ROOT / "flow" / "settings.tcl")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout", help="DEF of the placed design, or of any later stage with --chains-only")
+    parser.add_argument("settings", nargs="?", default=ROOT / "flow" / "settings.tcl")
+    parser.add_argument("--chains-only", action="store_true",
+                        help="the chain rules alone, which hold at every stage from placement on")
+    options = parser.parse_args()
+    config = settings(options.settings)
     lefs = [config["tech_lef"], *config["cell_lefs"].split(), *config["macro_lefs"].split()]
     masters, layers = read_lef(lefs)
-    floorplan = Floorplan(read_def(sys.argv[1]), masters, layers, config)
+
+    if options.chains_only:
+        try:
+            floorplan = Floorplan(read_def(options.layout), masters, layers, config)
+            floorplan.chains()
+        except (OSError, ValueError, TypeError, KeyError) as error:
+            print(f"scan chains: cannot read {options.layout} ({error!r}): FAIL")
+            sys.exit(1)
+        for fault in floorplan.faults:
+            print(f"FAULT: {fault}")
+        print(f"scan chains: {len(floorplan.lengths)} chains, longest {max(floorplan.lengths, default=0)} flops "
+              f"(at most {config['scan_chain_max_length']}), {len(floorplan.faults)} faults: "
+              f"{'FAIL' if floorplan.faults or not floorplan.lengths else 'PASS'}")
+        sys.exit(1 if floorplan.faults or not floorplan.lengths else 0)
+
+    floorplan = Floorplan(read_def(options.layout), masters, layers, config)
     floorplan.utilization()
     floorplan.macro_rows(floorplan.pairs())
     floorplan.pins()
