@@ -230,7 +230,8 @@ CHECK_RTL ?= rtl
 CHECK_BENCH ?= .
 OUTLINE_DEF ?= $(BUILD)/placed.def
 CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
-OWN_CHECKS := scan-shift reset-check reset-check-netlist clock-report idle-power hold-buffers vt-mix outline
+OWN_CHECKS := scan-shift scan-chains scan-hops reset-check reset-check-netlist clock-report idle-power hold-buffers \
+  vt-mix outline
 
 .PHONY: own-checks test-own-checks layout-export $(OWN_CHECKS)
 
@@ -245,6 +246,25 @@ layout-export:
 
 scan-shift: layout-export
 	$(CHECK_ENV) python3 scripts/scan_shift.py $(CHECKS)/layout.v $(CHECKS)/scan_shift 2>&1 | tee $(CHECKS)/$@.log
+
+# The chains are stitched again after the clock tree, so their rules are read on the latest stage as well
+scan-chains: layout-export
+	python3 scripts/check_floorplan.py --chains-only $(CHECKS)/layout.def flow/settings.tcl 2>&1 | tee $(CHECKS)/$@.log
+
+# Hops by clock class, with the hold buffers that the hold buffer check gives the scan chain cause. The limits are
+# half of release 1.0's 2,211 buffers on scan hops, and release 1.0's 4,940 hold buffers in all, which the count
+# must stay under. The hold buffer check's own verdict on area is left to hold-buffers.
+HOPS := $(CHECKS)/scan_hops
+scan-hops:
+	@mkdir -p $(HOPS)
+	$(CHECK_ENV) HOPS_MODE=shift HOPS_DB=$(TREE_DB) HOPS_LIST=$(HOPS)/hops_shift.tsv \
+	  $(LAYOUT_RUN) scripts/scan_hops.tcl 2>&1 | tee $(HOPS)/scan_hops.log
+	$(CHECK_ENV) HOLD_DB=$(TREE_DB) HOLD_LIST=$(HOPS)/hold_buffers.tsv \
+	  $(LAYOUT_RUN) scripts/hold_buffers.tcl > $(HOPS)/hold_buffers.log 2>&1 || true
+	@grep -qE '^hold buffers: .*: (PASS|FAIL)$$' $(HOPS)/hold_buffers.log \
+	  || { echo "scan hop buffers: the hold buffer check stopped without a verdict: FAIL"; exit 1; }
+	python3 scripts/hop_classes.py $(HOPS)/hops_shift.tsv $(HOPS)/hold_buffers.tsv \
+	  --hop-buffer-limit 1100 --all-buffer-limit 4940 2>&1 | tee $(CHECKS)/scan_hops.txt
 
 reset-check:
 	@mkdir -p $(CHECKS)
@@ -287,6 +307,8 @@ own-checks:
 # Each own check must fail on the bad input that its test gives it
 test-own-checks: layout-export
 	python3 tests/test_vt_mix.py $(CHECKS)/layout.def
+	python3 tests/test_scan_chains.py
+	python3 tests/test_hop_classes.py
 	$(CHECK_ENV) python3 tests/test_scan_shift.py $(CHECKS)/layout.v $(CHECKS)/test_scan_shift
 	$(CHECK_ENV) python3 tests/test_reset_check.py $(CHECKS)/test_reset
 	$(CHECK_ENV) python3 tests/test_clock_report.py $(TREE_DB) $(BUILD)/placed.odb $(CHECKS)/test_clock

@@ -18,6 +18,11 @@ Checks
 check             limit                          script                           reads                           make target
 ================  =============================  ===============================  ==============================  =======================
 scan shift        every chain shifts its length  ``scripts/scan_shift.py``        netlist of the latest stage     ``scan-shift``
+scan chains       1,070 flops a chain, at most   ``scripts/check_floorplan.py``   DEF of the latest stage         ``scan-chains``
+                  one root branch change
+scan hops         1,100 hold buffers on scan     ``scripts/scan_hops.tcl``,       clock tree database or later    ``scan-hops``
+                  hops, under 4,940 in all       ``scripts/hold_buffers.tcl``,
+                                                 ``scripts/hop_classes.py``
 reset, RTL        no unknown control output      ``scripts/reset_check.py``       RTL                             ``reset-check``
                   and no unknown STATUS bit
 reset, netlist    no unknown control output      ``scripts/reset_check.py``       netlist of the latest stage     ``reset-check-netlist``
@@ -55,6 +60,25 @@ length. The length and the inversion of each chain are traced from the netlist, 
 buffers and inverters to ``scan_out``. The kit's scan flop has only QN, so every flop inverts. The run is two-state
 in Verilator, with cell models written from the kit's Liberty functions (``scripts/cell_models.py``) and our own model
 of the integrated clock gate, which the Liberty reader leaves out.
+
+Scan chains and hops
+--------------------
+
+The chains are stitched at placement and again after the clock tree, and the layout ships with the second order, so
+the chain rules of the floorplan check are read on the latest stage too (``--chains-only``, which leaves out the
+rules that hold only at placement). Every chain must run from its ``scan_in`` to its ``scan_out`` within one clock
+tree, end on no synchronizer's first stage, hold at most ``scan_chain_max_length`` flops and change root branch at
+most once. A flop's root branch is the first clock gate above its clock pin, through buffers and inverters, or the
+scan clock mux for a flop that no gate serves. The check prints each chain's length, tree and branches, and the flop
+after which the branch changes.
+
+The hop check lists every hop in chain order on the database (``scripts/scan_hops.tcl``, shift mode at FF), sorts
+them into same leaf, same branch and cross-branch hops, short or longer than 5 um, and counts the hold buffers that
+the hold buffer check gives the scan chain cause on each class and each chain. The limits of release 2.0 are half of
+release 1.0's 2,211 buffers on scan hops, and fewer hold buffers in all than its 4,940. The tables are written to
+``build/checks/scan_hops.txt``. Release 1.0 fails both checks, as expected of a layout stitched by tree alone: 14 of
+its 16 chains change root branch 2 to 134 times, and its scan hops carry 2,211 hold buffers (``make scan-chains
+scan-hops`` on the rebuilt release 1.0 layout that Scan hops and their hold buffers measured).
 
 Reset
 -----
@@ -139,6 +163,12 @@ idle power          a copy of the netlist whose root and branch clock gates are 
                     whose IF-B write gate alone is always open
 hold buffers        a copy of the database with 3,500 large hold buffers, and a missing database
 Vt mix              a copy of the DEF with every RVT cell swapped to SLVT, and a DEF cut short
+scan chains         copies of a two-chain layout (``tests/cases/scan_chains``) with a chain one flop over
+                    the limit, a chain that changes branch twice, a chain that ends on a synchronizer's
+                    first stage, and one cut short
+scan hops           copies of small hop and hold buffer lists (``tests/cases/scan_hops``) with one scan
+                    buffer over the limit, one hold buffer too many in all, a short row, an unreadable
+                    distance, a buffer missing from the hold list, and no hold list
 outline             copies of the placed DEF with the die turned on its side, with a larger die, and with
                     an OR in place of a scan output's AND (``make test-checks``)
 ==================  ==============================================================================
