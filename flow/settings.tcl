@@ -90,6 +90,7 @@ set scan_groups {
   {u_adca_rx.u_write_gate.u_icg u_adca_clock_mux.u_mux}
   {u_adcb_rx.u_write_gate.u_icg u_adcb_clock_mux.u_mux}
 }
+set scan_chain_max_length 1070          ;# flops, 5% over release 1.1's longest chain, since it sets the tester's shift time
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 set scan_out_gate AND2x2_ASAP7_75t_L         ;# holds each scan output low outside scan mode
 set scan_out_buffer BUFx3_ASAP7_75t_L        ;# drives each scan output after its gate
