@@ -2,10 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the plan only, working concrete cases
-through it. A second reading of the plan later added cases S1 to S6, and a finding after the RTL freeze added F1.
-Every fault below is fixed in the design. The
-last column names the bench run (``+test=NAME`` of tb/dbe_slice_tb.sv), the model test, the unit bench or the layout
-run that covers it. Runs that come with a later stage of the layout say so.
+through it. A second reading of the plan later added cases S1 to S6, a finding after the RTL freeze added F1, and
+the reading of the release 2.0 plan added V1 to V5. Every fault below is fixed in the design. The last column names
+the bench run (``+test=NAME`` of tb/dbe_slice_tb.sv), the model test, the unit bench or the layout run that covers
+it. Runs that come with a later stage of the layout say so.
 
 First review
 ------------
@@ -178,3 +178,55 @@ After the RTL freeze
      - bench ``saturation`` (no mark for the strong tone, the mark for IF-B's clipped samples alone, for sums
        alone and at every full-scale alignment), ``workload``, model/test_fft.py, test_correction.py,
        test_backend.py and test_dbe_model.py, FFT, correction and back-end unit benches
+
+Release 2.0
+-----------
+
+The plan of the base-layer revision (spare cells, scan chains by clock branch, release 1.1's sources) was read
+against the specification and the release 1.0 records of scan hops, hand-off and flow. Two budgets held: 16 chains
+of at most 1,070 flops leave room for about four chains that join two root branches, and a grid of spare groups
+about 20 um apart costs well under 1% of the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A spare flop with a tied clock is an unclocked register, which the flow's constraint check and the sign-off
+       command reject. A dont_touch spare flop stops the tree builder. A scan flop left out of the chains fails the
+       chain and shift checks.
+     - high
+     - Spare flops take the clock net of their nearest flop before the tree is built, are fixed but not dont_touch,
+       have D tied low, and are stitched into the chain of their leaf.
+     - own checks ``spare-cells``, ``scan-shift`` and ``scan-chains`` on the final layout, the flow's
+       constraint check at every stage
+   * - V2
+     - One root branch per chain leaves about 1,200 scan-hop hold buffers against the 1,100 target, and the chains
+       that ship would be checked only on the placed database.
+     - high
+     - Chains are grouped by root branch at placement and stitched again leaf by leaf after the clock tree, before
+       its hold repair. The chain rules are checked on the final database.
+     - own checks ``scan-chains`` and ``scan-hops`` on the final layout
+   * - V3
+     - The locked pending row ``*`` was read as allowing no item of the sign-off command.
+     - none
+     - None needed. With the locked ``*``, a project row ``dbe_slice:timing:setup`` passed the lock check, and with an
+       empty locked list it failed.
+     - the lock check
+   * - V4
+     - With tb/ locked, a new mutant survivor in the flag logic could not get a better test in the bench.
+     - medium
+     - The RTL is release 1.1's, so the mutant draw should repeat. A new survivor is listed with its reason, and its
+       test goes beside the bench.
+     - the mutant check, ``make test-flag-faults`` (nine faults planted in the flag logic)
+   * - V5
+     - The lock now holds release 1.1's sources, so the lock check fails at the release 1.0 and 1.1 commits.
+     - medium
+     - The README gives the commands that rebuild the layouts and views of 1.0 and 1.1 at their commits, cites their
+       sign-off runs, and says that a check there runs without the lock.
+     - README, section Releases

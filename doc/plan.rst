@@ -607,11 +607,80 @@ stay on M1 to M7.
 Scan
 ----
 
-Flops are swapped to scan flops after the floorplan and stitched into 16 chains by location after a first global
-placement. Each chain stays inside one clock tree, and no chain ends on the first stage of a synchronizer.
-Functional mode holds scan_mode and scan_en at 0, shift mode at 1. The reset synchronizers' flops have an
-asynchronous clear, which no scan flop of the kit has, so they stay out of the chains.
+Flops are swapped to scan flops after the floorplan. Functional mode holds scan_mode and scan_en at 0, shift mode at
+1. The reset synchronizers' flops have an asynchronous clear, which no scan flop of the kit has, so they stay out of
+the chains. There are 16 chains, each inside one clock tree, at most 1,070 flops long (5% over release 1.1's longest,
+since the longest chain sets the tester's shift time), and no chain ends on the first stage of a synchronizer.
+
+Hold on a scan hop follows the clocks of its two flops, not its length. In release 1.0, hops between two root
+branches carried 1.28 hold buffers each and hops between two leaf nets of one branch 0.29, against 0.013 for hops
+within one leaf net (Scan hops and their hold buffers, section Results). The chains are therefore built in two steps.
+
+* After the first global placement, the flops are grouped by root branch, that is by the clock gate above them, or
+  by the scan clock mux where no gate serves them. Each group of branches gets chains in proportion to its flops,
+  and its main branch is cut into vertical stripes, one a chain. A chain climbs the west half of its stripe and
+  comes down the east half, so that both its ends lie near the scan pins on the south edge.
+* After the clock tree, before its hold repair, the chains are stitched again with the leaf net as the unit. The
+  leaves of a stripe are taken in the same climbing order by their centres, and the flops of each leaf are walked
+  nearest first. The scan wires are not routed yet, so no cell moves. The chains that ship are these, and the chain
+  rules are checked on the final layout.
+
+The branches are too many for 16 chains, so some chains join two branches, with exactly one hop between them. That hop
+is captured by the branch that the tree clocks earlier at FF in shift mode, so that skew works for its hold.
+
+=====================================  ======  ======================================================
+group                                  chains  join
+=====================================  ======  ======================================================
+core_clk data path and control         11      control joins the chain whose stripe lies over it
+core_clk memories and readout          2       none
+link_clk gate and ungated flops        1       one hop between the two
+adca_clk write gate and capture flops  1       one hop between the two
+adcb_clk write gate and capture flops  1       one hop between the two
+=====================================  ======  ======================================================
+
+Memories and readout fit two chains only while they hold at most 2,140 flops, 2,121 with their spare flops.
 
 A chain can end on a flop without reset, such as an integration bank's data register, and its scan output would then
 be unknown after reset. Stitching therefore puts an AND with scan_mode at each scan output, so that scan_out is 0 in
 functional mode as the RTL ties it.
+
+Spare cells
+-----------
+
+Spare cell groups over the whole standard-cell area let a later change be made in metal alone. Release 1.1 is the
+example of a small change: one scan flop and eight gates (two NOR3, NOR2, INV, AOI21, AND2, AND5 and NAND2), in two
+places beside the logic that they joined, one holding the flop and four gates and the other four gates. A group
+therefore holds one of each kind that change used, an OAI21 as the complement of the AOI21, and a tie:
+
+======  ==========================  =========
+kind    cell                        width um
+======  ==========================  =========
+flop    SDFHx1 (RVT), a scan flop   1.350
+inv     INVx1                       0.162
+nand2   NAND2x1                     0.324
+nor2    NOR2x1                      0.324
+nor3    NOR3x1                      0.594
+tie     TIELOx1                     0.162
+and2    AND2x2                      0.324
+aoi21   AOI21x1                     0.432
+oai21   OAI21x1                     0.432
+and5    AND5x1                      0.432
+======  ==========================  =========
+
+A group is one row of 4.536 um, 1.225 um2. A change of the 1.1 kind draws on two groups, and the second NOR3 comes
+from a neighbouring group.
+
+A spare must lie close to the logic that it joins, since its wires cost delay and routing. With the groups on a
+square grid of pitch p, the farthest point of a grid cell lies p/2 + p/2 = p from its centre along the routing
+directions, so a reach of 20 um takes p = 20 um. The core of 224.8 x 149.0 um is cut into 12 x 8 cells of 18.7 x
+18.6 um, and each cell gets its group as near its centre as free sites allow. Cells that lie under macros get none.
+The number and area of the groups, and the reach that the layout gives, are recorded with each run.
+
+* Gates and ties are fixed and dont_touch, with every input tied low through the group's tie cell and the outputs
+  open, so that no repair or optimization takes them.
+* The flop is fixed but not dont_touch, because the tree builder must connect its clock. Before the tree is built it
+  takes the clock net of its nearest flop, so that the tree balances it on the leaf nearest to it. Its D is tied low,
+  SE is on scan_en, and it is stitched into the chain of its leaf, so that a flop taken into a change can be loaded
+  and observed by the tester, as the 1.1 flag was.
+* The hand-off lists every spare cell with its place, its clock leaf and its scan neighbours.
+
