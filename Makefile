@@ -82,6 +82,34 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
 	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOGS)/gds.log
 
+# RELEASE 1.0 START
+# Release 2.0 must keep release 1.0's outline, pins and pin order, which the frozen check of the sign-off command
+# compares with release 1.0's floorplan. Each release is built in a tree taken out of its release commit, by that
+# tree's own Makefile. Variables given on the command line are not passed down to it.
+RELEASE10_COMMIT := bf3f334
+RELEASE10 := build/release10
+RELEASE10_START := $(RELEASE10)/src/build/flow/floorplan.def
+
+.PHONY: release10-start
+release10-start: $(RELEASE10_START)
+
+# The commit, written again only when it changes
+build/release%/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(RELEASE$*_COMMIT) | cmp -s - $@ || echo $(RELEASE$*_COMMIT) > $@
+
+# The archive gives every file the commit's time, so the tree is marked by a stamp of its own
+build/release%/src/.extracted: build/release%/commit
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(RELEASE$*_COMMIT) | tar -x -C $(@D)
+	touch $@
+
+$(RELEASE10_START): MAKEOVERRIDES :=
+$(RELEASE10_START): $(RELEASE10)/src/.extracted
+	$(MAKE) -C $(RELEASE10)/src floorplan THREADS=$(THREADS)
+	@test -s $@ || { echo "the release 1.0 floorplan wrote no $@"; exit 1; }
+	touch $@
+
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
@@ -187,7 +215,7 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
 # --release.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(RELEASE10_START)
 	status=0; \
 	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; \
 	exit $$status

@@ -7,6 +7,12 @@ synth = "build/flow/synth/dbe_slice.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# FROZEN
+# The four slices keep their places at the chip's top, so release 2.0 keeps release 1.0's pins and outline
+[frozen]
+start = "build/release10/src/build/flow/floorplan.def"
+keep = ["pins", "pin_order", "outline"]
+
 # MODES
 [[mode]]
 name = "func"
