@@ -205,6 +205,37 @@ $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow
 	grep '^hold buffers' $(HANDOFF_LOGS)/hold_buffers.log > $@
 	@grep -qE '^hold buffers: .*: (PASS|FAIL)$$' $@ || { echo "the hold buffer check gave no verdict"; rm -f $@; exit 1; }
 
+# VIEWS AGAINST RELEASE 1.1
+# Release 2.0 must keep the abstract and the Liberty arcs of release 1.1, while its port timing may move. The
+# comparison lists every arc's change at each corner, largest first, and fails only on pins, outline or arcs. It
+# reads the views that make handoff built and never starts a build of either release.
+RELEASE11_COMMIT := d2cdff1
+RELEASE11 := build/release11
+RELEASE11_VIEWS ?= $(RELEASE11)/handoff_eco
+
+.PHONY: compare-views test-compare-views release11-views
+compare-views:
+	@test -e $(RELEASE11_VIEWS)/dbe_slice.lef || { echo "no views in $(RELEASE11_VIEWS): run make release11-views"; exit 1; }
+	@mkdir -p $(HANDOFF_REPORTS)
+	python3 scripts/compare_views.py $(RELEASE11_VIEWS) $(HANDOFF) --corners $(CORNERS) \
+	  > $(HANDOFF_REPORTS)/compare_views.txt; status=$$?; \
+	grep -v '^    ' $(HANDOFF_REPORTS)/compare_views.txt; exit $$status
+
+# The comparison must fail on copies of the views with a pin moved, the outline grown or an arc removed, and pass
+# one with an arc slower
+test-compare-views:
+	python3 tests/test_compare_views.py $(HANDOFF) build/test_views
+
+# The release commit's own tree builds the 1.0 layout, its ECO and the views of both, in about an hour. The hand-off
+# takes no flow stage as a prerequisite and the 1.1 hand-off compares its views with 1.0's, so the steps run in
+# this order, one make each, even under make -j.
+release11-views: MAKEOVERRIDES :=
+release11-views: $(RELEASE11)/src/.extracted
+	$(MAKE) -C $(RELEASE11)/src final gds eco THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE11)/src handoff THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE11)/src handoff-eco THREADS=$(THREADS)
+	ln -sfn src/build/handoff_eco $(RELEASE11)/handoff_eco
+
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef

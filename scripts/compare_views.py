@@ -10,6 +10,10 @@ from liberty_compare import parse, numbers, lookup
 TIMING_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
 
+def plural(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
 # LEF
 def read_lef(path):
     """Size and pin shapes of the one macro in an abstract."""
@@ -36,7 +40,7 @@ def read_lef(path):
     return name, (float(size[1]), float(size[2])), pins
 
 
-def compare_lef(old_path, new_path):
+def compare_lef(old_path, new_path, reference):
     old_name, old_size, old_pins = read_lef(old_path)
     new_name, new_size, new_pins = read_lef(new_path)
     faults = []
@@ -51,9 +55,9 @@ def compare_lef(old_path, new_path):
             faults.append(f"pin {pin} is new")
         elif old_pins[pin] != new_pins[pin]:
             faults.append(f"pin {pin} has other shapes or direction")
-    print(f"abstract: {len(new_pins)} pins, outline {new_size[0]} x {new_size[1]} um, {len(faults)} differences "
-          f"from the release 1.0 abstract")
-    for fault in faults[:20]:
+    print(f"abstract: {len(new_pins)} pins, outline {new_size[0]} x {new_size[1]} um, {plural(len(faults), 'difference')} "
+          f"from {reference}")
+    for fault in faults:
         print(f"  {fault}")
     return not faults
 
@@ -84,8 +88,10 @@ def timing_values(path):
             seen = {}
             for timing in member.find("timing"):
                 attributes = timing.attributes
+                condition = (f"when {attributes['when']}" if "when" in attributes
+                             else f"sdf_cond {attributes['sdf_cond']}" if "sdf_cond" in attributes else "")
                 arc = (name, attributes.get("related_pin", ""), attributes.get("timing_type", "combinational"),
-                       attributes.get("timing_sense", ""), attributes.get("when", attributes.get("sdf_cond", "")))
+                       attributes.get("timing_sense", ""), condition)
                 seen[arc] = seen.get(arc, 0) + 1
                 for table in timing.groups:
                     if table.kind in TIMING_TABLES:
@@ -95,58 +101,104 @@ def timing_values(path):
     return tables, templates, scale
 
 
-def grid(table, templates):
-    """The index points of a table, as lookup takes them."""
+def indices(table, templates):
     template = templates.get(table.names[0]) if table.names else None
     axes = []
     for axis in (1, 2):
         given = table.attributes.get(f"index_{axis}") or (template.attributes.get(f"index_{axis}") if template else None)
         if given:
             axes.append(numbers(given[0]))
+    return axes
+
+
+def grid(old, old_templates, new, new_templates):
+    """The index points that both tables hold, or the old table's on an axis with none in common. The writer picks
+    each table's points from the design, and a coarser table read between its points showed changes of 0.2 ps that
+    the views did not have."""
+    old_axes = indices(old, old_templates)
+    new_axes = indices(new, new_templates)
+    axes = []
+    for number, points in enumerate(old_axes):
+        others = {round(point, 6) for point in new_axes[number]} if number < len(new_axes) else set()
+        axes.append([point for point in points if round(point, 6) in others] or points)
     return [list(point) for point in product(*axes)] or [[0.0]]
 
 
 def compare_liberty(corner, mode, old_path, new_path):
-    """Largest change of each output's arcs, with the new view read at the old view's index points."""
+    """Arcs and tables found in one view only, and for every arc in both the change of largest size over its tables
+    and index points."""
     old, old_templates, old_scale = timing_values(old_path)
     new, new_templates, new_scale = timing_values(new_path)
-    missing = sorted(set(old) ^ set(new))
-    worst = {}
+    old_arcs = {key[:-1] for key in old}
+    new_arcs = {key[:-1] for key in new}
+    faults = [f"arc {describe(arc)} only in {'the reference' if arc in old_arcs else 'the views under test'}"
+              for arc in sorted(old_arcs ^ new_arcs)]
+    faults += [f"table {key[-1]} of arc {describe(key[:-1])} only in "
+               f"{'the reference' if key in old else 'the views under test'}"
+               for key in sorted(set(old) ^ set(new)) if key[:-1] in old_arcs & new_arcs]
+    changes = {}
     for key in set(old) & set(new):
-        change = max(abs(old_scale * lookup(old[key], old_templates, point)
-                         - new_scale * lookup(new[key], new_templates, point))
-                     for point in grid(old[key], old_templates))
-        pin = key[0]
-        if change > worst.get(pin, (0.0, None))[0]:
-            worst[pin] = (change, key)
-    largest = sorted(worst.items(), key=lambda item: -item[1][0])
-    top = largest[0][1][0] if largest else 0.0
-    print(f"liberty {mode} {corner}: {len(old)} tables against {len(new)}, {len(missing)} only in one view, "
-          f"largest change {top:.2f} ps")
-    for pin, (change, key) in largest[:8]:
-        print(f"  {pin:24s} {change:7.2f} ps  {key[2]} from {key[1]} ({key[-1]})")
-    for key in missing[:8]:
-        print(f"  table only in one view: {key}")
-    return not missing
+        for point in grid(old[key], old_templates, new[key], new_templates):
+            change = (new_scale * lookup(new[key], new_templates, point)
+                      - old_scale * lookup(old[key], old_templates, point))
+            arc = key[:-1]
+            if arc not in changes or abs(change) > abs(changes[arc][0]):
+                changes[arc] = (change, key[-1])
+    print(f"liberty {mode} {corner}: {len(old_arcs)} arcs against {len(new_arcs)}, {plural(len(faults), 'difference')}")
+    for fault in faults:
+        print(f"  {fault}")
+    return not faults, [(change, mode, arc, table) for arc, (change, table) in changes.items()]
+
+
+def describe(arc):
+    pin, related, kind, sense, condition, count = arc
+    text = f"{pin} {kind}" + (f" from {related}" if related else "")
+    if sense:
+        text += f" {sense}"
+    if condition:
+        text += f" {condition}"
+    return text + (f" #{count}" if count > 1 else "")
+
+
+# PORT TIMING
+def list_changes(corner, changes):
+    """Every arc of both modes at one corner, largest change first. The change is the new view's value less the
+    old one's, in ps, at the index point where it is largest."""
+    changes.sort(key=lambda item: (-abs(item[0]), item[1], item[2]))
+    if changes:
+        change, mode, arc, table = changes[0]
+        print(f"port timing {corner}: {len(changes)} arcs, largest change {change:+.2f} ps ({describe(arc)}, {mode}, "
+              f"{table})")
+    else:
+        print(f"port timing {corner}: no arc in both views")
+    print(f"    {'ps':>8s}  {'mode':5s}  {'table':15s}  arc")
+    for change, mode, arc, table in changes:
+        print(f"    {change:+8.2f}  {mode:5s}  {table:15s}  {describe(arc)}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("old", type=Path, help="hand-off folder of release 1.0")
-    parser.add_argument("new", type=Path, help="hand-off folder of release 1.1")
+    parser.add_argument("old", type=Path, help="hand-off folder of the reference release")
+    parser.add_argument("new", type=Path, help="hand-off folder under test")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     arguments = parser.parse_args()
     try:
-        same = compare_lef(arguments.old / "dbe_slice.lef", arguments.new / "dbe_slice.lef")
+        same = compare_lef(arguments.old / "dbe_slice.lef", arguments.new / "dbe_slice.lef", arguments.old)
         for corner in arguments.corners:
+            changes = []
             for mode in ("func", "shift"):
                 name = f"dbe_slice_{mode}_{corner}.lib"
-                same &= compare_liberty(corner, mode, arguments.old / name, arguments.new / name)
+                arcs_same, mode_changes = compare_liberty(corner, mode, arguments.old / name, arguments.new / name)
+                same &= arcs_same
+                changes += mode_changes
+            list_changes(corner, changes)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"view comparison: cannot read a view ({error}): FAIL")
         sys.exit(1)
-    print(f"view comparison: {'pins, outline and timing arcs as in release 1.0' if same else 'the views differ in pins, outline or arcs'}: "
-          f"{'PASS' if same else 'FAIL'}")
+    if same:
+        print(f"view comparison: pins, outline and timing arcs as in {arguments.old}: PASS")
+    else:
+        print(f"view comparison: pins, outline or timing arcs differ from {arguments.old}: FAIL")
     sys.exit(0 if same else 1)
 
 
