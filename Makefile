@@ -82,6 +82,34 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
 	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOGS)/gds.log
 
+# RELEASE 1.0 START
+# Release 2.0 must keep release 1.0's outline, pins and pin order, which the frozen check of the sign-off command
+# compares with release 1.0's floorplan. Each release is built in a tree taken out of its release commit, by that
+# tree's own Makefile. Variables given on the command line are not passed down to it.
+RELEASE10_COMMIT := bf3f334
+RELEASE10 := build/release10
+RELEASE10_START := $(RELEASE10)/src/build/flow/floorplan.def
+
+.PHONY: release10-start
+release10-start: $(RELEASE10_START)
+
+# The commit, written again only when it changes
+build/release%/commit: FORCE
+	@mkdir -p $(@D)
+	@echo $(RELEASE$*_COMMIT) | cmp -s - $@ || echo $(RELEASE$*_COMMIT) > $@
+
+# The archive gives every file the commit's time, so the tree is marked by a stamp of its own
+build/release%/src/.extracted: build/release%/commit
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(RELEASE$*_COMMIT) | tar -x -C $(@D)
+	touch $@
+
+$(RELEASE10_START): MAKEOVERRIDES :=
+$(RELEASE10_START): $(RELEASE10)/src/.extracted
+	$(MAKE) -C $(RELEASE10)/src floorplan THREADS=$(THREADS)
+	@test -s $@ || { echo "the release 1.0 floorplan wrote no $@"; exit 1; }
+	touch $@
+
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
@@ -189,6 +217,37 @@ $(HANDOFF_REPORTS)/spare_cells.tsv $(HANDOFF_REPORTS)/spare_cells.txt &: $(HANDO
 	  test -s $(HANDOFF_REPORTS)/spare_cells.tsv || \
 	  { echo "the spare cell check gave no verdict or list"; rm -f $(HANDOFF_REPORTS)/spare_cells.*; exit 1; }
 
+# VIEWS AGAINST RELEASE 1.1
+# Release 2.0 must keep the abstract and the Liberty arcs of release 1.1, while its port timing may move. The
+# comparison lists every arc's change at each corner, largest first, and fails only on pins, outline or arcs. It
+# reads the views that make handoff built and never starts a build of either release.
+RELEASE11_COMMIT := d2cdff1
+RELEASE11 := build/release11
+RELEASE11_VIEWS ?= $(RELEASE11)/handoff_eco
+
+.PHONY: compare-views test-compare-views release11-views
+compare-views:
+	@test -e $(RELEASE11_VIEWS)/dbe_slice.lef || { echo "no views in $(RELEASE11_VIEWS): run make release11-views"; exit 1; }
+	@mkdir -p $(HANDOFF_REPORTS)
+	python3 scripts/compare_views.py $(RELEASE11_VIEWS) $(HANDOFF) --corners $(CORNERS) \
+	  > $(HANDOFF_REPORTS)/compare_views.txt; status=$$?; \
+	grep -v '^    ' $(HANDOFF_REPORTS)/compare_views.txt; exit $$status
+
+# The comparison must fail on copies of the views with a pin moved, the outline grown or an arc removed, and pass
+# one with an arc slower
+test-compare-views:
+	python3 tests/test_compare_views.py $(HANDOFF) build/test_views
+
+# The release commit's own tree builds the 1.0 layout, its ECO and the views of both, in about an hour. The hand-off
+# takes no flow stage as a prerequisite and the 1.1 hand-off compares its views with 1.0's, so the steps run in
+# this order, one make each, even under make -j.
+release11-views: MAKEOVERRIDES :=
+release11-views: $(RELEASE11)/src/.extracted
+	$(MAKE) -C $(RELEASE11)/src final gds eco THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE11)/src handoff THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE11)/src handoff-eco THREADS=$(THREADS)
+	ln -sfn src/build/handoff_eco $(RELEASE11)/handoff_eco
+
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef
@@ -199,7 +258,7 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
 # --release.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(RELEASE10_START)
 	status=0; \
 	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; \
 	exit $$status
