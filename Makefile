@@ -39,7 +39,8 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
 # FLOORPLAN
 # Outline, macros, pins, taps, power grid, clock roots and scan flops
 $(BUILD)/floorplan.odb: $(NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-                        flow/pdn.tcl flow/clock_roots.tcl flow/scan.tcl flow/spares.tcl
+                        flow/pin_places.tcl flow/pdn.tcl flow/clock_roots.tcl flow/scan.tcl \
+                        flow/spares.tcl
 	@mkdir -p $(LOGS)
 	$(LAYOUT_ENV) $(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 

@@ -43,6 +43,7 @@ STYLE = {
     "labels": (9, "#202020", "#202020", 0, 0),
     "pin_labels": (10, "#c0392b", "#c0392b", 0, 0),
     "tags": (11, "#8a5a00", "#8a5a00", 0, 0),
+    "spares": (12, "#2e8b57", "#2e8b57", 0, 0),
 }
 
 
@@ -118,6 +119,7 @@ def main():
 
     # STANDARD CELLS
     macros = []
+    spare_groups = {}
     for name, master, x, y, orient in instances:
         cell_width, cell_height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
@@ -126,6 +128,16 @@ def main():
             macros.append((name, x, y, x + cell_width, y + cell_height, orient))
         else:
             box("cells", x, y, x + cell_width, y + cell_height)
+        group = re.match(r"(spare_c\d+_r\d+)_", name)
+        if group:
+            spans = spare_groups.setdefault(group.group(1), [x, y, x + cell_width, y + cell_height])
+            spans[:] = [min(spans[0], x), min(spans[1], y), max(spans[2], x + cell_width), max(spans[3], y + cell_height)]
+
+    # SPARE GROUPS
+    # Drawn larger than they are, so that the grid shows at this scale
+    for lx, ly, ux, uy in spare_groups.values():
+        cx, cy = (lx + ux) / 2, (ly + uy) / 2
+        box("spares", cx - 2.5, cy - 1.2, cx + 2.5, cy + 1.2)
 
     # CHANNELS
     for lx, ly, ux, uy in blockages:
@@ -190,7 +202,10 @@ def main():
     # LEGEND
     y = die[1] - depth - gap - 2.6 * line
     x = die[0] + 2.0
-    for name, label in (("cells", "cells"), ("channels", "channel"), ("pin_edges", "macro pins")):
+    legend = [("cells", "cells"), ("channels", "channel"), ("pin_edges", "macro pins")]
+    if spare_groups:
+        legend.append(("spares", "spare group"))
+    for name, label in legend:
         size = 10 / scale
         box(name, x, y - size / 2, x + size, y + size / 2)
         text("labels", label, x + size + gap, y, 12, anchor="start")
