@@ -111,6 +111,13 @@ $(RELEASE10_START): $(RELEASE10)/src/.extracted
 	@test -s $@ || { echo "the release 1.0 floorplan wrote no $@"; exit 1; }
 	touch $@
 
+# The pin places of flow/pin_places.tcl, written again from the release 1.0 floorplan. The flow never runs this:
+# the file is committed, and the frozen check compares the pins that it gives with the same floorplan.
+.PHONY: freeze-pins
+freeze-pins: $(RELEASE10_START)
+	python3 scripts/freeze_pins.py $< flow/pin_places.tcl \
+	  --source "the floorplan of release 1.0 (commit $(RELEASE10_COMMIT))"
+
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
