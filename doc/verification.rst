@@ -226,9 +226,10 @@ bench and the heavy checks run in a single process each, which keeps the compile
 Release 1.1
 -----------
 
-Release 1.1 adds STATUS bit 11 (interface note, Registers). The bench and the model are patched like the RTL, and
-``make eco-sources`` writes the patched tree into ``build/eco/src``, with the bench cases written there by the
-patched model. The sign-off bench check takes at most twelve runs, so the new checks go into existing runs:
+Release 1.1 adds STATUS bit 11 (interface note, Registers). The bench and the model were changed with the RTL, first
+as patches applied to a copy for the ECO, and from release 2.0 on in rtl/, tb/ and model/ themselves, with the bench
+cases written again by the model. The sign-off bench check takes at most twelve runs, so the new checks go into
+existing runs:
 
 * ``workload`` reads STATUS as its last full spectrum starts to leave, after the power window and before the short
   spectrum's header is formed, and again after the scan. Bit 11 must be clear and then set, since only the short
@@ -261,8 +262,9 @@ edge to the clear, 32 cycles to the read, 554 ns from a frame start to the heade
 checked them once with a probe on the internal clear and header pulses, outside the bench, which may not look
 inside the design. The probe saw the two pulses in the same cycle. The probe is not kept.
 
-``make test-eco-bench`` applies each fault in ``tests/cases/eco_faults`` to a copy of the patched sources and runs
-the bench until a run fails. All nine are caught:
+``make test-flag-faults`` applies each fault in ``tests/cases/flag_faults`` to a copy of rtl/, tb/ and the bench
+cases and runs the bench until a run fails. All nine are caught, on the patched copy of release 1.1 and again on the
+sources of release 2.0:
 
 =================  ==========================================================  ============
 fault              change                                                      caught by
@@ -278,10 +280,9 @@ every_header       every header sets the bit                                   w
 early_header       the bit set four cycles before the header is formed          saturation
 =================  ==========================================================  ============
 
-``make eco-bench`` runs ``tools/run_bench.sh`` on the patched tree, and all twelve runs pass in Verilator from a zero
-and from a random start and in the four-state simulator. The sign-off function checks (lock, design, bench,
-coverage and mutants) pass on the release 1.1 configuration (``make eco-function``). We ran them beside those of
-release 1.0 on 4 threads each:
+On the patched tree of release 1.1, ``tools/run_bench.sh`` passed all twelve runs in Verilator from a zero and from a
+random start and in the four-state simulator, and the sign-off function checks (lock, design, bench, coverage and
+mutants) passed on the release 1.1 configuration. We ran them beside those of release 1.0 on 4 threads each:
 
 =========  ======================================================  ======================================
 check      release 1.1                                             release 1.0
@@ -298,6 +299,16 @@ the release 1.1 configuration with the lock in place, and the gate simulation ra
 The mutant draw comes from each expression's own text, so release 1.1 draws the mutants of release 1.0, with the
 same verdicts and the same five survivors, and none in the new logic. The fault check above stands in for them.
 The ``saturation`` run now simulates 148 us.
+
+Release 2.0
+-----------
+
+Release 2.0 holds release 1.1's RTL, bench and model in rtl/, tb/ and model/, and the bench is locked as it stands.
+On these sources the function checks (lock, design, bench, coverage, mutants) pass with release 1.1's figures:
+12 runs, 99.18% of lines and 99.17% of branches, 28 of 30 and 17 of 20 mutants, with the same five survivors (14,
+28, 92, 104 and 105, listed above), so no mutant falls in the flag's logic and no test beside the bench was needed.
+``make test-flag-faults`` catches all nine planted faults on rtl/. The bench and gate simulation also pass on the
+netlist with the spare cells, whose flops hold D low and drive only the scan chain.
 
 What the runs leave open
 ------------------------

@@ -318,14 +318,16 @@ class Floorplan:
                         stops += next_stops(out, seen)
             return stops
 
-        def from_scan_mode(net, depth=0):
-            """Whether a net is the scan_mode port, directly or through buffers."""
+        def from_scan_mode(net, depth=0, inverted=False):
+            """Whether a net is the scan_mode port, directly or through buffers and pairs of inverters."""
             if net is None or depth > 16:
                 return False
             if ("PIN", "scan_mode") in nets.get(net, []):
-                return True
+                return not inverted
             cell, _ = driver.get(net, (None, None))
-            return bool(cell) and master(cell).startswith("BUF") and from_scan_mode(net_of.get((cell, "A")), depth + 1)
+            if not cell or not re.match(r"(BUF|INV)", master(cell)):
+                return False
+            return from_scan_mode(net_of.get((cell, "A")), depth + 1, inverted ^ master(cell).startswith("INV"))
 
         scan_flops = {name for name, c in self.cells.items() if c[0].startswith("SDFH")}
         stitched = set()

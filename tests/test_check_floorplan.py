@@ -26,7 +26,7 @@ def narrow_channel(text):
 
 def pin_to_north(text):
     die = re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+) (\S+) \)", text)
-    found = re.search(r"(- adca_data\[5\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.S)
+    found = re.search(r"(- adca_data\[5\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.S)
     return text.replace(found[0], f"{found[1]}{int(die[1]) // 3} {die[2]}{found[4]}S", 1)
 
 
@@ -48,6 +48,16 @@ def tall_die(text):
 def open_scan_output(text):
     gate = re.search(r"(- scan_out_gate_0 )AND2(\S+)", text)
     return text.replace(gate[0], f"{gate[1]}OR2{gate[2]}", 1)
+
+
+def inverted_scan_mode(text):
+    """One inverter between the scan_mode net and the B input of the first scan output's AND."""
+    found = re.search(r"^( *- \S+ .*?)\( scan_out_gate_0 B \)", text, re.M)
+    text = text.replace(found[0], f"{found[1]}( scan_mode_flip A )", 1)
+    gate = re.search(r"^ *- scan_out_gate_0 \S+ \+ PLACED \( (-?\d+) (-?\d+) \) \S+ ;", text, re.M)
+    text = text.replace(gate[0], f"{gate[0]}\n    - scan_mode_flip INVx2_ASAP7_75t_R + PLACED ( {gate[1]} {gate[2]} ) N ;", 1)
+    end = text.index("\nEND NETS")
+    return text[:end] + "\n    - scan_mode_flipped ( scan_mode_flip Y ) ( scan_out_gate_0 B ) + USE SIGNAL ;" + text[end:]
 
 
 def larger_die(text):
@@ -72,6 +82,7 @@ CASES = [
     (tall_die, "times as wide as tall"),
     (larger_die, "fixed at freeze"),
     (open_scan_output, "is not an AND with scan_mode"),
+    (inverted_scan_mode, "is not an AND with scan_mode"),
 ]
 
 
