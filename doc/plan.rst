@@ -674,7 +674,11 @@ A spare must lie close to the logic that it joins, since its wires cost delay an
 square grid of pitch p, the farthest point of a grid cell lies p/2 + p/2 = p from its centre along the routing
 directions, so a reach of 20 um takes p = 20 um. The core of 224.8 x 149.0 um is cut into 12 x 8 cells of 18.7 x
 18.6 um, and each cell gets its group as near its centre as free sites allow. Cells that lie under macros get none.
-The number and area of the groups, and the reach that the layout gives, are recorded with each run.
+The channels between macro pairs hold no group of the grid, yet they hold the buffers at the macro pins, and they
+run up to 43 um from their mouths to the core's edge. While some point of a channel lies farther than 20 um from
+every group, a group goes to the farthest such point, on the channel's axis. A group takes 4.5 um of a channel
+that is 8.7 to 13.1 um wide, on the rows that the pins' wires cross on M3 and above. The number and area of the
+groups, and the reach that the layout gives, are recorded with each run.
 
 * Gates and ties are fixed and dont_touch, with every input tied low through the group's tie cell and the outputs
   open, so that no repair or optimization takes them.

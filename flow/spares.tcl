@@ -39,14 +39,60 @@ proc spare_site {boxes width x y lx ly ux uy} {
   return $best
 }
 
+# One group in a row from its first site; returns the box that it takes
+proc make_spare_group {prefix site group} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  if {[$block findInst ${prefix}_flop] ne "NULL"} {
+    error "a spare group $prefix exists already"
+  }
+  lassign $site x y orient
+  set low [odb::dbNet_create $block ${prefix}_low]
+  set cells {}
+  foreach {kind master} $group {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr x [[$inst getMaster] getWidth]
+    dict set cells $kind $inst
+  }
+
+  # Every input low, outputs open. The flop takes scan_en on SE; its clock and chain come after placement.
+  dict for {kind inst} $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+          $iterm connect $low
+        }
+        continue
+      }
+      if {$kind eq "flop" && $pin ne "D"} {
+        if {$pin eq "SE"} {
+          $iterm connect $scan_enable
+        }
+        continue
+      }
+      $iterm connect $low
+    }
+    if {$kind ne "flop"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $low setDoNotTouch 1
+  list [lindex $site 0] $y $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]
+}
+
 # GROUPS
 proc place_spare_groups {group pitch} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set scan_enable [[$block findBTerm scan_en] getNet]
 
-  # Placed cells, macros with their halos, and the channels between macro pairs are taken
+  # Placed cells and macros with their halos are taken, and so are the channels between macro pairs for the grid
   set boxes [occupied_boxes]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -55,10 +101,10 @@ proc place_spare_groups {group pitch} {
     lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
-  foreach blockage [$block getBlockages] {
+  set channels [lmap blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
 
   set width 0
   foreach {kind master} $group {
@@ -70,7 +116,7 @@ proc place_spare_groups {group pitch} {
   set step_x [expr {[$core dx] / double($columns)}]
   set step_y [expr {[$core dy] / double($rows)}]
 
-  set groups 0
+  set centres {}
   set skipped 0
   for {set c 0} {$c < $columns} {incr c} {
     for {set r 0} {$r < $rows} {incr r} {
@@ -78,55 +124,56 @@ proc place_spare_groups {group pitch} {
       set ly [expr {[$core yMin] + round($r * $step_y)}]
       set ux [expr {[$core xMin] + round(($c + 1) * $step_x)}]
       set uy [expr {[$core yMin] + round(($r + 1) * $step_y)}]
-      set site [spare_site $boxes $width [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}] $lx $ly $ux $uy]
+      set site [spare_site [concat $boxes $channels] $width [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}] \
+        $lx $ly $ux $uy]
       if {$site eq ""} {
         incr skipped
         continue
       }
-      lassign $site x y orient
-      set prefix [format "spare_c%02d_r%02d" $c $r]
-      set low [odb::dbNet_create $block ${prefix}_low]
-      set cells {}
-      foreach {kind master} $group {
-        set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        incr x [[$inst getMaster] getWidth]
-        dict set cells $kind $inst
-      }
-      lappend boxes [list [lindex $site 0] $y $x [expr {$y + [[[lindex [$block getRows] 0] getSite] getHeight]}]]
-
-      # Every input low, outputs open. The flop takes scan_en on SE; its clock and chain come after placement.
-      dict for {kind inst} $cells {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getSigType] in {POWER GROUND}} continue
-          set pin [[$iterm getMTerm] getName]
-          if {[$iterm isOutputSignal]} {
-            if {[string match TIE* [[$inst getMaster] getName]]} {
-              $iterm connect $low
-            }
-            continue
-          }
-          if {$kind eq "flop" && $pin ne "D"} {
-            if {$pin eq "SE"} {
-              $iterm connect $scan_enable
-            }
-            continue
-          }
-          $iterm connect $low
-        }
-        $inst setPlacementStatus FIRM
-        if {$kind ne "flop"} {
-          $inst setDoNotTouch 1
-        }
-      }
-      $low setDoNotTouch 1
-      incr groups
+      set taken [make_spare_group [format "spare_c%02d_r%02d" $c $r] $site $group]
+      lappend boxes $taken
+      lappend centres [list [expr {([lindex $taken 0] + [lindex $taken 2]) / 2}] [expr {([lindex $taken 1] + [lindex $taken 3]) / 2}]]
     }
   }
-  puts [format "spares: %d groups on a %d x %d grid of %.1f x %.1f um, %d grid cells without room" \
-    $groups $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $skipped]
+  set grid [llength $centres]
+
+  # CHANNELS
+  # The channels hold the buffers at the macro pins, and run up to 43 um from their mouths to the core's edge.
+  # While some point of a channel lies farther than the pitch from every group, a group goes to the farthest one,
+  # so that a change at the pins has spares within reach too.
+  # Their groups are named as columns of their own after the grid's, one a channel.
+  set um $dbu
+  set column [expr {$columns - 1}]
+  foreach channel $channels {
+    incr column
+    lassign $channel lx ly ux uy
+    for {set added 0} {$added < 4} {incr added} {
+      set far 0
+      for {set y $ly} {$y <= $uy} {incr y $um} {
+        for {set x $lx} {$x <= $ux} {incr x $um} {
+          set nearest [tcl::mathfunc::min {*}[lmap centre $centres {
+            expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}
+          }]]
+          if {$nearest > $far} {
+            set far $nearest
+            set at [list $x $y]
+          }
+        }
+      }
+      if {$far <= $pitch * $dbu} break
+      lassign $at x y
+      set site [spare_site $boxes $width [expr {($lx + $ux) / 2}] $y $lx $ly $ux $uy]
+      if {$site eq ""} {
+        error "no room for a spare group in the channel at [expr {$x / $dbu}] um"
+      }
+      set taken [make_spare_group [format "spare_c%02d_r%02d" $column $added] $site $group]
+      lappend boxes $taken
+      lappend centres [list [expr {([lindex $taken 0] + [lindex $taken 2]) / 2}] \
+        [expr {([lindex $taken 1] + [lindex $taken 3]) / 2}]]
+    }
+  }
+  puts [format "spares: %d groups on a %d x %d grid of %.1f x %.1f um, %d grid cells without room, %d groups in channels" \
+    $grid $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $skipped [expr {[llength $centres] - $grid}]]
 }
 
 # SPARE FLOP CLOCKS
