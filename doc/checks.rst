@@ -43,15 +43,30 @@ The latest stage is the last of ``placed``, ``cts``, ``route`` and ``final`` who
 check reads the same layout. The outline is fixed at the floorplan and is read from the placed DEF, together with
 the floorplan's other rules.
 
-Release 1.1
------------
+Spare cells in the checks
+-------------------------
 
-``make own-checks-eco`` runs the same checks on the ECO layout in ``build/eco``, writing to ``build/checks_eco``.
-The reset checks take the patched RTL and the idle-power check the patched bench, both from ``build/eco/src``. The
-scan shift check finds the new register in its chain by tracing, so the count of scan flops rises by one. The ECO
-keeps the outline, pins and placement of release 1.0, which the sign-off command's frozen check holds, so the
-outline check reads the placed DEF of release 1.0 as before. ``make equivalence-eco`` proves the routed ECO netlist
-equal to the patched RTL, with the same job as the equivalence check of the placed netlist.
+The 78 spare groups of release 2.0 are in every layout from the floorplan on, so each check sees them:
+
+* Scan shift traces the 78 spare flops in their chains like any flop and shifts through them (14,638 scan flops, the
+  14,560 of the function and the spares).
+* The scan chain check counts them in their chains' lengths and root branches, and the hop check counts the hops
+  into and out of them and their hold buffers like any other.
+* The reset checks see no spare: a spare flop has no reset and starts unknown, but it drives only the scan input of
+  the next flop or a scan output's AND, which functional mode holds at 0, so no control output depends on it.
+* The clock tree check counts the spare flops among the registers of their leaves.
+* The idle-power check counts their leakage and, for a spare flop on a leaf that runs in idle, its clock pin. Their
+  gates never switch, since every input is tied low.
+* The hold buffer check gives a buffer on a hop into a spare flop the scan chain cause. The spare gates have no
+  timing path.
+* The Vt mix counts the 780 spare cells, all RVT, among the logic cells. The outline check counts their area in the
+  utilization.
+
+The sign-off command's equivalence and RTL checks compare registers in functional mode, with scan_en at 0, where a
+spare flop feeds nothing. They leave the spare flops out: the equivalence check proves the clocks of 14,568
+registers, the 14,560 scan flops of the function and the eight reset synchronizer flops, and no spare is among the
+points that either check lists as not proved (points.txt). Its gate simulation runs the bench on the final netlist
+with the spares in it. None of these needed an entry in the configuration.
 
 Scan shift
 ----------

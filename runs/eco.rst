@@ -1,6 +1,10 @@
 Release 1.1: the overflow flag in STATUS as an ECO
 ==================================================
 
+This record describes release 1.1 as its release commit, d2cdff1, builds it. From release 2.0 on, the patches are
+part of rtl/, tb/ and model/, and the ECO script, its configuration and its make targets are no longer in the
+sources.
+
 Release 1.1 adds STATUS bit 11, a sticky flag that every spectrum header formed with the overflow flag sets (doc
 interface note, Registers). Release 1.0 was signed off and the top is built with its views, so the change keeps the
 1.0 database. The frozen sources in rtl/, tb/ and model/ stay at release 1.0 and ``make final gds`` still builds the

@@ -60,6 +60,7 @@ module backend_tb;
   logic        bank_select;
   logic        swap_pending;
   logic        integrating;
+  logic        overflow_header;
   logic        readout_active;
 
   // LINK SIDE
@@ -166,6 +167,7 @@ module backend_tb;
     .bank_select     (bank_select),
     .swap_pending    (swap_pending),
     .integrating     (integrating),
+    .overflow_header (overflow_header),
     .readout_active  (readout_active),
     .spectrum_valid  (spectrum_valid),
     .spectrum_data   (spectrum_data),
@@ -224,9 +226,15 @@ module backend_tb;
   // A link reset arms after the given number of words of the next packet, drops ready and shows the reset.
   int  received = 0;
   int  packet_words = 0;
+  int  overflow_headers = 0;
+  int  flagged_headers = 0;
   int  cut_at = 0;
   int  reset_hold = 0;
   int  ready_mode = 0;
+
+  always @(posedge clk)
+    if (rst_n && overflow_header)
+      overflow_headers <= overflow_headers + 1;
 
   always @(posedge mem_clk) begin
     if (rst_n && spectrum_valid && spectrum_ready) begin
@@ -237,6 +245,8 @@ module backend_tb;
                          packet_words, spectrum_last, spectrum_data, expected[received][64],
                          expected[received][63:0]));
       received <= received + 1;
+      if (packet_words == 0 && spectrum_data[63:56] == 8'h90 && spectrum_data[51])
+        flagged_headers <= flagged_headers + 1;
       if (cut_at != 0 && packet_words + 1 == cut_at) begin
         cut_at <= 0;
         packet_words <= 0;
@@ -415,6 +425,9 @@ module backend_tb;
       report($sformatf("%0d spectrum words received, %0d expected", received, word_count));
     if (readout_active)
       report("readout still active at the end");
+    if (overflow_headers != flagged_headers)
+      report($sformatf("%0d overflow header pulses, %0d headers sent with the overflow flag", overflow_headers,
+                       flagged_headers));
 
     $display("backend unit: %0d spectrum words, %0d table reads, %0d status checks", received, table_checks,
              status_checks);

@@ -108,6 +108,7 @@ module link_tb;
   logic        dp_running;
   logic        swap_pending;
   logic        integrating;
+  logic        overflow_header;
   logic        overflow_alarm;
   logic        underflow_alarm;
   logic        mismatch_alarm;
@@ -167,6 +168,7 @@ module link_tb;
     .dp_running         (dp_running),
     .swap_pending       (swap_pending),
     .integrating        (integrating),
+    .overflow_header    (overflow_header),
     .overflow_alarm     (overflow_alarm),
     .underflow_alarm    (underflow_alarm),
     .mismatch_alarm     (mismatch_alarm)
@@ -431,6 +433,7 @@ module link_tb;
   logic [31:0] model_coef_a;
   logic [31:0] model_coef_b;
   logic [2:0]  model_alarms;
+  logic        model_overflow_seen;
   int          model_swaps;
   int          model_capture_starts;
 
@@ -470,7 +473,8 @@ module link_tb;
     end else if (address >= 32'h1000) begin
       return model_weights[address[7:0]];
     end else if (address == 32'h1) begin
-      return {53'h0, model_alarms, 3'h0, integrating, capture_busy, swap_pending, dp_running, streams_aligned};
+      return {52'h0, model_overflow_seen, model_alarms, 3'h0, integrating, capture_busy, swap_pending, dp_running,
+              streams_aligned};
     end else if (address == 32'hC) begin
       return {32'h0, model_coef_a};
     end else if (address == 32'hD) begin
@@ -487,6 +491,7 @@ module link_tb;
       model_capture_starts += int'(data[1]);
       if (data[2]) begin
         model_alarms = 3'b0;
+        model_overflow_seen = 1'b0;
       end
     end else if (address == 32'hC) begin
       model_coef_a = data[31:0];
@@ -644,6 +649,18 @@ module link_tb;
     end
   endtask
 
+  // One cycle of the integrator's pulse for a header formed with the overflow flag
+  task automatic pulse_overflow_header();
+    @(negedge core_clk);
+    alarm_window = 1'b1;
+    repeat (2) @(negedge core_clk);
+    overflow_header = 1'b1;
+    @(negedge core_clk);
+    overflow_header = 1'b0;
+    repeat (2) @(negedge core_clk);
+    alarm_window = 1'b0;
+  endtask
+
   task automatic pulse_alarms(input logic [2:0] which);
     @(negedge core_clk);
     alarm_window = 1'b1;
@@ -680,12 +697,14 @@ module link_tb;
     swap_pending = 1'b0;
     integrating = 1'b1;
     capture_busy = 1'b0;
+    overflow_header = 1'b0;
     overflow_alarm = 1'b0;
     underflow_alarm = 1'b0;
     mismatch_alarm = 1'b0;
     model_coef_a = 32'h0;
     model_coef_b = 32'h0;
     model_alarms = 3'b0;
+    model_overflow_seen = 1'b0;
     model_swaps = 0;
     model_capture_starts = 0;
     model_reset_registers();
@@ -750,6 +769,8 @@ module link_tb;
     phase_begin();
     pulse_alarms(3'b101);
     model_alarms = 3'b101;
+    pulse_overflow_header();
+    model_overflow_seen = 1'b1;
     read_request(8'h20, 32'h1, 1, 8'h00);
     wait_done();
     payload = '{64'h4};
@@ -982,6 +1003,7 @@ module link_tb;
     model_coef_a = 32'h0;
     model_coef_b = 32'h0;
     model_alarms = 3'b0;
+    model_overflow_seen = 1'b0;
     repeat (6) @(posedge core_clk);
     core_pin_rst_n = 1'b1;
     wait_done();
