@@ -313,8 +313,8 @@ netlist with the spare cells, whose flops hold D low and drive only the scan cha
 The back-end and link unit benches instantiate the modules that gained the flag's ports. The back-end bench counts
 the integrator's pulses for a header formed with the overflow flag and requires one for each such header that
 leaves (5 in its case), and the link bench raises the pulse among its alarms and expects STATUS bit 11 set, then
-cleared by the clear of the alarms, and clear after a core reset. Each was seen to fail once with the pulse taken
-off the flag and with the pulse raised for every header.
+cleared by the clear of the alarms, and clear after a core reset. The back-end bench was seen to fail with the pulse
+raised for every header, and the link bench with the pulse taken off the flag.
 
 What the runs leave open
 ------------------------
