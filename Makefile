@@ -94,7 +94,8 @@ RELEASE10_START := $(RELEASE10)/src/build/flow/floorplan.def
 .PHONY: release10-start
 release10-start: $(RELEASE10_START)
 
-# The commit, written again only when it changes
+# The commit, written again only when it changes, and kept, since make would take it for an intermediate file
+.PRECIOUS: build/release%/commit
 build/release%/commit: FORCE
 	@mkdir -p $(@D)
 	@echo $(RELEASE$*_COMMIT) | cmp -s - $@ || echo $(RELEASE$*_COMMIT) > $@

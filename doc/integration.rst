@@ -193,30 +193,35 @@ every state. A strobe starts a new integration, and a strobe held high for sever
 Scan
 ----
 
-The block has 16 scan chains with 14,559 flops. In shift mode scan_mode and scan_en are both 1 and held static.
-scan_mode selects scan_clk at every scan clock mux, so every tree runs from scan_clk, and scan_en moves the flops
-onto their scan inputs and opens every clock gate. Functional mode holds both at 0. The chains shift at 100 MHz, and
-the scan ports have a third of the 10 ns period on each side.
+The block has 16 scan chains with 14,653 flops, 93 of them spare flops. In shift mode scan_mode and scan_en are both
+1 and held static. scan_mode selects scan_clk at every scan clock mux, so every tree runs from scan_clk, and scan_en
+moves the flops onto their scan inputs and opens every clock gate. Functional mode holds both at 0. The chains shift
+at 100 MHz, and the scan ports have a third of the 10 ns period on each side.
 
-Chain ``i`` runs from scan_in[i] to scan_out[i]. Each chain stays within one clock tree, and the chains are numbered
-from west to east. The kit's scan flop has only an inverted output, so a chain of odd length gives out the complement
-of what it took in. The eight flops of the reset synchronizers have an asynchronous clear and are in no chain.
+Chain ``i`` runs from scan_in[i] to scan_out[i]. Each chain stays within one clock tree and changes root branch at
+most once, and the chains are numbered from west to east by their first flop. The kit's scan flop has only an
+inverted output, so a chain of odd length gives out the complement of what it took in. The eight flops of the reset
+synchronizers have an asynchronous clear and are in no chain.
 
-Chains in the netlist of run 18:
+Chains in the netlist of release 2.0 (run 27):
 
 ==================================  =========  =====  ===========
 chains                              tree       flops  scan_out
 ==================================  =========  =====  ===========
-2, 3, 5, 6, 7, 9, 11, 12, 14, 15    core_clk   1,018  as shifted
-4, 8, 13                            core_clk   1,017  inverted
-0                                   adcb_clk   163    inverted
-1                                   adca_clk   163    inverted
-10                                  link_clk   1,002  as shifted
+0, 1, 4, 6, 7, 8, 9, 14, 15         core_clk   1,017  inverted
+2, 12                               core_clk   1,018  as shifted
+10                                  core_clk   1,066  as shifted
+13                                  core_clk   1,065  inverted
+3                                   adca_clk   164    as shifted
+5                                   adcb_clk   163    inverted
+11                                  link_clk   1,006  as shifted
 ==================================  =========  =====  ===========
 
-New in this release, every scan_out leaves through an AND with scan_mode and a buffer, so it is held at 0 outside
-scan mode. Without the gate, a chain that ends on a flop without reset (in sign-off run 8, scan_out[13..15] ended on
-integration-bank flops) gives an unknown scan_out in functional mode.
+The chains of releases 1.0 and 1.1 were ordered by tree alone, so their lengths and order differ, and test patterns
+made for them do not serve release 2.0. This document at their release commits gives their chains.
+
+Every scan_out leaves through an AND with scan_mode and a buffer, so it is held at 0 outside scan mode. Without the
+gate, a chain that ends on a flop without reset gives an unknown scan_out in functional mode.
 
 Only shift is timed. A capture cycle, with scan_mode at 1 and scan_en at 0, has no constraints of its own.
 

@@ -638,7 +638,8 @@ adca_clk write gate and capture flops  1       one hop between the two
 adcb_clk write gate and capture flops  1       one hop between the two
 =====================================  ======  ======================================================
 
-Memories and readout fit two chains only while they hold at most 2,140 flops, 2,121 with their spare flops.
+Memories and readout fit two chains only while they hold at most 2,140 flops, and they hold 2,131 with their 20
+spare flops.
 
 A chain can end on a flop without reset, such as an integration bank's data register, and its scan output would then
 be unknown after reset. Stitching therefore puts an AND with scan_mode at each scan output, so that scan_out is 0 in
