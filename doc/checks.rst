@@ -46,20 +46,21 @@ the floorplan's other rules.
 Spare cells in the checks
 -------------------------
 
-The 78 spare groups of release 2.0 are in every layout from the floorplan on, so each check sees them:
+The 93 spare groups of release 2.0 are in every layout from the floorplan on, so each check sees them:
 
-* Scan shift traces the 78 spare flops in their chains like any flop and shifts through them (14,638 scan flops, the
+* Scan shift traces the 93 spare flops in their chains like any flop and shifts through them (14,653 scan flops, the
   14,560 of the function and the spares).
 * The scan chain check counts them in their chains' lengths and root branches, and the hop check counts the hops
   into and out of them and their hold buffers like any other.
-* The reset checks see no spare: a spare flop has no reset and starts unknown, but it drives only the scan input of
-  the next flop or a scan output's AND, which functional mode holds at 0, so no control output depends on it.
+* The reset checks pass with the spares in the netlist. A spare flop has no reset and starts unknown, but it drives
+  only the scan input of the next flop or a scan output's AND, which functional mode holds at 0, so no control
+  output depends on it.
 * The clock tree check counts the spare flops among the registers of their leaves.
 * The idle-power check counts their leakage and, for a spare flop on a leaf that runs in idle, its clock pin. Their
   gates never switch, since every input is tied low.
 * The hold buffer check gives a buffer on a hop into a spare flop the scan chain cause. The spare gates have no
   timing path.
-* The Vt mix counts the 780 spare cells, all RVT, among the logic cells. The outline check counts their area in the
+* The Vt mix counts the 930 spare cells, all RVT, among the logic cells. The outline check counts their area in the
   utilization.
 
 The sign-off command's equivalence and RTL checks compare registers in functional mode, with scan_en at 0, where a
@@ -158,7 +159,8 @@ with their area and cause is written to ``build/checks/hold_buffers.tsv``.
 Spare cells
 -----------
 
-Spare cells are found by their names (``spare_cCC_rRR_KIND``), and each group must hold all ten kinds: the scan flop
+Spare cells are found by their names (``spare_cCC_rRR_KIND``, CC and RR the group's column and row on the grid, and
+for a group in a macro channel a column of its own after the grid's), and each group must hold all ten kinds: the scan flop
 ``SDFHx1_ASAP7_75t_R``, the RVT gates inv, nand2, nor2, nor3, and2, aoi21, oai21 and and5, and ``TIELOx1_ASAP7_75t_R``.
 Every spare must be FIXED, and every gate and tie also dont_touch. Gate inputs and the flop's D must be on the group's
 tie net and gate outputs must be open. The flop's CLK must be on a net driven by one of the clock tree's cells, SE
