@@ -409,16 +409,33 @@ proc plan_chains {groups total first_stage_pattern by_leaf {arrival ""}} {
       $minor_first]
     foreach chain $chains {
       set chain [end_off_synchronizer $chain $first_stage_pattern]
-      lappend ordered [list [lindex [center [lindex $chain 0]] 0] [join $names +] $chain]
+      set tree [clock_root [net_of [lindex $chain 0] CLK]]
+      lappend ordered [list [lindex [center [lindex $chain 0]] 0] [join $names +] $chain $tree]
     }
     incr g
   }
-  return [lmap entry [lsort -integer -index 0 $ordered] { lrange $entry 1 2 }]
+
+  # Each scan port keeps the clock tree that it had in release 1.0, so that the block's timing views relate every
+  # scan port to the same clock as before. Within a tree the chains take their ports from west to east.
+  set ordered [lsort -integer -index 0 $ordered]
+  set plan {}
+  foreach clock $::scan_port_trees {
+    set found [lsearch -exact -index 3 $ordered "u_[string range $clock 0 end-4]_clock_mux.u_mux"]
+    if {$found < 0} {
+      error "no chain is left on the tree of $clock for scan port [llength $plan]"
+    }
+    lappend plan [lrange [lindex $ordered $found] 1 2]
+    set ordered [lreplace $ordered $found $found]
+  }
+  if {[llength $ordered]} {
+    error "[llength $ordered] chains have no scan port"
+  }
+  return $plan
 }
 
 # STITCH
-# Chains go to scan_in[i] and scan_out[i] in west-to-east order, each output through an AND with scan_mode and a
-# buffer
+# Chains go to scan_in[i] and scan_out[i] in the order that plan_chains gives, each output through an AND with
+# scan_mode and a buffer
 proc stitch_scan_chains {groups total first_stage_pattern gate_master buffer_master} {
   set block [ord::get_db_block]
   set mode_net [[$block findBTerm scan_mode] getNet]

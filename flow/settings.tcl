@@ -90,6 +90,11 @@ set scan_groups {
   {u_adca_rx.u_write_gate.u_icg u_adca_clock_mux.u_mux}
   {u_adcb_rx.u_write_gate.u_icg u_adcb_clock_mux.u_mux}
 }
+# The clock tree of each scan port, scan_in[0] and scan_out[0] first, as release 1.0 has them
+set scan_port_trees {
+  adcb_clk adca_clk core_clk core_clk core_clk core_clk core_clk core_clk
+  core_clk core_clk link_clk core_clk core_clk core_clk core_clk core_clk
+}
 set scan_chain_max_length 1070          ;# flops, 5% over release 1.1's longest chain, since it sets the tester's shift time
 set synchronizer_first_stage *first_stage*   ;# flops that must not end a chain
 set scan_out_gate AND2x2_ASAP7_75t_L         ;# holds each scan output low outside scan mode

@@ -19,10 +19,10 @@ OUTPUT_GATE = "scan_out_gate_"  # the AND that holds each scan output low outsid
 def settings(path):
     """The flow's settings, as Tcl reads them."""
     names = ["die_size", "core_margin", "target_utilization", "aspect_ratio", "macro_halo", "channel_track_share",
-             "scan_chain_count", "scan_chain_max_length",
+             "scan_chain_count", "scan_chain_max_length", "scan_port_trees",
              "min_routing_layer", "max_routing_layer", "synchronizer_first_stage", "cell_lefs", "macro_lefs",
              "tech_lef", "tap_master", "supply_pitch"]
-    script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[set {name}]"\n' for name in names)
+    script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[string map {{\\n " "}} [set {name}]]"\n' for name in names)
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split("\t", 1) for line in text.splitlines())
 
@@ -334,6 +334,9 @@ class Floorplan:
         count = int(self.config["scan_chain_count"])
         longest = int(self.config["scan_chain_max_length"])
         first_stage = self.config["synchronizer_first_stage"]
+        port_trees = self.config["scan_port_trees"].split()
+        if len(port_trees) != count:
+            self.fault(f"scan_port_trees names {len(port_trees)} trees for {count} chains")
         self.lengths = []
         for index in range(count):
             start = self.design["pins"].get(f"scan_in[{index}]")
@@ -360,6 +363,8 @@ class Floorplan:
                            f"({len(chain)} flops, then {stops[:3]})")
             if len(trees) != 1 or None in trees:
                 self.fault(f"chain {index} spans the clock trees of {sorted(map(str, trees))}")
+            elif index < len(port_trees) and trees != {f"u_{port_trees[index][:-4]}_clock_mux.u_mux"}:
+                self.fault(f"chain {index} is on the tree of {next(iter(trees))}, not on {port_trees[index]}'s")
             if chain and re.fullmatch(first_stage.replace("*", ".*"), chain[-1]):
                 self.fault(f"chain {index} ends on the synchronizer stage {chain[-1]}")
             if len(chain) > longest:

@@ -37,6 +37,14 @@ def ends_on_synchronizer(text):
     return text.replace(first, "SWAP").replace(second, first).replace("SWAP", second)
 
 
+def ports_swapped(text):
+    """The two chains on each other's scan ports, so that each port has the other tree."""
+    head, nets = text[:text.index("\nNETS")], text[text.index("\nNETS"):]
+    for port in ("scan_in", "scan_out"):
+        nets = nets.replace(f"{port}[0]", "SWAP").replace(f"{port}[1]", f"{port}[0]").replace("SWAP", f"{port}[1]")
+    return head + nets
+
+
 def cut_off(text):
     return text[:text.index("\nNETS")]
 
@@ -46,8 +54,13 @@ CASES = [
     (long_chain, "chain 0 has 7 flops, more than the 6 allowed", "FAIL"),
     (two_branch_changes, "chain 0 changes root branch 2 times, after flops 4, 5", "FAIL"),
     (ends_on_synchronizer, "chain 1 ends on the synchronizer stage u_adca_rx.u_sync.first_stage", "FAIL"),
+    (ports_swapped, "chain 0 is on the tree of u_adca_clock_mux.u_mux, not on core_clk's", "FAIL"),
     (cut_off, None, "scan chains: cannot read"),
 ]
+
+
+# Swapped ports put both chains on the wrong tree
+FAULT_COUNTS = {ports_swapped: 2}
 
 
 def main():
@@ -66,7 +79,8 @@ def main():
                 right = run.returncode == 0 and last == verdict
             else:
                 right = run.returncode == 1 and last.startswith("scan chains:") and last.endswith(": FAIL") \
-                    and verdict in last and (fault is None or len(faults) == 1 and fault in faults[0])
+                    and verdict in last and (fault is None or len(faults) == FAULT_COUNTS.get(change, 1)
+                                             and fault in faults[0])
             print(f"{'ok  ' if right else 'MISS'} {change.__name__}: {faults[0] if faults else last}")
             failed += not right
     print(f"scan chain tests: {len(CASES) - failed} of {len(CASES)} layouts judged as expected")
