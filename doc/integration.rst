@@ -261,6 +261,24 @@ Registers) with 9 cells in free sites and changes nothing else at the ports. A t
 * Clock arrivals, skew, insertion delay, the static drop and the power are those of release 1.0 within the figures'
   rounding (sign-off run 22 against run 18).
 
+Release 2.0
+-----------
+
+Release 2.0 is a new base-layer layout with release 1.1's function at the ports (runs/release20.rst). A top built
+with the views of release 1.1 takes it as follows:
+
+* The abstract is the same: 246 pins with the same shapes, and the same outline, which the sign-off command's
+  frozen check holds against release 1.0's floorplan. Each scan port stays on the clock tree that it had.
+* The Liberty views have the same arcs, with new numbers, since every cell was placed and routed again. The top
+  must time the block again with them. The largest moves at SS are +218 ps of setup on link_tx_tready and +97 ps on
+  link_rx_tvalid, whose enable trees have more stages, up to 194 ps on the scan outputs and 106 ps on the scan
+  inputs, whose chains end and start on other flops, and under 85 ps on the other ports (runs/release20.rst,
+  Views).
+* The scan chains are new (table above), so test patterns must be made again for the block.
+* The hand-off lists the spare cells (``reports/spare_cells.tsv``): instance, cell, place, orientation, and for each
+  spare flop its clock leaf and scan neighbours. A metal change connects them, and a spare flop taken into a change
+  keeps its place in its chain.
+
 Not run
 -------
 

@@ -596,6 +596,9 @@ vertically on M3, M5 and M7, whose pitches (36, 48 and 64 nm) give 64 tracks per
 A pair of fakeregfile_128x64 brings 2 x 210 pins, so it needs 420 / 32 = 13 um. A pair of fakeram_256x64 brings
 2 x 139 pins and needs 9 um. The south row starts clear of the south-edge pins, which go west of it.
 
+The chip's top holds every slice's pins, so from release 2.0 on the pins are no longer placed by groups but stand
+at release 1.0's places, each with its layer, centre and size.
+
 Power grid
 ----------
 

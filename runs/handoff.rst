@@ -108,3 +108,41 @@ unchanged. The abstract and the Liberty arcs were compared with release 1.0's:
    view comparison: pins, outline and timing arcs as in release 1.0: PASS
 
 runs/eco.rst, Views, gives the changes by corner.
+
+Release 2.0
+-----------
+
+``make handoff`` ran in the clean checkout of a08ff75 after sign-off run 28, with 8 threads, in 13.5 minutes. Worst
+slack by path group in ps (setup / hold), on the flow's extraction:
+
+.. code-block:: text
+
+   SS func   adca_clk 1072.53 / 38.04, adcb_clk 1076.32 / 38.60, core_clk 13.49 / 35.44, link_clk 2555.17 / 37.08
+   TT func   adca_clk 1069.31 / 20.81, adcb_clk 1072.95 / 21.08, core_clk 295.08 / 21.63, link_clk 2756.49 / 20.37
+   FF func   adca_clk 1065.13 / 12.71, adcb_clk 1070.49 / 13.11, core_clk 406.74 / 12.36, link_clk 2824.20 / 12.44
+   SS shift  scan_clk 6285.34 / 35.44      TT shift  scan_clk 6416.67 / 20.37      FF shift  scan_clk 6492.13 / 12.36
+
+The flow's extraction reads core_clk setup at SS about 12 ps worse than sign-off's (+13.5 against +25.4 ps). Each
+Liberty equals the block's own setup and hold less the clock uncertainty to within 0.01 ps, and the standalone
+constraints load on the hand-off netlist and parasitics with 0 faults at every corner. Power in mW, from one
+simulation of the workload and idle runs (SRAM power from their typical view, so the totals are estimates):
+
+.. code-block:: text
+
+   corner run      sequential combinational    clock  std cells  macros ~   total ~  leakage
+   TT     workload     26.743        19.568    6.995     53.306    69.559   122.870    2.176
+   TT     idle          0.520         0.104    0.376      1.000     2.062     3.063    2.229
+
+Hold buffers by cause and the spare cells:
+
+.. code-block:: text
+
+   hold buffers, scan chain        589 cells     43.67 um2   0.36% of standard cells   14.4% of hold buffers
+   hold buffers, macro pin        2213 cells    187.19 um2   1.56% of standard cells   61.9% of hold buffers
+   hold buffers: 3738 cells, 302.3 um2, 2.52% of 11988 um2 of standard cells (at most 10%): PASS
+   spare cells, total      930 cells    113.90 um2, 0.950% of 11988 um2 of standard cells
+   spare cells: 93 groups, 930 cells, 0 broken rules, reach 18.6 um (at most 20.0): PASS
+
+The list of spare cells, reports/spare_cells.tsv, has a row for each of the 930 cells with its group, kind, cell,
+place and orientation, and for the 93 flops the clock leaf and the scan neighbours. runs/release20.rst, Views,
+compares the views with release 1.1's.

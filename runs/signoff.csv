@@ -4,19 +4,19 @@ dbe_slice,bench_idle_end_ns,6207
 dbe_slice,bench_idle_start_ns,2207
 dbe_slice,bench_workload_end_ns,11988
 dbe_slice,bench_workload_start_ns,3211
-dbe_slice,cell_area_um2,11984.1
+dbe_slice,cell_area_um2,11987.8
 dbe_slice,core_area_um2,33504.5
 dbe_slice,die_area_um2,34316.7
 dbe_slice,excepted_endpoints,2244
 dbe_slice,exceptions,17
-dbe_slice,hold_slack_ns,0.011902
+dbe_slice,hold_slack_ns,0.011796
 dbe_slice,max_delays_ns,19.4
 dbe_slice,period_ns,1
-dbe_slice,power_mw,122.205
-dbe_slice,setup_slack_ns,0.029742
+dbe_slice,power_mw,122.229
+dbe_slice,setup_slack_ns,0.025422
 dbe_slice,synth_cells,69218
 dbe_slice,timed_endpoints,61174
-dbe_slice,wire_length_um,447729
+dbe_slice,wire_length_um,445075
 dbe_slice-eco,bench_cycles_per_frame,256
 dbe_slice-eco,bench_idle_end_ns,6207
 dbe_slice-eco,bench_idle_start_ns,2207
