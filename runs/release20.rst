@@ -173,7 +173,8 @@ Vt mix, SLVT                           6.6%                     8.8% (6,868 of 7
 DRC beyond stock, LVS, router faults   0, clean, 0              0, clean, 0
 =====================================  =======================  =======================
 
-Every own check passed on the same layout: scan shift (16 of 16 chains, 14,653 flops), scan chains, scan hops,
+The release run of the same configuration on the same layout (run 29, ``--release``) gave SIGNOFF PASS with 30
+checks passed and the record within bounds on all 20 figures. Every own check passed on the layout of run 28: scan shift (16 of 16 chains, 14,653 flops), scan chains, scan hops,
 both reset checks (0 unknown samples, 0 unknown STATUS bits), clock tree, idle power (no gated branch clocked in
 idle), hold buffers (2.52%), spare cells, Vt mix and outline (55.0% after placement). The mutant draw equals release
 1.1's, 28 of 30 and 17 of 20 with the same five survivors, and the sign-off equivalence check proves the clocks of

@@ -38,7 +38,7 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 26     route         7a3b9c0                +21.8     0      +12.3  0         0      18,813  release20.rst
 27     sign-off      7a3b9c0                +29.7     0      +11.9  0         0      18,649  release20.rst
 28     sign-off      7a3b9c0                +25.4     0      +11.8  0         0      18,653  release20.rst
-29     release       7a3b9c0                @S29@     0      @H29@  0         0      @A29@  release20.rst
+29     release       7a3b9c0                +25.4     0      +11.8  0         0      18,653  release20.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -47,7 +47,7 @@ rebuilds, run 22 the ECO on it, and run 23 the release run of the ECO's configur
 the 1.0 layout, judged without the function checks. Rows with ``+ eco/`` are the RTL of a54c912 with the patches of
 release 1.1.
 
-Release 2.0 is @REL20@, the commit that records runs 28 and 29, built from a08ff75 on the sources of 7a3b9c0, which
+Release 2.0 is the commit that records runs 28 and 29, built from a08ff75 on the sources of 7a3b9c0, which
 are release 1.1's. Run 24 is its first layout, whose pins the frozen check found moved. Runs 25 and 26 are the
 flow's own reports on the final database after the pins were fixed, without and with spare groups in the macro
 channels. Run 27 passed sign-off from a clean checkout of 4142e22, but its scan ports had other clock trees than

@@ -11,12 +11,12 @@ ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,430 pla
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 2.0 | @REL20@ | a08ff75 | sign-off run 28, release run 29 | signed off |
+| 2.0 | the record of runs 28 and 29 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
 | 1.0 | bf3f334 | 34e0513 | sign-off run 18, release run 19 | signed off |
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
-tests, documents and records, and so do those after @REL20@.
+tests, documents and records.
 
 ## Release 2.0
 
@@ -40,7 +40,7 @@ the chip's top. What changed (runs/release20.rst):
 1.0's floorplan from its commit and release 2.0 to GDS, and gave **SIGNOFF PASS** (run 28), with the frozen check
 holding pins, pin order and outline to release 1.0's. Every own check passed on the same layout. `make handoff`
 built the views, whose abstract equals release 1.1's and whose Liberty arcs are the same (runs/release20.rst,
-Views), and the release run gave **@VERDICT26@** (run 29).
+Views), and the release run gave **SIGNOFF PASS** (run 29, 30 checks passed, record 20 of 20).
 
 ### Rebuilding releases 1.0 and 1.1
 
