@@ -47,7 +47,7 @@ rebuilds, run 22 the ECO on it, and run 23 the release run of the ECO's configur
 the 1.0 layout, judged without the function checks. Rows with ``+ eco/`` are the RTL of a54c912 with the patches of
 release 1.1.
 
-Release 2.0 is the commit that records runs 28 and 29, built from a08ff75 on the sources of 7a3b9c0, which
+Release 2.0 is d52c6b8, the commit that records runs 28 and 29, built from a08ff75 on the sources of 7a3b9c0, which
 are release 1.1's. Run 24 is its first layout, whose pins the frozen check found moved. Runs 25 and 26 are the
 flow's own reports on the final database after the pins were fixed, without and with spare groups in the macro
 channels. Run 27 passed sign-off from a clean checkout of 4142e22, but its scan ports had other clock trees than

@@ -11,12 +11,13 @@ ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,430 pla
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 2.0 | the record of runs 28 and 29 | a08ff75 | sign-off run 28, release run 29 | signed off |
+| 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
 | 1.0 | bf3f334 | 34e0513 | sign-off run 18, release run 19 | signed off |
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
-tests, documents and records.
+tests, documents and records, and so do those after d52c6b8. The figures below come from the layouts that these
+commits built.
 
 ## Release 2.0
 
