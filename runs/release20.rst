@@ -259,6 +259,8 @@ Not checked
 * Test time and pattern count, which the chain lengths set. The longest chain grew from 1,019 to 1,066 flops.
 * Run 27's layout, which differs from run 28's in the order of the chains on the scan ports, was not taken further
   than its views.
+* The release 1.1 views that the comparison read are those that ``make handoff-eco`` built in the checkout of
+  3cfa30c for runs 21 to 23. ``make release11-views``, which builds them again from d2cdff1, was not run.
 * A change made with the spares. Their places, tie nets and scan neighbours are listed in the hand-off, but no
   metal change has been routed to them.
 * The hop buffers' cause when a buffer serves a scan hop and a data path at once follows the worst path through it,
