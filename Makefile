@@ -119,6 +119,63 @@ freeze-pins: $(RELEASE10_START)
 	python3 scripts/freeze_pins.py $< flow/pin_places.tcl \
 	  --source "the floorplan of release 1.0 (commit $(RELEASE10_COMMIT))"
 
+# RELEASE 2.0 START
+# Release 2.1 is a metal change on release 2.0's routed layout as release 2.0's own commit builds it. Before the
+# change runs, that layout's DEF and GDS must equal the head's rebuild of release 2.0 and the digests recorded in
+# runs/, so that the metal lands on the base layers that the chip has.
+RELEASE20_COMMIT := a08ff75
+RELEASE20 := build/release20
+RELEASE20_BUILD := $(RELEASE20)/src/build/flow
+RELEASE20_START := $(RELEASE20_BUILD)/final.gds
+RELEASE20_DIGESTS := runs/release20_digests.txt
+
+.PHONY: release20-start release20-digests
+release20-start: $(RELEASE20_START)
+
+$(RELEASE20_START): MAKEOVERRIDES :=
+$(RELEASE20_START): $(RELEASE20)/src/.extracted
+	$(MAKE) -C $(RELEASE20)/src gds THREADS=$(THREADS)
+	@test -s $@ || { echo "the release 2.0 build wrote no $@"; exit 1; }
+
+release20-digests: $(RELEASE20)/digests.txt
+
+$(RELEASE20)/digests.txt: $(RELEASE20_START) $(BUILD)/final.gds $(RELEASE20_DIGESTS) scripts/build_digests.py
+	python3 scripts/build_digests.py $(RELEASE20_DIGESTS) $(RELEASE20_BUILD) $(BUILD) --name "release 2.0" > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@ && cat $@
+
+# RELEASE 2.1
+# STATUS bit 12 in metal alone: spare gates of the 2.0 layout are rewired by eco/drop_status.tcl, the touched nets
+# are routed in a scratch session that holds every other wire, and their routes are spliced into the edited DEF.
+# The layout is then read back from that DEF and its new endpoints are timed on extracted wires.
+ECO := build/eco
+ECO_ENV = ECO_DIR=$(ECO) ECO_START=$(RELEASE20_BUILD)/final.odb THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+ECO_EDIT := $(addprefix $(ECO)/,edit.def touched_nets.txt spares_used.tsv dont_touch.txt)
+
+.PHONY: eco
+eco: $(ECO)/final.gds
+
+$(ECO_EDIT) &: $(RELEASE20)/digests.txt $(STAGE) eco/drop_status.tcl
+	@mkdir -p $(ECO)/logs
+	$(ECO_ENV) $(LAYOUT_RUN) eco/drop_status.tcl 2>&1 | tee $(ECO)/logs/edit.log
+
+$(ECO)/routed.def: $(ECO)/edit.def flow/settings.tcl flow/routing.tcl eco/route_held.tcl
+	$(ECO_ENV) $(LAYOUT_RUN) eco/route_held.tcl 2>&1 | tee $(ECO)/logs/route.log
+
+$(ECO)/spliced.def: $(ECO)/routed.def eco/splice_routes.py
+	python3 eco/splice_routes.py $(RELEASE20_BUILD)/final.def $(ECO)/edit.def $< $(ECO)/touched_nets.txt $@ \
+	  2>&1 | tee $(ECO)/logs/splice.log
+
+$(ECO)/final.def $(ECO)/final.odb $(ECO)/final.v &: $(ECO)/spliced.def $(STAGE) eco/finish.tcl eco/timing.tcl
+	$(ECO_ENV) $(LAYOUT_RUN) eco/finish.tcl 2>&1 | tee $(ECO)/logs/finish.log
+	$(ECO_ENV) $(LAYOUT_RUN) eco/timing.tcl 2>&1 | tee $(ECO)/logs/timing.log
+
+$(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py flow/settings.tcl
+	klayout -zz -r scripts/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
+	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(ECO)/logs/gds.log
+
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
 # files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
@@ -257,6 +314,27 @@ release11-views: $(RELEASE11)/src/.extracted
 	$(MAKE) -C $(RELEASE11)/src handoff-eco THREADS=$(THREADS)
 	ln -sfn src/build/handoff_eco $(RELEASE11)/handoff_eco
 
+# VIEWS OF RELEASE 2.1 AGAINST RELEASE 2.0
+# Release 2.1 must keep release 2.0's abstract and Liberty arcs. Release 2.0's views are built by its own commit's
+# tree from the same layout that the change starts from, in this checkout, and the comparison reads those.
+HANDOFF_21 := build/handoff_21
+RELEASE20_VIEWS := $(RELEASE20)/src/build/handoff
+
+.PHONY: handoff-21 release20-views compare-views-21
+handoff-21: eco-sources
+	$(MAKE) handoff LAYOUT=$(ECO) HANDOFF=$(HANDOFF_21) HANDOFF_BENCH=$(ECO_SRC) SPARE_USED=$(abspath $(ECO)/spares_used.tsv)
+
+release20-views: MAKEOVERRIDES :=
+release20-views: $(RELEASE20_START)
+	$(MAKE) -C $(RELEASE20)/src handoff THREADS=$(THREADS)
+
+compare-views-21:
+	@test -e $(RELEASE20_VIEWS)/dbe_slice.lef || { echo "no views in $(RELEASE20_VIEWS): run make release20-views"; exit 1; }
+	@test -e $(HANDOFF_21)/dbe_slice.lef || { echo "no views in $(HANDOFF_21): run make handoff-21"; exit 1; }
+	python3 scripts/compare_views.py $(RELEASE20_VIEWS) $(HANDOFF_21) --corners $(CORNERS) \
+	  > $(HANDOFF_21)/reports/compare_views.txt; status=$$?; \
+	grep -v '^    ' $(HANDOFF_21)/reports/compare_views.txt; exit $$status
+
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef
@@ -266,10 +344,18 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # Every check of the sign-off command on the routed design, built from the checkout as far as the GDS, then the
 # project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
 # --release.
+# Release 2.0 and the metal change of release 2.1 are judged one after the other by the command. The own checks of
+# 2.0 run beside the command's run of 2.1, and those of 2.1 last.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds $(RELEASE10_START)
+signoff: $(BUILD)/final.gds $(RELEASE10_START) $(ECO)/final.gds eco-sources eco-synth
+	@mkdir -p $(CHECKS)
 	status=0; \
-	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; $(MAKE) own-checks || status=1; \
+	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	{ $(MAKE) own-checks > $(CHECKS)/own-checks.log 2>&1; echo $$? > $(CHECKS)/own-checks.status; } & \
+	signoff run signoff/dbe_slice_21.toml $(SIGNOFF_FLAGS) || status=1; \
+	wait; echo "own checks of release 2.0:"; cat $(CHECKS)/own-checks.log; \
+	test "$$(cat $(CHECKS)/own-checks.status)" = 0 || status=1; \
+	echo "own checks of release 2.1:"; $(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # EQUIVALENCE
@@ -389,6 +475,14 @@ own-checks:
 	done; \
 	exit $$status
 
+# The same checks on the release 2.1 layout, with the patched RTL and bench and the list of spares that the change
+# used. Its outline and placement are release 2.0's, which the frozen check holds, so the floorplan is read from
+# the 2.0 placement.
+.PHONY: own-checks-eco
+own-checks-eco: eco-sources
+	$(MAKE) own-checks CHECK_BUILD=$(ECO) CHECKS=build/checks_eco CHECK_RTL=$(ECO_SRC)/rtl CHECK_BENCH=$(ECO_SRC) \
+	  OUTLINE_DEF=$(RELEASE20_BUILD)/placed.def SPARE_USED=$(abspath $(ECO)/spares_used.tsv)
+
 # Each own check must fail on the bad input that its test gives it
 test-own-checks: layout-export
 	python3 tests/test_vt_mix.py $(CHECKS)/layout.def
@@ -440,4 +534,10 @@ unit-tests:
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: unit-tests function place check-floorplan test-checks equivalence early
+# The checks of the metal change that need no layout: the digests of a build, and the splice of new routes
+.PHONY: test-metal-change
+test-metal-change:
+	python3 tests/test_build_digests.py
+	python3 tests/test_splice_routes.py
+
+test: unit-tests function test-metal-change place check-floorplan test-checks equivalence early

@@ -45,5 +45,8 @@ for cell in list(layout.each_cell()):
 if missing:
     raise RuntimeError("no layout for the cells " + ", ".join(sorted(missing)))
 
-layout.write(gds_out)
+# Without the time of writing in the headers, a rebuild of the same DEF gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
 print(f"merge: {gds_out} from {def_file}, top cell {top.name}, {len(drawn)} library cells")

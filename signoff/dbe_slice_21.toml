@@ -17,8 +17,8 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # TARGETS OF THE CHANGE
-# No cell is added, removed, moved or resized. The change lists 18 nets (runs/release21.rst): 6 new, 9 that gain
-# or lose a pin and the tie nets of the 3 spare groups that it draws on. Any other net that moves fails.
+# No cell is added, removed, moved or resized. The change lists 17 nets (runs/release21.rst): 6 new, 9 that gain
+# or lose a pin and the tie nets of the 2 spare groups that it draws on. Any other net that moves fails.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 17
 
 # MODES
 [[mode]]
