@@ -226,6 +226,34 @@ $(HANDOFF_REPORTS)/spare_cells.tsv $(HANDOFF_REPORTS)/spare_cells.txt &: $(HANDO
 	  test -s $(HANDOFF_REPORTS)/spare_cells.tsv || \
 	  { echo "the spare cell check gave no verdict or list"; rm -f $(HANDOFF_REPORTS)/spare_cells.*; exit 1; }
 
+# ONE-BRANCH HOLD PAIRS
+# The flop pairs of the one-branch hold buffers of a layout, with their clock leaves and arrivals at FF and SS, read
+# again on an earlier release's layout, whose own hold buffer list gives the causes there. Neither layout is changed.
+ONE_BRANCH_DB ?= $(HANDOFF_DB)
+ONE_BRANCH_LIST ?= $(HANDOFF_REPORTS)/hold_buffers.tsv
+ONE_BRANCH_SPEF ?= $(HANDOFF)/dbe_slice.spef
+ONE_BRANCH_BEFORE_DB ?=
+ONE_BRANCH_BEFORE_LIST ?=
+ONE_BRANCH_BEFORE_SPEF ?=
+ONE_BRANCH_SOURCE ?= $(ONE_BRANCH_DB) and $(ONE_BRANCH_BEFORE_DB)
+ONE_BRANCH := build/one_branch
+PAIRS_ENV = THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  PAIRS_HOLD_LIST=$(ONE_BRANCH_LIST)
+
+.PHONY: one-branch-pairs
+one-branch-pairs:
+	@test -n "$(ONE_BRANCH_BEFORE_DB)" -a -n "$(ONE_BRANCH_BEFORE_LIST)" || \
+	  { echo "one-branch pairs: ONE_BRANCH_BEFORE_DB and ONE_BRANCH_BEFORE_LIST name no earlier layout: FAIL"; exit 1; }
+	@mkdir -p $(ONE_BRANCH)
+	$(PAIRS_ENV) PAIRS_DB=$(ONE_BRANCH_DB) PAIRS_SPEF=$(ONE_BRANCH_SPEF) PAIRS_OUT=$(ONE_BRANCH)/pairs.tsv \
+	  $(LAYOUT_RUN) scripts/one_branch_pairs.tcl 2>&1 | tee $(ONE_BRANCH)/pairs.log | grep '^one-branch pairs'
+	$(PAIRS_ENV) PAIRS_DB=$(ONE_BRANCH_BEFORE_DB) PAIRS_SPEF=$(ONE_BRANCH_BEFORE_SPEF) \
+	  PAIRS_OUT=$(ONE_BRANCH)/pairs_before.tsv \
+	  $(LAYOUT_RUN) scripts/one_branch_pairs.tcl 2>&1 | tee $(ONE_BRANCH)/pairs_before.log | grep '^one-branch pairs'
+	python3 scripts/one_branch_pairs.py $(ONE_BRANCH)/pairs.tsv $(ONE_BRANCH)/pairs_before.tsv \
+	  $(ONE_BRANCH_BEFORE_LIST) $(ONE_BRANCH)/one_branch_pairs.tsv \
+	  --source "$(ONE_BRANCH_SOURCE)" | tee $(ONE_BRANCH)/summary.txt
+
 # VIEWS AGAINST RELEASE 1.1
 # Release 2.0 must keep the abstract and the Liberty arcs of release 1.1, while its port timing may move. The
 # comparison lists every arc's change at each corner, largest first, and fails only on pins, outline or arcs. It
