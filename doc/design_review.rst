@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading the requirements and the plan only, working concrete cases
 through it. A second reading of the plan later added cases S1 to S6, a finding after the RTL freeze added F1, and
-the reading of the release 2.0 plan added V1 to V5. Every fault below is fixed in the design. The last column names
+the reading of the release 2.0 plan added V1 to V5, and that of the release 2.1 plan W1 to W4. Every fault below is fixed in the design. The last column names
 the bench run (``+test=NAME`` of tb/dbe_slice_tb.sv), the model test, the unit bench or the layout run that covers
 it. Runs that come with a later stage of the layout say so.
 
@@ -230,3 +230,54 @@ about 20 um apart costs well under 1% of the standard-cell area.
      - The README gives the commands that rebuild the layouts and views of 1.0 and 1.1 at their commits, cites their
        sign-off runs, and says that a check there runs without the lock.
      - README, section Releases
+
+Release 2.1
+-----------
+
+The plan of the metal change (STATUS bit 12 with the spares of release 2.0) was read against the specification, the
+interface note, the release 1.1 and 2.0 records, the RTL of the integrator and the register access, and the sign-off
+command's notes on frozen checks and ECOs. The memory and readout gate's enable covers every close, the clear pulse
+and the core reset, and the flag's definition matches the dropped count's condition and the same-cycle rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The start would be release 2.0 rebuilt by the head's flow, which the record holds only to 2% of its figures.
+       A rebuild that differs by one cell passes every check, so the metal could land on base layers that the chip
+       does not have.
+     - high
+     - The start is built from release 2.0's own commit, and its DEF and GDS must equal the head's rebuild and the
+       digests in runs/release20_digests.txt before the change runs. The same database is the frozen start and the
+       reference of the mask list.
+     - ``make release20-digests`` in ``make signoff``, with ``tests/test_build_digests.py``
+   * - W2
+     - The router moves neighbours and clock trunks when it routes the touched nets, which the frozen clock tree
+       item does not see, and no buffer may be added to mend a hold miss. The via keep-out strips at the macro pin
+       columns are gone from the final database.
+     - medium
+     - Only the touched nets are routed, in a scratch session where every other net is special wiring. The splice
+       stops if any other net differs from the start, the strips are rebuilt for that route, and the goal on nets
+       rerouted is the number of touched nets.
+     - the frozen check and its goals in signoff/dbe_slice_21.toml, ``tests/test_splice_routes.py``
+   * - W3
+     - A spare flop on a link leaf samples the 1 ns drop pulse with the 6.4 ns clock, one on a data-path leaf has
+       another enable, and the clear and the reset would cross branches with no buffer allowed.
+     - high
+     - The flag is the spare flop of group c06_r02, on clear_alarms's own leaf behind the memory and readout gate.
+       FF hold at its D and at the next scan input is timed before routing and again on extracted wires.
+     - ``eco/drop_status.tcl`` and ``eco/timing.tcl``, which stop on a miss, and the command's equivalence
+   * - W4
+     - The spare cell check requires every spare's inputs tied and outputs open, so it fails the 2.1 layout by
+       construction, and the list of spares left has no source.
+     - medium
+     - The change writes the spares that it used with their new nets. The check holds those to that list and the
+       rest to the old rules, and reports the reach of the groups still complete.
+     - own check ``spare-cells`` with its bad-input case of a used spare off the list
+

@@ -692,3 +692,43 @@ groups, and the reach that the layout gives, are recorded with each run.
   and observed by the tester, as the 1.1 flag was.
 * The hand-off lists every spare cell with its place, its clock leaf and its scan neighbours.
 
+Release 2.1 in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 adds STATUS bit 12, integration dropped (interface note, Registers), to release 2.0's base layers with
+the spares alone. The flag's next state and the bit 12 read path are
+
+* drop_seen next = (drop_seen AND NOT clear_alarms AND NOT reset) OR (close AND NOT send AND NOT reset)
+* reply data bit 12 = the existing term C of the reply mux OR (drop_seen AND a register read of STATUS)
+
+The patched synthesis forms the first as one AO32, as for overflow_seen, and adds the second to the reply mux's OR
+terms. No spare kind is an AO32 or an OR, and the spare flop gives only QN, so the change is mapped onto NAND and
+AND-OR-INVERT gates of the spare kinds, reading nets that the 2.0 layout already has:
+
+============================  ==========  ============================================================
+spare                         function    inputs
+============================  ==========  ============================================================
+``spare_c06_r02_flop``        the flag    D from the OAI21 below, QN as drop_seen inverted
+``spare_c06_r02_inv``         drop_seen   the flag's QN
+``spare_c06_r02_aoi21``       NAND2       drop_seen, clear_alarms inverted (B stays tied low)
+``spare_c06_r02_nand2``       STATUS read the two inputs of the 2.0 STATUS select (NAND2 ``_112884_``)
+``spare_c06_r02_oai21``       bit 12      the flag's QN, the copied STATUS select, term C inverted
+``spare_c09_r02_nand2``       drop        close, and neither send nor reset
+``spare_c09_r02_oai21``       next state  the keep term, the reset, the drop
+============================  ==========  ============================================================
+
+The change draws on two groups, seven of their twenty cells, and leaves 91 groups complete. The STATUS select of
+2.0 (``_053510_``) is not tapped but copied from its two inputs, because its wire runs up to M7, and a net that gains
+a pin is routed anew. Every net that the change taps tops out at M5 or lower in release 2.0.
+
+The flag must sit on the memory and readout branch like bits 8 to 11, since a link leaf would sample the drop pulse
+with the wrong clock and a data-path leaf has another enable. Of the 23 spare flops on that branch, the one of group
+c06_r02 shares clear_alarms's clock leaf and lies 3 um from the STATUS select. The integrator's close logic lies 57 um
+east, beyond any group's reach of both, so the drop term is formed beside it by group c09_r02 and only the keep term
+and the next state cross that distance. Its scan hop into ``u_link.u_access.offset[3]`` stays as it was.
+
+A new wire reaches a cell pin on M1 through V1 and runs on M2 to M5, the layers that the scratch route is given, and
+the touched nets' old wires lie on M1 to M5. The change therefore needs the masks of M1 to M5 and V1 to V4, and no
+mask from V5 up. The sign-off command holds V5 to M9 by its frozen check, and the hand-off compares the GDS of both
+releases layer by layer.
+

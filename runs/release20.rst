@@ -134,9 +134,12 @@ all             4,940 (395.6 um2)  3,738 (302.3 um2)
 ==============  =================  =================
 
 Most of the one-branch buffers sit on the FFT's delay lines, whose flops pass the data from QN to the next D with no
-logic between. In release 1.0 the chain order by stripe often followed such a line, so a buffer on the net served the
-scan hop as well and took the scan chain cause. The leaf order follows the line less often, and the same buffers now
-count as one-branch. The buffers came at these stages, against release 1.0:
+logic between. This record first put the rise down to accounting, buffers that had served a scan hop in release 1.0
+and now took the one-branch cause. The pair-by-pair reading of the hand-offs of runs 18 and 28 (runs/one_branch_hold.rst)
+does not bear that out: only one of the 483 buffers matches a release 1.0 scan-hop buffer into the same scan input.
+The pairs are tighter because 481 of the launching flops are LVT, where release 1.0's placement had made them RVT, and
+482 of the pairs straddle two leaves, whose unshared branches carry the 5% derate. The buffers came at these stages,
+against release 1.0:
 
 ==============================  ===========  ===========
 stage                           release 1.0  release 2.0
