@@ -425,9 +425,79 @@ clean:
 test-flag-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults
 
+# RELEASE 2.1 SOURCES
+# Release 2.1 is the frozen rtl/, tb/ and model/ of release 2.0 with the patches in eco/, in build/eco/src. The
+# sources are patched in a fresh copy, and only the files whose text changed are written into build/eco/src, so
+# that the bench cases, which the patched model takes about a minute to write, are written again only when the
+# model or a patch of it changes.
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHED := $(ECO_SRC)/.patched
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_MODEL_PATCHES := $(shell grep -l '^+++ b/model/' $(ECO_PATCHES) /dev/null)
+ECO_FROZEN := $(RTL) $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v model/*.py)
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_CASES := $(ECO_SRC)/tests/cases/bench/cases.svh
+ECO_NETLIST := $(ECO)/synth/dbe_slice.v
+
+.PHONY: eco-sources eco-synth eco-model-tests eco-function eco-bench-check eco-bench eco-drop-count \
+  test-eco-bench
+eco-sources: $(ECO_PATCHED) $(ECO_CASES)
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_PATCHED): $(ECO_FROZEN) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp --parents $(ECO_FROZEN) $(ECO_SRC).new
+	cd $(ECO_SRC).new && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply $(addprefix $(CURDIR)/,$(ECO_PATCHES))
+	rsync -rc --delete --exclude __pycache__ --exclude /tests/ --exclude /.patched $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	touch $@
+
+$(ECO_CASES): $(wildcard model/*.py) $(ECO_MODEL_PATCHES) | $(ECO_PATCHED)
+	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py
+
+# The patched RTL with the synthesis script of release 2.0, with the stages that the equivalence check reads
+$(ECO_NETLIST): $(ECO_PATCHED) $(SDC) tools/synth.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(ECO)/logs
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO)/logs/synth.log
+
+eco-model-tests: eco-sources
+	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
+
+# The sign-off function checks on the release 2.1 sources
+eco-function: eco-sources
+	signoff run signoff/dbe_slice_21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/eco_function
+
+# The bench alone on the release 2.1 sources, for CI
+eco-bench-check: eco-sources
+	signoff run signoff/dbe_slice_21.toml --only design,bench -j $(THREADS) --out build/signoff/eco_bench
+
+# The bench on release 2.1 as the sign-off bench check builds it, from a random start and in four states
+eco-bench: eco-sources
+	BENCH_ROOT=$(ECO_SRC) BUILD_DIR=$(CURDIR)/build/eco/bench THREADS=$(THREADS) bash tools/run_bench.sh
+
+# The bench's run with the dropped count saturated, about 17 ms of simulated time, which the sign-off runs leave out
+ECO_DROP_COUNT := $(ECO)/drop_count
+eco-drop-count: eco-sources
+	@mkdir -p $(ECO_DROP_COUNT)
+	cd $(ECO_SRC) && verilator --binary --timing -j $(THREADS) -Wno-fatal -Itests/cases/bench \
+	  --top-module dbe_slice_tb --Mdir $(CURDIR)/$(ECO_DROP_COUNT)/obj -o sim \
+	  tb/cells/*.v rtl/macros/*.v rtl/*.sv tb/dbe_slice_tb.sv > $(CURDIR)/$(ECO_DROP_COUNT)/build.log 2>&1
+	cd $(ECO_SRC) && $(CURDIR)/$(ECO_DROP_COUNT)/obj/sim +test=drop_count +period_ns=1.0 \
+	  > $(CURDIR)/$(ECO_DROP_COUNT)/drop_count.log 2>&1; \
+	grep -E 'ERROR|STATUS|dropped [1-9]|^BENCH' $(ECO_DROP_COUNT)/drop_count.log; \
+	test "$$(grep -E '^BENCH ' $(ECO_DROP_COUNT)/drop_count.log)" = "BENCH PASS"
+
+# The bench on release 2.1 must fail on each of the faults in tests/cases/drop_faults
+test-eco-bench: eco-sources
+	THREADS=$(THREADS) python3 tests/test_eco_bench.py eco/design.json $(ECO_SRC) tests/cases/drop_faults \
+	  build/eco/faults
+
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the sign-off function checks, the flow through placement with its checks, equivalence of
-# the placed netlist, and the early sign-off of the placed layout
+# Model and unit tests, the sign-off function checks of release 2.0, the model tests and bench of release 2.1, the
+# flow through placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed
+# layout
 .PHONY: test unit-tests function
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -440,4 +510,4 @@ unit-tests:
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test: unit-tests function place check-floorplan test-checks equivalence early
+test: unit-tests function eco-model-tests eco-bench-check place check-floorplan test-checks equivalence early

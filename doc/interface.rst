@@ -224,7 +224,8 @@ address  name            access  reset        bits
 0x0      ID              RO      0xDBE50100   design identifier
 0x1      STATUS          RO                   0 streams aligned, 1 data path running, 2 swap pending,
                                               3 capture busy, 4 integrating, 8 overflow, 9 underflow,
-                                              10 count mismatch, 11 overflow seen (8 to 11 sticky)
+                                              10 count mismatch, 11 overflow seen, 12 integration dropped
+                                              (8 to 12 sticky)
 0x2      COMMAND         WO                   write 1: 0 swap weight banks, 1 start capture, 2 clear alarms
 0x3      INTEG_LENGTH    RW      1024         23:0 frames per integration; values below 8 act as 8
 0x4      POWER_SHIFT     RW      0            4:0 right shift of each power term
@@ -252,6 +253,12 @@ closes, before the spectrum is read out to the link, so a host can see bit 11 up
 before the flagged spectrum has arrived. An integration that is dropped forms no header and sets nothing. The bit
 holds until the alarms are cleared or the core is reset.
 
+STATUS bit 12 exists from release 2.1 on and reads 0 in release 2.0 and earlier. It is set in the core cycle in
+which an integration closes while the readout of the spectrum before it still runs, that is for every integration
+that the dropped count of the next header counts. It is also set once that count has saturated at 65535. The drop
+may lie several spectrum times before the header that counts it, so a host can see bit 12 well before that header
+arrives. A spectrum sent sets nothing. The bit holds until the alarms are cleared or the core is reset.
+
 Commands
 ~~~~~~~~
 
@@ -263,8 +270,8 @@ Commands
   boundary of the data path (a pair count that is a multiple of 4). Capture word ``w`` holds samples
   ``8w .. 8w+7`` in bits ``[8i+7:8i]``. Pairs without samples are skipped. While a capture runs (STATUS bit 3),
   capture reads return busy and another start changes nothing.
-* Clear alarms: clears STATUS bits 8 to 11 (8 to 10 in release 1.0). An alarm, or a header formed with the
-  overflow flag, in the same cycle as the clear wins.
+* Clear alarms: clears STATUS bits 8 to 12 (8 to 11 in releases 1.1 and 2.0, 8 to 10 in release 1.0). An alarm, a
+  header formed with the overflow flag or a dropped integration in the same cycle as the clear wins.
 
 Tables
 ~~~~~~

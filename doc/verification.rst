@@ -316,6 +316,125 @@ leaves (5 in its case), and the link bench raises the pulse among its alarms and
 cleared by the clear of the alarms, and clear after a core reset. The back-end bench was seen to fail with the pulse
 raised for every header, and the link bench with the pulse taken off the flag.
 
+Release 2.1
+-----------
+
+Release 2.1 adds STATUS bit 12, integration dropped (interface note, Registers), as a metal change on the release 2.0
+layout. rtl/, tb/ and model/ keep release 2.0. As for release 1.1, eco/rtl.patch, eco/tb.patch and eco/model.patch
+give the sources of release 2.1 in a copy, build/eco/src, where ``make eco-sources`` applies them with ``git apply``
+and the patched model writes the bench cases again. The RTL change is small:
+
+* ``power_integ`` drives ``integration_dropped``, which is ``close & busy``, the cycle in which the dropped count
+  counts or would count past its saturation.
+* ``core_access`` keeps ``drop_seen`` beside ``overflow_seen``, with the same reset and the same rule against the
+  clear, and reads it as STATUS bit 12. ``link_if`` and ``dbe_slice`` carry the pulse as they carry
+  ``overflow_header``.
+
+The model sets ``BackEnd.drop_seen`` for every dropped integration, the saturated ones included, clears it with the
+alarms, and ``LinkModel`` knows bit 12 in a STATUS read. Four back-end tests and one link test cover these, and
+``make eco-model-tests`` runs them with the rest of the model's tests on the patched copy. For the workload the
+model gives bit 12 after each spectrum (``RICH_DROP_SEEN``), which is 0 for every candidate sample stamp.
+
+Bench cases
+~~~~~~~~~~~
+
+The sign-off bench check takes at most twelve runs and fails a thirteenth ("13 runs (at most 12)", seen with a
+copy of eco/design.json), so the new checks go into existing runs and eco/design.json keeps its twelve. The case
+with the saturated count needs 65,535 drops, at most one per frame, which is about 17 ms of simulated time, so it
+is a run of its own outside the sign-off list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - case
+     - run
+     - bit 12
+   * - no drop: the workload's spectra, idle, locked clocks, the clears after ADC resets, a capture
+     - workload, idle, clock_slip, reset_adc, link_errors
+     - 0 (in the workload, from the model)
+   * - a strobe 2 frames into an integration, a short close while the last spectrum is read out
+     - strobe
+     - 1
+   * - clear of the alarms, then two full closes sent
+     - strobe
+     - 0, then 0
+   * - full closes dropped under back-pressure (65% tready low)
+     - link_errors
+     - 1
+   * - core reset after those drops
+     - link_errors
+     - 0
+   * - a clear aimed at the cycle of a drop, one cycle before it and one after
+     - strobe
+     - see below
+   * - 65,535 drops by a strobe every frame with the link held, a clear, then one drop more at the saturated count
+     - drop_count
+     - 1, and the next header counts 65,535
+
+The aimed cases reuse the timing of release 1.1's aimed clear. A 7-frame integration is cut by a strobe and sent,
+and a second strobe in frame 3 of the new epoch closes that epoch's integration while the cut spectrum is read out.
+The bench places the second strobe so that the drop falls at a chosen core edge, 550 ns after the start of the
+strobe's frame. That is four cycles before the header that a sent short close forms (the 554 ns of release 1.1),
+a delay taken from the RTL. The COMMAND write and the STATUS read behind it are offered at the link edge that
+clears the alarms at the aimed edge, and their answers wait behind the spectrum in readout:
+
+==========================================  ============  ==========
+clear, relative to the drop's cycle         STATUS read   bit 12
+==========================================  ============  ==========
+1 cycle before                              31 after      1
+in it                                       32 after      1
+1 cycle after                               33 after      0
+==========================================  ============  ==========
+
+The last line shows that the clear one cycle later wins. A drop one cycle off the aimed edge would change the first
+or the last line, and the fault in which the clear wins fails only the middle line. The three lines together place
+the drop in the aimed cycle and show that it wins over the clear.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make test-eco-bench`` applies each patch in ``tests/cases/drop_faults`` to a copy of the patched sources with
+``git apply``, builds the bench in Verilator and runs the twelve runs of eco/design.json in order until one fails.
+It passes only when the bench passes without a fault and every fault is caught.
+
+=============  =======================================================  ============
+fault          change                                                   caught by
+=============  =======================================================  ============
+no_set         the flag is never set                                    link_errors
+no_clear       the clear of the alarms leaves the flag                  strobe
+clear_wins     a clear in the cycle of a drop wins                      strobe
+no_reset       a core reset leaves the flag                             link_errors
+wrong_bit      the flag at STATUS bit 13                                saturation
+every_close    every close sets the flag, sent or dropped               workload
+=============  =======================================================  ============
+
+Results
+~~~~~~~
+
+On the patched sources the sign-off function checks ran with
+``signoff run signoff/dbe_slice_21.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff/eco_function`` (``make eco-function``), on 4 threads beside other jobs:
+
+=========  ========================================================  ======================================
+check      release 2.1                                               release 2.0
+=========  ========================================================  ======================================
+bench      12 runs pass, 539 us simulated in 14.7 s                  12 runs pass
+coverage   1,934 of 1,950 lines, 1,204 of 1,214 branches (99.18%)    99.18% of lines, 99.17% of branches
+mutants    28 of 30 over all modules, 17 of 20 in control logic      28 of 30, 17 of 20
+=========  ========================================================  ======================================
+
+The mutant check took 9.7 minutes. The draw comes from each expression's own text, so release 2.1 draws release
+2.0's mutants, with the same verdicts and the same five survivors (14, 28, 92, 104 and 105, listed above). None of
+the mutants drawn lies in the new logic, so no survivor needed a test beside the bench, and the planted faults
+above stand in for mutants of the flag.
+
+The lock check had no lock to compare in the folder where these ran (N/A). The lock check of
+signoff/dbe_slice.toml passed, 3 of 3 items, on a copy of the same tree placed beside the lock. The ``strobe`` run now simulates 84 us
+(52 us in release 2.0) and its watchdog is 120 us. The run with the saturated count, ``make eco-drop-count``,
+passed alone in Verilator with 16.8 ms simulated in 460 s. Its first spectrum after the drops counts 65,535, and
+STATUS then reads bit 12 set from the drop after the clear.
+
 What the runs leave open
 ------------------------
 
@@ -342,4 +461,7 @@ What the runs leave open
 * The model has no cycles: its clear of the alarms acts after the spectra before it. The rule for a clear and a
   header in one cycle is checked only by the bench.
 * The aimed runs rest on the three delays above. A change to the link or integrator pipeline makes them fail
-  rather than pass, since each side of the header's cycle is checked.
+  rather than pass, since each side of the header's cycle is checked. The aimed drops of release 2.1 rest on the
+  same delays.
+* The run with the saturated dropped count is not among the sign-off runs, so neither gate simulation nor the
+  mutant draw sees it.
