@@ -215,11 +215,15 @@ $(HANDOFF_REPORTS)/hold_buffers.txt: $(HANDOFF_DB) scripts/hold_buffers.tcl flow
 	grep '^hold buffers' $(HANDOFF_LOGS)/hold_buffers.log > $@
 	@grep -qE '^hold buffers: .*: (PASS|FAIL)$$' $@ || { echo "the hold buffer check gave no verdict"; rm -f $@; exit 1; }
 
-# The list of spare cells that a metal change works from, and the check's summary; its verdict is kept either way
+# The list of spare cells that a metal change works from, and the check's summary; its verdict is kept either way.
+# After a metal change, SPARE_USED names the list of the spares that it used and SPARE_START the list before it.
+SPARE_USED ?=
+SPARE_START ?=
+SPARE_ENV = $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) $(if $(SPARE_START),SPARE_START=$(SPARE_START))
 $(HANDOFF_REPORTS)/spare_cells.tsv $(HANDOFF_REPORTS)/spare_cells.txt &: $(HANDOFF_DB) scripts/spare_cells.tcl \
-    flow/settings.tcl
+    flow/settings.tcl $(wildcard $(SPARE_USED) $(SPARE_START))
 	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
-	THREADS=$(THREADS) SPARE_DB=$(HANDOFF_DB) SPARE_LIST=$(HANDOFF_REPORTS)/spare_cells.tsv \
+	THREADS=$(THREADS) SPARE_DB=$(HANDOFF_DB) SPARE_LIST=$(HANDOFF_REPORTS)/spare_cells.tsv $(SPARE_ENV) \
 	  $(LAYOUT_RUN) scripts/spare_cells.tcl > $(HANDOFF_LOGS)/spare_cells.log 2>&1 || true
 	grep '^spare cells' $(HANDOFF_LOGS)/spare_cells.log > $(HANDOFF_REPORTS)/spare_cells.txt
 	@grep -qE '^spare cells: .*: (PASS|FAIL)$$' $(HANDOFF_REPORTS)/spare_cells.txt && \
@@ -256,6 +260,32 @@ release11-views: $(RELEASE11)/src/.extracted
 	$(MAKE) -C $(RELEASE11)/src handoff THREADS=$(THREADS)
 	$(MAKE) -C $(RELEASE11)/src handoff-eco THREADS=$(THREADS)
 	ln -sfn src/build/handoff_eco $(RELEASE11)/handoff_eco
+
+# MASKS AGAINST RELEASE 2.0
+# Release 2.1 is a metal change on release 2.0's layout. The comparison XORs every layer of the two GDS files, lists
+# the layers that differ and fails when a base layer or a layer above M5 does. It reads the two files and builds
+# neither.
+MASKS_OLD ?= build/release20/src/build/flow/final.gds
+MASKS_NEW ?= build/eco/final.gds
+MASKS_REPORT ?= build/handoff_21/reports/masks.txt
+MASKS_HELD ?= V5 M6 V6 M7 V7 M8 V8 M9 V9
+MASKS_THREADS ?= 4
+MASKS_TEST_GDS ?= $(MASKS_OLD)
+
+# The GDS writer numbers the DEF's placement blockages itself, since the kit's layer map has no number for them
+MASKS_NAMES := 31/0=PLACEMENT_BLK
+
+.PHONY: compare-masks test-compare-masks
+compare-masks:
+	@mkdir -p $(dir $(MASKS_REPORT))
+	$(PYTHON_EXE) scripts/compare_masks.py $(MASKS_OLD) $(MASKS_NEW) --held "$(MASKS_HELD)" \
+	  --threads $(MASKS_THREADS) $(addprefix --name ,$(MASKS_NAMES)) > $(MASKS_REPORT); status=$$?; \
+	grep '^masks' $(MASKS_REPORT); exit $$status
+
+# The comparison must fail on copies of a GDS with a well shape added, a shape on a layer that the map lacks, a
+# second top cell and half the file cut off, and on an M7 shape when M7 is held, and pass with M2 and M7 shapes
+test-compare-masks:
+	THREADS=$(MASKS_THREADS) $(PYTHON_EXE) tests/test_compare_masks.py $(MASKS_TEST_GDS) build/test_masks
 
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \

@@ -173,6 +173,59 @@ check fails while that setting is missing. The list of spare cells, with place, 
 neighbours, is written to ``build/checks/spare_cells.tsv``, and the hand-off keeps it as
 ``reports/spare_cells.tsv``. Layouts of release 1.x have no spares, so the check fails on them.
 
+After a metal change the check is run with ``SPARE_USED`` naming the list of spares that the change used, which the
+layout change writes. It is tab-separated with the header ``instance group kind pin net`` and has one row for each
+pin that the change connects: every input and the output of a gate, and D and QN of a flop, whose CLK, SI and SE
+keep their release 2.0 nets and are not listed. A listed spare must keep its kit cell of the plan and stay FIXED,
+and each of its listed pins must be on exactly the listed net. Every other spare is held to the rules above, so a
+spare that the change used but left off the list fails, and so do a listed instance that is not a spare, a listed
+pin on another net, and a list that is missing or has a line that is not five fields. A free tie must then reach
+no cell outside its group. ``SPARE_START`` may name the spare list of the layout before the change, and every spare
+must then keep the cell, place and orientation that it gives.
+
+A group is complete while none of its cells is used. The check counts the used and complete groups, and the reach
+and its limit are taken over the complete groups alone. Using one group costs much of the reach: with the corner
+group c00_r00 used in a copy of the release 2.0 database, the worst site is 36.4 um from the nearest complete
+group, against 18.6 um with all 93, so a change that uses a group of the grid can be expected to fail the 20 um
+limit. The list gains the columns ``state`` (used or free) and ``nets``, the listed net of each pin of a used
+spare. ``make handoff`` passes ``SPARE_USED`` and ``SPARE_START`` to the check when these make variables are set.
+Without ``SPARE_USED`` the verdict is the same as before.
+
+Masks of a metal change
+-----------------------
+
+Release 2.1 changes metal alone on the release 2.0 layout. ``scripts/compare_masks.py`` reads the GDS of both
+(``make compare-masks``, with ``MASKS_OLD`` and ``MASKS_NEW``, by default release 2.0's ``final.gds`` and
+``build/eco/final.gds``) and writes ``build/handoff_21/reports/masks.txt`` or ``MASKS_REPORT``. Each layer of
+either file is named from the kit's KLayout layer properties and the LEF/DEF layer map of its technology file,
+which are read at run time. For each layer the report gives the merged area in each file and the area of their XOR,
+with a count of texts that differ, and it lists the layers that differ.
+
+Layers fall into three classes:
+
+==========  ============================================================================================
+class       layers
+==========  ============================================================================================
+base        well, fin, Active, Gate, Dummy, GCut, Nselect, Pselect, SDT, LIG, LISD, V0, SLVT, LVT,
+            SRAMVT, SRAMDRC, BOUNDARY and P_SUB, the front end and all below M1. V0 is drawn only inside
+            the cells, so a change of routing never touches it.
+metal       M1 to M9 and V1 to V9, with their pin, label, net and blockage datatypes
+marker      die area, instance text and the placement blockages, which are not masks
+==========  ============================================================================================
+
+The comparison fails when a base layer differs, when a file cannot be read, when either file has no top cell or
+more than one, or the two differ in name, and when a layer has no name or no class. With ``MASKS_HELD``, by default
+V5, M6 to M9 and V6 to V9 as in the release 2.1 configuration, it also fails when one of those differs. Metal
+layers below may differ, and they are the change.
+
+Release 2.0's GDS carries the DEF's eight placement blockages on 31/0, a number that the GDS writer chose because
+the layer map names that layer without a number. The make target therefore passes ``--name 31/0=PLACEMENT_BLK``,
+which the script accepts only for a name that the technology gives the LEF/DEF reader without a number.
+
+The layouts are first compared cell by cell and layer by layer, and only layers that differ in some cell are XORed.
+A change of instances or cells XORs every layer. Tiles of 20 um are XORed on four threads (``--full`` XORs every
+layer).
+
 Vt mix and outline
 ------------------
 
@@ -200,7 +253,13 @@ hold buffers        a copy of the database with 3,500 large hold buffers, and a 
 spare cells         copies of the tree database with six groups added by ``tests/spare_cases.tcl``: one
                     group without its nor3, a nand2 that is not dont_touch, a flop with an open clock
                     pin, the good groups against a 20 um reach, the layout without spares, and a
-                    missing database (the good groups must pass against 120 um)
+                    missing database (the good groups must pass against 120 um). A copy with the nand2
+                    and inv of one group rewired must pass with both listed, and fail with the inv left
+                    off the list, a pin listed on another net, a logic cell listed, a short line, no
+                    list, and the nand2 moved one site against the list before the change
+mask comparison     copies of release 2.0's GDS with a well shape added, a shape on 123/0, a second top
+                    cell, and half the file cut off, and one with M2 and M7 shapes, which must pass and
+                    list M2, and fail with M7 held (``make test-compare-masks``)
 Vt mix              a copy of the DEF with every RVT cell swapped to SLVT, and a DEF cut short
 scan chains         copies of a two-chain layout (``tests/cases/scan_chains``) with a chain one flop over
                     the limit, a chain that changes branch twice, a chain that ends on a synchronizer's

@@ -19,6 +19,65 @@ if {![info exists spare_reach]} {
   set spare_reach ""
 }
 
+# USED SPARES
+# After a metal change, SPARE_USED names the spares that it took, one row for each pin that it connected
+set used {}
+set used_mode [info exists ::env(SPARE_USED)]
+if {$used_mode} {
+  if {[catch {open $::env(SPARE_USED)} file]} {
+    puts "spare cells: no list of used spares at $::env(SPARE_USED): FAIL"
+    exit 1
+  }
+  set lines [split [string map {"\r" ""} [read $file]] "\n"]
+  close $file
+  if {[lindex $lines 0] ne "instance\tgroup\tkind\tpin\tnet"} {
+    puts "spare cells: the used list $::env(SPARE_USED) does not start with instance, group, kind, pin, net: FAIL"
+    exit 1
+  }
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    if {[string trim $line] eq ""} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5 || "" in $fields} {
+      puts "spare cells: line $number of the used list is not five fields: FAIL"
+      exit 1
+    }
+    lassign $fields name group kind pin net
+    if {[dict exists $used $name pins $pin]} {
+      puts "spare cells: line $number of the used list repeats $name/$pin: FAIL"
+      exit 1
+    }
+    if {[dict exists $used $name] && [dict get $used $name label] ne [list $group $kind]} {
+      puts "spare cells: line $number of the used list gives $name another group or kind: FAIL"
+      exit 1
+    }
+    dict set used $name label [list $group $kind]
+    dict set used $name pins $pin $net
+  }
+}
+
+# Places of the spares before the change, from the list that the check wrote on release 2.0
+set start {}
+if {[info exists ::env(SPARE_START)]} {
+  if {[catch {open $::env(SPARE_START)} file]} {
+    puts "spare cells: no list of the spares before the change at $::env(SPARE_START): FAIL"
+    exit 1
+  }
+  set lines [split [string map {"\r" ""} [string trimright [read $file] "\n"]] "\n"]
+  close $file
+  set header [split [lindex $lines 0] "\t"]
+  set columns [lmap column {instance cell x_um y_um orient} { lsearch -exact $header $column }]
+  if {-1 in $columns || [llength $lines] < 2} {
+    puts "spare cells: $::env(SPARE_START) has no instance, cell, x_um, y_um and orient columns: FAIL"
+    exit 1
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    dict set start [lindex $fields [lindex $columns 0]] [lmap column [lrange $columns 1 end] { lindex $fields $column }]
+  }
+}
+
 # KINDS
 set kinds {flop inv nand2 nor2 nor3 and2 aoi21 oai21 and5 tie}
 set masters {
@@ -32,6 +91,13 @@ set masters {
   oai21 {^OAI21x[0-9p]+_ASAP7_75t_R$}
   and5  {^AND5x[0-9p]+_ASAP7_75t_R$}
   tie   {^TIELOx1_ASAP7_75t_R$}
+}
+
+# A used spare must keep the cell that release 2.0 placed
+set plan_cells {
+  flop SDFHx1_ASAP7_75t_R  inv INVx1_ASAP7_75t_R  nand2 NAND2x1_ASAP7_75t_R  nor2 NOR2x1_ASAP7_75t_R
+  nor3 NOR3x1_ASAP7_75t_R  and2 AND2x2_ASAP7_75t_R  aoi21 AOI21x1_ASAP7_75t_R  oai21 OAI21x1_ASAP7_75t_R
+  and5 AND5x1_ASAP7_75t_R  tie TIELOx1_ASAP7_75t_R
 }
 
 proc driver_of {net} {
@@ -140,14 +206,31 @@ foreach inst [$block getInsts] {
   dict set groups c${column}_r$row $kind $inst
 }
 
+# Every listed instance must be a spare of the group and kind that the list gives
+set used_groups {}
+dict for {name entry} $used {
+  lassign [dict get $entry label] group kind
+  if {![regexp {^spare_c(\d\d)_r(\d\d)_([a-z0-9]+)$} $name -> column row own_kind]
+      || ![dict exists $groups c${column}_r$row $own_kind]} {
+    set inst [$block findInst $name]
+    lappend broken "$name: listed as used, but [expr {$inst eq "NULL" ? "no such instance" : "not a spare"}]"
+    continue
+  }
+  if {$group ne "c${column}_r$row" || $kind ne $own_kind} {
+    lappend broken "$name: listed in group $group as $kind"
+  }
+  dict set used_groups c${column}_r$row 1
+}
+
 # RULES
 set spare_area 0.0
+set used_cells 0
 foreach kind $kinds {
   dict set counts $kind 0
   dict set areas $kind 0.0
 }
 set list [open $::env(SPARE_LIST) w]
-puts $list "instance\tgroup\tkind\tcell\tx_um\ty_um\torient\tclock_net\tscan_from\tscan_to"
+puts $list "instance\tgroup\tkind\tcell\tx_um\ty_um\torient\tclock_net\tscan_from\tscan_to\tstate\tnets"
 foreach group [lsort [dict keys $groups]] {
   set cells [dict get $groups $group]
   set missing {}
@@ -170,41 +253,95 @@ foreach group [lsort [dict keys $groups]] {
   dict for {kind inst} $cells {
     set name [$inst getName]
     set master [$inst getMaster]
+    set is_used [dict exists $used $name]
     if {![regexp [dict get $masters $kind] [$master getName]]} {
       lappend broken "$name: [$master getName] is not a $kind spare"
+    } elseif {$is_used && [$master getName] ne [dict get $plan_cells $kind]} {
+      lappend broken "$name: used as [$master getName], not [dict get $plan_cells $kind]"
     }
     if {![$inst isFixed]} {
       lappend broken "$name: [$inst getPlacementStatus], not FIXED"
     }
-    if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+    set box [$inst getBBox]
+    set place [list [$master getName] [format %.3f [expr {[$box xMin] / double($dbu)}]] \
+      [format %.3f [expr {[$box yMin] / double($dbu)}]] [$inst getOrient]]
+    if {[dict size $start] && (![dict exists $start $name] || [dict get $start $name] ne $place)} {
+      set before [expr {[dict exists $start $name] ? "was [join [dict get $start $name]]" : "not in the list before"}]
+      lappend broken "$name: [join $place], $before"
+    }
+    if {$kind ne "flop" && !$is_used && ![$inst isDoNotTouch]} {
       lappend broken "$name: not dont_touch"
     }
     set clock ""
     set scan_from ""
     set scan_to ""
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $kind ne "flop" && ($tie_net eq "" || [net_name $iterm] ne $tie_net)} {
-        lappend broken "$name: $pin not on the group's tie net"
+    set nets {}
+
+    # Used spare, held to its list
+    if {$is_used} {
+      set signals {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+          lappend signals [[$iterm getMTerm] getName]
+        }
       }
-      if {[$iterm isOutputSignal] && $kind ni {flop tie} && $net ne "NULL"} {
-        set loads [llength [$net getBTerms]]
-        foreach other [$net getITerms] {
-          incr loads [$other isInputSignal]
+      set wanted [expr {$kind eq "flop" ? {D QN} : $signals}]
+      set listed [dict get $used $name pins]
+      foreach pin $wanted {
+        if {![dict exists $listed $pin]} {
+          lappend broken "$name: $pin not in the used list"
         }
-        if {$loads} {
-          lappend broken "$name: $pin is not open ($loads loads)"
+      }
+      dict for {pin net} $listed {
+        if {$pin ni $wanted} {
+          set reason [expr {$pin in $signals ? "but it keeps its net" : "but the cell has no such pin"}]
+          lappend broken "$name: $pin listed, $reason"
+          continue
         }
+        set actual [net_name [$inst findITerm $pin]]
+        if {$actual ne $net} {
+          lappend broken "$name: $pin on [expr {$actual eq "" ? "no net" : $actual}], listed on $net"
+        }
+        lappend nets $pin=$net
       }
     }
-    if {$kind eq "tie" && $tie_net eq ""} {
-      lappend broken "$name: L is open"
+
+    # Free spare
+    if {!$is_used} {
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $kind ne "flop" && ($tie_net eq "" || [net_name $iterm] ne $tie_net)} {
+          lappend broken "$name: $pin not on the group's tie net"
+        }
+        if {[$iterm isOutputSignal] && $kind ni {flop tie} && $net ne "NULL"} {
+          set loads [llength [$net getBTerms]]
+          foreach other [$net getITerms] {
+            incr loads [$other isInputSignal]
+          }
+          if {$loads} {
+            lappend broken "$name: $pin is not open ($loads loads)"
+          }
+        }
+      }
+      if {$kind eq "tie" && $tie_net eq ""} {
+        lappend broken "$name: L is open"
+      }
+
+      # After a change, a free tie may still hold only its own group
+      if {$used_mode && $kind eq "tie" && $tie_net ne ""} {
+        foreach other [[[$inst findITerm L] getNet] getITerms] {
+          if {[$other isInputSignal] && ![string match spare_${group}_* [[$other getInst] getName]]} {
+            lappend broken "$name: L reaches [[$other getInst] getName]/[[$other getMTerm] getName] outside its group"
+          }
+        }
+      }
     }
 
     # Flop
+    # A used flop keeps its clock, scan enable and scan input; its D and QN are the change's
     if {$kind eq "flop" && [$master getName] eq "SDFHx1_ASAP7_75t_R"} {
-      if {$tie_net eq "" || [net_name [$inst findITerm D]] ne $tie_net} {
+      if {!$is_used && ($tie_net eq "" || [net_name [$inst findITerm D]] ne $tie_net)} {
         lappend broken "$name: D not on the group's tie net"
       }
       set net [[$inst findITerm SE] getNet]
@@ -228,27 +365,34 @@ foreach group [lsort [dict keys $groups]] {
       if {$net ne "NULL"} {
         lassign [scan_sinks $net] sinks others
       }
-      if {[llength $sinks] != 1 || [llength $others]} {
+      if {!$is_used && ([llength $sinks] != 1 || [llength $others])} {
         lappend broken "$name: QN reaches [llength $sinks] scan inputs and [llength $others] other loads"
       }
       set scan_to [join $sinks ,]
     }
 
+    incr used_cells $is_used
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set spare_area [expr {$spare_area + $area}]
     dict incr counts $kind
     dict set areas $kind [expr {[dict get $areas $kind] + $area}]
-    set box [$inst getBBox]
-    puts $list [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\t%s" $name $group $kind [$master getName] \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient] $clock $scan_from $scan_to]
+    puts $list [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s\t%s\t%s\t%s" $name $group $kind [$master getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient] $clock $scan_from \
+      $scan_to [expr {$is_used ? "used" : "free"}] [join $nets " "]]
   }
 }
 close $list
+foreach name [dict keys $start] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend broken "$name: in the list before the change, gone"
+  }
+}
 
 # REACH
-# Group centres are the middle of the box around the group's cells
+# Group centres are the middle of the box around the group's cells. A group that a change drew on no longer counts.
 set centres {}
 foreach group [dict keys $groups] {
+  if {[dict exists $used_groups $group]} continue
   set boxes [lmap inst [dict values [dict get $groups $group]] { $inst getBBox }]
   set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
   set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
@@ -317,7 +461,12 @@ if {[llength $centres]} {
 # SUMMARY
 set group_count [dict size $groups]
 set spare_count [tcl::mathop::+ {*}[dict values $counts]]
+set complete_count [expr {$group_count - [dict size $used_groups]}]
 puts [format "spare cells, %-7s %6d" groups $group_count]
+if {$used_mode} {
+  puts [format "spare cells, %-7s %6d groups with %d used cells, %d groups complete" used [dict size $used_groups] \
+    $used_cells $complete_count]
+}
 foreach kind $kinds {
   puts [format "spare cells, %-7s %6d cells %9.2f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
@@ -325,8 +474,9 @@ puts [format "spare cells, %-7s %6d cells %9.2f um2, %.3f%% of %.0f um2 of stand
   fillers and decaps excluded)" total $spare_count $spare_area [expr {$cell_area > 0 ? 100 * $spare_area / $cell_area : 0}] \
   $cell_area]
 if {$sites} {
-  puts [format "spare cells, %-7s %6.1f um worst at (%.1f, %.1f), %.1f um mean over %d sites on a %.1f um grid" reach \
-    $worst {*}$worst_site [expr {$total / $sites}] $sites $step]
+  puts [format "spare cells, %-7s %6.1f um worst at (%.1f, %.1f), %.1f um mean over %d sites on a %.1f um grid%s" \
+    reach $worst {*}$worst_site [expr {$total / $sites}] $sites $step \
+    [expr {$used_mode ? ", to the $complete_count complete groups" : ""}]]
 } else {
   puts [format "spare cells, %-7s no site measured (%d groups, %d rows)" reach $group_count [llength [$block getRows]]]
 }
@@ -346,8 +496,14 @@ if {![string is double -strict $spare_reach]} {
   exit 1
 }
 set verdict [expr {![llength $broken] && $sites && $worst <= $spare_reach ? "PASS" : "FAIL"}]
-puts [format "spare cells: %d groups, %d cells, %d broken rules, reach %.1f um (at most %.1f): %s" $group_count \
-  $spare_count [llength $broken] $worst $spare_reach $verdict]
+if {$used_mode} {
+  puts [format "spare cells: %d groups (%d used, %d complete), %d cells (%d used), %d broken rules, reach %.1f um over\
+    complete groups (at most %.1f): %s" $group_count [dict size $used_groups] $complete_count $spare_count $used_cells \
+    [llength $broken] $worst $spare_reach $verdict]
+} else {
+  puts [format "spare cells: %d groups, %d cells, %d broken rules, reach %.1f um (at most %.1f): %s" $group_count \
+    $spare_count [llength $broken] $worst $spare_reach $verdict]
+}
 if {$verdict ne "PASS"} {
   exit 1
 }

@@ -4,9 +4,89 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 set out $::env(CASES_DIR)
 
+# USED SPARES
+# The nand2 and inv of the first group are rewired as an AND of the two inputs of a NAND2 of the logic, as a metal
+# change would, and the lists that such a change might write are written beside the copy
+set gate ""
+foreach inst [$block getInsts] {
+  if {[regexp {^NAND2x} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set gate $inst
+    break
+  }
+}
+set group [lindex [lsort [lmap inst [$block getInsts] {
+  expr {[regexp {^spare_(c\d\d_r\d\d)_nand2$} [$inst getName] -> found] ? $found : [continue]}
+}]] 0]
+if {$gate eq "" || $group eq ""} {
+  puts "no spare nand2 or logic NAND2 in $::env(BASE_DB)"
+  exit 1
+}
+set nand [$block findInst spare_${group}_nand2]
+set inv [$block findInst spare_${group}_inv]
+set first [[$gate findITerm A] getNet]
+set second [[$gate findITerm B] getNet]
+set tie [[$nand findITerm A] getNet]
+set inverted [odb::dbNet_create $block spare_used_nand_y]
+set output [odb::dbNet_create $block spare_used_inv_y]
+$nand setDoNotTouch 0
+$inv setDoNotTouch 0
+$tie setDoNotTouch 0
+foreach {inst pin net} [list $nand A $first $nand B $second $nand Y $inverted $inv A $inverted $inv Y $output] {
+  [$inst findITerm $pin] disconnect
+  [$inst findITerm $pin] connect $net
+}
+$nand setDoNotTouch 1
+$inv setDoNotTouch 1
+$tie setDoNotTouch 1
+write_db $out/used.odb
+lassign [$nand getLocation] x y
+$nand setPlacementStatus PLACED
+$nand setLocation [expr {$x + 54}] $y
+$nand setPlacementStatus FIRM
+write_db $out/used_moved.odb
+$nand setPlacementStatus PLACED
+$nand setLocation $x $y
+$nand setPlacementStatus FIRM
+$nand setDoNotTouch 0
+$inv setDoNotTouch 0
+$tie setDoNotTouch 0
+
+proc used_list {path rows} {
+  set file [open $path w]
+  puts $file "instance\tgroup\tkind\tpin\tnet"
+  foreach row $rows {
+    puts $file [join $row "\t"]
+  }
+  close $file
+}
+set nand_rows [list [list [$nand getName] $group nand2 A [$first getName]] \
+  [list [$nand getName] $group nand2 B [$second getName]] [list [$nand getName] $group nand2 Y spare_used_nand_y]]
+set inv_rows [list [list [$inv getName] $group inv A spare_used_nand_y] \
+  [list [$inv getName] $group inv Y spare_used_inv_y]]
+used_list $out/used_listed.tsv [concat $nand_rows $inv_rows]
+used_list $out/used_unlisted.tsv $nand_rows
+set wrong_row [list [$nand getName] $group nand2 B [$first getName]]
+used_list $out/used_wrong_net.tsv [concat [lreplace $nand_rows 1 1 $wrong_row] $inv_rows]
+used_list $out/used_not_spare.tsv [concat $nand_rows $inv_rows [list [list [$gate getName] $group nand2 Y \
+  [[[$gate findITerm Y] getNet] getName]]]]
+used_list $out/used_short_line.tsv [list [list [$nand getName] $group nand2]]
+puts "used spares: spare_${group}_nand2 and _inv on [$first getName] and [$second getName]"
+
+foreach {inst pin} [list $nand A $nand B $nand Y $inv A $inv Y] {
+  [$inst findITerm $pin] disconnect
+}
+foreach {inst pin} [list $nand A $nand B $inv A] {
+  [$inst findITerm $pin] connect $tie
+}
+odb::dbNet_destroy $inverted
+odb::dbNet_destroy $output
+$nand setDoNotTouch 1
+$inv setDoNotTouch 1
+$tie setDoNotTouch 1
+
 # BARE LAYOUT
 # Spares already in the layout are taken out and their flops' scan hops joined again, so that the cases hold only
-# the groups below
+# the groups below. The routed layout holds the tie nets dont_touch, which must be cleared first.
 set spare_nets {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
@@ -14,6 +94,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
       lappend spare_nets [[$iterm getNet] getName]
+      [$iterm getNet] setDoNotTouch 0
     }
   }
   set si [expr {[$inst findITerm SI] eq "NULL" ? "NULL" : [[$inst findITerm SI] getNet]}]
