@@ -368,6 +368,25 @@ compare-views-21:
 	  > $(HANDOFF_21)/reports/compare_views.txt; status=$$?; \
 	grep -v '^    ' $(HANDOFF_21)/reports/compare_views.txt; exit $$status
 
+# ENDPOINTS OF THE METAL CHANGE
+# The worst paths and the endpoints that the change feeds, at each corner in a session of its own as the hand-off
+# times them. Release 2.0 has no path into the spare flop, whose D is tied there, so its list leaves that out.
+ENDPOINT_DB ?= $(HANDOFF_21)/dbe_slice.odb
+ENDPOINT_REPORT ?= $(HANDOFF_21)/reports/endpoints.txt
+ENDPOINTS ?= spare_c06_r02_flop/D {u_link.u_access.offset[3]$$_DFFE_PP_/SI} \
+  {u_link.u_reply_fifo.storage[0][12]$$_DFFE_PP_/D} {u_link.u_reply_fifo.storage[1][12]$$_DFFE_PP_/D}
+
+.PHONY: endpoint-timing
+endpoint-timing:
+	@mkdir -p $(dir $(ENDPOINT_REPORT))
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner ENDPOINT_DB=$(ENDPOINT_DB) ENDPOINTS='$(ENDPOINTS)' THREADS=$(THREADS) SDC=$(SDC) \
+	    SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_RUN) scripts/endpoint_timing.tcl \
+	    > $(ENDPOINT_REPORT).$$corner.log 2>&1 || { tail -5 $(ENDPOINT_REPORT).$$corner.log; exit 1; }; \
+	  grep '^endpoint timing' $(ENDPOINT_REPORT).$$corner.log; \
+	done > $(ENDPOINT_REPORT)
+	cat $(ENDPOINT_REPORT)
+
 # MASKS AGAINST RELEASE 2.0
 # Release 2.1 is a metal change on release 2.0's layout. The comparison XORs every layer of the two GDS files, lists
 # the layers that differ and fails when a base layer or a layer above M5 does. It reads the two files and builds
