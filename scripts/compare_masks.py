@@ -161,16 +161,8 @@ class Total(db.TileOutputReceiver):
         self.value += value
 
 
-def text_set(layout, cell, index):
-    texts = set()
-    iterator = cell.begin_shapes_rec(index)
-    while not iterator.at_end():
-        shape = iterator.shape()
-        if shape.is_text():
-            text = shape.text.transformed(iterator.trans())
-            texts.add((text.string, text.x, text.y))
-        iterator.next()
-    return texts
+def text_set(cell, index):
+    return {(text.string, text.x, text.y) for text in db.Texts(cell.begin_shapes_rec(index)).each()}
 
 
 def main():
@@ -246,8 +238,8 @@ def main():
         xor_area = sums["xor"].value * scale
         text_change = 0
         if key in changed:
-            old_texts = text_set(old, old_top, indexes[key][0])
-            new_texts = text_set(new, new_top, indexes[key][1])
+            old_texts = text_set(old_top, indexes[key][0])
+            new_texts = text_set(new_top, indexes[key][1])
             text_change = len(old_texts ^ new_texts)
         name = names.get(key, "")
         stem, kind = classes.get(key, ("", ""))
