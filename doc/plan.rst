@@ -729,8 +729,9 @@ c06_r02 shares clear_alarms's clock leaf and lies 3 um from the STATUS select. T
 east, beyond any group's reach of both, so the drop term is formed beside it by group c09_r02 and only the keep term
 and the next state cross that distance. Its scan hop into ``u_link.u_access.offset[3]`` stays as it was.
 
-A new wire reaches a cell pin on M1 through V1 and runs on M2 to M5, the layers that the scratch route is given, and
-the touched nets' old wires lie on M1 to M5. The change therefore needs the masks of M1 to M5 and V1 to V4, and no
+The cells' pins are on M1. A new wire reaches a pin through a V1 via from M2 and runs on M2 to M5, the layers that
+the scratch route is given, and the touched nets' old wires lie on M2 to M5 with their vias down to M1. The change
+therefore needs the masks of V1, M2, V2, M3, V3, M4, V4 and M5, and M1 only where the router lays wire on it, and no
 mask from V5 up. The sign-off command holds V5 to M9 by its frozen check, and the hand-off compares the GDS of both
 releases layer by layer.
 
