@@ -183,11 +183,11 @@ pin on another net, and a list that is missing or has a line that is not five fi
 no cell outside its group. ``SPARE_START`` may name the spare list of the layout before the change, and every spare
 must then keep the cell, place and orientation that it gives.
 
-A group is complete while none of its cells is used. The check counts the used and complete groups, and the reach
-and its limit are taken over the complete groups alone. Using one group costs much of the reach: with the corner
-group c00_r00 used in a copy of the release 2.0 database, the worst site is 36.4 um from the nearest complete
-group, against 18.6 um with all 93, so a change that uses a group of the grid can be expected to fail the 20 um
-limit. The list gains the columns ``state`` (used or free) and ``nets``, the listed net of each pin of a used
+A group is complete while none of its cells is used. The check counts the used and complete groups and measures
+the reach over the complete groups alone. After a change that reach is reported, as the figure for the next change,
+and not held to the 20 um limit, which is the target of the layout as the spares were placed: using one group costs
+much of it. With the corner group c00_r00 used in a copy of the release 2.0 database the worst site is 36.4 um from
+the nearest complete group, and release 2.1, which uses c06_r02 and c09_r02, gives 21.5 um. The list gains the columns ``state`` (used or free) and ``nets``, the listed net of each pin of a used
 spare. ``make handoff`` passes ``SPARE_USED`` and ``SPARE_START`` to the check when these make variables are set.
 Without ``SPARE_USED`` the verdict is the same as before.
 
@@ -225,6 +225,19 @@ which the script accepts only for a name that the technology gives the LEF/DEF r
 The layouts are first compared cell by cell and layer by layer, and only layers that differ in some cell are XORed.
 A change of instances or cells XORs every layer. Tiles of 20 um are XORed on four threads (``--full`` XORs every
 layer).
+
+Builds and splices of a metal change
+------------------------------------
+
+Release 2.1 starts from release 2.0 as its own commit builds it. ``scripts/build_digests.py`` (``make
+release20-digests``) takes the SHA-256 of each build's ``final.def`` and of its ``final.gds`` with the dates of the
+library and structure headers zeroed, since the GDS writer of release 2.0 stamps them with the time of writing, and
+holds every build to the digests in runs/release20_digests.txt. It fails on a missing or unreadable file, a GDS
+record that does not fit the file or a library without its end, and any digest that differs.
+
+``eco/splice_routes.py`` copies the touched nets' routes from the scratch route into the edited DEF. It stops when a
+touched net has other pins in the scratch DEF or no route there, when a net appears that the change does not list,
+and when any other net's entry differs from release 2.0's DEF by a byte.
 
 Vt mix and outline
 ------------------
@@ -269,4 +282,10 @@ scan hops           copies of small hop and hold buffer lists (``tests/cases/sca
                     distance, a buffer missing from the hold list, and no hold list
 outline             copies of the placed DEF with the die turned on its side, with a larger die, and with
                     an OR in place of a scan output's AND (``make test-checks``)
+build digests       small DEF and GDS builds (``tests/test_build_digests.py``, ``make test-metal-change``):
+                    a wider shape, a changed DEF line, a GDS cut off, a missing DEF and a record that
+                    differs must fail, and a build that differs only in its dates must pass
+splice              small DEFs (``tests/test_splice_routes.py``): a held net whose wire moved, a touched
+                    net with other pins or no route in the scratch DEF, and a net that the change does
+                    not list must stop the splice, and a good splice must carry the new route
 ==================  ==============================================================================
