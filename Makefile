@@ -586,8 +586,13 @@ doc/layout.png: $(BUILD)/final.def scripts/picture.tcl
 doc/floorplan.png: $(BUILD)/placed.def scripts/floorplan_picture.py scripts/pin_report.py scripts/lefs.tcl
 	$(PYTHON_EXE) scripts/floorplan_picture.py $< $@ 1000 $$(tclsh scripts/lefs.tcl)
 
+# The wires of the release 2.1 metal change alone, over the cells between the two spare groups that it used
+doc/change21.png: $(ECO)/final.def $(ECO)/touched_nets.txt scripts/change_picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_NETS=$(abspath $(ECO)/touched_nets.txt) PICTURE_AREA="95 36 190 64" \
+	  PICTURE_WIDTH=1400 PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/change_picture.tcl
+
 .PHONY: pictures
-pictures: doc/layout.png doc/floorplan.png
+pictures: doc/layout.png doc/floorplan.png doc/change21.png
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF)
