@@ -17,6 +17,24 @@ dbe_slice,setup_slack_ns,0.025422
 dbe_slice,synth_cells,69218
 dbe_slice,timed_endpoints,61174
 dbe_slice,wire_length_um,445075
+dbe_slice-21,bench_cycles_per_frame,256
+dbe_slice-21,bench_idle_end_ns,6207
+dbe_slice-21,bench_idle_start_ns,2207
+dbe_slice-21,bench_workload_end_ns,11988
+dbe_slice-21,bench_workload_start_ns,3211
+dbe_slice-21,cell_area_um2,11987.8
+dbe_slice-21,core_area_um2,33504.5
+dbe_slice-21,die_area_um2,34316.7
+dbe_slice-21,excepted_endpoints,2244
+dbe_slice-21,exceptions,17
+dbe_slice-21,hold_slack_ns,0.011796
+dbe_slice-21,max_delays_ns,19.4
+dbe_slice-21,period_ns,1
+dbe_slice-21,power_mw,122.23
+dbe_slice-21,setup_slack_ns,0.025422
+dbe_slice-21,synth_cells,69310
+dbe_slice-21,timed_endpoints,61176
+dbe_slice-21,wire_length_um,445261
 dbe_slice-eco,bench_cycles_per_frame,256
 dbe_slice-eco,bench_idle_end_ns,6207
 dbe_slice-eco,bench_idle_start_ns,2207
