@@ -357,6 +357,22 @@ handoff-21: eco-sources
 	$(MAKE) handoff LAYOUT=$(ECO) HANDOFF=$(HANDOFF_21) HANDOFF_BENCH=$(ECO_SRC) SPARE_USED=$(abspath $(ECO)/spares_used.tsv)
 	$(MAKE) compare-masks MASKS_OLD=$(RELEASE20_START) MASKS_NEW=$(ECO)/final.gds MASKS_REPORT=$(HANDOFF_21)/reports/masks.txt
 
+# Release 2.1's database is read back from its DEF, and the extraction of the session tools gives a read-back wire
+# more resistance than the same wire as the router wrote it. Release 2.0's DEF read back the same way gives views
+# that differ from 2.1's by the change alone.
+READBACK20 := build/readback20
+HANDOFF_READBACK20 := build/handoff_20readback
+
+.PHONY: readback20-views
+readback20-views: $(RELEASE20_START) $(ECO)/dont_touch.txt
+	@mkdir -p $(READBACK20)/logs
+	cp $(RELEASE20_BUILD)/final.def $(READBACK20)/spliced.def
+	cp $(ECO)/dont_touch.txt $(RELEASE20_BUILD)/final.gds $(READBACK20)/
+	ECO_DIR=$(READBACK20) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_RUN) eco/finish.tcl \
+	  > $(READBACK20)/logs/finish.log 2>&1
+	cmp $(READBACK20)/final.def $(RELEASE20_BUILD)/final.def
+	$(MAKE) handoff LAYOUT=$(READBACK20) HANDOFF=$(HANDOFF_READBACK20)
+
 release20-views: MAKEOVERRIDES :=
 release20-views: $(RELEASE20_START)
 	$(MAKE) -C $(RELEASE20)/src handoff THREADS=$(THREADS)
