@@ -365,7 +365,7 @@ HANDOFF_READBACK20 := build/handoff_20readback
 
 .PHONY: readback20-views
 readback20-views: $(RELEASE20_START) $(ECO)/dont_touch.txt
-	@mkdir -p $(READBACK20)/logs
+	@mkdir -p $(READBACK20)/logs $(READBACK20)/reports
 	cp $(RELEASE20_BUILD)/final.def $(READBACK20)/spliced.def
 	cp $(ECO)/dont_touch.txt $(RELEASE20_BUILD)/final.gds $(READBACK20)/
 	ECO_DIR=$(READBACK20) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_RUN) eco/finish.tcl \
