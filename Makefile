@@ -384,6 +384,14 @@ compare-views-21:
 	  > $(HANDOFF_21)/reports/compare_views.txt; status=$$?; \
 	grep -v '^    ' $(HANDOFF_21)/reports/compare_views.txt; exit $$status
 
+# The same against release 2.0 read back from its DEF, which leaves the change's own effect on the views
+.PHONY: compare-views-readback
+compare-views-readback:
+	@test -e $(HANDOFF_READBACK20)/dbe_slice.lef || { echo "no views in $(HANDOFF_READBACK20): run make readback20-views"; exit 1; }
+	python3 scripts/compare_views.py $(HANDOFF_READBACK20) $(HANDOFF_21) --corners $(CORNERS) \
+	  > $(HANDOFF_21)/reports/compare_views_readback.txt; status=$$?; \
+	grep -v '^    ' $(HANDOFF_21)/reports/compare_views_readback.txt; exit $$status
+
 # ENDPOINTS OF THE METAL CHANGE
 # The worst paths and the endpoints that the change feeds, at each corner in a session of its own as the hand-off
 # times them. Release 2.0 has no path into the spare flop, whose D is tied there, so its list leaves that out.

@@ -279,6 +279,25 @@ with the views of release 1.1 takes it as follows:
   spare flop its clock leaf and scan neighbours. A metal change connects them, and a spare flop taken into a change
   keeps its place in its chain.
 
+Release 2.1
+-----------
+
+Release 2.1 adds STATUS bit 12 (interface note, Registers) to release 2.0 in metal alone (runs/release21.rst). The
+chip takes its base layers from release 2.0, and the top takes release 2.1 as follows:
+
+* The abstract is release 2.0's: 246 pins with the same shapes, and the same outline. The top keeps its placement
+  and routing of the block and needs the new GDS, netlist and SPEF. Only V1 to V4 and M2 to M5 change.
+* The Liberty views have release 2.0's arcs. Their port figures move by up to 8.6 ps at SS, 9.6 ps at TT and
+  10.6 ps at FF, most on the scan ports in shift mode, because the 2.1 database is read back from its DEF and its
+  extraction gives read-back wires more resistance. The change itself moves scan_out[14] by 1.05 ps and nothing
+  else by more than 0.18 ps. A top that met its margins with release 2.0's views by more than 10.6 ps meets them with
+  2.1's, and one with less must time the block again.
+* The flag is the spare flop of group c06_r02, which stays in its chain between ``u_link.u_access.alarms[0]`` and
+  ``u_link.u_access.offset[3]``, so the chains and their lengths are release 2.0's and the test patterns must only
+  learn the flop's new function.
+* The hand-off's spare list (``reports/spare_cells.tsv``) marks the 7 cells that release 2.1 used, with their new
+  nets, and the 923 left. The complete groups leave a reach of 21.5 um beside the used ones.
+
 Not run
 -------
 

@@ -146,3 +146,41 @@ Hold buffers by cause and the spare cells:
 The list of spare cells, reports/spare_cells.tsv, has a row for each of the 930 cells with its group, kind, cell,
 place and orientation, and for the 93 flops the clock leaf and the scan neighbours. runs/release20.rst, Views,
 compares the views with release 1.1's.
+
+Release 2.1
+-----------
+
+``make handoff-21`` ran in the clean checkout of runs 31 to 33 after ``make signoff``, with 3 threads and two
+corners side by side, in 17.4 minutes, mask comparison included. ``make release20-views`` built release 2.0's views
+from a08ff75 in the same checkout (16.7 minutes), and ``make readback20-views`` those of release 2.0 read back from
+its DEF (14.8 minutes). Worst slack by path group in ps (setup / hold), on the flow's extraction of the read-back
+database:
+
+.. code-block:: text
+
+   SS func   adca_clk 1073.15 / 37.88, adcb_clk 1077.56 / 38.50, core_clk 12.02 / 34.96, link_clk 2550.54 / 36.93
+   TT func   adca_clk 1069.94 / 20.71, adcb_clk 1074.24 / 21.03, core_clk 293.02 / 21.28, link_clk 2755.19 / 20.20
+   FF func   adca_clk 1065.84 / 12.60, adcb_clk 1071.84 / 13.06, core_clk 403.78 / 12.05, link_clk 2822.94 / 12.26
+   SS shift  scan_clk 6280.96 / 34.96      TT shift  scan_clk 6412.82 / 20.20      FF shift  scan_clk 6488.40 / 12.05
+
+Each Liberty equals the block's own setup and hold less the clock uncertainty to within 0.01 ps, and the standalone
+constraints load on the hand-off netlist and parasitics with 0 faults at every corner. Power at TT in mW (estimates):
+
+.. code-block:: text
+
+   corner run      sequential combinational    clock  std cells  macros ~   total ~  leakage
+   TT     workload     26.769        19.573    7.026     53.368    69.559   122.930    2.176
+   TT     idle          0.521         0.104    0.377      1.002     2.062     3.065    2.229
+
+The hold buffers are release 2.0's (3,738, 2.52%). The spare list has the columns ``state`` and ``nets`` now, and
+marks the seven cells that the change used:
+
+.. code-block:: text
+
+   spare cells: 93 groups (2 used, 91 complete), 930 cells (7 used), 0 broken rules, reach 21.5 um over complete
+   groups (limit 20.0 before a change): PASS
+
+``reports/masks.txt`` lists the masks that changed against release 2.0 (V1 to V4 and M2 to M5) and every base layer
+unchanged, and ``reports/compare_views.txt`` and ``reports/compare_views_readback.txt`` compare the views with
+release 2.0's and with its read-back (runs/release21.rst, Masks and Views).
+

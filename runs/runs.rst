@@ -39,6 +39,10 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 27     sign-off      7a3b9c0                +29.7     0      +11.9  0         0      18,649  release20.rst
 28     sign-off      7a3b9c0                +25.4     0      +11.8  0         0      18,653  release20.rst
 29     release       7a3b9c0                +25.4     0      +11.8  0         0      18,653  release20.rst
+30     metal change  7a3b9c0 + eco/         +25.4     0      +11.8  0         0      18,653  release21.rst
+31     sign-off      7a3b9c0                +25.4     0      +11.8  0         0      18,653  release21.rst
+32     sign-off      7a3b9c0 + eco/         +25.4     0      +11.8  0         0      18,653  release21.rst
+33     release       7a3b9c0 + eco/         +25.4     0      +11.8  0         0      18,653  release21.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -53,10 +57,20 @@ flow's own reports on the final database after the pins were fixed, without and 
 channels. Run 27 passed sign-off from a clean checkout of 4142e22, but its scan ports had other clock trees than
 release 1.1's, which run 28 restores.
 
-runs/signoff.csv holds the figures that the sign-off command recorded: release 2.0's from run 28 under the name
-dbe_slice, and release 1.1's ECO from run 22 under dbe_slice-eco. Release 1.0's record (runs 18 and 21) stands in the
+Release 2.1 is @@REL21, the commit that records runs 31 to 33, built from 7fe8f41: the metal change on release 2.0
+as a08ff75 builds it. Rows with ``+ eco/`` from run 30 on are the sources of 7a3b9c0 with the patches of release
+2.1. Run 30 is the metal change on run 28's database in a working build, judged by the command in three runs with
+``--only`` (frozen and goals, then the layout, timing and decks, then equivalence, RTL and size). Run 31 is release
+2.0 and run 32 release 2.1 in one ``make signoff`` on a clean checkout, and run 33 the release run of release 2.1's
+configuration.
+
+runs/signoff.csv holds the figures that the sign-off command recorded: release 2.0's from runs 28 and 31 (the same
+figures) under the name dbe_slice, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO from run 22
+under dbe_slice-eco. Release 1.0's record (runs 18 and 21) stands in the
 file at its release commit.
 runs/handoff.rst gives excerpts of the hand-off reports made from the layouts of runs 18 and 28.
 runs/release20.rst records release 2.0: spare cells, chains by clock branch and the figures against release 1.1.
+runs/release21.rst records release 2.1: the metal change, its spares, nets, masks, timing and views.
+runs/one_branch_hold.rst reads the one-branch hold buffers of release 2.0 pair by pair against release 1.0.
 runs/scan_hops.rst traces the scan chains of the 1.0 layout, rebuilt, with the hold buffers on each hop and
 which change of the chain order would remove most of them.

@@ -11,13 +11,42 @@ ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,430 pla
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
+| 2.1 | @@REL21 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
 | 1.0 | bf3f334 | 34e0513 | sign-off run 18, release run 19 | signed off |
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
-tests, documents and records, and so do those after d52c6b8. The figures below come from the layouts that these
-commits built.
+tests, documents, records and the hand-off's reports, and so do those after @@REL21. The figures below come from the
+layouts that these commits built.
+
+## Release 2.1
+
+Release 2.1 adds STATUS bit 12, integration dropped (doc/interface.rst, Registers), to release 2.0 in metal alone,
+with the spare cells of the 2.0 layout. Its base layers, clock tree, pins and outline are release 2.0's, and so are
+the abstract and the Liberty arcs of its views. What changed (runs/release21.rst):
+
+* rtl/, tb/ and model/ stay at release 2.0. The change is eco/rtl.patch, eco/tb.patch and eco/model.patch, which make
+  applies to a copy in build/eco/src. The patched bench checks bit 12 in seven runs, and `make test-eco-bench`
+  shows each of six faults planted in the new logic caught.
+* A scripted stage (`make eco`) rewires 7 spare cells of 2 groups on the routed 2.0 database, which release 2.0's own
+  commit builds and which must equal the head's rebuild and the recorded digests first (`make release20-digests`).
+  It routes the 17 touched nets on M2 to M5 with every other wire held, and splices their routes into the 2.0 DEF.
+  No cell is added, removed, moved or resized, and no mask from V5 up changes (doc/plan.rst, Release 2.1 in metal).
+* The masks that change are V1, M2, V2, M3, V3, M4, V4 and M5 (`make compare-masks`). No base layer changes.
+
+![The wires of the release 2.1 metal change between its two spare groups](doc/change21.png)
+
+`make -j3 signoff SIGNOFF_FLAGS=--record` from a clean checkout of 7fe8f41 with an empty build folder built release
+2.0 from the head and from a08ff75, release 1.0's floorplan and the metal change, and gave **SIGNOFF PASS** on
+release 2.0 (run 31) and on release 2.1 (run 32), whose frozen check held base layers, clock tree, pins, pin order,
+outline and V5 to M9 with 0 changes and whose goals held cells added, removed, moved and resized to 0 and nets
+rerouted to the 17 that the change lists. Every own check passed on both layouts. In the same checkout `make
+handoff-21` built the views and the mask list, `make release20-views` built release 2.0's views from a08ff75, and
+`make compare-views-21` found the abstract and the Liberty arcs unchanged. The port figures moved by up to 10.6 ps,
+almost all of it from reading the 2.1 database back from its DEF, which `make readback20-views` shows on release 2.0
+alone; the change itself moves them by 1.05 ps at most (runs/release21.rst, Views). The release run gave **SIGNOFF
+PASS** (run 33, @@RELEASE).
 
 ## Release 2.0
 
@@ -43,45 +72,47 @@ holding pins, pin order and outline to release 1.0's. Every own check passed on 
 built the views, whose abstract equals release 1.1's and whose Liberty arcs are the same (runs/release20.rst,
 Views), and the release run gave **SIGNOFF PASS** (run 29, 30 checks passed, record 20 of 20).
 
-### Rebuilding releases 1.0 and 1.1
+### Rebuilding releases
 
-Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release10-start` and
-`make release11-views` do:
+Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release10-start`,
+`make release11-views` and `make release20-start` do:
 
 | release | commit | layout and views | sign-off runs |
 | --- | --- | --- | --- |
 | 1.0 | bf3f334 | `make final gds handoff` | 18, release run 19 |
 | 1.1 | d2cdff1 | `make final gds eco`, then `make handoff` and `make handoff-eco` | 21 (1.0 layout), 22 (ECO), release run 23 |
+| 2.0 | d52c6b8 | `make gds handoff` (its layout commit a08ff75 builds the same, byte for byte) | 28, release run 29; 31 |
+| 2.1 | @@REL21 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
 
-The lock check of the sign-off command fails at both commits, because the locked sources are now release 1.1's RTL
-and bench. A check there is run without the lock, by naming the other groups with `--only`.
+The lock check of the sign-off command fails at the commits of 1.0 and 1.1, because the locked sources are now
+release 1.1's RTL and bench. A check there is run without the lock, by naming the other groups with `--only`.
 
 ## Targets
 
-| target | limit | release 1.1, run 22 | release 2.0, run 28 |
-| --- | --- | --- | --- |
-| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +26.3 ps at SS, +294 ps at TT, +415 ps at FF (func); shift +6.32 ns | +25.4 ps at SS, +300 ps at TT, +407 ps at FF (func); shift +6.31 ns |
-| hold, both modes, SS/TT/FF | slack >= 0 | +11.6 ps at FF, +19.2 ps at TT, +28.6 ps at SS | +11.8 ps at FF, +20.3 ps at TT, +34.9 ps at SS |
-| throughput | 256 cycles per frame | 256 | 256 |
-| hold buffers | <= 10% of standard-cell area | 3.30% (4,940 cells, 395.6 um2) | 2.52% (3,738 cells, 302.3 um2) |
-| clock skew per domain | <= 80 ps | 70.0 ps core_clk, 74.0 ps scan_clk | 67.5 ps core_clk, 70.1 ps scan_clk |
-| clock insertion delay | <= 350 ps | 288.4 ps (scan_clk, shift, SS) | 269.8 ps (scan_clk, shift, SS) |
-| idle power | <= 15% of full-load standard-cell power | 5.8% (3.02 of 52.4 mW, estimate) | 5.7% (3.06 of 53.4 mW, estimate), no gated branch clocked |
-| Vt mix | SLVT <= 28% of cells | 6.6% (5,172 of 78,736) | 8.8% (6,868 of 78,430) |
-| outline | 3:2, wider than tall, 53% start, fixed at freeze | 226.96 x 151.20 um (frozen check) | 226.96 x 151.20 um, 55.0% after placement; pins and outline held by the frozen check |
-| routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | <= 2.5% per rail | 1.47% | 1.48% |
-| DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 28/30 and 17/20 |
-| gate simulation, equivalence, crossings | pass | pass | pass |
-| scan shift, 16 chains | every chain | 16 of 16, 14,560 flops | 16 of 16, 14,653 flops (93 of them spares) |
-| four-state reset, RTL and netlist | no unknown control output | 0 unknown | 0 unknown, and every STATUS read after a reset known |
-| scan chains (release 2.0) | longest <= 1,070 flops, one branch change at most | longest 1,019 | longest 1,066, four chains with one branch change each |
-| scan-hop hold buffers (release 2.0) | <= 1,100, fewer than 4,940 in all | 2,211 of 4,940 | 589 of 3,738 |
-| spare cells (release 2.0) | every site within about 20 um, near 1% of the area | none | 93 groups, every site within 18.6 um, 0.95% |
+| target | limit | release 1.1, run 22 | release 2.0, run 28 | release 2.1, run 32 |
+| --- | --- | --- | --- | --- |
+| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +26.3 ps at SS, +294 ps at TT, +415 ps at FF (func); shift +6.32 ns | +25.4 ps at SS, +300 ps at TT, +407 ps at FF (func); shift +6.31 ns | +25.4 ps at SS, +300 ps at TT, +407 ps at FF (func); shift +6.31 ns |
+| hold, both modes, SS/TT/FF | slack >= 0 | +11.6 ps at FF, +19.2 ps at TT, +28.6 ps at SS | +11.8 ps at FF, +20.3 ps at TT, +34.9 ps at SS | +11.8 ps at FF, +20.3 ps at TT, +34.9 ps at SS |
+| throughput | 256 cycles per frame | 256 | 256 | 256 |
+| hold buffers | <= 10% of standard-cell area | 3.30% (4,940 cells, 395.6 um2) | 2.52% (3,738 cells, 302.3 um2) | 2.52% (3,738 cells, 302.3 um2) |
+| clock skew per domain | <= 80 ps | 70.0 ps core_clk, 74.0 ps scan_clk | 67.5 ps core_clk, 70.1 ps scan_clk | 67.5 ps core_clk, 70.1 ps scan_clk |
+| clock insertion delay | <= 350 ps | 288.4 ps (scan_clk, shift, SS) | 269.8 ps (scan_clk, shift, SS) | 269.9 ps (scan_clk, shift, SS) |
+| idle power | <= 15% of full-load standard-cell power | 5.8% (3.02 of 52.4 mW, estimate) | 5.7% (3.06 of 53.4 mW, estimate), no gated branch clocked | 5.7% (3.06 of 53.4 mW, estimate) |
+| Vt mix | SLVT <= 28% of cells | 6.6% (5,172 of 78,736) | 8.8% (6,868 of 78,430) | 8.8% (6,868 of 78,430) |
+| outline | 3:2, wider than tall, 53% start, fixed at freeze | 226.96 x 151.20 um (frozen check) | 226.96 x 151.20 um, 55.0% after placement; pins and outline held by the frozen check | 226.96 x 151.20 um, base layers, pins and outline held by the frozen check |
+| routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the change on M2 to M5 |
+| static IR drop | <= 2.5% per rail | 1.47% | 1.48% | 1.48% |
+| DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 28/30 and 17/20 (patched sources) |
+| gate simulation, equivalence, crossings | pass | pass | pass | pass, equivalence against the patched RTL's synthesis |
+| scan shift, 16 chains | every chain | 16 of 16, 14,560 flops | 16 of 16, 14,653 flops (93 of them spares) | 16 of 16, 14,653 flops (the flag is a spare flop in its chain) |
+| four-state reset, RTL and netlist | no unknown control output | 0 unknown | 0 unknown, and every STATUS read after a reset known | 0 unknown, on the patched RTL and the 2.1 netlist |
+| scan chains (release 2.0) | longest <= 1,070 flops, one branch change at most | longest 1,019 | longest 1,066, four chains with one branch change each | longest 1,066, as in 2.0 |
+| scan-hop hold buffers (release 2.0) | <= 1,100, fewer than 4,940 in all | 2,211 of 4,940 | 589 of 3,738 | 589 of 3,738 |
+| spare cells (release 2.0) | every site within about 20 um, near 1% of the area | none | 93 groups, every site within 18.6 um, 0.95% | 7 cells of 2 groups used, 91 groups complete, reach over them 21.5 um |
 
 Power figures rest on the SRAMs' typical-only views and are estimates. In the workload the block draws 122.2 mW at
-the typical corner (release 1.1: 121.1 mW), of which about 69.6 mW is the macros.
+the typical corner in releases 2.0 and 2.1 (release 1.1: 121.1 mW), of which about 69.6 mW is the macros.
 
 ## Open items
 
@@ -98,9 +129,18 @@ Nothing fails, and signoff/pending is empty. What the checks leave out is listed
 * The cell count is 69,218 after synthesis, the size that the function needs with `T = 9` (doc/plan.rst, Size).
 * Most hold buffers now sit at the SRAM input pins, which need 50 ps of hold at every corner (runs/release20.rst,
   Hold buffers).
-* No metal change has been made with the spare cells yet. The hand-off lists their places, tie nets, clock leaves
-  and scan neighbours.
 * The longest scan chain grew from 1,019 to 1,066 flops, which lengthens the tester's shift by 5%.
+* Release 2.1's database is read back from its DEF, and the hand-off's extraction gives read-back wires more
+  resistance, so its views differ from release 2.0's by up to 10.6 ps where the change alone accounts for 1.05 ps
+  (runs/release21.rst, Views). Copying the new routes into the edited database, which would keep every other wire as
+  the router wrote it, was not tried.
+* After release 2.1 the complete spare groups leave a reach of 21.5 um beside the used group c06_r02; the 20 um
+  target holds for the layout as the spares were placed.
+* The bench's run with the dropped count saturated takes about 17 ms of simulated time and stands outside the
+  sign-off runs (`make eco-drop-count`), so the mutant draw and gate simulation do not see it.
+* The one-branch hold buffers of release 2.0 (483, against 112 in 1.0) sit on FFT delay-line pairs that now launch
+  from LVT flops across two leaves; only one of them is accounting (runs/one_branch_hold.rst). They are input to the
+  next base-layer revision.
 
 ## Hand-off
 
@@ -109,7 +149,9 @@ netlist, SPEF, Liberty of each mode at SS, TT and FF, and a standalone SDC of ea
 timing and power reports at the three corners, the comparison of each Liberty with the block's own port timing, the
 hold buffers by cause, and the list of spare cells (instance, cell, place, clock leaf and scan neighbours).
 `make compare-views` compares the views with release 1.1's (`RELEASE11_VIEWS`, built by `make release11-views`):
-pins, outline and arcs must agree, and every arc's change is listed. doc/integration.rst gives what the top needs
+pins, outline and arcs must agree, and every arc's change is listed. For release 2.1, `make handoff-21` builds the
+views of the metal change into build/handoff_21/ with the list of spares used and left and the masks that changed,
+and `make compare-views-21` compares them with release 2.0's, which `make release20-views` builds from a08ff75. doc/integration.rst gives what the top needs
 from them, and runs/handoff.rst excerpts the reports.
 
 ## Documents
@@ -124,6 +166,8 @@ from them, and runs/handoff.rst excerpts the reports.
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beyond the sign-off command |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each run that decided something |
 | [runs/release20.rst](runs/release20.rst) | release 2.0: spare cells, chains by clock branch, figures against release 1.1 |
+| [runs/release21.rst](runs/release21.rst) | release 2.1: the metal change, its spares, nets, masks, timing and views |
+| [runs/one_branch_hold.rst](runs/one_branch_hold.rst) | the one-branch hold buffers of release 2.0, pair by pair against release 1.0 |
 | [runs/eco.rst](runs/eco.rst) | the ECO of release 1.1: how it was built, its bounds, figures and views |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
@@ -136,7 +180,8 @@ The routed layout is drawn in [doc/layout.png](doc/layout.png).
 | rtl/ | SystemVerilog, one module per file; rtl/macros/ holds our behavioural models of the three SRAM macros |
 | model/ | bit-exact Python reference model and its tests; it writes the bench cases in tests/cases/ |
 | tb/ | the top-level self-checking testbench (twelve runs) |
-| tests/ | unit benches, bench cases, the faults planted in the overflow flag and the tests of our own checks |
+| eco/ | release 2.1: the patches of the RTL, bench and model, and the scripts of the metal change |
+| tests/ | unit benches, bench cases, the faults planted in the overflow and drop flags and the tests of our own checks |
 | constraints/ | SDC of the functional and the shift mode |
 | flow/ | layout scripts by stage, from floorplan to GDS, and the hand-off sessions |
 | scripts/ | the project's own checks, pictures and small layout helpers |
@@ -152,12 +197,15 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | --- | --- |
 | `make test` | the CI checks: model and unit tests, the sign-off function checks (bench, coverage, mutants), the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
-| `make signoff` | release 1.0's floorplan from its commit (the start of the frozen check), release 2.0 to GDS, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
+| `make signoff` | release 1.0's floorplan from its commit (the start of 2.0's frozen check), release 2.0 to GDS from the head and from a08ff75, the metal change of release 2.1, the whole sign-off of both and the project's own checks on both layouts (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
 | `make handoff` | the hand-off views and reports from the routed layout (run `make signoff` or `make gds` first) |
 | `make compare-views` | the views against release 1.1's |
 | `make own-checks` | the project's own checks on the latest layout |
 | `make test-flag-faults` | the bench against the nine faults planted in the overflow flag |
+| `make eco` | release 2.0 from a08ff75, its digests against the head's rebuild, and the metal change of release 2.1 |
+| `make handoff-21`, `make compare-views-21` | release 2.1's views, spare list and mask list, and its views against release 2.0's |
+| `make test-eco-bench` | the patched bench against the six faults planted in the drop flag |
 | `make pictures` | doc/floorplan.png and doc/layout.png from the latest layout |
 
-Build output goes to `build/`. A whole `make signoff` took 51 minutes on 8 threads (run 28), and
-`make handoff` about 14 minutes.
+Build output goes to `build/`. A whole `make -j3 signoff THREADS=5` took 86 minutes for both releases (runs 31
+and 32), `make handoff` about 13 minutes and `make handoff-21` 17 minutes.
