@@ -171,6 +171,12 @@ outline                226.96 x 151.20 um, 55.0%                 226.96 x 151.20
 The insertion delay of scan_clk grew by 0.1 ps with no cell or wire of the tree changed, from the coupling of the
 new wires to its leaf nets.
 
+In the same checkout, after ``git pull`` to c5339b8, whose changes after 7fe8f41 touch no input of the layout (the
+hand-off's endpoint timing and picture targets, the mask comparison's texts, documents), ``make handoff``,
+``make handoff-21`` and ``make release20-views`` built the views of both releases, and ``make readback20-views`` (at
+6bd2bb0) those of release 2.0 read back from its DEF. Run 33, ``signoff run signoff/dbe_slice_21.toml --release``
+there, gave SIGNOFF PASS with 30 checks passed and the record 20 of 20, in 33 minutes.
+
 Masks
 -----
 

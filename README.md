@@ -46,7 +46,7 @@ handoff-21` built the views and the mask list, `make release20-views` built rele
 `make compare-views-21` found the abstract and the Liberty arcs unchanged. The port figures moved by up to 10.6 ps,
 almost all of it from reading the 2.1 database back from its DEF, which `make readback20-views` shows on release 2.0
 alone; the change itself moves them by 1.05 ps at most (runs/release21.rst, Views). The release run gave **SIGNOFF
-PASS** (run 33, @@RELEASE).
+PASS** (run 33, 30 checks passed, record 20 of 20).
 
 ## Release 2.0
 
