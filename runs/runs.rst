@@ -57,7 +57,7 @@ flow's own reports on the final database after the pins were fixed, without and 
 channels. Run 27 passed sign-off from a clean checkout of 4142e22, but its scan ports had other clock trees than
 release 1.1's, which run 28 restores.
 
-Release 2.1 is @@REL21, the commit that records runs 31 to 33, built from 7fe8f41: the metal change on release 2.0
+Release 2.1 is 58d7bd9, the commit that records runs 31 to 33, built from 7fe8f41: the metal change on release 2.0
 as a08ff75 builds it. Rows with ``+ eco/`` from run 30 on are the sources of 7a3b9c0 with the patches of release
 2.1. Run 30 is the metal change on run 28's database in a working build, judged by the command in three runs with
 ``--only`` (frozen and goals, then the layout, timing and decks, then equivalence, RTL and size). Run 31 is release

@@ -11,13 +11,13 @@ ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,430 pla
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 2.1 | @@REL21 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
+| 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
 | 1.0 | bf3f334 | 34e0513 | sign-off run 18, release run 19 | signed off |
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
-tests, documents, records and the hand-off's reports, and so do those after @@REL21. The figures below come from the
+tests, documents, records and the hand-off's reports, and so do those after 58d7bd9. The figures below come from the
 layouts that these commits built.
 
 ## Release 2.1
@@ -82,7 +82,7 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 1.0 | bf3f334 | `make final gds handoff` | 18, release run 19 |
 | 1.1 | d2cdff1 | `make final gds eco`, then `make handoff` and `make handoff-eco` | 21 (1.0 layout), 22 (ECO), release run 23 |
 | 2.0 | d52c6b8 | `make gds handoff` (its layout commit a08ff75 builds the same, byte for byte) | 28, release run 29; 31 |
-| 2.1 | @@REL21 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
+| 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
 
 The lock check of the sign-off command fails at the commits of 1.0 and 1.1, because the locked sources are now
 release 1.1's RTL and bench. A check there is run without the lock, by naming the other groups with `--only`.
