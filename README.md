@@ -27,8 +27,8 @@ with the spare cells of the 2.0 layout. Its base layers, clock tree, pins and ou
 the abstract and the Liberty arcs of its views. What changed (runs/release21.rst):
 
 * rtl/, tb/ and model/ stay at release 2.0. The change is eco/rtl.patch, eco/tb.patch and eco/model.patch, which make
-  applies to a copy in build/eco/src. The patched bench checks bit 12 in seven runs, and `make test-eco-bench`
-  shows each of six faults planted in the new logic caught.
+  applies to a copy in build/eco/src. The patched bench checks bit 12 in six of its runs and one long run of its own,
+  and `make test-eco-bench` shows each of six faults planted in the new logic caught.
 * A scripted stage (`make eco`) rewires 7 spare cells of 2 groups on the routed 2.0 database, which release 2.0's own
   commit builds and which must equal the head's rebuild and the recorded digests first (`make release20-digests`).
   It routes the 17 touched nets on M2 to M5 with every other wire held, and splices their routes into the 2.0 DEF.
