@@ -195,7 +195,7 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: model and unit tests, the sign-off function checks (bench, coverage, mutants), the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off |
+| `make test` | the CI checks: model and unit tests, the sign-off function checks (bench, coverage, mutants), the model tests and bench of the release 2.1 sources, the tests of the build digests and the route splice, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
 | `make signoff` | release 1.0's floorplan from its commit (the start of 2.0's frozen check), release 2.0 to GDS from the head and from a08ff75, the metal change of release 2.1, the whole sign-off of both and the project's own checks on both layouts (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
 | `make handoff` | the hand-off views and reports from the routed layout (run `make signoff` or `make gds` first) |
