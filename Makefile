@@ -5,7 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 THREADS ?= 8
-BUILD := build/flow
+BUILD ?= build/flow
 LOGS := $(BUILD)/logs
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -15,8 +15,11 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl flow/checks.tcl
 NETLIST := $(BUILD)/synth/dbe_slice.v
 
+# The standard grade's periods stand in the functional constraints. GRADE_SDC=constraints/grade_1100.sdc builds at
+# the 1.1 GHz grade's.
+GRADE_SDC ?=
 LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+  GRADE_SDC=$(GRADE_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan gplace place cts groute route fill final gds handoff signoff equivalence early check-floorplan test-checks picture clean
 
@@ -32,9 +35,9 @@ final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 
 # SYNTHESIS
-$(NETLIST): $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
+$(NETLIST): $(RTL) $(SDC) $(GRADE_SDC) tools/synth.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(LOGS)
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL)" $(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
+	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(RTL)" GRADE_SDC=$(GRADE_SDC) $(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log
 
 # FLOORPLAN
 # Outline, macros, pins, taps, power grid, clock roots and scan flops
@@ -118,63 +121,6 @@ $(RELEASE10_START): $(RELEASE10)/src/.extracted
 freeze-pins: $(RELEASE10_START)
 	python3 scripts/freeze_pins.py $< flow/pin_places.tcl \
 	  --source "the floorplan of release 1.0 (commit $(RELEASE10_COMMIT))"
-
-# RELEASE 2.0 START
-# Release 2.1 is a metal change on release 2.0's routed layout as release 2.0's own commit builds it. Before the
-# change runs, that layout's DEF and GDS must equal the head's rebuild of release 2.0 and the digests recorded in
-# runs/, so that the metal lands on the base layers that the chip has.
-RELEASE20_COMMIT := a08ff75
-RELEASE20 := build/release20
-RELEASE20_BUILD := $(RELEASE20)/src/build/flow
-RELEASE20_START := $(RELEASE20_BUILD)/final.gds
-RELEASE20_DIGESTS := runs/release20_digests.txt
-
-.PHONY: release20-start release20-digests
-release20-start: $(RELEASE20_START)
-
-$(RELEASE20_START): MAKEOVERRIDES :=
-$(RELEASE20_START): $(RELEASE20)/src/.extracted
-	$(MAKE) -C $(RELEASE20)/src gds THREADS=$(THREADS)
-	@test -s $@ || { echo "the release 2.0 build wrote no $@"; exit 1; }
-
-release20-digests: $(RELEASE20)/digests.txt
-
-$(RELEASE20)/digests.txt: $(RELEASE20_START) $(BUILD)/final.gds $(RELEASE20_DIGESTS) scripts/build_digests.py
-	python3 scripts/build_digests.py $(RELEASE20_DIGESTS) $(RELEASE20_BUILD) $(BUILD) --name "release 2.0" > $@.new \
-	  || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@ && cat $@
-
-# RELEASE 2.1
-# STATUS bit 12 in metal alone: spare gates of the 2.0 layout are rewired by eco/drop_status.tcl, the touched nets
-# are routed in a scratch session that holds every other wire, and their routes are spliced into the edited DEF.
-# The layout is then read back from that DEF and its new endpoints are timed on extracted wires.
-ECO := build/eco
-ECO_ENV = ECO_DIR=$(ECO) ECO_START=$(RELEASE20_BUILD)/final.odb THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-ECO_EDIT := $(addprefix $(ECO)/,edit.def touched_nets.txt spares_used.tsv dont_touch.txt)
-
-.PHONY: eco
-eco: $(ECO)/final.gds
-
-$(ECO_EDIT) &: $(RELEASE20)/digests.txt $(STAGE) eco/drop_status.tcl
-	@mkdir -p $(ECO)/logs
-	$(ECO_ENV) $(LAYOUT_RUN) eco/drop_status.tcl 2>&1 | tee $(ECO)/logs/edit.log
-
-$(ECO)/routed.def: $(ECO)/edit.def flow/settings.tcl flow/routing.tcl eco/route_held.tcl
-	$(ECO_ENV) $(LAYOUT_RUN) eco/route_held.tcl 2>&1 | tee $(ECO)/logs/route.log
-
-$(ECO)/spliced.def: $(ECO)/routed.def eco/splice_routes.py
-	python3 eco/splice_routes.py $(RELEASE20_BUILD)/final.def $(ECO)/edit.def $< $(ECO)/touched_nets.txt $@ \
-	  2>&1 | tee $(ECO)/logs/splice.log
-
-$(ECO)/final.def $(ECO)/final.odb $(ECO)/final.v &: $(ECO)/spliced.def $(STAGE) eco/finish.tcl eco/timing.tcl
-	$(ECO_ENV) $(LAYOUT_RUN) eco/finish.tcl 2>&1 | tee $(ECO)/logs/finish.log
-	$(ECO_ENV) $(LAYOUT_RUN) eco/timing.tcl 2>&1 | tee $(ECO)/logs/timing.log
-
-$(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py flow/settings.tcl
-	klayout -zz -r scripts/merge_gds.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
-	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
-	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(ECO)/logs/gds.log
 
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
@@ -346,97 +292,6 @@ release11-views: $(RELEASE11)/src/.extracted
 	$(MAKE) -C $(RELEASE11)/src handoff-eco THREADS=$(THREADS)
 	ln -sfn src/build/handoff_eco $(RELEASE11)/handoff_eco
 
-# VIEWS OF RELEASE 2.1 AGAINST RELEASE 2.0
-# Release 2.1 must keep release 2.0's abstract and Liberty arcs. Release 2.0's views are built by its own commit's
-# tree from the same layout that the change starts from, in this checkout, and the comparison reads those.
-HANDOFF_21 := build/handoff_21
-RELEASE20_VIEWS := $(RELEASE20)/src/build/handoff
-
-.PHONY: handoff-21 release20-views compare-views-21
-handoff-21: eco-sources
-	$(MAKE) handoff LAYOUT=$(ECO) HANDOFF=$(HANDOFF_21) HANDOFF_BENCH=$(ECO_SRC) SPARE_USED=$(abspath $(ECO)/spares_used.tsv)
-	$(MAKE) compare-masks MASKS_OLD=$(RELEASE20_START) MASKS_NEW=$(ECO)/final.gds MASKS_REPORT=$(HANDOFF_21)/reports/masks.txt
-
-# Release 2.1's database is read back from its DEF, and the extraction of the session tools gives a read-back wire
-# more resistance than the same wire as the router wrote it. Release 2.0's DEF read back the same way gives views
-# that differ from 2.1's by the change alone.
-READBACK20 := build/readback20
-HANDOFF_READBACK20 := build/handoff_20readback
-
-.PHONY: readback20-views
-readback20-views: $(RELEASE20_START) $(ECO)/dont_touch.txt
-	@mkdir -p $(READBACK20)/logs $(READBACK20)/reports
-	cp $(RELEASE20_BUILD)/final.def $(READBACK20)/spliced.def
-	cp $(ECO)/dont_touch.txt $(RELEASE20_BUILD)/final.gds $(READBACK20)/
-	ECO_DIR=$(READBACK20) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_RUN) eco/finish.tcl \
-	  > $(READBACK20)/logs/finish.log 2>&1
-	cmp $(READBACK20)/final.def $(RELEASE20_BUILD)/final.def
-	$(MAKE) handoff LAYOUT=$(READBACK20) HANDOFF=$(HANDOFF_READBACK20)
-
-release20-views: MAKEOVERRIDES :=
-release20-views: $(RELEASE20_START)
-	$(MAKE) -C $(RELEASE20)/src handoff THREADS=$(THREADS)
-
-compare-views-21:
-	@test -e $(RELEASE20_VIEWS)/dbe_slice.lef || { echo "no views in $(RELEASE20_VIEWS): run make release20-views"; exit 1; }
-	@test -e $(HANDOFF_21)/dbe_slice.lef || { echo "no views in $(HANDOFF_21): run make handoff-21"; exit 1; }
-	python3 scripts/compare_views.py $(RELEASE20_VIEWS) $(HANDOFF_21) --corners $(CORNERS) \
-	  > $(HANDOFF_21)/reports/compare_views.txt; status=$$?; \
-	grep -v '^    ' $(HANDOFF_21)/reports/compare_views.txt; exit $$status
-
-# The same against release 2.0 read back from its DEF, which leaves the change's own effect on the views
-.PHONY: compare-views-readback
-compare-views-readback:
-	@test -e $(HANDOFF_READBACK20)/dbe_slice.lef || { echo "no views in $(HANDOFF_READBACK20): run make readback20-views"; exit 1; }
-	python3 scripts/compare_views.py $(HANDOFF_READBACK20) $(HANDOFF_21) --corners $(CORNERS) \
-	  > $(HANDOFF_21)/reports/compare_views_readback.txt; status=$$?; \
-	grep -v '^    ' $(HANDOFF_21)/reports/compare_views_readback.txt; exit $$status
-
-# ENDPOINTS OF THE METAL CHANGE
-# The worst paths and the endpoints that the change feeds, at each corner in a session of its own as the hand-off
-# times them. Release 2.0 has no path into the spare flop, whose D is tied there, so its list leaves that out.
-ENDPOINT_DB ?= $(HANDOFF_21)/dbe_slice.odb
-ENDPOINT_REPORT ?= $(HANDOFF_21)/reports/endpoints.txt
-ENDPOINTS ?= spare_c06_r02_flop/D {u_link.u_access.offset[3]$$_DFFE_PP_/SI} \
-  {u_link.u_reply_fifo.storage[0][12]$$_DFFE_PP_/D} {u_link.u_reply_fifo.storage[1][12]$$_DFFE_PP_/D}
-
-.PHONY: endpoint-timing
-endpoint-timing:
-	@mkdir -p $(dir $(ENDPOINT_REPORT))
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner ENDPOINT_DB=$(ENDPOINT_DB) ENDPOINTS='$(ENDPOINTS)' THREADS=$(THREADS) SDC=$(SDC) \
-	    SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_RUN) scripts/endpoint_timing.tcl \
-	    > $(ENDPOINT_REPORT).$$corner.log 2>&1 || { tail -5 $(ENDPOINT_REPORT).$$corner.log; exit 1; }; \
-	  grep '^endpoint timing' $(ENDPOINT_REPORT).$$corner.log; \
-	done > $(ENDPOINT_REPORT)
-	cat $(ENDPOINT_REPORT)
-
-# MASKS AGAINST RELEASE 2.0
-# Release 2.1 is a metal change on release 2.0's layout. The comparison XORs every layer of the two GDS files, lists
-# the layers that differ and fails when a base layer or a layer above M5 does. It reads the two files and builds
-# neither.
-MASKS_OLD ?= build/release20/src/build/flow/final.gds
-MASKS_NEW ?= build/eco/final.gds
-MASKS_REPORT ?= build/handoff_21/reports/masks.txt
-MASKS_HELD ?= V5 M6 V6 M7 V7 M8 V8 M9 V9
-MASKS_THREADS ?= 4
-MASKS_TEST_GDS ?= $(MASKS_OLD)
-
-# The GDS writer numbers the DEF's placement blockages itself, since the kit's layer map has no number for them
-MASKS_NAMES := 31/0=PLACEMENT_BLK
-
-.PHONY: compare-masks test-compare-masks
-compare-masks:
-	@mkdir -p $(dir $(MASKS_REPORT))
-	$(PYTHON_EXE) scripts/compare_masks.py $(MASKS_OLD) $(MASKS_NEW) --held "$(MASKS_HELD)" \
-	  --threads $(MASKS_THREADS) $(addprefix --name ,$(MASKS_NAMES)) > $(MASKS_REPORT); status=$$?; \
-	grep '^masks' $(MASKS_REPORT); exit $$status
-
-# The comparison must fail on copies of a GDS with a well shape added, a shape on a layer that the map lacks, a
-# second top cell and half the file cut off, and on an M7 shape when M7 is held, and pass with M2 and M7 shapes
-test-compare-masks:
-	THREADS=$(MASKS_THREADS) $(PYTHON_EXE) tests/test_compare_masks.py $(MASKS_TEST_GDS) build/test_masks
-
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef
@@ -445,19 +300,17 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # SIGN-OFF
 # Every check of the sign-off command on the routed design, built from the checkout as far as the GDS, then the
 # project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
-# --release.
-# Release 2.0 and the metal change of release 2.1 are judged one after the other by the command. The own checks of
-# 2.0 run beside the command's run of 2.1, and those of 2.1 last.
+# --release. One die is binned at both speed grades, so the same layout is judged under the limits of each grade, one
+# run after the other, with the own checks beside them.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds $(RELEASE10_START) $(ECO)/final.gds eco-sources eco-synth
+GRADES := dbe_slice dbe_slice_1100
+signoff: $(BUILD)/final.gds $(RELEASE10_START)
 	@mkdir -p $(CHECKS)
 	status=0; \
-	signoff run signoff/dbe_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	{ $(MAKE) own-checks > $(CHECKS)/own-checks.log 2>&1; echo $$? > $(CHECKS)/own-checks.status; } & \
-	signoff run signoff/dbe_slice_21.toml $(SIGNOFF_FLAGS) || status=1; \
-	wait; echo "own checks of release 2.0:"; cat $(CHECKS)/own-checks.log; \
+	for grade in $(GRADES); do signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	wait; echo "own checks:"; cat $(CHECKS)/own-checks.log; \
 	test "$$(cat $(CHECKS)/own-checks.status)" = 0 || status=1; \
-	echo "own checks of release 2.1:"; $(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # EQUIVALENCE
@@ -577,14 +430,6 @@ own-checks:
 	done; \
 	exit $$status
 
-# The same checks on the release 2.1 layout, with the patched RTL and bench and the list of spares that the change
-# used. Its outline and placement are release 2.0's, which the frozen check holds, so the floorplan is read from
-# the 2.0 placement.
-.PHONY: own-checks-eco
-own-checks-eco: eco-sources
-	$(MAKE) own-checks CHECK_BUILD=$(ECO) CHECKS=build/checks_eco CHECK_RTL=$(ECO_SRC)/rtl CHECK_BENCH=$(ECO_SRC) \
-	  OUTLINE_DEF=$(RELEASE20_BUILD)/placed.def SPARE_USED=$(abspath $(ECO)/spares_used.tsv)
-
 # Each own check must fail on the bad input that its test gives it
 test-own-checks: layout-export
 	python3 tests/test_vt_mix.py $(CHECKS)/layout.def
@@ -610,13 +455,18 @@ doc/layout.png: $(BUILD)/final.def scripts/picture.tcl
 doc/floorplan.png: $(BUILD)/placed.def scripts/floorplan_picture.py scripts/pin_report.py scripts/lefs.tcl
 	$(PYTHON_EXE) scripts/floorplan_picture.py $< $@ 1000 $$(tclsh scripts/lefs.tcl)
 
-# The wires of the release 2.1 metal change alone, over the cells between the two spare groups that it used
-doc/change21.png: $(ECO)/final.def $(ECO)/touched_nets.txt scripts/change_picture.tcl
-	PICTURE_DEF=$(abspath $<) PICTURE_NETS=$(abspath $(ECO)/touched_nets.txt) PICTURE_AREA="95 36 190 64" \
-	  PICTURE_WIDTH=1400 PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/change_picture.tcl
+# The wires of the release 2.1 metal change, drawn by the release commit's own tree after it has built release 2.0
+# and the change. That tree takes release 2.0 out of this repository, so it is given the repository to read.
+RELEASE21_COMMIT := 58d7bd9
+RELEASE21 := build/release21
+
+doc/change21.png: MAKEOVERRIDES :=
+doc/change21.png: $(RELEASE21)/src/.extracted
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE21)/src doc/change21.png THREADS=$(THREADS)
+	cp $(RELEASE21)/src/doc/change21.png $@
 
 .PHONY: pictures
-pictures: doc/layout.png doc/floorplan.png doc/change21.png
+pictures: doc/layout.png doc/floorplan.png
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF)
@@ -626,79 +476,11 @@ clean:
 test-flag-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults
 
-# RELEASE 2.1 SOURCES
-# Release 2.1 is the frozen rtl/, tb/ and model/ of release 2.0 with the patches in eco/, in build/eco/src. The
-# sources are patched in a fresh copy, and only the files whose text changed are written into build/eco/src, so
-# that the bench cases, which the patched model takes about a minute to write, are written again only when the
-# model or a patch of it changes.
-ECO_SRC := $(ECO)/src
-ECO_PATCHED := $(ECO_SRC)/.patched
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_MODEL_PATCHES := $(shell grep -l '^+++ b/model/' $(ECO_PATCHES) /dev/null)
-ECO_FROZEN := $(RTL) $(wildcard rtl/macros/*.v tb/*.sv tb/cells/*.v model/*.py)
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_CASES := $(ECO_SRC)/tests/cases/bench/cases.svh
-ECO_NETLIST := $(ECO)/synth/dbe_slice.v
-
-.PHONY: eco-sources eco-synth eco-model-tests eco-function eco-bench-check eco-bench eco-drop-count \
-  test-eco-bench
-eco-sources: $(ECO_PATCHED) $(ECO_CASES)
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_PATCHED): $(ECO_FROZEN) $(ECO_PATCHES)
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	cp --parents $(ECO_FROZEN) $(ECO_SRC).new
-	cd $(ECO_SRC).new && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply $(addprefix $(CURDIR)/,$(ECO_PATCHES))
-	rsync -rc --delete --exclude __pycache__ --exclude /tests/ --exclude /.patched $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
-	touch $@
-
-$(ECO_CASES): $(wildcard model/*.py) $(ECO_MODEL_PATCHES) | $(ECO_PATCHED)
-	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py
-
-# The patched RTL with the synthesis script of release 2.0, with the stages that the equivalence check reads
-$(ECO_NETLIST): $(ECO_PATCHED) $(SDC) tools/synth.tcl flow/settings.tcl
-	@mkdir -p $(@D) $(ECO)/logs
-	SYNTH_DIR=$(@D) THREADS=$(THREADS) RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) 2>&1 | tee $(ECO)/logs/synth.log
-
-eco-model-tests: eco-sources
-	cd $(ECO_SRC) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider model
-
-# The sign-off function checks on the release 2.1 sources
-eco-function: eco-sources
-	signoff run signoff/dbe_slice_21.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out build/signoff/eco_function
-
-# The bench alone on the release 2.1 sources, for CI
-eco-bench-check: eco-sources
-	signoff run signoff/dbe_slice_21.toml --only design,bench -j $(THREADS) --out build/signoff/eco_bench
-
-# The bench on release 2.1 as the sign-off bench check builds it, from a random start and in four states
-eco-bench: eco-sources
-	BENCH_ROOT=$(ECO_SRC) BUILD_DIR=$(CURDIR)/build/eco/bench THREADS=$(THREADS) bash tools/run_bench.sh
-
-# The bench's run with the dropped count saturated, about 17 ms of simulated time, which the sign-off runs leave out
-ECO_DROP_COUNT := $(ECO)/drop_count
-eco-drop-count: eco-sources
-	@mkdir -p $(ECO_DROP_COUNT)
-	cd $(ECO_SRC) && verilator --binary --timing -j $(THREADS) -Wno-fatal -Itests/cases/bench \
-	  --top-module dbe_slice_tb --Mdir $(CURDIR)/$(ECO_DROP_COUNT)/obj -o sim \
-	  tb/cells/*.v rtl/macros/*.v rtl/*.sv tb/dbe_slice_tb.sv > $(CURDIR)/$(ECO_DROP_COUNT)/build.log 2>&1
-	cd $(ECO_SRC) && $(CURDIR)/$(ECO_DROP_COUNT)/obj/sim +test=drop_count +period_ns=1.0 \
-	  > $(CURDIR)/$(ECO_DROP_COUNT)/drop_count.log 2>&1; \
-	grep -E 'ERROR|STATUS|dropped [1-9]|^BENCH' $(ECO_DROP_COUNT)/drop_count.log; \
-	test "$$(grep -E '^BENCH ' $(ECO_DROP_COUNT)/drop_count.log)" = "BENCH PASS"
-
-# The bench on release 2.1 must fail on each of the faults in tests/cases/drop_faults
-test-eco-bench: eco-sources
-	THREADS=$(THREADS) python3 tests/test_eco_bench.py eco/design.json $(ECO_SRC) tests/cases/drop_faults \
-	  build/eco/faults
-
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the sign-off function checks of release 2.0, the model tests and bench of release 2.1, the
+# Model and unit tests, the sign-off function checks of the standard grade and the bench of the 1.1 GHz grade, the
 # flow through placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed
 # layout
-.PHONY: test unit-tests function
+.PHONY: test unit-tests function function-1100
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
 	bash tools/run_fft_unit.sh
@@ -710,10 +492,7 @@ unit-tests:
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# The checks of the metal change that need no layout: the digests of a build, and the splice of new routes
-.PHONY: test-metal-change
-test-metal-change:
-	python3 tests/test_build_digests.py
-	python3 tests/test_splice_routes.py
+function-1100:
+	signoff run signoff/dbe_slice_1100.toml --only design,bench --out build/signoff/function_1100
 
-test: unit-tests function eco-model-tests eco-bench-check test-metal-change place check-floorplan test-checks equivalence early
+test: unit-tests function function-1100 place check-floorplan test-checks equivalence early

@@ -1,7 +1,16 @@
+# SPEED GRADE
+# The standard grade's periods. The 1.1 GHz grade's file, read ahead of this one, sets its own.
+if {![info exists core_period]} {
+  set core_period 1000
+}
+if {![info exists adc_period]} {
+  set adc_period 2000
+}
+
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name adca_clk -period 2000 [get_ports adca_clk]
-create_clock -name adcb_clk -period 2000 [get_ports adcb_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name adca_clk -period $adc_period [get_ports adca_clk]
+create_clock -name adcb_clk -period $adc_period [get_ports adcb_clk]
 create_clock -name link_clk -period 6400 [get_ports link_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -50,15 +59,15 @@ set_input_delay {*}$outside -min 0 [get_ports frame_strobe]
 
 # RESETS
 # Each reset is asserted asynchronously and released through its domain's synchronizer, so the pin is bounded by that domain's period and has no hold check
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 2000 -from [get_ports {adca_rst_n adcb_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $adc_period -from [get_ports {adca_rst_n adcb_rst_n}]
 set_max_delay -ignore_clock_latency 6400 -from [get_ports link_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n adca_rst_n adcb_rst_n link_rst_n}]
 
 # CROSSINGS
 # Every crossing goes through Gray pointers, held words or synchronizers, so each is bounded by one core_clk period and has no hold check
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks {adca_clk adcb_clk link_clk}] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks {adca_clk adcb_clk link_clk}]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {adca_clk adcb_clk link_clk}] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks {adca_clk adcb_clk link_clk}]
 set_false_path -hold -from [get_clocks {adca_clk adcb_clk link_clk}] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {adca_clk adcb_clk link_clk}]
 

@@ -11,6 +11,12 @@ set cell_lefs [list \
 set macro_names {fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
 set macro_lefs [lmap name $macro_names { string cat $lef_dir/$name.lef }]
 
+# SPEED GRADE
+# GRADE_SDC names the periods of a grade other than the standard one, which the functional constraints then take
+if {[info exists ::env(GRADE_SDC)] && $::env(GRADE_SDC) ne ""} {
+  source $::env(GRADE_SDC)
+}
+
 # LIBRARIES
 # LVT comes first, so that it gives the flops and the default cells
 set vts {LVT SLVT RVT}

@@ -31,8 +31,9 @@ Integration
     closes while the previous one is still being sent: that integration is then dropped and counted in the next
     header. A spectrum that a link reset cuts counts as sent.
 
-    ``backend.overflow_seen`` is STATUS bit 11 and ``backend.clear_alarms()`` is COMMAND bit 2. The model has no
-    cycles, so a clear acts after every spectrum of the calls before it. A new BackEnd stands for a core reset.
+    ``backend.overflow_seen`` is STATUS bit 11, ``backend.drop_seen`` is STATUS bit 12 and
+    ``backend.clear_alarms()`` is COMMAND bit 2. The model has no cycles, so a clear acts after every spectrum and
+    drop of the calls before it. A new BackEnd stands for a core reset.
 
 Integration rules, as the RTL implements them
     * A frame takes a slot when it has samples or carries the alarm flag. An alarm frame is not added.
@@ -50,6 +51,8 @@ Integration rules, as the RTL implements them
       its frame_info or saturates a separation sum.
     * STATUS bit 11 is set by every spectrum sent with the overflow flag, and a dropped integration sets nothing.
       It holds until a clear of the alarms or a core reset.
+    * STATUS bit 12 is set by every integration that is dropped, also once the dropped count has saturated, and
+      holds in the same way. A spectrum sent leaves it as it is.
     * A swap of the weight banks acts at once while no integration runs (waiting for a strobe, or between a strobe
       and the first slot). Otherwise it is pending until the next boundary: a full close (the next frame uses the
       new weights), a strobe frame, or a scan end.
@@ -220,6 +223,7 @@ class BackEnd:
         self.sample_stamp = 0
         self.dropped = 0
         self.overflow_seen = False
+        self.drop_seen = False
         self._open = False
 
     # WEIGHT TABLES
@@ -254,6 +258,7 @@ class BackEnd:
 
     def clear_alarms(self):
         self.overflow_seen = False
+        self.drop_seen = False
 
     # INTEGRATION
 
@@ -275,6 +280,7 @@ class BackEnd:
         self._open = False
         if self.link_busy:
             self.dropped = min(self.dropped + 1, 0xFFFF)
+            self.drop_seen = True
             return None
         flags = (FLAG_ALARM if self.alarm else 0) | (FLAG_SHORT if short else 0) | (FLAG_CLIPPED if self.clipped else 0)
         flags |= FLAG_OVERFLOW if self.overflow else 0

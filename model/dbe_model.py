@@ -181,12 +181,13 @@ class SliceModel:
 
 # SPECTRA
 
-def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped=None, overflow_seen=None):
+def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped=None, overflow_seen=None,
+                   drop_seen=None):
     """Spectra that follow one strobe in a scan whose pairs 0 .. last_pair are samples, with no alarm.
 
     The scan ends after last_pair, and the frame in which it ends closes the last integration short. clipped
-    marks the pairs whose correction saturated, on either IF. A list given as overflow_seen takes STATUS bit 11
-    after each spectrum.
+    marks the pairs whose correction saturated, on either IF. Lists given as overflow_seen and drop_seen take
+    STATUS bits 11 and 12 after each spectrum.
     """
     integrator = backend.BackEnd()
     integrator.integ_length = model.settings.integ_length
@@ -208,6 +209,8 @@ def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clip
         spectra += closed
         if overflow_seen is not None:
             overflow_seen += [integrator.overflow_seen] * len(closed)
+        if drop_seen is not None:
+            drop_seen += [integrator.drop_seen] * len(closed)
         first += FRAME_PAIRS
     return spectra
 

@@ -213,16 +213,20 @@ def rich_case():
     corrected_b, clipped_b = model.correct_marked(b, "b")
     spectra = []
     overflow_seen = []
+    drop_seen = []
     for offset in CANDIDATES:
         strobe_pair = nominal + offset
         status = []
-        found = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped_a | clipped_b, status)
+        drops = []
+        found = strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clipped_a | clipped_b, status,
+                               drops)
         assert [packet[0] & 0xFFFFFFFF for packet in found] == [RICH.integ_length] * RICH_INTEGRATIONS + [
             RICH_SHORT_FRAMES]
         spectra += found
         overflow_seen.append(sum(int(seen) << index for index, seen in enumerate(status)))
+        drop_seen.append(sum(int(seen) << index for index, seen in enumerate(drops)))
     adc = [int(word_b) << 32 | int(word_a) for word_a, word_b in zip(samples_to_words(a), samples_to_words(b))]
-    return nominal, words, adc, spectra, overflow_seen
+    return nominal, words, adc, spectra, overflow_seen, drop_seen
 
 
 def estimator_case():
@@ -328,7 +332,8 @@ def svh_array(name, width, values):
     return f"localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{{body}}};"
 
 
-def write_header(rich_nominal, rich_words, rich_overflow_seen, link_requests, link_responses, estimator_bounds,
+def write_header(rich_nominal, rich_words, rich_overflow_seen, rich_drop_seen, link_requests, link_responses,
+                 estimator_bounds,
                  clip_alignments, table_overflow):
     names = list(TABLES)
     settings = {
@@ -372,6 +377,8 @@ def write_header(rich_nominal, rich_words, rich_overflow_seen, link_requests, li
     lines.append(svh_array("TABLE_OVERFLOW", PATTERN_PAIRS, table_overflow))
     lines.append("// STATUS bit 11 after each workload spectrum, bit spectrum, for each candidate sample stamp")
     lines.append(svh_array("RICH_OVERFLOW_SEEN", RICH_INTEGRATIONS + 1, rich_overflow_seen))
+    lines.append("// STATUS bit 12 after each workload spectrum, in the same order")
+    lines.append(svh_array("RICH_DROP_SEEN", RICH_INTEGRATIONS + 1, rich_drop_seen))
     lines.append(svh_array("CONFIG_ADDRESS", 32, addresses))
     for name, value in settings.items():
         lines.append(svh_array(f"{name}_CONFIG", 32, [v for _, v in value.register_writes()]))
@@ -396,7 +403,7 @@ def main():
         overflow.append(sum(int(mark) << alignment for alignment, mark in enumerate(marks)))
     write_hex("tables.hex", table_lines, 16)
 
-    nominal, words, adc, spectra, overflow_seen = rich_case()
+    nominal, words, adc, spectra, overflow_seen, drop_seen = rich_case()
     write_hex("rich_adc.hex", adc, 16)
     write_hex("rich_spectra.hex", [word for packet in spectra for word in packet], 16)
 
@@ -412,7 +419,7 @@ def main():
     sites = saturation_sites(PATTERNS[pattern], settings)
     clip = covering_alignments(sites, 6)
 
-    write_header(nominal, words, overflow_seen, requests, responses, bounds, clip, overflow)
+    write_header(nominal, words, overflow_seen, drop_seen, requests, responses, bounds, clip, overflow)
 
 
 if __name__ == "__main__":

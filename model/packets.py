@@ -64,6 +64,7 @@ OVERFLOW = 1 << 8
 UNDERFLOW = 1 << 9
 MISMATCH = 1 << 10
 OVERFLOW_SEEN = 1 << 11
+DROP_SEEN = 1 << 12
 STATUS_LIVE = STREAMS_ALIGNED | RUNNING | SWAP_PENDING | CAPTURE_BUSY | INTEGRATING | OVERFLOW | UNDERFLOW | MISMATCH
 
 # COMMAND BITS
@@ -126,9 +127,9 @@ class Expected:
 class LinkModel:
     """Responses to a stream of request words, for requests whose outcome the data path cannot change.
 
-    A read of STATUS, which the core changes on its own, is compared only in the bits of known_bits. Bit 11 is
-    known: it reads overflow_seen, which no spectrum sets here and a clear of the alarms clears. A request with
-    several faults takes the first of opcode, length, address, not ready and busy.
+    A read of STATUS, which the core changes on its own, is compared only in the bits of known_bits. Bits 11 and
+    12 are known: they read overflow_seen and drop_seen, which no spectrum or drop sets here and a clear of the
+    alarms clears. A request with several faults takes the first of opcode, length, address, not ready and busy.
     """
 
     def __init__(self, weights=None):
@@ -138,6 +139,7 @@ class LinkModel:
         self.swap_pending = False
         self.capture_busy = False
         self.overflow_seen = False
+        self.drop_seen = False
         self.known_bits = {STATUS: WORD_MASK ^ STATUS_LIVE}
 
     # REQUEST STREAM
@@ -215,6 +217,7 @@ class LinkModel:
                     self.registers[target] = value & 0xFFFFFFFF
                 elif target == COMMAND and value & CLEAR_ALARMS:
                     self.overflow_seen = False
+                    self.drop_seen = False
             elif WINDOWS["weights"][0] <= target < WINDOWS["weights"][0] + 0x100:
                 self.weights[target - WINDOWS["weights"][0]] = value & WORD_MASK
 
@@ -222,7 +225,9 @@ class LinkModel:
         if address < 0x10:
             if address in self.known_bits:
                 mask = self.known_bits[address]
-                value = OVERFLOW_SEEN if address == STATUS and self.overflow_seen else self.registers.get(address, 0)
+                value = self.registers.get(address, 0)
+                if address == STATUS:
+                    value = (OVERFLOW_SEEN if self.overflow_seen else 0) | (DROP_SEEN if self.drop_seen else 0)
                 return value & mask, mask
             if address == COMMAND:
                 return 0, 0

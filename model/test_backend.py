@@ -342,3 +342,62 @@ def test_dropped_integration_leaves_overflow_seen_clear():
         assert backend.frame(pairs, info) == []
     assert backend.dropped == 1
     assert not backend.overflow_seen
+
+
+# STATUS BIT 12
+
+def test_drop_seen_set_by_each_drop_and_cleared_with_the_alarms():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    infos = [INFO_SAMPLES | INFO_STROBE] + [INFO_SAMPLES] * 15
+    seen = []
+    for index, info in enumerate(infos):
+        backend.link_busy = index == 15
+        backend.frame(pairs, info)
+        seen.append(backend.drop_seen)
+    assert seen == [False] * 15 + [True]
+    assert backend.dropped == 1
+    backend.clear_alarms()
+    assert not backend.drop_seen
+
+
+def test_short_close_dropped_sets_drop_seen():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    backend.frame(pairs, INFO_SAMPLES | INFO_STROBE)
+    backend.link_busy = True
+    assert backend.frame(pairs, INFO_SAMPLES | INFO_STROBE) == []
+    assert backend.drop_seen
+
+
+def test_drop_seen_once_the_dropped_count_saturates():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    backend.link_busy = True
+    backend.frame(pairs, INFO_SAMPLES | INFO_STROBE)
+
+    # Alarm frames take their slot without being added, which keeps the loop short
+    for _ in range(0xFFFF):
+        backend.frame(pairs, INFO_ALARM | INFO_STROBE)
+    assert backend.dropped == 0xFFFF
+    backend.clear_alarms()
+    backend.frame(pairs, INFO_SAMPLES | INFO_STROBE)
+    assert backend.dropped == 0xFFFF
+    assert backend.drop_seen
+    backend.link_busy = False
+    packets = backend.frame(pairs, INFO_SAMPLES | INFO_STROBE)
+    assert header(packets[0])["dropped"] == 0xFFFF
+    assert backend.drop_seen
+
+
+def test_sent_spectra_leave_drop_seen_clear():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    infos = [INFO_SAMPLES | INFO_STROBE] + [INFO_SAMPLES] * 23
+    sent = sum(len(backend.frame(pairs, info)) for info in infos)
+    assert sent == 3
+    assert not backend.drop_seen

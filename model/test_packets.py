@@ -116,3 +116,13 @@ def test_status_bit_11_is_known_and_cleared_with_the_alarms():
     responses = model.respond(words)
     assert [responses[0][1].value, responses[2][1].value] == [packets.OVERFLOW_SEEN, 0]
     assert responses[0][1].mask == packets.WORD_MASK ^ 0x71F
+
+
+def test_status_bit_12_is_known_and_cleared_with_the_alarms():
+    model = LinkModel()
+    model.drop_seen = True
+    words = read_request(1, packets.STATUS, 1) + write_request(2, packets.COMMAND, [packets.CLEAR_ALARMS])
+    words += read_request(3, packets.STATUS, 1)
+    responses = model.respond(words)
+    assert [responses[0][1].value, responses[2][1].value] == [packets.DROP_SEEN, 0]
+    assert responses[0][1].mask & packets.DROP_SEEN

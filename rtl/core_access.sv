@@ -35,6 +35,7 @@ module core_access (
   input  logic        swap_pending,
   input  logic        integrating,
   input  logic        overflow_header,
+  input  logic        integration_dropped,
   input  logic        overflow_alarm,
   input  logic        underflow_alarm,
   input  logic        mismatch_alarm,
@@ -93,6 +94,7 @@ module core_access (
   // STATUS REGISTER
   logic [2:0]  alarms;
   logic        overflow_seen;
+  logic        drop_seen;
   logic        clear_alarms;
   logic [31:0] status_word;
 
@@ -112,7 +114,15 @@ module core_access (
     end
   end
 
-  assign status_word = {20'h0, overflow_seen, alarms, 3'h0, integrating, capture_busy, swap_pending, dp_running, streams_aligned};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_seen <= 1'b0;
+    end else begin
+      drop_seen <= (drop_seen & !clear_alarms) | integration_dropped;
+    end
+  end
+
+  assign status_word = {19'h0, drop_seen, overflow_seen, alarms, 3'h0, integrating, capture_busy, swap_pending, dp_running, streams_aligned};
 
   // REGISTER READ DATA
   // Link registers read 0 here and are filled in on the link side.

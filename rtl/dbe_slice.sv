@@ -527,6 +527,7 @@ module dbe_slice (
   logic        swap_request;
   logic        integrating;
   logic        overflow_header;
+  logic        integration_dropped;
   logic        spectrum_valid;
   logic [63:0] spectrum_data;
   logic        spectrum_ready;
@@ -554,6 +555,7 @@ module dbe_slice (
     .swap_pending    (swap_pending),
     .integrating     (integrating),
     .overflow_header (overflow_header),
+    .integration_dropped (integration_dropped),
     .readout_active  (readout_active),
     .spectrum_valid  (spectrum_valid),
     .spectrum_data   (spectrum_data),
@@ -646,6 +648,7 @@ module dbe_slice (
     .swap_pending       (swap_pending),
     .integrating        (integrating),
     .overflow_header    (overflow_header),
+    .integration_dropped (integration_dropped),
     .overflow_alarm     (alarm_overflow),
     .underflow_alarm    (alarm_underflow),
     .mismatch_alarm     (alarm_mismatch)

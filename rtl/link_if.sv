@@ -55,6 +55,7 @@ module link_if (
   input  logic        swap_pending,
   input  logic        integrating,
   input  logic        overflow_header,
+  input  logic        integration_dropped,
   input  logic        overflow_alarm,
   input  logic        underflow_alarm,
   input  logic        mismatch_alarm
@@ -332,6 +333,7 @@ module link_if (
     .swap_pending       (swap_pending),
     .integrating        (integrating),
     .overflow_header    (overflow_header),
+    .integration_dropped (integration_dropped),
     .overflow_alarm     (overflow_alarm),
     .underflow_alarm    (underflow_alarm),
     .mismatch_alarm     (mismatch_alarm),

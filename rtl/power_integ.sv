@@ -21,6 +21,7 @@ module power_integ (
   output logic               swap_pending,
   output logic               integrating,
   output logic               overflow_header,     // a header is formed with its overflow flag set
+  output logic               integration_dropped, // an integration closes while the last one is read out
   output logic               readout_active,
   output logic               spectrum_valid,
   output logic [63:0]        spectrum_data,
@@ -164,6 +165,7 @@ module power_integ (
   assign close = short_close | full_close;
   assign busy = readout_active | send_pending | (readout_toggle ^ readout_seen);
   assign send = close & !busy;
+  assign integration_dropped = close & busy;
 
   // The marker reaches the add stage with the first bin after the close, so that the clipped flag of the closed
   // integration is complete.

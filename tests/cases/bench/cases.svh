@@ -48,6 +48,8 @@ localparam int TABLE_STRONG_RICH_PATTERN = 2;
 localparam logic [31:0] TABLE_OVERFLOW [8] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'hffffffff, 32'hffffffff, 32'h3f3f3f3f};
 // STATUS bit 11 after each workload spectrum, bit spectrum, for each candidate sample stamp
 localparam logic [4:0] RICH_OVERFLOW_SEEN [20] = '{5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10, 5'h10};
+// STATUS bit 12 after each workload spectrum, in the same order
+localparam logic [4:0] RICH_DROP_SEEN [20] = '{5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0, 5'h0};
 localparam logic [31:0] CONFIG_ADDRESS [11] = '{32'h3, 32'h4, 32'h5, 32'h6, 32'h7, 32'h8, 32'h9, 32'ha, 32'hb, 32'hc, 32'hd};
 localparam logic [31:0] BASE_CONFIG [11] = '{32'h8, 32'h0, 32'h40004000, 32'h0, 32'h40004000, 32'h0, 32'h0, 32'h1, 32'h1000000, 32'h0, 32'h0};
 localparam logic [31:0] RICH_CONFIG [11] = '{32'h8, 32'h2, 32'h40c03f40, 32'hfd80018, 32'h3fa04080, 32'hff80010, 32'hf, 32'h40, 32'hffffffff, 32'hf4000900, 32'h9c4fb50};

@@ -1,52 +1,15 @@
-include = "signoff/dbe_slice.limits.toml"
-name = "dbe_slice-21"
-design = "eco/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/dbe_slice.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+synth = "build/flow/synth/dbe_slice.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # FROZEN
-# Release 2.1 is a metal change on the routed release 2.0 database, built from release 2.0's own commit. Cells,
-# fill, the clock tree, pins and outline stay, and no mask above M5 may change.
+# The four slices keep their places at the chip's top, so release 2.0 keeps release 1.0's pins and outline
 [frozen]
-start = "build/release20/src/build/flow/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-
-# TARGETS OF THE CHANGE
-# No cell is added, removed, moved or resized. The change lists 17 nets (runs/release21.rst): 6 new, 9 that gain
-# or lose a pin and the tie nets of the 2 spare groups that it draws on. Any other net that moves fails.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 17
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+start = "build/release10/src/build/flow/floorplan.def"
+keep = ["pins", "pin_order", "outline"]
 
 # SCAN PORTS
 # The specification gives no budget for the scan ports, which the tester sets. A third of the 10 ns shift period is
