@@ -483,6 +483,7 @@ test-flag-faults:
 .PHONY: test unit-tests function function-1100
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
+	tclsh tests/test_grade_constraints.tcl
 	bash tools/run_fft_unit.sh
 	bash tools/run_correction_unit.sh
 	bash tools/run_backend_unit.sh
