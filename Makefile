@@ -327,8 +327,10 @@ equivalence: $(BUILD)/placed.def
 	cd $$(realpath $(EQUIV)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
 
 # CHECKS
+# The constraints of both grades, on the one placed layout
 early: $(BUILD)/placed.def
 	signoff run signoff/dbe_slice.toml --early $(BUILD)/placed.def
+	signoff run signoff/dbe_slice_1100.toml --early $(BUILD)/placed.def
 
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD)/placed.def flow/settings.tcl

@@ -191,53 +191,21 @@ the nearest complete group, and release 2.1, which uses c06_r02 and c09_r02, giv
 spare. ``make handoff`` passes ``SPARE_USED`` and ``SPARE_START`` to the check when these make variables are set.
 Without ``SPARE_USED`` the verdict is the same as before.
 
-Masks of a metal change
------------------------
+Checks of the metal change
+--------------------------
 
-Release 2.1 changes metal alone on the release 2.0 layout. ``scripts/compare_masks.py`` reads the GDS of both
-(``make compare-masks``, with ``MASKS_OLD`` and ``MASKS_NEW``, by default release 2.0's ``final.gds`` and
-``build/eco/final.gds``) and writes ``build/handoff_21/reports/masks.txt`` or ``MASKS_REPORT``. Each layer of
-either file is named from the kit's KLayout layer properties and the LEF/DEF layer map of its technology file,
-which are read at run time. For each layer the report gives the merged area in each file and the area of their XOR,
-with a count of texts that differ, and it lists the layers that differ.
+Release 2.1's metal change had checks of its own: the mask comparison of both releases' GDS, the digests of release
+2.0's build and the splice of the new routes into the edited DEF. They belong to the change, which rebuilds from
+release 2.1's commit (58d7bd9), and are described there. The head holds neither the change nor its checks.
 
-Layers fall into three classes:
+Constraints of the speed grades
+-------------------------------
 
-==========  ============================================================================================
-class       layers
-==========  ============================================================================================
-base        well, fin, Active, Gate, Dummy, GCut, Nselect, Pselect, SDT, LIG, LISD, V0, SLVT, LVT,
-            SRAMVT, SRAMDRC, BOUNDARY and P_SUB, the front end and all below M1. V0 is drawn only inside
-            the cells, so a change of routing never touches it.
-metal       M1 to M9 and V1 to V9, with their pin, label, net and blockage datatypes
-marker      die area, instance text and the placement blockages, which are not masks
-==========  ============================================================================================
-
-The comparison fails when a base layer differs, when a file cannot be read, when either file has no top cell or
-more than one, or the two differ in name, and when a layer has no name or no class. With ``MASKS_HELD``, by default
-V5, M6 to M9 and V6 to V9 as in the release 2.1 configuration, it also fails when one of those differs. Metal
-layers below may differ, and they are the change.
-
-Release 2.0's GDS carries the DEF's eight placement blockages on 31/0, a number that the GDS writer chose because
-the layer map names that layer without a number. The make target therefore passes ``--name 31/0=PLACEMENT_BLK``,
-which the script accepts only for a name that the technology gives the LEF/DEF reader without a number.
-
-The layouts are first compared cell by cell and layer by layer, and only layers that differ in some cell are XORed.
-A change of instances or cells XORs every layer. Tiles of 20 um are XORed on four threads (``--full`` XORs every
-layer).
-
-Builds and splices of a metal change
-------------------------------------
-
-Release 2.1 starts from release 2.0 as its own commit builds it. ``scripts/build_digests.py`` (``make
-release20-digests``) takes the SHA-256 of each build's ``final.def`` and of its ``final.gds`` with the dates of the
-library and structure headers zeroed, since the GDS writer of release 2.0 stamps them with the time of writing, and
-holds every build to the digests in runs/release20_digests.txt. It fails on a missing or unreadable file, a GDS
-record that does not fit the file or a library without its end, and any digest that differs.
-
-``eco/splice_routes.py`` copies the touched nets' routes from the scratch route into the edited DEF. It stops when a
-touched net has other pins in the scratch DEF or no route there, when a net appears that the change does not list,
-and when any other net's entry differs from release 2.0's DEF by a byte.
+``tests/test_grade_constraints.tcl`` reads the functional constraints alone and after constraints/grade_1100.sdc,
+each in a Tcl interpreter of its own in which the SDC commands only record what they are given, and holds each
+clock's period and each ``set_max_delay`` to the bounds of its grade (doc/plan.rst, Constraints of the grades). It
+fails on a bound that is missing, another value, a bound that it does not know, and a file that cannot be read. It
+runs with the unit tests.
 
 Vt mix and outline
 ------------------
@@ -270,9 +238,6 @@ spare cells         copies of the tree database with six groups added by ``tests
                     and inv of one group rewired must pass with both listed, and fail with the inv left
                     off the list, a pin listed on another net, a logic cell listed, a short line, no
                     list, and the nand2 moved one site against the list before the change
-mask comparison     copies of release 2.0's GDS with a well shape added, a shape on 123/0, a second top
-                    cell, and half the file cut off, and one with M2 and M7 shapes, which must pass and
-                    list M2, and fail with M7 held (``make test-compare-masks``)
 Vt mix              a copy of the DEF with every RVT cell swapped to SLVT, and a DEF cut short
 scan chains         copies of a two-chain layout (``tests/cases/scan_chains``) with a chain one flop over
                     the limit, a chain that changes branch twice, a chain that ends on a synchronizer's
@@ -282,10 +247,6 @@ scan hops           copies of small hop and hold buffer lists (``tests/cases/sca
                     distance, a buffer missing from the hold list, and no hold list
 outline             copies of the placed DEF with the die turned on its side, with a larger die, and with
                     an OR in place of a scan output's AND (``make test-checks``)
-build digests       small DEF and GDS builds (``tests/test_build_digests.py``, ``make test-metal-change``):
-                    a wider shape, a changed DEF line, a GDS cut off, a missing DEF and a record that
-                    differs must fail, and a build that differs only in its dates must pass
-splice              small DEFs (``tests/test_splice_routes.py``): a held net whose wire moved, a touched
-                    net with other pins or no route in the scratch DEF, and a net that the change does
-                    not list must stop the splice, and a good splice must carry the new route
+grade constraints   a copy of the functional constraints with the crossing bound written as 1,000 ps,
+                    read after the 1.1 GHz grade's file
 ==================  ==============================================================================

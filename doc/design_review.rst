@@ -237,7 +237,8 @@ Release 2.1
 The plan of the metal change (STATUS bit 12 with the spares of release 2.0) was read against the specification, the
 interface note, the release 1.1 and 2.0 records, the RTL of the integrator and the register access, and the sign-off
 command's notes on frozen checks and ECOs. The memory and readout gate's enable covers every close, the clear pulse
-and the core reset, and the flag's definition matches the dropped count's condition and the same-cycle rule.
+and the core reset, and the flag's definition matches the dropped count's condition and the same-cycle rule. The
+stage, its configuration and the tests named below are in release 2.1's commit (58d7bd9), from which it rebuilds.
 
 .. list-table::
    :header-rows: 1

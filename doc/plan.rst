@@ -735,3 +735,79 @@ therefore needs the masks of V1, M2, V2, M3, V3, M4, V4 and M5, and M1 only wher
 mask from V5 up. The sign-off command holds V5 to M9 by its frozen check, and the hand-off compares the GDS of both
 releases layer by layer.
 
+
+Speed grades
+------------
+
+From release 3.0 the same die is binned at two speed grades. The 1.1 GHz grade serves receivers whose ADCs sample at
+2.2 GS/s, so each slice covers a 1.1 GHz IF sub-band:
+
+==========  ================  ===============
+clock       standard grade    1.1 GHz grade
+==========  ================  ===============
+core_clk    1.0 ns            0.909 ns
+adca_clk    2.0 ns            1.818 ns
+adcb_clk    2.0 ns            1.818 ns
+link_clk    6.4 ns            6.4 ns
+scan_clk    10 ns             10 ns
+==========  ================  ===============
+
+Every other figure of the specification holds at both grades, and so does the frame of 256 core cycles. The layout is
+signed off under the limits of each grade, by signoff/dbe_slice.toml and signoff/dbe_slice_1100.toml, which share the
+implementation's part in signoff/implementation.toml. It is closed against the 1.1 GHz constraints, which bound every
+path at least as tightly as the standard ones, while hold does not depend on the period.
+
+Constraints of the grades
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+constraints/func.sdc is the one source of the functional constraints. It takes the core and ADC periods from two
+variables, which constraints/grade_1100.sdc sets when it is read first, and which default to the standard grade's.
+The flow takes the grade file from ``GRADE_SDC``. Every bound that counts one period follows the grade:
+
+==========================================  ================  ===============
+bound                                       standard grade    1.1 GHz grade
+==========================================  ================  ===============
+crossings, ADC and link to core and back    1,000 ps          909 ps
+core_rst_n to its synchronizer              1,000 ps          909 ps
+adca_rst_n and adcb_rst_n                   2,000 ps          1,818 ps
+link_rst_n                                  6,400 ps          6,400 ps
+==========================================  ================  ===============
+
+The crossing bound must follow, because at 0.909 ns the Gray write pointer of the spectrum FIFO can change in
+consecutive core cycles, and 1,000 ps of skew between its bits could show the link a count that was never written.
+Scan shift is the same at both grades. tests/test_grade_constraints.tcl reads the constraints of each grade and
+holds every period and bound to this table.
+
+Budgets at 1.1 GHz
+~~~~~~~~~~~~~~~~~~
+
+A core stage has 909 ps at SS. After 30 ps of uncertainty, about 25 ps of clock OCV, 30 ps of skew and 110 to 135 ps
+of flop overhead, and the 5% derate on the rest, about 665 ps of logic remain, against about 750 ps at 1.0 GHz. The
+ADC data still changes 0.2 to 0.9 ns after the forwarded edge, which leaves about 0.92 ns of setup at 550 MHz, and
+the strobe's 450 ps of input delay leaves about 235 ps to its register. The SRAMs (0.218 ns access, 50 ps setup) fit
+with registered ports.
+
+In core cycles the block works as at 1.0 GHz, but the link keeps its own clock. A spectrum takes 258 link cycles
+(1,651.2 ns), which is 6.45 frames at 1.0 GHz and 7.1 frames of 232.7 ns at 1.1 GHz. A short integration of 7 frames
+that follows a full one therefore ends while the previous spectrum is still being sent, and is dropped and counted
+at 1.1 GHz where it is sent at 1.0 GHz. An integration of 8 frames leaves 62 link cycles for read responses at
+1.0 GHz and 33 at 1.1 GHz. The interface note gives these windows for both grades.
+
+Meeting the period
+~~~~~~~~~~~~~~~~~~
+
+The work is done in two steps. The bench is first made to derive every constant that depends on the clock ratio from
+the periods, and to take the internal latencies that it aims at from an include written from the RTL, while the RTL
+is held at release 2.1. Only then does the RTL change for the period, with the bench locked.
+
+Feed-forward paths (the twiddle multipliers, the real split, the sideband products and the power terms) may take
+pipeline registers, with the latency matched on the paths beside them (frame marks, valid, bin index, header fields
+and the weight-bank swap, whose lead ``SEPARATION_DELAY`` moves with any stage added to the sideband products).
+Paths inside a loop that the model fixes cycle by cycle take no latency: the correction's coefficient products and
+sum, and the estimator's square, difference, notch, integrator and step. There only the tap sums ahead of the
+products may be registered, or the products for the coefficient and its neighbours one step away precomputed. The
+same holds for the saturating accumulators, the FIFO pointers and the control counters.
+
+Pipeline registers are placed at the narrowest cut and counted against the scan budget. The longest chain may hold
+1,100 flops, which lengthens the tester's shift by 3% over release 2.0's 1,066. The placement of release 2.1's RTL at
+both grades, with the failing endpoints by unit and path class, is recorded in runs/grade1100_placement.rst.
