@@ -707,17 +707,17 @@ the reply mux of bit 12 through an OA332 and a NAND2 ahead of the two reply entr
 OA332 or an OR, and the spare flop gives only QN, so the change is mapped onto NAND and AND-OR-INVERT gates of the
 spare kinds, reading nets that the 2.0 layout already has:
 
-============================  ==========  ============================================================
-spare                         function    inputs
-============================  ==========  ============================================================
-``spare_c06_r02_flop``        the flag    D from the OAI21 below, QN as drop_seen inverted
-``spare_c06_r02_inv``         drop_seen   the flag's QN
-``spare_c06_r02_aoi21``       NAND2       drop_seen, clear_alarms inverted (B stays tied low)
-``spare_c06_r02_nand2``       STATUS read the two inputs of the 2.0 STATUS select (NAND2 ``_112884_``)
-``spare_c06_r02_oai21``       bit 12      the flag's QN, the copied STATUS select, term C inverted
-``spare_c09_r02_nand2``       drop        close, and neither send nor reset
-``spare_c09_r02_oai21``       next state  the keep term, the reset, the drop
-============================  ==========  ============================================================
+============================  ===========  ============================================================
+spare                         function     inputs
+============================  ===========  ============================================================
+``spare_c06_r02_flop``        the flag     D from the OAI21 below, QN as drop_seen inverted
+``spare_c06_r02_inv``         drop_seen    the flag's QN
+``spare_c06_r02_aoi21``       NAND2        drop_seen, clear_alarms inverted (B stays tied low)
+``spare_c06_r02_nand2``       STATUS read  the two inputs of the 2.0 STATUS select (NAND2 ``_112884_``)
+``spare_c06_r02_oai21``       bit 12       the flag's QN, the copied STATUS select, term C inverted
+``spare_c09_r02_nand2``       drop         close, and neither send nor reset
+``spare_c09_r02_oai21``       next state   the keep term, the reset, the drop
+============================  ===========  ============================================================
 
 The change draws on two groups, seven of their twenty cells, and leaves 91 groups complete. The STATUS select of
 2.0 (``_053510_``) is not tapped but copied from its two inputs, because its wire runs up to M7, and a net that gains
