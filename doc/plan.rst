@@ -809,5 +809,11 @@ products may be registered, or the products for the coefficient and its neighbou
 same holds for the saturating accumulators, the FIFO pointers and the control counters.
 
 Pipeline registers are placed at the narrowest cut and counted against the scan budget. The longest chain may hold
-1,100 flops, which lengthens the tester's shift by 3% over release 2.0's 1,066. The placement of release 2.1's RTL at
-both grades, with the failing endpoints by unit and path class, is recorded in runs/grade1100_placement.rst.
+1,100 flops, which lengthens the tester's shift by 3% over release 2.0's 1,066.
+
+We synthesized, placed and routed release 2.1's RTL at both grades (runs/grade1100_placement.rst). Built with the
+1.1 GHz constraints it meets 909 ps without a pipeline register, by 10.3 ps at placement and 21.0 ps in the sign-off
+slack check of the routed layout, at the cost of 2% more cell area, SLVT at 11.7% of cells and 350 more hold
+buffers. Only the layout built with the standard constraints misses 909 ps, by 60.6 ps over 693 endpoints, of which
+about three quarters are feed-forward. The margin at 1.1 GHz is thin (466 endpoints within 50 ps at placement, 96 at
+1.0 GHz), so pipeline registers remain the means to widen it, within the scan room that the record gives.
