@@ -43,6 +43,12 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 31     sign-off      7a3b9c0                +25.4     0      +11.8  0         0      18,653  release21.rst
 32     sign-off      7a3b9c0 + eco/         +25.4     0      +11.8  0         0      18,653  release21.rst
 33     release       7a3b9c0 + eco/         +25.4     0      +11.8  0         0      18,653  release21.rst
+34     placement     6793082                +21.6     0      n/a    n/a       n/a    18,242  grade1100_placement.rst
+35     placement     6793082 at 1.1 GHz     +10.3     0      n/a    n/a       n/a    18,417  grade1100_placement.rst
+36     route         6793082                +21.8     0      +8.2   n/a       n/a    18,603  grade1100_placement.rst
+37     route         6793082 at 1.1 GHz     +13.0     0      +9.0   n/a       n/a    18,836  grade1100_placement.rst
+38     slack         6793082 at 1.1 GHz     +21.0     0      +11.9  n/a       n/a    18,836  grade1100_placement.rst
+39     slack         6793082, judged 1.1    -60.6     -16.5  +11.8  n/a       n/a    18,603  grade1100_placement.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -63,6 +69,12 @@ as a08ff75 builds it. Rows with ``+ eco/`` from run 30 on are the sources of 7a3
 ``--only`` (frozen and goals, then the layout, timing and decks, then equivalence, RTL and size). Run 31 is release
 2.0 and run 32 release 2.1 in one ``make signoff`` on a clean checkout, and run 33 the release run of release 2.1's
 configuration.
+
+Runs 34 to 39 measure the 1.1 GHz grade on release 2.1's RTL as the head holds it (6793082), in a working build,
+with the flow unchanged. ``at 1.1 GHz`` marks a build made with the grade's constraints (``GRADE_SDC``), whose slacks
+are read against 909 ps. Runs 38 and 39 are the sign-off command's slack check alone (``--only slack``) under the
+1.1 GHz limits, on the routed layouts of runs 37 and 36, and run 39's TNS is in ns. The layout that the standard
+constraints build misses 909 ps, and the one built for it meets it.
 
 runs/signoff.csv holds the figures that the sign-off command recorded: release 2.0's from runs 28 and 31 (the same
 figures) under the name dbe_slice, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO from run 22
