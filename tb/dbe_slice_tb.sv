@@ -127,6 +127,13 @@ module dbe_slice_tb;
   int errors = 0;
   bit stopped = 1'b0;          // the verdict is out; later steps of this time step stay silent
 
+  // COMPARISONS
+  // Each run prints what it compared: data words (spectrum bins, table, capture and response words), fields
+  // (spectrum and response header fields, register values) and flags (spectrum flags and STATUS bits)
+  int compared_words = 0;
+  int compared_fields = 0;
+  int compared_flags = 0;
+
   function automatic void fail(string message);
     if (stopped)
       return;
@@ -382,6 +389,7 @@ module dbe_slice_tb;
   end
 
   task automatic finish_run();
+    $display("COMPARED words %0d fields %0d flags %0d", compared_words, compared_fields, compared_flags);
     if (spectrum_fifo.size() != 0)
       fail($sformatf("%0d spectrum words arrived that no step expected", spectrum_fifo.size()));
     if (response_fifo.size() != 0)
@@ -419,6 +427,7 @@ module dbe_slice_tb;
   task automatic expect_no_spectrum(input real time_ns);
     int earlier = spectra_started;
     wait_ns(time_ns);
+    compared_fields++;
     if (spectra_started != earlier || spectrum_fifo.size() != 0)
       fail("a spectrum arrived where none was due");
   endtask
@@ -514,6 +523,8 @@ module dbe_slice_tb;
     bit overflow;
 
     // HEADER
+    compared_fields += 6 + (e.frames >= 0) + (e.frame_stamp >= 0) + (e.sample_stamp >= 0) + (e.dropped >= 0);
+    compared_flags += (e.short_flag >= 0) + (e.alarm_flag >= 0);
     if (words[0][63:56] != 8'h90 || words[0][39:32] != 8'h00 || words[0][55:52] != 4'd0)
       fail($sformatf("%s: header word %h", name, words[0]));
     if (shift != e.shift)
@@ -539,6 +550,8 @@ module dbe_slice_tb;
     if (e.table_index < 0)
       return -1;
     if (frames == 0) begin
+      compared_words += 256;
+      compared_flags++;
       for (int k = 0; k < 256; k++)
         if (words[2 + k] != 64'd0) begin
           fail($sformatf("%s: bin %0d is not zero in a spectrum without frames", name, k));
@@ -570,6 +583,8 @@ module dbe_slice_tb;
       report_bins(name, e.table_index, first_alignment, frames, shift);
       return -1;
     end
+    compared_words += 256;
+    compared_flags += 2;
     if (flags[2] != clipped)
       fail($sformatf("%s: clipped flag %0d, %0d expected", name, flags[2], clipped));
     if (flags[3] != overflow)
@@ -585,6 +600,7 @@ module dbe_slice_tb;
     int candidate = stamp - nominal - CANDIDATE_FIRST;
     int base;
     int shown = 0;
+    compared_fields++;
     if (candidate < 0 || candidate >= CANDIDATES) begin
       fail($sformatf("workload spectrum %0d: sample stamp %0d outside %0d .. %0d", index, stamp,
                      nominal + CANDIDATE_FIRST, nominal + CANDIDATE_FIRST + CANDIDATES - 1));
@@ -592,6 +608,8 @@ module dbe_slice_tb;
     end
     rich_candidate = candidate;
     base = (candidate * RICH_SPECTRA + index) * SPECTRUM_WORDS;
+    compared_words += SPECTRUM_WORDS;
+    compared_flags++;
     if (words[0][51] != rich_spectrum_memory[base][51])
       fail($sformatf("workload spectrum %0d: overflow flag %0d, %0d expected", index, words[0][51],
                      rich_spectrum_memory[base][51]));
@@ -609,6 +627,7 @@ module dbe_slice_tb;
 
   function automatic int stamp_window(int stamp, int nominal);
     int offset = stamp - nominal;
+    compared_fields++;
     if (offset < CANDIDATE_FIRST || offset >= CANDIDATE_FIRST + CANDIDATES)
       fail($sformatf("sample stamp %0d outside %0d .. %0d", stamp, nominal + CANDIDATE_FIRST,
                      nominal + CANDIDATE_FIRST + CANDIDATES - 1));
@@ -648,6 +667,7 @@ module dbe_slice_tb;
     next_response(response, 20000.0);
     status = response[0][47:40];
     read_data.delete();
+    compared_fields += 5;
     if (response[0][63:56] != (opcode | 8'h80) || response[0][55:48] != tag || response[0][39:32] != 8'd0
         || response[0][31:0] != address)
       fail($sformatf("response header %h to request %0h at %h with tag %0h", response[0], opcode, address, tag));
@@ -761,12 +781,14 @@ module dbe_slice_tb;
       value = data[0][31:0];
       if (data[0][63:32] != 32'd0)
         fail($sformatf("register %0h reads %h, upper half not zero", address, data[0]));
+      compared_fields++;
     end
   endtask
 
   task automatic expect_register(input logic [31:0] address, input logic [31:0] value, input logic [31:0] mask);
     logic [31:0] seen;
     reg_read(address, seen);
+    compared_fields++;
     if ((seen & mask) != (value & mask))
       fail($sformatf("register %0h reads %h, expected %h under mask %h", address, seen, value, mask));
   endtask
@@ -781,6 +803,7 @@ module dbe_slice_tb;
         break;
       wait_ns(20.0);
     end
+    compared_fields++;
     if (data.size() != 1)
       fail($sformatf("register %0h still not ready after the core reset", address));
     else if (data[0] != {32'd0, value})
@@ -794,6 +817,7 @@ module dbe_slice_tb;
 
   // Bit 11 of a STATUS value, and the unused bits, which read 0
   function automatic void check_overflow_seen(input logic [31:0] status, input bit expected, input string name);
+    compared_flags += 2;
     if (status[11] !== expected)
       fail($sformatf("%s: STATUS bit 11 is %b, %0d expected", name, status[11], expected));
     if (status[31:13] != 19'd0 || status[7:5] != 3'd0)
@@ -802,6 +826,7 @@ module dbe_slice_tb;
 
   // Bit 12, set by every integration dropped since the last clear of the alarms or core reset
   function automatic void check_drop_seen(input logic [31:0] status, input bit expected, input string name);
+    compared_flags += 2;
     if (status[12] !== expected)
       fail($sformatf("%s: STATUS bit 12 is %b, %0d expected", name, status[12], expected));
     if (status[31:13] != 19'd0 || status[7:5] != 3'd0)
@@ -839,6 +864,7 @@ module dbe_slice_tb;
     logic [63:0] data [$];
     int wrong = 0;
     read_words(WEIGHT_BASE, 256, data);
+    compared_words += data.size();
     foreach (data[k])
       if (data[k] != weight_memory[set * 256 + k]) begin
         if (wrong == 0)
@@ -867,6 +893,7 @@ module dbe_slice_tb;
     load_weights(weights);
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (status & SWAP_PENDING)
       fail("a swap without an integration stays pending");
   endtask
@@ -1017,6 +1044,7 @@ module dbe_slice_tb;
     realtime arrival;
     take_cut(earlier, ep);
     next_spectrum(arrival, 8000.0);
+    compared_fields += ep.alignment >= 0;
     if (ep.alignment >= 0 && int'(words[1][31:16]) % PATTERN_PAIRS != ep.alignment)
       fail($sformatf("%s: sample stamp %0d, a pair count of %0d modulo %0d expected", ep.name, words[1][31:16],
                      ep.alignment, PATTERN_PAIRS));
@@ -1062,6 +1090,7 @@ module dbe_slice_tb;
     e.short_flag = 1;
     e.frame_stamp = frame - offset;
     check({ep.name, ", scan end"}, e);
+    compared_fields++;
     if (spectrum_arrival < adc_stop_time[0])
       fail($sformatf("%s: the scan's last spectrum left before the data stopped", ep.name));
   endtask
@@ -1110,6 +1139,7 @@ module dbe_slice_tb;
     cycles = (arrival[RICH_SPECTRA - 2] - arrival[0]) / core_period / (8.0 * (RICH_SPECTRA - 2));
     $display("FIGURE workload_end_ns %0d", int'(arrival[RICH_SPECTRA - 2]));
     $display("FIGURE cycles_per_frame %0d", int'(cycles));
+    compared_fields++;
     if (arrival[RICH_SPECTRA - 1] < adc_stop_time[0])
       fail("the short spectrum left before the data stopped");
 
@@ -1120,6 +1150,7 @@ module dbe_slice_tb;
                     "workload, after the full spectra");
     wait_ns(1500.0);
     status_read(status);
+    compared_flags++;
     if (status & (RUNNING | INTEGRATING | ALARMS))
       fail("the data path still runs, integrates or shows an alarm after the scan");
     check_overflow_seen(status, RICH_OVERFLOW_SEEN[rich_candidate][RICH_SPECTRA - 1], "workload, after the scan");
@@ -1136,11 +1167,13 @@ module dbe_slice_tb;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     wait_ns(4000.0);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
+    compared_fields++;
     if (tx_words != 0)
       fail($sformatf("%0d words left the link in idle", tx_words));
     monitor_quiet = 1'b0;
     expect_register(ID, 32'hDBE5_0100, 32'hFFFF_FFFF);
     status_read(status);
+    compared_flags++;
     if (status & (RUNNING | SWAP_PENDING | CAPTURE_BUSY | INTEGRATING | ALARMS | OVERFLOW_SEEN | DROP_SEEN))
       fail("STATUS shows activity in idle");
     expect_register(INTEG_LENGTH, 1024, 32'hFFFF_FFFF);
@@ -1153,6 +1186,8 @@ module dbe_slice_tb;
     logic [63:0] expected;
     bit clip;
     int first_zero = SPECTRUM_WORDS;
+    compared_fields += 2;
+    compared_words += SPECTRUM_WORDS - 2;
     if (words[0] != {8'h90, 8'h00, 8'(ep.shift), 8'h00, 32'(ep.length)}
         || words[1] != {32'(ep.next_stamp), 1'b0, 15'(ep.sample_stamp), 16'd0})
       fail($sformatf("%s: header %h %h of the spectrum cut by the core reset", ep.name, words[0], words[1]));
@@ -1219,6 +1254,7 @@ module dbe_slice_tb;
     @(posedge core_clk);
     #(0.1) frame_strobe = 1'b0;
     next_response(response, 2000.0);
+    compared_fields++;
     if (response[0][63:40] != {8'h82, tag, OK} && response[0][63:40] != {8'h82, tag, NOT_READY})
       fail($sformatf("STATUS read in the first cycle after the core reset answered %h", response[0]));
     $display("  STATUS read in the first cycle after the core reset: status %0h", response[0][47:40]);
@@ -1292,6 +1328,7 @@ module dbe_slice_tb;
     e.alarm_allowed = 1'b1;
     e.alignment = -1;
     check({name, ", integration across it"}, e);
+    compared_fields++;
     if (words[0][31:0] >= ep.length)
       fail($sformatf("%s: every frame was added although the reset lost words", name));
     ep.next_stamp += ep.length;
@@ -1305,6 +1342,7 @@ module dbe_slice_tb;
     ep.next_stamp += ep.length;
 
     status_read(status);
+    compared_flags += 3;
     if ((status & ALARMS) == 0)
       fail($sformatf("%s: no alarm in STATUS", name));
     if (!status[0])
@@ -1386,6 +1424,8 @@ module dbe_slice_tb;
     link_rst_n = 1'b1;
     next_response(response, 2000.0);
     watch_link_reset = 1'b0;
+    compared_fields++;
+    compared_words += 2;
     if (response.size() != 3 || response[0] != {8'h82, 8'hE1, 8'h00, 8'h00, INTEG_LENGTH}
         || response[1] != 64'd1024 || response[2] != 64'd0)
       fail($sformatf("the first read after the link reset gives %h %h", response[0], response[1]));
@@ -1423,6 +1463,7 @@ module dbe_slice_tb;
       alarm = words[0][48] && frame_start(ep.strobe, longint'(words[1][63:32])) > change;
       ep.next_stamp = longint'(words[1][63:32]) + ep.length;
     end
+    compared_flags += 2;
     if (!alarm)
       fail($sformatf("%s: no spectrum carries the alarm flag", name));
     status_read(status);
@@ -1468,6 +1509,7 @@ module dbe_slice_tb;
     restrobe("clock slip, locked again", TABLE_BASE_FIRST, ep, 7);
     take_cut_and_first(earlier, ep);
     status_read(status);
+    compared_flags++;
     if (status & (ALARMS | OVERFLOW_SEEN | DROP_SEEN))
       fail("alarm raised with locked clocks");
     end_epoch(ep, 7);
@@ -1502,6 +1544,7 @@ module dbe_slice_tb;
 
     wait_ns(1200.0);
     status_read(status);
+    compared_flags++;
     if (status & (RUNNING | INTEGRATING))
       fail("the data path still runs or integrates after the flush");
     expect_no_spectrum(400.0);
@@ -1533,6 +1576,7 @@ module dbe_slice_tb;
     check_weights(WEIGHTS_SECOND, "shadow bank after its load");
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (status & SWAP_PENDING)
       fail("a swap in idle stays pending");
     check_weights(WEIGHTS_FIRST, "window after the swap");
@@ -1541,6 +1585,7 @@ module dbe_slice_tb;
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     quiet_from = tx_words;
     open_epoch("long integration, link quiet", TABLE_BASE_SECOND, ep, 24);
+    compared_fields++;
     if (tx_words != quiet_from + SPECTRUM_WORDS)
       fail("words other than the spectrum left during the long integration");
     end_epoch(ep, 7);
@@ -1555,6 +1600,7 @@ module dbe_slice_tb;
     reg_write(INTEG_LENGTH, 16);
     start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, no shift", TABLE_STRONG_FIRST, ep, 16);
+    compared_flags += 2;
     if (!words[0][50])
       fail("strong tone, no shift: the accumulators did not clip");
     if (words[0][51])
@@ -1571,6 +1617,7 @@ module dbe_slice_tb;
     wait_ns(1000.0);
     start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, shift 5", TABLE_STRONG_FIRST, ep, 48, 5);
+    compared_flags += 2;
     if (words[0][50])
       fail("strong tone, shift 5: clipped");
     if (words[0][51])
@@ -1584,6 +1631,7 @@ module dbe_slice_tb;
     configure(GAIN_B_CONFIG);
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("IF-B at a gain of 3", TABLE_BASE_GAIN_B, ep);
+    compared_flags++;
     if (!words[0][51])
       fail("IF-B at a gain of 3: no overflow flag");
     end_epoch(ep, 1);
@@ -1595,6 +1643,7 @@ module dbe_slice_tb;
     reg_write(COMMAND, SWAP);
     start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, sums saturated", TABLE_STRONG_RICH, ep);
+    compared_flags++;
     if (!words[0][51])
       fail("strong tone, sums saturated: no overflow flag");
     end_epoch(ep, 1);
@@ -1610,6 +1659,7 @@ module dbe_slice_tb;
     reg_write(COMMAND, SWAP);
     start_scan(SOURCE_PATTERN, PATTERN_FULL, FOREVER);
     open_epoch("full scale at a gain of 3", TABLE_FULL_LARGE, ep);
+    compared_flags += 2;
     if (!words[0][50])
       fail("full scale at a gain of 3: the accumulators did not clip");
     if (!words[0][51])
@@ -1712,6 +1762,7 @@ module dbe_slice_tb;
       if (data.size() == 0)
         wait_ns(20.0);
     end
+    compared_fields++;
     if (data.size() == 0)
       fail("STATUS still not ready after the core reset");
     else
@@ -1772,6 +1823,7 @@ module dbe_slice_tb;
     $display("[%0.3f ns] %s: header formed at %0.3f ns, alarms cleared at %0.3f ns, STATUS sampled at %0.3f ns",
              $realtime, name, header, offer + CLEAR_DELAY_NS, offer + CLEAR_DELAY_NS + READ_DELAY);
     next_response(response, 4000.0);
+    compared_fields += 2;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
       fail($sformatf("%s: COMMAND write answered %h", name, response[0]));
     next_response(response, 4000.0);
@@ -1800,17 +1852,20 @@ module dbe_slice_tb;
       fail($sformatf("capture A word 0 %h is no part of the pattern", data_a[0]));
       return;
     end
+    compared_fields++;
     if (phase % 2 != 0)
       fail("the capture does not start at a pair count that is a multiple of 4");
     for (int w = 0; w < 256; w++) begin
       expected = {pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w + 1) % PATTERN_WORDS][31:0],
                   pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w) % PATTERN_WORDS][31:0]};
+      compared_words++;
       if (data_a[w] != expected) begin
         fail($sformatf("capture A word %0d is %h, expected %h", w, data_a[w], expected));
         break;
       end
       expected = {pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w + 1) % PATTERN_WORDS][63:32],
                   pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w) % PATTERN_WORDS][63:32]};
+      compared_words++;
       if (data_b[w] != expected) begin
         fail($sformatf("capture B word %0d is %h, expected %h (pairing with IF-A)", w, data_b[w], expected));
         break;
@@ -1844,6 +1899,7 @@ module dbe_slice_tb;
           fail("more response words than requests");
           break;
         end
+        compared_words++;
         if ((response[i] & link_mask_memory[index]) != (link_response_memory[index][63:0] & link_mask_memory[index])
             || (i == response.size() - 1) != link_response_memory[index][64])
           fail($sformatf("response word %0d is %h, expected %h under mask %h", index, response[i],
@@ -1860,11 +1916,13 @@ module dbe_slice_tb;
     reg_write(COMMAND, START_CAPTURE);
     read_words(CAPTURE_A, 1, data_a, ALLOW_BUSY);
     status_read(status);
+    compared_flags++;
     if (!status[3])
       fail("STATUS does not show the capture running");
     reg_write(COMMAND, START_CAPTURE);
     wait_ns(1200.0);
     status_read(status);
+    compared_flags++;
     if (status[3])
       fail("the capture still runs after 1,024 pairs");
     check_drop_seen(status, 1'b0, "no integration dropped yet");
@@ -1888,11 +1946,13 @@ module dbe_slice_tb;
       ep.next_stamp = longint'(words[1][63:32]);
       e = full_expectation(ep);
       e.dropped = int'((ep.next_stamp - last_stamp) / 8 - 1);
+      compared_fields++;
       if (ep.next_stamp % 8 != 0)
         fail("frame stamp not on an integration boundary");
       check(ep.name, e);
       last_stamp = ep.next_stamp;
     end
+    compared_fields++;
     if (last_stamp < 24)
       fail("no integration was dropped under back-pressure");
     tready_low = 0;
@@ -1900,6 +1960,7 @@ module dbe_slice_tb;
     // Weight write while a swap is pending
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (!status[2])
       fail("STATUS does not show the swap pending during an integration");
     check_drop_seen(status, 1'b1, "full closes dropped under back-pressure");
@@ -1916,11 +1977,13 @@ module dbe_slice_tb;
       check({ep.name, ", rest of the scan"}, e);
     end
     status_read(status);
+    compared_flags++;
     if (status[2])
       fail("the swap still pends after the scan end");
     begin
       logic [63:0] data [$];
       read_words(WEIGHT_BASE + 3, 1, data);
+      compared_words += data.size();
       if (data.size() == 1 && data[0] != weight_memory[WEIGHTS_FIRST * 256 + 3])
         fail("the busy weight write changed the table");
     end
@@ -1963,6 +2026,7 @@ module dbe_slice_tb;
     e.sample_stamp = 0;
     check(ep.name, e);
     ep.alignment = last_alignment;
+    compared_fields++;
     if (frame_start(ep.strobe, ep.next_stamp) < adc_first_edge[0] + 34.0 * core_period
         || frame_start(ep.strobe, ep.next_stamp - 1)
            > adc_first_edge[0] + (NOMINAL_DELAY + CANDIDATE_FIRST + CANDIDATES) * core_period)
@@ -2097,6 +2161,7 @@ module dbe_slice_tb;
     $display("[%0.3f ns] %s: drop at %0.3f ns, alarms cleared at %0.3f ns, STATUS sampled at %0.3f ns",
              $realtime, name, drop, offer + CLEAR_DELAY_NS, offer + CLEAR_DELAY_NS + READ_DELAY);
     next_response(response, 4000.0);
+    compared_fields += 2;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
       fail($sformatf("%s: COMMAND write answered %h", name, response[0]));
     next_response(response, 4000.0);
@@ -2153,6 +2218,7 @@ module dbe_slice_tb;
     next_spectrum(arrival, 8000.0);
     check({ep.name, ", spectrum held in readout"}, full_expectation(ep));
     next_response(response, 4000.0);
+    compared_fields++;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
       fail($sformatf("COMMAND write answered %h", response[0]));
     next_spectrum(arrival, 8000.0);
@@ -2215,6 +2281,7 @@ module dbe_slice_tb;
     wait_until(frame_start(ep.strobe, frame));
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (!status[2])
       fail("the swap does not pend during an integration");
     write_words(WEIGHT_BASE + 5, '{64'h0BAD_0BAD_0BAD_0BAD}, ALLOW_BUSY);
@@ -2226,6 +2293,7 @@ module dbe_slice_tb;
     // spectrum out, so that no spectrum holds back its response, and must be answered well before the next
     // integration's first frame reaches the integrator, about 570 cycles after it enters the data path.
     write_words(INTEG_LENGTH, '{64'd16, 64'd2});
+    compared_fields++;
     if ($realtime > frame_start(ep.strobe, ep.next_stamp + ep.length) + 400.0 * core_period)
       fail("the settings write was answered too close to the end of the integration it was made in");
     take_full(ep, ep.next_stamp + ep.length);
@@ -2233,6 +2301,7 @@ module dbe_slice_tb;
     ep.shift = 2;
     take_full(ep, ep.next_stamp + ep.length);
     status_read(status);
+    compared_flags++;
     if (status[2])
       fail("the swap still pends after the integration boundary");
     end_epoch(ep, 7);
@@ -2262,6 +2331,7 @@ module dbe_slice_tb;
     for (int i = 0; i < 2; i++) begin
       logic [31:0] value;
       reg_read(i == 0 ? COEF_A : COEF_B, value);
+      compared_fields += 2;
       if ((value[15:0] != 16'h7FFF && value[15:0] != 16'h8000) || (value[31:16] != 16'h7FFF && value[31:16] != 16'h8000))
         fail($sformatf("coefficients %h with the largest step are not at the ends of their range", value));
     end
@@ -2296,6 +2366,7 @@ module dbe_slice_tb;
       if (i % 2 == 0)
         reg_read(i == 0 ? COEF_A : COEF_B, value);
       coefficient = i % 2 == 0 ? int'(signed'(value[15:0])) : int'(signed'(value[31:16]));
+      compared_fields++;
       if (coefficient < ESTIMATOR_BOUNDS[2 * i] || coefficient > ESTIMATOR_BOUNDS[2 * i + 1])
         fail($sformatf("%s: %s %s coefficient %0d outside %0d .. %0d", name, i < 2 ? "IF-A" : "IF-B",
                        i % 2 == 0 ? "bandwidth" : "skew", coefficient, ESTIMATOR_BOUNDS[2 * i],
