@@ -471,13 +471,24 @@ pictures: doc/layout.png doc/floorplan.png
 clean:
 	rm -rf $(BUILD) $(HANDOFF)
 
+# BENCH LATENCIES
+# The design's latencies that the bench aims at stand in an include of their own, written from rtl/. The committed
+# include must be the one that rtl/ gives, and the generator must refuse RTL that it cannot read.
+.PHONY: bench-latency test-bench-latency
+bench-latency:
+	python3 scripts/bench_latency.py
+
+test-bench-latency:
+	python3 scripts/bench_latency.py --check
+	python3 tests/test_bench_latency.py
+
 # The bench must fail on each of the faults in tests/cases/flag_faults, planted in the logic of the overflow flag
 .PHONY: test-flag-faults
 test-flag-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults
 
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the sign-off function checks of the standard grade and the bench of the 1.1 GHz grade, the
+# Model and unit tests, the bench's latency include, the sign-off function checks of the standard grade and the bench of the 1.1 GHz grade, the
 # flow through placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed
 # layout
 .PHONY: test unit-tests function function-1100
@@ -495,4 +506,4 @@ function:
 function-1100:
 	signoff run signoff/dbe_slice_1100.toml --only design,bench --out build/signoff/function_1100
 
-test: unit-tests function function-1100 place check-floorplan test-checks equivalence early
+test: unit-tests test-bench-latency function function-1100 place check-floorplan test-checks equivalence early
