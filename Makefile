@@ -192,6 +192,7 @@ $(HANDOFF_REPORTS)/sdc_check_%.txt: $(HANDOFF)/dbe_slice_func_%.sdc $(HANDOFF)/d
 # The bench runs once on the final netlist, and its dumps serve the power of every corner
 HANDOFF_BENCH ?= .
 POWER_BENCH := $(HANDOFF_BENCH)/tb/dbe_slice_tb.sv $(wildcard $(HANDOFF_BENCH)/tests/cases/bench/*) \
+  $(wildcard $(HANDOFF_BENCH)/tests/cases/latency/*) \
   $(wildcard rtl/macros/*.v) scripts/power_trace.sv \
   scripts/cell_models.py scripts/idle_power.py
 $(ACTIVITY)/workload.vcd $(ACTIVITY)/idle.vcd $(ACTIVITY)/scope.txt $(ACTIVITY)/windows.json &: $(HANDOFF)/dbe_slice.v \
@@ -488,9 +489,9 @@ test-flag-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults
 
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the bench's latency include, the sign-off function checks of the standard grade and the bench of the 1.1 GHz grade, the
-# flow through placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed
-# layout
+# Model and unit tests, the bench's latency include, the sign-off function checks of the standard grade and the
+# bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the
+# early sign-off of the placed layout
 .PHONY: test unit-tests function function-1100
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model

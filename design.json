@@ -96,7 +96,8 @@
    "tb/dbe_slice_tb.sv"
   ],
   "inc": [
-   "tests/cases/bench"
+   "tests/cases/bench",
+   "tests/cases/latency"
   ],
   "data": [
    "tests/cases/bench"

@@ -46,7 +46,8 @@ def build_bench(netlist, build, bench_root, kept=()):
         built = subprocess.run(["verilator", "--binary", "--timing", "-j", threads, "-Wno-fatal", "-Wno-lint",
                                 "-Wno-style", "--trace", "--trace-underscore",
                                 "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-                                f"-I{bench_root / 'tests' / 'cases' / 'bench'}", "--top-module", "power_trace",
+                                f"-I{bench_root / 'tests' / 'cases' / 'bench'}",
+                                f"-I{bench_root / 'tests' / 'cases' / 'latency'}", "--top-module", "power_trace",
                                 "--Mdir", str(build / "obj"), "-o", "sim", *map(str, sources)],
                                stdout=log, stderr=subprocess.STDOUT)
     if built.returncode:
@@ -118,7 +119,7 @@ def main():
     parser.add_argument("database", type=Path)
     parser.add_argument("netlist", type=Path, help="the netlist written from that database")
     parser.add_argument("build", type=Path)
-    parser.add_argument("--bench-root", type=Path, default=ROOT, help="where tb/ and tests/cases/bench lie")
+    parser.add_argument("--bench-root", type=Path, default=ROOT, help="where tb/ and the bench's cases lie")
     arguments = parser.parse_args()
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)

@@ -3,6 +3,7 @@
 module dbe_slice_tb;
 
   `include "cases.svh"
+  `include "latency.svh"
 
   localparam int SPECTRUM_WORDS = 258;
   localparam int TABLE_WORDS = PATTERN_PAIRS * 256;
@@ -163,11 +164,20 @@ module dbe_slice_tb;
   real core_period = 1.0;
   real adc_scale = 1.0;        // ADC period over twice the core period
   real link_period = 6.4;
+  longint core_ps = 1000;
+  longint link_ps = 6400;
+  localparam longint LINK_FIRST_PS = 700;
 
+  // The core period is taken in whole picoseconds and split into a low and a high phase, since half of 0.909 ns
+  // would be rounded to 0.455 ns and leave the core 0.1% slower than the ADC clocks
   task automatic start_clocks();
+    core_ps = longint'(core_period * 1000.0);
+    core_period = real'(core_ps) / 1000.0;
+    link_ps = longint'(link_period * 1000.0);
     fork
       forever begin
-        #(core_period / 2.0) core_clk = ~core_clk;
+        #(real'(core_ps - core_ps / 2) / 1000.0) core_clk = 1'b1;
+        #(real'(core_ps / 2) / 1000.0) core_clk = 1'b0;
       end
       begin
         #(0.3 * core_period);
@@ -188,7 +198,7 @@ module dbe_slice_tb;
         end
       end
       begin
-        #0.7;
+        #(real'(LINK_FIRST_PS) / 1000.0);
         forever begin
           link_clk = 1'b1;
           #(link_period / 2.0);
@@ -202,6 +212,49 @@ module dbe_slice_tb;
   task automatic wait_ns(real time_ns);
     #(time_ns);
   endtask
+
+  // EDGES
+  // The bench works out the core and link edges that a crossing meets from the two periods. Times are rounded to
+  // picoseconds, the simulator's step.
+  function automatic longint to_ps(realtime t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  function automatic realtime edge_after(realtime t, longint first, longint period);
+    longint p = to_ps(t);
+    return real'(first + (p < first ? 0 : (p - first) / period + 1) * period) / 1000.0;
+  endfunction
+
+  function automatic realtime core_edge_after(realtime t);
+    return edge_after(t, core_ps - core_ps / 2, core_ps);
+  endfunction
+
+  function automatic realtime link_edge_after(realtime t);
+    return edge_after(t, LINK_FIRST_PS, link_ps);
+  endfunction
+
+  // Picoseconds from t to the nearest edge of a clock
+  function automatic longint edge_distance(realtime t, longint first, longint period);
+    longint offset = ((to_ps(t) - first) % period + period) % period;
+    return offset < period - offset ? offset : period - offset;
+  endfunction
+
+  // A crossing whose launching edge lies this close to a capturing edge may be taken a cycle early or late
+  localparam longint EDGE_MARGIN_PS = 50;
+
+  function automatic bit near_core_edge(realtime t);
+    return edge_distance(t, core_ps - core_ps / 2, core_ps) < EDGE_MARGIN_PS;
+  endfunction
+
+  function automatic bit near_link_edge(realtime t);
+    return edge_distance(t, LINK_FIRST_PS, link_ps) < EDGE_MARGIN_PS;
+  endfunction
+
+  // Longest wait for a spectrum that closes within the given number of frames: the frames, the pipeline and two
+  // spectra on the link
+  function automatic real spectrum_wait(int frames);
+    return (frames + 4) * 256.0 * core_period + 2.0 * SPECTRUM_WORDS * link_period;
+  endfunction
 
   // ADC STREAMS
   // A scan starts when scan_id changes and ends after scan_limit words, on both ports alike.
@@ -404,7 +457,7 @@ module dbe_slice_tb;
 
   // SPECTRA
   logic [63:0] words [SPECTRUM_WORDS];   // the last spectrum taken
-  realtime     spectrum_arrival;         // its header's arrival
+  realtime     spectrum_arrival = -1.0e6; // its header's arrival
 
   task automatic take_spectrum(output realtime arrival, input real timeout_ns);
     realtime limit = $realtime + timeout_ns;
@@ -423,6 +476,30 @@ module dbe_slice_tb;
              arrival, words[0][55:48], words[0][47:40], words[0][31:0], words[1][63:32], words[1][31:16],
              words[1][15:0]);
   endtask
+
+  // DROP WINDOW
+  // A close is dropped while the readout of the last spectrum sent still runs. The readout ends when its last word
+  // enters the spectrum crossing, SPECTRUM_END_CORE core edges after the first core edge that follows the freeing
+  // of that word's slot, SPECTRUM_FREE_LINK link cycles after the header's transfer. This holds while the link
+  // takes every word, so runs with back-pressure do not use it.
+  function automatic realtime readout_end(realtime header);
+    return core_edge_after(header + SPECTRUM_FREE_LINK * link_period) + SPECTRUM_END_CORE * core_period;
+  endfunction
+
+  // The core edge of a short close at the start of a frame of a strobe's grid
+  function automatic realtime close_edge(realtime strobe, longint frame);
+    return frame_start(strobe, frame) + DATAPATH_DELAY * core_period;
+  endfunction
+
+  // Whether a close at a core edge is sent, after the last spectrum taken. A close within two cycles of the end
+  // of the readout fails the run, since the stimulus must leave no doubt.
+  function automatic bit close_sent(realtime close, string name);
+    realtime last = readout_end(spectrum_arrival);
+    if (close > last - 2.0 * core_period && close < last + 2.0 * core_period)
+      fail($sformatf("%s: a close at %0.3f ns may be sent or dropped, the readout ends at %0.3f ns", name, close,
+                     last));
+    return close > last;
+  endfunction
 
   task automatic expect_no_spectrum(input real time_ns);
     int earlier = spectra_started;
@@ -911,10 +988,6 @@ module dbe_slice_tb;
     longint  next_stamp;     // frame stamp of the next full integration
   } epoch_t;
 
-  // A spectrum takes 6.45 frames to send, so one that closes fewer frames after the one before is dropped.
-  // Runs place each close at least this many frames after the last, or at most 5 where a drop is wanted.
-  localparam int SEND_FRAMES = 7;
-
   function automatic epoch_t new_epoch(string name, int table_index, realtime strobe);
     epoch_t ep;
     ep.name = name;
@@ -961,7 +1034,7 @@ module dbe_slice_tb;
   task automatic take_full(inout epoch_t ep, input longint upto);
     realtime arrival;
     while (ep.next_stamp < upto) begin
-      next_spectrum(arrival, 3000.0 + 300.0 * ep.length);
+      next_spectrum(arrival, spectrum_wait(ep.length));
       check($sformatf("%s, frame %0d", ep.name, ep.next_stamp), full_expectation(ep));
       if (ep.table_index >= 0)
         ep.alignment = last_alignment;
@@ -978,7 +1051,7 @@ module dbe_slice_tb;
     ep = new_epoch(name, table_index, strobe_time);
     ep.length = length;
     ep.shift = shift;
-    next_spectrum(arrival, 2000.0 + 300.0 * length);
+    next_spectrum(arrival, spectrum_wait(length));
     ep.sample_stamp = int'(words[1][31:16]);
     void'(stamp_window(ep.sample_stamp, nominal));
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
@@ -1025,16 +1098,17 @@ module dbe_slice_tb;
     longint frame = strobe_frame(earlier, ep);
     longint first = earlier.next_stamp + earlier.length * ((frame - earlier.next_stamp) / earlier.length);
     take_full(earlier, first);
-    if (frame - first >= SEND_FRAMES) begin
-      next_spectrum(arrival, 8000.0);
+    if (frame == first)
+      return;
+    if (close_sent(close_edge(ep.strobe, 0), earlier.name)) begin
+      next_spectrum(arrival, spectrum_wait(8));
       e = full_expectation(earlier);
       e.frames = int'(frame - first);
       e.short_flag = 1;
       e.frame_stamp = first;
       check({earlier.name, ", integration cut by a strobe"}, e);
-    end else if (frame > first) begin
-      if (frame - first > SEND_FRAMES - 2)
-        fail($sformatf("%s: a cut of %0d frames may be sent or dropped", earlier.name, frame - first));
+    end else begin
+      $display("  %s: the cut of %0d frames is dropped", earlier.name, frame - first);
       drops_due++;
     end
   endtask
@@ -1043,7 +1117,7 @@ module dbe_slice_tb;
   task automatic take_cut_and_first(inout epoch_t earlier, inout epoch_t ep);
     realtime arrival;
     take_cut(earlier, ep);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     compared_fields += ep.alignment >= 0;
     if (ep.alignment >= 0 && int'(words[1][31:16]) % PATTERN_PAIRS != ep.alignment)
       fail($sformatf("%s: sample stamp %0d, a pair count of %0d modulo %0d expected", ep.name, words[1][31:16],
@@ -1077,14 +1151,14 @@ module dbe_slice_tb;
     realtime arrival;
     expectation_t e;
     take_full(ep, frame - offset);
-    if (offset < SEND_FRAMES) begin
-      if (offset > SEND_FRAMES - 2)
-        fail($sformatf("%s: a short integration of %0d frames may be sent or dropped", ep.name, offset));
-      if (offset > 0)
-        drops_due++;
+    if (offset == 0)
+      return;
+    if (!close_sent(close_edge(ep.strobe, frame), ep.name)) begin
+      $display("  %s: the short integration of %0d frames is dropped", ep.name, offset);
+      drops_due++;
       return;
     end
-    next_spectrum(arrival, 3000.0 + 300.0 * ep.length);
+    next_spectrum(arrival, spectrum_wait(ep.length));
     e = full_expectation(ep);
     e.frames = offset;
     e.short_flag = 1;
@@ -1112,6 +1186,10 @@ module dbe_slice_tb;
     int nominal;
     real cycles;
     logic [31:0] status;
+    logic [63:0] short_header [2];
+    longint short_frame;
+    bit short_sent;
+    int last;
 
     setup(RICH_CONFIG, WEIGHTS_RICH);
     start_scan(SOURCE_RICH, 0, RICH_WORDS);
@@ -1131,16 +1209,30 @@ module dbe_slice_tb;
       end
     join_none
 
-    for (int i = 0; i < RICH_SPECTRA; i++) begin
-      next_spectrum(arrival[i], 6000.0);
+    for (int i = 0; i < RICH_SPECTRA - 1; i++) begin
+      next_spectrum(arrival[i], spectrum_wait(8));
       check_rich(i, nominal);
+    end
+
+    // The short integration closes at the start of the frame in which the data stops. Where a spectrum takes
+    // longer than its frames to send (7.1 frames at 1.1 GHz), it is dropped.
+    short_header[0] = rich_spectrum_memory[(RICH_SPECTRA - 1) * SPECTRUM_WORDS];
+    short_header[1] = rich_spectrum_memory[(RICH_SPECTRA - 1) * SPECTRUM_WORDS + 1];
+    short_frame = longint'(short_header[1][63:32]) + longint'(short_header[0][31:0]);
+    short_sent = close_sent(close_edge(strobe_time, short_frame), "workload");
+    if (short_sent) begin
+      next_spectrum(arrival[RICH_SPECTRA - 1], spectrum_wait(8));
+      check_rich(RICH_SPECTRA - 1, nominal);
+    end else begin
+      $display("  workload: the short integration of %0d frames is dropped", short_header[0][31:0]);
+      expect_no_spectrum(spectrum_wait(8));
     end
 
     cycles = (arrival[RICH_SPECTRA - 2] - arrival[0]) / core_period / (8.0 * (RICH_SPECTRA - 2));
     $display("FIGURE workload_end_ns %0d", int'(arrival[RICH_SPECTRA - 2]));
     $display("FIGURE cycles_per_frame %0d", int'(cycles));
     compared_fields++;
-    if (arrival[RICH_SPECTRA - 1] < adc_stop_time[0])
+    if (short_sent && arrival[RICH_SPECTRA - 1] < adc_stop_time[0])
       fail("the short spectrum left before the data stopped");
 
     wait (workload_status_read);
@@ -1153,8 +1245,10 @@ module dbe_slice_tb;
     compared_flags++;
     if (status & (RUNNING | INTEGRATING | ALARMS))
       fail("the data path still runs, integrates or shows an alarm after the scan");
-    check_overflow_seen(status, RICH_OVERFLOW_SEEN[rich_candidate][RICH_SPECTRA - 1], "workload, after the scan");
-    check_drop_seen(status, RICH_DROP_SEEN[rich_candidate][RICH_SPECTRA - 1], "workload, after the scan");
+    // A dropped short integration forms no header, so bit 11 keeps the value of the last full spectrum
+    last = short_sent ? RICH_SPECTRA - 1 : RICH_SPECTRA - 2;
+    check_overflow_seen(status, RICH_OVERFLOW_SEEN[rich_candidate][last], "workload, after the scan");
+    check_drop_seen(status, short_sent ? RICH_DROP_SEEN[rich_candidate][last] : 1'b1, "workload, after the scan");
   endtask
 
   // IDLE
@@ -1268,12 +1362,12 @@ module dbe_slice_tb;
     wait_ns(800.0);
     strobe_at($realtime + 20.0);
     ep = new_epoch("core reset, after the reset", TABLE_BASE_SECOND, strobe_time);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     if (words[0][49]) begin
       e = pattern_spectrum(TABLE_BASE_SECOND);
       e.short_flag = 1;
       check("core reset, strobe of the first cycle", e);
-      next_spectrum(arrival, 8000.0);
+      next_spectrum(arrival, spectrum_wait(16));
     end
     ep.sample_stamp = int'(words[1][31:16]);
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
@@ -1293,6 +1387,9 @@ module dbe_slice_tb;
     wait_ns(20.0);
     @(negedge core_clk) core_rst_n = 1'b1;
     expect_register_when_ready(COEF_A, 32'd0);
+
+    // The reset also clears the count of a short integration dropped at the scan end (at 1.1 GHz)
+    drops_due = 0;
 
     // ADC restart with another pattern
     start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
@@ -1321,7 +1418,7 @@ module dbe_slice_tb;
     end
 
     take_full(ep, frame - 4);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     e = full_expectation(ep);
     e.frames = -1;
     e.alarm_flag = 1;
@@ -1336,7 +1433,7 @@ module dbe_slice_tb;
     // Realigned by count: the next integration holds correctly paired frames at a new alignment
     ep.alignment = -1;
     ep.sample_stamp = -1;
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({name, ", next integration"}, full_expectation(ep));
     ep.alignment = last_alignment;
     ep.next_stamp += ep.length;
@@ -1433,7 +1530,7 @@ module dbe_slice_tb;
 
     // The spectrum in readout is lost without being counted as dropped; the integration that runs closes as usual
     ep.next_stamp = cut_stamp + ep.length;
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({ep.name, ", integration across it"}, full_expectation(ep));
     ep.next_stamp += ep.length;
 
@@ -1452,7 +1549,7 @@ module dbe_slice_tb;
     expectation_t e;
     bit alarm = 1'b0;
     for (int i = 0; i < 10 && !alarm; i++) begin
-      next_spectrum(arrival, 8000.0);
+      next_spectrum(arrival, spectrum_wait(16));
       e = full_expectation(ep);
       e.alarm_flag = -1;
       e.alarm_allowed = 1'b1;
@@ -1492,7 +1589,7 @@ module dbe_slice_tb;
 
     // Locked again: two integrations to settle, then no alarm and a clean integration after a strobe
     for (int i = 0; i < 2; i++) begin
-      next_spectrum(arrival, 8000.0);
+      next_spectrum(arrival, spectrum_wait(16));
       e = full_expectation(ep);
       e.alarm_flag = -1;
       e.alarm_allowed = 1'b1;
@@ -1549,11 +1646,15 @@ module dbe_slice_tb;
       fail("the data path still runs or integrates after the flush");
     expect_no_spectrum(400.0);
 
-    // Next scan: no frame of the last one may remain; its data stops in mid-frame
+    // Next scan: no frame of the last one may remain; its data stops in mid-frame 7 frames after a full close.
+    // That short integration is sent at 1.0 GHz and dropped at 1.1 GHz, where it sets bit 12 and the next scan's
+    // first header counts it.
+    reg_write(COMMAND, CLEAR_ALARMS);
     start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
     open_epoch("scan end, next scan", TABLE_OTHER_FIRST, ep);
     end_epoch(ep, 7);
     expect_no_spectrum(1500.0);
+    expect_drop_seen(drops_due != 0, "scan end 7 frames after a full close");
 
     // A scan end too soon after a close drops the short integration, and the next scan's header counts it
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
@@ -1745,10 +1846,10 @@ module dbe_slice_tb;
     reg_write(COMMAND, SWAP);
     start_scan(SOURCE_PATTERN, PATTERN_FULL, FOREVER);
     open_epoch("full scale, aimed clears", TABLE_FULL_LARGE, ep);
-    aimed_clear(ep, -READ_DELAY, "full scale, STATUS read in the cycle of the header");
-    aimed_clear(ep, -1, "full scale, clear a cycle before the header");
-    aimed_clear(ep, 0, "full scale, clear in the cycle of the header");
-    aimed_clear(ep, 1, "full scale, clear a cycle after the header");
+    aimed_clear(ep, 0, 1'b1, "full scale, STATUS read in the cycle of the header");
+    aimed_clear(ep, -1, 1'b0, "full scale, clear a cycle before the header");
+    aimed_clear(ep, 0, 1'b0, "full scale, clear in the cycle of the header");
+    aimed_clear(ep, 1, 1'b0, "full scale, clear a cycle after the header");
     end_epoch(ep, 7);
     expect_overflow_seen(1'b1, "full scale, after the scan");
 
@@ -1770,42 +1871,79 @@ module dbe_slice_tb;
   endtask
 
   // AIMED CLEAR
-  // The link and core clocks meet in the same way every 32 ns. A COMMAND write whose header is offered at a link
-  // edge LINK_AIM_NS past a multiple of 32 ns clears the alarms at the core edge CLEAR_DELAY_NS after that link
-  // edge, and a STATUS read offered right after the write samples the register READ_DELAY core edges later. A
-  // full close forms its header at the core edge HEADER_DELAY_NS after the start of the frame that follows its
-  // last one. These hold for core and link periods of 1 ns and 6.4 ns.
-  localparam real LINK_AIM_NS = 0.7;
-  localparam real CLEAR_DELAY_NS = 29.8;
-  localparam int READ_DELAY = 32;
-  localparam real HEADER_DELAY_NS = 554.0;
+  // A COMMAND write offered at a link edge clears the alarms CLEAR_CORE_CYCLES core edges after the first core edge
+  // that follows its last entry into the request crossing, CLEAR_LINK_CYCLES link edges after the offer. A STATUS
+  // read offered right after it is taken once the write's response has left, and samples the register
+  // READ_CORE_CYCLES core edges after the first core edge that follows its own entry. Offers whose crossings lie
+  // within EDGE_MARGIN_PS of an edge of the other clock are passed over.
+  function automatic realtime clear_edge(realtime offer);
+    return core_edge_after(offer + CLEAR_LINK_CYCLES * link_period) + CLEAR_CORE_CYCLES * core_period;
+  endfunction
+
+  function automatic realtime read_entry(realtime clear);
+    return link_edge_after(clear + REPLY_CORE_CYCLES * core_period) + READ_LINK_CYCLES * link_period;
+  endfunction
+
+  // Core cycles from the clear to the edge that samples STATUS, while the link is free for the write's response
+  function automatic int read_delay(realtime clear);
+    realtime sample = core_edge_after(read_entry(clear)) + READ_CORE_CYCLES * core_period;
+    return int'((sample - clear) / core_period);
+  endfunction
+
+  function automatic bit clear_aimable(realtime offer, bit with_read);
+    realtime clear = clear_edge(offer);
+    if (near_core_edge(offer + CLEAR_LINK_CYCLES * link_period))
+      return 1'b0;
+    return !with_read || (!near_link_edge(clear + REPLY_CORE_CYCLES * core_period)
+                          && !near_core_edge(read_entry(clear)));
+  endfunction
+
+  // First offer at or after the given time whose clear lets a strobe lead cycles ahead of it come no earlier than
+  // earliest. With at_read the clear is placed read_delay() cycles ahead of the aimed edge, else offset cycles
+  // after it.
+  task automatic aim_offer(input realtime from, input realtime earliest, input int lead, input int offset,
+                           input bit at_read, input bit with_read, output realtime offer, output int aim);
+    offer = link_edge_after(from);
+    forever begin
+      aim = at_read ? -read_delay(clear_edge(offer)) : offset;
+      if (clear_aimable(offer, with_read) && clear_edge(offer) - (aim + lead) * core_period > earliest - 0.0005)
+        break;
+      offer = link_edge_after(offer);
+    end
+  endtask
+
+  // A full close forms its header FULL_CLOSE_HEADER core edges after its last bin, which reaches the integrator a
+  // cycle before the next frame does
+  localparam int HEADER_DELAY = DATAPATH_DELAY - 1 + FULL_CLOSE_HEADER;
 
   // A strobe 7 frames into an integration of ep, placed so that the first integration after it forms its header
   // at the core edge offset cycles before a COMMAND write clears the alarms, and a STATUS read after the clear.
-  // Bit 11 must read set when the clear comes no later than the header and the read after it.
-  task automatic aimed_clear(inout epoch_t ep, input int offset, input string name);
+  // Bit 11 must read set when the clear comes no later than the header and the read after it. With at_read the
+  // read samples STATUS in the header's cycle.
+  task automatic aimed_clear(inout epoch_t ep, input int offset, input bit at_read, input string name);
     epoch_t earlier = ep;
     realtime earliest = frame_start(ep.strobe, frame_ahead(ep, 100.0, 7)) + 128.0 * core_period;
-    realtime lead = (STROBE_LATENCY + 256.0 * ep.length) * core_period + HEADER_DELAY_NS + offset;
-    realtime offer = LINK_AIM_NS + 32.0 * $ceil((earliest + lead - CLEAR_DELAY_NS - LINK_AIM_NS) / 32.0);
+    int lead = STROBE_LATENCY + 256 * ep.length + HEADER_DELAY;
+    int aim;
+    int delay;
+    realtime offer;
+    realtime clear;
     realtime header;
     realtime arrival;
     logic [63:0] response [$];
     logic [7:0] tag;
 
-    if (core_period != 1.0 || link_period != 6.4) begin
-      fail("the aimed clear needs a core period of 1 ns and a link period of 6.4 ns");
-      return;
-    end
-
     // Strobe
-    strobe_at(offer + CLEAR_DELAY_NS - lead);
+    aim_offer(earliest + (lead - 64) * core_period, earliest, lead, offset, at_read, 1'b1, offer, aim);
+    clear = clear_edge(offer);
+    delay = read_delay(clear);
+    strobe_at(clear - (aim + lead) * core_period);
     ep = new_epoch(name, TABLE_FULL_LARGE, strobe_time);
     ep.sample_stamp = (earlier.sample_stamp + int'($floor((strobe_time - earlier.strobe) / core_period + 0.001)))
                       % 32768;
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
-    header = frame_start(ep.strobe, ep.length) + HEADER_DELAY_NS;
-    if (header + offset != offer + CLEAR_DELAY_NS)
+    header = frame_start(ep.strobe, ep.length) + HEADER_DELAY * core_period;
+    if (header + aim * core_period > clear + 0.0005 || header + aim * core_period < clear - 0.0005)
       fail($sformatf("%s: strobe at %0.3f ns does not put the header at the aimed edge", name, strobe_time));
     take_cut(earlier, ep);
 
@@ -1821,7 +1959,7 @@ module dbe_slice_tb;
     rx_fifo.push_back({1'b1, 64'(CLEAR_ALARMS)});
     rx_fifo.push_back({1'b1, 8'h02, tag + 8'd1, 7'd0, 9'd1, STATUS});
     $display("[%0.3f ns] %s: header formed at %0.3f ns, alarms cleared at %0.3f ns, STATUS sampled at %0.3f ns",
-             $realtime, name, header, offer + CLEAR_DELAY_NS, offer + CLEAR_DELAY_NS + READ_DELAY);
+             $realtime, name, header, clear, clear + delay * core_period);
     next_response(response, 4000.0);
     compared_fields += 2;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
@@ -1831,11 +1969,11 @@ module dbe_slice_tb;
       fail($sformatf("%s: STATUS read answered %h", name, response[0]));
     else begin
       $display("  %s: STATUS %h", name, response[1][31:0]);
-      check_overflow_seen(response[1][31:0], offset <= 0 && offset + READ_DELAY > 0, name);
+      check_overflow_seen(response[1][31:0], aim <= 0 && aim + delay > 0, name);
     end
 
     // First integration after the strobe
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({name, ", first integration"}, full_expectation(ep));
     ep.next_stamp = ep.length;
   endtask
@@ -1937,7 +2075,7 @@ module dbe_slice_tb;
     tready_low = 65;
     last_stamp = -8;
     for (int i = 0; i < 3; i++) begin
-      next_spectrum(arrival, 12000.0);
+      next_spectrum(arrival, spectrum_wait(8) + 4.0 * SPECTRUM_WORDS * link_period);
       if (i == 0) begin
         ep.sample_stamp = int'(words[1][31:16]);
         ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
@@ -2020,7 +2158,7 @@ module dbe_slice_tb;
     ep = new_epoch("strobe in idle", TABLE_BASE_FIRST, strobe_time);
     wait_ns(400.0);
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     ep.next_stamp = longint'(words[1][63:32]);
     e = full_expectation(ep);
     e.sample_stamp = 0;
@@ -2069,7 +2207,7 @@ module dbe_slice_tb;
     // first and is dropped
     wait (spectra_started != started);
     stop_scan();
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check(ep.name, full_expectation(ep));
     drops_due++;
 
@@ -2078,7 +2216,7 @@ module dbe_slice_tb;
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     strobe_at(adc_first_edge[0] + 10.0 * core_period);
     ep = new_epoch("strobe while the FIFOs fill", TABLE_BASE_FIRST, strobe_time);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     ep.next_stamp = 1;
     e = full_expectation(ep);
     e.sample_stamp = 0;
@@ -2101,11 +2239,8 @@ module dbe_slice_tb;
   // DROP SEEN
   // A strobe 3 frames after a spectrum is sent closes the integration while that spectrum is read out. Each
   // strobe is placed so that this drop falls offset cycles before a COMMAND write clears the alarms, as for the
-  // aimed clear of bit 11, and a STATUS read samples the register READ_DELAY cycles after the clear. The drop
-  // comes DROP_DELAY_NS after the start of the strobe's frame, in the cycle in which it reaches the integrator,
-  // four cycles before the header of a short close that is sent.
-  localparam real DROP_DELAY_NS = HEADER_DELAY_NS - 4.0;
-
+  // aimed clear of bit 11. The drop comes in the cycle in which the strobe's frame reaches the integrator,
+  // DATAPATH_DELAY cycles after its start.
   task automatic drop_seen_cases();
     epoch_t ep;
 
@@ -2122,28 +2257,26 @@ module dbe_slice_tb;
     epoch_t earlier = ep;
     epoch_t sent;
     realtime earliest;
-    realtime lead = STROBE_LATENCY * core_period + DROP_DELAY_NS + offset;
+    int lead = STROBE_LATENCY + DATAPATH_DELAY;
+    int aim;
     realtime offer;
+    realtime clear;
     realtime drop;
     logic [63:0] response [$];
     logic [7:0] tag;
-
-    if (core_period != 1.0 || link_period != 6.4) begin
-      fail("the aimed drop needs a core period of 1 ns and a link period of 6.4 ns");
-      return;
-    end
 
     // A cut of 7 frames, sent, then a strobe in its epoch's frame 3
     restrobe({name, ", cut sent"}, TABLE_BASE_FIRST, ep, 7);
     sent = ep;
     earliest = frame_start(sent.strobe, 3) + 100.0 * core_period;
-    offer = LINK_AIM_NS + 32.0 * $ceil((earliest + lead - CLEAR_DELAY_NS - LINK_AIM_NS) / 32.0);
-    strobe_at(offer + CLEAR_DELAY_NS - lead);
+    aim_offer(earliest + (lead - 64) * core_period, earliest, lead, offset, 1'b0, 1'b0, offer, aim);
+    clear = clear_edge(offer);
+    strobe_at(clear - (aim + lead) * core_period);
     ep = new_epoch(name, TABLE_BASE_FIRST, strobe_time);
     ep.sample_stamp = (sent.sample_stamp + int'($floor((strobe_time - sent.strobe) / core_period + 0.001))) % 32768;
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
-    drop = frame_start(ep.strobe, 0) + DROP_DELAY_NS;
-    if (drop + offset != offer + CLEAR_DELAY_NS)
+    drop = close_edge(ep.strobe, 0);
+    if (drop + aim * core_period > clear + 0.0005 || drop + aim * core_period < clear - 0.0005)
       fail($sformatf("%s: strobe at %0.3f ns does not put the drop at the aimed edge", name, strobe_time));
 
     // COMMAND write, then a STATUS read, from the falling link edge before the aimed one. Both answers wait
@@ -2158,8 +2291,7 @@ module dbe_slice_tb;
     rx_fifo.push_back({1'b0, 8'h01, tag, 7'd0, 9'd1, COMMAND});
     rx_fifo.push_back({1'b1, 64'(CLEAR_ALARMS)});
     rx_fifo.push_back({1'b1, 8'h02, tag + 8'd1, 7'd0, 9'd1, STATUS});
-    $display("[%0.3f ns] %s: drop at %0.3f ns, alarms cleared at %0.3f ns, STATUS sampled at %0.3f ns",
-             $realtime, name, drop, offer + CLEAR_DELAY_NS, offer + CLEAR_DELAY_NS + READ_DELAY);
+    $display("[%0.3f ns] %s: drop at %0.3f ns, alarms cleared at %0.3f ns", $realtime, name, drop, clear);
     next_response(response, 4000.0);
     compared_fields += 2;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
@@ -2215,13 +2347,13 @@ module dbe_slice_tb;
     tready_low = 0;
 
     // The held spectrum, the write's answer, then the first spectrum sent, which counts the saturated drops
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({ep.name, ", spectrum held in readout"}, full_expectation(ep));
     next_response(response, 4000.0);
     compared_fields++;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
       fail($sformatf("COMMAND write answered %h", response[0]));
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     e = pattern_spectrum(TABLE_BASE_FIRST);
     e.frames = 8;
     e.dropped = SATURATED;
@@ -2243,11 +2375,17 @@ module dbe_slice_tb;
   endtask
 
   // SWAP AND COEFFICIENTS
+  // Link cycles that an integration leaves for responses between two spectra
+  function automatic int response_room(int frames);
+    return int'((frames * 256.0 * core_period - SPECTRUM_WORDS * link_period) / link_period);
+  endfunction
+
   task automatic run_swap_coef();
     logic [31:0] status;
     epoch_t ep;
     epoch_t earlier;
     longint frame;
+    int swap_length;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
     load_weights(WEIGHTS_SECOND);
@@ -2271,8 +2409,15 @@ module dbe_slice_tb;
     ep.table_index = -1;
     take_full(ep, ep.length * (frame / ep.length + 1));
     ep.table_index = TABLE_BASE_FIRST;
+
+    // The swap case makes five requests between two spectra, which take about 40 link cycles. Where an integration
+    // of 8 frames leaves less room than 48 (33 link cycles at 1.1 GHz), the case runs on integrations of 16 frames.
+    swap_length = response_room(8) >= 48 ? 8 : 16;
+    if (swap_length != 8)
+      reg_write(INTEG_LENGTH, swap_length);
     earlier = ep;
     restrobe("coefficients cleared", TABLE_BASE_FIRST, ep, 7);
+    ep.length = swap_length;
     take_cut_and_first(earlier, ep);
 
     // Swap five frames into an integration, which the integrator, some 570 cycles behind, is then well into:
@@ -2292,12 +2437,12 @@ module dbe_slice_tb;
     // Length and shift written in an open integration act from the next one. The write follows the last
     // spectrum out, so that no spectrum holds back its response, and must be answered well before the next
     // integration's first frame reaches the integrator, about 570 cycles after it enters the data path.
-    write_words(INTEG_LENGTH, '{64'd16, 64'd2});
+    write_words(INTEG_LENGTH, '{64'(2 * swap_length), 64'd2});
     compared_fields++;
     if ($realtime > frame_start(ep.strobe, ep.next_stamp + ep.length) + 400.0 * core_period)
       fail("the settings write was answered too close to the end of the integration it was made in");
     take_full(ep, ep.next_stamp + ep.length);
-    ep.length = 16;
+    ep.length = 2 * swap_length;
     ep.shift = 2;
     take_full(ep, ep.next_stamp + ep.length);
     status_read(status);
