@@ -483,10 +483,38 @@ test-bench-latency:
 	python3 scripts/bench_latency.py --check
 	python3 tests/test_bench_latency.py
 
-# The bench must fail on each of the faults in tests/cases/flag_faults, planted in the logic of the overflow flag
-.PHONY: test-flag-faults
+# PLANTED FAULTS
+# The bench must fail on each of the faults in tests/cases/flag_faults, planted in the logic of the overflow flag,
+# and in tests/cases/drop_faults, planted in that of the dropped flag, at the core period of each speed grade
+PERIODS := 1.0 0.909
+FAULT_PERIODS := $(addprefix --period ,$(PERIODS))
+.PHONY: test-flag-faults test-drop-faults drop-count
 test-flag-faults:
-	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults
+	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults \
+	  $(FAULT_PERIODS)
+
+test-drop-faults:
+	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/drop_faults build/drop_faults \
+	  $(FAULT_PERIODS)
+
+# DROPPED COUNT SATURATED
+# The bench's run with 65,535 drops, outside the sign-off runs, at both speed grades side by side (about 8 minutes)
+DROP_COUNT := build/drop_count
+BENCH_SOURCES = $(sort $(wildcard tb/cells/*.v)) $(sort $(wildcard rtl/macros/*.v)) $(RTL) tb/dbe_slice_tb.sv
+drop-count:
+	@mkdir -p $(DROP_COUNT)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Itests/cases/bench -Itests/cases/latency \
+	  --top-module dbe_slice_tb --Mdir $(DROP_COUNT)/obj -o sim $(BENCH_SOURCES) > $(DROP_COUNT)/build.log 2>&1 \
+	  || { tail -20 $(DROP_COUNT)/build.log; echo "drop count: the bench does not build: FAIL"; exit 1; }
+	@for period in $(PERIODS); do \
+	  $(DROP_COUNT)/obj/sim +test=drop_count +period_ns=$$period > $(DROP_COUNT)/drop_count_$$period.log 2>&1 & \
+	done; wait; status=0; \
+	for period in $(PERIODS); do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(DROP_COUNT)/drop_count_$$period.log | tr '\n' ' '); \
+	  echo "drop count at $$period ns: $${verdict:-no verdict}"; \
+	  test "$$verdict" = "BENCH PASS " || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "drop count: PASS"; else echo "drop count: FAIL"; fi; exit $$status
 
 # CONTINUOUS INTEGRATION
 # Model and unit tests, the bench's latency include, the sign-off function checks of the standard grade and the

@@ -2410,8 +2410,8 @@ module dbe_slice_tb;
     take_full(ep, ep.length * (frame / ep.length + 1));
     ep.table_index = TABLE_BASE_FIRST;
 
-    // The swap case makes five requests between two spectra, which take about 40 link cycles. Where an integration
-    // of 8 frames leaves less room than 48 (33 link cycles at 1.1 GHz), the case runs on integrations of 16 frames.
+    // The four requests of the swap case must fit between two spectra. They do in the 62 link cycles that an
+    // 8-frame integration leaves at 1.0 GHz but not in the 33 at 1.1 GHz, where the case runs on 16-frame ones.
     swap_length = response_room(8) >= 48 ? 8 : 16;
     if (swap_length != 8)
       reg_write(INTEG_LENGTH, swap_length);

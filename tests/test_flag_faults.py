@@ -8,24 +8,28 @@ import sys
 from pathlib import Path
 
 TOP = "dbe_slice_tb"
+CASES = ("tests/cases/bench", "tests/cases/latency")
 
 
 def build(tree, threads):
     files = sorted((tree / "tb" / "cells").glob("*.v")) + sorted((tree / "rtl" / "macros").glob("*.v"))
     files += sorted((tree / "rtl").glob("*.sv")) + sorted((tree / "tb").glob("*.sv"))
-    command = ["verilator", "--binary", "--timing", "-j", threads, "-Wno-fatal", f"-I{tree / 'tests/cases/bench'}",
+    includes = [f"-I{tree / folder}" for folder in CASES]
+    command = ["verilator", "--binary", "--timing", "-j", threads, "-Wno-fatal", *includes,
                "--top-module", TOP, "--Mdir", str(tree / "obj"), "-o", "sim", *map(str, files)]
     with open(tree / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
             raise RuntimeError(f"the bench does not build, see {tree / 'build.log'}")
 
 
-def first_failure(tree, runs):
-    """The first run that does not end in BENCH PASS, or None when all pass. A run that hangs fails."""
+def first_failure(tree, runs, period):
+    """The first run that does not end in BENCH PASS at the core period, or None when all pass. A run that hangs
+    fails."""
     for run in runs:
-        log = tree / f"{run.replace('+', '').replace(' ', '_').replace('=', '-')}.log"
+        name = run.replace('+', '').replace(' ', '_').replace('=', '-')
+        log = tree / f"{name}_{period}.log"
         try:
-            result = subprocess.run([str(tree / "obj" / "sim"), *shlex.split(run), "+period_ns=1.0"], cwd=tree,
+            result = subprocess.run([str(tree / "obj" / "sim"), *shlex.split(run), f"+period_ns={period}"], cwd=tree,
                                     capture_output=True, text=True, timeout=600)
             output = result.stdout + result.stderr
         except subprocess.TimeoutExpired:
@@ -39,7 +43,7 @@ def first_failure(tree, runs):
 
 def copy_of(sources, tree, fault=None):
     shutil.rmtree(tree, ignore_errors=True)
-    for folder in ("rtl", "tb", "tests/cases/bench"):
+    for folder in ("rtl", "tb") + CASES:
         shutil.copytree(sources / folder, tree / folder, ignore=shutil.ignore_patterns("__pycache__"))
     if fault is not None:
         subprocess.run(["patch", "-p1", "-d", str(tree), "--batch", "--forward", "--fuzz=0", "-i",
@@ -52,9 +56,12 @@ def main():
     parser.add_argument("sources", type=Path, help="the checkout whose rtl/, tb/ and bench cases the faults apply to")
     parser.add_argument("faults", type=Path)
     parser.add_argument("work", type=Path)
+    parser.add_argument("--period", action="append", default=[],
+                        help="core period in ns, once for each speed grade to run (default 1.0)")
     arguments = parser.parse_args()
     work = arguments.work.resolve()
     threads = os.environ.get("THREADS", "4")
+    periods = arguments.period or ["1.0"]
 
     # The bench must pass on the sources as they are, or a fault that it catches proves nothing
     try:
@@ -64,9 +71,10 @@ def main():
             raise RuntimeError(f"no fault in {arguments.faults}")
         copy_of(arguments.sources, work / "none")
         build(work / "none", threads)
-        failed = first_failure(work / "none", runs)
-        if failed:
-            raise RuntimeError(f"the bench fails without a fault, in {failed}")
+        for period in periods:
+            failed = first_failure(work / "none", runs, period)
+            if failed:
+                raise RuntimeError(f"the bench fails without a fault at {period} ns, in {failed}")
 
         # FAULTS
         missed = []
@@ -74,16 +82,20 @@ def main():
             tree = work / fault.stem
             copy_of(arguments.sources, tree, fault)
             build(tree, threads)
-            failed = first_failure(tree, runs)
-            print(f"{fault.stem}: {'caught by ' + failed if failed else 'missed'}", flush=True)
-            if not failed:
-                missed.append(fault.stem)
+            results = []
+            for period in periods:
+                failed = first_failure(tree, runs, period)
+                results.append(f"at {period} ns {'caught by ' + failed if failed else 'missed'}")
+                if not failed:
+                    missed.append(f"{fault.stem} at {period} ns")
+            print(f"{fault.stem}: {', '.join(results)}", flush=True)
     except (OSError, KeyError, ValueError, RuntimeError, subprocess.SubprocessError) as error:
         print(f"bench faults: cannot run ({error}): FAIL")
         sys.exit(1)
 
+    checked = len(faults) * len(periods)
     verdict = "FAIL" if missed else "PASS"
-    print(f"bench faults: {len(faults) - len(missed)} of {len(faults)} caught: {verdict}")
+    print(f"bench faults: {checked - len(missed)} of {checked} caught at {', '.join(periods)} ns: {verdict}")
     sys.exit(1 if missed else 0)
 
 
