@@ -102,14 +102,81 @@ accumulator saturates (the clipped flag).
 INTEG_LENGTH and POWER_SHIFT are taken when an integration opens, so a change acts from the next integration.
 Boundaries are counted where the frames reach the integrator, about 570 cycles after they enter the data path.
 
-A spectrum takes 258 link cycles (1.65 us), which is 6.5 frames, so an integration of 8 or more frames is sent before
-the next one closes while the link takes data. An integration that closes while the previous spectrum is still being
-sent is dropped. The drop is counted, and the frame stamps of the spectra show the gap. A short integration that closes
-within 6.5 frames of the previous close is dropped in the same way. A spectrum cut by a link reset is not counted as
-dropped. A dropped integration does
-not swap the banks, so the next one reuses its bank and its first frame overwrites it. The sample stamp is taken when
-the strobe's frame reaches the integrator, about two frames after the strobe, so of two strobes closer than that
-both integrations carry the later stamp.
+A spectrum takes 258 link cycles (1.65 us), which is 6.5 frames at the standard grade, so an integration of 8 or
+more frames is sent before the next one closes while the link takes data. An integration that closes while the
+previous spectrum is still being sent is dropped. The drop is counted, and the frame stamps of the spectra show the
+gap. A short integration that closes within 6.5 frames of the previous close (7.1 frames at the 1.1 GHz grade, Speed
+grades) is dropped in the same way. A spectrum cut by a link reset is not counted as dropped. A dropped integration
+does not swap the banks, so the next one reuses its bank and its first frame overwrites it. The sample stamp is
+taken when the strobe's frame reaches the integrator, about two frames after the strobe, so of two strobes closer
+than that both integrations carry the later stamp.
+
+Speed grades
+~~~~~~~~~~~~
+
+The slice is sold at two speed grades. The core counts in core cycles, so a frame is 256 core cycles at both, while
+the link runs at 156.25 MHz at both, so that a spectrum takes more frames at the faster grade:
+
+==============  ========  ===========  ========  ================================
+grade           core_clk  ADC clocks   frame     spectrum on the link (258 words)
+==============  ========  ===========  ========  ================================
+standard        1.0 ns    2.0 ns       256 ns    6.45 frames
+1.1 GHz         0.909 ns  1.818 ns     233 ns    7.10 frames
+==============  ========  ===========  ========  ================================
+
+An integration is dropped when it closes before the readout of the last spectrum sent has ended, which is when the
+last word of that spectrum enters the crossing to the link. With the link taking every word, the readout ends
+within the following number of core cycles of the close that sent it (its exact end depends on the phase of the
+two clocks):
+
+==============  ==========================  ==============================  ============================
+grade           readout after a full close  closes at frame boundaries      short integration at a scan
+                                            dropped, sent                   end after a full close
+==============  ==========================  ==============================  ============================
+standard        1,642 to 1,648 cycles       up to 6 frames, from 7 frames   sent with 7 frames
+1.1 GHz         1,805 to 1,812 cycles       up to 7 frames, from 8 frames   always dropped
+==============  ==========================  ==============================  ============================
+
+A short integration at a scan end holds at most 7 frames and closes at most 7 frames after a full close, so at the
+1.1 GHz grade with INTEG_LENGTH 8 it is never sent. A strobe in mid-frame 7 frames into an integration closes it
+7.5 frames after the last close, and it is sent at both grades.
+
+Responses wait behind a spectrum that is being sent. The link cycles that an integration of ``N`` frames leaves
+between two spectra are:
+
+======  ===========  ===========
+N       standard     1.1 GHz
+======  ===========  ===========
+8       62           33
+12      222          178
+16      382          323
+24      702          614
+======  ===========  ===========
+
+A read of a whole table takes 257 link cycles and fits between two spectra from N = 13 at the standard grade and
+from N = 15 at the 1.1 GHz grade. Otherwise it delays the next spectrum, and the integration after that is dropped.
+
+Latencies
+~~~~~~~~~
+
+The latencies below belong to the implementation and are not promised at the ports. The testbench aims some of
+its cases at them, and they are written from the RTL into an include of the bench's own (Verification, Speed
+grades), so that a pipeline stage that moves one moves the bench with it. An event is counted at the edge at which
+a register takes it. A crossing adds the step to the first edge of the other clock that follows.
+
+=========================  =======================  ===============================================================
+event                      cycles                   from
+=========================  =======================  ===============================================================
+frame start at the         550 core                 the frame's first pair entering the data path, 3 cycles after
+integrator                                          the strobe's capturing edge; a short close and a drop come here
+full close                 549 core                 the first pair of the frame after the integration's last
+header formed              5 core, 4 core           a full close, a short close (STATUS bit 11 is set here)
+readout end                251 link, then 2 core    the transfer of the spectrum's header at link_tx, while the
+                                                    link takes every word
+clear of the alarms        4 link, then 4 core      the link edge at which a one-word COMMAND write is offered
+STATUS sampled by a read   1 core, 4 link, 4 core   the clear of the write ahead of it, with the link free (32
+offered behind the write                            cycles in the bench's cases at 1.0 GHz, 35 at 1.1 GHz)
+=========================  =======================  ===============================================================
 
 Link
 ----

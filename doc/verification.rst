@@ -38,17 +38,18 @@ plus the synchronizers). We use the header's sample stamp, the pair count of the
   After a realignment the bench searches the rows, and a spectrum with the alarm flag may hold frames of two rows.
   A misaligned pair, a partial frame or a stale frame of another pattern matches no row.
 
-A spectrum takes 6.45 frames to send, and an integration that closes while the last one is sent is dropped and
-counted. The runs place every strobe and scan end at least 7 frames after the previous close, or at most 5 where a
-drop is wanted, and the bench then expects the count in the next header.
+A spectrum takes 6.45 frames to send at 1.0 GHz and 7.1 frames at 1.1 GHz, and an integration that closes while the
+last one is read out is dropped and counted. The bench works out the edge at which that readout ends from the
+arrival of the spectrum's header (Speed grades below), expects each close before it to be dropped and counted in the
+next header, and fails a run whose close lies within two cycles of it.
 
 Testbench
 ---------
 
-``core_clk`` runs at ``+period_ns`` (1.0 ns). Both ADC clocks run at exactly twice that period, with their rising
-edges 0.3 and 1.1 core periods after the core's, and data changes half a core period after the forwarded edge.
-``link_clk`` runs at 6.4 ns and the scan pins are held at 0. A run starts by loading its settings and a weight set
-through the link and swapping it into the active bank.
+``core_clk`` runs at ``+period_ns`` (1.0 or 0.909 ns), taken in whole picoseconds. Both ADC clocks run at exactly
+twice that period, with their rising edges 0.3 and 1.1 core periods after the core's, and data changes half a core
+period after the forwarded edge. ``link_clk`` runs at 6.4 ns and the scan pins are held at 0. A run starts by
+loading its settings and a weight set through the link and swapping it into the active bank.
 
 Besides the spectra, the bench checks every response header (type, tag, status, address) and read data, that no
 link word is withdrawn or changed before it is taken, that ``link_tx_tvalid`` is never unknown, and that a run leaves
@@ -435,6 +436,187 @@ signoff/dbe_slice.toml passed, 3 of 3 items, on a copy of the same tree placed b
 passed alone in Verilator with 16.8 ms simulated in 460 s. Its first spectrum after the drops counts 65,535, and
 STATUS then reads bit 12 set from the drop after the clear.
 
+Speed grades
+------------
+
+The slice is binned at a standard grade (core_clk 1.0 ns, ADC clocks 2.0 ns) and a 1.1 GHz grade (0.909 ns and
+1.818 ns). link_clk is 6.4 ns at both. signoff/dbe_slice.toml and signoff/dbe_slice_1100.toml run the same twelve
+runs with the grade's core period, and the bench scales the ADC clocks with it. Up to release 2.1 the bench held
+only at 1.0 ns, and at 0.909 ns ten runs failed. The causes, run by run, are in the run record of the two grades
+(run record The bench at both speed grades). In short:
+
+* The bench's core clock ran at 0.910 ns, because half of 0.909 ns is rounded to 0.455 ns at the simulator's 1 ps
+  step. The core then fell behind the ADC clocks by 0.11%, the FIFOs overflowed in long scans, and the pair counts
+  that the bench worked out from times drifted by a pair every 900 cycles.
+* The drop window was fixed at 7 frames, where a spectrum takes 7.1 frames at 1.1 GHz.
+* The aimed clears and drops rested on delays taken at 1.0 ns and 6.4 ns.
+* The swap case of ``swap_coef`` needed more room between spectra for its requests than 8-frame integrations leave
+  at 1.1 GHz.
+
+None of the failures was a fault of the design.
+
+Changes to the bench
+~~~~~~~~~~~~~~~~~~~~
+
+* core_clk takes ``+period_ns`` in whole picoseconds, with a low phase of half the period rounded up and a high
+  phase of the rest (455 and 454 ps at 0.909 ns), so that the ADC clocks run at exactly twice its period.
+* The bench knows the edges of both clocks and works out in picoseconds where a crossing lands: the first edge of
+  the capturing clock after the launching edge, and the cycles of the include after it.
+* Drop window. The readout of a spectrum ends 251 link cycles after its header's transfer, at the first core edge
+  after that plus 2. A close at or before that edge is dropped, and the count of due drops is expected in the next
+  header. The bench takes the header's arrival from the link, so the window holds at every phase of the clocks, and
+  a close within two cycles of the edge fails the run as undecided. This replaces ``SEND_FRAMES``.
+* Aim. For each aimed clear or drop the bench takes the first link edge whose COMMAND write clears the alarms late
+  enough, and whose crossings lie at least 50 ps from an edge of the other clock, and places the strobe from the
+  clear's core edge. The STATUS read's sample edge is worked out the same way, so the case that reads STATUS in the
+  header's cycle aims at 32 cycles before the clear at 1.0 ns and at 35 at 0.909 ns.
+* The latencies come from tests/cases/latency/latency.svh, which ``scripts/bench_latency.py`` writes from rtl/
+  (``make bench-latency``). It reads the correction's ``LATENCY`` with the taps of ``dbe_slice``, the FFT's
+  ``OUTPUT``, the frame length and the commit delay line of the real split, the separation's ``DELAY``, the
+  marker delay line of the integrator, the synchronizer stages, the depth and output register of each link
+  crossing, and checks the lines of the link parser, the core access and the integrator that the counts rest on.
+  It stops on RTL where any of these is missing or changed. ``make test-bench-latency``, part of ``make test``,
+  fails when the committed include differs from what rtl/ gives, and its test (tests/test_bench_latency.py) sees the
+  generator refuse five copies of rtl/ with one of these removed or renamed, refuse a stale include, and follow a
+  separation a cycle longer to a data path of 551 cycles.
+* Waits for a spectrum are worked out from the frames that it closes after, 4 frames of pipeline and two spectra on
+  the link. The watchdogs stay as they were.
+* A dropped short integration is printed with its frames. A core reset clears the bench's count of due drops.
+* Each run ends with ``COMPARED words N fields N flags N``: data words (spectrum bins, table, capture and response
+  words), fields (spectrum and response header fields, register values) and flags (spectrum flags and STATUS bits)
+  that the run compared with an expected value.
+
+Stimulus that changed
+~~~~~~~~~~~~~~~~~~~~~
+
+The model and its cases are unchanged. Three runs changed, where the 1.1 GHz grade behaves otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - change
+     - reason
+   * - ``workload``
+     - the short spectrum at the scan end is taken when the drop window sends it, else the run expects no
+       spectrum, STATUS bit 12 set and bit 11 as after the last full spectrum
+     - it closes 7 frames after a full close and is dropped at 1.1 GHz; ``cycles_per_frame`` comes from the full
+       spectra at both grades
+   * - ``scan_end``
+     - a clear of the alarms before the second scan and a STATUS read after its end, bit 12 clear when its 7-frame
+       short integration is sent and set when it is dropped; the drop count in the third scan's first header
+     - the run that checks the grade's difference: the same stimulus is sent at 1.0 GHz and dropped and counted at
+       1.1 GHz
+   * - ``swap_coef``
+     - where an 8-frame integration leaves under 48 link cycles for responses (33 at 1.1 GHz), the swap case runs on
+       16-frame integrations and the settings write sets 32 frames with shift 2 (16 at 1.0 GHz as before)
+     - its four requests fit between two spectra at 1.0 GHz (62 link cycles) but not at 1.1 GHz, where the second
+       swap came after the first had taken effect and swapped the banks back, and the settings write was answered
+       an integration late
+
+At 1.1 GHz the other runs see the drops of their 7-frame scan ends, which the bench counts in the next header
+where one follows.
+
+Counts
+~~~~~~
+
+The counts were first added alone to the bench of release 2.1 (42c2ac0) and run there at 1.0 ns, then run on the
+changed bench (e4e5e15) at both grades, in Verilator built as tests/test_flag_faults.py builds it (the twelve
+runs' figures at 1.0 ns are also those of the sign-off run below). Each cell gives data words, fields and flags:
+
+===============  ====================  ====================  ====================
+run              before, 1.0 ns        after, 1.0 ns         after, 0.909 ns
+===============  ====================  ====================  ====================
+``workload``     1,290 / 39 / 15       1,290 / 39 / 15       1,032 / 39 / 14
+``idle``         0 / 22 / 1            0 / 22 / 1            0 / 22 / 1
+``reset_core``   2,304 / 170 / 29      2,304 / 170 / 29      1,792 / 148 / 21
+``reset_adc``    3,840 / 203 / 67      3,840 / 203 / 67      3,328 / 181 / 59
+``reset_link``   1,794 / 100 / 29      1,794 / 100 / 29      1,538 / 89 / 25
+``clock_slip``   3,584 / 183 / 54      3,584 / 183 / 54      3,328 / 172 / 50
+``scan_end``     3,072 / 156 / 50      3,072 / 167 / 52      2,304 / 134 / 40
+``tables``       1,024 / 75 / 10       1,024 / 75 / 10       1,024 / 75 / 10
+``saturation``   11,520 / 654 / 215    11,520 / 654 / 215    10,752 / 620 / 203
+``link_errors``  1,599 / 182 / 26      1,599 / 182 / 26      1,599 / 182 / 26
+``strobe``       7,168 / 350 / 127     7,168 / 350 / 127     6,400 / 317 / 115
+``swap_coef``    2,560 / 277 / 43      2,560 / 277 / 43      2,560 / 282 / 43
+all twelve       39,755 / 2,411 / 666  39,755 / 2,422 / 668  35,657 / 2,261 / 607
+``drop_count``   1,024 / 80 / 22       1,024 / 80 / 22       1,024 / 80 / 22
+===============  ====================  ====================  ====================
+No count falls at 1.0 ns. ``scan_end`` gains the clear of the alarms and the STATUS read of bit 12 after its second
+scan. At 0.909 ns the runs lose the bit-exact checks of their 7-frame scan-end spectra (258 words each), which the
+1.1 GHz grade drops, and keep the drops as counted fields. ``swap_coef`` gains a write of INTEG_LENGTH.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``make test-flag-faults`` and ``make test-drop-faults`` apply each fault of tests/cases/flag_faults and
+tests/cases/drop_faults to a copy of rtl/, tb/ and the bench's cases, build the bench in Verilator and run the
+twelve runs in order at 1.0 ns and then at 0.909 ns until one fails. Both passed without a fault first. The flag
+faults no_reset and wrong_bit were written against release 2.0's core_access and no longer applied to rtl/, so
+they were written again for release 2.1 (wrong_bit now moves bit 11 to bit 13, since bit 12 is taken). Every fault
+was caught at both grades (18 of 18 and 12 of 12), by the first run that failed:
+
+=============  =========================  ==========================================================================
+fault          caught at 1.0, 0.909 ns    first failure
+=============  =========================  ==========================================================================
+bit 11
+clear_wins     saturation, saturation     clear in the cycle of the header: bit 11 is 0, 1 expected
+clipped_sets   workload, saturation       after the scan: bit 11 is 0, 1 expected; at 0.909 ns after the clipped
+                                          spectra: bit 11 is 1, 0 expected
+dropped_sets   saturation, workload       dropped integration with the overflow flag: bit 11 is 1, 0 expected; at
+                                          0.909 ns the workload's dropped short spectrum sets it
+early_header   saturation, saturation     STATUS read in the cycle of the header: bit 11 is 1, 0 expected
+every_header   workload, workload         after the full spectra: bit 11 is 1, 0 expected
+no_clear       saturation, saturation     cleared before the full-scale case: bit 11 is 1, 0 expected
+no_reset       saturation, saturation     after a core reset: bit 11 is 1, 0 expected
+not_sticky     workload, saturation       after the scan, or at 0.909 ns after the first full-scale spectrum: bit
+                                          11 is 0, 1 expected
+wrong_bit      workload, saturation       as not_sticky
+bit 12
+clear_wins     strobe, strobe             clear in the cycle of the drop: bit 12 is 0, 1 expected
+every_close    workload, workload         after the full spectra: bit 12 is 1, 0 expected
+no_clear       strobe, strobe             cleared with the alarms: bit 12 is 1, 0 expected
+no_reset       link_errors, link_errors   after a core reset: bit 12 is 1, 0 expected
+no_set         link_errors, workload      drops under back-pressure, or at 0.909 ns the workload's dropped short
+                                          spectrum: bit 12 is 0, 1 expected
+wrong_bit      saturation, workload       STATUS sets an unused bit (bit 13)
+=============  =========================  ==========================================================================
+
+At 0.909 ns the workload no longer ends with a spectrum that carries the overflow flag, so three bit 11 faults are
+caught one run later, by ``saturation``, and its dropped short spectrum catches two faults earlier.
+
+Results at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+The function checks ran on e4e5e15 with ``signoff run signoff/dbe_slice.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/function`` and ``signoff run
+signoff/dbe_slice_1100.toml --only design,bench -j 4 --out build/signoff/function_1100``, on 4 threads each
+because a fault test or the dropped-count run took the other two:
+
+=========  ====================================================  ================================================
+check      standard grade                                        1.1 GHz grade
+=========  ====================================================  ================================================
+lock       N/A, no lock beside the work tree                     not run
+design     14 of 14 items                                        14 of 14 items
+bench      12 runs pass, 8.6 s of run time, 1.0, 2.0 and         12 runs pass, 19.7 s of run time (beside the
+           6.4 ns applied                                        dropped-count run), 0.909, 1.818 to 1.819 and
+                                                                 6.4 ns applied
+coverage   1,934 of 1,950 lines, 1,204 of 1,214 branches         not run
+           (99.18%)
+mutants    28 of 30 over all modules, 17 of 20 in control        not run
+           logic, in 551 s
+=========  ====================================================  ================================================
+
+The mutants are those of release 2.0 with the same verdicts, and the five survivors are 14, 28, 92, 104 and 105
+(Surviving mutants). The bench check's run times are the sums of the runs' wall times in its logs. The longest runs
+simulate 148 us (``saturation``) at 1.0 ns and 134 us at 0.909 ns.
+
+``make drop-count`` built the bench of e4e5e15 and passed at both periods side by side, 17 ms simulated in 536 s
+at 1.0 ns and 15 ms in 507 s at 0.909 ns, each with its first spectrum after the drops counting 65,535.
+
+Not run here: the gate simulation, at either grade, and the four-state simulator of ``tools/run_bench.sh``.
+
 What the runs leave open
 ------------------------
 
@@ -460,8 +642,12 @@ What the runs leave open
 * The gate-level runs are left to the sign-off gate simulation.
 * The model has no cycles: its clear of the alarms acts after the spectra before it. The rule for a clear and a
   header in one cycle is checked only by the bench.
-* The aimed runs rest on the three delays above. A change to the link or integrator pipeline makes them fail
-  rather than pass, since each side of the header's cycle is checked. The aimed drops of release 2.1 rest on the
-  same delays.
+* The aimed runs rest on the latencies of the include that the RTL gives (Speed grades). A change to the link or
+  integrator pipeline that the generator does not follow makes them fail rather than pass, since each side of the
+  header's and the drop's cycle is checked.
+* At the 1.1 GHz grade every short integration that closes 7 frames after a full close is dropped, so the 7-frame
+  scan-end spectra that the runs check bit-exact at 1.0 GHz are checked there only as drops (in the counts below).
+* The watchdogs stay in nanoseconds (10, 80, 120 and 200 us). The longest run against its watchdog is
+  ``swap_coef`` at 1.1 GHz, 60 us of 80 us.
 * The run with the saturated dropped count is not among the sign-off runs, so neither gate simulation nor the
   mutant draw sees it.

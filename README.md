@@ -122,8 +122,9 @@ Nothing fails, and signoff/pending is empty. What the checks leave out is listed
   the reason for each). None falls in the overflow flag's logic, where nine planted faults are each caught by the
   bench instead (`make test-flag-faults`). IF-B's write clock gate left open changes nothing at the ports, and the
   idle-power check catches it on the layout.
-* The bench aims a clear of the alarms at the cycle of a flagged header by delays taken from the RTL. At the ports
-  alone that case cannot be told from a clear one cycle early (doc/verification.rst, Release 1.1).
+* The bench aims a clear of the alarms at the cycle of a flagged header or of a drop by latencies that a script
+  reads from the RTL (doc/verification.rst, Speed grades). At the ports alone that case cannot be told from a clear
+  one cycle early (doc/verification.rst, Release 1.1).
 * The SRAMs have typical-only views, so their timing, power and the static drop are estimates
   (doc/integration.rst, Not run).
 * The cell count is 69,218 after synthesis, the size that the function needs with `T = 9` (doc/plan.rst, Size).
@@ -195,16 +196,17 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: model and unit tests, the sign-off function checks (bench, coverage, mutants), the model tests and bench of the release 2.1 sources, the tests of the build digests and the route splice, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off |
+| `make test` | the CI checks: model and unit tests, the bench's latency include against rtl/, the sign-off function checks (bench, coverage, mutants), the model tests and bench of the release 2.1 sources, the tests of the build digests and the route splice, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
 | `make signoff` | release 1.0's floorplan from its commit (the start of 2.0's frozen check), release 2.0 to GDS from the head and from a08ff75, the metal change of release 2.1, the whole sign-off of both and the project's own checks on both layouts (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
 | `make handoff` | the hand-off views and reports from the routed layout (run `make signoff` or `make gds` first) |
 | `make compare-views` | the views against release 1.1's |
 | `make own-checks` | the project's own checks on the latest layout |
-| `make test-flag-faults` | the bench against the nine faults planted in the overflow flag |
+| `make test-flag-faults`, `make test-drop-faults` | the bench against the nine faults planted in the overflow flag and the six in the drop flag, at 1.0 and 0.909 ns |
+| `make drop-count` | the bench's run with the saturated dropped count, at 1.0 and 0.909 ns (about 10 minutes) |
+| `make bench-latency` | the bench's latency include written again from rtl/ (`make test-bench-latency` checks it) |
 | `make eco` | release 2.0 from a08ff75, its digests against the head's rebuild, and the metal change of release 2.1 |
 | `make handoff-21`, `make compare-views-21` | release 2.1's views, spare list and mask list, and its views against release 2.0's |
-| `make test-eco-bench` | the patched bench against the six faults planted in the drop flag |
 | `make pictures` | doc/floorplan.png and doc/layout.png from the latest layout |
 
 Build output goes to `build/`. A whole `make -j3 signoff THREADS=5` took 86 minutes for both releases (runs 31
