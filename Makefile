@@ -192,6 +192,7 @@ $(HANDOFF_REPORTS)/sdc_check_%.txt: $(HANDOFF)/dbe_slice_func_%.sdc $(HANDOFF)/d
 # The bench runs once on the final netlist, and its dumps serve the power of every corner
 HANDOFF_BENCH ?= .
 POWER_BENCH := $(HANDOFF_BENCH)/tb/dbe_slice_tb.sv $(wildcard $(HANDOFF_BENCH)/tests/cases/bench/*) \
+  $(wildcard $(HANDOFF_BENCH)/tests/cases/latency/*) \
   $(wildcard rtl/macros/*.v) scripts/power_trace.sv \
   scripts/cell_models.py scripts/idle_power.py
 $(ACTIVITY)/workload.vcd $(ACTIVITY)/idle.vcd $(ACTIVITY)/scope.txt $(ACTIVITY)/windows.json &: $(HANDOFF)/dbe_slice.v \
@@ -473,15 +474,54 @@ pictures: doc/layout.png doc/floorplan.png
 clean:
 	rm -rf $(BUILD) $(HANDOFF)
 
-# The bench must fail on each of the faults in tests/cases/flag_faults, planted in the logic of the overflow flag
-.PHONY: test-flag-faults
+# BENCH LATENCIES
+# The design's latencies that the bench aims at stand in an include of their own, written from rtl/. The committed
+# include must be the one that rtl/ gives, and the generator must refuse RTL that it cannot read.
+.PHONY: bench-latency test-bench-latency
+bench-latency:
+	python3 scripts/bench_latency.py
+
+test-bench-latency:
+	python3 scripts/bench_latency.py --check
+	python3 tests/test_bench_latency.py
+
+# PLANTED FAULTS
+# The bench must fail on each of the faults in tests/cases/flag_faults, planted in the logic of the overflow flag,
+# and in tests/cases/drop_faults, planted in that of the dropped flag, at the core period of each speed grade
+PERIODS := 1.0 0.909
+FAULT_PERIODS := $(addprefix --period ,$(PERIODS))
+.PHONY: test-flag-faults test-drop-faults drop-count
 test-flag-faults:
-	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults
+	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults \
+	  $(FAULT_PERIODS)
+
+test-drop-faults:
+	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/drop_faults build/drop_faults \
+	  $(FAULT_PERIODS)
+
+# DROPPED COUNT SATURATED
+# The bench's run with 65,535 drops, outside the sign-off runs, at both speed grades side by side (about 8 minutes)
+DROP_COUNT := build/drop_count
+BENCH_SOURCES = $(sort $(wildcard tb/cells/*.v)) $(sort $(wildcard rtl/macros/*.v)) $(RTL) tb/dbe_slice_tb.sv
+drop-count:
+	@mkdir -p $(DROP_COUNT)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Itests/cases/bench -Itests/cases/latency \
+	  --top-module dbe_slice_tb --Mdir $(DROP_COUNT)/obj -o sim $(BENCH_SOURCES) > $(DROP_COUNT)/build.log 2>&1 \
+	  || { tail -20 $(DROP_COUNT)/build.log; echo "drop count: the bench does not build: FAIL"; exit 1; }
+	@for period in $(PERIODS); do \
+	  $(DROP_COUNT)/obj/sim +test=drop_count +period_ns=$$period > $(DROP_COUNT)/drop_count_$$period.log 2>&1 & \
+	done; wait; status=0; \
+	for period in $(PERIODS); do \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(DROP_COUNT)/drop_count_$$period.log | tr '\n' ' '); \
+	  echo "drop count at $$period ns: $${verdict:-no verdict}"; \
+	  test "$$verdict" = "BENCH PASS " || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "drop count: PASS"; else echo "drop count: FAIL"; fi; exit $$status
 
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the sign-off function checks of the standard grade and the bench of the 1.1 GHz grade, the
-# flow through placement with its checks, equivalence of the placed netlist, and the early sign-off of the placed
-# layout
+# Model and unit tests, the bench's latency include, the sign-off function checks of the standard grade and the
+# bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the
+# early sign-off of the placed layout
 .PHONY: test unit-tests function function-1100
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -498,4 +538,4 @@ function:
 function-1100:
 	signoff run signoff/dbe_slice_1100.toml --only design,bench --out build/signoff/function_1100
 
-test: unit-tests function function-1100 place check-floorplan test-checks equivalence early
+test: unit-tests test-bench-latency function function-1100 place check-floorplan test-checks equivalence early

@@ -3,6 +3,7 @@
 module dbe_slice_tb;
 
   `include "cases.svh"
+  `include "latency.svh"
 
   localparam int SPECTRUM_WORDS = 258;
   localparam int TABLE_WORDS = PATTERN_PAIRS * 256;
@@ -127,6 +128,13 @@ module dbe_slice_tb;
   int errors = 0;
   bit stopped = 1'b0;          // the verdict is out; later steps of this time step stay silent
 
+  // COMPARISONS
+  // Each run prints what it compared: data words (spectrum bins, table, capture and response words), fields
+  // (spectrum and response header fields, register values) and flags (spectrum flags and STATUS bits)
+  int compared_words = 0;
+  int compared_fields = 0;
+  int compared_flags = 0;
+
   function automatic void fail(string message);
     if (stopped)
       return;
@@ -156,11 +164,20 @@ module dbe_slice_tb;
   real core_period = 1.0;
   real adc_scale = 1.0;        // ADC period over twice the core period
   real link_period = 6.4;
+  longint core_ps = 1000;
+  longint link_ps = 6400;
+  localparam longint LINK_FIRST_PS = 700;
 
+  // The core period is taken in whole picoseconds and split into a low and a high phase, since half of 0.909 ns
+  // would be rounded to 0.455 ns and leave the core 0.1% slower than the ADC clocks
   task automatic start_clocks();
+    core_ps = longint'(core_period * 1000.0);
+    core_period = real'(core_ps) / 1000.0;
+    link_ps = longint'(link_period * 1000.0);
     fork
       forever begin
-        #(core_period / 2.0) core_clk = ~core_clk;
+        #(real'(core_ps - core_ps / 2) / 1000.0) core_clk = 1'b1;
+        #(real'(core_ps / 2) / 1000.0) core_clk = 1'b0;
       end
       begin
         #(0.3 * core_period);
@@ -181,7 +198,7 @@ module dbe_slice_tb;
         end
       end
       begin
-        #0.7;
+        #(real'(LINK_FIRST_PS) / 1000.0);
         forever begin
           link_clk = 1'b1;
           #(link_period / 2.0);
@@ -195,6 +212,49 @@ module dbe_slice_tb;
   task automatic wait_ns(real time_ns);
     #(time_ns);
   endtask
+
+  // EDGES
+  // The bench works out the core and link edges that a crossing meets from the two periods. Times are rounded to
+  // picoseconds, the simulator's step.
+  function automatic longint to_ps(realtime t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  function automatic realtime edge_after(realtime t, longint first, longint period);
+    longint p = to_ps(t);
+    return real'(first + (p < first ? 0 : (p - first) / period + 1) * period) / 1000.0;
+  endfunction
+
+  function automatic realtime core_edge_after(realtime t);
+    return edge_after(t, core_ps - core_ps / 2, core_ps);
+  endfunction
+
+  function automatic realtime link_edge_after(realtime t);
+    return edge_after(t, LINK_FIRST_PS, link_ps);
+  endfunction
+
+  // Picoseconds from t to the nearest edge of a clock
+  function automatic longint edge_distance(realtime t, longint first, longint period);
+    longint offset = ((to_ps(t) - first) % period + period) % period;
+    return offset < period - offset ? offset : period - offset;
+  endfunction
+
+  // A crossing whose launching edge lies this close to a capturing edge may be taken a cycle early or late
+  localparam longint EDGE_MARGIN_PS = 50;
+
+  function automatic bit near_core_edge(realtime t);
+    return edge_distance(t, core_ps - core_ps / 2, core_ps) < EDGE_MARGIN_PS;
+  endfunction
+
+  function automatic bit near_link_edge(realtime t);
+    return edge_distance(t, LINK_FIRST_PS, link_ps) < EDGE_MARGIN_PS;
+  endfunction
+
+  // Longest wait for a spectrum that closes within the given number of frames: the frames, the pipeline and two
+  // spectra on the link
+  function automatic real spectrum_wait(int frames);
+    return (frames + 4) * 256.0 * core_period + 2.0 * SPECTRUM_WORDS * link_period;
+  endfunction
 
   // ADC STREAMS
   // A scan starts when scan_id changes and ends after scan_limit words, on both ports alike.
@@ -382,6 +442,7 @@ module dbe_slice_tb;
   end
 
   task automatic finish_run();
+    $display("COMPARED words %0d fields %0d flags %0d", compared_words, compared_fields, compared_flags);
     if (spectrum_fifo.size() != 0)
       fail($sformatf("%0d spectrum words arrived that no step expected", spectrum_fifo.size()));
     if (response_fifo.size() != 0)
@@ -396,7 +457,7 @@ module dbe_slice_tb;
 
   // SPECTRA
   logic [63:0] words [SPECTRUM_WORDS];   // the last spectrum taken
-  realtime     spectrum_arrival;         // its header's arrival
+  realtime     spectrum_arrival = -1.0e6; // its header's arrival
 
   task automatic take_spectrum(output realtime arrival, input real timeout_ns);
     realtime limit = $realtime + timeout_ns;
@@ -416,9 +477,34 @@ module dbe_slice_tb;
              words[1][15:0]);
   endtask
 
+  // DROP WINDOW
+  // A close is dropped while the readout of the last spectrum sent still runs. The readout ends when its last word
+  // enters the spectrum crossing, SPECTRUM_END_CORE core edges after the first core edge that follows the freeing
+  // of that word's slot, SPECTRUM_FREE_LINK link cycles after the header's transfer. This holds while the link
+  // takes every word, so runs with back-pressure do not use it.
+  function automatic realtime readout_end(realtime header);
+    return core_edge_after(header + SPECTRUM_FREE_LINK * link_period) + SPECTRUM_END_CORE * core_period;
+  endfunction
+
+  // The core edge of a short close at the start of a frame of a strobe's grid
+  function automatic realtime close_edge(realtime strobe, longint frame);
+    return frame_start(strobe, frame) + DATAPATH_DELAY * core_period;
+  endfunction
+
+  // Whether a close at a core edge is sent, after the last spectrum taken. A close within two cycles of the end
+  // of the readout fails the run, since the stimulus must leave no doubt.
+  function automatic bit close_sent(realtime close, string name);
+    realtime last = readout_end(spectrum_arrival);
+    if (close > last - 2.0 * core_period && close < last + 2.0 * core_period)
+      fail($sformatf("%s: a close at %0.3f ns may be sent or dropped, the readout ends at %0.3f ns", name, close,
+                     last));
+    return close > last;
+  endfunction
+
   task automatic expect_no_spectrum(input real time_ns);
     int earlier = spectra_started;
     wait_ns(time_ns);
+    compared_fields++;
     if (spectra_started != earlier || spectrum_fifo.size() != 0)
       fail("a spectrum arrived where none was due");
   endtask
@@ -514,6 +600,8 @@ module dbe_slice_tb;
     bit overflow;
 
     // HEADER
+    compared_fields += 6 + (e.frames >= 0) + (e.frame_stamp >= 0) + (e.sample_stamp >= 0) + (e.dropped >= 0);
+    compared_flags += (e.short_flag >= 0) + (e.alarm_flag >= 0);
     if (words[0][63:56] != 8'h90 || words[0][39:32] != 8'h00 || words[0][55:52] != 4'd0)
       fail($sformatf("%s: header word %h", name, words[0]));
     if (shift != e.shift)
@@ -539,6 +627,8 @@ module dbe_slice_tb;
     if (e.table_index < 0)
       return -1;
     if (frames == 0) begin
+      compared_words += 256;
+      compared_flags++;
       for (int k = 0; k < 256; k++)
         if (words[2 + k] != 64'd0) begin
           fail($sformatf("%s: bin %0d is not zero in a spectrum without frames", name, k));
@@ -570,6 +660,8 @@ module dbe_slice_tb;
       report_bins(name, e.table_index, first_alignment, frames, shift);
       return -1;
     end
+    compared_words += 256;
+    compared_flags += 2;
     if (flags[2] != clipped)
       fail($sformatf("%s: clipped flag %0d, %0d expected", name, flags[2], clipped));
     if (flags[3] != overflow)
@@ -585,6 +677,7 @@ module dbe_slice_tb;
     int candidate = stamp - nominal - CANDIDATE_FIRST;
     int base;
     int shown = 0;
+    compared_fields++;
     if (candidate < 0 || candidate >= CANDIDATES) begin
       fail($sformatf("workload spectrum %0d: sample stamp %0d outside %0d .. %0d", index, stamp,
                      nominal + CANDIDATE_FIRST, nominal + CANDIDATE_FIRST + CANDIDATES - 1));
@@ -592,6 +685,8 @@ module dbe_slice_tb;
     end
     rich_candidate = candidate;
     base = (candidate * RICH_SPECTRA + index) * SPECTRUM_WORDS;
+    compared_words += SPECTRUM_WORDS;
+    compared_flags++;
     if (words[0][51] != rich_spectrum_memory[base][51])
       fail($sformatf("workload spectrum %0d: overflow flag %0d, %0d expected", index, words[0][51],
                      rich_spectrum_memory[base][51]));
@@ -609,6 +704,7 @@ module dbe_slice_tb;
 
   function automatic int stamp_window(int stamp, int nominal);
     int offset = stamp - nominal;
+    compared_fields++;
     if (offset < CANDIDATE_FIRST || offset >= CANDIDATE_FIRST + CANDIDATES)
       fail($sformatf("sample stamp %0d outside %0d .. %0d", stamp, nominal + CANDIDATE_FIRST,
                      nominal + CANDIDATE_FIRST + CANDIDATES - 1));
@@ -648,6 +744,7 @@ module dbe_slice_tb;
     next_response(response, 20000.0);
     status = response[0][47:40];
     read_data.delete();
+    compared_fields += 5;
     if (response[0][63:56] != (opcode | 8'h80) || response[0][55:48] != tag || response[0][39:32] != 8'd0
         || response[0][31:0] != address)
       fail($sformatf("response header %h to request %0h at %h with tag %0h", response[0], opcode, address, tag));
@@ -761,12 +858,14 @@ module dbe_slice_tb;
       value = data[0][31:0];
       if (data[0][63:32] != 32'd0)
         fail($sformatf("register %0h reads %h, upper half not zero", address, data[0]));
+      compared_fields++;
     end
   endtask
 
   task automatic expect_register(input logic [31:0] address, input logic [31:0] value, input logic [31:0] mask);
     logic [31:0] seen;
     reg_read(address, seen);
+    compared_fields++;
     if ((seen & mask) != (value & mask))
       fail($sformatf("register %0h reads %h, expected %h under mask %h", address, seen, value, mask));
   endtask
@@ -781,6 +880,7 @@ module dbe_slice_tb;
         break;
       wait_ns(20.0);
     end
+    compared_fields++;
     if (data.size() != 1)
       fail($sformatf("register %0h still not ready after the core reset", address));
     else if (data[0] != {32'd0, value})
@@ -794,6 +894,7 @@ module dbe_slice_tb;
 
   // Bit 11 of a STATUS value, and the unused bits, which read 0
   function automatic void check_overflow_seen(input logic [31:0] status, input bit expected, input string name);
+    compared_flags += 2;
     if (status[11] !== expected)
       fail($sformatf("%s: STATUS bit 11 is %b, %0d expected", name, status[11], expected));
     if (status[31:13] != 19'd0 || status[7:5] != 3'd0)
@@ -802,6 +903,7 @@ module dbe_slice_tb;
 
   // Bit 12, set by every integration dropped since the last clear of the alarms or core reset
   function automatic void check_drop_seen(input logic [31:0] status, input bit expected, input string name);
+    compared_flags += 2;
     if (status[12] !== expected)
       fail($sformatf("%s: STATUS bit 12 is %b, %0d expected", name, status[12], expected));
     if (status[31:13] != 19'd0 || status[7:5] != 3'd0)
@@ -839,6 +941,7 @@ module dbe_slice_tb;
     logic [63:0] data [$];
     int wrong = 0;
     read_words(WEIGHT_BASE, 256, data);
+    compared_words += data.size();
     foreach (data[k])
       if (data[k] != weight_memory[set * 256 + k]) begin
         if (wrong == 0)
@@ -867,6 +970,7 @@ module dbe_slice_tb;
     load_weights(weights);
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (status & SWAP_PENDING)
       fail("a swap without an integration stays pending");
   endtask
@@ -883,10 +987,6 @@ module dbe_slice_tb;
     realtime strobe;
     longint  next_stamp;     // frame stamp of the next full integration
   } epoch_t;
-
-  // A spectrum takes 6.45 frames to send, so one that closes fewer frames after the one before is dropped.
-  // Runs place each close at least this many frames after the last, or at most 5 where a drop is wanted.
-  localparam int SEND_FRAMES = 7;
 
   function automatic epoch_t new_epoch(string name, int table_index, realtime strobe);
     epoch_t ep;
@@ -934,7 +1034,7 @@ module dbe_slice_tb;
   task automatic take_full(inout epoch_t ep, input longint upto);
     realtime arrival;
     while (ep.next_stamp < upto) begin
-      next_spectrum(arrival, 3000.0 + 300.0 * ep.length);
+      next_spectrum(arrival, spectrum_wait(ep.length));
       check($sformatf("%s, frame %0d", ep.name, ep.next_stamp), full_expectation(ep));
       if (ep.table_index >= 0)
         ep.alignment = last_alignment;
@@ -951,7 +1051,7 @@ module dbe_slice_tb;
     ep = new_epoch(name, table_index, strobe_time);
     ep.length = length;
     ep.shift = shift;
-    next_spectrum(arrival, 2000.0 + 300.0 * length);
+    next_spectrum(arrival, spectrum_wait(length));
     ep.sample_stamp = int'(words[1][31:16]);
     void'(stamp_window(ep.sample_stamp, nominal));
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
@@ -998,16 +1098,17 @@ module dbe_slice_tb;
     longint frame = strobe_frame(earlier, ep);
     longint first = earlier.next_stamp + earlier.length * ((frame - earlier.next_stamp) / earlier.length);
     take_full(earlier, first);
-    if (frame - first >= SEND_FRAMES) begin
-      next_spectrum(arrival, 8000.0);
+    if (frame == first)
+      return;
+    if (close_sent(close_edge(ep.strobe, 0), earlier.name)) begin
+      next_spectrum(arrival, spectrum_wait(8));
       e = full_expectation(earlier);
       e.frames = int'(frame - first);
       e.short_flag = 1;
       e.frame_stamp = first;
       check({earlier.name, ", integration cut by a strobe"}, e);
-    end else if (frame > first) begin
-      if (frame - first > SEND_FRAMES - 2)
-        fail($sformatf("%s: a cut of %0d frames may be sent or dropped", earlier.name, frame - first));
+    end else begin
+      $display("  %s: the cut of %0d frames is dropped", earlier.name, frame - first);
       drops_due++;
     end
   endtask
@@ -1016,7 +1117,8 @@ module dbe_slice_tb;
   task automatic take_cut_and_first(inout epoch_t earlier, inout epoch_t ep);
     realtime arrival;
     take_cut(earlier, ep);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
+    compared_fields += ep.alignment >= 0;
     if (ep.alignment >= 0 && int'(words[1][31:16]) % PATTERN_PAIRS != ep.alignment)
       fail($sformatf("%s: sample stamp %0d, a pair count of %0d modulo %0d expected", ep.name, words[1][31:16],
                      ep.alignment, PATTERN_PAIRS));
@@ -1049,19 +1151,20 @@ module dbe_slice_tb;
     realtime arrival;
     expectation_t e;
     take_full(ep, frame - offset);
-    if (offset < SEND_FRAMES) begin
-      if (offset > SEND_FRAMES - 2)
-        fail($sformatf("%s: a short integration of %0d frames may be sent or dropped", ep.name, offset));
-      if (offset > 0)
-        drops_due++;
+    if (offset == 0)
+      return;
+    if (!close_sent(close_edge(ep.strobe, frame), ep.name)) begin
+      $display("  %s: the short integration of %0d frames is dropped", ep.name, offset);
+      drops_due++;
       return;
     end
-    next_spectrum(arrival, 3000.0 + 300.0 * ep.length);
+    next_spectrum(arrival, spectrum_wait(ep.length));
     e = full_expectation(ep);
     e.frames = offset;
     e.short_flag = 1;
     e.frame_stamp = frame - offset;
     check({ep.name, ", scan end"}, e);
+    compared_fields++;
     if (spectrum_arrival < adc_stop_time[0])
       fail($sformatf("%s: the scan's last spectrum left before the data stopped", ep.name));
   endtask
@@ -1083,6 +1186,10 @@ module dbe_slice_tb;
     int nominal;
     real cycles;
     logic [31:0] status;
+    logic [63:0] short_header [2];
+    longint short_frame;
+    bit short_sent;
+    int last;
 
     setup(RICH_CONFIG, WEIGHTS_RICH);
     start_scan(SOURCE_RICH, 0, RICH_WORDS);
@@ -1102,15 +1209,30 @@ module dbe_slice_tb;
       end
     join_none
 
-    for (int i = 0; i < RICH_SPECTRA; i++) begin
-      next_spectrum(arrival[i], 6000.0);
+    for (int i = 0; i < RICH_SPECTRA - 1; i++) begin
+      next_spectrum(arrival[i], spectrum_wait(8));
       check_rich(i, nominal);
+    end
+
+    // The short integration closes at the start of the frame in which the data stops. Where a spectrum takes
+    // longer than its frames to send (7.1 frames at 1.1 GHz), it is dropped.
+    short_header[0] = rich_spectrum_memory[(RICH_SPECTRA - 1) * SPECTRUM_WORDS];
+    short_header[1] = rich_spectrum_memory[(RICH_SPECTRA - 1) * SPECTRUM_WORDS + 1];
+    short_frame = longint'(short_header[1][63:32]) + longint'(short_header[0][31:0]);
+    short_sent = close_sent(close_edge(strobe_time, short_frame), "workload");
+    if (short_sent) begin
+      next_spectrum(arrival[RICH_SPECTRA - 1], spectrum_wait(8));
+      check_rich(RICH_SPECTRA - 1, nominal);
+    end else begin
+      $display("  workload: the short integration of %0d frames is dropped", short_header[0][31:0]);
+      expect_no_spectrum(spectrum_wait(8));
     end
 
     cycles = (arrival[RICH_SPECTRA - 2] - arrival[0]) / core_period / (8.0 * (RICH_SPECTRA - 2));
     $display("FIGURE workload_end_ns %0d", int'(arrival[RICH_SPECTRA - 2]));
     $display("FIGURE cycles_per_frame %0d", int'(cycles));
-    if (arrival[RICH_SPECTRA - 1] < adc_stop_time[0])
+    compared_fields++;
+    if (short_sent && arrival[RICH_SPECTRA - 1] < adc_stop_time[0])
       fail("the short spectrum left before the data stopped");
 
     wait (workload_status_read);
@@ -1120,10 +1242,13 @@ module dbe_slice_tb;
                     "workload, after the full spectra");
     wait_ns(1500.0);
     status_read(status);
+    compared_flags++;
     if (status & (RUNNING | INTEGRATING | ALARMS))
       fail("the data path still runs, integrates or shows an alarm after the scan");
-    check_overflow_seen(status, RICH_OVERFLOW_SEEN[rich_candidate][RICH_SPECTRA - 1], "workload, after the scan");
-    check_drop_seen(status, RICH_DROP_SEEN[rich_candidate][RICH_SPECTRA - 1], "workload, after the scan");
+    // A dropped short integration forms no header, so bit 11 keeps the value of the last full spectrum
+    last = short_sent ? RICH_SPECTRA - 1 : RICH_SPECTRA - 2;
+    check_overflow_seen(status, RICH_OVERFLOW_SEEN[rich_candidate][last], "workload, after the scan");
+    check_drop_seen(status, short_sent ? RICH_DROP_SEEN[rich_candidate][last] : 1'b1, "workload, after the scan");
   endtask
 
   // IDLE
@@ -1136,11 +1261,13 @@ module dbe_slice_tb;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     wait_ns(4000.0);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
+    compared_fields++;
     if (tx_words != 0)
       fail($sformatf("%0d words left the link in idle", tx_words));
     monitor_quiet = 1'b0;
     expect_register(ID, 32'hDBE5_0100, 32'hFFFF_FFFF);
     status_read(status);
+    compared_flags++;
     if (status & (RUNNING | SWAP_PENDING | CAPTURE_BUSY | INTEGRATING | ALARMS | OVERFLOW_SEEN | DROP_SEEN))
       fail("STATUS shows activity in idle");
     expect_register(INTEG_LENGTH, 1024, 32'hFFFF_FFFF);
@@ -1153,6 +1280,8 @@ module dbe_slice_tb;
     logic [63:0] expected;
     bit clip;
     int first_zero = SPECTRUM_WORDS;
+    compared_fields += 2;
+    compared_words += SPECTRUM_WORDS - 2;
     if (words[0] != {8'h90, 8'h00, 8'(ep.shift), 8'h00, 32'(ep.length)}
         || words[1] != {32'(ep.next_stamp), 1'b0, 15'(ep.sample_stamp), 16'd0})
       fail($sformatf("%s: header %h %h of the spectrum cut by the core reset", ep.name, words[0], words[1]));
@@ -1219,6 +1348,7 @@ module dbe_slice_tb;
     @(posedge core_clk);
     #(0.1) frame_strobe = 1'b0;
     next_response(response, 2000.0);
+    compared_fields++;
     if (response[0][63:40] != {8'h82, tag, OK} && response[0][63:40] != {8'h82, tag, NOT_READY})
       fail($sformatf("STATUS read in the first cycle after the core reset answered %h", response[0]));
     $display("  STATUS read in the first cycle after the core reset: status %0h", response[0][47:40]);
@@ -1232,12 +1362,12 @@ module dbe_slice_tb;
     wait_ns(800.0);
     strobe_at($realtime + 20.0);
     ep = new_epoch("core reset, after the reset", TABLE_BASE_SECOND, strobe_time);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     if (words[0][49]) begin
       e = pattern_spectrum(TABLE_BASE_SECOND);
       e.short_flag = 1;
       check("core reset, strobe of the first cycle", e);
-      next_spectrum(arrival, 8000.0);
+      next_spectrum(arrival, spectrum_wait(16));
     end
     ep.sample_stamp = int'(words[1][31:16]);
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
@@ -1257,6 +1387,9 @@ module dbe_slice_tb;
     wait_ns(20.0);
     @(negedge core_clk) core_rst_n = 1'b1;
     expect_register_when_ready(COEF_A, 32'd0);
+
+    // The reset also clears the count of a short integration dropped at the scan end (at 1.1 GHz)
+    drops_due = 0;
 
     // ADC restart with another pattern
     start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
@@ -1285,13 +1418,14 @@ module dbe_slice_tb;
     end
 
     take_full(ep, frame - 4);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     e = full_expectation(ep);
     e.frames = -1;
     e.alarm_flag = 1;
     e.alarm_allowed = 1'b1;
     e.alignment = -1;
     check({name, ", integration across it"}, e);
+    compared_fields++;
     if (words[0][31:0] >= ep.length)
       fail($sformatf("%s: every frame was added although the reset lost words", name));
     ep.next_stamp += ep.length;
@@ -1299,12 +1433,13 @@ module dbe_slice_tb;
     // Realigned by count: the next integration holds correctly paired frames at a new alignment
     ep.alignment = -1;
     ep.sample_stamp = -1;
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({name, ", next integration"}, full_expectation(ep));
     ep.alignment = last_alignment;
     ep.next_stamp += ep.length;
 
     status_read(status);
+    compared_flags += 3;
     if ((status & ALARMS) == 0)
       fail($sformatf("%s: no alarm in STATUS", name));
     if (!status[0])
@@ -1386,6 +1521,8 @@ module dbe_slice_tb;
     link_rst_n = 1'b1;
     next_response(response, 2000.0);
     watch_link_reset = 1'b0;
+    compared_fields++;
+    compared_words += 2;
     if (response.size() != 3 || response[0] != {8'h82, 8'hE1, 8'h00, 8'h00, INTEG_LENGTH}
         || response[1] != 64'd1024 || response[2] != 64'd0)
       fail($sformatf("the first read after the link reset gives %h %h", response[0], response[1]));
@@ -1393,7 +1530,7 @@ module dbe_slice_tb;
 
     // The spectrum in readout is lost without being counted as dropped; the integration that runs closes as usual
     ep.next_stamp = cut_stamp + ep.length;
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({ep.name, ", integration across it"}, full_expectation(ep));
     ep.next_stamp += ep.length;
 
@@ -1412,7 +1549,7 @@ module dbe_slice_tb;
     expectation_t e;
     bit alarm = 1'b0;
     for (int i = 0; i < 10 && !alarm; i++) begin
-      next_spectrum(arrival, 8000.0);
+      next_spectrum(arrival, spectrum_wait(16));
       e = full_expectation(ep);
       e.alarm_flag = -1;
       e.alarm_allowed = 1'b1;
@@ -1423,6 +1560,7 @@ module dbe_slice_tb;
       alarm = words[0][48] && frame_start(ep.strobe, longint'(words[1][63:32])) > change;
       ep.next_stamp = longint'(words[1][63:32]) + ep.length;
     end
+    compared_flags += 2;
     if (!alarm)
       fail($sformatf("%s: no spectrum carries the alarm flag", name));
     status_read(status);
@@ -1451,7 +1589,7 @@ module dbe_slice_tb;
 
     // Locked again: two integrations to settle, then no alarm and a clean integration after a strobe
     for (int i = 0; i < 2; i++) begin
-      next_spectrum(arrival, 8000.0);
+      next_spectrum(arrival, spectrum_wait(16));
       e = full_expectation(ep);
       e.alarm_flag = -1;
       e.alarm_allowed = 1'b1;
@@ -1468,6 +1606,7 @@ module dbe_slice_tb;
     restrobe("clock slip, locked again", TABLE_BASE_FIRST, ep, 7);
     take_cut_and_first(earlier, ep);
     status_read(status);
+    compared_flags++;
     if (status & (ALARMS | OVERFLOW_SEEN | DROP_SEEN))
       fail("alarm raised with locked clocks");
     end_epoch(ep, 7);
@@ -1502,15 +1641,20 @@ module dbe_slice_tb;
 
     wait_ns(1200.0);
     status_read(status);
+    compared_flags++;
     if (status & (RUNNING | INTEGRATING))
       fail("the data path still runs or integrates after the flush");
     expect_no_spectrum(400.0);
 
-    // Next scan: no frame of the last one may remain; its data stops in mid-frame
+    // Next scan: no frame of the last one may remain; its data stops in mid-frame 7 frames after a full close.
+    // That short integration is sent at 1.0 GHz and dropped at 1.1 GHz, where it sets bit 12 and the next scan's
+    // first header counts it.
+    reg_write(COMMAND, CLEAR_ALARMS);
     start_scan(SOURCE_PATTERN, PATTERN_OTHER, FOREVER);
     open_epoch("scan end, next scan", TABLE_OTHER_FIRST, ep);
     end_epoch(ep, 7);
     expect_no_spectrum(1500.0);
+    expect_drop_seen(drops_due != 0, "scan end 7 frames after a full close");
 
     // A scan end too soon after a close drops the short integration, and the next scan's header counts it
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
@@ -1533,6 +1677,7 @@ module dbe_slice_tb;
     check_weights(WEIGHTS_SECOND, "shadow bank after its load");
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (status & SWAP_PENDING)
       fail("a swap in idle stays pending");
     check_weights(WEIGHTS_FIRST, "window after the swap");
@@ -1541,6 +1686,7 @@ module dbe_slice_tb;
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     quiet_from = tx_words;
     open_epoch("long integration, link quiet", TABLE_BASE_SECOND, ep, 24);
+    compared_fields++;
     if (tx_words != quiet_from + SPECTRUM_WORDS)
       fail("words other than the spectrum left during the long integration");
     end_epoch(ep, 7);
@@ -1555,6 +1701,7 @@ module dbe_slice_tb;
     reg_write(INTEG_LENGTH, 16);
     start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, no shift", TABLE_STRONG_FIRST, ep, 16);
+    compared_flags += 2;
     if (!words[0][50])
       fail("strong tone, no shift: the accumulators did not clip");
     if (words[0][51])
@@ -1571,6 +1718,7 @@ module dbe_slice_tb;
     wait_ns(1000.0);
     start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, shift 5", TABLE_STRONG_FIRST, ep, 48, 5);
+    compared_flags += 2;
     if (words[0][50])
       fail("strong tone, shift 5: clipped");
     if (words[0][51])
@@ -1584,6 +1732,7 @@ module dbe_slice_tb;
     configure(GAIN_B_CONFIG);
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     open_epoch("IF-B at a gain of 3", TABLE_BASE_GAIN_B, ep);
+    compared_flags++;
     if (!words[0][51])
       fail("IF-B at a gain of 3: no overflow flag");
     end_epoch(ep, 1);
@@ -1595,6 +1744,7 @@ module dbe_slice_tb;
     reg_write(COMMAND, SWAP);
     start_scan(SOURCE_PATTERN, PATTERN_STRONG, FOREVER);
     open_epoch("strong tone, sums saturated", TABLE_STRONG_RICH, ep);
+    compared_flags++;
     if (!words[0][51])
       fail("strong tone, sums saturated: no overflow flag");
     end_epoch(ep, 1);
@@ -1610,6 +1760,7 @@ module dbe_slice_tb;
     reg_write(COMMAND, SWAP);
     start_scan(SOURCE_PATTERN, PATTERN_FULL, FOREVER);
     open_epoch("full scale at a gain of 3", TABLE_FULL_LARGE, ep);
+    compared_flags += 2;
     if (!words[0][50])
       fail("full scale at a gain of 3: the accumulators did not clip");
     if (!words[0][51])
@@ -1695,10 +1846,10 @@ module dbe_slice_tb;
     reg_write(COMMAND, SWAP);
     start_scan(SOURCE_PATTERN, PATTERN_FULL, FOREVER);
     open_epoch("full scale, aimed clears", TABLE_FULL_LARGE, ep);
-    aimed_clear(ep, -READ_DELAY, "full scale, STATUS read in the cycle of the header");
-    aimed_clear(ep, -1, "full scale, clear a cycle before the header");
-    aimed_clear(ep, 0, "full scale, clear in the cycle of the header");
-    aimed_clear(ep, 1, "full scale, clear a cycle after the header");
+    aimed_clear(ep, 0, 1'b1, "full scale, STATUS read in the cycle of the header");
+    aimed_clear(ep, -1, 1'b0, "full scale, clear a cycle before the header");
+    aimed_clear(ep, 0, 1'b0, "full scale, clear in the cycle of the header");
+    aimed_clear(ep, 1, 1'b0, "full scale, clear a cycle after the header");
     end_epoch(ep, 7);
     expect_overflow_seen(1'b1, "full scale, after the scan");
 
@@ -1712,6 +1863,7 @@ module dbe_slice_tb;
       if (data.size() == 0)
         wait_ns(20.0);
     end
+    compared_fields++;
     if (data.size() == 0)
       fail("STATUS still not ready after the core reset");
     else
@@ -1719,42 +1871,79 @@ module dbe_slice_tb;
   endtask
 
   // AIMED CLEAR
-  // The link and core clocks meet in the same way every 32 ns. A COMMAND write whose header is offered at a link
-  // edge LINK_AIM_NS past a multiple of 32 ns clears the alarms at the core edge CLEAR_DELAY_NS after that link
-  // edge, and a STATUS read offered right after the write samples the register READ_DELAY core edges later. A
-  // full close forms its header at the core edge HEADER_DELAY_NS after the start of the frame that follows its
-  // last one. These hold for core and link periods of 1 ns and 6.4 ns.
-  localparam real LINK_AIM_NS = 0.7;
-  localparam real CLEAR_DELAY_NS = 29.8;
-  localparam int READ_DELAY = 32;
-  localparam real HEADER_DELAY_NS = 554.0;
+  // A COMMAND write offered at a link edge clears the alarms CLEAR_CORE_CYCLES core edges after the first core edge
+  // that follows its last entry into the request crossing, CLEAR_LINK_CYCLES link edges after the offer. A STATUS
+  // read offered right after it is taken once the write's response has left, and samples the register
+  // READ_CORE_CYCLES core edges after the first core edge that follows its own entry. Offers whose crossings lie
+  // within EDGE_MARGIN_PS of an edge of the other clock are passed over.
+  function automatic realtime clear_edge(realtime offer);
+    return core_edge_after(offer + CLEAR_LINK_CYCLES * link_period) + CLEAR_CORE_CYCLES * core_period;
+  endfunction
+
+  function automatic realtime read_entry(realtime clear);
+    return link_edge_after(clear + REPLY_CORE_CYCLES * core_period) + READ_LINK_CYCLES * link_period;
+  endfunction
+
+  // Core cycles from the clear to the edge that samples STATUS, while the link is free for the write's response
+  function automatic int read_delay(realtime clear);
+    realtime sample = core_edge_after(read_entry(clear)) + READ_CORE_CYCLES * core_period;
+    return int'((sample - clear) / core_period);
+  endfunction
+
+  function automatic bit clear_aimable(realtime offer, bit with_read);
+    realtime clear = clear_edge(offer);
+    if (near_core_edge(offer + CLEAR_LINK_CYCLES * link_period))
+      return 1'b0;
+    return !with_read || (!near_link_edge(clear + REPLY_CORE_CYCLES * core_period)
+                          && !near_core_edge(read_entry(clear)));
+  endfunction
+
+  // First offer at or after the given time whose clear lets a strobe lead cycles ahead of it come no earlier than
+  // earliest. With at_read the clear is placed read_delay() cycles ahead of the aimed edge, else offset cycles
+  // after it.
+  task automatic aim_offer(input realtime from, input realtime earliest, input int lead, input int offset,
+                           input bit at_read, input bit with_read, output realtime offer, output int aim);
+    offer = link_edge_after(from);
+    forever begin
+      aim = at_read ? -read_delay(clear_edge(offer)) : offset;
+      if (clear_aimable(offer, with_read) && clear_edge(offer) - (aim + lead) * core_period > earliest - 0.0005)
+        break;
+      offer = link_edge_after(offer);
+    end
+  endtask
+
+  // A full close forms its header FULL_CLOSE_HEADER core edges after its last bin, which reaches the integrator a
+  // cycle before the next frame does
+  localparam int HEADER_DELAY = DATAPATH_DELAY - 1 + FULL_CLOSE_HEADER;
 
   // A strobe 7 frames into an integration of ep, placed so that the first integration after it forms its header
   // at the core edge offset cycles before a COMMAND write clears the alarms, and a STATUS read after the clear.
-  // Bit 11 must read set when the clear comes no later than the header and the read after it.
-  task automatic aimed_clear(inout epoch_t ep, input int offset, input string name);
+  // Bit 11 must read set when the clear comes no later than the header and the read after it. With at_read the
+  // read samples STATUS in the header's cycle.
+  task automatic aimed_clear(inout epoch_t ep, input int offset, input bit at_read, input string name);
     epoch_t earlier = ep;
     realtime earliest = frame_start(ep.strobe, frame_ahead(ep, 100.0, 7)) + 128.0 * core_period;
-    realtime lead = (STROBE_LATENCY + 256.0 * ep.length) * core_period + HEADER_DELAY_NS + offset;
-    realtime offer = LINK_AIM_NS + 32.0 * $ceil((earliest + lead - CLEAR_DELAY_NS - LINK_AIM_NS) / 32.0);
+    int lead = STROBE_LATENCY + 256 * ep.length + HEADER_DELAY;
+    int aim;
+    int delay;
+    realtime offer;
+    realtime clear;
     realtime header;
     realtime arrival;
     logic [63:0] response [$];
     logic [7:0] tag;
 
-    if (core_period != 1.0 || link_period != 6.4) begin
-      fail("the aimed clear needs a core period of 1 ns and a link period of 6.4 ns");
-      return;
-    end
-
     // Strobe
-    strobe_at(offer + CLEAR_DELAY_NS - lead);
+    aim_offer(earliest + (lead - 64) * core_period, earliest, lead, offset, at_read, 1'b1, offer, aim);
+    clear = clear_edge(offer);
+    delay = read_delay(clear);
+    strobe_at(clear - (aim + lead) * core_period);
     ep = new_epoch(name, TABLE_FULL_LARGE, strobe_time);
     ep.sample_stamp = (earlier.sample_stamp + int'($floor((strobe_time - earlier.strobe) / core_period + 0.001)))
                       % 32768;
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
-    header = frame_start(ep.strobe, ep.length) + HEADER_DELAY_NS;
-    if (header + offset != offer + CLEAR_DELAY_NS)
+    header = frame_start(ep.strobe, ep.length) + HEADER_DELAY * core_period;
+    if (header + aim * core_period > clear + 0.0005 || header + aim * core_period < clear - 0.0005)
       fail($sformatf("%s: strobe at %0.3f ns does not put the header at the aimed edge", name, strobe_time));
     take_cut(earlier, ep);
 
@@ -1770,8 +1959,9 @@ module dbe_slice_tb;
     rx_fifo.push_back({1'b1, 64'(CLEAR_ALARMS)});
     rx_fifo.push_back({1'b1, 8'h02, tag + 8'd1, 7'd0, 9'd1, STATUS});
     $display("[%0.3f ns] %s: header formed at %0.3f ns, alarms cleared at %0.3f ns, STATUS sampled at %0.3f ns",
-             $realtime, name, header, offer + CLEAR_DELAY_NS, offer + CLEAR_DELAY_NS + READ_DELAY);
+             $realtime, name, header, clear, clear + delay * core_period);
     next_response(response, 4000.0);
+    compared_fields += 2;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
       fail($sformatf("%s: COMMAND write answered %h", name, response[0]));
     next_response(response, 4000.0);
@@ -1779,11 +1969,11 @@ module dbe_slice_tb;
       fail($sformatf("%s: STATUS read answered %h", name, response[0]));
     else begin
       $display("  %s: STATUS %h", name, response[1][31:0]);
-      check_overflow_seen(response[1][31:0], offset <= 0 && offset + READ_DELAY > 0, name);
+      check_overflow_seen(response[1][31:0], aim <= 0 && aim + delay > 0, name);
     end
 
     // First integration after the strobe
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({name, ", first integration"}, full_expectation(ep));
     ep.next_stamp = ep.length;
   endtask
@@ -1800,17 +1990,20 @@ module dbe_slice_tb;
       fail($sformatf("capture A word 0 %h is no part of the pattern", data_a[0]));
       return;
     end
+    compared_fields++;
     if (phase % 2 != 0)
       fail("the capture does not start at a pair count that is a multiple of 4");
     for (int w = 0; w < 256; w++) begin
       expected = {pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w + 1) % PATTERN_WORDS][31:0],
                   pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w) % PATTERN_WORDS][31:0]};
+      compared_words++;
       if (data_a[w] != expected) begin
         fail($sformatf("capture A word %0d is %h, expected %h", w, data_a[w], expected));
         break;
       end
       expected = {pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w + 1) % PATTERN_WORDS][63:32],
                   pattern_memory[PATTERN_BASE * PATTERN_WORDS + (phase + 2 * w) % PATTERN_WORDS][63:32]};
+      compared_words++;
       if (data_b[w] != expected) begin
         fail($sformatf("capture B word %0d is %h, expected %h (pairing with IF-A)", w, data_b[w], expected));
         break;
@@ -1844,6 +2037,7 @@ module dbe_slice_tb;
           fail("more response words than requests");
           break;
         end
+        compared_words++;
         if ((response[i] & link_mask_memory[index]) != (link_response_memory[index][63:0] & link_mask_memory[index])
             || (i == response.size() - 1) != link_response_memory[index][64])
           fail($sformatf("response word %0d is %h, expected %h under mask %h", index, response[i],
@@ -1860,11 +2054,13 @@ module dbe_slice_tb;
     reg_write(COMMAND, START_CAPTURE);
     read_words(CAPTURE_A, 1, data_a, ALLOW_BUSY);
     status_read(status);
+    compared_flags++;
     if (!status[3])
       fail("STATUS does not show the capture running");
     reg_write(COMMAND, START_CAPTURE);
     wait_ns(1200.0);
     status_read(status);
+    compared_flags++;
     if (status[3])
       fail("the capture still runs after 1,024 pairs");
     check_drop_seen(status, 1'b0, "no integration dropped yet");
@@ -1879,7 +2075,7 @@ module dbe_slice_tb;
     tready_low = 65;
     last_stamp = -8;
     for (int i = 0; i < 3; i++) begin
-      next_spectrum(arrival, 12000.0);
+      next_spectrum(arrival, spectrum_wait(8) + 4.0 * SPECTRUM_WORDS * link_period);
       if (i == 0) begin
         ep.sample_stamp = int'(words[1][31:16]);
         ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
@@ -1888,11 +2084,13 @@ module dbe_slice_tb;
       ep.next_stamp = longint'(words[1][63:32]);
       e = full_expectation(ep);
       e.dropped = int'((ep.next_stamp - last_stamp) / 8 - 1);
+      compared_fields++;
       if (ep.next_stamp % 8 != 0)
         fail("frame stamp not on an integration boundary");
       check(ep.name, e);
       last_stamp = ep.next_stamp;
     end
+    compared_fields++;
     if (last_stamp < 24)
       fail("no integration was dropped under back-pressure");
     tready_low = 0;
@@ -1900,6 +2098,7 @@ module dbe_slice_tb;
     // Weight write while a swap is pending
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (!status[2])
       fail("STATUS does not show the swap pending during an integration");
     check_drop_seen(status, 1'b1, "full closes dropped under back-pressure");
@@ -1916,11 +2115,13 @@ module dbe_slice_tb;
       check({ep.name, ", rest of the scan"}, e);
     end
     status_read(status);
+    compared_flags++;
     if (status[2])
       fail("the swap still pends after the scan end");
     begin
       logic [63:0] data [$];
       read_words(WEIGHT_BASE + 3, 1, data);
+      compared_words += data.size();
       if (data.size() == 1 && data[0] != weight_memory[WEIGHTS_FIRST * 256 + 3])
         fail("the busy weight write changed the table");
     end
@@ -1957,12 +2158,13 @@ module dbe_slice_tb;
     ep = new_epoch("strobe in idle", TABLE_BASE_FIRST, strobe_time);
     wait_ns(400.0);
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     ep.next_stamp = longint'(words[1][63:32]);
     e = full_expectation(ep);
     e.sample_stamp = 0;
     check(ep.name, e);
     ep.alignment = last_alignment;
+    compared_fields++;
     if (frame_start(ep.strobe, ep.next_stamp) < adc_first_edge[0] + 34.0 * core_period
         || frame_start(ep.strobe, ep.next_stamp - 1)
            > adc_first_edge[0] + (NOMINAL_DELAY + CANDIDATE_FIRST + CANDIDATES) * core_period)
@@ -2005,7 +2207,7 @@ module dbe_slice_tb;
     // first and is dropped
     wait (spectra_started != started);
     stop_scan();
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check(ep.name, full_expectation(ep));
     drops_due++;
 
@@ -2014,7 +2216,7 @@ module dbe_slice_tb;
     start_scan(SOURCE_PATTERN, PATTERN_BASE, FOREVER);
     strobe_at(adc_first_edge[0] + 10.0 * core_period);
     ep = new_epoch("strobe while the FIFOs fill", TABLE_BASE_FIRST, strobe_time);
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     ep.next_stamp = 1;
     e = full_expectation(ep);
     e.sample_stamp = 0;
@@ -2037,11 +2239,8 @@ module dbe_slice_tb;
   // DROP SEEN
   // A strobe 3 frames after a spectrum is sent closes the integration while that spectrum is read out. Each
   // strobe is placed so that this drop falls offset cycles before a COMMAND write clears the alarms, as for the
-  // aimed clear of bit 11, and a STATUS read samples the register READ_DELAY cycles after the clear. The drop
-  // comes DROP_DELAY_NS after the start of the strobe's frame, in the cycle in which it reaches the integrator,
-  // four cycles before the header of a short close that is sent.
-  localparam real DROP_DELAY_NS = HEADER_DELAY_NS - 4.0;
-
+  // aimed clear of bit 11. The drop comes in the cycle in which the strobe's frame reaches the integrator,
+  // DATAPATH_DELAY cycles after its start.
   task automatic drop_seen_cases();
     epoch_t ep;
 
@@ -2058,28 +2257,26 @@ module dbe_slice_tb;
     epoch_t earlier = ep;
     epoch_t sent;
     realtime earliest;
-    realtime lead = STROBE_LATENCY * core_period + DROP_DELAY_NS + offset;
+    int lead = STROBE_LATENCY + DATAPATH_DELAY;
+    int aim;
     realtime offer;
+    realtime clear;
     realtime drop;
     logic [63:0] response [$];
     logic [7:0] tag;
-
-    if (core_period != 1.0 || link_period != 6.4) begin
-      fail("the aimed drop needs a core period of 1 ns and a link period of 6.4 ns");
-      return;
-    end
 
     // A cut of 7 frames, sent, then a strobe in its epoch's frame 3
     restrobe({name, ", cut sent"}, TABLE_BASE_FIRST, ep, 7);
     sent = ep;
     earliest = frame_start(sent.strobe, 3) + 100.0 * core_period;
-    offer = LINK_AIM_NS + 32.0 * $ceil((earliest + lead - CLEAR_DELAY_NS - LINK_AIM_NS) / 32.0);
-    strobe_at(offer + CLEAR_DELAY_NS - lead);
+    aim_offer(earliest + (lead - 64) * core_period, earliest, lead, offset, 1'b0, 1'b0, offer, aim);
+    clear = clear_edge(offer);
+    strobe_at(clear - (aim + lead) * core_period);
     ep = new_epoch(name, TABLE_BASE_FIRST, strobe_time);
     ep.sample_stamp = (sent.sample_stamp + int'($floor((strobe_time - sent.strobe) / core_period + 0.001))) % 32768;
     ep.alignment = ep.sample_stamp % PATTERN_PAIRS;
-    drop = frame_start(ep.strobe, 0) + DROP_DELAY_NS;
-    if (drop + offset != offer + CLEAR_DELAY_NS)
+    drop = close_edge(ep.strobe, 0);
+    if (drop + aim * core_period > clear + 0.0005 || drop + aim * core_period < clear - 0.0005)
       fail($sformatf("%s: strobe at %0.3f ns does not put the drop at the aimed edge", name, strobe_time));
 
     // COMMAND write, then a STATUS read, from the falling link edge before the aimed one. Both answers wait
@@ -2094,9 +2291,9 @@ module dbe_slice_tb;
     rx_fifo.push_back({1'b0, 8'h01, tag, 7'd0, 9'd1, COMMAND});
     rx_fifo.push_back({1'b1, 64'(CLEAR_ALARMS)});
     rx_fifo.push_back({1'b1, 8'h02, tag + 8'd1, 7'd0, 9'd1, STATUS});
-    $display("[%0.3f ns] %s: drop at %0.3f ns, alarms cleared at %0.3f ns, STATUS sampled at %0.3f ns",
-             $realtime, name, drop, offer + CLEAR_DELAY_NS, offer + CLEAR_DELAY_NS + READ_DELAY);
+    $display("[%0.3f ns] %s: drop at %0.3f ns, alarms cleared at %0.3f ns", $realtime, name, drop, clear);
     next_response(response, 4000.0);
+    compared_fields += 2;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
       fail($sformatf("%s: COMMAND write answered %h", name, response[0]));
     next_response(response, 4000.0);
@@ -2150,12 +2347,13 @@ module dbe_slice_tb;
     tready_low = 0;
 
     // The held spectrum, the write's answer, then the first spectrum sent, which counts the saturated drops
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     check({ep.name, ", spectrum held in readout"}, full_expectation(ep));
     next_response(response, 4000.0);
+    compared_fields++;
     if (response.size() != 1 || response[0][63:40] != {8'h81, tag, OK})
       fail($sformatf("COMMAND write answered %h", response[0]));
-    next_spectrum(arrival, 8000.0);
+    next_spectrum(arrival, spectrum_wait(16));
     e = pattern_spectrum(TABLE_BASE_FIRST);
     e.frames = 8;
     e.dropped = SATURATED;
@@ -2177,11 +2375,17 @@ module dbe_slice_tb;
   endtask
 
   // SWAP AND COEFFICIENTS
+  // Link cycles that an integration leaves for responses between two spectra
+  function automatic int response_room(int frames);
+    return int'((frames * 256.0 * core_period - SPECTRUM_WORDS * link_period) / link_period);
+  endfunction
+
   task automatic run_swap_coef();
     logic [31:0] status;
     epoch_t ep;
     epoch_t earlier;
     longint frame;
+    int swap_length;
 
     setup(BASE_CONFIG, WEIGHTS_FIRST);
     load_weights(WEIGHTS_SECOND);
@@ -2205,8 +2409,15 @@ module dbe_slice_tb;
     ep.table_index = -1;
     take_full(ep, ep.length * (frame / ep.length + 1));
     ep.table_index = TABLE_BASE_FIRST;
+
+    // The four requests of the swap case must fit between two spectra. They do in the 62 link cycles that an
+    // 8-frame integration leaves at 1.0 GHz but not in the 33 at 1.1 GHz, where the case runs on 16-frame ones.
+    swap_length = response_room(8) >= 48 ? 8 : 16;
+    if (swap_length != 8)
+      reg_write(INTEG_LENGTH, swap_length);
     earlier = ep;
     restrobe("coefficients cleared", TABLE_BASE_FIRST, ep, 7);
+    ep.length = swap_length;
     take_cut_and_first(earlier, ep);
 
     // Swap five frames into an integration, which the integrator, some 570 cycles behind, is then well into:
@@ -2215,6 +2426,7 @@ module dbe_slice_tb;
     wait_until(frame_start(ep.strobe, frame));
     reg_write(COMMAND, SWAP);
     status_read(status);
+    compared_flags++;
     if (!status[2])
       fail("the swap does not pend during an integration");
     write_words(WEIGHT_BASE + 5, '{64'h0BAD_0BAD_0BAD_0BAD}, ALLOW_BUSY);
@@ -2225,14 +2437,16 @@ module dbe_slice_tb;
     // Length and shift written in an open integration act from the next one. The write follows the last
     // spectrum out, so that no spectrum holds back its response, and must be answered well before the next
     // integration's first frame reaches the integrator, about 570 cycles after it enters the data path.
-    write_words(INTEG_LENGTH, '{64'd16, 64'd2});
+    write_words(INTEG_LENGTH, '{64'(2 * swap_length), 64'd2});
+    compared_fields++;
     if ($realtime > frame_start(ep.strobe, ep.next_stamp + ep.length) + 400.0 * core_period)
       fail("the settings write was answered too close to the end of the integration it was made in");
     take_full(ep, ep.next_stamp + ep.length);
-    ep.length = 16;
+    ep.length = 2 * swap_length;
     ep.shift = 2;
     take_full(ep, ep.next_stamp + ep.length);
     status_read(status);
+    compared_flags++;
     if (status[2])
       fail("the swap still pends after the integration boundary");
     end_epoch(ep, 7);
@@ -2262,6 +2476,7 @@ module dbe_slice_tb;
     for (int i = 0; i < 2; i++) begin
       logic [31:0] value;
       reg_read(i == 0 ? COEF_A : COEF_B, value);
+      compared_fields += 2;
       if ((value[15:0] != 16'h7FFF && value[15:0] != 16'h8000) || (value[31:16] != 16'h7FFF && value[31:16] != 16'h8000))
         fail($sformatf("coefficients %h with the largest step are not at the ends of their range", value));
     end
@@ -2296,6 +2511,7 @@ module dbe_slice_tb;
       if (i % 2 == 0)
         reg_read(i == 0 ? COEF_A : COEF_B, value);
       coefficient = i % 2 == 0 ? int'(signed'(value[15:0])) : int'(signed'(value[31:16]));
+      compared_fields++;
       if (coefficient < ESTIMATOR_BOUNDS[2 * i] || coefficient > ESTIMATOR_BOUNDS[2 * i + 1])
         fail($sformatf("%s: %s %s coefficient %0d outside %0d .. %0d", name, i < 2 ? "IF-A" : "IF-B",
                        i % 2 == 0 ? "bandwidth" : "skew", coefficient, ESTIMATOR_BOUNDS[2 * i],
