@@ -282,3 +282,58 @@ stage, its configuration and the tests named below are in release 2.1's commit (
        rest to the old rules, and reports the reach of the groups still complete.
      - own check ``spare-cells`` with its bad-input case of a used spare off the list
 
+
+Release 3.0, step 1
+-------------------
+
+The plan of the 1.1 GHz grade (plan, Speed grades) was read against the specification, the interface note, the
+bench, the RTL of the correction, the integrator and the link, the constraints, the release 2.0 and 2.1 records and
+the SRAMs' timing. The release 2.1 bench was then run on release 2.1's RTL by the sign-off bench check at both core
+periods: all twelve runs pass at 1.0 ns and ten of twelve fail at 0.909 ns. The ADC window at 550 MHz, the strobe,
+the SRAMs with registered ports, the FIFO margins and the reset handshakes hold at 0.909 ns by that reading. The
+rows below are those of the first step, the bench for both grades with the RTL held at release 2.1. The rows of the
+pipelining (loops that take no latency, and the scan budget of the new registers) belong to the second step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The release 2.1 bench at 0.909 ns: a 7-frame short close after a full one (1,630 ns) falls inside the
+       1,640 ns busy window and is dropped where the bench (``SEND_FRAMES`` = 7) expects it sent, and the aimed
+       clears refuse any period but 1.0 and 6.4 ns. Ten of twelve runs fail, with no throughput or power figure.
+     - high
+     - The bench derives every clock-ratio constant from the periods, judges each close by the readout of the last
+       spectrum it saw, and expects the grade's drops. Its core clock is a whole number of picoseconds, since the
+       half period of 0.909 ns rounded at 1 ps ran the core 0.11% slow against the ADCs. The model and its cases
+       are unchanged.
+     - ``signoff run signoff/dbe_slice_1100.toml --only design,bench`` (``make function-1100`` in CI); the
+       ``scan_end`` run checks the drop, its count and STATUS bit 12 at 1.1 GHz and the send of the same stimulus at
+       1.0 GHz; runs/bench_grades.rst
+   * - X2
+     - ``HEADER_DELAY_NS`` = 554 and ``DROP_DELAY_NS`` = 550 are the RTL's latencies to the integrator. One pipeline
+       stage moves the header and the drop a cycle later, so the aimed clears land before them and STATUS bits 11
+       and 12 read 1 where 0 is expected, at both grades.
+     - high
+     - The latencies that the bench aims at stand in tests/cases/latency/latency.svh, in core and link cycles,
+       written by scripts/bench_latency.py from the RTL's parameters and the lines that the counts rest on. The
+       interface note states them (Speed grades, Latencies). The include is not part of the bench that the next
+       step locks.
+     - ``make test-bench-latency`` in CI: the committed include must equal what rtl/ gives, and
+       ``tests/test_bench_latency.py`` sees the generator refuse five damaged copies of the RTL and follow a stage
+       made one cycle longer
+   * - X5
+     - The crossing bounds stay at 1,000 ps, one standard period. At 0.909 ns the spectrum FIFO's Gray write
+       pointer changes in consecutive cycles, and 1,000 ps of skew between its bits can show link_clk a count of
+       three words when two are written.
+     - medium
+     - constraints/func.sdc takes the core and ADC periods from variables, which constraints/grade_1100.sdc sets
+       for the 1.1 GHz grade: the crossing and core reset bounds are 909 ps and the ADC reset bounds 1,818 ps
+       there, and the standard grade keeps 1,000 and 2,000 ps.
+     - ``tests/test_grade_constraints.tcl`` with the unit tests, with a bad copy that keeps 1,000 ps; the early
+       sign-off under both configurations in CI; the sign-off slack check at 1.1 GHz (runs 38 and 39)

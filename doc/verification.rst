@@ -436,6 +436,12 @@ signoff/dbe_slice.toml passed, 3 of 3 items, on a copy of the same tree placed b
 passed alone in Verilator with 16.8 ms simulated in 460 s. Its first spectrum after the drops counts 65,535, and
 STATUS then reads bit 12 set from the drop after the clear.
 
+After release 2.1 the three patches were applied to rtl/, tb/ and model/ themselves, and the bench cases that the
+model then wrote equal those of the patched copy. The make targets named in this section (``eco-sources``,
+``eco-function``, ``test-eco-bench``, ``eco-drop-count``) are those of release 2.1's commit. On the head the faults
+of tests/cases/drop_faults run against rtl/ with ``make test-drop-faults``, and the saturated run with ``make
+drop-count``, both at the two speed grades below.
+
 Speed grades
 ------------
 
@@ -543,6 +549,7 @@ run              before, 1.0 ns        after, 1.0 ns         after, 0.909 ns
 all twelve       39,755 / 2,411 / 666  39,755 / 2,422 / 668  35,657 / 2,261 / 607
 ``drop_count``   1,024 / 80 / 22       1,024 / 80 / 22       1,024 / 80 / 22
 ===============  ====================  ====================  ====================
+
 No count falls at 1.0 ns. ``scan_end`` gains the clear of the alarms and the STATUS read of bit 12 after its second
 scan. At 0.909 ns the runs lose the bit-exact checks of their 7-frame scan-end spectra (258 words each), which the
 1.1 GHz grade drops, and keep the drops as counted fields. ``swap_coef`` gains a write of INTEG_LENGTH.
