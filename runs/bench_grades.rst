@@ -117,3 +117,26 @@ At 1.0 ns it gave the edges that the bench computes (for example a readout that 
 transfer at 57,952.7 ns, 251 link cycles and 2.5 core cycles later). At 0.909 ns the readout after a full close at
 5,554.445 ns ended at 7,197.008 ns, as computed, and a short close 7 frames after the last one (1,792 cycles) came
 12 cycles before the end of that readout. The probe is not kept.
+
+Function checks on the head
+---------------------------
+
+On the merged head (117e8c6, the same sources as 91228d3), each grade's configuration was run with the lock, the
+design and the bench, one after the other on 4 threads beside two gate simulations:
+
+.. code-block:: text
+
+   signoff run signoff/dbe_slice.toml --only lock,design,bench -j 4 --out build/signoff/std_db
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  bench        19 of 19 items passed, 81 s
+   figures: bench_workload_start_ns=3211 bench_workload_end_ns=11988 bench_cycles_per_frame=256 ...
+
+   signoff run signoff/dbe_slice_1100.toml --only lock,design,bench -j 4 --out build/signoff/g1100_db
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 66 s
+   PASS  bench        19 of 19 items passed, 116 s
+   figures: bench_workload_start_ns=3191 bench_workload_end_ns=11175 bench_cycles_per_frame=256 ...
+
+The twelve runs took 16.5 s of wall time together at 1.0 ns and 19.6 s at 0.909 ns, by the simulator's own line at
+the end of each run log, against the check's 40 s. The workload gives 256 cycles per frame at both grades.
