@@ -701,9 +701,9 @@ the spares alone. The flag's next state and the bit 12 read path are
 * drop_seen next = (drop_seen AND NOT clear_alarms AND NOT reset) OR (close AND NOT send AND NOT reset)
 * reply data bit 12 = the existing term C of the reply mux OR (drop_seen AND a register read of STATUS)
 
-The patched synthesis (make eco-synth) forms the first as one AO33 of the reset, close and busy and of the reset,
-the flag and clear_alarms inverted, with an inverter for the flag's QN and one for busy. It takes the flag's QN into
-the reply mux of bit 12 through an OA332 and a NAND2 ahead of the two reply entries. No spare kind is an AO33, an
+The patched synthesis (make eco-synth at release 2.1's commit) forms the first as one AO33 of the reset, close and
+busy and of the reset, the flag and clear_alarms inverted, with an inverter for the flag's QN and one for busy. It
+takes the flag's QN into the reply mux of bit 12 through an OA332 and a NAND2 ahead of the two reply entries. No spare kind is an AO33, an
 OA332 or an OR, and the spare flop gives only QN, so the change is mapped onto NAND and AND-OR-INVERT gates of the
 spare kinds, reading nets that the 2.0 layout already has:
 
