@@ -442,6 +442,13 @@ model then wrote equal those of the patched copy. The make targets named in this
 of tests/cases/drop_faults run against rtl/ with ``make test-drop-faults``, and the saturated run with ``make
 drop-count``, both at the two speed grades below.
 
+The back-end and link unit benches take the port of bit 12 in the same way. The back-end bench counts the
+integrator's pulses for a dropped integration and requires as many as the headers that leave count (1 in its case).
+The link bench raises the pulse beside the overflow pulse and expects STATUS bit 12 set, then cleared by the clear of
+the alarms, set again in the idle phase, and clear after a core reset. The back-end bench was seen to fail with the
+pulse raised for every close (26 pulses, 1 counted), and the link bench with the faults no_clear, no_reset and
+wrong_bit of tests/cases/drop_faults applied to a copy.
+
 Speed grades
 ------------
 

@@ -61,6 +61,7 @@ module backend_tb;
   logic        swap_pending;
   logic        integrating;
   logic        overflow_header;
+  logic        integration_dropped;
   logic        readout_active;
 
   // LINK SIDE
@@ -168,6 +169,7 @@ module backend_tb;
     .swap_pending    (swap_pending),
     .integrating     (integrating),
     .overflow_header (overflow_header),
+    .integration_dropped (integration_dropped),
     .readout_active  (readout_active),
     .spectrum_valid  (spectrum_valid),
     .spectrum_data   (spectrum_data),
@@ -228,6 +230,9 @@ module backend_tb;
   int  packet_words = 0;
   int  overflow_headers = 0;
   int  flagged_headers = 0;
+  int  drop_pulses = 0;
+  int  counted_drops = 0;
+  logic spectrum_packet = 1'b0;
   int  cut_at = 0;
   int  reset_hold = 0;
   int  ready_mode = 0;
@@ -235,6 +240,10 @@ module backend_tb;
   always @(posedge clk)
     if (rst_n && overflow_header)
       overflow_headers <= overflow_headers + 1;
+
+  always @(posedge clk)
+    if (rst_n && integration_dropped)
+      drop_pulses <= drop_pulses + 1;
 
   always @(posedge mem_clk) begin
     if (rst_n && spectrum_valid && spectrum_ready) begin
@@ -247,6 +256,10 @@ module backend_tb;
       received <= received + 1;
       if (packet_words == 0 && spectrum_data[63:56] == 8'h90 && spectrum_data[51])
         flagged_headers <= flagged_headers + 1;
+      if (packet_words == 0)
+        spectrum_packet <= spectrum_data[63:56] == 8'h90;
+      if (packet_words == 1 && spectrum_packet)
+        counted_drops <= counted_drops + int'(spectrum_data[15:0]);
       if (cut_at != 0 && packet_words + 1 == cut_at) begin
         cut_at <= 0;
         packet_words <= 0;
@@ -428,6 +441,9 @@ module backend_tb;
     if (overflow_headers != flagged_headers)
       report($sformatf("%0d overflow header pulses, %0d headers sent with the overflow flag", overflow_headers,
                        flagged_headers));
+    if (drop_pulses != counted_drops)
+      report($sformatf("%0d integration dropped pulses, %0d drops counted in the headers", drop_pulses,
+                       counted_drops));
 
     $display("backend unit: %0d spectrum words, %0d table reads, %0d status checks", received, table_checks,
              status_checks);

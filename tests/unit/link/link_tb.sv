@@ -109,6 +109,7 @@ module link_tb;
   logic        swap_pending;
   logic        integrating;
   logic        overflow_header;
+  logic        integration_dropped;
   logic        overflow_alarm;
   logic        underflow_alarm;
   logic        mismatch_alarm;
@@ -169,6 +170,7 @@ module link_tb;
     .swap_pending       (swap_pending),
     .integrating        (integrating),
     .overflow_header    (overflow_header),
+    .integration_dropped (integration_dropped),
     .overflow_alarm     (overflow_alarm),
     .underflow_alarm    (underflow_alarm),
     .mismatch_alarm     (mismatch_alarm)
@@ -434,6 +436,7 @@ module link_tb;
   logic [31:0] model_coef_b;
   logic [2:0]  model_alarms;
   logic        model_overflow_seen;
+  logic        model_drop_seen;
   int          model_swaps;
   int          model_capture_starts;
 
@@ -473,8 +476,8 @@ module link_tb;
     end else if (address >= 32'h1000) begin
       return model_weights[address[7:0]];
     end else if (address == 32'h1) begin
-      return {52'h0, model_overflow_seen, model_alarms, 3'h0, integrating, capture_busy, swap_pending, dp_running,
-              streams_aligned};
+      return {51'h0, model_drop_seen, model_overflow_seen, model_alarms, 3'h0, integrating, capture_busy, swap_pending,
+              dp_running, streams_aligned};
     end else if (address == 32'hC) begin
       return {32'h0, model_coef_a};
     end else if (address == 32'hD) begin
@@ -492,6 +495,7 @@ module link_tb;
       if (data[2]) begin
         model_alarms = 3'b0;
         model_overflow_seen = 1'b0;
+        model_drop_seen = 1'b0;
       end
     end else if (address == 32'hC) begin
       model_coef_a = data[31:0];
@@ -661,6 +665,18 @@ module link_tb;
     alarm_window = 1'b0;
   endtask
 
+  // One cycle of the integrator's pulse for an integration that closes while the last one is read out
+  task automatic pulse_integration_dropped();
+    @(negedge core_clk);
+    alarm_window = 1'b1;
+    repeat (2) @(negedge core_clk);
+    integration_dropped = 1'b1;
+    @(negedge core_clk);
+    integration_dropped = 1'b0;
+    repeat (2) @(negedge core_clk);
+    alarm_window = 1'b0;
+  endtask
+
   task automatic pulse_alarms(input logic [2:0] which);
     @(negedge core_clk);
     alarm_window = 1'b1;
@@ -698,6 +714,7 @@ module link_tb;
     integrating = 1'b1;
     capture_busy = 1'b0;
     overflow_header = 1'b0;
+    integration_dropped = 1'b0;
     overflow_alarm = 1'b0;
     underflow_alarm = 1'b0;
     mismatch_alarm = 1'b0;
@@ -705,6 +722,7 @@ module link_tb;
     model_coef_b = 32'h0;
     model_alarms = 3'b0;
     model_overflow_seen = 1'b0;
+    model_drop_seen = 1'b0;
     model_swaps = 0;
     model_capture_starts = 0;
     model_reset_registers();
@@ -771,6 +789,8 @@ module link_tb;
     model_alarms = 3'b101;
     pulse_overflow_header();
     model_overflow_seen = 1'b1;
+    pulse_integration_dropped();
+    model_drop_seen = 1'b1;
     read_request(8'h20, 32'h1, 1, 8'h00);
     wait_done();
     payload = '{64'h4};
@@ -944,6 +964,8 @@ module link_tb;
       fail($sformatf("idle: %0d link and %0d memory edges", link_gated_edges - edges_link, memory_edges - edges_memory));
     end
     read_request(8'h80, 32'h3, 1, 8'h00);
+    pulse_integration_dropped();
+    model_drop_seen = 1'b1;
     read_request(8'h81, 32'h1, 1, 8'h00);
     wait_done();
     phase_end("idle and wake");
@@ -1004,6 +1026,7 @@ module link_tb;
     model_coef_b = 32'h0;
     model_alarms = 3'b0;
     model_overflow_seen = 1'b0;
+    model_drop_seen = 1'b0;
     repeat (6) @(posedge core_clk);
     core_pin_rst_n = 1'b1;
     wait_done();
@@ -1048,6 +1071,7 @@ module link_tb;
     check_configuration();
     read_request(8'hAA, 32'hC, 2, 8'h00);
     read_request(8'hAB, 32'h0, 16, 8'h00);
+    read_request(8'hB0, 32'h1, 1, 8'h00);
     wait_done();
 
     // Short resets after one and after two updates, so that both toggle levels are seen
