@@ -629,7 +629,9 @@ simulate 148 us (``saturation``) at 1.0 ns and 134 us at 0.909 ns.
 ``make drop-count`` built the bench of e4e5e15 and passed at both periods side by side, 17 ms simulated in 536 s
 at 1.0 ns and 15 ms in 507 s at 0.909 ns, each with its first spectrum after the drops counting 65,535.
 
-Not run here: the gate simulation, at either grade, and the four-state simulator of ``tools/run_bench.sh``.
+The sign-off gate simulation passed at both grades afterwards, on 117e8c6's bench with the netlists of the placement
+record, and ``make drop-count`` was seen to fail with a drop fault applied (run record The bench at both speed
+grades, Gate simulation at both grades). Not run: the four-state simulator of ``tools/run_bench.sh``.
 
 What the runs leave open
 ------------------------

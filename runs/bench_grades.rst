@@ -140,3 +140,23 @@ design and the bench, one after the other on 4 threads beside two gate simulatio
 
 The twelve runs took 16.5 s of wall time together at 1.0 ns and 19.6 s at 0.909 ns, by the simulator's own line at
 the end of each run log, against the check's 40 s. The workload gives 256 cycles per frame at both grades.
+
+Gate simulation at both grades
+------------------------------
+
+The sign-off gate simulation ran the bench of 117e8c6 on the netlists of the two builds of the placement record
+(Placement at the 1.1 GHz grade), each grade on the layout built for it: the synthesized and the final netlist,
+each from three random starts and from all ones. The configuration names build/flow, so each ran in a work tree of
+117e8c6 whose build folder held a link to that build:
+
+.. code-block:: text
+
+   signoff run signoff/dbe_slice_1100.toml --only gatesim -j 4 --out build/signoff/gatesim   (flow_1100)
+   PASS  gatesim      24 of 24 items passed, 871 s
+
+   signoff run signoff/dbe_slice.toml --only gatesim -j 4 --out build/signoff/gatesim        (flow_1000)
+   PASS  gatesim      24 of 24 items passed, 886 s
+
+The saturated dropped-count run was seen to fail once: with the fault no_set of tests/cases/drop_faults applied to a
+copy of 117e8c6, ``make drop-count PERIODS=0.909`` ended with ``ERROR a drop at the saturated count, after the
+clear: STATUS bit 12 is 0, 1 expected`` at 15.26 ms and ``drop count: FAIL``.

@@ -59,6 +59,7 @@ Figures of the head, on commit 117e8c6 unless named:
 | coverage, mutants (e4e5e15) | 99.18% lines and branches; 28/30 and 17/20, the same five survivors | not run |
 | planted faults, bits 11 and 12 (e4e5e15) | 9 of 9 and 6 of 6 caught | 9 of 9 and 6 of 6 caught |
 | saturated dropped count (e4e5e15) | pass, 65,535 | pass, 65,535 |
+| gate simulation (`--only gatesim`, each grade on the layout built for it, 6793082 builds) | pass, 24 items | pass, 24 items |
 | setup and hold at SS and FF, sign-off slack check on a routed layout of 6793082 | built at 1.0 GHz: see release 2.1 | built at 1.1 GHz: +21.0 ps, +11.9 ps (run 38); built at 1.0 GHz: -60.6 ps (run 39) |
 
 Open: the 1.1 GHz grade is not signed off. `make signoff` builds one layout with the standard constraints and judges
