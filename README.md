@@ -37,8 +37,8 @@ so far:
   constraints/grade_1100.sdc sets, so that the crossing and core reset bounds are one core period and the ADC reset
   bounds one ADC period at each grade (doc/plan.rst, Speed grades). `make test` holds both grades' constraints to
   those bounds and runs the early sign-off under both.
-* The bench passes all twelve runs at both grades. It derives every clock-ratio constant from the periods and takes
-  the design's latencies that it aims at from tests/cases/latency/latency.svh, which scripts/bench_latency.py writes
+* The bench passes all twelve runs at both grades. It derives the drop window, the aim of its clears and drops, the
+  frame and sample-stamp arithmetic and its waits for spectra from the periods, and takes the design's latencies that it aims at from tests/cases/latency/latency.svh, which scripts/bench_latency.py writes
   from rtl/. At 1.1 GHz it expects the drop of a 7-frame short integration after a full one, its count and STATUS
   bit 12, where the same stimulus is sent at 1.0 GHz (`scan_end`). Why ten runs failed at 0.909 ns before, and the
   fixes, are in runs/bench_grades.rst, and the counts of compared words, fields and flags per run, none lower at
@@ -60,7 +60,7 @@ Figures of the head, on commit 117e8c6 unless named:
 | planted faults, bits 11 and 12 (e4e5e15) | 9 of 9 and 6 of 6 caught | 9 of 9 and 6 of 6 caught |
 | saturated dropped count (e4e5e15) | pass, 65,535 | pass, 65,535 |
 | gate simulation (`--only gatesim`, each grade on the layout built for it, 6793082 builds) | pass, 24 items | pass, 24 items |
-| setup and hold at SS and FF, sign-off slack check on a routed layout of 6793082 | built at 1.0 GHz: see release 2.1 | built at 1.1 GHz: +21.0 ps, +11.9 ps (run 38); built at 1.0 GHz: -60.6 ps (run 39) |
+| setup and hold at SS and FF on a routed layout of 6793082 | built at 1.0 GHz: +21.8 ps and +8.2 ps, the flow's figures (run 36) | built at 1.1 GHz: +21.0 ps, +11.9 ps (run 38); built at 1.0 GHz: -60.6 ps (run 39) |
 
 Open: the 1.1 GHz grade is not signed off. `make signoff` builds one layout with the standard constraints and judges
 it under both grades, and its 1.1 GHz slack check fails (signoff/pending, run 39). Building the layout for the
@@ -70,8 +70,8 @@ head.
 ## Release 2.1
 
 Release 2.1 adds STATUS bit 12, integration dropped (doc/interface.rst, Registers), to release 2.0 in metal alone,
-with the spare cells of the 2.0 layout. The make targets named in this section are those of its commit. Its base layers, clock tree, pins and outline are release 2.0's, and so are
-the abstract and the Liberty arcs of its views. What changed (runs/release21.rst):
+with the spare cells of the 2.0 layout. The make targets named in this section are those of its commit. Its base
+layers, clock tree, pins and outline are release 2.0's, and so are the abstract and the Liberty arcs of its views. What changed (runs/release21.rst):
 
 * At its commit rtl/, tb/ and model/ stay at release 2.0. The change is eco/rtl.patch, eco/tb.patch and
   eco/model.patch, which make applies to a copy in build/eco/src. The patched bench checks bit 12 in six of its runs
