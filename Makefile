@@ -328,10 +328,16 @@ equivalence: $(BUILD)/placed.def
 	cd $$(realpath $(EQUIV)) && $(EQUIV_RUN) job.yaml 2>&1 | tee $(abspath $(LOGS))/equivalence.log
 
 # CHECKS
-# The constraints of both grades, on the one placed layout
+# The constraints of both grades, on the one placed layout, side by side. Each run writes a folder of its own.
 early: $(BUILD)/placed.def
-	signoff run signoff/dbe_slice.toml --early $(BUILD)/placed.def
-	signoff run signoff/dbe_slice_1100.toml --early $(BUILD)/placed.def
+	@mkdir -p $(LOGS)
+	status=0; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml --early $(BUILD)/placed.def > $(LOGS)/early_$$grade.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(addprefix $(LOGS)/early_,$(addsuffix .log,$(GRADES))); \
+	exit $$status
 
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD)/placed.def flow/settings.tcl

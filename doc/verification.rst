@@ -631,7 +631,9 @@ at 1.0 ns and 15 ms in 507 s at 0.909 ns, each with its first spectrum after the
 
 The sign-off gate simulation passed at both grades afterwards, on 117e8c6's bench with the netlists of the placement
 record, and ``make drop-count`` was seen to fail with a drop fault applied (run record The bench at both speed
-grades, Gate simulation at both grades). Not run: the four-state simulator of ``tools/run_bench.sh``.
+grades, Gate simulation at both grades). ``tools/run_bench.sh`` with ``PERIOD=1.0`` and ``PERIOD=0.909`` on dd05c9d
+passed all twelve runs in Verilator from a zero and from a random start and in the four-state simulator, at each
+period.
 
 What the runs leave open
 ------------------------
