@@ -56,10 +56,11 @@ Figures of the head, on commit 117e8c6 unless named:
 | check | standard grade | 1.1 GHz grade |
 | --- | --- | --- |
 | lock, design, bench (`signoff run --only`) | pass, 12 runs | pass, 12 runs |
-| coverage, mutants (e4e5e15) | 99.18% lines and branches; 28/30 and 17/20, the same five survivors | not run |
+| coverage, mutants (e4e5e15; passed again in CI on dd05c9d) | 99.18% lines and branches; 28/30 and 17/20, the same five survivors | not run |
 | planted faults, bits 11 and 12 (e4e5e15) | 9 of 9 and 6 of 6 caught | 9 of 9 and 6 of 6 caught |
 | saturated dropped count (e4e5e15) | pass, 65,535 | pass, 65,535 |
 | gate simulation (`--only gatesim`, each grade on the layout built for it, 6793082 builds) | pass, 24 items | pass, 24 items |
+| bench script: Verilator from zero and random starts, four-state simulator (dd05c9d) | pass, 36 runs | pass, 36 runs |
 | setup and hold at SS and FF on a routed layout of 6793082 | built at 1.0 GHz: +21.8 ps and +8.2 ps, the flow's figures (run 36) | built at 1.1 GHz: +21.0 ps, +11.9 ps (run 38); built at 1.0 GHz: -60.6 ps (run 39) |
 
 Open: the 1.1 GHz grade is not signed off. `make signoff` builds one layout with the standard constraints and judges
