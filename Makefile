@@ -15,9 +15,18 @@ SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl flow/checks.tcl
 NETLIST := $(BUILD)/synth/dbe_slice.v
 
-# The standard grade's periods stand in the functional constraints. GRADE_SDC=constraints/grade_1100.sdc builds at
-# the 1.1 GHz grade's.
-GRADE_SDC ?=
+# One layout serves both speed grades, so it is built with the 1.1 GHz grade's periods, which bound every path at
+# least as tightly as the standard grade's. An empty GRADE_SDC builds with the standard grade's alone.
+GRADE_SDC ?= constraints/grade_1100.sdc
+
+# SPEED GRADES
+# Each grade's sign-off configuration, the file that sets its periods ahead of the functional constraints, and the
+# bench's core_clk period in ns
+GRADES := dbe_slice dbe_slice_1100
+dbe_slice_GRADE_SDC :=
+dbe_slice_PERIOD := 1.0
+dbe_slice_1100_GRADE_SDC := constraints/grade_1100.sdc
+dbe_slice_1100_PERIOD := 0.909
 LAYOUT_ENV = BUILD_DIR=$(BUILD) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
   GRADE_SDC=$(GRADE_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
@@ -123,17 +132,21 @@ freeze-pins: $(RELEASE10_START)
 	  --source "the floorplan of release 1.0 (commit $(RELEASE10_COMMIT))"
 
 # HAND-OFF VIEWS
-# Every view and report is made from copies of the final layout in build/handoff, taken again whenever the flow's
-# files are newer. No flow stage is a prerequisite here, so that a hand-off never starts the flow. Each corner's
-# Liberty, timing and power run in sessions of their own, side by side under make -j.
-HANDOFF := build/handoff
+# Every view and report is made from copies of the final layout in the grade's folder under build/handoff, taken
+# again whenever the flow's files are newer. No flow stage is a prerequisite here, so that a hand-off never starts
+# the flow. Each corner's Liberty, timing and power run in sessions of their own, side by side under make -j. The
+# abstract, netlist and parasitics are the same at both grades, while the Liberty, the standalone constraints, timing
+# and power follow the grade's periods.
+HANDOFF_GRADE ?= dbe_slice_1100
+HANDOFF ?= build/handoff/$(HANDOFF_GRADE)
 LAYOUT ?= $(BUILD)
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LOGS := $(HANDOFF)/logs
 ACTIVITY := $(HANDOFF)/activity
 CORNERS := SS TT FF
 HANDOFF_DB := $(HANDOFF)/dbe_slice.odb
-HANDOFF_ENV = THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_ENV = THREADS=$(THREADS) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) HANDOFF_DIR=$(HANDOFF) \
+  GRADE_SDC=$($(HANDOFF_GRADE)_GRADE_SDC)
 HANDOFF_SCRIPTS := flow/settings.tcl flow/checks.tcl flow/ports.tcl $(LAYOUT_HOOKS)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/dbe_slice.,odb def v gds lef spef) \
@@ -145,8 +158,13 @@ HANDOFF_REPORT_FILES := $(foreach corner,$(CORNERS),$(HANDOFF_REPORTS)/liberty_c
   $(HANDOFF_REPORTS)/power.txt $(HANDOFF_REPORTS)/hold_buffers.txt $(HANDOFF_REPORTS)/spare_cells.tsv \
   $(HANDOFF_REPORTS)/spare_cells.txt
 
-.PHONY: test-handoff FORCE
-handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_REPORTS)/summary.txt
+.PHONY: test-handoff grade-handoff $(addprefix handoff-,$(GRADES)) FORCE
+handoff: $(addprefix handoff-,$(GRADES))
+
+$(addprefix handoff-,$(GRADES)): handoff-%:
+	$(MAKE) grade-handoff HANDOFF_GRADE=$* HANDOFF=build/handoff/$*
+
+grade-handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_REPORTS)/summary.txt
 
 $(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) > SHA256SUMS
@@ -182,7 +200,8 @@ $(HANDOFF_REPORTS)/timing_func_%.rpt $(HANDOFF_REPORTS)/timing_shift_%.rpt $(HAN
 	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) flow/timing.tcl 2>&1 | tee $(HANDOFF_LOGS)/timing_$*.log
 
 # The written constraints in a fresh session with the hand-off netlist and parasitics
-SDC_CHECK_ENV = THREADS=$(THREADS) CHECK_NETLIST=$(HANDOFF)/dbe_slice.v CHECK_SPEF=$(HANDOFF)/dbe_slice.spef
+SDC_CHECK_ENV = THREADS=$(THREADS) CHECK_NETLIST=$(HANDOFF)/dbe_slice.v CHECK_SPEF=$(HANDOFF)/dbe_slice.spef \
+  GRADE_SDC=$($(HANDOFF_GRADE)_GRADE_SDC)
 $(HANDOFF_REPORTS)/sdc_check_%.txt: $(HANDOFF)/dbe_slice_func_%.sdc $(HANDOFF)/dbe_slice_shift_%.sdc $(HANDOFF)/dbe_slice.v \
     $(HANDOFF)/dbe_slice.spef flow/settings.tcl flow/checks.tcl flow/sdc_check.tcl
 	@mkdir -p $(HANDOFF_REPORTS) $(HANDOFF_LOGS)
@@ -199,7 +218,7 @@ $(ACTIVITY)/workload.vcd $(ACTIVITY)/idle.vcd $(ACTIVITY)/scope.txt $(ACTIVITY)/
     $(POWER_BENCH) scripts/power_activity.py
 	@mkdir -p $(HANDOFF_LOGS)
 	THREADS=$(THREADS) python3 scripts/power_activity.py $(HANDOFF)/dbe_slice.v $(ACTIVITY) \
-	  --bench-root $(HANDOFF_BENCH) 2>&1 \
+	  --bench-root $(HANDOFF_BENCH) --period $($(HANDOFF_GRADE)_PERIOD) 2>&1 \
 	  | tee $(HANDOFF_LOGS)/activity.log
 
 $(HANDOFF_REPORTS)/power_workload_%.json $(HANDOFF_REPORTS)/power_idle_%.json: $(HANDOFF_DB) $(ACTIVITY)/workload.vcd \
@@ -262,36 +281,39 @@ one-branch-pairs:
 	  $(ONE_BRANCH_BEFORE_LIST) $(ONE_BRANCH)/one_branch_pairs.tsv \
 	  --source "$(ONE_BRANCH_SOURCE)" | tee $(ONE_BRANCH)/summary.txt
 
-# VIEWS AGAINST RELEASE 1.1
-# Release 2.0 must keep the abstract and the Liberty arcs of release 1.1, while its port timing may move. The
-# comparison lists every arc's change at each corner, largest first, and fails only on pins, outline or arcs. It
-# reads the views that make handoff built and never starts a build of either release.
-RELEASE11_COMMIT := d2cdff1
-RELEASE11 := build/release11
-RELEASE11_VIEWS ?= $(RELEASE11)/handoff_eco
+# VIEWS AGAINST RELEASE 2.1
+# Release 3.0 keeps the abstract of release 2.1, while its port timing may move. Release 2.1's views are built by its
+# release commit's own tree, which builds release 2.0, the metal change and the change's views in about 90 minutes.
+# That tree takes release 2.0 out of this repository, so it is given the repository to read. The comparison lists
+# every arc's change at each corner, largest first, and fails only on pins, outline or arcs. It reads the views that
+# make handoff built and never starts a build of either release.
+RELEASE21_COMMIT := 58d7bd9
+RELEASE21 := build/release21
+RELEASE21_VIEWS ?= $(RELEASE21)/src/build/handoff_21
 
-.PHONY: compare-views test-compare-views release11-views
+.PHONY: compare-views compare-grades test-compare-views release21-views
 compare-views:
-	@test -e $(RELEASE11_VIEWS)/dbe_slice.lef || { echo "no views in $(RELEASE11_VIEWS): run make release11-views"; exit 1; }
-	@mkdir -p $(HANDOFF_REPORTS)
-	python3 scripts/compare_views.py $(RELEASE11_VIEWS) $(HANDOFF) --corners $(CORNERS) \
-	  > $(HANDOFF_REPORTS)/compare_views.txt; status=$$?; \
-	grep -v '^    ' $(HANDOFF_REPORTS)/compare_views.txt; exit $$status
+	@test -e $(RELEASE21_VIEWS)/dbe_slice.lef || { echo "no views in $(RELEASE21_VIEWS): run make release21-views"; exit 1; }
+	@test -e build/handoff/dbe_slice/dbe_slice.lef || { echo "no views in build/handoff/dbe_slice: run make handoff"; exit 1; }
+	python3 scripts/compare_views.py $(RELEASE21_VIEWS) build/handoff/dbe_slice --corners $(CORNERS) \
+	  > build/handoff/compare_views_21.txt; status=$$?; \
+	grep -v '^    ' build/handoff/compare_views_21.txt; exit $$status
+
+# The views of the two grades, which must share the abstract and arcs
+compare-grades:
+	python3 scripts/compare_views.py build/handoff/dbe_slice build/handoff/dbe_slice_1100 --corners $(CORNERS) \
+	  > build/handoff/compare_grades.txt; status=$$?; \
+	grep -v '^    ' build/handoff/compare_grades.txt; exit $$status
 
 # The comparison must fail on copies of the views with a pin moved, the outline grown or an arc removed, and pass
 # one with an arc slower
 test-compare-views:
 	python3 tests/test_compare_views.py $(HANDOFF) build/test_views
 
-# The release commit's own tree builds the 1.0 layout, its ECO and the views of both, in about an hour. The hand-off
-# takes no flow stage as a prerequisite and the 1.1 hand-off compares its views with 1.0's, so the steps run in
-# this order, one make each, even under make -j.
-release11-views: MAKEOVERRIDES :=
-release11-views: $(RELEASE11)/src/.extracted
-	$(MAKE) -C $(RELEASE11)/src final gds eco THREADS=$(THREADS)
-	$(MAKE) -C $(RELEASE11)/src handoff THREADS=$(THREADS)
-	$(MAKE) -C $(RELEASE11)/src handoff-eco THREADS=$(THREADS)
-	ln -sfn src/build/handoff_eco $(RELEASE11)/handoff_eco
+release21-views: MAKEOVERRIDES :=
+release21-views: $(RELEASE21)/src/.extracted
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE21)/src eco THREADS=$(THREADS)
+	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE21)/src handoff-21 THREADS=$(THREADS)
 
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
@@ -300,16 +322,20 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 
 # SIGN-OFF
 # Every check of the sign-off command on the routed design, built from the checkout as far as the GDS, then the
-# project's own checks on the same layout; both run whatever the other gives. SIGNOFF_FLAGS takes --record or
-# --release. One die is binned at both speed grades, so the same layout is judged under the limits of each grade, one
-# run after the other, with the own checks beside them.
+# project's own checks on the same layout; each runs whatever the others give. SIGNOFF_FLAGS takes --record or
+# --release. One die is binned at both speed grades, so the one layout is judged under the limits of each grade, each
+# run in a folder of its own, with the own checks beside them. The two runs go one after the other, because two side
+# by side ran out of the machine's 47 GB and were stopped by the kernel.
 SIGNOFF_FLAGS ?=
-GRADES := dbe_slice dbe_slice_1100
+SIGNOFF_CORES ?= 8
 signoff: $(BUILD)/final.gds $(RELEASE10_START)
-	@mkdir -p $(CHECKS)
+	@mkdir -p $(CHECKS) build/signoff
 	status=0; \
 	{ $(MAKE) own-checks > $(CHECKS)/own-checks.log 2>&1; echo $$? > $(CHECKS)/own-checks.status; } & \
-	for grade in $(GRADES); do signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/$$grade \
+	    2>&1 | tee build/signoff/$$grade.log || status=1; \
+	done; \
 	wait; echo "own checks:"; cat $(CHECKS)/own-checks.log; \
 	test "$$(cat $(CHECKS)/own-checks.status)" = 0 || status=1; \
 	exit $$status
@@ -360,8 +386,8 @@ CHECK_RTL ?= rtl
 CHECK_BENCH ?= .
 OUTLINE_DEF ?= $(BUILD)/placed.def
 CHECK_ENV = THREADS=$(CHECK_THREADS) LAYOUT_RUN="$(LAYOUT_RUN)" FOUR_STATE_SIM="$(FOUR_STATE_SIM)"
-OWN_CHECKS := scan-shift scan-chains scan-hops reset-check reset-check-netlist clock-report idle-power hold-buffers \
-  spare-cells vt-mix outline
+OWN_CHECKS := scan-shift scan-chains scan-hops reset-check reset-check-netlist clock-report \
+  $(addprefix idle-power-,$(GRADES)) hold-buffers spare-cells vt-mix outline
 
 .PHONY: own-checks test-own-checks layout-export $(OWN_CHECKS)
 
@@ -408,9 +434,15 @@ clock-report:
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) python3 scripts/clock_report.py $(TREE_DB) $(CHECKS)/clock 2>&1 | tee $(CHECKS)/$@.log
 
-idle-power: layout-export
-	$(CHECK_ENV) python3 scripts/idle_power.py $(STAGE_DB) $(CHECKS)/layout.v $(CHECKS)/idle_power \
-	  --bench-root $(CHECK_BENCH) 2>&1 \
+# Idle power is the one own figure that follows the period: the bench runs at the grade's core period and power is
+# taken under the grade's constraints
+.PHONY: $(addprefix idle-power-,$(GRADES))
+.PHONY: idle-power
+idle-power: idle-power-dbe_slice
+
+$(addprefix idle-power-,$(GRADES)): idle-power-%: layout-export
+	$(CHECK_ENV) GRADE_SDC=$($*_GRADE_SDC) python3 scripts/idle_power.py $(STAGE_DB) $(CHECKS)/layout.v \
+	  $(CHECKS)/idle_power_$* --bench-root $(CHECK_BENCH) --period $($*_PERIOD) 2>&1 \
 	  | tee $(CHECKS)/$@.log
 
 hold-buffers:
@@ -466,9 +498,6 @@ doc/floorplan.png: $(BUILD)/placed.def scripts/floorplan_picture.py scripts/pin_
 
 # The wires of the release 2.1 metal change, drawn by the release commit's own tree after it has built release 2.0
 # and the change. That tree takes release 2.0 out of this repository, so it is given the repository to read.
-RELEASE21_COMMIT := 58d7bd9
-RELEASE21 := build/release21
-
 doc/change21.png: MAKEOVERRIDES :=
 doc/change21.png: $(RELEASE21)/src/.extracted
 	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE21)/src doc/change21.png THREADS=$(THREADS)
@@ -478,7 +507,7 @@ doc/change21.png: $(RELEASE21)/src/.extracted
 pictures: doc/layout.png doc/floorplan.png
 
 clean:
-	rm -rf $(BUILD) $(HANDOFF)
+	rm -rf $(BUILD) build/handoff
 
 # BENCH LATENCIES
 # The design's latencies that the bench aims at stand in an include of their own, written from rtl/. The committed

@@ -53,6 +53,14 @@ proc write_standalone {sdc mode corner target} {
   set written {}
   set references {}
   set used {}
+
+  # The grade's periods are read ahead of the constraints, so the written file sets them itself
+  if {[lsearch -regexp $lines {\$core_period}] >= 0} {
+    set_mode $mode
+    lappend written "# PERIODS OF THE GRADE" \
+      [format "set core_period %g" [get_property [get_clocks core_clk] period]] \
+      [format "set adc_period %g" [get_property [get_clocks adca_clk] period]] ""
+  }
   foreach line $lines {
     if {[regexp {^\s*source\s+\S+/sdc\.tcl\s*$} $line]} continue
     if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> indent name clock]} {

@@ -28,6 +28,17 @@ def report_power(database, build):
     return {run: json.loads((build / f"{run}.json").read_text()) for run in RUNS}
 
 
+def constrained_period():
+    """The core period in ps of the constraints that the power session reads."""
+    grade = os.environ.get("GRADE_SDC", "")
+    if not grade:
+        return 1000
+    found = re.search(r"^\s*set\s+core_period\s+(\d+)\s*$", (ROOT / grade).read_text(), re.M)
+    if not found:
+        raise ValueError(f"{grade} sets no core_period")
+    return int(found[1])
+
+
 def build_bench(netlist, build, bench_root, kept=()):
     models = build / "cells.v"
     subprocess.run([sys.executable, str(ROOT / "scripts" / "cell_models.py"), str(models)], check=True,
@@ -54,9 +65,9 @@ def build_bench(netlist, build, bench_root, kept=()):
         raise RuntimeError(f"the bench did not compile on the netlist, see {build / 'verilator.log'}")
 
 
-def trace(run, build, bench_root):
+def trace(run, build, bench_root, period="1.0"):
     """Runs the bench once to find the run's window, then again to dump the slice's nets over it."""
-    simulation = [str(build / "obj" / "sim"), f"+test={run}", "+period_ns=1.0"]
+    simulation = [str(build / "obj" / "sim"), f"+test={run}", f"+period_ns={period}"]
     first = subprocess.run(simulation, cwd=bench_root, capture_output=True, text=True, timeout=3600)
     (build / f"{run}.log").write_text(first.stdout + first.stderr)
     figures = dict(re.findall(r"^FIGURE (\w+) (\d+)$", first.stdout, re.M))
@@ -120,19 +131,24 @@ def main():
     parser.add_argument("netlist", type=Path, help="the netlist written from that database")
     parser.add_argument("build", type=Path)
     parser.add_argument("--bench-root", type=Path, default=ROOT, help="where tb/ and the bench's cases lie")
+    parser.add_argument("--period", default="1.0", help="core_clk period of the bench in ns; GRADE_SDC gives the "
+                        "constraints of a grade other than the standard one")
     arguments = parser.parse_args()
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
     bench_root = arguments.bench_root.resolve()
 
     try:
+        if round(1000 * float(arguments.period)) != constrained_period():
+            raise ValueError(f"the bench runs at {arguments.period} ns and the constraints at "
+                             f"{constrained_period()} ps")
         for given in (arguments.database, arguments.netlist):
             if not given.exists():
                 raise FileNotFoundError(given)
         clocks = gated_clocks(arguments.netlist)
         build_bench(arguments.netlist.resolve(), build, bench_root, clocks.values())
         for run in RUNS:
-            trace(run, build, bench_root)
+            trace(run, build, bench_root, arguments.period)
         idle_toggles = toggles(build / "idle.vcd", set(clocks.values()))
         power = report_power(arguments.database.resolve(), build)
     except (OSError, RuntimeError, ValueError, subprocess.SubprocessError) as error:
@@ -162,7 +178,8 @@ def main():
         print(f"FAULT: clock gates open in idle: {', '.join(running)}")
     verdict = "PASS" if share <= IDLE_LIMIT and not running else "FAIL"
     print(f"idle power: {1e3 * idle:.2f} mW, memories included, against {1e3 * full_load:.2f} mW of standard cells at "
-          f"full load, {100 * share:.1f}% (at most {100 * IDLE_LIMIT:.0f}%, typical corner): {verdict}")
+          f"full load, {100 * share:.1f}% (at most {100 * IDLE_LIMIT:.0f}%, typical corner, "
+          f"core_clk {arguments.period} ns): {verdict}")
     sys.exit(verdict != "PASS")
 
 

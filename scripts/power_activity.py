@@ -13,6 +13,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("build", type=Path)
     parser.add_argument("--bench-root", type=Path, default=idle_power.ROOT)
+    parser.add_argument("--period", default="1.0", help="core_clk period of the bench in ns")
     arguments = parser.parse_args()
     build = arguments.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -23,7 +24,7 @@ def main():
         if not arguments.netlist.exists():
             raise FileNotFoundError(arguments.netlist)
         idle_power.build_bench(arguments.netlist.resolve(), build, bench_root)
-        windows = {run: idle_power.trace(run, build, bench_root) for run in idle_power.RUNS}
+        windows = {run: idle_power.trace(run, build, bench_root, arguments.period) for run in idle_power.RUNS}
     except (OSError, RuntimeError, ValueError, subprocess.SubprocessError) as error:
         print(f"activity: no dump of the bench ({error}): FAIL")
         sys.exit(1)
