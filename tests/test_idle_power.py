@@ -1,7 +1,9 @@
 """The idle power check must fail on copies of the netlist whose clock gates are open: all of them, which the
 figure shows, and IF-B's write gate alone, which only the count of edges in idle shows. A gate is opened by
 enabling it with core_rst_n, which is high in idle, since a constant enable lets the simulator merge the gated
-clock into its source and drop it from the dump."""
+clock into its source and drop it from the dump. The check must also refuse a bench period unlike that of the
+constraints."""
+import os
 import re
 import subprocess
 import sys
@@ -42,6 +44,16 @@ def main():
                   and any(fault in line for line in lines))
         print(f"{'ok  ' if caught else 'MISS'} {title} ({gates} gates): {last}")
         missed += not caught
+
+    # The bench at the 1.1 GHz grade's period against the standard constraints
+    environment = {key: value for key, value in os.environ.items() if key != "GRADE_SDC"}
+    run = subprocess.run([sys.executable, str(ROOT / "scripts" / "idle_power.py"), str(database), str(netlist),
+                          str(build / "run_period"), "--period", "0.909"], capture_output=True, text=True,
+                         env=environment)
+    last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else "no output"
+    caught = run.returncode == 1 and "the bench runs at 0.909 ns and the constraints at 1000 ps" in last
+    print(f"{'ok  ' if caught else 'MISS'} bench period unlike the constraints': {last}")
+    missed += not caught
     sys.exit(1 if missed else 0)
 
 
