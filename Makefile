@@ -525,13 +525,20 @@ test-bench-latency:
 # and in tests/cases/drop_faults, planted in that of the dropped flag, at the core period of each speed grade
 PERIODS := 1.0 0.909
 FAULT_PERIODS := $(addprefix --period ,$(PERIODS))
-.PHONY: test-flag-faults test-drop-faults drop-count
+.PHONY: test-flag-faults test-drop-faults test-gate-faults drop-count
 test-flag-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults \
 	  $(FAULT_PERIODS)
 
 test-drop-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/drop_faults build/drop_faults \
+	  $(FAULT_PERIODS)
+
+# Mutants 21 and 28 of the sign-off draw, in tests/cases/gate_faults, keep IF-B's write branch clocked in idle, which
+# the bench cannot see at the ports. A probe bound into a bench build counts the branch's edges in the idle window,
+# where the sources as they are must show none on either branch and pass the bench.
+test-gate-faults:
+	THREADS=$(THREADS) python3 tests/test_gate_faults.py design.json . tests/cases/gate_faults build/gate_faults \
 	  $(FAULT_PERIODS)
 
 # DROPPED COUNT SATURATED

@@ -221,6 +221,33 @@ delay that the interface leaves open. The numbers are those of the sign-off draw
   cycle after a core reset, and that start reaches the butterfly ahead of every pair of a marked frame. The reset
   value acts only on data that leaves the FFT without frame marks.
 
+In the mutant draw of the 1.1 GHz grade (sign-off run 46) a sixth mutant survives. Mutant 21, ``rtl/adc_rx.sv:95``,
+inverts bit 4 of the synchronized read pointer in the comparison that keeps IF-B's write gate open. The standard
+grade's draw (sign-off run 45) catches it in ``scan_end``. While the FIFO is empty the two pointers are equal, so
+the mutant keeps the branch clocked as 28 does, and neither shows at the ports in idle.
+
+``make test-gate-faults`` (tests/test_gate_faults.py) catches both outside the bench. Each patch in
+tests/cases/gate_faults puts one mutant into a copy of rtl/ through a parameter that only u_adcb_rx sets, so IF-A
+keeps the design's logic. The bench is built in Verilator with a probe bound into both ``adc_rx`` instances, which
+prints each rising edge of the write branch clock, and the test counts them over the ``idle`` run's window. The
+sources as they are must pass all twelve runs and show no edge of either branch in the window. Each branch must also
+run after the reset, before the window, or a quiet window could come from a probe that sees nothing. The edges of
+IF-A's and IF-B's write branch in the window were:
+
+====================  ==============  ==============
+case                  1.0 ns          0.909 ns
+====================  ==============  ==============
+sources as they are   0 and 0         0 and 0
+mutant 21             0 and 2,000     0 and 2,201
+mutant 28             0 and 2,000     0 and 2,201
+====================  ==============  ==============
+
+The windows were 2207 to 6207 ns at 1.0 ns and 2206 to 6206 ns at 0.909 ns, so each mutant gives one edge for every
+ADC cycle of the window. Without a fault each branch passed 59 edges before the window at 1.0 ns and 64 at
+0.909 ns. The patched copies also give the draws' verdicts in the bench. Mutant 21 fails ``scan_end`` at 1.0 ns (no
+spectrum within 6374 ns) and passes all twelve runs at 0.909 ns, and mutant 28 passes all twelve at both periods.
+The test took 2.6 and 3.5 minutes in two runs on 4 threads, most of it in its three bench builds.
+
 The bench itself takes about 25 s to compile, most of it in the C++ compiler. Each run is its own process in the
 bench and the heavy checks run in a single process each, which keeps the compiled code small.
 
@@ -652,7 +679,8 @@ What the runs leave open
   and such a branch changes nothing at the ports but the start delay described for mutant 28. The ``idle`` run checks
   the data path through STATUS. The idle-power check (doc/checks.rst) runs the same ``idle`` run on the routed
   netlist and fails when any clock gate but the control branch's passes an edge in its window, so a write branch
-  left running is caught there, though not in the sign-off mutant draw, which runs the bench alone.
+  left running is caught there, though not in the sign-off mutant draw, which runs the bench alone. On the RTL,
+  ``make test-gate-faults`` catches mutants 21 and 28 this way at both periods (Surviving mutants).
 * The overflow flags of the halving butterflies of lane stage 4 (second butterfly) and of the cross stage are never
   raised alone. No frame was found that saturates only there, so those two flags are seen only together with an
   earlier one. They share the butterfly's logic with the stage 3 flags, which are raised alone. Their places in the

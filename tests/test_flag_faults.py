@@ -11,9 +11,9 @@ TOP = "dbe_slice_tb"
 CASES = ("tests/cases/bench", "tests/cases/latency")
 
 
-def build(tree, threads):
+def build(tree, threads, extra=()):
     files = sorted((tree / "tb" / "cells").glob("*.v")) + sorted((tree / "rtl" / "macros").glob("*.v"))
-    files += sorted((tree / "rtl").glob("*.sv")) + sorted((tree / "tb").glob("*.sv"))
+    files += sorted((tree / "rtl").glob("*.sv")) + sorted((tree / "tb").glob("*.sv")) + list(extra)
     includes = [f"-I{tree / folder}" for folder in CASES]
     command = ["verilator", "--binary", "--timing", "-j", threads, "-Wno-fatal", *includes,
                "--top-module", TOP, "--Mdir", str(tree / "obj"), "-o", "sim", *map(str, files)]
