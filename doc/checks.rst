@@ -139,6 +139,12 @@ A gated branch that keeps running in idle adds little to the figure, so the chec
 clock gate passes over the idle window, from the dump of the gate's output net. Every gate but the control branch's
 must pass none.
 
+The figure depends on the period, so from release 3.0 the check runs once for each speed grade on the one layout:
+``idle-power-dbe_slice`` with the bench at 1.0 ns and ``idle-power-dbe_slice_1100`` at 0.909 ns, each with the
+power report's clocks at that grade (``idle-power`` is the first). The check reads ``core_period`` from the
+grade's constraints that the run names (``GRADE_SDC``; 1,000 ps when none is named) and fails when the bench's
+period differs from it, so that a figure cannot be read at one grade's activity and the other's clocks.
+
 Hold buffers
 ------------
 
@@ -228,8 +234,9 @@ reset               a copy of the RTL whose link input slot count lost its reset
                     alarm bits lost theirs (``tests/cases/reset_check/status_alarms_without_reset.patch``)
 clock tree          the placed database, which has no tree, and a copy of the tree database with one
                     register's clock behind eight buffers
-idle power          a copy of the netlist whose root and branch clock gates are always open, and one
-                    whose IF-B write gate alone is always open
+idle power          a copy of the netlist whose root and branch clock gates are always open, one
+                    whose IF-B write gate alone is always open, and the bench at 0.909 ns against the
+                    standard grade's constraints
 hold buffers        a copy of the database with 3,500 large hold buffers, and a missing database
 spare cells         copies of the tree database with six groups added by ``tests/spare_cases.tcl``: one
                     group without its nor3, a nand2 that is not dont_touch, a flop with an open clock

@@ -337,3 +337,41 @@ pipelining (loops that take no latency, and the scan budget of the new registers
        there, and the standard grade keeps 1,000 and 2,000 ps.
      - ``tests/test_grade_constraints.tcl`` with the unit tests, with a bad copy that keeps 1,000 ps; the early
        sign-off under both configurations in CI; the sign-off slack check at 1.1 GHz (runs 38 and 39)
+
+Release 3.0, step 2
+-------------------
+
+The second step builds one layout for both grades. The placement record of step 1 measured release 2.1's RTL at
+909 ps, built with the 1.1 GHz constraints, with margin at every stage and no pipeline register. The only RTL change
+that the record proposed, copies of the twiddle-table and weight registers that take no latency, was placed at
+1.1 GHz and lost 2.0 ps (runs/register_copies.rst), so release 3.0 keeps release 2.1's RTL. The rows of the
+pipelining stand with what covers them on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X3
+     - The correction's coefficient products and sum and the estimator's stages are inside the adaptation loop. A
+       register there applies every step a cycle late, so the corrected stream and the coefficient history leave the
+       model while the bench's settled bounds still pass. A stage in the sideband products with only the side paths
+       delayed swaps the weights a bin late.
+     - medium
+     - No register was added. rtl/ at the layout commit ec1df1c equals release 2.1's rtl/ with its eco/rtl.patch
+       applied (``patch -p1`` in a ``git archive`` of 58d7bd9, then ``diff -r``: no difference), so no loop and no
+       side path moved.
+     - the sign-off equivalence check of the 3.0 netlist against rtl/ under both configurations (runs 45 and 46); the
+       bench at both grades on the RTL and gate simulation on the 3.0 netlist (runs 45 and 46)
+   * - X4
+     - One stage at today's partial-product widths costs about 712 flops on the twiddle multipliers and 268 on the
+       weighted sums, more than the room that a 1,070-flop chain leaves in the 13 core chains.
+     - medium
+     - No flop was added. The chains keep release 2.0's rules and the flow's cap of 1,070 flops, within the 1,100
+       that release 3.0 allows. The record of the copies gives the room that 160 flops would have left.
+     - own checks ``scan-chains`` (16 chains, longest 1,067 flops) and ``scan-shift`` (14,654 scan flops) in the
+       release build of runs 45 and 46

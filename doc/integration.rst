@@ -225,10 +225,72 @@ gate, a chain that ends on a flop without reset gives an unknown scan_out in fun
 
 Only shift is timed. A capture cycle, with scan_mode at 1 and scan_en at 0, has no constraints of its own.
 
+Speed grades
+------------
+
+From release 3.0 one die serves two speed grades (plan, Speed grades). The layout is closed against the 1.1 GHz
+constraints and signed off under the limits of each grade, so every die that meets the specification at the standard
+grade also does at the 1.1 GHz grade. The chip's clock unit and ADCs must give:
+
+==========================  ==========================  ==========================
+at the block's pins         standard grade              1.1 GHz grade
+==========================  ==========================  ==========================
+core_clk                    1.0 GHz (1.0 ns)            1.1 GHz (0.909 ns)
+adca_clk, adcb_clk          500 MHz (2.0 ns)            550 MHz (1.818 ns)
+ADC data and valid          0.2 to 0.9 ns after the     0.2 to 0.9 ns after the
+                            forwarded rising edge       forwarded rising edge
+frame_strobe                0 to 0.45 ns from the mean  0 to 0.45 ns from the mean
+                            core_clk arrival            core_clk arrival
+link_clk                    156.25 MHz (6.4 ns)         156.25 MHz (6.4 ns)
+scan_clk                    100 MHz (10 ns)             100 MHz (10 ns)
+core_rst_n to synchronizer  1.0 ns                      0.909 ns
+adca_rst_n, adcb_rst_n      2.0 ns                      1.818 ns
+==========================  ==========================  ==========================
+
+The ADC clocks must run at exactly half of core_clk at either grade, from the same reference, since the ADC FIFOs
+take one pair per ADC cycle and the core one per core cycle with no rate adaptation. In the bench a core clock 0.11%
+slow against the ADCs overflowed them (runs/bench_grades.rst). The clock uncertainties, the 5% OCV, the port budgets
+in ns and the loads of the standard grade hold at both.
+
+In core cycles the block works the same at both grades, so a frame is 256 core cycles, but the link keeps its own
+clock and a spectrum of 258 link words takes more frames at the faster grade. From the interface note (Speed
+grades), where the reasons stand:
+
+==============================================  ================  ==================
+figure                                          standard grade    1.1 GHz grade
+==============================================  ================  ==================
+frame                                           256 ns            232.7 ns
+spectrum on the link                            6.45 frames       7.10 frames
+integration closed at a frame boundary, sent    from 7 frames     from 8 frames
+short integration at a scan end after a full    sent with 7       always dropped
+integration
+link cycles for responses, 8-frame integration  62                33
+link cycles for responses, 12 frames            222               178
+link cycles for responses, 16 frames            382               323
+link cycles for responses, 24 frames            702               614
+read of a whole table between two spectra       from 13 frames    from 15 frames
+==============================================  ================  ==================
+
+A dropped integration is counted and flagged in STATUS bit 12, so software that runs short integrations at the
+1.1 GHz grade must allow for the drops, or use integrations of 8 frames or more.
+
+What shows that a die runs at the 1.1 GHz grade:
+
+* The sign-off timing of the one layout under the 1.1 GHz limits: setup and hold in both modes at SS, TT and FF with
+  5% OCV (run 46). Hold does not depend on the period, and every setup check at 909 ps is at least as tight as at
+  1.0 ns, so the 1.1 GHz run is the binding one.
+* The bench at 0.909 ns on the RTL and on the 3.0 netlist, which compares every spectrum word, header field and flag
+  with the reference model and measures 256 cycles per frame (run 46).
+* On the tester, the scan patterns check the die's logic at the shift clock only, since capture is not timed at
+  speed. A die is shown at the grade by the functional workload at the grade's clocks: spectra at 256 core cycles
+  per frame with the expected headers, and STATUS bits 11 and 12 as the stimulus gives them. That test belongs to
+  the chip's test program and was not run here.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff from the routed layout. A few points need care at the top:
+``make handoff`` writes the views of each grade from the routed layout, into build/handoff/dbe_slice for the standard
+grade and build/handoff/dbe_slice_1100 for the 1.1 GHz grade. A few points need care at the top:
 
 * Each corner's Liberty is written in a session of its own, from the block's constraints without their port
   drivers, so the arcs hold no driving cell. There is one view for each mode. Setup and hold at the input pins equal
@@ -297,6 +359,29 @@ chip takes its base layers from release 2.0, and the top takes release 2.1 as fo
   learn the flop's new function.
 * The hand-off's spare list (``reports/spare_cells.tsv``) marks the 7 cells that release 2.1 used, with their new
   nets, and the 923 left. The complete groups leave a reach of 21.5 um beside the used ones.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base-layer layout with release 2.1's function at the ports, built for the 1.1 GHz grade and
+signed off at both grades (runs/release30.rst). A top built with the views of release 2.1 takes it as follows:
+
+* The abstract is the same: 246 pins with the same shapes, and the same outline, which the frozen check holds
+  against release 1.0's floorplan. Each scan port stays on the clock tree that it had.
+* The Liberty views have the same arcs, with new numbers, since every cell was placed and routed again. The top must
+  time the block again with them. The largest moves at SS are -204 ps of setup on link_tx_tready, up to -109 ps of
+  clock-to-output on link_tx_tdata, +92.6 to -103.5 ps on the scan ports, whose chains start and end on other
+  flops, and under 64 ps on the other ports. An input's hold requirement grows by at most 48.6 ps outside the scan
+  ports.
+* Both grades take the same abstract, GDS, netlist and SPEF, and Liberty views equal within 0.0001 ps. The
+  standalone SDCs differ only in the periods that they set (1.0 and 2.0 ns, or 0.909 and 1.818 ns), so the block is
+  timed at the 1.1 GHz grade with the SDCs in build/handoff/dbe_slice_1100.
+* The scan chains are new: 16 chains, the longest 1,067 flops, stitched by clock leaf as in release 2.0. Test
+  patterns must be made again for the block.
+* The hand-off lists 93 complete spare groups (``reports/spare_cells.tsv``), every site within 18.6 um of one.
+  Release 2.1's metal change is in the RTL, so no spare is used.
+* The workload draws 123.8 mW at TT at the standard grade and 135.8 mW at the 1.1 GHz grade, in the hand-off's
+  estimates, and the static drop is at most 1.66% (sign-off run 46).
 
 Not run
 -------

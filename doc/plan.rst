@@ -817,3 +817,8 @@ slack check of the routed layout, at the cost of 2% more cell area, SLVT at 11.7
 buffers. Only the layout built with the standard constraints misses 909 ps, by 60.6 ps over 693 endpoints, of which
 about three quarters are feed-forward. The margin at 1.1 GHz is thin (466 endpoints within 50 ps at placement, 96 at
 1.0 GHz), so pipeline registers remain the means to widen it, within the scan room that the record gives.
+
+Release 3.0 is this layout: release 2.1's RTL, unchanged, built with the 1.1 GHz constraints at every stage and
+signed off under both grades' limits. Copies of the twiddle-table and weight registers, which split their fan-out
+without latency, were placed at 1.1 GHz and gave +8.3 ps against +10.3 ps (runs/register_copies.rst), so they were
+left out. No pipeline register was added, so no loop took latency and the scan chains keep their lengths.

@@ -662,6 +662,26 @@ grades, Gate simulation at both grades). ``tools/run_bench.sh`` with ``PERIOD=1.
 passed all twelve runs in Verilator from a zero and from a random start and in the four-state simulator, at each
 period.
 
+Release 3.0
+~~~~~~~~~~~
+
+The sign-off runs of release 3.0 ran every function check on its RTL and on the layout's netlist, under each grade's
+configuration (runs 45 and 46, runs/release30.rst):
+
+=========  ====================================================  ================================================
+check      standard grade, run 45                                1.1 GHz grade, run 46
+=========  ====================================================  ================================================
+bench      12 runs pass, 1.0, 2.0 and 6.4 ns applied             12 runs pass, 0.909, 1.818 and 6.4 ns applied
+coverage   1,934 of 1,950 lines, 1,204 of 1,214 branches         the same
+           (99.18%)
+mutants    28 of 30 over all modules, 17 of 20 in control        27 of 30 over all modules, 17 of 20 in control
+           logic, survivors 14, 28, 92, 104, 105                 logic, mutant 21 survives as well
+gatesim    every run passes on the final netlist from three      the same at 0.909 ns
+           random starts and from all ones
+=========  ====================================================  ================================================
+
+Mutant 21 and the test that catches it outside the bench are described under Surviving mutants.
+
 What the runs leave open
 ------------------------
 

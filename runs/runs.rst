@@ -49,6 +49,13 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 37     route         6793082 at 1.1 GHz     +13.0     0      +9.0   n/a       n/a    18,836  grade1100_placement.rst
 38     slack         6793082 at 1.1 GHz     +21.0     0      +11.9  n/a       n/a    18,836  grade1100_placement.rst
 39     slack         6793082, judged 1.1    -60.6     -16.5  +11.8  n/a       n/a    18,603  grade1100_placement.rst
+40     placement     8ede3ec + copies 1.1   +8.3      0      n/a    n/a       n/a    18,547  register_copies.rst
+41     placement     8ede3ec + tables 1.1   +9.1      0      n/a    n/a       n/a    18,463  register_copies.rst
+42     placement     8ede3ec + weights 1.1  +22.3     0      n/a    n/a       n/a    18,535  register_copies.rst
+43     sign-off      6793082 at 1.1 GHz     +112.0    0      +11.9  0         0      18,837  release30.rst
+44     sign-off      6793082 judged 1.1     n/a       n/a    n/a    0         n/a    18,837  release30.rst
+45     sign-off      6793082 at 1.1 GHz     +112.0    0      +11.9  0         0      18,837  release30.rst
+46     sign-off      6793082 judged 1.1     +21.0     0      +11.9  0         0      18,837  release30.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -76,10 +83,20 @@ are read against 909 ps. Runs 38 and 39 are the sign-off command's slack check a
 1.1 GHz limits, on the routed layouts of runs 37 and 36, and run 39's TNS is in ns. The layout that the standard
 constraints build misses 909 ps, and the one built for it meets it.
 
-runs/signoff.csv holds the figures that the sign-off command recorded: release 2.0's from runs 28 and 31 (the same
-figures) under the name dbe_slice, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO from run 22
-under dbe_slice-eco. Release 1.0's record (runs 18 and 21) stands in the
-file at its release commit.
+Runs 40 to 42 place the RTL of 8ede3ec (6793082's) at 1.1 GHz with copies of the twiddle-table and weight
+registers, with the table copies alone and with the weight copy alone (register_copies.rst). Release 3.0 is
+the commit that records runs 45 to 48, built from ec1df1c in one ``make signoff`` on a clean checkout
+with the 1.1 GHz constraints at every stage: run 45 judges the layout under signoff/dbe_slice.toml and run 46 under
+signoff/dbe_slice_1100.toml (``judged 1.1``, slacks against 909 ps), and runs 47 and 48 are their release runs. Runs
+43 and 44 were the same build from a clean checkout of cfc44b9, which differs from ec1df1c in one test, and gave
+the same DEF and GDS byte for byte: run 43 passed, and run 44 was cut off in its LVS check when the machine
+stopped, so neither was recorded.
+
+runs/signoff.csv holds the figures that the sign-off command recorded: release 3.0's from run 45 under the name
+dbe_slice and from run 46 under dbe_slice_1100, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO
+from run 22 under dbe_slice-eco. The records of releases 1.0 (runs 18 and 21) and 2.0 (runs 28 and 31) stand in the
+file at their release commits.
+runs/release30.rst records release 3.0: the build, both grades' figures, hold buffers by cause and the views.
 runs/handoff.rst gives excerpts of the hand-off reports made from the layouts of runs 18 and 28.
 runs/release20.rst records release 2.0: spare cells, chains by clock branch and the figures against release 1.1.
 runs/release21.rst records release 2.1: the metal change, its spares, nets, masks, timing and views.

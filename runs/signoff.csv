@@ -4,19 +4,19 @@ dbe_slice,bench_idle_end_ns,6207
 dbe_slice,bench_idle_start_ns,2207
 dbe_slice,bench_workload_end_ns,11988
 dbe_slice,bench_workload_start_ns,3211
-dbe_slice,cell_area_um2,11987.8
+dbe_slice,cell_area_um2,12172
 dbe_slice,core_area_um2,33504.5
 dbe_slice,die_area_um2,34316.7
 dbe_slice,excepted_endpoints,2244
 dbe_slice,exceptions,17
-dbe_slice,hold_slack_ns,0.011796
+dbe_slice,hold_slack_ns,0.01189
 dbe_slice,max_delays_ns,19.4
 dbe_slice,period_ns,1
-dbe_slice,power_mw,122.229
-dbe_slice,setup_slack_ns,0.025422
-dbe_slice,synth_cells,69218
-dbe_slice,timed_endpoints,61174
-dbe_slice,wire_length_um,445075
+dbe_slice,power_mw,123.133
+dbe_slice,setup_slack_ns,0.112024
+dbe_slice,synth_cells,71409
+dbe_slice,timed_endpoints,61178
+dbe_slice,wire_length_um,460607
 dbe_slice-21,bench_cycles_per_frame,256
 dbe_slice-21,bench_idle_end_ns,6207
 dbe_slice-21,bench_idle_start_ns,2207
@@ -53,3 +53,21 @@ dbe_slice-eco,setup_slack_ns,0.026266
 dbe_slice-eco,synth_cells,69218
 dbe_slice-eco,timed_endpoints,60988
 dbe_slice-eco,wire_length_um,443921
+dbe_slice_1100,bench_cycles_per_frame,256
+dbe_slice_1100,bench_idle_end_ns,6206
+dbe_slice_1100,bench_idle_start_ns,2206
+dbe_slice_1100,bench_workload_end_ns,11175
+dbe_slice_1100,bench_workload_start_ns,3191
+dbe_slice_1100,cell_area_um2,12172
+dbe_slice_1100,core_area_um2,33504.5
+dbe_slice_1100,die_area_um2,34316.7
+dbe_slice_1100,excepted_endpoints,2244
+dbe_slice_1100,exceptions,17
+dbe_slice_1100,hold_slack_ns,0.01189
+dbe_slice_1100,max_delays_ns,19.127
+dbe_slice_1100,period_ns,0.909
+dbe_slice_1100,power_mw,135.021
+dbe_slice_1100,setup_slack_ns,0.021024
+dbe_slice_1100,synth_cells,71409
+dbe_slice_1100,timed_endpoints,61178
+dbe_slice_1100,wire_length_um,460607

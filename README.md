@@ -3,9 +3,9 @@
 `dbe_slice` is one slice of the sideband-separating digital back end of a wideband submillimeter receiver. It corrects
 the interleave errors of two 2 GS/s ADC streams, transforms both IFs with one 512-point FFT, separates the upper and
 lower sidebands bin by bin and integrates their power, sending spectra over a 64-bit AXI4-Stream link. It is a flat
-ASAP7 block of 226.96 x 151.20 um at 1.0 GHz (SS, 0.63 V, 100 C) with 78,430 placed cells and 16 SRAM macros.
-From release 3.0 the same die is also binned at a 1.1 GHz grade (core_clk 0.909 ns, ADC clocks 1.818 ns), for ADCs
-that sample at 2.2 GS/s.
+ASAP7 block of 226.96 x 151.20 um with 80,253 placed cells and 16 SRAM macros, signed off at SS (0.63 V, 100 C) in
+two speed grades: the standard grade at 1.0 GHz and the 1.1 GHz grade (core_clk 0.909 ns, ADC clocks 1.818 ns), for
+ADCs that sample at 2.2 GS/s. Release 3.0 is one die that serves both.
 
 ![Floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
 
@@ -13,7 +13,7 @@ that sample at 2.2 GS/s.
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| head | | | runs 34 to 39 (measurements) | between releases: release 2.1's function, the bench of both grades; the 1.1 GHz grade open |
+| 3.0 | the commit that records runs 45 to 48 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade); release runs 47 and 48 to come | signed off at both grades |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
@@ -21,52 +21,39 @@ that sample at 2.2 GS/s.
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
 tests, documents, records and the hand-off's reports. The release figures below come from the layouts that these
-commits built. Release 2.1 is the latest signed off.
+commits built. Release 3.0 is the latest signed off, and the head is release 3.0.
 
-## The head: the bench for two speed grades
+## Release 3.0
 
-The head is between releases. It holds release 2.1's function and prepares release 3.0, the 1.1 GHz grade. Closed
-so far:
+Release 3.0 is one die for two speed grades. It holds release 2.1's function, and its layout is built for the
+1.1 GHz grade and signed off under the limits of both grades. What changed (runs/release30.rst):
 
-* rtl/, tb/ and model/ hold release 2.1's sources, its three patches applied, and the bench cases written again by
-  the model equal release 2.1's. The metal-change stage, its configuration and its checks left the sources, and
-  release 2.1 rebuilds from its commit (Rebuilding releases, below). The lock check passes on the head.
+* rtl/ equals release 2.1's rtl/ with its patch eco/rtl.patch applied, and no register was added. tb/ and model/
+  hold release 2.1's patched bench and model, which the bench for two grades extended. Copies of the twiddle-table
+  and weight registers, which take no latency, placed at +8.3 ps against +10.3 ps without them at 909 ps, so they
+  were left out (runs/register_copies.rst, runs 40 to 42).
 * Each grade has its configuration: signoff/dbe_slice.toml with the standard limits and signoff/dbe_slice_1100.toml
-  with the 1.1 GHz limits, both including signoff/implementation.toml, and design.json and design_1100.json, which
-  give the bench the grade's clocks. constraints/func.sdc takes the core and ADC periods from variables that
-  constraints/grade_1100.sdc sets, so that the crossing and core reset bounds are one core period and the ADC reset
-  bounds one ADC period at each grade (doc/plan.rst, Speed grades). `make test` holds both grades' constraints to
-  those bounds and runs the early sign-off under both.
-* The bench passes all twelve runs at both grades. It derives the drop window, the aim of its clears and drops, the
-  frame and sample-stamp arithmetic and its waits for spectra from the periods, and takes the design's latencies that it aims at from tests/cases/latency/latency.svh, which scripts/bench_latency.py writes
-  from rtl/. At 1.1 GHz it expects the drop of a 7-frame short integration after a full one, its count and STATUS
-  bit 12, where the same stimulus is sent at 1.0 GHz (`scan_end`). Why ten runs failed at 0.909 ns before, and the
-  fixes, are in runs/bench_grades.rst, and the counts of compared words, fields and flags per run, none lower at
-  1.0 ns, in doc/verification.rst (Speed grades).
-* The planted faults of STATUS bits 11 and 12 (15) are caught at both grades, and the saturated dropped-count run
-  passes at both (`make drop-count`).
-* Release 2.1's RTL was synthesized, placed and routed at both grades (runs/grade1100_placement.rst, runs 34 to 39).
-  Built with the 1.1 GHz constraints it meets 909 ps with no pipeline register: the sign-off slack check gives
-  +21.0 ps setup and +11.9 ps hold (run 38), against 466 endpoints within 50 ps at placement. The layout built with
-  the standard constraints misses 909 ps by 60.6 ps over 693 endpoints (run 39), 626 of the 849 routed misses on
-  feed-forward paths and 163 inside loops.
+  with the 1.1 GHz limits, both including signoff/implementation.toml. constraints/func.sdc takes the core and ADC
+  periods from variables that constraints/grade_1100.sdc sets (doc/plan.rst, Speed grades).
+* Every stage of the layout, synthesis to the ECO, reads constraints/grade_1100.sdc ahead of constraints/func.sdc
+  (`GRADE_SDC`, the Makefile's default). The outline, pins and pin order stay release 1.0's, the spare groups and the
+  chains by clock leaf stay release 2.0's, and the frozen check holds pins, pin order and outline with 0 changes.
+* The bench passes all twelve runs at both grades. It derives its windows and waits from the periods and takes the
+  design's latencies from tests/cases/latency/latency.svh, which scripts/bench_latency.py writes from rtl/
+  (runs/bench_grades.rst, doc/verification.rst, Speed grades).
+* The idle-power check and the hand-off run at each grade's periods, and the hand-off writes a standalone SDC with
+  the grade's periods (doc/integration.rst, Speed grades).
 
-Figures of the head, on commit 117e8c6 unless named:
+`make -j3 signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of ec1df1c with an empty build folder
+built release 1.0's floorplan and the layout to GDS, and gave **SIGNOFF PASS** under signoff/dbe_slice.toml (run 45,
+29 passed) and under signoff/dbe_slice_1100.toml (run 46, 29 passed), the two runs one after the other. Every own
+check passed on the same layout, idle power at each grade. In the same checkout `make handoff` built the views of both
+grades, which share the abstract, GDS, netlist, SPEF and Liberty, and `make release21-views` rebuilt release 2.1
+from its commit with its recorded digests. `make compare-views` found release 2.1's abstract and arcs unchanged,
+with port figures moved by the new placement and routing, up to 204 ps at link_tx_tready (runs/release30.rst,
+Views). The release runs of both configurations are not yet recorded.
 
-| check | standard grade | 1.1 GHz grade |
-| --- | --- | --- |
-| lock, design, bench (`signoff run --only`) | pass, 12 runs | pass, 12 runs |
-| coverage, mutants (e4e5e15; passed again in CI on dd05c9d) | 99.18% lines and branches; 28/30 and 17/20, the same five survivors | not run |
-| planted faults, bits 11 and 12 (e4e5e15) | 9 of 9 and 6 of 6 caught | 9 of 9 and 6 of 6 caught |
-| saturated dropped count (e4e5e15) | pass, 65,535 | pass, 65,535 |
-| gate simulation (`--only gatesim`, each grade on the layout built for it, 6793082 builds) | pass, 24 items | pass, 24 items |
-| bench script: Verilator from zero and random starts, four-state simulator (dd05c9d) | pass, 36 runs | pass, 36 runs |
-| setup and hold at SS and FF on a routed layout of 6793082 | built at 1.0 GHz: +21.8 ps and +8.2 ps, the flow's figures (run 36) | built at 1.1 GHz: +21.0 ps, +11.9 ps (run 38); built at 1.0 GHz: -60.6 ps (run 39) |
-
-Open: the 1.1 GHz grade is not signed off. `make signoff` builds one layout with the standard constraints and judges
-it under both grades, and its 1.1 GHz slack check fails (signoff/pending, run 39). Building the layout for the
-1.1 GHz grade, and the pipelining that widens its margin, are the next step. No whole sign-off run was made on the
-head.
+![Release 3.0: the routed layout](doc/layout.png)
 
 ## Release 2.1
 
@@ -131,87 +118,98 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 1.1 | d2cdff1 | `make final gds eco`, then `make handoff` and `make handoff-eco` | 21 (1.0 layout), 22 (ECO), release run 23 |
 | 2.0 | d52c6b8 | `make gds handoff` (its layout commit a08ff75 builds the same, byte for byte) | 28, release run 29; 31 |
 | 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
+| 3.0 | the commit that records runs 45 to 48 | `make signoff`, then `make handoff` (its layout commit ec1df1c builds the same, byte for byte) | 45 and 46, release runs 47 and 48 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
-`GIT_DIR` pointing at one. The lock check of the sign-off command fails at every release commit, because the locked
-sources are now release 2.1's RTL with the 1.1 GHz grade's limits. A check there is run without the lock, by naming
+`GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 2.1,
+because the locked sources are now release 3.0's bench and limits. A check there is run without the lock, by naming
 the other groups with `--only`.
 
 ## Targets
 
-| target | limit | release 1.1, run 22 | release 2.0, run 28 | release 2.1, run 32 |
+| target | limit | release 2.1, run 32 | release 3.0, standard grade, run 45 | release 3.0, 1.1 GHz grade, run 46 |
 | --- | --- | --- | --- | --- |
-| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +26.3 ps at SS, +294 ps at TT, +415 ps at FF (func); shift +6.32 ns | +25.4 ps at SS, +300 ps at TT, +407 ps at FF (func); shift +6.31 ns | +25.4 ps at SS, +300 ps at TT, +407 ps at FF (func); shift +6.31 ns |
-| hold, both modes, SS/TT/FF | slack >= 0 | +11.6 ps at FF, +19.2 ps at TT, +28.6 ps at SS | +11.8 ps at FF, +20.3 ps at TT, +34.9 ps at SS | +11.8 ps at FF, +20.3 ps at TT, +34.9 ps at SS |
+| core_clk period | 1.0 ns, 0.909 ns at the 1.1 GHz grade | 1.0 ns | 1.0 ns | 0.909 ns |
+| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +25.4 ps at SS, +300 ps at TT, +407 ps at FF (func); shift +6.31 ns | +112.0 ps at SS, +357.9 ps at TT, +400.2 ps at FF (func); shift +6.34 ns | +21.0 ps at SS, +266.9 ps at TT, +309.2 ps at FF (func); shift +6.34 ns |
+| hold, both modes, SS/TT/FF | slack >= 0 | +11.8 ps at FF, +20.3 ps at TT, +34.9 ps at SS | +11.9 ps at FF, +20.5 ps at TT, +31.3 ps at SS | the same as at the standard grade |
 | throughput | 256 cycles per frame | 256 | 256 | 256 |
-| hold buffers | <= 10% of standard-cell area | 3.30% (4,940 cells, 395.6 um2) | 2.52% (3,738 cells, 302.3 um2) | 2.52% (3,738 cells, 302.3 um2) |
-| clock skew per domain | <= 80 ps | 70.0 ps core_clk, 74.0 ps scan_clk | 67.5 ps core_clk, 70.1 ps scan_clk | 67.5 ps core_clk, 70.1 ps scan_clk |
-| clock insertion delay | <= 350 ps | 288.4 ps (scan_clk, shift, SS) | 269.8 ps (scan_clk, shift, SS) | 269.9 ps (scan_clk, shift, SS) |
-| idle power | <= 15% of full-load standard-cell power | 5.8% (3.02 of 52.4 mW, estimate) | 5.7% (3.06 of 53.4 mW, estimate), no gated branch clocked | 5.7% (3.06 of 53.4 mW, estimate) |
-| Vt mix | SLVT <= 28% of cells | 6.6% (5,172 of 78,736) | 8.8% (6,868 of 78,430) | 8.8% (6,868 of 78,430) |
-| outline | 3:2, wider than tall, 53% start, fixed at freeze | 226.96 x 151.20 um (frozen check) | 226.96 x 151.20 um, 55.0% after placement; pins and outline held by the frozen check | 226.96 x 151.20 um, base layers, pins and outline held by the frozen check |
-| routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7; the change on M2 to M5 |
-| static IR drop | <= 2.5% per rail | 1.47% | 1.48% | 1.48% |
+| hold buffers | <= 10% of standard-cell area | 2.52% (3,738 cells, 302.3 um2) | 2.69% (3,940 cells, 327.0 um2) | the same layout |
+| clock skew per domain | <= 80 ps | 67.5 ps core_clk, 70.1 ps scan_clk | 64.4 ps core_clk, 67.8 ps scan_clk | the same tree and corners |
+| clock insertion delay | <= 350 ps | 269.9 ps (scan_clk, shift, SS) | 284.4 ps (scan_clk, shift, SS), 249.6 ps core_clk | the same tree and corners |
+| idle power | <= 15% of full-load standard-cell power | 5.7% (3.06 of 53.4 mW, estimate) | 5.7% (3.09 of 54.40 mW, estimate) | 5.3% (3.17 of 59.70 mW, estimate) |
+| Vt mix | SLVT <= 28% of cells | 8.8% (6,868 of 78,430) | 11.7% (9,413 of 80,253) | the same layout |
+| outline | 3:2, wider than tall, 53% start, fixed at freeze | 226.96 x 151.20 um, base layers, pins and outline held by the frozen check | 226.96 x 151.20 um, 55.5% after placement, pins, pin order and outline held by the frozen check | the same layout |
+| routing layers | signals on M1 to M7 | M2 to M7; the change on M2 to M5 | M2 to M7 | M2 to M7 |
+| static IR drop | <= 2.5% per rail | 1.48% | 1.52% VDD, 1.31% VSS | 1.66% VDD, 1.44% VSS |
 | DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 28/30 and 17/20 (patched sources) |
-| gate simulation, equivalence, crossings | pass | pass | pass | pass, equivalence against the patched RTL's synthesis |
-| scan shift, 16 chains | every chain | 16 of 16, 14,560 flops | 16 of 16, 14,653 flops (93 of them spares) | 16 of 16, 14,653 flops (the flag is a spare flop in its chain) |
-| four-state reset, RTL and netlist | no unknown control output | 0 unknown | 0 unknown, and every STATUS read after a reset known | 0 unknown, on the patched RTL and the 2.1 netlist |
-| scan chains (release 2.0) | longest <= 1,070 flops, one branch change at most | longest 1,019 | longest 1,066, four chains with one branch change each | longest 1,066, as in 2.0 |
-| scan-hop hold buffers (release 2.0) | <= 1,100, fewer than 4,940 in all | 2,211 of 4,940 | 589 of 3,738 | 589 of 3,738 |
-| spare cells (release 2.0) | every site within about 20 um, near 1% of the area | none | 93 groups, every site within 18.6 um, 0.95% | 7 cells of 2 groups used, 91 groups complete, reach over them 21.5 um |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 (patched sources) | pass, 99.2% and 99.2%, 28/30 and 17/20, the same five survivors | pass, 99.2% and 99.2%, 27/30 and 17/20, one more survivor (Open items) |
+| gate simulation, equivalence, crossings | pass | pass, equivalence against the patched RTL's synthesis | pass | pass |
+| scan shift, 16 chains | every chain | 16 of 16, 14,653 flops (the flag is a spare flop in its chain) | 16 of 16, 14,654 flops | the same layout |
+| four-state reset, RTL and netlist | no unknown control output | 0 unknown, on the patched RTL and the 2.1 netlist | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist |
+| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,066, as in 2.0 | longest 1,067 | the same layout |
+| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 589 of 3,738 | 491 of 3,940 | the same layout |
+| spare cells | every site within about 20 um, near 1% of the area | 7 cells of 2 groups used, 91 groups complete, reach over them 21.5 um | 93 groups, every site within 18.6 um | the same layout |
 
-Power figures rest on the SRAMs' typical-only views and are estimates. In the workload the block draws 122.2 mW at
-the typical corner in releases 2.0 and 2.1 (release 1.1: 121.1 mW), of which about 69.6 mW is the macros.
+The clock tree, hold, the chains, the Vt mix and every other figure of the layout alone are those of the one layout,
+which both runs judged, so they hold at both grades. Power figures rest on the SRAMs' typical-only views and are
+estimates. In the workload at TT the block draws 123.1 mW at the standard grade (run 45), of which 69.6 mW is the
+macros, and 135.0 mW at the 1.1 GHz grade (run 46), of which 76.3 mW is the macros. Release 2.1 drew 122.2 mW.
 
 ## Open items
 
-signoff/pending holds one row, the slack of the 1.1 GHz grade on the layout built with the standard constraints
-(The head, above). What the checks leave out is listed where it belongs:
+signoff/pending is empty: every target is met at both grades on the release 3.0 layout. What the checks leave out is
+listed where it belongs:
 
-* Five sign-off mutants survive the bench, the same five in releases 1.0, 1.1 and 2.0 (doc/verification.rst, with
-  the reason for each). None falls in the overflow flag's logic, where nine planted faults are each caught by the
-  bench instead (`make test-flag-faults`). IF-B's write clock gate left open changes nothing at the ports, and the
-  idle-power check catches it on the layout.
+* Five sign-off mutants survive the bench at the standard grade, the same five in every release (doc/verification.rst,
+  with the reason for each). At the 1.1 GHz grade a sixth survives, mutant 21 (bit 4 of IF-B's synchronized read
+  pointer inverted in its write gate's enable), which the standard grade's `scan_end` run catches (runs 45 and 46).
+  Like mutant 28 it leaves IF-B's write branch clocked in idle with nothing to see at the ports. The idle-power
+  check catches such a branch on the layout, and `make test-gate-faults` catches both mutants on the RTL at both
+  grades' periods (doc/verification.rst, Surviving mutants).
+* The margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the link's core settings to IF-A's gain
+  correction. Pipeline registers remain the means to widen it, within the scan room that runs/grade1100_placement.rst
+  gives.
 * The bench aims a clear of the alarms at the cycle of a flagged header or of a drop by latencies that a script
   reads from the RTL (doc/verification.rst, Speed grades). At the ports alone that case cannot be told from a clear
   one cycle early (doc/verification.rst, Release 1.1).
 * The SRAMs have typical-only views, so their timing, power and the static drop are estimates
   (doc/integration.rst, Not run).
-* The cell count is 69,218 after synthesis, the size that the function needs with `T = 9` (doc/plan.rst, Size).
-* Most hold buffers now sit at the SRAM input pins, which need 50 ps of hold at every corner (runs/release20.rst,
-  Hold buffers).
-* The longest scan chain grew from 1,019 to 1,066 flops, which lengthens the tester's shift by 5%.
-* Release 2.1's database is read back from its DEF, and the hand-off's extraction gives read-back wires more
-  resistance, so its views differ from release 2.0's by up to 10.6 ps where the change alone accounts for 1.05 ps
-  (runs/release21.rst, Views). Copying the new routes into the edited database, which would keep every other wire as
-  the router wrote it, was not tried.
-* After release 2.1 the complete spare groups leave a reach of 21.5 um beside the used group c06_r02; the 20 um
-  target holds for the layout as the spares were placed.
+* The cell count is 71,409 after synthesis at the 1.1 GHz grade's periods (69,218 for release 2.1), the size that the
+  function needs with `T = 9` (doc/plan.rst, Size).
+* Most hold buffers sit at the SRAM input pins, which need 50 ps of hold at every corner: 2,534 of 3,940 in release
+  3.0 (runs/release30.rst, Hold buffers by cause).
+* The longest scan chain holds 1,067 flops (1,019 in release 1.0), which lengthens the tester's shift by 5%.
 * The bench's run with the dropped count saturated takes about 17 ms of simulated time and stands outside the
   sign-off runs (`make drop-count`, at both grades), so the mutant draw and gate simulation do not see it.
 * The bench's watchdogs and its fixed waits for responses and settling stay in nanoseconds. They hold at any core
   period up to 1.0 ns, since link_clk is fixed and the core only gets faster, and the tightest is `swap_coef` at
   1.1 GHz (60 of 80 us). A slower grade would need them derived.
 * At the 1.1 GHz grade with integrations of 8 frames, a short integration at a scan end is never sent, and a read
-  of a whole table fits between two spectra only from 15 frames (13 at 1.0 GHz). The interface note gives both
-  grades' windows (doc/interface.rst, Speed grades).
-* The scan chains may hold 1,070 flops in the flow's settings, 30 fewer than the 1,100 that release 3.0 allows, and
-  the data-path chains have room for 579 flops at 1,070 (runs/grade1100_placement.rst).
-* The one-branch hold buffers of release 2.0 (483, against 112 in 1.0) sit on FFT delay-line pairs that now launch
-  from LVT flops across two leaves; only one of them is accounting (runs/one_branch_hold.rst). They are input to the
-  next base-layer revision.
+  of a whole table fits between two spectra only from 15 frames (13 at 1.0 GHz). The interface note and the
+  integration note give both grades' windows (doc/interface.rst and doc/integration.rst, Speed grades).
+* A die's grade is shown only by the functional workload at the grade's clocks on the tester, which belongs to the
+  chip's test program and was not run here (doc/integration.rst, Speed grades).
+* The scan chains may hold 1,070 flops in the flow's settings, 30 fewer than the 1,100 that release 3.0 allows.
+* The one-branch hold buffers (383 in release 3.0, 483 in 2.0, 112 in 1.0) sit mostly on FFT delay-line pairs that
+  launch from LVT flops across two leaves (runs/one_branch_hold.rst, read on release 2.0).
+* Release 3.0 is a new base-layer revision, with release 2.1's metal change in its RTL and all 93 spare groups
+  complete for the next change in metal.
+* `make signoff` runs the two grades one after the other, since two whole runs side by side ran out of the
+  machine's 47 GB.
 
 ## Hand-off
 
-`make handoff` builds the views from the routed layout into build/handoff/: the database and DEF, GDS, LEF abstract,
-netlist, SPEF, Liberty of each mode at SS, TT and FF, and a standalone SDC of each mode and corner. It also writes the
-timing and power reports at the three corners, the comparison of each Liberty with the block's own port timing, the
-hold buffers by cause, and the list of spare cells (instance, cell, place, clock leaf and scan neighbours).
-`make compare-views` compares the views with release 1.1's (`RELEASE11_VIEWS`, built by `make release11-views`):
-pins, outline and arcs must agree, and every arc's change is listed. Release 2.1's views, with the list of spares
-used and left and the masks that changed, are built by `make handoff-21` at its commit. doc/integration.rst gives
-what the top needs from them, and runs/handoff.rst excerpts the reports.
+`make handoff` builds the views of the routed layout for each grade, into build/handoff/dbe_slice (standard grade)
+and build/handoff/dbe_slice_1100 (1.1 GHz grade): the database and DEF, GDS, LEF abstract, netlist, SPEF, Liberty of
+each mode at SS, TT and FF, and a standalone SDC of each mode and corner with the grade's periods. Each view is
+written in a session of its own corner, from constraints without port drivers. It also writes the timing and power
+reports at the three corners, the comparison of each Liberty with the block's own port timing, the hold buffers by
+cause, and the list of spare cells (instance, cell, place, clock leaf and scan neighbours). The abstract, GDS, netlist
+and SPEF are the same at both grades, and the Liberty arcs are the same within 0.0001 ps (`make compare-grades`),
+since the period enters no arc. `make release21-views` builds release 2.1's views from its commit in the same
+checkout, and `make compare-views` compares them with 3.0's: pins, outline and arcs must agree, and every arc's
+change is listed with its cause in runs/release30.rst (Views). doc/integration.rst gives what the top needs from
+them at each grade.
 
 ## Documents
 
@@ -225,6 +223,8 @@ what the top needs from them, and runs/handoff.rst excerpts the reports.
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beyond the sign-off command |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each run that decided something |
 | [runs/release20.rst](runs/release20.rst) | release 2.0: spare cells, chains by clock branch, figures against release 1.1 |
+| [runs/release30.rst](runs/release30.rst) | release 3.0: the build, figures at both grades, hold buffers by cause, power and views against release 2.1 |
+| [runs/register_copies.rst](runs/register_copies.rst) | copies of the twiddle-table and weight registers placed at 1.1 GHz, and why they were left out |
 | [runs/release21.rst](runs/release21.rst) | release 2.1: the metal change, its spares, nets, masks, timing and views |
 | [runs/bench_grades.rst](runs/bench_grades.rst) | the bench at both speed grades: why ten runs failed at 0.909 ns, and the fixes |
 | [runs/grade1100_placement.rst](runs/grade1100_placement.rst) | release 2.1's RTL placed and routed at both grades, the misses at 909 ps by unit, class and loop |
@@ -232,8 +232,8 @@ what the top needs from them, and runs/handoff.rst excerpts the reports.
 | [runs/eco.rst](runs/eco.rst) | the ECO of release 1.1: how it was built, its bounds, figures and views |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
-The routed layout is drawn in [doc/layout.png](doc/layout.png), and the placement built for 1.1 GHz in
-[doc/place1100.png](doc/place1100.png).
+The routed layout of release 3.0 is drawn in [doc/layout.png](doc/layout.png), and the placement of the 1.1 GHz
+measurements in [doc/place1100.png](doc/place1100.png).
 
 ## Layout of the repository
 
@@ -258,15 +258,18 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | --- | --- |
 | `make test` | the CI checks: model and unit tests, the constraints of both grades, the bench's latency include against rtl/, the sign-off function checks of the standard grade (lock, design, bench, coverage, mutants) and the design and bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off under both grades |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
-| `make signoff` | release 1.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under both grades' limits and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
-| `make place GRADE_SDC=constraints/grade_1100.sdc BUILD=build/flow_1100` | the flow at the 1.1 GHz grade's periods, in a build folder of its own (any stage) |
-| `make handoff` | the hand-off views and reports from the routed layout (run `make signoff` or `make gds` first) |
-| `make compare-views` | the views against release 1.1's |
+| `make signoff` | release 1.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under each grade's limits, one after the other in build/signoff/GRADE, and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
+| `make place GRADE_SDC= BUILD=build/flow_1000` | the flow with the standard grade's periods, in a build folder of its own (any stage); the default is the 1.1 GHz grade's |
+| `make handoff` | the hand-off views and reports of both grades from the routed layout (run `make signoff` or `make gds` first) |
+| `make release21-views` | release 2.1's layout and views, built from its commit in build/release21 (about 50 minutes) |
+| `make compare-views`, `make compare-grades` | release 3.0's views against release 2.1's, and the two grades' views against each other |
 | `make own-checks` | the project's own checks on the latest layout |
 | `make test-flag-faults`, `make test-drop-faults` | the bench against the nine faults planted in the overflow flag and the six in the drop flag, at 1.0 and 0.909 ns |
+| `make test-gate-faults` | mutants 21 and 28 planted in copies of rtl/, each caught by the edges of IF-B's write branch clock in the idle run's window, at 1.0 and 0.909 ns |
 | `make drop-count` | the bench's run with the saturated dropped count, at 1.0 and 0.909 ns (about 10 minutes) |
 | `make bench-latency` | the bench's latency include written again from rtl/ (`make test-bench-latency` checks it) |
 | `make pictures` | doc/floorplan.png and doc/layout.png from the latest layout |
 
-Build output goes to `build/`. At release 2.1's commit a whole `make -j3 signoff THREADS=5` took 86 minutes for
-both releases (runs 31 and 32), `make handoff` about 13 minutes and `make handoff-21` 17 minutes.
+Build output goes to `build/`. At release 3.0's layout commit a whole `make -j3 signoff SIGNOFF_FLAGS=--record
+THREADS=8` took 93 minutes (the layout 8, run 45 and run 46 42 each), `make -j2 handoff THREADS=4` 22 minutes
+and `make release21-views THREADS=4` 52 minutes beside the sign-off.
