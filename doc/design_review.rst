@@ -365,8 +365,10 @@ pipelining stand with what covers them on that RTL.
      - No register was added. rtl/ at the layout commit ec1df1c equals release 2.1's rtl/ with its eco/rtl.patch
        applied (``patch -p1`` in a ``git archive`` of 58d7bd9, then ``diff -r``: no difference), so no loop and no
        side path moved.
-     - the sign-off equivalence check of the 3.0 netlist against rtl/ under both configurations (runs 45 and 46); the
-       bench at both grades on the RTL and gate simulation on the 3.0 netlist (runs 45 and 46)
+     - under both configurations (runs 45 and 46), the sign-off equivalence of the 3.0 netlist with its synthesis,
+       and the RTL check of that synthesis against rtl/ (13,193 of 14,654 next states proved, the other 1,461 on
+       random cycles); the bench at both grades on the RTL and gate simulation on the 3.0 netlist; the full proof
+       of the placed netlist against rtl/ in ``make test`` (EQUIVALENT on 9b177a8, whose layout inputs are ec1df1c's)
    * - X4
      - One stage at today's partial-product widths costs about 712 flops on the twiddle multipliers and 268 on the
        weighted sums, more than the room that a 1,070-flop chain leaves in the 13 core chains.

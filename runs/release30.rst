@@ -33,7 +33,7 @@ placement, ideal clocks         +10.27    +18.84    scan flops, clock gates, spa
 clock tree, after repair        +15.21    +10.01
 global route, after repair      +10.17    +10.03    0 overflow on every layer, 620,950 um of guides
 detailed route                  +13.01    +8.98     0 router violations
-ECO stage                       +13.01    +12.28    one round kept; hold repair only
+ECO stage                       +13.01    +12.28    one round, kept
 ==============================  ========  ========  ==========================================================
 
 The DEF and GDS are the same, byte for byte, as those of the working build that chose this flow and of the clean
@@ -92,7 +92,7 @@ bench, coverage, mutants               pass, 99.18%, 28/30,    pass, 99.18%, 27/
                                        17/20                   17/20                   28/30, 17/20
 =====================================  ======================  ======================  ======================
 
-The slack check's worst items under each configuration (``report.json`` of each run):
+The worst items of the slack and drop checks under each configuration (``report.json`` of each run):
 
 .. code-block:: text
 
@@ -103,8 +103,8 @@ The slack check's worst items under each configuration (``report.json`` of each 
    run 46  1.4426 % (at most 2.5), 10.1 mV at sram_clock6229 (161.784, 148.5)
 
 The worst setup path at both grades runs from the core's copy of the configuration (``u_link.u_cfg.core_settings``)
-to IF-A's gain correction, and the 1.1 GHz run reads it 91 ps tighter, the difference of the periods. The drop grows with the current at the
-faster clocks, 10.6 to 11.6 mV on VDD.
+to IF-A's gain correction, and the 1.1 GHz run reads it 91 ps tighter, the difference of the periods. The drop
+grows with the current at the faster clocks, from 10.6 to 11.6 mV on VDD.
 
 Under the standard limits the layout built for 909 ps has 112 ps of setup at SS, against 25.4 ps for release 2.1,
 which was built for 1.0 ns. Hold does not depend on the period: both runs give the same hold slacks. The cell area
@@ -114,16 +114,15 @@ standard grade's clocks.
 The equivalence check proved the layout's netlist equal to its synthesis under both configurations: 14,654 of
 14,654 next states, and the clocks, edges and resets of 14,569 registers. The RTL check compared that synthesis with
 rtl/ and proved 13,193 of 14,654 next states, every output, clock, reset and macro input, and rests the other 1,461
-on 64 random runs of 20,000 cycles with no difference, as for release 2.1.
+on 64 random runs of 20,000 cycles with no difference.
 
 The standard grade's mutant draw leaves the same five survivors as every release before (doc/verification.rst). The
 1.1 GHz grade's draw of the same 30 mutants leaves a sixth, mutant 21, which inverts bit 4 of IF-B's synchronized
 read pointer in its write gate's enable. At 1.0 ns the ``scan_end`` run catches it, because a spectrum that the run
 waits for does not come (no spectrum within 6374 ns). At 0.909 ns that run expects the short integration at the
 scan end to be dropped (doc/verification.rst, Speed grades), and no run sees the mutant. Which spectrum it holds back
-at 1.0 ns was not traced. Like mutant 28
-it keeps IF-B's write branch clocked in idle, which ``make test-gate-faults`` now catches on the RTL at both periods
-(doc/verification.rst, Surviving mutants).
+at 1.0 ns was not traced. Like mutant 28 it keeps IF-B's write branch clocked in idle, which ``make
+test-gate-faults`` now catches on the RTL at both periods (doc/verification.rst, Surviving mutants).
 
 Own checks
 ----------
@@ -263,6 +262,22 @@ every other port                       under 49 ps
 A lower setup or clock-to-output figure gives the top more room, and a higher hold figure takes some. A top built
 with release 2.1's views must time the block again with 3.0's. An input's hold requirement grows by at most 92.6 ps
 (scan_in[14] in shift mode), and by at most 48.6 ps outside the scan ports (link_rx_tdata[6]).
+
+Release runs
+------------
+
+In the same checkout, after the hand-off, the command ran on the recorded layout with ``--release`` under each
+configuration, one after the other (``signoff run signoff/dbe_slice.toml --release -j 7 --out
+build/signoff/release_dbe_slice``, and the same for dbe_slice_1100):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dbe_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dbe_slice_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 47 took 40 minutes and run 48 42, and each gave its sign-off run's figures and survivors again.
 
 Not checked
 -----------

@@ -56,6 +56,8 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 44     sign-off      6793082 judged 1.1     n/a       n/a    n/a    0         n/a    18,837  release30.rst
 45     sign-off      6793082 at 1.1 GHz     +112.0    0      +11.9  0         0      18,837  release30.rst
 46     sign-off      6793082 judged 1.1     +21.0     0      +11.9  0         0      18,837  release30.rst
+47     release       6793082 at 1.1 GHz     +112.0    0      +11.9  0         0      18,837  release30.rst
+48     release       6793082 judged 1.1     +21.0     0      +11.9  0         0      18,837  release30.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,

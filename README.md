@@ -13,7 +13,7 @@ ADCs that sample at 2.2 GS/s. Release 3.0 is one die that serves both.
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 3.0 | the commit that records runs 45 to 48 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade); release runs 47 and 48 to come | signed off at both grades |
+| 3.0 | the commit that records runs 45 to 48 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
@@ -51,7 +51,8 @@ check passed on the same layout, idle power at each grade. In the same checkout 
 grades, which share the abstract, GDS, netlist, SPEF and Liberty, and `make release21-views` rebuilt release 2.1
 from its commit with its recorded digests. `make compare-views` found release 2.1's abstract and arcs unchanged,
 with port figures moved by the new placement and routing, up to 204 ps at link_tx_tready (runs/release30.rst,
-Views). The release runs of both configurations are not yet recorded.
+Views). The release runs gave **SIGNOFF PASS** under both configurations (runs 47 and 48, 30 checks passed
+and the record 20 of 20 in each).
 
 ![Release 3.0: the routed layout](doc/layout.png)
 
