@@ -87,8 +87,8 @@ constraints build misses 909 ps, and the one built for it meets it.
 
 Runs 40 to 42 place the RTL of 8ede3ec (6793082's) at 1.1 GHz with copies of the twiddle-table and weight
 registers, with the table copies alone and with the weight copy alone (register_copies.rst). Release 3.0 is
-the commit that records runs 45 to 48, built from ec1df1c in one ``make signoff`` on a clean checkout
-with the 1.1 GHz constraints at every stage: run 45 judges the layout under signoff/dbe_slice.toml and run 46 under
+e410be4, the commit that records runs 45 to 48 (45 and 46 from 9b177a8 on), built from ec1df1c in one ``make
+signoff`` on a clean checkout with the 1.1 GHz constraints at every stage: run 45 judges the layout under signoff/dbe_slice.toml and run 46 under
 signoff/dbe_slice_1100.toml (``judged 1.1``, slacks against 909 ps), and runs 47 and 48 are their release runs. Runs
 43 and 44 were the same build from a clean checkout of cfc44b9, which differs from ec1df1c in one test, and gave
 the same DEF and GDS byte for byte: run 43 passed, and run 44 was cut off in its LVS check when the machine

@@ -13,7 +13,7 @@ ADCs that sample at 2.2 GS/s. Release 3.0 is one die that serves both.
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 3.0 | the commit that records runs 45 to 48 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades |
+| 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
@@ -119,7 +119,7 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 1.1 | d2cdff1 | `make final gds eco`, then `make handoff` and `make handoff-eco` | 21 (1.0 layout), 22 (ECO), release run 23 |
 | 2.0 | d52c6b8 | `make gds handoff` (its layout commit a08ff75 builds the same, byte for byte) | 28, release run 29; 31 |
 | 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
-| 3.0 | the commit that records runs 45 to 48 | `make signoff`, then `make handoff` (its layout commit ec1df1c builds the same, byte for byte) | 45 and 46, release runs 47 and 48 |
+| 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout) | 45 and 46, release runs 47 and 48 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
 `GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 2.1,
