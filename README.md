@@ -167,8 +167,8 @@ listed where it belongs:
   Like mutant 28 it leaves IF-B's write branch clocked in idle with nothing to see at the ports. The idle-power
   check catches such a branch on the layout, and `make test-gate-faults` catches both mutants on the RTL at both
   grades' periods (doc/verification.rst, Surviving mutants).
-* The margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the link's core settings to IF-A's gain
-  correction. Pipeline registers remain the means to widen it, within the scan room that runs/grade1100_placement.rst
+* The margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the core's copy of the configuration to
+  IF-A's gain correction. Pipeline registers remain the means to widen it, within the scan room that runs/grade1100_placement.rst
   gives.
 * The bench aims a clear of the alarms at the cycle of a flagged header or of a drop by latencies that a script
   reads from the RTL (doc/verification.rst, Speed grades). At the ports alone that case cannot be told from a clear
@@ -191,8 +191,9 @@ listed where it belongs:
 * A die's grade is shown only by the functional workload at the grade's clocks on the tester, which belongs to the
   chip's test program and was not run here (doc/integration.rst, Speed grades).
 * The scan chains may hold 1,070 flops in the flow's settings, 30 fewer than the 1,100 that release 3.0 allows.
-* The one-branch hold buffers (383 in release 3.0, 483 in 2.0, 112 in 1.0) sit mostly on FFT delay-line pairs that
-  launch from LVT flops across two leaves (runs/one_branch_hold.rst, read on release 2.0).
+* The one-branch hold buffers number 383 in release 3.0, 483 in 2.0 and 112 in 1.0. In release 2.0 they sat on FFT
+  delay-line pairs that launch from LVT flops across two leaves (runs/one_branch_hold.rst); release 3.0's were not
+  traced.
 * Release 3.0 is a new base-layer revision, with release 2.1's metal change in its RTL and all 93 spare groups
   complete for the next change in metal.
 * `make signoff` runs the two grades one after the other, since two whole runs side by side ran out of the
