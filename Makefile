@@ -95,16 +95,17 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 	  -rd lef_files="$$(tclsh scripts/lefs.tcl)" -rd gds_files="$(GDS_LIBRARIES)" -rd def_file=$< \
 	  -rd gds_out=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOGS)/gds.log
 
-# RELEASE 1.0 START
-# Release 2.0 must keep release 1.0's outline, pins and pin order, which the frozen check of the sign-off command
-# compares with release 1.0's floorplan. Each release is built in a tree taken out of its release commit, by that
-# tree's own Makefile. Variables given on the command line are not passed down to it.
-RELEASE10_COMMIT := bf3f334
-RELEASE10 := build/release10
-RELEASE10_START := $(RELEASE10)/src/build/flow/floorplan.def
+# RELEASE 3.0 START
+# Release 4.0 is a derivative in a smaller outline. Its pins keep release 3.0's edges, layers and order along each
+# edge, which the frozen check of the sign-off command compares with release 3.0's floorplan. Each release is built
+# in a tree taken out of its release commit, by that tree's own Makefile. Variables given on the command line are
+# not passed down to it.
+RELEASE30_COMMIT := e410be4
+RELEASE30 := build/release30
+RELEASE30_START := $(RELEASE30)/src/build/flow/floorplan.def
 
-.PHONY: release10-start
-release10-start: $(RELEASE10_START)
+.PHONY: release30-start
+release30-start: $(RELEASE30_START)
 
 # The commit, written again only when it changes, and kept, since make would take it for an intermediate file
 .PRECIOUS: build/release%/commit
@@ -118,18 +119,20 @@ build/release%/src/.extracted: build/release%/commit
 	git archive $(RELEASE$*_COMMIT) | tar -x -C $(@D)
 	touch $@
 
-$(RELEASE10_START): MAKEOVERRIDES :=
-$(RELEASE10_START): $(RELEASE10)/src/.extracted
-	$(MAKE) -C $(RELEASE10)/src floorplan THREADS=$(THREADS)
-	@test -s $@ || { echo "the release 1.0 floorplan wrote no $@"; exit 1; }
+$(RELEASE30_START): MAKEOVERRIDES :=
+$(RELEASE30_START): $(RELEASE30)/src/.extracted
+	$(MAKE) -C $(RELEASE30)/src floorplan THREADS=$(THREADS)
+	@test -s $@ || { echo "the release 3.0 floorplan wrote no $@"; exit 1; }
 	touch $@
 
-# The pin places of flow/pin_places.tcl, written again from the release 1.0 floorplan. The flow never runs this:
-# the file is committed, and the frozen check compares the pins that it gives with the same floorplan.
-.PHONY: freeze-pins
-freeze-pins: $(RELEASE10_START)
-	python3 scripts/freeze_pins.py $< flow/pin_places.tcl \
-	  --source "the floorplan of release 1.0 (commit $(RELEASE10_COMMIT))"
+# The pin places of flow/pin_places.tcl, written again from the release 3.0 floorplan for this outline. Each edge's
+# pins move as one group: west and east keep their distance from the middle of the edge, and the south pins end
+# west of the south row, whose keep-out starts at 95.930 um, by the floorplan's clearance of 2 um. The flow never
+# runs this: the file is committed, and the floorplan stops if a south pin reaches the row.
+.PHONY: move-pins
+move-pins: $(RELEASE30_START)
+	python3 scripts/move_pins.py $< flow/pin_places.tcl --die $$(tclsh scripts/die_size.tcl) --south-end 93.930 \
+	  --source "the floorplan of release 3.0 (commit $(RELEASE30_COMMIT))"
 
 # HAND-OFF VIEWS
 # Every view and report is made from copies of the final layout in the grade's folder under build/handoff, taken
@@ -281,23 +284,28 @@ one-branch-pairs:
 	  $(ONE_BRANCH_BEFORE_LIST) $(ONE_BRANCH)/one_branch_pairs.tsv \
 	  --source "$(ONE_BRANCH_SOURCE)" | tee $(ONE_BRANCH)/summary.txt
 
-# VIEWS AGAINST RELEASE 2.1
-# Release 3.0 keeps the abstract of release 2.1, while its port timing may move. Release 2.1's views are built by its
-# release commit's own tree, which builds release 2.0, the metal change and the change's views in about 90 minutes.
-# That tree takes release 2.0 out of this repository, so it is given the repository to read. The comparison lists
-# every arc's change at each corner, largest first, and fails only on pins, outline or arcs. It reads the views that
-# make handoff built and never starts a build of either release.
-RELEASE21_COMMIT := 58d7bd9
-RELEASE21 := build/release21
-RELEASE21_VIEWS ?= $(RELEASE21)/src/build/handoff_21
-
-.PHONY: compare-views compare-grades test-compare-views release21-views
+# VIEWS AGAINST RELEASE 3.0
+# Release 4.0 is a derivative of release 3.0 in a smaller outline. Its abstract keeps 3.0's pin names, directions,
+# layers, edges and order along each edge, while the outline and the pin places move. The supply straps follow the
+# die, so supply pins are compared by name and layer alone. Release 3.0's views of both grades are built by its
+# release commit's own tree. The comparison lists every arc's change at each corner, largest first, marks and counts
+# those of more than 10 ps, and fails only on pins or arcs. It reads the views that make handoff built and never
+# starts a build of either release.
+.PHONY: compare-views compare-grades test-compare-views release30-views
 compare-views:
-	@test -e $(RELEASE21_VIEWS)/dbe_slice.lef || { echo "no views in $(RELEASE21_VIEWS): run make release21-views"; exit 1; }
-	@test -e build/handoff/dbe_slice/dbe_slice.lef || { echo "no views in build/handoff/dbe_slice: run make handoff"; exit 1; }
-	python3 scripts/compare_views.py $(RELEASE21_VIEWS) build/handoff/dbe_slice --corners $(CORNERS) \
-	  > build/handoff/compare_views_21.txt; status=$$?; \
-	grep -v '^    ' build/handoff/compare_views_21.txt; exit $$status
+	@for grade in $(GRADES); do \
+	  test -e $(RELEASE30)/src/build/handoff/$$grade/dbe_slice.lef || \
+	    { echo "no views in $(RELEASE30)/src/build/handoff/$$grade: run make release30-views"; exit 1; }; \
+	  test -e build/handoff/$$grade/dbe_slice.lef || \
+	    { echo "no views in build/handoff/$$grade: run make handoff"; exit 1; }; \
+	done
+	@status=0; \
+	for grade in $(GRADES); do \
+	  python3 scripts/compare_views.py $(RELEASE30)/src/build/handoff/$$grade build/handoff/$$grade --derivative \
+	    --corners $(CORNERS) > build/handoff/compare_views_30_$$grade.txt || status=1; \
+	  grep -v '^    ' build/handoff/compare_views_30_$$grade.txt; \
+	done; \
+	exit $$status
 
 # The views of the two grades, which must share the abstract and arcs
 compare-grades:
@@ -306,14 +314,20 @@ compare-grades:
 	grep -v '^    ' build/handoff/compare_grades.txt; exit $$status
 
 # The comparison must fail on copies of the views with a pin moved, the outline grown or an arc removed, and pass
-# one with an arc slower
+# one with arcs slower. With --derivative it must pass a copy in release 4.0's outline with every pin moved in order,
+# and fail one with two pins swapped, a pin on another edge or layer, an arc removed or a pin that cannot be read.
 test-compare-views:
 	python3 tests/test_compare_views.py $(HANDOFF) build/test_views
 
-release21-views: MAKEOVERRIDES :=
-release21-views: $(RELEASE21)/src/.extracted
-	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE21)/src eco THREADS=$(THREADS)
-	GIT_DIR=$(CURDIR)/.git $(MAKE) -C $(RELEASE21)/src handoff-21 THREADS=$(THREADS)
+# Release 3.0's layout and the views of both grades, in the release tree's build/handoff
+release30-views: MAKEOVERRIDES :=
+release30-views: $(RELEASE30)/src/.extracted
+	$(MAKE) -C $(RELEASE30)/src gds THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE30)/src handoff THREADS=$(THREADS)
+
+# Release 2.1's commit and tree, still used for the picture of its metal change
+RELEASE21_COMMIT := 58d7bd9
+RELEASE21 := build/release21
 
 # The check of the written constraints must fail on a copy that names a port the block lacks
 test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sdc) $(HANDOFF)/dbe_slice.v \
@@ -328,7 +342,7 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # by side ran out of the machine's 47 GB and were stopped by the kernel.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
-signoff: $(BUILD)/final.gds $(RELEASE10_START)
+signoff: $(BUILD)/final.gds $(RELEASE30_START)
 	@mkdir -p $(CHECKS) build/signoff
 	status=0; \
 	{ $(MAKE) own-checks > $(CHECKS)/own-checks.log 2>&1; echo $$? > $(CHECKS)/own-checks.status; } & \

@@ -576,28 +576,58 @@ window and a 0.2 ns hold window at 500 MHz, so the capture flops sit next to the
 Floorplan
 ---------
 
-Data flows from west to east. The outline is a 3:2 rectangle at 53% utilization, sized from the netlist at RTL
-freeze with the macro channels inside it: standard cells at their scan size (11,104 um2) plus the macros
-(6,665 um2) fill 53% of the core. With a margin of four rows around the core and whole rows and sites, that gives a
-die of 226.962 x 151.200 um (34,317 um2). The die has been fixed at these figures from the freeze on, in the
-floorplan settings, and a later netlist fills the same core at whatever utilization it gives (54.4% with the
-saturation mark). The floorplan check holds the die to them.
+Data flows from west to east. From release 4.0 the block is a derivative in a smaller outline, because the chip's
+next floorplan packs its four slices into less area. The outline is a 3:2 rectangle of at most 27,454 um2, 80% of
+the 34,317 um2 fixed at RTL freeze. In whole sites and rows, with a margin of four rows around the core, that is
+3,717 sites by 493 rows: a die of 202.878 x 135.270 um (27,443 um2) around a core of 200.718 x 133.110 um.
+
+The netlist at its scan size (11,407 um2) and the macros (6,665 um2) fill 67.6% of that core, so the derivative
+starts at 68% utilization in place of the 53% that sized the first outline. The 53% was chosen to size a die from
+the netlist. The derivative's die is set by the chip's floorplan instead, and the same netlist must fit in it.
+Releases 1.0 to 3.0 keep the die of 226.962 x 151.200 um and are rebuilt from their commits.
+
+Cells cannot use the whole core. The channels between the macro pairs take about 3,020 um2 and the 1 um keep-outs
+around the macros about 850 um2, which leaves about 16,180 um2. The cells fill 72.6% of it at placement and about 75%
+once routed (release 3.0: 53%). The global placement density (0.80), the repair margin at placement and the spare
+cell pitch are set from these figures.
 
 * West: ADC pins, capture flops and FIFOs, then correction and estimators.
-* North row, west to east: raw capture, the four FFT delay RAMs, the two ping-pong buffers.
-* South row: the two weight banks and the four integration RAMs, east of the middle of the south edge, which stays
-  free for core_clk, the strobe and the scan pins.
+* North row, west to east: raw capture, the four FFT delay RAMs, the two ping-pong buffers, ending 12 um from the
+  east edge of the core.
+* South row: the two weight banks and the four integration RAMs, ending 3 um from the east edge of the core. The row
+  is 101.7 um long and crosses the middle of the south edge by 4.5 um, so core_clk, the strobe and the scan pins lie
+  west of it.
 * Middle band: FFT, real split, separation and integration logic.
 * East: link pins, link logic and crossings.
+
+Release 3.0's row rules do not fit this width. They put the north row beside a west band of 45 um and 12 um clear of
+the east edge, which leaves it 143.7 um of the core, and the south row in the east half of the die, 95.4 um. The seven
+pairs take 245.8 um (north 143.9, south 101.7), and under those rules the smallest 3:2 die would be about
+30,930 um2. One rule has to give, and we chose it by the data flow. The south row crosses the middle of the south
+edge, and both rows keep their order. The spectrum path then keeps its short legs: the real-split buffers at the
+east end of the north row, the weight banks across the band below them, and the integration RAMs beside the link
+pins. The other choice, the integration pairs on the east edge, would put 67 um of macros on that edge around the
+link pins and leave the link logic a corridor of about 24 um between them. The west band narrows from 45 to 44.8 um.
+
+The middle band is 49.1 um tall between two 256x64 memories and 57.5 um where a 128x64 faces a 256x64, about
+8,100 um2 east of the west band. The logic planned for it, the FFT (5,480 um2 in release 3.0's placement, counting
+each gate with the register it feeds), the real split (270 um2) and the separation (1,060 um2), needs 6,810 um2, 84%
+of the band, while the cells can fill about 73% of it. The band therefore cannot hold all of it. In the first
+placement of the derivative (run 49) 2,260 um2 of the FFT lies in the band and 2,540 um2 in the west band above and
+below the ADC FIFOs, next to the correction units that feed it, while the band also takes 1,070 um2 of link logic and
+620 um2 of integration logic.
 
 Every macro pin is on the macro's left edge on M4. Each row is built of mirrored pairs (MY beside R0) whose pin edges
 face one shared north-south channel into the middle band. The channel width comes from the pins that leave it
 vertically on M3, M5 and M7, whose pitches (36, 48 and 64 nm) give 64 tracks per micron, of which we plan to use half.
 A pair of fakeregfile_128x64 brings 2 x 210 pins, so it needs 420 / 32 = 13 um. A pair of fakeram_256x64 brings
-2 x 139 pins and needs 9 um. The south row starts clear of the south-edge pins, which go west of it.
+2 x 139 pins and needs 9 um. These widths do not change with the outline.
 
-The chip's top holds every slice's pins, so from release 2.0 on the pins are no longer placed by groups but stand
-at release 1.0's places, each with its layer, centre and size.
+The chip's top routes to each slice's pins in a fixed order, so every pin keeps release 3.0's edge, layer and place
+in the order along its edge. The places follow from the new edges. Each edge's pins move as one group, which keeps
+their spacing: the ADC ports on the west edge and the link on the east edge keep their distance from the middle of
+the edge (they move down by 7.968 um), and the south pins move west by 18.576 um, so that core_clk ends 2 um west of
+the south row's keep-out. scripts/move_pins.py writes the places from release 3.0's floorplan (``make move-pins``).
 
 Power grid
 ----------

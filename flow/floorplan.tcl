@@ -46,9 +46,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die was fixed at RTL freeze, from the frozen netlist at the target utilization, so a later netlist fills
-# the same core at whatever utilization it gives. The macro rows must still fit: the north row beside the west
-# band, and the south row in the east half of the die.
+# The die is the derivative's outline, so the netlist fills its core at whatever utilization it gives. The north
+# row must still fit beside the west band, and the south row, which ends near the east edge, must leave the
+# south-edge pins west of it.
 set m $core_margin
 lassign $die_size die_width die_height
 set sites [expr {round(($die_width - 2 * $m) / $site_width)}]
@@ -60,10 +60,9 @@ if {abs($core_width + 2 * $m - $die_width) > 0.0005 || abs($core_height + 2 * $m
 }
 set north_width [row_width $north_row]
 set south_width [row_width $south_row]
-set least_width [expr {max($north_width + $east_clearance + $west_band + 2 * $m,
-                           2 * ($south_row_offset + $south_width + $south_clearance + $m))}]
+set least_width [expr {$north_width + $east_clearance + $west_band + 2 * $m}]
 if {$die_width < $least_width} {
-  error [format "outline: the macro rows need a die %.1f um wide, more than the fixed %.1f um" \
+  error [format "outline: the north row needs a die %.1f um wide, more than the %.1f um set" \
     $least_width $die_width]
 }
 initialize_floorplan -site $site \
@@ -92,8 +91,10 @@ foreach role $north_row {
 }
 
 # SOUTH ROW
-# Flush with the bottom of the core, starting just east of the middle of the south edge
-set x [snap [expr {$die_width / 2 + $south_row_offset}] $site_width]
+# Flush with the bottom of the core and ending clear of the east edge. The row crosses the middle of the south
+# edge, so the south pins go west of it.
+set x [snap [expr {$core_ux - $south_clearance - $south_width}] $site_width]
+set south_start $x
 set y [expr {ceil($core_ly / $track_y) * $track_y}]
 foreach role $south_row {
   foreach {west east} [macros_of {*}$role] {
@@ -109,8 +110,20 @@ foreach {west east} [macros_of {*}$fifo_pair] {
     [snap [expr {($die_height - $height) / 2}] $track_y]
 }
 
-# PINS, TAPS, POWER
+# PINS
 source $flow_dir/pins.tcl
+set south_end [expr {$south_start - $macro_halo - $south_pin_clearance}]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMin] == 0 && [$box xMax] > round($south_end * $dbu)} {
+      error [format "pins: %s ends %.3f um east of the south pins' limit at %.3f um" [$bterm getName] \
+        [expr {[$box xMax] / double($dbu) - $south_end}] $south_end]
+    }
+  }
+}
+
+# TAPS, POWER
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 source $flow_dir/pdn.tcl

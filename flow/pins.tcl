@@ -1,5 +1,5 @@
-# The four slices keep their places at the chip's top, so every pin stays where release 1.0 put it. Release 1.0
-# placed them in groups: each ADC port on half of the west edge with its clock amid its data, the link on the east
-# edge between the macro rows, core_clk at the middle of the south edge with scan_clk beside it, and the other south
-# pins west of them.
+# The chip's top routes to every slice's pins in release 3.0's order, so each pin keeps its edge, layer and place in
+# the order along that edge. Each edge's group moved as a whole to the derivative's outline: the ADC ports and the
+# link keep their distance from the middle of the west and east edges, and the south pins, core_clk with scan_clk
+# beside it, end west of the south macro row.
 source $flow_dir/pin_places.tcl

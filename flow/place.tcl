@@ -30,7 +30,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   }
 }
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 check_macros

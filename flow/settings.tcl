@@ -49,17 +49,18 @@ set synth_dont_use [concat $dont_use SDF*]
 set synth_effort medium
 
 # FLOORPLAN
+# The derivative's outline: 80% of the die fixed at RTL freeze, 3:2, in whole sites and rows
 set site asap7sc7p5t
-set die_size {226.962 151.200}          ;# um, fixed at RTL freeze
+set die_size {202.878 135.270}          ;# um, 3,717 sites by 493 rows inside the margin
 set core_margin 1.08                    ;# die edge to core, four rows
-set target_utilization 0.53             ;# of the frozen netlist, which set the die
+set target_utilization 0.68             ;# starting utilization of the frozen netlist in this outline
 set aspect_ratio 1.5                    ;# width over height
 set channel_track_share 0.5             ;# vertical tracks in a macro channel that signals can take
 set macro_halo 1.0                      ;# rows and cells stay this far from a macro
 set east_clearance 12.0                 ;# north row end to the east edge of the core
-set west_band 45.0                      ;# least width west of the north row, for the ADC logic
-set south_row_offset 2.0                ;# south row start east of the middle of the die
+set west_band 44.5                      ;# least width west of the north row, for the ADC logic
 set south_clearance 3.0                 ;# south row end to the east edge of the core
+set south_pin_clearance 2.0             ;# south pins end this far west of the south row's keep-out
 set fifo_clearance 12.0                 ;# FIFO pair west edge to the core edge
 
 # Macro pairs by master and instance name, west to east
@@ -85,7 +86,11 @@ set max_routing_layer M7
 set supply_pitch 20.0                   ;# chip grid pitch of the M9 supply straps
 
 # PLACEMENT
-set place_density 0.62
+# The cells fill about 73% of the area left to them by the macros, channels and keep-outs
+set place_density 0.80
+# Legalizing the cells at this density cost 13 ps of setup after the repair (run 49), so the repair at placement
+# aims this far past the gate of +10 ps at 909 ps
+set place_setup_margin 20               ;# ps
 set scan_chain_count 16
 # Root branches that share chains, by the gate or scan clock mux at their head. Each group's chains change branch
 # once at most, since 16 chains leave too few for every branch to have its own.
@@ -108,7 +113,7 @@ set scan_out_buffer BUFx3_ASAP7_75t_L        ;# drives each scan output after it
 
 # SPARE CELLS
 # One group in each cell of a grid over the core, for changes in metal alone
-set spare_pitch 20.0                    ;# um, the most between neighbouring groups in x and in y
+set spare_pitch 17.5                    ;# um between neighbouring groups in x and y, about 1% of the cell area
 set spare_reach 20.0                    ;# um, the most from any site of the standard-cell area to a group
 set spare_group {
   flop SDFHx1_ASAP7_75t_R

@@ -14,6 +14,8 @@ VERTICAL_TRACK_LAYERS = ("M3", "M5", "M7")
 UTILIZATION_SLACK = 0.03      # placement buffers and repairs may add this much
 CHANNEL_CELL_SHARE = 0.10     # cells that legalization may leave in a channel
 OUTPUT_GATE = "scan_out_gate_"  # the AND that holds each scan output low outside scan mode
+SOUTH_CLEARANCE_MAX = 5.0     # um, the south row ends this near the east edge of the core at most
+PIN_PLACES = ROOT / "flow" / "pin_places.tcl"
 
 
 def settings(path):
@@ -148,7 +150,7 @@ class Floorplan:
         fixed = [float(size) for size in self.config["die_size"].split()]
         if die[:2] != (0.0, 0.0) or abs(width - fixed[0]) > 0.0005 or abs(height - fixed[1]) > 0.0005:
             self.fault(f"the die is {width:.3f} x {height:.3f} um, not the {fixed[0]:.3f} x {fixed[1]:.3f} um "
-                       "fixed at freeze")
+                       "of the derivative's outline")
         margin = float(self.config["core_margin"])
         if any(abs(a - b) > 0.0005 for a, b in zip(core, (margin, margin, width - margin, height - margin))):
             self.fault(f"the core {core} is not the die less {margin} um on each side")
@@ -209,14 +211,17 @@ class Floorplan:
                 if overlap(self.box(cell), keep) > 1e-6:
                     self.fault(f"cell {cell} lies within the {halo} um keep-out of {name}")
                     break
-        core, die = self.design["core"], self.design["die"]
-        middle = (die[0] + die[2]) / 2
+        core = self.design["core"]
         for name in self.macros:
             box = self.box(name)
             if box[1] > (core[1] + core[3]) / 2 + 30 and core[3] - box[3] > 0.1:
                 self.fault(f"north-row macro {name} is not flush with the top of the core")
-            if box[1] < core[1] + 1 and box[0] < middle:
-                self.fault(f"south-row macro {name} starts west of the middle of the south edge")
+        south_east_end = max((self.box(name)[2] for name in self.macros if self.box(name)[1] < core[1] + 1), default=None)
+        if south_east_end is None:
+            self.fault("no macro stands on the south edge of the core")
+        elif core[2] - south_east_end > SOUTH_CLEARANCE_MAX:
+            self.fault(f"the south row ends {core[2] - south_east_end:.1f} um from the east edge of the core, more than "
+                       f"{SOUTH_CLEARANCE_MAX} um")
 
     # PINS
     def pins(self):
@@ -245,12 +250,44 @@ class Floorplan:
             if not layer_in(pin["layer"], self.config["min_routing_layer"], self.config["max_routing_layer"]):
                 self.fault(f"signal pin {name} is on {pin['layer']}, outside {self.config['min_routing_layer']} to "
                            f"{self.config['max_routing_layer']}")
+        self.pin_order()
         middle = (die[0] + die[2]) / 2
         clock, scan = self.design["pins"].get("core_clk"), self.design["pins"].get("scan_clk")
         if clock and clock["at"] and abs(clock["at"][0] - middle) > 0.05 * (die[2] - die[0]):
             self.fault(f"core_clk is {clock['at'][0] - middle:.1f} um from the middle of the south edge")
         if clock and scan and clock["at"] and scan["at"] and abs(clock["at"][0] - scan["at"][0]) > 5:
             self.fault("scan_clk is not beside core_clk")
+
+    # PIN ORDER
+    def pin_order(self):
+        """Each edge holds its pins in the order of the committed pin places, which keep release 3.0's order."""
+        die = self.design["die"]
+        places = {}
+        for line in PIN_PLACES.read_text().splitlines():
+            found = re.match(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}", line)
+            if found:
+                places[found[1]] = (float(found[3]), float(found[4]))
+            elif line and not line.startswith("#"):
+                self.fault(f"cannot read the pin places line '{line[:60]}'")
+        if not places:
+            self.fault(f"{PIN_PLACES.name} gives no pin places")
+        for edge in ("west", "east", "south"):
+            def along(at):
+                return at[1] if edge in ("west", "east") else at[0]
+            def on_edge(at, width, height):
+                return {"west": abs(at[0]) < 0.5, "east": abs(at[0] - width) < 0.5, "south": abs(at[1]) < 0.5}[edge]
+            wanted = [name for name, at in sorted(places.items(), key=lambda item: along(item[1]))
+                      if on_edge(at, die[2], die[3])]
+            found = [name for name, pin in sorted(((n, p) for n, p in self.design["pins"].items()
+                                                   if not p["special"] and p["at"]), key=lambda item: along(item[1]["at"]))
+                     if on_edge(pin["at"], die[2], die[3])]
+            if wanted != found:
+                first = next((index for index, (a, b) in enumerate(zip(wanted, found)) if a != b), min(len(wanted), len(found)))
+                self.fault(f"the {edge} edge holds its pins out of order from place {first} "
+                           f"({found[first] if first < len(found) else 'none'} where "
+                           f"{wanted[first] if first < len(wanted) else 'none'} belongs)")
+            print(f"pins: {len(found)} on the {edge} edge, in the order of {PIN_PLACES.name}" if wanted == found else
+                  f"pins: {len(found)} on the {edge} edge, {len(wanted)} planned")
 
     # LAYERS
     def routing_layers(self):

@@ -93,5 +93,5 @@ figure = "bench_cycles_per_frame"   # sustained workload: core cycles per 256-bi
 max = 256
 
 [[goal]]
-figure = "die_area_um2"             # outline fixed at RTL freeze: 226.96 x 151.20 um, 3:2 at 53% starting utilization
-max = 34317
+figure = "die_area_um2"             # derivative outline for the chip's next floorplan: 3:2, 80% of the 34,317 um2 fixed at RTL freeze
+max = 27454

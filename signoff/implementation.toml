@@ -6,10 +6,11 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # FROZEN
-# The four slices keep their places at the chip's top, so release 2.0 keeps release 1.0's pins and outline
+# Release 4.0 is a derivative in a smaller outline, so its outline and pin places differ from release 3.0's. The
+# chip's top keeps the routing order of every slice's pins, so each pin stays on release 3.0's edge, in its order.
 [frozen]
-start = "build/release10/src/build/flow/floorplan.def"
-keep = ["pins", "pin_order", "outline"]
+start = "build/release30/src/build/flow/floorplan.def"
+keep = ["pin_order"]
 
 # SCAN PORTS
 # The specification gives no budget for the scan ports, which the tester sets. A third of the 10 ns shift period is

@@ -66,6 +66,20 @@ def larger_die(text):
     return text.replace(die[0], f"DIEAREA ( {die[1]} {die[2]} ) ( {width} {height} )", 1)
 
 
+def release30_outline(text):
+    """Release 3.0's die, 226.962 x 151.200 um, in place of the derivative's."""
+    die = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+    return text.replace(die[0], f"DIEAREA ( {die[1]} {die[2]} ) ( 226962 151200 )", 1)
+
+
+def swap_east_pins(text):
+    """Two link pins trade places, so the east edge holds them out of order."""
+    first = re.search(r"(- link_rx_tdata\[3\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+ -?\d+)( \) )", text, re.S)
+    second = re.search(r"(- link_rx_tdata\[4\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+ -?\d+)( \) )", text, re.S)
+    text = text.replace(first[0], f"{first[1]}{second[2]}{first[3]}", 1)
+    return text.replace(second[0], f"{second[1]}{first[2]}{second[3]}", 1)
+
+
 def cell_in_keepout(text):
     macro = first_macro(text, "N")
     found = re.search(r"^( *- \S+ (?:BUF|INV)\S+ \+ PLACED \( )(-?\d+) (-?\d+)( \) \S+ ;)", text, re.M)
@@ -80,7 +94,9 @@ CASES = [
     (break_chain, "does not end at scan_out"),
     (cell_in_keepout, "keep-out"),
     (tall_die, "times as wide as tall"),
-    (larger_die, "fixed at freeze"),
+    (larger_die, "of the derivative's outline"),
+    (release30_outline, "of the derivative's outline"),
+    (swap_east_pins, "the east edge holds its pins out of order"),
     (open_scan_output, "is not an AND with scan_mode"),
     (inverted_scan_mode, "is not an AND with scan_mode"),
 ]
