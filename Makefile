@@ -501,6 +501,16 @@ picture: $(BUILD)/placed.def
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $(BUILD)/placed.png) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
+# The congestion map at global route: guide demand over free tracks per gcell, horizontal and vertical layers
+$(BUILD)/congestion.png: $(BUILD)/groute.odb scripts/write_guides.tcl scripts/congestion_picture.py scripts/lefs.tcl
+	GUIDES_DB=$< GUIDES_DEF=$(BUILD)/groute.def GUIDES_FILE=$(BUILD)/groute.guide \
+	  $(LAYOUT_RUN) scripts/write_guides.tcl > $(LOGS)/guides.log 2>&1
+	python3 scripts/congestion_picture.py $(BUILD)/groute.def $(BUILD)/groute.guide $@ --width 700 \
+	  --router-log $(LOGS)/groute.log $$(tclsh scripts/lefs.tcl) | tee $(LOGS)/congestion.log
+
+.PHONY: congestion
+congestion: $(BUILD)/congestion.png
+
 # The routed layout for the documents, drawn by the same script
 doc/layout.png: $(BUILD)/final.def scripts/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
