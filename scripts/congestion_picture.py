@@ -435,6 +435,31 @@ def main():
         corners = "({:6.2f} {:6.2f}) ({:6.2f} {:6.2f})".format(*(value / units for value in box))
         print(f"{corners}  {100 * maps[0][cell]:7.1f}  {100 * maps[1][cell]:7.1f}")
 
+    # CHANNELS
+    # Between the two macros of each mirrored pair, with its mouth of 5 um into the standard-cell area
+    print()
+    print("channel, um                       H mean   H max   V mean   V max   mouth H max   V max")
+    mouth = 5.0 * units
+    for west in outlines:
+        partners = [east for east in outlines if east[1] == west[1] and east[3] == west[3] and east[0] > west[2]]
+        if not partners:
+            continue
+        east = min(partners)
+        if east[0] - west[2] > 20 * units:
+            continue
+        channel = (west[2], west[1], east[0], west[3])
+        low = west[1] < (die[1] + die[3]) / 2
+        opening = (channel[0], channel[3], channel[2], channel[3] + mouth) if low else \
+            (channel[0], channel[1] - mouth, channel[2], channel[1])
+        inside = [row * grid.columns + column for row, column in grid.cells(*channel)]
+        outside = [row * grid.columns + column for row, column in grid.cells(*opening)]
+        figures = []
+        for values in maps:
+            figures += [100 * sum(values[cell] for cell in inside) / len(inside), 100 * max(values[cell] for cell in inside)]
+        figures += [100 * max(values[cell] for cell in outside) for values in maps]
+        print("x {:6.1f} to {:6.1f}, y {:6.1f} to {:6.1f}  {:6.1f}  {:6.1f}  {:7.1f}  {:6.1f}  {:12.1f}  {:6.1f}".format(
+            *(value / units for value in (channel[0], channel[2], channel[1], channel[3])), *figures))
+
     draw(options.png_file, options.width, die, grid, maps, titles, outlines)
     print()
     print(f"wrote {options.png_file}")
