@@ -127,11 +127,11 @@ $(RELEASE30_START): $(RELEASE30)/src/.extracted
 
 # The pin places of flow/pin_places.tcl, written again from the release 3.0 floorplan for this outline. Each edge's
 # pins move as one group: west and east keep their distance from the middle of the edge, and the south pins end
-# west of the south row, whose keep-out starts at 95.930 um, by the floorplan's clearance of 2 um. The flow never
+# west of the south row, whose keep-out starts at 98.954 um, by the floorplan's clearance of 2 um. The flow never
 # runs this: the file is committed, and the floorplan stops if a south pin reaches the row.
 .PHONY: move-pins
 move-pins: $(RELEASE30_START)
-	python3 scripts/move_pins.py $< flow/pin_places.tcl --die $$(tclsh scripts/die_size.tcl) --south-end 93.930 \
+	python3 scripts/move_pins.py $< flow/pin_places.tcl --die $$(tclsh scripts/die_size.tcl) --south-end 96.954 \
 	  --source "the floorplan of release 3.0 (commit $(RELEASE30_COMMIT))"
 
 # HAND-OFF VIEWS

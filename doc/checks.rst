@@ -35,7 +35,7 @@ hold buffers      10% of standard-cell area      ``scripts/hold_buffers.tcl``   
 spare cells       complete, well-tied groups,    ``scripts/spare_cells.tcl``      clock tree database or later    ``spare-cells``
                   reach at most ``spare_reach``
 Vt mix            SLVT at most 28% of cells      ``scripts/vt_mix.py``            DEF of the latest stage         ``vt-mix``
-outline           3:2, wider than tall, 53%      ``scripts/check_floorplan.py``   placed DEF                      ``outline``
+outline           3:2, wider than tall, 68%      ``scripts/check_floorplan.py``   placed DEF                      ``outline``
 ================  =============================  ===============================  ==============================  =======================
 
 The latest stage is the last of ``placed``, ``cts``, ``route`` and ``final`` whose database exists in
@@ -218,9 +218,11 @@ Vt mix and outline
 
 The Vt mix counts the logic cells of the DEF by threshold, leaving out taps, fillers and decaps. The outline's figures
 (die width, height and area, aspect ratio and utilization) are printed by the floorplan check, which holds the die
-and core to the outline fixed at freeze (226.962 x 151.200 um) and reports the utilization that the netlist gives
-inside it. The same check holds the macro rows, pins, routing layers and chains to the floorplan, including the AND
-with ``scan_mode`` at the end of each chain.
+and core to the derivative's outline (202.878 x 135.270 um, from release 4.0) and the utilization that the netlist
+gives inside it to 68% within 3 points. The same check holds the macro rows, the pins' edges and their order along
+each edge (the order of flow/pin_places.tcl, which keeps release 3.0's), routing layers and chains to the floorplan,
+including the AND with ``scan_mode`` at the end of each chain. Run on release 3.0's placed DEF it fails on the die,
+the utilization, the south row and the east pins' order.
 
 Bad inputs
 ----------
@@ -252,8 +254,9 @@ scan chains         copies of a two-chain layout (``tests/cases/scan_chains``) w
 scan hops           copies of small hop and hold buffer lists (``tests/cases/scan_hops``) with one scan
                     buffer over the limit, one hold buffer too many in all, a short row, an unreadable
                     distance, a buffer missing from the hold list, and no hold list
-outline             copies of the placed DEF with the die turned on its side, with a larger die, and with
-                    an OR in place of a scan output's AND (``make test-checks``)
+outline             copies of the placed DEF with the die turned on its side, with a larger die, with
+                    release 3.0's die, with two link pins swapped, and with an OR in place of a scan
+                    output's AND (``make test-checks``)
 grade constraints   a copy of the functional constraints with the crossing bound written as 1,000 ps,
                     read after the 1.1 GHz grade's file
 ==================  ==============================================================================

@@ -377,3 +377,80 @@ pipelining stand with what covers them on that RTL.
        that release 3.0 allows. The record of the copies gives the room that 160 flops would have left.
      - own checks ``scan-chains`` (16 chains, longest 1,067 flops) and ``scan-shift`` (14,654 scan flops) in the
        release build of runs 45 and 46
+
+Release 4.0
+-----------
+
+Release 4.0 is a derivative of release 3.0 in an outline of at most 27,454 um2 (plan, Floorplan). Its plan was read
+against the specification, the floorplan, macro, pin, grid, spare and tree scripts, the floorplan check, the sign-off
+configurations, the macro LEFs and release 3.0's record, by arithmetic alone. Sound by that reading: the outline of
+3,717 sites by 493 rows (202.878 x 135.270 um, 27,443 um2, 1.4998 times as wide as tall), the channel widths of
+13.12, 8.69 and 9.50 um, the pins of each edge (70 west, 136 east and 38 south, which need 6.7, 13.1 and 3.6 um at
+96 nm), the stage budget at 909 ps, insertion delay and skew over spans of about 0.89 of release 3.0's, hold buffers
+against 10% of the cell area, the memory scan group, spares at a pitch of 17.5 to 20 um, a static drop of about 2.1%
+scaled from release 3.0 by the die, and the SLVT share and idle power, which do not depend on the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - Release 3.0's row rules at the new width: the seven pairs take 245.8 um, while a north row beside the 45 um
+       west band and 12 um clear of the east edge gets 143.7 um and a south row in the east half of the die
+       95.4 um. Under those rules the smallest 3:2 die is about 30,930 um2, and about 27,580 um2 even with every
+       clearance at 0.
+     - high
+     - The south row crosses the middle of the south edge by 1.5 um and ends flush with the east edge of the core,
+       with the south pins west of it, chosen by the data flow of the spectrum path (plan, Floorplan). The west
+       band narrows to 44.8 um. The middle band was checked against the FFT, real split and separation logic: it
+       cannot hold all of it at the usable density, and the first placement put 2,540 um2 of the FFT in the west
+       band next to the correction units.
+     - the floorplan script, which stops when the north row does not fit or a south pin reaches the south row's
+       keep-out; runs 49 and 50 (placed, globally routed without overflow, routed with no router fault); sign-off
+       runs 53 and 54 (placement, macros, routing and DRC)
+   * - Y2
+     - The same netlist in the 26,718 um2 core starts at 68.2% and places at 69.6%, while the floorplan check holds
+       53% plus or minus 3 points in CI and as the own outline check, so both fail on the derivative.
+     - high
+     - The plan states the derivative's outline and its starting utilization of 68% with the reason: the chip's
+       floorplan sets the die now, not the netlist. The floorplan settings hold 0.68 and the die of
+       202.878 x 135.270 um.
+     - ``make check-floorplan`` in CI and the own ``outline`` check (67.6% at the floorplan, 69.4% placed); the
+       check run on release 3.0's placed DEF fails with four faults (utilization 55.5%, the die, the south row and
+       the east pin order); ``tests/test_check_floorplan.py`` with a copy in release 3.0's outline
+   * - Y3
+     - The configuration's [frozen] table keeps pins, pin order and outline against release 1.0's floorplan, and
+       the pin places put the 136 east pins at x = 226.92 um, 24 um outside the new die. The frozen check fails
+       under both configurations.
+     - medium
+     - [frozen] compares with release 3.0's floorplan, built from its commit (``make release30-start``), and keeps
+       the pin order alone, with its reason. The pin places are written from release 3.0's floorplan on the new
+       edges by ``make move-pins``: each edge's pins move as a group, so edge, layer, order and spacing stay.
+     - the frozen check under both configurations (runs 53 and 54); the floorplan check's pin order, seen to fail on
+       a copy with two link pins swapped; ``make compare-views`` against release 3.0's views, which holds pin names,
+       layers, edges and order
+   * - Y4
+     - A placement gate of 5% of 909 ps admits -45 ps, while release 3.0 gained under 3 ps from placement to
+       routing. A run placed at -40 ps ends near -31 ps and spends one of the three attempts on the outline.
+     - medium
+     - Detailed routing for the release starts from placed setup at SS of at least +10 ps at 909 ps, with scan
+       flops, clock gates, OCV and uncertainty in, and from a global route with no overflow. The repair at
+       placement aims 20 ps past zero, since legalizing at this density cost 13.4 ps in run 49.
+     - run 49 placed at +7.0 ps (234 endpoints under 50 ps) and was routed only to measure the gain; run 50 placed
+       at +24.1 ps with 228 endpoints under 50 ps (release 3.0: +10.3 ps and 466) and routed from a global route
+       with no overflow (runs/release40.rst)
+   * - Y5
+     - "61% outside the macros" counts the channels (about 3,020 um2) and keep-outs (about 850 um2) that cells
+       cannot use. The usable density is 72.6% at placement and about 75% routed, so a placement density and spare
+       pitch set from 61% would be about 14 points low.
+     - medium
+     - The global placement density is 0.80 over the usable 72.6%, the spare pitch is 17.5 um for about 1% of the
+       cell area, and the congestion map at global route is read around the channels.
+     - runs 49 and 50: no overflow at global route, 1.8% of gcells above 80% of their free tracks in the
+       congestion map and none in the channels (runs/release40.rst); the own ``spare-cells`` check in runs 53
+       and 54

@@ -594,9 +594,9 @@ cell pitch are set from these figures.
 * West: ADC pins, capture flops and FIFOs, then correction and estimators.
 * North row, west to east: raw capture, the four FFT delay RAMs, the two ping-pong buffers, ending 12 um from the
   east edge of the core.
-* South row: the two weight banks and the four integration RAMs, ending 3 um from the east edge of the core. The row
-  is 101.7 um long and crosses the middle of the south edge by 4.5 um, so core_clk, the strobe and the scan pins lie
-  west of it.
+* South row: the two weight banks and the four integration RAMs, flush with the east edge of the core. The row is
+  101.8 um long and crosses the middle of the south edge by 1.5 um, so core_clk, the strobe and the scan pins lie
+  west of it. A row that ended short of the edge would leave a strip of rows too narrow for a spare group.
 * Middle band: FFT, real split, separation and integration logic.
 * East: link pins, link logic and crossings.
 
@@ -607,7 +607,8 @@ pairs take 245.8 um (north 143.9, south 101.7), and under those rules the smalle
 edge, and both rows keep their order. The spectrum path then keeps its short legs: the real-split buffers at the
 east end of the north row, the weight banks across the band below them, and the integration RAMs beside the link
 pins. The other choice, the integration pairs on the east edge, would put 67 um of macros on that edge around the
-link pins and leave the link logic a corridor of about 24 um between them. The west band narrows from 45 to 44.8 um.
+link pins and leave the link logic a corridor of about 24 um between them. The west band, 68.9 um wide in release
+3.0, narrows to 44.8 um, just under the 45 um that release 3.0's rule held as its least, and the rule is now 44.5 um.
 
 The middle band is 49.1 um tall between two 256x64 memories and 57.5 um where a 128x64 faces a 256x64, about
 8,100 um2 east of the west band. The logic planned for it, the FFT (5,480 um2 in release 3.0's placement, counting
@@ -626,7 +627,7 @@ A pair of fakeregfile_128x64 brings 2 x 210 pins, so it needs 420 / 32 = 13 um. 
 The chip's top routes to each slice's pins in a fixed order, so every pin keeps release 3.0's edge, layer and place
 in the order along its edge. The places follow from the new edges. Each edge's pins move as one group, which keeps
 their spacing: the ADC ports on the west edge and the link on the east edge keep their distance from the middle of
-the edge (they move down by 7.968 um), and the south pins move west by 18.576 um, so that core_clk ends 2 um west of
+the edge (they move down by 7.968 um), and the south pins move west by 15.552 um, so that core_clk ends 2 um west of
 the south row's keep-out. scripts/move_pins.py writes the places from release 3.0's floorplan (``make move-pins``).
 
 Power grid

@@ -20,7 +20,7 @@ report_stage "global route before repair"
 # REPAIR
 global_route -start_incremental
 repair_limits
-repair_timing -setup
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -59,7 +59,9 @@ set channel_track_share 0.5             ;# vertical tracks in a macro channel th
 set macro_halo 1.0                      ;# rows and cells stay this far from a macro
 set east_clearance 12.0                 ;# north row end to the east edge of the core
 set west_band 44.5                      ;# least width west of the north row, for the ADC logic
-set south_clearance 3.0                 ;# south row end to the east edge of the core
+# The south row ends flush with the core, since a strip of rows east of it too narrow for a spare group lay 26 um
+# from the nearest one (run 53)
+set south_clearance 0.0                 ;# south row end to the east edge of the core
 set south_pin_clearance 2.0             ;# south pins end this far west of the south row's keep-out
 set fifo_clearance 12.0                 ;# FIFO pair west edge to the core edge
 
@@ -148,6 +150,10 @@ set scan_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}   ;#
 set scan_pad_tolerance 8                ;# ps a padded tree may stay ahead of the latest tree
 set branch_pad_cell BUFx6f_ASAP7_75t_SL
 set branch_pad_tolerance 5              ;# ps a padded root branch may stay ahead of the latest
+
+# The repair at global route leaves a layout whose slack lies above its own aim as it is, and such layouts reached
+# sign-off at about +20 ps at 909 ps (runs 49 and 55). Aiming past zero there took run 50 to +42 ps.
+set groute_setup_margin 20              ;# ps
 
 # Hold is repaired at FF to this slack, since timing with the top reads a block's inner hold a few ps worse
 set hold_margin 10                      ;# ps
