@@ -411,8 +411,8 @@ scaled from release 3.0 by the die, and the SLVT share and idle power, which do 
        cannot hold all of it at the usable density, and the first placement put 2,540 um2 of the FFT in the west
        band next to the correction units.
      - the floorplan script, which stops when the north row does not fit or a south pin reaches the south row's
-       keep-out; runs 49 and 50 (placed, globally routed without overflow, routed with no router fault); sign-off
-       runs 53 and 54 (placement, macros, routing and DRC)
+       keep-out; runs 49, 50, 55 and 56 (placed, globally routed without overflow, routed with no router fault);
+       sign-off runs 59 and 60 (placement, macros, routing and DRC)
    * - Y2
      - The same netlist in the 26,718 um2 core starts at 68.2% and places at 69.6%, while the floorplan check holds
        53% plus or minus 3 points in CI and as the own outline check, so both fail on the derivative.
@@ -431,7 +431,7 @@ scaled from release 3.0 by the die, and the SLVT share and idle power, which do 
      - [frozen] compares with release 3.0's floorplan, built from its commit (``make release30-start``), and keeps
        the pin order alone, with its reason. The pin places are written from release 3.0's floorplan on the new
        edges by ``make move-pins``: each edge's pins move as a group, so edge, layer, order and spacing stay.
-     - the frozen check under both configurations (runs 53 and 54); the floorplan check's pin order, seen to fail on
+     - the frozen check under both configurations (runs 59 and 60); the floorplan check's pin order, seen to fail on
        a copy with two link pins swapped; ``make compare-views`` against release 3.0's views, which holds pin names,
        layers, edges and order
    * - Y4
@@ -441,9 +441,10 @@ scaled from release 3.0 by the die, and the SLVT share and idle power, which do 
      - Detailed routing for the release starts from placed setup at SS of at least +10 ps at 909 ps, with scan
        flops, clock gates, OCV and uncertainty in, and from a global route with no overflow. The repair at
        placement aims 20 ps past zero, since legalizing at this density cost 13.4 ps in run 49.
-     - run 49 placed at +7.0 ps (234 endpoints under 50 ps) and was routed only to measure the gain; run 50 placed
-       at +24.1 ps with 228 endpoints under 50 ps (release 3.0: +10.3 ps and 466) and routed from a global route
-       with no overflow (runs/release40.rst)
+     - run 49 placed at +7.0 ps (234 endpoints under 50 ps) and was routed only to measure the gain; runs 50 and
+       55 placed at +24.1 and +24.2 ps with 228 and 268 endpoints under 50 ps (release 3.0: +10.3 ps and 466) and
+       routed from a global route with no overflow; the release layout (run 56, run 55's placement) reached
+       +40.5 ps in the sign-off slack check at 909 ps (runs/release40.rst)
    * - Y5
      - "61% outside the macros" counts the channels (about 3,020 um2) and keep-outs (about 850 um2) that cells
        cannot use. The usable density is 72.6% at placement and about 75% routed, so a placement density and spare
@@ -451,6 +452,8 @@ scaled from release 3.0 by the die, and the SLVT share and idle power, which do 
      - medium
      - The global placement density is 0.80 over the usable 72.6%, the spare pitch is 17.5 um for about 1% of the
        cell area, and the congestion map at global route is read around the channels.
-     - runs 49 and 50: no overflow at global route, 1.8% of gcells above 80% of their free tracks in the
-       congestion map and none in the channels (runs/release40.rst); the own ``spare-cells`` check in runs 53
-       and 54
+     - runs 49, 50, 55 and 56: no overflow at global route; in the congestion map of the release layout 1.7% of
+       the gcells lie above 80% of their free tracks, the channels at 6 to 22% on average and their mouths at up
+       to 115% in one gcell (runs/release40.rst); the own ``spare-cells`` check, which failed in the build of
+       runs 53 and 54 on a strip of rows east of the south row (26.2 um) and passes in the release build with
+       the row flush with the core (16.5 um)

@@ -4,6 +4,7 @@ dbe_slice integration
 ``dbe_slice`` is one slice of the sideband-separating back end, and the back-end chip carries four of them. It is a
 flat ASAP7 block with 79,083 placed cells and 16 SRAM macros, and its core runs at 1.0 GHz. This note gives what the
 top needs to place, supply, clock, reset and test the block. What the ports do is specified in the interface note.
+Release 4.0 is the same block in a smaller outline for the chip's next floorplan (section Release 4.0).
 
 Every figure below names the run it comes from. Sign-off figures are those of sign-off run 18 (runs/closure.rst).
 Figures marked "layout of run 18" were read from the routed layout of that run by our own scripts, with the flow's
@@ -12,31 +13,35 @@ extraction.
 Outline and pins
 ----------------
 
-The die is 226.962 x 151.200 um, with its origin at the lower left corner. Signal pins use the west, east and south
-edges, and the north edge has none. West and east pins are M4 rectangles of 84 x 24 nm, south pins are M5
-rectangles of 24 x 84 nm. Within a group the pins follow each other at 0.096 um, every second track, in the order
-listed, northward on the west and east edges and eastward on the south edge.
+Two dies carry the same function. Release 3.0 is the die of the present chip, 226.962 x 151.200 um. Release 4.0 is
+the derivative for the chip's next floorplan, 202.878 x 135.270 um (section Release 4.0). Both have their origin at
+the lower left corner. Signal pins use the west, east and south edges, and the north edge has none. West and east
+pins are M4 rectangles of 84 x 24 nm, south pins are M5 rectangles of 24 x 84 nm. Within a group the pins follow
+each other at 0.096 um, every second track, in the order listed, northward on the west and east edges and eastward
+on the south edge. The order along each edge and the layers are the same on both dies.
 
 .. figure:: floorplan.png
    :width: 100%
 
-   Placed layout of run 18: the macros by role with their pin channels, and the pin groups by edge.
+   Placed layout of release 4.0 (run 59): the macros by role with their pin channels, the spare groups and the pin
+   groups by edge.
 
-Pin positions, from the final DEF of run 18 (coordinates of the pin centres along the edge):
+Pin positions, from the final DEFs of run 18 (releases 1.0 to 3.0 have the same places) and run 59 (release 4.0),
+as the coordinates of the pin centres along the edge:
 
-=====================================================================  =====  =====  ====================
-pins, in order                                                         edge   layer  position (um)
-=====================================================================  =====  =====  ====================
-adcb_data[0..15], adcb_valid, adcb_clk, adcb_rst_n, adcb_data[16..31]  west   M4     y 67.980 to 71.244
-adca_data[0..15], adca_valid, adca_clk, adca_rst_n, adca_data[16..31]  west   M4     y 77.676 to 80.940
-link_tx_tdata[0..63], link_tx_tvalid, link_tx_tlast, link_tx_tready    east   M4     y 58.572 to 64.908
-link_clk, link_rst_n                                                   east   M4     y 69.900 to 69.996
-link_rx_tready, link_rx_tvalid, link_rx_tlast, link_rx_tdata[0..63]    east   M4     y 72.972 to 79.308
-scan_in[0..15], scan_out[0..15]                                        south  M5     x 101.004 to 103.980
-scan_mode, scan_en, frame_strobe, core_rst_n                           south  M5     x 105.516 to 105.804
-scan_clk                                                               south  M5     x 111.468
-core_clk                                                               south  M5     x 112.476
-=====================================================================  =====  =====  ====================
+=====================================================================  =====  =====  ====================  ==================
+pins, in order                                                         edge   layer  releases 1.0 to 3.0   release 4.0
+=====================================================================  =====  =====  ====================  ==================
+adcb_data[0..15], adcb_valid, adcb_clk, adcb_rst_n, adcb_data[16..31]  west   M4     y 67.980 to 71.244    y 60.012 to 63.276
+adca_data[0..15], adca_valid, adca_clk, adca_rst_n, adca_data[16..31]  west   M4     y 77.676 to 80.940    y 69.708 to 72.972
+link_tx_tdata[0..63], link_tx_tvalid, link_tx_tlast, link_tx_tready    east   M4     y 58.572 to 64.908    y 50.604 to 56.940
+link_clk, link_rst_n                                                   east   M4     y 69.900 to 69.996    y 61.932 to 62.028
+link_rx_tready, link_rx_tvalid, link_rx_tlast, link_rx_tdata[0..63]    east   M4     y 72.972 to 79.308    y 65.004 to 71.340
+scan_in[0..15], scan_out[0..15]                                        south  M5     x 101.004 to 103.980  x 85.452 to 88.428
+scan_mode, scan_en, frame_strobe, core_rst_n                           south  M5     x 105.516 to 105.804  x 89.964 to 90.252
+scan_clk                                                               south  M5     x 111.468             x 95.916
+core_clk                                                               south  M5     x 112.476             x 96.924
+=====================================================================  =====  =====  ====================  ==================
 
 Signals are routed on M2 to M7. M8 and M9 carry only the supply grid.
 
@@ -45,14 +50,14 @@ Supply
 
 The supply pins are the block's M9 straps, which run over the full height of the die. The top's grid meets them on
 M9, so its straps must run at the chip grid's pitch of 20 um with the same width, and the block must be placed with
-its straps on the top's. Counted from the block's origin, in the final DEF of run 18:
+its straps on the top's. Counted from the block's origin, in the final DEFs of run 18 and run 59:
 
-====  =====  ======  ==========  ============  ==========
-net   layer  straps  width (um)  first x (um)  pitch (um)
-====  =====  ======  ==========  ============  ==========
-VSS   M9     12      1.6         3.08          20
-VDD   M9     11      1.6         6.28          20
-====  =====  ======  ==========  ============  ==========
+====  =====  ====================  ==================  ==========  ============  ==========
+net   layer  straps, 1.0 to 3.0    straps, 4.0         width (um)  first x (um)  pitch (um)
+====  =====  ====================  ==================  ==========  ============  ==========
+VSS   M9     12                    10                  1.6         3.08          20
+VDD   M9     11                    10                  1.6         6.28          20
+====  =====  ====================  ==================  ==========  ============  ==========
 
 Below M9 the block has its own mesh on M8 and M7 at 10 um, straps on M6 and M5 at 5.4 um, three times denser M5
 straps over every memory, and rails on M1 and M2.
@@ -382,6 +387,33 @@ signed off at both grades (runs/release30.rst). A top built with the views of re
   Release 2.1's metal change is in the RTL, so no spare is used.
 * The workload draws 123.8 mW at TT at the standard grade and 135.8 mW at the 1.1 GHz grade, in the hand-off's
   estimates, and the static drop is at most 1.66% (sign-off run 46).
+
+Release 4.0
+-----------
+
+Release 4.0 is a derivative die for the chip's next floorplan, with release 3.0's function, RTL and both grades in
+202.878 x 135.270 um (runs/release40.rst). A top that takes it in place of release 3.0 changes the following:
+
+* The outline shrinks from 226.962 x 151.200 um to 202.878 x 135.270 um, 80% of the area, with the origin still at
+  the lower left corner.
+* Every pin keeps its edge, layer, size and its order along the edge, so the top's routing to the slice keeps its
+  order. The places change (section Outline and pins): the ADC and link groups keep their distance from the middle
+  of the west and east edges and lie 7.968 um lower, and the south pins lie 15.552 um further west, with core_clk at
+  x = 96.924 um and scan_clk beside it. The frozen check of both sign-off configurations holds the order against
+  release 3.0's floorplan.
+* The supply straps stay at the chip grid's pitch of 20 um, with the same width and the same first places (VSS at
+  3.08 um, VDD at 6.28 um), ten of each. The block's static drop is 1.42% on VDD and 1.37% on VSS at the standard
+  grade (run 59) and 1.56% on VDD and 1.50% on VSS at the 1.1 GHz grade (run 60), which leaves the top at least 0.94% of the 2.5%.
+* The Liberty views have release 3.0's arcs with new figures: 681 port figures at SS move by more than 10 ps, the
+  largest -138 ps on link_rx_tvalid's setup and up to +126 ps on a link_tx_tdata clock-to-output. The top must time
+  the block again with them. The groups and their causes are in runs/release40.rst (Views).
+* The scan chains are new: 16 chains, the longest 1,064 flops. Test patterns must be made again.
+* The hand-off lists 83 complete spare groups, every site within 16.5 um of one.
+* The workload draws 124.5 mW at TT at the standard grade and 136.5 mW at the 1.1 GHz grade, in the sign-off's
+  estimates.
+
+The two grades stay as in release 3.0: one layout, the same abstract, GDS, netlist and SPEF, Liberty views equal
+within 0.0001 ps (``make compare-grades``), and standalone SDCs that differ only in their periods.
 
 Not run
 -------

@@ -707,8 +707,10 @@ from a neighbouring group.
 
 A spare must lie close to the logic that it joins, since its wires cost delay and routing. With the groups on a
 square grid of pitch p, the farthest point of a grid cell lies p/2 + p/2 = p from its centre along the routing
-directions, so a reach of 20 um takes p = 20 um. The core of 224.8 x 149.0 um is cut into 12 x 8 cells of 18.7 x
-18.6 um, and each cell gets its group as near its centre as free sites allow. Cells that lie under macros get none.
+directions, so a reach of 20 um takes p = 20 um. Release 3.0's core of 224.8 x 149.0 um was cut into 12 x 8 cells
+of 18.7 x 18.6 um. Release 4.0 takes a pitch of 17.5 um for about 1% of the cell area, so its core of
+200.7 x 133.1 um is cut into 12 x 8 cells of 16.7 x 16.6 um. Each cell gets its group as near its centre as free
+sites allow. Cells that lie under macros get none, 28 of them in release 4.0, which leaves 83 groups (0.83%).
 The channels between macro pairs hold no group of the grid, yet they hold the buffers at the macro pins, and they
 run up to 43 um from their mouths to the core's edge. While some point of a channel lies farther than 20 um from
 every group, a group goes to the farthest such point, on the channel's axis. A group takes 4.5 um of a channel

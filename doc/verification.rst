@@ -682,6 +682,17 @@ gatesim    every run passes on the final netlist from three      the same at 0.9
 
 Mutant 21 and the test that catches it outside the bench are described under Surviving mutants.
 
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 keeps release 3.0's RTL, bench, cases and models, in a new layout. Its sign-off runs repeated every
+function check under each grade's configuration (runs 59 and 60, runs/release40.rst), with the figures of release
+3.0: the twelve bench runs pass at both grades, coverage is 99.18% of lines and branches, the mutants give 28 of 30
+and 17 of 20 at the standard grade with survivors 14, 28, 92, 104 and 105, and 27 of 30 and 17 of 20 at the 1.1 GHz grade, where mutant 21 survives as well, as in release 3.0 at the 1.1 GHz grade.
+Gate simulation of the bench passes on the 4.0 netlist at both grades. The own checks on the same layout shift
+through all 16 chains (14,644 scan flops) and find no unknown control output after any reset, on the RTL and on the
+netlist.
+
 What the runs leave open
 ------------------------
 

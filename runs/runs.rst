@@ -58,6 +58,18 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 46     sign-off      6793082 judged 1.1     +21.0     0      +11.9  0         0      18,837  release30.rst
 47     release       6793082 at 1.1 GHz     +112.0    0      +11.9  0         0      18,837  release30.rst
 48     release       6793082 judged 1.1     +21.0     0      +11.9  0         0      18,837  release30.rst
+49     placement     6793082, 4.0 outline   +7.0      0      +18.8  n/a       n/a    18,550  release40.rst
+50     placement     6793082, 4.0 outline   +24.1     0      +18.8  n/a       n/a    18,550  release40.rst
+51     slack         6793082, 4.0, 1.1      +20.1     0      +10.7  0         0      18,958  release40.rst
+52     slack         6793082, 4.0, 1.1      +42.4     0      +11.6  0         0      19,040  release40.rst
+53     sign-off      6793082, 4.0           +133.4    0      +11.6  0         0      18,895  release40.rst
+54     sign-off      6793082, 4.0, 1.1      +42.4     0      +11.6  0         0      18,895  release40.rst
+55     route         6793082, 4.0 outline   +11.8     0      +11.3  0         0      18,997  release40.rst
+56     route         6793082, 4.0 outline   +33.3     0      +11.2  0         0      19,065  release40.rst
+57     slack         6793082, 4.0, 1.1      +17.7     0      +10.6  0         0      18,997  release40.rst
+58     slack         6793082, 4.0, 1.1      +40.5     0      +10.9  0         0      19,065  release40.rst
+59     sign-off      6793082, 4.0           +131.5    0      +10.9  0         0      18,927  release40.rst
+60     sign-off      6793082, 4.0, 1.1      +40.5     0      +10.9  0         0      18,927  release40.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -94,10 +106,23 @@ signoff/dbe_slice_1100.toml (``judged 1.1``, slacks against 909 ps), and runs 47
 the same DEF and GDS byte for byte: run 43 passed, and run 44 was cut off in its LVS check when the machine
 stopped, so neither was recorded.
 
-runs/signoff.csv holds the figures that the sign-off command recorded: release 3.0's from run 45 under the name
-dbe_slice and from run 46 under dbe_slice_1100, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO
+Runs 49 to 62 build release 3.0's RTL in release 4.0's outline at 1.1 GHz (release40.rst). Run 49 is the first
+floorplan, which placed under the +10 ps gate, and run 50 the same with the repair at placement aiming 20 ps past
+zero, both in working builds. Runs 51 and 52 are the sign-off command's slack and electrical checks alone under the
+1.1 GHz limits, on the routed layouts of runs 49 and 50. Run 49 was routed only to measure what routing gives in the
+denser outline. Runs 53 and 54 are one ``make signoff`` on a clean checkout of 922c224, which built run 50's layout
+byte for byte and passed the command under both configurations, while the own spare-cell check failed. Runs 55 and
+56 are working builds with the south row flush with the core, the second with the repair at global route aiming
+20 ps past zero, and runs 57 and 58 their slack checks. Release 4.0 is the commit that records runs 59 to 62, built
+from c271326 in one ``make signoff`` on a clean checkout (runs 59 and 60, the layout of run 56 byte for byte). The area of the sign-off rows is the command's cell and macro area.
+
+runs/signoff.csv holds the figures that the sign-off command recorded: release 4.0's from run 59 under the name
+dbe_slice and from run 60 under dbe_slice_1100, release 3.0's from runs 45 and 46 under dbe_slice-30 and
+dbe_slice_1100-30, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO
 from run 22 under dbe_slice-eco. The records of releases 1.0 (runs 18 and 21) and 2.0 (runs 28 and 31) stand in the
 file at their release commits.
+runs/release40.rst records release 4.0: the floorplan, density and congestion, the runs, the figures against release
+3.0, the SRAM hold buffers and the views.
 runs/release30.rst records release 3.0: the build, both grades' figures, hold buffers by cause and the views.
 runs/handoff.rst gives excerpts of the hand-off reports made from the layouts of runs 18 and 28.
 runs/release20.rst records release 2.0: spare cells, chains by clock branch and the figures against release 1.1.

@@ -4,19 +4,19 @@ dbe_slice,bench_idle_end_ns,6207
 dbe_slice,bench_idle_start_ns,2207
 dbe_slice,bench_workload_end_ns,11988
 dbe_slice,bench_workload_start_ns,3211
-dbe_slice,cell_area_um2,12172
-dbe_slice,core_area_um2,33504.5
-dbe_slice,die_area_um2,34316.7
+dbe_slice,cell_area_um2,12262.6
+dbe_slice,core_area_um2,26717.6
+dbe_slice,die_area_um2,27443.3
 dbe_slice,excepted_endpoints,2244
 dbe_slice,exceptions,17
-dbe_slice,hold_slack_ns,0.01189
+dbe_slice,hold_slack_ns,0.010882
 dbe_slice,max_delays_ns,19.4
 dbe_slice,period_ns,1
-dbe_slice,power_mw,123.133
-dbe_slice,setup_slack_ns,0.112024
+dbe_slice,power_mw,124.537
+dbe_slice,setup_slack_ns,0.131468
 dbe_slice,synth_cells,71409
-dbe_slice,timed_endpoints,61178
-dbe_slice,wire_length_um,460607
+dbe_slice,timed_endpoints,61158
+dbe_slice,wire_length_um,416417
 dbe_slice-21,bench_cycles_per_frame,256
 dbe_slice-21,bench_idle_end_ns,6207
 dbe_slice-21,bench_idle_start_ns,2207
@@ -35,6 +35,24 @@ dbe_slice-21,setup_slack_ns,0.025422
 dbe_slice-21,synth_cells,69310
 dbe_slice-21,timed_endpoints,61176
 dbe_slice-21,wire_length_um,445261
+dbe_slice-30,bench_cycles_per_frame,256
+dbe_slice-30,bench_idle_end_ns,6207
+dbe_slice-30,bench_idle_start_ns,2207
+dbe_slice-30,bench_workload_end_ns,11988
+dbe_slice-30,bench_workload_start_ns,3211
+dbe_slice-30,cell_area_um2,12172
+dbe_slice-30,core_area_um2,33504.5
+dbe_slice-30,die_area_um2,34316.7
+dbe_slice-30,excepted_endpoints,2244
+dbe_slice-30,exceptions,17
+dbe_slice-30,hold_slack_ns,0.01189
+dbe_slice-30,max_delays_ns,19.4
+dbe_slice-30,period_ns,1
+dbe_slice-30,power_mw,123.133
+dbe_slice-30,setup_slack_ns,0.112024
+dbe_slice-30,synth_cells,71409
+dbe_slice-30,timed_endpoints,61178
+dbe_slice-30,wire_length_um,460607
 dbe_slice-eco,bench_cycles_per_frame,256
 dbe_slice-eco,bench_idle_end_ns,6207
 dbe_slice-eco,bench_idle_start_ns,2207
@@ -58,16 +76,34 @@ dbe_slice_1100,bench_idle_end_ns,6206
 dbe_slice_1100,bench_idle_start_ns,2206
 dbe_slice_1100,bench_workload_end_ns,11175
 dbe_slice_1100,bench_workload_start_ns,3191
-dbe_slice_1100,cell_area_um2,12172
-dbe_slice_1100,core_area_um2,33504.5
-dbe_slice_1100,die_area_um2,34316.7
+dbe_slice_1100,cell_area_um2,12262.6
+dbe_slice_1100,core_area_um2,26717.6
+dbe_slice_1100,die_area_um2,27443.3
 dbe_slice_1100,excepted_endpoints,2244
 dbe_slice_1100,exceptions,17
-dbe_slice_1100,hold_slack_ns,0.01189
+dbe_slice_1100,hold_slack_ns,0.010882
 dbe_slice_1100,max_delays_ns,19.127
 dbe_slice_1100,period_ns,0.909
-dbe_slice_1100,power_mw,135.021
-dbe_slice_1100,setup_slack_ns,0.021024
+dbe_slice_1100,power_mw,136.549
+dbe_slice_1100,setup_slack_ns,0.040468
 dbe_slice_1100,synth_cells,71409
-dbe_slice_1100,timed_endpoints,61178
-dbe_slice_1100,wire_length_um,460607
+dbe_slice_1100,timed_endpoints,61158
+dbe_slice_1100,wire_length_um,416417
+dbe_slice_1100-30,bench_cycles_per_frame,256
+dbe_slice_1100-30,bench_idle_end_ns,6206
+dbe_slice_1100-30,bench_idle_start_ns,2206
+dbe_slice_1100-30,bench_workload_end_ns,11175
+dbe_slice_1100-30,bench_workload_start_ns,3191
+dbe_slice_1100-30,cell_area_um2,12172
+dbe_slice_1100-30,core_area_um2,33504.5
+dbe_slice_1100-30,die_area_um2,34316.7
+dbe_slice_1100-30,excepted_endpoints,2244
+dbe_slice_1100-30,exceptions,17
+dbe_slice_1100-30,hold_slack_ns,0.01189
+dbe_slice_1100-30,max_delays_ns,19.127
+dbe_slice_1100-30,period_ns,0.909
+dbe_slice_1100-30,power_mw,135.021
+dbe_slice_1100-30,setup_slack_ns,0.021024
+dbe_slice_1100-30,synth_cells,71409
+dbe_slice_1100-30,timed_endpoints,61178
+dbe_slice_1100-30,wire_length_um,460607

@@ -3,17 +3,20 @@
 `dbe_slice` is one slice of the sideband-separating digital back end of a wideband submillimeter receiver. It corrects
 the interleave errors of two 2 GS/s ADC streams, transforms both IFs with one 512-point FFT, separates the upper and
 lower sidebands bin by bin and integrates their power, sending spectra over a 64-bit AXI4-Stream link. It is a flat
-ASAP7 block of 226.96 x 151.20 um with 80,253 placed cells and 16 SRAM macros, signed off at SS (0.63 V, 100 C) in
-two speed grades: the standard grade at 1.0 GHz and the 1.1 GHz grade (core_clk 0.909 ns, ADC clocks 1.818 ns), for
-ADCs that sample at 2.2 GS/s. Release 3.0 is one die that serves both.
+ASAP7 block with about 80,000 placed cells and 16 SRAM macros, signed off at SS (0.63 V, 100 C) in two speed grades:
+the standard grade at 1.0 GHz and the 1.1 GHz grade (core_clk 0.909 ns, ADC clocks 1.818 ns), for ADCs that sample at
+2.2 GS/s. Two dies carry it. Release 3.0, 226.96 x 151.20 um, is the die of the present chip. Release 4.0,
+202.88 x 135.27 um (80% of the area), is a derivative for the chip's next floorplan, with the same function, RTL,
+macros and grades.
 
-![Floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
+![Release 4.0 floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
 
 ## Releases
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades |
+| 4.0 | pending the release runs | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade) | signed off at both grades; release runs 61 and 62 running |
+| 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades; the present chip's die |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
 | 1.1 | d2cdff1 | 3cfa30c | sign-off runs 21 (1.0 layout) and 22 (ECO), release run 23 | signed off |
@@ -21,11 +24,48 @@ ADCs that sample at 2.2 GS/s. Release 3.0 is one die that serves both.
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
 tests, documents, records and the hand-off's reports. The release figures below come from the layouts that these
-commits built. Release 3.0 is the latest signed off, and the head is release 3.0.
+commits built. Release 4.0 is the latest signed off, and the head is release 4.0. Release 3.0 stays the die of the
+present chip and rebuilds from its commit.
+
+## Release 4.0
+
+Release 4.0 is a derivative of release 3.0 for the chip's next floorplan, which packs its four slices into less
+area. It holds release 3.0's function, RTL, macros, bench and both speed grades in an outline of 80% of the area.
+What changed (runs/release40.rst):
+
+* The outline is a 3:2 rectangle of 202.878 x 135.270 um (27,443 um2), within the 27,454 um2 that the limits of both
+  grades now set. The same netlist starts at 68% utilization of the core in place of 53%, and its cells fill 72.6%
+  of the area left to them by the macros, channels and keep-outs (doc/plan.rst, Floorplan).
+* rtl/, tb/, model/, the constraints and both limits files are release 3.0's, apart from the limit on the die area.
+* Both macro rows keep their order. The south row now crosses the middle of the south edge and ends flush with the
+  core's east edge, and the south pins, core_clk with scan_clk beside it, lie west of it.
+* Every pin keeps release 3.0's edge, layer and order along its edge. Each edge's group moved as a whole, written by
+  `make move-pins` from release 3.0's floorplan, which `make release30-start` builds from its commit. The frozen
+  check holds the pin order against that floorplan.
+* The placement density (0.80) and the spare pitch (17.5 um) are set from the usable area, and the repairs at
+  placement and global route aim 20 ps past zero, so that placement starts at +24.2 ps at 909 ps.
+* The floorplan check holds the new outline at 68%, the pin order along each edge and the rest of the floorplan, and
+  fails on release 3.0's outline.
+
+`make -j3 signoff SIGNOFF_FLAGS=--record THREADS=8` from a clean checkout of c271326 with an empty build folder
+built release 3.0's floorplan from its commit and the layout to GDS, and gave **SIGNOFF PASS** under
+signoff/dbe_slice.toml (run 59, 29 passed) and under signoff/dbe_slice_1100.toml (run 60, 29 passed). Every own
+check passed on the same layout, idle power at each grade. In the same checkout `make handoff` built the views of
+both grades. `make release30-views` built release 3.0's views from its commit, with the same digests as release
+3.0's own build, and `make compare-views` found the pin names, layers, edges and order and the Liberty arcs equal to
+release 3.0's, with the outline and pin places changed. 681 port figures at SS move by more than 10 ps, each group
+with its cause in runs/release40.rst (Views). The release runs under both configurations (runs 61 and 62) are
+running at this commit.
+
+An earlier clean build of 922c224 passed the command under both configurations (runs 53 and 54) but not the own
+spare-cell check: the south row then ended 3 um short of the core's east edge, and the strip of rows beside it lay
+26.2 um from the nearest spare group. The row now ends flush with the core, and every site lies within 16.5 um.
+
+![Release 4.0: the routed layout](doc/layout.png)
 
 ## Release 3.0
 
-Release 3.0 is one die for two speed grades. It holds release 2.1's function, and its layout is built for the
+Release 3.0 is one die for two speed grades, and the die of the present chip. It holds release 2.1's function, and its layout is built for the
 1.1 GHz grade and signed off under the limits of both grades. What changed (runs/release30.rst):
 
 * rtl/ equals release 2.1's rtl/ with its patch eco/rtl.patch applied, and no register was added. tb/ and model/
@@ -54,7 +94,7 @@ with port figures moved by the new placement and routing, up to 204 ps at link_t
 Views). The release runs gave **SIGNOFF PASS** under both configurations (runs 47 and 48, 30 checks passed
 and the record 20 of 20 in each).
 
-![Release 3.0: the routed layout](doc/layout.png)
+![Release 3.0: the routed layout](doc/layout30.png)
 
 ## Release 2.1
 
@@ -110,8 +150,8 @@ Views), and the release run gave **SIGNOFF PASS** (run 29, 30 checks passed, rec
 
 ### Rebuilding releases
 
-Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release10-start`,
-`make release11-views` and `make doc/change21.png` do:
+Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release30-start`,
+`make release30-views` and `make doc/change21.png` do:
 
 | release | commit | layout and views | sign-off runs |
 | --- | --- | --- | --- |
@@ -119,57 +159,71 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 1.1 | d2cdff1 | `make final gds eco`, then `make handoff` and `make handoff-eco` | 21 (1.0 layout), 22 (ECO), release run 23 |
 | 2.0 | d52c6b8 | `make gds handoff` (its layout commit a08ff75 builds the same, byte for byte) | 28, release run 29; 31 |
 | 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
-| 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout) | 45 and 46, release runs 47 and 48 |
+| 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout); `make release30-views` here | 45 and 46, release runs 47 and 48 |
+| 4.0 | pending | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
-`GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 2.1,
-because the locked sources are now release 3.0's bench and limits. A check there is run without the lock, by naming
-the other groups with `--only`.
+`GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 3.0,
+because the locked limits now hold release 4.0's die area, and at those of 1.0 to 2.1 also the bench. A check there
+is run without the lock, by naming the other groups with `--only`.
 
 ## Targets
 
-| target | limit | release 2.1, run 32 | release 3.0, standard grade, run 45 | release 3.0, 1.1 GHz grade, run 46 |
-| --- | --- | --- | --- | --- |
-| core_clk period | 1.0 ns, 0.909 ns at the 1.1 GHz grade | 1.0 ns | 1.0 ns | 0.909 ns |
-| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +25.4 ps at SS, +300 ps at TT, +407 ps at FF (func); shift +6.31 ns | +112.0 ps at SS, +357.9 ps at TT, +400.2 ps at FF (func); shift +6.34 ns | +21.0 ps at SS, +266.9 ps at TT, +309.2 ps at FF (func); shift +6.34 ns |
-| hold, both modes, SS/TT/FF | slack >= 0 | +11.8 ps at FF, +20.3 ps at TT, +34.9 ps at SS | +11.9 ps at FF, +20.5 ps at TT, +31.3 ps at SS | the same as at the standard grade |
-| throughput | 256 cycles per frame | 256 | 256 | 256 |
-| hold buffers | <= 10% of standard-cell area | 2.52% (3,738 cells, 302.3 um2) | 2.69% (3,940 cells, 327.0 um2) | the same layout |
-| clock skew per domain | <= 80 ps | 67.5 ps core_clk, 70.1 ps scan_clk | 64.4 ps core_clk, 67.8 ps scan_clk | the same tree and corners |
-| clock insertion delay | <= 350 ps | 269.9 ps (scan_clk, shift, SS) | 284.4 ps (scan_clk, shift, SS), 249.6 ps core_clk | the same tree and corners |
-| idle power | <= 15% of full-load standard-cell power | 5.7% (3.06 of 53.4 mW, estimate) | 5.7% (3.09 of 54.40 mW, estimate) | 5.3% (3.17 of 59.70 mW, estimate) |
-| Vt mix | SLVT <= 28% of cells | 8.8% (6,868 of 78,430) | 11.7% (9,413 of 80,253) | the same layout |
-| outline | 3:2, wider than tall, 53% start, fixed at freeze | 226.96 x 151.20 um, base layers, pins and outline held by the frozen check | 226.96 x 151.20 um, 55.5% after placement, pins, pin order and outline held by the frozen check | the same layout |
-| routing layers | signals on M1 to M7 | M2 to M7; the change on M2 to M5 | M2 to M7 | M2 to M7 |
-| static IR drop | <= 2.5% per rail | 1.48% | 1.52% VDD, 1.31% VSS | 1.66% VDD, 1.44% VSS |
-| DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 (patched sources) | pass, 99.2% and 99.2%, 28/30 and 17/20, the same five survivors | pass, 99.2% and 99.2%, 27/30 and 17/20, one more survivor (Open items) |
-| gate simulation, equivalence, crossings | pass | pass, equivalence against the patched RTL's synthesis | pass | pass |
-| scan shift, 16 chains | every chain | 16 of 16, 14,653 flops (the flag is a spare flop in its chain) | 16 of 16, 14,654 flops | the same layout |
-| four-state reset, RTL and netlist | no unknown control output | 0 unknown, on the patched RTL and the 2.1 netlist | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist |
-| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,066, as in 2.0 | longest 1,067 | the same layout |
-| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 589 of 3,738 | 491 of 3,940 | the same layout |
-| spare cells | every site within about 20 um, near 1% of the area | 7 cells of 2 groups used, 91 groups complete, reach over them 21.5 um | 93 groups, every site within 18.6 um | the same layout |
+Release 4.0's figures come from runs 59 and 60 on the layout of c271326, release 3.0's from runs 45 and 46 on the
+layout of ec1df1c.
 
-The clock tree, hold, the chains, the Vt mix and every other figure of the layout alone are those of the one layout,
-which both runs judged, so they hold at both grades. Power figures rest on the SRAMs' typical-only views and are
-estimates. In the workload at TT the block draws 123.1 mW at the standard grade (run 45), of which 69.6 mW is the
-macros, and 135.0 mW at the 1.1 GHz grade (run 46), of which 76.3 mW is the macros. Release 2.1 drew 122.2 mW.
+| target | limit | 3.0, standard grade, run 45 | 3.0, 1.1 GHz grade, run 46 | 4.0, standard grade, run 59 | 4.0, 1.1 GHz grade, run 60 |
+| --- | --- | --- | --- | --- | --- |
+| outline | 3:2, wider than tall; 4.0: at most 27,454 um2 | 226.96 x 151.20 um (34,317 um2), 55.5% after placement | the same die | 202.88 x 135.27 um (27,443 um2), 69.4% after placement | the same die |
+| core_clk period | 1.0 ns, 0.909 ns at the 1.1 GHz grade | 1.0 ns | 0.909 ns | 1.0 ns | 0.909 ns |
+| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +112.0 ps at SS, +357.9 ps at TT, +400.2 ps at FF (func); shift +6.34 ns | +21.0 ps at SS, +266.9 ps at TT, +309.2 ps at FF (func); shift +6.34 ns | +131.5 ps at SS, +385.7 ps at TT, +422.5 ps at FF (func); shift +6.36 ns | +40.5 ps at SS, +294.7 ps at TT, +331.5 ps at FF (func); shift +6.36 ns |
+| hold, both modes, SS/TT/FF | slack >= 0 | +11.9 ps at FF, +20.5 ps at TT, +31.3 ps at SS | the same | +10.9 ps at FF, +18.1 ps at TT, +28.3 ps at SS | the same |
+| throughput | 256 cycles per frame | 256 | 256 | 256 | 256 |
+| hold buffers | <= 10% of standard-cell area | 2.69% (3,940 cells, 327.0 um2) | the same layout | 2.70% (4,177 cells, 331.0 um2) | the same layout |
+| clock skew per domain | <= 80 ps | 64.4 ps core_clk, 67.8 ps scan_clk | the same tree | 61.0 ps core_clk, 63.5 ps scan_clk | the same tree |
+| clock insertion delay | <= 350 ps | 284.4 ps (scan_clk, shift, SS), 249.6 ps core_clk | the same tree | 264.2 ps (scan_clk, shift, SS), 247.2 ps core_clk | the same tree |
+| idle power | <= 15% of full-load standard-cell power | 5.7% (3.09 of 54.40 mW, estimate) | 5.3% (3.17 of 59.70 mW, estimate) | 5.8% (3.24 of 55.40 mW, estimate) | 5.5% (3.32 of 60.70 mW, estimate) |
+| Vt mix | SLVT <= 28% of cells | 11.7% (9,413 of 80,253) | the same layout | 20.2% (16,195 of 80,152) | the same layout |
+| routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| static IR drop | <= 2.5% per rail | 1.52% VDD, 1.31% VSS | 1.66% VDD, 1.44% VSS | 1.42% VDD, 1.37% VSS | 1.56% VDD, 1.50% VSS |
+| DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 27/30 and 17/20 | pass, 99.2% and 99.2%, 28/30 and 17/20, the same five survivors | pass, 99.2% and 99.2%, 27/30 and 17/20, mutant 21 survives as well |
+| gate simulation, equivalence, crossings | pass | pass | pass | pass | pass |
+| scan shift, 16 chains | every chain | 16 of 16, 14,654 flops | the same layout | 16 of 16, 14,644 flops | the same layout |
+| four-state reset, RTL and netlist | no unknown control output | 0 unknown | the same RTL and netlist | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist |
+| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,067 | the same layout | longest 1,064 | the same layout |
+| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 491 of 3,940 | the same layout | 966 of 4,177 | the same layout |
+| spare cells | every site within 20 um, near 1% of the area | 93 groups (0.95%), every site within 18.6 um | the same layout | 83 groups (0.83%), every site within 16.5 um | the same layout |
+
+The clock tree, hold, the chains, the Vt mix and every other figure of the layout alone are those of one layout,
+which both runs of a release judged, so they hold at both grades. Power figures rest on the SRAMs' typical-only views
+and are estimates. In the workload at TT release 4.0 draws 124.5 mW at the standard grade (run 59), of which 69.6 mW
+is the macros, and 136.5 mW at the 1.1 GHz grade (run 60). Release 3.0 drew 123.1 and 135.0 mW. The spare groups
+of 4.0 are fewer, since 28 cells of their grid lie under macros, and take 0.83% of the cell area against the 1% that
+the plan aimed at.
 
 ## Open items
 
-signoff/pending is empty: every target is met at both grades on the release 3.0 layout. What the checks leave out is
-listed where it belongs:
+signoff/pending is empty: every target is met at both grades on the release 4.0 layout, as on release 3.0's. What
+the checks leave out is listed where it belongs:
 
 * Five sign-off mutants survive the bench at the standard grade, the same five in every release (doc/verification.rst,
   with the reason for each). At the 1.1 GHz grade a sixth survives, mutant 21 (bit 4 of IF-B's synchronized read
-  pointer inverted in its write gate's enable), which the standard grade's `scan_end` run catches (runs 45 and 46).
+  pointer inverted in its write gate's enable), which the standard grade's `scan_end` run catches (runs 45 and 46,
+  and again 59 and 60 on release 4.0).
   Like mutant 28 it leaves IF-B's write branch clocked in idle with nothing to see at the ports. The idle-power
   check catches such a branch on the layout, and `make test-gate-faults` catches both mutants on the RTL at both
   grades' periods (doc/verification.rst, Surviving mutants).
-* The margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the core's copy of the configuration to
-  IF-A's gain correction. Pipeline registers remain the means to widen it, within the scan room that runs/grade1100_placement.rst
-  gives.
+* Release 3.0's margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the core's copy of the
+  configuration to IF-A's gain correction. Release 4.0 has +40.5 ps (run 60), because its repairs at placement
+  and global route aim 20 ps past zero. The layouts built without that aim ended at +17.7 and +20.1 ps (runs 57 and
+  51), so the wider margin comes from sizing, at the cost of SLVT at 20.2% of the cells against 11.7% in release 3.0.
+* Most hold buffers sit at the SRAM input pins, which need 50 ps of hold at every corner: 2,231 of 4,177 in release
+  4.0 and 2,534 of 3,940 in release 3.0. The SRAM clock, planned about 40 ps ahead of its port registers, reaches the
+  input pins at FF 9 ps ahead of the flops that launch them in the median, and 4 ps behind them once the hold
+  check's OCV derates are in (runs/release40.rst, Hold buffers at the SRAM inputs).
+* Release 4.0 has 966 hold buffers on scan hops against 491 in release 3.0, and 525 one-branch buffers against 383,
+  both within their limits. Neither class was traced pair by pair.
 * The bench aims a clear of the alarms at the cycle of a flagged header or of a drop by latencies that a script
   reads from the RTL (doc/verification.rst, Speed grades). At the ports alone that case cannot be told from a clear
   one cycle early (doc/verification.rst, Release 1.1).
@@ -177,9 +231,8 @@ listed where it belongs:
   (doc/integration.rst, Not run).
 * The cell count is 71,409 after synthesis at the 1.1 GHz grade's periods (69,218 for release 2.1), the size that the
   function needs with `T = 9` (doc/plan.rst, Size).
-* Most hold buffers sit at the SRAM input pins, which need 50 ps of hold at every corner: 2,534 of 3,940 in release
-  3.0 (runs/release30.rst, Hold buffers by cause).
-* The longest scan chain holds 1,067 flops (1,019 in release 1.0), which lengthens the tester's shift by 5%.
+* The longest scan chain holds 1,064 flops in release 4.0 and 1,067 in release 3.0 (1,019 in release 1.0), which
+  lengthens the tester's shift by 5%.
 * The bench's run with the dropped count saturated takes about 17 ms of simulated time and stands outside the
   sign-off runs (`make drop-count`, at both grades), so the mutant draw and gate simulation do not see it.
 * The bench's watchdogs and its fixed waits for responses and settling stay in nanoseconds. They hold at any core
@@ -191,11 +244,14 @@ listed where it belongs:
 * A die's grade is shown only by the functional workload at the grade's clocks on the tester, which belongs to the
   chip's test program and was not run here (doc/integration.rst, Speed grades).
 * The scan chains may hold 1,070 flops in the flow's settings, 30 fewer than the 1,100 that release 3.0 allows.
-* The one-branch hold buffers number 383 in release 3.0, 483 in 2.0 and 112 in 1.0. In release 2.0 they sat on FFT
-  delay-line pairs that launch from LVT flops across two leaves (runs/one_branch_hold.rst); release 3.0's were not
-  traced.
+* The one-branch hold buffers number 525 in release 4.0, 383 in release 3.0, 483 in 2.0 and 112 in 1.0. In release
+  2.0 they sat on FFT delay-line pairs that launch from LVT flops across two leaves (runs/one_branch_hold.rst);
+  those of releases 3.0 and 4.0 were not traced.
 * Release 3.0 is a new base-layer revision, with release 2.1's metal change in its RTL and all 93 spare groups
-  complete for the next change in metal.
+  complete for the next change in metal. Release 4.0 has 83 complete groups.
+* The derivative starts at 68% utilization, not the 53% that the specification's outline names, because the chip's
+  floorplan now sets its die (doc/plan.rst, Floorplan). The limits of both grades hold its die area, and the
+  floorplan check holds the 68%.
 * `make signoff` runs the two grades one after the other, since two whole runs side by side ran out of the
   machine's 47 GB.
 
@@ -208,10 +264,11 @@ written in a session of its own corner, from constraints without port drivers. I
 reports at the three corners, the comparison of each Liberty with the block's own port timing, the hold buffers by
 cause, and the list of spare cells (instance, cell, place, clock leaf and scan neighbours). The abstract, GDS, netlist
 and SPEF are the same at both grades, and the Liberty arcs are the same within 0.0001 ps (`make compare-grades`),
-since the period enters no arc. `make release21-views` builds release 2.1's views from its commit in the same
-checkout, and `make compare-views` compares them with 3.0's: pins, outline and arcs must agree, and every arc's
-change is listed with its cause in runs/release30.rst (Views). doc/integration.rst gives what the top needs from
-them at each grade.
+since the period enters no arc. `make release30-views` builds release 3.0's views of both grades from its commit in
+the same checkout, and `make compare-views` compares them with 4.0's: pin names, directions, layers, edges, the
+order along each edge and the arcs must agree, while the outline and the pin places move. Every port figure that
+moves by more than 10 ps is listed, and runs/release40.rst (Views) gives the cause of each group. doc/integration.rst
+gives what the top needs from them at each grade, and what changes for the derivative.
 
 ## Documents
 
@@ -225,6 +282,7 @@ them at each grade.
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beyond the sign-off command |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each run that decided something |
 | [runs/release20.rst](runs/release20.rst) | release 2.0: spare cells, chains by clock branch, figures against release 1.1 |
+| [runs/release40.rst](runs/release40.rst) | release 4.0: the floorplan's choices, density and congestion, the runs that decided them, figures against release 3.0 and views |
 | [runs/release30.rst](runs/release30.rst) | release 3.0: the build, figures at both grades, hold buffers by cause, power and views against release 2.1 |
 | [runs/register_copies.rst](runs/register_copies.rst) | copies of the twiddle-table and weight registers placed at 1.1 GHz, and why they were left out |
 | [runs/release21.rst](runs/release21.rst) | release 2.1: the metal change, its spares, nets, masks, timing and views |
@@ -234,8 +292,10 @@ them at each grade.
 | [runs/eco.rst](runs/eco.rst) | the ECO of release 1.1: how it was built, its bounds, figures and views |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
-The routed layout of release 3.0 is drawn in [doc/layout.png](doc/layout.png), and the placement of the 1.1 GHz
-measurements in [doc/place1100.png](doc/place1100.png).
+The routed layout of release 4.0 is drawn in [doc/layout.png](doc/layout.png), its global route's congestion in
+[doc/congestion.png](doc/congestion.png), release 3.0's layout and floorplan in [doc/layout30.png](doc/layout30.png)
+and [doc/floorplan30.png](doc/floorplan30.png), and the placement of the 1.1 GHz measurements in
+[doc/place1100.png](doc/place1100.png).
 
 ## Layout of the repository
 
@@ -260,11 +320,13 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | --- | --- |
 | `make test` | the CI checks: model and unit tests, the constraints of both grades, the bench's latency include against rtl/, the sign-off function checks of the standard grade (lock, design, bench, coverage, mutants) and the design and bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off under both grades |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
-| `make signoff` | release 1.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under each grade's limits, one after the other in build/signoff/GRADE, and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
+| `make signoff` | release 3.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under each grade's limits, one after the other in build/signoff/GRADE, and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
 | `make place GRADE_SDC= BUILD=build/flow_1000` | the flow with the standard grade's periods, in a build folder of its own (any stage); the default is the 1.1 GHz grade's |
 | `make handoff` | the hand-off views and reports of both grades from the routed layout (run `make signoff` or `make gds` first) |
-| `make release21-views` | release 2.1's layout and views, built from its commit in build/release21 (about 50 minutes) |
-| `make compare-views`, `make compare-grades` | release 3.0's views against release 2.1's, and the two grades' views against each other |
+| `make release30-views` | release 3.0's layout and the views of both grades, built from its commit in build/release30 (about 40 minutes) |
+| `make compare-views`, `make compare-grades` | release 4.0's views against release 3.0's, and the two grades' views against each other |
+| `make move-pins` | flow/pin_places.tcl written again from release 3.0's floorplan for the derivative's outline |
+| `make congestion` | the congestion map of the global route (build/flow/congestion.png) with its figures by layer and channel |
 | `make own-checks` | the project's own checks on the latest layout |
 | `make test-flag-faults`, `make test-drop-faults` | the bench against the nine faults planted in the overflow flag and the six in the drop flag, at 1.0 and 0.909 ns |
 | `make test-gate-faults` | mutants 21 and 28 planted in copies of rtl/, each caught by the edges of IF-B's write branch clock in the idle run's window, at 1.0 and 0.909 ns |
@@ -272,6 +334,6 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | `make bench-latency` | the bench's latency include written again from rtl/ (`make test-bench-latency` checks it) |
 | `make pictures` | doc/floorplan.png and doc/layout.png from the latest layout |
 
-Build output goes to `build/`. At release 3.0's layout commit a whole `make -j3 signoff SIGNOFF_FLAGS=--record
-THREADS=8` took 93 minutes (the layout 8, run 45 and run 46 42 each), `make -j2 handoff THREADS=4` 22 minutes
-and `make release21-views THREADS=4` 52 minutes beside the sign-off.
+Build output goes to `build/`. At release 4.0's layout commit a whole `make -j3 signoff SIGNOFF_FLAGS=--record
+THREADS=8` took about 100 minutes (the layout 13, run 59 46 and run 60 42, with the hand-off beside them),
+and `make -j2 handoff THREADS=4` 30 minutes beside the sign-off.
