@@ -38,7 +38,7 @@ The cells can use about 16,180 um2 of the 26,718 um2 core, after the macros, the
 At 11,635 um2 of placed cells that is 72.6%. The global placement density is 0.80, about 10% above that, and the
 spare groups stand on a 17.5 um grid.
 
-Global routing of the release layout (run 56, whose global route is run 55's) ends with no overflow on any layer,
+Global routing of the release layout (run 56, which took run 55's clock tree) ends with no overflow on any layer,
 after 1,620 tracks of overflow on its first routes and one track after the second pass. Its usage per layer is
 12.4% (M2), 19.5% (M3), 23.9% (M4), 11.7% (M5), 18.0% (M6) and 11.6% (M7), with 563,426 um of guides. The router
 names its tightest area at (16.0, 63.8) to (18.2, 66.1) um, inside IF-A's ADC FIFO at its pin edge, at 114% of what
@@ -54,7 +54,7 @@ The map counts each guide box as one track in every gcell that it covers, and th
 obstructions, the supply wires and the M3 and M5 strips kept along the macro pin columns. It reads the low layers
 higher than the router does, mostly through the via stacks at pins (27.6% of its demand), and M5 to M7 within about
 1 point. 1.7% of the gcells lie above 80% of their free tracks and 0.09% above 100%. The hot spots are small
-clusters of cells in the middle band and at the west band's south end:
+clusters of cells in the middle band, near the link pins, and just east of the west band at y = 38 to 49 um:
 
 =====================================  ======  ======  ======  ======  ============  ============
 channel (um)                           H mean  H max   V mean  V max   mouth H max   mouth V max

@@ -65,8 +65,9 @@ spare-cell check: the south row then ended 3 um short of the core's east edge, a
 
 ## Release 3.0
 
-Release 3.0 is one die for two speed grades, and the die of the present chip. It holds release 2.1's function, and its layout is built for the
-1.1 GHz grade and signed off under the limits of both grades. What changed (runs/release30.rst):
+Release 3.0 is one die for two speed grades, and the die of the present chip. It holds release 2.1's function, and
+its layout is built for the 1.1 GHz grade and signed off under the limits of both grades. What changed
+(runs/release30.rst):
 
 * rtl/ equals release 2.1's rtl/ with its patch eco/rtl.patch applied, and no register was added. tb/ and model/
   hold release 2.1's patched bench and model, which the bench for two grades extended. Copies of the twiddle-table
@@ -210,10 +211,9 @@ the checks leave out is listed where it belongs:
 * Five sign-off mutants survive the bench at the standard grade, the same five in every release (doc/verification.rst,
   with the reason for each). At the 1.1 GHz grade a sixth survives, mutant 21 (bit 4 of IF-B's synchronized read
   pointer inverted in its write gate's enable), which the standard grade's `scan_end` run catches (runs 45 and 46,
-  and again 59 and 60 on release 4.0).
-  Like mutant 28 it leaves IF-B's write branch clocked in idle with nothing to see at the ports. The idle-power
-  check catches such a branch on the layout, and `make test-gate-faults` catches both mutants on the RTL at both
-  grades' periods (doc/verification.rst, Surviving mutants).
+  and again 59 and 60 on release 4.0). Like mutant 28 it leaves IF-B's write branch clocked in idle with nothing to
+  see at the ports. The idle-power check catches such a branch on the layout, and `make test-gate-faults` catches
+  both mutants on the RTL at both grades' periods (doc/verification.rst, Surviving mutants).
 * Release 3.0's margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the core's copy of the
   configuration to IF-A's gain correction. Release 4.0 has +40.5 ps (run 60), because its repairs at placement
   and global route aim 20 ps past zero. The layouts built without that aim ended at +17.7 and +20.1 ps (runs 57 and
