@@ -178,6 +178,15 @@ Lines of the two reports:
    PASS  mutants      2 of 2 items passed, 2491 s
    SIGNOFF PASS dbe_slice_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+In the same checkout, ``signoff run --release`` under each configuration gave the release runs:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dbe_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dbe_slice_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The own checks on the same layout:
 
 .. code-block:: text

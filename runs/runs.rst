@@ -70,6 +70,8 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 58     slack         6793082, 4.0, 1.1      +40.5     0      +10.9  0         0      19,065  release40.rst
 59     sign-off      6793082, 4.0           +131.5    0      +10.9  0         0      18,927  release40.rst
 60     sign-off      6793082, 4.0, 1.1      +40.5     0      +10.9  0         0      18,927  release40.rst
+61     release       6793082, 4.0           +131.5    0      +10.9  0         0      18,927  release40.rst
+62     release       6793082, 4.0, 1.1      +40.5     0      +10.9  0         0      18,927  release40.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -114,7 +116,8 @@ denser outline. Runs 53 and 54 are one ``make signoff`` on a clean checkout of 9
 byte for byte and passed the command under both configurations, while the own spare-cell check failed. Runs 55 and
 56 are working builds with the south row flush with the core, the second with the repair at global route aiming
 20 ps past zero, and runs 57 and 58 their slack checks. Release 4.0 is the commit that records runs 59 to 62, built
-from c271326 in one ``make signoff`` on a clean checkout (runs 59 and 60, the layout of run 56 byte for byte). The area of the sign-off rows is the command's cell and macro area.
+from c271326 in one ``make signoff`` on a clean checkout (runs 59 and 60, the layout of run 56 byte for byte), with
+its release runs 61 and 62 in the same checkout. The area of the sign-off rows is the command's cell and macro area.
 
 runs/signoff.csv holds the figures that the sign-off command recorded: release 4.0's from run 59 under the name
 dbe_slice and from run 60 under dbe_slice_1100, release 3.0's from runs 45 and 46 under dbe_slice-30 and

@@ -15,7 +15,7 @@ macros and grades.
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 4.0 | pending the release runs | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade) | signed off at both grades; release runs 61 and 62 running |
+| 4.0 | the head | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
 | 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades; the present chip's die |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
@@ -54,8 +54,8 @@ check passed on the same layout, idle power at each grade. In the same checkout 
 both grades. `make release30-views` built release 3.0's views from its commit, with the same digests as release
 3.0's own build, and `make compare-views` found the pin names, layers, edges and order and the Liberty arcs equal to
 release 3.0's, with the outline and pin places changed. 681 port figures at SS move by more than 10 ps, each group
-with its cause in runs/release40.rst (Views). The release runs under both configurations (runs 61 and 62) are
-running at this commit.
+with its cause in runs/release40.rst (Views). The release runs gave **SIGNOFF PASS** under both configurations
+(runs 61 and 62, 30 checks passed and the record 20 of 20 in each).
 
 An earlier clean build of 922c224 passed the command under both configurations (runs 53 and 54) but not the own
 spare-cell check: the south row then ended 3 um short of the core's east edge, and the strip of rows beside it lay
@@ -161,7 +161,7 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 2.0 | d52c6b8 | `make gds handoff` (its layout commit a08ff75 builds the same, byte for byte) | 28, release run 29; 31 |
 | 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
 | 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout); `make release30-views` here | 45 and 46, release runs 47 and 48 |
-| 4.0 | pending | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60 |
+| 4.0 | the head | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60, release runs 61 and 62 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
 `GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 3.0,
@@ -323,7 +323,7 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | `make signoff` | release 3.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under each grade's limits, one after the other in build/signoff/GRADE, and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
 | `make place GRADE_SDC= BUILD=build/flow_1000` | the flow with the standard grade's periods, in a build folder of its own (any stage); the default is the 1.1 GHz grade's |
 | `make handoff` | the hand-off views and reports of both grades from the routed layout (run `make signoff` or `make gds` first) |
-| `make release30-views` | release 3.0's layout and the views of both grades, built from its commit in build/release30 (about 40 minutes) |
+| `make release30-views` | release 3.0's layout and the views of both grades, built from its commit in build/release30 (about an hour beside a sign-off run) |
 | `make compare-views`, `make compare-grades` | release 4.0's views against release 3.0's, and the two grades' views against each other |
 | `make move-pins` | flow/pin_places.tcl written again from release 3.0's floorplan for the derivative's outline |
 | `make congestion` | the congestion map of the global route (build/flow/congestion.png) with its figures by layer and channel |
