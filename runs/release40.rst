@@ -1,10 +1,10 @@
 Release 4.0: the derivative in a smaller outline
 =================================================
 
-Release 4.0 is a derivative of dbe_slice for the chip's next floorplan, which packs its four slices into less
-area. It holds release 3.0's function, RTL, macros and both speed grades in a 3:2 outline of 202.878 x 135.270 um
-(27,443 um2, against 34,317 um2), within the 27,454 um2 that the limits of both grades now set. Release 3.0 stays
-the die of the present chip and rebuilds from its commit. The floorplan is described in the plan (doc/plan.rst,
+Release 4.0 (release commit 356486f, layout commit c271326) is a derivative of dbe_slice for the chip's next
+floorplan, which packs its four slices into less area. It holds release 3.0's function, RTL, macros and both speed
+grades in a 3:2 outline of 202.878 x 135.270 um (27,443 um2, against 34,317 um2), within the 27,454 um2 that the
+limits of both grades now set. Release 3.0 stays the die of the present chip and rebuilds from its commit. The floorplan is described in the plan (doc/plan.rst,
 Floorplan) and the faults found in it in the review (doc/design_review.rst, Release 4.0).
 
 Floorplan

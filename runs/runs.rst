@@ -115,9 +115,9 @@ zero, both in working builds. Runs 51 and 52 are the sign-off command's slack an
 denser outline. Runs 53 and 54 are one ``make signoff`` on a clean checkout of 922c224, which built run 50's layout
 byte for byte and passed the command under both configurations, while the own spare-cell check failed. Runs 55 and
 56 are working builds with the south row flush with the core, the second with the repair at global route aiming
-20 ps past zero, and runs 57 and 58 their slack checks. Release 4.0 is the commit that records runs 59 to 62, built
-from c271326 in one ``make signoff`` on a clean checkout (runs 59 and 60, the layout of run 56 byte for byte), with
-its release runs 61 and 62 in the same checkout. The area of the sign-off rows is the command's cell and macro area.
+20 ps past zero, and runs 57 and 58 their slack checks. Release 4.0 is 356486f, the commit that records runs 59 to
+62, built from c271326 in one ``make signoff`` on a clean checkout (runs 59 and 60, the layout of run 56 byte for
+byte), with its release runs 61 and 62 in the same checkout. The area of the sign-off rows is the command's cell and macro area.
 
 runs/signoff.csv holds the figures that the sign-off command recorded: release 4.0's from run 59 under the name
 dbe_slice and from run 60 under dbe_slice_1100, release 3.0's from runs 45 and 46 under dbe_slice-30 and

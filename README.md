@@ -15,7 +15,7 @@ macros and grades.
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 4.0 | the head | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
+| 4.0 | 356486f | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
 | 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades; the present chip's die |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
 | 2.0 | d52c6b8 | a08ff75 | sign-off run 28, release run 29 | signed off |
@@ -24,7 +24,7 @@ macros and grades.
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
 tests, documents, records and the hand-off's reports. The release figures below come from the layouts that these
-commits built. Release 4.0 is the latest signed off, and the head is release 4.0. Release 3.0 stays the die of the
+commits built. Release 4.0 is the latest signed off, and the head is release 4.0 with later documents. Release 3.0 stays the die of the
 present chip and rebuilds from its commit.
 
 ## Release 4.0
@@ -161,7 +161,7 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 2.0 | d52c6b8 | `make gds handoff` (its layout commit a08ff75 builds the same, byte for byte) | 28, release run 29; 31 |
 | 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
 | 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout); `make release30-views` here | 45 and 46, release runs 47 and 48 |
-| 4.0 | the head | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60, release runs 61 and 62 |
+| 4.0 | 356486f | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60, release runs 61 and 62 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
 `GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 3.0,
