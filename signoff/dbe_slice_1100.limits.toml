@@ -95,3 +95,7 @@ max = 256
 [[goal]]
 figure = "die_area_um2"             # derivative outline for the chip's next floorplan: 3:2, 80% of the 34,317 um2 fixed at RTL freeze
 max = 27454
+
+[[goal]]
+figure = "power_mw"                 # power in the workload at TT, 1.1 GHz: at least 10% below release 4.0's 136.5 mW
+max = 122.8
