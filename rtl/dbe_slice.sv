@@ -494,6 +494,7 @@ module dbe_slice (
     .clk              (clk_dp),
     .mem_clk          (clk_mem),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .in_valid         (split_valid),
     .in_frame_start   (split_frame_start),
     .in_frame_end     (split_frame_end),
@@ -537,6 +538,7 @@ module dbe_slice (
     .clk             (clk_dp),
     .mem_clk         (clk_mem),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .in_valid        (sideband_valid),
     .in_frame_start  (sideband_frame_start),
     .in_frame_end    (sideband_frame_end),
@@ -576,6 +578,7 @@ module dbe_slice (
   raw_capture u_raw_capture (
     .clk                (clk_mem),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .capture_start      (capture_start),
     .in_real            (pair_real),
     .in_pair_phase      (pair_count[1:0]),

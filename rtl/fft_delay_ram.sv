@@ -13,6 +13,7 @@ module fft_delay_ram #(
 
   sram_rf_128x64 u_ram (
     .clk           (clk),
+    .test_enable   (1'b0),
     .read_enable   (1'b1),
     .read_address  (read_address),
     .read_data     (read_word),

@@ -3,6 +3,7 @@ module power_integ (
   input  logic               clk,
   input  logic               mem_clk,
   input  logic               rst_n,
+  input  logic               test_enable,      // opens the memory clock gates in shift
   input  logic               in_valid,
   input  logic               in_frame_start,
   input  logic               in_frame_end,
@@ -402,8 +403,9 @@ module power_integ (
     assign read_address = accumulate_here ? in_bin[7:1] : readout_address;
     assign write_here = write_delay[3] && bank_delay[3] == 1'(i);
 
-    sram_rf_128x64 u_usb (
+    sram_rf_128x64 #(.GATED(1'b1)) u_usb (
       .clk           (mem_clk),
+      .test_enable   (test_enable),
       .read_enable   (accumulate_here | readout_here),
       .read_address  (read_address),
       .read_data     (usb_data[i]),
@@ -413,8 +415,9 @@ module power_integ (
       .write_mask    ({{32{mask_high[2*i]}}, {32{mask_low[2*i]}}})
     );
 
-    sram_rf_128x64 u_lsb (
+    sram_rf_128x64 #(.GATED(1'b1)) u_lsb (
       .clk           (mem_clk),
+      .test_enable   (test_enable),
       .read_enable   (accumulate_here | readout_here),
       .read_address  (read_address),
       .read_data     (lsb_data[i]),

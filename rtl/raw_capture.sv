@@ -2,6 +2,7 @@
 module raw_capture (
   input  logic        clk,                      // memory branch
   input  logic        rst_n,
+  input  logic        test_enable,              // opens the buffers' clock gates in shift
   input  logic        capture_start,
   input  logic        in_real,
   input  logic [1:0]  in_pair_phase,            // pair count modulo 4
@@ -76,8 +77,9 @@ module raw_capture (
 
   assign address = write_word ? word_address : capture_address;
 
-  sram_sp_256x64 u_buffer_a (
-    .clk        (clk),
+  sram_sp_256x64 #(.GATED(1'b1)) u_buffer_a (
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (write_word | (capture_request & ~capture_select)),
     .write      (write_word),
     .address    (address),
@@ -85,8 +87,9 @@ module raw_capture (
     .read_data  (read_data_a)
   );
 
-  sram_sp_256x64 u_buffer_b (
-    .clk        (clk),
+  sram_sp_256x64 #(.GATED(1'b1)) u_buffer_b (
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (write_word | (capture_request & capture_select)),
     .write      (write_word),
     .address    (address),

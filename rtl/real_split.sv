@@ -118,7 +118,8 @@ module real_split (
     assign read_here = reading && read_bank == 1'(i);
 
     sram_sp_256x64 u_buffer (
-      .clk        (clk),
+      .clk         (clk),
+      .test_enable (1'b0),
       .enable     (write_here | read_here),
       .write      (write_here),
       .address    (write_here ? in_bin : read_address),

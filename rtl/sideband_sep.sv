@@ -3,6 +3,7 @@ module sideband_sep (
   input  logic               clk,
   input  logic               mem_clk,
   input  logic               rst_n,
+  input  logic               test_enable,      // opens the memory clock gates in shift
   input  logic               in_valid,
   input  logic               in_frame_start,
   input  logic               in_frame_end,
@@ -60,8 +61,9 @@ module sideband_sep (
     assign path_here = in_valid && path_bank == 1'(i);
     assign table_here = table_request && path_bank != 1'(i);
 
-    sram_sp_256x64 u_bank (
-      .clk        (mem_clk),
+    sram_sp_256x64 #(.GATED(1'b1)) u_bank (
+      .clk         (mem_clk),
+      .test_enable (test_enable),
       .enable     (path_here | table_here),
       .write      (table_here & table_write),
       .address    (table_here ? table_address : in_bin),

@@ -1,6 +1,15 @@
 // 128x64 register file with one read and one write port and their port registers.
-module sram_rf_128x64 (
+//
+// With GATED set, each port's macro clock and port registers run only in the cycles that use them, as in
+// sram_sp_256x64: the request loads the port's address (and write data and mask) through its port gate, the
+// registered request opens the macro clock gate of its port, and the read request delayed once more opens the gate
+// of read_data. The macro holds its output in a cycle without ren, so a removed edge equals a disabled cycle. Each
+// gate passes every edge while test_enable is high.
+module sram_rf_128x64 #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,    // three cycles after the request
@@ -11,22 +20,82 @@ module sram_rf_128x64 (
 );
 
   logic        read_enable_q;
+  logic        read_enable_qq;
   logic [6:0]  read_address_q;
   logic        write_enable_q;
   logic [6:0]  write_address_q;
   logic [63:0] write_data_q;
   logic [63:0] write_mask_q;
   logic [63:0] macro_data;
+  logic        read_port_clk;
+  logic        read_clk;
+  logic        data_clk;
+  logic        write_port_clk;
+  logic        write_clk;
+
+  // CLOCK GATES
+  if (GATED) begin : g_gated
+    clock_gate u_read_port_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (test_enable),
+      .gated_clk   (read_port_clk)
+    );
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable_q),
+      .test_enable (test_enable),
+      .gated_clk   (read_clk)
+    );
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (read_enable_qq),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+
+    clock_gate u_write_port_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (test_enable),
+      .gated_clk   (write_port_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable_q),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+  end else begin : g_free
+    assign read_port_clk = clk;
+    assign read_clk = clk;
+    assign data_clk = clk;
+    assign write_port_clk = clk;
+    assign write_clk = clk;
+  end
 
   // PORT REGISTERS
   always_ff @(posedge clk) begin
     read_enable_q <= read_enable;
-    read_address_q <= read_address;
+    read_enable_qq <= read_enable_q;
     write_enable_q <= write_enable;
+  end
+
+  always_ff @(posedge read_port_clk) begin
+    read_address_q <= read_address;
+  end
+
+  always_ff @(posedge data_clk) begin
+    read_data <= macro_data;
+  end
+
+  always_ff @(posedge write_port_clk) begin
     write_address_q <= write_address;
     write_data_q <= write_data;
     write_mask_q <= write_mask;
-    read_data <= macro_data;
   end
 
   fakeregfile_128x64 u_macro (
@@ -37,8 +106,8 @@ module sram_rf_128x64 (
     .waddr_in  (write_address_q),
     .wen_in    (write_enable_q),
     .wmask_in  (write_mask_q),
-    .rclk      (clk),
-    .wclk      (clk)
+    .rclk      (read_clk),
+    .wclk      (write_clk)
   );
 
 endmodule

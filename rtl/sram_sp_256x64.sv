@@ -1,6 +1,16 @@
 // Single-port 256x64 SRAM with its port registers.
-module sram_sp_256x64 (
+//
+// With GATED set, the macro's clock and the port registers run only in the cycles that use them. The request loads
+// the address, write and write-data registers through the port gate; enable_q loads every cycle and opens the macro
+// gate for the cycle in which the macro takes the request; enable_qq opens the data gate two edges after the
+// request, when read_data takes the macro's word. The macro holds its output in a cycle without ce, so a removed
+// edge equals a disabled cycle, and read_data holds the same word as with a free clock. Each gate passes every
+// edge while test_enable is high.
+module sram_sp_256x64 #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -9,17 +19,56 @@ module sram_sp_256x64 (
 );
 
   logic        enable_q;
+  logic        enable_qq;
   logic        write_q;
   logic [7:0]  address_q;
   logic [63:0] write_data_q;
   logic [63:0] macro_data;
+  logic        port_clk;
+  logic        macro_clk;
+  logic        data_clk;
+
+  // CLOCK GATES
+  if (GATED) begin : g_gated
+    clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk)
+    );
+
+    clock_gate u_macro_gate (
+      .clk         (clk),
+      .enable      (enable_q),
+      .test_enable (test_enable),
+      .gated_clk   (macro_clk)
+    );
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (enable_qq),
+      .test_enable (test_enable),
+      .gated_clk   (data_clk)
+    );
+  end else begin : g_free
+    assign port_clk = clk;
+    assign macro_clk = clk;
+    assign data_clk = clk;
+  end
 
   // PORT REGISTERS
   always_ff @(posedge clk) begin
     enable_q <= enable;
+    enable_qq <= enable_q;
+  end
+
+  always_ff @(posedge port_clk) begin
     write_q <= write;
     address_q <= address;
     write_data_q <= write_data;
+  end
+
+  always_ff @(posedge data_clk) begin
     read_data <= macro_data;
   end
 
@@ -28,7 +77,7 @@ module sram_sp_256x64 (
     .addr_in (address_q),
     .we_in   (write_q),
     .wd_in   (write_data_q),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable_q)
   );
 

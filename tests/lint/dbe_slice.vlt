@@ -17,3 +17,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tiadc_correct.sv" -match "*'product?'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tiadc_correct.sv" -match "*'corrected_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fft_twiddle_mult.sv" -match "*'*_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/fft_butterfly.sv" -match "*'reverse_re'*"
+
+// An ungated memory wrapper leaves its test enable and the delayed request of its data gate unused
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_sp_256x64.sv" -match "*'test_enable'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_sp_256x64.sv" -match "*'enable_qq'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_rf_128x64.sv" -match "*'test_enable'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_rf_128x64.sv" -match "*'read_enable_qq'*"
