@@ -125,6 +125,22 @@ $(RELEASE30_START): $(RELEASE30)/src/.extracted
 	@test -s $@ || { echo "the release 3.0 floorplan wrote no $@"; exit 1; }
 	touch $@
 
+# RELEASE 4.0 START
+# Release 5.0 is a base-layer revision of release 4.0 in its outline, with its pins and pin order, which the frozen
+# check compares with release 4.0's floorplan built from its release commit
+RELEASE40_COMMIT := 356486f
+RELEASE40 := build/release40
+RELEASE40_START := $(RELEASE40)/src/build/flow/floorplan.def
+
+.PHONY: release40-start
+release40-start: $(RELEASE40_START)
+
+$(RELEASE40_START): MAKEOVERRIDES :=
+$(RELEASE40_START): $(RELEASE40)/src/.extracted
+	$(MAKE) -C $(RELEASE40)/src floorplan THREADS=$(THREADS)
+	@test -s $@ || { echo "the release 4.0 floorplan wrote no $@"; exit 1; }
+	touch $@
+
 # The pin places of flow/pin_places.tcl, written again from the release 3.0 floorplan for this outline. Each edge's
 # pins move as one group: west and east keep their distance from the middle of the edge, and the south pins end
 # west of the south row, whose keep-out starts at 98.954 um, by the floorplan's clearance of 2 um. The flow never
@@ -342,7 +358,7 @@ test-handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/dbe_slice_func_$(corner).sd
 # by side ran out of the machine's 47 GB and were stopped by the kernel.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
-signoff: $(BUILD)/final.gds $(RELEASE30_START)
+signoff: $(BUILD)/final.gds $(RELEASE40_START)
 	@mkdir -p $(CHECKS) build/signoff
 	status=0; \
 	{ $(MAKE) own-checks > $(CHECKS)/own-checks.log 2>&1; echo $$? > $(CHECKS)/own-checks.status; } & \

@@ -1,32 +1,83 @@
 # SRAM CLOCK PINS
 # Each macro's clock pins come off their nets before the tree is built, and are remembered with the port registers
 # of the wrapper that share the net. Returns {pins registers} for each macro and clock net.
+# The cell that drives a net, through buffers and inverters
+proc first_driver {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Clock pins of the registers that launch into the macro's inputs of one clock pin
+proc launching_registers {macro clock_pin} {
+  global sram_clock_inputs
+  set patterns [dict get $sram_clock_inputs $clock_pin]
+  set found {}
+  foreach iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {![llength [lmap pattern $patterns { if {![string match $pattern $name]} continue; set pattern }]]} continue
+    set driver [first_driver [$iterm getNet]]
+    if {$driver eq "" || ![[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL" && $clock ni $found} {
+      lappend found $clock
+    }
+  }
+  return $found
+}
+
+# SRAM CLOCK PINS
+# Each macro clock pin comes off the tree until it is built, since the tree builder would balance it with the
+# registers: the pin itself, or the clock input of the gate that drives it. Each entry holds the macro pin, its gate
+# or nothing, the clock pins on the net that it came off (which tell the tree nets that carry its clock), and those
+# of the registers that launch into it.
 proc detach_macro_clocks {} {
   set block [ord::get_db_block]
   set found {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
-    set groups {}
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
       set iterm [sta::sta_to_db_pin $pin]
-      dict lappend groups [$iterm getNet] $iterm
-    }
-    dict for {net pins} $groups {
-      set registers {}
-      foreach other [$net getITerms] {
+      set gate [first_driver [$iterm getNet]]
+      if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+        set detached [$gate findITerm CLK]
+      } else {
+        set gate ""
+        set detached $iterm
+      }
+      set taps {}
+      foreach other [[$detached getNet] getITerms] {
         set owner [$other getInst]
-        if {[string first $wrapper [$owner getName]] == 0 && [[$owner getMaster] isSequential] && ![[$owner getMaster] isBlock]} {
-          lappend registers $other
-        }
+        if {$other eq $detached || [$other getIoType] ne "INPUT" || [string first $wrapper [$owner getName]] != 0} continue
+        if {[[$owner getMaster] isBlock] || ![[$owner getMaster] isSequential]} continue
+        lappend taps $other
       }
-      if {![llength $registers]} {
-        error "[$inst getName] shares its clock [$net getName] with no port register of its wrapper"
+      if {![llength $taps]} {
+        error "the clock of [$inst getName]/[[$iterm getMTerm] getName] reaches no other cell of its wrapper"
       }
-      foreach iterm $pins {
-        $iterm disconnect
+      set launchers [launching_registers $inst [[$iterm getMTerm] getName]]
+      if {![llength $launchers]} {
+        error "no register launches into [$inst getName] on [[$iterm getMTerm] getName]"
       }
-      lappend found [list $pins $registers]
+      lappend found [list $iterm $gate $detached $taps $launchers]
+    }
+  }
+  foreach entry $found {
+    set detached [lindex $entry 2]
+    if {[$detached getNet] ne "NULL"} {
+      $detached disconnect
     }
   }
   return $found
@@ -78,26 +129,27 @@ proc late_arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
-# Two clock buffers drive the macro's clock pins from a tree net above its port registers: a strong one at the pins,
-# which load it with about 25 fF each, fed by one at the driver of that net, which carries the long wire so that the
-# tree sees only a short stub. The net, among those driven within reach, and both sizes are chosen so that the edge
-# reaches the pins closest to the given time ahead of the registers, and no earlier where a choice allows, since the
-# domain's skew counts the macro pins too. Returns the buffers.
-proc attach_macro_clock {pins registers advance feed_cells pin_cells reach} {
+# A strong buffer at the macro's clock pin, or its clock gate placed there, is fed by a buffer at the driver of a
+# tree net that carries the same clock, so that the long wire hangs on the feed buffer and the tree sees only a short
+# stub. The net, among the nets above the taps driven within reach, and the cell sizes are chosen so that the edge
+# reaches the pin closest to the given time ahead of the mean of its launching registers, and no earlier where a
+# choice allows, since the domain's skew counts the read clock pins too. Returns the cells added or moved.
+proc attach_macro_clock {entry advance feed_cells pin_cells reach} {
+  lassign $entry macro_pin gate detached taps launchers
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set macro [[lindex $pins 0] getInst]
-  set first [lindex $pins 0]
-  lassign [$first getAvgXY] ok px py
-  set target [expr {[mean [lmap register $registers { late_arrival $register }]] - $advance}]
+  set macro [$macro_pin getInst]
+  set pin_name [[$macro_pin getMTerm] getName]
+  lassign [$macro_pin getAvgXY] ok px py
+  set target [expr {[mean [lmap register $launchers { late_arrival $register }]] - $advance}]
 
-  # Tree nets early enough to leave time for the two buffers. A short branch behind a clock gate may have none, and
-  # then its earliest net feeds the pin buffer alone.
+  # Tree nets early enough to leave time for the two cells. A short branch behind a clock gate may have none, and
+  # then its earliest net feeds the pin cell alone.
   set candidates {}
   set earliest ""
   set earliest_arrival inf
-  foreach register $registers {
-    foreach net [tree_nets_above $register] {
+  foreach tap $taps {
+    foreach net [tree_nets_above $tap] {
       if {$net in $candidates} continue
       foreach other [$net getITerms] {
         if {![$other isOutputSignal]} continue
@@ -115,39 +167,50 @@ proc attach_macro_clock {pins registers advance feed_cells pin_cells reach} {
     }
   }
   if {$earliest eq ""} {
-    error "no tree net above the registers of [$macro getName] is driven within $reach um"
+    error "no tree net above the taps of [$macro getName]/$pin_name is driven within $reach um"
   }
   if {![llength $candidates]} {
     set feed_cells {}
     set candidates [list $earliest]
   }
 
-  foreach iterm $pins {
-    $iterm connect [lindex $candidates 0]
-  }
   set location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
-  set name [get_full_name [insert_buffer -buffer_cell [lindex $pin_cells 0] -location $location \
-    -load_pins [lmap iterm $pins { string cat [$macro getName]/[[$iterm getMTerm] getName] }] \
-    -buffer_name sram_clock -net_name sram_clock]]
-  set pin_buffer [$block findInst $name]
-  set feed_buffer $pin_buffer
+  $detached connect [lindex $candidates 0]
+  if {$gate ne ""} {
+    $gate setLocation {*}[lmap value $location { expr {round($value * $dbu)} }]
+    $gate setPlacementStatus PLACED
+    set pin_cell_inst $gate
+    set pin_cells [list [[$gate getMaster] getName]]
+  } else {
+    set name [get_full_name [insert_buffer -buffer_cell [lindex $pin_cells 0] -location $location \
+      -load_pins [list [$macro getName]/$pin_name] -buffer_name sram_clock -net_name sram_clock]]
+    set pin_cell_inst [$block findInst $name]
+  }
+  set first $macro_pin
+  set pin_input [expr {$gate ne "" ? $detached : [$pin_cell_inst findITerm A]}]
+  set feed_buffer $pin_cell_inst
   if {[llength $feed_cells]} {
+    set load [get_full_name [sta::db_to_sta_pin $pin_input]]
     set name [get_full_name [insert_buffer -buffer_cell [lindex $feed_cells 0] -location $location \
-      -load_pins [list $name/A] -buffer_name sram_clock -net_name sram_clock]]
+      -load_pins [list $load] -buffer_name sram_clock -net_name sram_clock]]
     set feed_buffer [$block findInst $name]
   }
-  set input [$feed_buffer findITerm A]
+  set input [expr {$feed_buffer eq $pin_cell_inst ? $pin_input : [$feed_buffer findITerm A]}]
 
   set best {}
   set best_gap inf
   foreach pin_cell $pin_cells {
-    $pin_buffer swapMaster [[ord::get_db] findMaster $pin_cell]
+    if {$gate eq ""} {
+      $pin_cell_inst swapMaster [[ord::get_db] findMaster $pin_cell]
+    }
     foreach feed_cell [expr {[llength $feed_cells] ? $feed_cells : $pin_cell}] {
-      $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
+      if {$feed_buffer ne $pin_cell_inst} {
+        $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
+      }
       foreach net $candidates {
         $input disconnect
         $input connect $net
-        if {$feed_buffer ne $pin_buffer} {
+        if {$feed_buffer ne $pin_cell_inst} {
           $feed_buffer setLocation {*}[driver_location $net]
         }
         estimate_parasitics -placement
@@ -162,19 +225,23 @@ proc attach_macro_clock {pins registers advance feed_cells pin_cells reach} {
   }
 
   lassign $best pin_cell feed_cell net
-  $pin_buffer swapMaster [[ord::get_db] findMaster $pin_cell]
-  $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
+  if {$gate eq ""} {
+    $pin_cell_inst swapMaster [[ord::get_db] findMaster $pin_cell]
+  }
+  if {$feed_buffer ne $pin_cell_inst} {
+    $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
+  }
   $input disconnect
   $input connect $net
-  if {$feed_buffer ne $pin_buffer} {
+  if {$feed_buffer ne $pin_cell_inst} {
     $feed_buffer setLocation {*}[driver_location $net]
   }
   estimate_parasitics -placement
-  set buffers [lsort -unique [list [$feed_buffer getName] [$pin_buffer getName]]]
-  puts [format "clock: %s by %s from %s, %.1f ps ahead of its %d registers" [$macro getName] \
+  set cells [lsort -unique [list [$feed_buffer getName] [$pin_cell_inst getName]]]
+  puts [format "clock: %s/%s by %s from %s, %.1f ps ahead of its %d launching registers" [$macro getName] $pin_name \
     [join [lsort -unique [list $feed_cell $pin_cell]] " and "] [$net getName] \
-    [expr {$target + $advance - [late_arrival $first]}] [llength $registers]]
-  return $buffers
+    [expr {$target + $advance - [late_arrival $first]}] [llength $launchers]]
+  return $cells
 }
 
 # SCAN CLOCK

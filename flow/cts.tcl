@@ -86,9 +86,11 @@ dict for {gate pins} $branch_pins {
 }
 
 # SRAM CLOCK PINS ON THE TREE
+# Write clocks launch nothing, so they take the larger advance
 foreach entry $macro_clocks {
-  lassign $entry pins registers
-  set_dont_touch [attach_macro_clock $pins $registers $sram_clock_advance $sram_feed_cells $sram_pin_cells $sram_clock_reach]
+  set pin_name [[[lindex $entry 0] getMTerm] getName]
+  set advance [expr {$pin_name eq "wclk" ? $sram_write_clock_advance : $sram_clock_advance}]
+  set_dont_touch [attach_macro_clock $entry $advance $sram_feed_cells $sram_pin_cells $sram_clock_reach]
 }
 
 # PORT BUDGETS

@@ -124,7 +124,8 @@ proc remove_unloaded {net} {
 }
 
 # ROOT BRANCHES
-# A flop's root branch is the first clock gate above it, or its scan clock mux where no gate serves it
+# A flop's root branch is the first root gate above it, or its scan clock mux where no gate serves it. Gates below a
+# root gate, at the memories and register groups, belong to their root's branch.
 proc clock_branch {net} {
   upvar #0 scan_branch_of_net known
   set name [$net getName]
@@ -142,7 +143,14 @@ proc clock_branch {net} {
   }
   set master [[$driver getMaster] getName]
   switch -glob $master {
-    AO22* - ICG* { set branch [$driver getName] }
+    AO22* { set branch [$driver getName] }
+    ICG* {
+      if {[$driver getName] in [concat {*}$::scan_groups]} {
+        set branch [$driver getName]
+      } else {
+        set branch [clock_branch [net_of $driver CLK]]
+      }
+    }
     BUF* - INV* - CKINV* - HB* { set branch [clock_branch [net_of $driver A]] }
     default { error "clock net $name is driven by $master, which is no clock cell" }
   }

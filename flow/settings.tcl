@@ -141,6 +141,13 @@ set clock_max_skew 40                   ;# ps, half the limit, the rest for rout
 set clock_max_slew 60                   ;# ps at SS, which keeps the clock pins well under 60 ps at TT
 set clock_layers M5-M6                  ;# the trunks; leaf nets take the signal layers to the register pins
 set sram_clock_advance 30               ;# ps on estimated wires, about 45 once routed
+set sram_write_clock_advance 70         ;# ps, write clocks count in no skew
+# Macro inputs captured by each macro clock pin
+set sram_clock_inputs {
+  clk {addr_in* we_in wd_in* ce_in}
+  rclk {raddr_in* ren_in}
+  wclk {waddr_in* wdata_in* wen_in wmask_in*}
+}
 set sram_clock_reach 300.0              ;# um from the clock pins to the tree cell that feeds them
 set sram_feed_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set sram_pin_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
