@@ -6,11 +6,11 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # FROZEN
-# Release 4.0 is a derivative in a smaller outline, so its outline and pin places differ from release 3.0's. The
-# chip's top keeps the routing order of every slice's pins, so each pin stays on release 3.0's edge, in its order.
+# Release 5.0 is a base-layer revision of release 4.0, and the chip's top keeps the derivative's place, so the
+# outline, every pin's shape and the order along each edge stay as in release 4.0's floorplan.
 [frozen]
-start = "build/release30/src/build/flow/floorplan.def"
-keep = ["pin_order"]
+start = "build/release40/src/build/flow/floorplan.def"
+keep = ["pins", "pin_order", "outline"]
 
 # SCAN PORTS
 # The specification gives no budget for the scan ports, which the tester sets. A third of the 10 ns shift period is
