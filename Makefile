@@ -565,7 +565,7 @@ test-bench-latency:
 # and in tests/cases/drop_faults, planted in that of the dropped flag, at the core period of each speed grade
 PERIODS := 1.0 0.909
 FAULT_PERIODS := $(addprefix --period ,$(PERIODS))
-.PHONY: test-flag-faults test-drop-faults test-gate-faults drop-count
+.PHONY: test-flag-faults test-drop-faults test-gate-faults test-macro-gates drop-count
 test-flag-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults \
 	  $(FAULT_PERIODS)
@@ -580,6 +580,12 @@ test-drop-faults:
 test-gate-faults:
 	THREADS=$(THREADS) python3 tests/test_gate_faults.py design.json . tests/cases/gate_faults build/gate_faults \
 	  $(FAULT_PERIODS)
+
+# A probe bound into a bench build counts each macro clock pin's edges and accesses in the workload run. Every gated
+# pin must take one edge per access, and the write gate held open in tests/cases/macro_gates must fail. Each pin's
+# duty in the bench's workload window is written to build/macro_gates/macro_pins_PERIOD.tsv.
+test-macro-gates:
+	THREADS=$(THREADS) python3 tests/test_macro_gates.py . tests/cases/macro_gates build/macro_gates $(FAULT_PERIODS)
 
 # DROPPED COUNT SATURATED
 # The bench's run with 65,535 drops, outside the sign-off runs, at both speed grades side by side (about 8 minutes)
