@@ -51,7 +51,8 @@ proc detach_macro_clocks {} {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
       set iterm [sta::sta_to_db_pin $pin]
       set gate [first_driver [$iterm getNet]]
-      if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+      # Only a gate of the macro's own wrapper; a root gate drives the ungated macros before the tree is built
+      if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]] && [string first $wrapper [$gate getName]] == 0} {
         set detached [$gate findITerm CLK]
       } else {
         set gate ""
