@@ -617,6 +617,7 @@ unit-tests:
 	bash tools/run_fft_unit.sh
 	bash tools/run_correction_unit.sh
 	bash tools/run_backend_unit.sh
+	bash tools/run_memory_unit.sh
 	bash tools/run_control_unit.sh
 	bash tools/run_link_unit.sh
 

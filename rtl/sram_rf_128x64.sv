@@ -110,4 +110,46 @@ module sram_rf_128x64 #(
     .wclk      (write_clk)
   );
 
+`ifndef SYNTHESIS
+  // MACRO CLOCK CHECK
+  // Each port's enable and the parity of its macro clock edges are taken at each rising edge of clk and read at the
+  // falling edge, where neither changes. An unchanged parity means the gate removed that edge.
+  if (GATED) begin : g_clock_check
+    logic read_request;     // ren_in at the last edge of clk
+    logic write_request;    // wen_in at the last edge of clk
+    logic read_parity;      // flips at each read clock edge
+    logic write_parity;     // flips at each write clock edge
+    logic read_parity_before;
+    logic write_parity_before;
+
+    // Known start, so that the parities compare in four states
+    initial begin
+      read_request = 1'b0;
+      write_request = 1'b0;
+      read_parity = 1'b0;
+      write_parity = 1'b0;
+    end
+
+    always @(posedge read_clk)
+      read_parity <= !read_parity;
+
+    always @(posedge write_clk)
+      write_parity <= !write_parity;
+
+    always @(posedge clk) begin
+      read_request <= read_enable_q;
+      write_request <= write_enable_q;
+      read_parity_before <= read_parity;
+      write_parity_before <= write_parity;
+    end
+
+    always @(negedge clk) begin
+      if (read_request && read_parity == read_parity_before)
+        $fatal(1, "%m: ren_in is high at an edge that the read clock gate removed");
+      if (write_request && write_parity == write_parity_before)
+        $fatal(1, "%m: wen_in is high at an edge that the write clock gate removed");
+    end
+  end
+`endif
+
 endmodule

@@ -81,4 +81,33 @@ module sram_sp_256x64 #(
     .ce_in   (enable_q)
   );
 
+`ifndef SYNTHESIS
+  // MACRO CLOCK CHECK
+  // ce_in and the parity of the macro's edges are taken at each rising edge of clk and read at the falling edge,
+  // where neither changes. An unchanged parity means the gate removed that edge.
+  if (GATED) begin : g_clock_check
+    logic request;          // ce_in at the last edge of clk
+    logic edge_parity;      // flips at each macro clock edge
+    logic parity_before;
+
+    // Known start, so that the parity compares in four states
+    initial begin
+      request = 1'b0;
+      edge_parity = 1'b0;
+    end
+
+    always @(posedge macro_clk)
+      edge_parity <= !edge_parity;
+
+    always @(posedge clk) begin
+      request <= enable_q;
+      parity_before <= edge_parity;
+    end
+
+    always @(negedge clk)
+      if (request && edge_parity == parity_before)
+        $fatal(1, "%m: ce_in is high at an edge that the macro clock gate removed");
+  end
+`endif
+
 endmodule
