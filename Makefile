@@ -565,7 +565,7 @@ test-bench-latency:
 # and in tests/cases/drop_faults, planted in that of the dropped flag, at the core period of each speed grade
 PERIODS := 1.0 0.909
 FAULT_PERIODS := $(addprefix --period ,$(PERIODS))
-.PHONY: test-flag-faults test-drop-faults test-gate-faults test-macro-gates drop-count
+.PHONY: test-flag-faults test-drop-faults test-gate-faults test-macro-gates test-memory-faults drop-count
 test-flag-faults:
 	THREADS=$(THREADS) python3 tests/test_flag_faults.py design.json . tests/cases/flag_faults build/flag_faults \
 	  $(FAULT_PERIODS)
@@ -586,6 +586,11 @@ test-gate-faults:
 # duty in the bench's workload window is written to build/macro_gates/macro_pins_PERIOD.tsv.
 test-macro-gates:
 	THREADS=$(THREADS) python3 tests/test_macro_gates.py . tests/cases/macro_gates build/macro_gates $(FAULT_PERIODS)
+
+# The memory wrappers' unit test must fail on each fault in tests/cases/memory: request registers loaded on the
+# request, read data loaded on the request, and a macro clock gate held shut
+test-memory-faults:
+	THREADS=$(THREADS) python3 tests/test_memory_faults.py
 
 # DROPPED COUNT SATURATED
 # The bench's run with 65,535 drops, outside the sign-off runs, at both speed grades side by side (about 8 minutes)
