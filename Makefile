@@ -618,6 +618,7 @@ drop-count:
 .PHONY: test unit-tests function function-1100
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
+	python3 -m pytest -q -p no:cacheprovider tests/test_register_activity.py
 	tclsh tests/test_grade_constraints.tcl
 	bash tools/run_fft_unit.sh
 	bash tools/run_correction_unit.sh
