@@ -5,6 +5,7 @@ module cdc_fifo #(
   parameter bit REGISTERED_OUTPUT = 1'b1
 ) (
   input  logic             write_clk,
+  input  logic             test_enable,
   input  logic             write_flush,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
@@ -21,7 +22,9 @@ module cdc_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int POINTER_WIDTH = DEPTH_LOG2 + 1;
 
-  logic [WIDTH-1:0]         storage [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [WIDTH-1:0]         storage [DEPTH];       // each entry written on a gated clock of its own
+  /* verilator lint_on MULTIDRIVEN */
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_binary_next;
   logic [POINTER_WIDTH-1:0] write_gray;
@@ -54,9 +57,22 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  // STORAGE GATES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write_accept && write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i);
+
+    clock_gate u_entry_gate (
+      .clk         (write_clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[i] <= write_data;
     end
   end
 

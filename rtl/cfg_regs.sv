@@ -2,6 +2,7 @@
 module cfg_regs (
   input  logic        link_clk,
   input  logic        link_rst_n,
+  input  logic        test_enable,
   input  logic        core_not_ready,
   input  logic        stage_clear,
   input  logic        stage_write,
@@ -65,25 +66,35 @@ module cfg_regs (
   logic        acknowledge;
   logic        retake;
   logic        capture;
+  logic        staged_clk;
+  logic        settings_load;
+  logic        settings_clk;
+  logic        core_settings_load;
+  logic        core_settings_clk;
 
   // STAGING
   // A write request fills the staged copy, and its values move together into the registers
   // when its response leaves without error.
-  always_ff @(posedge link_clk) begin
-    if (stage_write) begin
-      case (stage_address)
-        4'h3: staged.integ_length <= stage_data[23:0];
-        4'h4: staged.power_shift <= stage_data[4:0];
-        4'h5: staged.gain_a <= stage_data;
-        4'h6: staged.offset_a <= {stage_data[27:16], stage_data[11:0]};
-        4'h7: staged.gain_b <= stage_data;
-        4'h8: staged.offset_b <= {stage_data[27:16], stage_data[11:0]};
-        4'h9: staged.est_control <= stage_data[3:0];
-        4'hA: staged.est_step <= stage_data[15:0];
-        4'hB: staged.est_threshold <= stage_data;
-        default: ;
-      endcase
-    end
+  clock_gate u_staged_gate (
+    .clk         (link_clk),
+    .enable      (stage_write),
+    .test_enable (test_enable),
+    .gated_clk   (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    case (stage_address)
+      4'h3: staged.integ_length <= stage_data[23:0];
+      4'h4: staged.power_shift <= stage_data[4:0];
+      4'h5: staged.gain_a <= stage_data;
+      4'h6: staged.offset_a <= {stage_data[27:16], stage_data[11:0]};
+      4'h7: staged.gain_b <= stage_data;
+      4'h8: staged.offset_b <= {stage_data[27:16], stage_data[11:0]};
+      4'h9: staged.est_control <= stage_data[3:0];
+      4'hA: staged.est_step <= stage_data[15:0];
+      4'hB: staged.est_threshold <= stage_data;
+      default: ;
+    endcase
   end
 
   always_ff @(posedge link_clk) begin
@@ -106,7 +117,16 @@ module cfg_regs (
   end
 
   // REGISTERS
-  always_ff @(posedge link_clk) begin
+  assign settings_load = !link_rst_n || commit;
+
+  clock_gate u_settings_gate (
+    .clk         (link_clk),
+    .enable      (settings_load),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (!link_rst_n) begin
       settings <= RESET_SETTINGS;
     end else if (commit) begin
@@ -187,7 +207,16 @@ module cfg_regs (
 
   // The settings are sampled only a synchronized toggle after they settled, so these paths
   // are bounded by the crossing constraint and need no synchronizer. Lengths below 8 act as 8.
-  always_ff @(posedge core_clk) begin
+  assign core_settings_load = !core_rst_n || link_reset_seen || capture;
+
+  clock_gate u_core_settings_gate (
+    .clk         (core_clk),
+    .enable      (core_settings_load),
+    .test_enable (test_enable),
+    .gated_clk   (core_settings_clk)
+  );
+
+  always_ff @(posedge core_settings_clk) begin
     if (!core_rst_n || link_reset_seen) begin
       core_settings <= RESET_SETTINGS;
     end else if (capture) begin

@@ -2,6 +2,7 @@
 module core_access (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        link_lost,
   input  logic        request_valid,
   input  logic [65:0] request_entry,
@@ -228,23 +229,39 @@ module core_access (
   // REQUEST FIELDS
   // One read is in flight at a time and it is issued only while the reply crossing has room,
   // so its data never waits.
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request_valid) begin
+  logic request_load;
+  logic request_step;
+  logic request_fields_load;
+  logic request_fields_clk;
+
+  assign request_load = state == IDLE && request_valid;
+  assign request_step = (state == WRITE && request_valid) || (state == READ_WAIT && reply_valid) || (state == READ_ISSUE && reply_ready && resource == REGISTERS);
+  assign request_fields_load = !rst_n || request_load || request_step;
+
+  clock_gate u_request_fields_gate (
+    .clk         (clk),
+    .enable      (request_fields_load),
+    .test_enable (test_enable),
+    .gated_clk   (request_fields_clk)
+  );
+
+  always_ff @(posedge request_fields_clk) begin
+    if (request_load) begin
       read <= header_read;
       resource <= header_resource;
       offset <= entry_word[7:0];
       capture_b <= entry_word[8];
       remaining <= entry_word[40:32];
-    end else if ((state == WRITE && request_valid) || (state == READ_WAIT && reply_valid) || (state == READ_ISSUE && reply_ready && resource == REGISTERS)) begin
+    end else if (request_step) begin
       offset <= offset + 8'd1;
       remaining <= remaining - 9'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_fields_clk) begin
     if (!rst_n) begin
       status <= STATUS_OK;
-    end else if (state == IDLE && request_valid) begin
+    end else if (request_load) begin
       if (header_read && header_resource == CAPTURE && capture_busy) begin
         status <= STATUS_BUSY;
       end else if (!header_read && header_resource == WEIGHTS && swap_pending) begin
@@ -271,15 +288,25 @@ module core_access (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == WRITE && request_valid && resource == REGISTERS) begin
-      case (offset[3:0])
-        4'h2: command <= entry_word[2:0];
-        4'hC: coef_a_value <= entry_word[31:0];
-        4'hD: coef_b_value <= entry_word[31:0];
-        default: ;
-      endcase
-    end
+  logic register_write;
+  logic register_clk;
+
+  assign register_write = state == WRITE && request_valid && resource == REGISTERS;
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_write),
+    .test_enable (test_enable),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
+    case (offset[3:0])
+      4'h2: command <= entry_word[2:0];
+      4'hC: coef_a_value <= entry_word[31:0];
+      4'hD: coef_b_value <= entry_word[31:0];
+      default: ;
+    endcase
   end
 
   // CORE PULSES

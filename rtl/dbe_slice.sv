@@ -246,6 +246,7 @@ module dbe_slice (
     .control_clk     (clk_ctl),
     .clk             (clk_dp),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .strobe_pin      (frame_strobe),
     .stream_busy     (stream_busy),
     .wake            (access_pending),
@@ -312,6 +313,7 @@ module dbe_slice (
   ) u_estimate_a_bandwidth (
     .clk              (clk_dp),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .enable           (cfg_est_control[0]),
     .threshold        (cfg_est_threshold),
     .step             (cfg_est_step),
@@ -328,6 +330,7 @@ module dbe_slice (
   ) u_estimate_a_skew (
     .clk              (clk_dp),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .enable           (cfg_est_control[1]),
     .threshold        (cfg_est_threshold),
     .step             (cfg_est_step),
@@ -376,6 +379,7 @@ module dbe_slice (
   ) u_estimate_b_bandwidth (
     .clk              (clk_dp),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .enable           (cfg_est_control[2]),
     .threshold        (cfg_est_threshold),
     .step             (cfg_est_step),
@@ -392,6 +396,7 @@ module dbe_slice (
   ) u_estimate_b_skew (
     .clk              (clk_dp),
     .rst_n            (core_reset_n),
+    .test_enable      (scan_en),
     .enable           (cfg_est_control[3]),
     .threshold        (cfg_est_threshold),
     .step             (cfg_est_step),
@@ -599,6 +604,7 @@ module dbe_slice (
     .link_root_clk      (link_root_clk),
     .link_gclk          (link_gclk),
     .link_rst_n         (link_reset_n),
+    .test_enable        (scan_en),
     .link_wake          (link_wake),
     .link_rx_tdata      (link_rx_tdata),
     .link_rx_tvalid     (link_rx_tvalid),

@@ -3,6 +3,7 @@ module frame_ctrl (
   input  logic        control_clk,              // always-running branch
   input  logic        clk,                      // data-path branch
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        strobe_pin,
   input  logic        stream_busy,
   input  logic        wake,                     // other work for the data-path branch
@@ -108,7 +109,19 @@ module frame_ctrl (
   end
 
   // SAMPLE STAMP
-  always_ff @(posedge clk) begin
+  logic stamp_load;
+  logic stamp_clk;
+
+  assign stamp_load = !rst_n || strobe_start;
+
+  clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      (stamp_load),
+    .test_enable (test_enable),
+    .gated_clk   (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
     if (!rst_n) begin
       sample_stamp <= '0;
     end else if (strobe_start) begin

@@ -3,6 +3,7 @@ module link_if (
   input  logic        link_root_clk,
   input  logic        link_gclk,
   input  logic        link_rst_n,
+  input  logic        test_enable,        // opens the register clock gates in shift
   output logic        link_wake,
   input  logic [63:0] link_rx_tdata,
   input  logic        link_rx_tvalid,
@@ -128,6 +129,7 @@ module link_if (
     .root_clk          (link_root_clk),
     .clk               (link_gclk),
     .rst_n             (link_rst_n),
+    .test_enable       (test_enable),
     .rx_tdata          (link_rx_tdata),
     .rx_tvalid         (link_rx_tvalid),
     .rx_tlast          (link_rx_tlast),
@@ -164,6 +166,7 @@ module link_if (
   cfg_regs u_cfg (
     .link_clk          (link_gclk),
     .link_rst_n        (link_rst_n),
+    .test_enable       (test_enable),
     .core_not_ready    (link_flush),
     .stage_clear       (stage_clear),
     .stage_write       (stage_write),
@@ -211,6 +214,7 @@ module link_if (
     .REGISTERED_OUTPUT (1'b0)
   ) u_request_fifo (
     .write_clk     (link_gclk),
+    .test_enable   (test_enable),
     .write_flush   (link_flush),
     .write_valid   (request_write_valid),
     .write_data    (request_write_entry),
@@ -230,6 +234,7 @@ module link_if (
     .REGISTERED_OUTPUT (1'b0)
   ) u_reply_fifo (
     .write_clk     (clk_mem),
+    .test_enable   (test_enable),
     .write_flush   (core_flush),
     .write_valid   (reply_write_valid),
     .write_data    (reply_write_data),
@@ -247,6 +252,7 @@ module link_if (
     .WIDTH (64)
   ) u_spectrum_fifo (
     .write_clk     (clk_mem),
+    .test_enable   (test_enable),
     .write_flush   (core_flush),
     .write_valid   (spectrum_valid),
     .write_data    (spectrum_data),
@@ -300,6 +306,7 @@ module link_if (
   core_access u_access (
     .clk                (clk_mem),
     .rst_n              (core_rst_n),
+    .test_enable        (test_enable),
     .link_lost          (core_flush),
     .request_valid      (request_valid),
     .request_entry      (request_entry),

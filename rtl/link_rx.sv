@@ -3,6 +3,7 @@ module link_rx (
   input  logic        root_clk,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [63:0] rx_tdata,
   input  logic        rx_tvalid,
   input  logic        rx_tlast,
@@ -56,7 +57,9 @@ module link_rx (
   // while a slot is left for the word that can arrive in the next cycle.
   logic        ready_q;
   logic        accept;
-  logic [64:0] slot [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [64:0] slot [2];                 // each slot written on a gated clock of its own
+  /* verilator lint_on MULTIDRIVEN */
   logic        slot_write;
   logic        slot_read;
   logic [1:0]  slot_count;
@@ -87,9 +90,21 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge root_clk) begin
-    if (accept) begin
-      slot[slot_write] <= {rx_tlast, rx_tdata};
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = accept && slot_write == 1'(i);
+
+    clock_gate u_slot_gate (
+      .clk         (root_clk),
+      .enable      (slot_load),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[i] <= {rx_tlast, rx_tdata};
     end
   end
 
@@ -244,7 +259,19 @@ module link_rx (
   end
 
   // REQUEST DESCRIPTOR
-  always_ff @(posedge clk) begin
+  logic descriptor_load;
+  logic descriptor_clk;
+
+  assign descriptor_load = (state == HEADER && head_valid) || (take && state == DATA);
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_load),
+    .test_enable (test_enable),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (state == HEADER && head_valid) begin
       pending_read <= head_read;
       pending_type <= {1'b1, head_opcode[6:0]};

@@ -4,6 +4,7 @@ module mismatch_est #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               enable,
   input  logic [31:0]        threshold,
   input  logic [15:0]        step,
@@ -136,11 +137,21 @@ module mismatch_est #(
   // COEFFICIENT
   logic signed [17:0] coef_up;
   logic signed [17:0] coef_down;
+  logic               coef_load;
+  logic               coef_clk;
 
   assign coef_up = 18'(coef) + signed'({2'b0, step});
   assign coef_down = 18'(coef) - signed'({2'b0, step});
+  assign coef_load = !rst_n || coef_write || (enable && term_valid && step_now);
 
-  always_ff @(posedge clk) begin
+  clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_load),
+    .test_enable (test_enable),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     if (!rst_n) begin
       coef <= '0;
     end else if (coef_write) begin

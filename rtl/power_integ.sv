@@ -3,7 +3,7 @@ module power_integ (
   input  logic               clk,
   input  logic               mem_clk,
   input  logic               rst_n,
-  input  logic               test_enable,      // opens the memory clock gates in shift
+  input  logic               test_enable,      // opens the clock gates in shift
   input  logic               in_valid,
   input  logic               in_frame_start,
   input  logic               in_frame_end,
@@ -75,6 +75,8 @@ module power_integ (
   logic        add_frame;
   logic        first_add;
   logic        last_slot;
+  logic        frame_load;
+  logic        frame_clk;
 
   assign frame_start = in_valid & in_frame_start;
   assign samples = in_frame_info[0];
@@ -120,7 +122,7 @@ module power_integ (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (frame_start) begin
       frame_count <= frame_index + 32'd1;
       if (strobe)
@@ -168,27 +170,42 @@ module power_integ (
   assign send = close & !busy;
   assign integration_dropped = close & busy;
 
+  // FRAME GATE
+  // The integration fields, the header, the drop count and the bank change only in reset, at a frame start or at a
+  // full close
+  assign frame_load = !rst_n || frame_start || full_close;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
   // The marker reaches the add stage with the first bin after the close, so that the clipped flag of the closed
   // integration is complete.
   assign marker = marker_delay[4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       integ_bank <= 1'b0;
       drop_count <= 16'd0;
+    end else if (send) begin
+      integ_bank <= !integ_bank;
+      drop_count <= 16'd0;
+    end else if (close && drop_count != 16'hffff) begin
+      drop_count <= drop_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       send_pending <= 1'b0;
       marker_delay <= 5'd0;
       readout_toggle <= 1'b0;
       clip_running <= 1'b0;
       overflow_running <= 1'b0;
     end else begin
-      if (send) begin
-        integ_bank <= !integ_bank;
-        drop_count <= 16'd0;
-      end else if (close && drop_count != 16'hffff) begin
-        drop_count <= drop_count + 16'd1;
-      end
-
       marker_delay <= {marker_delay[3:1], marker_delay[0] | short_close, full_close};
 
       if (send)
@@ -221,7 +238,7 @@ module power_integ (
   logic [15:0] header_sample_stamp;
   logic [15:0] header_dropped;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (send) begin
       header_alarm <= alarm_seen;
       header_short <= short_close;
@@ -231,6 +248,9 @@ module power_integ (
       header_sample_stamp <= stamp;
       header_dropped <= drop_count;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (marker & send_pending)
       header_clipped <= clip_running;
     if (marker & send_pending)

@@ -2,7 +2,7 @@
 module raw_capture (
   input  logic        clk,                      // memory branch
   input  logic        rst_n,
-  input  logic        test_enable,              // opens the buffers' clock gates in shift
+  input  logic        test_enable,              // opens the clock gates in shift
   input  logic        capture_start,
   input  logic        in_real,
   input  logic [1:0]  in_pair_phase,            // pair count modulo 4
@@ -54,8 +54,16 @@ module raw_capture (
   // Pair j of a word sits in bits 16j+15:16j, sample 1 of the pair in the upper byte
   logic [47:0] word_a;
   logic [47:0] word_b;
+  logic        word_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (take && slot == 2'd0) begin
       word_a[15:0] <= {in_a1, in_a0};
       word_b[15:0] <= {in_b1, in_b0};
@@ -100,6 +108,7 @@ module raw_capture (
   // READ RESPONSE
   logic [2:0] request_delay;
   logic [2:0] select_delay;
+  logic       read_data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,9 +122,17 @@ module raw_capture (
 
   always_ff @(posedge clk) begin
     select_delay <= {select_delay[1:0], capture_select};
-    if (request_delay[2]) begin
-      capture_read_data <= select_delay[2] ? read_data_b : read_data_a;
-    end
+  end
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (request_delay[2]),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    capture_read_data <= select_delay[2] ? read_data_b : read_data_a;
   end
 
 endmodule

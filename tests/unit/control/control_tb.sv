@@ -203,6 +203,7 @@ module control_tb #(
     .control_clk     (clk_ctl),
     .clk             (clk_dp),
     .rst_n           (core_reset_n),
+    .test_enable     (1'b0),
     .strobe_pin      (frame_strobe),
     .stream_busy     (stream_busy),
     .wake            (1'b0),

@@ -80,6 +80,7 @@ module correction_tb;
   ) u_bandwidth (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .enable           (enable_bw),
     .threshold        (threshold),
     .step             (step),
@@ -96,6 +97,7 @@ module correction_tb;
   ) u_skew (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (1'b0),
     .enable           (enable_skew),
     .threshold        (threshold),
     .step             (step),

@@ -1,3 +1,5 @@
+../../../tb/cells/ICGx2_ASAP7_75t_SL.v
+../../../rtl/clock_gate.sv
 ../../../rtl/sync_bit.sv
 ../../../rtl/reset_sync.sv
 ../../../rtl/cdc_fifo.sv

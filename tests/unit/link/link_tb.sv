@@ -118,6 +118,7 @@ module link_tb;
     .link_root_clk      (link_clk),
     .link_gclk          (link_gclk),
     .link_rst_n         (link_rst_n),
+    .test_enable        (1'b0),
     .link_wake          (link_wake),
     .link_rx_tdata      (link_rx_tdata),
     .link_rx_tvalid     (link_rx_tvalid),
