@@ -410,8 +410,9 @@ test-checks: $(BUILD)/placed.def
 CHECKS := build/checks
 CHECK_THREADS ?= 4
 CHECK_BUILD ?= $(BUILD)
-STAGE_DB = $(lastword $(wildcard $(addprefix $(CHECK_BUILD)/,placed.odb cts.odb route.odb final.odb)))
-TREE_DB = $(or $(lastword $(wildcard $(addprefix $(CHECK_BUILD)/,cts.odb route.odb final.odb))),$(CHECK_BUILD)/cts.odb)
+STAGE_DB = $(lastword $(wildcard $(addprefix $(CHECK_BUILD)/,placed.odb cts.odb groute.odb route.odb final.odb)))
+TREE_DB = $(or $(lastword $(wildcard $(addprefix $(CHECK_BUILD)/,cts.odb groute.odb route.odb final.odb))),\
+  $(CHECK_BUILD)/cts.odb)
 CHECK_RTL ?= rtl
 CHECK_BENCH ?= .
 OUTLINE_DEF ?= $(BUILD)/placed.def

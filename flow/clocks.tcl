@@ -130,12 +130,12 @@ proc late_arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
-# A strong buffer at the macro's clock pin, or its clock gate placed there, is fed by a buffer at the driver of a
+# A strong buffer at the macro's clock pin, or its clock gate placed there and sized, is fed by a buffer at the driver of a
 # tree net that carries the same clock, so that the long wire hangs on the feed buffer and the tree sees only a short
 # stub. The net, among the nets above the taps driven within reach, and the cell sizes are chosen so that the edge
 # reaches the pin closest to the given time ahead of the mean of its launching registers, and no earlier where a
 # choice allows, since the domain's skew counts the read clock pins too. Returns the cells added or moved.
-proc attach_macro_clock {entry advance feed_cells pin_cells reach} {
+proc attach_macro_clock {entry advance feed_cells pin_cells gate_cells reach} {
   lassign $entry macro_pin gate detached taps launchers
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -181,7 +181,7 @@ proc attach_macro_clock {entry advance feed_cells pin_cells reach} {
     $gate setLocation {*}[lmap value $location { expr {round($value * $dbu)} }]
     $gate setPlacementStatus PLACED
     set pin_cell_inst $gate
-    set pin_cells [list [[$gate getMaster] getName]]
+    set pin_cells $gate_cells
   } else {
     set name [get_full_name [insert_buffer -buffer_cell [lindex $pin_cells 0] -location $location \
       -load_pins [list [$macro getName]/$pin_name] -buffer_name sram_clock -net_name sram_clock]]
@@ -201,9 +201,7 @@ proc attach_macro_clock {entry advance feed_cells pin_cells reach} {
   set best {}
   set best_gap inf
   foreach pin_cell $pin_cells {
-    if {$gate eq ""} {
-      $pin_cell_inst swapMaster [[ord::get_db] findMaster $pin_cell]
-    }
+    $pin_cell_inst swapMaster [[ord::get_db] findMaster $pin_cell]
     foreach feed_cell [expr {[llength $feed_cells] ? $feed_cells : $pin_cell}] {
       if {$feed_buffer ne $pin_cell_inst} {
         $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
@@ -226,9 +224,7 @@ proc attach_macro_clock {entry advance feed_cells pin_cells reach} {
   }
 
   lassign $best pin_cell feed_cell net
-  if {$gate eq ""} {
-    $pin_cell_inst swapMaster [[ord::get_db] findMaster $pin_cell]
-  }
+  $pin_cell_inst swapMaster [[ord::get_db] findMaster $pin_cell]
   if {$feed_buffer ne $pin_cell_inst} {
     $feed_buffer swapMaster [[ord::get_db] findMaster $feed_cell]
   }

@@ -90,7 +90,8 @@ dict for {gate pins} $branch_pins {
 foreach entry $macro_clocks {
   set pin_name [[[lindex $entry 0] getMTerm] getName]
   set advance [expr {$pin_name eq "wclk" ? $sram_write_clock_advance : $sram_clock_advance}]
-  set_dont_touch [attach_macro_clock $entry $advance $sram_feed_cells $sram_pin_cells $sram_clock_reach]
+  set_dont_touch [attach_macro_clock $entry $advance $sram_feed_cells $sram_pin_cells $sram_gate_cells \
+    $sram_clock_reach]
 }
 
 # PORT BUDGETS

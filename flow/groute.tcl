@@ -20,7 +20,9 @@ report_stage "global route before repair"
 # REPAIR
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $groute_setup_margin
+# Setup is repaired a few cells at a time. Sizing every cell together took the SLVT count from 6,853 to 16,010 in
+# run 64 for 3 ps more slack than this gave in run 65.
+repair_timing -setup -setup_margin $groute_setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -151,6 +151,7 @@ set sram_clock_inputs {
 set sram_clock_reach 300.0              ;# um from the clock pins to the tree cell that feeds them
 set sram_feed_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set sram_pin_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_gate_cells {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set scan_leg_cell BUFx12f_ASAP7_75t_SL
 set scan_leg_spacing 75.0               ;# um between the buffers of a scan_clk leg
 set scan_pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}   ;# slowest first

@@ -38,7 +38,21 @@ if {$routed} {
 }
 
 # BRANCHES
-# A register's branch is the clock gate or scan clock mux above it, through the tree's buffers and inverters
+# A register's branch is the clock gate or scan clock mux above it, through the tree's buffers and inverters. Its
+# root branch is the root gate or scan clock mux above that, through the gates of memories and register groups.
+proc root_of {iterm} {
+  set branch [branch_of $iterm]
+  set block [ord::get_db_block]
+  while {$branch ni [concat {*}$::scan_groups]} {
+    set gate [$block findInst $branch]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      return $branch
+    }
+    set branch [branch_of [$gate findITerm CLK]]
+  }
+  return $branch
+}
+
 proc branch_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
@@ -114,9 +128,11 @@ proc worst_hold {pin} {
 # a scan chain where the path ends on a scan input or at a scan port, a crossing where its registers lie in
 # different functional clock domains or it ends in a synchronizer, a macro pin where it ends on an SRAM input,
 # a macro output where it starts at one, a port, clock branches where both registers share a domain but hang
-# on different root gates or scan clock muxes, and one branch for the rest
+# on different root gates or scan clock muxes, gated leaves where they share a root branch but not the gate
+# right above them, and one branch for the rest
 set dbu [$block getDefUnits]
-set causes {{scan chain} crossing {macro pin} {macro output} port {clock branches} {one branch} {no path}}
+set causes {{scan chain} crossing {macro pin} {macro output} port {clock branches} {gated leaves} {one branch}
+  {no path}}
 foreach cause $causes {
   dict set areas $cause 0.0
   dict set counts $cause 0
@@ -163,8 +179,10 @@ foreach inst [$block getInsts] {
       set cause "macro output"
     } elseif {$launch_inst eq "port" || $capture_inst eq "port"} {
       set cause port
-    } elseif {[branch_of [$launch_inst findITerm CLK]] ne [branch_of [$capture_inst findITerm CLK]]} {
+    } elseif {[root_of [$launch_inst findITerm CLK]] ne [root_of [$capture_inst findITerm CLK]]} {
       set cause "clock branches"
+    } elseif {[branch_of [$launch_inst findITerm CLK]] ne [branch_of [$capture_inst findITerm CLK]]} {
+      set cause "gated leaves"
     } else {
       set cause "one branch"
     }
