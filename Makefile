@@ -300,26 +300,25 @@ one-branch-pairs:
 	  $(ONE_BRANCH_BEFORE_LIST) $(ONE_BRANCH)/one_branch_pairs.tsv \
 	  --source "$(ONE_BRANCH_SOURCE)" | tee $(ONE_BRANCH)/summary.txt
 
-# VIEWS AGAINST RELEASE 3.0
-# Release 4.0 is a derivative of release 3.0 in a smaller outline. Its abstract keeps 3.0's pin names, directions,
-# layers, edges and order along each edge, while the outline and the pin places move. The supply straps follow the
-# die, so supply pins are compared by name and layer alone. Release 3.0's views of both grades are built by its
-# release commit's own tree. The comparison lists every arc's change at each corner, largest first, marks and counts
-# those of more than 10 ps, and fails only on pins or arcs. It reads the views that make handoff built and never
-# starts a build of either release.
-.PHONY: compare-views compare-grades test-compare-views release30-views
+# VIEWS AGAINST RELEASE 4.0
+# Release 5.0 is a base-layer revision of release 4.0 and keeps its abstract: pin names, directions, layers, places
+# and the outline. Release 4.0's views of both grades are built by its release commit's own tree. The comparison
+# lists every arc's change at each corner, largest first, marks and counts those of more than 10 ps, and fails only
+# on pins or arcs. It reads the views that make handoff built and never starts a build of either release. Release
+# 4.0 was compared with release 3.0 as a derivative (--derivative), whose pins moved in order.
+.PHONY: compare-views compare-grades test-compare-views release30-views release40-views
 compare-views:
 	@for grade in $(GRADES); do \
-	  test -e $(RELEASE30)/src/build/handoff/$$grade/dbe_slice.lef || \
-	    { echo "no views in $(RELEASE30)/src/build/handoff/$$grade: run make release30-views"; exit 1; }; \
+	  test -e $(RELEASE40)/src/build/handoff/$$grade/dbe_slice.lef || \
+	    { echo "no views in $(RELEASE40)/src/build/handoff/$$grade: run make release40-views"; exit 1; }; \
 	  test -e build/handoff/$$grade/dbe_slice.lef || \
 	    { echo "no views in build/handoff/$$grade: run make handoff"; exit 1; }; \
 	done
 	@status=0; \
 	for grade in $(GRADES); do \
-	  python3 scripts/compare_views.py $(RELEASE30)/src/build/handoff/$$grade build/handoff/$$grade --derivative \
-	    --corners $(CORNERS) > build/handoff/compare_views_30_$$grade.txt || status=1; \
-	  grep -v '^    ' build/handoff/compare_views_30_$$grade.txt; \
+	  python3 scripts/compare_views.py $(RELEASE40)/src/build/handoff/$$grade build/handoff/$$grade \
+	    --corners $(CORNERS) > build/handoff/compare_views_40_$$grade.txt || status=1; \
+	  grep -v '^    ' build/handoff/compare_views_40_$$grade.txt; \
 	done; \
 	exit $$status
 
@@ -340,6 +339,12 @@ release30-views: MAKEOVERRIDES :=
 release30-views: $(RELEASE30)/src/.extracted
 	$(MAKE) -C $(RELEASE30)/src gds THREADS=$(THREADS)
 	$(MAKE) -C $(RELEASE30)/src handoff THREADS=$(THREADS)
+
+# Release 4.0's layout and the views of both grades, in the release tree's build/handoff
+release40-views: MAKEOVERRIDES :=
+release40-views: $(RELEASE40)/src/.extracted
+	$(MAKE) -C $(RELEASE40)/src gds THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE40)/src handoff THREADS=$(THREADS)
 
 # Release 2.1's commit and tree, still used for the picture of its metal change
 RELEASE21_COMMIT := 58d7bd9
