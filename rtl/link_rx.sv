@@ -57,9 +57,7 @@ module link_rx (
   // while a slot is left for the word that can arrive in the next cycle.
   logic        ready_q;
   logic        accept;
-  /* verilator lint_off MULTIDRIVEN */
-  logic [64:0] slot [2];                 // each slot written on a gated clock of its own
-  /* verilator lint_on MULTIDRIVEN */
+  logic [64:0] slot [2];
   logic        slot_write;
   logic        slot_read;
   logic [1:0]  slot_count;
@@ -90,21 +88,11 @@ module link_rx (
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic slot_load;
-    logic slot_clk;
-
-    assign slot_load = accept && slot_write == 1'(i);
-
-    clock_gate u_slot_gate (
-      .clk         (root_clk),
-      .enable      (slot_load),
-      .test_enable (test_enable),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      slot[i] <= {rx_tlast, rx_tdata};
+  // The slots take the port's data straight from its pins, so they stay on the free-running clock: behind a gate
+  // they needed about 240 hold buffers on link_rx_tdata (run 65) for under 30 uW
+  always_ff @(posedge root_clk) begin
+    if (accept) begin
+      slot[slot_write] <= {rx_tlast, rx_tdata};
     end
   end
 
