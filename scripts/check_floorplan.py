@@ -23,7 +23,7 @@ def settings(path):
     names = ["die_size", "core_margin", "target_utilization", "aspect_ratio", "macro_halo", "channel_track_share",
              "scan_chain_count", "scan_chain_max_length", "scan_port_trees",
              "min_routing_layer", "max_routing_layer", "synchronizer_first_stage", "cell_lefs", "macro_lefs",
-             "tech_lef", "tap_master", "supply_pitch"]
+             "tech_lef", "tap_master", "supply_pitch", "scan_groups"]
     script = f"source {{{path}}}\n" + "".join(f'puts "{name}\\t[string map {{\\n " "}} [set {name}]]"\n' for name in names)
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split("\t", 1) for line in text.splitlines())
@@ -372,6 +372,7 @@ class Floorplan:
         longest = int(self.config["scan_chain_max_length"])
         first_stage = self.config["synchronizer_first_stage"]
         port_trees = self.config["scan_port_trees"].split()
+        roots = set(self.config["scan_groups"].replace("{", " ").replace("}", " ").split())
         if len(port_trees) != count:
             self.fault(f"scan_port_trees names {len(port_trees)} trees for {count} chains")
         self.lengths = []
@@ -391,7 +392,9 @@ class Floorplan:
                 chain.append(flop)
                 gates = clock_gates(flop)
                 trees.add(gates[-1])
-                branches.append(gates[0])
+                # The root branch is the first root gate or scan clock mux that the flow's scan groups name, since
+                # the gates of memories and register groups hang below them
+                branches.append(next((gate for gate in gates if gate in roots), gates[-1]))
                 stops = next_stops(net_of.get((flop, "QN")), set())
             if len(stops) == 1 and stops[0][0] == "PIN":
                 end = stops[0][1]
