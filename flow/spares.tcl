@@ -177,14 +177,27 @@ proc place_spare_groups {group pitch} {
 }
 
 # SPARE FLOP CLOCKS
-# Each spare flop takes the clock net of the nearest placed functional scan flop, so that the tree builder puts
-# it on the leaf nearest to it
+# Each spare flop takes the clock net of the nearest placed functional scan flop that hangs on a root gate or scan
+# clock mux, so that the tree builder puts it on the leaf nearest to it. The flops behind the gates of memories and
+# register groups are passed over, since a spare there would take an edge only when that group loads.
 proc connect_spare_clocks {} {
   set block [ord::get_db_block]
+  set roots [concat {*}$::scan_groups]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    lappend flops [list {*}[center $inst] [[$inst findITerm CLK] getNet]]
+    set net [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$driver ni $roots} continue
+    lappend flops [list {*}[center $inst] $net]
+  }
+  if {![llength $flops]} {
+    error "no scan flop hangs on a root gate or scan clock mux"
   }
   set connected 0
   foreach inst [$block getInsts] {

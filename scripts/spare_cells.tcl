@@ -109,6 +109,27 @@ proc driver_of {net} {
   return ""
 }
 
+# The first clock gate or scan clock mux above a clock net, through the tree's buffers and inverters
+proc gate_above {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match AO22* $master]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc net_name {iterm} {
   set net [$iterm getNet]
   expr {$net eq "NULL" ? "" : [$net getName]}
@@ -352,6 +373,8 @@ foreach group [lsort [dict keys $groups]] {
       set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
       if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $clock_cells} {
         lappend broken "$name: CLK not on a clock tree leaf"
+      } elseif {[gate_above $net] ni [concat {*}$scan_groups]} {
+        lappend broken "$name: CLK on a leaf behind [gate_above $net], not behind a root gate"
       } else {
         set clock [$net getName]
       }
