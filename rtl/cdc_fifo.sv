@@ -23,7 +23,7 @@ module cdc_fifo #(
   localparam int POINTER_WIDTH = DEPTH_LOG2 + 1;
 
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0]         storage [DEPTH];       // each entry written on a gated clock of its own
+  logic [DEPTH-1:0][WIDTH-1:0] storage;            // each entry written on a gated clock of its own
   /* verilator lint_on MULTIDRIVEN */
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_binary_next;
