@@ -86,8 +86,10 @@ The chains are stitched at placement and again after the clock tree, and the lay
 the chain rules of the floorplan check are read on the latest stage too (``--chains-only``, which leaves out the
 rules that hold only at placement). Every chain must run from its ``scan_in`` to its ``scan_out`` within one clock
 tree, end on no synchronizer's first stage, hold at most ``scan_chain_max_length`` flops and change root branch at
-most once. A flop's root branch is the first clock gate above its clock pin, through buffers and inverters, or the
-scan clock mux for a flop that no gate serves. The check prints each chain's length, tree and branches, and the flop
+most once. A flop's root branch is the first root gate or scan clock mux above its clock pin that the flow's scan
+groups name (``scan_groups``), through buffers, inverters and the gates of memories and register groups below a root
+gate. Release 5.0's first routed layout (run 65) showed why: with the first gate above a flop taken as its branch,
+the check found 8 false faults in chains that the flow had stitched by root branch. The check prints each chain's length, tree and branches, and the flop
 after which the branch changes.
 
 The hop check lists every hop in chain order on the database (``scripts/scan_hops.tcl``, shift mode at FF), sorts
@@ -157,7 +159,9 @@ through it, over both modes at FF, the first of these that fits:
 * macro pin: the path ends at an SRAM input, and macro output where it starts at one,
 * port: the path starts or ends at another port of the block,
 * clock branches: both registers are in one domain but hang on different root gates or scan clock muxes,
-* one branch: both registers on the same branch.
+* gated leaves: both registers hang on one root gate, but on different gates below it (memory ports and register
+  groups from release 5.0 on),
+* one branch: both registers under the same gate.
 
 Their area is summed against 10% of the standard-cell area, taps, fillers and decaps left out. The list of buffers
 with their area and cause is written to ``build/checks/hold_buffers.tsv``.
@@ -169,7 +173,9 @@ Spare cells are found by their names (``spare_cCC_rRR_KIND``, CC and RR the grou
 for a group in a macro channel a column of its own after the grid's), and each group must hold all ten kinds: the scan flop
 ``SDFHx1_ASAP7_75t_R``, the RVT gates inv, nand2, nor2, nor3, and2, aoi21, oai21 and and5, and ``TIELOx1_ASAP7_75t_R``.
 Every spare must be FIXED, and every gate and tie also dont_touch. Gate inputs and the flop's D must be on the group's
-tie net and gate outputs must be open. The flop's CLK must be on a net driven by one of the clock tree's cells, SE
+tie net and gate outputs must be open. The flop's CLK must be on a net driven by one of the clock tree's cells, on a
+leaf of a root gate or scan clock mux and not behind the gate of a memory port or register group, where it would
+take an edge only when that group loads (release 5.0's first clean build, run 68, had 19 such flops and fails), SE
 must reach ``scan_en`` through buffers and inverters, SI must come from a flop or a scan input, and QN must reach
 exactly one scan input or scan-out gate and nothing else. Hold buffers on the hops are followed.
 

@@ -457,3 +457,69 @@ scaled from release 3.0 by the die, and the SLVT share and idle power, which do 
        to 115% in one gcell (runs/release40.rst); the own ``spare-cells`` check, which failed in the build of
        runs 53 and 54 on a strip of rows east of the south row (26.2 um) and passes in the release build with
        the row flush with the core (16.5 um)
+
+Release 5.0
+-----------
+
+Release 5.0 recovers workload power on the derivative, in release 4.0's outline with its pins (plan, Memory and
+register clock gates). Its plan was read against the specification, the whole plan, release 4.0's record and power
+split, the memory wrappers and their users, the macro models, the bench's workload and the kit's macro views, by
+reading and arithmetic alone. Sound by that reading: each macro clock pin costs 2 x 1.345 pJ a cycle (2.69 mW at
+1.0 GHz, 2.96 mW at 1.1 GHz); about 7.1 clock pins idle in the steady workload, some 19 mW at 1.0 GHz against the
+12.5 mW needed; the enables from the request flops leave several hundred ps at 909 ps; the macro models hold their
+output when disabled, so a removed edge equals a disabled cycle; the gates are open in shift, and reset and idle are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - Release 4.0's SRAM clock trails its launching registers by 4 to 12 ps with the hold derates at FF. A further
+       advance of about 25 ps at SS on the 256x64 clk and register-file rclk pins, which count in the skew check
+       (520 of the 1,712 SRAM input pins lie behind them), takes core_clk skew from 61.0 to about 86 ps and
+       scan_clk in shift from 63.5 to about 88 ps.
+     - high
+     - Each macro pin, or its gate, is fed from a tree net above the cells that shared its clock, aimed at the mean
+       of the registers that launch into that pin. Only the write clocks take a larger advance (70 ps against
+       30 ps). Skew is read at each stage with the macro clock pins counted.
+     - the release layout (runs 71 and 72): the write clocks of the register files lead their launching registers
+       by 38.4 ps (median, nominal, FF) and none of their 1,088 write pins takes a hold buffer; skew at most
+       65.8 ps on core_clk and 71.9 ps on scan_clk with the macro pins counted (own clock check); the single-port
+       and read clocks still lead by only 8 to 9 ps, so the SRAM input class stays at 807 buffers against the 600
+       aimed at (runs/release50.rst, open)
+   * - Z2
+     - A total of 2,600 hold buffers with 600 at SRAM pins leaves 54 for the other classes over release 4.0's
+       1,946, while the scan-hop limit alone allows 1,100 and new gated leaves capture 15 to 20 ps late at FF
+       against ungated neighbours.
+     - medium
+     - Budget by class: SRAM pins at most 600, scan hops at most 1,100, the others at release 4.0's counts plus
+       what the gated leaves need, each traced; about 3,000 in all.
+     - the own hold buffer check with a gated-leaves class, read by class and cause in runs/release50.rst (Hold
+       buffers): 3,072 in all on the release layout, scan hops 983, gated leaves 119, SRAM pins 807 (missed),
+       one branch 641 (over release 4.0's 525, in the FFT delay lines)
+   * - Z3
+     - The wrapper's port-register block holds enable_q and read_data. With the request as their enable, enable_q
+       never clears (gate and macro enable stay high after the first access, no saving, the edge-count test
+       fails) and read_data loads at the first edge with the previous word, corrupting sums, weights, real-split
+       bins and FIFO data.
+     - high
+     - Only the address, write-data, mask and write registers take the request as their enable. enable_q loads
+       every cycle, and read_data on enable_q delayed by one cycle.
+     - the memory unit test (gated against ungated wrappers), which fails on each of the seven planted faults in
+       tests/cases/memory, enable_q and read_data on the request among them (``make test-memory-faults``);
+       ``make test-macro-gates``, one edge per access on every gated pin in the workload, which fails on a
+       write gate held open; the wrappers' simulation check, seen to stop a bench run on a gate held shut
+   * - Z4
+     - SLVT at 16,195 of 80,152 cells (20.2%) as a share: removing about 1,577 hold buffers and adding about 100
+       SLVT gates gives 20.6 to 20.7% with the same repairs.
+     - medium
+     - SLVT is held as a count, at most 16,195. The global-route repair aim may give back part of release 4.0's
+       +40.5 ps at 909 ps, down to the +21.0 ps target.
+     - runs 64 and 65, which chose the repair a few cells at a time (SLVT 6,994 against 16,010); the own Vt check
+       of the release layout, 7,453 SLVT cells (9.4%), with +32.0 ps at 909 ps in run 72

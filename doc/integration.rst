@@ -4,7 +4,8 @@ dbe_slice integration
 ``dbe_slice`` is one slice of the sideband-separating back end, and the back-end chip carries four of them. It is a
 flat ASAP7 block with 79,083 placed cells and 16 SRAM macros, and its core runs at 1.0 GHz. This note gives what the
 top needs to place, supply, clock, reset and test the block. What the ports do is specified in the interface note.
-Release 4.0 is the same block in a smaller outline for the chip's next floorplan (section Release 4.0).
+Release 4.0 is the same block in a smaller outline for the chip's next floorplan (section Release 4.0), and release
+5.0 is release 4.0 with less power in the workload, in its outline and pins (section Release 5.0).
 
 Every figure below names the run it comes from. Sign-off figures are those of sign-off run 18 (runs/closure.rst).
 Figures marked "layout of run 18" were read from the routed layout of that run by our own scripts, with the flow's
@@ -23,8 +24,8 @@ on the south edge. The order along each edge and the layers are the same on both
 .. figure:: floorplan.png
    :width: 100%
 
-   Placed layout of release 4.0 (run 59): the macros by role with their pin channels, the spare groups and the pin
-   groups by edge.
+   Placed layout of release 5.0 (run 71), in release 4.0's outline with its pins: the macros by role with their pin
+   channels, the spare groups and the pin groups by edge.
 
 Pin positions, from the final DEFs of run 18 (releases 1.0 to 3.0 have the same places) and run 59 (release 4.0),
 as the coordinates of the pin centres along the edge:
@@ -414,6 +415,25 @@ Release 4.0 is a derivative die for the chip's next floorplan, with release 3.0'
 
 The two grades stay as in release 3.0: one layout, the same abstract, GDS, netlist and SPEF, Liberty views equal
 within 0.0001 ps (``make compare-grades``), and standalone SDCs that differ only in their periods.
+
+Release 5.0
+-----------
+
+Release 5.0 is a base-layer revision of release 4.0 that draws less power in the workload, with the same function at
+the ports (runs/release50.rst). A top that takes it in place of release 4.0 changes nothing but the block's views:
+
+* The outline, every pin's shape, layer and place, and the supply straps are release 4.0's. The frozen check of both
+  sign-off configurations holds them against release 4.0's floorplan built from its commit.
+* The Liberty views have release 4.0's arcs with new figures (753 port figures at SS move by more than 10 ps, the largest +151 ps on link_clk's minimum period and up to -124 ps on a scan_in setup, runs/release50.rst, Views). The top must time the block again with
+  them.
+* The workload draws 99.4 mW at TT at the standard grade and 108.9 mW at the 1.1 GHz grade, in the sign-off's
+  estimates (release 4.0: 124.5 and 136.5 mW), which is what the chip's power budget should take for each slice.
+  Of it the SRAMs take 49.6 and 54.3 mW. The static drop is 1.68% on VDD and 1.30% on VSS at the standard grade and 1.85% on VDD and 1.43% on VSS, which leaves the top at least 0.65% of the 2.5% at the 1.1 GHz grade.
+* Idle power is 5.6% at the standard grade and 5.1% at the 1.1 GHz grade of the new full-load standard-cell power.
+* The scan chains are new (16 chains, the longest 1,062 flops), so test patterns must be made again. Every new
+  clock gate passes all edges while scan_en is high.
+* The hand-off lists 83 complete spare groups, every site within 16.5 um of one, and every spare flop on a leaf of a
+  root gate.
 
 Not run
 -------

@@ -536,6 +536,39 @@ gate enable includes its domain's reset. Crossings use the macro FIFOs with Gray
 FIFOs with Gray pointers (link to core and back), held values with a toggle update (configuration) and two-stage
 synchronizers behind one wrapper for flags.
 
+Memory and register clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's macro views charge 1.345 pJ to every edge of a macro clock pin, whatever ce, ren or wen hold, which is
+about 2.69 mW a pin at 1.0 GHz and 2.96 mW at 1.1 GHz. From release 5.0 the macro clock pins whose ports idle for a
+real share of the workload run behind gates of their own: both capture buffers, both weight banks, and the read and
+write clocks of the four integration register files (12 of the 26 pins). The FFT delay RAMs, whose enables are tied
+high, the real-split buffers and the FIFO macros stay on their branch clocks. Each gate sits in the wrapper under the
+root gate of the macro's branch, so no macro changes branch.
+
+A gated wrapper (``GATED`` set) runs three kinds of gate on the port's request:
+
+* The port gate, on the request, clocks the address, write, write-data and mask registers.
+* The macro gate, on the registered request (enable_q), clocks the macro. enable_q loads every cycle, so the macro
+  takes an edge exactly in the cycles in which ce, ren or wen is high. The macros hold their output in a cycle
+  without an enable, so a removed edge equals a disabled cycle.
+* The data gate, on the request delayed twice, clocks read_data, which takes the macro's word two edges after the
+  request.
+
+Registers that hold through most of the workload get gates in groups of at least 8 flops on one load condition,
+chosen from the toggle rates of release 4.0's workload run (runs/register_gates.rst): the core's configuration copy,
+the access fields and coefficients, the spectrum, reply and request FIFO entries, the capture words, the
+integration's frame and header fields, the estimator coefficients and the sample stamp. Where a group has a
+synchronous reset, its gate opens on the reset too. Every new gate passes all edges while scan_en is high, as the
+root gates do. The link's input slots take their data from the pins and stay on the free-running link clock.
+
+Each macro gate, and each ungated macro clock pin, is attached after the tree is built: the pin or the gate's clock
+input comes off before the tree and is fed from a tree net above the cells that shared its clock, chosen with the
+gate's size and a feed buffer so that the edge comes a set time ahead of the mean of the registers that launch into
+that pin. The read clocks and the single-port clocks, which launch the macros' outputs and count in the domain's
+skew, aim 30 ps ahead on estimated wires. The write clocks launch nothing and aim 70 ps ahead, which covers the
+macros' 50 ps hold at FF on most write pins.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 

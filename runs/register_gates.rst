@@ -48,7 +48,6 @@ u_frame_ctrl.sample_stamp                     16     1      reset or strobe_star
 u_link.u_cfg.staged                           193    1      stage_write                                  0         0       22.3
 u_link.u_cfg.settings                         193    1      reset or commit                              0         0       22.3
 u_link.u_request_fifo.storage, per entry      132    2      write to the entry                           0         0       15.3
-u_link.u_rx.slot, per slot                    130    2      word accepted into the slot                  0         0       25.8
 u_link.u_rx request descriptor                72     1      header taken or data word taken              0         0       8.3
 ============================================  =====  =====  ===========================================  ========  ======  =========
 
@@ -59,21 +58,21 @@ status. The spectrum FIFO entries are the one group open in more than 2% of the 
 four to the FIFO), which still takes nearly 98% of their 317 uW off. The power integration group holds frame_count, stamp, first_stamp, slots_left, integ_shift, frames_added, alarm_seen,
 the seven header fields loaded at a send (header_added, header_frame_stamp, header_sample_stamp, header_dropped
 among them), drop_count and integ_bank. The descriptor of link_rx holds the pending fields, remaining and
-register_address. The first ten rows are on the core clock (1,159 flops, 1,517 uW), the last five on the link clock
-(720 flops, 94 uW).
+register_address. The first ten rows are on the core clock (1,159 flops, 1,517 uW), the last four on the link clock
+(590 flops, 68 uW).
 
 Where a register has a synchronous reset, the reset is part of the gate's enable (enable = load | !rst_n), so that
 the reset still acts while the load is low. The load condition was taken out of an always_ff only where it equals
-the enable, namely the storage entries, the slots, capture_read_data, staged and the access command and coefficient
+the enable, namely the storage entries, capture_read_data, staged and the access command and coefficient
 registers. Elsewhere the always_ff keeps its conditions, and the gate passes a superset of its loads.
 
 Saving
 ------
 
-The gated flops burned 1,611 uW in the previous release's workload. The spectrum FIFO entries stay open in 2.2%
-of the cycles and the power integration group in 0.4%, which keeps about 8 uW. The 24 new gates add their own
-clock pins, about 1.5 uW each for the 17 on the core clock and well under 1 uW for the link's seven. We expect about
-1.58 mW less in the workload, some 1.3% of that run's 124.5 mW.
+The 1,749 gated flops burned 1,585 uW in the previous release's workload. The spectrum FIFO entries stay open in
+2.2% of the cycles and the power integration group in 0.4%, which keeps about 8 uW. The 22 new gates add their own
+clock pins, about 1.5 uW each for the 17 on the core clock and well under 1 uW for the link's five. We expect about
+1.55 mW less in the workload, some 1.2% of that run's 124.5 mW.
 
 Not gated
 ---------
@@ -83,6 +82,9 @@ Not gated
 * u_raw_capture.word_address and slot are cleared in every cycle without a capture. A gate on take alone would
   rely on their being zero already, which no check of ours proves.
 * u_link.u_tx.skid_data loads on tready straight from the pin, and the output stage is kept short on purpose.
+* u_link.u_rx.slot (two slots of 65 flops) takes link_rx_tdata straight from the pins. It was gated in the first
+  layouts, where its gated clock came later than the port budget assumes and hold repair put about 240 buffers on
+  link_rx_tdata (run 65, hold buffers of the port class) for under 30 uW. Its gates were taken out again.
 * Registers without an enable (u_fft.u_control.marks_line, u_correct_*.info_pipe, u_power_integ.shift_delay), the
   FFT data path, the SRAM wrappers, which gate their port registers already, and groups of fewer than 8 flops.
 

@@ -44,7 +44,7 @@ after 1,620 tracks of overflow on its first routes and one track after the secon
 names its tightest area at (16.0, 63.8) to (18.2, 66.1) um, inside IF-A's ADC FIFO at its pin edge, at 114% of what
 detailed routing can fill, and 0.1% of the die above 100%.
 
-.. figure:: ../doc/congestion.png
+.. figure:: ../doc/congestion40.png
    :width: 100%
 
    Global route of run 56: demand over free tracks per gcell of 0.57 um, horizontal layers left, vertical right
