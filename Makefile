@@ -587,9 +587,10 @@ test-gate-faults:
 	THREADS=$(THREADS) python3 tests/test_gate_faults.py design.json . tests/cases/gate_faults build/gate_faults \
 	  $(FAULT_PERIODS)
 
-# A probe bound into a bench build counts each macro clock pin's edges and accesses in the workload run. Every gated
-# pin must take one edge per access, and the write gate held open in tests/cases/macro_gates must fail. Each pin's
-# duty in the bench's workload window is written to build/macro_gates/macro_pins_PERIOD.tsv.
+# A probe bound into a bench build counts each gated macro pin's edges and accesses and each clock gate's edges and
+# enable cycles in the workload run, which must be equal. Accesses and enable cycles must also equal the clean counts
+# in tests/cases/macro_gates/accesses_PERIOD.tsv (the driver's --write-reference), and every fault in that folder
+# must fail, mutants 7, 19, 20 and 90 of the sign-off draws among them.
 test-macro-gates:
 	THREADS=$(THREADS) python3 tests/test_macro_gates.py . tests/cases/macro_gates build/macro_gates $(FAULT_PERIODS)
 

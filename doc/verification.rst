@@ -693,6 +693,63 @@ Gate simulation of the bench passes on the 4.0 netlist at both grades. The own c
 through all 16 chains (14,644 scan flops) and find no unknown control output after any reset, on the RTL and on the
 netlist.
 
+Release 5.0
+~~~~~~~~~~~
+
+Release 5.0 gates the clocks of the memory wrappers and, with 22 more gates, of the registers that hold through most
+of the workload (runs/register_gates.rst). Three checks cover the wrappers' gates. The memory unit test (``make
+test-memory-faults``, tests/unit/memory) runs a gated and an ungated copy of each wrapper on the same random
+traffic, with idle stretches, bursts, reads of a word written the cycle before and short stretches of test mode. It
+compares read_data cycle by cycle and fails when a gated macro clock rises outside test mode in a cycle without a
+request. The clean copy passes all five runs (three seeds in Verilator, two in the four-state simulator), and each
+of the seven faults in tests/cases/memory makes it fail: an enable register or read_data loaded on the request
+through the port gate, or a macro or write gate held shut. The wrapper's own simulation check stops any run in which
+a macro enable is high at an edge that its gate removed, so a gate held shut fails every run that uses the port. The
+unit test checks the wrapper module alone and only its macro clocks, so it cannot see a fault in one instance, in
+the request logic that feeds a wrapper, or at a port or data gate, and the simulation check sees only a gate held
+shut. A gate held open or an enable raised only costs power, which the bench cannot see.
+
+``make test-macro-gates`` covers those faults on the whole design. A probe bound into a bench build counts, in the
+``workload`` run, the edges and accesses of every macro clock pin, and the edges of every clock gate against the
+edges of its clock at which the enable alone holds the gate open. The probe latches the enable as the cell does, but
+without the test enable. This covers the 32 gates of the eight gated wrappers, 24 register gates (the 22 of the
+register groups and the two of the ADC write branches) and the four root gates. Edges must equal accesses on each
+gated pin and enable cycles on each gate. The accesses and enable cycles, over the bench's workload window and over
+the whole run, must also equal the clean sources' counts in tests/cases/macro_gates/accesses_1.0.tsv and
+accesses_0.909.tsv, which the driver writes with ``--write-reference``. An enable raised by a fault therefore shows
+as more cycles than the reference. The clean sources pass the bench and every count at both periods (window 3211 to
+11988 ns with 8,777 core cycles at 1.0 ns, 3191 to 11175 ns with 8,784 at 0.909 ns), and each case in
+tests/cases/macro_gates fails at both:
+
+===========================  ====================================================================================
+case                         what differs at 1.0 ns (0.909 ns)
+===========================  ====================================================================================
+survivor 7                   data gate of capture buffer A: 8,777 (8,784) edges for 0 enable cycles in the window
+survivor 19                  shadow weight bank: port, macro and data gate enables and macro accesses 8,777
+                             (8,784) in the window, 0 in the reference
+survivor 20                  IF-B's write gate: 6,650 (6,800) enable cycles in the whole run, 5,218 (5,222) in
+                             the reference, the window unchanged
+survivor 90                  capture buffer A: macro and data gate enables and macro accesses 8,777 (8,784) in
+                             the window, 0 in the reference
+read_enable_qq at 1          data gates of the four integration register files: 8,777 (8,784) enable cycles in
+                             the window, 3,715 to 3,840 in the reference
+stamp gate SE at 1           u_frame_ctrl.u_stamp_gate: 8,777 (8,784) edges for 1 enable cycle in the window
+write gate held open         write clocks of the four integration register files: 8,777 (8,784) edges for 4,096
+                             to 4,130 accesses in the window
+===========================  ====================================================================================
+
+The survivors are numbered as in the sign-off draws of release 5.0. Survivor 7 (run 69, set aside by rule in runs 71
+and 72) holds the SE pin of capture buffer A's data gate at 1, so that gate passes every edge. Survivor 19 (runs 71
+and 72) holds the request of the shadow weight bank high, which opens its port and macro gates and enables the macro
+in every cycle. Survivor 20 (run 72 only) is mutant 21 of earlier releases, which keeps IF-B's write branch clocked
+while its FIFO is empty and for which ``make test-gate-faults`` was written. Survivor 90 (runs 71 and 72) holds
+enable_q of capture buffer A at 1, which enables and clocks its macro in every cycle. The test took 9 minutes on 3
+threads, most of it in its eight bench builds.
+
+The other survivors of runs 71 and 72 lie outside the gating logic and keep the reasons given under Surviving
+mutants: 14 (the IF-A clamp in real_split), 92 (the reset of ``commit_delay``), 104 (IF-B's writes after an
+overflow) and 106 (the reset value of the second count of FFT lane stage 2, numbered 105 in earlier releases).
+
 What the runs leave open
 ------------------------
 

@@ -66,6 +66,73 @@ module macro_clock_probe #(
 
 endmodule
 
+// Counts the edges of a clock gate's output and the edges of its clock at which the enable alone holds the gate open
+module clock_gate_probe (
+  input logic clock,
+  input logic enable,
+  input logic gated_clock
+);
+
+  bit     counting;
+  real    start_ns;
+  real    end_ns;
+  longint edges;
+  longint enables;
+  longint lone_edges;
+  longint lone_enables;
+  bit     edge_seen;
+  bit     enable_seen;
+  logic   enable_latch;
+
+  function automatic bit inside_window();
+    return counting && $realtime >= start_ns && $realtime < end_ns;
+  endfunction
+
+  initial begin
+    counting = $test$plusargs("macro_edges");
+    start_ns = 0.0;
+    end_ns = 1.0e12;
+    void'($value$plusargs("macro_start_ns=%f", start_ns));
+    void'($value$plusargs("macro_end_ns=%f", end_ns));
+  end
+
+  // The enable is latched as the cell latches it, but without the test enable, so that an edge passed by the test
+  // enable or by a fault inside the gate counts as an edge without an enable
+  always_latch begin
+    if (!clock)
+      enable_latch = enable;
+  end
+
+  always @(posedge gated_clock) begin
+    if (inside_window()) begin
+      edges++;
+      edge_seen = 1'b1;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (inside_window() && enable_latch === 1'b1) begin
+      enables++;
+      enable_seen = 1'b1;
+    end
+  end
+
+  always @(negedge clock) begin
+    if (edge_seen && !enable_seen)
+      lone_edges++;
+    if (enable_seen && !edge_seen)
+      lone_enables++;
+    edge_seen = 1'b0;
+    enable_seen = 1'b0;
+  end
+
+  final begin
+    if (counting)
+      $display("CLOCK_GATE %m %0d %0d %0d %0d", edges, enables, lone_edges, lone_enables);
+  end
+
+endmodule
+
 // Names each macro instance, so that a macro outside the probed wrappers shows up
 module macro_instance_probe #(
   parameter string KIND = ""
@@ -136,6 +203,13 @@ bind sram_fifo_32x46 macro_clock_probe #(.PIN("wclk")) u_wclk_probe (
   .clock       (write_clk),
   .macro_clock (u_macro.wclk),
   .request     (u_macro.wen_in)
+);
+
+// EVERY CLOCK GATE
+bind clock_gate clock_gate_probe u_gate_probe (
+  .clock       (clk),
+  .enable      (enable),
+  .gated_clock (gated_clk)
 );
 
 // MACROS AND CORE CLOCK
