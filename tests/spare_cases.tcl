@@ -124,11 +124,35 @@ set kinds {
   oai21 OAI21x1_ASAP7_75t_R  and5 AND5x1_ASAP7_75t_R
 }
 set columns {40 110 180}                ;# um, clear of the macro rows
-set rows {55 95}
+set rows {55 80}                         ;# um, in the middle band between the macro rows
+
+# Flops whose clock comes through buffers and inverters alone from a root gate or scan clock mux, as the flow's
+# spare flops take theirs
+source [file dirname [info script]]/../flow/settings.tcl
+proc root_leaf {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master] || [string match AO22* $master]} {
+      return [expr {[$driver getName] in [concat {*}$::scan_groups]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"
+      && [root_leaf [[$inst findITerm CLK] getNet]]} {
     lappend flops $inst
   }
 }
@@ -232,6 +256,23 @@ set clock_pin [[$block findInst spare_c02_r01_flop] findITerm CLK]
 set leaf [$clock_pin getNet]
 $clock_pin disconnect
 write_db $out/floating_clock.odb
+$clock_pin connect $leaf
+
+# A leaf behind the write port gate of an integration register file
+set gated ""
+foreach inst [$block getInsts] {
+  if {[string match {u_power_integ.g_bank*0*.u_lsb.write_data_q*} [$inst getName]]} {
+    set gated [[$inst findITerm CLK] getNet]
+    break
+  }
+}
+if {$gated eq ""} {
+  error "no flop behind the write port gate of the first integration bank"
+}
+$clock_pin disconnect
+$clock_pin connect $gated
+write_db $out/gated_clock.odb
+$clock_pin disconnect
 $clock_pin connect $leaf
 
 set gate [$block findInst spare_c03_r02_nor3]

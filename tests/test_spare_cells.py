@@ -57,6 +57,8 @@ def main():
          r"^spare cells, broken +spare_c01_r01_nand2: not dont_touch$"),
         ("flop with an open clock pin", "floating_clock", LOOSE_REACH,
          r"^spare cells, broken +spare_c02_r01_flop: CLK not"),
+        ("flop on a leaf behind a group's gate", "gated_clock", LOOSE_REACH,
+         r"^spare cells, broken +spare_c02_r01_flop: CLK on a leaf behind .*u_write_port_gate"),
         ("layout without spares", "bare", LOOSE_REACH, r"^spare cells: none in .*: FAIL$"),
         ("missing database", "missing", LOOSE_REACH, r"^spare cells: no database at .*: FAIL$"),
     ]
