@@ -513,8 +513,9 @@ unchanged.
        every cycle, and read_data on enable_q delayed by one cycle.
      - the memory unit test (gated against ungated wrappers), which fails on each of the seven planted faults in
        tests/cases/memory, enable_q and read_data on the request among them (``make test-memory-faults``);
-       ``make test-macro-gates``, one edge per access on every gated pin in the workload, which fails on a
-       write gate held open; the wrappers' simulation check, seen to stop a bench run on a gate held shut
+       ``make test-macro-gates``, one edge per access on every gated pin and per enable cycle on every gate in
+       the workload, with the accesses against reference counts, which fails on a write gate held open and on
+       the sign-off's surviving gating mutants 7, 19, 20 and 90; the wrappers' simulation check, seen to stop a bench run on a gate held shut
    * - Z4
      - SLVT at 16,195 of 80,152 cells (20.2%) as a share: removing about 1,577 hold buffers and adding about 100
        SLVT gates gives 20.6 to 20.7% with the same repairs.
