@@ -100,12 +100,13 @@ Checks
   14,577 registers in both and 62 clock gates against 38. The enables reach their gates with 299 ps or more to
   spare at 909 ps.
 
-Open items
-----------
+Layout
+------
 
-* Synthesis's estimate of the layout now misses 909 ps by 47 ps from u_link.u_cfg.core_settings into the gain
-  products of u_correct_b (met by 4 ps at the previous commit). The estimate counts the latency behind the new
-  gate on that launch, and a run without the core_settings gate moved the worst path to the FFT at -3 ps, so the
-  estimate moves by tens of ps between near-equal sources. Placement and the clock tree must confirm the margin.
-* Each gated group is one gate deeper than the rest of its branch. The tree must balance them.
-* No layout, equivalence or power sign-off was run on the gated RTL.
+Synthesis's estimate of the first gated RTL missed 909 ps by 47 ps from u_link.u_cfg.core_settings into the gain
+products of u_correct_b, since it counts the latency behind the new gate on that launch. The layouts did not
+confirm it: the release layout ends at +32.0 ps at 909 ps in sign-off (run 72). The gated groups lie one gate below
+their root gates, and the tree balances them within the skew limit (65.8 ps on core_clk, run 71). Their hold
+buffers are counted in the gated-leaves and clock-branch classes of runs/release50.rst (Hold buffers), and the
+sequential power of the workload fell by 3.6 mW at 1.0 GHz, the register gates and the memory port registers
+together. No group's saving was measured on its own in the layout.

@@ -72,6 +72,16 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 60     sign-off      6793082, 4.0, 1.1      +40.5     0      +10.9  0         0      18,927  release40.rst
 61     release       6793082, 4.0           +131.5    0      +10.9  0         0      18,927  release40.rst
 62     release       6793082, 4.0, 1.1      +40.5     0      +10.9  0         0      18,927  release40.rst
+63     global route  71b6117, 5.0, 1.1      +30.1     0      +10.1  0         n/a    18,902  release50.rst
+64     global route  da39ddb, 5.0, 1.1      +25.1     0      +10.0  0         n/a    18,874  release50.rst
+65     route         da39ddb, 5.0, 1.1      +23.1     0      +12.2  0         0      18,791  release50.rst
+66     global route  da39ddb, 5.0, 1.1      +21.3     0      +10.0  0         n/a    18,750  release50.rst
+68     sign-off      009ee19, 5.0           n/a       n/a    n/a    0         0      n/a     release50.rst
+69     sign-off      bfeec22, 5.0           +122.6    0      +8.9   0         0      18,661  release50.rst
+71     sign-off      74ec1e3, 5.0           +123.0    0      +10.9  0         0      18,764  release50.rst
+72     sign-off      74ec1e3, 5.0, 1.1      +32.0     0      +10.9  0         0      18,764  release50.rst
+73     release       74ec1e3, 5.0           +123.0    0      +10.9  0         0      18,764  release50.rst
+74     release       74ec1e3, 5.0, 1.1      +32.0     0      +10.9  0         0      18,764  release50.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -119,11 +129,23 @@ byte for byte and passed the command under both configurations, while the own sp
 62, built from c271326 in one ``make signoff`` on a clean checkout (runs 59 and 60, the layout of run 56 byte for
 byte), with its release runs 61 and 62 in the same checkout. The area of the sign-off rows is the command's cell and macro area.
 
-runs/signoff.csv holds the figures that the sign-off command recorded: release 4.0's from run 59 under the name
-dbe_slice and from run 60 under dbe_slice_1100, release 3.0's from runs 45 and 46 under dbe_slice-30 and
+Runs 63 to 72 built release 5.0 in release 4.0's floorplan at 909 ps: run 63 with the memory gates alone, runs 64 to
+66 with the register gates too, where runs 64 and 65 compared the global-route repair sizing every cell with one
+that changes a few cells at a time, and run 66 sized the memory gates at the macros. Run 67 was stopped before
+routing. Runs 68 and 69 are clean builds whose sign-off was stopped or failed (spare flops behind group gates, and
+the link FIFOs' storage read as a memory by the RTL check). Release 5.0 is the commit that records runs 71 to 74,
+built from 74ec1e3 in a clean checkout (runs 71 and 72), with its release runs 73 and 74 in the same checkout. The sign-off rows of release 5.0 give the
+command's setup at SS of the grade's period and hold at FF.
+
+runs/signoff.csv holds the figures that the sign-off command recorded: release 5.0's from run 71 under the name
+dbe_slice and from run 72 under dbe_slice_1100, release 4.0's from runs 59 and 60 under dbe_slice-40 and
+dbe_slice_1100-40, release 3.0's from runs 45 and 46 under dbe_slice-30 and
 dbe_slice_1100-30, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO
 from run 22 under dbe_slice-eco. The records of releases 1.0 (runs 18 and 21) and 2.0 (runs 28 and 31) stand in the
 file at their release commits.
+runs/release50.rst records release 5.0: the gates, the runs, power per SRAM clock pin and by group, hold buffers by
+class, the SRAM clock against its launching registers, the figures against release 4.0 and the views.
+runs/register_gates.rst records the register groups that release 5.0 gates and how they were chosen.
 runs/release40.rst records release 4.0: the floorplan, density and congestion, the runs, the figures against release
 3.0, the SRAM hold buffers and the views.
 runs/release30.rst records release 3.0: the build, both grades' figures, hold buffers by cause and the views.

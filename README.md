@@ -7,14 +7,16 @@ ASAP7 block with about 80,000 placed cells and 16 SRAM macros, signed off at SS 
 the standard grade at 1.0 GHz and the 1.1 GHz grade (core_clk 0.909 ns, ADC clocks 1.818 ns), for ADCs that sample at
 2.2 GS/s. Two dies carry it. Release 3.0, 226.96 x 151.20 um, is the die of the present chip. Release 4.0,
 202.88 x 135.27 um (80% of the area), is a derivative for the chip's next floorplan, with the same function, RTL,
-macros and grades.
+macros and grades. Release 5.0 is a base-layer revision of the derivative in its outline and pins, which gates the
+SRAM clocks and held registers and draws about 20% less power in the workload.
 
-![Release 4.0 floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
+![Release 5.0 floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
 
 ## Releases
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
+| 5.0 | PENDINGREL | 74ec1e3 (the power-recovered derivative, in release 4.0's outline and pins, built for the 1.1 GHz grade) | sign-off runs 71 (standard grade) and 72 (1.1 GHz grade), release runs 73 and 74 | signed off at both grades |
 | 4.0 | 356486f | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
 | 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades; the present chip's die |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
@@ -24,8 +26,43 @@ macros and grades.
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
 tests, documents, records and the hand-off's reports. The release figures below come from the layouts that these
-commits built. Release 4.0 is the latest signed off, and the head is release 4.0 with later documents. Release 3.0 stays the die of the
-present chip and rebuilds from its commit.
+commits built. Release 5.0 is the latest signed off, and the head is release 5.0 with later documents. Releases 4.0 and 3.0 rebuild from their commits, and release 3.0 stays the die of the
+present chip.
+
+## Release 5.0
+
+Release 5.0 is a base-layer revision of release 4.0 that cuts the power in the workload with the same function at
+the ports, in release 4.0's outline, macro places, pins and pin order. What changed (runs/release50.rst):
+
+* 12 of the 26 SRAM clock pins run behind gates of their own, opened by the port's registered request: both capture
+  buffers, both weight banks and the read and write clocks of the four integration register files. The gated
+  wrappers load their address, data and mask registers on the request and read_data two edges later
+  (doc/plan.rst, Memory and register clock gates).
+* 22 gates cover 1,749 flops that hold through the workload, chosen from release 4.0's measured toggle rates
+  (runs/register_gates.rst).
+* Each SRAM clock pin, or its gate, is fed from the tree at a time aimed at the registers that launch into it, the
+  write clocks 70 ps ahead, so that no write pin of the register files needs a hold buffer.
+* The repair at global route sizes a few cells at a time, which keeps SLVT at 9.4% of the cells (release 4.0: 20.2%).
+* The frozen check holds the outline, the pins' shapes and their order against release 4.0's floorplan, built from
+  its commit by `make release40-start`.
+
+`make -j3 build/flow/final.gds build/release40/src/build/flow/floorplan.def THREADS=8` and then
+`make -j3 signoff SIGNOFF_FLAGS=--record THREADS=8`, from a clean checkout of 74ec1e3 with an empty build folder,
+built release 4.0's floorplan from its commit and the layout to GDS, and gave **SIGNOFF PASS** under
+signoff/dbe_slice.toml (run 71, 29 passed) and under signoff/dbe_slice_1100.toml (run 72, 29 passed), with
+power_mw at 99.4 and 108.9 mW against the goals of 112.0 and 122.8 mW, 20.2% below release 4.0 at both grades, and
++32.0 ps of setup at SS at 909 ps. Every own check passed on the same layout. In the same checkout `make handoff`
+built the views of both grades, and `make compare-views` found the abstract (pin names, layers, places, outline) and
+the Liberty arcs equal to release 4.0's views, which `make release40-views` built from release 4.0's commit, in the
+clean checkout of run 69, with its own build's digests; 753 port figures at SS move by more than 10 ps, each group with its cause in
+runs/release50.rst (Views). In the same checkout the release runs gave **SIGNOFF PASS** under both configurations (runs 73 and 74, 30 checks passed and the record 20 of 20 in each).
+
+The first clean build (run 68) put 19 of the 83 spare flops on leaves behind group gates, where a spare would clock
+only when that group loads and which the equivalence check could not decide. It and the second (run 69) failed the
+RTL check on the link FIFOs' storage, which read as a memory with four write clocks. Both were mended before the
+release layout.
+
+![Release 5.0: the routed layout](doc/layout.png)
 
 ## Release 4.0
 
@@ -61,7 +98,7 @@ An earlier clean build of 922c224 passed the command under both configurations (
 spare-cell check: the south row then ended 3 um short of the core's east edge, and the strip of rows beside it lay
 26.2 um from the nearest spare group. The row now ends flush with the core, and every site lies within 16.5 um.
 
-![Release 4.0: the routed layout](doc/layout.png)
+The routed layout of release 4.0 is drawn in [doc/layout40.png](doc/layout40.png).
 
 ## Release 3.0
 
@@ -151,7 +188,7 @@ Views), and the release run gave **SIGNOFF PASS** (run 29, 30 checks passed, rec
 
 ### Rebuilding releases
 
-Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release30-start`,
+Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release40-start`, `make release40-views`, `make release30-start`,
 `make release30-views` and `make doc/change21.png` do:
 
 | release | commit | layout and views | sign-off runs |
@@ -162,6 +199,7 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
 | 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout); `make release30-views` here | 45 and 46, release runs 47 and 48 |
 | 4.0 | 356486f | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60, release runs 61 and 62 |
+| 5.0 | PENDINGREL | `make build/flow/final.gds`, then `make signoff` and `make handoff`; `make release40-views compare-views` here | 71 and 72, release runs 73 and 74 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
 `GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 3.0,
@@ -170,43 +208,66 @@ is run without the lock, by naming the other groups with `--only`.
 
 ## Targets
 
-Release 4.0's figures come from runs 59 and 60 on the layout of c271326, release 3.0's from runs 45 and 46 on the
-layout of ec1df1c.
+Release 5.0's figures come from runs 71 and 72 on the layout of 74ec1e3, release 4.0's from runs
+59 and 60 on the layout of c271326. Release 3.0's figures, from runs 45 and 46, are in runs/release40.rst (Against
+release 3.0).
 
-| target | limit | 3.0, standard grade, run 45 | 3.0, 1.1 GHz grade, run 46 | 4.0, standard grade, run 59 | 4.0, 1.1 GHz grade, run 60 |
+| target | limit | 4.0, standard grade, run 59 | 4.0, 1.1 GHz grade, run 60 | 5.0, standard grade, run 71 | 5.0, 1.1 GHz grade, run 72 |
 | --- | --- | --- | --- | --- | --- |
-| outline | 3:2, wider than tall; 4.0: at most 27,454 um2 | 226.96 x 151.20 um (34,317 um2), 55.5% after placement | the same die | 202.88 x 135.27 um (27,443 um2), 69.4% after placement | the same die |
+| outline | 3:2, at most 27,454 um2; 5.0: release 4.0's outline and pins | 202.88 x 135.27 um (27,443 um2), 69.4% after placement | the same die | the same outline, pins and pin order (frozen check), 69.2% after placement | the same die |
 | core_clk period | 1.0 ns, 0.909 ns at the 1.1 GHz grade | 1.0 ns | 0.909 ns | 1.0 ns | 0.909 ns |
-| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0 | +112.0 ps at SS, +357.9 ps at TT, +400.2 ps at FF (func); shift +6.34 ns | +21.0 ps at SS, +266.9 ps at TT, +309.2 ps at FF (func); shift +6.34 ns | +131.5 ps at SS, +385.7 ps at TT, +422.5 ps at FF (func); shift +6.36 ns | +40.5 ps at SS, +294.7 ps at TT, +331.5 ps at FF (func); shift +6.36 ns |
-| hold, both modes, SS/TT/FF | slack >= 0 | +11.9 ps at FF, +20.5 ps at TT, +31.3 ps at SS | the same | +10.9 ps at FF, +18.1 ps at TT, +28.3 ps at SS | the same |
+| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0; 5.0 at 909 ps: >= +21.0 ps | +131.5 ps at SS, +385.7 ps at TT, +422.5 ps at FF (func); shift +6.36 ns | +40.5 ps at SS, +294.7 ps at TT, +331.5 ps at FF (func); shift +6.36 ns | +123.0 ps at SS, +366.9 ps at TT, +418.4 ps at FF (func); shift +6.37 ns | +32.0 ps at SS, +275.9 ps at TT, +327.4 ps at FF (func); shift +6.37 ns |
+| hold, both modes, SS/TT/FF | slack >= 0 | +10.9 ps at FF, +18.1 ps at TT, +28.3 ps at SS | the same | +10.9 ps at FF, +19.1 ps at TT, +29.7 ps at SS | the same |
+| power in the workload, TT | 5.0: <= 112.0 mW, <= 122.8 mW at 1.1 GHz | 124.5 mW (macros 69.6) | 136.5 mW (macros 76.3) | 99.4 mW (macros 49.6) | 108.9 mW (macros 54.3) |
+| standard-cell power in the workload | 5.0: not above 4.0's | 55.4 mW | 60.7 mW | 50.4 mW | 55.7 mW |
 | throughput | 256 cycles per frame | 256 | 256 | 256 | 256 |
-| hold buffers | <= 10% of standard-cell area | 2.69% (3,940 cells, 327.0 um2) | the same layout | 2.70% (4,177 cells, 331.0 um2) | the same layout |
-| clock skew per domain | <= 80 ps | 64.4 ps core_clk, 67.8 ps scan_clk | the same tree | 61.0 ps core_clk, 63.5 ps scan_clk | the same tree |
-| clock insertion delay | <= 350 ps | 284.4 ps (scan_clk, shift, SS), 249.6 ps core_clk | the same tree | 264.2 ps (scan_clk, shift, SS), 247.2 ps core_clk | the same tree |
-| idle power | <= 15% of full-load standard-cell power | 5.7% (3.09 of 54.40 mW, estimate) | 5.3% (3.17 of 59.70 mW, estimate) | 5.8% (3.24 of 55.40 mW, estimate) | 5.5% (3.32 of 60.70 mW, estimate) |
-| Vt mix | SLVT <= 28% of cells | 11.7% (9,413 of 80,253) | the same layout | 20.2% (16,195 of 80,152) | the same layout |
+| hold buffers | <= 10% of standard-cell area | 2.70% (4,177 cells, 331.0 um2) | the same layout | 1.98% (3,072 cells, 239.3 um2) | the same layout |
+| hold buffers at SRAM inputs | 5.0: <= 600 | 2,231 | the same layout | 807 (missed, see Open items) | the same layout |
+| clock skew per domain | <= 80 ps | 61.0 ps core_clk, 63.5 ps scan_clk | the same tree | 65.8 ps core_clk, 71.9 ps scan_clk | the same tree |
+| clock insertion delay | <= 350 ps, gates included | 264.2 ps (scan_clk, shift, SS), 247.2 ps core_clk | the same tree | 310.7 ps (scan_clk, shift, SS), 262.1 ps core_clk | the same tree |
+| idle power | <= 15% of full-load standard-cell power | 5.8% (3.24 of 55.40 mW, estimate) | 5.5% (3.32 of 60.70 mW, estimate) | 5.6% (2.80 of 50.40 mW, estimate) | 5.1% (2.84 of 55.70 mW, estimate) |
+| Vt mix | SLVT <= 28% of cells; 5.0: at most 16,195 cells | 20.2% (16,195 of 80,152) | the same layout | 9.4% (7,453 of 78,878) | the same layout |
 | routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | <= 2.5% per rail | 1.52% VDD, 1.31% VSS | 1.66% VDD, 1.44% VSS | 1.42% VDD, 1.37% VSS | 1.56% VDD, 1.50% VSS |
+| static IR drop | <= 2.5% per rail | 1.42% VDD, 1.37% VSS | 1.56% VDD, 1.50% VSS | 1.68% VDD, 1.30% VSS | 1.85% VDD, 1.43% VSS |
 | DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 27/30 and 17/20 | pass, 99.2% and 99.2%, 28/30 and 17/20, the same five survivors | pass, 99.2% and 99.2%, 27/30 and 17/20, mutant 21 survives as well |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 27/30 and 17/20 | pass, 99.2% and 98.8%, 28/30 and 16/20 | pass, 99.2% and 98.8%, 27/30 and 16/20 |
 | gate simulation, equivalence, crossings | pass | pass | pass | pass | pass |
-| scan shift, 16 chains | every chain | 16 of 16, 14,654 flops | the same layout | 16 of 16, 14,644 flops | the same layout |
-| four-state reset, RTL and netlist | no unknown control output | 0 unknown | the same RTL and netlist | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist |
-| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,067 | the same layout | longest 1,064 | the same layout |
-| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 491 of 3,940 | the same layout | 966 of 4,177 | the same layout |
-| spare cells | every site within 20 um, near 1% of the area | 93 groups (0.95%), every site within 18.6 um | the same layout | 83 groups (0.83%), every site within 16.5 um | the same layout |
+| scan shift, 16 chains | every chain | 16 of 16, 14,644 flops | the same layout | 16 of 16, 14,652 flops | the same layout |
+| four-state reset, RTL and netlist | no unknown control output | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist |
+| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,064 | the same layout | longest 1,062 | the same layout |
+| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 966 of 4,177 | the same layout | 983 of 3,072 | the same layout |
+| spare cells | every site within 20 um, near 1% of the area | 83 groups (0.83%), every site within 16.5 um | the same layout | 83 groups, every site within 16.5 um, every flop on a root gate's leaf | the same layout |
 
 The clock tree, hold, the chains, the Vt mix and every other figure of the layout alone are those of one layout,
 which both runs of a release judged, so they hold at both grades. Power figures rest on the SRAMs' typical-only views
-and are estimates. In the workload at TT release 4.0 draws 124.5 mW at the standard grade (run 59), of which 69.6 mW
-is the macros, and 136.5 mW at the 1.1 GHz grade (run 60). Release 3.0 drew 123.1 and 135.0 mW. The spare groups
-of 4.0 are fewer, since 28 cells of their grid lie under macros, and take 0.83% of the cell area against the 1% that
-the plan aimed at.
+and are estimates. Release 5.0 draws 20.2% less than release 4.0 in the workload at the standard grade, almost all
+of it at the 12 gated SRAM clock pins (runs/release50.rst, Power). The spare groups take 0.83% of the cell area
+against the 1% that the plan aimed at, since 28 cells of their grid lie under macros.
 
 ## Open items
 
-signoff/pending is empty: every target is met at both grades on the release 4.0 layout, as on release 3.0's. What
-the checks leave out is listed where it belongs:
+signoff/pending is empty: every target that the sign-off command judges is met at both grades on the release 5.0
+layout, as on release 4.0's and 3.0's. Release 5.0 leaves these open:
+
+* The SRAM input pins carry 807 hold buffers against the target of 600 (release 4.0: 2,231). No write pin of the
+  register files needs one any more, but the single-port and read clocks lead their launching registers by only
+  about 9 ps at FF, since a larger lead would take core_clk's skew past 80 ps, and the ADC FIFOs' write branch has
+  no earlier net to feed from (runs/release50.rst, Hold buffers). The target is not a check of the sign-off command,
+  so it has no row in signoff/pending, whose locked rows take only 'tool:' additions.
+* The one-branch hold buffers number 641 against release 4.0's 525, in the FFT's flop delay lines, which the gates
+  did not touch; the count varies by about 100 between layouts from nearly the same sources.
+* Four sign-off mutants in the new gating logic survive the locked bench, since they only cost power: 19 and 90 at
+  both grades (a weight bank's or a capture buffer's enable held high), 7 in run 69 (a data gate's test enable held
+  high) and 20 at the 1.1 GHz grade (4.0's mutant 21, IF-B's write gate enable). `make test-macro-gates` catches
+  each of them on the RTL at both grades' periods (doc/verification.rst, Release 5.0). Survivors 14, 92, 104 and
+  106 (105 before) are the ones of earlier releases.
+* The integration register files' accesses split evenly between the two pairs in the workload (42 to 47% of the
+  cycles each), not as the plan's estimate assumed. The saving on them matches the estimate, and the cause was not
+  traced.
+* The static drop on VDD rose from 1.42% to 1.68% at the standard grade, at two SRAM clock pin buffers side by side
+  in a north channel, within the 2.5% limit.
+
+What the checks leave out, from earlier releases:
 
 * Five sign-off mutants survive the bench at the standard grade, the same five in every release (doc/verification.rst,
   with the reason for each). At the 1.1 GHz grade a sixth survives, mutant 21 (bit 4 of IF-B's synchronized read
@@ -215,15 +276,11 @@ the checks leave out is listed where it belongs:
   see at the ports. The idle-power check catches such a branch on the layout, and `make test-gate-faults` catches
   both mutants on the RTL at both grades' periods (doc/verification.rst, Surviving mutants).
 * Release 3.0's margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the core's copy of the
-  configuration to IF-A's gain correction. Release 4.0 has +40.5 ps (run 60), because its repairs at placement
-  and global route aim 20 ps past zero. The layouts built without that aim ended at +17.7 and +20.1 ps (runs 57 and
-  51), so the wider margin comes from sizing, at the cost of SLVT at 20.2% of the cells against 11.7% in release 3.0.
-* Most hold buffers sit at the SRAM input pins, which need 50 ps of hold at every corner: 2,231 of 4,177 in release
-  4.0 and 2,534 of 3,940 in release 3.0. The SRAM clock, planned about 40 ps ahead of its port registers, reaches the
-  input pins at FF 9 ps ahead of the flops that launch them in the median, and 4 ps behind them once the hold
-  check's OCV derates are in (runs/release40.rst, Hold buffers at the SRAM inputs).
-* Release 4.0 has 966 hold buffers on scan hops against 491 in release 3.0, and 525 one-branch buffers against 383,
-  both within their limits. Neither class was traced pair by pair.
+  configuration to IF-A's gain correction. Release 4.0 has +40.5 ps (run 60) from repairs that aim 20 ps past zero,
+  at the cost of SLVT at 20.2% of the cells. Release 5.0 has +32.0 ps (run 72) with SLVT at 9.4%, since its repair
+  at global route changes a few cells at a time.
+* Scan-hop hold buffers number 983 in release 5.0 (966 in 4.0, 491 in 3.0), within the limit of 1,100, and were
+  not traced hop by hop.
 * The bench aims a clear of the alarms at the cycle of a flagged header or of a drop by latencies that a script
   reads from the RTL (doc/verification.rst, Speed grades). At the ports alone that case cannot be told from a clear
   one cycle early (doc/verification.rst, Release 1.1).
@@ -231,8 +288,8 @@ the checks leave out is listed where it belongs:
   (doc/integration.rst, Not run).
 * The cell count is 71,409 after synthesis at the 1.1 GHz grade's periods (69,218 for release 2.1), the size that the
   function needs with `T = 9` (doc/plan.rst, Size).
-* The longest scan chain holds 1,064 flops in release 4.0 and 1,067 in release 3.0 (1,019 in release 1.0), which
-  lengthens the tester's shift by 5%.
+* The longest scan chain holds 1,062 flops in release 5.0, 1,064 in release 4.0 and 1,067 in release 3.0 (1,019 in
+  release 1.0), which lengthens the tester's shift by 5%.
 * The bench's run with the dropped count saturated takes about 17 ms of simulated time and stands outside the
   sign-off runs (`make drop-count`, at both grades), so the mutant draw and gate simulation do not see it.
 * The bench's watchdogs and its fixed waits for responses and settling stay in nanoseconds. They hold at any core
@@ -244,11 +301,11 @@ the checks leave out is listed where it belongs:
 * A die's grade is shown only by the functional workload at the grade's clocks on the tester, which belongs to the
   chip's test program and was not run here (doc/integration.rst, Speed grades).
 * The scan chains may hold 1,070 flops in the flow's settings, 30 fewer than the 1,100 that release 3.0 allows.
-* The one-branch hold buffers number 525 in release 4.0, 383 in release 3.0, 483 in 2.0 and 112 in 1.0. In release
-  2.0 they sat on FFT delay-line pairs that launch from LVT flops across two leaves (runs/one_branch_hold.rst);
-  those of releases 3.0 and 4.0 were not traced.
+* The one-branch hold buffers number 641 in release 5.0, 525 in release 4.0, 383 in release 3.0, 483 in 2.0 and 112
+  in 1.0. In releases 2.0 and 5.0 they sit on the FFT's delay-line pairs, which launch and capture on neighbouring
+  leaves (runs/one_branch_hold.rst, runs/release50.rst); those of releases 3.0 and 4.0 were not traced.
 * Release 3.0 is a new base-layer revision, with release 2.1's metal change in its RTL and all 93 spare groups
-  complete for the next change in metal. Release 4.0 has 83 complete groups.
+  complete for the next change in metal. Releases 4.0 and 5.0 have 83 complete groups.
 * The derivative starts at 68% utilization, not the 53% that the specification's outline names, because the chip's
   floorplan now sets its die (doc/plan.rst, Floorplan). The limits of both grades hold its die area, and the
   floorplan check holds the 68%.
@@ -264,10 +321,11 @@ written in a session of its own corner, from constraints without port drivers. I
 reports at the three corners, the comparison of each Liberty with the block's own port timing, the hold buffers by
 cause, and the list of spare cells (instance, cell, place, clock leaf and scan neighbours). The abstract, GDS, netlist
 and SPEF are the same at both grades, and the Liberty arcs are the same within 0.0001 ps (`make compare-grades`),
-since the period enters no arc. `make release30-views` builds release 3.0's views of both grades from its commit in
-the same checkout, and `make compare-views` compares them with 4.0's: pin names, directions, layers, edges, the
-order along each edge and the arcs must agree, while the outline and the pin places move. Every port figure that
-moves by more than 10 ps is listed, and runs/release40.rst (Views) gives the cause of each group. doc/integration.rst
+since the period enters no arc. `make release40-views` builds release 4.0's views of both grades from its commit in
+the same checkout, and `make compare-views` compares them with 5.0's: pin names, directions, layers, places, the
+outline and the arcs must agree. Every port figure that moves by more than 10 ps is listed, and runs/release50.rst
+(Views) gives the cause of each group. Release 4.0 was compared in the same way with release 3.0's views, as a
+derivative whose outline and pin places moved (runs/release40.rst, Views). doc/integration.rst
 gives what the top needs from them at each grade, and what changes for the derivative.
 
 ## Documents
@@ -282,6 +340,8 @@ gives what the top needs from them at each grade, and what changes for the deriv
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beyond the sign-off command |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each run that decided something |
 | [runs/release20.rst](runs/release20.rst) | release 2.0: spare cells, chains by clock branch, figures against release 1.1 |
+| [runs/release50.rst](runs/release50.rst) | release 5.0: the gates, the runs, power per SRAM clock pin and by group, hold buffers by class, SRAM clock against its launching registers, figures against release 4.0 and views |
+| [runs/register_gates.rst](runs/register_gates.rst) | the register groups gated in release 5.0, chosen from release 4.0's toggle rates |
 | [runs/release40.rst](runs/release40.rst) | release 4.0: the floorplan's choices, density and congestion, the runs that decided them, figures against release 3.0 and views |
 | [runs/release30.rst](runs/release30.rst) | release 3.0: the build, figures at both grades, hold buffers by cause, power and views against release 2.1 |
 | [runs/register_copies.rst](runs/register_copies.rst) | copies of the twiddle-table and weight registers placed at 1.1 GHz, and why they were left out |
@@ -292,8 +352,10 @@ gives what the top needs from them at each grade, and what changes for the deriv
 | [runs/eco.rst](runs/eco.rst) | the ECO of release 1.1: how it was built, its bounds, figures and views |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
-The routed layout of release 4.0 is drawn in [doc/layout.png](doc/layout.png), its global route's congestion in
-[doc/congestion.png](doc/congestion.png), release 3.0's layout and floorplan in [doc/layout30.png](doc/layout30.png)
+The routed layout of release 5.0 is drawn in [doc/layout.png](doc/layout.png), its global route's congestion in
+[doc/congestion.png](doc/congestion.png), release 4.0's in [doc/layout40.png](doc/layout40.png),
+[doc/floorplan40.png](doc/floorplan40.png) and [doc/congestion40.png](doc/congestion40.png), release 3.0's layout
+and floorplan in [doc/layout30.png](doc/layout30.png)
 and [doc/floorplan30.png](doc/floorplan30.png), and the placement of the 1.1 GHz measurements in
 [doc/place1100.png](doc/place1100.png).
 
@@ -320,11 +382,13 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 | --- | --- |
 | `make test` | the CI checks: model and unit tests, the constraints of both grades, the bench's latency include against rtl/, the sign-off function checks of the standard grade (lock, design, bench, coverage, mutants) and the design and bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off under both grades |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
-| `make signoff` | release 3.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under each grade's limits, one after the other in build/signoff/GRADE, and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
+| `make signoff` | release 4.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under each grade's limits, one after the other in build/signoff/GRADE, and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
 | `make place GRADE_SDC= BUILD=build/flow_1000` | the flow with the standard grade's periods, in a build folder of its own (any stage); the default is the 1.1 GHz grade's |
 | `make handoff` | the hand-off views and reports of both grades from the routed layout (run `make signoff` or `make gds` first) |
 | `make release30-views` | release 3.0's layout and the views of both grades, built from its commit in build/release30 (about an hour beside a sign-off run) |
-| `make compare-views`, `make compare-grades` | release 4.0's views against release 3.0's, and the two grades' views against each other |
+| `make release40-views` | release 4.0's layout and the views of both grades, built from its commit in build/release40 |
+| `make compare-views`, `make compare-grades` | release 5.0's views against release 4.0's, and the two grades' views against each other |
+| `make test-memory-faults`, `make test-macro-gates` | the memory wrappers' unit test against its planted faults, and every clock gate's edges against its enable and every gated SRAM pin's accesses against committed reference counts in the bench's workload, which must fail on each planted gating mutant |
 | `make move-pins` | flow/pin_places.tcl written again from release 3.0's floorplan for the derivative's outline |
 | `make congestion` | the congestion map of the global route (build/flow/congestion.png) with its figures by layer and channel |
 | `make own-checks` | the project's own checks on the latest layout |
