@@ -1,7 +1,7 @@
 Release 5.0: power recovery on the derivative
 =============================================
 
-Release 5.0 (release commit PENDINGREL, layout commit 74ec1e3) is a base-layer revision of release 4.0 in release 4.0's
+Release 5.0 (release commit ab2b3fe, layout commit 74ec1e3) is a base-layer revision of release 4.0 in release 4.0's
 outline, macro places, pins and pin order, with the same function at the ports. It gates the SRAM clock pins that
 the workload leaves idle and the registers that hold through it, and feeds each macro clock pin from the tree at a
 time aimed at the registers that launch into it. The plan is in doc/plan.rst (Clocks, gating and resets) and the

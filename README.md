@@ -16,7 +16,7 @@ SRAM clocks and held registers and draws about 20% less power in the workload.
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 5.0 | PENDINGREL | 74ec1e3 (the power-recovered derivative, in release 4.0's outline and pins, built for the 1.1 GHz grade) | sign-off runs 71 (standard grade) and 72 (1.1 GHz grade), release runs 73 and 74 | signed off at both grades |
+| 5.0 | ab2b3fe | 74ec1e3 (the power-recovered derivative, in release 4.0's outline and pins, built for the 1.1 GHz grade) | sign-off runs 71 (standard grade) and 72 (1.1 GHz grade), release runs 73 and 74 | signed off at both grades |
 | 4.0 | 356486f | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
 | 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades; the present chip's die |
 | 2.1 | 58d7bd9 | 7fe8f41 (metal change on 2.0 as a08ff75 builds it) | sign-off runs 31 (2.0) and 32 (2.1), release run 33 | signed off |
@@ -199,7 +199,7 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 2.1 | 58d7bd9 | `make signoff` builds 2.0 and the metal change, then `make handoff-21` | 32, release run 33 |
 | 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout); `make release30-views` here | 45 and 46, release runs 47 and 48 |
 | 4.0 | 356486f | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60, release runs 61 and 62 |
-| 5.0 | PENDINGREL | `make build/flow/final.gds`, then `make signoff` and `make handoff`; `make release40-views compare-views` here | 71 and 72, release runs 73 and 74 |
+| 5.0 | ab2b3fe | `make build/flow/final.gds`, then `make signoff` and `make handoff`; `make release40-views compare-views` here | 71 and 72, release runs 73 and 74 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
 `GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 3.0,
