@@ -282,7 +282,7 @@ registers (the gated leaves, whose gates add a stage), or write-data registers f
 banks on a later leaf.
 
 SRAM clock against the launching registers
------------------------------------------
+------------------------------------------
 
 Each SRAM input must hold its data 50 ps past the macro's clock at every corner, plus 10 ps of hold uncertainty and
 the flow's 10 ps margin. We read the worst hold path into each of the 1,712 SRAM input pins of the release layout at
