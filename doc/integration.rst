@@ -179,22 +179,26 @@ Each reset alone acts on its own domain, and the far side of every crossing flus
 reset                   effect
 ======================  ===================================================================================
 core_rst_n              Resets the data path, frame control, estimators (coefficients to 0), integrations,
-                        swap and capture state, and empties both FIFOs. A spectrum being sent is completed
-                        with zero words. The link registers are kept, and integration waits for a strobe.
+                        swap and capture state, and empties both FIFOs. The link registers are kept, and
+                        integration waits for a strobe.
 adca_rst_n, adcb_rst_n  Resets that port's write side and empties its FIFO. The captured valid and the word
                         count are kept, so the core realigns the two streams by count. Words during the reset
                         and for about 20 ns after it are lost, and the frames they touch carry the alarm flag.
-link_rst_n              Returns the registers to their reset values, which the core then takes, cuts a packet
-                        in either direction, and drops waiting responses and a spectrum being read out.
-                        link_rx_tready and link_tx_tvalid stay low until two link cycles after the release.
+link_rst_n              Returns the registers to their reset values, which the core then takes, and cuts a
+                        packet in either direction. link_rx_tready and link_tx_tvalid stay low until two link
+                        cycles after the release.
 ======================  ===================================================================================
+
+What becomes of the requests, responses and spectra that a reset meets is given in the interface note (Resets).
 
 Frame strobe
 ------------
 
 frame_strobe is sampled on core_clk and acts on its rising edge. The pair that enters the data path three cycles
 after the capturing edge is the first pair of the new frame, so a frame starts within 4 core cycles of the pin in
-every state. A strobe starts a new integration, and a strobe held high for several cycles counts once.
+every state. A strobe starts a new integration, and a strobe held high for several cycles counts once. How frames
+are counted around a strobe, and to which scan a strobe near a scan end belongs, is given in the interface note
+(Frame strobe).
 
 Scan
 ----

@@ -60,8 +60,10 @@ Samples are 8-bit two's complement. Each ADC word carries samples ``4w .. 4w+3``
 Reading starts once both FIFOs hold 16 words, so the nominal delay through the FIFO is 16 words (32 ns). From then on
 the data path takes one pair per IF each cycle. An overflow, an underflow or a pair of words whose counts differ
 raises an alarm (STATUS bits 8 to 10), marks the frames it touches, and the slice realigns the two FIFOs by their
-counts. While a realignment runs the data path takes zero samples. When valid falls on both ports the FIFOs drain and
-the data path takes zero samples from then on. This is the scan end and raises no alarm.
+counts. While a realignment runs the data path takes zero samples. A realignment pairs the streams only while their
+counts lie less than 16 words apart. An underflow of one FIFO leaves them farther apart, so the data path then takes
+zero samples, with the alarm, until the scan ends. When valid falls on both ports the FIFOs drain and the data path
+takes zero samples from then on. This is the scan end and raises no alarm.
 
 Frame strobe
 ------------
@@ -76,12 +78,15 @@ it complete. A strobe starts a new integration in every state:
 * While the slice is idle or the FIFOs are filling, the data path starts at once and takes zero samples until both
   FIFOs are ready. Frames count from the strobe. The integration begins with the first frame made entirely of
   samples. A strobe with no data keeps the data path running for four frames only. Frames are counted only while the
-  data path runs, so when the data comes later than that, the frame stamps count the four frames and then the frames
-  since the data path woke again.
+  data path runs, which it also does while a request to the core is handled. When the data comes later than that,
+  the frame stamps therefore count the four frames, the frames of such requests and then the frames since the data
+  path woke again. When the data path wakes, its frames go on from where they stopped.
 * Before the first strobe after a core reset, and after a scan end, the data path runs but integrates nothing.
 
 A strobe that is already high when the core reset ends is not taken, so a strobe must rise at least two cycles
-after the release. When the strobe's first pair holds no sample, the sample stamp is 0.
+after the release. When the strobe's first pair holds no sample, the sample stamp is 0. A strobe captured before
+valid falls on both ports belongs to the scan that ends. One captured after the scan's last sample has entered the
+data path opens an integration for the next scan, and between the two either may happen.
 
 Frames with zero samples are not integrated. After the data stops, the data path runs on for the frame in which the
 data stopped and three more frames, which carries the last complete frame into the integration, then its clock stops.
@@ -96,11 +101,13 @@ with samples takes one slot. A frame touched by an alarm takes its slot but is n
 alarm flag. The integration closes when it holds ``N`` slots, and the next one starts with the next frame. It also
 closes early, with the short flag, when a strobe arrives or when the data stops, if it holds at least one slot. A
 spectrum then holds the frames added so far. A frame without samples that is touched by an alarm (a realignment)
-takes a slot like any alarm frame. An integration that holds no slot sends nothing. Powers are shifted right by POWER_SHIFT with rounding before they are added, and each 32-bit
-accumulator saturates (the clipped flag).
+takes a slot like any alarm frame. When the data stops in a frame that an alarm touched, that frame may or may not
+take its slot. An integration that holds no slot sends nothing. Powers are shifted right by POWER_SHIFT with rounding
+before they are added, and each 32-bit accumulator saturates (the clipped flag).
 
-INTEG_LENGTH and POWER_SHIFT are taken when an integration opens, so a change acts from the next integration.
-Boundaries are counted where the frames reach the integrator, about 570 cycles after they enter the data path.
+INTEG_LENGTH and POWER_SHIFT are taken when an integration opens, with its first slot at the integrator, so a change
+acts from the next integration. Boundaries are counted where the frames reach the integrator, about 570 cycles after
+they enter the data path.
 
 A spectrum takes 258 link cycles (1.65 us), which is 6.5 frames at the standard grade, so an integration of 8 or
 more frames is sent before the next one closes while the link takes data. An integration that closes while the
@@ -154,7 +161,7 @@ N       standard     1.1 GHz
 ======  ===========  ===========
 
 A read of a whole table takes 257 link cycles and fits between two spectra from N = 13 at the standard grade and
-from N = 15 at the 1.1 GHz grade. Otherwise it delays the next spectrum, and the integration after that is dropped.
+from N = 15 at the 1.1 GHz grade. Otherwise it delays the next spectrum, and integrations may then be dropped.
 
 Latencies
 ~~~~~~~~~
@@ -223,12 +230,12 @@ status  name           cause
 ======  =============  ==================================================================================
 
 A request with an error has no effect, with one exception: a weight write whose packet turns out too short or too
-long may have written the words before the fault, because the slice does not hold a whole table until tlast. A write
-whose status is ok writes all its words. A malformed packet is discarded up to and including the word with tlast, then
-the next word is a header. When a request has several faults, the status is the first of opcode, length, address,
-not ready and busy. A response to an unknown opcode has the type ``0x80`` plus the low seven bits of the opcode.
-A write to a capture window is an address error. A request to the register window that includes STATUS, COMMAND or
-COEF is handled by the core as a whole.
+long, or that a core or link reset meets before its response, may have written the words before the fault, because
+the slice does not hold a whole table until tlast. A write whose status is ok writes all its words. A malformed
+packet is discarded up to and including the word with tlast, then the next word is a header. When a request has
+several faults, the status is the first of opcode, length, address, not ready and busy. A response to an unknown
+opcode has the type ``0x80`` plus the low seven bits of the opcode. A write to a capture window is an address error.
+A request to the register window that includes STATUS, COMMAND or COEF is handled by the core as a whole.
 
 Spectra (link_tx)
 ~~~~~~~~~~~~~~~~~
@@ -285,27 +292,27 @@ address              window        access
 Registers
 ~~~~~~~~~
 
-=======  ==============  ======  ===========  ==================================================================
-address  name            access  reset        bits
-=======  ==============  ======  ===========  ==================================================================
-0x0      ID              RO      0xDBE50100   design identifier
-0x1      STATUS          RO                   0 streams aligned, 1 data path running, 2 swap pending,
-                                              3 capture busy, 4 integrating, 8 overflow, 9 underflow,
-                                              10 count mismatch, 11 overflow seen, 12 integration dropped
-                                              (8 to 12 sticky)
-0x2      COMMAND         WO                   write 1: 0 swap weight banks, 1 start capture, 2 clear alarms
-0x3      INTEG_LENGTH    RW      1024         23:0 frames per integration; values below 8 act as 8
-0x4      POWER_SHIFT     RW      0            4:0 right shift of each power term
-0x5      GAIN_A          RW      0x40004000   15:0 sub-ADC 0, 31:16 sub-ADC 1, unsigned Q2.14
-0x6      OFFSET_A        RW      0            11:0 sub-ADC 0, 27:16 sub-ADC 1, signed, 1/16 LSB
-0x7      GAIN_B          RW      0x40004000   as GAIN_A, for IF-B
-0x8      OFFSET_B        RW      0            as OFFSET_A, for IF-B
-0x9      EST_CONTROL     RW      0xF          0 A bandwidth, 1 A skew, 2 B bandwidth, 3 B skew estimator on
-0xA      EST_STEP        RW      1            15:0 coefficient step
-0xB      EST_THRESHOLD   RW      0x01000000   31:0 integral threshold
-0xC      COEF_A          RW      0            15:0 bandwidth, 31:16 skew coefficient of IF-A, signed
-0xD      COEF_B          RW      0            as COEF_A, for IF-B
-=======  ==============  ======  ===========  ==================================================================
+=======  ==============  ===========  ===========  ==================================================================
+address  name            access       reset        bits
+=======  ==============  ===========  ===========  ==================================================================
+0x0      ID              RO           0xDBE50100   design identifier
+0x1      STATUS          RO                        0 streams aligned, 1 data path running, 2 swap pending,
+                                                   3 capture busy, 4 integrating, 8 overflow, 9 underflow,
+                                                   10 count mismatch, 11 overflow seen, 12 integration dropped
+                                                   (8 to 12 sticky)
+0x2      COMMAND         WO, reads 0               write 1: 0 swap weight banks, 1 start capture, 2 clear alarms
+0x3      INTEG_LENGTH    RW           1024         23:0 frames per integration; values below 8 act as 8
+0x4      POWER_SHIFT     RW           0            4:0 right shift of each power term
+0x5      GAIN_A          RW           0x40004000   15:0 sub-ADC 0, 31:16 sub-ADC 1, unsigned Q2.14
+0x6      OFFSET_A        RW           0            11:0 sub-ADC 0, 27:16 sub-ADC 1, signed, 1/16 LSB
+0x7      GAIN_B          RW           0x40004000   as GAIN_A, for IF-B
+0x8      OFFSET_B        RW           0            as OFFSET_A, for IF-B
+0x9      EST_CONTROL     RW           0xF          0 A bandwidth, 1 A skew, 2 B bandwidth, 3 B skew estimator on
+0xA      EST_STEP        RW           1            15:0 coefficient step
+0xB      EST_THRESHOLD   RW           0x01000000   31:0 integral threshold
+0xC      COEF_A          RW           0            15:0 bandwidth, 31:16 skew coefficient of IF-A, signed
+0xD      COEF_B          RW           0            as COEF_A, for IF-B
+=======  ==============  ===========  ===========  ==================================================================
 
 Registers 0x3 to 0xB live in the link domain. A write takes effect in the core within 16 core cycles of its write
 response, and all values written by one request take effect together. STATUS, COMMAND, COEF_A and COEF_B are core
@@ -329,10 +336,12 @@ arrives. A spectrum sent sets nothing. The bit holds until the alarms are cleare
 Commands
 ~~~~~~~~
 
-* Swap: if no integration is running, the banks swap at once. Otherwise the swap is pending (STATUS bit 2) and takes
-  effect at the next integration boundary, which is an integration closing or a strobe. A command that arrives within
-  8 cycles of a boundary may take effect at the following one. While a swap is pending,
-  weight writes return busy and have no effect, and a second swap command changes nothing.
+A command acts in the core after every earlier request and before its own response is sent.
+
+* Swap: if no integration is running (STATUS bit 4 clear), the banks swap at once. Otherwise the swap is pending
+  (STATUS bit 2) and takes effect at the next integration boundary, which is an integration closing or a strobe. A
+  command that arrives within 8 cycles of a boundary may take effect at the following one. While a swap is pending,
+  a weight write writes nothing, whatever its status, and a second swap command changes nothing.
 * Start capture: the two capture buffers take the next 1,024 pairs with samples of each IF, starting at a word
   boundary of the data path (a pair count that is a multiple of 4). Capture word ``w`` holds samples
   ``8w .. 8w+7`` in bits ``[8i+7:8i]``. Pairs without samples are skipped. While a capture runs (STATUS bit 3),
@@ -357,6 +366,7 @@ case                                       outcome
 =========================================  ======================================================================
 spectrum and read response on link_tx      packets never interleave; at a boundary the spectrum goes first
 weight write and swap                      in request order; writes after a pending swap return busy
+weight read and pending swap               the read may return words of both banks
 capture read and capture                   the read returns busy while the capture runs
 COEF write and estimator step              the write wins; the step of that cycle is lost
 read of the active weight bank             not possible; the window maps to the shadow bank
@@ -373,22 +383,29 @@ what crosses.
 
 * ``core_rst_n``: the data path, frame control, estimators (coefficients to 0), integrations, swap and capture state
   are reset, and both FIFOs are emptied. Core resources answer 0x05 until the link side has seen the release, which
-  takes a few link cycles. A spectrum being sent is completed with zero words at its normal length.
-  The link registers are kept, and the core takes their values again when its reset ends. Integration waits for a
-  strobe.
+  takes a few link cycles. A spectrum or read response being sent is completed at its normal length, with zero words
+  in place of those that the core had not yet sent. A spectrum that has not started on the link is lost. A request
+  that the reset meets and that is answered ok may have acted before the reset, and the reset's own effects then
+  follow it. The link registers are kept, and the core takes their values again when its reset ends. Integration
+  waits for a strobe.
 * ``adca_rst_n`` or ``adcb_rst_n``: that port's write side is reset and its FIFO emptied. Its captured valid, the
   edge detector and the word count are not reset, so the two counts stay paired through the reset and the core
   realigns the FIFOs by count once the port writes again. Words that arrive during the reset are lost, and the
   frames they touch carry the alarm flag. The write side also stays closed for about 20 ns after the release while
-  it agrees with the core that the FIFO is empty, and words in that time are lost too.
+  it agrees with the core that the FIFO is empty, and words in that time are lost too. With no data flowing, a port
+  reset runs the data path through the frame in which the write side opens again, and three frames more.
 * ``link_rst_n``: the registers return to their reset values, a packet in either direction is cut, and responses
-  waiting in the core are dropped. The core takes the reset values. A spectrum being read out in the core is dropped.
-  ``link_rx_tready`` and ``link_tx_tvalid`` are low from the assertion until two link cycles after the release.
+  waiting in the core are dropped. A request whose response is dropped may have acted. The core takes the reset
+  values within a link cycle and three core cycles of the assertion. A spectrum being read out in the core is
+  dropped, and with it the count of the drops before it. ``link_rx_tready`` and ``link_tx_tvalid`` are low from the
+  assertion until two link cycles after the release. A request to the core in the first link cycle in which
+  ``link_rx_tready`` is high again may be answered 0x05.
 
 Clocks and idle
 ---------------
 
 The slice gates its clocks near their roots. In idle (ADC valid low, link quiet) only the frame control, the ADC
 capture flops and the link input stage are clocked. An ADC's write side wakes on its captured valid, the data path on
-the ADC activity flag or a strobe, the memories on a link access or a spectrum readout, and the link logic on an
-inbound word or an outbound packet. The first inbound word after idle may see tready low for a few cycles.
+the ADC activity flag, a strobe or a request to the core, the memories on a link access or a spectrum readout, and
+the link logic on an inbound word or an outbound packet. The first inbound word after idle may see tready low for a
+few cycles.

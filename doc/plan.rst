@@ -106,8 +106,8 @@ With the signed 16-bit bandwidth coefficient ``cb`` and skew coefficient ``cs`` 
 * ``y1[k] = sat(v1[k] - rnd(cb d2[k] + cs d1[k], 21), 12)``
 
 A positive ``cs`` corrects a sub-ADC 1 that samples late, and a positive ``cb`` one whose bandwidth is low.
-The coefficients used for pair ``k`` are those held in the cycle in which the pair's products are formed; the loop
-latency from a coefficient step to its first use is a fixed number of cycles of the unit.
+The coefficients used for pair ``k`` are those held in the cycle in which the pair's products are formed. In that
+cycle the estimators take the bandwidth term of pair ``k - 5`` and the skew term of pair ``k - 6``.
 
 Estimators
 ~~~~~~~~~~
@@ -418,8 +418,9 @@ FIFO fill
 Each ADC FIFO holds 32 words of four samples. The core reads one word per IF every second cycle, which is exactly
 the write rate, so with locked clocks the fill stays where reading started. Reading starts at 16 words, so the FIFO
 has 16 words (32 ns) of margin on either side for phase wander and for the two-cycle Gray pointer synchronizers. An
-ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms), and the alarm and
-realignment then act.
+ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms) and raises the alarm. After
+an overflow the streams are realigned. An underflow leaves their counts 16 words or more apart, too far for a
+realignment, so the data path takes zero samples until the scan ends.
 
 Link rate and integration length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,8 +517,8 @@ select stands in. core_clk then passes one of three root gates, so every core si
 all branches have the same depth:
 
 * Data path: FIFO read side and the FIFO macros' read clock, correction, estimators, FFT with its RAMs, real split,
-  separation and integration arithmetic. Enabled while ADC data is active, during the flush, after a strobe, and
-  during a core reset.
+  separation and integration arithmetic. Enabled while ADC data is active, during the flush, after a strobe, while a
+  request to the core is handled, and during a core reset.
 * Memories and readout: weight banks, integration banks, capture buffers, spectrum readout, the core side of the link
   crossings. Enabled by the data-path enable, an active readout or a pending link access, because these macros
   change role between the data path and the link.
