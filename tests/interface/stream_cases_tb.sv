@@ -253,15 +253,15 @@ module stream_cases_tb;
   always @(posedge adca_clk) adc_step(0);
   always @(posedge adcb_clk) adc_step(1);
 
-  // Starts a plan at the given time, or at port A's first edge lead_ns ahead when start is negative, and waits
-  // until both ports have driven word 0
+  // Starts a plan at the given time, or at port A's first edge at least ahead_ns later when start is negative,
+  // and waits until both ports have driven word 0
   task automatic start_plan(input int words [BURSTS], input int gaps [BURSTS], input int bursts,
-                            input realtime start = -1.0, input real lead_ns = 20.0);
+                            input realtime start = -1.0, input real ahead_ns = 20.0);
     plan_words = words;
     plan_gaps = gaps;
     plan_bursts = bursts;
     if (start < 0.0)
-      start = real'(grid_at_or_after(now_ps() + to_ps(lead_ns), adc_offset_ps[0], adc_ps)) / 1000.0;
+      start = real'(grid_at_or_after(now_ps() + to_ps(ahead_ns), adc_offset_ps[0], adc_ps)) / 1000.0;
     plan_start = start - 0.001;
     plan_id++;
     wait (port_plan[0] == plan_id && port_plan[1] == plan_id);
@@ -525,8 +525,8 @@ module stream_cases_tb;
   endfunction
 
   // SHORT GAP BETWEEN TWO SCANS
-  // Any fall of valid on both ports is a scan end, however briefly valid stays low. The first scan's integration
-  // closes short with the frames completed after its strobe, and the second scan, which has no strobe,
+  // Any fall of valid on both ports is a scan end, however few cycles valid stays low. The first scan's
+  // integration closes short with the frames completed after its strobe, and the second scan, which has no strobe,
   // integrates nothing, so the strobe after it sends nothing either.
   localparam int GAP_FIRST_WORDS = 3136;
   localparam int GAP_SECOND_WORDS = 3072;
