@@ -619,9 +619,9 @@ drop-count:
 	if [ $$status = 0 ]; then echo "drop count: PASS"; else echo "drop count: FAIL"; fi; exit $$status
 
 # CONTINUOUS INTEGRATION
-# Model and unit tests, the bench's latency include, the sign-off function checks of the standard grade and the
-# bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the
-# early sign-off of the placed layout
+# Model and unit tests, the interface cases, the bench's latency include, the sign-off function checks of the
+# standard grade and the bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the
+# placed netlist, and the early sign-off of the placed layout
 .PHONY: test unit-tests function function-1100
 unit-tests:
 	python3 -m pytest -q -p no:cacheprovider model
@@ -634,10 +634,17 @@ unit-tests:
 	bash tools/run_control_unit.sh
 	bash tools/run_link_unit.sh
 
+# INTERFACE CASES
+# Directed runs at the ports of the slice, outside the locked bench, each aimed at one rule of the interface note
+.PHONY: interface-cases
+interface-cases:
+	BUILD_DIR=$(CURDIR)/build/interface/streams THREADS=$(THREADS) bash tools/run_interface_streams.sh
+	BUILD_DIR=$(CURDIR)/build/interface/link THREADS=$(THREADS) bash tools/run_interface_link.sh
+
 function:
 	signoff run signoff/dbe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 function-1100:
 	signoff run signoff/dbe_slice_1100.toml --only design,bench --out build/signoff/function_1100
 
-test: unit-tests test-bench-latency function function-1100 place check-floorplan test-checks equivalence early
+test: unit-tests interface-cases test-bench-latency function function-1100 place check-floorplan test-checks equivalence early
