@@ -37,6 +37,7 @@ module stream_align (
 );
 
   localparam logic [5:0] START_FILL = 6'd16;
+  localparam logic [5:0] LEAD = 6'd2;                   // words that a port's word 0 can lead the other port's
 
   function automatic logic [5:0] gray_to_binary(logic [5:0] gray);
     logic [5:0] binary;
@@ -215,6 +216,46 @@ module stream_align (
 
   assign streams_aligned = aligned;
 
+  // TRIM BEFORE READING
+  // While reading waits, both FIFOs drop the same number of words above 16, so that streams that started together
+  // stay paired by count and the port that took word 0 first keeps it. A port more than LEAD words above the other's
+  // excess holds other words than its partner and is trimmed on its own. A trim is decided from fill levels that no
+  // pointer move has made stale and applied in the next cycle.
+  logic [1:0]      calm;                                  // no move of the port's read pointer in this cycle
+  logic [1:0]      calm_before;
+  logic [1:0]      decide;
+  logic [1:0][5:0] excess;
+  logic [1:0][5:0] own_trim;
+  logic [5:0]      common_trim;
+  logic [1:0][5:0] trim;
+
+  for (genvar p = 0; p < 2; p++) begin : g_trim
+    assign calm[p] = ~running & ready[p] & valid_seen[p] & (trim[p] == '0);
+    assign decide[p] = calm[p] & calm_before[p];
+    assign excess[p] = filled[p] ? fill[p] - START_FILL : '0;
+    assign own_trim[p] = excess[p] > LEAD ? excess[p] - LEAD : '0;
+  end
+
+  assign common_trim = ~&decide ? '0 : (excess[0] < excess[1] ? excess[0] : excess[1]);
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!rst_n) begin
+        calm_before[p] <= 1'b0;
+        trim[p] <= '0;
+      end else begin
+        calm_before[p] <= calm[p];
+        if (!decide[p]) begin
+          trim[p] <= '0;
+        end else if (common_trim > own_trim[p]) begin
+          trim[p] <= common_trim;
+        end else begin
+          trim[p] <= own_trim[p];
+        end
+      end
+    end
+  end
+
   // READ POINTERS
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -231,8 +272,8 @@ module stream_align (
       end else if (ready[p]) begin
         if (!valid_seen[p]) begin
           read_pointer[p] <= write_binary[p];
-        end else if (fill[p] > START_FILL) begin
-          read_pointer[p] <= write_binary[p] - START_FILL;
+        end else begin
+          read_pointer[p] <= read_pointer[p] + trim[p];
         end
       end
     end

@@ -436,13 +436,25 @@ module control_tb #(
   // START MONITOR
   int   starts = 0;
   int   start_fill_low = 0;
+  bit   first_awaited = 1'b0;
+  int   first_count = -1;                          // pair count of the first pair after the last start
+
+  int   realigns = 0;                            // cycles that skip or empty a stream after a count mismatch
 
   always @(posedge clk_dp) begin
+    if (u_align.realign) begin
+      realigns++;
+    end
     if (u_align.start) begin
       starts++;
       if (fifo_words(0) < 16 || fifo_words(1) < 16) begin
         start_fill_low++;
       end
+      first_awaited = 1'b1;
+      first_count = -1;
+    end else if (first_awaited && out_real) begin
+      first_awaited = 1'b0;
+      first_count = int'(out_pair_count);
     end
   end
 
@@ -463,11 +475,13 @@ module control_tb #(
   endtask
 
   // SEQUENCE
-  int marker;
-  int marker_frames;
-  int edges;
-  int under_before;
-  int over_before;
+  int    marker;
+  int    marker_frames;
+  int    edges;
+  int    under_before;
+  int    over_before;
+  int    realigns_before;
+  string name;
 
   initial begin
     // Power-up and reset
@@ -582,6 +596,23 @@ module control_tb #(
     core_cycles(256);
     check(last_info_samples, "restart in flush: the next frame is all samples");
     expect_clean("restart in flush");
+
+    // Starts from idle at phases that let one port take word 0 about an ADC period before the other: both
+    // FIFOs are trimmed together, and reading starts at count 0 on both without a realignment
+    for (int offset = 0; offset < 8; offset++) begin
+      stop_streams();
+      wait_idle(3000, "phase sweep");
+      marker = starts;
+      realigns_before = realigns;
+      @(posedge adca_clk);
+      #(250 * offset);
+      start_streams();
+      core_cycles(300);
+      name = $sformatf("start %0d ps after an IF-A edge", 250 * offset);
+      check(starts == marker + 1 && first_count == 0, {name, ": reading starts once, at count 0"});
+      check(realigns == realigns_before && streams_aligned, {name, ": no realignment"});
+      expect_clean(name);
+    end
 
     // Port A slightly slow: underflow
     under_before = underflow_alarms;
