@@ -203,6 +203,7 @@ module dbe_slice (
   logic              alarm_overflow;
   logic              alarm_underflow;
   logic              alarm_mismatch;
+  logic              realigning;
   logic              streams_aligned;
   logic              stream_busy;
 
@@ -231,6 +232,7 @@ module dbe_slice (
     .alarm_overflow     (alarm_overflow),
     .alarm_underflow    (alarm_underflow),
     .alarm_mismatch     (alarm_mismatch),
+    .realigning         (realigning),
     .streams_aligned    (streams_aligned),
     .busy               (stream_busy)
   );
@@ -253,6 +255,7 @@ module dbe_slice (
     .next_real       (next_real),
     .next_pair_count (next_pair_count),
     .alarm           (alarm_overflow | alarm_underflow | alarm_mismatch),
+    .realigning      (realigning),
     .dp_enable       (dp_enable),
     .data_running    (data_running),
     .frame_start     (frame_start),

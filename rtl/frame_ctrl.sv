@@ -10,6 +10,7 @@ module frame_ctrl (
   input  logic        next_real,
   input  logic [14:0] next_pair_count,
   input  logic        alarm,
+  input  logic        realigning,
   output logic        dp_enable,
   output logic        data_running,             // STATUS: data, flush or strobe, link accesses aside
   output logic        frame_start,
@@ -83,9 +84,14 @@ module frame_ctrl (
   end
 
   // FRAME INFORMATION
+  // An alarm touches the frame in which it is raised and every frame with a cycle that its realignment leaves
+  // without samples
   logic frame_samples;
   logic frame_alarm;
   logic frame_strobe;
+  logic touched;
+
+  assign touched = alarm | (realigning & ~next_real);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,14 +102,14 @@ module frame_ctrl (
     end else begin
       if (first) begin
         frame_samples <= next_real;
-        frame_alarm <= alarm;
+        frame_alarm <= touched;
         frame_strobe <= strobe_start;
       end else begin
         frame_samples <= frame_samples & next_real;
-        frame_alarm <= frame_alarm | alarm;
+        frame_alarm <= frame_alarm | touched;
       end
       if (last) begin
-        frame_info <= {5'd0, frame_strobe, frame_alarm | alarm, frame_samples & next_real};
+        frame_info <= {5'd0, frame_strobe, frame_alarm | touched, frame_samples & next_real};
       end
     end
   end

@@ -32,6 +32,7 @@ module stream_align (
   output logic                 alarm_overflow,
   output logic                 alarm_underflow,
   output logic                 alarm_mismatch,
+  output logic                 realigning,              // from an alarm until pairs flow again
   output logic                 streams_aligned,
   output logic                 busy
 );
@@ -372,16 +373,31 @@ module stream_align (
   end
 
   // ALARMS
-  // An empty FIFO is a scan end when its port's valid is already low, and an underflow otherwise
+  // An empty FIFO is a scan end when its port's valid is already low, and an underflow otherwise. The realignment
+  // that an alarm starts runs until a pair is taken again or valid is low on both ports.
+  logic overflow_event;
+  logic underflow_event;
+  logic mismatch_event;
+
+  assign overflow_event = |(port_free & overflow_seen & ~reset_seen);
+  assign underflow_event = (starve & &ready & |(empty & valid_seen)) | (running & |(port_free & reset_seen));
+  assign mismatch_event = mismatch & aligned;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm_overflow <= 1'b0;
       alarm_underflow <= 1'b0;
       alarm_mismatch <= 1'b0;
+      realigning <= 1'b0;
     end else begin
-      alarm_overflow <= |(port_free & overflow_seen & ~reset_seen);
-      alarm_underflow <= (starve & &ready & |(empty & valid_seen)) | (running & |(port_free & reset_seen));
-      alarm_mismatch <= mismatch & aligned;
+      alarm_overflow <= overflow_event;
+      alarm_underflow <= underflow_event;
+      alarm_mismatch <= mismatch_event;
+      if (overflow_event || underflow_event || mismatch_event) begin
+        realigning <= 1'b1;
+      end else if ((emit && running) || ~|valid_seen) begin
+        realigning <= 1'b0;
+      end
     end
   end
 

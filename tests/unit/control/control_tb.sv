@@ -125,6 +125,7 @@ module control_tb #(
   logic              alarm_overflow;
   logic              alarm_underflow;
   logic              alarm_mismatch;
+  logic              realigning;
   logic              streams_aligned;
   logic              stream_busy;
   logic              frame_start;
@@ -195,6 +196,7 @@ module control_tb #(
     .alarm_overflow     (alarm_overflow),
     .alarm_underflow    (alarm_underflow),
     .alarm_mismatch     (alarm_mismatch),
+    .realigning         (realigning),
     .streams_aligned    (streams_aligned),
     .busy               (stream_busy)
   );
@@ -210,6 +212,7 @@ module control_tb #(
     .next_real       (next_real),
     .next_pair_count (next_pair_count),
     .alarm           (alarm_overflow | alarm_underflow | alarm_mismatch),
+    .realigning      (realigning),
     .dp_enable       (dp_enable),
     .data_running    (),
     .frame_start     (frame_start),
@@ -303,6 +306,9 @@ module control_tb #(
   int       sample_frames = 0;
   bit       last_info_samples = 1'b0;
   bit       last_info_strobe = 1'b0;
+  bit       expect_alarm_marks = 1'b0;          // every frame without samples must carry the alarm mark
+  bit       frame_watched = 1'b0;               // the frame started while expect_alarm_marks was set
+  int       unmarked_frames = 0;
 
   bit       monitoring = 1'b0;
 
@@ -355,6 +361,7 @@ module control_tb #(
       frame_any_alarm = 1'b0;
       strobe_frame = strobe_expected;
       strobe_expected = 1'b0;
+      frame_watched = expect_alarm_marks;
     end else if (position >= 0) begin
       position++;
       frame_all_real &= out_real;
@@ -378,6 +385,10 @@ module control_tb #(
       end
       if (frame_info[0]) begin
         sample_frames++;
+      end
+      if (frame_watched && expect_alarm_marks && !frame_info[0] && !frame_info[1]) begin
+        unmarked_frames++;
+        $display("frame without samples and without the alarm mark at %0t ps", $time);
       end
       last_info_samples = frame_info[0];
       last_info_strobe = frame_info[2];
@@ -597,6 +608,29 @@ module control_tb #(
     check(last_info_samples, "restart in flush: the next frame is all samples");
     expect_clean("restart in flush");
 
+    // Reset of one port late in a frame, so that the realignment runs into the next frame: every frame that it
+    // leaves without samples carries the alarm mark
+    for (int port = 0; port < 2; port++) begin
+      name = port == 0 ? "late IF-A reset" : "late IF-B reset";
+      under_before = underflow_alarms;
+      wait (u_frame.position == 8'd220);
+      expect_alarm_marks = 1'b1;
+      if (port == 0) begin
+        adca_rst_n = 1'b0;
+        repeat (20) @(posedge adca_clk);
+        adca_rst_n = 1'b1;
+      end else begin
+        adcb_rst_n = 1'b0;
+        repeat (20) @(posedge adcb_clk);
+        adcb_rst_n = 1'b1;
+      end
+      core_cycles(800);
+      expect_alarm_marks = 1'b0;
+      check(underflow_alarms > under_before && streams_aligned, {name, ": alarm raised and streams realigned"});
+      check(unmarked_frames == 0, {name, ": frames of the realignment marked"});
+      expect_clean(name);
+    end
+
     // Starts from idle at phases that let one port take word 0 about an ADC period before the other: both
     // FIFOs are trimmed together, and reading starts at count 0 on both without a realignment
     for (int offset = 0; offset < 8; offset++) begin
@@ -616,9 +650,12 @@ module control_tb #(
 
     // Port A slightly slow: underflow
     under_before = underflow_alarms;
+    expect_alarm_marks = 1'b1;
     adca_half = 1010;
     core_cycles(8000);
+    expect_alarm_marks = 1'b0;
     check(underflow_alarms > under_before, "slow clock: underflow alarm");
+    check(unmarked_frames == 0, "slow clock: frames of the realignments marked");
     expect_clean("slow clock");
     stop_streams();
     core_cycles(100);
@@ -629,9 +666,12 @@ module control_tb #(
     over_before = overflow_alarms;
     start_streams();
     core_cycles(200);
+    expect_alarm_marks = 1'b1;
     adca_half = 990;
     core_cycles(8000);
+    expect_alarm_marks = 1'b0;
     check(overflow_alarms > over_before, "fast clock: overflow alarm");
+    check(unmarked_frames == 0, "fast clock: frames of the realignments marked");
     expect_clean("fast clock");
     stop_streams();
     core_cycles(100);
