@@ -21,8 +21,8 @@ Integration
         packets = backend.frame(pairs, info, sample_stamp)
 
     ``frame`` takes each complete FFT frame in the order in which it reaches the integrator, with its frame_info
-    (bit 0 samples, bit 1 alarm, bit 2 strobe, bit 3 a saturation in the correction or the FFT) and, for a strobe
-    frame, the sample stamp of its strobe. It returns
+    (bit 0 samples, bit 1 alarm, bit 2 strobe, bit 3 a saturation in the correction or the FFT, bit 4 a scan end)
+    and, for a strobe frame, the sample stamp of its strobe. It returns
     the spectra that close at this frame, each a list of 258 words (two header words, then word ``2 + k`` with the
     USB power of bin ``k`` in bits 31:0 and the LSB power in bits 63:32). Frames cut by a strobe never reach the
     integrator and are not given to the model.
@@ -36,15 +36,16 @@ Integration
     drop of the calls before it. A new BackEnd stands for a core reset.
 
 Integration rules, as the RTL implements them
-    * A frame takes a slot when it has samples or carries the alarm flag. An alarm frame is not added.
-    * After a reset or a scan end nothing is integrated until a strobe frame. After a strobe, frames without
+    * A frame takes a slot when it has samples or carries the alarm flag. An alarm frame is not added. Frames
+      without a slot are skipped. The frame of a scan end carries neither samples nor the alarm flag.
+    * After a reset or a scan end nothing is integrated until a strobe frame. A strobe in the frame of a scan end
+      belongs to the scan that ends, so the model waits for the next strobe. After a strobe, frames without
       samples are skipped until the first slot, which opens the integration. Frames are counted from the strobe
       frame (index 0), and the frame stamp is the index of an integration's first slot.
     * INTEG_LENGTH (values below 8 act as 8) and POWER_SHIFT are taken when an integration opens.
     * The integration closes in full after INTEG_LENGTH slots, and the next one opens with the next slot frame.
-      It closes short at a strobe frame or at a frame without samples and without alarm, if it holds a slot. Such a
-      frame without samples is a scan end, after which the model waits for a strobe; it is a scan end also when it
-      follows a full close directly.
+      It closes short at a strobe frame or at the frame of a scan end, if it holds a slot. An integration that
+      holds no slot when the scan ends, also one that a full close has just left empty, sends nothing.
     * The first frame added to an integration writes its terms, later ones add with saturation at 2^32 - 1. A
       spectrum without an added frame carries zero bins.
     * The overflow flag is set when a frame added to the integration, the first one included, carries bit 3 of
@@ -65,6 +66,7 @@ INFO_SAMPLES = 0x1
 INFO_ALARM = 0x2
 INFO_STROBE = 0x4
 INFO_OVERFLOW = 0x8
+INFO_END = 0x10
 
 SPECTRUM_TYPE = 0x90
 FLAG_ALARM = 0x1
@@ -318,7 +320,9 @@ class BackEnd:
         samples = bool(info & INFO_SAMPLES)
         alarm = bool(info & INFO_ALARM)
         strobe = bool(info & INFO_STROBE)
+        ended = bool(info & INFO_END)
         slot = samples or alarm
+        assert not (ended and slot), "frame control marks the frame of a scan end with neither samples nor alarm"
 
         # boundaries at the frame start
         if strobe:
@@ -329,11 +333,12 @@ class BackEnd:
             self.state = self.START
             self.frame_index = 0
             self.sample_stamp = sample_stamp & 0xFFFF
-        elif self.state == self.RUN and not slot:
+        elif self.state == self.RUN and ended:
             if self._open and self.slots > 0:
                 packets.append(self._close(short=True))
             self._open = False
             self._boundary()
+        if ended:
             self.state = self.WAIT
 
         index = self.frame_index

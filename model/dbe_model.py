@@ -205,6 +205,8 @@ def strobe_spectra(model, corrected_a, corrected_b, strobe_pair, last_pair, clip
             pairs = backend.fft_pairs(fft.fft512_frame(corrected_a[window], corrected_b[window], sites))
             if sites or (clipped is not None and np.any(clipped[first:first + FRAME_PAIRS])):
                 info |= backend.INFO_OVERFLOW
+        else:
+            info |= backend.INFO_END
         closed = integrator.frame(pairs, info, strobe_pair)
         spectra += closed
         if overflow_seen is not None:

@@ -1,7 +1,7 @@
 import pytest
 
-from backend import (BackEnd, FLAG_ALARM, FLAG_CLIPPED, FLAG_OVERFLOW, FLAG_SHORT, INFO_ALARM, INFO_OVERFLOW,
-                     INFO_SAMPLES, INFO_STROBE, MASK32, fft_pairs, frame_power, power_term, real_split, rnd, sat,
+from backend import (BackEnd, FLAG_ALARM, FLAG_CLIPPED, FLAG_OVERFLOW, FLAG_SHORT, INFO_ALARM, INFO_END,
+                     INFO_OVERFLOW, INFO_SAMPLES, INFO_STROBE, MASK32, fft_pairs, frame_power, power_term, real_split, rnd, sat,
                      separate, split_order, weight_word)
 
 UNITY = weight_word((0, 0), (0, 0))
@@ -210,7 +210,7 @@ def test_only_alarm_frames_give_zero_bins():
     backend.integ_length = 8
     pairs = frame_with({0: (2, 0)})
     packets = backend.frame(pairs, INFO_ALARM | INFO_STROBE)
-    packets += backend.frame(zero_frame(), 0)
+    packets += backend.frame(zero_frame(), INFO_END)
     assert len(packets) == 1
     assert header(packets[0])["added"] == 0
     assert header(packets[0])["flags"] == FLAG_ALARM | FLAG_SHORT
@@ -230,7 +230,7 @@ def test_scan_end_short_integration():
     assert header(packets[0])["frame_stamp"] == 2
     assert backend.integrating
     # the data stops: the second integration closes short with two frames, then nothing is integrated
-    packets += backend.frame(zero_frame(), 0)
+    packets += backend.frame(zero_frame(), INFO_END)
     assert len(packets) == 2
     fields = header(packets[1])
     assert fields["flags"] == FLAG_SHORT
@@ -238,6 +238,40 @@ def test_scan_end_short_integration():
     assert fields["frame_stamp"] == 10
     assert not backend.integrating
     packets += backend.frame(pairs, INFO_SAMPLES)
+    assert len(packets) == 2
+
+
+def test_frame_without_samples_in_a_scan_is_skipped():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    packets = backend.frame(pairs, INFO_SAMPLES | INFO_STROBE)
+    packets += backend.frame(zero_frame(), 0)
+    for _ in range(7):
+        packets += backend.frame(pairs, INFO_SAMPLES)
+    assert len(packets) == 1
+    fields = header(packets[0])
+    assert fields["flags"] == 0
+    assert fields["added"] == 8
+    assert backend.integrating
+
+
+def test_strobe_in_the_frame_of_a_scan_end_belongs_to_that_scan():
+    backend = BackEnd()
+    backend.integ_length = 8
+    pairs = frame_with({0: (2, 0)})
+    packets = backend.frame(pairs, INFO_SAMPLES | INFO_STROBE, sample_stamp=3)
+    for _ in range(9):
+        packets += backend.frame(pairs, INFO_SAMPLES)
+    assert len(packets) == 1
+    # the strobe closes the second integration short and its own integration ends with the scan
+    packets += backend.frame(zero_frame(), INFO_STROBE | INFO_END, sample_stamp=9)
+    assert len(packets) == 2
+    assert header(packets[1])["flags"] == FLAG_SHORT
+    assert header(packets[1])["added"] == 2
+    assert not backend.integrating
+    for _ in range(20):
+        packets += backend.frame(pairs, INFO_SAMPLES)
     assert len(packets) == 2
 
 

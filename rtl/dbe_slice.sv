@@ -204,6 +204,7 @@ module dbe_slice (
   logic              alarm_underflow;
   logic              alarm_mismatch;
   logic              realigning;
+  logic              scan_end;
   logic              streams_aligned;
   logic              stream_busy;
 
@@ -233,6 +234,7 @@ module dbe_slice (
     .alarm_underflow    (alarm_underflow),
     .alarm_mismatch     (alarm_mismatch),
     .realigning         (realigning),
+    .scan_end           (scan_end),
     .streams_aligned    (streams_aligned),
     .busy               (stream_busy)
   );
@@ -256,6 +258,7 @@ module dbe_slice (
     .next_pair_count (next_pair_count),
     .alarm           (alarm_overflow | alarm_underflow | alarm_mismatch),
     .realigning      (realigning),
+    .scan_end        (scan_end),
     .dp_enable       (dp_enable),
     .data_running    (data_running),
     .frame_start     (frame_start),

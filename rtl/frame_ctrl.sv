@@ -11,6 +11,7 @@ module frame_ctrl (
   input  logic [14:0] next_pair_count,
   input  logic        alarm,
   input  logic        realigning,
+  input  logic        scan_end,                 // with next_real's timing
   output logic        dp_enable,
   output logic        data_running,             // STATUS: data, flush or strobe, link accesses aside
   output logic        frame_start,
@@ -85,31 +86,37 @@ module frame_ctrl (
 
   // FRAME INFORMATION
   // An alarm touches the frame in which it is raised and every frame with a cycle that its realignment leaves
-  // without samples
+  // without samples. The frame of a scan end has no samples and takes no slot, so it carries no alarm mark.
   logic frame_samples;
   logic frame_alarm;
   logic frame_strobe;
+  logic frame_scan_end;
   logic touched;
+  logic ended;
 
   assign touched = alarm | (realigning & ~next_real);
+  assign ended = frame_scan_end | scan_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_samples <= 1'b0;
       frame_alarm <= 1'b0;
       frame_strobe <= 1'b0;
+      frame_scan_end <= 1'b0;
       frame_info <= '0;
     end else begin
       if (first) begin
         frame_samples <= next_real;
         frame_alarm <= touched;
         frame_strobe <= strobe_start;
+        frame_scan_end <= scan_end;
       end else begin
         frame_samples <= frame_samples & next_real;
         frame_alarm <= frame_alarm | touched;
+        frame_scan_end <= frame_scan_end | scan_end;
       end
       if (last) begin
-        frame_info <= {5'd0, frame_strobe, frame_alarm | touched, frame_samples & next_real};
+        frame_info <= {3'd0, ended, 1'b0, frame_strobe, (frame_alarm | touched) & ~ended, frame_samples & next_real};
       end
     end
   end

@@ -53,6 +53,7 @@ module power_integ (
   logic        samples;
   logic        alarm;
   logic        strobe;
+  logic        ended;            // the frame holds a scan end
   logic        slot;
   logic        armed;            // a strobe came after the reset or the last scan end
   logic        running;          // an integration is running
@@ -82,11 +83,12 @@ module power_integ (
   assign samples = in_frame_info[0];
   assign alarm = in_frame_info[1];
   assign strobe = in_frame_info[2];
+  assign ended = in_frame_info[4];
   assign slot = samples | alarm;
 
   assign length = integ_length < 24'd8 ? 24'd8 : integ_length;
   assign frame_index = strobe ? 32'd0 : frame_count;
-  assign scan_end = frame_start & running & !strobe & !slot;
+  assign scan_end = frame_start & ended & running;
   assign take_slot = frame_start & slot & (strobe | armed);
   assign opening = take_slot & (strobe | !holds_slot);
   assign add_frame = take_slot & !alarm;
@@ -105,10 +107,11 @@ module power_integ (
       close_at_end <= last_slot;
       frame_add <= add_frame;
       frame_first <= first_add;
-      if (strobe)
-        armed <= 1'b1;
-      else if (scan_end)
+      // A strobe in the frame of a scan end belongs to the scan that ends
+      if (ended)
         armed <= 1'b0;
+      else if (strobe)
+        armed <= 1'b1;
       if (strobe | scan_end)
         running <= take_slot;
       else if (take_slot)
@@ -163,7 +166,7 @@ module power_integ (
   logic        overflow_event;
   logic        overflow_running;
 
-  assign short_close = frame_start & holds_slot & (strobe | !slot);
+  assign short_close = frame_start & holds_slot & (strobe | ended);
   assign full_close = in_valid & in_frame_end & close_at_end;
   assign close = short_close | full_close;
   assign busy = readout_active | send_pending | (readout_toggle ^ readout_seen);

@@ -1,4 +1,4 @@
-// Read side of both ADC FIFOs: start at 16 words, pairing by word count, realignment and alarms.
+// Read side of both ADC FIFOs: start at 16 words, pairing by word count, realignment, alarms and scan ends.
 module stream_align (
   input  logic                 clk,                     // data-path branch
   input  logic                 control_clk,             // always-running branch
@@ -33,6 +33,7 @@ module stream_align (
   output logic                 alarm_underflow,
   output logic                 alarm_mismatch,
   output logic                 realigning,              // from an alarm until pairs flow again
+  output logic                 scan_end,                // with next_real's timing, the cycle after a scan's last pair
   output logic                 streams_aligned,
   output logic                 busy
 );
@@ -120,8 +121,55 @@ module stream_align (
     end
   end
 
+  // SCAN END
+  // The write side publishes the last word of a scan one ADC cycle after valid falls, and the first word of the next
+  // scan at least two ADC cycles later. So the write pointer that its synchronizers show three cycles after the fall
+  // is seen is the end of the scan, even after a gap of one ADC cycle.
+  logic [1:0][5:0] write_seen_binary;
+  logic [1:0]      valid_before;
+  logic [1:0][2:0] fall_delay;
+  logic [1:0]      fall_seen;
+  logic [1:0]      ending;                                // words up to end_pointer are the last of the scan
+  logic [1:0][5:0] end_pointer;
+  logic            finish;
+
+  for (genvar p = 0; p < 2; p++) begin : g_write_seen
+    assign write_seen_binary[p] = gray_to_binary(write_gray_seen[p]);
+    assign fall_seen[p] = fall_delay[p][2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_before <= 2'b00;
+      fall_delay <= '0;
+      ending <= 2'b00;
+    end else begin
+      valid_before <= valid_seen;
+      for (int p = 0; p < 2; p++) begin
+        fall_delay[p] <= {fall_delay[p][1:0], valid_before[p] & ~valid_seen[p]};
+        if (fall_seen[p]) begin
+          ending[p] <= 1'b1;
+        end else if (finish) begin
+          ending[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (read_flush[p]) begin
+        end_pointer[p] <= '0;
+      end else if (fall_seen[p]) begin
+        end_pointer[p] <= write_seen_binary[p];
+      end
+    end
+  end
+
   // FILL LEVELS
+  // While a port's scan ends, its words count only up to the end
   logic [1:0][5:0] write_binary;
+  logic [1:0][5:0] read_limit;
   logic [1:0][5:0] read_pointer;
   logic [1:0][5:0] fill;
   logic [1:0]      empty;
@@ -129,12 +177,13 @@ module stream_align (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      write_binary[p] <= gray_to_binary(write_gray_seen[p]);
-      fill[p] <= write_binary[p] - read_pointer[p];
+      write_binary[p] <= write_seen_binary[p];
+      fill[p] <= read_limit[p] - read_pointer[p];
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_level
+    assign read_limit[p] = ending[p] ? end_pointer[p] : write_binary[p];
     assign empty[p] = fill[p] == '0;
     assign filled[p] = fill[p] >= START_FILL;
   end
@@ -170,6 +219,9 @@ module stream_align (
   assign slot = running & ~phase;
   assign starve = slot & |empty;
   assign start = ~running & &ready & &valid_seen & &filled & ~|fetched & ~check_valid;
+
+  // The scan ends once reading has stopped at the end of every port that ends, with no read in flight
+  assign finish = |ending & ~running & ~|fetched & ~check_valid & (~ending[0] | empty[0]) & (~ending[1] | empty[1]);
 
   assign emit = check_valid & check_match;
   assign mismatch = check_valid & ~check_match & running;
@@ -217,6 +269,14 @@ module stream_align (
 
   assign streams_aligned = aligned;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_end <= 1'b0;
+    end else begin
+      scan_end <= finish;
+    end
+  end
+
   // TRIM BEFORE READING
   // While reading waits, both FIFOs drop the same number of words above 16, so that streams that started together
   // stay paired by count and the port that took word 0 first keeps it. A port more than LEAD words above the other's
@@ -231,7 +291,7 @@ module stream_align (
   logic [1:0][5:0] trim;
 
   for (genvar p = 0; p < 2; p++) begin : g_trim
-    assign calm[p] = ~running & ready[p] & valid_seen[p] & (trim[p] == '0);
+    assign calm[p] = ~running & ready[p] & valid_seen[p] & ~ending[p] & (trim[p] == '0);
     assign decide[p] = calm[p] & calm_before[p];
     assign excess[p] = filled[p] ? fill[p] - START_FILL : '0;
     assign own_trim[p] = excess[p] > LEAD ? excess[p] - LEAD : '0;
@@ -258,21 +318,22 @@ module stream_align (
   end
 
   // READ POINTERS
+  // Words of an ended scan that are not read when reading stops are dropped
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!rst_n || read_flush[p]) begin
         read_pointer[p] <= '0;
       end else if (running) begin
         if (abort && check_lag == p[0]) begin
-          read_pointer[p] <= write_binary[p];
+          read_pointer[p] <= read_limit[p];
         end else if (skip && check_lag == p[0]) begin
           read_pointer[p] <= read_pointer[p] + {1'b0, check_distance[4:0]};
         end else begin
           read_pointer[p] <= read_pointer[p] + {5'd0, fetch};
         end
       end else if (ready[p]) begin
-        if (!valid_seen[p]) begin
-          read_pointer[p] <= write_binary[p];
+        if (!valid_seen[p] || ending[p]) begin
+          read_pointer[p] <= read_limit[p];
         end else begin
           read_pointer[p] <= read_pointer[p] + trim[p];
         end
@@ -373,14 +434,14 @@ module stream_align (
   end
 
   // ALARMS
-  // An empty FIFO is a scan end when its port's valid is already low, and an underflow otherwise. The realignment
-  // that an alarm starts runs until a pair is taken again or valid is low on both ports.
+  // An empty FIFO is an underflow unless its port's valid is low or its scan ends. The realignment that an alarm
+  // starts runs until a pair is taken again or the scan ends.
   logic overflow_event;
   logic underflow_event;
   logic mismatch_event;
 
   assign overflow_event = |(port_free & overflow_seen & ~reset_seen);
-  assign underflow_event = (starve & &ready & |(empty & valid_seen)) | (running & |(port_free & reset_seen));
+  assign underflow_event = (starve & &ready & |(empty & valid_seen & ~ending)) | (running & |(port_free & reset_seen));
   assign mismatch_event = mismatch & aligned;
 
   always_ff @(posedge clk) begin
@@ -395,7 +456,7 @@ module stream_align (
       alarm_mismatch <= mismatch_event;
       if (overflow_event || underflow_event || mismatch_event) begin
         realigning <= 1'b1;
-      end else if ((emit && running) || ~|valid_seen) begin
+      end else if ((emit && running) || finish) begin
         realigning <= 1'b0;
       end
     end

@@ -99,7 +99,7 @@ def latencies(rtl):
 
     # The integrator decides on the frame start in the cycle in which it arrives
     rtl.has("power_integ.sv", "assign frame_start = in_valid & in_frame_start;", "the integrator's frame start")
-    rtl.has("power_integ.sv", "assign short_close = frame_start & holds_slot & (strobe | !slot);", "the short close")
+    rtl.has("power_integ.sv", "assign short_close = frame_start & holds_slot & (strobe | ended);", "the short close")
     rtl.has("power_integ.sv", "assign full_close = in_valid & in_frame_end & close_at_end;", "the full close")
     values["DATAPATH_DELAY"] = correction + fft + split + separation + 1
 

@@ -31,6 +31,7 @@ SAMPLES = backend.INFO_SAMPLES
 ALARM = backend.INFO_ALARM
 STROBE = backend.INFO_STROBE
 OVERFLOW = backend.INFO_OVERFLOW
+SCAN_END = backend.INFO_END
 
 # Frames at the split input reach the integrator about 270 cycles after their end, so this gap empties the path.
 DRAIN = 320
@@ -236,8 +237,8 @@ def main():
     for _ in range(4):
         v.frame(SAMPLES)
 
-    # scan end: the frame without samples closes short and nothing more is integrated
-    v.frame(0)
+    # scan end: the frame of the scan end closes short and nothing more is integrated
+    v.frame(SCAN_END)
     v.frame(0)
     v.frame(SAMPLES)
     v.idle(DRAIN)
@@ -252,14 +253,32 @@ def main():
         v.frame(SAMPLES)
     for _ in range(5):
         v.frame(SAMPLES)
-    v.frame(0)
+    v.frame(SCAN_END)
 
     # an integration of alarm frames only gives zero bins
     v.idle(1500)
     v.config(8, 0)
     v.frame(ALARM | STROBE, stamp=0x5555)
     v.frame(ALARM)
+    v.frame(SCAN_END)
+
+    # a frame without samples that holds no scan end is skipped and the integration runs on
+    v.idle(1500)
+    v.frame(SAMPLES | STROBE, stamp=0x5656)
+    for _ in range(3):
+        v.frame(SAMPLES)
     v.frame(0)
+    for _ in range(4):
+        v.frame(SAMPLES)
+
+    # a strobe in the frame of a scan end closes the integration before it and integrates nothing after it
+    for _ in range(5):
+        v.frame(SAMPLES)
+    v.frame(STROBE | SCAN_END, stamp=0x5757)
+    for _ in range(10):
+        v.frame(SAMPLES)
+    v.idle(DRAIN)
+    v.check()
 
     # bit 3 of a frame's information marks the integration that adds the frame, its first frame included; an
     # alarm frame adds nothing, and a mark in a cut frame is lost with it
@@ -307,7 +326,7 @@ def main():
     # scan end, then the data path clock stops: the readout finishes and a swap acts at once
     for _ in range(5):
         v.frame(SAMPLES)
-    v.frame(0)
+    v.frame(SCAN_END)
     v.idle(40)
     v.clock(False)
     v.idle(1500)
@@ -340,7 +359,7 @@ def main():
         v.frame(SAMPLES)
 
     # a scan end right after a full close sends nothing either, and a pending swap acts at a scan end
-    v.frame(0)
+    v.frame(SCAN_END)
     v.idle(DRAIN)
     v.check()
     v.config(8, 31)
@@ -350,7 +369,7 @@ def main():
     v.idle(DRAIN)
     v.swap()
     v.check()
-    v.frame(0)
+    v.frame(SCAN_END)
     v.idle(DRAIN)
     v.check()
 
@@ -365,7 +384,7 @@ def main():
         v.frame(SAMPLES | STROBE, pairs=v.pairs(scale=20000, loud=loud), stamp=0xbbbb)
         for _ in range(7):
             v.frame(SAMPLES, pairs=v.pairs(scale=20000, loud=loud))
-        v.frame(0)
+        v.frame(SCAN_END)
         v.idle(DRAIN)
         v.check()
 

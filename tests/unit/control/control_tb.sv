@@ -126,6 +126,7 @@ module control_tb #(
   logic              alarm_underflow;
   logic              alarm_mismatch;
   logic              realigning;
+  logic              scan_end;
   logic              streams_aligned;
   logic              stream_busy;
   logic              frame_start;
@@ -197,6 +198,7 @@ module control_tb #(
     .alarm_underflow    (alarm_underflow),
     .alarm_mismatch     (alarm_mismatch),
     .realigning         (realigning),
+    .scan_end           (scan_end),
     .streams_aligned    (streams_aligned),
     .busy               (stream_busy)
   );
@@ -213,6 +215,7 @@ module control_tb #(
     .next_pair_count (next_pair_count),
     .alarm           (alarm_overflow | alarm_underflow | alarm_mismatch),
     .realigning      (realigning),
+    .scan_end        (scan_end),
     .dp_enable       (dp_enable),
     .data_running    (),
     .frame_start     (frame_start),
@@ -306,6 +309,8 @@ module control_tb #(
   int       sample_frames = 0;
   bit       last_info_samples = 1'b0;
   bit       last_info_strobe = 1'b0;
+  int       scan_end_frames = 0;
+  int       scan_end_pulses = 0;
   bit       expect_alarm_marks = 1'b0;          // every frame without samples must carry the alarm mark
   bit       frame_watched = 1'b0;               // the frame started while expect_alarm_marks was set
   int       unmarked_frames = 0;
@@ -350,6 +355,9 @@ module control_tb #(
     if (alarm_mismatch) begin
       mismatch_alarms++;
     end
+    if (scan_end) begin
+      scan_end_pulses++;
+    end
 
     if (frame_start) begin
       if (position >= 0 && position != 255 && !strobe_expected) begin
@@ -374,17 +382,21 @@ module control_tb #(
         frame_errors++;
         $display("frame end at position %0d at %0t ps", position, $time);
       end
-      if (frame_info[0] != frame_all_real || frame_info[2] != strobe_frame || frame_info[7:3] != '0) begin
+      if (frame_info[0] != frame_all_real || frame_info[2] != strobe_frame || frame_info[7:5] != '0
+          || frame_info[3] || (frame_info[4] && frame_info[1:0] != '0)) begin
         frame_errors++;
         $display("frame info %b, expected samples %b strobe %b at %0t ps", frame_info, frame_all_real,
                  strobe_frame, $time);
       end
-      if (frame_any_alarm && !frame_info[1]) begin
+      if (frame_any_alarm && !frame_info[1] && !frame_info[4]) begin
         frame_errors++;
         $display("frame with an alarm not marked at %0t ps", $time);
       end
       if (frame_info[0]) begin
         sample_frames++;
+      end
+      if (frame_info[4]) begin
+        scan_end_frames++;
       end
       if (frame_watched && expect_alarm_marks && !frame_info[0] && !frame_info[1]) begin
         unmarked_frames++;
@@ -436,6 +448,15 @@ module control_tb #(
     strobe_expected = 1'b1;
     check(frame_start && u_frame.position == 8'd0 && u_frame.frame_strobe,
           {name, ": frame starts 3 cycles after the capturing edge"});
+  endtask
+
+  // Both ports take valid low for gap ADC cycles, then start a new scan
+  task automatic gap_streams(input int gap);
+    @(posedge adca_clk);
+    #100;
+    stop_streams();
+    #(2 * adca_half * gap);
+    start_streams();
   endtask
 
   function automatic int fifo_words(input int p);
@@ -492,6 +513,7 @@ module control_tb #(
   int    under_before;
   int    over_before;
   int    realigns_before;
+  int    gaps [4] = '{1, 4, 14, 30};
   string name;
 
   initial begin
@@ -557,6 +579,7 @@ module control_tb #(
     // Stream end: no alarm, drain, flush, idle
     under_before = underflow_alarms;
     over_before = overflow_alarms + mismatch_alarms;
+    marker_frames = scan_end_frames;
     stop_streams();
     core_cycles(200);
     check(underflow_alarms == under_before && overflow_alarms + mismatch_alarms == over_before,
@@ -565,6 +588,7 @@ module control_tb #(
     marker = frames_ended;
     wait_idle(2000, "stream end");
     check(frames_ended - marker >= 3 && frames_ended - marker <= 5, "stream end: the flush runs three more frames");
+    check(scan_end_frames == marker_frames + 1, "stream end: one frame marked as the scan end");
     check(!u_rx_a.gate_enable && !u_rx_b.gate_enable, "stream end: write branches stopped");
     edges = write_clock_edges;
     marker = dp_cycles;
@@ -608,10 +632,31 @@ module control_tb #(
     check(last_info_samples, "restart in flush: the next frame is all samples");
     expect_clean("restart in flush");
 
+    // A short gap between two scans is a scan end: no alarm, reading stops at the last word and starts again at
+    // count 0 with 16 words in both FIFOs
+    foreach (gaps[i]) begin
+      core_cycles(600);
+      under_before = underflow_alarms;
+      over_before = overflow_alarms + mismatch_alarms;
+      marker = starts;
+      marker_frames = scan_end_frames;
+      edges = scan_end_pulses;
+      gap_streams(gaps[i]);
+      core_cycles(600);
+      name = $sformatf("gap of %0d ADC cycles", gaps[i]);
+      check(underflow_alarms == under_before && overflow_alarms + mismatch_alarms == over_before, {name, ": no alarm"});
+      check(scan_end_pulses == edges + 1, {name, ": one scan end"});
+      check(scan_end_frames == marker_frames + 1, {name, ": one frame marked as the scan end"});
+      check(starts == marker + 1 && first_count == 0, {name, ": reading starts again at count 0"});
+      check(start_fill_low == 0 && streams_aligned, {name, ": 16 words in both FIFOs at the start"});
+      expect_clean(name);
+    end
+
     // Reset of one port late in a frame, so that the realignment runs into the next frame: every frame that it
     // leaves without samples carries the alarm mark
     for (int port = 0; port < 2; port++) begin
       name = port == 0 ? "late IF-A reset" : "late IF-B reset";
+      marker_frames = scan_end_frames;
       under_before = underflow_alarms;
       wait (u_frame.position == 8'd220);
       expect_alarm_marks = 1'b1;
@@ -628,6 +673,7 @@ module control_tb #(
       expect_alarm_marks = 1'b0;
       check(underflow_alarms > under_before && streams_aligned, {name, ": alarm raised and streams realigned"});
       check(unmarked_frames == 0, {name, ": frames of the realignment marked"});
+      check(scan_end_frames == marker_frames, {name, ": no scan end"});
       expect_clean(name);
     end
 
