@@ -1,4 +1,4 @@
-// Read side of both ADC FIFOs: start at 16 words, pairing by word count, realignment and alarms.
+// Read side of both ADC FIFOs: start at 16 words, pairing by word count, realignment, alarms and scan ends.
 module stream_align (
   input  logic                 clk,                     // data-path branch
   input  logic                 control_clk,             // always-running branch
@@ -32,11 +32,14 @@ module stream_align (
   output logic                 alarm_overflow,
   output logic                 alarm_underflow,
   output logic                 alarm_mismatch,
+  output logic                 realigning,              // from an alarm until pairs flow again
+  output logic                 scan_end,                // with next_real's timing, the cycle after a scan's last pair
   output logic                 streams_aligned,
   output logic                 busy
 );
 
   localparam logic [5:0] START_FILL = 6'd16;
+  localparam logic [5:0] LEAD = 6'd2;                   // words that a port's word 0 can lead the other port's
 
   function automatic logic [5:0] gray_to_binary(logic [5:0] gray);
     logic [5:0] binary;
@@ -118,8 +121,55 @@ module stream_align (
     end
   end
 
+  // SCAN END
+  // The write side publishes the last word of a scan one ADC cycle after valid falls, and the first word of the next
+  // scan at least two ADC cycles later. So the write pointer that its synchronizers show three cycles after the fall
+  // is seen is the end of the scan, even after a gap of one ADC cycle.
+  logic [1:0][5:0] write_seen_binary;
+  logic [1:0]      valid_before;
+  logic [1:0][2:0] fall_delay;
+  logic [1:0]      fall_seen;
+  logic [1:0]      ending;                                // words up to end_pointer are the last of the scan
+  logic [1:0][5:0] end_pointer;
+  logic            finish;
+
+  for (genvar p = 0; p < 2; p++) begin : g_write_seen
+    assign write_seen_binary[p] = gray_to_binary(write_gray_seen[p]);
+    assign fall_seen[p] = fall_delay[p][2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_before <= 2'b00;
+      fall_delay <= '0;
+      ending <= 2'b00;
+    end else begin
+      valid_before <= valid_seen;
+      for (int p = 0; p < 2; p++) begin
+        fall_delay[p] <= {fall_delay[p][1:0], valid_before[p] & ~valid_seen[p]};
+        if (fall_seen[p]) begin
+          ending[p] <= 1'b1;
+        end else if (finish) begin
+          ending[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (read_flush[p]) begin
+        end_pointer[p] <= '0;
+      end else if (fall_seen[p]) begin
+        end_pointer[p] <= write_seen_binary[p];
+      end
+    end
+  end
+
   // FILL LEVELS
+  // While a port's scan ends, its words count only up to the end
   logic [1:0][5:0] write_binary;
+  logic [1:0][5:0] read_limit;
   logic [1:0][5:0] read_pointer;
   logic [1:0][5:0] fill;
   logic [1:0]      empty;
@@ -127,12 +177,13 @@ module stream_align (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      write_binary[p] <= gray_to_binary(write_gray_seen[p]);
-      fill[p] <= write_binary[p] - read_pointer[p];
+      write_binary[p] <= write_seen_binary[p];
+      fill[p] <= read_limit[p] - read_pointer[p];
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_level
+    assign read_limit[p] = ending[p] ? end_pointer[p] : write_binary[p];
     assign empty[p] = fill[p] == '0;
     assign filled[p] = fill[p] >= START_FILL;
   end
@@ -168,6 +219,9 @@ module stream_align (
   assign slot = running & ~phase;
   assign starve = slot & |empty;
   assign start = ~running & &ready & &valid_seen & &filled & ~|fetched & ~check_valid;
+
+  // The scan ends once reading has stopped at the end of every port that ends, with no read in flight
+  assign finish = |ending & ~running & ~|fetched & ~check_valid & (~ending[0] | empty[0]) & (~ending[1] | empty[1]);
 
   assign emit = check_valid & check_match;
   assign mismatch = check_valid & ~check_match & running;
@@ -215,24 +269,73 @@ module stream_align (
 
   assign streams_aligned = aligned;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_end <= 1'b0;
+    end else begin
+      scan_end <= finish;
+    end
+  end
+
+  // TRIM BEFORE READING
+  // While reading waits, both FIFOs drop the same number of words above 16, so that streams that started together
+  // stay paired by count and the port that took word 0 first keeps it. A port more than LEAD words above the other's
+  // excess holds other words than its partner and is trimmed on its own. A trim is decided from fill levels that no
+  // pointer move has made stale and applied in the next cycle.
+  logic [1:0]      calm;                                  // no move of the port's read pointer in this cycle
+  logic [1:0]      calm_before;
+  logic [1:0]      decide;
+  logic [1:0][5:0] excess;
+  logic [1:0][5:0] own_trim;
+  logic [5:0]      common_trim;
+  logic [1:0][5:0] trim;
+
+  for (genvar p = 0; p < 2; p++) begin : g_trim
+    assign calm[p] = ~running & ready[p] & valid_seen[p] & ~ending[p] & (trim[p] == '0);
+    assign decide[p] = calm[p] & calm_before[p];
+    assign excess[p] = filled[p] ? fill[p] - START_FILL : '0;
+    assign own_trim[p] = excess[p] > LEAD ? excess[p] - LEAD : '0;
+  end
+
+  assign common_trim = ~&decide ? '0 : (excess[0] < excess[1] ? excess[0] : excess[1]);
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!rst_n) begin
+        calm_before[p] <= 1'b0;
+        trim[p] <= '0;
+      end else begin
+        calm_before[p] <= calm[p];
+        if (!decide[p]) begin
+          trim[p] <= '0;
+        end else if (common_trim > own_trim[p]) begin
+          trim[p] <= common_trim;
+        end else begin
+          trim[p] <= own_trim[p];
+        end
+      end
+    end
+  end
+
   // READ POINTERS
+  // Words of an ended scan that are not read when reading stops are dropped
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!rst_n || read_flush[p]) begin
         read_pointer[p] <= '0;
       end else if (running) begin
         if (abort && check_lag == p[0]) begin
-          read_pointer[p] <= write_binary[p];
+          read_pointer[p] <= read_limit[p];
         end else if (skip && check_lag == p[0]) begin
           read_pointer[p] <= read_pointer[p] + {1'b0, check_distance[4:0]};
         end else begin
           read_pointer[p] <= read_pointer[p] + {5'd0, fetch};
         end
       end else if (ready[p]) begin
-        if (!valid_seen[p]) begin
-          read_pointer[p] <= write_binary[p];
-        end else if (fill[p] > START_FILL) begin
-          read_pointer[p] <= write_binary[p] - START_FILL;
+        if (!valid_seen[p] || ending[p]) begin
+          read_pointer[p] <= read_limit[p];
+        end else begin
+          read_pointer[p] <= read_pointer[p] + trim[p];
         end
       end
     end
@@ -331,16 +434,31 @@ module stream_align (
   end
 
   // ALARMS
-  // An empty FIFO is a scan end when its port's valid is already low, and an underflow otherwise
+  // An empty FIFO is an underflow unless its port's valid is low or its scan ends. The realignment that an alarm
+  // starts runs until a pair is taken again or the scan ends.
+  logic overflow_event;
+  logic underflow_event;
+  logic mismatch_event;
+
+  assign overflow_event = |(port_free & overflow_seen & ~reset_seen);
+  assign underflow_event = (starve & &ready & |(empty & valid_seen & ~ending)) | (running & |(port_free & reset_seen));
+  assign mismatch_event = mismatch & aligned;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm_overflow <= 1'b0;
       alarm_underflow <= 1'b0;
       alarm_mismatch <= 1'b0;
+      realigning <= 1'b0;
     end else begin
-      alarm_overflow <= |(port_free & overflow_seen & ~reset_seen);
-      alarm_underflow <= (starve & &ready & |(empty & valid_seen)) | (running & |(port_free & reset_seen));
-      alarm_mismatch <= mismatch & aligned;
+      alarm_overflow <= overflow_event;
+      alarm_underflow <= underflow_event;
+      alarm_mismatch <= mismatch_event;
+      if (overflow_event || underflow_event || mismatch_event) begin
+        realigning <= 1'b1;
+      end else if ((emit && running) || finish) begin
+        realigning <= 1'b0;
+      end
     end
   end
 
