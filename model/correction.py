@@ -118,9 +118,8 @@ class Correction:
     """Bit-exact model of tiadc_correct with its two mismatch_est units closing the loop.
 
     Cycle 0 is the first cycle after reset, with pair 0 at the inputs, and pair n arrives in cycle n. Register
-    values are scalars or per-cycle arrays (the offsets are taken in the pair's arrival cycle, the gains one cycle
-    later, the estimator registers in the integrating cycle). Coefficient writes are dictionaries from cycle
-    to value.
+    values are scalars or per-cycle arrays (the offsets and gains are taken in the pair's arrival cycle, the
+    estimator registers in the integrating cycle). Coefficient writes are dictionaries from cycle to value.
     """
 
     def __init__(self, taps=11):
@@ -149,7 +148,7 @@ class Correction:
         writes_skew = writes_skew or {}
 
         # GAIN AND OFFSET
-        gains = per_cycle(gain0, pairs + 1)[1:], per_cycle(gain1, pairs + 1)[1:]
+        gains = per_cycle(gain0, pairs), per_cycle(gain1, pairs)
         offsets = per_cycle(offset0, pairs), per_cycle(offset1, pairs)
         v0 = self.gain_offset(x0, gains[0], offsets[0])
         v1 = self.gain_offset(x1, gains[1], offsets[1])

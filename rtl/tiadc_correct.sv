@@ -168,12 +168,18 @@ module tiadc_correct #(
   assign out_frame_end = end_pipe[LATENCY-1];
 
   // OFFSET
+  // The gains are registered beside the offsets, so that each pair is corrected with a gain and an offset of
+  // one write
   logic signed [12:0] unbiased0;
   logic signed [12:0] unbiased1;
+  logic [15:0]        pair_gain0;
+  logic [15:0]        pair_gain1;
 
   always_ff @(posedge clk) begin
     unbiased0 <= (13'(in_x0) <<< 4) - 13'(offset0);
     unbiased1 <= (13'(in_x1) <<< 4) - 13'(offset1);
+    pair_gain0 <= gain0;
+    pair_gain1 <= gain1;
   end
 
   // GAIN
@@ -184,10 +190,10 @@ module tiadc_correct #(
   logic signed [20:0] gain_low1;
 
   always_ff @(posedge clk) begin
-    gain_high0 <= unbiased0 * signed'({1'b0, gain0[15:8]});
-    gain_low0 <= unbiased0 * signed'({1'b0, gain0[7:0]});
-    gain_high1 <= unbiased1 * signed'({1'b0, gain1[15:8]});
-    gain_low1 <= unbiased1 * signed'({1'b0, gain1[7:0]});
+    gain_high0 <= unbiased0 * signed'({1'b0, pair_gain0[15:8]});
+    gain_low0 <= unbiased0 * signed'({1'b0, pair_gain0[7:0]});
+    gain_high1 <= unbiased1 * signed'({1'b0, pair_gain1[15:8]});
+    gain_low1 <= unbiased1 * signed'({1'b0, pair_gain1[7:0]});
   end
 
   // ROUND AND SATURATE
