@@ -55,9 +55,12 @@ class Estimator:
         self.acc = 0
         self.hi = False
         self.lo = False
+        self.decided_step = 0
         self.coef = 0
 
     def advance(self, valid, term, enable, threshold, step, write):
+        """One cycle. A step is decided against the threshold in one valid cycle and made in the next one, with
+        the step register of the deciding cycle."""
         coef = self.coef
         if not enable:
             self.acc = 0
@@ -66,13 +69,15 @@ class Estimator:
         elif valid:
             step_now = self.hi or self.lo
             if self.hi:
-                coef = min(coef + step, COEF_MAX)
+                coef = min(coef + self.decided_step, COEF_MAX)
             elif self.lo:
-                coef = max(coef - step, COEF_MIN)
+                coef = max(coef - self.decided_step, COEF_MIN)
             acc = self.acc
             self.acc = term if step_now else acc + term
             self.hi = not step_now and acc > threshold
             self.lo = not step_now and acc < -threshold
+        if valid:
+            self.decided_step = step
         if write is not None:
             coef = write
         self.coef = coef

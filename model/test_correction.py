@@ -64,11 +64,21 @@ def test_write_drops_step_and_disable_holds():
     assert (estimator.coef, estimator.acc, estimator.hi) == (-20, 0, False)
 
 
+def test_step_is_the_one_of_the_deciding_cycle():
+    estimator = Estimator()
+    estimator.acc = 120
+    estimator.advance(True, 0, True, 100, 5, None)
+    assert estimator.hi
+    estimator.advance(True, 0, True, 1000, 9, None)
+    assert estimator.coef == 5
+
+
 def test_coefficient_saturates():
     estimator = Estimator()
     estimator.coef = 32700
     estimator.hi = True
-    estimator.advance(True, 0, True, 0, 65535, None)
+    estimator.decided_step = 65535
+    estimator.advance(True, 0, True, 0, 1, None)
     assert estimator.coef == 32767
 
 

@@ -113,6 +113,7 @@ module mismatch_est #(
   logic               hi;
   logic               lo;
   logic               step_now;
+  logic [15:0]        decided_step;     // step of the cycle that set hi or lo
   logic signed [39:0] term_wide;
   logic signed [39:0] limit_high;
   logic signed [39:0] limit_low;
@@ -134,14 +135,22 @@ module mismatch_est #(
     end
   end
 
+  // A step is decided against the threshold and made at the next term, so its size is taken with the decision.
+  // Both then come from one register write.
+  always_ff @(posedge clk) begin
+    if (term_valid) begin
+      decided_step <= step;
+    end
+  end
+
   // COEFFICIENT
   logic signed [17:0] coef_up;
   logic signed [17:0] coef_down;
   logic               coef_load;
   logic               coef_clk;
 
-  assign coef_up = 18'(coef) + signed'({2'b0, step});
-  assign coef_down = 18'(coef) - signed'({2'b0, step});
+  assign coef_up = 18'(coef) + signed'({2'b0, decided_step});
+  assign coef_down = 18'(coef) - signed'({2'b0, decided_step});
   assign coef_load = !rst_n || coef_write || (enable && term_valid && step_now);
 
   clock_gate u_coef_gate (
