@@ -494,6 +494,8 @@ module dbe_slice (
   logic signed [15:0] lsb_re;
   logic signed [15:0] lsb_im;
   logic               sum_clipped;
+  logic               separation_strobe_start;
+  logic               separation_slot_ahead;
 
   sideband_sep u_sideband_sep (
     .clk              (clk_dp),
@@ -526,7 +528,9 @@ module dbe_slice (
     .out_usb_im       (usb_im),
     .out_lsb_re       (lsb_re),
     .out_lsb_im       (lsb_im),
-    .out_clipped      (sum_clipped)
+    .out_clipped      (sum_clipped),
+    .strobe_start     (separation_strobe_start),
+    .slot_ahead       (separation_slot_ahead)
   );
 
   // POWER INTEGRATION
@@ -558,6 +562,8 @@ module dbe_slice (
     .power_shift     (cfg_power_shift),
     .sample_stamp    (sample_stamp),
     .swap_request    (swap_request),
+    .sep_strobe_start (separation_strobe_start),
+    .sep_slot_ahead  (separation_slot_ahead),
     .bank_select     (bank_select),
     .swap_pending    (swap_pending),
     .integrating     (integrating),

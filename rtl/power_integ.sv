@@ -18,6 +18,8 @@ module power_integ (
   input  logic [4:0]         power_shift,
   input  logic [15:0]        sample_stamp,
   input  logic               swap_request,
+  input  logic               sep_strobe_start,    // a strobe frame's first bin at the separation input
+  input  logic               sep_slot_ahead,      // a frame with samples or an alarm from the separation to here
   output logic               bank_select,
   output logic               swap_pending,
   output logic               integrating,
@@ -260,13 +262,18 @@ module power_integ (
   assign overflow_header = marker & send_pending & overflow_running;
 
   // WEIGHT BANK SWAP
-  // Boundaries are strobe frames, scan ends and full closes. They reach the mem_clk side as a toggle, which
-  // stays valid while clk is stopped.
+  // A swap must not take effect inside a frame that an integration adds, and the separation reads the banks
+  // SEPARATION_DELAY cycles ahead of this input. A strobe frame therefore takes a pending swap as its first bin
+  // reaches the separation, and a full close reaches the mem_clk side as a toggle at SWAP_BIN, which stays valid
+  // while clk is stopped. A pending swap also acts once no integration runs, as after a scan end. A frame that may
+  // open an integration holds a swap back from the separation on, since running rises only when it gets here.
   logic boundary;
   logic boundary_toggle;
   logic boundary_seen;
+  logic swap_waits;               // an integration runs or may open with a frame past the separation
 
-  assign boundary = (frame_start & (strobe | scan_end)) | (in_valid & close_at_end & in_bin == SWAP_BIN);
+  assign boundary = in_valid & close_at_end & in_bin == SWAP_BIN;
+  assign swap_waits = running | sep_slot_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -283,12 +290,12 @@ module power_integ (
     end else begin
       boundary_seen <= boundary_toggle;
       if (swap_pending) begin
-        if (boundary_toggle ^ boundary_seen) begin
+        if ((boundary_toggle ^ boundary_seen) | sep_strobe_start | !swap_waits) begin
           bank_select <= !bank_select;
           swap_pending <= 1'b0;
         end
       end else if (swap_request) begin
-        if (running)
+        if (swap_waits)
           swap_pending <= 1'b1;
         else
           bank_select <= !bank_select;

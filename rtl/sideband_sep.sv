@@ -30,25 +30,37 @@ module sideband_sep (
   output logic signed [15:0] out_usb_im,
   output logic signed [15:0] out_lsb_re,
   output logic signed [15:0] out_lsb_im,
-  output logic               out_clipped          // a part of either sum saturated
+  output logic               out_clipped,         // a part of either sum saturated
+  output logic               strobe_start,        // a strobe frame's first bin at the input
+  output logic               slot_ahead           // a frame with samples or an alarm on its way to the integrator
 );
 
   // BANK ROLES
-  // A swap that is pending when a strobe frame arrives here belongs to that frame, but the integrator sees the
-  // frame only six cycles later and then flips bank_select. Until then this frame reads the other bank.
-  logic strobe_frame;
-  logic strobe_now;
+  // A swap that is pending when a strobe frame's first bin is here takes effect with that bin. The integrator
+  // flips bank_select at the end of the cycle, so the bin reads the other bank ahead of it.
   logic path_bank;
 
-  assign strobe_now = in_frame_start ? in_frame_info[2] : strobe_frame;
-  assign path_bank = bank_select ^ (swap_pending & strobe_now);
+  assign strobe_start = in_frame_start & in_frame_info[2];
+  assign path_bank = bank_select ^ (swap_pending & strobe_start);
+
+  // FRAMES AHEAD OF THE INTEGRATOR
+  // A frame with samples or an alarm may open an integration, which the integrator shows only once the frame
+  // reaches it. The frame is marked from its first bin here until then, and a swap at once waits while it is marked.
+  logic slot_start;
+  logic slot_passing;
+
+  assign slot_start = in_frame_start & (in_frame_info[0] | in_frame_info[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      strobe_frame <= 1'b0;
-    else
-      strobe_frame <= strobe_now & swap_pending;
+      slot_passing <= 1'b0;
+    else if (slot_start)
+      slot_passing <= 1'b1;
+    else if (out_frame_start)
+      slot_passing <= 1'b0;
   end
+
+  assign slot_ahead = slot_start | slot_passing;
 
   // WEIGHT BANKS
   // The data path reads the active bank at word k for bin k, and the table port always takes the other one.

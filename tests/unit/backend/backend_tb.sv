@@ -91,6 +91,8 @@ module backend_tb;
   logic signed [15:0] sep_lsb_re;
   logic signed [15:0] sep_lsb_im;
   logic               sep_clipped;
+  logic               sep_strobe_start;
+  logic               sep_slot_ahead;
 
   real_split u_split (
     .clk             (clk),
@@ -145,7 +147,9 @@ module backend_tb;
     .out_usb_im       (sep_usb_im),
     .out_lsb_re       (sep_lsb_re),
     .out_lsb_im       (sep_lsb_im),
-    .out_clipped      (sep_clipped)
+    .out_clipped      (sep_clipped),
+    .strobe_start     (sep_strobe_start),
+    .slot_ahead       (sep_slot_ahead)
   );
 
   power_integ u_integ (
@@ -167,6 +171,8 @@ module backend_tb;
     .power_shift     (power_shift),
     .sample_stamp    (sample_stamp),
     .swap_request    (swap_request),
+    .sep_strobe_start (sep_strobe_start),
+    .sep_slot_ahead  (sep_slot_ahead),
     .bank_select     (bank_select),
     .swap_pending    (swap_pending),
     .integrating     (integrating),
