@@ -55,9 +55,12 @@ class Estimator:
         self.acc = 0
         self.hi = False
         self.lo = False
+        self.decided_step = 0
         self.coef = 0
 
     def advance(self, valid, term, enable, threshold, step, write):
+        """One cycle. A step is decided against the threshold in one valid cycle and made in the next one, with
+        the step register of the deciding cycle."""
         coef = self.coef
         if not enable:
             self.acc = 0
@@ -66,13 +69,15 @@ class Estimator:
         elif valid:
             step_now = self.hi or self.lo
             if self.hi:
-                coef = min(coef + step, COEF_MAX)
+                coef = min(coef + self.decided_step, COEF_MAX)
             elif self.lo:
-                coef = max(coef - step, COEF_MIN)
+                coef = max(coef - self.decided_step, COEF_MIN)
             acc = self.acc
             self.acc = term if step_now else acc + term
             self.hi = not step_now and acc > threshold
             self.lo = not step_now and acc < -threshold
+        if valid:
+            self.decided_step = step
         if write is not None:
             coef = write
         self.coef = coef
@@ -118,9 +123,8 @@ class Correction:
     """Bit-exact model of tiadc_correct with its two mismatch_est units closing the loop.
 
     Cycle 0 is the first cycle after reset, with pair 0 at the inputs, and pair n arrives in cycle n. Register
-    values are scalars or per-cycle arrays (the offsets are taken in the pair's arrival cycle, the gains one cycle
-    later, the estimator registers in the integrating cycle). Coefficient writes are dictionaries from cycle
-    to value.
+    values are scalars or per-cycle arrays (the offsets and gains are taken in the pair's arrival cycle, the
+    estimator registers in the integrating cycle). Coefficient writes are dictionaries from cycle to value.
     """
 
     def __init__(self, taps=11):
@@ -149,7 +153,7 @@ class Correction:
         writes_skew = writes_skew or {}
 
         # GAIN AND OFFSET
-        gains = per_cycle(gain0, pairs + 1)[1:], per_cycle(gain1, pairs + 1)[1:]
+        gains = per_cycle(gain0, pairs), per_cycle(gain1, pairs)
         offsets = per_cycle(offset0, pairs), per_cycle(offset1, pairs)
         v0 = self.gain_offset(x0, gains[0], offsets[0])
         v1 = self.gain_offset(x1, gains[1], offsets[1])
