@@ -230,7 +230,7 @@ module link_if (
 
   cdc_fifo #(
     .WIDTH             (64),
-    .DEPTH_LOG2        (1),
+    .DEPTH_LOG2        (2),
     .REGISTERED_OUTPUT (1'b0)
   ) u_reply_fifo (
     .write_clk     (clk_mem),

@@ -326,6 +326,13 @@ module link_tb;
   logic        pad_allowed;
   int          spectra_received;
   logic [31:0] last_spectrum_id;
+  int          packet_first_edge;
+  int          packet_cycles;
+  int          link_edges = 0;
+
+  always @(posedge link_clk) begin
+    link_edges <= link_edges + 1;
+  end
 
   always @(negedge link_clk) begin
     link_tx_tready <= $urandom_range(99) < tready_percent;
@@ -335,8 +342,12 @@ module link_tb;
     if (!link_pin_rst_n) begin
       packet.delete();
     end else if (link_tx_tvalid && link_tx_tready) begin
+      if (packet.size() == 0) begin
+        packet_first_edge = link_edges;
+      end
       packet.push_back(link_tx_tdata);
       if (link_tx_tlast) begin
+        packet_cycles = link_edges - packet_first_edge + 1;
         check_packet();
         packet.delete();
       end
@@ -553,6 +564,12 @@ module link_tb;
       expect_length.delete();
       expect_data.delete();
       expect_flexible.delete();
+    end
+  endtask
+
+  task automatic check_read_cycles(input int count, input string window);
+    if (packet_cycles != count + 1) begin
+      fail($sformatf("read of %0d words of %s took %0d link cycles", count, window, packet_cycles));
     end
   endtask
 
@@ -844,6 +861,23 @@ module link_tb;
     end
     phase_end("weights and capture");
 
+    // READ THROUGHPUT
+    // With tready high, a read response leaves at one word a link cycle from every window
+    phase_begin();
+    read_request(8'h3A, 32'h1000, 256, 8'h00);
+    wait_done();
+    check_read_cycles(256, "weights");
+    read_request(8'h3B, 32'h2000, 256, 8'h00);
+    wait_done();
+    check_read_cycles(256, "capture A");
+    read_request(8'h3C, 32'h2140, 64, 8'h00);
+    wait_done();
+    check_read_cycles(64, "capture B");
+    read_request(8'h3D, 32'h0, 16, 8'h00);
+    wait_done();
+    check_read_cycles(16, "registers");
+    phase_end("read throughput");
+
     // MALFORMED PACKETS
     phase_begin();
     push_word(header(8'h07, 8'h40, 2, 32'h3), 1'b0);
@@ -953,6 +987,7 @@ module link_tb;
     if (packet_types.size() != 3 || packet_types[0] != 8'h90 || packet_types[1] != 8'h90 || packet_types[2] != 8'h82) begin
       fail($sformatf("packet order with %0d packets", packet_types.size()));
     end
+
     phase_end("spectra against responses");
 
     // IDLE
