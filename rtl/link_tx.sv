@@ -46,8 +46,10 @@ module link_tx (
   logic        word_take;
 
   // OUTPUT STAGE
-  // The output register and a skid register take tready straight from the pin, and the packet
-  // logic sees only the registered skid state.
+  // The output register and a skid register take tready straight from the pin. Inside a packet
+  // the packet logic sees only the registered skid state. A packet's first word waits until the
+  // output register can take it, so that the next packet is chosen at the boundary and not while
+  // the last word of the packet ahead waits.
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_last;
@@ -57,7 +59,7 @@ module link_tx (
   logic        out_free;
 
   assign out_free = tx_tready || !out_valid;
-  assign word_ready = !skid_valid;
+  assign word_ready = !skid_valid && (state != IDLE || out_free);
   assign word_take = word_valid && word_ready;
 
   always_ff @(posedge clk) begin

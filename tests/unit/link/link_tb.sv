@@ -988,6 +988,21 @@ module link_tb;
       fail($sformatf("packet order with %0d packets", packet_types.size()));
     end
 
+    // A read answered while a write response waits at the output does not pass a spectrum that comes later
+    tready_percent = 0;
+    packet_types.delete();
+    payload = '{64'h6};
+    write_request(8'h7D, 32'h4, 8'h00);
+    read_request(8'h7E, 32'h1, 1, 8'h00);
+    link_cycles(60);
+    source_requested += 1;
+    link_cycles(60);
+    tready_percent = 100;
+    wait_done();
+    link_cycles(600);
+    if (packet_types.size() != 3 || packet_types[0] != 8'h81 || packet_types[1] != 8'h90 || packet_types[2] != 8'h82) begin
+      fail($sformatf("packet order behind a waiting write response with %0d packets", packet_types.size()));
+    end
     phase_end("spectra against responses");
 
     // IDLE
