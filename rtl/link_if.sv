@@ -123,6 +123,8 @@ module link_if (
   logic [31:0] pending_address;
   logic [8:0]  pending_count;
   logic        pending_done;
+  logic        reply_valid;
+  logic [63:0] reply_data;
   logic        rx_busy;
 
   link_rx u_rx (
@@ -153,6 +155,8 @@ module link_if (
     .pending_address   (pending_address),
     .pending_count     (pending_count),
     .pending_done      (pending_done),
+    .reply_valid       (reply_valid),
+    .reply_status      (reply_data[7:0]),
     .busy              (rx_busy)
   );
 
@@ -199,8 +203,6 @@ module link_if (
   logic        reply_write_valid;
   logic [63:0] reply_write_data;
   logic        reply_write_ready;
-  logic        reply_valid;
-  logic [63:0] reply_data;
   logic        reply_pop;
   logic        reply_pending;
   logic        spectrum_read_valid;

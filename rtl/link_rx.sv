@@ -27,6 +27,8 @@ module link_rx (
   output logic [31:0] pending_address,
   output logic [8:0]  pending_count,
   input  logic        pending_done,
+  input  logic        reply_valid,
+  input  logic [7:0]  reply_status,
   output logic        busy
 );
 
@@ -157,10 +159,13 @@ module link_rx (
   logic        last_expected;
   logic        length_wrong;
   logic        core_lost;
+  logic        core_replied;
+  logic        reply_arrives;
 
   assign last_expected = remaining == 9'd1;
   assign length_wrong = head_last != last_expected;
   assign core_lost = core && core_not_ready;
+  assign reply_arrives = core && reply_valid && !core_replied && state != HEADER;
 
   always_comb begin
     take = 1'b0;
@@ -275,6 +280,21 @@ module link_rx (
     end
   end
 
+  // REQUEST STATUS
+  // The first word of the core's reply carries the status that the core gave the request. It is
+  // kept here as it arrives, since a core reset flushes the reply crossing. A request that the core
+  // has answered keeps that status through a later core reset, except a read with data, which then
+  // has no data to send and becomes not ready like a request that the core has not answered.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_replied <= 1'b0;
+    end else if (state == HEADER && head_valid) begin
+      core_replied <= 1'b0;
+    end else if (reply_arrives) begin
+      core_replied <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_status <= STATUS_OK;
@@ -282,7 +302,9 @@ module link_rx (
       pending_status <= header_status;
     end else if (take && state == DATA && length_wrong) begin
       pending_status <= STATUS_LENGTH;
-    end else if (core_lost && state != HEADER && pending_status == STATUS_OK) begin
+    end else if (reply_arrives && pending_status == STATUS_OK) begin
+      pending_status <= reply_status;
+    end else if (core_lost && state != HEADER && pending_status == STATUS_OK && !(core_replied && !pending_read)) begin
       pending_status <= STATUS_NOT_READY;
     end
   end

@@ -1125,6 +1125,43 @@ module link_tb;
     read_request(8'hB0, 32'h1, 1, 8'h00);
     wait_done();
 
+    // Requests that the core has answered behind a stalled spectrum keep their status through a core reset that
+    // comes before their response leaves
+    pad_allowed = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      tready_percent = 100;
+      source_requested += 1;
+      link_cycles(30);
+      tready_percent = 0;
+      if (i == 0) begin
+        payload = '{64'h2};
+        write_request(8'hB1, 32'h2, 8'h00);
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          payload.push_back(64'hC0DE_0000 + 64'(k));
+        end
+        write_request(8'hB2, 32'h1010, 8'h00);
+      end
+      link_cycles(60);
+      @(posedge core_clk);
+      core_pin_rst_n = 1'b0;
+      repeat (6) @(posedge core_clk);
+      core_pin_rst_n = 1'b1;
+      link_cycles(40);
+      tready_percent = 100;
+      wait_done();
+      link_cycles(300);
+    end
+    pad_allowed = 1'b0;
+    if (capture_start_count != model_capture_starts) begin
+      fail($sformatf("%0d capture starts, %0d answered ok", capture_start_count, model_capture_starts));
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (weights[i] != model_weights[i]) begin
+        fail($sformatf("weight %0d after the core reset", i));
+      end
+    end
+
     // Short resets after one and after two updates, so that both toggle levels are seen
     for (int i = 0; i < 2; i++) begin
       payload = '{64'(i + 2)};
