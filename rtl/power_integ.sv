@@ -270,7 +270,7 @@ module power_integ (
   logic boundary;
   logic boundary_toggle;
   logic boundary_seen;
-  logic swap_waits;               // an integration runs or may open with a frame past the separation
+  logic swap_waits;               // an integration runs or may open with a frame already at the separation
 
   assign boundary = in_valid & close_at_end & in_bin == SWAP_BIN;
   assign swap_waits = running | sep_slot_ahead;
