@@ -63,7 +63,9 @@ raises an alarm (STATUS bits 8 to 10), marks the frames it touches, and the slic
 counts. While a realignment runs the data path takes zero samples. A realignment pairs the streams only while their
 counts lie less than 16 words apart. An underflow of one FIFO leaves them farther apart, so the data path then takes
 zero samples, with the alarm, until the scan ends. When valid falls on both ports the FIFOs drain and the data path
-takes zero samples from then on. This is the scan end and raises no alarm.
+takes zero samples from then on. This is the scan end and raises no alarm, however short the time that valid stays
+low. A scan that starts a few ADC cycles after another keeps all its words, so its delay through the FIFO can be up
+to 3 words longer.
 
 Frame strobe
 ------------
@@ -338,7 +340,9 @@ Commands
 
 A command acts in the core after every earlier request and before its own response is sent.
 
-* Swap: if no integration is running (STATUS bit 4 clear), the banks swap at once. Otherwise the swap is pending
+* Swap: if no integration is running (STATUS bit 4 clear), the banks swap at once, or within 8 cycles while a frame
+  passes from the separation to the integrator. When that frame opens an integration, the swap is pending and
+  takes effect at that integration's first boundary. Otherwise the swap is pending
   (STATUS bit 2) and takes effect at the next integration boundary, which is an integration closing or a strobe. A
   command that arrives within 8 cycles of a boundary may take effect at the following one. While a swap is pending,
   a weight write writes nothing, whatever its status, and a second swap command changes nothing.

@@ -21,7 +21,7 @@ samples per IF, so 256 core cycles, and every unit takes one bin or one pair eac
 unit                 module         function
 ===================  =============  ====================================================================
 ADC receive x2       adc_rx         capture flops at the pins, FIFO write side, word count
-stream alignment     stream_align   FIFO read side, pairing by count, alarms, realignment
+stream alignment     stream_align   FIFO read side, pairing by count, alarms, realignment, scan ends
 frame control        frame_ctrl     strobe, frames and their tags, flush, clock gate enables
 correction x2        tiadc_correct  gain and offset, sub-ADC 1 corrected by two differentiator FIRs
 estimators x4        mismatch_est   bandwidth and skew coefficient of each IF
@@ -48,9 +48,12 @@ pair it gives an 8-bit information word:
 bit    name      set when
 =====  ========  ==============================================================
 0      samples   every pair of the frame is a real sample
-1      alarm     an overflow, underflow or count mismatch touched the frame
+1      alarm     an overflow, underflow or count mismatch touched the frame, or its
+                 realignment left a pair of the frame without samples (never with bit 4)
 2      strobe    the frame is the first one started by a strobe
 3      overflow  the correction or the FFT saturated in the frame (0 from frame control)
+4      scan end  the stream alignment read the scan's last word in or just before the
+                 frame
 =====  ========  ==============================================================
 
 A strobe starts a frame in mid-frame. The cut frame never gets its last mark, so the real split does not commit it
@@ -127,7 +130,8 @@ Each estimator holds a 40-bit signed integral ``acc``, two flags ``hi`` and ``lo
 
 * ``step_now = hi or lo``
 * ``acc' = e`` if ``step_now``, else ``acc + e``
-* ``c' = sat(c + step, 16)`` if ``hi``, ``sat(c - step, 16)`` if ``lo``, else ``c``
+* ``c' = sat(c + s, 16)`` if ``hi``, ``sat(c - s, 16)`` if ``lo``, else ``c``, where ``s`` is the ``step`` of the
+  cycle that set the flag, so that a step and its threshold come from one register write
 * ``hi' = (not step_now) and (acc > thr)`` and ``lo' = (not step_now) and (acc < -thr)``
 
 So the add closes in one cycle, and the step, including the clear of the integral, follows within two cycles of the
@@ -416,8 +420,11 @@ FIFO fill
 ~~~~~~~~~
 
 Each ADC FIFO holds 32 words of four samples. The core reads one word per IF every second cycle, which is exactly
-the write rate, so with locked clocks the fill stays where reading started. Reading starts at 16 words, so the FIFO
-has 16 words (32 ns) of margin on either side for phase wander and for the two-cycle Gray pointer synchronizers. An
+the write rate, so with locked clocks the fill stays where reading started. Reading starts at 16 words. Both FIFOs
+are trimmed to that fill together, by count, so a port that took word 0 first keeps it and can start up to 2 words
+higher, and a scan that follows another after a short gap keeps all its words and can start up to 3 words higher.
+The FIFO therefore has at least 13 words (26 ns) of margin on either side for phase wander and for the two-cycle
+Gray pointer synchronizers. An
 ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms) and raises the alarm. After
 an overflow the streams are realigned. An underflow leaves their counts 16 words or more apart, too far for a
 realignment, so the data path takes zero samples until the scan ends.
