@@ -388,9 +388,9 @@ what crosses.
 * ``core_rst_n``: the data path, frame control, estimators (coefficients to 0), integrations, swap and capture state
   are reset, and both FIFOs are emptied. Core resources answer 0x05 until the link side has seen the release, which
   takes a few link cycles. A spectrum or read response being sent is completed at its normal length, with zero words
-  in place of those that the core had not yet sent. A spectrum that has not started on the link is lost. A request
-  that the reset meets and that is answered ok may have acted before the reset, and the reset's own effects then
-  follow it. The link registers are kept, and the core takes their values again when its reset ends. Integration
+  in place of those that had not yet crossed to the link side. A spectrum that has not started on the link is lost.
+  A request that the reset meets and that is answered ok may have acted before the reset, and the reset's own effects
+  then follow it. The link registers are kept, and the core takes their values again when its reset ends. Integration
   waits for a strobe.
 * ``adca_rst_n`` or ``adcb_rst_n``: that port's write side is reset and its FIFO emptied. Its captured valid, the
   edge detector and the word count are not reset, so the two counts stay paired through the reset and the core

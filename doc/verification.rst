@@ -712,7 +712,7 @@ shut. A gate held open or an enable raised only costs power, which the bench can
 ``make test-macro-gates`` covers those faults on the whole design. A probe bound into a bench build counts, in the
 ``workload`` run, the edges and accesses of every macro clock pin, and the edges of every clock gate against the
 edges of its clock at which the enable alone holds the gate open. The probe latches the enable as the cell does, but
-without the test enable. This covers the 32 gates of the eight gated wrappers, 24 register gates (the 22 of the
+without the test enable. This covers the 32 gates of the eight gated wrappers, 26 register gates (the 24 of the
 register groups and the two of the ADC write branches) and the four root gates. Edges must equal accesses on each
 gated pin and enable cycles on each gate. The accesses and enable cycles, over the bench's workload window and over
 the whole run, must also equal the clean sources' counts in tests/cases/macro_gates/accesses_1.0.tsv and
