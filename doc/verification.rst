@@ -750,6 +750,62 @@ The other survivors of runs 71 and 72 lie outside the gating logic and keep the 
 mutants: 14 (the IF-A clamp in real_split), 92 (the reset of ``commit_delay``), 104 (IF-B's writes after an
 overflow) and 106 (the reset value of the second count of FFT lane stage 2, numbered 105 in earlier releases).
 
+Release 5.1
+~~~~~~~~~~~
+
+Release 5.1 mends nine cases in which release 5.0's RTL broke the interface note with legal input. The locked bench
+holds none of them, so each has a directed run of its own in tests/interface, outside the bench, at the ports of the
+slice. ``make interface-cases``, which ``make test`` and CI run, builds the two benches once each in Verilator and
+runs every case at 1.0 ns and most at 0.909 ns, then in the four-state simulator (tools/run_interface_streams.sh and
+tools/run_interface_link.sh). Each run ends with ``INTERFACE PASS`` or ``INTERFACE FAIL`` and fails on a time-out.
+
+====================  =====================================  ===================================================
+run                   rule (interface note)                  what the run checks
+====================  =====================================  ===================================================
+gap_scan_end          ADC streams, Frame strobe              two scans with valid low for 1 to 24 ADC cycles
+                                                             between them: a short spectrum of the first scan's
+                                                             23 frames, no alarm, nothing of the second scan
+                                                             integrated before a strobe
+empty_scan_end        Integration, Frame strobe              a strobe 20 to 200 cycles before the scan's last
+                                                             word: no spectrum, and no frame of a later scan
+                                                             integrated
+port_reset_late       Resets (adca_rst_n, adcb_rst_n),       each port reset at 40 to 250 cycles into a frame:
+                      Integration                            the touched frames take their slots with the alarm
+                                                             flag, and integrations go on closing after N slots
+word0_phase           ADC streams, Commands (capture)        adcb_clk from 0.95 of an ADC period before adca_clk
+                                                             to 0.95 after, in 156 settings: a capture started
+                                                             in idle holds pairs 0 to 1,023
+gain_offset_together  Registers                              GAIN and OFFSET of each IF written by one request:
+                                                             no spectrum carries the overflow flag that only a
+                                                             pair with one new and one old value raises
+read_rate             Speed grades                           256-word reads of the weight and capture windows and
+                                                             a 14-word register read at one word a link cycle,
+                                                             and no drop with a table read after every spectrum
+response_order        Spectra                                a spectrum that waits at a packet boundary goes
+                                                             before a waiting response, after a stall of 300
+                                                             link cycles and after one on a spectrum's last word
+swap_at_strobe        Commands (swap)                        a swap that arrives over a range of cycles before a
+                                                             strobe's boundary, and a swap at once as a new
+                                                             integration's first frame passes the separation:
+                                                             every frame of a spectrum with one bank (DC input,
+                                                             bin 0 against the per-frame power of either bank)
+core_reset_status     Link, Resets (core_rst_n)              a capture start and a weight write that the core
+                                                             carried out before a core reset of 20 and 60 cycles
+                                                             keep their status, and a request answered 0x05 had
+                                                             no effect
+====================  =====================================  ===================================================
+
+On release 5.0's RTL (f984eec) every run fails, in both simulators and at both periods. On this release's RTL every
+run passes. The two benches take about 40 s and 3.5 minutes to build and under 20 s a run. The unit benches of the
+stream alignment and frame control, the back end, the correction and the link gained cases of their own for the same
+rules, and their vectors were written again by the model where the RTL's timing changed. The locked bench passes all
+twelve runs at both periods in all three ways.
+
+The directed runs leave these open: the realignment after an overflow from a fast ADC clock is not among the port
+resets of ``port_reset_late``; ``word0_phase`` checks the estimators' start only through the capture; and a capture
+start whose reply reaches the reply crossing within about a link cycle of a core reset can still be flushed and
+answered 0x05 after it has acted, a race that ``core_reset_status`` does not reach.
+
 What the runs leave open
 ------------------------
 
