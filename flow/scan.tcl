@@ -338,22 +338,7 @@ proc order_group {main_units minor_units count minor_first} {
   set chains {}
   set c 0
   foreach stripe [cut_stripes $main_units $counts] {
-    set stripe [lsort -integer -index 0 $stripe]
-    set half [expr {[flop_count $stripe] / 2}]
-    set west {}
-    set east {}
-    set seen 0
-    foreach unit $stripe {
-      if {$seen < $half} {
-        lappend west $unit
-      } else {
-        lappend east $unit
-      }
-      incr seen [llength [lindex $unit 2]]
-    }
-    set units [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
-    set first [lindex $units 0]
-    set chain [walk_units $units [list [lindex $first 0] 0]]
+    set chain [walk_stripe $stripe]
     if {$c == $host} {
       if {$minor_first} {
         set head [center [lindex $chain 0]]
@@ -367,6 +352,71 @@ proc order_group {main_units minor_units count minor_first} {
     }
     lappend chains $chain
     incr c
+  }
+  return $chains
+}
+
+# A stripe is climbed on its west half and come down on its east half, from the south edge
+proc walk_stripe {stripe} {
+  set stripe [lsort -integer -index 0 $stripe]
+  set half [expr {[flop_count $stripe] / 2}]
+  set west {}
+  set east {}
+  set seen 0
+  foreach unit $stripe {
+    if {$seen < $half} {
+      lappend west $unit
+    } else {
+      lappend east $unit
+    }
+    incr seen [llength [lindex $unit 2]]
+  }
+  set units [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
+  set first [lindex $units 0]
+  walk_units $units [list [lindex $first 0] 0]
+}
+
+# Orders a group of more than two branches into chains. The branches follow each other in one sequence, largest
+# first, which is cut into chains of equal length, so a chain changes branch only where one branch ends and the next
+# begins. Each branch is cut into stripes of its shares of the chains, and each share is walked as a stripe. Every
+# branch but the first and the last must be longer than a chain, or a chain would change branch twice.
+proc order_sequence {branch_units count} {
+  set total 0
+  foreach units $branch_units {
+    incr total [flop_count $units]
+  }
+  set each [expr {double($total) / $count}]
+  set counts {}
+  for {set c 0} {$c < $count} {incr c} {
+    lappend counts [expr {round(($c + 1) * $each) - round($c * $each)}]
+  }
+  foreach units [lrange $branch_units 1 end-1] {
+    if {[flop_count $units] <= round($each)} {
+      error "a middle branch of [flop_count $units] flops is not longer than a chain of [expr {round($each)}]"
+    }
+  }
+
+  set chains [lrepeat $count {}]
+  set c 0
+  set room [lindex $counts 0]
+  foreach units $branch_units {
+    set left [flop_count $units]
+    set shares {}
+    set owners {}
+    while {$left > 0} {
+      if {$room == 0} {
+        incr c
+        set room [lindex $counts $c]
+      }
+      set take [expr {min($left, $room)}]
+      lappend shares $take
+      lappend owners $c
+      incr left -$take
+      incr room -$take
+    }
+    foreach stripe [cut_stripes $units $shares] owner $owners {
+      lset chains $owner [concat [lindex $chains $owner] [walk_stripe $stripe]]
+    }
   }
   return $chains
 }
@@ -402,7 +452,15 @@ proc plan_chains {groups total first_stage_pattern by_leaf {arrival ""}} {
       list $branch [llength $flops]
     }]] { lindex $entry 0 }]
     if {[llength $names] > 2} {
-      error "scan group $g spans [llength $names] root branches, more than two"
+      set chains [order_sequence [lmap name $names { units_of [dict get $branches $name] $by_leaf }] \
+        [dict get $counts $g]]
+      foreach chain $chains {
+        set chain [end_off_synchronizer $chain $first_stage_pattern]
+        set tree [clock_root [net_of [lindex $chain 0] CLK]]
+        lappend ordered [list [lindex [center [lindex $chain 0]] 0] [join $names +] $chain $tree]
+      }
+      incr g
+      continue
     }
     lassign $names main other
     set minor_units {}

@@ -94,11 +94,11 @@ set place_density 0.80
 # aims this far past the gate of +10 ps at 909 ps
 set place_setup_margin 20               ;# ps
 set scan_chain_count 16
-# Root branches that share chains, by the gate or scan clock mux at their head. Each group's chains change branch
-# once at most, since 16 chains leave too few for every branch to have its own.
+# Root branches that share chains, by the gate or scan clock mux at their head. Each chain changes branch once at
+# most, since 16 chains leave too few for every branch to have its own. The data-path, memory and control branches
+# share the 13 chains of the core tree, because the memory branch alone would need 1,130 flops a chain on two.
 set scan_groups {
-  {u_datapath_gate.u_icg u_control_gate.u_icg}
-  {u_memory_gate.u_icg}
+  {u_datapath_gate.u_icg u_memory_gate.u_icg u_control_gate.u_icg}
   {u_link_gate.u_icg u_link_clock_mux.u_mux}
   {u_adca_rx.u_write_gate.u_icg u_adca_clock_mux.u_mux}
   {u_adcb_rx.u_write_gate.u_icg u_adcb_clock_mux.u_mux}
