@@ -700,21 +700,25 @@ within one leaf net (Scan hops and their hold buffers, section Results). The cha
   nearest first. The scan wires are not routed yet, so no cell moves. The chains that ship are these, and the chain
   rules are checked on the final layout.
 
-The branches are too many for 16 chains, so some chains join two branches, with exactly one hop between them. That hop
-is captured by the branch that the tree clocks earlier at FF in shift mode, so that skew works for its hold.
+The branches are too many for 16 chains, so some chains join two branches, with exactly one hop between them. In a
+group of two branches that hop is captured by the branch that the tree clocks earlier at FF in shift mode, so that
+skew works for its hold. The three branches of the core tree form one sequence instead, the data path, then the
+memories and readout, then control, which is cut into 13 chains of equal length. Each branch is cut into stripes of
+its shares, so two chains join two branches where one branch ends and the next begins, and the hold repair covers
+those two hops.
 
 =====================================  ======  ======================================================
 group                                  chains  join
 =====================================  ======  ======================================================
-core_clk data path and control         11      control joins the chain whose stripe lies over it
-core_clk memories and readout          2       none
+core_clk data path, memories and       13      one hop at the end of the data path and one at the end
+readout, and control                           of the memories
 link_clk gate and ungated flops        1       one hop between the two
 adca_clk write gate and capture flops  1       one hop between the two
 adcb_clk write gate and capture flops  1       one hop between the two
 =====================================  ======  ======================================================
 
-Memories and readout fit two chains only while they hold at most 2,140 flops, and they hold 2,131 with their 20
-spare flops.
+Memories and readout alone would fit two chains only while they hold at most 2,140 flops. The four entries of the
+reply crossing take them to about 2,260, so they share the core tree's chains with the data path and control.
 
 A chain can end on a flop without reset, such as an integration bank's data register, and its scan output would then
 be unknown after reset. Stitching therefore puts an AND with scan_mode at each scan output, so that scan_out is 0 in
