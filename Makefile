@@ -346,6 +346,31 @@ release40-views: $(RELEASE40)/src/.extracted
 	$(MAKE) -C $(RELEASE40)/src gds THREADS=$(THREADS)
 	$(MAKE) -C $(RELEASE40)/src handoff THREADS=$(THREADS)
 
+# Release 5.0's layout and the views of both grades, built by its layout commit's own tree in build/release50. Release
+# 5.1 keeps release 5.0's outline and pins with repaired RTL, so its views are compared with these.
+RELEASE50_COMMIT := 74ec1e3
+RELEASE50 := build/release50
+.PHONY: release50-views compare-views-50
+release50-views: MAKEOVERRIDES :=
+release50-views: $(RELEASE50)/src/.extracted
+	$(MAKE) -C $(RELEASE50)/src gds THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE50)/src handoff THREADS=$(THREADS)
+
+compare-views-50:
+	@for grade in $(GRADES); do \
+	  test -e $(RELEASE50)/src/build/handoff/$$grade/dbe_slice.lef || \
+	    { echo "no views in $(RELEASE50)/src/build/handoff/$$grade: run make release50-views"; exit 1; }; \
+	  test -e build/handoff/$$grade/dbe_slice.lef || \
+	    { echo "no views in build/handoff/$$grade: run make handoff"; exit 1; }; \
+	done
+	@status=0; \
+	for grade in $(GRADES); do \
+	  python3 scripts/compare_views.py $(RELEASE50)/src/build/handoff/$$grade build/handoff/$$grade \
+	    --corners $(CORNERS) > build/handoff/compare_views_50_$$grade.txt || status=1; \
+	  grep -v '^    ' build/handoff/compare_views_50_$$grade.txt; \
+	done; \
+	exit $$status
+
 # Release 2.1's commit and tree, still used for the picture of its metal change
 RELEASE21_COMMIT := 58d7bd9
 RELEASE21 := build/release21
