@@ -371,9 +371,9 @@ module stream_cases_tb;
   } spectrum_t;
 
   function automatic string describe(input spectrum_t s);
-    return $sformatf({"spectrum at %0.1f ns: frames %0d, frame stamp %0d, sample stamp %0d, alarm %0d, short %0d, ",
-                      "dropped %0d"}, s.arrival, s.frames, s.frame_stamp, s.sample_stamp, s.alarm, s.short_flag,
-                     s.dropped);
+    return {$sformatf("spectrum at %0.1f ns: frames %0d, frame stamp %0d, ", s.arrival, s.frames, s.frame_stamp),
+            $sformatf("sample stamp %0d, alarm %0d, short %0d, dropped %0d", s.sample_stamp, s.alarm, s.short_flag,
+                      s.dropped)};
   endfunction
 
   // Takes the next spectrum that has arrived by the deadline; got is 0 if none
