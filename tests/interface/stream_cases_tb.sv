@@ -271,6 +271,11 @@ module stream_cases_tb;
     wait (port_plan[0] == plan_id && port_plan[1] == plan_id && port_burst[0] >= burst && port_burst[1] >= burst);
   endtask
 
+  task automatic wait_word0(input int burst);
+    wait (port_plan[0] == plan_id && port_plan[1] == plan_id && port_burst[0] == burst && port_burst[1] == burst
+          && port_word[0] != 0 && port_word[1] != 0);
+  endtask
+
   task automatic wait_plan_done();
     wait (port_done[0] && port_done[1]);
   endtask
@@ -502,6 +507,37 @@ module stream_cases_tb;
     wait_core_ready();
   endtask
 
+  // New phases, then all resets with the clocks running. Port B's clock rises b_percent of an ADC period after port
+  // A's, or before it when negative.
+  task automatic set_adc_phases(input int a_percent, input int b_percent);
+    longint b_offset;
+    adc_offset_ps[0] = adc_ps * a_percent / 100;
+    b_offset = adc_offset_ps[0] + adc_ps * b_percent / 100;
+    adc_offset_ps[1] = (b_offset % adc_ps + adc_ps) % adc_ps;
+    wait_ns(3.0 * adc_period);
+    core_rst_n = 1'b0;
+    adca_rst_n = 1'b0;
+    adcb_rst_n = 1'b0;
+    repeat (6) @(negedge adca_clk);
+    adca_rst_n = 1'b1;
+    @(negedge adcb_clk) adcb_rst_n = 1'b1;
+    @(negedge core_clk) core_rst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // Plan start at which port B takes word 0 b_percent of an ADC period after port A, or before it when negative
+  function automatic realtime skewed_start(input int b_percent);
+    realtime a_edge = real'(grid_at_or_after(now_ps() + 20000, adc_offset_ps[0], adc_ps)) / 1000.0;
+    return b_percent < 0 ? a_edge + real'(adc_ps * b_percent / 100) / 1000.0 : a_edge;
+  endfunction
+
+  // Aborts the run unless port B's word 0 of the given burst followed port A's by b_percent of an ADC period
+  task automatic check_skew(input int burst, input int b_percent, input string name);
+    if (to_ps(first_edge[1][burst]) - to_ps(first_edge[0][burst]) != adc_ps * b_percent / 100)
+      abort($sformatf("%s: the bench put word 0 at %0.3f ns on A and %0.3f ns on B", name, first_edge[0][burst],
+                      first_edge[1][burst]));
+  endtask
+
   // Weights are unknown after power-up, so both banks take zeros and every bin reads 0
   task automatic setup(input int length);
     logic [7:0] status;
@@ -580,6 +616,85 @@ module stream_cases_tb;
         discard_spectra();
       end
     end
+  endtask
+
+  // SHORT GAP BETWEEN TWO SCANS, ACROSS THE PHASES OF THE ADC CLOCKS
+  // Port B takes each word up to 0.95 of an ADC period before or after port A. The first scan either carries a
+  // strobe and closes its integration short at its end, or is too short for reading to start and leaves nothing.
+  // Either way the strobe of the second scan opens a clean integration of 8 frames, and the second scan ends in the
+  // frame after it, too early for another slot.
+  // The short scan's words are still in both FIFOs when it ends, and after a gap of one ADC cycle valid is high again
+  // before the slice sees the fall, so the scan end drops them while the next scan fills. Words left behind would
+  // overflow port B's FIFO, and only the alarm bits of STATUS would show it, as the realignment ends before the strobe.
+  localparam int LONG_FIRST_WORDS = 768;
+  localparam int SHORT_FIRST_WORDS = 10;
+  localparam int STROBED_SECOND_WORDS = 1322;
+  localparam int SECOND_STROBE_CYCLES = 500;      // from the second scan's word 0 on port A
+
+  task automatic run_gap_scan_phase();
+    int b_phases [10] = '{-95, -70, -50, -30, -10, 10, 30, 50, 70, 95};     // percent of an ADC period
+    int gaps [4] = '{1, 2, 4, 12};
+    int first_words [2] = '{LONG_FIRST_WORDS, SHORT_FIRST_WORDS};
+    logic [31:0] value;
+    spectrum_t s;
+    bit got;
+    bit long_first;
+    realtime strobe;
+    int expected_frames;
+    string name;
+
+    setup(8);
+    foreach (b_phases[p])
+      foreach (gaps[g])
+        foreach (first_words[f]) begin
+          long_first = first_words[f] == LONG_FIRST_WORDS;
+          name = $sformatf("B %0d%% of an ADC period %s A, gap of %0d ADC cycles after %0d words",
+                           b_phases[p] < 0 ? -b_phases[p] : b_phases[p], b_phases[p] < 0 ? "before" : "after",
+                           gaps[g], first_words[f]);
+          $display("[%0.3f ns] %s", $realtime, name);
+          set_adc_phases(15, b_phases[p]);
+          discard_spectra();
+          start_plan('{first_words[f], STROBED_SECOND_WORDS, 0, 0}, '{gaps[g], ENDLESS, 0, 0}, 2,
+                     skewed_start(b_phases[p]));
+          check_skew(0, b_phases[p], name);
+          if (long_first)
+            strobe_at(first_edge[0][0] + 200.0 * core_period);
+
+          wait_word0(1);
+          check_skew(1, b_phases[p], name);
+          strobe_at(first_edge[0][1] + SECOND_STROBE_CYCLES * core_period);
+          strobe = strobe_edge;
+          wait_until_ps(to_ps(frame_start(strobe, 2) + DATAPATH_DELAY * core_period));
+          status_read(value);
+          check(value[ALIGNED] && value[INTEGRATING] && (value & ALARMS) == 0,
+                $sformatf("%s: STATUS aligned and integrating, no alarm, in the second scan (bits 10:8 %b)", name,
+                          value[10:8]));
+
+          if (long_first) begin
+            next_spectrum(s, got, spectrum_deadline(last_edge[0][0] + 4.0 * FRAME_PAIRS * core_period));
+            check(got, {name, ": a spectrum at the end of the first scan"});
+            if (got) begin
+              expected_frames = (2 * LONG_FIRST_WORDS - s.sample_stamp) / FRAME_PAIRS;
+              check(s.short_flag && !s.alarm && s.frame_stamp == 0 && s.frames == expected_frames
+                    && s.sample_stamp > 120 && s.sample_stamp < 200,
+                    $sformatf("%s: short, no alarm, frame stamp 0, %0d frames up to the first scan's end", name,
+                              expected_frames));
+            end
+          end
+
+          next_spectrum(s, got, spectrum_deadline(frame_start(strobe, 8)));
+          check(got, {name, ": a spectrum of the second scan's strobe"});
+          if (got)
+            check(!s.short_flag && !s.alarm && s.frame_stamp == 0 && s.frames == 8 && s.dropped == 0
+                  && s.sample_stamp > SECOND_STROBE_CYCLES - 80 && s.sample_stamp < SECOND_STROBE_CYCLES,
+                  $sformatf("%s: second scan, clean integration of 8 frames at frame stamp 0 from its strobe", name));
+
+          wait_plan_done();
+          status_read(value);
+          check_quiet_status(value, {name, ", after the second scan"});
+          next_spectrum(s, got, $realtime);
+          check(!got, {name, ": nothing more from the second scan"});
+        end
   endtask
 
   // INTEGRATION WITH NO SLOT AT A SCAN END
@@ -790,9 +905,6 @@ module stream_cases_tb;
     int a_phases [4] = '{5, 30, 55, 80};     // percent of an ADC period
     logic [31:0] value;
     logic [63:0] data [$];
-    realtime a_edge;
-    realtime start;
-    longint b_offset;
     int wrong;
     int start_pair;
     int failures = 0;
@@ -807,30 +919,14 @@ module stream_cases_tb;
         name = $sformatf("A at %0d%%, B word 0 %0d%% of an ADC period %s A", a_phases[p],
                          step < 0 ? -5 * step : 5 * step, side);
 
-        // New phases, then all resets with the clocks running
-        adc_offset_ps[0] = adc_ps * a_phases[p] / 100;
-        b_offset = adc_offset_ps[0] + adc_ps * 5 * step / 100;
-        adc_offset_ps[1] = (b_offset % adc_ps + adc_ps) % adc_ps;
-        wait_ns(3.0 * adc_period);
-        core_rst_n = 1'b0;
-        adca_rst_n = 1'b0;
-        adcb_rst_n = 1'b0;
-        repeat (6) @(negedge adca_clk);
-        adca_rst_n = 1'b1;
-        @(negedge adcb_clk) adcb_rst_n = 1'b1;
-        @(negedge core_clk) core_rst_n = 1'b1;
-        wait_core_ready();
+        set_adc_phases(a_phases[p], 5 * step);
 
         reg_write(COMMAND, START_CAPTURE);
         status_read(value);
         check(value[CAPTURE_BUSY] && (value & ALARMS) == 0, {name, ": capture running in idle, no alarm"});
 
-        a_edge = real'(grid_at_or_after(now_ps() + 20000, adc_offset_ps[0], adc_ps)) / 1000.0;
-        start = step < 0 ? a_edge + real'(adc_ps * 5 * step / 100) / 1000.0 : a_edge;
-        start_plan('{PHASE_WORDS, 0, 0, 0}, '{ENDLESS, 0, 0, 0}, 1, start);
-        if (to_ps(first_edge[1][0]) - to_ps(first_edge[0][0]) != adc_ps * 5 * step / 100)
-          abort($sformatf("%s: the bench put word 0 at %0.3f ns on A and %0.3f ns on B", name, first_edge[0][0],
-                          first_edge[1][0]));
+        start_plan('{PHASE_WORDS, 0, 0, 0}, '{ENDLESS, 0, 0, 0}, 1, skewed_start(5 * step));
+        check_skew(0, 5 * step, name);
         wait_plan_done();
         wait_ns(200.0);
         status_read(value);
@@ -869,6 +965,7 @@ module stream_cases_tb;
     power_up();
     case (test)
       "gap_scan_end": run_gap_scan_end();
+      "gap_scan_phase": run_gap_scan_phase();
       "empty_scan_end": run_empty_scan_end();
       "port_reset_late": run_port_reset_late();
       "word0_phase": run_word0_phase();
