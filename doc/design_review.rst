@@ -524,3 +524,76 @@ unchanged.
        +40.5 ps at 909 ps, down to the +21.0 ps target.
      - runs 64 and 65, which chose the repair a few cells at a time (SLVT 6,994 against 16,010); the own Vt check
        of the release layout, 7,453 SLVT cells (9.4%), with +32.0 ps at 909 ps in run 72
+
+Release 5.1
+-----------
+
+Release 5.1 mends nine faults of release 5.0's RTL at the interface (runs/release51.rst). The changes to the plan
+and the interface note (frame information bit 4, the alarm mark of realignment frames, the FIFO trim by count and
+its margin, the estimator step, the core tree's chains in one sequence, the reply crossing's four entries, the swap
+rule) were read against the specification, the plan, the interface note and the release record, by reading and
+arithmetic alone, after the sign-off runs. Sound by that reading: the core tree's 13,643 flops in 13 chains of at
+most 1,050, two joins and 16 scan ports; a single scan's fill of at most 19 words, 13 below the FIFO's 32; the step
+and its threshold from one register write; four reply entries against a pointer round trip of at most three link
+cycles; the link windows and drop table of Speed grades; a pending swap taken at the strobe frame's first bin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - Two scans one ADC cycle apart, a strobe captured after the first scan's last pair has entered the data
+       path but in the same frame: read from the plan's "in or just before the frame", the strobe frame carries
+       bit 4 and the strobe's integration is disarmed, against the Frame strobe rule.
+     - high
+     - None in the RTL: the mark is set in the frame that holds the cycle after the last pair, so a strobe after
+       that cuts the marked frame, which never reaches the integrator, and its own frame opens the integration.
+       The plan's table now says so.
+     - reading only; no directed run puts a strobe just after the last pair of back-to-back scans
+   * - V2
+     - The flush runs the frame in which the data stopped and three more, 768 cycles, while bit 4 can fall in the
+       frame after, whose information reaches the integrator 805 cycles after that frame starts.
+     - medium
+     - None: a short close is decided as the marked frame's start reaches the integrator, 550 cycles after its
+       first pair enters, 218 cycles before the flush ends.
+     - ``gap_scan_end``, ``gap_scan_phase`` and ``empty_scan_end``, and the locked bench's ``scan_end`` run
+   * - V3
+     - At the 1.1 GHz grade a scan's last word in frame 8 after a full close would close 2,048 cycles after it,
+       past the readout's end, against "always dropped".
+     - medium
+     - None: the close comes as the marked frame's start reaches the integrator, at most 7 frames after the full
+       close.
+     - the locked bench's ``scan_end`` run at 0.909 ns, which expects the drop
+   * - V4
+     - A chain of scans with 1 or 2 ADC cycles of valid low between them: each restart carries the delay of the
+       last and adds about 3 words of restart, so the fill grows until the FIFO overflows and the alarm rises.
+     - medium
+     - Confirmed by a probe bench (the alarm in the 6th or 7th scan with gaps of 1, the 11th or 12th with gaps of
+       2). Reading should continue across a short gap with no more empty slots than the gap. Not mended in this
+       release.
+     - open (runs/release51.rst, Open)
+   * - V5
+     - A port reset held across the fall of valid: the port's last words are lost, so its recorded end may never
+       be read, and the scan end may not be marked.
+     - medium
+     - Not checked in this release.
+     - open
+   * - V6
+     - A strobe while the FIFOs fill, then a realignment before the first full frame: the interface note gave both
+       "the integration begins with the first frame made entirely of samples" and "a frame without samples touched
+       by an alarm takes a slot".
+     - low
+     - The interface note now says that the integration begins with the first full frame or an earlier frame that
+       an alarm touched.
+     - reading only
+   * - V7
+     - At the 1.1 GHz grade with N = 8 the link has 8 x 232.704 / 6.4 - 258 = 32.9 cycles between spectra, which the
+       interface note's table gives as 33 while it rounds the other rows down.
+     - low
+     - A change to the documents outside these repairs, not made in this release.
+     - open

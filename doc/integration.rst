@@ -439,6 +439,29 @@ the ports (runs/release50.rst). A top that takes it in place of release 4.0 chan
 * The hand-off lists 83 complete spare groups, every site within 16.5 um of one, and every spare flop on a leaf of a
   root gate.
 
+Release 5.1
+-----------
+
+Release 5.1 is a new layout of release 5.0's RTL with nine faults at the interface mended (runs/release51.rst). A top
+that takes it in place of release 5.0 changes the block's views and nothing else in its floorplan:
+
+* The outline, every pin's shape, layer and place, and the supply straps are release 4.0's, as in release 5.0, and
+  the frozen check of both sign-off configurations holds them.
+* The Liberty views have release 5.0's arcs with new figures (720 port figures at SS move by more than 10 ps, the
+  largest -157 ps on a scan_out clock-to-output, runs/release51.rst, Views). The top must time the block again with
+  them.
+* The workload draws 99.2 mW at TT at the standard grade and 108.7 mW at the 1.1 GHz grade, in the sign-off's
+  estimates, with 49.6 and 54.3 mW in the SRAMs. The static drop is 1.58% on VDD and 1.39% on VSS at the standard
+  grade and 1.74% and 1.51% at the 1.1 GHz grade. Idle power is 5.4% and 5.1% of the full-load standard-cell power.
+* The scan chains are new (16 chains, the longest 1,050 flops), so test patterns must be made again.
+* What the host sees follows the interface note as it stands: a scan end however short the gap before the next
+  scan, read responses at one word a link cycle, a waiting spectrum ahead of a waiting response at every packet
+  boundary, one weight bank for every frame of a spectrum, and status 0x05 only for a request that had no effect.
+  Two exceptions remain (runs/release51.rst, Open): a chain of scans with gaps of 1 or 2 ADC cycles overflows the
+  FIFOs after about 6 or 11 scans, and a capture start that a core reset meets just after its reply can be answered
+  0x05. A swap command while no integration runs can wait up to 8 cycles, or until the next boundary when a frame on
+  its way to the integrator opens an integration.
+
 Not run
 -------
 

@@ -79,10 +79,11 @@ it complete. A strobe starts a new integration in every state:
 * While data flows, the strobe's frame is the first of the new integration.
 * While the slice is idle or the FIFOs are filling, the data path starts at once and takes zero samples until both
   FIFOs are ready. Frames count from the strobe. The integration begins with the first frame made entirely of
-  samples. A strobe with no data keeps the data path running for four frames only. Frames are counted only while the
-  data path runs, which it also does while a request to the core is handled. When the data comes later than that,
-  the frame stamps therefore count the four frames, the frames of such requests and then the frames since the data
-  path woke again. When the data path wakes, its frames go on from where they stopped.
+  samples, or with an earlier frame that an alarm touched. A strobe with no data keeps the data path running for
+  four frames only. Frames are counted only while the data path runs, which it also does while a request to the
+  core is handled. When the data comes later than that, the frame stamps therefore count the four frames, the frames
+  of such requests and then the frames since the data path woke again. When the data path wakes, its frames go on
+  from where they stopped.
 * Before the first strobe after a core reset, and after a scan end, the data path runs but integrates nothing.
 
 A strobe that is already high when the core reset ends is not taken, so a strobe must rise at least two cycles

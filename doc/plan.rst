@@ -52,8 +52,8 @@ bit    name      set when
                  realignment left a pair of the frame without samples (never with bit 4)
 2      strobe    the frame is the first one started by a strobe
 3      overflow  the correction or the FFT saturated in the frame (0 from frame control)
-4      scan end  the stream alignment read the scan's last word in or just before the
-                 frame
+4      scan end  the cycle after the scan's last pair lies in the frame; a strobe
+                 that cuts the frame drops the mark with it
 =====  ========  ==============================================================
 
 A strobe starts a frame in mid-frame. The cut frame never gets its last mark, so the real split does not commit it

@@ -766,6 +766,11 @@ gap_scan_end          ADC streams, Frame strobe              two scans with vali
                                                              between them: a short spectrum of the first scan's
                                                              23 frames, no alarm, nothing of the second scan
                                                              integrated before a strobe
+gap_scan_phase        ADC streams, Frame strobe              two scans with adcb_clk 0.1 to 0.95 of an ADC period
+                                                             before or after adca_clk and gaps of 1 to 12 ADC
+                                                             cycles, the first of 768 words or of 10, too short
+                                                             to start reading: the first scan's spectrum, no
+                                                             alarm, the second scan's spectra after its strobe
 empty_scan_end        Integration, Frame strobe              a strobe 20 to 200 cycles before the scan's last
                                                              word: no spectrum, and no frame of a later scan
                                                              integrated
@@ -801,10 +806,26 @@ stream alignment and frame control, the back end, the correction and the link ga
 rules, and their vectors were written again by the model where the RTL's timing changed. The locked bench passes all
 twelve runs at both periods in all three ways.
 
+The mutant draws of release 5.1's sign-off (runs 76 and 77) caught 28 of 30 and 15 of 20 at the standard grade and
+27 of 30 and 15 of 20 at the 1.1 GHz grade. 7 was set aside as in release 5.0, and 95 and 96 were proved equivalent:
+the reset of ``core_replied`` and the clear of ``core`` in link_rx's DATA state on ``core_lost``. The survivors
+14, 19, 90 and 92 are those of release 5.0 with the same numbers, 106 and 107 are its 104 and 106, and 20 (1.1 GHz
+grade only) is its 20, each with the reason given above; ``make test-macro-gates`` still catches 19, 20 and 90, and
+``make test-gate-faults`` 20. Survivor 101 is new: ``ending[1]`` stuck at 0 in the read pointer's condition of
+rtl/stream_align.sv, which leaves port B's read pointer short of its scan's end when a new scan starts one ADC cycle
+after a scan too short to start reading. ``gap_scan_phase`` was written for it and catches it at both periods and
+in both simulators (20 of its 560 checks fail, all of them STATUS alarm bits), while the locked bench cannot reach
+it. No legal sweep of phases and gaps between two long scans reaches that state, since reading then drains both
+ports to their ends as pairs.
+
 The directed runs leave these open: the realignment after an overflow from a fast ADC clock is not among the port
 resets of ``port_reset_late``; ``word0_phase`` checks the estimators' start only through the capture; and a capture
 start whose reply reaches the reply crossing within about a link cycle of a core reset can still be flushed and
 answered 0x05 after it has acted, a race that ``core_reset_status`` does not reach.
+
+A chain of scans with 1 or 2 ADC cycles of valid low between them overflows the FIFOs after about 6 or 11 scans
+(runs/release51.rst, Open). A probe bench, which was not kept, found it after the sign-off runs. No committed run
+drives such a chain, since it fails on this release's RTL.
 
 What the runs leave open
 ------------------------

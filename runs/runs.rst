@@ -82,6 +82,11 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 72     sign-off      74ec1e3, 5.0, 1.1      +32.0     0      +10.9  0         0      18,764  release50.rst
 73     release       74ec1e3, 5.0           +123.0    0      +10.9  0         0      18,764  release50.rst
 74     release       74ec1e3, 5.0, 1.1      +32.0     0      +10.9  0         0      18,764  release50.rst
+75     sign-off      938e98e, 5.1           +125.4    0      +10.8  0         0      18,905  release51.rst
+76     sign-off      8326d43, 5.1           +124.9    0      +11.0  0         0      18,834  release51.rst
+77     sign-off      8326d43, 5.1, 1.1      +33.9     0      +11.0  0         0      18,834  release51.rst
+78     release       8326d43, 5.1           +124.9    0      +11.0  0         0      18,834  release51.rst
+79     release       8326d43, 5.1, 1.1      +33.9     0      +11.0  0         0      18,834  release51.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -137,12 +142,21 @@ the link FIFOs' storage read as a memory by the RTL check). Release 5.0 is the c
 built from 74ec1e3 in a clean checkout (runs 71 and 72), with its release runs 73 and 74 in the same checkout. The sign-off rows of release 5.0 give the
 command's setup at SS of the grade's period and hold at FF.
 
-runs/signoff.csv holds the figures that the sign-off command recorded: release 5.0's from run 71 under the name
-dbe_slice and from run 72 under dbe_slice_1100, release 4.0's from runs 59 and 60 under dbe_slice-40 and
+Runs 75 to 79 built release 5.1, the nine interface repairs of release 5.0's RTL, in the same floorplan at 909 ps.
+Run 75 is a clean build of 938e98e whose sign-off failed the slew check at the scan enables of the link's
+configuration registers, while its two memory-branch chains broke the chain length; its 1.1 GHz run was stopped.
+Release 5.1 is the commit that records runs 76 to 79, built from 8326d43 in a clean checkout (runs 76 and 77), with
+its release runs 78 and 79 in the same checkout.
+
+runs/signoff.csv holds the figures that the sign-off command recorded: release 5.1's from run 76 under the name
+dbe_slice and from run 77 under dbe_slice_1100, release 5.0's from runs 71 and 72 under dbe_slice-50 and
+dbe_slice_1100-50, release 4.0's from runs 59 and 60 under dbe_slice-40 and
 dbe_slice_1100-40, release 3.0's from runs 45 and 46 under dbe_slice-30 and
 dbe_slice_1100-30, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO
 from run 22 under dbe_slice-eco. The records of releases 1.0 (runs 18 and 21) and 2.0 (runs 28 and 31) stand in the
 file at their release commits.
+runs/release51.rst records release 5.1: the repairs, the runs, the slew and chain fixes of the flow, the figures
+and hold buffers by class against release 5.0, and the views.
 runs/release50.rst records release 5.0: the gates, the runs, power per SRAM clock pin and by group, hold buffers by
 class, the SRAM clock against its launching registers, the figures against release 4.0 and the views.
 runs/register_gates.rst records the register groups that release 5.0 gates and how they were chosen.

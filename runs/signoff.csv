@@ -4,37 +4,73 @@ dbe_slice,bench_idle_end_ns,6207
 dbe_slice,bench_idle_start_ns,2207
 dbe_slice,bench_workload_end_ns,11988
 dbe_slice,bench_workload_start_ns,3211
-dbe_slice,cell_area_um2,12098.6
+dbe_slice,cell_area_um2,12168.8
 dbe_slice,core_area_um2,26717.6
 dbe_slice,die_area_um2,27443.3
-dbe_slice,excepted_endpoints,2250
+dbe_slice,excepted_endpoints,2591
 dbe_slice,exceptions,17
-dbe_slice,hold_slack_ns,0.01086
+dbe_slice,hold_slack_ns,0.010978
 dbe_slice,max_delays_ns,19.4
 dbe_slice,period_ns,1
-dbe_slice,power_mw,99.4148
-dbe_slice,setup_slack_ns,0.123008
-dbe_slice,synth_cells,71031
-dbe_slice,timed_endpoints,61298
-dbe_slice,wire_length_um,416537
+dbe_slice,power_mw,99.2384
+dbe_slice,setup_slack_ns,0.124862
+dbe_slice,synth_cells,71457
+dbe_slice,timed_endpoints,62598
+dbe_slice,wire_length_um,420203
 dbe_slice_1100,bench_cycles_per_frame,256
 dbe_slice_1100,bench_idle_end_ns,6206
 dbe_slice_1100,bench_idle_start_ns,2206
 dbe_slice_1100,bench_workload_end_ns,11175
 dbe_slice_1100,bench_workload_start_ns,3191
-dbe_slice_1100,cell_area_um2,12098.6
+dbe_slice_1100,cell_area_um2,12168.8
 dbe_slice_1100,core_area_um2,26717.6
 dbe_slice_1100,die_area_um2,27443.3
-dbe_slice_1100,excepted_endpoints,2250
+dbe_slice_1100,excepted_endpoints,2591
 dbe_slice_1100,exceptions,17
-dbe_slice_1100,hold_slack_ns,0.01086
+dbe_slice_1100,hold_slack_ns,0.010978
 dbe_slice_1100,max_delays_ns,19.127
 dbe_slice_1100,period_ns,0.909
-dbe_slice_1100,power_mw,108.929
-dbe_slice_1100,setup_slack_ns,0.032008
-dbe_slice_1100,synth_cells,71031
-dbe_slice_1100,timed_endpoints,61298
-dbe_slice_1100,wire_length_um,416537
+dbe_slice_1100,power_mw,108.728
+dbe_slice_1100,setup_slack_ns,0.033862
+dbe_slice_1100,synth_cells,71457
+dbe_slice_1100,timed_endpoints,62598
+dbe_slice_1100,wire_length_um,420203
+dbe_slice-50,bench_cycles_per_frame,256
+dbe_slice-50,bench_idle_end_ns,6207
+dbe_slice-50,bench_idle_start_ns,2207
+dbe_slice-50,bench_workload_end_ns,11988
+dbe_slice-50,bench_workload_start_ns,3211
+dbe_slice-50,cell_area_um2,12098.6
+dbe_slice-50,core_area_um2,26717.6
+dbe_slice-50,die_area_um2,27443.3
+dbe_slice-50,excepted_endpoints,2250
+dbe_slice-50,exceptions,17
+dbe_slice-50,hold_slack_ns,0.01086
+dbe_slice-50,max_delays_ns,19.4
+dbe_slice-50,period_ns,1
+dbe_slice-50,power_mw,99.4148
+dbe_slice-50,setup_slack_ns,0.123008
+dbe_slice-50,synth_cells,71031
+dbe_slice-50,timed_endpoints,61298
+dbe_slice-50,wire_length_um,416537
+dbe_slice_1100-50,bench_cycles_per_frame,256
+dbe_slice_1100-50,bench_idle_end_ns,6206
+dbe_slice_1100-50,bench_idle_start_ns,2206
+dbe_slice_1100-50,bench_workload_end_ns,11175
+dbe_slice_1100-50,bench_workload_start_ns,3191
+dbe_slice_1100-50,cell_area_um2,12098.6
+dbe_slice_1100-50,core_area_um2,26717.6
+dbe_slice_1100-50,die_area_um2,27443.3
+dbe_slice_1100-50,excepted_endpoints,2250
+dbe_slice_1100-50,exceptions,17
+dbe_slice_1100-50,hold_slack_ns,0.01086
+dbe_slice_1100-50,max_delays_ns,19.127
+dbe_slice_1100-50,period_ns,0.909
+dbe_slice_1100-50,power_mw,108.929
+dbe_slice_1100-50,setup_slack_ns,0.032008
+dbe_slice_1100-50,synth_cells,71031
+dbe_slice_1100-50,timed_endpoints,61298
+dbe_slice_1100-50,wire_length_um,416537
 dbe_slice-40,bench_cycles_per_frame,256
 dbe_slice-40,bench_idle_end_ns,6207
 dbe_slice-40,bench_idle_start_ns,2207

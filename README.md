@@ -8,14 +8,16 @@ the standard grade at 1.0 GHz and the 1.1 GHz grade (core_clk 0.909 ns, ADC cloc
 2.2 GS/s. Two dies carry it. Release 3.0, 226.96 x 151.20 um, is the die of the present chip. Release 4.0,
 202.88 x 135.27 um (80% of the area), is a derivative for the chip's next floorplan, with the same function, RTL,
 macros and grades. Release 5.0 is a base-layer revision of the derivative in its outline and pins, which gates the
-SRAM clocks and held registers and draws about 20% less power in the workload.
+SRAM clocks and held registers and draws about 20% less power in the workload. Release 5.1 is a new layout of
+release 5.0 in the same outline and pins, with nine faults of its RTL at the interface mended.
 
-![Release 5.0 floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
+![Release 5.1 floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
 
 ## Releases
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
+| 5.1 | the commit that records runs 76 to 79 | 8326d43 (release 5.0 with nine interface faults of the RTL mended, a new layout in the same outline and pins) | sign-off runs 76 (standard grade) and 77 (1.1 GHz grade), release runs 78 and 79 | signed off at both grades |
 | 5.0 | ab2b3fe | 74ec1e3 (the power-recovered derivative, in release 4.0's outline and pins, built for the 1.1 GHz grade) | sign-off runs 71 (standard grade) and 72 (1.1 GHz grade), release runs 73 and 74 | signed off at both grades |
 | 4.0 | 356486f | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
 | 3.0 | e410be4 | ec1df1c (the layout built for the 1.1 GHz grade) | sign-off runs 45 (standard grade) and 46 (1.1 GHz grade), release runs 47 and 48 | signed off at both grades; the present chip's die |
@@ -26,8 +28,43 @@ SRAM clocks and held registers and draws about 20% less power in the workload.
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
 tests, documents, records and the hand-off's reports. The release figures below come from the layouts that these
-commits built. Release 5.0 is the latest signed off, and the head is release 5.0 with later documents. Releases 4.0 and 3.0 rebuild from their commits, and release 3.0 stays the die of the
+commits built. Release 5.1 is the latest signed off, and the head is release 5.1 with later documents. Releases 5.0, 4.0 and 3.0 rebuild from their commits, and release 3.0 stays the die of the
 present chip.
+
+## Release 5.1
+
+Release 5.1 mends nine cases in which release 5.0's RTL broke the interface note with legal input, each with a
+directed run of its own at the ports (doc/verification.rst, Release 5.1). Being RTL repairs, they were built into a
+new layout from synthesis, in release 4.0's outline, macro places, pins and pin order as before. What changed
+(runs/release51.rst):
+
+* The stream alignment marks a scan end where valid falls on both ports, however short the gap before the next
+  scan, and the integrator closes on that mark (cases 1 and 2). Frames that a realignment leaves without samples
+  carry the alarm (case 3). Both FIFOs are trimmed to 16 words together before reading, so a port that took word 0
+  first keeps it (case 4).
+* Gain and offset, and the estimators' step and threshold, act together when one request writes them (case 5).
+* The reply crossing has four entries, so read responses go at one word a link cycle (case 6). The next outbound
+  packet is chosen at the packet boundary (case 7). A swap takes effect at the same frame in the separation and the
+  integrator (case 8). A request that the core carried out keeps its status through a later core reset (case 9).
+* The scan_en tree is repaired at global route with its case analysis lifted, and the core tree's three root branches
+  share its 13 chains, since the memory branch outgrew two chains.
+* No latency of the interface note moved. The ECO scripts of releases 1.1 and 2.1 are back in the tree under eco/,
+  with the commits at which they run (eco/README.rst); neither make nor CI runs them.
+
+`make -j2 build/flow/final.gds build/release40/src/build/flow/floorplan.def THREADS=7` and then
+`make -j3 signoff SIGNOFF_FLAGS=--record THREADS=8`, from a clean checkout of 8326d43 with an empty build folder,
+gave **SIGNOFF PASS** under signoff/dbe_slice.toml (run 76, 29 passed) and under signoff/dbe_slice_1100.toml
+(run 77, 29 passed), with power_mw at 99.2 and 108.7 mW against the goals of 112.0 and 122.8 mW, and +33.9 ps of setup
+at SS at 909 ps. Every own check passed on the same layout. In the same checkout `make handoff` built the views of both grades, and scripts/compare_views.py, as `make compare-views-50` runs it, found the abstract and the Liberty arcs equal to release 5.0's views, which `make release50-views` built from release 5.0's layout commit with its recorded final.def digest. 720 port figures at SS move by more than 10 ps, each group with its cause in runs/release51.rst (Views), and `make compare-grades` passes. In the same checkout the release runs gave
+**SIGNOFF PASS** under both configurations (runs 78 and 79, 30 checks passed and the record 20 of 20 in each).
+
+The first clean build (run 75, 938e98e) failed the sign-off's slew check at 30 scan enables of the link's
+configuration registers (324 ps against 320 ps), which the flow's timer had read as 27 ps under the case analysis
+of scan_en, and its two memory-branch chains held 1,130 flops against the 1,070 of the flow. Both were mended before
+the release layout. A review of the changes after the sign-off runs found that a chain of scans with gaps of 1 or
+2 ADC cycles overflows the FIFOs, which this release does not mend (Open items).
+
+![Release 5.1: the routed layout](doc/layout.png)
 
 ## Release 5.0
 
@@ -62,7 +99,7 @@ only when that group loads and which the equivalence check could not decide. It 
 RTL check on the link FIFOs' storage, which read as a memory with four write clocks. Both were mended before the
 release layout.
 
-![Release 5.0: the routed layout](doc/layout.png)
+The routed layout of release 5.0 is drawn in [doc/layout50.png](doc/layout50.png).
 
 ## Release 4.0
 
@@ -208,63 +245,80 @@ is run without the lock, by naming the other groups with `--only`.
 
 ## Targets
 
-Release 5.0's figures come from runs 71 and 72 on the layout of 74ec1e3, release 4.0's from runs
-59 and 60 on the layout of c271326. Release 3.0's figures, from runs 45 and 46, are in runs/release40.rst (Against
-release 3.0).
+Release 5.1's figures come from runs 76 and 77 on the layout of 8326d43, release 5.0's from runs 71 and 72 on the
+layout of 74ec1e3. Release 4.0's figures, from runs 59 and 60, are in runs/release50.rst (Against release 4.0), and
+release 3.0's, from runs 45 and 46, in runs/release40.rst (Against release 3.0).
 
-| target | limit | 4.0, standard grade, run 59 | 4.0, 1.1 GHz grade, run 60 | 5.0, standard grade, run 71 | 5.0, 1.1 GHz grade, run 72 |
+| target | limit | 5.0, standard grade, run 71 | 5.0, 1.1 GHz grade, run 72 | 5.1, standard grade, run 76 | 5.1, 1.1 GHz grade, run 77 |
 | --- | --- | --- | --- | --- | --- |
-| outline | 3:2, at most 27,454 um2; 5.0: release 4.0's outline and pins | 202.88 x 135.27 um (27,443 um2), 69.4% after placement | the same die | the same outline, pins and pin order (frozen check), 69.2% after placement | the same die |
+| outline | 3:2, at most 27,454 um2; 5.0: release 4.0's outline and pins | the same outline, pins and pin order (frozen check), 69.2% after placement | the same die | the same outline, pins and pin order (frozen check), 69.7% after placement | the same die |
 | core_clk period | 1.0 ns, 0.909 ns at the 1.1 GHz grade | 1.0 ns | 0.909 ns | 1.0 ns | 0.909 ns |
-| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0; 5.0 at 909 ps: >= +21.0 ps | +131.5 ps at SS, +385.7 ps at TT, +422.5 ps at FF (func); shift +6.36 ns | +40.5 ps at SS, +294.7 ps at TT, +331.5 ps at FF (func); shift +6.36 ns | +123.0 ps at SS, +366.9 ps at TT, +418.4 ps at FF (func); shift +6.37 ns | +32.0 ps at SS, +275.9 ps at TT, +327.4 ps at FF (func); shift +6.37 ns |
-| hold, both modes, SS/TT/FF | slack >= 0 | +10.9 ps at FF, +18.1 ps at TT, +28.3 ps at SS | the same | +10.9 ps at FF, +19.1 ps at TT, +29.7 ps at SS | the same |
-| power in the workload, TT | 5.0: <= 112.0 mW, <= 122.8 mW at 1.1 GHz | 124.5 mW (macros 69.6) | 136.5 mW (macros 76.3) | 99.4 mW (macros 49.6) | 108.9 mW (macros 54.3) |
-| standard-cell power in the workload | 5.0: not above 4.0's | 55.4 mW | 60.7 mW | 50.4 mW | 55.7 mW |
+| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0; 5.0 at 909 ps: >= +21.0 ps | +123.0 ps at SS, +366.9 ps at TT, +418.4 ps at FF (func); shift +6.37 ns | +32.0 ps at SS, +275.9 ps at TT, +327.4 ps at FF (func); shift +6.37 ns | +124.9 ps at SS, +362.4 ps at TT, +419.2 ps at FF (func); shift +6.38 ns | +33.9 ps at SS, +271.4 ps at TT, +328.2 ps at FF (func); shift +6.38 ns |
+| hold, both modes, SS/TT/FF | slack >= 0 | +10.9 ps at FF, +19.1 ps at TT, +29.7 ps at SS | the same | +11.0 ps at FF, +19.7 ps at TT, +29.9 ps at SS | the same |
+| power in the workload, TT | 5.0: <= 112.0 mW, <= 122.8 mW at 1.1 GHz | 99.4 mW (macros 49.6) | 108.9 mW (macros 54.3) | 99.2 mW (macros 49.6) | 108.7 mW (macros 54.3) |
+| standard-cell power in the workload | 5.0: not above 4.0's | 50.4 mW | 55.7 mW | 50.3 mW | 54.6 mW |
 | throughput | 256 cycles per frame | 256 | 256 | 256 | 256 |
-| hold buffers | <= 10% of standard-cell area | 2.70% (4,177 cells, 331.0 um2) | the same layout | 1.98% (3,072 cells, 239.3 um2) | the same layout |
-| hold buffers at SRAM inputs | 5.0: <= 600 | 2,231 | the same layout | 807 (missed, see Open items) | the same layout |
-| clock skew per domain | <= 80 ps | 61.0 ps core_clk, 63.5 ps scan_clk | the same tree | 65.8 ps core_clk, 71.9 ps scan_clk | the same tree |
-| clock insertion delay | <= 350 ps, gates included | 264.2 ps (scan_clk, shift, SS), 247.2 ps core_clk | the same tree | 310.7 ps (scan_clk, shift, SS), 262.1 ps core_clk | the same tree |
-| idle power | <= 15% of full-load standard-cell power | 5.8% (3.24 of 55.40 mW, estimate) | 5.5% (3.32 of 60.70 mW, estimate) | 5.6% (2.80 of 50.40 mW, estimate) | 5.1% (2.84 of 55.70 mW, estimate) |
-| Vt mix | SLVT <= 28% of cells; 5.0: at most 16,195 cells | 20.2% (16,195 of 80,152) | the same layout | 9.4% (7,453 of 78,878) | the same layout |
+| hold buffers | <= 10% of standard-cell area | 1.98% (3,072 cells, 239.3 um2) | the same layout | 1.78% (2,688 cells, 216.6 um2) | the same layout |
+| hold buffers at SRAM inputs | 5.0: <= 600 | 807 (missed, see Open items) | the same layout | 801 (missed, see Open items) | the same layout |
+| clock skew per domain | <= 80 ps | 65.8 ps core_clk, 71.9 ps scan_clk | the same tree | 71.8 ps core_clk, 75.1 ps scan_clk | the same tree |
+| clock insertion delay | <= 350 ps, gates included | 310.7 ps (scan_clk, shift, SS), 262.1 ps core_clk | the same tree | 290.8 ps (scan_clk, shift, SS), 256.2 ps core_clk | the same tree |
+| idle power | <= 15% of full-load standard-cell power | 5.6% (2.80 of 50.40 mW, estimate) | 5.1% (2.84 of 55.70 mW, estimate) | 5.4% (2.74 of 50.30 mW, estimate) | 5.1% (2.78 of 54.60 mW, estimate) |
+| Vt mix | SLVT <= 28% of cells; 5.0: at most 16,195 cells | 9.4% (7,453 of 78,878) | the same layout | 12.1% (9,598 of 79,076) | the same layout |
 | routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | <= 2.5% per rail | 1.42% VDD, 1.37% VSS | 1.56% VDD, 1.50% VSS | 1.68% VDD, 1.30% VSS | 1.85% VDD, 1.43% VSS |
+| static IR drop | <= 2.5% per rail | 1.68% VDD, 1.30% VSS | 1.85% VDD, 1.43% VSS | 1.58% VDD, 1.39% VSS | 1.74% VDD, 1.51% VSS |
 | DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 99.2%, 28/30 and 17/20 | pass, 99.2% and 99.2%, 27/30 and 17/20 | pass, 99.2% and 98.8%, 28/30 and 16/20 | pass, 99.2% and 98.8%, 27/30 and 16/20 |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 98.8%, 28/30 and 16/20 | pass, 99.2% and 98.8%, 27/30 and 16/20 | pass, 99.1% and 98.6%, 28/30 and 15/20 | pass, 99.1% and 98.6%, 27/30 and 15/20 |
 | gate simulation, equivalence, crossings | pass | pass | pass | pass | pass |
-| scan shift, 16 chains | every chain | 16 of 16, 14,644 flops | the same layout | 16 of 16, 14,652 flops | the same layout |
+| scan shift, 16 chains | every chain | 16 of 16, 14,652 flops | the same layout | 16 of 16, 14,976 flops | the same layout |
 | four-state reset, RTL and netlist | no unknown control output | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist |
-| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,064 | the same layout | longest 1,062 | the same layout |
-| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 966 of 4,177 | the same layout | 983 of 3,072 | the same layout |
-| spare cells | every site within 20 um, near 1% of the area | 83 groups (0.83%), every site within 16.5 um | the same layout | 83 groups, every site within 16.5 um, every flop on a root gate's leaf | the same layout |
+| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,062 | the same layout | longest 1,050 | the same layout |
+| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 983 of 3,072 | the same layout | 509 of 2,688 | the same layout |
+| spare cells | every site within 20 um, near 1% of the area | 83 groups, every site within 16.5 um, every flop on a root gate's leaf | the same layout | 83 groups, every site within 16.5 um, every flop on a root gate's leaf | the same layout |
 
 The clock tree, hold, the chains, the Vt mix and every other figure of the layout alone are those of one layout,
 which both runs of a release judged, so they hold at both grades. Power figures rest on the SRAMs' typical-only views
 and are estimates. Release 5.0 draws 20.2% less than release 4.0 in the workload at the standard grade, almost all
-of it at the 12 gated SRAM clock pins (runs/release50.rst, Power). The spare groups take 0.83% of the cell area
+of it at the 12 gated SRAM clock pins (runs/release50.rst, Power), and release 5.1 within 0.2 mW of release 5.0 at
+both grades. The spare groups take 0.83% of the cell area
 against the 1% that the plan aimed at, since 28 cells of their grid lie under macros.
 
 ## Open items
 
-signoff/pending is empty: every target that the sign-off command judges is met at both grades on the release 5.0
-layout, as on release 4.0's and 3.0's. Release 5.0 leaves these open:
+signoff/pending is empty: every target that the sign-off command judges is met at both grades on the release 5.1
+layout, as on release 5.0's, 4.0's and 3.0's. Release 5.1 leaves these open (runs/release51.rst, Open):
 
-* The SRAM input pins carry 807 hold buffers against the target of 600 (release 4.0: 2,231). No write pin of the
-  register files needs one any more, but the single-port and read clocks lead their launching registers by only
-  about 9 ps at FF, since a larger lead would take core_clk's skew past 80 ps, and the ADC FIFOs' write branch has
-  no earlier net to feed from (runs/release50.rst, Hold buffers). The target is not a check of the sign-off command,
-  so it has no row in signoff/pending, whose locked rows take only 'tool:' additions.
-* The one-branch hold buffers number 641 against release 4.0's 525, in the FFT's flop delay lines, which the gates
-  did not touch; the count varies by about 100 between layouts from nearly the same sources.
-* Four sign-off mutants in the new gating logic survive the locked bench, since they only cost power: 19 and 90 at
-  both grades (a weight bank's or a capture buffer's enable held high), 7 in run 69 (a data gate's test enable held
-  high) and 20 at the 1.1 GHz grade (4.0's mutant 21, IF-B's write gate enable). `make test-macro-gates` catches
-  each of them on the RTL at both grades' periods (doc/verification.rst, Release 5.0). Survivors 14, 92, 104 and
-  106 (105 before) are the ones of earlier releases.
+* A chain of scans that each follow the last after 1 or 2 ADC cycles of valid low overflows the FIFOs: the
+  delay through them grows by 2 words a scan with gaps of 1 ADC cycle (1 with gaps of 2), and the overflow alarm
+  rises in the 6th or 7th such scan (the 11th or 12th), against the interface note's scan end without an alarm.
+  Gaps of 3 ADC cycles or more are not affected. A probe found it after the sign-off runs; the RTL is not mended
+  (runs/release51.rst, Open).
+* The SRAM input pins carry 801 hold buffers against release 5.0's target of 600 (release 5.0: 807, release 4.0:
+  2,231). The single-port and read clocks lead their launching registers by only about 9 ps at FF, since a larger
+  lead would take core_clk's skew past 80 ps, and the ADC FIFOs' write branch has no earlier net to feed from
+  (runs/release50.rst, Hold buffers). The target is not a check of the sign-off command, so it has no row in
+  signoff/pending, whose locked rows take only 'tool:' additions.
+* The clock-branch, crossing and port classes of hold buffers grew to 535, 294 and 102 (release 5.0: 190, 257 and
+  75), mostly in shift mode from the link's configuration registers into the correction units, which now register
+  the gains too, and from link_tx_tready, which now decides a packet's first word. They were traced by unit only.
+  The total fell from 3,072 to 2,688.
+* A reply that the core writes into the reply crossing within about a link cycle before its reset flag rises can be
+  flushed before the link side sees it, so that request is answered 0x05 although the core carried it out. For a
+  capture start the interface note does not allow it. No directed run reaches the window.
+* Mutant 101 (rtl/stream_align.sv, port B's end of scan left out of its read pointer's condition) survives the
+  locked bench. The interface case `gap_scan_phase` catches it at both periods, in STATUS alarm bits after a scan of
+  10 words and a gap of one ADC cycle. Mutants 95 and 96 (the reset of `core_replied` and the clear of `core` on
+  `core_lost` in link_rx) were proved equivalent, so that logic changes nothing at the outputs.
+* Survivors 19 and 90 (a weight bank's or a capture buffer's enable held high) at both grades and 20 at the 1.1 GHz
+  grade only cost power. `make test-macro-gates` catches them on the RTL at both grades' periods. 14, 92, 106 and 107
+  are the survivors of earlier releases (104 and 106 in release 5.0, doc/verification.rst, Release 5.1).
+* scan_clk's skew in shift is 75.1 ps against the limit of 80 ps.
+* The review of the release's changes (doc/design_review.rst, Release 5.1) left a port reset held across the fall
+  of valid unchecked (V5), and found the 1.1 GHz grade's link window at N = 8 given as 33 cycles for 32.9 (V7),
+  which this release does not change.
 * The integration register files' accesses split evenly between the two pairs in the workload (42 to 47% of the
-  cycles each), not as the plan's estimate assumed. The saving on them matches the estimate, and the cause was not
-  traced.
-* The static drop on VDD rose from 1.42% to 1.68% at the standard grade, at two SRAM clock pin buffers side by side
+  cycles each in release 5.0), not as the plan's estimate assumed. The saving on them matches the estimate, and the
+  cause was not traced.
+* The static drop on VDD is 1.58% at the standard grade and 1.74% at the 1.1 GHz grade, at an SRAM clock pin buffer
   in a north channel, within the 2.5% limit.
 
 What the checks leave out, from earlier releases:
@@ -278,9 +332,9 @@ What the checks leave out, from earlier releases:
 * Release 3.0's margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the core's copy of the
   configuration to IF-A's gain correction. Release 4.0 has +40.5 ps (run 60) from repairs that aim 20 ps past zero,
   at the cost of SLVT at 20.2% of the cells. Release 5.0 has +32.0 ps (run 72) with SLVT at 9.4%, since its repair
-  at global route changes a few cells at a time.
-* Scan-hop hold buffers number 983 in release 5.0 (966 in 4.0, 491 in 3.0), within the limit of 1,100, and were
-  not traced hop by hop.
+  at global route changes a few cells at a time, and release 5.1 +33.9 ps (run 77) with SLVT at 12.1%.
+* Scan-hop hold buffers number 509 in release 5.1 (983 in 5.0, 966 in 4.0, 491 in 3.0), within the limit of 1,100,
+  and were not traced hop by hop.
 * The bench aims a clear of the alarms at the cycle of a flagged header or of a drop by latencies that a script
   reads from the RTL (doc/verification.rst, Speed grades). At the ports alone that case cannot be told from a clear
   one cycle early (doc/verification.rst, Release 1.1).
@@ -288,8 +342,8 @@ What the checks leave out, from earlier releases:
   (doc/integration.rst, Not run).
 * The cell count is 71,409 after synthesis at the 1.1 GHz grade's periods (69,218 for release 2.1), the size that the
   function needs with `T = 9` (doc/plan.rst, Size).
-* The longest scan chain holds 1,062 flops in release 5.0, 1,064 in release 4.0 and 1,067 in release 3.0 (1,019 in
-  release 1.0), which lengthens the tester's shift by 5%.
+* The longest scan chain holds 1,050 flops in release 5.1, 1,062 in release 5.0, 1,064 in release 4.0 and 1,067 in
+  release 3.0 (1,019 in release 1.0), which lengthens the tester's shift by 3 to 5%.
 * The bench's run with the dropped count saturated takes about 17 ms of simulated time and stands outside the
   sign-off runs (`make drop-count`, at both grades), so the mutant draw and gate simulation do not see it.
 * The bench's watchdogs and its fixed waits for responses and settling stay in nanoseconds. They hold at any core
@@ -301,11 +355,11 @@ What the checks leave out, from earlier releases:
 * A die's grade is shown only by the functional workload at the grade's clocks on the tester, which belongs to the
   chip's test program and was not run here (doc/integration.rst, Speed grades).
 * The scan chains may hold 1,070 flops in the flow's settings, 30 fewer than the 1,100 that release 3.0 allows.
-* The one-branch hold buffers number 641 in release 5.0, 525 in release 4.0, 383 in release 3.0, 483 in 2.0 and 112
+* The one-branch hold buffers number 360 in release 5.1, 641 in release 5.0, 525 in release 4.0, 383 in release 3.0, 483 in 2.0 and 112
   in 1.0. In releases 2.0 and 5.0 they sit on the FFT's delay-line pairs, which launch and capture on neighbouring
   leaves (runs/one_branch_hold.rst, runs/release50.rst); those of releases 3.0 and 4.0 were not traced.
 * Release 3.0 is a new base-layer revision, with release 2.1's metal change in its RTL and all 93 spare groups
-  complete for the next change in metal. Releases 4.0 and 5.0 have 83 complete groups.
+  complete for the next change in metal. Releases 4.0, 5.0 and 5.1 have 83 complete groups.
 * The derivative starts at 68% utilization, not the 53% that the specification's outline names, because the chip's
   floorplan now sets its die (doc/plan.rst, Floorplan). The limits of both grades hold its die area, and the
   floorplan check holds the 68%.
@@ -321,10 +375,11 @@ written in a session of its own corner, from constraints without port drivers. I
 reports at the three corners, the comparison of each Liberty with the block's own port timing, the hold buffers by
 cause, and the list of spare cells (instance, cell, place, clock leaf and scan neighbours). The abstract, GDS, netlist
 and SPEF are the same at both grades, and the Liberty arcs are the same within 0.0001 ps (`make compare-grades`),
-since the period enters no arc. `make release40-views` builds release 4.0's views of both grades from its commit in
-the same checkout, and `make compare-views` compares them with 5.0's: pin names, directions, layers, places, the
-outline and the arcs must agree. Every port figure that moves by more than 10 ps is listed, and runs/release50.rst
-(Views) gives the cause of each group. Release 4.0 was compared in the same way with release 3.0's views, as a
+since the period enters no arc. `make release50-views` builds release 5.0's views of both grades from its layout
+commit, and `make compare-views-50` compares them with the latest layout's: pin names, directions, layers, places,
+the outline and the arcs must agree. Every port figure that moves by more than 10 ps is listed, and
+runs/release51.rst (Views) gives the cause of each group. `make release40-views` and `make compare-views` do the
+same against release 4.0, which release 5.0 was compared with (runs/release50.rst, Views). Release 4.0 was compared in the same way with release 3.0's views, as a
 derivative whose outline and pin places moved (runs/release40.rst, Views). doc/integration.rst
 gives what the top needs from them at each grade, and what changes for the derivative.
 
@@ -340,6 +395,7 @@ gives what the top needs from them at each grade, and what changes for the deriv
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beyond the sign-off command |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each run that decided something |
 | [runs/release20.rst](runs/release20.rst) | release 2.0: spare cells, chains by clock branch, figures against release 1.1 |
+| [runs/release51.rst](runs/release51.rst) | release 5.1: the nine repairs, the runs, the slew and chain fixes of the flow, figures and hold buffers by class against release 5.0, and views |
 | [runs/release50.rst](runs/release50.rst) | release 5.0: the gates, the runs, power per SRAM clock pin and by group, hold buffers by class, SRAM clock against its launching registers, figures against release 4.0 and views |
 | [runs/register_gates.rst](runs/register_gates.rst) | the register groups gated in release 5.0, chosen from release 4.0's toggle rates |
 | [runs/release40.rst](runs/release40.rst) | release 4.0: the floorplan's choices, density and congestion, the runs that decided them, figures against release 3.0 and views |
@@ -352,8 +408,9 @@ gives what the top needs from them at each grade, and what changes for the deriv
 | [runs/eco.rst](runs/eco.rst) | the ECO of release 1.1: how it was built, its bounds, figures and views |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
-The routed layout of release 5.0 is drawn in [doc/layout.png](doc/layout.png), its global route's congestion in
-[doc/congestion.png](doc/congestion.png), release 4.0's in [doc/layout40.png](doc/layout40.png),
+The routed layout of release 5.1 is drawn in [doc/layout.png](doc/layout.png), its global route's congestion in
+[doc/congestion.png](doc/congestion.png), release 5.0's in [doc/layout50.png](doc/layout50.png),
+[doc/floorplan50.png](doc/floorplan50.png) and [doc/congestion50.png](doc/congestion50.png), release 4.0's in [doc/layout40.png](doc/layout40.png),
 [doc/floorplan40.png](doc/floorplan40.png) and [doc/congestion40.png](doc/congestion40.png), release 3.0's layout
 and floorplan in [doc/layout30.png](doc/layout30.png)
 and [doc/floorplan30.png](doc/floorplan30.png), and the placement of the 1.1 GHz measurements in
@@ -366,7 +423,8 @@ and [doc/floorplan30.png](doc/floorplan30.png), and the placement of the 1.1 GHz
 | rtl/ | SystemVerilog, one module per file; rtl/macros/ holds our behavioural models of the three SRAM macros |
 | model/ | bit-exact Python reference model and its tests; it writes the bench cases in tests/cases/ |
 | tb/ | the top-level self-checking testbench (twelve runs) |
-| tests/ | unit benches, bench cases and latencies, the faults planted in the overflow and drop flags and the tests of our own checks |
+| tests/ | unit benches, the interface cases (tests/interface), bench cases and latencies, the faults planted in the overflow and drop flags and the tests of our own checks |
+| eco/ | the ECO scripts and patches of releases 1.1 and 2.1, which run only at their own commits (eco/README.rst) |
 | constraints/ | SDC of the functional and the shift mode, and the 1.1 GHz grade's periods |
 | flow/ | layout scripts by stage, from floorplan to GDS, and the hand-off sessions |
 | scripts/ | the project's own checks, pictures and small layout helpers |
@@ -380,14 +438,16 @@ The flow needs the installed tools that tools/README.rst lists, the ASAP7 platfo
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: model and unit tests, the constraints of both grades, the bench's latency include against rtl/, the sign-off function checks of the standard grade (lock, design, bench, coverage, mutants) and the design and bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off under both grades |
+| `make test` | the CI checks: model and unit tests, the interface cases, the constraints of both grades, the bench's latency include against rtl/, the sign-off function checks of the standard grade (lock, design, bench, coverage, mutants) and the design and bench of the 1.1 GHz grade, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off under both grades |
 | `make final gds` | the layout from synthesis to the routed, filled database and the GDS |
 | `make signoff` | release 4.0's floorplan from its commit (the start of the frozen check), the layout to GDS, the whole sign-off under each grade's limits, one after the other in build/signoff/GRADE, and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release` go to the command) |
 | `make place GRADE_SDC= BUILD=build/flow_1000` | the flow with the standard grade's periods, in a build folder of its own (any stage); the default is the 1.1 GHz grade's |
 | `make handoff` | the hand-off views and reports of both grades from the routed layout (run `make signoff` or `make gds` first) |
 | `make release30-views` | release 3.0's layout and the views of both grades, built from its commit in build/release30 (about an hour beside a sign-off run) |
 | `make release40-views` | release 4.0's layout and the views of both grades, built from its commit in build/release40 |
-| `make compare-views`, `make compare-grades` | release 5.0's views against release 4.0's, and the two grades' views against each other |
+| `make interface-cases` | the directed runs at the ports of tests/interface, in Verilator at both periods and in the four-state simulator |
+| `make release50-views`, `make compare-views-50` | release 5.0's layout and views built from its layout commit in build/release50, and the latest views against them |
+| `make compare-views`, `make compare-grades` | the latest views against release 4.0's, and the two grades' views against each other |
 | `make test-memory-faults`, `make test-macro-gates` | the memory wrappers' unit test against its planted faults, and every clock gate's edges against its enable and every gated SRAM pin's accesses against committed reference counts in the bench's workload, which must fail on each planted gating mutant |
 | `make move-pins` | flow/pin_places.tcl written again from release 3.0's floorplan for the derivative's outline |
 | `make congestion` | the congestion map of the global route (build/flow/congestion.png) with its figures by layer and channel |
