@@ -1,10 +1,10 @@
 Release 5.1: interface repairs
 ==============================
 
-Release 5.1 (release commit: the commit that records runs 76 to 79, layout commit 8326d43) mends nine cases in
-which release 5.0's RTL broke the interface note with legal input. All nine are RTL repairs, so the layout was
-built anew from synthesis in release 4.0's outline, macro places, pins and pin order, as release 5.0 was, and judged
-by the whole sign-off under both configurations. No ECO was made, so no ECO script belongs to this release. The directed runs that show each case
+Release 5.1 (release commit edfbcb2, layout commit 8326d43) mends nine cases in which release 5.0's RTL broke the
+interface note with legal input. All nine are RTL repairs, so the layout was built anew from synthesis in release
+4.0's outline, macro places, pins and pin order, as release 5.0 was, and judged by the whole sign-off under both
+configurations. No ECO was made, so no ECO script belongs to this release. The directed runs that show each case
 are described in doc/verification.rst (Release 5.1).
 
 What changed
