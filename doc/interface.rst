@@ -64,8 +64,8 @@ counts. While a realignment runs the data path takes zero samples. A realignment
 counts lie less than 16 words apart. An underflow of one FIFO leaves them farther apart, so the data path then takes
 zero samples, with the alarm, until the scan ends. When valid falls on both ports the FIFOs drain and the data path
 takes zero samples from then on. This is the scan end and raises no alarm, however short the time that valid stays
-low. A scan that starts a few ADC cycles after another keeps all its words, so its delay through the FIFO can be up
-to 3 words longer.
+low. A scan that starts a few ADC cycles after another keeps all its words: reading goes on into it once both FIFOs
+hold 16 of its words, so its delay through the FIFO is the same.
 
 Frame strobe
 ------------

@@ -422,8 +422,9 @@ FIFO fill
 Each ADC FIFO holds 32 words of four samples. The core reads one word per IF every second cycle, which is exactly
 the write rate, so with locked clocks the fill stays where reading started. Reading starts at 16 words. Both FIFOs
 are trimmed to that fill together, by count, so a port that took word 0 first keeps it and can start up to 2 words
-higher, and a scan that follows another after a short gap keeps all its words and can start up to 3 words higher.
-The FIFO therefore has at least 13 words (26 ns) of margin on either side for phase wander and for the two-cycle
+higher. A scan that follows another after a short gap keeps all its words and starts at 16 words too, because
+reading goes on into it once both FIFOs hold 16 of its words, leaving no more slots empty than the gap's ADC cycles.
+The FIFO therefore has at least 14 words (28 ns) of margin on either side for phase wander and for the two-cycle
 Gray pointer synchronizers. An
 ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms) and raises the alarm. After
 an overflow the streams are realigned. An underflow leaves their counts 16 words or more apart, too far for a

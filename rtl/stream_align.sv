@@ -124,7 +124,10 @@ module stream_align (
   // SCAN END
   // The write side publishes the last word of a scan one ADC cycle after valid falls, and the first word of the next
   // scan at least two ADC cycles later. So the write pointer that its synchronizers show three cycles after the fall
-  // is seen is the end of the scan, even after a gap of one ADC cycle.
+  // is seen is the end of the scan, even after a gap of one ADC cycle. When reading reaches the end of both ports'
+  // scans while valid is high again on both, it crosses to the next scan without stopping: the words of that scan
+  // that are already in the FIFOs count towards its 16, so the slots left empty are no more than the ADC cycles of
+  // the gap and a chain of scans does not fill the FIFOs.
   logic [1:0][5:0] write_seen_binary;
   logic [1:0]      valid_before;
   logic [1:0][2:0] fall_delay;
@@ -132,6 +135,8 @@ module stream_align (
   logic [1:0]      ending;                                // words up to end_pointer are the last of the scan
   logic [1:0][5:0] end_pointer;
   logic            finish;
+  logic            crossing;                              // reading crosses from one scan to the next
+  logic [2:0]      crossing_delay;
 
   for (genvar p = 0; p < 2; p++) begin : g_write_seen
     assign write_seen_binary[p] = gray_to_binary(write_gray_seen[p]);
@@ -149,7 +154,7 @@ module stream_align (
         fall_delay[p] <= {fall_delay[p][1:0], valid_before[p] & ~valid_seen[p]};
         if (fall_seen[p]) begin
           ending[p] <= 1'b1;
-        end else if (finish) begin
+        end else if (finish || crossing) begin
           ending[p] <= 1'b0;
         end
       end
@@ -190,6 +195,7 @@ module stream_align (
 
   // READ SCHEDULE
   logic       running;
+  logic       refill;                                   // reading runs on and waits for 16 words of the next scan
   logic       phase;
   logic       epoch;
   logic       aligned;
@@ -217,8 +223,12 @@ module stream_align (
   logic        abort;
 
   assign slot = running & ~phase;
-  assign starve = slot & |empty;
   assign start = ~running & &ready & &valid_seen & &filled & ~|fetched & ~check_valid;
+
+  // The first slot with every word of the ending scans read crosses to the next scan if valid is high on both ports.
+  // A mismatch in that slot stops reading instead, so that its realignment acts on the ending scans.
+  assign crossing = slot & &ending & &empty & &valid_seen & &ready & ~mismatch;
+  assign starve = slot & |empty & ~crossing & ~refill;
 
   // The scan ends once reading has stopped at the end of every port that ends, with no read in flight
   assign finish = |ending & ~running & ~|fetched & ~check_valid & (~ending[0] | empty[0]) & (~ending[1] | empty[1]);
@@ -235,8 +245,9 @@ module stream_align (
   assign skip = realign & running & room[check_lag];
   assign abort = realign & running & ~room[check_lag];
 
-  assign fetch = slot & ~starve & &ready;
-  assign halt = running & (starve | ~&ready | abort);
+  // While reading waits for the next scan it stops if valid falls again on either port
+  assign fetch = slot & &ready & ~|empty & (~refill | &filled);
+  assign halt = running & (starve | ~&ready | abort | (refill & ~&valid_seen));
 
   // Reads in flight when the pointers move carry the old epoch and are dropped on arrival
   assign flip = skip | abort | (running & ~&ready);
@@ -244,6 +255,7 @@ module stream_align (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      refill <= 1'b0;
       phase <= 1'b0;
       epoch <= 1'b0;
       realign <= 1'b0;
@@ -253,11 +265,19 @@ module stream_align (
     end else begin
       running <= start | (running & ~halt);
       phase <= running & ~phase;
-      realign <= mismatch;
+      // A mismatch of the ending scans' last pair, checked after the crossing, raises its alarm but starts no
+      // realignment, which would move a pointer into the next scan
+      realign <= mismatch & ~crossing_delay[1];
+      if (crossing) begin
+        refill <= 1'b1;
+      end else if (halt || fetch) begin
+        refill <= 1'b0;
+      end
       if (flip) begin
         epoch <= ~epoch;
       end
-      if (halt || mismatch) begin
+      // The next scan's first pair is checked as after a start
+      if (halt || mismatch || (refill && fetch)) begin
         aligned <= 1'b0;
       end else if (emit && running) begin
         aligned <= 1'b1;
@@ -269,11 +289,14 @@ module stream_align (
 
   assign streams_aligned = aligned;
 
+  // The crossing's slot has no read, so its scan end comes at the same place in the pairs as after a stop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      crossing_delay <= '0;
       scan_end <= 1'b0;
     end else begin
-      scan_end <= finish;
+      crossing_delay <= {crossing_delay[1:0], crossing};
+      scan_end <= finish | crossing_delay[2];
     end
   end
 
@@ -456,7 +479,7 @@ module stream_align (
       alarm_mismatch <= mismatch_event;
       if (overflow_event || underflow_event || mismatch_event) begin
         realigning <= 1'b1;
-      end else if ((emit && running) || finish) begin
+      end else if ((emit && running) || finish || crossing) begin
         realigning <= 1'b0;
       end
     end

@@ -188,7 +188,8 @@ module stream_cases_tb;
   // A plan is a list of bursts, the same on both ports: each burst is a run of valid words, then valid low for its
   // gap of ADC cycles. Each port begins at its first rising edge at or after plan_start. Word w of a burst carries
   // w in its low 24 bits, so a captured word shows which word it was.
-  localparam int BURSTS = 4;
+  localparam int BURSTS = 14;
+  localparam int LISTED_BURSTS = 4;     // bursts that start_plan takes as lists
   real     drive_delay = 0.5;          // data and valid after the forwarded edge
   int      plan_words [BURSTS];
   int      plan_gaps [BURSTS];
@@ -255,10 +256,17 @@ module stream_cases_tb;
 
   // Starts a plan at the given time, or at port A's first edge at least ahead_ns later when start is negative,
   // and waits until both ports have driven word 0
-  task automatic start_plan(input int words [BURSTS], input int gaps [BURSTS], input int bursts,
+  task automatic start_plan(input int words [LISTED_BURSTS], input int gaps [LISTED_BURSTS], input int bursts,
                             input realtime start = -1.0, input real ahead_ns = 20.0);
-    plan_words = words;
-    plan_gaps = gaps;
+    for (int k = 0; k < LISTED_BURSTS; k++) begin
+      plan_words[k] = words[k];
+      plan_gaps[k] = gaps[k];
+    end
+    launch_plan(bursts, start, ahead_ns);
+  endtask
+
+  // Starts the plan already in plan_words and plan_gaps, as start_plan does
+  task automatic launch_plan(input int bursts, input realtime start = -1.0, input real ahead_ns = 20.0);
     plan_bursts = bursts;
     if (start < 0.0)
       start = real'(grid_at_or_after(now_ps() + to_ps(ahead_ns), adc_offset_ps[0], adc_ps)) / 1000.0;
@@ -946,6 +954,76 @@ module stream_cases_tb;
     $display("capture A starts elsewhere than pair 0 in %0d of %0d phase settings", failures, runs);
   endtask
 
+  // A CHAIN OF SCANS WITH SHORT GAPS
+  // Fourteen scans follow each other after 1 or 2 ADC cycles of valid low. Each scan end raises no alarm, and each
+  // scan is read from its word 0 once both FIFOs hold 16 of its words, so the delay through the FIFOs stays the
+  // same over the chain. A strobe at the same place in the first and the last scan shows the delay: each opens an
+  // integration that closes short at its scan's end, and the two sample stamps agree. The scans between carry no
+  // strobe and send nothing.
+  localparam int CHAIN_SCANS = BURSTS;
+  localparam int CHAIN_WORDS = 640;
+  localparam int CHAIN_STROBE_CYCLES = 300;       // from word 0 on port A
+
+  task automatic run_scan_chain();
+    int b_phases [2] = '{-50, 50};                 // percent of an ADC period
+    int gaps [2] = '{1, 2};
+    int stamps [2];
+    logic [31:0] value;
+    spectrum_t s;
+    bit got;
+    string name;
+    string side;
+
+    setup(8);
+    foreach (b_phases[p])
+      foreach (gaps[g]) begin
+        side = b_phases[p] < 0 ? "before" : "after";
+        name = $sformatf("chain of %0d scans with gaps of %0d ADC cycles, port B %0d%% of a period %s port A",
+                         CHAIN_SCANS, gaps[g], b_phases[p] < 0 ? -b_phases[p] : b_phases[p], side);
+        $display("[%0.3f ns] %s", $realtime, name);
+        set_adc_phases(15, b_phases[p]);
+        discard_spectra();
+        for (int k = 0; k < CHAIN_SCANS; k++) begin
+          plan_words[k] = CHAIN_WORDS;
+          plan_gaps[k] = k == CHAIN_SCANS - 1 ? ENDLESS : gaps[g];
+        end
+        launch_plan(CHAIN_SCANS, skewed_start(b_phases[p]));
+        check_skew(0, b_phases[p], name);
+        for (int k = 0; k < CHAIN_SCANS; k += CHAIN_SCANS - 1) begin
+          wait_word0(k);
+          if (k != 0) begin
+            next_spectrum(s, got, $realtime);
+            check(!got, $sformatf("%s: scans 2 to %0d send nothing", name, k));
+          end
+          strobe_at(first_edge[0][k] + CHAIN_STROBE_CYCLES * core_period);
+          if (k < CHAIN_SCANS - 1)
+            wait_burst(k + 1);
+          else
+            wait_plan_done();
+          next_spectrum(s, got, spectrum_deadline(last_edge[0][k] + 4.0 * FRAME_PAIRS * core_period));
+          check(got, $sformatf("%s: a spectrum at the end of scan %0d", name, k + 1));
+          if (got) begin
+            stamps[k == 0 ? 0 : 1] = s.sample_stamp;
+            check(s.short_flag && !s.alarm && s.frames == (2 * CHAIN_WORDS - s.sample_stamp) / FRAME_PAIRS,
+                  $sformatf("%s: scan %0d closes short, without alarm, with the frames after its strobe", name,
+                            k + 1));
+            next_spectrum(s, got, $realtime);
+            check(!got, $sformatf("%s: one spectrum by the end of scan %0d", name, k + 1));
+          end
+          discard_spectra();
+        end
+        wait_plan_done();
+        wait_ns(40.0 * adc_period);
+        status_read(value);
+        check_quiet_status(value, {name, ", after the last scan"});
+        check(stamps[1] - stamps[0] <= 2 && stamps[0] - stamps[1] <= 2,
+              $sformatf("%s: sample stamps %0d and %0d in the first and the last scan, a word apart at most", name,
+                        stamps[0], stamps[1]));
+        for (int k = 1; k < CHAIN_SCANS; k++)
+          check_skew(k, b_phases[p], name);
+      end
+  endtask
+
   // RUN SELECTION
   initial begin
     static string test = "";
@@ -969,6 +1047,7 @@ module stream_cases_tb;
       "empty_scan_end": run_empty_scan_end();
       "port_reset_late": run_port_reset_late();
       "word0_phase": run_word0_phase();
+      "scan_chain": run_scan_chain();
       default: abort($sformatf("known run name (%s)", test));
     endcase
     finish_run();
