@@ -65,7 +65,8 @@ counts lie less than 16 words apart. An underflow of one FIFO leaves them farthe
 zero samples, with the alarm, until the scan ends. When valid falls on both ports the FIFOs drain and the data path
 takes zero samples from then on. This is the scan end and raises no alarm, however short the time that valid stays
 low. A scan that starts a few ADC cycles after another keeps all its words: reading goes on into it once both FIFOs
-hold 16 of its words, so its delay through the FIFO is the same.
+hold 16 of its words, so its delay through the FIFO is the same. A scan of fewer than 24 words can end before
+reading starts. It is then not read at all, and its words are neither paired nor added to another scan's.
 
 Frame strobe
 ------------

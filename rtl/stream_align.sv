@@ -124,16 +124,22 @@ module stream_align (
   // SCAN END
   // The write side publishes the last word of a scan one ADC cycle after valid falls, and the first word of the next
   // scan at least two ADC cycles later. So the write pointer that its synchronizers show three cycles after the fall
-  // is seen is the end of the scan, even after a gap of one ADC cycle. When reading reaches the end of both ports'
-  // scans while valid is high again on both, it crosses to the next scan without stopping: the words of that scan
-  // that are already in the FIFOs count towards its 16, so the slots left empty are no more than the ADC cycles of
-  // the gap and a chain of scans does not fill the FIFOs.
+  // is seen is the end of the scan, even after a gap of one ADC cycle. A scan that ends again before reading has
+  // reached the first end is too short to be read: its end is kept apart (later_pointer) and its words are dropped
+  // with the first scan's. When reading reaches the end of both ports' scans while valid is high again on both, it
+  // crosses to the next scan without stopping: the words of that scan that are already in the FIFOs count towards
+  // its 16, so the slots left empty are no more than the ADC cycles of the gap and a chain of scans does not fill
+  // the FIFOs. Anything else stops reading, and the scan end is taken once no fall is still on its way.
   logic [1:0][5:0] write_seen_binary;
   logic [1:0]      valid_before;
   logic [1:0][2:0] fall_delay;
   logic [1:0]      fall_seen;
+  logic [1:0]      fall_taken;                            // the fill levels do not yet show the end that it set
+  logic            fall_coming;                           // a fall of valid not yet in the fill levels, either port
   logic [1:0]      ending;                                // words up to end_pointer are the last of the scan
   logic [1:0][5:0] end_pointer;
+  logic [1:0]      later;                                 // a later scan has ended too, at later_pointer
+  logic [1:0][5:0] later_pointer;
   logic            finish;
   logic            crossing;                              // reading crosses from one scan to the next
   logic [2:0]      crossing_delay;
@@ -143,19 +149,32 @@ module stream_align (
     assign fall_seen[p] = fall_delay[p][2];
   end
 
+  assign fall_coming = |fall_delay[0] | |fall_delay[1] | |fall_taken;
+
+  // A scan end is taken only with no fall on its way and its end in the fill levels, so a fall never meets finish or
+  // crossing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_before <= 2'b00;
       fall_delay <= '0;
+      fall_taken <= 2'b00;
       ending <= 2'b00;
+      later <= 2'b00;
     end else begin
       valid_before <= valid_seen;
+      fall_taken <= fall_seen;
       for (int p = 0; p < 2; p++) begin
         fall_delay[p] <= {fall_delay[p][1:0], valid_before[p] & ~valid_seen[p]};
         if (fall_seen[p]) begin
           ending[p] <= 1'b1;
-        end else if (finish || crossing) begin
-          ending[p] <= 1'b0;
+          later[p] <= ending[p] & ~read_flush[p];
+        end else begin
+          if (finish || crossing) begin
+            ending[p] <= 1'b0;
+          end
+          if (finish || crossing || read_flush[p]) begin
+            later[p] <= 1'b0;
+          end
         end
       end
     end
@@ -165,14 +184,18 @@ module stream_align (
     for (int p = 0; p < 2; p++) begin
       if (read_flush[p]) begin
         end_pointer[p] <= '0;
-      end else if (fall_seen[p]) begin
+        later_pointer[p] <= '0;
+      end else if (fall_seen[p] && !ending[p]) begin
         end_pointer[p] <= write_seen_binary[p];
+      end else if (fall_seen[p]) begin
+        later_pointer[p] <= write_seen_binary[p];
       end
     end
   end
 
   // FILL LEVELS
-  // While a port's scan ends, its words count only up to the end
+  // While a port's scan ends, its words count only up to the end. Once reading stops they count up to the last end,
+  // which is where the read pointer drops to.
   logic [1:0][5:0] write_binary;
   logic [1:0][5:0] read_limit;
   logic [1:0][5:0] read_pointer;
@@ -188,7 +211,7 @@ module stream_align (
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_level
-    assign read_limit[p] = ending[p] ? end_pointer[p] : write_binary[p];
+    assign read_limit[p] = !ending[p] ? write_binary[p] : (running || !later[p]) ? end_pointer[p] : later_pointer[p];
     assign empty[p] = fill[p] == '0;
     assign filled[p] = fill[p] >= START_FILL;
   end
@@ -223,15 +246,17 @@ module stream_align (
   logic        abort;
 
   assign slot = running & ~phase;
-  assign start = ~running & &ready & &valid_seen & &filled & ~|fetched & ~check_valid;
+  assign start = ~running & &ready & &valid_seen & &filled & ~|fetched & ~check_valid & ~|ending & ~fall_coming;
 
-  // The first slot with every word of the ending scans read crosses to the next scan if valid is high on both ports.
-  // A mismatch in that slot stops reading instead, so that its realignment acts on the ending scans.
-  assign crossing = slot & &ending & &empty & &valid_seen & &ready & ~mismatch;
+  // The first slot with every word of the ending scans read crosses to the next scan if valid is high on both ports
+  // and no later scan has ended. A mismatch in that slot stops reading instead, so that its realignment acts on the
+  // ending scans.
+  assign crossing = slot & &ending & &empty & &valid_seen & &ready & ~mismatch & ~|later & ~fall_coming;
   assign starve = slot & |empty & ~crossing & ~refill;
 
   // The scan ends once reading has stopped at the end of every port that ends, with no read in flight
-  assign finish = |ending & ~running & ~|fetched & ~check_valid & (~ending[0] | empty[0]) & (~ending[1] | empty[1]);
+  assign finish = |ending & ~running & ~|fetched & ~check_valid & (~ending[0] | empty[0]) & (~ending[1] | empty[1])
+                  & ~fall_coming;
 
   assign emit = check_valid & check_match;
   assign mismatch = check_valid & ~check_match & running;
@@ -245,9 +270,10 @@ module stream_align (
   assign skip = realign & running & room[check_lag];
   assign abort = realign & running & ~room[check_lag];
 
-  // While reading waits for the next scan it stops if valid falls again on either port
-  assign fetch = slot & &ready & ~|empty & (~refill | &filled);
-  assign halt = running & (starve | ~&ready | abort | (refill & ~&valid_seen));
+  // While reading waits for the next scan it stops if valid falls again on either port, and it takes the scan's
+  // first word only as a start would
+  assign fetch = slot & &ready & ~|empty & (~refill | (&filled & &valid_seen & ~fall_coming));
+  assign halt = running & (starve | ~&ready | abort | (refill & (~&valid_seen | fall_coming)));
 
   // Reads in flight when the pointers move carry the old epoch and are dropped on arrival
   assign flip = skip | abort | (running & ~&ready);

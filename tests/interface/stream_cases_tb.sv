@@ -965,7 +965,7 @@ module stream_cases_tb;
   localparam int CHAIN_STROBE_CYCLES = 300;       // from word 0 on port A
 
   task automatic run_scan_chain();
-    int b_phases [2] = '{-50, 50};                 // percent of an ADC period
+    int b_phases [4] = '{-95, -50, 50, 95};        // percent of an ADC period
     int gaps [2] = '{1, 2};
     int stamps [2];
     logic [31:0] value;
@@ -1024,6 +1024,167 @@ module stream_cases_tb;
       end
   endtask
 
+  // A SHORT SCAN BETWEEN TWO SCANS
+  // A scan of a few words between two long scans, after gaps of 1 or 3 ADC cycles, ends before reading has reached
+  // the end of the scan ahead of it. Its words are not added to that scan, which ends 6 pairs short of a frame, so a
+  // single added word would complete a frame and add it to the integration. No alarm is raised, and the scan after
+  // it is read with the same delay through the FIFOs, as the sample stamps of strobes in the first and the third
+  // scan show. The third scan's strobe comes once the first scan's spectrum has been sent.
+  localparam int BETWEEN_FIRST_WORDS = 765;
+  localparam int BETWEEN_THIRD_WORDS = 1400;
+  localparam int BETWEEN_STROBE_CYCLES = 300;     // from word 0 on port A
+  localparam int BETWEEN_THIRD_STROBE_CYCLES = 1500;
+
+  task automatic run_short_scan_between();
+    int b_phases [2] = '{-50, 50};                 // percent of an ADC period
+    int short_words [4] = '{3, 10, 15, 18};
+    int gaps [2] = '{1, 3};
+    int stamp;
+    int rest;
+    int shift = BETWEEN_THIRD_STROBE_CYCLES - BETWEEN_STROBE_CYCLES;    // pairs between the two strobes' stamps
+    logic [31:0] value;
+    spectrum_t s;
+    bit got;
+    string name;
+    string side;
+
+    setup(8);
+    foreach (b_phases[p]) begin
+      set_adc_phases(15, b_phases[p]);
+      side = b_phases[p] < 0 ? "before" : "after";
+      foreach (short_words[w])
+        foreach (gaps[g]) begin
+          name = $sformatf("scan of %0d words between two scans, gaps of %0d ADC cycles, port B %0d%% of a period %s",
+                           short_words[w], gaps[g], b_phases[p] < 0 ? -b_phases[p] : b_phases[p], side);
+          $display("[%0.3f ns] %s", $realtime, name);
+          reset_core();
+          discard_spectra();
+          start_plan('{BETWEEN_FIRST_WORDS, short_words[w], BETWEEN_THIRD_WORDS, 0}, '{gaps[g], gaps[g], ENDLESS, 0}, 3,
+                     skewed_start(b_phases[p]));
+          check_skew(0, b_phases[p], name);
+          strobe_at(first_edge[0][0] + BETWEEN_STROBE_CYCLES * core_period);
+          wait_word0(2);
+          strobe_at(first_edge[0][2] + BETWEEN_THIRD_STROBE_CYCLES * core_period);
+          wait_plan_done();
+
+          next_spectrum(s, got, spectrum_deadline(last_edge[0][2] + 4.0 * FRAME_PAIRS * core_period));
+          check(got, {name, ": a spectrum at the end of the first scan"});
+          stamp = s.sample_stamp;
+          rest = (2 * BETWEEN_FIRST_WORDS - stamp) % FRAME_PAIRS;
+          if (got && (rest < FRAME_PAIRS - 8 || rest > FRAME_PAIRS - 4))
+            abort($sformatf("%s: the first scan ends %0d pairs into its last frame, not 4 to 8 short of it", name,
+                            rest));
+          if (got)
+            check(s.short_flag && !s.alarm && s.frames == (2 * BETWEEN_FIRST_WORDS - stamp) / FRAME_PAIRS,
+                  $sformatf("%s: the first scan closes short, without alarm, with its own %0d frames", name,
+                            (2 * BETWEEN_FIRST_WORDS - stamp) / FRAME_PAIRS));
+
+          next_spectrum(s, got, spectrum_deadline(last_edge[0][2] + 4.0 * FRAME_PAIRS * core_period));
+          check(got, {name, ": a spectrum at the end of the third scan"});
+          if (got)
+            check(s.short_flag && !s.alarm && s.frames == (2 * BETWEEN_THIRD_WORDS - s.sample_stamp) / FRAME_PAIRS
+                  && s.sample_stamp - stamp - shift <= 2 && stamp + shift - s.sample_stamp <= 2,
+                  $sformatf("%s: the third scan closes short, without alarm, sample stamp %0d against %0d", name,
+                            s.sample_stamp, stamp + shift));
+          next_spectrum(s, got, $realtime);
+          check(!got, {name, ": no other spectrum"});
+          wait_ns(40.0 * adc_period);
+          status_read(value);
+          check_quiet_status(value, {name, ", after the third scan"});
+          for (int k = 1; k < 3; k++)
+            check_skew(k, b_phases[p], name);
+        end
+    end
+  endtask
+
+  // RANDOM SCANS, CHECKED INSIDE
+  // Plans of 14 scans of random lengths (1 to 400 words) and gaps (mostly 1 to 3 ADC cycles, else up to 25), at
+  // random phases of port B. This run looks inside the slice, at the pairs that the stream alignment hands to the
+  // data path and at its scan-end mark: between two marks the pairs must be one whole scan, counts 0 to 2n - 1 in
+  // order, or none. Scans are taken in the order they came, a scan of 24 words or more is never left out, and no
+  // alarm is raised. Scans shorter than that may end before both FIFOs are seen to hold 16 of their words.
+  localparam int RANDOM_PLANS = 30;
+  localparam int RANDOM_READ_WORDS = 24;
+
+  bit   segment_watch = 1'b0;
+  int   segment [$];
+  int   segment_sizes [$];
+  bit   segment_whole [$];
+  int   watched_alarms = 0;
+
+  always @(posedge core_clk)
+    if (segment_watch) begin
+      if (dut.u_stream_align.scan_end) begin
+        bit whole = 1'b1;
+        foreach (segment[i])
+          if (segment[i] != i)
+            whole = 1'b0;
+        segment_sizes.push_back(segment.size());
+        segment_whole.push_back(whole);
+        segment = {};
+      end
+      if (dut.u_stream_align.next_real)
+        segment.push_back(int'(dut.u_stream_align.next_pair_count));
+      if (dut.u_stream_align.alarm_overflow || dut.u_stream_align.alarm_underflow
+          || dut.u_stream_align.alarm_mismatch)
+        watched_alarms++;
+    end
+
+  task automatic run_random_scans();
+    int b_phases [6] = '{-95, -60, -20, 20, 60, 95};   // percent of an ADC period
+    int seed = 1;
+    int b_phase;
+    int scan;
+    int misses;
+    string plan_text;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int n = 0; n < RANDOM_PLANS; n++) begin
+      b_phase = b_phases[$urandom_range(0, 5)];
+      set_adc_phases(15, b_phase);
+      plan_text = "";
+      for (int k = 0; k < BURSTS; k++) begin
+        int kind = $urandom_range(0, 9);
+        plan_words[k] = kind < 4 ? $urandom_range(1, 30) : kind < 6 ? $urandom_range(31, 60) : $urandom_range(100, 400);
+        if (k == BURSTS - 1)
+          plan_gaps[k] = ENDLESS;
+        else
+          plan_gaps[k] = $urandom_range(0, 2) == 0 ? $urandom_range(1, 25) : $urandom_range(1, 3);
+        plan_text = {plan_text, $sformatf(" %0d", plan_words[k])};
+        if (k < BURSTS - 1)
+          plan_text = {plan_text, $sformatf("/%0d", plan_gaps[k])};
+      end
+      segment = {};
+      segment_sizes = {};
+      segment_whole = {};
+      watched_alarms = 0;
+      segment_watch = 1'b1;
+      launch_plan(BURSTS, skewed_start(b_phase));
+      wait_plan_done();
+      wait_ns(100.0 * adc_period);
+      segment_watch = 1'b0;
+
+      // Each segment with pairs is the next scan of its length; the scans passed over must be short
+      misses = 0;
+      scan = 0;
+      foreach (segment_sizes[i])
+        if (segment_sizes[i] != 0) begin
+          while (scan < BURSTS && 2 * plan_words[scan] != segment_sizes[i]) begin
+            misses += plan_words[scan] >= RANDOM_READ_WORDS;
+            scan++;
+          end
+          misses += scan == BURSTS || !segment_whole[i];
+          scan++;
+        end
+      for (; scan < BURSTS; scan++)
+        misses += plan_words[scan] >= RANDOM_READ_WORDS;
+      check(misses == 0 && watched_alarms == 0 && segment.size() == 0,
+            $sformatf("plan %0d, port B %0d%% (words/gap:%s): %0d scan ends, %0d misses, %0d alarms", n,
+                      b_phase, plan_text, segment_sizes.size(), misses, watched_alarms));
+    end
+  endtask
+
   // RUN SELECTION
   initial begin
     static string test = "";
@@ -1048,6 +1209,8 @@ module stream_cases_tb;
       "port_reset_late": run_port_reset_late();
       "word0_phase": run_word0_phase();
       "scan_chain": run_scan_chain();
+      "short_scan_between": run_short_scan_between();
+      "random_scans": run_random_scans();
       default: abort($sformatf("known run name (%s)", test));
     endcase
     finish_run();
