@@ -4,7 +4,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/interface/streams}
 threads=${THREADS:-2}
-runs=(gap_scan_end gap_scan_phase empty_scan_end port_reset_late word0_phase scan_chain)
+runs=(gap_scan_end gap_scan_phase empty_scan_end port_reset_late word0_phase scan_chain short_scan_between random_scans)
 periods=(1.0 0.909)
 cd "$root"
 mkdir -p "$build"
