@@ -466,9 +466,12 @@ module control_tb #(
   endfunction
 
   // START MONITOR
+  // Reading starts at a start from idle, or at the first word taken after it crossed from an ending scan. The last
+  // pairs of the ending scan can still leave in the four cycles after that word is taken.
   int   starts = 0;
   int   start_fill_low = 0;
   bit   first_awaited = 1'b0;
+  int   first_wait = 0;                            // cycles before the start's first pair can leave
   int   first_count = -1;                          // pair count of the first pair after the last start
 
   int   realigns = 0;                            // cycles that skip or empty a stream after a count mismatch
@@ -477,13 +480,16 @@ module control_tb #(
     if (u_align.realign) begin
       realigns++;
     end
-    if (u_align.start) begin
+    if (u_align.start || (u_align.refill && u_align.fetch)) begin
       starts++;
       if (fifo_words(0) < 16 || fifo_words(1) < 16) begin
         start_fill_low++;
       end
       first_awaited = 1'b1;
+      first_wait = 4;
       first_count = -1;
+    end else if (first_wait != 0) begin
+      first_wait--;
     end else if (first_awaited && out_real) begin
       first_awaited = 1'b0;
       first_count = int'(out_pair_count);
