@@ -371,6 +371,31 @@ compare-views-50:
 	done; \
 	exit $$status
 
+# Release 5.1's layout and the views of both grades, built by its layout commit's own tree in build/release51. Release
+# 5.2 keeps release 5.1's outline and pins with repaired RTL, so its views are compared with these.
+RELEASE51_COMMIT := 8326d43
+RELEASE51 := build/release51
+.PHONY: release51-views compare-views-51
+release51-views: MAKEOVERRIDES :=
+release51-views: $(RELEASE51)/src/.extracted
+	$(MAKE) -C $(RELEASE51)/src gds THREADS=$(THREADS)
+	$(MAKE) -C $(RELEASE51)/src handoff THREADS=$(THREADS)
+
+compare-views-51:
+	@for grade in $(GRADES); do \
+	  test -e $(RELEASE51)/src/build/handoff/$$grade/dbe_slice.lef || \
+	    { echo "no views in $(RELEASE51)/src/build/handoff/$$grade: run make release51-views"; exit 1; }; \
+	  test -e build/handoff/$$grade/dbe_slice.lef || \
+	    { echo "no views in build/handoff/$$grade: run make handoff"; exit 1; }; \
+	done
+	@status=0; \
+	for grade in $(GRADES); do \
+	  python3 scripts/compare_views.py $(RELEASE51)/src/build/handoff/$$grade build/handoff/$$grade \
+	    --corners $(CORNERS) > build/handoff/compare_views_51_$$grade.txt || status=1; \
+	  grep -v '^    ' build/handoff/compare_views_51_$$grade.txt; \
+	done; \
+	exit $$status
+
 # Release 2.1's commit and tree, still used for the picture of its metal change
 RELEASE21_COMMIT := 58d7bd9
 RELEASE21 := build/release21
