@@ -597,3 +597,60 @@ cycles; the link windows and drop table of Speed grades; a pending swap taken at
      - low
      - A change to the documents outside these repairs, not made in this release.
      - open
+
+Release 5.2
+-----------
+
+Release 5.2 mends the stream alignment's scan end in two more cases (runs/release52.rst). The repair was read
+against the interface note's ADC streams and Frame strobe and the plan's FIFO fill, and then driven by probe benches
+before the layout was built: chains of 20 scans with gaps of 1 to 12 ADC cycles at three phases of port B, a short
+scan between two long ones, and random plans of 14 scans, checked at the stream alignment's outputs. Each fault below
+was seen in one of them; the probes' runs are those that tests/interface now holds, apart from the port-reset probe
+of V11, which was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V4
+     - (release 5.1) A chain of scans with 1 or 2 ADC cycles of valid low between them fills the FIFOs by 2 or 1
+       words a scan until the overflow alarm rises.
+     - medium
+     - When every word of the ending scans is read and valid is high again on both ports, reading crosses to the
+       next scan and takes its first word once both FIFOs hold 16 of its words.
+     - ``scan_chain``, ``random_scans``
+   * - V8
+     - A scan of a few words between two scans ends before reading has reached the end of the scan ahead. Its end
+       pointer replaced that scan's, so its words were read as part of it with no scan end between; with 18 words
+       and gaps of 1 reading started on fill levels that the drop had made stale, and the underflow alarm rose.
+     - high
+     - The later end is kept apart (``later_pointer``) and its words are dropped with the first scan's; no scan
+       end, start or crossing is taken while a fall of valid is on its way or not yet in the fill levels.
+     - ``short_scan_between``, ``random_scans``
+   * - V9
+     - Found while V4 was mended: reading that waits for the next scan took that scan's first word in the cycle in
+       which valid fell again, so a scan a little longer than 16 words gave one word and a scan end.
+     - medium
+     - The first word after a crossing is taken only as a start would take it: valid high on both ports and no fall
+       on its way.
+     - ``random_scans``
+   * - V10
+     - Found while V8 was mended: a scan end taken in the cycle after a later end was set read a fill level that did
+       not yet show the drop, and reading then started on stale levels and raised the underflow alarm.
+     - medium
+     - A fall counts as on its way for one more cycle, until the fill levels show the end that it set.
+     - ``random_scans``
+   * - V11
+     - (release 5.1's V5) A port reset at a scan's end or in the gap after it: the next scan loses, on both ports,
+       the words that come while the write side is closed, as the interface note's Resets says, and is read from a
+       later pair without an alarm. The probe measured the write side closed 19 to 57 ns after the release at the
+       pin (33 to 39 ns for a reset of 4 ADC cycles at 1.0 GHz), against the note's "about 20 ns".
+     - low
+     - None in this release: the window is the pointer handshake's round trip. The note's figure, or the handshake,
+       is a change outside these repairs.
+     - open; the probe was not kept

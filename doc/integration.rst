@@ -4,8 +4,9 @@ dbe_slice integration
 ``dbe_slice`` is one slice of the sideband-separating back end, and the back-end chip carries four of them. It is a
 flat ASAP7 block with 79,083 placed cells and 16 SRAM macros, and its core runs at 1.0 GHz. This note gives what the
 top needs to place, supply, clock, reset and test the block. What the ports do is specified in the interface note.
-Release 4.0 is the same block in a smaller outline for the chip's next floorplan (section Release 4.0), and release
-5.0 is release 4.0 with less power in the workload, in its outline and pins (section Release 5.0).
+Release 4.0 is the same block in a smaller outline for the chip's next floorplan (section Release 4.0), release
+5.0 is release 4.0 with less power in the workload, in its outline and pins (section Release 5.0), and releases 5.1
+and 5.2 are new layouts of it with faults at the interface mended (sections Release 5.1 and Release 5.2).
 
 Every figure below names the run it comes from. Sign-off figures are those of sign-off run 18 (runs/closure.rst).
 Figures marked "layout of run 18" were read from the routed layout of that run by our own scripts, with the flow's
@@ -461,6 +462,29 @@ that takes it in place of release 5.0 changes the block's views and nothing else
   FIFOs after about 6 or 11 scans, and a capture start that a core reset meets just after its reply can be answered
   0x05. A swap command while no integration runs can wait up to 8 cycles, or until the next boundary when a frame on
   its way to the integrator opens an integration.
+
+Release 5.2
+-----------
+
+Release 5.2 is a new layout of release 5.1's RTL with two faults of the stream alignment at a scan end mended
+(runs/release52.rst). A top that takes it in place of release 5.1 changes the block's views and nothing else in its
+floorplan:
+
+* The outline, every pin's shape, layer and place, and the supply straps are release 4.0's, as in releases 5.0 and
+  5.1, and the frozen check of both sign-off configurations holds them.
+* The Liberty views have release 5.1's arcs with new figures (678 port figures at SS move by more than 10 ps, the
+  largest -179 ps on a scan_out clock-to-output, runs/release52.rst, Views). The top must
+  time the block again with them.
+* The workload draws 99.7 mW at TT at the standard grade and 109.2 mW at the 1.1 GHz grade, in the sign-off's
+  estimates, with 49.6 and 54.3 mW in the SRAMs. The static drop is 1.55% on VDD and 1.30% on VSS at the standard
+  grade and 1.70% and 1.43% at the 1.1 GHz grade. Idle power is 5.5% and 5.1% of the full-load standard-cell power.
+* The scan chains are new (16 chains, the longest 1,051 flops), so test patterns must be made again.
+* What the host sees follows the interface note as it stands, now also for a chain of scans with short gaps, which
+  keeps the delay through the FIFO and raises no alarm, and for a scan too short to be read between two others,
+  which is dropped whole. One exception remains (runs/release52.rst, Open): a capture start that a core reset meets
+  just after its reply can be answered 0x05. A port reset at a scan's end can close its write side for up to about
+  60 ns after the release, where the interface note gives about 20 ns, and the next scan then loses the words of
+  that time on both ports.
 
 Not run
 -------

@@ -419,16 +419,17 @@ A frame is 256 cycles, 256 ns. The strobe is registered at the pin, and the pair
 FIFO fill
 ~~~~~~~~~
 
-Each ADC FIFO holds 32 words of four samples. The core reads one word per IF every second cycle, which is exactly
-the write rate, so with locked clocks the fill stays where reading started. Reading starts at 16 words. Both FIFOs
-are trimmed to that fill together, by count, so a port that took word 0 first keeps it and can start up to 2 words
-higher. A scan that follows another after a short gap keeps all its words and starts at 16 words too, because
-reading goes on into it once both FIFOs hold 16 of its words, leaving no more slots empty than the gap's ADC cycles.
-The FIFO therefore has at least 14 words (28 ns) of margin on either side for phase wander and for the two-cycle
-Gray pointer synchronizers. An
-ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms) and raises the alarm. After
-an overflow the streams are realigned. An underflow leaves their counts 16 words or more apart, too far for a
-realignment, so the data path takes zero samples until the scan ends.
+Each ADC FIFO holds 32 words of four samples. The core reads one word per IF every second cycle, which is exactly the
+write rate, so with locked clocks the fill stays where reading started. Reading starts at 16 words. Both FIFOs are
+trimmed to that fill together, by count, so a port that took word 0 first keeps it and can start up to 2 words higher. A
+scan that follows another after a short gap keeps all its words and starts at 16 words too, because reading goes on into
+it once both FIFOs hold 16 of its words, leaving no more slots empty than the gap's ADC cycles. A scan that ends again
+before reading has reached the end of the scan ahead of it holds at most about 16 words: the stream alignment keeps its
+end apart from that scan's and drops its words once reading reaches that end, so it is neither read nor added to another
+scan. The FIFO therefore has at least 14 words (28 ns) of margin on either side for phase wander and for the two-cycle
+Gray pointer synchronizers. An ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms)
+and raises the alarm. After an overflow the streams are realigned. An underflow leaves their counts 16 words or more
+apart, too far for a realignment, so the data path takes zero samples until the scan ends.
 
 Link rate and integration length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -823,9 +823,61 @@ resets of ``port_reset_late``; ``word0_phase`` checks the estimators' start only
 start whose reply reaches the reply crossing within about a link cycle of a core reset can still be flushed and
 answered 0x05 after it has acted, a race that ``core_reset_status`` does not reach.
 
-A chain of scans with 1 or 2 ADC cycles of valid low between them overflows the FIFOs after about 6 or 11 scans
-(runs/release51.rst, Open). A probe bench, which was not kept, found it after the sign-off runs. No committed run
-drives such a chain, since it fails on this release's RTL.
+On release 5.1's RTL a chain of scans with 1 or 2 ADC cycles of valid low between them overflowed the FIFOs after
+about 6 or 11 scans (runs/release51.rst, Open). Release 5.2 mends it, with the runs below.
+
+Release 5.2
+~~~~~~~~~~~
+
+Release 5.2 mends two more faults of the stream alignment at a scan end, both with legal input and both breaking
+the interface note's ADC streams: a chain of scans with gaps of 1 or 2 ADC cycles filled the FIFOs until the
+overflow alarm rose, and a scan that ended again before reading had reached the end of the scan ahead of it was read
+as part of that scan, with no scan end between, or, ending just as reading stopped, raised the underflow alarm
+(runs/release52.rst). Three runs of ``make interface-cases`` show them, in both simulators and at both periods:
+
+====================  =====================================  ===================================================
+run                   rule (interface note)                  what the run checks
+====================  =====================================  ===================================================
+scan_chain            ADC streams (scan end, delay through   14 scans of 640 words with 1 or 2 ADC cycles of
+                      the FIFO)                              valid low between them, adcb_clk 0.5 or 0.95 of an
+                                                             ADC period before or after adca_clk: no alarm, and
+                                                             strobes at the same place in the first and the last
+                                                             scan take sample stamps at most a word apart, and
+                                                             each of the two closes short at its scan's end
+short_scan_between    ADC streams, Integration               a scan of 3, 10, 15 or 18 words between two long
+                                                             scans, gaps of 1 or 3 ADC cycles: the first scan,
+                                                             which ends 6 pairs short of a frame, closes short
+                                                             with its own frames only, no alarm, and the third
+                                                             scan is read with the same delay
+random_scans          ADC streams                            30 plans of 14 scans of 1 to 400 words with random
+                                                             gaps and phases, checked inside the slice at the
+                                                             stream alignment's outputs: between two scan-end
+                                                             marks the pairs are one whole scan in order or none,
+                                                             every scan of 24 words or more is read, no alarm
+====================  =====================================  ===================================================
+
+``random_scans`` is the one run of tests/interface that looks inside the slice, at ``u_stream_align``'s pairs, pair
+counts, scan-end mark and alarms, since at the ports a scan read in part or two scans read as one show only in frames
+that happen to complete. Its seed is fixed, and ``+seed`` draws others: seeds 1 to 20 were run once on this release's
+RTL at both periods in Verilator, 1,200 plans, and all pass.
+
+On release 5.1's RTL (31fb07a) ``scan_chain`` fails in all 8 chains, with the overflow alarm and sample stamps 6 or 12
+pairs lower in the last scan than in the first, ``short_scan_between`` fails 12 of its 112 checks (the first scan closes
+with 5 frames where it has 4, and the underflow alarm rises with 18 words and gaps of 1), and ``random_scans`` fails 29
+of its 30 plans. After the first of the two repairs (25a9397) ``scan_chain`` passes, ``short_scan_between`` still fails
+12 checks and ``random_scans`` all 30 plans. On this release's RTL all three pass, and so do the ten runs of release
+5.1.
+
+The control unit bench (tests/unit/control), which counts the stream alignment's starts, now also counts the first
+word taken after a crossing as a restart, and takes a start's first pair once the ending scan's last pairs have left.
+Its short-gap cases failed on the counting of starts alone, since a crossing is not a start from idle, and pass now.
+
+The mutant draws of release 5.2's sign-off (runs 80 and 81) caught 28 of 30 and 15 of 20 at the standard grade and
+27 of 30 and 15 of 20 at the 1.1 GHz grade, with the survivors of release 5.1 by number: 14 and 19, 20 at the
+1.1 GHz grade only, 90, 92, 101, 106 and 107; 7 was set aside and 95 and 96 were proved equivalent, as before.
+Mutant 101, ``ending[1]`` stuck at 0 in the read pointer's condition, is now caught by ``gap_scan_phase``,
+``short_scan_between`` and ``random_scans`` at both periods (a copy of the RTL with the mutant planted, run once),
+and still survives the locked bench.
 
 What the runs leave open
 ------------------------

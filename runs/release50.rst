@@ -136,12 +136,12 @@ The own checks on the same layout:
    floorplan: 0 faults, utilization 69.2%, die 202.88 x 135.27 um (27,443 um2): PASS
 
 Global routing of the release layout ends with no overflow on any layer (usage 12.5% on M2 to 23.8% on M4), and
-detailed routing with no fault. In the congestion map (doc/congestion.png, ``make congestion``) 1.84% of the gcells
+detailed routing with no fault. In the congestion map (doc/congestion50.png, ``make congestion``) 1.84% of the gcells
 lie above 80% of their free tracks and 0.09% above 100%, against 1.7% above 80% in release 4.0. The channels between
 the macros average 5 to 23% and reach up to 112% at their mouths, as in release 4.0. The hottest gcells (113 to
 119%) lie at the west band's edge and in the middle band, away from the new gates.
 
-.. figure:: ../doc/congestion.png
+.. figure:: ../doc/congestion50.png
    :width: 100%
 
    Global route of the release layout (run 71): demand over free tracks by gcell.

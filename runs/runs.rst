@@ -87,6 +87,10 @@ run    stage         RTL                    WNS core  TNS    hold   overflow  DR
 77     sign-off      8326d43, 5.1, 1.1      +33.9     0      +11.0  0         0      18,834  release51.rst
 78     release       8326d43, 5.1           +124.9    0      +11.0  0         0      18,834  release51.rst
 79     release       8326d43, 5.1, 1.1      +33.9     0      +11.0  0         0      18,834  release51.rst
+80     sign-off      5c7c8fd, 5.2           +124.1    0      +11.6  0         0      18,942  release52.rst
+81     sign-off      5c7c8fd, 5.2, 1.1      +33.1     0      +11.6  0         0      18,942  release52.rst
+82     release       5c7c8fd, 5.2           +124.1    0      +11.6  0         0      18,942  release52.rst
+83     release       5c7c8fd, 5.2, 1.1      +33.1     0      +11.6  0         0      18,942  release52.rst
 =====  ============  =====================  ========  =====  =====  ========  =====  ======  ===================
 
 Releases are named by commit. Release 1.0 is bf3f334, built from 34e0513 (runs 18 and 19). Release 1.1 is d2cdff1,
@@ -148,13 +152,22 @@ configuration registers, while its two memory-branch chains broke the chain leng
 Release 5.1 is the commit that records runs 76 to 79, built from 8326d43 in a clean checkout (runs 76 and 77), with
 its release runs 78 and 79 in the same checkout.
 
-runs/signoff.csv holds the figures that the sign-off command recorded: release 5.1's from run 76 under the name
-dbe_slice and from run 77 under dbe_slice_1100, release 5.0's from runs 71 and 72 under dbe_slice-50 and
+Runs 80 to 83 built release 5.2, the two scan-end repairs of release 5.1's stream alignment, in the same floorplan at
+909 ps. A clean build of 10e875a, which held the first repair alone, was stopped during its sign-off and is not
+counted. Release 5.2 is the commit that records runs 80 to 83, built from 5c7c8fd in a clean checkout (runs 80 and
+81), with its release runs 82 and 83 in the same build, moved with its checkout to a place where the command finds
+the lock.
+
+runs/signoff.csv holds the figures that the sign-off command recorded: release 5.2's from run 80 under the name
+dbe_slice and from run 81 under dbe_slice_1100, release 5.1's from runs 76 and 77 under dbe_slice-51 and
+dbe_slice_1100-51, release 5.0's from runs 71 and 72 under dbe_slice-50 and
 dbe_slice_1100-50, release 4.0's from runs 59 and 60 under dbe_slice-40 and
 dbe_slice_1100-40, release 3.0's from runs 45 and 46 under dbe_slice-30 and
 dbe_slice_1100-30, release 2.1's from run 32 under dbe_slice-21, and release 1.1's ECO
 from run 22 under dbe_slice-eco. The records of releases 1.0 (runs 18 and 21) and 2.0 (runs 28 and 31) stand in the
 file at their release commits.
+runs/release52.rst records release 5.2: the two repairs, the runs, the figures and hold buffers by class against
+release 5.1, and the views.
 runs/release51.rst records release 5.1: the repairs, the runs, the slew and chain fixes of the flow, the figures
 and hold buffers by class against release 5.0, and the views.
 runs/release50.rst records release 5.0: the gates, the runs, power per SRAM clock pin and by group, hold buffers by

@@ -9,14 +9,16 @@ the standard grade at 1.0 GHz and the 1.1 GHz grade (core_clk 0.909 ns, ADC cloc
 202.88 x 135.27 um (80% of the area), is a derivative for the chip's next floorplan, with the same function, RTL,
 macros and grades. Release 5.0 is a base-layer revision of the derivative in its outline and pins, which gates the
 SRAM clocks and held registers and draws about 20% less power in the workload. Release 5.1 is a new layout of
-release 5.0 in the same outline and pins, with nine faults of its RTL at the interface mended.
+release 5.0 in the same outline and pins, with nine faults of its RTL at the interface mended, and release 5.2 a new
+layout of release 5.1 with two more faults of its stream alignment at a scan end mended.
 
-![Release 5.1 floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
+![Release 5.2 floorplan: macros by role, their channels, the spare groups and the pins by edge](doc/floorplan.png)
 
 ## Releases
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
+| 5.2 | RELCOMMIT | 5c7c8fd (release 5.1 with two faults of the stream alignment at a scan end mended, a new layout in the same outline and pins) | sign-off runs 80 (standard grade) and 81 (1.1 GHz grade), release runs 82 and 83 | signed off at both grades |
 | 5.1 | edfbcb2 | 8326d43 (release 5.0 with nine interface faults of the RTL mended, a new layout in the same outline and pins) | sign-off runs 76 (standard grade) and 77 (1.1 GHz grade), release runs 78 and 79 | signed off at both grades |
 | 5.0 | ab2b3fe | 74ec1e3 (the power-recovered derivative, in release 4.0's outline and pins, built for the 1.1 GHz grade) | sign-off runs 71 (standard grade) and 72 (1.1 GHz grade), release runs 73 and 74 | signed off at both grades |
 | 4.0 | 356486f | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
@@ -28,8 +30,42 @@ release 5.0 in the same outline and pins, with nine faults of its RTL at the int
 
 Releases are named by their commits. The commits between a layout's commit and its release commit change only
 tests, documents, records and the hand-off's reports. The release figures below come from the layouts that these
-commits built. Release 5.1 is the latest signed off, and the head is release 5.1 with later documents. Releases 5.0, 4.0 and 3.0 rebuild from their commits, and release 3.0 stays the die of the
+commits built. Release 5.2 is the latest signed off, and the head is release 5.2 with later documents. Releases 5.1, 5.0, 4.0 and 3.0 rebuild from their commits, and release 3.0 stays the die of the
 present chip.
+
+## Release 5.2
+
+Release 5.2 mends two faults of release 5.1's stream alignment at a scan end, both with legal input and both against
+the interface note's ADC streams, each with directed runs of its own (doc/verification.rst, Release 5.2). Being RTL
+repairs, they were built into a new layout from synthesis, in release 4.0's outline, macro places, pins and pin
+order as before. What changed (runs/release52.rst):
+
+* A chain of scans with 1 or 2 ADC cycles of valid low between them no longer fills the FIFOs. When every word of
+  the ending scans is read and valid is high again on both ports, reading crosses to the next scan and takes its
+  first word once both FIFOs hold 16 of its words, so the delay through the FIFO stays the same over the chain
+  (release 5.1: the overflow alarm in the 6th or 7th scan with gaps of 1 ADC cycle).
+* A scan that ends again before reading has reached the end of the scan ahead of it is no longer read as part of
+  that scan: its end is kept apart and its words are dropped. No scan end, start or crossing is taken on fill
+  levels that a fall of valid has not yet reached (release 5.1: 3 to 15 words added to the scan ahead with no scan
+  end, and the underflow alarm with a scan of 18 words).
+* New stream cases ``scan_chain``, ``short_scan_between`` and ``random_scans`` in `make interface-cases`; the last
+  looks inside the slice at the stream alignment's outputs over 30 random plans of 14 scans. The control unit bench
+  counts a crossing's first word as a restart. No latency of the interface note moved.
+
+`make -j2 build/flow/final.gds build/release40/src/build/flow/floorplan.def THREADS=7` and then `make -j3 signoff
+SIGNOFF_FLAGS=--record THREADS=8`, from a clean checkout of 5c7c8fd with an empty build folder, gave **SIGNOFF PASS**
+under signoff/dbe_slice.toml (run 80, 28 passed) and under signoff/dbe_slice_1100.toml (run 81, 28 passed), with
+power_mw at 99.7 and 109.2 mW against the goals of 112.0 and 122.8 mW, and +33.1 ps of setup at SS at 909 ps. That
+checkout's place gave the command no lock to compare, so it marked the lock check not applicable, and the lock check
+passed on its own at the same commit in the release checkout. Every own check passed on the same layout. In the same
+build `make handoff` built the views of both grades, and scripts/compare_views.py, as `make compare-views-51` runs it,
+found the abstract and the Liberty arcs equal to release 5.1's views, which its layout commit's own tree built with its
+recorded final.def digest, as `make release51-views` does. 678 port figures at SS move by more than 10 ps, each group
+with its cause in runs/release52.rst (Views), and `make compare-grades` passes. The release runs, in a checkout of the
+same commit and build where the command finds the lock, gave **SIGNOFF PASS** under both configurations (runs 82 and 83,
+30 checks passed, the lock and the record 20 of 20 among them).
+
+![Release 5.2: the routed layout](doc/layout.png)
 
 ## Release 5.1
 
@@ -62,9 +98,9 @@ The first clean build (run 75, 938e98e) failed the sign-off's slew check at 30 s
 configuration registers (324 ps against 320 ps), which the flow's timer had read as 27 ps under the case analysis
 of scan_en, and its two memory-branch chains held 1,130 flops against the 1,070 of the flow. Both were mended before
 the release layout. A review of the changes after the sign-off runs found that a chain of scans with gaps of 1 or
-2 ADC cycles overflows the FIFOs, which this release does not mend (Open items).
+2 ADC cycles overflows the FIFOs, which release 5.2 mends.
 
-![Release 5.1: the routed layout](doc/layout.png)
+The routed layout of release 5.1 is drawn in [doc/layout51.png](doc/layout51.png).
 
 ## Release 5.0
 
@@ -225,7 +261,7 @@ Views), and the release run gave **SIGNOFF PASS** (run 29, 30 checks passed, rec
 
 ### Rebuilding releases
 
-Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release40-start`, `make release40-views`, `make release30-start`,
+Each release rebuilds from its own commit, in a checkout or a `git archive` of it, as `make release51-views`, `make release50-views`, `make release40-start`, `make release40-views`, `make release30-start`,
 `make release30-views` and `make doc/change21.png` do:
 
 | release | commit | layout and views | sign-off runs |
@@ -237,6 +273,7 @@ Each release rebuilds from its own commit, in a checkout or a `git archive` of i
 | 3.0 | e410be4 | `make signoff`, then `make handoff` (the commits after its layout commit ec1df1c change no input of the layout); `make release30-views` here | 45 and 46, release runs 47 and 48 |
 | 4.0 | 356486f | `make signoff`, then `make handoff` (the commits after its layout commit c271326 change no input of the layout) | 59 and 60, release runs 61 and 62 |
 | 5.0 | ab2b3fe | `make build/flow/final.gds`, then `make signoff` and `make handoff`; `make release40-views compare-views` here | 71 and 72, release runs 73 and 74 |
+| 5.1 | edfbcb2 | `make build/flow/final.gds`, then `make signoff` and `make handoff` (its layout commit 8326d43 builds the same); `make release50-views compare-views-50` here | 76 and 77, release runs 78 and 79 |
 
 Release 2.1's tree takes release 2.0 out of the repository with `git archive`, so a copy of it outside a clone needs
 `GIT_DIR` pointing at one. The lock check of the sign-off command fails at the commits of releases 1.0 to 3.0,
@@ -245,80 +282,79 @@ is run without the lock, by naming the other groups with `--only`.
 
 ## Targets
 
-Release 5.1's figures come from runs 76 and 77 on the layout of 8326d43, release 5.0's from runs 71 and 72 on the
-layout of 74ec1e3. Release 4.0's figures, from runs 59 and 60, are in runs/release50.rst (Against release 4.0), and
-release 3.0's, from runs 45 and 46, in runs/release40.rst (Against release 3.0).
+Release 5.2's figures come from runs 80 and 81 on the layout of 5c7c8fd, release 5.1's from runs 76 and 77 on the
+layout of 8326d43. Release 5.0's figures, from runs 71 and 72, are in runs/release51.rst (Figures), release 4.0's,
+from runs 59 and 60, in runs/release50.rst (Against release 4.0), and release 3.0's, from runs 45 and 46, in
+runs/release40.rst (Against release 3.0).
 
-| target | limit | 5.0, standard grade, run 71 | 5.0, 1.1 GHz grade, run 72 | 5.1, standard grade, run 76 | 5.1, 1.1 GHz grade, run 77 |
+| target | limit | 5.1, standard grade, run 76 | 5.1, 1.1 GHz grade, run 77 | 5.2, standard grade, run 80 | 5.2, 1.1 GHz grade, run 81 |
 | --- | --- | --- | --- | --- | --- |
-| outline | 3:2, at most 27,454 um2; 5.0: release 4.0's outline and pins | the same outline, pins and pin order (frozen check), 69.2% after placement | the same die | the same outline, pins and pin order (frozen check), 69.7% after placement | the same die |
+| outline | 3:2, at most 27,454 um2; 5.0: release 4.0's outline and pins | the same outline, pins and pin order (frozen check), 69.7% after placement | the same die | the same outline, pins and pin order (frozen check), 70.1% after placement | the same die |
 | core_clk period | 1.0 ns, 0.909 ns at the 1.1 GHz grade | 1.0 ns | 0.909 ns | 1.0 ns | 0.909 ns |
-| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0; 5.0 at 909 ps: >= +21.0 ps | +123.0 ps at SS, +366.9 ps at TT, +418.4 ps at FF (func); shift +6.37 ns | +32.0 ps at SS, +275.9 ps at TT, +327.4 ps at FF (func); shift +6.37 ns | +124.9 ps at SS, +362.4 ps at TT, +419.2 ps at FF (func); shift +6.38 ns | +33.9 ps at SS, +271.4 ps at TT, +328.2 ps at FF (func); shift +6.38 ns |
-| hold, both modes, SS/TT/FF | slack >= 0 | +10.9 ps at FF, +19.1 ps at TT, +29.7 ps at SS | the same | +11.0 ps at FF, +19.7 ps at TT, +29.9 ps at SS | the same |
-| power in the workload, TT | 5.0: <= 112.0 mW, <= 122.8 mW at 1.1 GHz | 99.4 mW (macros 49.6) | 108.9 mW (macros 54.3) | 99.2 mW (macros 49.6) | 108.7 mW (macros 54.3) |
-| standard-cell power in the workload | 5.0: not above 4.0's | 50.4 mW | 55.7 mW | 50.3 mW | 54.6 mW |
+| setup, both modes, SS/TT/FF, 5% OCV | slack >= 0; 5.0 at 909 ps: >= +21.0 ps | +124.9 ps at SS, +362.4 ps at TT, +419.2 ps at FF (func); shift +6.38 ns | +33.9 ps at SS, +271.4 ps at TT, +328.2 ps at FF (func); shift +6.38 ns | +124.1 ps at SS, +367.4 ps at TT, +418.1 ps at FF (func); shift +6.39 ns | +33.1 ps at SS, +276.4 ps at TT, +327.1 ps at FF (func); shift +6.39 ns |
+| hold, both modes, SS/TT/FF | slack >= 0 | +11.0 ps at FF, +19.7 ps at TT, +29.9 ps at SS | the same | +11.6 ps at FF, +19.8 ps at TT, +30.7 ps at SS | the same |
+| power in the workload, TT | 5.0: <= 112.0 mW, <= 122.8 mW at 1.1 GHz | 99.2 mW (macros 49.6) | 108.7 mW (macros 54.3) | 99.7 mW (macros 49.6) | 109.2 mW (macros 54.3) |
+| standard-cell power in the workload | 5.0: not above 4.0's | 50.3 mW | 54.6 mW | 50.4 mW | 55.7 mW |
 | throughput | 256 cycles per frame | 256 | 256 | 256 | 256 |
-| hold buffers | <= 10% of standard-cell area | 1.98% (3,072 cells, 239.3 um2) | the same layout | 1.78% (2,688 cells, 216.6 um2) | the same layout |
-| hold buffers at SRAM inputs | 5.0: <= 600 | 807 (missed, see Open items) | the same layout | 801 (missed, see Open items) | the same layout |
-| clock skew per domain | <= 80 ps | 65.8 ps core_clk, 71.9 ps scan_clk | the same tree | 71.8 ps core_clk, 75.1 ps scan_clk | the same tree |
-| clock insertion delay | <= 350 ps, gates included | 310.7 ps (scan_clk, shift, SS), 262.1 ps core_clk | the same tree | 290.8 ps (scan_clk, shift, SS), 256.2 ps core_clk | the same tree |
-| idle power | <= 15% of full-load standard-cell power | 5.6% (2.80 of 50.40 mW, estimate) | 5.1% (2.84 of 55.70 mW, estimate) | 5.4% (2.74 of 50.30 mW, estimate) | 5.1% (2.78 of 54.60 mW, estimate) |
-| Vt mix | SLVT <= 28% of cells; 5.0: at most 16,195 cells | 9.4% (7,453 of 78,878) | the same layout | 12.1% (9,598 of 79,076) | the same layout |
+| hold buffers | <= 10% of standard-cell area | 1.78% (2,688 cells, 216.6 um2) | the same layout | 1.64% (2,539 cells, 201.9 um2) | the same layout |
+| hold buffers at SRAM inputs | 5.0: <= 600 | 801 (missed, see Open items) | the same layout | 767 (missed, see Open items) | the same layout |
+| clock skew per domain | <= 80 ps | 71.8 ps core_clk, 75.1 ps scan_clk | the same tree | 62.4 ps core_clk, 67.0 ps scan_clk | the same tree |
+| clock insertion delay | <= 350 ps, gates included | 290.8 ps (scan_clk, shift, SS), 256.2 ps core_clk | the same tree | 302.6 ps (scan_clk, shift, SS), 252.4 ps core_clk | the same tree |
+| idle power | <= 15% of full-load standard-cell power | 5.4% (2.74 of 50.30 mW, estimate) | 5.1% (2.78 of 54.60 mW, estimate) | 5.5% (2.77 of 50.40 mW, estimate) | 5.1% (2.82 of 55.70 mW, estimate) |
+| Vt mix | SLVT <= 28% of cells; 5.0: at most 16,195 cells | 12.1% (9,598 of 79,076) | the same layout | 12.3% (9,848 of 79,983) | the same layout |
 | routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
-| static IR drop | <= 2.5% per rail | 1.68% VDD, 1.30% VSS | 1.85% VDD, 1.43% VSS | 1.58% VDD, 1.39% VSS | 1.74% VDD, 1.51% VSS |
+| static IR drop | <= 2.5% per rail | 1.58% VDD, 1.39% VSS | 1.74% VDD, 1.51% VSS | 1.55% VDD, 1.30% VSS | 1.70% VDD, 1.43% VSS |
 | DRC, LVS, router faults | none beyond a stock block | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 | 0, LVS clean, 0 |
-| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.2% and 98.8%, 28/30 and 16/20 | pass, 99.2% and 98.8%, 27/30 and 16/20 | pass, 99.1% and 98.6%, 28/30 and 15/20 | pass, 99.1% and 98.6%, 27/30 and 15/20 |
+| bench, coverage, mutants | pass, 90% lines and branches, 85% and 70% of mutants | pass, 99.1% and 98.6%, 28/30 and 15/20 | pass, 99.1% and 98.6%, 27/30 and 15/20 | pass, 98.9% and 98.4%, 28/30 and 15/20 | pass, 98.9% and 98.4%, 27/30 and 15/20 |
 | gate simulation, equivalence, crossings | pass | pass | pass | pass | pass |
-| scan shift, 16 chains | every chain | 16 of 16, 14,652 flops | the same layout | 16 of 16, 14,976 flops | the same layout |
+| scan shift, 16 chains | every chain | 16 of 16, 14,976 flops | the same layout | 16 of 16, 14,996 flops | the same layout |
 | four-state reset, RTL and netlist | no unknown control output | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist | 0 unknown, and every STATUS read after a reset known | the same RTL and netlist |
-| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,062 | the same layout | longest 1,050 | the same layout |
-| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 983 of 3,072 | the same layout | 509 of 2,688 | the same layout |
+| scan chains | longest <= 1,100 flops (1,070 in the flow), one branch change at most | longest 1,050 | the same layout | longest 1,051 | the same layout |
+| scan-hop hold buffers | <= 1,100, fewer than 4,940 in all | 509 of 2,688 | the same layout | 536 of 2,539 | the same layout |
 | spare cells | every site within 20 um, near 1% of the area | 83 groups, every site within 16.5 um, every flop on a root gate's leaf | the same layout | 83 groups, every site within 16.5 um, every flop on a root gate's leaf | the same layout |
 
 The clock tree, hold, the chains, the Vt mix and every other figure of the layout alone are those of one layout,
 which both runs of a release judged, so they hold at both grades. Power figures rest on the SRAMs' typical-only views
 and are estimates. Release 5.0 draws 20.2% less than release 4.0 in the workload at the standard grade, almost all
-of it at the 12 gated SRAM clock pins (runs/release50.rst, Power), and release 5.1 within 0.2 mW of release 5.0 at
-both grades. The spare groups take 0.83% of the cell area
+of it at the 12 gated SRAM clock pins (runs/release50.rst, Power), release 5.1 within 0.2 mW of release 5.0 at
+both grades, and release 5.2 0.5 mW above release 5.1 at both grades. The spare groups take 0.83% of the cell area
 against the 1% that the plan aimed at, since 28 cells of their grid lie under macros.
 
 ## Open items
 
-signoff/pending is empty: every target that the sign-off command judges is met at both grades on the release 5.1
-layout, as on release 5.0's, 4.0's and 3.0's. Release 5.1 leaves these open (runs/release51.rst, Open):
+signoff/pending is empty: every target that the sign-off command judges is met at both grades on the release 5.2
+layout, as on release 5.1's, 5.0's, 4.0's and 3.0's. Release 5.2 leaves these open (runs/release52.rst, Open):
 
-* A chain of scans that each follow the last after 1 or 2 ADC cycles of valid low overflows the FIFOs: the
-  delay through them grows by 2 words a scan with gaps of 1 ADC cycle (1 with gaps of 2), and the overflow alarm
-  rises in the 6th or 7th such scan (the 11th or 12th), against the interface note's scan end without an alarm.
-  Gaps of 3 ADC cycles or more are not affected. A probe found it after the sign-off runs; the RTL is not mended
-  (runs/release51.rst, Open).
-* The SRAM input pins carry 801 hold buffers against release 5.0's target of 600 (release 5.0: 807, release 4.0:
-  2,231). The single-port and read clocks lead their launching registers by only about 9 ps at FF, since a larger
-  lead would take core_clk's skew past 80 ps, and the ADC FIFOs' write branch has no earlier net to feed from
-  (runs/release50.rst, Hold buffers). The target is not a check of the sign-off command, so it has no row in
-  signoff/pending, whose locked rows take only 'tool:' additions.
-* The clock-branch, crossing and port classes of hold buffers grew to 535, 294 and 102 (release 5.0: 190, 257 and
-  75), mostly in shift mode from the link's configuration registers into the correction units, which now register
-  the gains too, and from link_tx_tready, which now decides a packet's first word. They were traced by unit only.
-  The total fell from 3,072 to 2,688.
+* A port reset at a scan's end or in the gap after it costs the next scan, on both ports, the words that come while
+  the write side is closed, as the interface note's Resets says. A probe measured the write side closed 19 to 57 ns
+  after the release at the pin, against the note's "about 20 ns" (doc/design_review.rst, Release 5.2, V11). The
+  probe was not kept, and neither the note nor the handshake was changed.
+* The SRAM input pins carry 767 hold buffers against release 5.0's target of 600 (release 5.1: 801, release 5.0:
+  807, release 4.0: 2,231). The single-port and read clocks lead their launching registers by only about 9 ps at FF,
+  since a larger lead would take core_clk's skew past 80 ps, and the ADC FIFOs' write branch has no earlier net to
+  feed from (runs/release50.rst, Hold buffers). The target is not a check of the sign-off command, so it has no row
+  in signoff/pending, whose locked rows take only 'tool:' additions.
+* The port class of hold buffers grew to 232 (release 5.1: 102), 118 of them from link_tx_tready and 78 from
+  link_rx_tdata into the link, while the clock-branch and crossing classes fell to 350 and 145. They were traced by
+  unit only. The total fell from 2,688 to 2,539.
 * A reply that the core writes into the reply crossing within about a link cycle before its reset flag rises can be
   flushed before the link side sees it, so that request is answered 0x05 although the core carried it out. For a
   capture start the interface note does not allow it. No directed run reaches the window.
 * Mutant 101 (rtl/stream_align.sv, port B's end of scan left out of its read pointer's condition) survives the
-  locked bench. The interface case `gap_scan_phase` catches it at both periods, in STATUS alarm bits after a scan of
-  10 words and a gap of one ADC cycle. Mutants 95 and 96 (the reset of `core_replied` and the clear of `core` on
-  `core_lost` in link_rx) were proved equivalent, so that logic changes nothing at the outputs.
+  locked bench. The interface cases `gap_scan_phase`, `short_scan_between` and `random_scans` catch it at both
+  periods. Mutants 95 and 96 (the reset of `core_replied` and the clear of `core` on `core_lost` in link_rx) were
+  proved equivalent, so that logic changes nothing at the outputs.
 * Survivors 19 and 90 (a weight bank's or a capture buffer's enable held high) at both grades and 20 at the 1.1 GHz
   grade only cost power. `make test-macro-gates` catches them on the RTL at both grades' periods. 14, 92, 106 and 107
   are the survivors of earlier releases (104 and 106 in release 5.0, doc/verification.rst, Release 5.1).
-* scan_clk's skew in shift is 75.1 ps against the limit of 80 ps.
-* The review of the release's changes (doc/design_review.rst, Release 5.1) left a port reset held across the fall
-  of valid unchecked (V5), and found the 1.1 GHz grade's link window at N = 8 given as 33 cycles for 32.9 (V7),
-  which this release does not change.
+* `random_scans` is the one interface case that looks inside the slice, at the stream alignment's outputs; at the
+  ports the same faults show only where a frame happens to complete, which `short_scan_between` arranges.
+* The review found the 1.1 GHz grade's link window at N = 8 given as 33 cycles for 32.9 (doc/design_review.rst,
+  Release 5.1, V7), a change to the documents outside these repairs.
 * The integration register files' accesses split evenly between the two pairs in the workload (42 to 47% of the
   cycles each in release 5.0), not as the plan's estimate assumed. The saving on them matches the estimate, and the
   cause was not traced.
-* The static drop on VDD is 1.58% at the standard grade and 1.74% at the 1.1 GHz grade, at an SRAM clock pin buffer
+* The static drop on VDD is 1.55% at the standard grade and 1.70% at the 1.1 GHz grade, at an SRAM clock pin buffer
   in a north channel, within the 2.5% limit.
 
 What the checks leave out, from earlier releases:
@@ -332,8 +368,9 @@ What the checks leave out, from earlier releases:
 * Release 3.0's margin at 909 ps is thin: +21.0 ps at SS in run 46, on the path from the core's copy of the
   configuration to IF-A's gain correction. Release 4.0 has +40.5 ps (run 60) from repairs that aim 20 ps past zero,
   at the cost of SLVT at 20.2% of the cells. Release 5.0 has +32.0 ps (run 72) with SLVT at 9.4%, since its repair
-  at global route changes a few cells at a time, and release 5.1 +33.9 ps (run 77) with SLVT at 12.1%.
-* Scan-hop hold buffers number 509 in release 5.1 (983 in 5.0, 966 in 4.0, 491 in 3.0), within the limit of 1,100,
+  at global route changes a few cells at a time, release 5.1 +33.9 ps (run 77) with SLVT at 12.1%, and release 5.2
+  +33.1 ps (run 81) with SLVT at 12.3%.
+* Scan-hop hold buffers number 536 in release 5.2 (509 in 5.1, 983 in 5.0, 966 in 4.0, 491 in 3.0), within the limit of 1,100,
   and were not traced hop by hop.
 * The bench aims a clear of the alarms at the cycle of a flagged header or of a drop by latencies that a script
   reads from the RTL (doc/verification.rst, Speed grades). At the ports alone that case cannot be told from a clear
@@ -375,11 +412,13 @@ written in a session of its own corner, from constraints without port drivers. I
 reports at the three corners, the comparison of each Liberty with the block's own port timing, the hold buffers by
 cause, and the list of spare cells (instance, cell, place, clock leaf and scan neighbours). The abstract, GDS, netlist
 and SPEF are the same at both grades, and the Liberty arcs are the same within 0.0001 ps (`make compare-grades`),
-since the period enters no arc. `make release50-views` builds release 5.0's views of both grades from its layout
-commit, and `make compare-views-50` compares them with the latest layout's: pin names, directions, layers, places,
+since the period enters no arc. `make release51-views` builds release 5.1's views of both grades from its layout
+commit, and `make compare-views-51` compares them with the latest layout's: pin names, directions, layers, places,
 the outline and the arcs must agree. Every port figure that moves by more than 10 ps is listed, and
-runs/release51.rst (Views) gives the cause of each group. `make release40-views` and `make compare-views` do the
-same against release 4.0, which release 5.0 was compared with (runs/release50.rst, Views). Release 4.0 was compared in the same way with release 3.0's views, as a
+runs/release52.rst (Views) gives the cause of each group. `make release50-views` and `make compare-views-50` do the
+same against release 5.0, which release 5.1 was compared with (runs/release51.rst, Views), and `make
+release40-views` and `make compare-views` against release 4.0, which release 5.0 was compared with
+(runs/release50.rst, Views). Release 4.0 was compared in the same way with release 3.0's views, as a
 derivative whose outline and pin places moved (runs/release40.rst, Views). doc/integration.rst
 gives what the top needs from them at each grade, and what changes for the derivative.
 
@@ -395,6 +434,7 @@ gives what the top needs from them at each grade, and what changes for the deriv
 | [doc/checks.rst](doc/checks.rst) | the project's own checks beyond the sign-off command |
 | [runs/runs.rst](runs/runs.rst) | the table of layout runs and a record of each run that decided something |
 | [runs/release20.rst](runs/release20.rst) | release 2.0: spare cells, chains by clock branch, figures against release 1.1 |
+| [runs/release52.rst](runs/release52.rst) | release 5.2: the two repairs of the stream alignment, the runs, figures and hold buffers by class against release 5.1, and views |
 | [runs/release51.rst](runs/release51.rst) | release 5.1: the nine repairs, the runs, the slew and chain fixes of the flow, figures and hold buffers by class against release 5.0, and views |
 | [runs/release50.rst](runs/release50.rst) | release 5.0: the gates, the runs, power per SRAM clock pin and by group, hold buffers by class, SRAM clock against its launching registers, figures against release 4.0 and views |
 | [runs/register_gates.rst](runs/register_gates.rst) | the register groups gated in release 5.0, chosen from release 4.0's toggle rates |
@@ -408,8 +448,9 @@ gives what the top needs from them at each grade, and what changes for the deriv
 | [runs/eco.rst](runs/eco.rst) | the ECO of release 1.1: how it was built, its bounds, figures and views |
 | [tools/README.rst](tools/README.rst) | tool versions and which tool runs each step |
 
-The routed layout of release 5.1 is drawn in [doc/layout.png](doc/layout.png), its global route's congestion in
-[doc/congestion.png](doc/congestion.png), release 5.0's in [doc/layout50.png](doc/layout50.png),
+The routed layout of release 5.2 is drawn in [doc/layout.png](doc/layout.png), its global route's congestion in
+[doc/congestion.png](doc/congestion.png), release 5.1's in [doc/layout51.png](doc/layout51.png),
+[doc/floorplan51.png](doc/floorplan51.png) and [doc/congestion51.png](doc/congestion51.png), release 5.0's in [doc/layout50.png](doc/layout50.png),
 [doc/floorplan50.png](doc/floorplan50.png) and [doc/congestion50.png](doc/congestion50.png), release 4.0's in [doc/layout40.png](doc/layout40.png),
 [doc/floorplan40.png](doc/floorplan40.png) and [doc/congestion40.png](doc/congestion40.png), release 3.0's layout
 and floorplan in [doc/layout30.png](doc/layout30.png)
