@@ -1,7 +1,7 @@
 Release 5.2: scan ends of the stream alignment
 ==============================================
 
-Release 5.2 (release commit RELCOMMIT, layout commit 5c7c8fd) mends two faults of release 5.1's stream alignment at
+Release 5.2 (release commit d885b80, layout commit 5c7c8fd) mends two faults of release 5.1's stream alignment at
 a scan end, both with legal input and both against the interface note's ADC streams. Being RTL repairs, they were
 built into a new layout from synthesis in release 4.0's outline, macro places, pins and pin order, as releases 5.0
 and 5.1 were, and judged by the whole sign-off under both configurations. No ECO was made. The directed runs that

@@ -154,7 +154,7 @@ its release runs 78 and 79 in the same checkout.
 
 Runs 80 to 83 built release 5.2, the two scan-end repairs of release 5.1's stream alignment, in the same floorplan at
 909 ps. A clean build of 10e875a, which held the first repair alone, was stopped during its sign-off and is not
-counted. Release 5.2 is the commit that records runs 80 to 83, built from 5c7c8fd in a clean checkout (runs 80 and
+counted. Release 5.2 is d885b80, the commit that records runs 80 to 83, built from 5c7c8fd in a clean checkout (runs 80 and
 81), with its release runs 82 and 83 in the same build, moved with its checkout to a place where the command finds
 the lock.
 

@@ -18,7 +18,7 @@ layout of release 5.1 with two more faults of its stream alignment at a scan end
 
 | release | release commit | layout built from | runs | state |
 | --- | --- | --- | --- | --- |
-| 5.2 | RELCOMMIT | 5c7c8fd (release 5.1 with two faults of the stream alignment at a scan end mended, a new layout in the same outline and pins) | sign-off runs 80 (standard grade) and 81 (1.1 GHz grade), release runs 82 and 83 | signed off at both grades |
+| 5.2 | d885b80 | 5c7c8fd (release 5.1 with two faults of the stream alignment at a scan end mended, a new layout in the same outline and pins) | sign-off runs 80 (standard grade) and 81 (1.1 GHz grade), release runs 82 and 83 | signed off at both grades |
 | 5.1 | edfbcb2 | 8326d43 (release 5.0 with nine interface faults of the RTL mended, a new layout in the same outline and pins) | sign-off runs 76 (standard grade) and 77 (1.1 GHz grade), release runs 78 and 79 | signed off at both grades |
 | 5.0 | ab2b3fe | 74ec1e3 (the power-recovered derivative, in release 4.0's outline and pins, built for the 1.1 GHz grade) | sign-off runs 71 (standard grade) and 72 (1.1 GHz grade), release runs 73 and 74 | signed off at both grades |
 | 4.0 | 356486f | c271326 (the derivative in 202.88 x 135.27 um, built for the 1.1 GHz grade) | sign-off runs 59 (standard grade) and 60 (1.1 GHz grade), release runs 61 and 62 | signed off at both grades |
