@@ -651,6 +651,7 @@ of V11, which was not kept.
        later pair without an alarm. The probe measured the write side closed 19 to 57 ns after the release at the
        pin (33 to 39 ns for a reset of 4 ADC cycles at 1.0 GHz), against the note's "about 20 ns".
      - low
-     - None in this release: the window is the pointer handshake's round trip. The note's figure, or the handshake,
-       is a change outside these repairs.
-     - open; the probe was not kept
+     - The window is the pointer handshake's round trip, and the interface note's Resets and the integration note's
+       reset table bound it: words that arrive until 100 ns after the assertion or 30 ns after the release,
+       whichever is later, are lost.
+     - port probes with resets of 4 to 10 ADC cycles anywhere in a scan, and of 40 to 100 ns; not kept

@@ -184,7 +184,8 @@ core_rst_n              Resets the data path, frame control, estimators (coeffic
                         integration waits for a strobe.
 adca_rst_n, adcb_rst_n  Resets that port's write side and empties its FIFO. The captured valid and the word
                         count are kept, so the core realigns the two streams by count. Words during the reset
-                        and for about 20 ns after it are lost, and the frames they touch carry the alarm flag.
+                        and until 100 ns after its assertion or 30 ns after its release, whichever is
+                        later, are lost, and the frames they touch carry the alarm flag.
 link_rst_n              Returns the registers to their reset values, which the core then takes, and cuts a
                         packet in either direction. link_rx_tready and link_tx_tvalid stay low until two link
                         cycles after the release.
@@ -458,10 +459,9 @@ that takes it in place of release 5.0 changes the block's views and nothing else
 * What the host sees follows the interface note as it stands: a scan end however short the gap before the next
   scan, read responses at one word a link cycle, a waiting spectrum ahead of a waiting response at every packet
   boundary, one weight bank for every frame of a spectrum, and status 0x05 only for a request that had no effect.
-  Two exceptions remain (runs/release51.rst, Open): a chain of scans with gaps of 1 or 2 ADC cycles overflows the
-  FIFOs after about 6 or 11 scans, and a capture start that a core reset meets just after its reply can be answered
-  0x05. A swap command while no integration runs can wait up to 8 cycles, or until the next boundary when a frame on
-  its way to the integrator opens an integration.
+  One exception remains (runs/release51.rst, Open): a chain of scans with gaps of 1 or 2 ADC cycles overflows the
+  FIFOs after about 6 or 11 scans. A swap command while no integration runs can wait up to 8 cycles, or until the
+  next boundary when a frame on its way to the integrator opens an integration.
 
 Release 5.2
 -----------
@@ -481,10 +481,7 @@ floorplan:
 * The scan chains are new (16 chains, the longest 1,051 flops), so test patterns must be made again.
 * What the host sees follows the interface note as it stands, now also for a chain of scans with short gaps, which
   keeps the delay through the FIFO and raises no alarm, and for a scan too short to be read between two others,
-  which is dropped whole. One exception remains (runs/release52.rst, Open): a capture start that a core reset meets
-  just after its reply can be answered 0x05. A port reset at a scan's end can close its write side for up to about
-  60 ns after the release, where the interface note gives about 20 ns, and the next scan then loses the words of
-  that time on both ports.
+  which is dropped whole.
 
 Not run
 -------

@@ -60,13 +60,11 @@ Samples are 8-bit two's complement. Each ADC word carries samples ``4w .. 4w+3``
 Reading starts once both FIFOs hold 16 words, so the nominal delay through the FIFO is 16 words (32 ns). From then on
 the data path takes one pair per IF each cycle. An overflow, an underflow or a pair of words whose counts differ
 raises an alarm (STATUS bits 8 to 10), marks the frames it touches, and the slice realigns the two FIFOs by their
-counts. While a realignment runs the data path takes zero samples. A realignment pairs the streams only while their
-counts lie less than 16 words apart. An underflow of one FIFO leaves them farther apart, so the data path then takes
-zero samples, with the alarm, until the scan ends. When valid falls on both ports the FIFOs drain and the data path
-takes zero samples from then on. This is the scan end and raises no alarm, however short the time that valid stays
-low. A scan that starts a few ADC cycles after another keeps all its words: reading goes on into it once both FIFOs
-hold 16 of its words, so its delay through the FIFO is the same. A scan of fewer than 24 words can end before
-reading starts. It is then not read at all, and its words are neither paired nor added to another scan's.
+counts. While a realignment runs the data path takes zero samples. When valid falls on both ports the FIFOs drain
+and the data path takes zero samples from then on. This is the scan end and raises no alarm, however short the time
+that valid stays low. A scan that starts a few ADC cycles after another keeps all its words: reading goes on into it
+once both FIFOs hold 16 of its words, so its delay through the FIFO is the same. A scan of fewer than 24 words can
+end before reading starts. It is then not read at all, and its words are neither paired nor added to another scan's.
 
 Frame strobe
 ------------
@@ -397,9 +395,10 @@ what crosses.
 * ``adca_rst_n`` or ``adcb_rst_n``: that port's write side is reset and its FIFO emptied. Its captured valid, the
   edge detector and the word count are not reset, so the two counts stay paired through the reset and the core
   realigns the FIFOs by count once the port writes again. Words that arrive during the reset are lost, and the
-  frames they touch carry the alarm flag. The write side also stays closed for about 20 ns after the release while
-  it agrees with the core that the FIFO is empty, and words in that time are lost too. With no data flowing, a port
-  reset runs the data path through the frame in which the write side opens again, and three frames more.
+  frames they touch carry the alarm flag. Words that arrive until 100 ns after the assertion or 30 ns after the
+  release, whichever is later, are lost too, while the write side agrees with the core that the FIFO is empty. With
+  no data flowing, a port reset runs the data path through the frame in which the write side opens again, and three
+  frames more.
 * ``link_rst_n``: the registers return to their reset values, a packet in either direction is cut, and responses
   waiting in the core are dropped. A request whose response is dropped may have acted. The core takes the reset
   values within a link cycle and three core cycles of the assertion. A spectrum being read out in the core is

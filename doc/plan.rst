@@ -428,8 +428,7 @@ before reading has reached the end of the scan ahead of it holds at most about 1
 end apart from that scan's and drops its words once reading reaches that end, so it is neither read nor added to another
 scan. The FIFO therefore has at least 14 words (28 ns) of margin on either side for phase wander and for the two-cycle
 Gray pointer synchronizers. An ADC clock that is not locked drifts out of this margin (40 ppm fills 16 words in 0.8 ms)
-and raises the alarm. After an overflow the streams are realigned. An underflow leaves their counts 16 words or more
-apart, too far for a realignment, so the data path takes zero samples until the scan ends.
+and raises the alarm. After an overflow or an underflow the streams are realigned by count.
 
 Link rate and integration length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

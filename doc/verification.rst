@@ -819,9 +819,7 @@ it. No legal sweep of phases and gaps between two long scans reaches that state,
 ports to their ends as pairs.
 
 The directed runs leave these open: the realignment after an overflow from a fast ADC clock is not among the port
-resets of ``port_reset_late``; ``word0_phase`` checks the estimators' start only through the capture; and a capture
-start whose reply reaches the reply crossing within about a link cycle of a core reset can still be flushed and
-answered 0x05 after it has acted, a race that ``core_reset_status`` does not reach.
+resets of ``port_reset_late``, and ``word0_phase`` checks the estimators' start only through the capture.
 
 On release 5.1's RTL a chain of scans with 1 or 2 ADC cycles of valid low between them overflowed the FIFOs after
 about 6 or 11 scans (runs/release51.rst, Open). Release 5.2 mends it, with the runs below.

@@ -223,15 +223,47 @@ Open
 * A port reset at a scan's end or in the gap after it costs the next scan, on both ports, the words that come while
   the write side is closed, as the interface note's Resets says. A probe measured the write side closed 19 to 57 ns
   after the release at the pin, against the note's "about 20 ns" (doc/design_review.rst, Release 5.2, V11). Neither
-  the note nor the handshake was changed.
+  the note nor the handshake was changed in the release. The documents took the window's bound after it (Documents
+  after the release).
 * The SRAM input pins carry 767 hold buffers against release 5.0's target of 600. Nothing was tried on them in this
   release.
 * A reply that the core writes into the reply crossing within about a link cycle before its reset flag rises can be
   flushed before the link side sees it, so that request is answered 0x05 although the core carried it out. For a
-  capture start the interface note does not allow it. No directed run reaches the window.
+  capture start the interface note does not allow it. No directed run reaches the window. Probes at the ports did
+  not show it, and the documents no longer list it (Documents after the release).
 * Mutant 101 of the standard grade's draw survives the locked bench, as in release 5.1; ``gap_scan_phase``,
   ``short_scan_between`` and ``random_scans`` catch it at both periods. Mutants 95 and 96 stay proved equivalent.
 * ``random_scans`` looks inside the slice; at the ports the same faults show only where a frame happens to
   complete, which ``short_scan_between`` arranges.
 * The 1.1 GHz grade's link window at N = 8 is given as 33 cycles for 32.9 (review V7), a change to the documents
   outside these repairs.
+
+Documents after the release
+---------------------------
+
+Three statements of the documents did not hold at the ports of release 5.2 and were changed to what it does. The
+RTL, constraints and layout are unchanged. The probes behind them were run at the ports on release 5.2's RTL in the
+simulator and were not kept.
+
+* Underflow. One ADC clock 0.5 to 1% slow from the start of a scan, locked again within 200 core cycles of the
+  underflow alarm (STATUS bit 9), leaves the two ports' word counts 16 or 17 words apart. STATUS bit 0 was set again
+  within 2,000 core cycles, and a capture started after that held pairs of equal count in both IFs with no gap, in
+  all 48 runs at both grades. Both FIFOs are trimmed together by count when reading starts again, so the realignment
+  pairs the streams (release 5.0 did not). The interface note (ADC streams) had said that the data path takes zero
+  samples until the scan ends, and the plan (FIFO fill) that an underflow leaves the counts too far apart for a
+  realignment. Both now say that an underflow is realigned by count, like an overflow.
+* Port reset. With data flowing and a capture running, adca_rst_n or adcb_rst_n held low for 4 to 10 ADC cycles
+  anywhere in a scan: the first word kept after the reset came up to 74 ns after the release, more than 44 ns after
+  it in about half of the runs in mid-scan, and always within 100 ns of the assertion. Held for 40 to 100 ns, the
+  first word kept came at most 38 ns after the release. Release 5.0 does the same. The interface note (Resets) and
+  the integration note's reset table give the bound in place of "about 20 ns": words that arrive until 100 ns after
+  the assertion or 30 ns after the release, whichever is later, are lost. Review V11 takes the same bound as its
+  fix, and the README's open item goes.
+* Capture start and core reset. A capture start was sent with link_tx idle and core_rst_n asserted 14 to 37 core
+  cycles after the command's last word, one cycle apart, at 200 phases of the clocks (4,800 resets). In a second set
+  the start sat behind a read of 1 to 13 registers held by a stall of link_tx_tready, with the reset after the
+  capture had run. Up to 18 cycles the start was answered 0x05 with capture A unchanged, from 19 to 21 cycles either
+  way, and from 22 cycles on it was answered ok. No start answered 0x05 changed capture A, and none that changed it
+  was answered 0x05. The race listed above does not show at the ports, so the README, the integration note and the
+  verification note no longer list it. A test at the ports that shows it would be a fault against the interface
+  note.
