@@ -652,6 +652,6 @@ of V11, which was not kept.
        pin (33 to 39 ns for a reset of 4 ADC cycles at 1.0 GHz), against the note's "about 20 ns".
      - low
      - The window is the pointer handshake's round trip, and the interface note's Resets and the integration note's
-       reset table bound it: words that arrive until 100 ns after the assertion or 30 ns after the release,
-       whichever is later, are lost.
+       reset table bound it: the write side opens again at the latest 100 ns after the assertion or 30 ns after the
+       release, whichever is later.
      - port probes with resets of 4 to 10 ADC cycles anywhere in a scan, and of 40 to 100 ns; not kept

@@ -183,9 +183,10 @@ core_rst_n              Resets the data path, frame control, estimators (coeffic
                         swap and capture state, and empties both FIFOs. The link registers are kept, and
                         integration waits for a strobe.
 adca_rst_n, adcb_rst_n  Resets that port's write side and empties its FIFO. The captured valid and the word
-                        count are kept, so the core realigns the two streams by count. Words during the reset
-                        and until 100 ns after its assertion or 30 ns after its release, whichever is
-                        later, are lost, and the frames they touch carry the alarm flag.
+                        count are kept, so the core realigns the two streams by count. Words during the
+                        reset, and after it until the write side opens again (at the latest 100 ns after
+                        its assertion or 30 ns after its release, whichever is later), are lost, and the
+                        frames they touch carry the alarm flag.
 link_rst_n              Returns the registers to their reset values, which the core then takes, and cuts a
                         packet in either direction. link_rx_tready and link_tx_tvalid stay low until two link
                         cycles after the release.

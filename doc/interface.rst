@@ -395,10 +395,10 @@ what crosses.
 * ``adca_rst_n`` or ``adcb_rst_n``: that port's write side is reset and its FIFO emptied. Its captured valid, the
   edge detector and the word count are not reset, so the two counts stay paired through the reset and the core
   realigns the FIFOs by count once the port writes again. Words that arrive during the reset are lost, and the
-  frames they touch carry the alarm flag. Words that arrive until 100 ns after the assertion or 30 ns after the
-  release, whichever is later, are lost too, while the write side agrees with the core that the FIFO is empty. With
-  no data flowing, a port reset runs the data path through the frame in which the write side opens again, and three
-  frames more.
+  frames they touch carry the alarm flag. The write side then stays closed while it agrees with the core that the
+  FIFO is empty, and opens again at the latest 100 ns after the assertion or 30 ns after the release, whichever is
+  later. Words that arrive while it is closed are lost too. With no data flowing, a port reset runs the data path
+  through the frame in which the write side opens again, and three frames more.
 * ``link_rst_n``: the registers return to their reset values, a packet in either direction is cut, and responses
   waiting in the core are dropped. A request whose response is dropped may have acted. The core takes the reset
   values within a link cycle and three core cycles of the assertion. A spectrum being read out in the core is

@@ -241,9 +241,9 @@ Open
 Documents after the release
 ---------------------------
 
-Three statements of the documents did not hold at the ports of release 5.2 and were changed to what it does. The
-RTL, constraints and layout are unchanged. The probes behind them were run at the ports on release 5.2's RTL in the
-simulator and were not kept.
+Three statements of the documents did not hold at the ports of release 5.2 and were changed to what it does, the
+port reset's twice. The RTL, constraints and layout are unchanged. The probes behind them were run at the ports on
+release 5.2's RTL in the simulator and were not kept.
 
 * Underflow. One ADC clock 0.5 to 1% slow from the start of a scan, locked again within 200 core cycles of the
   underflow alarm (STATUS bit 9), leaves the two ports' word counts 16 or 17 words apart. STATUS bit 0 was set again
@@ -256,9 +256,21 @@ simulator and were not kept.
   anywhere in a scan: the first word kept after the reset came up to 74 ns after the release, more than 44 ns after
   it in about half of the runs in mid-scan, and always within 100 ns of the assertion. Held for 40 to 100 ns, the
   first word kept came at most 38 ns after the release. Release 5.0 does the same. The interface note (Resets) and
-  the integration note's reset table give the bound in place of "about 20 ns": words that arrive until 100 ns after
-  the assertion or 30 ns after the release, whichever is later, are lost. Review V11 takes the same bound as its
-  fix, and the README's open item goes.
+  the integration note's reset table gave the bound in place of "about 20 ns" as words lost: words that arrive
+  until 100 ns after the assertion or 30 ns after the release, whichever is later, are lost. Review V11 took the
+  same bound as its fix, and the README's open item went.
+* Port reset, second probe. That sentence gave the bound as exact, and the slice keeps many of the words inside
+  it. With data flowing and a capture running, each sample carrying its pair count, adca_rst_n or adcb_rst_n was
+  held low for 4 to 10 ADC cycles or for 40 to 100 ns, from 100 ns before a scan's first word to 600 ns into the
+  scan, or in a scan's last words and released into the next one. In 600 runs at both grades no word that came
+  after the window was lost, so the bound holds. The first word kept came 20 to 74 ns after the release for resets
+  of 4 to 10 ADC cycles and 20 to 36 ns after it for resets of 40 to 100 ns, always 5 to 72 ns before the window's
+  end. A reset of 4 ADC cycles in mid-scan left a gap of as few as 70 pairs in the capture, where the window alone
+  spans 50 words (100 pairs) at the standard grade; the words that the FIFO held at the assertion are lost as well.
+  A scan that started 24 to 65 ns after the release of a reset of 12 to 20 ADC cycles, inside the window, kept its
+  word 0 every time. The interface note (Resets), the integration note's reset table and review V11's fix now give
+  the bound on when the write side opens again: at the latest 100 ns after the assertion or 30 ns after the
+  release, whichever is later. Words that arrive while it is closed are lost.
 * Capture start and core reset. A capture start was sent with link_tx idle and core_rst_n asserted 14 to 37 core
   cycles after the command's last word, one cycle apart, at 200 phases of the clocks (4,800 resets). In a second set
   the start sat behind a read of 1 to 13 registers held by a stall of link_tx_tready, with the reset after the
